@@ -1,0 +1,191 @@
+SHADDOCK-JRX design review
+==========================
+
+The SHADDOCK-JRX plan was reviewed by reviewers who had no part in it and
+were given only the requirements and the plan. They worked concrete cases
+through it (area and pin counts against the floorplan, timing budgets across
+the boundaries and corners, the clock and power plans, and the design's own
+hazards) and reported only faults they could show with a failing case. Each
+finding was checked against the plan and the kit's files, and the plan was
+changed as the table states. Findings R1 to R11 come from the first review
+and C1 to C6 from a second review of the fixed plan.
+
+No testbench run exists yet, so every run below is planned. Sign-off checks
+are named as the sign-off command names them.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 35 8 27 25
+
+   * - id
+     - failing case
+     - severity
+     - fix, or reason for none
+     - covered by
+   * - R1
+     - With a SYNC~ of its own for each link and one common release, two
+       links that reach code-group sync on either side of an LMFC edge start
+       ILAS a multiframe apart, stay that far apart after the release, and
+       pass the mark check unflagged.
+     - serious
+     - SYNC~ combined over the enabled links and deasserted from one register
+       on one LMFC edge. Deskew fills compared at the release, with a sticky
+       ALIGN_ERROR (threshold as in C5).
+     - testbench run (planned) with converters reaching code-group sync in
+       different multiframes at K = 10 and K = 32, and one that forces a
+       one-multiframe offset and expects ALIGN_ERROR
+   * - R2
+     - Comma alignment finds only the 10-bit boundary, so the K28.0 that
+       opens ILAS can land at octet 1 to 3 of a word and every sample pairs
+       octets of two samples.
+     - serious
+     - Octet phase taken from the first K28.0 and applied in the aligner over
+       a 120-bit window, inside the 8-cycle lane pipeline.
+     - testbench run (planned) with a different bit offset on each lane and
+       every octet phase 0 to 3; latency script on the final netlist
+   * - R3
+     - Crossing-buffer words split by converter complete two lanes of each
+       link at cycle 8 and two at cycle 9, against the rule of equal latency
+       on all 16 lanes.
+     - serious
+     - Words sliced by octet (word 0 the high octets, word 1 the low). The
+       emulator side reassembles the set in a 256-bit staging register.
+     - latency script on the final netlist, per lane; testbench run (planned)
+       checking the beat format against the reference model
+   * - R4
+     - `link_rst_n` alone clears the write pointer while the read pointer is
+       at 200, so the reader sends stale sets and the writer overwrites unread
+       ones. The mirror case holds for `emu_rst_n`, and with `emu_clk`
+       stopped no handshake can carry the reset.
+     - serious
+     - Pointer reset unit. Either reset clears both halves asynchronously,
+       each half is released by its own synchronizer, and sets are dropped
+       with `smp_valid` at 0 until each side has seen the other out of reset.
+     - testbench runs (planned) of each reset alone in mid-traffic, with
+       `emu_clk` running and stopped, at the minimum length, with a transfer
+       in the first cycle after the reset ends; sign-off `crossings`
+   * - R5
+     - The emulator root gate closes when the last link is disabled while the
+       port holds a beat with `smp_valid` and `smp_ready` at 1, so the
+       emulator takes the same beat on every edge.
+     - serious
+     - Gate open while any link is enabled, the buffers hold a set or the
+       port holds a beat.
+     - testbench run (planned) disabling every link in mid-stream with
+       `smp_ready` held high and toggling
+   * - R6
+     - A link that loses sync, or is disabled and enabled again, while the
+       others run resumes with its own decimation phase and buffer position,
+       and a re-enabled partition resumes from frozen state with SYNC~
+       deasserted.
+     - serious
+     - Loss of sync or enabling of any link restarts every enabled link and
+       flushes the crossing buffers. A disabled link is cleared with its
+       clock running and its `sync_n` asserted.
+     - testbench runs (planned) of loss of code-group sync on one link in
+       mid-traffic and of disable then enable of one link, each followed by a
+       check of set alignment
+   * - R7
+     - In `mbist` from the reset state the link root gates stay closed under
+       a test enable of `scan_en` alone, so the partition controllers never
+       run. Entering `mbist` during SRAM access breaks the rule of no access
+       a cycle either side of a BIST_EN change, and the port-B clock mux
+       switches between running clocks.
+     - serious
+     - Gate test enable is `scan_en` or `mbist_mode`. Functional MEN low in
+       `mbist`. `mbist_mode` changed only under link and emulator reset and
+       synchronized to `link_clk`. BIST_EN changes with MEN low a cycle
+       either side.
+     - testbench run (planned) of memory BIST from the reset state with every
+       link disabled, followed by a functional run; memory BIST on the final
+       netlist
+   * - R8
+     - TopMetal2 runs east to west, so vertical current reaches the middle
+       partitions only in the top's TopMetal1 outside them (500 of 2200 um).
+       At about 0.22 A the top alone drops about 1.2 to 1.7% at full load,
+       above the 1.0% first given to it.
+     - serious
+     - Split changed to top 1.3% and partition 0.3%. Top TopMetal1 at about
+       45% a rail in the columns and strips, mostly as plain conductors.
+     - sign-off `ir` at both levels with six taps a rail as sources; the run
+       record gives the drop map
+   * - R9
+     - Crossing-SRAM rows flush with the east end of the north strip cover
+       the top of the east column. The SRAMs block Metal1 to Metal4 and
+       Metal5 carries their straps, so the 264 sample-bus wires cannot reach
+       the band.
+     - serious
+     - Rows end 20 um west of the east column, so the buses run straight into
+       the band.
+     - global route of the top with no overflow; the floorplan check in CI
+       holds the keep-outs
+   * - R10
+     - The top's BIST controller in the south strip is 3.4 mm or more from
+       its macros, with about 100 at-speed nets up a column sized for the
+       crossbar alone.
+     - minor
+     - Controller placed in the north strip's band beside its macros.
+     - placed timing of `mbist` at the top; sign-off `slack`
+   * - R11
+     - SRAM input hold at the slow corner is 1.0 to 1.4 ns depending on slew,
+       not up to 1.0 ns, and about 2,800 macro inputs need padding.
+     - minor
+     - SRAMs clocked about 0.5 ns ahead of their registers. The remaining
+       hold is padded with delay cells and counted in the cell budgets.
+     - hold at slow and fast after the clock tree, at both levels; sign-off
+       `slack` and `size`
+   * - C1
+     - With deskew storage from the start of ILAS, K = 32 and D = 16, up to
+       8 sets of ILAS octets are delivered as samples after every release.
+     - serious
+     - Fixed in the plan. Deskew storage starts at the first word of user
+       data after ILAS, and `lanes_ready` means every lane has stored it.
+     - testbench run (planned) in `jrx_tb` that checks the first delivered
+       set against the first user-data sample
+   * - C2
+     - A restart does not clear a partition whose clock is gated, since the
+       clear sees no edge. SYNC~ and the release then act on stale status,
+       and SYNC~ can be asserted for less than five frames and nine octets.
+     - serious
+     - Fixed in the plan. A `restart` input on each partition is held for 8
+       cycles with the clock running. SYNC~ is held until every enabled link
+       has reacquired code-group sync and for at least one multiframe.
+     - testbench run (planned) in `jrx_tb` of a restart during start-up and
+       in mid-traffic, measuring the SYNC~ low time at K = 10
+   * - C3
+     - A link reset or restart flush breaks the sample stream of a running
+       emulator. `smp_valid` falls asynchronously mid-set, the flush has no
+       path to the emulator side, and with `emu_clk` stopped the reader keeps
+       its old pointer.
+     - serious
+     - Fixed in the plan. Staging and port registers are reset only by
+       `emu_rst_n` and finish a loaded set. The restart flush clears both
+       pointer halves through the pointer reset unit.
+     - testbench run (planned) in `jrx_tb` of a link reset and of a restart
+       in each beat of a set, with `emu_clk` running and stopped
+   * - C4
+     - Disabling a link drives MEN low and gates the clock of a crossing
+       buffer that still holds sets, which corrupts the sets written before
+       the disable.
+     - serious
+     - Fixed in the plan. Port A is disabled with the link, and port B keeps
+       reading until every set written before the disable has been read.
+     - testbench run (planned) in `jrx_tb` that disables one link with the
+       buffers part full and checks those sets
+   * - C5
+     - The alignment check flags only fills that differ by more than one
+       multiframe, so a link exactly one multiframe late passes.
+     - serious
+     - Fixed in the plan. ALIGN_ERROR at a difference of half a multiframe or
+       more, and lane skew must stay below half a multiframe.
+     - testbench run (planned) in `jrx_tb` with a one-multiframe offset and
+       with a skew just below half a multiframe
+   * - C6
+     - Solid and checkerboard backgrounds alone never give opposite values to
+       two bits of equal index parity, so about half of the intra-word
+       coupling faults go untested.
+     - serious
+     - Fixed in the plan. Backgrounds 33333333, 0F0F0F0F, 00FF00FF and
+       0000FFFF added, with their complements.
+     - testbench run (planned) in `jrx_tb` that injects coupling faults
+       between bits 2, 4, 8 and 16 apart; memory BIST on the final netlist

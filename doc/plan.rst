@@ -1,0 +1,613 @@
+SHADDOCK-JRX plan
+=================
+
+SHADDOCK-JRX is the JESD204B subclass-1 receiver of the converter-to-emulator
+chip, built in IHP SG13G2. It takes sixteen 5.333 Gb/s lanes as 40-bit coded
+words on the 133.3 MHz `link_clk`, recovers four links from four quad 16-bit
+266.7 MSPS converters, aligns them to SYSREF, keeps one sample in D and hands
+256-bit sample sets to a hardware emulator on the 50 MHz `emu_clk`. A byte-wide
+register ring on the 25 MHz `ring_clk` configures it. The block has two levels.
+The top, `jrx_top`, holds the lane crossbar, SYSREF capture, the LMFC counter,
+the release logic and the four crossing buffers. It contains four copies of the
+hardened link partition `jrx_link` (`u_link0` in the south to `u_link3` in the
+north), each of which decodes, aligns, deskews, demaps and decimates one link
+of four lanes.
+
+What you see at the ports and in the registers of both levels is given in the
+SHADDOCK-JRX interface specification. This plan gives the structure behind it,
+the floorplan, the clocks and the budgets, and does not repeat the interface
+specification's tables.
+
+Data flow
+---------
+
+Each link cycle carries four octets a lane, which is two frames, so a link
+writes 16 octets a cycle and yields two samples of each converter. The lane
+path runs from the pins through the top's crossbar into a partition, where the
+word is aligned, decoded and descrambled and then written into that lane's
+deskew SRAM. After the release the partition reads all four deskew SRAMs in
+the same cycle, demaps the frames into four converter streams, keeps one
+sample in D and marks the kept sample that follows each LMFC boundary. The top
+writes the kept sets of all four links into the crossing buffers at one shared
+address, and the emulator side reads them out as two 128-bit beats a set.
+
+Link k's logical lanes may take any physical lane in a window of R lanes
+(parameter `LANE_REACH`) around its own four, as the SHADDOCK-JRX interface
+specification, section Top registers, gives. SYSREF is sampled by one register
+beside its pin and edge-detected, and the chosen edge sets the phase of the
+LMFC counter, as in section SYSREF and LMFC of that specification.
+
+Both latencies are fixed by the SHADDOCK-JRX interface specification, section
+Latency, and no stage is spare. Every lane passes the same stages whatever the
+crossbar selects.
+
+Lane pin to deskew write:
+
+=====  =====  ================================================================
+edge   level  register that loads at this edge
+=====  =====  ================================================================
+1      top    lane input register beside the west pins, gated per physical
+              lane
+2      top    crossbar output register beside the partition's west edge,
+              after the R:1 mux
+3      link   partition input register
+4      link   history register, the last three words (120 bits)
+5      link   aligner output, 40 bits taken from the window at the lane's bit
+              offset and octet phase
+6      link   8b/10b decoder output, with disparity and table errors
+7      link   code-group sync and ILAS state, character replacement and
+              descrambler output
+8      link   deskew SRAM port A latches the word
+=====  =====  ================================================================
+
+Release to crossing-buffer write:
+
+=====  =====  ================================================================
+edge   level  register that loads at this edge
+=====  =====  ================================================================
+0      top    release register, one for each partition
+1      link   partition release register, which fans out to the four lane
+              readers
+2      link   deskew SRAM port B latches the read address
+3      link   read data register, loaded straight from the SRAM pins
+4      link   demapping into four converter streams
+5      link   decimator and LMFC mark
+6      link   partition output register
+7      top    sample-bus register beside the crossing SRAMs
+8      top    crossing SRAM latches word 0, the high octets of the link's
+              four converters
+9      top    crossing SRAM latches word 1, the low octets
+=====  =====  ================================================================
+
+The crossing-buffer words are sliced by octet and not by converter. A split by
+converter would complete two lanes of each link at edge 8 and the other two at
+edge 9, which breaks the rule that the latency is equal on all 16 lanes. With
+octet slices every converter's sample is complete at edge 9.
+
+The release and the LMFC pulse travel from the top to each partition through
+one top register and one partition register of equal depth, so all 16 deskew
+readers start on the same edge.
+
+Link start-up
+-------------
+
+You start the links by setting bits of LINK_ENABLE. The sequence (restart,
+code-group sync, combined SYNC~, ILAS checks, release) is defined in the
+SHADDOCK-JRX interface specification, section Link start-up. The decisions
+behind it are these.
+
+- SYNC~ is combined over the enabled links. Every enabled `sync_n` stays
+  asserted until all enabled links have code-group sync, and all are then
+  deasserted from one top register on one LMFC edge. Converters that reach
+  code-group sync in different multiframes therefore still start ILAS on the
+  same multiframe.
+- A restart drives the `restart` input of every enabled partition for 8
+  `link_clk` cycles with the partition's clock running. It clears code-group
+  sync, octet phase, ILAS state, `lanes_ready`, the deskew pointers, the
+  decimator and the sticky status bits. The link root gate is held open for
+  those cycles, because a clear behind a closed gate sees no edge. SYNC~ stays
+  asserted until every enabled link has reacquired code-group sync and for at
+  least one multiframe (two LMFC edges after the restart), so a resync request
+  always lasts longer than the five frames and nine octets that JESD204B
+  requires.
+- The octet phase is taken from the K28.0 that opens ILAS and applied in the
+  aligner over the 120-bit window. Without it a sample's two octets could fall
+  into different words.
+- Deskew storage starts at the first word of user data after ILAS, at address
+  0, and `lanes_ready` of a partition means that all four of its lanes have
+  stored that word. ILAS octets are never written into the deskew SRAMs, so
+  they never reach the emulator.
+- At the release the top compares `fill_min` and `fill_max` of every enabled
+  partition. Fills that differ by half a multiframe or more set ALIGN_ERROR. A
+  link one multiframe late differs by exactly one multiframe and is caught.
+  You must keep the lane skew, converters included, below half a multiframe.
+- Loss of code-group sync on an enabled link, or the enabling of any link,
+  restarts every enabled link and flushes the crossing buffers, so no link can
+  run with a decimation phase or a buffer position of its own.
+
+The deskew SRAM holds 256 words, and the fill of the earliest lane at the
+release grows with RELEASE_DELAY. The release comes at most
+(RELEASE_DELAY + 1) multiframes after `lanes_ready`, so you must keep
+(RELEASE_DELAY + 1) x K/2 plus the lane skew in words below 255. At K = 32
+this allows a RELEASE_DELAY of at most 14, and at K = 10 any value.
+
+Decimator and marks
+~~~~~~~~~~~~~~~~~~~
+
+The decimator drops samples (no filter) and restarts its phase at the
+release, so every converter keeps sample 0 of its user data and then every
+D-th sample. The marking rule is given in the SHADDOCK-JRX interface
+specification, section Sample path. Because the marks come from the shared
+LMFC pulse and the common release, the marks of the enabled links coincide
+whenever the links are aligned. The top starts writing at the first marked set
+after the release and flags a set whose marks differ with MARK_ERROR. At D = 16
+one set is kept every eight link cycles, and it is written in two of them.
+
+Crossing buffers
+~~~~~~~~~~~~~~~~
+
+There is one crossing SRAM a link, each 256 words of 32 bits, which is 128
+sets of two words. One write pointer serves all four buffers, so a set of
+every link lands at the same address in the same cycle. The write and read
+pointers count sets, cross the clock boundary in Gray code through two-stage
+synchronizers, and give full and empty in their own domains. When the buffers
+are full the writer drops whole sets and sets OVERFLOW.
+
+The emulator side reads one word from every buffer a cycle into a 256-bit
+staging register and sends each set as two beats through a skid register at
+the port. A set takes two `emu_clk` cycles, so the reader can deliver
+25 million sets a second against the 16.67 million that D = 16 produces, a
+margin of 1.5.
+
+The pointers form one reset unit. Either `link_rst_n` or `emu_rst_n`, or the
+flush of a restart, clears both halves asynchronously, and each half is
+released by a synchronizer of its own domain. Until each side has seen the
+other out of reset, the writer drops sets and `smp_valid` stays 0, and this
+holds with `emu_clk` stopped because the clear needs no `emu_clk` edge. The
+staging and port registers are reset only by `emu_rst_n`. A set that is
+already loaded there is finished beat by beat as `smp_ready` allows, so a link
+reset or a flush never cuts a set in half at the port.
+
+When you disable a link, port A of its crossing SRAM is disabled with the
+link, but port B keeps reading until every set written before the disable has
+been read. The link's converters then read as zero. A buffer is never stopped
+while it still holds sets.
+
+Clocks and modes
+----------------
+
+The three clocks and their periods are given in the SHADDOCK-JRX interface
+specification, section Clocks, resets and modes. No clock is divided or
+generated. All clock gates are `sg13g2_slgcp_1` behind the wrapper
+`jrx_clock_gate`, with the test enable driven by `scan_en` or `mbist_mode`,
+so every gate is open in `shift` and `mbist` whatever the ring registers
+hold.
+
+================================  ===========================================
+gate                              open while
+================================  ===========================================
+link root gate, one a link, in    the link is enabled, or its restart or
+the top beside the `link_clk`     disable clear is running; it feeds the
+root                              partition's `link_clk` pin and the top's
+                                  registers of that link
+lane input gate, one a physical   some enabled link selects the lane
+lane
+emulator root gate                any link is enabled, the buffers hold a
+                                  set, or the port holds a beat
+================================  ===========================================
+
+The emulator root gate never closes on a beat with `smp_valid` high, because
+the emulator would take the same beat on every edge. The LMFC counter, SYSREF
+capture, the release logic and the ring stay on the ungated trunk. Every gate
+sits beside its root ahead of any tree buffer, to avoid toggling buffers in a
+disabled tree, which would count against the idle power figure.
+
+Because no pipeline stage is spare, the top's tree is balanced against each
+partition's clock insertion delay, taken from the partition's timing views.
+The top's registers that talk to a partition (crossbar output, release and
+LMFC registers, sample-bus registers) are clocked at the partition's own
+insertion delay, and no pipeline register is added to absorb the difference.
+
+The three modes (`func`, `mbist`, `shift`) are set by the test pins as the
+interface specification states. Each mode is timed at the slow corner
+(1.08 V, 125 C) for setup and at the slow and fast corners for hold.
+
+Resets
+------
+
+Each reset is asserted asynchronously and released through a two-stage
+synchronizer in each level that uses it. What each reset alone does and its
+minimum length are given in the SHADDOCK-JRX interface specification, section
+Clocks, resets and modes. The clear itself needs no clock edge, so it reaches
+registers behind closed gates and the emulator side with `emu_clk` stopped.
+The lengths are set by what must settle before the reset ends.
+
+=============  ===============================================================
+reset          reason for its minimum length
+=============  ===============================================================
+`link_rst_n`   8 `link_clk` cycles, the same as a restart, which is the clear
+               the link state is designed for. It covers the two-stage reset
+               synchronizers of both levels and the 8-stage lane pipeline.
+               Configuration registers are not cleared, and the links that
+               LINK_ENABLE names restart with the 8-cycle restart after the
+               reset ends.
+`emu_rst_n`    4 `emu_clk` cycles cover the two-stage synchronizers of the
+               emulator side, the staging register and the skid register.
+               With `emu_clk` stopped nothing can be counted, so the length is
+               80 ns, four periods of the 50 MHz clock and more than ten
+               `link_clk` cycles. That lets the link side see the pointer reset
+               unit in reset through its own synchronizer before the emulator
+               half is released.
+`ring_rst_n`   4 `ring_clk` cycles cover the two-stage synchronizers of both
+               levels and the three `ring_clk` cycles in which link-domain
+               status reaches the registers, so the first read after the
+               reset returns the cleared state. The copy of LINK_ENABLE into
+               the link domain takes about three `link_clk` cycles, less than one
+               `ring_clk` cycle.
+=============  ===============================================================
+
+In `test_mode` each reset pin drives its registers directly, so the scan
+patterns control every reset.
+
+Scan
+----
+
+Scan uses one chain family a clock domain, so no chain crosses clocks and no
+lockup latch is needed. The chains are numbered as in the SHADDOCK-JRX
+interface specification, section Ports of jrx_top. No chain ends on the first
+stage of a synchronizer, because that stage must drive only the second stage
+for the crossing check to accept the synchronizer. `scan_en` is buffered as a
+tree from its south pin and is timed at the 25 MHz shift clock. The
+partitions' chains run through their west pins, and the top's chains stay in
+the columns and strips.
+
+Memory BIST
+-----------
+
+All 20 SRAMs are `RM_IHPSG13_2P_256x32_c2_bm_bist` (702.83 x 136.97 um, all
+pins on the bottom edge). Each sits behind `jrx_sram_2p`, which ties A_DLY and
+B_DLY to 1 and feeds CLK and BIST_CLK of a port from one net, because the
+macro switches clocks inside on BIST_EN while its timing views time DOUT from
+CLK only.
+
+=======================  =====  =====================  ======================
+use                      count  port A                 port B
+=======================  =====  =====================  ======================
+deskew buffer, one a     16     write, `link_clk`      read, `link_clk`
+lane, in `jrx_link`
+crossing buffer, one a   4      write, `link_clk`      read, `emu_clk`, or
+link, in `jrx_top`                                     `link_clk` in `mbist`
+                                                       through a mux in the
+                                                       wrapper
+=======================  =====  =====================  ======================
+
+Each level has one controller, `jrx_mbist`, for its own four macros, run at
+speed on `link_clk` in `mbist` mode. The top's controller is placed in the
+north strip beside its macros. The test is March SS on port A and then on port
+B, 22N operations a background a port. There are six backgrounds:
+00000000, 55555555 (a checkerboard, inverted at odd addresses), 33333333,
+0F0F0F0F, 00FF00FF and 0000FFFF. March SS writes each background and its
+complement within its elements. Six backgrounds on two ports at 22
+operations an address over 256 addresses take 6 x 2 x 22 x 256 = 67,584
+cycles.
+
+The backgrounds cover coupling between any two bits of a word. Bits i and j
+of a word differ in some bit k of their 5-bit indexes, and background k (with
+55555555 as k = 0 and 0000FFFF as k = 4) gives them opposite values, while
+the solid background gives them equal values. With complements every pair sees
+all four value combinations.
+
+The fault classes follow K. K. Smirnov, *Automation of functional test design
+for the technological preparation of integrated-circuit production*
+(candidate of sciences dissertation), chapter 1, section 1.1, Analysis of the
+causes of failure of modern digital VLSI.
+
+================================  ============================================
+fault class                       coverage
+================================  ============================================
+stuck-at                          covered
+transition                        covered
+address decoder                   covered, by the ascending and descending
+                                  elements
+coupling: inversion, idempotent   covered between words and, through the
+and state                         backgrounds, between bits of a word
+read-destructive and deceptive    covered, by the repeated reads of March SS
+read-destructive
+write-destructive                 covered, by writing a value a cell already
+                                  holds
+incorrect read                    covered, because every read is compared
+data retention                    not covered, since March SS has no pause
+dynamic coupling and              not targeted
+neighbourhood pattern-sensitive
+================================  ============================================
+
+Incorrect read faults are not named in that section and come from the March SS
+fault list itself. The BIST must pass in simulation of the final netlist of
+both levels.
+
+The rules for `mbist_mode` keep the macros inside their datasheet limits.
+
+- `mbist_mode` is changed only while `link_rst_n` and `emu_rst_n` are
+  asserted, and both are asserted again after a BIST run. This also keeps the
+  port-B clock mux from switching between two running clocks.
+- Each level synchronizes `mbist_mode` to `link_clk`.
+- BIST_EN changes only with MEN low for a cycle before and a cycle after.
+- Functional MEN is held low in `mbist`.
+
+Timing budgets
+--------------
+
+Every budget below is at the slow corner with the specification's uncertainty
+(setup 250 ps on `link_clk`, 600 ps on `emu_clk`, 1 ns on `ring_clk`, hold
+50 ps) and 5% OCV. OCV is counted here as 5% of the cycle, which is
+conservative for short paths.
+
+=========================  ==================================================
+path                       budget
+=========================  ==================================================
+lane pin to lane input     7.5 - 3.0 input delay - 0.25 = 4.25 ns, less OCV.
+register                   The register sits beside its pin. The minimum
+                           input delay is 0, so the lane register's insertion
+                           delay behind its gate must be covered by hold
+                           padding on the pin side.
+`sysref` to capture        7.5 - 4.1 - 0.25 = 3.15 ns, to one register beside
+register                   the south pin
+crossbar                   a 16:1 mux and up to 3.5 mm of wire (lane 0 in the
+                           south to link 3 in the north) in 7.5 - 0.25 - 0.375
+                           = 6.9 ns, clock-to-output and setup included
+partition output to        up to 3.5 mm up the east column in one 7.5 ns
+sample-bus register        cycle, the same budget as the crossbar
+deskew read                5.3 ns access, 5.57 ns with 5% OCV. The SRAM is
+                           clocked about 0.5 ns ahead of its registers, so
+                           7.5 + 0.5 - 5.57 - 0.25 = 2.18 ns remain for the read
+                           data register's setup, its wire and clock skew.
+                           No logic stands ahead of that register, in function
+                           or in BIST.
+SRAM input hold            1.0 to 1.4 ns at the slow corner, depending on
+                           slew. The early SRAM clock takes 0.5 ns of it, and
+                           the rest is padded with delay cells on about 2,800
+                           macro inputs, which count in the cell budgets.
+sample stream              9 ns each way on 20 ns, so 20 - 9 - 0.6 = 10.4 ns
+                           for clock insertion, clock-to-output and wire at
+                           the port registers. `smp_ready` goes only into
+                           the skid register.
+ring                       20 ns each way on 40 ns, so 19 ns. `ring_dout`
+                           leaves from partition 3's node in the north and
+                           crosses the die to its south pin within it.
+=========================  ==================================================
+
+Power and IR drop
+-----------------
+
+Full load is all 16 lanes on scrambled data at D = 16 with the emulator always
+ready. The idle case is all links disabled with only the ring and the LMFC
+counter running, and its standard-cell power must stay at most 15% of full
+load. The one-link case is link 0 at full load with the other links and their
+SRAMs disabled, and its total power must stay at most 40% of full load.
+
+The static drop must stay at most 2% at 1.25 times full-load power, which is
+2% / 1.25 = 1.6% at full load, because static drop scales with current. The
+drops of the two levels add, so the 1.6% is shared by where the resistance
+lies: 1.3% for the top and 0.3% for a partition.
+
+TopMetal2 runs east to west, so current from the north and south taps reaches
+the middle partitions only through the top's TopMetal1 in the columns and
+strips, which is 500 of the die's 2200 um width. Full-load current is about
+0.22 A, of which the 16 deskew SRAMs, written and read every cycle, draw
+about 0.11 A. A resistive-sheet estimate with three taps a rail on each of
+the north and south edges gives 1.2% at the middle of the stack with
+TopMetal1 at 40% a rail and TopMetal2 at 30%, and 1.0% with both at 45%. The
+top therefore gets the larger share and its TopMetal1 is laid out at about 45%
+a rail. A partition is fed over its whole area by the TopMetal2 straps above
+it, so its own grid carries current only a short way and 0.3% is enough. These
+are estimates from the sheet model and will be replaced by the sign-off drop
+map.
+
+Cell budgets
+------------
+
+The partition is estimated at 15,000 cells and the top's own logic at 16,000,
+76,000 placed cells for the block. The sign-off limits hold a ceiling of twice
+each estimate. The crossbar is the largest part of the top. Each of its 640
+outputs is an R:1 mux, which is R - 1 two-input muxes, so it takes about 9,600
+at R = 16 and 4,480 at R = 8. The reach (parameter `LANE_REACH`, 8 to 16,
+planned 16) is therefore the area lever, and a smaller reach also narrows the
+west column. Hold padding at the SRAM inputs counts in both budgets.
+
+Floorplan
+---------
+
+Partition
+~~~~~~~~~
+
+The partition core is sized at 54% utilization, counted as the standard cells
+of the synthesized netlist plus the macros over the core, which is the
+floorplan's core utilization setting. The four deskew SRAMs cover
+4 x 702.83 x 136.97 = 385,000 um^2. At a first estimate of 15,000 cells of
+about 22 um^2 on average, the cells cover 330,000 um^2, so the core needs
+(385,000 + 330,000) / 0.54 = 1.32 mm^2. Two SRAMs side by side take 1406 um,
+and the lane logic west of them takes about 300 um, which sets the width at
+1700 um and the height at 785 um. You will correct this figure from the
+first synthesis and placement, since the average cell area is only a guess.
+
+The SRAMs stand in rows of two along the north core edge (R0) and the south
+core edge (MX), pushed east, with their pins facing the middle band. The two
+rows take 274 um of the height, which leaves about 510 um of middle band. The
+lane logic (input, alignment, decode, descrambling) is placed west, and the
+demapping and decimation east.
+
+=====  =======================================================================
+edge   pins
+=====  =======================================================================
+west   `lane_data[159:0]`, `restart`, `lmfc_pulse`, `release_pulse`,
+       `mf_cycles`, `decimation`, `sync_n`, `lanes_ready`, `fill_min`,
+       `fill_max`, ring, test and clock pins
+east   `smp_data[63:0]`, `smp_valid`, `smp_mark`
+=====  =======================================================================
+
+The pin named `release` in earlier drafts is `release_pulse`, because
+`release` is a reserved word of SystemVerilog.
+
+Top
+~~~
+
+The partitions are stacked from `u_link0` in the south to `u_link3` in the
+north with 40 um channels between them. The partitions block Metal1 to
+Metal5, so every top wire between the columns runs in a channel.
+
+==============  ================  ==============================================
+region          size              contents
+==============  ================  ==============================================
+west column     350 um wide,      lane input registers, crossbar, SYNC~
+                full height       registers, `link_clk` root and link gates,
+                                  LMFC and release
+partitions      1700 x 785 um     four, stacked
+east column     150 um wide       sample buses from the partitions north to
+                                  the crossing buffers
+north strip     about 400 um      crossing SRAMs as two facing rows, with the
+                tall              writer, reader, staging, port logic and the
+                                  top's BIST controller in the band between
+south strip     about 80 um tall  SYSREF capture, ring input and top node,
+                                  BIST and test control
+==============  ================  ==============================================
+
+The west column's width comes from the crossbar's vertical bus. At R = 16 it
+carries all 640 lane bits past every partition, split over Metal2 and Metal4
+at 0.48 um pitch, which is 320 x 0.48 = 154 um of tracks. At about half the
+tracks for the bus, to leave room for the mux cells, their local wiring and the
+supply vias, the bus needs about 310 um, and the root clock gates and the LMFC
+and release logic bring the column to 350 um. The east column carries
+4 x 66 sample-bus wires, 127 um of tracks on one layer or 64 um on two, and
+150 um leaves room for the sample-bus registers.
+
+The north strip holds the four crossing SRAMs as two facing rows of two,
+274 um of height, with a band of about 126 um between them. The rows end
+20 um west of the east column, so the sample buses run straight into the band
+without crossing an SRAM, which blocks Metal1 to Metal4 and carries Metal5
+straps.
+
+The width is 350 + 1700 + 150 = 2200 um. The height is 4 x 785 + 3 x 40 +
+400 + 80 = 3740 um, which is 1.7 times the width as the die must be. Any
+change of the partition size from the first placement moves these figures
+with it.
+
+=====  =======================================================================
+edge   pins
+=====  =======================================================================
+west   `lane_data[639:0]` in order south to north beside the partitions,
+       `sync_n[3:0]`, `link_clk`, `link_rst_n`
+east   `smp_data[127:0]`, `smp_valid`, `smp_last`, `smp_ready`, `emu_clk`,
+       `emu_rst_n`
+south  `sysref`, `ring_clk`, `ring_rst_n`, `ring_din[7:0]`,
+       `ring_din_valid`, `ring_dout[7:0]`, `ring_dout_valid`, `test_mode`,
+       `scan_en`, `scan_in[10:0]`, `scan_out[10:0]`, `mbist_mode`,
+       `mbist_done`, `mbist_fail`
+=====  =======================================================================
+
+Power grid
+~~~~~~~~~~
+
+A partition routes Metal1 to Metal5 and carries its grid on Metal5 and
+TopMetal1, with its supply pins on TopMetal1 and Metal5 straps over every
+SRAM.
+
+The top routes signals up to Metal5 and keeps TopMetal1 and TopMetal2 for
+power. TopMetal1 straps run north to south in the columns and strips outside
+the partitions. In the west column they are mostly plain conductors joined
+only to TopMetal2, with via stacks down to the rails on a fraction of them,
+to keep the crossbar's Metal2 and Metal4 tracks free. TopMetal2 straps run
+east to west across the whole die and join the partitions' TopMetal1 pins.
+Metal5 straps are used only over the top's own SRAMs. Each rail is fed at six
+chip taps, three on the north edge and three on the south edge.
+
+Planned and measured figures
+----------------------------
+
+The measured column is filled from the runs. Each figure names the run that
+made it, and "not yet run" stands where nothing was run. Figures that rest on
+an abstract or typical-only SRAM model are marked as estimates.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 22 22 22
+
+   * - figure
+     - planned
+     - measured
+     - run
+   * - partition cells
+     - 15,000
+     - not yet run
+     -
+   * - top's own cells
+     - 16,000
+     - not yet run
+     -
+   * - partition core utilization
+     - 54%
+     - not yet run
+     -
+   * - partition size
+     - 1700 x 785 um
+     - not yet run
+     -
+   * - die size
+     - 2200 x 3740 um
+     - not yet run
+     -
+   * - setup WNS, `func`, slow corner
+     - 0 ns or more
+     - not yet run
+     -
+   * - setup WNS, `mbist`, slow corner
+     - 0 ns or more
+     - not yet run
+     -
+   * - setup WNS, `shift`, slow corner
+     - 0 ns or more
+     - not yet run
+     -
+   * - hold WNS, every mode, slow and fast
+     - 0 ns or more
+     - not yet run
+     -
+   * - deskew read slack
+     - 2.18 ns less setup, wire and skew
+     - not yet run
+     -
+   * - lane pin to deskew write
+     - 8 cycles on every lane
+     - not yet run
+     -
+   * - release to crossing-buffer write
+     - 9 cycles on every lane
+     - not yet run
+     -
+   * - sample sets at D = 16
+     - 16.67 a microsecond
+     - not yet run
+     -
+   * - idle standard-cell power
+     - at most 15% of full load
+     - not yet run
+     -
+   * - one-link total power
+     - at most 40% of full load
+     - not yet run
+     -
+   * - static IR drop, top, full load
+     - at most 1.3%
+     - not yet run
+     -
+   * - static IR drop, partition, full load
+     - at most 0.3%
+     - not yet run
+     -
+   * - memory BIST on the final netlist
+     - pass, 67,584 cycles
+     - not yet run
+     -
+   * - scan shift through 11 chains
+     - pass
+     - not yet run
+     -
