@@ -1,0 +1,88 @@
+// Decimator and LMFC mark
+
+module jrx_decimator (
+  input  logic        clk,
+  input  logic        rst_n,
+  input  logic        clear,
+  input  logic [11:0] decimation,
+  input  logic [63:0] first_samples,
+  input  logic [63:0] second_samples,
+  input  logic        samples_valid,
+  input  logic        samples_boundary,
+  output logic [63:0] kept_samples,
+  output logic        kept_valid,
+  output logic        kept_mark
+);
+
+  logic [11:0] factor;
+  logic [11:0] reload_first;
+  logic [11:0] reload_second;
+  logic [11:0] remaining;
+  logic        keep_first;
+  logic        keep_second;
+  logic        keep;
+  logic        boundary_pending;
+
+  // clamp D at 16 and precompute the reloads
+  assign factor = (decimation < 12'd16) ? 12'd16 : decimation;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      reload_first  <= 12'd14;
+      reload_second <= 12'd15;
+    end else begin
+      reload_first  <= factor - 12'd2;
+      reload_second <= factor - 12'd1;
+    end
+  end
+
+  // Count the samples to the next kept one, two a cycle. A kept first sample
+  // leaves D - 2 to the next, a kept second sample D - 1.
+  assign keep_first  = samples_valid && (remaining == 12'd0);
+  assign keep_second = samples_valid && (remaining == 12'd1);
+  assign keep        = keep_first || keep_second;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      remaining <= 12'd0;
+    end else if (clear) begin
+      remaining <= 12'd0;
+    end else if (keep_first) begin
+      remaining <= reload_first;
+    end else if (keep_second) begin
+      remaining <= reload_second;
+    end else if (samples_valid) begin
+      remaining <= remaining - 12'd2;
+    end
+  end
+
+  // mark the first kept sample at or after each boundary
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      boundary_pending <= 1'b1;
+    end else if (clear) begin
+      boundary_pending <= 1'b1;
+    end else if (keep) begin
+      boundary_pending <= 1'b0;
+    end else if (samples_boundary) begin
+      boundary_pending <= 1'b1;
+    end
+  end
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      kept_samples <= 64'h0;
+      kept_valid   <= 1'b0;
+      kept_mark    <= 1'b0;
+    end else begin
+      kept_valid <= keep && !clear;
+      kept_mark  <= keep && !clear && (boundary_pending || samples_boundary);
+      if (keep_first) begin
+        kept_samples <= first_samples;
+      end else if (keep_second) begin
+        kept_samples <= second_samples;
+      end
+    end
+  end
+
+endmodule
