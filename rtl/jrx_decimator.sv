@@ -14,45 +14,65 @@ module jrx_decimator (
   output logic        kept_mark
 );
 
+  logic [11:0] decimation_q;
   logic [11:0] factor;
   logic [11:0] reload_first;
   logic [11:0] reload_second;
   logic [11:0] remaining;
+  logic [11:0] next_remaining;
+  logic        at_first;
+  logic        at_second;
   logic        keep_first;
   logic        keep_second;
   logic        keep;
   logic        boundary_pending;
 
   // clamp D at 16 and precompute the reloads
-  assign factor = (decimation < 12'd16) ? 12'd16 : decimation;
+  assign factor = (decimation_q < 12'd16) ? 12'd16 : decimation_q;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
+      decimation_q  <= 12'd16;
       reload_first  <= 12'd14;
       reload_second <= 12'd15;
     end else begin
+      decimation_q  <= decimation;
       reload_first  <= factor - 12'd2;
       reload_second <= factor - 12'd1;
     end
   end
 
   // Count the samples to the next kept one, two a cycle. A kept first sample
-  // leaves D - 2 to the next, a kept second sample D - 1.
-  assign keep_first  = samples_valid && (remaining == 12'd0);
-  assign keep_second = samples_valid && (remaining == 12'd1);
+  // leaves D - 2 to the next, a kept second sample D - 1. The compares with 0
+  // and 1 are registered with the count, to keep them off the sample select.
+  assign keep_first  = samples_valid && at_first;
+  assign keep_second = samples_valid && at_second;
   assign keep        = keep_first || keep_second;
+
+  always_comb begin
+    next_remaining = remaining;
+    if (keep_first) begin
+      next_remaining = reload_first;
+    end else if (keep_second) begin
+      next_remaining = reload_second;
+    end else if (samples_valid) begin
+      next_remaining = remaining - 12'd2;
+    end
+  end
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       remaining <= 12'd0;
+      at_first  <= 1'b1;
+      at_second <= 1'b0;
     end else if (clear) begin
       remaining <= 12'd0;
-    end else if (keep_first) begin
-      remaining <= reload_first;
-    end else if (keep_second) begin
-      remaining <= reload_second;
-    end else if (samples_valid) begin
-      remaining <= remaining - 12'd2;
+      at_first  <= 1'b1;
+      at_second <= 1'b0;
+    end else begin
+      remaining <= next_remaining;
+      at_first  <= (next_remaining == 12'd0);
+      at_second <= (next_remaining == 12'd1);
     end
   end
 

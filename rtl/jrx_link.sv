@@ -70,8 +70,11 @@ module jrx_link (
   logic [63:0]  kept_samples;
   logic         kept_valid;
   logic         kept_mark;
-  logic [7:0]   low_pair [2];
-  logic [7:0]   high_pair [2];
+  logic [3:0]   below [4];
+  logic [3:0]   lowest;
+  logic [3:0]   highest;
+  logic [7:0]   next_fill_min;
+  logic [7:0]   next_fill_max;
 
   logic         bist_en;
   logic         bist_a_men;
@@ -195,12 +198,37 @@ module jrx_link (
     );
   end
 
-  // report sync, readiness and the fill span
-  assign low_pair[0]  = (fill[0] < fill[1]) ? fill[0] : fill[1];
-  assign low_pair[1]  = (fill[2] < fill[3]) ? fill[2] : fill[3];
-  assign high_pair[0] = (fill[0] < fill[1]) ? fill[1] : fill[0];
-  assign high_pair[1] = (fill[2] < fill[3]) ? fill[3] : fill[2];
+  // Compare the six pairs at once and pick the extremes in one step. Ties go
+  // to the lower lane for the minimum and to the higher lane for the maximum,
+  // so both use the same comparators.
+  always_comb begin
+    for (int i = 0; i < 4; i++) begin
+      for (int j = 0; j < 4; j++) begin
+        below[i][j] = (j < i) && (fill[i] < fill[j]);
+      end
+    end
+    for (int i = 0; i < 4; i++) begin
+      lowest[i]  = 1'b1;
+      highest[i] = 1'b1;
+      for (int j = 0; j < 4; j++) begin
+        if (j < i) begin
+          lowest[i]  = lowest[i] && below[i][j];
+          highest[i] = highest[i] && !below[i][j];
+        end else if (j > i) begin
+          lowest[i]  = lowest[i] && !below[j][i];
+          highest[i] = highest[i] && below[j][i];
+        end
+      end
+    end
+    next_fill_min = 8'h00;
+    next_fill_max = 8'h00;
+    for (int i = 0; i < 4; i++) begin
+      next_fill_min = next_fill_min | ({8{lowest[i]}} & fill[i]);
+      next_fill_max = next_fill_max | ({8{highest[i]}} & fill[i]);
+    end
+  end
 
+  // report sync, readiness and the fill span
   always_ff @(posedge link_clk or negedge link_reset_n) begin
     if (!link_reset_n) begin
       sync_n      <= 1'b0;
@@ -210,8 +238,8 @@ module jrx_link (
     end else begin
       sync_n      <= !clear && (&rx_sync);
       lanes_ready <= !clear && (&written);
-      fill_min    <= (low_pair[0] < low_pair[1]) ? low_pair[0] : low_pair[1];
-      fill_max    <= (high_pair[0] < high_pair[1]) ? high_pair[1] : high_pair[0];
+      fill_min    <= next_fill_min;
+      fill_max    <= next_fill_max;
     end
   end
 
