@@ -126,14 +126,23 @@ module jrx_link (
       clear          <= 1'b1;
       release_strobe <= 1'b0;
       lmfc_1         <= 1'b0;
-      lmfc_2         <= 1'b0;
-      lmfc_3         <= 1'b0;
     end else begin
       clear          <= restart || bist_mode;
       release_strobe <= release_pulse && !restart && !bist_mode;
       lmfc_1         <= lmfc_pulse;
-      lmfc_2         <= lmfc_1;
-      lmfc_3         <= lmfc_2;
+    end
+  end
+
+  // Delay the LMFC pulse by the stages from the release register to the read
+  // data register, so that the pulse that coincides with the release marks the
+  // first word read.
+  always_ff @(posedge link_clk or negedge link_reset_n) begin
+    if (!link_reset_n) begin
+      lmfc_2 <= 1'b0;
+      lmfc_3 <= 1'b0;
+    end else begin
+      lmfc_2 <= lmfc_1;
+      lmfc_3 <= lmfc_2;
     end
   end
 

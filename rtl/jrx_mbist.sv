@@ -101,7 +101,9 @@ module jrx_mbist #(
   assign checkerboard = (background == 3'd1) && address[0];
   assign data         = pattern(background) ^ {32{invert ^ checkerboard}};
 
-  // sequence the run
+  // The macro allows no access in the cycle before or after a BIST_EN change.
+  // Every MEN stays low for two cycles on each side, so that the rule holds
+  // whichever edge the macro takes as the change.
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       state         <= IDLE;
