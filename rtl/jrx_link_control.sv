@@ -1,0 +1,299 @@
+// Link enables, restart, SYNC~ and release
+
+module jrx_link_control #(
+  parameter int LANE_REACH = 16
+) (
+  input  logic         clk,
+  input  logic         rst_n,
+  input  logic [3:0]   link_clk_gated,
+
+  // configuration
+  input  logic [3:0]   link_enable,
+  input  logic [3:0]   mf_cycles,
+  input  logic [3:0]   release_delay,
+  input  logic [63:0]  lane_index,
+  output logic         config_load,
+
+  // LMFC
+  input  logic         lmfc_edge,
+
+  // partitions
+  input  logic [3:0]   part_sync_n,
+  input  logic [3:0]   part_lanes_ready,
+  input  logic [31:0]  part_fill_min,
+  input  logic [31:0]  part_fill_max,
+  output logic [3:0]   part_restart,
+  output logic [3:0]   part_lmfc_pulse,
+  output logic [3:0]   part_release_pulse,
+
+  // clock gate enables
+  output logic [3:0]   link_gate_enable,
+  output logic [15:0]  lane_gate_enable,
+
+  // restart state
+  output logic [3:0]   enabled,
+  output logic         flush,
+  output logic [3:0]   sync_n,
+
+  // status
+  output logic [3:0]   link_sync,
+  output logic [3:0]   lanes_ready,
+  output logic         released,
+  output logic         align_error,
+  output logic [7:0]   fill_span,
+  output logic         fill_toggle
+);
+
+  localparam int RESTART_CYCLES = 8;
+  // A disabled partition keeps its clock for two cycles more than the
+  // restart length, to cover the distribution register and the partition's
+  // own restart register.
+  localparam int GATE_HOLD_CYCLES = RESTART_CYCLES + 2;
+
+  logic [3:0] enable_sync;
+  logic [3:0] enable_rise;
+  logic [3:0] enable_fall;
+  logic [3:0] restart_count;
+  logic       restart_active;
+  logic       restart_start;
+  logic       cgs_lost;
+  logic [3:0] gate_hold [4];
+
+  // synchronize LINK_ENABLE
+  for (genvar k = 0; k < 4; k++) begin : g_enable_sync
+    jrx_sync u_enable_sync (
+      .clk   (clk),
+      .rst_n (rst_n),
+      .d     (link_enable[k]),
+      .q     (enable_sync[k])
+    );
+  end
+
+  assign enable_rise = enable_sync & ~enabled;
+  assign enable_fall = ~enable_sync & enabled;
+  assign config_load = |enable_rise;
+
+  // register the partition outputs
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      link_sync   <= 4'h0;
+      lanes_ready <= 4'h0;
+    end else begin
+      link_sync   <= part_sync_n;
+      lanes_ready <= part_lanes_ready;
+    end
+  end
+
+  // start restarts
+  assign restart_start  = (|enable_rise) | cgs_lost;
+  assign restart_active = (restart_count != 4'd0);
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      enabled       <= 4'h0;
+      restart_count <= 4'd0;
+      flush         <= 1'b0;
+    end else begin
+      enabled <= enable_sync;
+      if (restart_start) begin
+        restart_count <= 4'(RESTART_CYCLES);
+      end else if (restart_active) begin
+        restart_count <= restart_count - 4'd1;
+      end
+      flush <= restart_start | restart_active;
+    end
+  end
+
+  // hold the gate of a disabled link open
+  for (genvar k = 0; k < 4; k++) begin : g_gate_hold
+    always_ff @(posedge clk or negedge rst_n) begin
+      if (!rst_n) begin
+        gate_hold[k]        <= 4'd0;
+        link_gate_enable[k] <= 1'b0;
+      end else begin
+        if (enable_fall[k]) begin
+          gate_hold[k] <= 4'(GATE_HOLD_CYCLES);
+        end else if (gate_hold[k] != 4'd0) begin
+          gate_hold[k] <= gate_hold[k] - 4'd1;
+        end
+        link_gate_enable[k] <= enable_sync[k] | enabled[k] | (gate_hold[k] != 4'd0);
+      end
+    end
+  end
+
+  // combine SYNC~ over the enabled links
+  logic       all_in_sync;
+  logic [1:0] lmfc_since_restart;
+  logic       sync_released;
+  logic       sync_release_now;
+  logic       sync_released_next;
+
+  assign all_in_sync = (|enabled) & ((link_sync | ~enabled) == 4'hf);
+  assign cgs_lost    = sync_released & ((link_sync | ~enabled) != 4'hf);
+
+  assign sync_release_now = ~sync_released & ~restart_start & ~restart_active & all_in_sync
+                            & (lmfc_since_restart == 2'd2) & lmfc_edge;
+
+  assign sync_released_next = ~restart_start & ~restart_active & (sync_released | sync_release_now);
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      lmfc_since_restart <= 2'd0;
+      sync_released      <= 1'b0;
+      sync_n             <= 4'h0;
+    end else begin
+      if (restart_start | restart_active) begin
+        lmfc_since_restart <= 2'd0;
+      end else if (lmfc_edge & (lmfc_since_restart != 2'd2)) begin
+        lmfc_since_restart <= lmfc_since_restart + 2'd1;
+      end
+      sync_released <= sync_released_next;
+      sync_n        <= {4{sync_released_next}} & enable_sync;
+    end
+  end
+
+  // count LMFC edges to the release
+  logic       all_ready;
+  logic [3:0] release_wait;
+  logic       release_now;
+
+  assign all_ready   = (|enabled) & ((lanes_ready | ~enabled) == 4'hf);
+  assign release_now = lmfc_edge & sync_released & all_ready & ~released & ~restart_active
+                       & ~restart_start & (release_wait == release_delay);
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      release_wait <= 4'd0;
+      released     <= 1'b0;
+    end else if (restart_start | restart_active) begin
+      release_wait <= 4'd0;
+      released     <= 1'b0;
+    end else if (lmfc_edge & sync_released & all_ready & ~released) begin
+      if (release_wait == release_delay) begin
+        released <= 1'b1;
+      end else begin
+        release_wait <= release_wait + 4'd1;
+      end
+    end
+  end
+
+  // distribute restart, LMFC and release on the gated clocks
+  for (genvar k = 0; k < 4; k++) begin : g_distribution
+    logic restart_q;
+    logic lmfc_q;
+    logic release_q;
+
+    always_ff @(posedge link_clk_gated[k] or negedge rst_n) begin
+      if (!rst_n) begin
+        restart_q <= 1'b1;
+        lmfc_q    <= 1'b0;
+        release_q <= 1'b0;
+      end else begin
+        restart_q <= ~enabled[k] | restart_active;
+        lmfc_q    <= lmfc_edge;
+        release_q <= release_now & enabled[k];
+      end
+    end
+
+    assign part_restart[k]       = restart_q;
+    assign part_lmfc_pulse[k]    = lmfc_q;
+    assign part_release_pulse[k] = release_q;
+  end
+
+  // compare the deskew fills
+  logic [7:0] fill_min_q [4];
+  logic [7:0] fill_max_q [4];
+  logic [7:0] lowest_fill;
+  logic [7:0] highest_fill;
+  logic [7:0] lowest_fill_q;
+  logic [7:0] highest_fill_q;
+  logic [7:0] span_q;
+
+  always_comb begin
+    lowest_fill  = 8'hff;
+    highest_fill = 8'h00;
+    for (int k = 0; k < 4; k++) begin
+      if (enabled[k] && fill_min_q[k] < lowest_fill) begin
+        lowest_fill = fill_min_q[k];
+      end
+      if (enabled[k] && fill_max_q[k] > highest_fill) begin
+        highest_fill = fill_max_q[k];
+      end
+    end
+  end
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      for (int k = 0; k < 4; k++) begin
+        fill_min_q[k] <= 8'h00;
+        fill_max_q[k] <= 8'h00;
+      end
+      lowest_fill_q  <= 8'h00;
+      highest_fill_q <= 8'h00;
+      span_q         <= 8'h00;
+      fill_span      <= 8'h00;
+      fill_toggle    <= 1'b0;
+      align_error    <= 1'b0;
+    end else begin
+      for (int k = 0; k < 4; k++) begin
+        fill_min_q[k] <= part_fill_min[8*k +: 8];
+        fill_max_q[k] <= part_fill_max[8*k +: 8];
+      end
+      lowest_fill_q  <= lowest_fill;
+      highest_fill_q <= highest_fill;
+      span_q         <= (highest_fill_q > lowest_fill_q) ? highest_fill_q - lowest_fill_q : 8'h00;
+      if (release_now) begin
+        fill_span   <= span_q;
+        fill_toggle <= ~fill_toggle;
+      end
+      if (restart_start | restart_active) begin
+        align_error <= 1'b0;
+      end else if (release_now & ({span_q, 1'b0} >= {5'h00, mf_cycles} + 9'd1)) begin
+        align_error <= 1'b1;
+      end
+    end
+  end
+
+  // open the lane gates that an enabled link selects
+  function automatic int window_start(input int k);
+    int start;
+    start = 4 * k + 2 - LANE_REACH / 2;
+    if (start < 0) begin
+      start = 0;
+    end
+    if (start > 16 - LANE_REACH) begin
+      start = 16 - LANE_REACH;
+    end
+    return start;
+  endfunction
+
+  function automatic int window_lane(input int k, input int index);
+    int start;
+    start = window_start(k);
+    return start + ((index - start % LANE_REACH + LANE_REACH) % LANE_REACH);
+  endfunction
+
+  logic [15:0] lane_wanted;
+
+  always_comb begin
+    lane_wanted = 16'h0000;
+    for (int k = 0; k < 4; k++) begin
+      for (int j = 0; j < 4; j++) begin
+        for (int index = 0; index < LANE_REACH; index++) begin
+          if (enabled[k] && lane_index[16*k + 4*j +: 4] == 4'(index)) begin
+            lane_wanted[window_lane(k, index)] = 1'b1;
+          end
+        end
+      end
+    end
+  end
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      lane_gate_enable <= 16'h0000;
+    end else begin
+      lane_gate_enable <= lane_wanted;
+    end
+  end
+
+endmodule

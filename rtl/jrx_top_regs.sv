@@ -1,0 +1,263 @@
+// Top registers and configuration copy
+
+module jrx_top_regs #(
+  parameter int LANE_REACH = 16
+) (
+  input  logic        ring_clk,
+  input  logic        ring_rst_n,
+  input  logic        link_clk,
+  input  logic        link_rst_n,
+
+  // ring node
+  input  logic        reg_write,
+  input  logic [7:0]  reg_address,
+  input  logic [7:0]  reg_wdata,
+  output logic [7:0]  reg_rdata,
+  output logic        reg_mapped,
+  output logic        reg_writable,
+
+  // ring-domain enables
+  output logic [3:0]  link_enable,
+
+  // link-domain status
+  input  logic        status_overflow,
+  input  logic        status_mark_error,
+  input  logic        status_align_error,
+  input  logic        status_released,
+  input  logic        status_sysref_seen,
+  input  logic        status_phase_error,
+  input  logic [3:0]  status_link_sync,
+  input  logic [3:0]  status_lanes_ready,
+  input  logic [3:0]  status_sync_pins,
+  input  logic        status_bist_done,
+  input  logic        status_bist_fail,
+  input  logic [3:0]  status_bist_macro_fail,
+  input  logic [7:0]  status_fill_span,
+  input  logic        status_fill_toggle,
+
+  // link-domain configuration copy
+  input  logic        config_load,
+  output logic [3:0]  mf_cycles,
+  output logic [11:0] decimation,
+  output logic [3:0]  release_delay,
+  output logic [1:0]  sysref_mode,
+  output logic [63:0] lane_index
+);
+
+  localparam logic [7:0] BLOCK_ID = 8'h4A;
+
+  logic [5:0]  mf_frames;
+  logic [7:0]  decim_low;
+  logic [3:0]  decim_high;
+  logic [3:0]  delay_setting;
+  logic [1:0]  mode_setting;
+  logic [63:0] lane_select;
+
+  logic [5:0]  status_sync;
+  logic [7:0]  link_state_sync;
+  logic [3:0]  sync_state_sync;
+  logic [5:0]  bist_state_sync;
+  logic        fill_toggle_sync;
+  logic        fill_toggle_seen;
+  logic [7:0]  fill_span;
+
+  // ring-domain registers
+  always_ff @(posedge ring_clk or negedge ring_rst_n) begin
+    if (!ring_rst_n) begin
+      link_enable   <= 4'h0;
+      mf_frames     <= 6'h20;
+      decim_low     <= 8'h10;
+      decim_high    <= 4'h0;
+      delay_setting <= 4'h0;
+      mode_setting  <= 2'h0;
+      for (int j = 0; j < 16; j++) begin
+        lane_select[4*j +: 4] <= 4'(j);
+      end
+    end else if (reg_write) begin
+      case (reg_address)
+        8'h01: link_enable   <= reg_wdata[3:0];
+        8'h02: mf_frames     <= reg_wdata[5:0];
+        8'h03: decim_low     <= reg_wdata;
+        8'h04: decim_high    <= reg_wdata[3:0];
+        8'h05: delay_setting <= reg_wdata[3:0];
+        8'h06: mode_setting  <= reg_wdata[1:0];
+        default: begin
+          if (reg_address[7:4] == 4'h1) begin
+            lane_select[4*reg_address[3:0] +: 4] <= reg_wdata[3:0];
+          end
+        end
+      endcase
+    end
+  end
+
+  // synchronize status into the ring domain
+  jrx_sync #(.WIDTH(6)) u_status_sync (
+    .clk   (ring_clk),
+    .rst_n (ring_rst_n),
+    .d     ({status_phase_error, status_sysref_seen, status_released,
+             status_align_error, status_mark_error, status_overflow}),
+    .q     (status_sync)
+  );
+
+  jrx_sync #(.WIDTH(8)) u_link_state_sync (
+    .clk   (ring_clk),
+    .rst_n (ring_rst_n),
+    .d     ({status_lanes_ready, status_link_sync}),
+    .q     (link_state_sync)
+  );
+
+  jrx_sync #(.WIDTH(4)) u_sync_state_sync (
+    .clk   (ring_clk),
+    .rst_n (ring_rst_n),
+    .d     (status_sync_pins),
+    .q     (sync_state_sync)
+  );
+
+  jrx_sync #(.WIDTH(6)) u_bist_state_sync (
+    .clk   (ring_clk),
+    .rst_n (ring_rst_n),
+    .d     ({status_bist_macro_fail, status_bist_fail, status_bist_done}),
+    .q     (bist_state_sync)
+  );
+
+  jrx_sync u_fill_toggle_sync (
+    .clk   (ring_clk),
+    .rst_n (ring_rst_n),
+    .d     (status_fill_toggle),
+    .q     (fill_toggle_sync)
+  );
+
+  // take FILL_SPAN when its toggle arrives
+  // The link domain holds the value stable from the toggle change on, and
+  // the next change comes only after another release, many cycles later.
+  always_ff @(posedge ring_clk or negedge ring_rst_n) begin
+    if (!ring_rst_n) begin
+      fill_toggle_seen <= 1'b0;
+      fill_span        <= 8'h00;
+    end else begin
+      fill_toggle_seen <= fill_toggle_sync;
+      if (fill_toggle_sync != fill_toggle_seen) begin
+        fill_span <= status_fill_span;
+      end
+    end
+  end
+
+  // read the addressed register
+  always_comb begin
+    reg_rdata    = 8'h00;
+    reg_mapped   = 1'b1;
+    reg_writable = 1'b1;
+    case (reg_address)
+      8'h00: begin
+        reg_rdata    = BLOCK_ID;
+        reg_writable = 1'b0;
+      end
+      8'h01: reg_rdata = {4'h0, link_enable};
+      8'h02: reg_rdata = {2'h0, mf_frames};
+      8'h03: reg_rdata = decim_low;
+      8'h04: reg_rdata = {4'h0, decim_high};
+      8'h05: reg_rdata = {4'h0, delay_setting};
+      8'h06: reg_rdata = {6'h00, mode_setting};
+      8'h20: begin
+        reg_rdata    = {2'h0, status_sync};
+        reg_writable = 1'b0;
+      end
+      8'h21: begin
+        reg_rdata    = link_state_sync;
+        reg_writable = 1'b0;
+      end
+      8'h22: begin
+        reg_rdata    = {4'h0, sync_state_sync};
+        reg_writable = 1'b0;
+      end
+      8'h23: begin
+        reg_rdata    = {bist_state_sync[5:2], 2'h0, bist_state_sync[1:0]};
+        reg_writable = 1'b0;
+      end
+      8'h24: begin
+        reg_rdata    = fill_span;
+        reg_writable = 1'b0;
+      end
+      default: begin
+        if (reg_address[7:4] == 4'h1) begin
+          reg_rdata = {4'h0, lane_select[4*reg_address[3:0] +: 4]};
+        end else begin
+          reg_mapped   = 1'b0;
+          reg_writable = 1'b0;
+        end
+      end
+    endcase
+  end
+
+  // copy the configuration into the link domain
+  // The ring registers are taken without synchronizers. config_load follows
+  // a synchronized LINK_ENABLE bit by two link cycles, and ring writes are at
+  // least four ring cycles apart, so the sources are stable at the copy.
+  logic [4:0]  copy_half_frames;
+  logic [11:0] copy_decimation;
+  logic [3:0]  copy_delay;
+  logic [1:0]  copy_mode;
+  logic [63:0] copy_select;
+
+  always_ff @(posedge link_clk or negedge link_rst_n) begin
+    if (!link_rst_n) begin
+      copy_half_frames <= 5'd16;
+      copy_decimation  <= 12'h010;
+      copy_delay       <= 4'h0;
+      copy_mode        <= 2'h0;
+      for (int j = 0; j < 16; j++) begin
+        copy_select[4*j +: 4] <= 4'(j);
+      end
+    end else if (config_load) begin
+      copy_half_frames <= mf_frames[5:1];
+      copy_decimation  <= {decim_high, decim_low};
+      copy_delay       <= delay_setting;
+      copy_mode        <= mode_setting;
+      copy_select      <= lane_select;
+    end
+  end
+
+  // derive the limited values
+  function automatic logic [3:0] window_index(input logic [3:0] value);
+    if (LANE_REACH < 16 && int'(value) >= LANE_REACH) begin
+      return 4'(int'(value) - LANE_REACH);
+    end
+    return value;
+  endfunction
+
+  logic [4:0] half_frames;
+  logic [4:0] half_limited;
+
+  assign half_frames = copy_half_frames;
+
+  always_comb begin
+    if (half_frames < 5'd5) begin
+      half_limited = 5'd5;
+    end else if (half_frames > 5'd16) begin
+      half_limited = 5'd16;
+    end else begin
+      half_limited = half_frames;
+    end
+  end
+
+  always_ff @(posedge link_clk or negedge link_rst_n) begin
+    if (!link_rst_n) begin
+      mf_cycles     <= 4'd15;
+      decimation    <= 12'd16;
+      release_delay <= 4'd0;
+      sysref_mode   <= 2'd0;
+      for (int j = 0; j < 16; j++) begin
+        lane_index[4*j +: 4] <= 4'(j % LANE_REACH);
+      end
+    end else begin
+      mf_cycles     <= 4'(half_limited - 5'd1);
+      decimation    <= (copy_decimation < 12'd16) ? 12'd16 : copy_decimation;
+      release_delay <= copy_delay;
+      sysref_mode   <= copy_mode;
+      for (int j = 0; j < 16; j++) begin
+        lane_index[4*j +: 4] <= window_index(copy_select[4*j +: 4]);
+      end
+    end
+  end
+
+endmodule
