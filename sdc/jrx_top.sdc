@@ -1,0 +1,203 @@
+# jrx_top constraints
+
+# mode
+if {![info exists SIGNOFF_MODE]} {
+  if {[info exists ::env(SIGNOFF_MODE)]} {
+    set SIGNOFF_MODE $::env(SIGNOFF_MODE)
+  } else {
+    set SIGNOFF_MODE func
+  }
+}
+if {$SIGNOFF_MODE ni {func mbist shift}} {
+  error "jrx_top.sdc: unknown mode $SIGNOFF_MODE"
+}
+
+# clocks
+if {$SIGNOFF_MODE eq "shift"} {
+  set link_period 40.0
+  set emu_period 40.0
+  set ring_period 40.0
+} else {
+  set link_period 7.5
+  set emu_period 20.0
+  set ring_period 40.0
+}
+create_clock -name link_clk -period $link_period [get_ports link_clk]
+create_clock -name emu_clk -period $emu_period [get_ports emu_clk]
+create_clock -name ring_clk -period $ring_period [get_ports ring_clk]
+
+set_clock_uncertainty -setup 0.25 [get_clocks link_clk]
+set_clock_uncertainty -setup 0.6 [get_clocks emu_clk]
+set_clock_uncertainty -setup 1.0 [get_clocks ring_clk]
+set_clock_uncertainty -hold 0.05 [get_clocks {link_clk emu_clk ring_clk}]
+
+set_timing_derate -early 0.95 -cell_delay
+set_timing_derate -late 1.05 -cell_delay
+set_timing_derate -early 0.95 -net_delay
+set_timing_derate -late 1.05 -net_delay
+
+# test pins
+switch $SIGNOFF_MODE {
+  func {
+    # Hold every test pin low in functional operation.
+    set_case_analysis 0 [get_ports test_mode]
+    set_case_analysis 0 [get_ports scan_en]
+    set_case_analysis 0 [get_ports mbist_mode]
+  }
+  mbist {
+    # Memory BIST runs with scan off and mbist_mode high, which also selects
+    # link_clk at port B of every crossing buffer.
+    set_case_analysis 0 [get_ports test_mode]
+    set_case_analysis 0 [get_ports scan_en]
+    set_case_analysis 1 [get_ports mbist_mode]
+  }
+  shift {
+    # Scan shift holds test_mode and scan_en high, which opens every clock
+    # gate and hands every reset pin to the tester.
+    set_case_analysis 1 [get_ports test_mode]
+    set_case_analysis 1 [get_ports scan_en]
+    set_case_analysis 0 [get_ports mbist_mode]
+  }
+}
+
+# port B clock of the crossing buffers
+set b_clock_pins [get_pins -of_objects [get_cells *u_b_clock_mux] -filter "direction == output"]
+if {$SIGNOFF_MODE eq "mbist"} {
+  create_generated_clock -name buffer_b_clk -source [get_ports link_clk] -combinational $b_clock_pins
+  set_clock_uncertainty -setup 0.25 [get_clocks buffer_b_clk]
+  # The mux hands port B to link_clk for BIST, and the macro then takes its
+  # inputs from the BIST pins, so the reader's emu_clk paths into port B and
+  # from its read data are not used. The group covers only the mux output.
+  set_clock_groups -logically_exclusive -group [get_clocks emu_clk] -group [get_clocks buffer_b_clk]
+} else {
+  # The timer traces link_clk through the mux although the select holds it
+  # off, so port B gets a clock of its own that follows emu_clk alone.
+  create_generated_clock -name buffer_b_clk -source [get_ports emu_clk] -combinational $b_clock_pins
+  set_clock_uncertainty -setup 0.6 [get_clocks buffer_b_clk]
+}
+set_clock_uncertainty -hold 0.05 [get_clocks buffer_b_clk]
+
+# drivers and loads
+set_driving_cell -lib_cell sg13g2_buf_2 -pin X [all_inputs]
+set_load 0.02 [all_outputs]
+
+source /opt/signoff/sdc.tcl
+
+# link_clk ports
+set outside [at_mean_arrival link_clk]
+set_input_delay {*}$outside -max 3.0 [get_ports lane_data*]
+set_input_delay {*}$outside -min 0.0 [get_ports lane_data*]
+set_input_delay {*}$outside -max 4.1 [get_ports sysref]
+set_input_delay {*}$outside -min 0.0 [get_ports sysref]
+set_output_delay {*}$outside -max 3.0 [get_ports {sync_n* mbist_done mbist_fail}]
+set_output_delay {*}$outside -min 0.0 [get_ports {sync_n* mbist_done mbist_fail}]
+
+# emu_clk ports
+set outside [at_mean_arrival emu_clk]
+set_input_delay {*}$outside -max 9.0 [get_ports smp_ready]
+set_input_delay {*}$outside -min 0.0 [get_ports smp_ready]
+set_output_delay {*}$outside -max 9.0 [get_ports {smp_data* smp_valid smp_last}]
+set_output_delay {*}$outside -min 0.0 [get_ports {smp_data* smp_valid smp_last}]
+
+# ring_clk ports
+set outside [at_mean_arrival ring_clk]
+set_input_delay {*}$outside -max 20.0 [get_ports {ring_din* ring_din_valid}]
+set_input_delay {*}$outside -min 0.0 [get_ports {ring_din* ring_din_valid}]
+set_output_delay {*}$outside -max 20.0 [get_ports {ring_dout* ring_dout_valid}]
+set_output_delay {*}$outside -min 0.0 [get_ports {ring_dout* ring_dout_valid}]
+
+# scan ports, by chain clock
+set link_chains {0 3 5 7 9}
+set emu_chains {1}
+set ring_chains {2 4 6 8 10}
+foreach {clock chains} [list link_clk $link_chains emu_clk $emu_chains ring_clk $ring_chains] {
+  set outside [at_mean_arrival $clock]
+  set budget [expr {0.4 * [get_property [get_clocks $clock] period]}]
+  set inputs [get_ports [lmap chain $chains { string cat "scan_in\[$chain\]" }]]
+  set outputs [get_ports [lmap chain $chains { string cat "scan_out\[$chain\]" }]]
+  set_input_delay {*}$outside -max $budget $inputs
+  set_input_delay {*}$outside -min 0.0 $inputs
+  set_output_delay {*}$outside -max $budget $outputs
+  set_output_delay {*}$outside -min 0.0 $outputs
+}
+
+# reset inputs
+foreach {reset clock} {link_rst_n link_clk emu_rst_n emu_clk ring_rst_n ring_clk} {
+  set_input_delay {*}[at_mean_arrival $clock] 0.0 [get_ports $reset]
+  # The reset is asserted asynchronously and released through a
+  # synchronizer in each domain that uses it, so the pin gets a wire bound
+  # in place of its recovery check and no removal check.
+  set_max_delay -ignore_clock_latency 7.5 -from [get_ports $reset]
+  set_false_path -hold -from [get_ports $reset]
+}
+
+# crossing-buffer pointers
+set write_pointer_sync [get_pins *u_reader.u_write_pointer_sync.stage1*/D]
+set read_pointer_sync [get_pins *u_writer.u_read_pointer_sync.stage1*/D]
+# The write pointer reaches emu_clk in Gray code, so a bound of one link_clk
+# period keeps its bits within one code step of each other.
+set_max_delay -ignore_clock_latency 7.5 -from [get_clocks link_clk] -to $write_pointer_sync
+set_false_path -hold -from [get_clocks link_clk] -to $write_pointer_sync
+# The read pointer reaches link_clk in Gray code, bounded by one link_clk
+# period for the same reason.
+set_max_delay -ignore_clock_latency 7.5 -from [get_clocks emu_clk] -to $read_pointer_sync
+set_false_path -hold -from [get_clocks emu_clk] -to $read_pointer_sync
+
+# crossing-buffer pointer reset
+set read_reset [get_pins *u_pointer_reset.u_read_reset.stage*/RESET_B]
+# The flush clears the read half at once through the joined reset, and the
+# read half leaves reset through its own synchronizer.
+set_max_delay -ignore_clock_latency 7.5 -from [get_clocks link_clk] -to $read_reset
+set_false_path -hold -from [get_clocks link_clk] -to $read_reset
+
+# writer flags into emu_clk
+set writer_flags [get_pins {*u_reader.u_write_alive_sync.stage1*/D *u_reader.u_link_off_sync.stage1*/D *u_emu_clock.u_buffer_busy_sync.stage1*/D}]
+set drain_pointer [get_pins *u_reader.drain_q*/D]
+# Each flag passes a two-stage synchronizer on its own.
+set_max_delay -ignore_clock_latency 7.5 -from [get_clocks link_clk] -to $writer_flags
+set_false_path -hold -from [get_clocks link_clk] -to $writer_flags
+# The drain pointer is held from before its link_off flag changes, and is
+# taken two emu_clk cycles after the flag, so one link_clk period bounds it.
+set_max_delay -ignore_clock_latency 7.5 -from [get_clocks link_clk] -to $drain_pointer
+set_false_path -hold -from [get_clocks link_clk] -to $drain_pointer
+
+# reader flag into link_clk
+set reader_flag [get_pins *u_writer.u_read_alive_sync.stage1*/D]
+# The flag passes a two-stage synchronizer.
+set_max_delay -ignore_clock_latency 7.5 -from [get_clocks emu_clk] -to $reader_flag
+set_false_path -hold -from [get_clocks emu_clk] -to $reader_flag
+
+# link enables and configuration into link_clk
+set enable_sync [get_pins *u_link_control.g_enable_sync*.u_enable_sync.stage1*/D]
+set config_copy [get_pins *u_regs.copy_*/D]
+# Each LINK_ENABLE bit passes a two-stage synchronizer on its own.
+set_max_delay -ignore_clock_latency 7.5 -from [get_clocks ring_clk] -to $enable_sync
+set_false_path -hold -from [get_clocks ring_clk] -to $enable_sync
+# The configuration registers are stable for at least two link_clk cycles
+# before config_load copies them, so one cycle bounds them.
+set_max_delay -ignore_clock_latency 7.5 -from [get_clocks ring_clk] -to $config_copy
+set_false_path -hold -from [get_clocks ring_clk] -to $config_copy
+
+# status into ring_clk
+set status_sync [get_pins {*u_regs.u_status_sync.stage1*/D *u_regs.u_link_state_sync.stage1*/D *u_regs.u_sync_state_sync.stage1*/D *u_regs.u_bist_state_sync.stage1*/D *u_regs.u_fill_toggle_sync.stage1*/D}]
+set fill_span [get_pins *u_regs.fill_span*/D]
+# Status bits are read through two-stage synchronizers, each on its own.
+set_max_delay -ignore_clock_latency 7.5 -from [get_clocks link_clk] -to $status_sync
+set_false_path -hold -from [get_clocks link_clk] -to $status_sync
+# The fill span is held from its toggle on until the next release and is
+# taken two ring_clk cycles after the toggle, so one link_clk period bounds it.
+set_max_delay -ignore_clock_latency 7.5 -from [get_clocks link_clk] -to $fill_span
+set_false_path -hold -from [get_clocks link_clk] -to $fill_span
+
+# BIST access to port B
+if {$SIGNOFF_MODE ne "mbist"} {
+  set bist_b_inputs [get_pins [lmap pin {B_BIST_MEN B_BIST_WEN B_BIST_REN B_BIST_ADDR* B_BIST_DIN*} { string cat *u_buffer.u_macro/ $pin }]]
+  set bist_capture [get_pins *u_mbist.b_capture*/D]
+  # Outside mbist port B runs on emu_clk while the BIST controller, on
+  # link_clk, holds BIST_EN low and never compares what it captures, so a
+  # wire bound replaces the check both ways.
+  set_max_delay -ignore_clock_latency 7.5 -from [get_clocks link_clk] -to $bist_b_inputs
+  set_false_path -hold -from [get_clocks link_clk] -to $bist_b_inputs
+  set_max_delay -ignore_clock_latency 7.5 -from [get_clocks buffer_b_clk] -to $bist_capture
+  set_false_path -hold -from [get_clocks buffer_b_clk] -to $bist_capture
+}
