@@ -209,18 +209,24 @@ module jrx_link_control #(
   logic [7:0] highest_fill_q;
   logic [7:0] span_q;
 
-  always_comb begin
-    lowest_fill  = 8'hff;
-    highest_fill = 8'h00;
-    for (int k = 0; k < 4; k++) begin
-      if (enabled[k] && fill_min_q[k] < lowest_fill) begin
-        lowest_fill = fill_min_q[k];
-      end
-      if (enabled[k] && fill_max_q[k] > highest_fill) begin
-        highest_fill = fill_max_q[k];
-      end
-    end
+  // mask the disabled links and take the extremes as a tree
+  logic [7:0] low_masked [4];
+  logic [7:0] high_masked [4];
+  logic [7:0] low_pair [2];
+  logic [7:0] high_pair [2];
+
+  for (genvar k = 0; k < 4; k++) begin : g_fill_mask
+    assign low_masked[k]  = enabled[k] ? fill_min_q[k] : 8'hff;
+    assign high_masked[k] = enabled[k] ? fill_max_q[k] : 8'h00;
   end
+
+  for (genvar pair = 0; pair < 2; pair++) begin : g_fill_pair
+    assign low_pair[pair]  = (low_masked[2*pair] < low_masked[2*pair+1]) ? low_masked[2*pair] : low_masked[2*pair+1];
+    assign high_pair[pair] = (high_masked[2*pair] > high_masked[2*pair+1]) ? high_masked[2*pair] : high_masked[2*pair+1];
+  end
+
+  assign lowest_fill  = (low_pair[0] < low_pair[1]) ? low_pair[0] : low_pair[1];
+  assign highest_fill = (high_pair[0] > high_pair[1]) ? high_pair[0] : high_pair[1];
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
