@@ -1,0 +1,74 @@
+# Link partition settings
+
+# floorplan
+# The core is as wide as two SRAMs and their gap plus about 274 um of lane logic on the west.
+# Its height follows from the starting utilization, counted as the synthesized cells and the
+# SRAMs over the core.
+set floorplan(site) CoreSite
+set floorplan(core_width) 1700.0
+set floorplan(utilization) 0.54
+set floorplan(margin_x) 4.80
+set floorplan(margin_y) 3.78
+
+# macros
+set macros(master) RM_IHPSG13_2P_256x32_c2_bm_bist
+set macros(gap) 20.0
+set macros(halo) 10.0
+set macros(north_orientation) R0
+set macros(south_orientation) MX
+
+# pins
+set pins(layer) Metal3
+set pins(least_pitch) 0.84
+set pins(most_pitch) 2.52
+set pins(west_south) {link_rst_n ring_rst_n ring_din* ring_din_valid test_mode scan_en scan_in* mbist_mode}
+# The clocks enter halfway up the west edge, between lanes 1 and 2, so the trees start at the middle.
+set pins(west_middle) {link_clk ring_clk}
+set pins(west_north) {restart lmfc_pulse release_pulse mf_cycles* decimation* sync_n lanes_ready fill_min* fill_max* ring_dout* ring_dout_valid scan_out* mbist_done mbist_fail}
+set pins(lanes) lane_data*
+set pins(east) {smp_data* smp_valid smp_mark}
+
+# routing
+set routing(bottom_layer) Metal1
+set routing(top_layer) Metal5
+set routing(track_pitch_x) 0.48
+set routing(track_pitch_y) 0.42
+
+# power grid
+set grid(pin_layer) TopMetal1
+set grid(rail_width) 0.44
+set grid(top_width) 2.2
+set grid(top_pitch) 75.6
+set grid(top_offset) 13.6
+set grid(metal5_width) 1.6
+set grid(metal5_pitch) 100.8
+set grid(metal5_offset) 30.0
+set grid(sram_width) 2.0
+set grid(sram_pitch) 20.0
+set grid(sram_offset) 4.0
+
+# global placement
+set placement(density) 0.60
+
+# detailed placement
+set placement(static_inputs) {test_mode scan_en mbist_mode}
+set placement(port_buffer) sg13g2_buf_2
+
+# scan
+set scan(enable) scan_en
+set scan(swap) {
+  sg13g2_dfrbpq_1 sg13g2_sdfrbpq_1
+  sg13g2_dfrbpq_2 sg13g2_sdfrbpq_2
+  sg13g2_dfrbp_1  sg13g2_sdfrbp_1
+  sg13g2_dfrbp_2  sg13g2_sdfrbp_2
+}
+set scan(chains) {
+  link_clk {scan_in[0] scan_out[0]}
+  ring_clk {scan_in[1] scan_out[1]}
+}
+# The synchronizer wrappers name their first register stage1.
+set scan(sync_first_stage) {*stage1*}
+set scan(column_width) 40.0
+
+# reports
+set reports(modes) {func mbist shift}
