@@ -1,0 +1,1698 @@
+// SHADDOCK-JRX top-level testbench
+`timescale 1ns/1ps
+
+module jrx_tb;
+
+  import jrx_tb_pkg::*;
+
+  // clocks
+  logic    link_clk;
+  logic    emu_clk;
+  logic    ring_clk;
+  realtime link_period;
+  realtime emu_half;
+  realtime ring_half;
+  bit      emu_run;
+
+  // resets
+  logic link_rst_n;
+  logic emu_rst_n;
+  logic ring_rst_n;
+
+  // design ports
+  logic [639:0] lane_data;
+  logic [3:0]   sync_n;
+  logic [127:0] smp_data;
+  logic         smp_valid;
+  logic         smp_last;
+  logic         smp_ready;
+  logic         sysref;
+  logic [7:0]   ring_din;
+  logic         ring_din_valid;
+  logic [7:0]   ring_dout;
+  logic         ring_dout_valid;
+  logic         test_mode;
+  logic         scan_en;
+  logic [10:0]  scan_in;
+  logic [10:0]  scan_out;
+  logic         mbist_mode;
+  logic         mbist_done;
+  logic         mbist_fail;
+
+  jrx_top dut (
+    .link_clk        (link_clk),
+    .link_rst_n      (link_rst_n),
+    .lane_data       (lane_data),
+    .sync_n          (sync_n),
+    .emu_clk         (emu_clk),
+    .emu_rst_n       (emu_rst_n),
+    .smp_data        (smp_data),
+    .smp_valid       (smp_valid),
+    .smp_last        (smp_last),
+    .smp_ready       (smp_ready),
+    .sysref          (sysref),
+    .ring_clk        (ring_clk),
+    .ring_rst_n      (ring_rst_n),
+    .ring_din        (ring_din),
+    .ring_din_valid  (ring_din_valid),
+    .ring_dout       (ring_dout),
+    .ring_dout_valid (ring_dout_valid),
+    .test_mode       (test_mode),
+    .scan_en         (scan_en),
+    .scan_in         (scan_in),
+    .scan_out        (scan_out),
+    .mbist_mode      (mbist_mode),
+    .mbist_done      (mbist_done),
+    .mbist_fail      (mbist_fail)
+  );
+
+  jrx_tx_model u_tx (
+    .link_clk  (link_clk),
+    .sync_n    (sync_n),
+    .lane_data (lane_data)
+  );
+
+  // register addresses
+  localparam int TOP = 0;
+  localparam logic [7:0] REG_ID            = 8'h00;
+  localparam logic [7:0] REG_LINK_ENABLE   = 8'h01;
+  localparam logic [7:0] REG_MF_FRAMES     = 8'h02;
+  localparam logic [7:0] REG_DECIM_LOW     = 8'h03;
+  localparam logic [7:0] REG_DECIM_HIGH    = 8'h04;
+  localparam logic [7:0] REG_RELEASE_DELAY = 8'h05;
+  localparam logic [7:0] REG_SYSREF_MODE   = 8'h06;
+  localparam logic [7:0] REG_LANE_SELECT   = 8'h10;
+  localparam logic [7:0] REG_STATUS        = 8'h20;
+  localparam logic [7:0] REG_LINK_STATE    = 8'h21;
+  localparam logic [7:0] REG_SYNC_STATE    = 8'h22;
+  localparam logic [7:0] REG_BIST_STATE    = 8'h23;
+  localparam logic [7:0] REG_FILL_SPAN     = 8'h24;
+  localparam logic [7:0] PART_ID           = 8'h00;
+  localparam logic [7:0] PART_LANE_STATE   = 8'h01;
+  localparam logic [7:0] PART_LINK_STATE   = 8'h02;
+  localparam logic [7:0] PART_CODE_ERROR   = 8'h03;
+  localparam logic [7:0] PART_ILAS_ERROR   = 8'h04;
+  localparam logic [7:0] PART_CHAR_ERROR   = 8'h05;
+  localparam logic [7:0] PART_DESKEW_ERROR = 8'h06;
+  localparam logic [7:0] PART_BIST_STATE   = 8'h07;
+  localparam logic [7:0] PART_LANE_ALIGN   = 8'h10;
+  localparam logic [7:0] PART_LANE_FILL    = 8'h11;
+  localparam logic [7:0] PART_LANE_LID     = 8'h12;
+  localparam logic [7:0] PART_LANE_FCHK    = 8'h13;
+
+  localparam bit [7:0] STATUS_OVERFLOW    = 8'h01;
+  localparam bit [7:0] STATUS_MARK_ERROR  = 8'h02;
+  localparam bit [7:0] STATUS_ALIGN_ERROR = 8'h04;
+  localparam bit [7:0] STATUS_RELEASED    = 8'h08;
+  localparam bit [7:0] STATUS_SYSREF_SEEN = 8'h10;
+  localparam bit [7:0] STATUS_PHASE_ERROR = 8'h20;
+
+  // bench state
+  jrx_model model;
+  longint   link_cycle;
+  longint   ring_cycle;
+  longint   emu_cycle;
+  bit [3:0] link_enable;
+  int       reg_mf_frames;
+  int       reg_decim_low;
+  int       reg_decim_high;
+  int       reg_release_delay;
+  int       reg_sysref_mode;
+  int       frames;
+  int       decimation;
+  int       ready_mode;
+  int       ready_percent;
+  bit       checks_on;
+
+  // clock generation
+  initial begin
+    link_clk = 1'b0;
+    emu_clk = 1'b0;
+    ring_clk = 1'b0;
+  end
+
+  initial begin : settings
+    int unsigned value;
+    real period;
+    if ($value$plusargs("test=%s", test_name)) ;
+    if ($value$plusargs("seed=%d", value)) run_seed = value;
+    period = 7.5;
+    if ($value$plusargs("period_ns=%f", period)) ;
+    link_period = period;
+    void'($urandom(run_seed));
+    sample_seed = $urandom();
+    emu_half = 10.0 + 0.001 * $urandom_range(5, 1);
+    ring_half = 20.0 + 0.001 * $urandom_range(9, 3);
+    fork
+      begin
+        #(0.37 + 0.011 * $urandom_range(90, 0));
+        forever #(link_period / 2.0) link_clk = ~link_clk;
+      end
+      begin
+        #(1.93 + 0.013 * $urandom_range(90, 0));
+        forever begin
+          #(emu_half);
+          if (emu_clk) emu_clk = 1'b0;
+          else if (emu_run) emu_clk = 1'b1;
+        end
+      end
+      begin
+        #(5.11 + 0.017 * $urandom_range(90, 0));
+        forever #(ring_half) ring_clk = ~ring_clk;
+      end
+    join_none
+  end
+
+  // link cycle count
+  always @(posedge link_clk) link_cycle++;
+
+  // SYSREF
+  bit     sysref_on;
+  int     sysref_period;
+  longint sysref_edge;
+  longint sysref_shift;
+
+  always @(negedge link_clk) begin
+    longint phase;
+    phase = (link_cycle + sysref_shift) % sysref_period;
+    if (sysref_on && phase < 2) begin
+      if (!sysref) sysref_edge = link_cycle + 1;
+      sysref <= 1'b1;
+    end else begin
+      sysref <= 1'b0;
+    end
+  end
+
+  // SYNC~ monitor
+  bit     check_lmfc_phase;
+  bit [3:0] sync_seen;
+  longint sync_low_from [4];
+  int     sync_pulses;
+  int     sync_rises;
+
+  always @(negedge link_clk) begin
+    bit [3:0] now;
+    bit rose;
+    int length;
+    now = sync_n;
+    rose = 0;
+    if (checks_on && link_rst_n === 1'b1) begin
+      for (int k = 0; k < 4; k++) begin
+        if (sync_seen[k] && !now[k]) sync_low_from[k] = link_cycle;
+        if (!sync_seen[k] && now[k]) begin
+          rose = 1;
+          if (!link_enable[k])
+            fail($sformatf("sync_n[%0d] deasserted while link %0d is disabled", k, k));
+          if (sync_low_from[k] >= 0) begin
+            length = int'(link_cycle - sync_low_from[k]);
+            sync_pulses++;
+            if (length < frames / 2 || length < 5)
+              fail($sformatf("sync_n[%0d] asserted for %0d cycles, below one multiframe (%0d)",
+                             k, length, frames / 2));
+          end
+        end
+      end
+      if (rose) begin
+        sync_rises++;
+        for (int k = 0; k < 4; k++)
+          if (link_enable[k] && !now[k])
+            fail($sformatf("sync_n %b: enabled links %b not deasserted together", now,
+                           link_enable));
+        if (check_lmfc_phase && sysref_edge > 0 &&
+            ((link_cycle - sysref_edge - 4) % (frames / 2)) != 0)
+          fail($sformatf("sync_n deasserted at edge %0d, SYSREF edge %0d, K = %0d: not on an LMFC edge",
+                         link_cycle, sysref_edge, frames));
+      end
+    end
+    if (link_rst_n !== 1'b1) for (int k = 0; k < 4; k++) sync_low_from[k] = -1;
+    sync_seen = now;
+  end
+
+  // sample port
+  logic [127:0] first_beat;
+  bit           have_first;
+  bit           hold_pending;
+  logic [127:0] held_data;
+  logic         held_last;
+  int           beats;
+  int           window_sets;
+  bit           window_open;
+  realtime      window_first;
+  realtime      window_last;
+  realtime      last_set_time;
+  int           idle_beats;
+
+  function automatic bit next_ready();
+    case (ready_mode)
+      0: return 1'b1;
+      1: return ($urandom_range(99, 0) < ready_percent);
+      default: return 1'b0;
+    endcase
+  endfunction
+
+  always @(posedge emu_clk) begin
+    emu_cycle++;
+    if (emu_rst_n !== 1'b1) begin
+      if (checks_on && smp_valid !== 1'b0) fail("smp_valid is not 0 during emu_rst_n");
+      have_first = 0;
+      hold_pending = 0;
+    end else if (checks_on) begin
+      if (hold_pending && (smp_valid !== 1'b1 || smp_data !== held_data ||
+                           smp_last !== held_last))
+        fail("sample beat changed while smp_valid was 1 and smp_ready 0");
+      if ($isunknown(smp_valid)) fail("smp_valid is unknown");
+      if (smp_valid === 1'b1 && smp_ready === 1'b1) begin
+        beats++;
+        if (!have_first) begin
+          if (smp_last !== 1'b0) fail("beat with smp_last = 1 where beat 0 of a set was due");
+          first_beat = smp_data;
+          have_first = 1;
+          if (ready_mode == 3) ready_mode = 2;
+        end else begin
+          if (smp_last !== 1'b1) fail("beat with smp_last = 0 where beat 1 of a set was due");
+          have_first = 0;
+          model.check_set({smp_data, first_beat});
+          last_set_time = $realtime;
+          if (window_open) begin
+            if (window_sets == 0) window_first = $realtime;
+            window_last = $realtime;
+            window_sets++;
+          end
+        end
+      end
+      hold_pending = (smp_valid === 1'b1 && smp_ready === 1'b0);
+      held_data = smp_data;
+      held_last = smp_last;
+    end
+    smp_ready <= next_ready();
+  end
+
+  // Check smp_valid just after each emu_rst_n assertion, because the port
+  // must drop it at once and with emu_clk stopped.
+  always @(negedge emu_rst_n) begin
+    #0.2;
+    if (checks_on && smp_valid !== 1'b0) fail("smp_valid did not drop at emu_rst_n");
+  end
+
+  // ring master
+  typedef struct {
+    bit         write;
+    int         hop;
+    logic [7:0] address;
+    logic [7:0] data;
+  } ring_request_t;
+
+  typedef struct {
+    logic [7:0] bytes [$];
+    longint     cycle;
+  } ring_packet_t;
+
+  logic [8:0]   ring_queue [$];
+  longint       ring_headers [$];
+  ring_packet_t ring_received [$];
+  logic [7:0]   ring_run [$];
+  longint       ring_run_cycle;
+
+  always @(posedge ring_clk) begin
+    logic [8:0] entry;
+    ring_packet_t packet;
+    ring_cycle++;
+
+    // collect bytes that left in the last cycle
+    if (ring_rst_n !== 1'b1) begin
+      if (checks_on && ring_dout_valid === 1'b1) fail("ring_dout_valid is 1 during ring_rst_n");
+      ring_run.delete();
+    end else if (ring_dout_valid === 1'b1) begin
+      if (ring_run.size() == 0) ring_run_cycle = ring_cycle - 1;
+      ring_run.push_back(ring_dout);
+    end else if (ring_run.size() > 0) begin
+      while (ring_run.size() > 0) begin
+        packet.bytes.delete();
+        packet.cycle = ring_run_cycle;
+        for (int i = 0; i < 4 && ring_run.size() > 0; i++) packet.bytes.push_back(ring_run.pop_front());
+        ring_received.push_back(packet);
+        ring_run_cycle += 4;
+      end
+    end
+
+    // drive the next byte
+    if (ring_queue.size() > 0) begin
+      entry = ring_queue.pop_front();
+      ring_din <= entry[7:0];
+      ring_din_valid <= entry[8];
+      if (entry[8]) ring_headers.push_back(ring_cycle);
+    end else begin
+      ring_din <= 8'($urandom());
+      ring_din_valid <= 1'b0;
+    end
+  end
+
+  function automatic logic [7:0] header(bit write, int hop);
+    return {write, 3'(hop), 4'h0};
+  endfunction
+
+  function automatic logic [7:0] expected_status(ring_request_t request);
+    if (request.hop > 4) return 8'h00;
+    if (!register_mapped(request.hop, request.address)) return 8'h03;
+    if (request.write && register_read_only(request.hop, request.address)) return 8'h03;
+    return 8'h01;
+  endfunction
+
+  function automatic bit register_mapped(int hop, logic [7:0] address);
+    if (hop == TOP)
+      return address <= 8'h06 || (address >= 8'h10 && address <= 8'h1f) ||
+             (address >= 8'h20 && address <= 8'h24);
+    return address <= 8'h07 || (address >= 8'h10 && address <= 8'h1f);
+  endfunction
+
+  function automatic bit register_read_only(int hop, logic [7:0] address);
+    if (hop != TOP) return 1;
+    return address == REG_ID || address >= 8'h20;
+  endfunction
+
+  // Send packets back to back and return what came out. Headers are marked
+  // in the queue so that the latency of each packet can be checked.
+  task automatic ring_batch(input ring_request_t requests [$], output logic [7:0] data [$],
+                            output logic [7:0] status [$], input bit allow_loss = 0);
+    int waited;
+    ring_packet_t packet;
+    logic [7:0] want_header;
+    data.delete();
+    status.delete();
+    ring_received.delete();
+    ring_headers.delete();
+    foreach (requests[i]) begin
+      ring_queue.push_back({1'b1, header(requests[i].write, requests[i].hop)});
+      ring_queue.push_back({1'b1, requests[i].address});
+      ring_queue.push_back({1'b1, requests[i].data});
+      ring_queue.push_back({1'b1, 8'h00});
+    end
+    waited = 0;
+    while (ring_received.size() < requests.size() && waited < 20 + 4 * requests.size()) begin
+      @(posedge ring_clk);
+      if (ring_queue.size() == 0) waited++;
+    end
+    if (ring_received.size() < requests.size() && !allow_loss) begin
+      fail($sformatf("ring: %0d of %0d packets came back", ring_received.size(),
+                     requests.size()));
+    end
+    foreach (requests[i]) begin
+      if (i >= ring_received.size()) begin
+        data.push_back(8'h00);
+        status.push_back(8'hff);
+        continue;
+      end
+      packet = ring_received[i];
+      if (packet.bytes.size() != 4) begin
+        if (!allow_loss) fail($sformatf("ring: packet %0d came back with %0d bytes", i,
+                                        packet.bytes.size()));
+        data.push_back(8'h00);
+        status.push_back(8'hff);
+        continue;
+      end
+      want_header = header(requests[i].write, (requests[i].hop - 5) & 7);
+      if (packet.bytes[0] !== want_header || packet.bytes[1] !== requests[i].address)
+        fail($sformatf("ring: packet %0d came back as %h %h, expected %h %h", i,
+                       packet.bytes[0], packet.bytes[1], want_header, requests[i].address));
+      if (!allow_loss && i < ring_headers.size() && packet.cycle - ring_headers[i] != 6)
+        fail($sformatf("ring: packet %0d took %0d ring cycles, expected 6", i,
+                       packet.cycle - ring_headers[i]));
+      if ((requests[i].write || requests[i].hop > 4) && packet.bytes[2] !== requests[i].data)
+        fail($sformatf("ring: write data of packet %0d changed from %h to %h", i,
+                       requests[i].data, packet.bytes[2]));
+      data.push_back(packet.bytes[2]);
+      status.push_back(packet.bytes[3]);
+    end
+  endtask
+
+  task automatic ring_access(bit write, int hop, logic [7:0] address, logic [7:0] value,
+                             output logic [7:0] result, input logic [7:0] want_status = 8'h01);
+    ring_request_t requests [$];
+    logic [7:0] data [$];
+    logic [7:0] status [$];
+    requests.push_back('{write, hop, address, value});
+    ring_batch(requests, data, status);
+    result = data[0];
+    if (status[0] !== want_status)
+      fail($sformatf("ring: %s hop %0d address %h returned status %h, expected %h",
+                     write ? "write" : "read", hop, address, status[0], want_status));
+  endtask
+
+  task automatic ring_write(int hop, logic [7:0] address, logic [7:0] value);
+    logic [7:0] result;
+    ring_access(1, hop, address, value, result);
+  endtask
+
+  task automatic ring_read(int hop, logic [7:0] address, output logic [7:0] result);
+    ring_access(0, hop, address, 8'h00, result);
+  endtask
+
+  task automatic expect_register(int hop, logic [7:0] address, logic [7:0] want,
+                                 logic [7:0] mask, string what);
+    logic [7:0] value;
+    ring_read(hop, address, value);
+    if ((value & mask) !== (want & mask))
+      fail($sformatf("%s: hop %0d register %h reads %h, expected %h (mask %h)", what, hop,
+                     address, value, want, mask));
+  endtask
+
+  // configuration
+  task automatic write_configuration(bit use_map);
+    ring_request_t requests [$];
+    logic [7:0] data [$];
+    logic [7:0] status [$];
+    requests.push_back('{1, TOP, REG_MF_FRAMES, 8'(reg_mf_frames)});
+    requests.push_back('{1, TOP, REG_DECIM_LOW, 8'(reg_decim_low)});
+    requests.push_back('{1, TOP, REG_DECIM_HIGH, 8'(reg_decim_high)});
+    requests.push_back('{1, TOP, REG_RELEASE_DELAY, 8'(reg_release_delay)});
+    requests.push_back('{1, TOP, REG_SYSREF_MODE, 8'(reg_sysref_mode)});
+    for (int j = 0; j < 16; j++)
+      requests.push_back('{1, TOP, REG_LANE_SELECT + 8'(j), 8'(use_map ? lane_map[j] : j)});
+    ring_batch(requests, data, status);
+    foreach (status[i])
+      if (status[i] !== 8'h01) fail($sformatf("configuration write %0d returned status %h", i,
+                                              status[i]));
+  endtask
+
+  // Write LINK_ENABLE and tell the model and the transmitter what it does.
+  task automatic set_link_enable(bit [3:0] mask);
+    bit [3:0] rising;
+    bit [3:0] falling;
+    rising = mask & ~link_enable;
+    falling = link_enable & ~mask;
+    if (rising != 0) begin
+      frames = frames_from_register(reg_mf_frames);
+      decimation = decimation_from_registers(reg_decim_low, reg_decim_high);
+      tx_frames = frames;
+    end
+    link_enable = mask;
+    if (falling != 0) model.disable_links(falling);
+    ring_write(TOP, REG_LINK_ENABLE, {4'h0, mask});
+    if (rising != 0) model.restart(mask, frames, decimation, $realtime + 100.0);
+    note($sformatf("LINK_ENABLE = %b (K = %0d, D = %0d)", mask, frames, decimation));
+  endtask
+
+  task automatic restart_links(bit [3:0] mask);
+    if (link_enable != 0) set_link_enable(4'h0);
+    set_link_enable(mask);
+  endtask
+
+  // Poll STATUS until the release is seen.
+  task automatic wait_release(int timeout_us = 60);
+    logic [7:0] value;
+    realtime limit;
+    limit = $realtime + timeout_us * 1000.0;
+    repeat (8) @(posedge ring_clk);
+    forever begin
+      ring_read(TOP, REG_STATUS, value);
+      if (value[3]) break;
+      if ($realtime > limit) begin
+        fail($sformatf("no release within %0d us, STATUS %h", timeout_us, value));
+        break;
+      end
+    end
+  endtask
+
+  task automatic wait_sets(int count, int timeout_us = 60);
+    int target;
+    realtime limit;
+    target = model.sets_checked + count;
+    limit = $realtime + timeout_us * 1000.0;
+    while (model.sets_checked < target && $realtime < limit) @(posedge link_clk);
+    if (model.sets_checked < target)
+      fail($sformatf("%0d of %0d sets arrived within %0d us",
+                     model.sets_checked - target + count, count, timeout_us));
+  endtask
+
+  task automatic wait_segment(int count, int timeout_us = 60);
+    int target;
+    realtime limit;
+    target = model.segments + 1;
+    limit = $realtime + timeout_us * 1000.0;
+    while ((model.segments < target || model.seg_sets < count) && $realtime < limit)
+      @(posedge link_clk);
+    if (model.segments < target || model.seg_sets < count)
+      fail($sformatf("no new segment of %0d sets within %0d us (segments %0d, sets %0d)",
+                     count, timeout_us, model.segments, model.seg_sets));
+  endtask
+
+  task automatic wait_port_idle(int quiet_ns = 2000, int timeout_us = 40);
+    realtime limit;
+    limit = $realtime + timeout_us * 1000.0;
+    forever begin
+      #(quiet_ns);
+      if ($realtime - last_set_time >= quiet_ns && smp_valid !== 1'b1) break;
+      if ($realtime > limit) begin
+        fail("sample port never went idle");
+        break;
+      end
+    end
+  endtask
+
+  task automatic bring_up(bit [3:0] mask, int mf_frames_value, int decim_value,
+                          int release_delay, bit use_map, int sets = 20);
+    reg_mf_frames = mf_frames_value;
+    reg_decim_low = decim_value & 8'hff;
+    reg_decim_high = (decim_value >> 8) & 4'hf;
+    reg_release_delay = release_delay;
+    write_configuration(use_map);
+    restart_links(mask);
+    if (sets > 0) wait_segment(sets);
+  endtask
+
+  // status after a release
+  task automatic check_top_state(bit [3:0] mask, bit [7:0] status_want, bit [7:0] status_mask);
+    expect_register(TOP, REG_STATUS, status_want, status_mask, "STATUS");
+    expect_register(TOP, REG_LINK_STATE, {mask, mask}, 8'hff, "LINK_STATE");
+    expect_register(TOP, REG_SYNC_STATE, {4'h0, mask}, 8'hff, "SYNC_STATE");
+  endtask
+
+  task automatic check_partition(int k, bit check_align);
+    ring_request_t requests [$];
+    logic [7:0] data [$];
+    logic [7:0] status [$];
+    logic [7:0] want;
+    int delay;
+    string name;
+    for (int address = 0; address < 8; address++)
+      requests.push_back('{0, k + 1, 8'(address), 8'h00});
+    for (int address = 8'h10; address < 8'h20; address++)
+      requests.push_back('{0, k + 1, 8'(address), 8'h00});
+    ring_batch(requests, data, status);
+    foreach (requests[i]) begin
+      name = $sformatf("partition %0d register %h", k, requests[i].address);
+      if (status[i] !== 8'h01) fail($sformatf("%s: status %h", name, status[i]));
+      case (requests[i].address)
+        PART_ID:           want = 8'h4c;
+        PART_LANE_STATE:   want = 8'hff;
+        PART_LINK_STATE:   want = 8'h03;
+        PART_BIST_STATE:   continue;
+        PART_CODE_ERROR, PART_ILAS_ERROR, PART_CHAR_ERROR, PART_DESKEW_ERROR: want = 8'h00;
+        default: begin
+          int l;
+          l = (requests[i].address - 8'h10) / 4;
+          case ((requests[i].address - 8'h10) % 4)
+            0: begin
+              if (!check_align) continue;
+              delay = tx_bit_offset[4 * k + l] % 40;
+              want = {2'b00, 2'(delay / 10), 4'(delay % 10)};
+            end
+            1: continue;
+            2: want = 8'(4 * k + l);
+            default: want = ilas_config_octet(k, l, frames, 13);
+          endcase
+        end
+      endcase
+      if (data[i] !== want) fail($sformatf("%s reads %h, expected %h", name, data[i], want));
+    end
+  endtask
+
+  task automatic lane_fills(int k, output int fill [4]);
+    logic [7:0] value;
+    for (int l = 0; l < 4; l++) begin
+      ring_read(k + 1, PART_LANE_FILL + 8'(4 * l), value);
+      fill[l] = value;
+    end
+  endtask
+
+  // resets at their minimum lengths
+  task automatic pulse_link_reset();
+    link_rst_n = 1'b0;
+    model.restart(link_enable, frames, decimation, $realtime);
+    #(8 * link_period);
+    link_rst_n = 1'b1;
+  endtask
+
+  task automatic pulse_emu_reset(bit clock_stopped);
+    emu_rst_n = 1'b0;
+    model.emu_reset();
+    have_first = 0;
+    hold_pending = 0;
+    if (clock_stopped) #80.0;
+    else #(8 * emu_half);
+    emu_rst_n = 1'b1;
+  endtask
+
+  task automatic pulse_ring_reset();
+    ring_rst_n = 1'b0;
+    model.disable_links(link_enable);
+    link_enable = 4'h0;
+    reg_mf_frames = 8'h20;
+    reg_decim_low = 8'h10;
+    reg_decim_high = 8'h00;
+    reg_release_delay = 0;
+    reg_sysref_mode = 0;
+    #(8 * ring_half);
+    ring_rst_n = 1'b1;
+  endtask
+
+  // transmitter settings
+  task automatic lanes_plain();
+    for (int j = 0; j < 16; j++) begin
+      tx_word_skew[j] = 0;
+      tx_bit_offset[j] = 0;
+      tx_code_errors[j] = 0;
+      tx_char_error[j] = 0;
+      tx_fchk_error[j] = 0;
+    end
+    for (int k = 0; k < 4; k++) begin
+      tx_cgs_delay[k] = 0;
+      tx_ilas_late[k] = 0;
+    end
+  endtask
+
+  task automatic lanes_random(int max_words);
+    for (int j = 0; j < 16; j++) begin
+      tx_word_skew[j] = $urandom_range(max_words, 0);
+      tx_bit_offset[j] = $urandom_range(39, 0);
+    end
+  endtask
+
+  task automatic board_map(bit permute);
+    int permutation [16] = '{2, 0, 5, 1, 4, 3, 9, 6, 7, 13, 8, 10, 15, 11, 14, 12};
+    for (int j = 0; j < 16; j++) lane_map[j] = permute ? permutation[j] : j;
+  endtask
+
+  // steady window
+  task automatic open_window();
+    window_sets = 0;
+    window_open = 1;
+  endtask
+
+
+  // helpers for the tests
+  task automatic wait_set_end();
+    do @(posedge emu_clk);
+    while (!(smp_valid === 1'b1 && smp_ready === 1'b1 && smp_last === 1'b1));
+  endtask
+
+  task automatic wait_first_beat();
+    do @(posedge emu_clk);
+    while (!(smp_valid === 1'b1 && smp_ready === 1'b1 && smp_last === 1'b0));
+  endtask
+
+  task automatic print_window(string name, realtime start, realtime finish);
+    $display("FIGURE %s_start_ns %0.1f", name, start);
+    $display("FIGURE %s_end_ns %0.1f", name, finish);
+  endtask
+
+  task automatic expect_status_bit(bit [7:0] bit_mask, bit want, string what);
+    logic [7:0] value;
+    ring_read(TOP, REG_STATUS, value);
+    if (((value & bit_mask) != 0) != want)
+      fail($sformatf("%s: STATUS %h, expected bit mask %h to be %0d", what, value, bit_mask,
+                     want));
+  endtask
+
+  // full load on all lanes
+  task automatic test_workload();
+    real rate;
+    realtime start;
+    board_map(1);
+    lanes_random(6);
+    ready_mode = 0;
+    bring_up(4'hf, 32, 16, 0, 1, 20);
+    check_top_state(4'hf, STATUS_RELEASED,
+                    STATUS_RELEASED | STATUS_ALIGN_ERROR | STATUS_MARK_ERROR | STATUS_OVERFLOW);
+    note("workload: steady window opens");
+    start = $realtime;
+    open_window();
+    #(25_000.0);
+    window_open = 0;
+    rate = 0.0;
+    if (window_sets > 1) rate = (window_sets - 1) * 1000.0 / (window_last - window_first);
+    print_window("workload", start, $realtime);
+    $display("FIGURE set_rate_mhz %0.3f", rate);
+    if (rate < 16.6) fail($sformatf("set rate %0.3f MHz is below 16.6 MHz", rate));
+    if (model.gaps != 0) fail($sformatf("%0d gaps in the sample stream", model.gaps));
+    check_top_state(4'hf, STATUS_RELEASED,
+                    STATUS_RELEASED | STATUS_ALIGN_ERROR | STATUS_MARK_ERROR | STATUS_OVERFLOW);
+  endtask
+
+  // start-up with late converters, bit offsets and octet phases
+  task automatic startup_phase(string name, int mf_value, int decim_value, int release_delay,
+                               int sysref_mode, int sets);
+    logic [7:0] span;
+    int fill [4];
+    int low;
+    int high;
+    note($sformatf("startup: %s", name));
+    reg_sysref_mode = sysref_mode;
+    check_lmfc_phase = (sysref_mode != 2);
+    bring_up(4'hf, mf_value, decim_value, release_delay, 1, sets);
+    if (model.first_index != 0)
+      fail($sformatf("%s: first set after the release is set %0d", name, model.first_index));
+    expect_register(TOP, REG_MF_FRAMES, 8'(mf_value), 8'hff, "MF_FRAMES read back");
+    expect_register(TOP, REG_DECIM_LOW, 8'(decim_value), 8'hff, "DECIM_LOW read back");
+    check_top_state(4'hf, STATUS_RELEASED | ((sysref_mode != 2) ? STATUS_SYSREF_SEEN : 8'h00),
+                    STATUS_RELEASED | STATUS_ALIGN_ERROR | STATUS_MARK_ERROR |
+                    STATUS_OVERFLOW | ((sysref_mode != 2) ? STATUS_SYSREF_SEEN : 8'h00));
+    low = 255;
+    high = 0;
+    for (int k = 0; k < 4; k++) begin
+      check_partition(k, 1);
+      lane_fills(k, fill);
+      for (int l = 0; l < 4; l++) begin
+        if (fill[l] < low) low = fill[l];
+        if (fill[l] > high) high = fill[l];
+        for (int m = 0; m < 4; m++) begin
+          int measured;
+          int skew;
+          measured = fill[m] - fill[l];
+          skew = tx_word_skew[4 * k + l] - tx_word_skew[4 * k + m];
+          if (measured < skew - 1 || measured > skew + 1)
+            fail($sformatf("%s: partition %0d fills %0d and %0d of lanes %0d and %0d, skew %0d words",
+                           name, k, fill[l], fill[m], l, m, skew));
+        end
+      end
+    end
+    ring_read(TOP, REG_FILL_SPAN, span);
+    if (span != high - low)
+      fail($sformatf("%s: FILL_SPAN %0d, lane fills span %0d", name, span, high - low));
+  endtask
+
+  task automatic test_startup();
+    int fill_before;
+    int fill_after [4];
+    board_map(1);
+    lanes_plain();
+    for (int j = 0; j < 16; j++) begin
+      tx_bit_offset[j] = (j * 13 + 5) % 40;
+      tx_word_skew[j] = $urandom_range(1, 0);
+    end
+    tx_cgs_delay[1] = 23;
+    tx_cgs_delay[3] = 8;
+    startup_phase("K = 10, D = 20, links 1 and 3 late to code-group sync", 10, 20, 0, 0, 30);
+
+    for (int j = 0; j < 16; j++) begin
+      tx_bit_offset[j] = (j * 7 + 11 + 10 * (j % 4)) % 40;
+      tx_word_skew[j] = $urandom_range(5, 0);
+    end
+    tx_cgs_delay[1] = 0;
+    tx_cgs_delay[3] = 0;
+    tx_cgs_delay[0] = 40;
+    tx_cgs_delay[2] = 21;
+    startup_phase("K = 32, D = 16, links 0 and 2 late to code-group sync", 32, 16, 0, 0, 30);
+    lane_fills(0, fill_after);
+    fill_before = fill_after[0];
+
+    startup_phase("K = 32, D = 16, RELEASE_DELAY = 2", 32, 16, 2, 0, 20);
+    lane_fills(0, fill_after);
+    if (fill_after[0] - fill_before != 32)
+      fail($sformatf("RELEASE_DELAY = 2 moved the lane fill from %0d to %0d, expected +32",
+                     fill_before, fill_after[0]));
+
+    startup_phase("MF_FRAMES 0x07 (K = 10), D 12 taken as 16, one-shot SYSREF", 8'h07, 12, 1,
+                  1, 20);
+    startup_phase("MF_FRAMES 0x3f (K = 32), D = 291, SYSREF ignored", 8'h3f, 291, 0, 2, 6);
+    check_lmfc_phase = 0;
+  endtask
+
+  // lane offsets against ALIGN_ERROR
+  task automatic align_case(string name, int mf_value, int lane, int words, int late_link,
+                            bit flagged);
+    logic [7:0] span;
+    int fill [4];
+    int reference [4];
+    int expected_span;
+    note($sformatf("align: %s", name));
+    for (int j = 0; j < 16; j++) begin
+      tx_word_skew[j] = 0;
+      tx_bit_offset[j] = 13;
+    end
+    for (int k = 0; k < 4; k++) tx_ilas_late[k] = 0;
+    if (lane >= 0) tx_word_skew[lane] = words;
+    if (late_link >= 0) tx_ilas_late[late_link] = 1;
+    expected_span = (lane >= 0) ? words : frames_from_register(mf_value) / 2;
+    if (late_link < 0 && lane < 0) expected_span = 0;
+    model.ignore = flagged;
+    if (!flagged) model.skip_until_release = 1;
+    reg_mf_frames = mf_value;
+    write_configuration(1);
+    restart_links(4'hf);
+    wait_release();
+    expect_status_bit(STATUS_ALIGN_ERROR, flagged, name);
+    ring_read(TOP, REG_FILL_SPAN, span);
+    if (span != expected_span)
+      fail($sformatf("%s: FILL_SPAN %0d, expected %0d", name, span, expected_span));
+    if (lane >= 0) begin
+      lane_fills(lane / 4, fill);
+      if (fill[(lane % 4 + 1) % 4] - fill[lane % 4] != words)
+        fail($sformatf("%s: lane fills %p, lane %0d should be %0d words behind", name, fill,
+                       lane % 4, words));
+    end
+    if (late_link >= 0) begin
+      lane_fills(late_link, fill);
+      lane_fills((late_link + 1) % 4, reference);
+      if (reference[0] - fill[0] != expected_span)
+        fail($sformatf("%s: late link fill %0d, other link %0d", name, fill[0], reference[0]));
+    end
+    if (!flagged) wait_segment(12);
+    model.ignore = 0;
+  endtask
+
+  task automatic test_align();
+    board_map(1);
+    lanes_plain();
+    reg_decim_low = 16;
+    align_case("K = 32, lane 6 seven words late", 32, 6, 7, -1, 0);
+    align_case("K = 32, lane 6 half a multiframe late", 32, 6, 8, -1, 1);
+    align_case("K = 32, lane 6 one multiframe late", 32, 6, 16, -1, 1);
+    align_case("K = 32, no offset clears ALIGN_ERROR", 32, -1, 0, -1, 0);
+    align_case("K = 32, link 2 one multiframe late", 32, -1, 0, 2, 1);
+    align_case("K = 10, lane 9 two words late", 10, 9, 2, -1, 0);
+    align_case("K = 10, lane 9 three words late", 10, 9, 3, -1, 1);
+    align_case("K = 10, link 1 one multiframe late", 10, -1, 0, 1, 1);
+    align_case("K = 10, no offset", 10, -1, 0, -1, 0);
+  endtask
+
+  // each reset alone and all together
+  task automatic ring_read_first_cycle(logic [7:0] address, logic [7:0] want);
+    ring_request_t requests [$];
+    logic [7:0] data [$];
+    logic [7:0] status [$];
+    requests.push_back('{0, TOP, address, 8'h00});
+    ring_batch(requests, data, status, 1);
+    if (status[0] !== 8'hff && (status[0] !== 8'h01 || data[0] !== want))
+      fail($sformatf("ring read in the first cycle after reset returned %h status %h, expected %h",
+                     data[0], status[0], want));
+  endtask
+
+  task automatic test_resets();
+    realtime offset;
+    board_map(0);
+    lanes_random(4);
+    ready_mode = 1;
+    ready_percent = 70;
+    bring_up(4'hf, 32, 16, 0, 0, 10);
+
+    for (int phase = 0; phase < 8; phase++) begin
+      offset = phase * 15.0 + 0.001 * $urandom_range(999, 0);
+
+      note($sformatf("resets: link_rst_n alone, %0.3f ns after a set", offset));
+      wait_set_end();
+      #(offset);
+      pulse_link_reset();
+      expect_register(TOP, REG_LINK_ENABLE, 8'h0f, 8'hff, "LINK_ENABLE after link_rst_n");
+      wait_segment(6);
+
+      note($sformatf("resets: emu_rst_n alone, %0.3f ns after a set", offset));
+      wait_set_end();
+      #(offset);
+      ready_mode = 0;
+      pulse_emu_reset(0);
+      wait_sets(6);
+      ready_mode = 1;
+
+      note($sformatf("resets: emu_rst_n alone with emu_clk stopped, %0.3f ns after a set",
+                     offset));
+      wait_set_end();
+      #(offset);
+      emu_run = 0;
+      #(30.0 + 2.5 * phase);
+      pulse_emu_reset(1);
+      #(20.0 + 5.0 * phase);
+      emu_run = 1;
+      wait_sets(6);
+
+      note($sformatf("resets: ring_rst_n alone, %0.3f ns into a packet", offset / 4.0));
+      fork
+        begin
+          ring_request_t requests [$];
+          logic [7:0] data [$];
+          logic [7:0] status [$];
+          requests.push_back('{0, TOP, REG_STATUS, 8'h00});
+          ring_batch(requests, data, status, 1);
+        end
+        begin
+          @(posedge ring_clk);
+          #(offset / 4.0 + 20.0);
+          pulse_ring_reset();
+        end
+      join
+      ring_queue.delete();
+      ring_read_first_cycle(REG_LINK_ENABLE, 8'h00);
+      expect_register(TOP, REG_LINK_ENABLE, 8'h00, 8'hff, "LINK_ENABLE after ring_rst_n");
+      expect_register(TOP, REG_MF_FRAMES, 8'h20, 8'hff, "MF_FRAMES after ring_rst_n");
+      wait_port_idle(1000);
+      set_link_enable(4'hf);
+      wait_segment(6);
+    end
+
+    for (int round = 0; round < 2; round++) begin
+      note($sformatf("resets: all three together, round %0d", round));
+      wait_set_end();
+      #(round * 27.0);
+      link_rst_n = 1'b0;
+      emu_rst_n = 1'b0;
+      ring_rst_n = 1'b0;
+      model.emu_reset();
+      have_first = 0;
+      model.disable_links(link_enable);
+      link_enable = 4'h0;
+      ring_queue.delete();
+      fork
+        begin
+          #(8 * link_period);
+          link_rst_n = 1'b1;
+        end
+        begin
+          #(8 * emu_half);
+          emu_rst_n = 1'b1;
+        end
+        begin
+          #(8 * ring_half);
+          ring_rst_n = 1'b1;
+        end
+      join
+      ring_read_first_cycle(REG_ID, 8'h4a);
+      expect_register(TOP, REG_LINK_ENABLE, 8'h00, 8'hff, "LINK_ENABLE after all resets");
+      wait_port_idle(1000);
+      set_link_enable(4'hf);
+      wait_segment(6);
+    end
+  endtask
+
+  // flushes, disables and resets against the sample port
+  task automatic test_flush();
+    int count_before;
+    board_map(1);
+    lanes_random(5);
+
+    note("flush: all links disabled in mid-stream with smp_ready high");
+    ready_mode = 0;
+    bring_up(4'hf, 32, 16, 0, 1, 30);
+    set_link_enable(4'h0);
+    wait_port_idle();
+
+    note("flush: all links disabled in mid-stream with smp_ready toggling");
+    ready_mode = 1;
+    ready_percent = 60;
+    set_link_enable(4'hf);
+    wait_segment(30);
+    set_link_enable(4'h0);
+    wait_port_idle();
+
+    note("flush: link_rst_n with beat 1 waiting at the port");
+    set_link_enable(4'hf);
+    wait_segment(10);
+    ready_mode = 3;
+    while (ready_mode != 2) @(posedge emu_clk);
+    do @(posedge emu_clk); while (!(smp_valid === 1'b1 && smp_last === 1'b1));
+    count_before = model.sets_checked;
+    pulse_link_reset();
+    repeat (10) @(posedge emu_clk);
+    ready_mode = 0;
+    repeat (4) @(posedge emu_clk);
+    if (model.sets_checked != count_before + 1 && model.sets_checked != count_before + 2)
+      fail($sformatf("%0d sets finished after link_rst_n, expected the waiting set",
+                     model.sets_checked - count_before));
+    wait_segment(10);
+
+    note("flush: restart with emu_clk stopped after beat 0");
+    ready_mode = 1;
+    wait_first_beat();
+    emu_run = 0;
+    set_link_enable(4'h7);
+    set_link_enable(4'hf);
+    model.late_start = 1;
+    #(4000.0);
+    emu_run = 1;
+    wait_segment(10);
+
+    note("flush: link_rst_n with emu_clk stopped after beat 0");
+    wait_first_beat();
+    emu_run = 0;
+    pulse_link_reset();
+    model.late_start = 1;
+    #(4000.0);
+    emu_run = 1;
+    wait_segment(10);
+
+    note("flush: fifty sets buffered for link 0, then link 0 disabled");
+    ready_mode = 2;
+    set_link_enable(4'h0);
+    wait_port_idle(500);
+    set_link_enable(4'h1);
+    wait_release();
+    #(60 * 8 * link_period);
+    set_link_enable(4'h0);
+    #(2000.0);
+    count_before = model.link_sets[0];
+    ready_mode = 0;
+    wait_port_idle();
+    if (model.link_sets[0] - count_before < 50)
+      fail($sformatf("%0d sets with link 0 samples after the disable, expected at least 50",
+                     model.link_sets[0] - count_before));
+    else
+      note($sformatf("flush: %0d buffered sets kept link 0 samples", model.link_sets[0] - count_before));
+  endtask
+
+  // loss of sync, link disable and enable, sticky status
+  task automatic test_relink();
+    logic [7:0] value;
+    board_map(1);
+    lanes_random(5);
+    ready_mode = 0;
+    bring_up(4'hf, 32, 16, 0, 1, 20);
+
+    note("relink: code-group sync lost on link 2");
+    model.corrupt = 4'b0100;
+    tx_code_errors[9] = 6;
+    model.restart(link_enable, frames, decimation, $realtime + 400.0);
+    wait_segment(20);
+    check_top_state(4'hf, STATUS_RELEASED, STATUS_RELEASED | STATUS_ALIGN_ERROR);
+
+    note("relink: link 3 disabled, then enabled");
+    set_link_enable(4'h7);
+    wait_sets(30);
+    if (model.seg_zeroed != 4'b1000) fail("link 3 samples did not turn to zero after its disable");
+    expect_register(TOP, REG_SYNC_STATE, 8'h07, 8'hff, "SYNC_STATE with link 3 disabled");
+    set_link_enable(4'hf);
+    wait_segment(20);
+    check_top_state(4'hf, STATUS_RELEASED, STATUS_RELEASED | STATUS_ALIGN_ERROR);
+    for (int k = 0; k < 4; k++) check_partition(k, 1);
+
+    note("relink: control character in user data on lane 1 of link 0");
+    model.corrupt = 4'b0001;
+    tx_char_error[1] = 1;
+    wait_sets(10);
+    expect_register(1, PART_CHAR_ERROR, 8'h02, 8'hff, "CHAR_ERROR after a control character");
+    set_link_enable(4'he);
+    set_link_enable(4'hf);
+    wait_segment(10);
+    expect_register(1, PART_CHAR_ERROR, 8'h00, 8'hff, "CHAR_ERROR after a restart");
+
+    note("relink: FCHK error on lane 2 of link 1");
+    tx_fchk_error[6] = 1;
+    model.ignore = 1;
+    set_link_enable(4'hd);
+    set_link_enable(4'hf);
+    #(6000.0);
+    expect_register(2, PART_ILAS_ERROR, 8'h04, 8'hff, "ILAS_ERROR after a bad FCHK");
+    tx_fchk_error[6] = 0;
+    model.ignore = 0;
+    model.skip_until_release = 1;
+    set_link_enable(4'hd);
+    set_link_enable(4'hf);
+    wait_segment(10);
+    expect_register(2, PART_ILAS_ERROR, 8'h00, 8'hff, "ILAS_ERROR after a restart");
+  endtask
+
+  // requests that meet
+  task automatic test_collide();
+    int count_before;
+    int gaps_before;
+    board_map(1);
+    lanes_random(4);
+    ready_mode = 0;
+    bring_up(4'hf, 32, 16, 0, 1, 10);
+
+    note("collide: DECIM_LOW written while the links run");
+    ring_write(TOP, REG_DECIM_LOW, 8'h20);
+    reg_decim_low = 8'h20;
+    expect_register(TOP, REG_DECIM_LOW, 8'h20, 8'hff, "DECIM_LOW read back at once");
+    wait_sets(40);
+    set_link_enable(4'h7);
+    set_link_enable(4'hf);
+    wait_segment(10);
+    if (model.seg_decimation != 32) fail("decimation did not change at the copy");
+
+    note("collide: LINK_ENABLE bit set during ILAS");
+    reg_release_delay = 2;
+    write_configuration(1);
+    set_link_enable(4'h0);
+    wait_port_idle(500);
+    set_link_enable(4'h3);
+    do @(negedge link_clk); while (sync_n[0] !== 1'b1);
+    set_link_enable(4'hf);
+    wait_segment(10);
+    if (model.seg_enabled != 4'hf) fail("the segment after the second enable lacks links");
+
+    note("collide: restart while sets wait in the crossing buffers");
+    ready_mode = 2;
+    #(40 * 8 * link_period);
+    set_link_enable(4'h7);
+    set_link_enable(4'hf);
+    #(1000.0);
+    ready_mode = 0;
+    wait_segment(10);
+
+    note("collide: emu_clk stopped past a full buffer");
+    gaps_before = model.gaps;
+    model.gap_allowed = 1;
+    wait_set_end();
+    emu_run = 0;
+    #(200 * 8 * link_period);
+    emu_run = 1;
+    wait_sets(150);
+    model.gap_allowed = 0;
+    if (model.gaps != gaps_before + 1)
+      fail($sformatf("%0d gaps after the stop, expected one", model.gaps - gaps_before));
+    expect_status_bit(STATUS_OVERFLOW, 1, "OVERFLOW after an emulator stop");
+    set_link_enable(4'h7);
+    set_link_enable(4'hf);
+    wait_segment(10);
+    expect_status_bit(STATUS_OVERFLOW, 0, "OVERFLOW after a restart");
+  endtask
+
+  // register ring
+  task automatic test_ring();
+    ring_request_t requests [$];
+    logic [7:0] data [$];
+    logic [7:0] status [$];
+    logic [7:0] want [$];
+    logic [7:0] value;
+    logic [7:0] raw [$];
+    int length;
+    sysref_on = 0;
+    #(200.0);
+
+    note("ring: reset values");
+    requests.delete();
+    want.delete();
+    for (int a = 0; a <= 8'h24; a++) begin
+      if (!register_mapped(TOP, 8'(a))) continue;
+      requests.push_back('{0, TOP, 8'(a), 8'h00});
+      if (a == 0) want.push_back(8'h4a);
+      else if (a == 2) want.push_back(8'h20);
+      else if (a == 3) want.push_back(8'h10);
+      else if (a >= 8'h10 && a < 8'h20) want.push_back(8'(a - 8'h10));
+      else want.push_back(8'h00);
+    end
+    for (int k = 1; k <= 4; k++)
+      for (int a = 0; a < 8'h20; a++) begin
+        if (!register_mapped(k, 8'(a))) continue;
+        requests.push_back('{0, k, 8'(a), 8'h00});
+        want.push_back(a == 0 ? 8'h4c : 8'h00);
+      end
+    ring_batch(requests, data, status);
+    foreach (requests[i]) begin
+      if (status[i] !== 8'h01 || data[i] !== want[i])
+        fail($sformatf("reset value of hop %0d register %h: %h status %h, expected %h",
+                       requests[i].hop, requests[i].address, data[i], status[i], want[i]));
+    end
+
+    note("ring: read-write registers and their widths");
+    requests.delete();
+    want.delete();
+    requests.push_back('{1, TOP, REG_LINK_ENABLE, 8'hf0});
+    want.push_back(8'h00);
+    requests.push_back('{1, TOP, REG_MF_FRAMES, 8'hd7});
+    want.push_back(8'h17);
+    requests.push_back('{1, TOP, REG_DECIM_LOW, 8'ha5});
+    want.push_back(8'ha5);
+    requests.push_back('{1, TOP, REG_DECIM_HIGH, 8'h93});
+    want.push_back(8'h03);
+    requests.push_back('{1, TOP, REG_RELEASE_DELAY, 8'h6c});
+    want.push_back(8'h0c);
+    requests.push_back('{1, TOP, REG_SYSREF_MODE, 8'hfe});
+    want.push_back(8'h02);
+    for (int j = 0; j < 16; j++) begin
+      requests.push_back('{1, TOP, REG_LANE_SELECT + 8'(j), 8'(8'h50 + 15 - j)});
+      want.push_back(8'(15 - j));
+    end
+    ring_batch(requests, data, status);
+    foreach (requests[i])
+      if (status[i] !== 8'h01) fail($sformatf("write of %h returned status %h",
+                                              requests[i].address, status[i]));
+    foreach (requests[i]) begin
+      ring_read(TOP, requests[i].address, value);
+      if (value !== want[i])
+        fail($sformatf("register %h reads %h after a write of %h, expected %h",
+                       requests[i].address, value, requests[i].data, want[i]));
+    end
+
+    note("ring: read-only and unmapped addresses");
+    requests.delete();
+    requests.push_back('{1, TOP, REG_ID, 8'h00});
+    requests.push_back('{1, TOP, REG_STATUS, 8'hff});
+    requests.push_back('{1, TOP, REG_BIST_STATE, 8'hff});
+    requests.push_back('{1, TOP, REG_FILL_SPAN, 8'hff});
+    requests.push_back('{0, TOP, 8'h07, 8'h00});
+    requests.push_back('{0, TOP, 8'h0f, 8'h00});
+    requests.push_back('{0, TOP, 8'h25, 8'h00});
+    requests.push_back('{1, TOP, 8'h30, 8'h12});
+    requests.push_back('{0, TOP, 8'hff, 8'h00});
+    for (int k = 1; k <= 4; k++) begin
+      requests.push_back('{1, k, PART_ID, 8'h00});
+      requests.push_back('{1, k, PART_LANE_STATE, 8'hff});
+      requests.push_back('{1, k, 8'h13, 8'h77});
+      requests.push_back('{0, k, 8'h08, 8'h00});
+      requests.push_back('{0, k, 8'h20, 8'h00});
+      requests.push_back('{1, k, 8'hff, 8'h34});
+    end
+    ring_batch(requests, data, status);
+    foreach (requests[i]) begin
+      if (status[i] !== expected_status(requests[i]))
+        fail($sformatf("hop %0d %s of %h: status %h, expected %h", requests[i].hop,
+                       requests[i].write ? "write" : "read", requests[i].address, status[i],
+                       expected_status(requests[i])));
+      if (!requests[i].write && data[i] !== 8'h00)
+        fail($sformatf("unmapped hop %0d address %h reads %h", requests[i].hop,
+                       requests[i].address, data[i]));
+    end
+    expect_register(TOP, REG_ID, 8'h4a, 8'hff, "ID after a write");
+    for (int k = 1; k <= 4; k++) expect_register(k, PART_ID, 8'h4c, 8'hff, "partition ID after a write");
+
+    note("ring: hop counts 5 to 7");
+    requests.delete();
+    for (int hop = 5; hop <= 7; hop++) begin
+      requests.push_back('{0, hop, REG_ID, 8'h5a});
+      requests.push_back('{1, hop, REG_LINK_ENABLE, 8'h0f});
+      requests.push_back('{1, hop, REG_MF_FRAMES, 8'h0a});
+    end
+    ring_batch(requests, data, status);
+    foreach (requests[i])
+      if (status[i] !== 8'h00 || data[i] !== requests[i].data)
+        fail($sformatf("hop %0d packet returned data %h status %h", requests[i].hop, data[i],
+                       status[i]));
+    expect_register(TOP, REG_LINK_ENABLE, 8'h00, 8'hff, "LINK_ENABLE after hop 5 to 7 writes");
+    expect_register(TOP, REG_MF_FRAMES, 8'h17, 8'hff, "MF_FRAMES after hop 5 to 7 writes");
+
+    note("ring: back-to-back packets in order");
+    requests.delete();
+    want.delete();
+    requests.push_back('{1, TOP, REG_MF_FRAMES, 8'h1a});
+    want.push_back(8'h1a);
+    requests.push_back('{0, TOP, REG_MF_FRAMES, 8'h00});
+    want.push_back(8'h1a);
+    requests.push_back('{0, TOP, REG_DECIM_LOW, 8'h00});
+    want.push_back(8'ha5);
+    requests.push_back('{1, TOP, REG_DECIM_LOW, 8'h3c});
+    want.push_back(8'h3c);
+    requests.push_back('{0, TOP, REG_DECIM_LOW, 8'h00});
+    want.push_back(8'h3c);
+    for (int k = 1; k <= 4; k++) begin
+      requests.push_back('{0, k, PART_ID, 8'h00});
+      want.push_back(8'h4c);
+    end
+    requests.push_back('{1, TOP, REG_RELEASE_DELAY, 8'h05});
+    want.push_back(8'h05);
+    requests.push_back('{1, TOP, REG_RELEASE_DELAY, 8'h09});
+    want.push_back(8'h09);
+    requests.push_back('{0, TOP, REG_RELEASE_DELAY, 8'h00});
+    want.push_back(8'h09);
+    ring_batch(requests, data, status);
+    foreach (requests[i])
+      if (status[i] !== 8'h01 || data[i] !== want[i])
+        fail($sformatf("back-to-back packet %0d (hop %0d %s %h): data %h status %h, expected %h",
+                       i, requests[i].hop, requests[i].write ? "write" : "read",
+                       requests[i].address, data[i], status[i], want[i]));
+
+    note("ring: partial packets");
+    for (length = 1; length <= 3; length++) begin
+      raw.delete();
+      raw.push_back(header(1, 0));
+      raw.push_back(REG_MF_FRAMES);
+      raw.push_back(8'h2c);
+      ring_received.delete();
+      for (int i = 0; i < length; i++) ring_queue.push_back({1'b1, raw[i]});
+      ring_queue.push_back({1'b0, 8'h00});
+      repeat (16) @(posedge ring_clk);
+      if (ring_received.size() != 1 || ring_received[0].bytes.size() != length)
+        fail($sformatf("partial packet of %0d bytes did not come back as sent", length));
+      else begin
+        if (ring_received[0].bytes[0] !== raw[0] && ring_received[0].bytes[0] !== header(1, 3))
+          fail($sformatf("partial packet header came back as %h", ring_received[0].bytes[0]));
+        if (length > 1 && ring_received[0].bytes[1] !== raw[1])
+          fail("partial packet address changed");
+        if (length > 2 && ring_received[0].bytes[2] !== raw[2])
+          fail("partial write packet data changed");
+      end
+      expect_register(TOP, REG_MF_FRAMES, 8'h1a, 8'hff,
+                      $sformatf("MF_FRAMES after a partial packet of %0d bytes", length));
+    end
+
+    note("ring: SYSREF seen and SYSREF phase error");
+    ring_write(TOP, REG_SYSREF_MODE, 8'h00);
+    sysref_on = 1;
+    #(3000.0);
+    expect_status_bit(STATUS_SYSREF_SEEN, 1, "SYSREF seen");
+    expect_status_bit(STATUS_PHASE_ERROR, 0, "SYSREF phase with a steady SYSREF");
+    sysref_shift = 3;
+    #(3000.0);
+    expect_status_bit(STATUS_PHASE_ERROR, 1, "SYSREF phase error after a phase step");
+    board_map(0);
+    lanes_plain();
+    bring_up(4'h1, 32, 16, 0, 0, 10);
+    expect_status_bit(STATUS_PHASE_ERROR, 0, "SYSREF phase error after a restart");
+  endtask
+
+  // memory BIST
+  function automatic int find_text(string text, string pattern);
+    for (int i = 0; i + pattern.len() <= text.len(); i++)
+      if (text.substr(i, i + pattern.len() - 1) == pattern) return i;
+    return -1;
+  endfunction
+
+  function automatic int last_number(string text);
+    int value;
+    int result;
+    bit in_number;
+    result = -1;
+    value = 0;
+    in_number = 0;
+    for (int i = 0; i < text.len(); i++) begin
+      if (text[i] >= "0" && text[i] <= "9") begin
+        value = (in_number ? value * 10 : 0) + (text[i] - "0");
+        in_number = 1;
+      end else if (in_number) begin
+        result = value;
+        in_number = 0;
+      end
+    end
+    if (in_number) result = value;
+    return result;
+  endfunction
+
+  // Find which macro is which from its instance path: partition k from
+  // u_link<k>, else the top, and the lane or link from the last number in the
+  // rest of the path, or from the path order where numbers do not tell.
+  task automatic classify_macros(output int group [$], output int slot [$]);
+    int position;
+    string rest [$];
+    int members [$];
+    int used [4];
+    bit unique_numbers;
+    group.delete();
+    slot.delete();
+    foreach (sram_paths[i]) begin
+      position = find_text(sram_paths[i], "u_link");
+      if (position >= 0) begin
+        group.push_back(sram_paths[i][position + 6] - "0");
+        rest.push_back(sram_paths[i].substr(position + 7, sram_paths[i].len() - 1));
+      end else begin
+        position = find_text(sram_paths[i], "dut.");
+        group.push_back(4);
+        rest.push_back(sram_paths[i].substr(position + 4, sram_paths[i].len() - 1));
+      end
+      slot.push_back(-1);
+    end
+    for (int g = 0; g < 5; g++) begin
+      members.delete();
+      foreach (group[i]) if (group[i] == g) members.push_back(i);
+      if (members.size() != 4) begin
+        fail($sformatf("%0d SRAM macros found in %s, expected 4", members.size(),
+                       g < 4 ? $sformatf("partition %0d", g) : "the top"));
+        continue;
+      end
+      unique_numbers = 1;
+      for (int s = 0; s < 4; s++) used[s] = 0;
+      foreach (members[m]) begin
+        int number;
+        number = last_number(rest[members[m]]);
+        if (number < 0 || number > 3 || used[number]) unique_numbers = 0;
+        else used[number] = 1;
+      end
+      foreach (members[m]) begin
+        if (unique_numbers) begin
+          slot[members[m]] = last_number(rest[members[m]]);
+        end else begin
+          int rank;
+          rank = 0;
+          foreach (members[n]) if (sram_paths[members[n]] < sram_paths[members[m]]) rank++;
+          slot[members[m]] = rank;
+        end
+      end
+    end
+  endtask
+
+  task automatic wait_bist(string what);
+    longint start;
+    logic [7:0] value;
+    start = link_cycle;
+    repeat (200) @(posedge link_clk);
+    if (mbist_done !== 1'b0) fail($sformatf("%s: mbist_done is %b while the BIST runs", what, mbist_done));
+    ring_read(TOP, REG_BIST_STATE, value);
+    if (value[0] !== 1'b0) fail($sformatf("%s: BIST_STATE %h while the BIST runs", what, value));
+    while (mbist_done !== 1'b1 && link_cycle - start < 70000) @(posedge link_clk);
+    if (mbist_done !== 1'b1) fail($sformatf("%s: mbist_done not set after 70000 cycles", what));
+    note($sformatf("%s: BIST done after %0d link cycles, mbist_fail %b", what,
+                   link_cycle - start, mbist_fail));
+    if (link_cycle - start < 67584)
+      fail($sformatf("%s: BIST finished in %0d cycles, below 67584", what, link_cycle - start));
+    repeat (4) @(posedge ring_clk);
+  endtask
+
+  task automatic check_bist_state(bit [3:0] masks [5], string what);
+    logic [7:0] want;
+    bit any;
+    any = 0;
+    for (int g = 0; g < 5; g++) begin
+      want = {masks[g], 2'b00, masks[g] != 0, 1'b1};
+      if (masks[g] != 0) any = 1;
+      expect_register(g == 4 ? TOP : g + 1, g == 4 ? REG_BIST_STATE : PART_BIST_STATE, want,
+                      8'hff, $sformatf("%s BIST_STATE of %s", what,
+                                       g == 4 ? "the top" : $sformatf("partition %0d", g)));
+    end
+    if (mbist_fail !== any) fail($sformatf("%s: mbist_fail %b, expected %b", what, mbist_fail, any));
+  endtask
+
+  task automatic add_fault(int index, fault_kind_t kind, int address, int bit_index, int value,
+                           int aggressor_address, int aggressor_bit, int aggressor_value);
+    sram_fault_t fault;
+    fault.path = sram_paths[index];
+    fault.kind = kind;
+    fault.address = address;
+    fault.bit_index = bit_index;
+    fault.value = value;
+    fault.aggressor_address = aggressor_address;
+    fault.aggressor_bit = aggressor_bit;
+    fault.aggressor_value = aggressor_value;
+    faults.push_back(fault);
+    note($sformatf("fault: %s at address %0d bit %0d in %s", fault_name(kind), address,
+                   bit_index, fault.path));
+  endtask
+
+  task automatic test_mbist();
+    int group [$];
+    int slot [$];
+    int index [5][4];
+    bit [3:0] masks [5];
+    int address;
+    int bit_index;
+
+    classify_macros(group, slot);
+    foreach (group[i]) begin
+      index[group[i]][slot[i]] = i;
+      note($sformatf("macro %0d: %s %0d at %s", i, group[i] < 4 ? "deskew lane" : "crossing link",
+                     slot[i], sram_paths[i]));
+    end
+
+    note("mbist: clean run from the reset state with all links disabled");
+    wait_bist("clean BIST");
+    for (int g = 0; g < 5; g++) masks[g] = 4'h0;
+    check_bist_state(masks, "clean BIST");
+
+    note("mbist: run with one fault in each of thirteen macros");
+    link_rst_n = 1'b0;
+    emu_rst_n = 1'b0;
+    #(100.0);
+    address = $urandom_range(255, 0);
+    bit_index = $urandom_range(31, 0);
+    add_fault(index[0][0], FAULT_STUCK_AT, address, bit_index, 0, 0, 0, 0);
+    add_fault(index[0][2], FAULT_STUCK_AT, $urandom_range(255, 0), $urandom_range(31, 0), 1, 0, 0, 0);
+    add_fault(index[0][3], FAULT_READ_DESTRUCTIVE, $urandom_range(255, 0), $urandom_range(31, 0), 0, 0, 0, 0);
+    add_fault(index[1][0], FAULT_DECEPTIVE_READ, $urandom_range(255, 0), $urandom_range(31, 0), 1, 0, 0, 0);
+    add_fault(index[1][1], FAULT_TRANSITION, $urandom_range(255, 0), $urandom_range(31, 0), 1, 0, 0, 0);
+    add_fault(index[1][3], FAULT_TRANSITION, $urandom_range(255, 0), $urandom_range(31, 0), 0, 0, 0, 0);
+    address = $urandom_range(254, 0);
+    add_fault(index[2][0], FAULT_ADDRESS, address, 0, 0, address + 1, 0, 0);
+    add_fault(index[2][3], FAULT_COUPLING_WORD, $urandom_range(255, 0), 2, 1, 0, 0, 1);
+    bit_index = $urandom_range(27, 0);
+    add_fault(index[3][1], FAULT_COUPLING_WORD, $urandom_range(255, 0), bit_index + 4, 0, 0,
+              bit_index, 1);
+    bit_index = $urandom_range(31, 8);
+    add_fault(index[3][2], FAULT_COUPLING_WORD, $urandom_range(255, 0), bit_index - 8, 1, 0,
+              bit_index, 0);
+    bit_index = $urandom_range(15, 0);
+    add_fault(index[4][0], FAULT_COUPLING_WORD, $urandom_range(255, 0), bit_index + 16, 1, 0,
+              bit_index, 1);
+    address = $urandom_range(127, 0);
+    add_fault(index[4][2], FAULT_COUPLING_CELLS, address + 128, $urandom_range(31, 0), 1,
+              address, $urandom_range(31, 0), 1);
+    add_fault(index[4][3], FAULT_WRITE_DESTRUCTIVE, $urandom_range(255, 0), $urandom_range(31, 0),
+              1, 0, 0, 0);
+    fault_version++;
+    masks[0] = 4'b1101;
+    masks[1] = 4'b1011;
+    masks[2] = 4'b1001;
+    masks[3] = 4'b0110;
+    masks[4] = 4'b1101;
+    #(100.0);
+    link_rst_n = 1'b1;
+    emu_rst_n = 1'b1;
+    wait_bist("faulty BIST");
+    check_bist_state(masks, "faulty BIST");
+
+    note("mbist: functional start-up after the BIST");
+    link_rst_n = 1'b0;
+    emu_rst_n = 1'b0;
+    #(100.0);
+    mbist_mode = 1'b0;
+    faults.delete();
+    fault_version++;
+    #(100.0);
+    link_rst_n = 1'b1;
+    emu_rst_n = 1'b1;
+    #(200.0);
+    if (mbist_done !== 1'b0 || mbist_fail !== 1'b0)
+      fail($sformatf("mbist_done %b and mbist_fail %b in func mode", mbist_done, mbist_fail));
+    board_map(1);
+    lanes_random(5);
+    ready_mode = 0;
+    bring_up(4'hf, 32, 16, 0, 1, 20);
+    check_top_state(4'hf, STATUS_RELEASED, STATUS_RELEASED | STATUS_ALIGN_ERROR);
+  endtask
+
+  // power windows
+  task automatic test_idle();
+    realtime start;
+    bit polling;
+    note("idle: all links disabled, lanes sending K28.5, ring and LMFC running");
+    #(1000.0);
+    start = $realtime;
+    polling = 1;
+    fork
+      while (polling) begin
+        logic [7:0] value;
+        ring_read(TOP, REG_STATUS, value);
+        #(1000.0);
+      end
+      begin
+        #(10_000.0);
+        polling = 0;
+      end
+    join
+    print_window("idle", start, $realtime);
+    if (beats != 0) fail($sformatf("%0d beats delivered with every link disabled", beats));
+    if (sync_n !== 4'h0) fail($sformatf("sync_n %b with every link disabled", sync_n));
+    expect_register(TOP, REG_SYNC_STATE, 8'h00, 8'hff, "SYNC_STATE when idle");
+  endtask
+
+  task automatic test_one_link();
+    real rate;
+    realtime start;
+    board_map(1);
+    lanes_random(6);
+    ready_mode = 0;
+    bring_up(4'h1, 32, 16, 0, 1, 20);
+    start = $realtime;
+    open_window();
+    #(10_000.0);
+    window_open = 0;
+    rate = 0.0;
+    if (window_sets > 1) rate = (window_sets - 1) * 1000.0 / (window_last - window_first);
+    print_window("one_link", start, $realtime);
+    note($sformatf("one_link: %0.3f sets per microsecond", rate));
+    if (rate < 16.6) fail($sformatf("set rate %0.3f MHz with one link", rate));
+    check_top_state(4'h1, STATUS_RELEASED, STATUS_RELEASED | STATUS_ALIGN_ERROR |
+                    STATUS_MARK_ERROR | STATUS_OVERFLOW);
+  endtask
+
+  // watchdog
+  initial begin
+    realtime limit;
+    limit = 3_000_000.0;
+    #(limit);
+    fail($sformatf("watchdog: test %s still running after %0.0f ns", test_name, limit));
+    $display("BENCH FAIL");
+    $finish;
+  end
+
+  // main sequence
+  initial begin
+    model = new();
+    link_cycle = 0;
+    ring_cycle = 0;
+    emu_cycle = 0;
+    link_enable = 4'h0;
+    reg_mf_frames = 8'h20;
+    reg_decim_low = 8'h10;
+    reg_decim_high = 8'h00;
+    reg_release_delay = 0;
+    reg_sysref_mode = 0;
+    frames = 32;
+    decimation = 16;
+    ready_mode = 0;
+    ready_percent = 50;
+    checks_on = 0;
+    check_lmfc_phase = 0;
+    emu_run = 1;
+    sysref = 1'b0;
+    sysref_on = 1;
+    sysref_period = 160;
+    sysref_edge = -1;
+    sysref_shift = 0;
+    sync_seen = 4'h0;
+    sync_pulses = 0;
+    sync_rises = 0;
+    for (int k = 0; k < 4; k++) begin
+      sync_low_from[k] = -1;
+      tx_epoch[k] = 0;
+      tx_in_data[k] = 0;
+    end
+    have_first = 0;
+    hold_pending = 0;
+    beats = 0;
+    window_open = 0;
+    window_sets = 0;
+    last_set_time = 0;
+    smp_ready = 1'b0;
+    ring_din = 8'h00;
+    ring_din_valid = 1'b0;
+    test_mode = 1'b0;
+    scan_en = 1'b0;
+    scan_in = '0;
+    mbist_mode = 1'b0;
+    link_rst_n = 1'b0;
+    emu_rst_n = 1'b0;
+    ring_rst_n = 1'b0;
+    tx_frames = 32;
+    tx_lmfc_phase = 0;
+    lanes_plain();
+    board_map(0);
+    #1;
+    note($sformatf("test %s, seed %0d, link_clk %0.3f ns, emu_clk %0.3f ns, ring_clk %0.3f ns",
+                   test_name, run_seed, link_period, 2 * emu_half, 2 * ring_half));
+    if (test_name == "mbist") mbist_mode = 1'b1;
+    #(200.0);
+    link_rst_n = 1'b1;
+    emu_rst_n = 1'b1;
+    ring_rst_n = 1'b1;
+    repeat (4) @(posedge ring_clk);
+    checks_on = 1;
+    if ($isunknown({sync_n, smp_valid, ring_dout_valid, mbist_done, mbist_fail}))
+      fail("control outputs unknown after reset");
+
+    case (test_name)
+      "workload":  test_workload();
+      "startup":   test_startup();
+      "align":     test_align();
+      "resets":    test_resets();
+      "flush":     test_flush();
+      "relink":    test_relink();
+      "collide":   test_collide();
+      "ring":      test_ring();
+      "mbist":     test_mbist();
+      "idle":      test_idle();
+      "one_link":  test_one_link();
+      default:     fail($sformatf("unknown test %s", test_name));
+    endcase
+
+    #(500.0);
+    note($sformatf("sets seen %0d, checked %0d, ignored %0d, segments %0d, gaps %0d, sync pulses %0d",
+                   model.sets_seen, model.sets_checked, model.sets_ignored, model.segments,
+                   model.gaps, sync_pulses));
+    $display("FIGURE cycles %0d", link_cycle);
+    if (errors == 0) begin
+      $display("BENCH PASS");
+    end else begin
+      $display("BENCH FAIL (%0d errors)", errors);
+      $error("test %s failed", test_name);
+    end
+    $finish;
+  end
+
+endmodule

@@ -1,0 +1,179 @@
+// Transmitter model
+`timescale 1ns/1ps
+
+module jrx_tx_model (
+  input  logic         link_clk,
+  input  logic [3:0]   sync_n,
+  output logic [639:0] lane_data
+);
+
+  import jrx_tb_pkg::*;
+
+  typedef enum int {TX_ALIGN, TX_WAIT, TX_ILAS, TX_DATA} tx_state_t;
+
+  localparam int HISTORY = 64;
+
+  tx_state_t   state [4];
+  int          state_cycles [4];
+  int          late_left [4];
+  int          ilas_word [4];
+  longint      data_word [4];
+  longint      cycle;
+  bit          rd_positive [16];
+  logic [14:0] scrambler [16];
+  logic [39:0] history [16][HISTORY];
+
+  initial begin
+    cycle = 0;
+    lane_data = '0;
+    for (int k = 0; k < 4; k++) begin
+      state[k] = TX_ALIGN;
+      state_cycles[k] = 0;
+      late_left[k] = 0;
+      ilas_word[k] = 0;
+      data_word[k] = 0;
+    end
+    for (int j = 0; j < 16; j++) begin
+      rd_positive[j] = ($urandom_range(1, 0) == 1);
+      scrambler[j] = '0;
+      for (int i = 0; i < HISTORY; i++) history[j][i] = '0;
+    end
+  end
+
+  function automatic int slot(longint position);
+    return int'(((position % HISTORY) + HISTORY) % HISTORY);
+  endfunction
+
+  always @(posedge link_clk) begin
+    logic [7:0]   octet [4];
+    bit           control [4];
+    logic [39:0]  word;
+    logic [79:0]  pair;
+    logic [639:0] lanes;
+    logic [15:0]  sample [2];
+    logic [7:0]   scrambled;
+    int           mf_cycles;
+    int           position;
+    int           mf;
+    int           j;
+    bit           mf_last;
+
+    mf_cycles = tx_frames / 2;
+    cycle++;
+
+    for (int k = 0; k < 4; k++) begin
+
+      // follow SYNC~ and the multiframe clock
+      if (!sync_n[k]) begin
+        if (state[k] != TX_ALIGN) begin
+          state[k] = TX_ALIGN;
+          state_cycles[k] = 0;
+          tx_in_data[k] = 0;
+        end
+      end else if (state[k] == TX_ALIGN) begin
+        state[k] = TX_WAIT;
+        late_left[k] = tx_ilas_late[k];
+      end
+      if (state[k] == TX_WAIT && ((cycle + tx_lmfc_phase) % mf_cycles) == 0) begin
+        if (late_left[k] == 0) begin
+          state[k] = TX_ILAS;
+          ilas_word[k] = 0;
+        end else begin
+          late_left[k]--;
+        end
+      end
+      if (state[k] == TX_ILAS && ilas_word[k] == 4 * mf_cycles) begin
+        state[k] = TX_DATA;
+        data_word[k] = 0;
+        tx_epoch[k]++;
+        tx_in_data[k] = 1;
+        for (int l = 0; l < 4; l++) scrambler[4 * k + l] = '0;
+      end
+
+      for (int l = 0; l < 4; l++) begin
+        j = 4 * k + l;
+
+        // choose the four octets of this word
+        case (state[k])
+          TX_ALIGN, TX_WAIT: begin
+            for (int o = 0; o < 4; o++) begin
+              if (state[k] == TX_ALIGN && state_cycles[k] < tx_cgs_delay[k]) begin
+                octet[o] = 8'hb5;
+                control[o] = 0;
+              end else begin
+                octet[o] = 8'hbc;
+                control[o] = 1;
+              end
+            end
+          end
+          TX_ILAS: begin
+            mf = ilas_word[k] / mf_cycles;
+            for (int o = 0; o < 4; o++) begin
+              position = (ilas_word[k] % mf_cycles) * 4 + o;
+              control[o] = 0;
+              octet[o] = position[7:0];
+              if (position == 0) begin
+                octet[o] = 8'h1c;
+                control[o] = 1;
+              end else if (position == 2 * tx_frames - 1) begin
+                octet[o] = 8'h7c;
+                control[o] = 1;
+              end else if (mf == 1 && position == 1) begin
+                octet[o] = 8'h9c;
+                control[o] = 1;
+              end else if (mf == 1 && position >= 2 && position < 16) begin
+                octet[o] = ilas_config_octet(k, l, tx_frames, position - 2);
+                if (position == 15 && tx_fchk_error[j]) octet[o] = octet[o] + 8'h01;
+              end
+            end
+          end
+          default: begin
+            sample[0] = sample_value(tx_epoch[k], j, 2 * data_word[k]);
+            sample[1] = sample_value(tx_epoch[k], j, 2 * data_word[k] + 1);
+            mf_last = ((data_word[k] % mf_cycles) == mf_cycles - 1);
+            for (int o = 0; o < 4; o++) begin
+              scrambled = scramble(o[0] ? sample[o / 2][7:0] : sample[o / 2][15:8],
+                                   scrambler[j]);
+              octet[o] = scrambled;
+              control[o] = 0;
+              if (o == 3 && mf_last && scrambled == 8'h7c) begin
+                control[o] = 1;
+              end else if (o[0] && scrambled == 8'hfc) begin
+                control[o] = 1;
+              end
+            end
+            if (tx_char_error[j]) begin
+              octet[0] = 8'h9c;
+              control[0] = 1;
+              tx_char_error[j] = 0;
+            end
+          end
+        endcase
+
+        // encode, or send invalid code groups on request
+        for (int o = 0; o < 4; o++)
+          word[10 * o +: 10] = encode_8b10b(octet[o], control[o], rd_positive[j]);
+        if (tx_code_errors[j] > 0) begin
+          word = '0;
+          tx_code_errors[j]--;
+        end
+        history[j][slot(cycle)] = word;
+      end
+
+      if (state[k] == TX_ALIGN) state_cycles[k]++;
+      if (state[k] == TX_ILAS) ilas_word[k]++;
+      if (state[k] == TX_DATA) data_word[k]++;
+    end
+
+    // apply lane skew and the board's lane order
+    lanes = '0;
+    for (int lane = 0; lane < 16; lane++) begin
+      pair = {history[lane][slot(cycle - tx_word_skew[lane])],
+              history[lane][slot(cycle - tx_word_skew[lane] - 1)]};
+      pair = pair >> (40 - tx_bit_offset[lane]);
+      lanes[40 * lane_map[lane] +: 40] = pair[39:0];
+    end
+    lane_data <= lanes;
+  end
+
+endmodule
