@@ -35,10 +35,10 @@ module jrx_buffer_writer (
   output logic         mark_error
 );
 
-  // The reader must see a link's disable flag before any set written after
-  // the disable. Holding the published pointer for this many link cycles
-  // gives the flag more than one emulator cycle of lead through equal
-  // synchronizers.
+  // The published pointer waits this many link cycles after a link leaves
+  // or joins the writes, so the link's flag leads the pointer of the next
+  // set by more than three emulator cycles. The reader then holds the drain
+  // pointer before it can read that set, whatever the synchronizers resolve.
   localparam int HOLDOFF_CYCLES = 10;
 
   logic [63:0] bus_data [4];

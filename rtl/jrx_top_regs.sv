@@ -190,9 +190,11 @@ module jrx_top_regs #(
   end
 
   // copy the configuration into the link domain
-  // The ring registers are taken without synchronizers. config_load follows
-  // a synchronized LINK_ENABLE bit by two link cycles, and ring writes are at
-  // least four ring cycles apart, so the sources are stable at the copy.
+  // The ring registers are taken without synchronizers. config_load comes
+  // within three link cycles of the ring edge that sets a LINK_ENABLE bit,
+  // and ring writes are at least four ring cycles apart, so the sources are
+  // stable at the copy. The copy at the end of link_rst_n has no such
+  // spacing, so a ring write in that cycle can be taken half changed.
   logic [4:0]  copy_half_frames;
   logic [11:0] copy_decimation;
   logic [3:0]  copy_delay;
