@@ -136,14 +136,11 @@ set_max_delay 7.0 -ignore_clock_latency -from $static_ports
 # Hold does not apply to a pin that changes only with the clocks stopped or under reset.
 set_false_path -hold -from $static_ports
 
-# link_clk and ring_clk crossings
-# The clocks are asynchronous. Every crossing ends on a synchronizer or on a bus that is read only
-# after a synchronized handshake, so only the delay counts. It is bounded to one link_clk period,
-# so that the bits of a bus arrive within one cycle of each other.
+# link_clk to ring_clk crossings
+# The clocks are asynchronous. The link state reaches the partition's registers through
+# synchronizers or as values held while a synchronized flag is read, so only the delay counts. It
+# is bounded to one link_clk period, so that the bits of a bus arrive within one cycle of each
+# other. Nothing crosses from ring_clk to link_clk in the partition.
 set_max_delay $link_period -ignore_clock_latency -from [get_clocks link_clk] -to [get_clocks ring_clk]
 # Hold does not apply between asynchronous clocks.
 set_false_path -hold -from [get_clocks link_clk] -to [get_clocks ring_clk]
-# The same bound holds towards link_clk.
-set_max_delay $link_period -ignore_clock_latency -from [get_clocks ring_clk] -to [get_clocks link_clk]
-# Hold does not apply between asynchronous clocks.
-set_false_path -hold -from [get_clocks ring_clk] -to [get_clocks link_clk]
