@@ -422,8 +422,9 @@ it is 0 after edge t + 3 and counts 0 to K/2 - 1 from there; an edge that
 finds the counter out of that phase sets SYSREF_PHASE_ERROR. In one-shot
 mode only the first edge after each copy of the configuration acts. The
 LMFC edge is the cycle in which the counter is 0. The top's `sync_n`
-register and release register change only at the end of a cycle in
-which the counter is 0.
+registers rise, and its release registers pulse, only at the end of a
+cycle in which the counter is 0. A restart or a disable asserts `sync_n`
+at once, whatever the LMFC phase.
 
 Partition registers (hop 1 to 4)
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
