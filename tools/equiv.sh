@@ -20,7 +20,7 @@ libs=()
 for lib in $SLOW_LIBS; do
   libs+=(--lib "$lib")
 done
-$SYNTH ref --top "$top" "${libs[@]}" --remove-port scan_out --findings "$work/in/findings.txt" \
+$SYNTH ref --threads "${THREADS:-4}" --top "$top" "${libs[@]}" --remove-port scan_out --findings "$work/in/findings.txt" \
   -o "$work/in/ref.v" $rtl
 
 # The reference reads an x where an index passes the end of a word (findings x), so the job
