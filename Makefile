@@ -113,7 +113,7 @@ ci-link: reports-link check-link equiv-link
 
 # early sign-off of the placed partition
 early-link: $(LINK_PLACED).odb
-	signoff run signoff/jrx_link.toml --early $(LINK_PLACED).def
+	signoff run -j $(THREADS) signoff/jrx_link.toml --early $(LINK_PLACED).def
 
 # small picture of the placed partition
 picture-link: $(LINK_PLACED).odb
