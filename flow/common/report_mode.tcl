@@ -48,15 +48,15 @@ set setup_tns [total_negative_slack -max]
 set hold_wns [worst_slack -min]
 puts [format "report: mode %s setup WNS %.3f ns TNS %.3f ns, hold WNS %.3f ns" $mode $setup_wns $setup_tns $hold_wns]
 
-# untimed endpoints
-with_output_to_variable setup_text {check_setup -verbose -unconstrained_endpoints}
-set unconstrained [regexp -all -line {^\s+\S+} $setup_text]
-if {[regexp {(\d+) unconstrained endpoints?} $setup_text -> count]} {
-  set unconstrained $count
-} elseif {[string trim $setup_text] ne ""} {
-  error "report: check_setup printed what this script does not read:\n$setup_text"
-} else {
-  set unconstrained 0
+# untimed endpoints and ports
+with_output_to_variable setup_text {check_setup -verbose -unconstrained_endpoints -no_input_delay -no_output_delay}
+set untimed 0
+foreach line [split $setup_text "\n"] {
+  if {[regexp {^Warning: There (?:is|are) (\d+) } $line -> count]} {
+    incr untimed $count
+  } elseif {[string trim $line] ne "" && ![string match "  *" $line]} {
+    error "report: check_setup printed a line that this script does not read: $line"
+  }
 }
 
 set report [open $::env(FLOW_REPORT) w]
@@ -64,7 +64,7 @@ puts $report "mode $mode"
 puts $report [format "setup_wns_ns %.3f" $setup_wns]
 puts $report [format "setup_tns_ns %.3f" $setup_tns]
 puts $report [format "hold_wns_ns %.3f" $hold_wns]
-puts $report "unconstrained_endpoints $unconstrained"
+puts $report "untimed_endpoints_and_ports $untimed"
 puts $report "unmatched_patterns [llength $unmatched]"
 foreach item $unmatched {
   puts $report "unmatched $item"
@@ -82,6 +82,6 @@ puts $report $paths
 close $report
 
 # fail on gaps in the constraints
-if {$unconstrained || [llength $unmatched]} {
-  error "report: mode $mode has $unconstrained unconstrained endpoints and [llength $unmatched] patterns that match nothing ($unmatched)"
+if {$untimed || [llength $unmatched]} {
+  error "report: mode $mode has $untimed untimed endpoints or ports and [llength $unmatched] patterns that match nothing ($unmatched)"
 }
