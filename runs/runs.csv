@@ -2,3 +2,4 @@ run,date,level,stage reached,WNS ns,TNS ns,hold WNS ns,overflow,DRC count,area u
 001,2026-12-23,jrx_link,detailed placement,1.265,0.000,-0.573,not routed,not routed,498149,none,private stub of the partition: grid and input constraints decided
 002,2026-12-23,jrx_link,detailed placement,0.084,0.000,-0.606,not routed,not routed,666788,9c32083,first placement of the partition RTL: func 0.084 mbist 0.084 shift 0.971; hold on SRAM inputs before the tree
 003,2026-12-23,jrx_link,detailed placement,0.084,0.000,-0.606,not routed,not routed,666788,5bd367e,early sign-off: unused ring_clk to link_clk bound removed; lock constrained exceptions sdc pass
+004,2026-12-23,jrx_link,detailed placement,0.084,0.000,-0.606,not routed,not routed,666788,246a98e,bad inputs: misspelt port and moved unfixed SRAM fail the checks; report counts ports without delay
