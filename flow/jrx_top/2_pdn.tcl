@@ -1,0 +1,82 @@
+# Top level power grid
+
+source flow/jrx_top/setup.tcl
+
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+set core [$block getCoreArea]
+
+# connect cell, SRAM and partition supplies
+add_global_connection -net VDD -pin_pattern {^VDD$} -power
+add_global_connection -net VSS -pin_pattern {^VSS$} -ground
+add_global_connection -net VDD -inst_pattern .* -pin_pattern {^VDD!$}
+add_global_connection -net VDD -inst_pattern .* -pin_pattern {^VDDARRAY!$}
+add_global_connection -net VSS -inst_pattern .* -pin_pattern {^VSS!$}
+global_connect
+set_voltage_domain -name CORE -power VDD -ground VSS
+
+# Rails on Metal1, wide TopMetal1 straps outside the partitions and TopMetal2 straps across the
+# whole die. Most TopMetal1 straps join only TopMetal2: only those with a Metal4 strap under them
+# reach the rails, so that the via stacks leave the crossbar's Metal2 and Metal4 tracks free.
+set tm1_spacing [expr {$grid(tm1_pitch) / 2 - $grid(tm1_width)}]
+set tm2_spacing [expr {$grid(tm2_pitch) / 2 - $grid(tm2_width)}]
+set stack_pitch [expr {$grid(stack_every) * $grid(tm1_pitch)}]
+set metal4_offset [expr {($grid(tm1_width) - $grid(metal4_width)) / 2}]
+set metal4_spacing [expr {$grid(tm1_pitch) / 2 - $grid(metal4_width)}]
+define_pdn_grid -name core -voltage_domains CORE
+add_pdn_stripe -grid core -layer Metal1 -width $grid(rail_width) -followpins
+add_pdn_stripe -grid core -layer Metal4 -width $grid(metal4_width) -spacing $metal4_spacing \
+  -pitch $stack_pitch -offset $metal4_offset
+add_pdn_stripe -grid core -layer TopMetal1 -width $grid(tm1_width) -spacing $tm1_spacing \
+  -pitch $grid(tm1_pitch) -offset 0
+add_pdn_stripe -grid core -layer TopMetal2 -width $grid(tm2_width) -spacing $tm2_spacing \
+  -pitch $grid(tm2_pitch) -offset 0
+add_pdn_connect -grid core -layers {Metal1 Metal4}
+add_pdn_connect -grid core -layers {Metal4 TopMetal1}
+add_pdn_connect -grid core -layers {TopMetal1 TopMetal2}
+
+# Join the partitions' TopMetal1 supply pins from the TopMetal2 straps above them.
+define_pdn_grid -name partitions -macro -cells $floorplan(partition) -voltage_domains CORE -halo {0 0}
+add_pdn_connect -grid partitions -layers {TopMetal1 TopMetal2}
+
+# Cross the upright Metal4 supply pins of every SRAM with Metal5 straps up to TopMetal1.
+define_pdn_grid -name sram -macro -cells $macros(sram) -voltage_domains CORE -halo {0 0}
+add_pdn_stripe -grid sram -layer Metal5 -width $grid(sram_width) -pitch $grid(sram_pitch) -offset $grid(sram_offset)
+add_pdn_connect -grid sram -layers {Metal4 Metal5}
+add_pdn_connect -grid sram -layers {Metal5 TopMetal1}
+
+pdngen
+
+# check every supply
+foreach net_name {VDD VSS} {
+  check_power_grid -net $net_name -floorplanning -dont_require_terminals
+}
+
+# Choose the chip taps of each rail on its outermost TopMetal2 straps, three on the north edge
+# and three on the south edge, spread over the width.
+set tm2 [[ord::get_db_tech] findLayer TopMetal2]
+set tap_file [open $::env(FLOW_OUTPUT).taps w]
+foreach net_name {VDD VSS} {
+  set straps {}
+  foreach wire [[$block findNet $net_name] getSWires] {
+    foreach box [$wire getWires] {
+      if {[$box getTechLayer] eq $tm2 && ![$box isVia] && [$box getDX] > [$core dx] / 2} {
+        lappend straps [list [$box yMin] [$box yMax] [$box xMin] [$box xMax]]
+      }
+    }
+  }
+  set straps [lsort -integer -index 0 $straps]
+  foreach strap [list [lindex $straps end] [lindex $straps 0]] edge {north south} {
+    lassign $strap ly uy lx ux
+    for {set tap 1} {$tap <= $grid(taps_per_edge)} {incr tap} {
+      set x [expr {$lx + ($ux - $lx) * (2 * $tap - 1) / (2 * $grid(taps_per_edge))}]
+      set y [expr {($ly + $uy) / 2}]
+      set line [format "%s TopMetal2 %.2f %.2f %s" $net_name [expr {double($x) / $dbu}] [expr {double($y) / $dbu}] $edge]
+      puts "grid: tap $line"
+      puts $tap_file $line
+    }
+  }
+}
+close $tap_file
+
+save_stage

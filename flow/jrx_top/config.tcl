@@ -1,0 +1,128 @@
+# Top level settings
+
+# floorplan
+# The partitions stack from south to north at their own size, between the west column and the
+# east column. The die is 1.7 times taller than wide, and the north strip takes what the stack
+# leaves.
+set floorplan(site) CoreSite
+set floorplan(partition) jrx_link
+set floorplan(aspect) 1.7
+set floorplan(margin_x) 4.80
+set floorplan(margin_y) 3.78
+set floorplan(channel) 40.0
+set floorplan(south_height) 80.0
+set floorplan(east_width) 150.0
+set floorplan(least_band) 60.0
+# The crossbar's vertical bus sets the west column: every lane bit crosses every channel at a
+# reach of 16, on Metal2 and Metal4 at 0.48 um, with half the tracks left for the mux trees and
+# the grid's via stacks, plus a margin for the lane pins and the halo.
+set floorplan(crossbar_bits) 640
+set floorplan(bus_layers) 2
+set floorplan(bus_pitch) 0.48
+set floorplan(bus_share) 0.5
+set floorplan(column_margin) 40.0
+set floorplan(column_step) 10.0
+
+# macros
+set macros(sram) RM_IHPSG13_2P_256x32_c2_bm_bist
+set macros(partitions) {u_link0 u_link1 u_link2 u_link3}
+# south row east to west, then north row east to west
+set macros(buffers) {g_buffer[0].u_buffer.u_macro g_buffer[1].u_buffer.u_macro g_buffer[2].u_buffer.u_macro g_buffer[3].u_buffer.u_macro}
+set macros(sram_gap) 20.0
+set macros(east_gap) 20.0
+set macros(halo) 10.0
+set macros(north_orientation) R0
+set macros(south_orientation) MX
+
+# pins
+set pins(west_layer) Metal3
+set pins(east_layer) Metal3
+set pins(south_layer) Metal2
+set pins(least_pitch) 0.84
+set pins(most_pitch) 4.8
+set pins(lane_bits) 160
+# sync_n[k] leaves beside partition k, above its lanes
+set pins(west_sync) sync_n
+# The link clock and reset enter in the middle channel, where the clock root sits.
+set pins(west_middle) {link_clk link_rst_n}
+set pins(east) {emu_clk emu_rst_n smp_ready smp_valid smp_last smp_data*}
+# SYSREF enters nearest the west column, where the LMFC counter runs.
+set pins(south) {sysref ring_clk ring_rst_n ring_din* ring_din_valid ring_dout* ring_dout_valid test_mode scan_en mbist_mode mbist_done mbist_fail scan_in* scan_out*}
+
+# routing
+set routing(bottom_layer) Metal1
+set routing(top_layer) Metal5
+set routing(track_pitch_x) 0.48
+set routing(track_pitch_y) 0.42
+
+# power grid
+set grid(rail_width) 0.44
+# TopMetal1 straps in the columns and strips, a pair every pitch, each rail near 45% of the area
+set grid(tm1_width) 20.0
+set grid(tm1_pitch) 44.0
+# every fourth TopMetal1 strap of a net gets a Metal4 strap under it with via stacks to the rails
+set grid(stack_every) 4
+set grid(metal4_width) 1.6
+# TopMetal2 straps across the whole die, each rail near a third of the area
+set grid(tm2_width) 20.0
+set grid(tm2_pitch) 62.0
+set grid(sram_width) 2.0
+set grid(sram_pitch) 20.0
+set grid(sram_offset) 4.0
+# chip taps of each rail: three on the north edge and three on the south edge
+set grid(taps_per_edge) 3
+
+# regions
+# The west column is cut at the middle of each channel into one fence a link, which holds that
+# link's lane registers, its crossbar muxes and registers and its clock gate. The registers
+# named here seed the fences, the first fence in the order that names a register wins, and the
+# logic between registers follows the registers it drives. Shared link logic, the clock root
+# and the LMFC go beside link 1, below the middle channel.
+set regions(order) {south north west0 west2 west3 west1}
+set regions(max_fanout) 16
+for {set k 0} {$k < 4} {incr k} {
+  set regions(west$k) [list "u_crossbar.g_link\\\[$k\\\].*" "g_link_gate\\\[$k\\\].*" \
+    "u_link_control.g_distribution\\\[$k\\\].*"]
+  for {set lane [expr {4 * $k}]} {$lane < 4 * $k + 4} {incr lane} {
+    lappend regions(west$k) "u_lane_input.g_lane\\\[$lane\\\].*"
+  }
+}
+lappend regions(west1) u_link_control.* u_sysref_lmfc.* u_link_reset.*
+set regions(north) {u_writer.* u_reader.* u_sample_port.* u_emu_clock.* u_emu_reset.* u_pointer_reset.* u_mbist.* u_bist_mode_sync.*}
+# The configuration copies in u_regs run on link_clk and follow the crossbar and partitions
+# that they drive, so only the ring registers of u_regs are named.
+set regions(south) {u_ring_node.* u_ring_reset.* ring_in_* mbist_done* mbist_fail* u_sysref_lmfc.sysref_capture*
+  u_regs.link_enable* u_regs.mf_frames* u_regs.decim_* u_regs.delay_setting* u_regs.mode_setting*
+  u_regs.lane_select* u_regs.u_* u_regs.fill_span* u_regs.fill_toggle_seen*}
+set regions(ports) {
+  west1 {link_clk link_rst_n}
+  north {smp_* emu_clk emu_rst_n}
+  south {sysref ring_* test_mode scan_en scan_* mbist_*}
+}
+set regions(macros) {
+  u_link0 west0
+  u_link1 west1
+  u_link2 west2
+  u_link3 west3
+  *u_buffer.u_macro north
+}
+
+# global placement
+set placement(density) 0.55
+
+# scan
+set scan(enable) scan_en
+set scan(swap) {
+  sg13g2_dfrbpq_1 sg13g2_sdfrbpq_1
+  sg13g2_dfrbpq_2 sg13g2_sdfrbpq_2
+  sg13g2_dfrbp_1  sg13g2_sdfrbp_1
+  sg13g2_dfrbp_2  sg13g2_sdfrbp_2
+}
+set scan(chains) {
+  link_clk {scan_in[0] scan_out[0]}
+  emu_clk  {scan_in[1] scan_out[1]}
+  ring_clk {scan_in[2] scan_out[2]}
+}
+# The synchronizer wrappers name their first register stage1.
+set scan(sync_first_stage) {*stage1*}
+set scan(column_width) 40.0

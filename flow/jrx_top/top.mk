@@ -1,0 +1,74 @@
+# Top level flow
+
+TOP := $(BUILD)/jrx_top
+ABSTRACT ?= $(BUILD)/abstract
+jrx_top_SDC := sdc/jrx_top.sdc
+jrx_top_NETLIST := $(TOP)/synth/jrx_top.v
+TOP_STAGES := 1_floorplan 2_pdn 3_scan_swap 4_global_place 5_scan_stitch 6_detail_place
+TOP_PLACED := $(TOP)/6_detail_place
+TOP_MODES := func mbist shift
+
+# The partitions are hardened blocks, so the top reads their views and none of their RTL.
+TOP_RTL := $(filter-out rtl/jrx_link.sv,$(RTL))
+PARTITION_LEF := $(ABSTRACT)/jrx_link.lef
+PARTITION_LIBS := $(foreach corner,slow typ fast,$(ABSTRACT)/jrx_link_$(corner).lib)
+jrx_top_FLOW := $(wildcard flow/common/*.tcl) flow/jrx_top/config.tcl flow/jrx_top/setup.tcl \
+  flow/jrx_top/macros.tcl flow/jrx_top/pins.tcl flow/jrx_top/regions.tcl $(jrx_top_SDC) $(PARTITION_LEF)
+
+$(TOP)/%: export CELL_LEFS := $(CELL_LEFS) $(PARTITION_LEF)
+$(TOP)/%: export SLOW_LIBS := $(SLOW_LIBS) $(ABSTRACT)/jrx_link_slow.lib
+
+.PHONY: abstract synth-top floorplan-top place-top reports-top picture-top early-top
+
+# partition views: one LEF, and one timing view a corner, each in a session of its own
+abstract: $(PARTITION_LEF) $(PARTITION_LIBS)
+
+$(PARTITION_LEF): $(LINK_PLACED).odb flow/abstract/lef.tcl
+	@mkdir -p $(@D)/logs
+	PARTITION_DB=$< ABSTRACT_DIR=$(@D) SRAM_DIR=$(SRAM_DIR) \
+	  $(PNR_RUN) flow/abstract/lef.tcl 2>&1 | tee $(@D)/logs/lef.log
+
+$(ABSTRACT)/jrx_link_%.lib: $(LINK_PLACED).odb flow/abstract/timing.tcl $(jrx_link_SDC)
+	@mkdir -p $(@D)/logs
+	PARTITION_DB=$< PARTITION_SDC=$(jrx_link_SDC) ABSTRACT_DIR=$(@D) SRAM_DIR=$(SRAM_DIR) CORNER=$* \
+	  $(PNR_RUN) flow/abstract/timing.tcl 2>&1 | tee $(@D)/logs/timing_$*.log
+
+# synthesis with the partitions as black boxes timed by their slow view
+$(TOP)/synth.sha1: $(TOP_RTL) $(jrx_top_SDC) $(SYNTH_SCRIPT) tools/tools.mk $(ABSTRACT)/jrx_link_slow.lib FORCE
+	$(hash_inputs)
+
+$(jrx_top_NETLIST): $(TOP)/synth.sha1
+	@mkdir -p $(@D)
+	DESIGN_NAME=jrx_top SYNTH_OUT=$(@D) SDC_FILE=$(jrx_top_SDC) RTL_FILES="$(TOP_RTL)" \
+	  SYNTH_LIBS="$(SYNTH_LIBS) $(ABSTRACT)/jrx_link_slow.lib" \
+	  $(SYNTH_RUN) 2>&1 | tee $(@D)/synth.log
+
+$(eval $(call stage_chain,jrx_top,$(jrx_top_NETLIST),$(TOP_STAGES)))
+
+synth-top: $(jrx_top_NETLIST)
+
+floorplan-top: $(TOP)/1_floorplan.odb
+
+place-top: $(TOP_PLACED).odb
+
+# placed timing in every mode at the slow corner, and the placement figures
+$(TOP)/reports/%.rpt: $(TOP_PLACED).odb flow/common/report_mode.tcl $(jrx_top_FLOW)
+	@mkdir -p $(@D)
+	DESIGN_NAME=jrx_top SDC_FILE=$(jrx_top_SDC) FLOW_INPUT=$< FLOW_MODE=$* FLOW_REPORT=$@ \
+	  $(PNR_RUN) flow/common/report_mode.tcl 2>&1 | tee $(@:.rpt=.log)
+
+$(TOP)/reports/placement.rpt: $(TOP_PLACED).odb flow/jrx_top/report_placement.tcl $(jrx_top_FLOW)
+	@mkdir -p $(@D)
+	DESIGN_NAME=jrx_top SDC_FILE=$(jrx_top_SDC) FLOW_INPUT=$< FLOW_REPORT=$@ \
+	  $(PNR_RUN) flow/jrx_top/report_placement.tcl 2>&1 | tee $(@:.rpt=.log)
+
+reports-top: $(foreach mode,$(TOP_MODES),$(TOP)/reports/$(mode).rpt) $(TOP)/reports/placement.rpt
+
+# picture of the placed top
+picture-top: $(TOP_PLACED).odb
+	QT_QPA_PLATFORM=offscreen PICTURE=runs/jrx_top_place.png LEFS="$(TECH_LEF) $(CELL_LEFS) $(PARTITION_LEF)" \
+	  DEF=$(TOP_PLACED).def $(OPENROAD_RUN) flow/jrx_top/picture.tcl
+
+# early sign-off of the placed top
+early-top: $(TOP_PLACED).odb
+	signoff run signoff/jrx_top.toml --early $(TOP_PLACED).def
