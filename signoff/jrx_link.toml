@@ -27,6 +27,11 @@ vars = { SIGNOFF_MODE = "shift" }
 
 # port budgets of the partition, from the top's floorplan
 [[timing.port]]
+name = "*"
+driver = "sg13g2_buf_2"
+load_ff = 20
+
+[[timing.port]]
 name = "lane_data*"
 modes = ["func", "mbist", "shift"]
 input_ns = [0.1, 1.5]
@@ -97,5 +102,18 @@ load_ff = 20
 name = "ring_d*"
 input_ns = [0.1, 10.0]
 output_ns = [0.0, 10.0]
+driver = "sg13g2_buf_2"
+load_ff = 20
+
+# scan chain 0 runs at link_clk in capture, chain 1 on ring_clk
+[[timing.port]]
+name = "scan_in*"
+input_ns = [0.1, 1.875]
+driver = "sg13g2_buf_2"
+load_ff = 20
+
+[[timing.port]]
+name = "scan_out*"
+output_ns = [0.0, 1.875]
 driver = "sg13g2_buf_2"
 load_ff = 20
