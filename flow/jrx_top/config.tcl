@@ -107,8 +107,12 @@ set regions(macros) {
   *u_buffer.u_macro north
 }
 
-# global placement
+# placement
 set placement(density) 0.55
+# Repair to 80% of the slew and load limits, because legalization lengthens the long nets of
+# the columns after the repair has sized them.
+set placement(slew_margin) 20
+set placement(cap_margin) 20
 
 # scan
 set scan(enable) scan_en

@@ -4,8 +4,8 @@ TOP := $(BUILD)/jrx_top
 ABSTRACT ?= $(BUILD)/abstract
 jrx_top_SDC := sdc/jrx_top.sdc
 jrx_top_NETLIST := $(TOP)/synth/jrx_top.v
-TOP_STAGES := 1_floorplan 2_pdn 3_scan_swap 4_global_place 5_scan_stitch 6_detail_place
-TOP_PLACED := $(TOP)/6_detail_place
+TOP_STAGES := floorplan pdn scan_swap global_place scan_stitch detail_place
+TOP_PLACED := $(TOP)/detail_place
 TOP_MODES := func mbist shift
 
 # The partitions are hardened blocks, so the top reads their views and none of their RTL.
@@ -47,7 +47,7 @@ $(eval $(call stage_chain,jrx_top,$(jrx_top_NETLIST),$(TOP_STAGES)))
 
 synth-top: $(jrx_top_NETLIST)
 
-floorplan-top: $(TOP)/1_floorplan.odb
+floorplan-top: $(TOP)/floorplan.odb
 
 place-top: $(TOP_PLACED).odb
 
@@ -64,11 +64,12 @@ $(TOP)/reports/placement.rpt: $(TOP_PLACED).odb flow/jrx_top/report_placement.tc
 
 reports-top: $(foreach mode,$(TOP_MODES),$(TOP)/reports/$(mode).rpt) $(TOP)/reports/placement.rpt
 
-# picture of the placed top
+# picture of the placed top, cut to 64 colours to stay well under 300 kB
 picture-top: $(TOP_PLACED).odb
-	QT_QPA_PLATFORM=offscreen PICTURE=runs/jrx_top_place.png LEFS="$(TECH_LEF) $(CELL_LEFS) $(PARTITION_LEF)" \
-	  DEF=$(TOP_PLACED).def $(OPENROAD_RUN) flow/jrx_top/picture.tcl
+	QT_QPA_PLATFORM=offscreen PICTURE=$(TOP)/place.png PICTURE_DEF=$(TOP_PLACED).def \
+	  CELL_LEFS="$(CELL_LEFS) $(PARTITION_LEF)" $(OPENROAD) -no_init -no_splash -exit flow/common/save_picture.tcl
+	convert $(TOP)/place.png -colors 64 PNG8:runs/jrx_top_place.png
 
 # early sign-off of the placed top
 early-top: $(TOP_PLACED).odb
-	signoff run signoff/jrx_top.toml --early $(TOP_PLACED).def
+	signoff run -j $(THREADS) signoff/jrx_top.toml --early $(TOP_PLACED).def
