@@ -61,17 +61,14 @@ switch $SIGNOFF_MODE {
 }
 
 # port B clock of the crossing buffers
+# The timer traces both mux inputs to port B although the select holds one
+# of them off, so port B gets a clock of its own that follows the selected
+# clock: emu_clk, or link_clk in mbist.
 set b_clock_pins [get_pins -of_objects [get_cells *u_b_clock_mux] -filter "direction == output"]
 if {$SIGNOFF_MODE eq "mbist"} {
   create_generated_clock -name buffer_b_clk -source [get_ports link_clk] -combinational $b_clock_pins
   set_clock_uncertainty -setup 0.25 [get_clocks buffer_b_clk]
-  # The mux hands port B to link_clk for BIST, and the macro then takes its
-  # inputs from the BIST pins, so the reader's emu_clk paths into port B and
-  # from its read data are not used. The group covers only the mux output.
-  set_clock_groups -logically_exclusive -group [get_clocks emu_clk] -group [get_clocks buffer_b_clk]
 } else {
-  # The timer traces link_clk through the mux although the select holds it
-  # off, so port B gets a clock of its own that follows emu_clk alone.
   create_generated_clock -name buffer_b_clk -source [get_ports emu_clk] -combinational $b_clock_pins
   set_clock_uncertainty -setup 0.6 [get_clocks buffer_b_clk]
 }
@@ -200,4 +197,17 @@ if {$SIGNOFF_MODE ne "mbist"} {
   set_false_path -hold -from [get_clocks link_clk] -to $bist_b_inputs
   set_max_delay -ignore_clock_latency 7.5 -from [get_clocks buffer_b_clk] -to $bist_capture
   set_false_path -hold -from [get_clocks buffer_b_clk] -to $bist_capture
+}
+
+# reader access to port B in mbist
+if {$SIGNOFF_MODE eq "mbist"} {
+  set reader_b_inputs [get_pins [lmap pin {B_ADDR* B_MEN} { string cat *u_buffer.u_macro/ $pin }]]
+  set reader_capture [get_pins *u_reader.read_data*/D]
+  # In mbist port B runs on link_clk and takes its inputs from the BIST pins,
+  # so the reader's address and enable on emu_clk and its capture of the read
+  # data are not used, and a wire bound replaces the check both ways.
+  set_max_delay -ignore_clock_latency 7.5 -from [get_clocks emu_clk] -to $reader_b_inputs
+  set_false_path -hold -from [get_clocks emu_clk] -to $reader_b_inputs
+  set_max_delay -ignore_clock_latency 7.5 -from [get_clocks buffer_b_clk] -to $reader_capture
+  set_false_path -hold -from [get_clocks buffer_b_clk] -to $reader_capture
 }
