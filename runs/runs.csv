@@ -3,3 +3,5 @@ run,date,level,stage reached,WNS ns,TNS ns,hold WNS ns,overflow,DRC count,area u
 002,2026-12-23,jrx_link,detailed placement,0.084,0.000,-0.606,not routed,not routed,666788,9c32083,first placement of the partition RTL: func 0.084 mbist 0.084 shift 0.971; hold on SRAM inputs before the tree
 003,2026-12-23,jrx_link,detailed placement,0.084,0.000,-0.606,not routed,not routed,666788,5bd367e,early sign-off: unused ring_clk to link_clk bound removed; lock constrained exceptions sdc pass
 004,2026-12-23,jrx_link,detailed placement,0.084,0.000,-0.606,not routed,not routed,666788,246a98e,bad inputs: misspelt port and moved unfixed SRAM fail the checks; report counts ports without delay
+005,2026-12-23,jrx_top,detailed placement,-5.127,-181.474,-0.450,not routed,not routed,450780,aa2a6ea,stand-in partition views: one fence a link in the west column and global placement by wire length decided
+006,2026-12-23,jrx_top,detailed placement,-0.246,-0.246,-0.502,not routed,not routed,447317,471bbd4,first placement with the partition's views: func -0.246 mbist -0.246 shift 0.923; repaired buffers regrouped by place; early sdc needs two configuration entries
