@@ -18,12 +18,15 @@ SRAM := RM_IHPSG13_2P_256x32_c2_bm_bist
 export TECH_LEF := $(PLATFORM_DIR)/lef/sg13g2_tech.lef
 export CELL_LEFS := $(PLATFORM_DIR)/lef/sg13g2_stdcell.lef $(SRAM_DIR)/lef/$(SRAM).lef
 export SLOW_LIBS := $(PLATFORM_DIR)/lib/sg13g2_stdcell_slow_1p08V_125C.lib $(SRAM_DIR)/lib/$(SRAM)_slow_1p08V_125C.lib
+export FAST_LIBS := $(PLATFORM_DIR)/lib/sg13g2_stdcell_fast_1p32V_m40C.lib $(SRAM_DIR)/lib/$(SRAM)_fast_1p32V_m55C.lib
 export SYNTH_LIBS := $(SLOW_LIBS)
 export SDC_HELPER_DIR := /opt/signoff
 export THREADS
 
-# The slow corner's extraction lies about 11% above the platform's nominal wire values.
+# The slow corner's extraction lies about 11% above the platform's nominal wire values, and the
+# fast corner's about 11% below.
 export RC_FACTOR := 1.11
+export FAST_RC_FACTOR := 0.89
 export FLOW_MODE ?= func
 
 # Clock gates come only from the RTL's wrapper, and every flop is swapped for its scan twin
@@ -73,7 +76,7 @@ endef
 stage_chain = $(if $(3),$(eval $(call stage_rules,$(1),$(firstword $(3)),$(2)))$(call stage_chain,$(1),$(BUILD)/$(1)/$(firstword $(3)).odb,$(wordlist 2,99,$(3))))
 
 # link partition
-LINK_STAGES := floorplan scan_swap pdn global_place scan_stitch detail_place
+LINK_STAGES := floorplan scan_swap pdn global_place scan_stitch detail_place cts
 $(eval $(call level_rules,jrx_link,$(LINK_STAGES)))
 LINK := $(jrx_link_DIR)
 LINK_PLACED := $(LINK)/detail_place
@@ -122,6 +125,9 @@ picture-link: $(LINK_PLACED).odb
 
 # top level: flow/jrx_top/top.mk calls level_rules for jrx_top with its own stages
 -include flow/jrx_top/top.mk
+
+# continuous integration
+include ci.mk
 
 clean:
 	rm -rf $(BUILD)/jrx_link

@@ -24,3 +24,98 @@ vars = { SIGNOFF_MODE = "mbist" }
 name = "shift"
 sdc = ["sdc/jrx_top.sdc"]
 vars = { SIGNOFF_MODE = "shift" }
+
+# the link partition, hardened and placed four times
+[[macro]]
+name = "jrx_link"
+lef = "build/abstract/jrx_link.lef"
+gds = "build/jrx_link/final.gds"
+lib = { slow = "build/abstract/jrx_link_slow.lib", typical = "build/abstract/jrx_link_typ.lib", fast = "build/abstract/jrx_link_fast.lib" }
+
+# defaults for the pins the specification gives no budget
+[[timing.port]]
+name = "*"
+driver = "sg13g2_buf_2"
+load_ff = 20
+
+# the functional budgets hold in shift too, where every clock runs at 40 ns
+[[timing.port]]
+name = "lane_data*"
+modes = ["shift"]
+input_ns = [0.0, 3.0]
+driver = "sg13g2_buf_2"
+load_ff = 20
+
+[[timing.port]]
+name = "sysref"
+modes = ["shift"]
+input_ns = [0.0, 4.1]
+driver = "sg13g2_buf_2"
+load_ff = 20
+
+[[timing.port]]
+name = "smp_*"
+modes = ["shift"]
+input_ns = [0.0, 9.0]
+output_ns = [0.0, 9.0]
+driver = "sg13g2_buf_2"
+load_ff = 20
+
+[[timing.port]]
+name = "ring_d*"
+modes = ["shift"]
+input_ns = [0.0, 20.0]
+output_ns = [0.0, 20.0]
+driver = "sg13g2_buf_2"
+load_ff = 20
+
+# scan and BIST pins on the south edge
+[[timing.port]]
+name = "scan_in*"
+input_ns = [0.0, 3.0]
+driver = "sg13g2_buf_2"
+load_ff = 20
+
+[[timing.port]]
+name = "scan_out*"
+output_ns = [0.0, 3.0]
+driver = "sg13g2_buf_2"
+load_ff = 20
+
+[[timing.port]]
+name = "mbist_done"
+output_ns = [0.0, 3.0]
+driver = "sg13g2_buf_2"
+load_ff = 20
+
+[[timing.port]]
+name = "mbist_fail"
+output_ns = [0.0, 3.0]
+driver = "sg13g2_buf_2"
+load_ff = 20
+
+# port B of the crossing buffers: emu_clk through the wrapper's clock mux, link_clk in mbist
+[[timing.clock]]
+name = "buffer_b_clk"
+modes = ["func"]
+period_ns = 20.0
+uncertainty_ns = [0.05, 0.6]
+
+[[timing.clock]]
+name = "buffer_b_clk"
+modes = ["mbist"]
+period_ns = 7.5
+uncertainty_ns = [0.05, 0.25]
+
+[[timing.clock]]
+name = "buffer_b_clk"
+modes = ["shift"]
+period_ns = 40.0
+uncertainty_ns = [0.05, 0.6]
+
+# SYNC~ goes to the converters over the board
+[[timing.port]]
+name = "sync_n*"
+output_ns = [0.0, 3.0]
+driver = "sg13g2_buf_2"
+load_ff = 20
