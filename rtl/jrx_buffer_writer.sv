@@ -109,8 +109,10 @@ module jrx_buffer_writer (
 
   assign set_valid    = (|member) & ((bus_valid & member) == member);
   assign set_marked   = set_valid & ((bus_mark & member) == member);
-  assign marks_differ = (|(bus_valid & enabled)) &
-                        (((bus_valid & enabled) != enabled) | (((bus_mark & enabled) != enabled) & (|(bus_mark & enabled))));
+  // Compare against the local membership, which follows enabled between sets,
+  // because enabled comes from the west column and has no time left for the compare.
+  assign marks_differ = (|(bus_valid & member)) &
+                        (((bus_valid & member) != member) | (((bus_mark & member) != member) & (|(bus_mark & member))));
 
   // write word 0 and word 1 of each set
   logic [7:0] write_pointer;
