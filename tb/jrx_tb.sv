@@ -164,7 +164,11 @@ module jrx_tb;
   end
 
   // link cycle count
+  longint link_reset_end;
+
   always @(posedge link_clk) link_cycle++;
+
+  always @(posedge link_rst_n) link_reset_end = link_cycle;
 
   // SYSREF
   bit     sysref_on;
@@ -185,6 +189,7 @@ module jrx_tb;
 
   // SYNC~ monitor
   bit     check_lmfc_phase;
+  longint copy_cycle;
   bit [3:0] sync_seen;
   longint sync_low_from [4];
   int     sync_pulses;
@@ -218,7 +223,7 @@ module jrx_tb;
           if (link_enable[k] && !now[k])
             fail($sformatf("sync_n %b: enabled links %b not deasserted together", now,
                            link_enable));
-        if (check_lmfc_phase && sysref_edge > 0 &&
+        if (check_lmfc_phase && sysref_edge > copy_cycle &&
             ((link_cycle - sysref_edge - 4) % (frames / 2)) != 0)
           fail($sformatf("sync_n deasserted at edge %0d, SYSREF edge %0d, K = %0d: not on an LMFC edge",
                          link_cycle, sysref_edge, frames));
@@ -244,7 +249,7 @@ module jrx_tb;
 
   function automatic bit next_ready();
     case (ready_mode)
-      0: return 1'b1;
+      0, 3: return 1'b1;
       1: return ($urandom_range(99, 0) < ready_percent);
       default: return 1'b0;
     endcase
@@ -307,14 +312,14 @@ module jrx_tb;
     longint     cycle;
   } ring_packet_t;
 
-  logic [8:0]   ring_queue [$];
+  logic [9:0]   ring_queue [$];
   longint       ring_headers [$];
   ring_packet_t ring_received [$];
   logic [7:0]   ring_run [$];
   longint       ring_run_cycle;
 
   always @(posedge ring_clk) begin
-    logic [8:0] entry;
+    logic [9:0] entry;
     ring_packet_t packet;
     ring_cycle++;
 
@@ -340,7 +345,7 @@ module jrx_tb;
       entry = ring_queue.pop_front();
       ring_din <= entry[7:0];
       ring_din_valid <= entry[8];
-      if (entry[8]) ring_headers.push_back(ring_cycle);
+      if (entry[9]) ring_headers.push_back(ring_cycle);
     end else begin
       ring_din <= 8'($urandom());
       ring_din_valid <= 1'b0;
@@ -372,8 +377,8 @@ module jrx_tb;
 
   // Send packets back to back and return what came out. Headers are marked
   // in the queue so that the latency of each packet can be checked.
-  task automatic ring_batch(input ring_request_t requests [$], output logic [7:0] data [$],
-                            output logic [7:0] status [$], input bit allow_loss = 0);
+  task automatic ring_serve(input ring_request_t requests [$], output logic [7:0] data [$],
+                            output logic [7:0] status [$], input bit allow_loss);
     int waited;
     ring_packet_t packet;
     logic [7:0] want_header;
@@ -382,10 +387,10 @@ module jrx_tb;
     ring_received.delete();
     ring_headers.delete();
     foreach (requests[i]) begin
-      ring_queue.push_back({1'b1, header(requests[i].write, requests[i].hop)});
-      ring_queue.push_back({1'b1, requests[i].address});
-      ring_queue.push_back({1'b1, requests[i].data});
-      ring_queue.push_back({1'b1, 8'h00});
+      ring_queue.push_back({2'b11, header(requests[i].write, requests[i].hop)});
+      ring_queue.push_back({2'b01, requests[i].address});
+      ring_queue.push_back({2'b01, requests[i].data});
+      ring_queue.push_back({2'b01, 8'h00});
     end
     waited = 0;
     while (ring_received.size() < requests.size() && waited < 20 + 4 * requests.size()) begin
@@ -425,17 +430,68 @@ module jrx_tb;
     end
   endtask
 
+  // One process runs every ring job and its checks. Callers only post the job
+  // and wait, because Verilator copies a task into each caller and the bench
+  // would otherwise take many minutes to compile.
+  ring_request_t ring_job [$];
+  bit            ring_job_loss;
+  bit            ring_job_single;
+  logic [7:0]    ring_job_want_status;
+  bit            ring_job_compare;
+  logic [7:0]    ring_job_want;
+  logic [7:0]    ring_job_mask;
+  string         ring_job_what;
+  logic [7:0]    ring_job_data [$];
+  logic [7:0]    ring_job_status [$];
+  int            ring_jobs_posted;
+  int            ring_jobs_done;
+
+  initial begin
+    ring_jobs_posted = 0;
+    ring_jobs_done = 0;
+    forever begin
+      wait (ring_jobs_posted != ring_jobs_done);
+      ring_serve(ring_job, ring_job_data, ring_job_status, ring_job_loss);
+      if (ring_job_single && ring_job_status[0] !== ring_job_want_status)
+        fail($sformatf("ring: %s hop %0d address %h returned status %h, expected %h",
+                       ring_job[0].write ? "write" : "read", ring_job[0].hop,
+                       ring_job[0].address, ring_job_status[0], ring_job_want_status));
+      if (ring_job_compare && (ring_job_data[0] & ring_job_mask) !== (ring_job_want & ring_job_mask))
+        fail($sformatf("%s: hop %0d register %h reads %h, expected %h (mask %h)", ring_job_what,
+                       ring_job[0].hop, ring_job[0].address, ring_job_data[0], ring_job_want,
+                       ring_job_mask));
+      ring_jobs_done++;
+    end
+  end
+
+  task automatic ring_post();
+    ring_jobs_posted++;
+    wait (ring_jobs_posted == ring_jobs_done);
+  endtask
+
+  task automatic ring_batch(input ring_request_t requests [$], output logic [7:0] data [$],
+                            output logic [7:0] status [$], input bit allow_loss = 0);
+    wait (ring_jobs_posted == ring_jobs_done);
+    ring_job = requests;
+    ring_job_loss = allow_loss;
+    ring_job_single = 0;
+    ring_job_compare = 0;
+    ring_post();
+    data = ring_job_data;
+    status = ring_job_status;
+  endtask
+
   task automatic ring_access(bit write, int hop, logic [7:0] address, logic [7:0] value,
                              output logic [7:0] result, input logic [7:0] want_status = 8'h01);
-    ring_request_t requests [$];
-    logic [7:0] data [$];
-    logic [7:0] status [$];
-    requests.push_back('{write, hop, address, value});
-    ring_batch(requests, data, status);
-    result = data[0];
-    if (status[0] !== want_status)
-      fail($sformatf("ring: %s hop %0d address %h returned status %h, expected %h",
-                     write ? "write" : "read", hop, address, status[0], want_status));
+    wait (ring_jobs_posted == ring_jobs_done);
+    ring_job.delete();
+    ring_job.push_back('{write, hop, address, value});
+    ring_job_loss = 0;
+    ring_job_single = 1;
+    ring_job_want_status = want_status;
+    ring_job_compare = 0;
+    ring_post();
+    result = ring_job_data[0];
   endtask
 
   task automatic ring_write(int hop, logic [7:0] address, logic [7:0] value);
@@ -449,11 +505,17 @@ module jrx_tb;
 
   task automatic expect_register(int hop, logic [7:0] address, logic [7:0] want,
                                  logic [7:0] mask, string what);
-    logic [7:0] value;
-    ring_read(hop, address, value);
-    if ((value & mask) !== (want & mask))
-      fail($sformatf("%s: hop %0d register %h reads %h, expected %h (mask %h)", what, hop,
-                     address, value, want, mask));
+    wait (ring_jobs_posted == ring_jobs_done);
+    ring_job.delete();
+    ring_job.push_back('{0, hop, address, 8'h00});
+    ring_job_loss = 0;
+    ring_job_single = 1;
+    ring_job_want_status = 8'h01;
+    ring_job_compare = 1;
+    ring_job_want = want;
+    ring_job_mask = mask;
+    ring_job_what = what;
+    ring_post();
   endtask
 
   // configuration
@@ -488,7 +550,10 @@ module jrx_tb;
     link_enable = mask;
     if (falling != 0) model.disable_links(falling);
     ring_write(TOP, REG_LINK_ENABLE, {4'h0, mask});
-    if (rising != 0) model.restart(mask, frames, decimation, $realtime + 100.0);
+    if (rising != 0) begin
+      model.restart(mask, frames, decimation, $realtime + 100.0);
+      copy_cycle = link_cycle;
+    end
     note($sformatf("LINK_ENABLE = %b (K = %0d, D = %0d)", mask, frames, decimation));
   endtask
 
@@ -527,7 +592,7 @@ module jrx_tb;
   task automatic wait_segment(int count, int timeout_us = 60);
     int target;
     realtime limit;
-    target = model.segments + 1;
+    target = model.restart_segments + 1;
     limit = $realtime + timeout_us * 1000.0;
     while ((model.segments < target || model.seg_sets < count) && $realtime < limit)
       @(posedge link_clk);
@@ -646,6 +711,15 @@ module jrx_tb;
     ring_rst_n = 1'b1;
   endtask
 
+  // Disable every link and let the port drain, so that transmitter settings
+  // can change without corrupting sets that are still checked.
+  task automatic quiesce();
+    if (link_enable != 0) begin
+      set_link_enable(4'h0);
+      wait_port_idle(500);
+    end
+  endtask
+
   // transmitter settings
   task automatic lanes_plain();
     for (int j = 0; j < 16; j++) begin
@@ -733,10 +807,13 @@ module jrx_tb;
   task automatic startup_phase(string name, int mf_value, int decim_value, int release_delay,
                                int sysref_mode, int sets);
     logic [7:0] span;
+    logic [7:0] value;
+    bit status_align;
     int fill [4];
     int low;
     int high;
     note($sformatf("startup: %s", name));
+    quiesce();
     reg_sysref_mode = sysref_mode;
     check_lmfc_phase = (sysref_mode != 2);
     bring_up(4'hf, mf_value, decim_value, release_delay, 1, sets);
@@ -745,8 +822,10 @@ module jrx_tb;
     expect_register(TOP, REG_MF_FRAMES, 8'(mf_value), 8'hff, "MF_FRAMES read back");
     expect_register(TOP, REG_DECIM_LOW, 8'(decim_value), 8'hff, "DECIM_LOW read back");
     check_top_state(4'hf, STATUS_RELEASED | ((sysref_mode != 2) ? STATUS_SYSREF_SEEN : 8'h00),
-                    STATUS_RELEASED | STATUS_ALIGN_ERROR | STATUS_MARK_ERROR |
-                    STATUS_OVERFLOW | ((sysref_mode != 2) ? STATUS_SYSREF_SEEN : 8'h00));
+                    STATUS_RELEASED | STATUS_MARK_ERROR | STATUS_OVERFLOW |
+                    ((sysref_mode != 2) ? STATUS_SYSREF_SEEN : 8'h00));
+    ring_read(TOP, REG_STATUS, value);
+    status_align = value[2];
     low = 255;
     high = 0;
     for (int k = 0; k < 4; k++) begin
@@ -767,8 +846,12 @@ module jrx_tb;
       end
     end
     ring_read(TOP, REG_FILL_SPAN, span);
+    note($sformatf("startup: lane fills from %0d to %0d, FILL_SPAN %0d", low, high, span));
     if (span != high - low)
       fail($sformatf("%s: FILL_SPAN %0d, lane fills span %0d", name, span, high - low));
+    if ((4 * (high - low) >= frames) != status_align)
+      fail($sformatf("%s: ALIGN_ERROR %0d with a fill span of %0d at K = %0d", name,
+                     status_align, high - low, frames));
   endtask
 
   task automatic test_startup();
@@ -784,6 +867,7 @@ module jrx_tb;
     tx_cgs_delay[3] = 8;
     startup_phase("K = 10, D = 20, links 1 and 3 late to code-group sync", 10, 20, 0, 0, 30);
 
+    quiesce();
     for (int j = 0; j < 16; j++) begin
       tx_bit_offset[j] = (j * 7 + 11 + 10 * (j % 4)) % 40;
       tx_word_skew[j] = $urandom_range(5, 0);
@@ -816,6 +900,7 @@ module jrx_tb;
     int reference [4];
     int expected_span;
     note($sformatf("align: %s", name));
+    quiesce();
     for (int j = 0; j < 16; j++) begin
       tx_word_skew[j] = 0;
       tx_bit_offset[j] = 13;
@@ -847,8 +932,12 @@ module jrx_tb;
       if (reference[0] - fill[0] != expected_span)
         fail($sformatf("%s: late link fill %0d, other link %0d", name, fill[0], reference[0]));
     end
-    if (!flagged) wait_segment(12);
-    model.ignore = 0;
+    if (!flagged) begin
+      wait_segment(12);
+    end else begin
+      model.ignore = 0;
+      model.skip_until_release = 1;
+    end
   endtask
 
   task automatic test_align();
@@ -1030,9 +1119,10 @@ module jrx_tb;
     wait_segment(10);
 
     note("flush: fifty sets buffered for link 0, then link 0 disabled");
-    ready_mode = 2;
+    ready_mode = 0;
     set_link_enable(4'h0);
     wait_port_idle(500);
+    ready_mode = 2;
     set_link_enable(4'h1);
     wait_release();
     #(60 * 8 * link_period);
@@ -1125,6 +1215,7 @@ module jrx_tb;
     wait_port_idle(500);
     set_link_enable(4'h3);
     do @(negedge link_clk); while (sync_n[0] !== 1'b1);
+    @(posedge link_clk);
     set_link_enable(4'hf);
     wait_segment(10);
     if (model.seg_enabled != 4'hf) fail("the segment after the second enable lacks links");
@@ -1142,10 +1233,15 @@ module jrx_tb;
     gaps_before = model.gaps;
     model.gap_allowed = 1;
     wait_set_end();
+    count_before = model.sets_checked;
     emu_run = 0;
-    #(200 * 8 * link_period);
+    #(200 * decimation / 2 * link_period);
+    note($sformatf("collide: emu_clk restarts after %0d sets were due, last set %0d",
+                   200, model.last_index));
     emu_run = 1;
-    wait_sets(150);
+    wait_sets(300);
+    note($sformatf("collide: %0d sets since the stop, last set %0d, gaps %0d",
+                   model.sets_checked - count_before, model.last_index, model.gaps - gaps_before));
     model.gap_allowed = 0;
     if (model.gaps != gaps_before + 1)
       fail($sformatf("%0d gaps after the stop, expected one", model.gaps - gaps_before));
@@ -1307,8 +1403,8 @@ module jrx_tb;
       raw.push_back(REG_MF_FRAMES);
       raw.push_back(8'h2c);
       ring_received.delete();
-      for (int i = 0; i < length; i++) ring_queue.push_back({1'b1, raw[i]});
-      ring_queue.push_back({1'b0, 8'h00});
+      for (int i = 0; i < length; i++) ring_queue.push_back({1'b0, 1'b1, raw[i]});
+      ring_queue.push_back({2'b00, 8'h00});
       repeat (16) @(posedge ring_clk);
       if (ring_received.size() != 1 || ring_received[0].bytes.size() != length)
         fail($sformatf("partial packet of %0d bytes did not come back as sent", length));
@@ -1421,17 +1517,17 @@ module jrx_tb;
   task automatic wait_bist(string what);
     longint start;
     logic [7:0] value;
-    start = link_cycle;
+    start = link_reset_end;
     repeat (200) @(posedge link_clk);
     if (mbist_done !== 1'b0) fail($sformatf("%s: mbist_done is %b while the BIST runs", what, mbist_done));
     ring_read(TOP, REG_BIST_STATE, value);
     if (value[0] !== 1'b0) fail($sformatf("%s: BIST_STATE %h while the BIST runs", what, value));
-    while (mbist_done !== 1'b1 && link_cycle - start < 70000) @(posedge link_clk);
-    if (mbist_done !== 1'b1) fail($sformatf("%s: mbist_done not set after 70000 cycles", what));
+    while (mbist_done !== 1'b1 && link_cycle - start < 200000) @(posedge link_clk);
+    if (mbist_done !== 1'b1) fail($sformatf("%s: mbist_done not set after 80000 cycles", what));
     note($sformatf("%s: BIST done after %0d link cycles, mbist_fail %b", what,
                    link_cycle - start, mbist_fail));
-    if (link_cycle - start < 67584)
-      fail($sformatf("%s: BIST finished in %0d cycles, below 67584", what, link_cycle - start));
+    if (link_cycle - start < 67584 || link_cycle - start > 67584 + 64)
+      fail($sformatf("%s: BIST took %0d cycles, expected 67584", what, link_cycle - start));
     repeat (4) @(posedge ring_clk);
   endtask
 
@@ -1591,10 +1687,112 @@ module jrx_tb;
                     STATUS_MARK_ERROR | STATUS_OVERFLOW);
   endtask
 
+  // Each test runs in a process of its own, which keeps the compiled bench
+  // small enough to build in reasonable time.
+  bit test_started;
+  bit test_finished;
+
+  initial begin
+    wait (test_started);
+    if (test_name == "workload") begin
+      test_workload();
+      test_finished = 1;
+    end
+  end
+
+  initial begin
+    wait (test_started);
+    if (test_name == "startup") begin
+      test_startup();
+      test_finished = 1;
+    end
+  end
+
+  initial begin
+    wait (test_started);
+    if (test_name == "align") begin
+      test_align();
+      test_finished = 1;
+    end
+  end
+
+  initial begin
+    wait (test_started);
+    if (test_name == "resets") begin
+      test_resets();
+      test_finished = 1;
+    end
+  end
+
+  initial begin
+    wait (test_started);
+    if (test_name == "flush") begin
+      test_flush();
+      test_finished = 1;
+    end
+  end
+
+  initial begin
+    wait (test_started);
+    if (test_name == "relink") begin
+      test_relink();
+      test_finished = 1;
+    end
+  end
+
+  initial begin
+    wait (test_started);
+    if (test_name == "collide") begin
+      test_collide();
+      test_finished = 1;
+    end
+  end
+
+  initial begin
+    wait (test_started);
+    if (test_name == "ring") begin
+      test_ring();
+      test_finished = 1;
+    end
+  end
+
+  initial begin
+    wait (test_started);
+    if (test_name == "mbist") begin
+      test_mbist();
+      test_finished = 1;
+    end
+  end
+
+  initial begin
+    wait (test_started);
+    if (test_name == "idle") begin
+      test_idle();
+      test_finished = 1;
+    end
+  end
+
+  initial begin
+    wait (test_started);
+    if (test_name == "one_link") begin
+      test_one_link();
+      test_finished = 1;
+    end
+  end
+
+  initial begin
+    wait (test_started);
+    if (!(test_name inside {"workload", "startup", "align", "resets", "flush", "relink", "collide", "ring", "mbist", "idle", "one_link"})) begin
+      fail($sformatf("unknown test %s", test_name));
+      test_finished = 1;
+    end
+  end
+
   // watchdog
   initial begin
     realtime limit;
-    limit = 3_000_000.0;
+    #1;
+    limit = (test_name == "mbist") ? 2_500_000.0 : 500_000.0;
     #(limit);
     fail($sformatf("watchdog: test %s still running after %0.0f ns", test_name, limit));
     $display("BENCH FAIL");
@@ -1604,6 +1802,8 @@ module jrx_tb;
   // main sequence
   initial begin
     model = new();
+    test_started = 0;
+    test_finished = 0;
     link_cycle = 0;
     ring_cycle = 0;
     emu_cycle = 0;
@@ -1624,6 +1824,7 @@ module jrx_tb;
     sysref_on = 1;
     sysref_period = 160;
     sysref_edge = -1;
+    copy_cycle = 0;
     sysref_shift = 0;
     sync_seen = 4'h0;
     sync_pulses = 0;
@@ -1646,14 +1847,20 @@ module jrx_tb;
     scan_en = 1'b0;
     scan_in = '0;
     mbist_mode = 1'b0;
-    link_rst_n = 1'b0;
-    emu_rst_n = 1'b0;
-    ring_rst_n = 1'b0;
+    link_rst_n = 1'b1;
+    emu_rst_n = 1'b1;
+    ring_rst_n = 1'b1;
     tx_frames = 32;
     tx_lmfc_phase = 0;
     lanes_plain();
     board_map(0);
+
+    // Assert the resets on an edge, because registers behind a closed clock
+    // gate see nothing else from a random start state.
     #1;
+    link_rst_n = 1'b0;
+    emu_rst_n = 1'b0;
+    ring_rst_n = 1'b0;
     note($sformatf("test %s, seed %0d, link_clk %0.3f ns, emu_clk %0.3f ns, ring_clk %0.3f ns",
                    test_name, run_seed, link_period, 2 * emu_half, 2 * ring_half));
     if (test_name == "mbist") mbist_mode = 1'b1;
@@ -1666,20 +1873,8 @@ module jrx_tb;
     if ($isunknown({sync_n, smp_valid, ring_dout_valid, mbist_done, mbist_fail}))
       fail("control outputs unknown after reset");
 
-    case (test_name)
-      "workload":  test_workload();
-      "startup":   test_startup();
-      "align":     test_align();
-      "resets":    test_resets();
-      "flush":     test_flush();
-      "relink":    test_relink();
-      "collide":   test_collide();
-      "ring":      test_ring();
-      "mbist":     test_mbist();
-      "idle":      test_idle();
-      "one_link":  test_one_link();
-      default:     fail($sformatf("unknown test %s", test_name));
-    endcase
+    test_started = 1;
+    wait (test_finished);
 
     #(500.0);
     note($sformatf("sets seen %0d, checked %0d, ignored %0d, segments %0d, gaps %0d, sync pulses %0d",

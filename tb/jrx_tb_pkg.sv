@@ -276,6 +276,7 @@ package jrx_tb_pkg;
     longint      last_index;
     int          seg_sets;
     int          segments = 0;
+    int          restart_segments = 0;
     longint      first_index;
 
     // allowed outcomes
@@ -446,6 +447,7 @@ package jrx_tb_pkg;
     function void restart(bit [3:0] links, int frames_now, int decimation_now,
                           realtime deadline);
       enabled = links;
+      restart_segments = segments;
       frames = frames_now;
       decimation = decimation_now;
       restart_pending = 1;
