@@ -124,7 +124,7 @@ module jrx_tb;
   int       ready_percent;
   bit       checks_on;
 
-  // clock generation
+  // generate the clocks
   initial begin
     link_clk = 1'b0;
     emu_clk = 1'b0;
@@ -163,14 +163,14 @@ module jrx_tb;
     join_none
   end
 
-  // link cycle count
+  // count link cycles
   longint link_reset_end;
 
   always @(posedge link_clk) link_cycle++;
 
   always @(posedge link_rst_n) link_reset_end = link_cycle;
 
-  // SYSREF
+  // drive SYSREF
   bit     sysref_on;
   int     sysref_period;
   longint sysref_edge;
@@ -187,7 +187,7 @@ module jrx_tb;
     end
   end
 
-  // SYNC~ monitor
+  // check SYNC~
   bit     check_lmfc_phase;
   longint copy_cycle;
   bit [3:0] sync_seen;
@@ -233,7 +233,7 @@ module jrx_tb;
     sync_seen = now;
   end
 
-  // sample port
+  // take and check the sample beats
   logic [127:0] first_beat;
   bit           have_first;
   bit           hold_pending;
@@ -299,7 +299,7 @@ module jrx_tb;
     if (checks_on && smp_valid !== 1'b0) fail("smp_valid did not drop at emu_rst_n");
   end
 
-  // ring master
+  // master the register ring
   typedef struct {
     bit         write;
     int         hop;
@@ -518,7 +518,7 @@ module jrx_tb;
     ring_post();
   endtask
 
-  // configuration
+  // write the configuration
   task automatic write_configuration(bit use_map);
     ring_request_t requests [$];
     logic [7:0] data [$];
@@ -625,7 +625,7 @@ module jrx_tb;
     if (sets > 0) wait_segment(sets);
   endtask
 
-  // status after a release
+  // check the state after a release
   task automatic check_top_state(bit [3:0] mask, bit [7:0] status_want, bit [7:0] status_mask);
     expect_register(TOP, REG_STATUS, status_want, status_mask, "STATUS");
     expect_register(TOP, REG_LINK_STATE, {mask, mask}, 8'hff, "LINK_STATE");
@@ -680,7 +680,7 @@ module jrx_tb;
     end
   endtask
 
-  // resets at their minimum lengths
+  // pulse each reset at its minimum length
   task automatic pulse_link_reset();
     link_rst_n = 1'b0;
     model.restart(link_enable, frames, decimation, $realtime);
@@ -720,7 +720,7 @@ module jrx_tb;
     end
   endtask
 
-  // transmitter settings
+  // set up the transmitter lanes
   task automatic lanes_plain();
     for (int j = 0; j < 16; j++) begin
       tx_word_skew[j] = 0;
@@ -747,14 +747,14 @@ module jrx_tb;
     for (int j = 0; j < 16; j++) lane_map[j] = permute ? permutation[j] : j;
   endtask
 
-  // steady window
+  // open a steady window
   task automatic open_window();
     window_sets = 0;
     window_open = 1;
   endtask
 
 
-  // helpers for the tests
+  // wait for port events
   task automatic wait_set_end();
     do @(posedge emu_clk);
     while (!(smp_valid === 1'b1 && smp_ready === 1'b1 && smp_last === 1'b1));
@@ -778,7 +778,7 @@ module jrx_tb;
                      want));
   endtask
 
-  // full load on all lanes
+  // run full load on all lanes
   task automatic test_workload();
     real rate;
     realtime start;
@@ -803,7 +803,7 @@ module jrx_tb;
                     STATUS_RELEASED | STATUS_ALIGN_ERROR | STATUS_MARK_ERROR | STATUS_OVERFLOW);
   endtask
 
-  // start-up with late converters, bit offsets and octet phases
+  // start up with late converters, bit offsets and octet phases
   task automatic startup_phase(string name, int mf_value, int decim_value, int release_delay,
                                int sysref_mode, int sets);
     logic [7:0] span;
@@ -892,7 +892,7 @@ module jrx_tb;
     check_lmfc_phase = 0;
   endtask
 
-  // lane offsets against ALIGN_ERROR
+  // hold lane offsets against ALIGN_ERROR
   task automatic align_case(string name, int mf_value, int lane, int words, int late_link,
                             bit flagged);
     logic [7:0] span;
@@ -955,7 +955,7 @@ module jrx_tb;
     align_case("K = 10, no offset", 10, -1, 0, -1, 0);
   endtask
 
-  // each reset alone and all together
+  // apply each reset alone and all together
   task automatic ring_read_first_cycle(logic [7:0] address, logic [7:0] want);
     ring_request_t requests [$];
     logic [7:0] data [$];
@@ -1062,7 +1062,7 @@ module jrx_tb;
     end
   endtask
 
-  // flushes, disables and resets against the sample port
+  // flush, disable and reset against the sample port
   task automatic test_flush();
     int count_before;
     board_map(1);
@@ -1138,7 +1138,7 @@ module jrx_tb;
       note($sformatf("flush: %0d buffered sets kept link 0 samples", model.link_sets[0] - count_before));
   endtask
 
-  // loss of sync, link disable and enable, sticky status
+  // lose sync, disable and enable links, clear sticky status
   task automatic test_relink();
     logic [7:0] value;
     board_map(1);
@@ -1189,7 +1189,7 @@ module jrx_tb;
     expect_register(2, PART_ILAS_ERROR, 8'h00, 8'hff, "ILAS_ERROR after a restart");
   endtask
 
-  // requests that meet
+  // make requests meet
   task automatic test_collide();
     int count_before;
     int gaps_before;
@@ -1252,7 +1252,7 @@ module jrx_tb;
     expect_status_bit(STATUS_OVERFLOW, 0, "OVERFLOW after a restart");
   endtask
 
-  // register ring
+  // exercise the register ring
   task automatic test_ring();
     ring_request_t requests [$];
     logic [7:0] data [$];
@@ -1435,7 +1435,7 @@ module jrx_tb;
     expect_status_bit(STATUS_PHASE_ERROR, 0, "SYSREF phase error after a restart");
   endtask
 
-  // memory BIST
+  // run the memory BIST
   function automatic int find_text(string text, string pattern);
     for (int i = 0; i + pattern.len() <= text.len(); i++)
       if (text.substr(i, i + pattern.len() - 1) == pattern) return i;
@@ -1642,7 +1642,7 @@ module jrx_tb;
     check_top_state(4'hf, STATUS_RELEASED, STATUS_RELEASED | STATUS_ALIGN_ERROR);
   endtask
 
-  // power windows
+  // hold the power windows
   task automatic test_idle();
     realtime start;
     bit polling;
@@ -1788,7 +1788,7 @@ module jrx_tb;
     end
   end
 
-  // watchdog
+  // stop a run that hangs
   initial begin
     realtime limit;
     #1;
@@ -1799,7 +1799,7 @@ module jrx_tb;
     $finish;
   end
 
-  // main sequence
+  // reset, run the test and report
   initial begin
     model = new();
     test_started = 0;

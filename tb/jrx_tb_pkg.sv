@@ -18,7 +18,7 @@ package jrx_tb_pkg;
     $display("[%0.1f ns] %s", $realtime, message);
   endfunction
 
-  // effective link format from register values
+  // derive K and D from register values
   function automatic int frames_from_register(int value);
     int half;
     half = (value & 8'h3e) / 2;
@@ -49,7 +49,7 @@ package jrx_tb_pkg;
   int unsigned tx_epoch [4];
   bit          tx_in_data [4];
 
-  // sample source shared by transmitter and model
+  // generate the converter samples
   function automatic logic [15:0] sample_value(int unsigned epoch, int unsigned converter,
                                                longint unsigned index);
     logic [31:0] x;
@@ -159,7 +159,7 @@ package jrx_tb_pkg;
     return wire_order({six, four});
   endfunction
 
-  // scrambler 1 + x^14 + x^15, bit 7 first
+  // scramble with 1 + x^14 + x^15, bit 7 first
   function automatic logic [7:0] scramble(logic [7:0] data, inout logic [14:0] state);
     logic [7:0] result;
     logic s;
@@ -171,7 +171,7 @@ package jrx_tb_pkg;
     return result;
   endfunction
 
-  // ILAS configuration octets of logical lane l of link k
+  // build the ILAS configuration octets
   function automatic logic [7:0] ilas_config_octet(int link, int lane, int frames, int index);
     int fields [16];
     int checksum;
@@ -245,7 +245,7 @@ package jrx_tb_pkg;
     endcase
   endfunction
 
-  // kept-sample mark
+  // mark kept samples
   function automatic bit is_marked(longint index, int decimation, int frames);
     longint last_sample;
     longint first_sample;
@@ -443,7 +443,7 @@ package jrx_tb_pkg;
         fail($sformatf("model: set delivered with no release expected: %h", set));
     endfunction
 
-    // events from the bench
+    // follow the bench's events
     function void restart(bit [3:0] links, int frames_now, int decimation_now,
                           realtime deadline);
       enabled = links;
