@@ -76,7 +76,7 @@ endef
 stage_chain = $(if $(3),$(eval $(call stage_rules,$(1),$(firstword $(3)),$(2)))$(call stage_chain,$(1),$(BUILD)/$(1)/$(firstword $(3)).odb,$(wordlist 2,99,$(3))))
 
 # link partition
-LINK_STAGES := floorplan scan_swap pdn global_place scan_stitch detail_place cts
+LINK_STAGES := floorplan scan_swap pdn global_place scan_stitch detail_place cts global_route detail_route eco final
 $(eval $(call level_rules,jrx_link,$(LINK_STAGES)))
 LINK := $(jrx_link_DIR)
 LINK_PLACED := $(LINK)/detail_place

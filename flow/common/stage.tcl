@@ -1,7 +1,8 @@
 # Stage sessions
 
-# Set the wires of the slow corner: the platform's values scaled to the maximum extraction corner.
-proc set_corner_rc {rc_file factor} {
+# Set the wires of a corner: the platform's values scaled to that corner's extraction, for the
+# only corner of the session unless one is named.
+proc set_corner_rc {rc_file factor {corner ""}} {
   set handle [open $rc_file]
   set lines [split [read $handle] "\n"]
   close $handle
@@ -19,13 +20,22 @@ proc set_corner_rc {rc_file factor} {
       set scale_next [expr {$word in {-resistance -capacitance}}]
       lappend scaled $word
     }
+    if {$corner ne ""} {
+      lappend scaled -corner $corner
+    }
     {*}$scaled
   }
 }
 
-# Read the libraries and the design that the previous stage left.
-proc load_stage {} {
+# Read the libraries and the design that the previous stage left. A stage times the slow corner in
+# the mode FLOW_MODE, or else a scene for each mode and corner named (func_slow, func_fast and so
+# on), each with its own libraries, constraints and wires.
+proc load_stage {{corners slow} {modes ""}} {
   set_thread_count $::env(THREADS)
+  if {$modes eq ""} {
+    set modes [list $::env(FLOW_MODE)]
+  }
+  set scenes [expr {[llength $corners] > 1 || [llength $modes] > 1}]
 
   set input $::env(FLOW_INPUT)
   if {[file extension $input] eq ".odb"} {
@@ -36,17 +46,66 @@ proc load_stage {} {
       read_lef $lef
     }
   }
-  foreach lib $::env(SLOW_LIBS) {
-    read_liberty $lib
+  foreach corner $corners {
+    foreach lib $::env([string toupper $corner]_LIBS) {
+      read_liberty $lib
+    }
   }
   if {[file extension $input] ne ".odb"} {
     read_verilog $input
     link_design $::env(DESIGN_NAME)
   }
 
-  set ::SIGNOFF_MODE $::env(FLOW_MODE)
-  read_sdc $::env(SDC_FILE)
-  set_corner_rc $::env(PLATFORM_DIR)/setRC.tcl $::env(RC_FACTOR)
+  # make a scene for each mode and corner
+  set ::stage_scenes {}
+  if {$scenes} {
+    foreach mode $modes {
+      set_mode $mode
+      foreach corner $corners {
+        define_scene ${mode}_$corner -mode $mode -liberty $::env([string toupper $corner]_LIBS)
+        set_corner_rc $::env(PLATFORM_DIR)/setRC.tcl [corner_rc_factor $corner] ${mode}_$corner
+        lappend ::stage_scenes ${mode}_$corner
+      }
+    }
+  } else {
+    set_corner_rc $::env(PLATFORM_DIR)/setRC.tcl [corner_rc_factor $corners]
+  }
+
+  # Behind a built tree the port budgets count from the registers' mean arrival, which the
+  # constraints find from propagated clocks on estimated wires.
+  set tree_built [expr {[info exists ::clock_tree_built] && $::clock_tree_built}]
+  if {$tree_built} {
+    estimate_parasitics -placement
+  }
+  read_constraints $modes
+}
+
+# Read the constraints of each mode, into its own scenes where the stage has them, and leave
+# commands in the first mode.
+proc read_constraints {modes} {
+  set tree_built [expr {[info exists ::clock_tree_built] && $::clock_tree_built}]
+  foreach mode $modes {
+    set ::SIGNOFF_MODE $mode
+    if {[llength $::stage_scenes]} {
+      set_mode $mode
+    }
+    read_sdc $::env(SDC_FILE)
+    if {$tree_built} {
+      set_propagated_clock [all_clocks]
+    }
+  }
+  if {[llength $::stage_scenes]} {
+    set_mode [lindex $modes 0]
+  }
+}
+
+# Return the factor on the platform's wire values at a corner.
+proc corner_rc_factor {corner} {
+  switch $corner {
+    slow { return $::env(RC_FACTOR) }
+    fast { return $::env(FAST_RC_FACTOR) }
+  }
+  error "stage: no wire factor for corner $corner"
 }
 
 # Save the database, the DEF and, when asked, the netlist of a stage.
@@ -87,4 +146,86 @@ proc instances_of {master_name} {
     }
   }
   lmap name [lsort -dictionary [dict keys $by_name]] { dict get $by_name $name }
+}
+
+# Print the worst setup and hold slack and their TNS in each scene of the stage.
+proc report_stage_timing {} {
+  set scenes $::stage_scenes
+  if {![llength $scenes]} {
+    set scenes {""}
+  }
+  foreach scene $scenes {
+    set options [expr {$scene eq "" ? {} : [list -scene $scene]}]
+    puts [format "timing: %s setup WNS %.3f ns TNS %.3f ns, hold WNS %.3f ns TNS %.3f ns" \
+      [expr {$scene eq "" ? $::env(FLOW_MODE) : $scene}] \
+      [worst_slack -max {*}$options] [total_negative_slack -max {*}$options] \
+      [worst_slack -min {*}$options] [total_negative_slack -min {*}$options]]
+  }
+}
+
+# Print the earliest, mean and latest clock arrival at the registers of each clock in each scene
+# of the main mode, leaving out macros, whose clocks may lead on purpose.
+proc report_tree_spread {clocks} {
+  set scenes [lsearch -all -inline $::stage_scenes [lindex [split [lindex $::stage_scenes 0] _] 0]_*]
+  if {![llength $scenes]} {
+    set scenes {""}
+  }
+  foreach clock $clocks {
+    foreach scene $scenes {
+      set arrivals {}
+      foreach pin [all_registers -clock $clock -clock_pins] {
+        set inst [get_property $pin instance]
+        if {[get_property $inst is_macro] || [get_property $inst is_memory]} {
+          continue
+        }
+        if {$scene ne ""} {
+          with_output_to_variable text {report_arrival -scene $scene -digits 4 $pin}
+        } else {
+          with_output_to_variable text {report_arrival -digits 4 $pin}
+        }
+        if {[regexp "\\($clock \\^\\) r (\[-0-9.\]+):(\[-0-9.\]+)" $text -> early late]} {
+          lappend arrivals [expr {($early + $late) / 2}]
+        }
+      }
+      if {![llength $arrivals]} {
+        error "stage: no register arrival of $clock read in scene '$scene'"
+      }
+      set mean [expr {[tcl::mathop::+ {*}$arrivals] / [llength $arrivals]}]
+      puts [format "clocks: %s at %s, %d registers, arrival %.3f to %.3f ns, mean %.3f ns, spread %.3f ns" \
+        $clock $scene [llength $arrivals] [tcl::mathfunc::min {*}$arrivals] [tcl::mathfunc::max {*}$arrivals] \
+        $mean [expr {[tcl::mathfunc::max {*}$arrivals] - [tcl::mathfunc::min {*}$arrivals]}]]
+    }
+  }
+}
+
+# Extract the routed wires and time each scene on them. The kit's rules are nominal, and the
+# capacitance of each corner is scaled by the spread of the kit's other rule sets, 12% either
+# way, as the sign-off extraction does.
+proc read_extraction {corners} {
+  set base $::env(FLOW_OUTPUT)
+  extract_parasitics -ext_model_file $::env(PLATFORM_DIR)/rcx_patterns.rules
+  write_spef $base.spef
+  set handle [open $base.spef]
+  set text [read $handle]
+  close $handle
+  foreach corner $corners {
+    set scale [dict get {slow 1.12 typ 1.0 fast 0.88} $corner]
+    set file ${base}_$corner.spef
+    set handle [open $file w]
+    puts -nonewline $handle [string map [list "*C_UNIT 1 PF" "*C_UNIT $scale PF"] $text]
+    close $handle
+    if {[llength $::stage_scenes]} {
+      foreach scene [lsearch -all -inline $::stage_scenes *_$corner] {
+        read_spef -corner $scene $file
+      }
+    } else {
+      read_spef $file
+    }
+  }
+  file delete $base.spef
+}
+
+# Return the worst setup and hold slack over all scenes.
+proc worst_slacks {} {
+  list [worst_slack -max] [worst_slack -min]
 }

@@ -33,6 +33,11 @@ set routing(bottom_layer) Metal1
 set routing(top_layer) Metal5
 set routing(track_pitch_x) 0.48
 set routing(track_pitch_y) 0.42
+# Global routing keeps more room free on the crowded lower layers, which speeds up the detailed
+# route.
+set routing(adjustments) {Metal1 0.65 Metal2 0.65 Metal3 0.5 Metal4-Metal5 0.15}
+set routing(antenna_diode) sg13g2_antennanp
+set routing(antenna_margin) 30
 
 # power grid
 set grid(pin_layer) TopMetal1
@@ -53,6 +58,34 @@ set placement(density) 0.60
 # detailed placement
 set placement(static_inputs) {test_mode scan_en mbist_mode}
 set placement(port_buffer) sg13g2_buf_2
+
+# clock tree
+# Leaves drive at most 8 pins, the library's fanout limit. The tree's skew is bounded, because
+# the tree builder would otherwise spend skew on the data paths.
+set cts(cluster_size) 8
+set cts(max_skew) 0.1
+# The SRAMs are clocked about 0.5 ns ahead of the mean register arrival, each from a buffer
+# beside its clock pins, which stands just clear of the halo. The registers are delayed by
+# stages of buffers below the SRAMs' tap.
+set cts(sram_lead) 0.5
+set cts(sram_lead_tolerance) 0.05
+set cts(sram_buffer) sg13g2_buf_4
+set cts(sram_buffer_offset) 12.0
+set cts(delay_buffer) sg13g2_buf_4
+set cts(most_delay_stages) 4
+
+# timing repair
+# Hold into the SRAMs needs a margin, since their hold spans 1.0 to 1.4 ns with the input slew.
+set repair(setup_margin) 0.0
+set repair(hold_margin) 0.1
+# On extracted wires only misses are repaired, with a little hold kept in hand for the sign-off
+# extraction.
+set repair(eco_setup_margin) 0.0
+set repair(eco_hold_margin) 0.02
+
+# fill
+# Decap cells are left out, since they break the kit's rule M1.b.
+set fill(cells) {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
 
 # scan
 set scan(enable) scan_en

@@ -1,0 +1,33 @@
+# Link partition routed timing repair
+
+set stage_corners {slow fast}
+set stage_modes {func mbist shift}
+set clock_tree_built 1
+source flow/jrx_link/setup.tcl
+
+# time every mode and corner on extracted wires
+read_extraction $stage_corners
+report_stage_timing
+lassign [worst_slacks] setup_slack hold_slack
+
+# Repair what the extracted wires leave, then legalize and route the changed nets again.
+if {$setup_slack < $repair(eco_setup_margin) || $hold_slack < $repair(eco_hold_margin)} {
+  puts [format "eco: setup %.3f ns and hold %.3f ns, repairing" $setup_slack $hold_slack]
+  repair_timing -setup_margin $repair(eco_setup_margin) -hold_margin $repair(eco_hold_margin)
+  detailed_placement
+  check_placement -verbose
+  global_connect
+  set_routing_layers -signal $routing(bottom_layer)-$routing(top_layer)
+  global_route -start_incremental
+  global_route -end_incremental
+  detailed_route -bottom_routing_layer $routing(bottom_layer) -top_routing_layer $routing(top_layer) \
+    -output_drc $::env(FLOW_OUTPUT)_drc.rpt -verbose 1
+  check_antennas
+  read_extraction $stage_corners
+  report_stage_timing
+} else {
+  puts [format "eco: setup %.3f ns and hold %.3f ns, nothing to repair" $setup_slack $hold_slack]
+}
+report_tree_spread {link_clk ring_clk}
+
+save_stage
