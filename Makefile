@@ -80,8 +80,11 @@ LINK_STAGES := floorplan scan_swap pdn global_place scan_stitch detail_place cts
 $(eval $(call level_rules,jrx_link,$(LINK_STAGES)))
 LINK := $(jrx_link_DIR)
 LINK_PLACED := $(LINK)/detail_place
+LINK_FINAL := $(LINK)/final
+ABSTRACT ?= $(BUILD)/abstract
 
-.PHONY: synth-link floorplan-link place-link reports-link check-link equiv-link ci-link picture-link early-link clean FORCE
+.PHONY: synth-link floorplan-link place-link reports-link check-link equiv-link ci-link picture-link early-link \
+  route-link gds-link views-link signoff-link-timing signoff-link clean FORCE
 
 synth-link: $(jrx_link_NETLIST)
 
@@ -101,6 +104,45 @@ $(LINK)/reports/layout.rpt: $(LINK_PLACED).odb flow/common/check_layout.tcl $(jr
 	  $(PNR_RUN) flow/common/check_layout.tcl 2>&1 | tee $(@:.rpt=.log)
 
 reports-link: $(LINK)/reports/func.rpt $(LINK)/reports/mbist.rpt $(LINK)/reports/shift.rpt $(LINK)/reports/layout.rpt
+
+route-link: $(LINK_FINAL).odb
+
+# GDS streamed from the final DEF with the kit's cell and SRAM layouts
+KLAYOUT ?= klayout
+GDS_LAYOUTS := $(PLATFORM_DIR)/gds/sg13g2_stdcell.gds $(SRAM_DIR)/gds/$(SRAM).gds
+# The SRAM's layout holds a few empty cells of its bit kit.
+GDS_EMPTY_CELLS := RM_IHPSG13_\dP_BITKIT_16x2_(CORNER|EDGE_TB|LE_con_corner|LE_con_edge_lr|LE_con_tap_lr|POWER_ramtap|TAP|TAP_LR)
+
+$(LINK_FINAL).gds: $(LINK_FINAL).odb flow/common/stream_gds.py
+	$(KLAYOUT) -zz -r flow/common/stream_gds.py -rd layout_def=$(LINK_FINAL).def -rd out=$@ -rd top=jrx_link \
+	  -rd tech=$(PLATFORM_DIR)/sg13g2.lyt -rd lefs="$(TECH_LEF) $(CELL_LEFS)" -rd layouts="$(GDS_LAYOUTS)" \
+	  -rd allow_empty='$(GDS_EMPTY_CELLS)' 2>&1 | tee $(LINK)/logs/gds.log
+
+gds-link: $(LINK_FINAL).gds
+
+# Hand-off views of the routed partition for the top: LEF, a timing view, SPEF and constraints a
+# corner, and the netlist. The top's flow holds the rules of the LEF and the timing views.
+LINK_VIEWS := $(ABSTRACT)/jrx_link.lef $(ABSTRACT)/jrx_link.v \
+  $(foreach corner,slow typ fast,$(ABSTRACT)/jrx_link_$(corner).lib)
+
+$(ABSTRACT)/jrx_link.v: $(LINK_FINAL).odb
+	@mkdir -p $(@D)
+	cp $(LINK_FINAL).v $@
+
+views-link: $(LINK_VIEWS)
+	@for corner in slow typ fast; do \
+	  for view in spef sdc; do \
+	    test -s $(ABSTRACT)/jrx_link_$$corner.$$view || { echo "views: jrx_link_$$corner.$$view is missing"; exit 1; }; \
+	  done; \
+	done
+	@echo "views: $(LINK_VIEWS) and a SPEF file and constraints a corner"
+
+# sign-off of the routed partition: timing alone, and the whole run
+signoff-link-timing: $(LINK_FINAL).odb
+	signoff run -j $(THREADS) signoff/jrx_link.toml --only slack,electrical,clocks --out $(BUILD)/signoff_link_timing
+
+signoff-link: $(LINK_FINAL).gds
+	signoff run -j $(THREADS) signoff/jrx_link.toml --out $(BUILD)/signoff_link
 
 # floorplan and scan targets
 check-link: $(LINK)/floorplan.odb $(LINK_PLACED).odb

@@ -198,11 +198,14 @@ proc report_tree_spread {clocks} {
   }
 }
 
-# Extract the routed wires and time each scene on them. The kit's rules are nominal, and the
+# Extract the routed wires, write a SPEF file of each corner beside the stage's outputs or at a
+# base path given, and time each scene on its corner's file. The kit's rules are nominal, and the
 # capacitance of each corner is scaled by the spread of the kit's other rule sets, 12% either
 # way, as the sign-off extraction does.
-proc read_extraction {corners} {
-  set base $::env(FLOW_OUTPUT)
+proc read_extraction {corners {base ""}} {
+  if {$base eq ""} {
+    set base $::env(FLOW_OUTPUT)
+  }
   extract_parasitics -ext_model_file $::env(PLATFORM_DIR)/rcx_patterns.rules
   write_spef $base.spef
   set handle [open $base.spef]
@@ -214,7 +217,7 @@ proc read_extraction {corners} {
     set handle [open $file w]
     puts -nonewline $handle [string map [list "*C_UNIT 1 PF" "*C_UNIT $scale PF"] $text]
     close $handle
-    if {[llength $::stage_scenes]} {
+    if {[info exists ::stage_scenes] && [llength $::stage_scenes]} {
       foreach scene [lsearch -all -inline $::stage_scenes *_$corner] {
         read_spef -corner $scene $file
       }

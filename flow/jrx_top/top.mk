@@ -23,12 +23,12 @@ $(TOP)/%: export SLOW_LIBS := $(SLOW_LIBS) $(ABSTRACT)/jrx_link_slow.lib
 # partition views: one LEF, and one timing view a corner, each in a session of its own
 abstract: $(PARTITION_LEF) $(PARTITION_LIBS)
 
-$(PARTITION_LEF): $(LINK_PLACED).odb flow/abstract/lef.tcl
+$(PARTITION_LEF): $(LINK_FINAL).odb flow/abstract/lef.tcl
 	@mkdir -p $(@D)/logs
 	PARTITION_DB=$< ABSTRACT_DIR=$(@D) SRAM_DIR=$(SRAM_DIR) \
 	  $(PNR_RUN) flow/abstract/lef.tcl 2>&1 | tee $(@D)/logs/lef.log
 
-$(ABSTRACT)/jrx_link_%.lib: $(LINK_PLACED).odb flow/abstract/timing.tcl $(jrx_link_SDC)
+$(ABSTRACT)/jrx_link_%.lib: $(LINK_FINAL).odb flow/abstract/timing.tcl flow/common/stage.tcl $(jrx_link_SDC)
 	@mkdir -p $(@D)/logs
 	PARTITION_DB=$< PARTITION_SDC=$(jrx_link_SDC) ABSTRACT_DIR=$(@D) SRAM_DIR=$(SRAM_DIR) CORNER=$* \
 	  $(PNR_RUN) flow/abstract/timing.tcl 2>&1 | tee $(@D)/logs/timing_$*.log
