@@ -189,6 +189,7 @@ module jrx_tb;
 
   // check SYNC~
   bit     check_lmfc_phase;
+  int     lmfc_checks;
   longint copy_cycle;
   bit [3:0] sync_seen;
   longint sync_low_from [4];
@@ -223,6 +224,11 @@ module jrx_tb;
           if (link_enable[k] && !now[k])
             fail($sformatf("sync_n %b: enabled links %b not deasserted together", now,
                            link_enable));
+        if (check_lmfc_phase && sysref_edge > copy_cycle) begin
+          lmfc_checks++;
+          note($sformatf("sync_n deasserted %0d cycles after the SYSREF edge, K = %0d",
+                         link_cycle - sysref_edge, frames));
+        end
         if (check_lmfc_phase && sysref_edge > copy_cycle &&
             ((link_cycle - sysref_edge - 4) % (frames / 2)) != 0)
           fail($sformatf("sync_n deasserted at edge %0d, SYSREF edge %0d, K = %0d: not on an LMFC edge",
@@ -546,9 +552,14 @@ module jrx_tb;
       frames = frames_from_register(reg_mf_frames);
       decimation = decimation_from_registers(reg_decim_low, reg_decim_high);
       tx_frames = frames;
+      tx_restarts++;
     end
     link_enable = mask;
     if (falling != 0) model.disable_links(falling);
+
+    // The copy lands somewhere inside the write, so no SYSREF edge before
+    // the write has returned can be known to act on the new settings.
+    if (rising != 0) copy_cycle = 64'h7fff_ffff_ffff_ffff;
     ring_write(TOP, REG_LINK_ENABLE, {4'h0, mask});
     if (rising != 0) begin
       model.restart(mask, frames, decimation, $realtime + 100.0);
@@ -857,14 +868,15 @@ module jrx_tb;
   task automatic test_startup();
     int fill_before;
     int fill_after [4];
+    sysref_period = 80;
     board_map(1);
     lanes_plain();
     for (int j = 0; j < 16; j++) begin
       tx_bit_offset[j] = (j * 13 + 5) % 40;
       tx_word_skew[j] = $urandom_range(1, 0);
     end
-    tx_cgs_delay[1] = 23;
-    tx_cgs_delay[3] = 8;
+    tx_cgs_delay[1] = 100;
+    tx_cgs_delay[3] = 35;
     startup_phase("K = 10, D = 20, links 1 and 3 late to code-group sync", 10, 20, 0, 0, 30);
 
     quiesce();
@@ -874,8 +886,8 @@ module jrx_tb;
     end
     tx_cgs_delay[1] = 0;
     tx_cgs_delay[3] = 0;
-    tx_cgs_delay[0] = 40;
-    tx_cgs_delay[2] = 21;
+    tx_cgs_delay[0] = 120;
+    tx_cgs_delay[2] = 93;
     startup_phase("K = 32, D = 16, links 0 and 2 late to code-group sync", 32, 16, 0, 0, 30);
     lane_fills(0, fill_after);
     fill_before = fill_after[0];
@@ -886,10 +898,14 @@ module jrx_tb;
       fail($sformatf("RELEASE_DELAY = 2 moved the lane fill from %0d to %0d, expected +32",
                      fill_before, fill_after[0]));
 
+    quiesce();
+    for (int k = 0; k < 4; k++) tx_cgs_delay[k] = 0;
+    tx_cgs_delay[2] = 100;
     startup_phase("MF_FRAMES 0x07 (K = 10), D 12 taken as 16, one-shot SYSREF", 8'h07, 12, 1,
                   1, 20);
     startup_phase("MF_FRAMES 0x3f (K = 32), D = 291, SYSREF ignored", 8'h3f, 291, 0, 2, 6);
     check_lmfc_phase = 0;
+    if (lmfc_checks < 3) fail($sformatf("only %0d SYNC~ edges were checked against SYSREF", lmfc_checks));
   endtask
 
   // hold lane offsets against ALIGN_ERROR
@@ -1825,6 +1841,7 @@ module jrx_tb;
     sysref_period = 160;
     sysref_edge = -1;
     copy_cycle = 0;
+    lmfc_checks = 0;
     sysref_shift = 0;
     sync_seen = 4'h0;
     sync_pulses = 0;

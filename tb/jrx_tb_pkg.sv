@@ -44,6 +44,7 @@ package jrx_tb_pkg;
   int tx_code_errors [16];
   bit tx_char_error [16];
   bit tx_fchk_error [16];
+  int tx_restarts = 0;
 
   // transmitter state, written by the transmitter model
   int unsigned tx_epoch [4];

@@ -19,12 +19,14 @@ module jrx_tx_model (
   int          ilas_word [4];
   longint      data_word [4];
   longint      cycle;
+  int          restarts_seen;
   bit          rd_positive [16];
   logic [14:0] scrambler [16];
   logic [39:0] history [16][HISTORY];
 
   initial begin
     cycle = 0;
+    restarts_seen = 0;
     lane_data = '0;
     for (int k = 0; k < 4; k++) begin
       state[k] = TX_ALIGN;
@@ -60,6 +62,12 @@ module jrx_tx_model (
 
     mf_cycles = tx_frames / 2;
     cycle++;
+
+    // count the code-group sync delay from the bench's last restart
+    if (restarts_seen != tx_restarts) begin
+      restarts_seen = tx_restarts;
+      for (int k = 0; k < 4; k++) state_cycles[k] = 0;
+    end
 
     for (int k = 0; k < 4; k++) begin
 
