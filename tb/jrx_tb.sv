@@ -938,6 +938,7 @@ module jrx_tb;
       fail($sformatf("%s: FILL_SPAN %0d, expected %0d", name, span, expected_span));
     if (lane >= 0) begin
       lane_fills(lane / 4, fill);
+      note($sformatf("align: partition %0d lane fills %p, FILL_SPAN %0d", lane / 4, fill, span));
       if (fill[(lane % 4 + 1) % 4] - fill[lane % 4] != words)
         fail($sformatf("%s: lane fills %p, lane %0d should be %0d words behind", name, fill,
                        lane % 4, words));
