@@ -68,7 +68,18 @@
     "data": [],
     "seconds": 40,
     "plusargs": [
-      "+test=workload"
+      "+test=workload",
+      "+test=startup",
+      "+test=align",
+      "+test=resets +seed=3 +verilator+rand+reset+2 +verilator+seed+3",
+      "+test=flush",
+      "+test=relink",
+      "+test=collide",
+      "+test=ring",
+      "+test=mbist",
+      "+test=idle",
+      "+test=one_link",
+      "+test=resets +seed=5 +verilator+rand+reset+2 +verilator+seed+5"
     ],
     "timescale": "1ns/1ps",
     "instance": "dut.u_link0"
