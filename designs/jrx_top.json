@@ -96,7 +96,8 @@
   "spec": "doc/interface.rst",
   "model": "tb/jrx_tb_pkg.sv",
   "macros": [
-    "RM_IHPSG13_2P_256x32_c2_bm_bist"
+    "RM_IHPSG13_2P_256x32_c2_bm_bist",
+    "jrx_link"
   ],
   "platform": "ihp-sg13g2",
   "flow": {
