@@ -84,7 +84,7 @@ LINK_FINAL := $(LINK)/final
 ABSTRACT ?= $(BUILD)/abstract
 
 .PHONY: synth-link floorplan-link place-link reports-link check-link equiv-link ci-link picture-link early-link \
-  route-link gds-link views-link signoff-link-timing signoff-link clean FORCE
+  route-link gds-link views-link picture-route-link signoff-link-timing signoff-link clean FORCE
 
 synth-link: $(jrx_link_NETLIST)
 
@@ -163,6 +163,11 @@ early-link: $(LINK_PLACED).odb
 # small picture of the placed partition
 picture-link: $(LINK_PLACED).odb
 	QT_QPA_PLATFORM=offscreen PICTURE=runs/jrx_link_place.png PICTURE_DEF=$(LINK_PLACED).def \
+	  $(OPENROAD) -no_init -no_splash -exit flow/common/save_picture.tcl
+
+# small picture of the routed partition
+picture-route-link: $(LINK_FINAL).odb
+	QT_QPA_PLATFORM=offscreen PICTURE=runs/jrx_link_route.png PICTURE_DEF=$(LINK_FINAL).def PICTURE_WIDTH=600 \
 	  $(OPENROAD) -no_init -no_splash -exit flow/common/save_picture.tcl
 
 # top level: flow/jrx_top/top.mk calls level_rules for jrx_top with its own stages

@@ -4,4 +4,10 @@ foreach lef [concat $env(TECH_LEF) $env(CELL_LEFS)] {
   read_lef $lef
 }
 read_def $env(PICTURE_DEF)
-save_image -width 720 -display_option {Nets/Power false} -display_option {Nets/Ground false} $env(PICTURE)
+# A routed level draws at a narrower width, to keep its picture small.
+if {[info exists env(PICTURE_WIDTH)]} {
+  set width $env(PICTURE_WIDTH)
+} else {
+  set width 720
+}
+save_image -width $width -display_option {Nets/Power false} -display_option {Nets/Ground false} $env(PICTURE)

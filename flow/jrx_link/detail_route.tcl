@@ -12,6 +12,6 @@ detailed_route -bottom_routing_layer $routing(bottom_layer) -top_routing_layer $
 
 # check the route
 check_antennas
-detailed_route -check_only -output_drc $::env(FLOW_OUTPUT)_check.rpt
+drt::check_drc -output_file $::env(FLOW_OUTPUT)_check.rpt
 
 save_stage

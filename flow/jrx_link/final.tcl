@@ -8,7 +8,7 @@ global_connect
 check_placement -verbose
 
 # check the route with the fillers in
-detailed_route -check_only -output_drc $::env(FLOW_OUTPUT)_drc.rpt
+drt::check_drc -output_file $::env(FLOW_OUTPUT)_drc.rpt
 check_antennas
 
 save_stage 1
