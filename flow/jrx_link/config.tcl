@@ -78,10 +78,10 @@ set cts(most_delay_stages) 4
 # Hold into the SRAMs needs a margin, since their hold spans 1.0 to 1.4 ns with the input slew.
 set repair(setup_margin) 0.0
 set repair(hold_margin) 0.1
-# On extracted wires only misses are repaired, with a little hold kept in hand for the sign-off
-# extraction.
+# On extracted wires the repair keeps about 0.1 ns of hold in hand into the SRAMs, where the
+# extraction left 0.04 ns of the 0.1 ns that the repair on estimated wires had kept.
 set repair(eco_setup_margin) 0.0
-set repair(eco_hold_margin) 0.02
+set repair(eco_hold_margin) 0.08
 
 # fill
 # Decap cells are left out, since they break the kit's rule M1.b.
