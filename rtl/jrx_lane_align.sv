@@ -1,0 +1,143 @@
+// Lane comma and octet alignment
+
+module jrx_lane_align (
+  input  logic        clk,
+  input  logic        rst_n,
+  input  logic        restart,
+  input  logic [39:0] lane_word,
+  input  logic        hold,
+  input  logic [1:0]  octet_phase,
+  input  logic        phase_step,
+  output logic [39:0] code_groups,
+  output logic        skip_set,
+  output logic        skip_value,
+  output logic [3:0]  bit_offset
+);
+
+  logic [39:0] history [2];
+  logic [79:0] search;
+  logic [9:0]  comma_next;
+  logic [9:0]  comma_found;
+  logic [15:0] comma_padded;
+  logic [3:0]  comma_first;
+  logic        move;
+  logic [79:0] window;
+  logic [79:0] shifted;
+  logic [9:0]  group [7];
+  logic [9:0]  selected [4];
+  logic [2:0]  skipped_set;
+  logic [2:0]  skipped_value;
+  logic        skip_set_next;
+  logic        skip_value_next;
+
+  // Keep the two previous words
+  always_ff @(posedge clk) begin
+    history[0] <= lane_word;
+    history[1] <= history[0];
+  end
+
+  // Search every bit position for the comma of K28.5
+  assign search = {lane_word, history[0]};
+
+  always_comb begin
+    comma_next = '0;
+    for (int position = 0; position < 40; position++) begin
+      if ((search[position +: 7] == 7'b1111100) || (search[position +: 7] == 7'b0000011)) begin
+        comma_next[position % 10] = 1'b1;
+      end
+    end
+  end
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      comma_found <= '0;
+    end else if (restart) begin
+      comma_found <= '0;
+    end else begin
+      comma_found <= comma_next;
+    end
+  end
+
+  // Pick the lowest comma position
+  always_comb begin
+    comma_first = 4'd0;
+    for (int position = 9; position >= 0; position--) begin
+      if (comma_found[position]) begin
+        comma_first = 4'(position);
+      end
+    end
+  end
+
+  // Move the boundary only out of sync and only off a position without a comma
+  assign comma_padded = {6'd0, comma_found};
+  assign move         = !hold && (comma_found != '0) && !comma_padded[bit_offset];
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      bit_offset <= 4'd0;
+    end else if (restart) begin
+      bit_offset <= 4'd0;
+    end else if (move) begin
+      bit_offset <= comma_first;
+    end
+  end
+
+  // Cut seven code groups at the bit offset
+  assign window  = {history[0], history[1]};
+  assign shifted = window >> bit_offset;
+
+  always_comb begin
+    for (int index = 0; index < 7; index++) begin
+      group[index] = shifted[10*index +: 10];
+    end
+  end
+
+  // Select four of them by the octet phase
+  always_comb begin
+    for (int index = 0; index < 4; index++) begin
+      selected[index] = group[index + int'(octet_phase)];
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    code_groups <= {selected[3], selected[2], selected[1], selected[0]};
+  end
+
+  // Carry the disparity of the code groups that a phase step skips. The step
+  // drops up to three code groups of one word, and the decoder needs their
+  // effect on the running disparity to avoid a false disparity error.
+  for (genvar index = 0; index < 3; index++) begin : g_skipped
+    jrx_disparity u_disparity (
+      .code      (group[index]),
+      .mid_set   (),
+      .mid_value (),
+      .rd_set    (skipped_set[index]),
+      .rd_value  (skipped_value[index])
+    );
+  end
+
+  always_comb begin
+    skip_set_next   = 1'b0;
+    skip_value_next = 1'b0;
+    for (int index = 0; index < 3; index++) begin
+      if ((index < int'(octet_phase)) && skipped_set[index]) begin
+        skip_set_next   = 1'b1;
+        skip_value_next = skipped_value[index];
+      end
+    end
+  end
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      skip_set   <= 1'b0;
+      skip_value <= 1'b0;
+    end else if (restart) begin
+      skip_set   <= 1'b0;
+      skip_value <= 1'b0;
+    end else begin
+      skip_set   <= phase_step && skip_set_next;
+      skip_value <= skip_value_next;
+    end
+  end
+
+endmodule

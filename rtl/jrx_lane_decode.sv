@@ -1,0 +1,73 @@
+// Lane 8b/10b decode stage
+
+module jrx_lane_decode (
+  input  logic        clk,
+  input  logic        rst_n,
+  input  logic        restart,
+  input  logic [39:0] code_groups,
+  input  logic        skip_set,
+  input  logic        skip_value,
+  output logic [31:0] octets,
+  output logic [3:0]  control,
+  output logic [3:0]  invalid,
+  output logic [3:0]  comma
+);
+
+  logic [7:0] octet [4];
+  logic [3:0] control_next;
+  logic [3:0] valid_neg;
+  logic [3:0] valid_pos;
+  logic [3:0] rd_set;
+  logic [3:0] rd_value;
+  logic       rd_walk;
+  logic [3:0] invalid_next;
+  logic [3:0] comma_next;
+  logic       running_disparity;
+
+  // Decode the four code groups
+  for (genvar index = 0; index < 4; index++) begin : g_decoder
+    jrx_dec8b10b u_decoder (
+      .code      (code_groups[10*index +: 10]),
+      .octet     (octet[index]),
+      .control   (control_next[index]),
+      .valid_neg (valid_neg[index]),
+      .valid_pos (valid_pos[index]),
+      .rd_set    (rd_set[index]),
+      .rd_value  (rd_value[index])
+    );
+  end
+
+  // Chain the running disparity through the word
+  always_comb begin
+    rd_walk = skip_set ? skip_value : running_disparity;
+    for (int index = 0; index < 4; index++) begin
+      invalid_next[index] = rd_walk ? !valid_pos[index] : !valid_neg[index];
+      rd_walk = rd_set[index] ? rd_value[index] : rd_walk;
+      comma_next[index] = control_next[index] && (octet[index] == 8'hBC) && (valid_neg[index] || valid_pos[index]);
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    octets <= {octet[3], octet[2], octet[1], octet[0]};
+  end
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      running_disparity <= 1'b0;
+      control           <= '0;
+      invalid           <= '0;
+      comma             <= '0;
+    end else if (restart) begin
+      running_disparity <= 1'b0;
+      control           <= '0;
+      invalid           <= '0;
+      comma             <= '0;
+    end else begin
+      running_disparity <= rd_walk;
+      control           <= control_next;
+      invalid           <= invalid_next;
+      comma             <= comma_next;
+    end
+  end
+
+endmodule

@@ -1,0 +1,104 @@
+// Lane receiver
+
+module jrx_lane_rx (
+  input  logic        clk,
+  input  logic        rst_n,
+  input  logic        restart,
+  input  logic [39:0] lane_word,
+  input  logic [3:0]  mf_cycles,
+  output logic [31:0] data,
+  output logic        data_valid,
+  output logic        cgs,
+  output logic        ilas_done,
+  output logic        code_error,
+  output logic        ilas_error,
+  output logic        char_error,
+  output logic [3:0]  bit_offset,
+  output logic [1:0]  octet_phase,
+  output logic [4:0]  lid,
+  output logic [7:0]  fchk
+);
+
+  logic [39:0] code_groups;
+  logic        skip_set;
+  logic        skip_value;
+  logic        phase_step;
+  logic [31:0] octets;
+  logic [3:0]  control;
+  logic [3:0]  invalid;
+  logic [3:0]  comma;
+  logic        user_data;
+
+  // History, comma search and alignment
+  jrx_lane_align u_align (
+    .clk         (clk),
+    .rst_n       (rst_n),
+    .restart     (restart),
+    .lane_word   (lane_word),
+    .hold        (cgs),
+    .octet_phase (octet_phase),
+    .phase_step  (phase_step),
+    .code_groups (code_groups),
+    .skip_set    (skip_set),
+    .skip_value  (skip_value),
+    .bit_offset  (bit_offset)
+  );
+
+  // 8b/10b decode
+  jrx_lane_decode u_decode (
+    .clk           (clk),
+    .rst_n         (rst_n),
+    .restart       (restart),
+    .code_groups   (code_groups),
+    .skip_set      (skip_set),
+    .skip_value    (skip_value),
+    .octets        (octets),
+    .control       (control),
+    .invalid       (invalid),
+    .comma         (comma)
+  );
+
+  // Code-group sync
+  jrx_lane_cgs u_cgs (
+    .clk        (clk),
+    .rst_n      (rst_n),
+    .restart    (restart),
+    .comma      (comma),
+    .invalid    (invalid),
+    .cgs        (cgs),
+    .code_error (code_error)
+  );
+
+  // ILAS and multiframe position
+  jrx_lane_ilas u_ilas (
+    .clk         (clk),
+    .rst_n       (rst_n),
+    .restart     (restart),
+    .mf_cycles   (mf_cycles),
+    .cgs         (cgs),
+    .octets      (octets),
+    .control     (control),
+    .invalid     (invalid),
+    .octet_phase (octet_phase),
+    .phase_step  (phase_step),
+    .user_data   (user_data),
+    .ilas_error  (ilas_error),
+    .char_error  (char_error),
+    .lid         (lid),
+    .fchk        (fchk)
+  );
+
+  // Descrambling
+  jrx_descrambler u_descrambler (
+    .clk        (clk),
+    .rst_n      (rst_n),
+    .restart    (restart),
+    .octets     (octets),
+    .user_data  (user_data),
+    .data       (data),
+    .data_valid (data_valid)
+  );
+
+  assign ilas_done = data_valid;
+
+endmodule
