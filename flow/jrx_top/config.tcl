@@ -114,6 +114,42 @@ set placement(density) 0.55
 set placement(slew_margin) 20
 set placement(cap_margin) 20
 
+# clock tree
+# Every clock gate stands beside its clock's pin, ahead of any tree buffer, so that a closed gate
+# stops its whole tree. Leaves drive at most 8 pins, the library's fanout limit, and the skew is
+# bounded, because the tree builder would otherwise spend skew on the data paths. The tree
+# builder balances each partition's clock pin by the insertion delay of its timing view.
+set cts(gate_patterns) {g_link_gate* u_lane_input.g_lane*}
+set cts(emu_gate_pattern) u_emu_clock.u_emu_gate*
+set cts(gate_columns) 5
+set cts(gate_pitch_x) 9.6
+set cts(cluster_size) 8
+set cts(max_skew) 0.15
+# The crossing SRAMs are clocked about 0.5 ns ahead of the mean register arrival of the clock
+# that drives their inputs, each port from a buffer beside its clock pins, hung on the net of
+# the tree whose arrival gives that lead. Port B reaches its SRAM through the wrapper's clock
+# mux, so each mux input gets such a buffer.
+set cts(sram_lead) 0.5
+set cts(sram_lead_tolerance) 0.1
+# A feed runs from its net to its buffer over a chain of buffers 400 um apart, clear of the
+# macros, at about 0.5 ns a millimetre at the slow corner.
+set cts(chain_buffer) sg13g2_buf_8
+set cts(feed_step) 400.0
+set cts(feed_delay) 0.5
+set cts(sram_buffer) sg13g2_buf_4
+set cts(sram_buffer_offset) 12.0
+set cts(sram_buffer_delay) 0.15
+set cts(mux_delay) 0.2
+
+# timing repair
+# Hold into the SRAMs needs a margin, since their hold spans 1.0 to 1.4 ns with the input slew.
+set repair(setup_margin) 0.0
+set repair(hold_margin) 0.1
+# On extracted wires only misses are repaired, with a little hold kept in hand for the sign-off
+# extraction.
+set repair(eco_setup_margin) 0.0
+set repair(eco_hold_margin) 0.02
+
 # scan
 set scan(enable) scan_en
 set scan(swap) {

@@ -1,0 +1,401 @@
+# Top level clock tree
+
+set stage_corners {slow fast}
+set stage_modes {func mbist shift}
+source flow/jrx_top/setup.tcl
+
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+set sram_master [[ord::get_db] findMaster $macros(sram)]
+set buffer_master [[ord::get_db] findMaster $cts(sram_buffer)]
+set chain_master [[ord::get_db] findMaster $cts(chain_buffer)]
+
+# Lift the fences. They shaped the global placement, and from here on every cell, clock and
+# repair buffers too, is legalized where it stands.
+foreach group [$block getGroups] {
+  foreach inst [$group getInsts] {
+    $group removeInst $inst
+  }
+  odb::dbGroup_destroy $group
+}
+foreach region [$block getRegions] {
+  odb::dbRegion_destroy $region
+}
+
+# Move the clock gates that a port drives into a block beside the port's pin, in rows of a few
+# gates from the core's edge inwards.
+proc gather_gates {port} {
+  global block dbu cts
+  set bterm [$block findBTerm $port]
+  set gates {}
+  foreach iterm [[$bterm getNet] getITerms] {
+    if {[[[$iterm getInst] getMaster] findMTerm GCLK] ne "NULL"} {
+      dict set gates [$iterm getInst] [[$iterm getInst] getName]
+    }
+  }
+  set pin [[lindex [$bterm getBPins] 0] getBBox]
+  set pin_y [expr {([$pin yMin] + [$pin yMax]) / 2}]
+  set core [$block getCoreArea]
+  set pitch [expr {round($cts(gate_pitch_x) * $dbu)}]
+  set height [[[lindex [dict keys $gates] 0] getMaster] getHeight]
+  set rows [expr {([dict size $gates] + $cts(gate_columns) - 1) / $cts(gate_columns)}]
+  if {[$pin xMax] <= [$core xMin]} {
+    set start_x [$core xMin]
+  } else {
+    set start_x [expr {[$core xMax] - $cts(gate_columns) * $pitch}]
+  }
+  set start_y [expr {$pin_y - $rows * $height / 2}]
+  set slot 0
+  foreach {name gate} [lsort -dictionary -stride 2 -index 0 [concat {*}[lmap {gate name} $gates { list $name $gate }]]] {
+    $gate setLocation [expr {$start_x + ($slot % $cts(gate_columns)) * $pitch}] \
+      [expr {$start_y + ($slot / $cts(gate_columns)) * $height}]
+    $gate setPlacementStatus PLACED
+    incr slot
+  }
+  puts [format "cts: %d clock gates of %s beside its pin at y = %.2f um" [dict size $gates] $port \
+    [expr {double($pin_y) / $dbu}]]
+}
+gather_gates link_clk
+gather_gates emu_clk
+detailed_placement
+
+# Take the SRAMs' clock pins off the trees for now: port A from its link gate, port B's mux
+# inputs from the emulator gate and the link clock. Each feed records its pins, the driver of the
+# tree it will hang on, the clock whose registers it must lead, the place of its buffer and the
+# delay that stands between the feed and the SRAM.
+set feeds {}
+foreach sram [instances_of $macros(sram)] {
+  set box [$sram getBBox]
+  set clock_pins [lmap name {A_CLK A_BIST_CLK} { $sram findITerm $name }]
+  set net [[lindex $clock_pins 0] getNet]
+  set driver [$net getFirstOutput]
+  set xs [lmap iterm $clock_pins { expr {([[$iterm getBBox] xMin] + [[$iterm getBBox] xMax]) / 2} }]
+  set x [expr {([tcl::mathfunc::min {*}$xs] + [tcl::mathfunc::max {*}$xs]) / 2}]
+  if {[$sram getOrient] eq "MX"} {
+    set y [expr {[$box yMax] + round($cts(sram_buffer_offset) * $dbu)}]
+  } else {
+    set y [expr {[$box yMin] - round($cts(sram_buffer_offset) * $dbu) - [$buffer_master getHeight]}]
+  }
+  foreach iterm $clock_pins {
+    $iterm disconnect
+  }
+  set label [string map {\\ "" \[ "" \] "" . _} [$sram getName]]
+  lappend feeds [dict create name ${label}_A pins $clock_pins driver $driver clock link_clk \
+    x $x y $y delay 0.0 sram_pin [lindex $clock_pins 0] sram_clock link_clk scene func_slow]
+
+  set b_pin [$sram findITerm B_CLK]
+  set mux [[[$b_pin getNet] getFirstOutput] getInst]
+  lassign [$mux getLocation] x y
+  foreach {input clock scene} {A0 emu_clk func_slow A1 link_clk mbist_slow} {
+    set iterm [$mux findITerm $input]
+    set driver [[$iterm getNet] getFirstOutput]
+    if {$driver eq "NULL"} {
+      set driver [lindex [[$iterm getNet] getBTerms] 0]
+    }
+    $iterm disconnect
+    lappend feeds [dict create name ${label}_B_$input pins [list $iterm] driver $driver clock $clock \
+      x $x y $y delay $cts(mux_delay) sram_pin $b_pin sram_clock buffer_b_clk scene $scene]
+  }
+}
+puts "cts: [llength $feeds] SRAM clock feeds taken off the trees"
+
+# build the register trees
+estimate_parasitics -placement
+clock_tree_synthesis -sink_clustering_size $cts(cluster_size) -max_skew $cts(max_skew)
+estimate_parasitics -placement
+
+# Return the mean late arrival at the registers of a clock, macros and gates left out.
+proc register_mean {clock} {
+  set arrivals {}
+  foreach pin [all_registers -clock $clock -clock_pins] {
+    set inst [get_property $pin instance]
+    if {[get_property $inst is_macro] || [get_property $inst is_memory]} {
+      continue
+    }
+    if {[string match *lgcp* [get_property $inst ref_name]]} {
+      continue
+    }
+    lappend arrivals [get_property $pin arrival_max_rise]
+  }
+  expr {[tcl::mathop::+ {*}$arrivals] / [llength $arrivals]}
+}
+
+# Return the pin of an instance's terminal for the timer.
+proc timer_pin {iterm} {
+  get_pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName]
+}
+
+# Return the late arrival of a clock's rising edge at a pin in one scene.
+proc scene_arrival {pin clock scene} {
+  with_output_to_variable text {report_arrival -scene $scene -digits 4 $pin}
+  if {![regexp "\\($clock \\^\\) r \[-0-9.\]+:(\[-0-9.\]+)" $text -> late]} {
+    error "cts: no arrival of $clock at [get_full_name $pin] in scene $scene"
+  }
+  return $late
+}
+
+# Return the nets of the tree that a driver heads, through buffers and inverters, each as
+# {net driver_iterm}; a port heads the tree with an empty driver.
+proc tree_nets {driver} {
+  if {[string match *BTerm* $driver]} {
+    set here [list [list [$driver getNet] ""]]
+  } else {
+    set here [list [list [$driver getNet] $driver]]
+  }
+  set found {}
+  while {[llength $here]} {
+    lappend found {*}$here
+    set next {}
+    foreach entry $here {
+      foreach iterm [[lindex $entry 0] getITerms] {
+        set master [[$iterm getInst] getMaster]
+        if {![$iterm isInputSignal] || ![regexp {^sg13g2_(buf|inv)_} [$master getName]]} {
+          continue
+        }
+        foreach output [[$iterm getInst] getITerms] {
+          if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
+            lappend next [list [$output getNet] $output]
+          }
+        }
+      }
+    }
+    set here $next
+  }
+  return $found
+}
+
+# Return the lead of a feed's SRAM port over the registers of the feed's clock, in the scene
+# where that clock runs the port.
+proc feed_lead {feed} {
+  set pin [timer_pin [dict get $feed sram_pin]]
+  set arrival [scene_arrival $pin [dict get $feed sram_clock] [dict get $feed scene]]
+  expr {[register_mean [dict get $feed clock]] - $arrival}
+}
+
+# Return whether the path from a point, first along y and then along x, to another crosses a
+# macro.
+proc path_blocked {from_x from_y to_x to_y} {
+  global block
+  set legs [list [list $from_x $from_y $from_x $to_y] [list $from_x $to_y $to_x $to_y]]
+  foreach inst [$block getInsts] {
+    if {![[$inst getMaster] isBlock]} {
+      continue
+    }
+    set box [$inst getBBox]
+    foreach leg $legs {
+      lassign $leg x1 y1 x2 y2
+      if {max($x1, $x2) > [$box xMin] && min($x1, $x2) < [$box xMax] &&
+          max($y1, $y2) > [$box yMin] && min($y1, $y2) < [$box yMax]} {
+        return 1
+      }
+    }
+  }
+  return 0
+}
+
+# Return the nets of a feed's tree, other feeds' nets left out, as {net arrival point}: the
+# arrival that the feed would see at its buffer through a chain from the net's nearest pin whose
+# path to the feed's place crosses no macro, and that pin's place.
+proc feed_candidates {feed} {
+  global cts dbu
+  set x [dict get $feed x]
+  set y [dict get $feed y]
+  set found {}
+  foreach entry [tree_nets [dict get $feed driver]] {
+    lassign $entry net output
+    if {$output eq "" || [string match clock_* [$net getName]]} {
+      continue
+    }
+    set nearest ""
+    foreach iterm [$net getITerms] {
+      lassign [[$iterm getInst] getLocation] pin_x pin_y
+      set distance [expr {abs($pin_x - $x) + abs($pin_y - $y)}]
+      if {($nearest eq "" || $distance < $nearest) && ![path_blocked $pin_x $pin_y $x $y]} {
+        set nearest $distance
+        set point [list $pin_x $pin_y]
+      }
+    }
+    if {$nearest eq ""} {
+      continue
+    }
+    set arrival [expr {[get_property [timer_pin $output] arrival_max_rise] + $cts(feed_delay) * $nearest / $dbu / 1000.0}]
+    lappend found [list $net $arrival $point]
+  }
+  return $found
+}
+
+# Take away the chain of a feed.
+proc remove_chain {name} {
+  global block
+  foreach inst [$block getInsts] {
+    if {[string match "clock_chain_${name}_*" [$inst getName]]} {
+      set net [[$inst findITerm X] getNet]
+      odb::dbInst_destroy $inst
+      odb::dbNet_destroy $net
+    }
+  }
+}
+
+# Hang a feed through its buffer on the candidate whose arrival lies nearest the aim, over a
+# chain of buffers a step apart, from the candidate's nearest pin along y and then x to the
+# feed's place.
+proc hang_feed {feed aim} {
+  global block buffer_master chain_master cts dbu
+  set chosen ""
+  foreach candidate [feed_candidates $feed] {
+    lassign $candidate net arrival point
+    if {$chosen eq "" || abs($arrival - $aim) < abs($chosen_arrival - $aim)} {
+      set chosen $net
+      set chosen_arrival $arrival
+      set chosen_point $point
+    }
+  }
+  set name [dict get $feed name]
+  set buffer [$block findInst clock_buffer_$name]
+  if {$buffer eq "NULL"} {
+    set buffer [odb::dbInst_create $block $buffer_master clock_buffer_$name]
+    $buffer setLocation [dict get $feed x] [dict get $feed y]
+    $buffer setPlacementStatus PLACED
+    set feed_net [odb::dbNet_create $block clock_$name]
+    $feed_net setSigType CLOCK
+    [$buffer findITerm X] connect $feed_net
+    foreach iterm [dict get $feed pins] {
+      $iterm connect $feed_net
+    }
+  } else {
+    [$buffer findITerm A] disconnect
+    remove_chain $name
+  }
+
+  # lay the chain along y, then along x
+  lassign $chosen_point from_x from_y
+  set to_x [dict get $feed x]
+  set to_y [dict get $feed y]
+  set length [expr {abs($to_x - $from_x) + abs($to_y - $from_y)}]
+  set steps [expr {int($length / ($cts(feed_step) * $dbu)) + 1}]
+  set net $chosen
+  for {set step 0} {$step < $steps} {incr step} {
+    set along [expr {$step * $cts(feed_step) * $dbu}]
+    if {$along <= abs($to_y - $from_y)} {
+      set at_x $from_x
+      set at_y [expr {$from_y + ($to_y > $from_y ? $along : -$along)}]
+    } else {
+      set rest [expr {$along - abs($to_y - $from_y)}]
+      set at_x [expr {$from_x + ($to_x > $from_x ? $rest : -$rest)}]
+      set at_y $to_y
+    }
+    set link [odb::dbInst_create $block $chain_master clock_chain_${name}_$step]
+    $link setLocation [expr {round($at_x)}] [expr {round($at_y)}]
+    $link setPlacementStatus PLACED
+    set link_net [odb::dbNet_create $block clock_chain_${name}_$step]
+    $link_net setSigType CLOCK
+    [$link findITerm A] connect $net
+    [$link findITerm X] connect $link_net
+    set net $link_net
+  }
+  [$buffer findITerm A] connect $net
+  puts [format "cts: %s on %s over %d chain buffers (arrival %.3f ns, aim %.3f ns)" $name [$chosen getName] \
+    $steps $chosen_arrival $aim]
+}
+
+# Hang each feed where the SRAM would lead by the lead asked for, then correct each aim once by
+# the lead that the first choice gave.
+set aims {}
+foreach feed $feeds {
+  set aim [expr {[register_mean [dict get $feed clock]] - $cts(sram_lead) - [dict get $feed delay] - $cts(sram_buffer_delay)}]
+  dict set aims [dict get $feed name] $aim
+  hang_feed $feed $aim
+}
+global_connect
+detailed_placement
+estimate_parasitics -placement
+foreach feed $feeds {
+  set lead [feed_lead $feed]
+  if {abs($lead - $cts(sram_lead)) > $cts(sram_lead_tolerance)} {
+    set aim [expr {[dict get $aims [dict get $feed name]] + $lead - $cts(sram_lead)}]
+    puts [format "cts: %s leads by %.3f ns, aim moved to %.3f ns" [dict get $feed name] $lead $aim]
+    hang_feed $feed $aim
+  }
+}
+
+# legalize the new buffers
+detailed_placement
+estimate_parasitics -placement
+
+# Report the lead of each SRAM port over the registers of the clock that drives its inputs:
+# link_clk at port A, and at port B emu_clk in func and link_clk in mbist.
+proc report_sram_leads {} {
+  global macros
+  set link_mean [register_mean link_clk]
+  set emu_mean [register_mean emu_clk]
+  foreach sram [instances_of $macros(sram)] {
+    set a_pin [timer_pin [$sram findITerm A_CLK]]
+    set b_pin [timer_pin [$sram findITerm B_CLK]]
+    puts [format "cts: %s leads by %.3f ns at port A, by %.3f ns at port B in func and %.3f ns in mbist" \
+      [$sram getName] [expr {$link_mean - [get_property $a_pin arrival_max_rise]}] \
+      [expr {$emu_mean - [scene_arrival $b_pin buffer_b_clk func_slow]}] \
+      [expr {$link_mean - [scene_arrival $b_pin buffer_b_clk mbist_slow]}]]
+  }
+}
+report_sram_leads
+
+# Return the late insertion delay of a clock pin in a partition's timing view, at a slew, from
+# the view's max_clock_tree_path rise table.
+proc view_latency {file pin slew} {
+  set handle [open $file]
+  set text [read $handle]
+  close $handle
+  set start [string first "pin(\"$pin\")" $text]
+  set arc [string first "max_clock_tree_path" $text $start]
+  if {$start < 0 || $arc < 0} {
+    error "cts: no max_clock_tree_path of $pin in $file"
+  }
+  regexp -start $arc {cell_rise\((\w+)\)\s*\{\s*values\("([^"]+)"\)} $text -> template values
+  regexp "lu_table_template\\($template\\)\[^\}\]*index_1\\(\"(\[^\"\]+)\"\\)" $text -> slews
+  set slews [split $slews ,]
+  set values [split $values ,]
+  for {set i 1} {$i < [llength $slews] - 1 && $slew > [lindex $slews $i]} {incr i} {}
+  set low [lindex $slews $i-1]
+  set high [lindex $slews $i]
+  set share [expr {($slew - $low) / ($high - $low)}]
+  expr {[lindex $values $i-1] + $share * ([lindex $values $i] - [lindex $values $i-1])}
+}
+
+# Report each partition's clock pins against the top's registers at the slow corner: the pin's
+# arrival, the view's insertion delay and the sum, which the tree balances against the mean.
+proc report_partition_balance {} {
+  global macros
+  set view [lsearch -inline -glob $::env(SLOW_LIBS) *[lindex $::floorplan(partition)]_slow.lib]
+  foreach clock {link_clk ring_clk} {
+    set mean [register_mean $clock]
+    foreach name $macros(partitions) {
+      set pin [get_pins $name/$clock]
+      set arrival [get_property $pin arrival_max_rise]
+      set latency [view_latency $view $clock [get_property $pin slew_max_rise]]
+      puts [format "cts: %s/%s at %.3f ns, view insertion %.3f ns, registers inside at %.3f ns, top mean %.3f ns, off by %.3f ns" \
+        $name $clock $arrival $latency [expr {$arrival + $latency}] $mean [expr {$arrival + $latency - $mean}]]
+    }
+  }
+}
+report_partition_balance
+
+# Read the constraints again with the tree built, so that the port budgets count from the
+# registers' mean arrival.
+set ::clock_tree_built 1
+read_constraints $stage_modes
+estimate_parasitics -placement
+report_stage_timing
+
+# repair setup and hold at both corners
+repair_timing -setup_margin $repair(setup_margin) -hold_margin $repair(hold_margin) -skip_pin_swap
+
+# legalize
+detailed_placement
+check_placement -verbose
+estimate_parasitics -placement
+report_stage_timing
+report_tree_spread {link_clk emu_clk ring_clk}
+report_sram_leads
+report_partition_balance
+
+save_stage
