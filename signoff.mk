@@ -1,0 +1,72 @@
+# Sign-off scripts: the checks that the sign-off command leaves to the project
+
+include tools/signoff_scripts.mk
+
+SIGNOFF_OUT := $(BUILD)/signoff_scripts
+SIGNOFF_SIM := $(SIGNOFF_OUT)/sim
+SIGNOFF_PYTHON ?= python3
+SIGNOFF_MAKEFILE ?= Makefile
+
+# Targets that build each level to its final database, and the name of the final stage. Until
+# the routed flows exist the levels stop at placement, and each level's netlist is its final
+# stage's once that is written, else its placed one.
+SIGNOFF_BUILD_TARGETS ?= place-link place-top
+SIGNOFF_FINAL_STAGE ?= final
+SIGNOFF_PLACED_STAGE ?= detail_place
+SIGNOFF_LINK_STAGE ?= $(if $(wildcard $(BUILD)/jrx_link/$(SIGNOFF_FINAL_STAGE).v),$(SIGNOFF_FINAL_STAGE),$(SIGNOFF_PLACED_STAGE))
+SIGNOFF_TOP_STAGE ?= $(if $(wildcard $(BUILD)/jrx_top/$(SIGNOFF_FINAL_STAGE).v),$(SIGNOFF_FINAL_STAGE),$(SIGNOFF_PLACED_STAGE))
+SIGNOFF_LINK_NETLIST ?= $(BUILD)/jrx_link/$(SIGNOFF_LINK_STAGE).v
+SIGNOFF_TOP_NETLIST ?= $(BUILD)/jrx_top/$(SIGNOFF_TOP_STAGE).v
+SIGNOFF_NETLISTS := $(SIGNOFF_LINK_NETLIST) $(SIGNOFF_TOP_NETLIST)
+SIGNOFF_STAGES := jrx_link $(SIGNOFF_LINK_STAGE), jrx_top $(SIGNOFF_TOP_STAGE)
+
+# Parasitics of each level by corner, from the sign-off runs below.
+SIGNOFF_LINK_SPEF_DIR ?= $(BUILD)/signoff/jrx_link/parasitics
+SIGNOFF_TOP_SPEF_DIR ?= $(BUILD)/signoff/jrx_top/parasitics
+SIGNOFF_CORNERS := slow_1p08V_125C typ_1p20V_25C fast_1p32V_m40C
+
+# kit views
+SIGNOFF_CELL_DIR := $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_stdcell/verilog
+export SIGNOFF_CELL_MODELS := $(SIGNOFF_CELL_DIR)/sg13g2_udp.v $(SIGNOFF_CELL_DIR)/sg13g2_stdcell.v
+export SIGNOFF_SRAM_MODELS := $(SRAM_DIR)/verilog/RM_IHPSG13_2P_core_behavioral_bm_bist_ideal.v \
+  $(SRAM_DIR)/verilog/$(SRAM).v
+export SIGNOFF_GATESIM
+SIGNOFF_TYP_LIBS := $(PLATFORM_DIR)/lib/sg13g2_stdcell_typ_1p20V_25C.lib $(SRAM_DIR)/lib/$(SRAM)_typ_1p20V_25C.lib
+SIGNOFF_BENCH := tb/jrx_tb_pkg.sv tb/jrx_tx_model.sv tb/jrx_tb.sv
+
+SIGNOFF_CHECKS := latency
+
+.PHONY: signoff signoff-scripts $(foreach check,$(SIGNOFF_CHECKS),signoff-$(check))
+
+# gate-level bench runs of the whole top with the windows they print
+SIGNOFF_RUNS := $(SIGNOFF_OUT)/bench
+
+$(SIGNOFF_RUNS)/%.window: $(SIGNOFF_NETLISTS) $(SIGNOFF_BENCH) scripts/signoff/workload.py \
+    scripts/signoff/workload_tb.sv scripts/signoff/gatesim.py
+	$(SIGNOFF_PYTHON) scripts/signoff/workload.py --test $* --netlists $(SIGNOFF_NETLISTS) \
+	  --bench $(SIGNOFF_BENCH) --out $(SIGNOFF_RUNS)
+
+# lane and release latencies
+signoff-latency: $(SIGNOFF_RUNS)/workload.window
+	@mkdir -p $(SIGNOFF_OUT)
+	$(SIGNOFF_PYTHON) scripts/signoff/latency.py --top-netlist $(SIGNOFF_TOP_NETLIST) \
+	  --link-netlist $(SIGNOFF_LINK_NETLIST) --liberty $(SIGNOFF_TYP_LIBS) --workload-log $(SIGNOFF_RUNS)/workload.log \
+	  --stages "$(SIGNOFF_STAGES)" --report $(SIGNOFF_OUT)/latency.rpt
+
+signoff-scripts: $(foreach check,$(SIGNOFF_CHECKS),signoff-$(check))
+
+# Build every level, run the sign-off command on each, then every script, and fail at the end
+# if any of them failed. The scripts run in a make of their own, so that they read the netlists
+# that the build has just written.
+signoff:
+	rm -rf $(SIGNOFF_OUT)
+	mkdir -p $(SIGNOFF_OUT)
+	$(MAKE) -f $(SIGNOFF_MAKEFILE) $(SIGNOFF_BUILD_TARGETS)
+	status=0; \
+	for level in jrx_link jrx_top; do \
+	  signoff run -j $(THREADS) signoff/$$level.toml 2>&1 | tee $(SIGNOFF_OUT)/signoff_$$level.log || status=1; \
+	done; \
+	$(MAKE) -f $(SIGNOFF_MAKEFILE) -k signoff-scripts || status=1; \
+	$(SIGNOFF_PYTHON) scripts/signoff/summary.py --out $(SIGNOFF_OUT) --checks $(SIGNOFF_CHECKS) \
+	  --levels jrx_link jrx_top || status=1; \
+	exit $$status
