@@ -34,7 +34,7 @@ export SIGNOFF_GATESIM
 SIGNOFF_TYP_LIBS := $(PLATFORM_DIR)/lib/sg13g2_stdcell_typ_1p20V_25C.lib $(SRAM_DIR)/lib/$(SRAM)_typ_1p20V_25C.lib
 SIGNOFF_BENCH := tb/jrx_tb_pkg.sv tb/jrx_tx_model.sv tb/jrx_tb.sv
 
-SIGNOFF_CHECKS := latency reset_x
+SIGNOFF_CHECKS := latency scan_shift reset_x
 
 .PHONY: signoff signoff-scripts $(foreach check,$(SIGNOFF_CHECKS),signoff-$(check))
 
@@ -52,6 +52,13 @@ signoff-latency: $(SIGNOFF_RUNS)/workload.window
 	$(SIGNOFF_PYTHON) scripts/signoff/latency.py --top-netlist $(SIGNOFF_TOP_NETLIST) \
 	  --link-netlist $(SIGNOFF_LINK_NETLIST) --liberty $(SIGNOFF_TYP_LIBS) --workload-log $(SIGNOFF_RUNS)/workload.log \
 	  --stages "$(SIGNOFF_STAGES)" --report $(SIGNOFF_OUT)/latency.rpt
+
+# scan shift through every chain
+signoff-scan_shift:
+	@mkdir -p $(SIGNOFF_OUT)
+	$(SIGNOFF_PYTHON) scripts/signoff/scan_shift.py --top-netlist $(SIGNOFF_TOP_NETLIST) \
+	  --link-netlist $(SIGNOFF_LINK_NETLIST) --liberty $(SIGNOFF_TYP_LIBS) --out $(SIGNOFF_SIM) \
+	  --stages "$(SIGNOFF_STAGES)" --report $(SIGNOFF_OUT)/scan_shift.rpt
 
 # control outputs after the minimum resets
 signoff-reset_x:
