@@ -5,3 +5,5 @@ run,date,level,stage reached,WNS ns,TNS ns,hold WNS ns,overflow,DRC count,area u
 004,2026-12-23,jrx_link,detailed placement,0.084,0.000,-0.606,not routed,not routed,666788,246a98e,bad inputs: misspelt port and moved unfixed SRAM fail the checks; report counts ports without delay
 005,2026-12-23,jrx_top,detailed placement,-5.127,-181.474,-0.450,not routed,not routed,450780,aa2a6ea,stand-in partition views: one fence a link in the west column and global placement by wire length decided
 006,2026-12-23,jrx_top,detailed placement,-0.246,-0.246,-0.502,not routed,not routed,447317,471bbd4,first placement with the partition's views: func -0.246 mbist -0.246 shift 0.923; repaired buffers regrouped by place; early sdc needs two configuration entries
+007,2026-12-23,jrx_link,final layout and GDS,1.136,0.000,0.048,0,0,677573,89ec931,routed to GDS: SRAMs tapped at the trunk's first split with one delay stage (lead 0.47 to 0.50 ns); repair in all six scenes; sign-off layout and timing pass
+008,2026-12-23,jrx_link,final layout and GDS,1.136,0.000,0.121,0,0,678557,8b82d72,repair on extracted wires keeps 0.08 ns of hold: 130 hold buffers lift fast-corner hold from 0.048 to 0.121 ns; whole sign-off fails on the bench alone
