@@ -355,11 +355,13 @@ it, and forwards every header with the hop count less one (modulo 8).
 Hop 0 addresses the top, hop 1 to 4 partitions 0 to 3. A packet with hop
 5 to 7 leaves with status bit 0 clear.
 
-A write takes effect at the `ring_clk` edge at which byte 2 enters the
-node. A read returns the register's value at that edge, in byte 2 as it
-leaves the node. Packets act in the order they enter, so a read that
-follows a write of the same register returns the new value, and a read
-that precedes it returns the old one. Unmapped addresses read as 0.
+A write takes effect at the `ring_clk` edge at which byte 3 enters the
+node, with the data that byte 2 brought, so a packet cut short never
+writes. A read returns the register's value at the edge at which byte 2
+enters the node, in byte 2 as it leaves the node. Packets act in the
+order they enter, so a read that follows a write of the same register
+returns the new value, and a read that precedes it returns the old one.
+Unmapped addresses read as 0.
 
 Top registers (hop 0)
 ~~~~~~~~~~~~~~~~~~~~~

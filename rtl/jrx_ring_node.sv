@@ -23,6 +23,7 @@ module jrx_ring_node (
   logic       data_byte;
   logic       status_byte;
   logic       refused;
+  logic [7:0] write_data;
   logic [7:0] next_dout;
 
   // decode the byte position
@@ -61,9 +62,18 @@ module jrx_ring_node (
     end
   end
 
-  // write at the edge byte 2 enters
-  assign reg_write = data_byte && taken && write_packet && reg_mapped && reg_writable;
-  assign reg_wdata = din;
+  // hold the write data from byte 2
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      write_data <= 8'h00;
+    end else if (data_byte && taken && write_packet) begin
+      write_data <= din;
+    end
+  end
+
+  // Write at the edge the status byte enters, so that a packet cut short writes nothing.
+  assign reg_write = status_byte && taken && write_packet && reg_mapped && reg_writable;
+  assign reg_wdata = write_data;
 
   // status of the register taken
   assign refused = !reg_mapped || (write_packet && !reg_writable);
