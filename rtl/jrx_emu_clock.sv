@@ -20,10 +20,12 @@ module jrx_emu_clock (
     .q     (buffer_busy_sync)
   );
 
-  // keep the clock while a beat or a read is pending
+  // Keep the clock while a beat or a read is pending, and through the reset.
+  // The reader and the port are then cleared at a clock edge even where
+  // their reset never falls, as from a synchronizer that starts low.
   always_ff @(posedge emu_clk or negedge rst_n) begin
     if (!rst_n) begin
-      gate_enable <= 1'b0;
+      gate_enable <= 1'b1;
     end else begin
       gate_enable <= buffer_busy_sync | reader_busy | port_busy;
     end
