@@ -208,6 +208,8 @@ module jrx_link_control #(
   logic [7:0] lowest_fill_q;
   logic [7:0] highest_fill_q;
   logic [7:0] span_q;
+  logic [5:0] release_trail;
+  logic       span_due;
 
   // mask the disabled links and take the extremes as a tree
   logic [7:0] low_masked [4];
@@ -228,6 +230,11 @@ module jrx_link_control #(
   assign lowest_fill  = (low_pair[0] < low_pair[1]) ? low_pair[0] : low_pair[1];
   assign highest_fill = (high_pair[0] > high_pair[1]) ? high_pair[0] : high_pair[1];
 
+  // The deskew buffers take their fills two cycles after the release, and
+  // those fills reach span_q four cycles later. The span is taken then, so
+  // that FILL_SPAN and ALIGN_ERROR use the fills the lanes report.
+  assign span_due = release_trail[5];
+
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       for (int k = 0; k < 4; k++) begin
@@ -237,6 +244,7 @@ module jrx_link_control #(
       lowest_fill_q  <= 8'h00;
       highest_fill_q <= 8'h00;
       span_q         <= 8'h00;
+      release_trail  <= 6'h00;
       fill_span      <= 8'h00;
       fill_toggle    <= 1'b0;
       align_error    <= 1'b0;
@@ -248,13 +256,18 @@ module jrx_link_control #(
       lowest_fill_q  <= lowest_fill;
       highest_fill_q <= highest_fill;
       span_q         <= (highest_fill_q > lowest_fill_q) ? highest_fill_q - lowest_fill_q : 8'h00;
-      if (release_now) begin
+      if (restart_start | restart_active) begin
+        release_trail <= 6'h00;
+      end else begin
+        release_trail <= {release_trail[4:0], release_now};
+      end
+      if (span_due) begin
         fill_span   <= span_q;
         fill_toggle <= ~fill_toggle;
       end
       if (restart_start | restart_active) begin
         align_error <= 1'b0;
-      end else if (release_now & ({span_q, 1'b0} >= {5'h00, mf_cycles} + 9'd1)) begin
+      end else if (span_due & ({span_q, 1'b0} >= {5'h00, mf_cycles} + 9'd1)) begin
         align_error <= 1'b1;
       end
     end
