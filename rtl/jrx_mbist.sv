@@ -6,6 +6,7 @@ module jrx_mbist #(
   input  logic                   clk,
   input  logic                   rst_n,
   input  logic                   mode,
+  input  logic                   scan_en,
   output logic                   bist_en,
   output logic                   bist_a_men,
   output logic                   bist_a_wen,
@@ -71,6 +72,7 @@ module jrx_mbist #(
   logic        flip_2;
   logic [31:0] expected;
 
+  logic                 capture_clk;
   logic [MACROS*32-1:0] a_capture;
   logic [MACROS*32-1:0] b_capture;
 
@@ -233,8 +235,18 @@ module jrx_mbist #(
 
   assign expected = pattern(background_2) ^ {32{flip_2}};
 
+  // Gate the capture clock with the mode, so that the capture registers hold
+  // still in func mode while the buffers stream. The gate adds no logic ahead
+  // of them, where the SRAM read leaves little of the cycle.
+  jrx_clock_gate u_capture_gate (
+    .clk         (clk),
+    .enable      (mode),
+    .test_enable (scan_en),
+    .gated_clk   (capture_clk)
+  );
+
   // capture the read data straight from the macro pins
-  always_ff @(posedge clk or negedge rst_n) begin
+  always_ff @(posedge capture_clk or negedge rst_n) begin
     if (!rst_n) begin
       a_capture <= '0;
       b_capture <= '0;

@@ -528,6 +528,7 @@ module jrx_top #(
     .clk         (link_clk),
     .rst_n       (link_reset_n),
     .mode        (bist_mode),
+    .scan_en     (scan_en),
     .bist_en     (bist_en),
     .bist_a_men  (bist_a_men),
     .bist_a_wen  (bist_a_wen),
