@@ -39,6 +39,7 @@ module jrx_link (
   logic         lmfc_1;
   logic         lmfc_2;
   logic         lmfc_3;
+  logic [3:0]   mf_cycles_q;
   logic [159:0] lane_words;
 
   logic [31:0]  rx_data [4];
@@ -146,6 +147,16 @@ module jrx_link (
     end
   end
 
+  // Register the multiframe length at the input. It changes only while
+  // restart is 1, and arrives a cycle later, still inside the restart.
+  always_ff @(posedge link_clk or negedge link_reset_n) begin
+    if (!link_reset_n) begin
+      mf_cycles_q <= 4'd15;
+    end else begin
+      mf_cycles_q <= mf_cycles;
+    end
+  end
+
   // register the lanes
   always_ff @(posedge link_clk or negedge link_reset_n) begin
     if (!link_reset_n) begin
@@ -162,7 +173,7 @@ module jrx_link (
       .rst_n       (link_reset_n),
       .restart     (clear),
       .lane_word   (lane_words[40*l +: 40]),
-      .mf_cycles   (mf_cycles),
+      .mf_cycles   (mf_cycles_q),
       .data        (rx_data[l]),
       .data_valid  (rx_valid[l]),
       .cgs         (rx_sync[l]),
