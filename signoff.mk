@@ -33,8 +33,9 @@ export SIGNOFF_SRAM_MODELS := $(SRAM_DIR)/verilog/RM_IHPSG13_2P_core_behavioral_
 export SIGNOFF_GATESIM
 SIGNOFF_TYP_LIBS := $(PLATFORM_DIR)/lib/sg13g2_stdcell_typ_1p20V_25C.lib $(SRAM_DIR)/lib/$(SRAM)_typ_1p20V_25C.lib
 SIGNOFF_BENCH := tb/jrx_tb_pkg.sv tb/jrx_tx_model.sv tb/jrx_tb.sv
+SIGNOFF_STA ?= sta -no_init -no_splash -threads $(THREADS) -exit
 
-SIGNOFF_CHECKS := latency scan_shift reset_x
+SIGNOFF_CHECKS := latency scan_shift reset_x power mbist
 
 .PHONY: signoff signoff-scripts $(foreach check,$(SIGNOFF_CHECKS),signoff-$(check))
 
@@ -45,6 +46,12 @@ $(SIGNOFF_RUNS)/%.window: $(SIGNOFF_NETLISTS) $(SIGNOFF_BENCH) scripts/signoff/w
     scripts/signoff/workload_tb.sv scripts/signoff/gatesim.py
 	$(SIGNOFF_PYTHON) scripts/signoff/workload.py --test $* --netlists $(SIGNOFF_NETLISTS) \
 	  --bench $(SIGNOFF_BENCH) --out $(SIGNOFF_RUNS)
+
+# the same runs again with the activity of every net over the window
+$(SIGNOFF_RUNS)/dump/%.vcd: $(SIGNOFF_NETLISTS) $(SIGNOFF_BENCH) scripts/signoff/workload.py \
+    scripts/signoff/workload_tb.sv scripts/signoff/gatesim.py
+	$(SIGNOFF_PYTHON) scripts/signoff/workload.py --test $* --dump --netlists $(SIGNOFF_NETLISTS) \
+	  --bench $(SIGNOFF_BENCH) --out $(SIGNOFF_RUNS)/dump
 
 # lane and release latencies
 signoff-latency: $(SIGNOFF_RUNS)/workload.window
@@ -66,6 +73,23 @@ signoff-reset_x:
 	$(SIGNOFF_PYTHON) scripts/signoff/reset_x.py --top-netlist $(SIGNOFF_TOP_NETLIST) \
 	  --link-netlist $(SIGNOFF_LINK_NETLIST) --out $(SIGNOFF_SIM) \
 	  --stages "$(SIGNOFF_STAGES)" --report $(SIGNOFF_OUT)/reset_x.rpt
+
+# full-load, idle and one-link power at the typical corner
+signoff-power: $(foreach case,workload idle one_link,$(SIGNOFF_RUNS)/dump/$(case).vcd)
+	@mkdir -p $(SIGNOFF_OUT)
+	$(SIGNOFF_PYTHON) scripts/signoff/power.py --netlists $(SIGNOFF_NETLISTS) --liberty $(SIGNOFF_TYP_LIBS) \
+	  --sdc $(jrx_top_SDC) --sim $(SIGNOFF_RUNS)/dump --sta "$(SIGNOFF_STA)" \
+	  --top-spef "$(wildcard $(SIGNOFF_TOP_SPEF_DIR)/typ_1p20V_25C.spef)" \
+	  --link-spef "$(wildcard $(SIGNOFF_LINK_SPEF_DIR)/typ_1p20V_25C.spef)" \
+	  --out $(SIGNOFF_OUT)/power --stages "$(SIGNOFF_STAGES)" --final-stage $(SIGNOFF_FINAL_STAGE) \
+	  --report $(SIGNOFF_OUT)/power.rpt
+
+# memory BIST of all 20 macros
+signoff-mbist:
+	@mkdir -p $(SIGNOFF_OUT)
+	$(SIGNOFF_PYTHON) scripts/signoff/mbist.py --top-netlist $(SIGNOFF_TOP_NETLIST) \
+	  --link-netlist $(SIGNOFF_LINK_NETLIST) --out $(SIGNOFF_SIM) \
+	  --stages "$(SIGNOFF_STAGES)" --report $(SIGNOFF_OUT)/mbist.rpt
 
 signoff-scripts: $(foreach check,$(SIGNOFF_CHECKS),signoff-$(check))
 
