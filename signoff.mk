@@ -35,7 +35,7 @@ SIGNOFF_TYP_LIBS := $(PLATFORM_DIR)/lib/sg13g2_stdcell_typ_1p20V_25C.lib $(SRAM_
 SIGNOFF_BENCH := tb/jrx_tb_pkg.sv tb/jrx_tx_model.sv tb/jrx_tb.sv
 SIGNOFF_STA ?= sta -no_init -no_splash -threads $(THREADS) -exit
 
-SIGNOFF_CHECKS := latency scan_shift reset_x power mbist
+SIGNOFF_CHECKS := latency scan_shift reset_x power mbist flat_timing
 
 .PHONY: signoff signoff-scripts $(foreach check,$(SIGNOFF_CHECKS),signoff-$(check))
 
@@ -90,6 +90,15 @@ signoff-mbist:
 	$(SIGNOFF_PYTHON) scripts/signoff/mbist.py --top-netlist $(SIGNOFF_TOP_NETLIST) \
 	  --link-netlist $(SIGNOFF_LINK_NETLIST) --out $(SIGNOFF_SIM) \
 	  --stages "$(SIGNOFF_STAGES)" --report $(SIGNOFF_OUT)/mbist.rpt
+
+# flat timing of the top and its partitions in every mode at the slow and fast corners
+signoff-flat_timing:
+	@mkdir -p $(SIGNOFF_OUT)
+	$(SIGNOFF_PYTHON) scripts/signoff/flat_timing.py --run "$(SIGNOFF_DB_RUN)" \
+	  --top-netlist $(SIGNOFF_TOP_NETLIST) --link-netlist $(SIGNOFF_LINK_NETLIST) --sdc $(jrx_top_SDC) \
+	  --top-spef-dir $(SIGNOFF_TOP_SPEF_DIR) --link-spef-dir $(SIGNOFF_LINK_SPEF_DIR) \
+	  --corner slow_1p08V_125C "$(SLOW_LIBS)" --corner fast_1p32V_m40C "$(FAST_LIBS)" \
+	  --out $(SIGNOFF_OUT)/flat_timing --stages "$(SIGNOFF_STAGES)" --report $(SIGNOFF_OUT)/flat_timing.rpt
 
 signoff-scripts: $(foreach check,$(SIGNOFF_CHECKS),signoff-$(check))
 
