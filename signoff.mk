@@ -35,7 +35,7 @@ SIGNOFF_TYP_LIBS := $(PLATFORM_DIR)/lib/sg13g2_stdcell_typ_1p20V_25C.lib $(SRAM_
 SIGNOFF_BENCH := tb/jrx_tb_pkg.sv tb/jrx_tx_model.sv tb/jrx_tb.sv
 SIGNOFF_STA ?= sta -no_init -no_splash -threads $(THREADS) -exit
 
-SIGNOFF_CHECKS := latency scan_shift reset_x power mbist flat_timing
+SIGNOFF_CHECKS := latency scan_shift reset_x power mbist physical flat_timing
 
 .PHONY: signoff signoff-scripts $(foreach check,$(SIGNOFF_CHECKS),signoff-$(check))
 
@@ -90,6 +90,17 @@ signoff-mbist:
 	$(SIGNOFF_PYTHON) scripts/signoff/mbist.py --top-netlist $(SIGNOFF_TOP_NETLIST) \
 	  --link-netlist $(SIGNOFF_LINK_NETLIST) --out $(SIGNOFF_SIM) \
 	  --stages "$(SIGNOFF_STAGES)" --report $(SIGNOFF_OUT)/mbist.rpt
+
+# utilization, clock skew and insertion delay of each level from its database
+signoff-physical:
+	@mkdir -p $(SIGNOFF_OUT)
+	$(SIGNOFF_PYTHON) scripts/signoff/physical.py --run "$(SIGNOFF_DB_RUN)" \
+	  --level jrx_link $(BUILD)/jrx_link/$(SIGNOFF_LINK_STAGE).odb $(jrx_link_SDC) $(SIGNOFF_LINK_SPEF_DIR) "" \
+	  --level jrx_top $(BUILD)/jrx_top/$(SIGNOFF_TOP_STAGE).odb $(jrx_top_SDC) $(SIGNOFF_TOP_SPEF_DIR) \
+	    "$(ABSTRACT)/jrx_link_%s.lib" \
+	  --corner slow_1p08V_125C slow "$(SLOW_LIBS)" --corner typ_1p20V_25C typ "$(SIGNOFF_TYP_LIBS)" \
+	  --corner fast_1p32V_m40C fast "$(FAST_LIBS)" \
+	  --out $(SIGNOFF_OUT)/physical --stages "$(SIGNOFF_STAGES)" --report $(SIGNOFF_OUT)/physical.rpt
 
 # flat timing of the top and its partitions in every mode at the slow and fast corners
 signoff-flat_timing:
