@@ -35,7 +35,7 @@ SIGNOFF_TYP_LIBS := $(PLATFORM_DIR)/lib/sg13g2_stdcell_typ_1p20V_25C.lib $(SRAM_
 SIGNOFF_BENCH := tb/jrx_tb_pkg.sv tb/jrx_tx_model.sv tb/jrx_tb.sv
 SIGNOFF_STA ?= sta -no_init -no_splash -threads $(THREADS) -exit
 
-SIGNOFF_CHECKS := latency scan_shift reset_x power mbist physical flat_timing
+SIGNOFF_CHECKS := latency scan_shift reset_x power mbist physical flat_timing clock_slew
 
 .PHONY: signoff signoff-scripts $(foreach check,$(SIGNOFF_CHECKS),signoff-$(check))
 
@@ -110,6 +110,12 @@ signoff-flat_timing:
 	  --top-spef-dir $(SIGNOFF_TOP_SPEF_DIR) --link-spef-dir $(SIGNOFF_LINK_SPEF_DIR) \
 	  --corner slow_1p08V_125C "$(SLOW_LIBS)" --corner fast_1p32V_m40C "$(FAST_LIBS)" \
 	  --out $(SIGNOFF_OUT)/flat_timing --stages "$(SIGNOFF_STAGES)" --report $(SIGNOFF_OUT)/flat_timing.rpt
+
+# clock-pin slew, where the constraints limit it
+signoff-clock_slew:
+	@mkdir -p $(SIGNOFF_OUT)
+	$(SIGNOFF_PYTHON) scripts/signoff/clock_slew.py --sdc $(jrx_link_SDC) $(jrx_top_SDC) \
+	  --report $(SIGNOFF_OUT)/clock_slew.rpt
 
 signoff-scripts: $(foreach check,$(SIGNOFF_CHECKS),signoff-$(check))
 
