@@ -1534,6 +1534,9 @@ module jrx_tb;
   task automatic wait_bist(string what);
     longint start;
     logic [7:0] value;
+    // Let the reset edge's own counter update run first, since the caller
+    // releases link_rst_n in the same time step.
+    #0;
     start = link_reset_end;
     repeat (200) @(posedge link_clk);
     if (mbist_done !== 1'b0) fail($sformatf("%s: mbist_done is %b while the BIST runs", what, mbist_done));
