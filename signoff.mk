@@ -34,6 +34,7 @@ export SIGNOFF_GATESIM
 SIGNOFF_TYP_LIBS := $(PLATFORM_DIR)/lib/sg13g2_stdcell_typ_1p20V_25C.lib $(SRAM_DIR)/lib/$(SRAM)_typ_1p20V_25C.lib
 SIGNOFF_BENCH := tb/jrx_tb_pkg.sv tb/jrx_tx_model.sv tb/jrx_tb.sv
 SIGNOFF_STA ?= sta -no_init -no_splash -threads $(THREADS) -exit
+SIGNOFF_RUN ?= signoff run -j $(THREADS)
 
 SIGNOFF_CHECKS := latency scan_shift reset_x power mbist physical flat_timing clock_slew
 
@@ -125,10 +126,10 @@ signoff-scripts: $(foreach check,$(SIGNOFF_CHECKS),signoff-$(check))
 signoff:
 	rm -rf $(SIGNOFF_OUT)
 	mkdir -p $(SIGNOFF_OUT)
-	$(MAKE) -f $(SIGNOFF_MAKEFILE) $(SIGNOFF_BUILD_TARGETS)
+	$(if $(strip $(SIGNOFF_BUILD_TARGETS)),$(MAKE) -f $(SIGNOFF_MAKEFILE) $(SIGNOFF_BUILD_TARGETS))
 	status=0; \
 	for level in jrx_link jrx_top; do \
-	  signoff run -j $(THREADS) signoff/$$level.toml 2>&1 | tee $(SIGNOFF_OUT)/signoff_$$level.log || status=1; \
+	  $(SIGNOFF_RUN) signoff/$$level.toml 2>&1 | tee $(SIGNOFF_OUT)/signoff_$$level.log || status=1; \
 	done; \
 	$(MAKE) -f $(SIGNOFF_MAKEFILE) -k signoff-scripts || status=1; \
 	$(SIGNOFF_PYTHON) scripts/signoff/summary.py --out $(SIGNOFF_OUT) --checks $(SIGNOFF_CHECKS) \

@@ -32,10 +32,12 @@ def main():
         rows.append((check, verdict, verdict in ("PASS", "NOT LIMITED")))
 
     failed = [name for name, verdict, passed in rows if not passed]
+    unlimited = [name for name, verdict, passed in rows if verdict == "NOT LIMITED"]
     lines = ["Sign-off summary", ""]
     lines.extend(f"{name:<20}  {verdict}" for name, verdict, passed in rows)
     lines.append("")
-    lines.append(f"summary: {len(rows) - len(failed)} passed, {len(failed)} failed")
+    lines.append(f"summary: {len(rows) - len(failed) - len(unlimited)} passed, {len(failed)} failed, "
+                 f"{len(unlimited)} with no limit to check")
     text = "\n".join(lines) + "\n"
     open(os.path.join(args.out, "summary.rpt"), "w").write(text)
     print(text, end="")
