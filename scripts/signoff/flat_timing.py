@@ -40,6 +40,8 @@ def session(args, mode, corner, libs):
         with open(log, "w") as handle:
             result = subprocess.run(shlex.split(args.run) + [TCL], env=environment, stdout=handle,
                                     stderr=subprocess.STDOUT, timeout=args.timeout)
+    except OSError as error:
+        raise TimingError(f"the timing session did not start: {error}")
     except subprocess.TimeoutExpired:
         raise TimingError(f"{name} passed {args.timeout} s, log {log}")
     if result.returncode != 0 or not os.path.isfile(report):
@@ -132,4 +134,8 @@ def main():
 
 
 if __name__ == "__main__":
-    sys.exit(main())
+    try:
+        sys.exit(main())
+    except Exception as error:
+        print(f"flat: FAIL, the script stopped: {error!r}")
+        sys.exit(1)

@@ -111,4 +111,8 @@ def main():
 
 
 if __name__ == "__main__":
-    sys.exit(main())
+    try:
+        sys.exit(main())
+    except Exception as error:
+        print(f"mbist: FAIL, the script stopped: {error!r}")
+        sys.exit(1)

@@ -28,6 +28,8 @@ def session(args, level, database, sdc, spef, libs, corner):
         with open(log, "w") as handle:
             result = subprocess.run(shlex.split(args.run) + [TCL], env=environment, stdout=handle,
                                     stderr=subprocess.STDOUT, timeout=args.timeout)
+    except OSError as error:
+        raise PhysicalError(f"the timing session did not start: {error}")
     except subprocess.TimeoutExpired:
         raise PhysicalError(f"{level} at {corner} passed {args.timeout} s, log {log}")
     if result.returncode != 0 or not os.path.isfile(report):
@@ -133,4 +135,8 @@ def main():
 
 
 if __name__ == "__main__":
-    sys.exit(main())
+    try:
+        sys.exit(main())
+    except Exception as error:
+        print(f"physical: FAIL, the script stopped: {error!r}")
+        sys.exit(1)

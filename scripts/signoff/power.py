@@ -40,6 +40,8 @@ def analyse(case, args, timeout):
     try:
         with open(log, "w") as handle:
             result = subprocess.run(command, env=environment, stdout=handle, stderr=subprocess.STDOUT, timeout=timeout)
+    except OSError as error:
+        raise PowerError(f"the timing session did not start: {error}")
     except subprocess.TimeoutExpired:
         raise PowerError(f"{case}: the power run passed {timeout} s, log {log}")
     if result.returncode != 0 or not os.path.isfile(report):
@@ -149,4 +151,8 @@ def main():
 
 
 if __name__ == "__main__":
-    sys.exit(main())
+    try:
+        sys.exit(main())
+    except Exception as error:
+        print(f"power: FAIL, the script stopped: {error!r}")
+        sys.exit(1)

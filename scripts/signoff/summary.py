@@ -45,4 +45,8 @@ def main():
 
 
 if __name__ == "__main__":
-    sys.exit(main())
+    try:
+        sys.exit(main())
+    except Exception as error:
+        print(f"summary: FAIL, the script stopped: {error!r}")
+        sys.exit(1)
