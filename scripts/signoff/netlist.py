@@ -89,10 +89,10 @@ def identifier(token):
     return token[1:] if token.startswith("\\") else token
 
 
-def constant_bits(token, width=None):
+def constant_bits(token):
     match = re.match(r"(\d*)'[sS]?([bBhHdDoO])(.+)", token)
     if not match:
-        return [("1'b0", None)] * (width or 1) if token == "0" else fail(f"constant {token} is not read")
+        fail(f"constant {token} is not read")
     size = int(match.group(1)) if match.group(1) else None
     base = match.group(2).lower()
     digits = match.group(3).replace("_", "")
@@ -252,8 +252,7 @@ class Flat:
         root = modules[top]
         for port in root.ports:
             self.ports[port] = [self.node("", bit) for bit in root.bits(port)]
-            self.ports[port + ":direction"] = root.directions.get(port)
-        self.expand(modules, root, "", {})
+        self.expand(modules, root, "")
         self.index_pins()
 
     def node(self, prefix, bit):
@@ -287,7 +286,7 @@ class Flat:
             else:
                 self.parent[two] = one
 
-    def expand(self, modules, module, prefix, bound):
+    def expand(self, modules, module, prefix):
         for left, right in module.assigns:
             self.join(self.node(prefix, left), self.node(prefix, right))
         for cell, name, pins in module.instances:
@@ -303,7 +302,7 @@ class Flat:
                         fail(f"{path}: {len(bits)} bits on port {pin} of {len(ports)}")
                     for outer, port in zip(bits, ports):
                         self.join(self.node(prefix, outer), self.node(inner, port))
-                self.expand(modules, child, inner, {})
+                self.expand(modules, child, inner)
                 continue
             if cell not in self.cells:
                 fail(f"{path}: cell {cell} is in no Liberty file read")
@@ -329,9 +328,6 @@ class Flat:
                         self.drivers.setdefault(net, []).append(entry)
                     else:
                         self.loads.setdefault(net, []).append(entry)
-
-    def net(self, node):
-        return self.find(node)
 
     def port_bits(self, port):
         if port not in self.ports:

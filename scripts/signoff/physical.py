@@ -68,8 +68,7 @@ def session(args, level, database, sdc, spef, libs, corner):
             raise PhysicalError(f"unparsed skew report of {name} in {report}")
     if not clocks:
         raise PhysicalError(f"{level} at {corner}: no clock reported")
-    estimated = "wires estimated" in open(log).read()
-    return {"area": area.groups(), "clocks": clocks, "estimated": estimated}
+    return {"area": area.groups(), "clocks": clocks}
 
 
 def main():
