@@ -176,6 +176,9 @@ picture-route-link: $(LINK_FINAL).odb
 # continuous integration
 include ci.mk
 
+# the project's own sign-off checks
+include signoff.mk
+
 clean:
 	rm -rf $(BUILD)/jrx_link
 

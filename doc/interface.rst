@@ -71,7 +71,9 @@ together.
    a code group with a disparity or table error. A partition reports
    code-group sync when all four of its lanes have it.
 3. `sync_n` stays asserted until every enabled link reports code-group
-   sync and at least two LMFC edges have passed since the restart. All
+   sync, at least two LMFC edges have passed since the restart, and, unless
+   SYSREF_MODE ignores SYSREF, a SYSREF edge has set the LMFC phase since
+   the last copy of the configuration. All
    enabled `sync_n` outputs are then deasserted together on one LMFC edge,
    from one register, so every converter starts ILAS on the same
    multiframe. SYNC~ is therefore asserted for at least one multiframe
@@ -336,8 +338,9 @@ cycles earlier, with the changes below.
 
 A packet is four bytes with `ring_din_valid` at 1 in four consecutive
 cycles. Packets may follow each other with no gap. A cycle with
-`ring_din_valid` at 0 ends any partial packet, which every node then
-forwards unchanged and does not act on.
+`ring_din_valid` at 0 ends any partial packet. Every node forwards it and
+writes nothing for it, and a read cut short after byte 2 still carries the
+read data in byte 2.
 
 =====  ======================================================================
 byte   content
@@ -420,8 +423,9 @@ SYSREF and LMFC
 `sysref` is sampled by one register beside its pin and edge-detected. Let
 edge t be the first `link_clk` edge that samples `sysref` high after it
 was low. In continuous mode every such edge sets the LMFC counter so that
-it is 0 after edge t + 3 and counts 0 to K/2 - 1 from there; an edge that
-finds the counter out of that phase sets SYSREF_PHASE_ERROR. In one-shot
+it is 0 after edge t + 3 and counts 0 to K/2 - 1 from there. An edge that
+finds the counter out of that phase sets SYSREF_PHASE_ERROR, except the
+first edge after each copy of the configuration, which sets the phase. In one-shot
 mode only the first edge after each copy of the configuration acts. The
 LMFC edge is the cycle in which the counter is 0. The top's `sync_n`
 registers rise, and its release registers pulse, only at the end of a

@@ -16,6 +16,7 @@ module jrx_link_control #(
 
   // LMFC
   input  logic         lmfc_edge,
+  input  logic         lmfc_aligned,
 
   // partitions
   input  logic [3:0]   part_sync_n,
@@ -131,8 +132,10 @@ module jrx_link_control #(
   assign all_in_sync = (|enabled) & ((link_sync | ~enabled) == 4'hf);
   assign cgs_lost    = sync_released & ((link_sync | ~enabled) != 4'hf);
 
+  // Hold SYNC~ until SYSREF has set the LMFC phase since the configuration copy,
+  // because a later first edge would move the multiframes under running links.
   assign sync_release_now = ~sync_released & ~restart_start & ~restart_active & all_in_sync
-                            & (lmfc_since_restart == 2'd2) & lmfc_edge;
+                            & (lmfc_since_restart == 2'd2) & lmfc_edge & lmfc_aligned;
 
   assign sync_released_next = ~restart_start & ~restart_active & (sync_released | sync_release_now);
 

@@ -203,6 +203,7 @@ module jrx_top #(
     .lane_index         (lane_index),
     .config_load        (config_load),
     .lmfc_edge          (lmfc_edge),
+    .lmfc_aligned       (sysref_seen | sysref_mode[1]),
     .part_sync_n        (part_sync_n),
     .part_lanes_ready   (part_lanes_ready),
     .part_fill_min      (part_fill_min),
