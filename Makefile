@@ -56,7 +56,7 @@ $(BUILD)/$(1)/synth.sha1: $(RTL) $$($(1)_SDC) $(SYNTH_SCRIPT) tools/tools.mk FOR
 
 $$($(1)_NETLIST): $(BUILD)/$(1)/synth.sha1
 	@mkdir -p $$(@D)
-	DESIGN_NAME=$(1) SYNTH_OUT=$$(@D) SDC_FILE=$$($(1)_SDC) RTL_FILES="$(RTL)" \
+	$$($(1)_ENV) DESIGN_NAME=$(1) SYNTH_OUT=$$(@D) SDC_FILE=$$($(1)_SDC) RTL_FILES="$(RTL)" \
 	  $$(SYNTH_RUN) 2>&1 | tee $$(@D)/synth.log
 
 $$(eval $$(call stage_chain,$(1),$$($(1)_NETLIST),$(2)))
@@ -69,13 +69,16 @@ $(BUILD)/$(1)/$(2).sha1: $(3) flow/$(1)/$(2).tcl $$($(1)_FLOW) FORCE
 
 $(BUILD)/$(1)/$(2).odb: $(BUILD)/$(1)/$(2).sha1
 	@mkdir -p $(BUILD)/$(1)/logs
-	DESIGN_NAME=$(1) SDC_FILE=$$($(1)_SDC) FLOW_INPUT=$(3) FLOW_OUTPUT=$(BUILD)/$(1)/$(2) \
+	$$($(1)_ENV) DESIGN_NAME=$(1) SDC_FILE=$$($(1)_SDC) FLOW_INPUT=$(3) FLOW_OUTPUT=$(BUILD)/$(1)/$(2) \
 	  $$(PNR_RUN) flow/$(1)/$(2).tcl 2>&1 | tee $(BUILD)/$(1)/logs/$(2).log
 endef
 
 stage_chain = $(if $(3),$(eval $(call stage_rules,$(1),$(firstword $(3)),$(2)))$(call stage_chain,$(1),$(BUILD)/$(1)/$(firstword $(3)).odb,$(wordlist 2,99,$(3))))
 
 # link partition
+# Its recipes name the kit views themselves, so that the top's own views, which make passes on
+# to prerequisites of the top's targets, never reach a partition stage.
+jrx_link_ENV := CELL_LEFS="$(CELL_LEFS)" SLOW_LIBS="$(SLOW_LIBS)" FAST_LIBS="$(FAST_LIBS)"
 LINK_STAGES := floorplan scan_swap pdn global_place scan_stitch detail_place cts global_route detail_route eco final
 $(eval $(call level_rules,jrx_link,$(LINK_STAGES)))
 LINK := $(jrx_link_DIR)

@@ -17,7 +17,9 @@ ci-function-link:
 ci-early-link: $(LINK_PLACED).odb
 	signoff run signoff/jrx_link.toml --early $(LINK_PLACED).def --out $(CI_DIR)/link_early
 
-ci-early-top: $(TOP_PLACED).odb
+ci-early-top:
+	$(MAKE) abstract
+	$(MAKE) $(TOP_PLACED).odb
 	signoff run signoff/jrx_top.toml --early $(TOP_PLACED).def --out $(CI_DIR)/top_early
 
 ci:
