@@ -54,6 +54,13 @@ set routing(bottom_layer) Metal1
 set routing(top_layer) Metal5
 set routing(track_pitch_x) 0.48
 set routing(track_pitch_y) 0.42
+# Global routing keeps room free on Metal1 for the cells' pins, but less on Metal2 and Metal3 than
+# in the partition, because the crossbar's vertical bus needs most of the west column's Metal2
+# and Metal4 tracks.
+set routing(adjustments) {Metal1 0.4 Metal2 0.2 Metal3 0.1 Metal4-Metal5 0.05}
+set routing(antenna_diode) sg13g2_antennanp
+set routing(antenna_margin) 30
+set routing(diode_offset) 12.0
 
 # power grid
 set grid(rail_width) 0.44
@@ -108,7 +115,8 @@ set regions(macros) {
 }
 
 # placement
-set placement(density) 0.55
+# Cells are spread thinly, because the columns' wiring, not their cells, fills them.
+set placement(density) 0.45
 # Repair to 80% of the slew and load limits, because legalization lengthens the long nets of
 # the columns after the repair has sized them.
 set placement(slew_margin) 20
@@ -121,7 +129,7 @@ set placement(cap_margin) 20
 # builder balances each partition's clock pin by the insertion delay of its timing view.
 set cts(gate_patterns) {g_link_gate* u_lane_input.g_lane*}
 set cts(emu_gate_pattern) u_emu_clock.u_emu_gate*
-set cts(gate_columns) 5
+set cts(gate_columns) 2
 set cts(gate_pitch_x) 9.6
 set cts(cluster_size) 8
 set cts(max_skew) 0.15

@@ -3,8 +3,10 @@
 source flow/jrx_top/setup.tcl
 source flow/jrx_top/regions.tcl
 
-# Place by wire length alone. The timing-driven mode buffers nets on its own, and its buffers
-# join no fence, so they crowd the free space and hold the overflow above its target.
-global_placement -density $placement(density)
+# Place by wire length and routability, not by timing. The timing-driven mode buffers nets on
+# its own, and its buffers join no fence, so they crowd the free space and hold the overflow
+# above its target. The routability mode spreads the cells at the partitions' pin edges and at
+# the clock root, where the global route overflowed.
+global_placement -density $placement(density) -routability_driven
 
 save_stage

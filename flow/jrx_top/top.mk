@@ -4,7 +4,7 @@ TOP := $(BUILD)/jrx_top
 ABSTRACT ?= $(BUILD)/abstract
 jrx_top_SDC := sdc/jrx_top.sdc
 jrx_top_NETLIST := $(TOP)/synth/jrx_top.v
-TOP_STAGES := floorplan pdn scan_swap global_place scan_stitch detail_place cts
+TOP_STAGES := floorplan pdn scan_swap global_place scan_stitch detail_place cts global_route
 TOP_PLACED := $(TOP)/detail_place
 TOP_MODES := func mbist shift
 
@@ -16,9 +16,9 @@ jrx_top_FLOW := $(wildcard flow/common/*.tcl) flow/jrx_top/config.tcl flow/jrx_t
   flow/jrx_top/macros.tcl flow/jrx_top/pins.tcl flow/jrx_top/regions.tcl $(jrx_top_SDC) $(PARTITION_LEF) \
   $(PARTITION_LIBS)
 
-$(TOP)/%: export CELL_LEFS := $(CELL_LEFS) $(PARTITION_LEF)
-$(TOP)/%: export SLOW_LIBS := $(SLOW_LIBS) $(ABSTRACT)/jrx_link_slow.lib
-$(TOP)/%: export FAST_LIBS := $(FAST_LIBS) $(ABSTRACT)/jrx_link_fast.lib
+$(TOP)/%: private export CELL_LEFS := $(CELL_LEFS) $(PARTITION_LEF)
+$(TOP)/%: private export SLOW_LIBS := $(SLOW_LIBS) $(ABSTRACT)/jrx_link_slow.lib
+$(TOP)/%: private export FAST_LIBS := $(FAST_LIBS) $(ABSTRACT)/jrx_link_fast.lib
 
 .PHONY: abstract synth-top floorplan-top place-top reports-top picture-top early-top
 
