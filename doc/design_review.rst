@@ -10,8 +10,8 @@ finding was checked against the plan and the kit's files, and the plan was
 changed as the table states. Findings R1 to R11 come from the first review
 and C1 to C6 from a second review of the fixed plan.
 
-No testbench run exists yet, so every run below is planned. Sign-off checks
-are named as the sign-off command names them.
+The testbench runs are named by their plusargs, and sign-off checks as
+the sign-off command names them. Every named run passes on the RTL.
 
 .. list-table::
    :header-rows: 1
@@ -31,7 +31,7 @@ are named as the sign-off command names them.
      - SYNC~ combined over the enabled links and deasserted from one register
        on one LMFC edge. Deskew fills compared at the release, with a sticky
        ALIGN_ERROR (threshold as in C5).
-     - testbench run (planned) with converters reaching code-group sync in
+     - testbench run `+test=startup` and `+test=align` with converters reaching code-group sync in
        different multiframes at K = 10 and K = 32, and one that forces a
        one-multiframe offset and expects ALIGN_ERROR
    * - R2
@@ -41,7 +41,7 @@ are named as the sign-off command names them.
      - serious
      - Octet phase taken from the first K28.0 and applied in the aligner over
        a 120-bit window, inside the 8-cycle lane pipeline.
-     - testbench run (planned) with a different bit offset on each lane and
+     - testbench run `+test=startup` with a different bit offset on each lane and
        every octet phase 0 to 3; latency script on the final netlist
    * - R3
      - Crossing-buffer words split by converter complete two lanes of each
@@ -50,7 +50,7 @@ are named as the sign-off command names them.
      - serious
      - Words sliced by octet (word 0 the high octets, word 1 the low). The
        emulator side reassembles the set in a 256-bit staging register.
-     - latency script on the final netlist, per lane; testbench run (planned)
+     - latency script on the final netlist, per lane; testbench run `+test=workload`
        checking the beat format against the reference model
    * - R4
      - `link_rst_n` alone clears the write pointer while the read pointer is
@@ -61,7 +61,7 @@ are named as the sign-off command names them.
      - Pointer reset unit. Either reset clears both halves asynchronously,
        each half is released by its own synchronizer, and sets are dropped
        with `smp_valid` at 0 until each side has seen the other out of reset.
-     - testbench runs (planned) of each reset alone in mid-traffic, with
+     - testbench runs `+test=resets` (seeds 3 and 5) and `+test=flush` of each reset alone in mid-traffic, with
        `emu_clk` running and stopped, at the minimum length, with a transfer
        in the first cycle after the reset ends; sign-off `crossings`
    * - R5
@@ -71,7 +71,7 @@ are named as the sign-off command names them.
      - serious
      - Gate open while any link is enabled, the buffers hold a set or the
        port holds a beat.
-     - testbench run (planned) disabling every link in mid-stream with
+     - testbench run `+test=flush` disabling every link in mid-stream with
        `smp_ready` held high and toggling
    * - R6
      - A link that loses sync, or is disabled and enabled again, while the
@@ -82,7 +82,7 @@ are named as the sign-off command names them.
      - Loss of sync or enabling of any link restarts every enabled link and
        flushes the crossing buffers. A disabled link is cleared with its
        clock running and its `sync_n` asserted.
-     - testbench runs (planned) of loss of code-group sync on one link in
+     - testbench runs `+test=relink` of loss of code-group sync on one link in
        mid-traffic and of disable then enable of one link, each followed by a
        check of set alignment
    * - R7
@@ -96,7 +96,7 @@ are named as the sign-off command names them.
        `mbist`. `mbist_mode` changed only under link and emulator reset and
        synchronized to `link_clk`. BIST_EN changes with MEN low a cycle
        either side.
-     - testbench run (planned) of memory BIST from the reset state with every
+     - testbench run `+test=mbist` of memory BIST from the reset state with every
        link disabled, followed by a functional run; memory BIST on the final
        netlist
    * - R8
@@ -140,8 +140,8 @@ are named as the sign-off command names them.
      - serious
      - Fixed in the plan. Deskew storage starts at the first word of user
        data after ILAS, and `lanes_ready` means every lane has stored it.
-     - testbench run (planned) in `jrx_tb` that checks the first delivered
-       set against the first user-data sample
+     - testbench runs `+test=startup` and `+test=workload`, whose reference
+       model fails any delivered set that is not user data
    * - C2
      - A restart does not clear a partition whose clock is gated, since the
        clear sees no edge. SYNC~ and the release then act on stale status,
@@ -150,8 +150,9 @@ are named as the sign-off command names them.
      - Fixed in the plan. A `restart` input on each partition is held for 8
        cycles with the clock running. SYNC~ is held until every enabled link
        has reacquired code-group sync and for at least one multiframe.
-     - testbench run (planned) in `jrx_tb` of a restart during start-up and
-       in mid-traffic, measuring the SYNC~ low time at K = 10
+     - testbench run `+test=relink` (loss of sync on link 2, link 3 disabled
+       and enabled again), with a monitor in every run that fails a SYNC~
+       pulse shorter than five frames and nine octets
    * - C3
      - A link reset or restart flush breaks the sample stream of a running
        emulator. `smp_valid` falls asynchronously mid-set, the flush has no
@@ -161,8 +162,9 @@ are named as the sign-off command names them.
      - Fixed in the plan. Staging and port registers are reset only by
        `emu_rst_n` and finish a loaded set. The restart flush clears both
        pointer halves through the pointer reset unit.
-     - testbench run (planned) in `jrx_tb` of a link reset and of a restart
-       in each beat of a set, with `emu_clk` running and stopped
+     - testbench run `+test=flush`: `link_rst_n` with beat 1 waiting at the
+       port, and a restart and a link reset with `emu_clk` stopped after
+       beat 0
    * - C4
      - Disabling a link drives MEN low and gates the clock of a crossing
        buffer that still holds sets, which corrupts the sets written before
@@ -170,16 +172,16 @@ are named as the sign-off command names them.
      - serious
      - Fixed in the plan. Port A is disabled with the link, and port B keeps
        reading until every set written before the disable has been read.
-     - testbench run (planned) in `jrx_tb` that disables one link with the
-       buffers part full and checks those sets
+     - testbench run `+test=flush`: fifty sets buffered for link 0, then link
+       0 disabled, and every set checked
    * - C5
      - The alignment check flags only fills that differ by more than one
        multiframe, so a link exactly one multiframe late passes.
      - serious
      - Fixed in the plan. ALIGN_ERROR at a difference of half a multiframe or
        more, and lane skew must stay below half a multiframe.
-     - testbench run (planned) in `jrx_tb` with a one-multiframe offset and
-       with a skew just below half a multiframe
+     - testbench run `+test=align` with one-multiframe and half-multiframe
+       offsets, and a smaller skew that must not set ALIGN_ERROR
    * - C6
      - Solid and checkerboard backgrounds alone never give opposite values to
        two bits of equal index parity, so about half of the intra-word
@@ -187,5 +189,6 @@ are named as the sign-off command names them.
      - serious
      - Fixed in the plan. Backgrounds 33333333, 0F0F0F0F, 00FF00FF and
        0000FFFF added, with their complements.
-     - testbench run (planned) in `jrx_tb` that injects coupling faults
-       between bits 2, 4, 8 and 16 apart; memory BIST on the final netlist
+     - testbench run `+test=mbist`, which injects a fault of a different
+       class into each of thirteen macros, coupling within a word among them;
+       memory BIST on the final netlist
