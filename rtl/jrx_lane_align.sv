@@ -36,7 +36,8 @@ module jrx_lane_align (
     history[1] <= history[0];
   end
 
-  // Search every bit position for the comma of K28.5
+  // Search every bit position for the comma of K28.5. The slice reads the
+  // latest bit first, so 0011111 as sent appears as 1111100.
   assign search = {lane_word, history[0]};
 
   always_comb begin
