@@ -195,6 +195,13 @@ module jrx_tb;
   longint sync_low_from [4];
   int     sync_pulses;
   int     sync_rises;
+  longint sync_drop_until;
+  int     sync_drops;
+
+  // Let sync_n fall for the next cycles, as a restart or a loss of sync does.
+  function automatic void allow_sync_drop(longint cycles);
+    if (link_cycle + cycles > sync_drop_until) sync_drop_until = link_cycle + cycles;
+  endfunction
 
   always @(negedge link_clk) begin
     bit [3:0] now;
@@ -205,6 +212,14 @@ module jrx_tb;
     if (checks_on && link_rst_n === 1'b1) begin
       for (int k = 0; k < 4; k++) begin
         if (sync_seen[k] && !now[k]) sync_low_from[k] = link_cycle;
+
+        // A deasserted sync_n falls only at a restart, a disable, a reset or
+        // a loss of code-group sync, each of which the bench announces.
+        if (sync_seen[k] && !now[k] && link_enable[k]) begin
+          sync_drops++;
+          if (link_cycle > sync_drop_until)
+            fail($sformatf("sync_n[%0d] fell with no restart, reset or loss of sync", k));
+        end
         if (!sync_seen[k] && now[k]) begin
           rose = 1;
           if (!link_enable[k])
@@ -237,6 +252,29 @@ module jrx_tb;
     end
     if (link_rst_n !== 1'b1) for (int k = 0; k < 4; k++) sync_low_from[k] = -1;
     sync_seen = now;
+  end
+
+  // Hold the BIST pins at 0 in func mode, and steady once a BIST has finished.
+  bit func_since_reset;
+  bit bist_finished;
+  bit bist_failed;
+
+  always @(negedge link_clk) begin
+    if (link_rst_n !== 1'b1) begin
+      func_since_reset = (mbist_mode === 1'b0);
+      bist_finished = 0;
+    end else if (checks_on) begin
+      if (mbist_mode !== 1'b0) func_since_reset = 0;
+      if (func_since_reset && (mbist_done !== 1'b0 || mbist_fail !== 1'b0))
+        fail($sformatf("mbist_done %b and mbist_fail %b in func mode", mbist_done, mbist_fail));
+      if (bist_finished && (mbist_done !== 1'b1 || mbist_fail !== bist_failed))
+        fail($sformatf("mbist_done %b and mbist_fail %b changed after the BIST finished with fail %b",
+                       mbist_done, mbist_fail, bist_failed));
+      if (!bist_finished && mbist_done === 1'b1) begin
+        bist_finished = 1;
+        bist_failed = mbist_fail;
+      end
+    end
   end
 
   // take and check the sample beats
@@ -355,6 +393,80 @@ module jrx_tb;
     end else begin
       ring_din <= 8'($urandom());
       ring_din_valid <= 1'b0;
+    end
+  end
+
+  // Check every byte that leaves the ring, valid or not, against the byte
+  // that entered six cycles earlier. Only the read data of a packet that a
+  // node took is left to the register checks.
+  localparam int RING_HISTORY = 16;
+
+  logic [7:0] ring_in_byte [RING_HISTORY];
+  bit         ring_in_valid [RING_HISTORY];
+  int         ring_in_position [RING_HISTORY];
+  longint     ring_edge;
+  longint     ring_reset_edge;
+  int         ring_bytes_checked;
+
+  always @(posedge ring_clk) begin : ring_dout_check
+    int slot;
+    int entry;
+    int position;
+    int head;
+    int hop;
+    bit write;
+    bit complete;
+    logic [7:0] address;
+    logic [7:0] want;
+    logic [7:0] other;
+    bit any_header;
+    bit dont_care;
+
+    // record the byte the top samples at this edge
+    ring_edge++;
+    slot = int'(ring_edge % RING_HISTORY);
+    ring_in_byte[slot] = ring_din;
+    ring_in_valid[slot] = (ring_din_valid === 1'b1);
+    if (!ring_in_valid[slot]) ring_in_position[slot] = -1;
+    else if (ring_in_position[int'((ring_edge - 1) % RING_HISTORY)] < 0) ring_in_position[slot] = 0;
+    else ring_in_position[slot] = (ring_in_position[int'((ring_edge - 1) % RING_HISTORY)] + 1) % 4;
+    if (ring_rst_n !== 1'b1) ring_reset_edge = ring_edge;
+
+    // compare what leaves with the byte of six edges ago
+    entry = int'((ring_edge - 6) % RING_HISTORY);
+    position = ring_in_position[entry];
+    if (checks_on && ring_edge > 16 && ring_edge - 6 - (position < 0 ? 0 : position) - 4 > ring_reset_edge) begin
+      want = ring_in_byte[entry];
+      other = want;
+      any_header = 0;
+      dont_care = 0;
+      if (position >= 0) begin
+        head = int'((ring_edge - 6 - position) % RING_HISTORY);
+        hop = int'(ring_in_byte[head][6:4]);
+        write = ring_in_byte[head][7];
+        complete = ring_in_position[int'((ring_edge - 6 - position + 3) % RING_HISTORY)] == 3;
+        address = ring_in_byte[int'((ring_edge - 6 - position + 1) % RING_HISTORY)];
+        case (position)
+          0: begin
+            want[6:4] = 3'(hop - 5);
+            any_header = !complete;
+          end
+          2: dont_care = !write && hop <= 4;
+          3: if (hop <= 4) begin
+            want[0] = 1'b1;
+            if (!register_mapped(hop, address) || (write && register_read_only(hop, address)))
+              want[1] = 1'b1;
+          end
+          default: ;
+        endcase
+      end
+      if (ring_dout_valid !== (position >= 0))
+        fail($sformatf("ring: ring_dout_valid %b, expected %0d from ring_din_valid six cycles earlier",
+                       ring_dout_valid, position >= 0));
+      else if (!dont_care && ring_dout !== want && !(any_header && ring_dout === other))
+        fail($sformatf("ring: ring_dout %h where %h entered six cycles earlier (byte %0d of a packet, expected %h)",
+                       ring_dout, other, position, want));
+      ring_bytes_checked++;
     end
   end
 
@@ -560,7 +672,10 @@ module jrx_tb;
     // The copy lands somewhere inside the write, so no SYSREF edge before
     // the write has returned can be known to act on the new settings.
     if (rising != 0) copy_cycle = 64'h7fff_ffff_ffff_ffff;
+    sync_drop_until = 64'h7fff_ffff_ffff_ffff;
     ring_write(TOP, REG_LINK_ENABLE, {4'h0, mask});
+    sync_drop_until = link_cycle;
+    allow_sync_drop(20);
     if (rising != 0) begin
       model.restart(mask, frames, decimation, $realtime + 100.0);
       copy_cycle = link_cycle;
@@ -1165,6 +1280,7 @@ module jrx_tb;
 
     note("relink: code-group sync lost on link 2");
     model.corrupt = 4'b0100;
+    allow_sync_drop(400);
     tx_code_errors[9] = 6;
     model.restart(link_enable, frames, decimation, $realtime + 400.0);
     wait_segment(20);
@@ -1850,6 +1966,15 @@ module jrx_tb;
     sync_seen = 4'h0;
     sync_pulses = 0;
     sync_rises = 0;
+    sync_drop_until = 0;
+    sync_drops = 0;
+    ring_edge = 0;
+    ring_reset_edge = 0;
+    ring_bytes_checked = 0;
+    for (int i = 0; i < RING_HISTORY; i++) begin
+      ring_in_valid[i] = 0;
+      ring_in_position[i] = -1;
+    end
     for (int k = 0; k < 4; k++) begin
       sync_low_from[k] = -1;
       tx_epoch[k] = 0;
@@ -1901,6 +2026,8 @@ module jrx_tb;
     note($sformatf("sets seen %0d, checked %0d, ignored %0d, segments %0d, gaps %0d, sync pulses %0d",
                    model.sets_seen, model.sets_checked, model.sets_ignored, model.segments,
                    model.gaps, sync_pulses));
+    note($sformatf("ring bytes checked %0d, sync_n falls of enabled links %0d", ring_bytes_checked,
+                   sync_drops));
     $display("FIGURE cycles %0d", link_cycle);
     if (errors == 0) begin
       $display("BENCH PASS");
