@@ -153,10 +153,13 @@ set cts(mux_delay) 0.2
 # Hold into the SRAMs needs a margin, since their hold spans 1.0 to 1.4 ns with the input slew.
 set repair(setup_margin) 0.0
 set repair(hold_margin) 0.1
-# On extracted wires only misses are repaired, with a little hold kept in hand for the sign-off
-# extraction.
-set repair(eco_setup_margin) 0.0
-set repair(eco_hold_margin) 0.02
+# On extracted wires a little setup and hold is kept in hand for the sign-off extraction.
+set repair(eco_setup_margin) 0.05
+set repair(eco_hold_margin) 0.08
+
+# fill
+# Decap cells are left out, since they break the kit's rule M1.b.
+set fill(cells) {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
 
 # scan
 set scan(enable) scan_en

@@ -4,7 +4,7 @@ TOP := $(BUILD)/jrx_top
 ABSTRACT ?= $(BUILD)/abstract
 jrx_top_SDC := sdc/jrx_top.sdc
 jrx_top_NETLIST := $(TOP)/synth/jrx_top.v
-TOP_STAGES := floorplan pdn scan_swap global_place scan_stitch detail_place cts global_route
+TOP_STAGES := floorplan pdn scan_swap global_place scan_stitch detail_place cts global_route detail_route eco final
 TOP_PLACED := $(TOP)/detail_place
 TOP_MODES := func mbist shift
 
@@ -16,9 +16,9 @@ jrx_top_FLOW := $(wildcard flow/common/*.tcl) flow/jrx_top/config.tcl flow/jrx_t
   flow/jrx_top/macros.tcl flow/jrx_top/pins.tcl flow/jrx_top/regions.tcl $(jrx_top_SDC) $(PARTITION_LEF) \
   $(PARTITION_LIBS)
 
-$(TOP)/%: private export CELL_LEFS := $(CELL_LEFS) $(PARTITION_LEF)
-$(TOP)/%: private export SLOW_LIBS := $(SLOW_LIBS) $(ABSTRACT)/jrx_link_slow.lib
-$(TOP)/%: private export FAST_LIBS := $(FAST_LIBS) $(ABSTRACT)/jrx_link_fast.lib
+$(TOP)/%: export CELL_LEFS := $(CELL_LEFS) $(PARTITION_LEF)
+$(TOP)/%: export SLOW_LIBS := $(SLOW_LIBS) $(ABSTRACT)/jrx_link_slow.lib
+$(TOP)/%: export FAST_LIBS := $(FAST_LIBS) $(ABSTRACT)/jrx_link_fast.lib
 
 .PHONY: abstract synth-top floorplan-top place-top reports-top picture-top early-top
 
@@ -75,3 +75,62 @@ picture-top: $(TOP_PLACED).odb
 # early sign-off of the placed top
 early-top: $(TOP_PLACED).odb
 	signoff run -j $(THREADS) signoff/jrx_top.toml --early $(TOP_PLACED).def
+
+# routed top
+TOP_FINAL := $(TOP)/final
+
+.PHONY: route-top gds-top views-top handoff picture-route-top signoff-top-timing signoff-top
+
+route-top: $(TOP_FINAL).odb
+
+# GDS streamed from the final DEF with the partition's GDS and the kit's cell and SRAM layouts
+$(TOP_FINAL).gds: $(TOP_FINAL).odb $(LINK_FINAL).gds flow/common/stream_gds.py
+	$(KLAYOUT) -zz -r flow/common/stream_gds.py -rd layout_def=$(TOP_FINAL).def -rd out=$@ -rd top=jrx_top \
+	  -rd tech=$(PLATFORM_DIR)/sg13g2.lyt -rd lefs="$(TECH_LEF) $(CELL_LEFS) $(PARTITION_LEF)" \
+	  -rd layouts="$(GDS_LAYOUTS)" -rd blocks=$(LINK_FINAL).gds -rd allow_empty='$(GDS_EMPTY_CELLS)' \
+	  2>&1 | tee $(TOP)/logs/gds.log
+
+gds-top: $(TOP_FINAL).gds
+
+# Hand-off views of the routed top: a SPEF file, constraints and a timing view a corner, each in a
+# session of its own, the LEF and the netlist.
+TOP_VIEWS_DIR := $(BUILD)/views
+TOP_CORNER_LIBS_slow := $(SLOW_LIBS) $(ABSTRACT)/jrx_link_slow.lib
+TOP_CORNER_LIBS_typ := $(PLATFORM_DIR)/lib/sg13g2_stdcell_typ_1p20V_25C.lib $(SRAM_DIR)/lib/$(SRAM)_typ_1p20V_25C.lib \
+  $(ABSTRACT)/jrx_link_typ.lib
+TOP_CORNER_LIBS_fast := $(FAST_LIBS) $(ABSTRACT)/jrx_link_fast.lib
+TOP_VIEWS := $(TOP_VIEWS_DIR)/jrx_top.v $(foreach corner,slow typ fast,$(TOP_VIEWS_DIR)/jrx_top_$(corner).lib)
+
+$(TOP_VIEWS_DIR)/jrx_top_%.lib: $(TOP_FINAL).odb flow/jrx_top/views.tcl $(jrx_top_FLOW)
+	@mkdir -p $(@D)/logs
+	DESIGN_NAME=jrx_top SDC_FILE=$(jrx_top_SDC) FLOW_INPUT=$< VIEWS_DIR=$(@D) CORNER=$* \
+	  CORNER_LIBS="$(TOP_CORNER_LIBS_$*)" $(PNR_RUN) flow/jrx_top/views.tcl 2>&1 | tee $(@D)/logs/views_$*.log
+
+$(TOP_VIEWS_DIR)/jrx_top.v: $(TOP_FINAL).odb
+	@mkdir -p $(@D)
+	cp $(TOP_FINAL).v $@
+
+views-top: $(TOP_VIEWS)
+	@for view in jrx_top.lef $(foreach corner,slow typ fast,jrx_top_$(corner).spef jrx_top_$(corner).sdc); do \
+	  test -s $(TOP_VIEWS_DIR)/$$view || { echo "views: $$view is missing"; exit 1; }; \
+	done
+	@echo "views: $(TOP_VIEWS), the LEF, and a SPEF file and constraints a corner"
+
+# both levels' GDS and views, once the partition's are built
+handoff: views-link gds-link views-top gds-top
+	@echo "handoff: jrx_link in $(ABSTRACT) and $(LINK_FINAL).gds, jrx_top in $(TOP_VIEWS_DIR) and $(TOP_FINAL).gds"
+
+# picture of the routed top, cut to 64 colours to stay under 300 kB
+picture-route-top: $(TOP_FINAL).odb
+	QT_QPA_PLATFORM=offscreen PICTURE=$(TOP)/route.png PICTURE_DEF=$(TOP_FINAL).def PICTURE_WIDTH=600 \
+	  CELL_LEFS="$(CELL_LEFS) $(PARTITION_LEF)" $(OPENROAD) -no_init -no_splash -exit flow/common/save_picture.tcl
+	convert $(TOP)/route.png -colors 64 PNG8:runs/jrx_top_route.png
+
+# sign-off of the routed top: timing alone, and the whole run
+signoff-top-timing: $(TOP_FINAL).odb
+	python3 flow/jrx_top/check_taps.py $(TOP)/pdn.taps signoff/jrx_top.toml
+	signoff run -j $(THREADS) signoff/jrx_top.toml --only slack,electrical,clocks --out $(BUILD)/signoff_top_timing
+
+signoff-top: $(TOP_FINAL).gds
+	python3 flow/jrx_top/check_taps.py $(TOP)/pdn.taps signoff/jrx_top.toml
+	signoff run -j $(THREADS) signoff/jrx_top.toml --out $(BUILD)/signoff_top
