@@ -2,6 +2,7 @@
 #
 # klayout -zz -r flow/common/stream_gds.py -rd layout_def=FINAL.def -rd out=FINAL.gds -rd top=NAME
 #   -rd tech=PLATFORM.lyt -rd lefs="TECH.lef CELLS.lef" -rd layouts="CELLS.gds" -rd allow_empty=REGEXP
+#   [-rd blocks="BLOCK.gds"]
 
 import os
 import re
@@ -40,6 +41,29 @@ layout.read(os.path.abspath(layout_def), options)
 top_cell = layout.cell(top)
 if top_cell is None:
     fail(f"no cell {top} in {layout_def}")
+
+# Put each hardened block's own layout in place of its abstract. The kit's cells that the block
+# holds are taken from those already read, so that no cell is doubled under another name.
+block_paths = absolute(blocks) if "blocks" in globals() and blocks else []
+for path in block_paths:
+    block_layout = pya.Layout()
+    block_layout.read(path)
+    name = block_layout.top_cell().name
+    abstract = layout.cell(name)
+    if abstract is None:
+        fail(f"no cell {name} of {path} in {layout_def}")
+    abstract.name = f"{name}_abstract"
+    block_options = pya.LoadLayoutOptions()
+    block_options.cell_conflict_resolution = pya.LoadLayoutOptions.SkipNewCell
+    layout.read(path, block_options)
+    block_cell = layout.cell(name)
+    placed = 0
+    for parent in list(abstract.each_parent_inst()):
+        instance = parent.child_inst()
+        instance.cell_index = block_cell.cell_index()
+        placed += 1
+    layout.delete_cell(abstract.cell_index())
+    print(f"gds: {name} from {path} in place of its abstract, {placed} instances")
 
 # Every cell but the vias needs a layout. The kit's SRAMs hold a few empty cells, which the
 # pattern names.
