@@ -854,6 +854,9 @@ module jrx_tb;
       tx_code_errors[j] = 0;
       tx_char_error[j] = 0;
       tx_fchk_error[j] = 0;
+      tx_fault_kind[j] = TX_FAULT_NONE;
+      tx_ilas_field[j] = -1;
+      tx_ilas_position[j] = -1;
     end
     for (int k = 0; k < 4; k++) begin
       tx_cgs_delay[k] = 0;
@@ -1320,6 +1323,8 @@ module jrx_tb;
     set_link_enable(4'hf);
     wait_segment(10);
     expect_register(2, PART_ILAS_ERROR, 8'h00, 8'hff, "ILAS_ERROR after a restart");
+
+    test_lanes();
   endtask
 
   // make requests meet
@@ -1776,6 +1781,329 @@ module jrx_tb;
     ready_mode = 0;
     bring_up(4'hf, 32, 16, 0, 1, 20);
     check_top_state(4'hf, STATUS_RELEASED, STATUS_RELEASED | STATUS_ALIGN_ERROR);
+  endtask
+
+  // inject lane faults and read the lane error registers back
+  typedef struct {
+    tx_fault_kind_t kind;
+    int             octet;
+    logic [9:0]     code;
+    logic [7:0]     value;
+    int             rd;
+    int             frame_end;
+    logic [31:0]    words;
+    bit             char_error;
+  } lane_probe_t;
+
+  lane_probe_t lane_probes [4][$];
+  int          lane_probe_count;
+
+  function automatic void add_code_probe(int octet, logic [9:0] code, int rd);
+    lane_probe_t probe;
+    if (code_is_valid(code, rd[0])) return;
+    probe = '{TX_FAULT_CODE, octet, code, 8'h00, rd, -1, 32'h1, 0};
+    for (int l = 0; l < 4; l++) lane_probes[l].push_back(probe);
+  endfunction
+
+  // Only /F/ in an odd octet and /A/ closing a multiframe are allowed in
+  // user data.
+  function automatic void add_char_probe(int octet, logic [7:0] value, int rd, int frame_end);
+    lane_probe_t probe;
+    bit allowed;
+    allowed = (value == 8'hfc && octet[0]) || (value == 8'h7c && octet == 3 && frame_end == 1);
+    probe = '{TX_FAULT_CHAR, octet, 10'h000, value, rd, frame_end, 32'h1, !allowed};
+    for (int l = 0; l < 4; l++) lane_probes[l].push_back(probe);
+  endfunction
+
+  // Restart every link with a minimum link reset and wait for user data.
+  task automatic restart_to_data();
+    realtime limit;
+    pulse_link_reset();
+    limit = $realtime + 20_000.0;
+    repeat (4) @(posedge link_clk);
+    while (!(tx_in_data[0] && tx_in_data[1] && tx_in_data[2] && tx_in_data[3]) && $realtime < limit)
+      @(posedge link_clk);
+    if ($realtime >= limit) fail("lanes: user data did not start within 20 us of a link reset");
+    repeat (8) @(posedge link_clk);
+  endtask
+
+  // Arm one probe on each lane that has one left, wait until all have fired
+  // and compare CODE_ERROR and CHAR_ERROR of every partition.
+  task automatic run_probe_round(string what, bit read_char);
+    ring_request_t requests [$];
+    logic [7:0] data [$];
+    logic [7:0] status [$];
+    lane_probe_t probe [16];
+    bit armed [16];
+    logic [7:0] want_code;
+    logic [7:0] want_char;
+    realtime limit;
+    bit pending;
+    restart_to_data();
+    for (int j = 0; j < 16; j++) begin
+      armed[j] = lane_probes[j % 4].size() > 0;
+      if (!armed[j]) continue;
+      probe[j] = lane_probes[j % 4].pop_front();
+      tx_fault_fired[j] = 0;
+      tx_fault_invalid[j] = 0;
+      tx_fault_octet[j] = probe[j].octet;
+      tx_fault_code[j] = probe[j].code;
+      tx_fault_char[j] = probe[j].value;
+      tx_fault_rd[j] = probe[j].rd;
+      tx_fault_frame_end[j] = probe[j].frame_end;
+      tx_fault_words[j] = probe[j].words;
+      tx_fault_kind[j] = probe[j].kind;
+    end
+    limit = $realtime + 5_000.0;
+    do begin
+      @(posedge link_clk);
+      pending = 0;
+      for (int j = 0; j < 16; j++) if (tx_fault_kind[j] != TX_FAULT_NONE) pending = 1;
+    end while (pending && $realtime < limit);
+    for (int j = 0; j < 16; j++)
+      if (armed[j] && !tx_fault_fired[j]) begin
+        fail($sformatf("%s: the fault on lane %0d never found its word", what, j));
+        tx_fault_kind[j] = TX_FAULT_NONE;
+      end
+    repeat (12) @(posedge link_clk);
+    repeat (3) @(posedge ring_clk);
+    for (int k = 0; k < 4; k++) begin
+      requests.push_back('{0, k + 1, PART_CODE_ERROR, 8'h00});
+      if (read_char) requests.push_back('{0, k + 1, PART_CHAR_ERROR, 8'h00});
+    end
+    ring_batch(requests, data, status);
+    for (int k = 0; k < 4; k++) begin
+      want_code = 8'h00;
+      want_char = 8'h00;
+      for (int l = 0; l < 4; l++) begin
+        if (!armed[4 * k + l]) continue;
+        if (tx_fault_invalid[4 * k + l]) want_code[l] = 1'b1;
+        if (probe[4 * k + l].kind == TX_FAULT_CHAR && tx_fault_invalid[4 * k + l])
+          fail($sformatf("%s: the transmitter sent character %h on lane %0d outside its column",
+                         what, probe[4 * k + l].value, 4 * k + l));
+        if (probe[4 * k + l].char_error) want_char[l] = 1'b1;
+      end
+      if (data[read_char ? 2 * k : k] !== want_code || status[read_char ? 2 * k : k] !== 8'h01)
+        fail($sformatf("%s: partition %0d CODE_ERROR %h, expected %h after %s", what, k,
+                       data[read_char ? 2 * k : k], want_code, describe_round(probe, armed, k)));
+      if (read_char && data[2 * k + 1] !== want_char)
+        fail($sformatf("%s: partition %0d CHAR_ERROR %h, expected %h after %s", what, k,
+                       data[2 * k + 1], want_char, describe_round(probe, armed, k)));
+    end
+    lane_probe_count++;
+  endtask
+
+  // ILAS faults, each expected to set ILAS_ERROR or not
+  typedef struct {
+    string      name;
+    int         field;
+    int         value;
+    int         position;
+    logic [7:0] octet;
+    bit         control;
+    bit         fchk;
+    bit         error;
+  } ilas_probe_t;
+
+  ilas_probe_t ilas_probes [$];
+
+  function automatic void add_ilas_probe(string name, int field, int value, int position,
+                                         logic [7:0] octet, bit control, bit fchk, bit error);
+    ilas_probes.push_back('{name, field, value, position, octet, control, fchk, error});
+  endfunction
+
+  // Put one ILAS probe on every lane, four lanes to a probe, restart and
+  // compare ILAS_ERROR, and LANE_LID and LANE_FCHK where a field changed.
+  task automatic run_ilas_round(int first);
+    ilas_probe_t probe;
+    logic [7:0] want;
+    logic [7:0] value;
+    int index;
+    for (int j = 0; j < 16; j++) begin
+      index = first + j / 4;
+      tx_ilas_field[j] = -1;
+      tx_ilas_position[j] = -1;
+      tx_fchk_error[j] = 0;
+      if (index >= ilas_probes.size()) continue;
+      probe = ilas_probes[index];
+      tx_ilas_field[j] = probe.field;
+      tx_ilas_field_value[j] = probe.value;
+      tx_ilas_position[j] = probe.position;
+      tx_ilas_octet[j] = probe.octet;
+      tx_ilas_control[j] = probe.control;
+      tx_fchk_error[j] = probe.fchk;
+    end
+    restart_to_data();
+    repeat (3) @(posedge ring_clk);
+    for (int k = 0; k < 4; k++) begin
+      want = 8'h00;
+      for (int l = 0; l < 4; l++) begin
+        index = first + (4 * k + l) / 4;
+        if (index < ilas_probes.size() && ilas_probes[index].error) want[l] = 1'b1;
+      end
+      expect_register(k + 1, PART_ILAS_ERROR, want, 8'hff,
+                      $sformatf("ILAS_ERROR with %s", index < ilas_probes.size() ?
+                                ilas_probes[index].name : "no fault"));
+    end
+    for (int j = 0; j < 16; j++) begin
+      index = first + j / 4;
+      if (index >= ilas_probes.size() || ilas_probes[index].field < 0 ||
+          ilas_probes[index].field > 2)
+        continue;
+      probe = ilas_probes[index];
+      ring_read(j / 4 + 1, PART_LANE_LID + 8'(4 * (j % 4)), value);
+      want = (probe.field == 2) ? 8'(probe.value) : 8'(j);
+      if (value !== want)
+        fail($sformatf("lanes: LANE_LID of lane %0d reads %h with %s, expected %h", j, value,
+                       probe.name, want));
+      ring_read(j / 4 + 1, PART_LANE_FCHK + 8'(4 * (j % 4)), value);
+      want = ilas_config_octet(j / 4, j % 4, frames, 13, probe.field, probe.value);
+      if (value !== want)
+        fail($sformatf("lanes: LANE_FCHK of lane %0d reads %h with %s, expected %h", j, value,
+                       probe.name, want));
+    end
+  endtask
+
+  function automatic string describe_round(lane_probe_t probe [16], bit armed [16], int k);
+    string text;
+    text = "";
+    for (int l = 0; l < 4; l++) begin
+      if (!armed[4 * k + l]) continue;
+      if (probe[4 * k + l].kind == TX_FAULT_CODE)
+        text = {text, $sformatf(" lane %0d code %b in octet %0d at RD%s;", l, probe[4 * k + l].code,
+                                probe[4 * k + l].octet, probe[4 * k + l].rd ? "+" : "-")};
+      else
+        text = {text, $sformatf(" lane %0d character %h in octet %0d at RD%s;", l,
+                                probe[4 * k + l].value, probe[4 * k + l].octet,
+                                probe[4 * k + l].rd ? "+" : "-")};
+    end
+    return text;
+  endfunction
+
+  task automatic test_lanes();
+    logic [9:0] code;
+    logic [5:0] six;
+    bit rd;
+    int drops;
+    int x_values [5] = '{1, 11, 17, 23, 28};
+    logic [3:0] tails [4] = '{4'b1110, 4'b0001, 4'b0111, 4'b1000};
+    logic [7:0] controls [12] = '{8'h1c, 8'h3c, 8'h5c, 8'h7c, 8'h9c, 8'hbc, 8'hdc, 8'hfc,
+                                  8'hf7, 8'hfb, 8'hfd, 8'hfe};
+    int rounds;
+    quiesce();
+    board_map(1);
+    lanes_plain();
+    lanes_random(3);
+    sysref_period = 20;
+    ready_mode = 0;
+    bring_up(4'hf, 10, 16, 0, 1, 10);
+    model.ignore = 1;
+
+    note("lanes: one to three bad words keep code-group sync");
+    for (int j = 0; j < 16; j++) begin
+      tx_fault_fired[j] = 0;
+      tx_fault_invalid[j] = 0;
+      tx_fault_octet[j] = $urandom_range(3, 0);
+      tx_fault_code[j] = 10'h000;
+      tx_fault_rd[j] = -1;
+      tx_fault_frame_end[j] = -1;
+    end
+    tx_fault_words[0] = 32'b1;
+    tx_fault_words[5] = 32'b11;
+    tx_fault_words[10] = 32'b111;
+    tx_fault_words[15] = 32'b111_0111;
+    foreach (tx_fault_kind[j]) if (j % 5 == 0) tx_fault_kind[j] = TX_FAULT_CODE;
+    repeat (60) @(posedge link_clk);
+    for (int k = 0; k < 4; k++) begin
+      expect_register(k + 1, PART_CODE_ERROR, 8'(1 << k), 8'hff, "CODE_ERROR after bad words");
+      expect_register(k + 1, PART_LANE_STATE, 8'hff, 8'hff, "LANE_STATE after bad words");
+    end
+    expect_register(TOP, REG_SYNC_STATE, 8'h0f, 8'hff, "SYNC_STATE after bad words");
+
+    note("lanes: four bad words in a row lose code-group sync");
+    drops = sync_drops;
+    allow_sync_drop(200);
+    tx_fault_words[6] = 32'b1111;
+    tx_fault_fired[6] = 0;
+    tx_fault_kind[6] = TX_FAULT_CODE;
+    repeat (80) @(posedge link_clk);
+    if (sync_drops == drops) fail("lanes: four bad words on lane 6 did not restart the links");
+    while (!(tx_in_data[0] && tx_in_data[1] && tx_in_data[2] && tx_in_data[3])) @(posedge link_clk);
+    repeat (8) @(posedge link_clk);
+    for (int k = 0; k < 4; k++)
+      expect_register(k + 1, PART_CODE_ERROR, 8'h00, 8'hff, "CODE_ERROR after the restart");
+
+    // build the table, disparity and character probes
+    for (int octet = 0; octet < 4; octet++) begin
+      for (int column = 0; column < 2; column++) begin
+        for (int value = 0; value < 64; value++) add_code_probe(octet, {6'(value), 4'b0101}, column);
+        for (int value = 0; value < 16; value++) add_code_probe(octet, {6'b110001, 4'(value)}, column);
+        foreach (x_values[i]) begin
+          rd = column[0];
+          code = wire_order(encode_8b10b({3'd0, 5'(x_values[i])}, x_values[i] == 28, rd));
+          six = code[9:4];
+          foreach (tails[t]) add_code_probe(octet, {six, tails[t]}, column);
+        end
+        foreach (controls[i]) begin
+          if (controls[i] == 8'h7c && octet == 3) begin
+            add_char_probe(octet, controls[i], column, 0);
+            add_char_probe(octet, controls[i], column, 1);
+          end else begin
+            add_char_probe(octet, controls[i], column, -1);
+          end
+        end
+      end
+    end
+    rounds = (lane_probes[0].size() + 3) / 4;
+    note($sformatf("lanes: %0d probes a lane position in %0d rounds", lane_probes[0].size(), rounds));
+    lane_probe_count = 0;
+    while (lane_probes[0].size() > 0) begin
+      run_probe_round($sformatf("lanes round %0d", lane_probe_count),
+                      lane_probes[0][0].kind == TX_FAULT_CHAR);
+      if (lane_probe_count % 20 == 0)
+        note($sformatf("lanes: %0d of %0d rounds done", lane_probe_count, rounds));
+    end
+
+    note("lanes: ILAS faults, each on one lane of every partition");
+    add_ilas_probe("DID changed", 0, 8'h5a, -1, 8'h00, 0, 0, 0);
+    add_ilas_probe("BID changed", 1, 9, -1, 8'h00, 0, 0, 0);
+    add_ilas_probe("LID changed", 2, 5'h13, -1, 8'h00, 0, 0, 0);
+    add_ilas_probe("SCR = 0", 3, 0, -1, 8'h00, 0, 0, 1);
+    add_ilas_probe("L = 3", 4, 2, -1, 8'h00, 0, 0, 1);
+    add_ilas_probe("F = 4", 5, 3, -1, 8'h00, 0, 0, 1);
+    add_ilas_probe("K other than configured", 6, (frames - 1) ^ 4, -1, 8'h00, 0, 0, 1);
+    add_ilas_probe("M = 2", 7, 1, -1, 8'h00, 0, 0, 1);
+    add_ilas_probe("CS = 2", 8, 2, -1, 8'h00, 0, 0, 1);
+    add_ilas_probe("N = 14", 9, 13, -1, 8'h00, 0, 0, 1);
+    add_ilas_probe("SUBCLASSV = 0", 10, 0, -1, 8'h00, 0, 0, 1);
+    add_ilas_probe("N' = 12", 11, 11, -1, 8'h00, 0, 0, 1);
+    add_ilas_probe("JESDV = 0", 12, 0, -1, 8'h00, 0, 0, 1);
+    add_ilas_probe("S = 2", 13, 1, -1, 8'h00, 0, 0, 1);
+    add_ilas_probe("HD = 1", 14, 1, -1, 8'h00, 0, 0, 1);
+    add_ilas_probe("CF = 1", 15, 1, -1, 8'h00, 0, 0, 1);
+    add_ilas_probe("FCHK off by one", -1, 0, -1, 8'h00, 0, 1, 1);
+    for (int m = 0; m < 4; m++) begin
+      add_ilas_probe($sformatf("no /R/ opening multiframe %0d", m), -1, 0, 2 * frames * m,
+                     8'h00, 0, 0, 1);
+      add_ilas_probe($sformatf("no /A/ closing multiframe %0d", m), -1, 0,
+                     2 * frames * m + 2 * frames - 1, 8'h00, 0, 0, 1);
+    end
+    add_ilas_probe("no /Q/", -1, 0, 2 * frames + 1, 8'h00, 0, 0, 1);
+    add_ilas_probe("K28.5 in place of DID", -1, 0, 2 * frames + 2, 8'hbc, 1, 0, 1);
+    add_ilas_probe("another data octet in multiframe 2", -1, 0, 4 * frames + 5, 8'hee, 0, 0, 0);
+    for (int first = 0; first < ilas_probes.size(); first += 4) run_ilas_round(first);
+    for (int j = 0; j < 16; j++) begin
+      tx_ilas_field[j] = -1;
+      tx_ilas_position[j] = -1;
+      tx_fchk_error[j] = 0;
+    end
+
+    note("lanes: user data again after the probes");
+    model.ignore = 0;
+    model.skip_until_release = 1;
+    restart_links(4'hf);
+    wait_segment(10);
+    for (int k = 0; k < 4; k++) check_partition(k, 1);
   endtask
 
   // hold the power windows

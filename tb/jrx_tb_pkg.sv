@@ -46,6 +46,33 @@ package jrx_tb_pkg;
   bit tx_fchk_error [16];
   int tx_restarts = 0;
 
+  // transmitter faults in user data, one armed fault a lane
+  typedef enum int {TX_FAULT_NONE, TX_FAULT_CODE, TX_FAULT_CHAR, TX_FAULT_DISPARITY} tx_fault_kind_t;
+
+  // The fault hits octet tx_fault_octet of each word that a bit of
+  // tx_fault_words marks, bit 0 being the first word of user data at which
+  // the running disparity ahead of that octet equals tx_fault_rd (-1: any)
+  // and the word is (1) or is not (0) the last of a multiframe, as
+  // tx_fault_frame_end asks (-1: any).
+  tx_fault_kind_t tx_fault_kind [16];
+  int             tx_fault_octet [16];
+  logic [9:0]     tx_fault_code [16];
+  logic [7:0]     tx_fault_char [16];
+  int             tx_fault_rd [16];
+  int             tx_fault_frame_end [16];
+  logic [31:0]    tx_fault_words [16];
+  bit             tx_fault_fired [16];
+  bit             tx_fault_invalid [16];
+
+  // ILAS faults: one configuration field replaced with FCHK kept consistent,
+  // and one octet of the sequence replaced (position counted from the /R/
+  // that opens ILAS, -1 for none)
+  int         tx_ilas_field [16] = '{default: -1};
+  int         tx_ilas_field_value [16];
+  int         tx_ilas_position [16] = '{default: -1};
+  logic [7:0] tx_ilas_octet [16];
+  bit         tx_ilas_control [16];
+
   // transmitter state, written by the transmitter model
   int unsigned tx_epoch [4];
   bit          tx_in_data [4];
@@ -134,6 +161,14 @@ package jrx_tb_pkg;
     bit alternate;
     x = octet[4:0];
     y = octet[7:5];
+
+    // Kx.7 for x other than 28 is neutral in both columns
+    if (control && x != 5'd28) begin
+      six = code_6b(x);
+      if (rd_positive) code = {~six, 4'b0111};
+      else code = {six, 4'b1000};
+      return wire_order(code);
+    end
     if (control) begin
       case (y)
         3'd0: code = 10'b001111_0100;
@@ -160,6 +195,50 @@ package jrx_tb_pkg;
     return wire_order({six, four});
   endfunction
 
+  // Follow the running disparity over any code group, valid or not, by the
+  // sub-block rules of clause 36. The code group is given abcdei fghj.
+  function automatic void follow_disparity(logic [9:0] code, inout bit rd_positive);
+    logic [5:0] six;
+    logic [3:0] four;
+    six = code[9:4];
+    four = code[3:0];
+    if ($countones(six) > 3 || six == 6'b000111) rd_positive = 1;
+    else if ($countones(six) < 3 || six == 6'b111000) rd_positive = 0;
+    if ($countones(four) > 2 || four == 4'b0011) rd_positive = 1;
+    else if ($countones(four) < 2 || four == 4'b1100) rd_positive = 0;
+  endfunction
+
+  // Build the valid code groups of each column from the encoder: all 256
+  // data octets and the twelve control characters.
+  bit code_valid [2][1024];
+  bit code_table_built = 0;
+
+  function automatic void build_code_table();
+    logic [9:0] code;
+    bit rd;
+    logic [7:0] controls [12] = '{8'h1c, 8'h3c, 8'h5c, 8'h7c, 8'h9c, 8'hbc, 8'hdc, 8'hfc,
+                                  8'hf7, 8'hfb, 8'hfd, 8'hfe};
+    for (int column = 0; column < 2; column++) begin
+      for (int c = 0; c < 1024; c++) code_valid[column][c] = 0;
+      for (int octet = 0; octet < 256; octet++) begin
+        rd = column[0];
+        code = wire_order(encode_8b10b(8'(octet), 0, rd));
+        code_valid[column][code] = 1;
+      end
+      foreach (controls[i]) begin
+        rd = column[0];
+        code = wire_order(encode_8b10b(controls[i], 1, rd));
+        code_valid[column][code] = 1;
+      end
+    end
+    code_table_built = 1;
+  endfunction
+
+  function automatic bit code_is_valid(logic [9:0] code, bit rd_positive);
+    if (!code_table_built) build_code_table();
+    return code_valid[rd_positive][code];
+  endfunction
+
   // scramble with 1 + x^14 + x^15, bit 7 first
   function automatic logic [7:0] scramble(logic [7:0] data, inout logic [14:0] state);
     logic [7:0] result;
@@ -173,11 +252,13 @@ package jrx_tb_pkg;
   endfunction
 
   // build the ILAS configuration octets
-  function automatic logic [7:0] ilas_config_octet(int link, int lane, int frames, int index);
+  function automatic logic [7:0] ilas_config_octet(int link, int lane, int frames, int index,
+                                                   int field = -1, int field_value = 0);
     int fields [16];
     int checksum;
     // DID, BID, LID, SCR, L-1, F-1, K-1, M-1, CS, N-1, SUBCLASSV, N'-1, JESDV, S-1, HD, CF
     fields = '{link, 0, 4 * link + lane, 1, 3, 1, frames - 1, 3, 0, 15, 1, 15, 1, 0, 0, 0};
+    if (field >= 0) fields[field] = field_value;
     checksum = 0;
     foreach (fields[i]) checksum += fields[i];
     case (index)

@@ -15,6 +15,7 @@ module jrx_tx_model (
 
   tx_state_t   state [4];
   int          state_cycles [4];
+  int          fault_word [16];
   int          late_left [4];
   int          ilas_word [4];
   longint      data_word [4];
@@ -36,6 +37,7 @@ module jrx_tx_model (
       data_word[k] = 0;
     end
     for (int j = 0; j < 16; j++) begin
+      fault_word[j] = -1;
       rd_positive[j] = ($urandom_range(1, 0) == 1);
       scrambler[j] = '0;
       for (int i = 0; i < HISTORY; i++) history[j][i] = '0;
@@ -54,6 +56,9 @@ module jrx_tx_model (
     logic [639:0] lanes;
     logic [15:0]  sample [2];
     logic [7:0]   scrambled;
+    logic [9:0]   code;
+    bit           rd_flipped;
+    int           ilas_position;
     int           mf_cycles;
     int           position;
     int           mf;
@@ -130,8 +135,16 @@ module jrx_tx_model (
                 octet[o] = 8'h9c;
                 control[o] = 1;
               end else if (mf == 1 && position >= 2 && position < 16) begin
-                octet[o] = ilas_config_octet(k, l, tx_frames, position - 2);
+                octet[o] = ilas_config_octet(k, l, tx_frames, position - 2, tx_ilas_field[j],
+                                             tx_ilas_field_value[j]);
                 if (position == 15 && tx_fchk_error[j]) octet[o] = octet[o] + 8'h01;
+              end
+
+              // replace one octet of the sequence on request
+              ilas_position = ilas_word[k] * 4 + o;
+              if (ilas_position == tx_ilas_position[j]) begin
+                octet[o] = tx_ilas_octet[j];
+                control[o] = tx_ilas_control[j];
               end
             end
           end
@@ -158,11 +171,47 @@ module jrx_tx_model (
           end
         endcase
 
-        // encode, or send invalid code groups on request
-        for (int o = 0; o < 4; o++)
-          word[10 * o +: 10] = encode_8b10b(octet[o], control[o], rd_positive[j]);
+        // count the words of an armed fault from its first word
+        if (state[k] != TX_DATA || tx_fault_kind[j] == TX_FAULT_NONE) fault_word[j] = -1;
+        else if (fault_word[j] >= 0) fault_word[j]++;
+
+        // encode, with a fault in place of one octet on request
+        for (int o = 0; o < 4; o++) begin
+          if (state[k] == TX_DATA && tx_fault_kind[j] != TX_FAULT_NONE && o == tx_fault_octet[j] &&
+              fault_word[j] < 0 && (tx_fault_rd[j] < 0 || tx_fault_rd[j] == int'(rd_positive[j])) &&
+              (tx_fault_frame_end[j] < 0 ||
+               tx_fault_frame_end[j] == int'((data_word[k] % mf_cycles) == mf_cycles - 1)))
+            fault_word[j] = 0;
+          if (o == tx_fault_octet[j] && fault_word[j] >= 0 && fault_word[j] < 32 &&
+              tx_fault_words[j][fault_word[j]]) begin
+            case (tx_fault_kind[j])
+              TX_FAULT_CODE: code = tx_fault_code[j];
+              TX_FAULT_CHAR: begin
+                rd_flipped = rd_positive[j];
+                code = wire_order(encode_8b10b(tx_fault_char[j], 1, rd_flipped));
+              end
+              default: begin
+                rd_flipped = !rd_positive[j];
+                code = wire_order(encode_8b10b(octet[o], control[o], rd_flipped));
+              end
+            endcase
+            if (!code_is_valid(code, rd_positive[j])) tx_fault_invalid[j] = 1;
+            follow_disparity(code, rd_positive[j]);
+            word[10 * o +: 10] = wire_order(code);
+            tx_fault_fired[j] = 1;
+          end else begin
+            word[10 * o +: 10] = encode_8b10b(octet[o], control[o], rd_positive[j]);
+          end
+        end
+        if (fault_word[j] >= 0 &&
+            (fault_word[j] >= 31 || (tx_fault_words[j] >> (fault_word[j] + 1)) == 0))
+          tx_fault_kind[j] = TX_FAULT_NONE;
+
+        // Send whole words of zeros on request. The receiver leaves them with
+        // negative running disparity, and so does the transmitter.
         if (tx_code_errors[j] > 0) begin
           word = '0;
+          rd_positive[j] = 0;
           tx_code_errors[j]--;
         end
         history[j][slot(cycle)] = word;
