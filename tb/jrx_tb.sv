@@ -1088,6 +1088,76 @@ module jrx_tb;
     align_case("K = 10, lane 9 three words late", 10, 9, 3, -1, 1);
     align_case("K = 10, link 1 one multiframe late", 10, -1, 0, 1, 1);
     align_case("K = 10, no offset", 10, -1, 0, -1, 0);
+    overflow_cases();
+  endtask
+
+  // Hold the release back by fifteen multiframes, then make one link a
+  // multiframe late, so that the other lanes fill their deskew buffers.
+  task automatic overflow_cases();
+    int base [16];
+    int fill [4];
+    int extra;
+    int want;
+    int late;
+    logic [7:0] span;
+    logic [7:0] value;
+    int low;
+    int high;
+    for (int round = 0; round < 3; round++) begin
+      late = (round == 2) ? 1 : -1;
+      extra = (round == 0) ? 0 : 240;
+      note($sformatf("align: K = 32, RELEASE_DELAY = %0d%s", extra / 16,
+                     late >= 0 ? ", link 1 one multiframe late" : ""));
+      quiesce();
+      for (int j = 0; j < 16; j++) begin
+        tx_word_skew[j] = 0;
+        tx_bit_offset[j] = 13;
+      end
+      for (int k = 0; k < 4; k++) tx_ilas_late[k] = (k == late);
+      model.ignore = (late >= 0);
+      model.skip_until_release = 1;
+      reg_mf_frames = 32;
+      reg_release_delay = extra / 16;
+      write_configuration(1);
+      restart_links(4'hf);
+      wait_release();
+      low = 255;
+      high = 0;
+      for (int k = 0; k < 4; k++) begin
+        lane_fills(k, fill);
+        for (int l = 0; l < 4; l++) begin
+          if (round == 0) base[4 * k + l] = fill[l];
+          want = base[4 * k + l] + extra + ((k == late || late < 0) ? 0 : 16);
+          if (want > 255) want = 255;
+          if (fill[l] != want)
+            fail($sformatf("overflow: lane %0d of partition %0d holds a fill of %0d, expected %0d",
+                           l, k, fill[l], want));
+          if (fill[l] < low) low = fill[l];
+          if (fill[l] > high) high = fill[l];
+        end
+        want = 0;
+        for (int l = 0; l < 4; l++)
+          if (base[4 * k + l] + extra + ((k == late || late < 0) ? 0 : 16) >= 255) want |= 1 << l;
+        expect_register(k + 1, PART_DESKEW_ERROR, 8'(want), 8'hff, "DESKEW_ERROR");
+      end
+      note($sformatf("overflow: lane fills from %0d to %0d", low, high));
+      ring_read(TOP, REG_FILL_SPAN, span);
+      if (span != high - low) fail($sformatf("overflow: FILL_SPAN %0d, lane fills span %0d", span,
+                                             high - low));
+      expect_status_bit(STATUS_ALIGN_ERROR, 4 * (high - low) >= 32, "overflow");
+      if (late < 0) wait_segment(6);
+    end
+
+    note("align: back to RELEASE_DELAY = 0");
+    tx_ilas_late[1] = 0;
+    model.ignore = 0;
+    model.skip_until_release = 1;
+    reg_release_delay = 0;
+    write_configuration(1);
+    restart_links(4'hf);
+    wait_segment(6);
+    for (int k = 0; k < 4; k++) expect_register(k + 1, PART_DESKEW_ERROR, 8'h00, 8'hff,
+                                                "DESKEW_ERROR after a restart");
   endtask
 
   // apply each reset alone and all together
