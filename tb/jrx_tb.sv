@@ -741,14 +741,14 @@ module jrx_tb;
   endtask
 
   task automatic bring_up(bit [3:0] mask, int mf_frames_value, int decim_value,
-                          int release_delay, bit use_map, int sets = 20);
+                          int release_delay, bit use_map, int sets = 20, int timeout_us = 60);
     reg_mf_frames = mf_frames_value;
     reg_decim_low = decim_value & 8'hff;
     reg_decim_high = (decim_value >> 8) & 4'hf;
     reg_release_delay = release_delay;
     write_configuration(use_map);
     restart_links(mask);
-    if (sets > 0) wait_segment(sets);
+    if (sets > 0) wait_segment(sets, timeout_us);
   endtask
 
   // check the state after a release
@@ -934,7 +934,7 @@ module jrx_tb;
 
   // start up with late converters, bit offsets and octet phases
   task automatic startup_phase(string name, int mf_value, int decim_value, int release_delay,
-                               int sysref_mode, int sets);
+                               int sysref_mode, int sets, int timeout_us = 60);
     logic [7:0] span;
     logic [7:0] value;
     bit status_align;
@@ -945,11 +945,13 @@ module jrx_tb;
     quiesce();
     reg_sysref_mode = sysref_mode;
     check_lmfc_phase = (sysref_mode != 2);
-    bring_up(4'hf, mf_value, decim_value, release_delay, 1, sets);
+    bring_up(4'hf, mf_value, decim_value, release_delay, 1, sets, timeout_us);
     if (model.first_index != 0)
       fail($sformatf("%s: first set after the release is set %0d", name, model.first_index));
     expect_register(TOP, REG_MF_FRAMES, 8'(mf_value), 8'hff, "MF_FRAMES read back");
     expect_register(TOP, REG_DECIM_LOW, 8'(decim_value), 8'hff, "DECIM_LOW read back");
+    expect_register(TOP, REG_DECIM_HIGH, 8'((decim_value >> 8) & 15), 8'hff, "DECIM_HIGH read back");
+    expect_register(TOP, REG_RELEASE_DELAY, 8'(release_delay), 8'hff, "RELEASE_DELAY read back");
     check_top_state(4'hf, STATUS_RELEASED | ((sysref_mode != 2) ? STATUS_SYSREF_SEEN : 8'h00),
                     STATUS_RELEASED | STATUS_MARK_ERROR | STATUS_OVERFLOW |
                     ((sysref_mode != 2) ? STATUS_SYSREF_SEEN : 8'h00));
@@ -1022,6 +1024,13 @@ module jrx_tb;
     startup_phase("MF_FRAMES 0x07 (K = 10), D 12 taken as 16, one-shot SYSREF", 8'h07, 12, 1,
                   1, 20);
     startup_phase("MF_FRAMES 0x3f (K = 32), D = 291, SYSREF ignored", 8'h3f, 291, 0, 2, 6);
+
+    // Run K = 18 so that each bit of K/2 - 1 is seen at 0 and 1, and D at its
+    // largest. SYSREF then repeats every 144 cycles, a multiple of 9.
+    sysref_period = 144;
+    startup_phase("MF_FRAMES 0x13 (K = 18), D = 4095, RELEASE_DELAY = 15", 8'h13, 12'hfff, 15, 0,
+                  2, 100);
+    sysref_period = 80;
     check_lmfc_phase = 0;
     if (lmfc_checks < 3) fail($sformatf("only %0d SYNC~ edges were checked against SYSREF", lmfc_checks));
   endtask
