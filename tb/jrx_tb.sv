@@ -2208,6 +2208,50 @@ module jrx_tb;
     if (beats != 0) fail($sformatf("%0d beats delivered with every link disabled", beats));
     if (sync_n !== 4'h0) fail($sformatf("sync_n %b with every link disabled", sync_n));
     expect_register(TOP, REG_SYNC_STATE, 8'h00, 8'hff, "SYNC_STATE when idle");
+    test_mode_start_up();
+  endtask
+
+  // In test_mode each reset pin drives its registers directly, so the ring
+  // answers from the first cycle after the reset and a link starts up as in
+  // func mode.
+  task automatic test_mode_start_up();
+    ring_request_t requests [$];
+    logic [7:0] data [$];
+    logic [7:0] status [$];
+    note("idle: link 0 starts up in test_mode");
+    for (int pass = 0; pass < 2; pass++) begin
+      link_rst_n = 1'b0;
+      emu_rst_n = 1'b0;
+      ring_rst_n = 1'b0;
+      model.emu_reset();
+      have_first = 0;
+      hold_pending = 0;
+      #(100.0);
+      test_mode = (pass == 0);
+      #(100.0);
+      link_rst_n = 1'b1;
+      emu_rst_n = 1'b1;
+      ring_rst_n = 1'b1;
+      if (pass == 1) break;
+      requests.delete();
+      requests.push_back('{0, TOP, REG_ID, 8'h00});
+      for (int k = 1; k <= 4; k++) requests.push_back('{0, k, PART_ID, 8'h00});
+      ring_batch(requests, data, status);
+      foreach (requests[i])
+        if (status[i] !== 8'h01 || data[i] !== (i == 0 ? 8'h4a : 8'h4c))
+          fail($sformatf("test_mode: ID of hop %0d read from the first cycle after the reset: %h status %h",
+                         i, data[i], status[i]));
+      board_map(1);
+      lanes_plain();
+      ready_mode = 0;
+      bring_up(4'h1, 10, 16, 0, 1, 10);
+      check_top_state(4'h1, STATUS_RELEASED, STATUS_RELEASED | STATUS_ALIGN_ERROR);
+      check_partition(0, 1);
+      set_link_enable(4'h0);
+      wait_port_idle(500);
+    end
+    repeat (4) @(posedge ring_clk);
+    expect_register(TOP, REG_LINK_ENABLE, 8'h00, 8'hff, "LINK_ENABLE after leaving test_mode");
   endtask
 
   task automatic test_one_link();
