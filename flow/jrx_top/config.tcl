@@ -117,6 +117,8 @@ set regions(macros) {
 # placement
 # Cells are spread thinly, because the columns' wiring, not their cells, fills them.
 set placement(density) 0.45
+set placement(static_inputs) {test_mode scan_en mbist_mode}
+set placement(port_buffer) sg13g2_buf_2
 # Repair to 80% of the slew and load limits, because legalization lengthens the long nets of
 # the columns after the repair has sized them.
 set placement(slew_margin) 20

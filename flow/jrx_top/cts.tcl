@@ -287,7 +287,7 @@ proc hang_feed {feed aim} {
     set link [odb::dbInst_create $block $chain_master clock_chain_${name}_$step]
     $link setLocation [expr {round($at_x)}] [expr {round($at_y)}]
     $link setPlacementStatus PLACED
-    set link_net [odb::dbNet_create $block clock_chain_${name}_$step]
+    set link_net [odb::dbNet_create $block clock_feed_${name}_$step]
     $link_net setSigType CLOCK
     [$link findITerm A] connect $net
     [$link findITerm X] connect $link_net

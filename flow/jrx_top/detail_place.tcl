@@ -2,9 +2,13 @@
 
 source flow/jrx_top/setup.tcl
 
+# buffer every port
+estimate_parasitics -placement
+buffer_ports
+source flow/common/buffer_static_ports.tcl
+
 # repair slew, load and fan-out, also the scan enable tree, then the long paths, then the
 # slews that the resizing of those paths left
-estimate_parasitics -placement
 repair_design -slew_margin $placement(slew_margin) -cap_margin $placement(cap_margin)
 repair_timing -setup -skip_pin_swap
 repair_design -slew_margin $placement(slew_margin) -cap_margin $placement(cap_margin)
