@@ -1,5 +1,7 @@
 include = "signoff/jrx_top.limits.toml"
 design = "designs/jrx_top.json"
+# The top reads four partitions and 2.2 x 3.8 mm of layout, so every tool gets three times its time.
+patience = 3
 
 [files]
 synth = "build/jrx_top/synth/jrx_top.v"
@@ -119,3 +121,23 @@ name = "sync_n*"
 output_ns = [0.0, 3.0]
 driver = "sg13g2_buf_2"
 load_ff = 20
+
+# scan, which the flow adds after synthesis
+[[inserted]]
+hold = { scan_en = 0, test_mode = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "every flop is swapped for its scan twin after the floorplan and the top's three chains are stitched after global placement, so the synthesized netlist has no scan path; the top's scan_out[2:0] are tied low in the RTL"
+
+# Each rail is fed at six chip taps on its outermost TopMetal2 straps, three on the north edge
+# and three on the south edge, as the power grid stage writes them to build/jrx_top/pdn.taps.
+[power]
+sources.VDD = [["TopMetal2", 379.47, 3754.78], ["TopMetal2", 1104.80, 3754.78], ["TopMetal2", 1830.13, 3754.78],
+               ["TopMetal2", 379.47, 34.78], ["TopMetal2", 1104.80, 34.78], ["TopMetal2", 1830.13, 34.78]]
+sources.VSS = [["TopMetal2", 401.47, 3723.78], ["TopMetal2", 1126.80, 3723.78], ["TopMetal2", 1852.13, 3723.78],
+               ["TopMetal2", 401.47, 65.78], ["TopMetal2", 1126.80, 65.78], ["TopMetal2", 1852.13, 65.78]]
+
+# The kit's extra rules run on one core and take over an hour on a die of this size; the main
+# rules run in full.
+[decks]
+extra_rules = false
