@@ -82,8 +82,15 @@ module jrx_top_regs #(
         8'h05: delay_setting <= reg_wdata[3:0];
         8'h06: mode_setting  <= reg_wdata[1:0];
         default: begin
+          // Synthesis writes a variable offset here as a part-select at a
+          // negative offset, which the simulator takes as offset zero, so
+          // each nibble compares its own address.
           if (reg_address[7:4] == 4'h1) begin
-            lane_select[4*reg_address[3:0] +: 4] <= reg_wdata[3:0];
+            for (int j = 0; j < 16; j++) begin
+              if (reg_address[3:0] == 4'(j)) begin
+                lane_select[4*j +: 4] <= reg_wdata[3:0];
+              end
+            end
           end
         end
       endcase
