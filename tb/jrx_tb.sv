@@ -1894,10 +1894,16 @@ module jrx_tb;
     for (int l = 0; l < 4; l++) lane_probes[l].push_back(probe);
   endfunction
 
-  // Restart every link with a minimum link reset and wait for user data.
+  // Restart every link with a minimum link reset and wait for user data. The
+  // lanes take new bit offsets under the reset, so that the octet phases and
+  // the code groups skipped at the phase step vary from round to round.
   task automatic restart_to_data();
     realtime limit;
-    pulse_link_reset();
+    link_rst_n = 1'b0;
+    model.restart(link_enable, frames, decimation, $realtime);
+    for (int j = 0; j < 16; j++) tx_bit_offset[j] = $urandom_range(39, 0);
+    #(8 * link_period);
+    link_rst_n = 1'b1;
     limit = $realtime + 20_000.0;
     repeat (4) @(posedge link_clk);
     while (!(tx_in_data[0] && tx_in_data[1] && tx_in_data[2] && tx_in_data[3]) && $realtime < limit)

@@ -91,6 +91,13 @@ package jrx_tb_pkg;
     return x[15:0];
   endfunction
 
+  // Vary the ILAS octets that carry no character or field from one ILAS to
+  // the next, since the receiver may not depend on them.
+  function automatic logic [7:0] ilas_data_octet(int unsigned count, int unsigned lane,
+                                                 int unsigned position);
+    return sample_value(count ^ 32'h1a5c_0000, lane + 16, position)[7:0];
+  endfunction
+
   // 8b/10b code tables, abcdei and fghj for negative running disparity
   function automatic logic [5:0] code_6b(logic [4:0] x);
     case (x)

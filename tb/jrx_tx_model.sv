@@ -18,6 +18,7 @@ module jrx_tx_model (
   int          fault_word [16];
   int          late_left [4];
   int          ilas_word [4];
+  int unsigned ilas_count [4];
   longint      data_word [4];
   longint      cycle;
   int          restarts_seen;
@@ -91,6 +92,7 @@ module jrx_tx_model (
         if (late_left[k] == 0) begin
           state[k] = TX_ILAS;
           ilas_word[k] = 0;
+          ilas_count[k]++;
         end else begin
           late_left[k]--;
         end
@@ -124,7 +126,7 @@ module jrx_tx_model (
             for (int o = 0; o < 4; o++) begin
               position = (ilas_word[k] % mf_cycles) * 4 + o;
               control[o] = 0;
-              octet[o] = position[7:0];
+              octet[o] = ilas_data_octet(ilas_count[k], j, mf * 2 * tx_frames + position);
               if (position == 0) begin
                 octet[o] = 8'h1c;
                 control[o] = 1;
