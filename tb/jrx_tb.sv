@@ -1350,6 +1350,28 @@ module jrx_tb;
                      model.link_sets[0] - count_before));
     else
       note($sformatf("flush: %0d buffered sets kept link 0 samples", model.link_sets[0] - count_before));
+
+    // The emulator side is seen by the link side within a few cycles, the
+    // next marked set follows within a multiframe and a set, and the
+    // crossing adds a few emu_clk cycles, so 1 us covers the resume.
+    note("flush: emu_rst_n at K = 32 and D = 31, where most sets carry the mark");
+    bring_up(4'hf, 32, 31, 0, 1, 10);
+    for (int round = 0; round < 8; round++) begin
+      realtime released_at;
+      realtime limit;
+      wait_set_end();
+      #(3.0 + 29.0 * round);
+      pulse_emu_reset(0);
+      released_at = $realtime;
+      count_before = model.sets_checked;
+      limit = released_at + 5000.0;
+      while (model.sets_checked == count_before && $realtime < limit) @(posedge emu_clk);
+      note($sformatf("flush: set %0d delivered %0.1f ns after emu_rst_n", model.last_index,
+                     last_set_time - released_at));
+      if (model.sets_checked == count_before || last_set_time - released_at > 1000.0)
+        fail($sformatf("flush: no set within 1 us of emu_rst_n at D = 31 (%0.1f ns)",
+                       last_set_time - released_at));
+    end
   endtask
 
   // lose sync, disable and enable links, clear sticky status
