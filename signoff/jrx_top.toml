@@ -141,3 +141,81 @@ sources.VSS = [["TopMetal2", 401.47, 3723.78], ["TopMetal2", 1126.80, 3723.78], 
 # rules run in full.
 [decks]
 extra_rules = false
+
+# flags, states and Gray-coded pointers between the three clocks
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_link_control.align_error", "u_link_control.fill_toggle", "u_link_control.lanes_ready", "u_link_control.link_sync", "u_link_control.released", "u_link_control.sync_n", "u_mbist.done", "u_mbist.fail", "u_mbist.macro_fail", "u_reader.read_pointer_gray", "u_reader.read_alive", "u_regs.link_enable", "u_sysref_lmfc.phase_error", "u_sysref_lmfc.sysref_seen", "u_writer.buffer_busy", "u_writer.link_off", "u_writer.mark_error", "u_writer.overflow", "u_writer.write_pointer_gray", "u_writer.write_alive"]
+reason = "each status, state or enable bit is a level register and passes its own two-stage jrx_sync; the crossing-buffer pointers cross in Gray code, one bit changing a step, with the bits' skew bounded to one link_clk period in the constraints"
+
+# values held while a synchronized flag qualifies them
+[[crossing]]
+scheme = "qualified"
+from = ["u_regs.lane_select", "u_regs.mode_setting", "u_regs.mf_frames", "u_regs.delay_setting", "u_regs.decim_high", "u_regs.decim_low"]
+to = ["u_regs.copy_select", "u_regs.copy_mode", "u_regs.copy_half_frames", "u_regs.copy_delay", "u_regs.copy_decimation"]
+reason = "the copies load only on config_load, the rise of a LINK_ENABLE bit after its jrx_sync into link_clk, which comes within three link cycles of the ring write while ring writes are at least four ring cycles apart, so the ring registers are stable at the copy"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_link_control.fill_span"]
+to = ["u_regs.fill_span"]
+reason = "the link side holds the fill span from its toggle on until the next release, and the ring side loads it only when the synchronized toggle changes"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_writer.drain_pointer"]
+to = ["u_reader.drain_q"]
+reason = "the writer holds a disabled link's drain pointer from before its link_off flag changes until the next pointer reset, and the reader loads it only on the rise of the synchronized link_off flag"
+
+# resets
+[[crossing]]
+scheme = "reset"
+from = ["link_rst_n"]
+to = ["u_link_reset.stage1", "u_link_reset.stage2", "u_pointer_reset.u_read_reset.stage1", "u_pointer_reset.u_read_reset.stage2", "u_pointer_reset.u_write_reset.stage1", "u_pointer_reset.u_write_reset.stage2"]
+reason = "link_rst_n is asserted asynchronously and released through the two-stage jrx_reset_sync of each domain that uses it, the pointer reset unit's halves included"
+
+[[crossing]]
+scheme = "reset"
+from = ["emu_rst_n"]
+to = ["u_emu_reset.stage1", "u_emu_reset.stage2", "u_pointer_reset.u_read_reset.stage1", "u_pointer_reset.u_read_reset.stage2", "u_pointer_reset.u_write_reset.stage1", "u_pointer_reset.u_write_reset.stage2"]
+reason = "emu_rst_n is asserted asynchronously and released through the two-stage jrx_reset_sync of each domain that uses it, the pointer reset unit's halves included"
+
+[[crossing]]
+scheme = "reset"
+from = ["ring_rst_n"]
+to = ["u_ring_reset.stage1", "u_ring_reset.stage2"]
+reason = "ring_rst_n is asserted asynchronously and released through the two-stage jrx_reset_sync on ring_clk"
+
+[[crossing]]
+scheme = "reset"
+from = ["u_link_control.flush"]
+to = ["u_pointer_reset.u_read_reset.stage1", "u_pointer_reset.u_read_reset.stage2"]
+reason = "the flush is a link_clk register joined into the pointer reset, which clears the emulator half at once and releases it through its own two-stage jrx_reset_sync on emu_clk"
+
+[[crossing]]
+scheme = "other"
+from = ["link_rst_n", "ring_rst_n"]
+to = ["u_link*.link_rst_n", "u_link*.ring_rst_n"]
+reason = "each partition releases both resets through its own two-stage synchronizers, which the partition's own sign-off lists and checks"
+
+# port B of the crossing buffers outside its own mode
+[[crossing]]
+scheme = "static"
+from = ["u_mbist.address_q", "u_mbist.data_q", "u_mbist.bist_b_men", "u_mbist.wen_q", "u_mbist.ren_q"]
+to = ["g_buffer[*].u_buffer.u_macro.B_BIST_ADDR", "g_buffer[*].u_buffer.u_macro.B_BIST_DIN", "g_buffer[*].u_buffer.u_macro.B_BIST_MEN", "g_buffer[*].u_buffer.u_macro.B_BIST_WEN", "g_buffer[*].u_buffer.u_macro.B_BIST_REN"]
+modes = ["func"]
+reason = "outside mbist the BIST controller stays in its idle state from reset, so its port B inputs hold their reset values, and BIST_EN low keeps the macro on its functional pins"
+
+[[crossing]]
+scheme = "other"
+from = ["g_buffer[*].u_buffer.u_macro.B_DOUT"]
+to = ["u_mbist.b_capture"]
+modes = ["func"]
+reason = "outside mbist port B runs on emu_clk and the BIST controller never compares what b_capture takes, so the captured value is not used"
+
+[[crossing]]
+scheme = "other"
+from = ["g_buffer[*].u_buffer.u_macro.B_DOUT", "u_reader.buffer_addr", "u_reader.buffer_men"]
+to = ["u_reader.read_data", "g_buffer[*].u_buffer.u_macro.B_ADDR", "g_buffer[*].u_buffer.u_macro.B_MEN"]
+modes = ["mbist"]
+reason = "in mbist port B runs on link_clk and BIST_EN selects its BIST pins, so the reader's address and enable are not used; the reader holds its functional enable low in mbist and issues no read, so the data that read_data takes are never sent"
