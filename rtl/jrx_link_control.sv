@@ -106,11 +106,14 @@ module jrx_link_control #(
   end
 
   // hold the gate of a disabled link open
+  // Every gate is open through the link reset and for the hold time after it,
+  // so a partition that stays disabled is cleared by its restart with its
+  // clock running, as after a disable.
   for (genvar k = 0; k < 4; k++) begin : g_gate_hold
     always_ff @(posedge clk or negedge rst_n) begin
       if (!rst_n) begin
-        gate_hold[k]        <= 4'd0;
-        link_gate_enable[k] <= 1'b0;
+        gate_hold[k]        <= 4'(GATE_HOLD_CYCLES);
+        link_gate_enable[k] <= 1'b1;
       end else begin
         if (enable_fall[k]) begin
           gate_hold[k] <= 4'(GATE_HOLD_CYCLES);
