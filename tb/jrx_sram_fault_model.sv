@@ -121,8 +121,8 @@ module RM_IHPSG13_2P_256x32_c2_bm_bist (
     return result;
   endfunction
 
-  // value seen by a read
-  function automatic logic [31:0] sensed(int address, logic [31:0] cells);
+  // value seen by a read on port A (0) or B (1)
+  function automatic logic [31:0] sensed(int address, logic [31:0] cells, int port);
     logic [31:0] result;
     result = cells;
     foreach (own[i]) begin
@@ -130,6 +130,8 @@ module RM_IHPSG13_2P_256x32_c2_bm_bist (
       case (own[i].kind)
         FAULT_STUCK_AT:
           result[own[i].bit_index] = own[i].value[0];
+        FAULT_INCORRECT_READ:
+          if (own[i].port == port) result[own[i].bit_index] = own[i].value[0];
         FAULT_READ_DESTRUCTIVE:
           if (cells[own[i].bit_index] == own[i].value[0])
             result[own[i].bit_index] = !own[i].value[0];
@@ -186,7 +188,7 @@ module RM_IHPSG13_2P_256x32_c2_bm_bist (
       if (a_reads) a_read <= word;
     end else if (a_enable && a_reads) begin
       address = decode(int'(a_addr));
-      a_read <= sensed(address, memory[address]);
+      a_read <= sensed(address, memory[address], 0);
       word = read_upset(address, memory[address]);
       if (word != '0) memory[address] <= memory[address] ^ word;
     end
@@ -208,7 +210,7 @@ module RM_IHPSG13_2P_256x32_c2_bm_bist (
       if (b_reads) b_read <= word;
     end else if (b_enable && b_reads) begin
       address = decode(int'(b_addr));
-      b_read <= sensed(address, memory[address]);
+      b_read <= sensed(address, memory[address], 1);
       word = read_upset(address, memory[address]);
       if (word != '0) memory[address] <= memory[address] ^ word;
     end

@@ -1788,7 +1788,8 @@ module jrx_tb;
   endtask
 
   task automatic add_fault(int index, fault_kind_t kind, int address, int bit_index, int value,
-                           int aggressor_address, int aggressor_bit, int aggressor_value);
+                           int aggressor_address, int aggressor_bit, int aggressor_value,
+                           int port = 0);
     sram_fault_t fault;
     fault.path = sram_paths[index];
     fault.kind = kind;
@@ -1798,6 +1799,7 @@ module jrx_tb;
     fault.aggressor_address = aggressor_address;
     fault.aggressor_bit = aggressor_bit;
     fault.aggressor_value = aggressor_value;
+    fault.port = port;
     faults.push_back(fault);
     note($sformatf("fault: %s at address %0d bit %0d in %s", fault_name(kind), address,
                    bit_index, fault.path));
@@ -1823,7 +1825,7 @@ module jrx_tb;
     for (int g = 0; g < 5; g++) masks[g] = 4'h0;
     check_bist_state(masks, "clean BIST");
 
-    note("mbist: run with one fault in each of thirteen macros");
+    note("mbist: run with one fault in each of sixteen macros");
     link_rst_n = 1'b0;
     emu_rst_n = 1'b0;
     #(100.0);
@@ -1852,12 +1854,21 @@ module jrx_tb;
               address, $urandom_range(31, 0), 1);
     add_fault(index[4][3], FAULT_WRITE_DESTRUCTIVE, $urandom_range(255, 0), $urandom_range(31, 0),
               1, 0, 0, 0);
+
+    // Give port B alone a read fault in a partition and in the top, and
+    // port A alone one in another partition, so that each port's march counts.
+    add_fault(index[2][1], FAULT_INCORRECT_READ, $urandom_range(255, 0), $urandom_range(31, 0),
+              $urandom_range(1, 0), 0, 0, 0, 1);
+    add_fault(index[4][1], FAULT_INCORRECT_READ, $urandom_range(255, 0), $urandom_range(31, 0),
+              $urandom_range(1, 0), 0, 0, 0, 1);
+    add_fault(index[3][0], FAULT_INCORRECT_READ, $urandom_range(255, 0), $urandom_range(31, 0),
+              $urandom_range(1, 0), 0, 0, 0, 0);
     fault_version++;
     masks[0] = 4'b1101;
     masks[1] = 4'b1011;
-    masks[2] = 4'b1001;
-    masks[3] = 4'b0110;
-    masks[4] = 4'b1101;
+    masks[2] = 4'b1011;
+    masks[3] = 4'b0111;
+    masks[4] = 4'b1111;
     #(100.0);
     link_rst_n = 1'b1;
     emu_rst_n = 1'b1;

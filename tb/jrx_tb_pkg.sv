@@ -294,13 +294,16 @@ package jrx_tb_pkg;
     FAULT_COUPLING_CELLS,
     FAULT_READ_DESTRUCTIVE,
     FAULT_DECEPTIVE_READ,
-    FAULT_WRITE_DESTRUCTIVE
+    FAULT_WRITE_DESTRUCTIVE,
+    FAULT_INCORRECT_READ
   } fault_kind_t;
 
   // Field use by kind: value is the stuck value, the direction that fails
   // (1 for rising), the forced victim value or the disturbed cell value.
   // The aggressor fields name the other address of an address fault and the
-  // aggressor cell and its triggering value of a coupling fault.
+  // aggressor cell and its triggering value of a coupling fault. An incorrect
+  // read senses the value on the port that port names (0 for A, 1 for B),
+  // while the cell and the other port stay right.
   typedef struct {
     string       path;
     fault_kind_t kind;
@@ -310,6 +313,7 @@ package jrx_tb_pkg;
     int          aggressor_address;
     int          aggressor_bit;
     int          aggressor_value;
+    int          port;
   } sram_fault_t;
 
   sram_fault_t faults [$];
@@ -330,6 +334,7 @@ package jrx_tb_pkg;
       FAULT_COUPLING_CELLS:    return "coupling between words";
       FAULT_READ_DESTRUCTIVE:  return "read destructive";
       FAULT_DECEPTIVE_READ:    return "deceptive read destructive";
+      FAULT_INCORRECT_READ:    return "incorrect read on one port";
       default:                 return "write destructive";
     endcase
   endfunction
