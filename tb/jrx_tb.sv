@@ -857,6 +857,7 @@ module jrx_tb;
       tx_fault_kind[j] = TX_FAULT_NONE;
       tx_ilas_field[j] = -1;
       tx_ilas_position[j] = -1;
+      tx_cgs_mask[j] = 8'h00;
     end
     for (int k = 0; k < 4; k++) begin
       tx_cgs_delay[k] = 0;
@@ -2117,7 +2118,23 @@ module jrx_tb;
     bring_up(4'hf, 10, 16, 0, 1, 10);
     model.ignore = 1;
 
-    note("lanes: one to three bad words keep code-group sync");
+    // Send runs of four and of three K28.5 every eight code groups, at each
+    // position of the run in the word.
+    note("lanes: four K28.5 in a row give code-group sync, three do not");
+    for (int start = 0; start < 4; start++)
+      for (int run = 4; run >= 3; run--) begin
+        for (int j = 0; j < 16; j++) tx_cgs_mask[j] = 8'(((1 << run) - 1) << start);
+        pulse_link_reset();
+        repeat (80) @(posedge link_clk);
+        for (int k = 0; k < 4; k++)
+          expect_register(k + 1, PART_LANE_STATE, (run == 4) ? 8'h0f : 8'h00, 8'h0f,
+                          $sformatf("LANE_STATE with runs of %0d K28.5 from code group %0d", run,
+                                    start));
+      end
+    for (int j = 0; j < 16; j++) tx_cgs_mask[j] = 8'h00;
+    restart_to_data();
+
+    note("lanes: three bad words, a good one and three bad words keep code-group sync");
     for (int j = 0; j < 16; j++) begin
       tx_fault_fired[j] = 0;
       tx_fault_invalid[j] = 0;
@@ -2125,29 +2142,30 @@ module jrx_tb;
       tx_fault_code[j] = 10'h000;
       tx_fault_rd[j] = -1;
       tx_fault_frame_end[j] = -1;
+      tx_fault_words[j] = 32'b111_0111;
+      tx_fault_kind[j] = TX_FAULT_CODE;
     end
-    tx_fault_words[0] = 32'b1;
-    tx_fault_words[5] = 32'b11;
-    tx_fault_words[10] = 32'b111;
-    tx_fault_words[15] = 32'b111_0111;
-    foreach (tx_fault_kind[j]) if (j % 5 == 0) tx_fault_kind[j] = TX_FAULT_CODE;
     repeat (60) @(posedge link_clk);
     for (int k = 0; k < 4; k++) begin
-      expect_register(k + 1, PART_CODE_ERROR, 8'(1 << k), 8'hff, "CODE_ERROR after bad words");
+      expect_register(k + 1, PART_CODE_ERROR, 8'h0f, 8'hff, "CODE_ERROR after bad words");
       expect_register(k + 1, PART_LANE_STATE, 8'hff, 8'hff, "LANE_STATE after bad words");
     end
     expect_register(TOP, REG_SYNC_STATE, 8'h0f, 8'hff, "SYNC_STATE after bad words");
 
-    note("lanes: four bad words in a row lose code-group sync");
-    drops = sync_drops;
-    allow_sync_drop(200);
-    tx_fault_words[6] = 32'b1111;
-    tx_fault_fired[6] = 0;
-    tx_fault_kind[6] = TX_FAULT_CODE;
-    repeat (80) @(posedge link_clk);
-    if (sync_drops == drops) fail("lanes: four bad words on lane 6 did not restart the links");
-    while (!(tx_in_data[0] && tx_in_data[1] && tx_in_data[2] && tx_in_data[3])) @(posedge link_clk);
-    repeat (8) @(posedge link_clk);
+    note("lanes: four bad words in a row on any lane lose code-group sync");
+    for (int j = 0; j < 16; j++) begin
+      drops = sync_drops;
+      allow_sync_drop(200);
+      tx_fault_words[j] = 32'b1111;
+      tx_fault_fired[j] = 0;
+      tx_fault_kind[j] = TX_FAULT_CODE;
+      repeat (80) @(posedge link_clk);
+      if (sync_drops == drops)
+        fail($sformatf("lanes: four bad words on lane %0d did not restart the links", j));
+      while (!(tx_in_data[0] && tx_in_data[1] && tx_in_data[2] && tx_in_data[3]))
+        @(posedge link_clk);
+      repeat (8) @(posedge link_clk);
+    end
     for (int k = 0; k < 4; k++)
       expect_register(k + 1, PART_CODE_ERROR, 8'h00, 8'hff, "CODE_ERROR after the restart");
 

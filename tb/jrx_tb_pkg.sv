@@ -37,6 +37,11 @@ package jrx_tb_pkg;
   int tx_frames = 32;
   int tx_lmfc_phase = 0;
   int tx_cgs_delay [4];
+
+  // While code-group sync is requested, send K28.5 where a bit of the lane's
+  // mask is set and D21.5 elsewhere, bit g for code group g modulo 8 (0: all
+  // K28.5).
+  logic [7:0] tx_cgs_mask [16];
   int tx_ilas_late [4];
   int tx_word_skew [16];
   int tx_bit_offset [16];

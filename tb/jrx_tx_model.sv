@@ -115,6 +115,10 @@ module jrx_tx_model (
               if (state[k] == TX_ALIGN && state_cycles[k] < tx_cgs_delay[k]) begin
                 octet[o] = 8'hb5;
                 control[o] = 0;
+              end else if (state[k] == TX_ALIGN && tx_cgs_mask[j] != 0 &&
+                           !tx_cgs_mask[j][(state_cycles[k] * 4 + o) % 8]) begin
+                octet[o] = 8'hb5;
+                control[o] = 0;
               end else begin
                 octet[o] = 8'hbc;
                 control[o] = 1;
