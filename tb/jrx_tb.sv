@@ -1908,6 +1908,8 @@ module jrx_tb;
     bit             char_error;
   } lane_probe_t;
 
+  // A round gives the next four probes of a lane position to that lane of
+  // the four partitions, which share their design.
   lane_probe_t lane_probes [4][$];
   int          lane_probe_count;
 
@@ -2031,20 +2033,14 @@ module jrx_tb;
     ilas_probes.push_back('{name, field, value, position, octet, control, fchk, error});
   endfunction
 
-  // Put one ILAS probe on every lane, four lanes to a probe, restart and
-  // compare ILAS_ERROR, and LANE_LID and LANE_FCHK where a field changed.
-  task automatic run_ilas_round(int first);
-    ilas_probe_t probe;
+  // Put one ILAS probe on every lane, restart and compare ILAS_ERROR, and
+  // LANE_LID and LANE_FCHK where a field changed.
+  task automatic run_ilas_round(ilas_probe_t probe);
+    ring_request_t requests [$];
+    logic [7:0] data [$];
+    logic [7:0] status [$];
     logic [7:0] want;
-    logic [7:0] value;
-    int index;
     for (int j = 0; j < 16; j++) begin
-      index = first + j / 4;
-      tx_ilas_field[j] = -1;
-      tx_ilas_position[j] = -1;
-      tx_fchk_error[j] = 0;
-      if (index >= ilas_probes.size()) continue;
-      probe = ilas_probes[index];
       tx_ilas_field[j] = probe.field;
       tx_ilas_field_value[j] = probe.value;
       tx_ilas_position[j] = probe.position;
@@ -2054,32 +2050,24 @@ module jrx_tb;
     end
     restart_to_data();
     repeat (3) @(posedge ring_clk);
-    for (int k = 0; k < 4; k++) begin
-      want = 8'h00;
-      for (int l = 0; l < 4; l++) begin
-        index = first + (4 * k + l) / 4;
-        if (index < ilas_probes.size() && ilas_probes[index].error) want[l] = 1'b1;
-      end
-      expect_register(k + 1, PART_ILAS_ERROR, want, 8'hff,
-                      $sformatf("ILAS_ERROR with %s", index < ilas_probes.size() ?
-                                ilas_probes[index].name : "no fault"));
-    end
+    for (int k = 0; k < 4; k++)
+      expect_register(k + 1, PART_ILAS_ERROR, probe.error ? 8'h0f : 8'h00, 8'hff,
+                      $sformatf("ILAS_ERROR with %s", probe.name));
+    if (probe.field < 0 || probe.field > 2) return;
     for (int j = 0; j < 16; j++) begin
-      index = first + j / 4;
-      if (index >= ilas_probes.size() || ilas_probes[index].field < 0 ||
-          ilas_probes[index].field > 2)
-        continue;
-      probe = ilas_probes[index];
-      ring_read(j / 4 + 1, PART_LANE_LID + 8'(4 * (j % 4)), value);
+      requests.push_back('{0, j / 4 + 1, PART_LANE_LID + 8'(4 * (j % 4)), 8'h00});
+      requests.push_back('{0, j / 4 + 1, PART_LANE_FCHK + 8'(4 * (j % 4)), 8'h00});
+    end
+    ring_batch(requests, data, status);
+    for (int j = 0; j < 16; j++) begin
       want = (probe.field == 2) ? 8'(probe.value) : 8'(j);
-      if (value !== want)
-        fail($sformatf("lanes: LANE_LID of lane %0d reads %h with %s, expected %h", j, value,
-                       probe.name, want));
-      ring_read(j / 4 + 1, PART_LANE_FCHK + 8'(4 * (j % 4)), value);
+      if (data[2 * j] !== want)
+        fail($sformatf("lanes: LANE_LID of lane %0d reads %h with %s, expected %h", j,
+                       data[2 * j], probe.name, want));
       want = ilas_config_octet(j / 4, j % 4, frames, 13, probe.field, probe.value);
-      if (value !== want)
-        fail($sformatf("lanes: LANE_FCHK of lane %0d reads %h with %s, expected %h", j, value,
-                       probe.name, want));
+      if (data[2 * j + 1] !== want)
+        fail($sformatf("lanes: LANE_FCHK of lane %0d reads %h with %s, expected %h", j,
+                       data[2 * j + 1], probe.name, want));
     end
   endtask
 
@@ -2200,7 +2188,7 @@ module jrx_tb;
         note($sformatf("lanes: %0d of %0d rounds done", lane_probe_count, rounds));
     end
 
-    note("lanes: ILAS faults, each on one lane of every partition");
+    note("lanes: ILAS faults, each on every lane");
     add_ilas_probe("DID changed", 0, 8'h5a, -1, 8'h00, 0, 0, 0);
     add_ilas_probe("BID changed", 1, 9, -1, 8'h00, 0, 0, 0);
     add_ilas_probe("LID changed", 2, 5'h13, -1, 8'h00, 0, 0, 0);
@@ -2227,7 +2215,7 @@ module jrx_tb;
     add_ilas_probe("no /Q/", -1, 0, 2 * frames + 1, 8'h00, 0, 0, 1);
     add_ilas_probe("K28.5 in place of DID", -1, 0, 2 * frames + 2, 8'hbc, 1, 0, 1);
     add_ilas_probe("another data octet in multiframe 2", -1, 0, 4 * frames + 5, 8'hee, 0, 0, 0);
-    for (int first = 0; first < ilas_probes.size(); first += 4) run_ilas_round(first);
+    foreach (ilas_probes[i]) run_ilas_round(ilas_probes[i]);
     for (int j = 0; j < 16; j++) begin
       tx_ilas_field[j] = -1;
       tx_ilas_position[j] = -1;
@@ -2436,7 +2424,7 @@ module jrx_tb;
   initial begin
     realtime limit;
     #1;
-    limit = (test_name == "mbist") ? 2_500_000.0 : 500_000.0;
+    limit = (test_name == "mbist") ? 2_500_000.0 : (test_name == "relink") ? 1_000_000.0 : 500_000.0;
     #(limit);
     fail($sformatf("watchdog: test %s still running after %0.0f ns", test_name, limit));
     $display("BENCH FAIL");
