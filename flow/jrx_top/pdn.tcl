@@ -47,6 +47,74 @@ add_pdn_connect -grid sram -layers {Metal5 TopMetal1}
 
 pdngen
 
+# Take out the narrow TopMetal2 strap that the grid generator lays in the channel between u_link1
+# and u_link2 to repair it, with the TopMetal1 and Metal4 stubs under it and their vias. The
+# strap stands 4.5 um from the 20 um straps on both sides, which breaks the kit's rule TM2.bR
+# (5 um beside a wide line). The channel's rows run on into the west and east columns, whose
+# grid feeds their rails.
+set metal4 [[ord::get_db_tech] findLayer Metal4]
+set tm1 [[ord::get_db_tech] findLayer TopMetal1]
+set tm2 [[ord::get_db_tech] findLayer TopMetal2]
+set least_width [expr {round($grid(tm2_width) * $dbu)}]
+proc overlaps {a b} {
+  expr {[$a xMin] < [$b xMax] && [$b xMin] < [$a xMax] && [$a yMin] < [$b yMax] && [$b yMin] < [$a yMax]}
+}
+foreach net_name {VDD VSS} {
+  set wires [[$block findNet $net_name] getSWires]
+  set straps {}
+  foreach wire $wires {
+    foreach box [$wire getWires] {
+      if {![$box isVia] && [$box getTechLayer] eq $tm2 && min([$box getDX], [$box getDY]) < $least_width} {
+        lappend straps $box
+      }
+    }
+  }
+  foreach strap $straps {
+    set patch [list $strap]
+    foreach wire $wires {
+      foreach box [$wire getWires] {
+        if {![$box isVia] && [$box getTechLayer] eq $tm1 && [overlaps $box $strap]} {
+          lappend patch $box
+        }
+      }
+    }
+    set stubs [lrange $patch 1 end]
+    foreach wire $wires {
+      foreach box [$wire getWires] {
+        if {![$box isVia] && [$box getTechLayer] eq $metal4} {
+          foreach stub $stubs {
+            if {[overlaps $box $stub]} {
+              lappend patch $box
+              break
+            }
+          }
+        }
+      }
+    }
+    set vias {}
+    foreach wire $wires {
+      foreach box [$wire getWires] {
+        if {![$box isVia]} {
+          continue
+        }
+        foreach shape $patch {
+          if {[overlaps $box $shape] && [$box xMin] >= [$shape xMin] && [$box xMax] <= [$shape xMax] &&
+              [$box yMin] >= [$shape yMin] && [$box yMax] <= [$shape yMax]} {
+            lappend vias $box
+            break
+          }
+        }
+      }
+    }
+    puts [format "grid: narrow %s TopMetal2 strap at y = %.2f to %.2f um taken out with %d stubs and %d vias" \
+      $net_name [expr {double([$strap yMin]) / $dbu}] [expr {double([$strap yMax]) / $dbu}] \
+      [expr {[llength $patch] - 1}] [llength $vias]]
+    foreach box [concat $vias $patch] {
+      odb::dbSBox_destroy $box
+    }
+  }
+}
+
 # check every supply
 foreach net_name {VDD VSS} {
   check_power_grid -net $net_name -floorplanning -dont_require_terminals
