@@ -7,11 +7,11 @@ CI_DIR := $(BUILD)/ci
 # testbench, design description and mutants at each level
 ci-function-top:
 	@mkdir -p $(CI_DIR)
-	signoff run signoff/jrx_top.toml --only lock,design,bench,mutants --out $(CI_DIR)/top_function
+	signoff run signoff/jrx_top.toml --only lock,design,bench,coverage,mutants --out $(CI_DIR)/top_function
 
 ci-function-link:
 	@mkdir -p $(CI_DIR)
-	signoff run signoff/jrx_link.toml --only lock,design,bench,mutants --out $(CI_DIR)/link_function
+	signoff run signoff/jrx_link.toml --only lock,design,bench,coverage,mutants --out $(CI_DIR)/link_function
 
 # constraints and taps before routing
 ci-early-link: $(LINK_PLACED).odb
