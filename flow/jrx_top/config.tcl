@@ -155,8 +155,9 @@ set cts(mux_delay) 0.2
 # Hold into the SRAMs needs a margin, since their hold spans 1.0 to 1.4 ns with the input slew.
 set repair(setup_margin) 0.0
 set repair(hold_margin) 0.1
-# On extracted wires a little setup and hold is kept in hand for the sign-off extraction.
-set repair(eco_setup_margin) 0.05
+# On extracted wires setup and hold are kept in hand for the sign-off extraction, which read the
+# top's setup 0.14 ns worse than the flow's own.
+set repair(eco_setup_margin) 0.2
 set repair(eco_hold_margin) 0.08
 
 # fill
