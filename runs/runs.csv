@@ -7,4 +7,4 @@ run,date,level,stage reached,WNS ns,TNS ns,hold WNS ns,overflow,DRC count,area u
 006,2026-12-23,jrx_top,detailed placement,-0.246,-0.246,-0.502,not routed,not routed,447317,471bbd4,first placement with the partition's views: func -0.246 mbist -0.246 shift 0.923; repaired buffers regrouped by place; early sdc needs two configuration entries
 007,2026-12-23,jrx_link,final layout and GDS,1.136,0.000,0.048,0,0,677573,89ec931,routed to GDS: SRAMs tapped at the trunk's first split with one delay stage (lead 0.47 to 0.50 ns); repair in all six scenes; sign-off layout and timing pass
 008,2026-12-23,jrx_link,final layout and GDS,1.136,0.000,0.121,0,0,678557,8b82d72,repair on extracted wires keeps 0.08 ns of hold: 130 hold buffers lift fast-corner hold from 0.048 to 0.121 ns; whole sign-off fails on the bench alone
-011,2026-12-24,jrx_link,sign-off,1.689,0.000,0.119,0,0,290600,186b411,whole sign-off on the frozen RTL: SIGNOFF PASS with 28 checks passed; figures recorded
+011,2026-12-24,jrx_link,sign-off,1.689,0.000,0.119,0,0,675667,186b411,whole sign-off on the frozen RTL: SIGNOFF PASS with 28 checks passed; figures recorded
