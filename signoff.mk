@@ -7,10 +7,9 @@ SIGNOFF_SIM := $(SIGNOFF_OUT)/sim
 SIGNOFF_PYTHON ?= python3
 SIGNOFF_MAKEFILE ?= Makefile
 
-# Targets that build each level to its final database, and the name of the final stage. Until
-# the routed flows exist the levels stop at placement, and each level's netlist is its final
-# stage's once that is written, else its placed one.
-SIGNOFF_BUILD_TARGETS ?= place-link place-top
+# Targets that build each level to GDS and its views, and the name of the final stage. Each
+# level's netlist is its final stage's once that is written, else its placed one.
+SIGNOFF_BUILD_TARGETS ?= gds-link views-link gds-top views-top
 SIGNOFF_FINAL_STAGE ?= final
 SIGNOFF_PLACED_STAGE ?= detail_place
 SIGNOFF_LINK_STAGE ?= $(if $(wildcard $(BUILD)/jrx_link/$(SIGNOFF_FINAL_STAGE).v),$(SIGNOFF_FINAL_STAGE),$(SIGNOFF_PLACED_STAGE))
