@@ -119,12 +119,20 @@ foreach {clock chains} [list link_clk $link_chains emu_clk $emu_chains ring_clk 
 }
 
 # reset inputs
+# In shift the reset pins drive every register through the test_mode bypass,
+# down into the partitions, and the tester moves them only between shift
+# cycles, so their bound there is the 40 ns shift period.
+if {$SIGNOFF_MODE eq "shift"} {
+  set reset_bound 40.0
+} else {
+  set reset_bound 7.5
+}
 foreach {reset clock} {link_rst_n link_clk emu_rst_n emu_clk ring_rst_n ring_clk} {
   set_input_delay {*}[at_mean_arrival $clock] 0.0 [get_ports $reset]
   # The reset is asserted asynchronously and released through a
   # synchronizer in each domain that uses it, so the pin gets a wire bound
   # in place of its recovery check and no removal check.
-  set_max_delay -ignore_clock_latency 7.5 -from [get_ports $reset]
+  set_max_delay -ignore_clock_latency $reset_bound -from [get_ports $reset]
   set_false_path -hold -from [get_ports $reset]
 }
 

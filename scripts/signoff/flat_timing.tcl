@@ -16,7 +16,10 @@ foreach partition $partitions {
   read_spef -path $partition $::env(FLAT_LINK_SPEF)
 }
 
+# Read the constraints as after the clock tree, so that the port budgets count from the
+# registers' mean clock arrival, as the sign-off command reads them.
 set SIGNOFF_MODE $::env(FLAT_MODE)
+set ::clock_tree_built 1
 read_sdc $::env(FLAT_SDC)
 set_propagated_clock [all_clocks]
 
