@@ -430,6 +430,12 @@ and the lane logic west of them takes about 300 um, which sets the width at
 1700 um and the height at 785 um. You will correct this figure from the
 first synthesis and placement, since the average cell area is only a guess.
 
+The first synthesis gave 13,799 cells (14,488 with buffers and ties), 8% under
+the estimate, at 228,000 um^2. At 54% the core is then 1700 x 669 um, and the
+partition's abstract is 1709.76 x 676.62 um. The crossbar reach does not
+change the partition, so the planned partition size is corrected to that
+figure rather than met by padding.
+
 The SRAMs stand in rows of two along the north core edge (R0) and the south
 core edge (MX), pushed east, with their pins facing the middle band. The two
 rows take 274 um of the height, which leaves about 510 um of middle band. The
@@ -491,6 +497,14 @@ The width is 350 + 1700 + 150 = 2200 um. The height is 4 x 785 + 3 x 40 +
 change of the partition size from the first placement moves these figures
 with it.
 
+With the corrected partition the die is 2220.00 x 3776.22 um: 350.40 um of
+west column, 1709.76 um of partition and 150 um of east column, with the
+height kept at 1.7 times the width. The partitions then stand 676.62 um tall,
+and the north strip takes the rest, about 860 um, so its band between the
+SRAM rows is about 540 um instead of 126 um. At LANE_REACH = 16 the top's own
+logic came to 15,950 cells against the 16,000 planned, so the reach stays at
+16.
+
 =====  =======================================================================
 edge   pins
 =====  =======================================================================
@@ -537,77 +551,77 @@ an abstract or typical-only SRAM model are marked as estimates.
      - run
    * - partition cells
      - 15,000
-     - not yet run
-     -
+     - 13,799 without buffers and ties (14,488 in all), so the partition is 8% under its estimate
+     - first synthesis at commit 186b411
    * - top's own cells
      - 16,000
-     - not yet run
-     -
+     - 15,950 at LANE_REACH = 16
+     - first synthesis at commit 186b411
    * - partition core utilization
      - 54%
-     - not yet run
-     -
+     - 53.9% at the floorplan, 59.7% routed
+     - runs 002 and 008
    * - partition size
      - 1700 x 785 um
-     - not yet run
-     -
+     - 1709.76 x 676.62 um, from 54% of the synthesized netlist
+     - run 006
    * - die size
      - 2200 x 3740 um
-     - not yet run
-     -
+     - 2220.00 x 3776.22 um
+     - run 006
    * - setup WNS, `func`, slow corner
      - 0 ns or more
-     - not yet run
-     -
+     - partition +1.689 ns, top +0.144 ns, flat +0.050 ns
+     - runs 011 and 012, flat timing script
    * - setup WNS, `mbist`, slow corner
      - 0 ns or more
-     - not yet run
-     -
+     - partition +1.689 ns, top +0.144 ns, flat +0.050 ns
+     - runs 011 and 012, flat timing script
    * - setup WNS, `shift`, slow corner
      - 0 ns or more
-     - not yet run
-     -
+     - top +0.257 ns, flat +0.258 ns
+     - run 012, flat timing script
    * - hold WNS, every mode, slow and fast
      - 0 ns or more
-     - not yet run
-     -
+     - partition +0.119 ns, top +0.119 ns, flat +0.094 ns
+     - runs 011 and 012, flat timing script
    * - deskew read slack
      - 2.18 ns less setup, wire and skew
      - not yet run
      -
    * - lane pin to deskew write
      - 8 cycles on every lane
-     - not yet run
-     -
+     - 8 on all 16 lanes
+     - latency script on the final netlists
    * - release to crossing-buffer write
      - 9 cycles on every lane
-     - not yet run
-     -
+     - 9 on all 16 lanes
+     - latency script on the final netlists
    * - sample sets at D = 16
      - 16.67 a microsecond
-     - not yet run
-     -
+     - 16.672 a microsecond
+     - testbench run +test=workload
    * - idle standard-cell power
      - at most 15% of full load
-     - not yet run
-     -
+     - 8.6%, an estimate
+     - power script, top at placement
    * - one-link total power
      - at most 40% of full load
-     - not yet run
-     -
+     - 30.6%, an estimate
+     - power script, top at placement
    * - static IR drop, top, full load
      - at most 1.3%
-     - not yet run
-     -
+     - 1.364% on VSS, over its 1.3% share
+     - run 012
    * - static IR drop, partition, full load
      - at most 0.3%
-     - not yet run
-     -
+     - 0.088%
+     - run 008
    * - memory BIST on the final netlist
      - pass, 67,584 cycles
-     - not yet run
-     -
+     - pass on all 20 macros, 67,597 cycles from the reset
+     - BIST script
    * - scan shift through 11 chains
      - pass
-     - not yet run
-     -
+     - pass
+     - scan script on the final netlists
