@@ -17,8 +17,48 @@ ONE_LINK_SHARE = 0.40
 STANDARD_GROUPS = ("Sequential", "Combinational", "Clock")
 
 
+# a real-valued change such as "r252.215 #X?" inside the SRAM models: the timer's read_vcd skips the
+# value but takes an identifier starting with '#' for a time, so it stops or rewinds the dump
+REAL_CHANGE = re.compile(rb"^r[^\n]*\n", re.M)
+
+
 class PowerError(Exception):
     pass
+
+
+def strip_real_changes(source, target):
+    """Copy a dump without its real-valued changes, which annotate no pin; return how many were dropped."""
+    dropped = 0
+    in_header = True
+    rest = b""
+    with open(source, "rb") as reader, open(target, "wb") as writer:
+        while True:
+            chunk = reader.read(1 << 26)
+            if not chunk:
+                break
+            data = rest + chunk
+            cut = data.rfind(b"\n") + 1
+            data, rest = data[:cut], data[cut:]
+            if in_header:
+                end = data.find(b"$enddefinitions")
+                if end < 0:
+                    writer.write(data)
+                    continue
+                end = data.find(b"\n", end) + 1
+                writer.write(data[:end])
+                data = data[end:]
+                in_header = False
+            data, count = REAL_CHANGE.subn(b"", data)
+            dropped += count
+            writer.write(data)
+        if rest:
+            if not in_header and rest.startswith(b"r"):
+                dropped += 1
+            else:
+                writer.write(rest)
+    if in_header:
+        raise PowerError(f"the activity dump {source} has no $enddefinitions")
+    return dropped
 
 
 def progress(message):
@@ -31,12 +71,20 @@ def analyse(case, args, timeout):
         raise PowerError(f"no activity dump {vcd}")
     report = os.path.join(args.out, f"power_{case}.rpt")
     log = os.path.join(args.out, f"power_{case}.log")
+    readable = os.path.join(args.out, f"{case}.vcd")
     environment = dict(os.environ, POWER_LIBS=" ".join(args.liberty), POWER_NETLISTS=" ".join(args.netlists),
                        POWER_TOP_SPEF=args.top_spef, POWER_LINK_SPEF=args.link_spef, POWER_SDC=args.sdc,
-                       POWER_VCD=vcd, POWER_SCOPE="workload_tb/u_tb/dut", POWER_REPORT=report)
+                       POWER_VCD=readable, POWER_SCOPE="workload_tb/u_tb/dut", POWER_REPORT=report)
     command = shlex.split(args.sta) + [TCL]
     start = time.time()
     progress(f"{case}: analysing {vcd}")
+    if os.path.exists(report):
+        os.remove(report)
+    try:
+        dropped = strip_real_changes(vcd, readable)
+    except OSError as error:
+        raise PowerError(f"{case}: the activity dump could not be copied: {error}")
+    progress(f"{case}: {dropped} real-valued changes left out of {readable}")
     try:
         with open(log, "w") as handle:
             result = subprocess.run(command, env=environment, stdout=handle, stderr=subprocess.STDOUT, timeout=timeout)
