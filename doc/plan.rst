@@ -603,12 +603,12 @@ an abstract or typical-only SRAM model are marked as estimates.
      - testbench run +test=workload
    * - idle standard-cell power
      - at most 15% of full load
-     - 8.6%, an estimate
-     - power script, top at placement
+     - 5.2%, an estimate
+     - power script on the final netlists
    * - one-link total power
      - at most 40% of full load
-     - 30.6%, an estimate
-     - power script, top at placement
+     - 27.9%, an estimate
+     - power script on the final netlists
    * - static IR drop, top, full load
      - at most 1.3%
      - 1.364% on VSS, over its 1.3% share
