@@ -33,7 +33,7 @@ unless a row says otherwise.
 | idle standard-cell power | at most 15% of full load | 5.2% (8.23 of 158.28 mW), an estimate | power script |
 | one-link total power | at most 40% of full load | 27.9% (82.64 of 296.45 mW), an estimate | power script |
 | static IR drop, partition | at most 0.3% | 0.088% (run 008 layout) | partition sign-off |
-| static IR drop, top | at most 1.3% | TOP_IR | top sign-off |
+| static IR drop, top | at most 1.3% | 1.364% on VSS, over its share (listed open) | top sign-off run 012 |
 | memory BIST, 20 macros | pass | pass, 67,597 cycles, every macro's ports | BIST script |
 | scan shift, 11 chains | pass | pass, chains of 2370, 906, 191 and 4 x (2200, 204) flops | scan script |
 | control outputs after reset | known | known after each reset | four-state script |
