@@ -130,12 +130,13 @@ stage = "layout"
 reason = "every flop is swapped for its scan twin after the floorplan and the top's three chains are stitched after global placement, so the synthesized netlist has no scan path; the top's scan_out[2:0] are tied low in the RTL"
 
 # Each rail is fed at six chip taps on its outermost TopMetal2 straps, three on the north edge
-# and three on the south edge, as the power grid stage writes them to build/jrx_top/pdn.taps.
+# and three on the south edge, above the west and east columns, as the power grid stage writes
+# them to build/jrx_top/pdn.taps.
 [power]
-sources.VDD = [["TopMetal2", 379.47, 3754.78], ["TopMetal2", 1104.80, 3754.78], ["TopMetal2", 1830.13, 3754.78],
-               ["TopMetal2", 379.47, 34.78], ["TopMetal2", 1104.80, 34.78], ["TopMetal2", 1830.13, 34.78]]
-sources.VSS = [["TopMetal2", 401.47, 3723.78], ["TopMetal2", 1126.80, 3723.78], ["TopMetal2", 1852.13, 3723.78],
-               ["TopMetal2", 401.47, 65.78], ["TopMetal2", 1126.80, 65.78], ["TopMetal2", 1852.13, 65.78]]
+sources.VDD = [["TopMetal2", 92.40, 3754.78], ["TopMetal2", 267.60, 3754.78], ["TopMetal2", 2140.08, 3754.78],
+               ["TopMetal2", 92.40, 34.78], ["TopMetal2", 267.60, 34.78], ["TopMetal2", 2140.08, 34.78]]
+sources.VSS = [["TopMetal2", 92.40, 3723.78], ["TopMetal2", 267.60, 3723.78], ["TopMetal2", 2140.08, 3723.78],
+               ["TopMetal2", 92.40, 65.78], ["TopMetal2", 267.60, 65.78], ["TopMetal2", 2140.08, 65.78]]
 
 # The kit's extra rules run on one core and take over an hour on a die of this size; the main
 # rules run in full.

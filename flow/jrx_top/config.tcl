@@ -57,7 +57,7 @@ set routing(track_pitch_y) 0.42
 # Global routing keeps room free on Metal1 for the cells' pins, but less on Metal2 and Metal3 than
 # in the partition, because the crossbar's vertical bus needs most of the west column's Metal2
 # and Metal4 tracks.
-set routing(adjustments) {Metal1 0.25 Metal2 0.2 Metal3 0.1 Metal4-Metal5 0.05}
+set routing(adjustments) {Metal1 0.25 Metal2 0.1 Metal3 0.1 Metal4-Metal5 0.05}
 set routing(antenna_diode) sg13g2_antennanp
 set routing(antenna_margin) 30
 set routing(diode_offset) 12.0

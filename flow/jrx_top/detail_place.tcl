@@ -7,11 +7,12 @@ estimate_parasitics -placement
 buffer_ports
 source flow/common/buffer_static_ports.tcl
 
-# repair slew, load and fan-out, also the scan enable tree, then the long paths, then the
-# slews that the resizing of those paths left
-repair_design -slew_margin $placement(slew_margin) -cap_margin $placement(cap_margin)
+# Repair slew, load and fan-out, then the long paths, then the slews that the resizing of those
+# paths left. The nets of the static test inputs (scan_en) are constant in every mode, so the
+# repair takes them in only when asked, and the sign-off judges their slews all the same.
+repair_design -slew_margin $placement(slew_margin) -cap_margin $placement(cap_margin) -case_ports
 repair_timing -setup -skip_pin_swap
-repair_design -slew_margin $placement(slew_margin) -cap_margin $placement(cap_margin)
+repair_design -slew_margin $placement(slew_margin) -cap_margin $placement(cap_margin) -case_ports
 
 # Give every cell the fence that it stands in. The repair puts a new buffer into the group of
 # the cell that it splits off, wherever the buffer stands, and the legalizer would then carry

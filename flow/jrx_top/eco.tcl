@@ -9,11 +9,15 @@ source flow/jrx_top/setup.tcl
 read_extraction $stage_corners
 report_stage_timing
 lassign [worst_slacks] setup_slack hold_slack
+with_output_to_variable slews {report_check_types -max_slew -max_capacitance -violators}
+set electrical [regexp -all -line {\(VIOLATED\)} $slews]
 
-# Repair what the extracted wires leave, with the cells that stay locked in place, then route
-# the changed nets again.
-if {$setup_slack < $repair(eco_setup_margin) || $hold_slack < $repair(eco_hold_margin)} {
-  puts [format "eco: setup %.3f ns and hold %.3f ns, repairing" $setup_slack $hold_slack]
+# Repair what the extracted wires leave, slews and loads first, with the cells that stay locked
+# in place, then route the changed nets again. The setup repair's new buffers can drive long
+# wires, so the slews and loads are repaired again after it.
+if {$setup_slack < $repair(eco_setup_margin) || $hold_slack < $repair(eco_hold_margin) || $electrical} {
+  puts [format "eco: setup %.3f ns, hold %.3f ns and %d slew or load violations, repairing" \
+    $setup_slack $hold_slack $electrical]
   set block [ord::get_db_block]
   set placed {}
   foreach inst [$block getInsts] {
@@ -22,7 +26,9 @@ if {$setup_slack < $repair(eco_setup_margin) || $hold_slack < $repair(eco_hold_m
     }
   }
   global_route -start_incremental
+  repair_design -slew_margin $placement(slew_margin) -cap_margin $placement(cap_margin) -case_ports
   repair_timing -setup_margin $repair(eco_setup_margin) -hold_margin $repair(eco_hold_margin) -skip_pin_swap
+  repair_design -slew_margin $placement(slew_margin) -cap_margin $placement(cap_margin) -case_ports
   foreach inst $placed {
     $inst setPlacementStatus LOCKED
   }
@@ -39,8 +45,11 @@ if {$setup_slack < $repair(eco_setup_margin) || $hold_slack < $repair(eco_hold_m
   check_antennas
   read_extraction $stage_corners
   report_stage_timing
+  with_output_to_variable slews {report_check_types -max_slew -max_capacitance -violators}
+  puts "eco: [regexp -all -line {\(VIOLATED\)} $slews] slew or load violations left"
 } else {
-  puts [format "eco: setup %.3f ns and hold %.3f ns, nothing to repair" $setup_slack $hold_slack]
+  puts [format "eco: setup %.3f ns and hold %.3f ns with no slew or load violation, nothing to repair" \
+    $setup_slack $hold_slack]
 }
 report_tree_spread {link_clk emu_clk ring_clk}
 

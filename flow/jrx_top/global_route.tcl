@@ -18,7 +18,7 @@ global_route -verbose -congestion_report_file $::env(FLOW_OUTPUT)_congestion.rpt
 # repair on the global routes
 estimate_parasitics -global_routing
 report_stage_timing
-repair_design -slew_margin $placement(slew_margin) -cap_margin $placement(cap_margin)
+repair_design -slew_margin $placement(slew_margin) -cap_margin $placement(cap_margin) -case_ports
 repair_timing -setup_margin $repair(setup_margin) -hold_margin $repair(hold_margin) -skip_pin_swap
 
 # Put a diode beside each input of a partition and beside each gate that a partition drives,

@@ -121,8 +121,30 @@ foreach net_name {VDD VSS} {
 }
 
 # Choose the chip taps of each rail on its outermost TopMetal2 straps, three on the north edge
-# and three on the south edge, spread over the width.
+# and three on the south edge, above the west and east columns. TopMetal2 runs east to west, so
+# the current of the middle of the die comes down the columns' TopMetal1 alone; taps above the
+# columns spare it the run along the edge straps. The columns share the taps by their widths,
+# and each tap stands in the middle of its share.
 set tm2 [[ord::get_db_tech] findLayer TopMetal2]
+set partitions [lmap name $macros(partitions) { $block findInst $name }]
+set stack_lx [tcl::mathfunc::min {*}[lmap inst $partitions { [$inst getBBox] xMin }]]
+set stack_ux [tcl::mathfunc::max {*}[lmap inst $partitions { [$inst getBBox] xMax }]]
+set columns [list [list [$core xMin] $stack_lx] [list $stack_ux [$core xMax]]]
+set column_width [expr {($stack_lx - [$core xMin]) + ([$core xMax] - $stack_ux)}]
+set tap_xs {}
+set given 0
+foreach column $columns {
+  lassign $column lx ux
+  if {$column eq [lindex $columns end]} {
+    set count [expr {$grid(taps_per_edge) - $given}]
+  } else {
+    set count [expr {round(double($grid(taps_per_edge)) * ($ux - $lx) / $column_width)}]
+  }
+  for {set tap 0} {$tap < $count} {incr tap} {
+    lappend tap_xs [expr {$lx + ($ux - $lx) * (2 * $tap + 1) / (2 * $count)}]
+  }
+  incr given $count
+}
 set tap_file [open $::env(FLOW_OUTPUT).taps w]
 foreach net_name {VDD VSS} {
   set straps {}
@@ -136,8 +158,10 @@ foreach net_name {VDD VSS} {
   set straps [lsort -integer -index 0 $straps]
   foreach strap [list [lindex $straps end] [lindex $straps 0]] edge {north south} {
     lassign $strap ly uy lx ux
-    for {set tap 1} {$tap <= $grid(taps_per_edge)} {incr tap} {
-      set x [expr {$lx + ($ux - $lx) * (2 * $tap - 1) / (2 * $grid(taps_per_edge))}]
+    foreach x $tap_xs {
+      if {$x < $lx || $x > $ux} {
+        error "grid: tap at x = [expr {double($x) / $dbu}] um lies off the $edge $net_name strap"
+      }
       set y [expr {($ly + $uy) / 2}]
       set line [format "%s TopMetal2 %.2f %.2f %s" $net_name [expr {double($x) / $dbu}] [expr {double($y) / $dbu}] $edge]
       puts "grid: tap $line"
