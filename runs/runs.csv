@@ -8,3 +8,5 @@ run,date,level,stage reached,WNS ns,TNS ns,hold WNS ns,overflow,DRC count,area u
 007,2026-12-23,jrx_link,final layout and GDS,1.136,0.000,0.048,0,0,677573,89ec931,routed to GDS: SRAMs tapped at the trunk's first split with one delay stage (lead 0.47 to 0.50 ns); repair in all six scenes; sign-off layout and timing pass
 008,2026-12-23,jrx_link,final layout and GDS,1.136,0.000,0.121,0,0,678557,8b82d72,repair on extracted wires keeps 0.08 ns of hold: 130 hold buffers lift fast-corner hold from 0.048 to 0.121 ns; whole sign-off fails on the bench alone
 011,2026-12-24,jrx_link,sign-off,1.689,0.000,0.119,0,0,675667,186b411,whole sign-off on the frozen RTL: SIGNOFF PASS with 28 checks passed; figures recorded
+012,2026-12-24,jrx_top,sign-off,0.144,0.000,0.119,19,0,476490,0529c85,whole sign-off: all checks pass but IR drop on VSS 1.364% (limit 1.3%) and 4 slew pins at the slow corner; LVS passed on its own rerun
+013,2026-12-24,both,final netlists,0.050,0.000,0.094,not applicable,not applicable,not applicable,93b24d2,own checks: flat timing after the tree and the shift reset bound; latency 8 and 9; power 5.2% idle and 27.9% one link; scan and BIST pass

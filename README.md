@@ -18,9 +18,11 @@ The RTL is frozen at commit 186b411. Later RTL changes need a reason from a
 report, a review or a failing test.
 
 The partition `jrx_link` is signed off: its whole sign-off run ended
-`SIGNOFF PASS` (run 011). The top `jrx_top` is routed to GDS and its whole
-sign-off run is recorded in runs/; it is not signed off while any item stands
-in signoff/pending. The project's own checks below ran on the final netlists
+`SIGNOFF PASS` (run 011). The top `jrx_top` is routed to GDS but is not
+signed off. Its whole sign-off run (run 012) passed every check but two,
+which stand in signoff/pending: the static drop on VSS is 1.364% against the
+top's 1.3% share, and four pins are over the slow-corner slew limit by up to
+54 ps. The project's own checks below ran on the final netlists
 unless a row says otherwise.
 
 | target | limit | measured | run, commit |
