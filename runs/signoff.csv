@@ -20,3 +20,24 @@ jrx_link,setup_slack_ns,1.68937
 jrx_link,synth_cells,14484
 jrx_link,timed_endpoints,23657
 jrx_link,wire_length_um,980527
+jrx_top,bench_cycles,4744
+jrx_top,bench_idle_end_ns,11710.2
+jrx_top,bench_idle_start_ns,1345.5
+jrx_top,bench_one_link_end_ns,17002.2
+jrx_top,bench_one_link_start_ns,7002.2
+jrx_top,bench_set_rate_mhz,16.672
+jrx_top,bench_workload_end_ns,33549.2
+jrx_top,bench_workload_start_ns,8549.2
+jrx_top,cell_area_um2,494624
+jrx_top,core_area_um2,8.33025e+06
+jrx_top,die_area_um2,8.38321e+06
+jrx_top,excepted_endpoints,10694
+jrx_top,exceptions,39
+jrx_top,hold_slack_ns,0.127004
+jrx_top,max_delays_ns,47.5
+jrx_top,period_ns,7.5
+jrx_top,power_mw,245.682
+jrx_top,setup_slack_ns,0.327699
+jrx_top,synth_cells,19390
+jrx_top,timed_endpoints,35515
+jrx_top,wire_length_um,4.98747e+06
