@@ -571,20 +571,20 @@ an abstract or typical-only SRAM model are marked as estimates.
      - run 006
    * - setup WNS, `func`, slow corner
      - 0 ns or more
-     - partition +1.689 ns, top +0.144 ns, flat +0.050 ns
-     - runs 011 and 012, flat timing script
+     - partition +1.689 ns, top +0.328 ns, flat +0.327 ns
+     - runs 011, 014 and 015
    * - setup WNS, `mbist`, slow corner
      - 0 ns or more
-     - partition +1.689 ns, top +0.144 ns, flat +0.050 ns
-     - runs 011 and 012, flat timing script
+     - partition +1.689 ns, top +0.328 ns, flat +0.327 ns
+     - runs 011, 014 and 015
    * - setup WNS, `shift`, slow corner
      - 0 ns or more
-     - top +0.257 ns, flat +0.258 ns
-     - run 012, flat timing script
+     - top +0.628 ns, flat +0.630 ns
+     - runs 014 and 015
    * - hold WNS, every mode, slow and fast
      - 0 ns or more
-     - partition +0.119 ns, top +0.119 ns, flat +0.094 ns
-     - runs 011 and 012, flat timing script
+     - partition +0.119 ns, top +0.127 ns, flat +0.117 ns
+     - runs 011, 014 and 015
    * - deskew read slack
      - 2.18 ns less setup, wire and skew
      - not yet run
@@ -604,15 +604,15 @@ an abstract or typical-only SRAM model are marked as estimates.
    * - idle standard-cell power
      - at most 15% of full load
      - 5.2%, an estimate
-     - power script on the final netlists
+     - power script, run 015
    * - one-link total power
      - at most 40% of full load
-     - 27.9%, an estimate
-     - power script on the final netlists
+     - 27.8%, an estimate
+     - power script, run 015
    * - static IR drop, top, full load
      - at most 1.3%
-     - 1.364% on VSS, over its 1.3% share
-     - run 012
+     - VDD 1.031%, VSS 1.131%
+     - run 014
    * - static IR drop, partition, full load
      - at most 0.3%
      - 0.088%

@@ -17,38 +17,41 @@ hardened link partition `jrx_link` four times.
 The RTL is frozen at commit 186b411. Later RTL changes need a reason from a
 report, a review or a failing test.
 
-The partition `jrx_link` is signed off: its whole sign-off run ended
-`SIGNOFF PASS` (run 011). The top `jrx_top` is routed to GDS but is not
-signed off. Its whole sign-off run (run 012) passed every check but two,
-which stand in signoff/pending: the static drop on VSS is 1.364% against the
-top's 1.3% share, and four pins are over the slow-corner slew limit by up to
-54 ps. The project's own checks below ran on the final netlists
+Both levels pass their whole sign-off runs: the partition `jrx_link` ended
+`SIGNOFF PASS` with 28 checks (run 011), and the top `jrx_top` ended
+`SIGNOFF PASS` with 30 checks (run 014), and signoff/pending is empty. The two
+runs and the project's own checks were made one by one, not yet in one
+`make signoff` from a clean checkout, so the design is not yet declared
+signed off. Two targets of the flow are still missed at the top: its global
+route leaves 35 single gcell edges one track over (detailed routing is clean),
+and two crossing SRAM ports lead their registers by less than the planned
+0.5 ns (run 014). The project's own checks below ran on the final netlists
 unless a row says otherwise.
 
 | target | limit | measured | run, commit |
 |---|---|---|---|
-| setup, slow corner, OCV 5% | 0 ns or more | partition +1.689 ns; flat across the hierarchy +0.050 ns (func, mbist), +0.258 ns (shift) | partition sign-off run 011, 186b411; flat timing script, 02ed2a3 |
-| hold, slow and fast | 0 ns or more | partition +0.119 ns; flat +0.094 ns | run 011; flat timing script |
+| setup, slow corner, OCV 5% | 0 ns or more | partition +1.689 ns, top +0.328 ns; flat across the hierarchy +0.327 ns (func, mbist), +0.630 ns (shift) | sign-off runs 011 and 014; flat timing script, run 015 |
+| hold, slow and fast | 0 ns or more | partition +0.119 ns, top +0.127 ns; flat +0.117 ns | runs 011, 014 and 015 |
 | lane pin to deskew write | at most 8, equal | 8 on all 16 lanes | latency script |
 | release to crossing-buffer write | at most 9, equal | 9 on all 16 lanes (word 0 at 8) | latency script |
 | sample sets at D = 16 | 16.6 a microsecond or more | 16.672 | testbench run `+test=workload` |
-| idle standard-cell power | at most 15% of full load | 5.2% (8.23 of 158.28 mW), an estimate | power script |
-| one-link total power | at most 40% of full load | 27.9% (82.64 of 296.45 mW), an estimate | power script |
-| static IR drop, partition | at most 0.3% | 0.088% (run 008 layout) | partition sign-off |
-| static IR drop, top | at most 1.3% | 1.364% on VSS, over its share (listed open) | top sign-off run 012 |
+| idle standard-cell power | at most 15% of full load | 5.2% (8.21 of 158.60 mW), an estimate | power script |
+| one-link total power | at most 40% of full load | 27.8% of 296.77 mW, an estimate | power script |
+| static IR drop, partition | at most 0.3% | 0.088% | partition sign-off, run 008 |
+| static IR drop, top | at most 1.3% | VDD 1.031%, VSS 1.131% | top sign-off run 014 |
 | memory BIST, 20 macros | pass | pass, 67,597 cycles, every macro's ports | BIST script |
 | scan shift, 11 chains | pass | pass, chains of 2370, 906, 191 and 4 x (2200, 204) flops | scan script |
 | control outputs after reset | known | known after each reset | four-state script |
 | partition cells | 15,000 planned, 30,000 ceiling | 13,799 (14,488 with buffers and ties) | first synthesis at 186b411 |
 | top's own cells, LANE_REACH = 16 | 16,000 planned, 32,000 ceiling | 15,950 (19,398 with buffers, ties and macros) | first synthesis at 186b411 |
-| partition utilization | 54% at the start | 53.9% at the floorplan, 59.7% routed | runs 002, 008 |
+| utilization | partition 54% at the start | partition 53.9% at the floorplan, 59.4% routed; top 66.0% | runs 002, 015 |
 | mutants caught | 85% and 70% | partition 29/30 and 19/20, top 27/30 and 18/20 | sign-off, CI |
 | coverage, lines and branches | 90% | partition 100% and 100%, top 99.8% and 99.6% | sign-off, CI |
 
 The power figures are estimates: they use the typical corner, activity from a
 gate-level run without cell delays, and the SRAM's Liberty power.
 
-Open items are listed in signoff/pending and tb/pending, each with its figure.
+Open items are listed in signoff/pending, each with its figure; the list is empty at run 014.
 
 ## Documents
 
