@@ -38,3 +38,8 @@ name = "ring_clk"
 modes = ["shift"]
 period_ns = 40.0
 uncertainty_ns = [0.05, 1.0]
+
+# outline fixed at RTL freeze: 1709.76 x 676.62 um, from 54% starting utilization of the frozen netlist
+[[goal]]
+figure = "die_area_um2"
+max = 1157000

@@ -89,3 +89,8 @@ load_ff = 20
 [[goal]]
 figure = "bench_set_rate_mhz"
 min = 16.6
+
+# outline fixed at RTL freeze: 2220.00 x 3776.22 um, four partitions with 40 um channels, 1.7 times taller than wide
+[[goal]]
+figure = "die_area_um2"
+max = 8384000
