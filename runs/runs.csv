@@ -7,6 +7,8 @@ run,date,level,stage reached,WNS ns,TNS ns,hold WNS ns,overflow,DRC count,area u
 006,2026-12-23,jrx_top,detailed placement,-0.246,-0.246,-0.502,not routed,not routed,447317,471bbd4,first placement with the partition's views: func -0.246 mbist -0.246 shift 0.923; repaired buffers regrouped by place; early sdc needs two configuration entries
 007,2026-12-23,jrx_link,final layout and GDS,1.136,0.000,0.048,0,0,677573,89ec931,routed to GDS: SRAMs tapped at the trunk's first split with one delay stage (lead 0.47 to 0.50 ns); repair in all six scenes; sign-off layout and timing pass
 008,2026-12-23,jrx_link,final layout and GDS,1.136,0.000,0.121,0,0,678557,8b82d72,repair on extracted wires keeps 0.08 ns of hold: 130 hold buffers lift fast-corner hold from 0.048 to 0.121 ns; whole sign-off fails on the bench alone
+009,2026-12-24,both,routed partition and placed top,not applicable,not applicable,not applicable,not applicable,not applicable,not applicable,944d228,first runs of the own sign-off scripts on development netlists: latency scan reset BIST pass; power 291.17 mW idle 8.6% one link 30.6% (estimates); flat timing not run for want of top parasitics
+010,2026-12-24,jrx_top,final layout and GDS,0.224,0.000,0.101,19,not run,not recorded,38cfe11,top clock trees and route: SRAM feed chains; global route overflow from 25300 to 19 tracks; router 0 violations; sign-off timing before port buffers failed port_buffers only
 011,2026-12-24,jrx_link,sign-off,1.689,0.000,0.119,0,0,675667,186b411,whole sign-off on the frozen RTL: SIGNOFF PASS with 28 checks passed; figures recorded
 012,2026-12-24,jrx_top,sign-off,0.144,0.000,0.119,19,0,476490,0529c85,whole sign-off: all checks pass but IR drop on VSS 1.364% (limit 1.3%) and 4 slew pins at the slow corner; LVS passed on its own rerun
 013,2026-12-24,both,final netlists,0.050,0.000,0.094,not applicable,not applicable,not applicable,93b24d2,own checks: flat timing after the tree and the shift reset bound; latency 8 and 9; power 5.2% idle and 27.9% one link; scan and BIST pass
