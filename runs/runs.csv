@@ -14,3 +14,4 @@ run,date,level,stage reached,WNS ns,TNS ns,hold WNS ns,overflow,DRC count,area u
 013,2026-12-24,both,final netlists,0.050,0.000,0.094,not applicable,not applicable,not applicable,93b24d2,own checks: flat timing after the tree and the shift reset bound; latency 8 and 9; power 5.2% idle and 27.9% one link; scan and BIST pass
 014,2026-12-24,jrx_top,sign-off,0.328,0.000,0.127,35,0,494624,94e23c3,whole sign-off: SIGNOFF PASS with 30 checks passed; taps above the columns take VSS drop to 1.131%; scan_en slews repaired; channel repair strap taken out of TopMetal2
 015,2026-12-24,both,final netlists,0.327,0.000,0.117,not applicable,not applicable,not applicable,609a2f8,own checks on the signed-off layouts: flat timing, latency, scan, reset, power 5.2% and 27.8%, BIST all pass
+019,2026-12-24,both,sign-off,0.328,0.000,0.119,35,0,494624,574e1a0,one make signoff from a clean checkout in 56 min 55 s at 4 threads: SIGNOFF PASS at jrx_link (30) and jrx_top (31) and every own script; layouts of runs 011 and 014 rebuilt exactly
