@@ -1932,20 +1932,88 @@ module jrx_tb;
 
   // Restart every link with a minimum link reset and wait for user data. The
   // lanes take new bit offsets under the reset, so that the octet phases and
-  // the code groups skipped at the phase step vary from round to round.
-  task automatic restart_to_data();
-    realtime limit;
+  // the code groups skipped at the phase step vary from round to round. The
+  // fixed set gives every lane a non-zero octet phase and bit offset.
+  task automatic restart_to_data(bit fixed_offsets = 0);
     link_rst_n = 1'b0;
     model.restart(link_enable, frames, decimation, $realtime);
-    for (int j = 0; j < 16; j++) tx_bit_offset[j] = $urandom_range(39, 0);
+    for (int j = 0; j < 16; j++)
+      tx_bit_offset[j] = fixed_offsets ? 10 * (1 + j % 3) + 1 + (j * 5) % 9 : $urandom_range(39, 0);
     #(8 * link_period);
     link_rst_n = 1'b1;
+    wait_user_data();
+  endtask
+
+  task automatic wait_user_data();
+    realtime limit;
     limit = $realtime + 20_000.0;
     repeat (4) @(posedge link_clk);
     while (!(tx_in_data[0] && tx_in_data[1] && tx_in_data[2] && tx_in_data[3]) && $realtime < limit)
       @(posedge link_clk);
     if ($realtime >= limit) fail("lanes: user data did not start within 20 us of a link reset");
     repeat (8) @(posedge link_clk);
+  endtask
+
+  // Read LANE_ALIGN of one lane in six back-to-back packets and assert
+  // link_rst_n between them. The reset lands just after the ring edge two
+  // before the one at which read 3 enters partition k, so read 3 is taken at
+  // the edge where the lane's synchronized code-group sync falls. The
+  // register holds one alignment of the lane, so every read must give the
+  // whole alignment, the bit offset alone or 0x00, and never the octet phase
+  // with another bit offset.
+  task automatic read_align_across_reset(int k, int l);
+    ring_packet_t packet;
+    logic [7:0] want;
+    logic [7:0] value;
+    int delay;
+    int waited;
+    delay = tx_bit_offset[4 * k + l] % 40;
+    want = {2'b00, 2'(delay / 10), 4'(delay % 10)};
+    wait (ring_jobs_posted == ring_jobs_done);
+
+    // queue the reads on a falling edge, so the next rising edge takes the first header
+    @(negedge ring_clk);
+    ring_received.delete();
+    for (int i = 0; i < 6; i++) begin
+      ring_queue.push_back({2'b01, header(0, k + 1)});
+      ring_queue.push_back({2'b01, PART_LANE_ALIGN + 8'(4 * l)});
+      ring_queue.push_back({2'b01, 8'h00});
+      ring_queue.push_back({2'b01, 8'h00});
+    end
+
+    // Byte 2 of read i enters partition k at edge 4i + 5 + k after the first
+    // header is taken, so read 3 enters at edge 17 + k.
+    repeat (16 + k) @(posedge ring_clk);
+    #2.0;
+    pulse_link_reset();
+
+    // collect and check the reads
+    waited = 0;
+    while (ring_received.size() < 6 && waited < 40) begin
+      @(posedge ring_clk);
+      waited++;
+    end
+    if (ring_received.size() != 6) begin
+      fail($sformatf("lanes: %0d of 6 LANE_ALIGN reads of partition %0d came back",
+                     ring_received.size(), k));
+      return;
+    end
+    foreach (ring_received[i]) begin
+      packet = ring_received[i];
+      if (packet.bytes.size() != 4 || packet.bytes[0] !== header(0, (k + 1 - 5) & 7) ||
+          packet.bytes[1] !== PART_LANE_ALIGN + 8'(4 * l) || packet.bytes[3] !== 8'h01) begin
+        fail($sformatf("lanes: LANE_ALIGN read %0d of partition %0d came back as %p", i, k,
+                       packet.bytes));
+        continue;
+      end
+      value = packet.bytes[2];
+      if (i < 3 && value !== want)
+        fail($sformatf("lanes: LANE_ALIGN_%0d of partition %0d reads %h before a link reset, expected %h",
+                       l, k, value, want));
+      if (value !== 8'h00 && value !== (want & 8'h0f) && value !== want)
+        fail($sformatf("lanes: LANE_ALIGN_%0d of partition %0d reads %h in read %0d across a link reset, expected 00, %h or %h",
+                       l, k, value, i, want & 8'h0f, want));
+    end
   endtask
 
   // Arm one probe on each lane that has one left, wait until all have fired
@@ -2221,6 +2289,16 @@ module jrx_tb;
       tx_ilas_position[j] = -1;
       tx_fchk_error[j] = 0;
     end
+
+    note("lanes: LANE_ALIGN read across a link reset on every lane");
+    restart_to_data(1);
+    repeat (4) @(posedge ring_clk);
+    for (int k = 0; k < 4; k++)
+      for (int l = 0; l < 4; l++) begin
+        read_align_across_reset(k, l);
+        wait_user_data();
+        repeat (4) @(posedge ring_clk);
+      end
 
     note("lanes: user data again after the probes");
     model.ignore = 0;
