@@ -123,22 +123,30 @@ $(LINK_FINAL).gds: $(LINK_FINAL).odb flow/common/stream_gds.py
 
 gds-link: $(LINK_FINAL).gds
 
-# Hand-off views of the routed partition for the top: LEF, a timing view, SPEF and constraints a
-# corner, and the netlist. The top's flow holds the rules of the LEF and the timing views.
+# Hand-off views of the routed partition, for the top and for integration: the LEF, the netlist,
+# a timing view with its SPEF file and constraints a corner, and the constraints of each mode. The
+# top's flow holds the rules of the LEF and the timing views.
+LINK_MODES := func mbist shift
 LINK_VIEWS := $(ABSTRACT)/jrx_link.lef $(ABSTRACT)/jrx_link.v \
-  $(foreach corner,slow typ fast,$(ABSTRACT)/jrx_link_$(corner).lib)
+  $(foreach corner,slow typ fast,$(foreach view,lib spef sdc,$(ABSTRACT)/jrx_link_$(corner).$(view))) \
+  $(foreach mode,$(LINK_MODES),$(ABSTRACT)/jrx_link_$(mode).sdc)
+# The kit's slow views are taken here, so that no view of the top's ever reaches these recipes.
+LINK_VIEW_LIBS := $(SLOW_LIBS)
 
 $(ABSTRACT)/jrx_link.v: $(LINK_FINAL).odb
 	@mkdir -p $(@D)
 	cp $(LINK_FINAL).v $@
 
+# constraints of each mode, written by the timer on the slow corner's wires
+$(foreach mode,$(LINK_MODES),$(ABSTRACT)/jrx_link_$(mode).sdc): $(ABSTRACT)/jrx_link_%.sdc: $(LINK_FINAL).odb \
+    $(ABSTRACT)/jrx_link_slow.spef flow/abstract/constraints.tcl $(jrx_link_SDC)
+	@mkdir -p $(@D)/logs
+	DESIGN_NAME=jrx_link VIEW_DB=$< VIEW_LIBS="$(LINK_VIEW_LIBS)" VIEW_SPEF=$(ABSTRACT)/jrx_link_slow.spef \
+	  SDC_FILE=$(jrx_link_SDC) VIEW_MODE=$* VIEW_SDC=$@ \
+	  $(PNR_RUN) flow/abstract/constraints.tcl 2>&1 | tee $(@D)/logs/constraints_$*.log
+
 views-link: $(LINK_VIEWS)
-	@for corner in slow typ fast; do \
-	  for view in spef sdc; do \
-	    test -s $(ABSTRACT)/jrx_link_$$corner.$$view || { echo "views: jrx_link_$$corner.$$view is missing"; exit 1; }; \
-	  done; \
-	done
-	@echo "views: $(LINK_VIEWS) and a SPEF file and constraints a corner"
+	@echo "views: the LEF, netlist, timing views, SPEF files and constraints of jrx_link in $(ABSTRACT)"
 
 # sign-off of the routed partition: timing alone, and the whole run
 signoff-link-timing: $(LINK_FINAL).odb
@@ -181,6 +189,9 @@ include ci.mk
 
 # the project's own sign-off checks
 include signoff.mk
+
+# the check of the hand-off views
+include handoff.mk
 
 clean:
 	rm -rf $(BUILD)/jrx_link

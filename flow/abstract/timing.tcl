@@ -27,13 +27,17 @@ set SIGNOFF_MODE func
 set file [open $::env(PARTITION_SDC)]
 set lines [split [read $file] \n]
 close $file
-set bare $out/jrx_link_$corner.sdc
+set bare $out/jrx_link_${corner}_bare.sdc
 set file [open $bare w]
 puts $file [join [lsearch -all -inline -not -regexp $lines {^\s*set_driving_cell\s}] \n]
 close $file
 set clock_tree_built 1
 read_sdc $bare
+file delete $bare
 set_propagated_clock [all_clocks]
+
+# write the constraints that the view is made with, as the timer holds them
+write_sdc $out/jrx_link_$corner.sdc
 
 # write the view
 write_timing_model -library_name jrx_link_$corner $out/jrx_link_$corner.lib

@@ -27,10 +27,10 @@ abstract: $(PARTITION_LEF) $(PARTITION_LIBS)
 
 $(PARTITION_LEF): $(LINK_FINAL).odb flow/abstract/lef.tcl
 	@mkdir -p $(@D)/logs
-	PARTITION_DB=$< ABSTRACT_DIR=$(@D) SRAM_DIR=$(SRAM_DIR) \
-	  $(PNR_RUN) flow/abstract/lef.tcl 2>&1 | tee $(@D)/logs/lef.log
+	LEF_DB=$< LEF_OUT=$@ SUPPLY_LAYER=TopMetal1 $(PNR_RUN) flow/abstract/lef.tcl 2>&1 | tee $(@D)/logs/lef.log
 
-$(ABSTRACT)/jrx_link_%.lib: $(LINK_FINAL).odb flow/abstract/timing.tcl flow/common/stage.tcl $(jrx_link_SDC)
+$(ABSTRACT)/jrx_link_%.lib $(ABSTRACT)/jrx_link_%.spef $(ABSTRACT)/jrx_link_%.sdc: $(LINK_FINAL).odb \
+    flow/abstract/timing.tcl flow/common/stage.tcl $(jrx_link_SDC)
 	@mkdir -p $(@D)/logs
 	PARTITION_DB=$< PARTITION_SDC=$(jrx_link_SDC) ABSTRACT_DIR=$(@D) SRAM_DIR=$(SRAM_DIR) CORNER=$* \
 	  $(PNR_RUN) flow/abstract/timing.tcl 2>&1 | tee $(@D)/logs/timing_$*.log
@@ -92,29 +92,42 @@ $(TOP_FINAL).gds: $(TOP_FINAL).odb $(LINK_FINAL).gds flow/common/stream_gds.py
 
 gds-top: $(TOP_FINAL).gds
 
-# Hand-off views of the routed top: a SPEF file, constraints and a timing view a corner, each in a
-# session of its own, the LEF and the netlist.
+# Hand-off views of the routed top: a timing view with its SPEF file and constraints a corner, each
+# in a session of its own, the constraints of each mode, the LEF and the netlist.
 TOP_VIEWS_DIR := $(BUILD)/views
 TOP_CORNER_LIBS_slow := $(SLOW_LIBS) $(ABSTRACT)/jrx_link_slow.lib
 TOP_CORNER_LIBS_typ := $(PLATFORM_DIR)/lib/sg13g2_stdcell_typ_1p20V_25C.lib $(SRAM_DIR)/lib/$(SRAM)_typ_1p20V_25C.lib \
   $(ABSTRACT)/jrx_link_typ.lib
 TOP_CORNER_LIBS_fast := $(FAST_LIBS) $(ABSTRACT)/jrx_link_fast.lib
-TOP_VIEWS := $(TOP_VIEWS_DIR)/jrx_top.v $(foreach corner,slow typ fast,$(TOP_VIEWS_DIR)/jrx_top_$(corner).lib)
+TOP_VIEWS := $(TOP_VIEWS_DIR)/jrx_top.lef $(TOP_VIEWS_DIR)/jrx_top.v \
+  $(foreach corner,slow typ fast,$(foreach view,lib spef sdc,$(TOP_VIEWS_DIR)/jrx_top_$(corner).$(view))) \
+  $(foreach mode,$(TOP_MODES),$(TOP_VIEWS_DIR)/jrx_top_$(mode).sdc)
 
-$(TOP_VIEWS_DIR)/jrx_top_%.lib: $(TOP_FINAL).odb flow/jrx_top/views.tcl $(jrx_top_FLOW)
+$(TOP_VIEWS_DIR)/jrx_top_%.lib $(TOP_VIEWS_DIR)/jrx_top_%.spef $(TOP_VIEWS_DIR)/jrx_top_%.sdc: $(TOP_FINAL).odb \
+    flow/jrx_top/views.tcl $(jrx_top_FLOW)
 	@mkdir -p $(@D)/logs
 	DESIGN_NAME=jrx_top SDC_FILE=$(jrx_top_SDC) FLOW_INPUT=$< VIEWS_DIR=$(@D) CORNER=$* \
 	  CORNER_LIBS="$(TOP_CORNER_LIBS_$*)" $(PNR_RUN) flow/jrx_top/views.tcl 2>&1 | tee $(@D)/logs/views_$*.log
+
+# constraints of each mode, written by the timer on the slow corner's wires
+$(foreach mode,$(TOP_MODES),$(TOP_VIEWS_DIR)/jrx_top_$(mode).sdc): $(TOP_VIEWS_DIR)/jrx_top_%.sdc: $(TOP_FINAL).odb \
+    $(TOP_VIEWS_DIR)/jrx_top_slow.spef flow/abstract/constraints.tcl $(jrx_top_FLOW)
+	@mkdir -p $(@D)/logs
+	DESIGN_NAME=jrx_top VIEW_DB=$< VIEW_LIBS="$(TOP_CORNER_LIBS_slow)" VIEW_SPEF=$(TOP_VIEWS_DIR)/jrx_top_slow.spef \
+	  SDC_FILE=$(jrx_top_SDC) VIEW_MODE=$* VIEW_SDC=$@ \
+	  $(PNR_RUN) flow/abstract/constraints.tcl 2>&1 | tee $(@D)/logs/constraints_$*.log
+
+# The top's grid has no supply pins of its own, so the LEF session gives it pins on TopMetal2.
+$(TOP_VIEWS_DIR)/jrx_top.lef: $(TOP_FINAL).odb flow/abstract/lef.tcl
+	@mkdir -p $(@D)/logs
+	LEF_DB=$< LEF_OUT=$@ SUPPLY_LAYER=TopMetal2 $(PNR_RUN) flow/abstract/lef.tcl 2>&1 | tee $(@D)/logs/lef.log
 
 $(TOP_VIEWS_DIR)/jrx_top.v: $(TOP_FINAL).odb
 	@mkdir -p $(@D)
 	cp $(TOP_FINAL).v $@
 
 views-top: $(TOP_VIEWS)
-	@for view in jrx_top.lef $(foreach corner,slow typ fast,jrx_top_$(corner).spef jrx_top_$(corner).sdc); do \
-	  test -s $(TOP_VIEWS_DIR)/$$view || { echo "views: $$view is missing"; exit 1; }; \
-	done
-	@echo "views: $(TOP_VIEWS), the LEF, and a SPEF file and constraints a corner"
+	@echo "views: the LEF, netlist, timing views, SPEF files and constraints of jrx_top in $(TOP_VIEWS_DIR)"
 
 # both levels' GDS and views, once the partition's are built
 handoff: views-link gds-link views-top gds-top
