@@ -35,9 +35,9 @@ SIGNOFF_BENCH := tb/jrx_tb_pkg.sv tb/jrx_tx_model.sv tb/jrx_tb.sv
 SIGNOFF_STA ?= sta -no_init -no_splash -threads $(THREADS) -exit
 SIGNOFF_RUN ?= signoff run -j $(THREADS)
 
-SIGNOFF_CHECKS := latency scan_shift reset_x power mbist physical flat_timing clock_slew
+SIGNOFF_CHECKS := latency scan_shift reset_x power power_glitch mbist physical flat_timing clock_slew
 
-.PHONY: signoff signoff-scripts $(foreach check,$(SIGNOFF_CHECKS),signoff-$(check))
+.PHONY: signoff signoff-scripts signoff-power_glitch $(foreach check,$(SIGNOFF_CHECKS),signoff-$(check))
 
 # gate-level bench runs of the whole top with the windows they print
 SIGNOFF_RUNS := $(SIGNOFF_OUT)/bench
@@ -83,6 +83,34 @@ signoff-power: $(foreach case,workload idle one_link,$(SIGNOFF_RUNS)/dump/$(case
 	  --link-spef "$(wildcard $(SIGNOFF_LINK_SPEF_DIR)/typ_1p20V_25C.spef)" \
 	  --out $(SIGNOFF_OUT)/power --stages "$(SIGNOFF_STAGES)" --final-stage $(SIGNOFF_FINAL_STAGE) \
 	  --report $(SIGNOFF_OUT)/power.rpt
+
+# typical delays of the flat top on its sign-off parasitics
+SIGNOFF_TYP_SPEFS := $(wildcard $(SIGNOFF_TOP_SPEF_DIR)/typ_1p20V_25C.spef) \
+  $(wildcard $(SIGNOFF_LINK_SPEF_DIR)/typ_1p20V_25C.spef)
+SIGNOFF_SDF := $(SIGNOFF_OUT)/sdf/jrx_top_typ.sdf
+
+$(SIGNOFF_SDF): $(SIGNOFF_NETLISTS) $(SIGNOFF_TYP_SPEFS) $(jrx_top_SDC) scripts/signoff/sdf.py scripts/signoff/sdf.tcl
+	$(SIGNOFF_PYTHON) scripts/signoff/sdf.py --netlists $(SIGNOFF_NETLISTS) --liberty $(SIGNOFF_TYP_LIBS) \
+	  --sdc $(jrx_top_SDC) --sta "$(SIGNOFF_STA)" \
+	  --top-spef "$(wildcard $(SIGNOFF_TOP_SPEF_DIR)/typ_1p20V_25C.spef)" \
+	  --link-spef "$(wildcard $(SIGNOFF_LINK_SPEF_DIR)/typ_1p20V_25C.spef)" --out $@
+
+# the full-load run again with those delays, so that glitches reach the dump
+$(SIGNOFF_RUNS)/glitch/workload.vcd: $(SIGNOFF_SDF) $(SIGNOFF_NETLISTS) $(SIGNOFF_BENCH) scripts/signoff/workload.py \
+    scripts/signoff/workload_tb.sv scripts/signoff/gatesim.py
+	$(SIGNOFF_PYTHON) scripts/signoff/workload.py --test workload --dump --sdf $(SIGNOFF_SDF) \
+	  --netlists $(SIGNOFF_NETLISTS) --bench $(SIGNOFF_BENCH) --out $(SIGNOFF_RUNS)/glitch
+
+# the power figures again, with full load also from the delayed run
+signoff-power_glitch: $(foreach case,workload idle one_link,$(SIGNOFF_RUNS)/dump/$(case).vcd) \
+    $(SIGNOFF_RUNS)/glitch/workload.vcd
+	@mkdir -p $(SIGNOFF_OUT)
+	$(SIGNOFF_PYTHON) scripts/signoff/power.py --netlists $(SIGNOFF_NETLISTS) --liberty $(SIGNOFF_TYP_LIBS) \
+	  --sdc $(jrx_top_SDC) --sim $(SIGNOFF_RUNS)/dump --glitch-sim $(SIGNOFF_RUNS)/glitch --sta "$(SIGNOFF_STA)" \
+	  --top-spef "$(wildcard $(SIGNOFF_TOP_SPEF_DIR)/typ_1p20V_25C.spef)" \
+	  --link-spef "$(wildcard $(SIGNOFF_LINK_SPEF_DIR)/typ_1p20V_25C.spef)" \
+	  --out $(SIGNOFF_OUT)/power_glitch --stages "$(SIGNOFF_STAGES)" --final-stage $(SIGNOFF_FINAL_STAGE) \
+	  --report $(SIGNOFF_OUT)/power_glitch.rpt
 
 # memory BIST of all 20 macros
 signoff-mbist:

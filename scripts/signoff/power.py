@@ -2,7 +2,6 @@
 # Full-load, idle and one-link power
 
 import argparse
-import concurrent.futures
 import os
 import re
 import shlex
@@ -15,6 +14,11 @@ CASES = ("workload", "idle", "one_link")
 IDLE_CELL_SHARE = 0.15
 ONE_LINK_SHARE = 0.40
 STANDARD_GROUPS = ("Sequential", "Combinational", "Clock")
+
+# what each figure rests on
+BASES = {"T": "the typical corner alone (1.20 V, 25 C)",
+         "Z": "activity from a run without cell or wire delays, so no glitches",
+         "S": "SRAM power from its Liberty, not from a measured macro"}
 
 
 # a real-valued change such as "r252.215 #X?" inside the SRAM models: the timer's read_vcd skips the
@@ -65,8 +69,7 @@ def progress(message):
     print(f"power: {message}", flush=True)
 
 
-def analyse(case, args, timeout):
-    vcd = os.path.join(args.sim, f"{case}.vcd")
+def analyse(case, vcd, args, timeout, clock_tree=False):
     if not os.path.isfile(vcd):
         raise PowerError(f"no activity dump {vcd}")
     report = os.path.join(args.out, f"power_{case}.rpt")
@@ -74,7 +77,8 @@ def analyse(case, args, timeout):
     readable = os.path.join(args.out, f"{case}.vcd")
     environment = dict(os.environ, POWER_LIBS=" ".join(args.liberty), POWER_NETLISTS=" ".join(args.netlists),
                        POWER_TOP_SPEF=args.top_spef, POWER_LINK_SPEF=args.link_spef, POWER_SDC=args.sdc,
-                       POWER_VCD=readable, POWER_SCOPE="workload_tb/u_tb/dut", POWER_REPORT=report)
+                       POWER_VCD=readable, POWER_SCOPE="workload_tb/u_tb/dut", POWER_REPORT=report,
+                       POWER_CLOCK_TREE="1" if clock_tree else "")
     command = shlex.split(args.sta) + [TCL]
     start = time.time()
     progress(f"{case}: analysing {vcd}")
@@ -122,8 +126,66 @@ def analyse(case, args, timeout):
         raise PowerError(f"{case}: {mismatches} parasitic nets do not match the netlist, log {log}")
     files = int(re.search(r"^parasitics (\d+)", text, re.M).group(1))
     cells = sum(groups[name] for name in STANDARD_GROUPS)
-    return {"cells": cells, "macros": groups["Macro"], "total": groups["Total"], "annotated": share,
-            "parasitics": files}
+    result = {"cells": cells, "clock": groups["Clock"], "macros": groups["Macro"], "total": groups["Total"],
+              "annotated": share, "parasitics": files}
+    if clock_tree:
+        result["tree"] = read_clock_tree(case, text, groups["Clock"])
+    return result
+
+
+# Clock-tree rows of the timing session: clocks, place, kind, activity source, state, count and watts.
+def read_clock_tree(case, text, clock_group):
+    rows = []
+    for line in text.splitlines():
+        if not line.startswith("clock_tree "):
+            continue
+        fields = line.split()
+        if len(fields) != 8:
+            raise PowerError(f"{case}: unread clock-tree line '{line}'")
+        clocks, place, kind, origin, state = fields[1:6]
+        rows.append({"clocks": clocks, "place": place, "kind": kind, "origin": origin, "state": state,
+                     "count": int(fields[6]), "power": float(fields[7])})
+    if not rows:
+        raise PowerError(f"{case}: the clock tree is not listed")
+
+    # the rows must make up the Clock group
+    listed = sum(row["power"] for row in rows)
+    if abs(listed - clock_group) > 0.005 * clock_group + 1e-9:
+        raise PowerError(f"{case}: the clock-tree cells add up to {1000 * listed:.3f} mW, "
+                         f"the Clock group to {1000 * clock_group:.3f} mW")
+    return rows
+
+
+def clock_tree_lines(case, result):
+    rows = result["tree"]
+    lines = [f"Clock-tree cells in the {case} case (T Z), by clock. A cell is in the tree when each of its",
+             "outputs lies on a clock network, as in the Clock group. 'clock' under activity means that the",
+             "timer took it from the clock's definition, as it does for every pin ahead of a clock gate.",
+             "Behind a gate it takes the dump's.",
+             "",
+             f"{'clock':<12}  {'place':<9}  {'cell':<14}  {'toggling':>8}  {'mW':>7}  {'activity':<8}  "
+             f"{'still':>5}  {'mW':>7}"]
+    groups = {}
+    for row in rows:
+        groups.setdefault((row["clocks"], row["place"], row["kind"]), []).append(row)
+    for key, members in sorted(groups.items()):
+        toggling = [row for row in members if row["state"] == "toggling"]
+        still = [row for row in members if row["state"] == "still"]
+        origins = "+".join(sorted({row["origin"] for row in toggling})) or "-"
+        lines.append(f"{key[0]:<12}  {key[1]:<9}  {key[2]:<14}  {sum(row['count'] for row in toggling):>8}  "
+                     f"{1000 * sum(row['power'] for row in toggling):>7.3f}  {origins:<8}  "
+                     f"{sum(row['count'] for row in still):>5}  {1000 * sum(row['power'] for row in still):>7.3f}")
+    lines.append("")
+    for clock in sorted({row["clocks"] for row in rows}):
+        buffers = [row for row in rows if row["clocks"] == clock and row["state"] == "toggling"
+                   and row["kind"] in ("buffer", "inverter")]
+        lines.append(f"{clock}: {sum(row['count'] for row in buffers)} tree buffers and inverters toggle, "
+                     f"{1000 * sum(row['power'] for row in buffers):.3f} mW")
+    listed = sum(row["power"] for row in rows)
+    lines.append(f"The tree cells add up to {1000 * listed:.3f} mW (Clock group {1000 * result['clock']:.3f} mW), "
+                 f"which is part of the")
+    lines.append(f"{case} standard-cell figure of {1000 * result['cells']:.2f} mW.")
+    return lines
 
 
 def main():
@@ -132,6 +194,7 @@ def main():
     parser.add_argument("--liberty", nargs="+", required=True)
     parser.add_argument("--sdc", required=True)
     parser.add_argument("--sim", required=True)
+    parser.add_argument("--glitch-sim", default="")
     parser.add_argument("--top-spef", default="")
     parser.add_argument("--link-spef", default="")
     parser.add_argument("--sta", required=True)
@@ -150,10 +213,23 @@ def main():
             return 1
         if not path:
             notes.append(f"no {name} parasitics were read, so its wires count only as pin loads")
+
+    # The analyses run one at a time, so that no more than the timer's own threads are busy.
+    dumps = {case: os.path.join(args.sim, f"{case}.vcd") for case in CASES}
+    if args.glitch_sim:
+        dumps["glitch"] = os.path.join(args.glitch_sim, "workload.vcd")
     try:
-        with concurrent.futures.ThreadPoolExecutor(max_workers=2) as pool:
-            futures = {case: pool.submit(analyse, case, args, args.timeout) for case in CASES}
-            results = {case: future.result() for case, future in futures.items()}
+        if args.glitch_sim:
+            windows = [os.path.join(folder, "workload.window") for folder in (args.sim, args.glitch_sim)]
+            spans = []
+            for path in windows:
+                if not os.path.isfile(path):
+                    raise PowerError(f"no window file {path}")
+                spans.append(open(path).read().split())
+            if spans[0] != spans[1]:
+                raise PowerError(f"the delayed run's window {spans[1]} differs from {spans[0]}")
+        results = {case: analyse(case, dump, args, args.timeout, clock_tree=(case == "idle"))
+                   for case, dump in dumps.items()}
     except PowerError as error:
         print(f"power: FAIL, {error}")
         return 1
@@ -169,7 +245,7 @@ def main():
     stages = [part.split()[-1] for part in args.stages.split(",") if part.strip()]
     if not stages or any(stage != args.final_stage for stage in stages):
         notes.append(f"the netlists are not all final ({args.stages or 'stages not given'})")
-    estimate = bool(notes)
+    extra = " N" if notes else ""
 
     lines = [
         "Power",
@@ -179,16 +255,29 @@ def main():
         "from a gate-level run of the bench test over the window that the test prints. SRAM power comes",
         "from its Liberty.",
         "",
-        f"{'case':<10}  {'cells mW':>9}  {'SRAMs mW':>9}  {'total mW':>9}  {'annotated':>9}",
+        "Every figure is an estimate. The last column names what it rests on:",
     ]
-    for case in CASES:
-        entry = results[case]
-        mark = " (estimate)" if estimate else ""
-        lines.append(f"{case:<10}  {1000 * entry['cells']:>9.2f}  {1000 * entry['macros']:>9.2f}  "
-                     f"{1000 * entry['total']:>9.2f}  {100 * entry['annotated']:>8.1f}%{mark}")
+    lines.extend(f"  {key}  {text}" for key, text in BASES.items())
+    if notes:
+        lines.append("  N  the notes below")
+    lines.extend(["", f"{'case':<16}  {'cells mW':>9}  {'SRAMs mW':>9}  {'total mW':>9}  {'annotated':>9}  estimate"])
+    labels = {"workload": "workload", "idle": "idle", "one_link": "one_link", "glitch": "workload, delays"}
+    for case, entry in results.items():
+        bases = "T S" if case == "glitch" else "T Z S"
+        lines.append(f"{labels[case]:<16}  {1000 * entry['cells']:>9.2f}  {1000 * entry['macros']:>9.2f}  "
+                     f"{1000 * entry['total']:>9.2f}  {100 * entry['annotated']:>8.1f}%  {bases}{extra}")
     lines.append("")
-    lines.append(f"idle standard-cell power / full load: {100 * idle_share:.1f}% (limit 15%)")
-    lines.append(f"one-link total power / full load: {100 * one_link_share:.1f}% (limit 40%)")
+    lines.append(f"idle standard-cell power / full load: {100 * idle_share:.1f}% (limit 15%), T Z{extra}")
+    lines.append(f"one-link total power / full load: {100 * one_link_share:.1f}% (limit 40%), T Z S{extra}")
+    if "glitch" in results:
+        glitch = results["glitch"]
+        lines.append(f"full load with cell and wire delays, glitches counted: {1000 * glitch['total']:.2f} mW, "
+                     f"{100 * (glitch['total'] / full['total'] - 1):+.1f}% on the zero-delay total, "
+                     f"standard cells {100 * (glitch['cells'] / full['cells'] - 1):+.1f}%, T S{extra}")
+        lines.append("The limits are judged on the zero-delay figures, whose cases share one activity source.")
+    lines.append("")
+    lines.extend(clock_tree_lines("idle", results["idle"]))
+    lines.append("")
     lines.extend(f"note: {note}" for note in notes)
     lines.extend(f"miss: {miss}" for miss in misses)
     lines.append(f"power: {'PASS' if not misses else 'FAIL'}")

@@ -40,5 +40,52 @@ with_output_to_variable groups {report_power -digits 6}
 puts $report $groups
 with_output_to_variable unannotated {report_parasitic_annotation}
 puts $report $unannotated
+
+# Count the clock-tree cells by clock, place, kind, activity source and state. A cell belongs to the
+# tree when each of its outputs lies on a clock network, as in the Clock group.
+if {[info exists ::env(POWER_CLOCK_TREE)] && $::env(POWER_CLOCK_TREE) ne ""} {
+  puts "power: listing the clock tree"
+  set scene [sta::cmd_scene]
+  foreach inst [get_cells -hierarchical *] {
+    set cell [get_property $inst liberty_cell]
+    if {$cell eq ""} continue
+    set outputs [get_pins -of_objects $inst -filter "direction==output"]
+    if {![llength $outputs]} continue
+    set tree 1
+    foreach pin $outputs {
+      if {![sta::is_clock $pin]} {
+        set tree 0
+        break
+      }
+    }
+    if {!$tree} continue
+
+    set pin [lindex $outputs 0]
+    set clocks [lsort [lmap clock [get_property $pin clocks] {get_property $clock full_name}]]
+    if {![llength $clocks]} {
+      set clocks none
+    }
+    set place [expr {[string first / [get_full_name $inst]] < 0 ? "top" : "partition"}]
+    if {[get_property $cell is_buffer]} {
+      set kind buffer
+    } elseif {[get_property $cell is_inverter]} {
+      set kind inverter
+    } else {
+      set kind [get_property $cell name]
+    }
+    lassign [get_property $pin activity] density duty origin
+    set state [expr {$density > 0.0 ? "toggling" : "still"}]
+    set key "[join $clocks +] $place $kind $origin $state"
+    if {![info exists tree_count($key)]} {
+      set tree_count($key) 0
+      set tree_power($key) 0.0
+    }
+    incr tree_count($key)
+    set tree_power($key) [expr {$tree_power($key) + [lindex [sta::instance_power $inst $scene] 3]}]
+  }
+  foreach key [lsort [array names tree_count]] {
+    puts $report "clock_tree $key $tree_count($key) $tree_power($key)"
+  }
+}
 close $report
 puts $groups

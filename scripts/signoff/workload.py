@@ -9,6 +9,7 @@ import sys
 import gatesim
 
 HARNESS = os.path.join(os.path.dirname(os.path.abspath(__file__)), "workload_tb.sv")
+DUT_SCOPE = "workload_tb.u_tb.dut"
 
 
 def progress(message):
@@ -28,9 +29,21 @@ def window(text, test):
 
 
 def passed(text, what):
-    lines = [line for line in text.strip().split("\n") if not line.startswith(("LATENCY ", "workload: "))]
+    lines = [line for line in text.strip().split("\n")
+             if not line.startswith(("LATENCY ", "workload: ", "gatesim: "))]
     if not lines or lines[-1].strip() != "BENCH PASS" or "BENCH FAIL" in text:
         raise gatesim.SimulationError(f"{what} did not end with BENCH PASS")
+
+
+# Every cell, path and wire of the delay file must be taken.
+def check_annotation(text, what):
+    taken = gatesim.annotation(text)
+    for name in ("cells", "paths", "wires"):
+        if taken[name][0] != taken[name][1]:
+            raise gatesim.SimulationError(f"{what} took {taken[name][0]} of {taken[name][1]} {name} of the delays")
+    if taken["parse_errors"]:
+        raise gatesim.SimulationError(f"{what} met {taken['parse_errors']} parse errors in the delays")
+    return taken
 
 
 # Cut the dump where it was switched off, since the simulator then writes x on every signal.
@@ -55,14 +68,23 @@ def main():
     parser.add_argument("--bench", nargs="+", required=True)
     parser.add_argument("--out", required=True)
     parser.add_argument("--dump", action="store_true")
+    parser.add_argument("--sdf", default="")
     args = parser.parse_args()
 
     os.makedirs(args.out, exist_ok=True)
     sources = args.netlists + args.bench + [HARNESS]
     log = os.path.join(args.out, f"{args.test}.log")
+
+    # The SRAM model has its timing paths only without FUNCTIONAL.
+    options = {"sdf": args.sdf, "sdf_scope": DUT_SCOPE, "defines": ()} if args.sdf else {}
     try:
         progress(f"test {args.test} on {' '.join(args.netlists)}")
-        text, seconds = gatesim.run("workload_tb", sources, log, [f"+test={args.test}"])
+        if args.sdf:
+            progress(f"with the delays of {args.sdf}")
+        text, seconds = gatesim.run("workload_tb", sources, log, [f"+test={args.test}"], **options)
+        if args.sdf:
+            taken = check_annotation(text, f"test {args.test}")
+            progress(f"delays on {taken['cells'][0]} cells, {taken['paths'][0]} paths and {taken['wires'][0]} wires")
         passed(text, f"test {args.test}")
         start, end = window(text, args.test)
         progress(f"test {args.test} passed in {seconds:.0f} s, window {start} to {end} ns")
@@ -73,7 +95,9 @@ def main():
             progress(f"dumping {start} to {end} ns into {dump}")
             text, seconds = gatesim.run("workload_tb", sources, dump_log,
                                         [f"+test={args.test}", f"+dump_file={os.path.abspath(dump)}",
-                                         f"+dump_from_ns={start}", f"+dump_to_ns={end}"])
+                                         f"+dump_from_ns={start}", f"+dump_to_ns={end}"], **options)
+            if args.sdf:
+                check_annotation(text, f"test {args.test} with the dump")
             passed(text, f"test {args.test} with the dump")
             if window(text, args.test) != (start, end):
                 raise gatesim.SimulationError("the window moved between the two runs")
