@@ -200,7 +200,19 @@ The emulator root gate never closes on a beat with `smp_valid` high, because
 the emulator would take the same beat on every edge. The LMFC counter, SYSREF
 capture, the release logic and the ring stay on the ungated trunk. Every gate
 sits beside its root ahead of any tree buffer, to avoid toggling buffers in a
-disabled tree, which would count against the idle power figure.
+disabled tree, which would count against the idle power figure. The gates are
+fixed there before the trees are built, because the tree builder otherwise
+moves each gate towards its registers and leaves a buffered trunk ahead of it.
+
+Each crossing SRAM port is clocked about 0.5 ns ahead of the mean register
+arrival of the clock that drives its inputs, from a feed that leaves the tree
+ahead of the registers. Two delays stand in the way. The SRAM farthest from
+the link root gates lies over 3 mm from them, and port B's feed passes the
+wrapper's clock mux and its own buffer, which together take as long as the
+emulator's whole tree. So a chain of buffers stands behind each root gate,
+about 0.4 ns behind each link root gate and 0.8 ns behind the emulator root
+gate. The feeds leave ahead of the chains, and the tree builder balances the
+ungated registers against the delayed ones.
 
 Because no pipeline stage is spare, the top's tree is balanced against each
 partition's clock insertion delay, taken from the partition's timing views.

@@ -31,6 +31,7 @@ set macros(buffers) {g_buffer[0].u_buffer.u_macro g_buffer[1].u_buffer.u_macro g
 set macros(sram_gap) 20.0
 set macros(east_gap) 20.0
 set macros(halo) 10.0
+set macros(pin_keepout) 12.0
 set macros(north_orientation) R0
 set macros(south_orientation) MX
 
@@ -60,16 +61,21 @@ set routing(track_pitch_y) 0.42
 set routing(adjustments) {Metal1 0.25 Metal2 0.1 Metal3 0.1 Metal4-Metal5 0.05}
 set routing(antenna_diode) sg13g2_antennanp
 set routing(antenna_margin) 30
-set routing(diode_offset) 12.0
+# Diodes at the partitions' inputs stand just outside the halo and the pin keep-out.
+set routing(diode_offset) 24.0
 
 # power grid
 set grid(rail_width) 0.44
 # TopMetal1 straps in the columns and strips, a pair every pitch, each rail near 45% of the area
 set grid(tm1_width) 20.0
 set grid(tm1_pitch) 44.0
-# every fourth TopMetal1 strap of a net gets a Metal4 strap under it with via stacks to the rails
+# Every fourth TopMetal1 strap of a net gets a Metal4 strap under it with via stacks to the rails.
+# The stacks to the rails are three cuts wide, not four as the strap would take, because the
+# wider stacks had taken the Metal2 and Metal3 tracks that the crossbar's wires needed in the
+# west column. Two cuts freed more tracks but raised the VSS drop by 0.16 points.
 set grid(stack_every) 4
 set grid(metal4_width) 1.6
+set grid(rail_stack_columns) 3
 # TopMetal2 straps across the whole die, each rail near a third of the area
 set grid(tm2_width) 20.0
 set grid(tm2_pitch) 62.0
@@ -139,26 +145,40 @@ set cts(max_skew) 0.15
 # that drives their inputs, each port from a buffer beside its clock pins, hung on the net of
 # the tree whose arrival gives that lead. Port B reaches its SRAM through the wrapper's clock
 # mux, so each mux input gets such a buffer.
-set cts(sram_lead) 0.5
+# The tree stage aims 0.05 ns above the lead, since the routed wires took 0.05 to 0.1 ns of it.
+set cts(sram_lead) 0.55
 set cts(sram_lead_tolerance) 0.1
-# A feed runs from its net to its buffer over a chain of buffers 400 um apart, clear of the
-# macros, at about 0.5 ns a millimetre at the slow corner.
-set cts(chain_buffer) sg13g2_buf_8
-set cts(feed_step) 400.0
-set cts(feed_delay) 0.5
+# A feed runs from its net to its buffer over a chain of buffers 300 um apart, clear of the
+# macros, at about 0.45 ns a millimetre at the slow corner. Steps of 400 um had taken about
+# 0.55 ns a millimetre, too slow for port A of the SRAM farthest from the link root gates.
+set cts(chain_buffer) sg13g2_buf_16
+set cts(feed_step) 300.0
+set cts(feed_delay) 0.45
 set cts(sram_buffer) sg13g2_buf_4
 set cts(sram_buffer_offset) 12.0
 set cts(sram_buffer_delay) 0.15
 set cts(mux_delay) 0.2
+# The last stretch of a feed is trimmed with small buffers of about 0.1 ns each, and the aims are
+# corrected by the measured leads for up to three rounds.
+set cts(trim_buffer) sg13g2_buf_2
+# Chains of buffers of about 0.1 ns each stand behind the root gates, so that the SRAMs can lead
+# the registers: 0.8 ns behind the emulator root gate for port B in func, 0.4 ns behind each link
+# root gate for port A of the SRAM farthest from them.
+set cts(root_delays) {u_emu_clock.u_emu_gate* 0.8 g_link_gate* 0.4}
+set cts(root_delay_step) 0.1
+set cts(root_delay_buffer) sg13g2_buf_4
+set cts(trim_delay) 0.1
+set cts(feed_rounds) 3
 
 # timing repair
 # Hold into the SRAMs needs a margin, since their hold spans 1.0 to 1.4 ns with the input slew.
 set repair(setup_margin) 0.0
 set repair(hold_margin) 0.1
 # On extracted wires setup and hold are kept in hand for the sign-off extraction, which read the
-# top's setup 0.14 ns worse than the flow's own.
+# top's setup 0.14 ns worse than the flow's own. Hold is kept to 0.1 ns, because the registers
+# on the lane and ring inputs came out at 0.11 ns in sign-off with 0.08.
 set repair(eco_setup_margin) 0.2
-set repair(eco_hold_margin) 0.08
+set repair(eco_hold_margin) 0.1
 
 # fill
 # Decap cells are left out, since they break the kit's rule M1.b.

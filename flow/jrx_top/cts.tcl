@@ -9,6 +9,7 @@ set dbu [$block getDbUnitsPerMicron]
 set sram_master [[ord::get_db] findMaster $macros(sram)]
 set buffer_master [[ord::get_db] findMaster $cts(sram_buffer)]
 set chain_master [[ord::get_db] findMaster $cts(chain_buffer)]
+set trim_master [[ord::get_db] findMaster $cts(trim_buffer)]
 
 # Lift the fences. They shaped the global placement, and from here on every cell, clock and
 # repair buffers too, is legalized where it stands.
@@ -23,7 +24,9 @@ foreach region [$block getRegions] {
 }
 
 # Move the clock gates that a port drives into a block beside the port's pin, in rows of a few
-# gates from the core's edge inwards.
+# gates from the core's edge inwards. The gates are fixed there, because the tree builder would
+# otherwise move each gate towards its registers and leave a buffered trunk ahead of it, which
+# keeps toggling while the gate is closed.
 proc gather_gates {port} {
   global block dbu cts
   set bterm [$block findBTerm $port]
@@ -54,10 +57,13 @@ proc gather_gates {port} {
   }
   puts [format "cts: %d clock gates of %s beside its pin at y = %.2f um" [dict size $gates] $port \
     [expr {double($pin_y) / $dbu}]]
+  return [dict keys $gates]
 }
-gather_gates link_clk
-gather_gates emu_clk
+set root_gates [concat [gather_gates link_clk] [gather_gates emu_clk]]
 detailed_placement
+foreach gate $root_gates {
+  $gate setPlacementStatus FIRM
+}
 
 # Take the SRAMs' clock pins off the trees for now: port A from its link gate, port B's mux
 # inputs from the emulator gate and the link clock. Each feed records its pins, the driver of the
@@ -99,40 +105,42 @@ foreach sram [instances_of $macros(sram)] {
 }
 puts "cts: [llength $feeds] SRAM clock feeds taken off the trees"
 
+# Delay the registers behind a chain of buffers after the emulator root gate and after each link
+# root gate. The SRAMs' feeds are hung ahead of the chains: at port B the clock mux, the feed's
+# buffer and the way from the gate take as long as the emulator's whole tree, and at port A the
+# farthest SRAM lies over 3 mm from the link root gates. The tree builder balances the registers
+# on the ungated trunks against the delayed ones.
+set delay_cells {}
+foreach gate $root_gates {
+  set delay ""
+  foreach {pattern time} $cts(root_delays) {
+    if {[string match $pattern [$gate getName]]} {
+      set delay $time
+    }
+  }
+  if {$delay eq ""} {
+    continue
+  }
+  set net [[$gate findITerm GCLK] getNet]
+  lassign [$gate getLocation] gate_x gate_y
+  set stages [expr {round($delay / $cts(root_delay_step))}]
+  set label [string map {\\ "" \[ "" \] "" . _} [$gate getName]]
+  for {set stage 0} {$stage < $stages} {incr stage} {
+    lappend delay_cells [insert_buffer -net [$net getName] -buffer_cell $cts(root_delay_buffer) \
+      -location [list [expr {double($gate_x) / $dbu}] [expr {double($gate_y) / $dbu}]] \
+      -buffer_name root_delay_${label}_$stage -net_name root_delay_${label}_net_$stage]
+  }
+  puts "cts: $stages buffers of $cts(root_delay_buffer) behind [$gate getName]"
+}
+foreach cell $delay_cells {
+  set_dont_touch $cell
+}
+detailed_placement
+
 # build the register trees
 estimate_parasitics -placement
 clock_tree_synthesis -sink_clustering_size $cts(cluster_size) -max_skew $cts(max_skew)
 estimate_parasitics -placement
-
-# Return the mean late arrival at the registers of a clock, macros and gates left out.
-proc register_mean {clock} {
-  set arrivals {}
-  foreach pin [all_registers -clock $clock -clock_pins] {
-    set inst [get_property $pin instance]
-    if {[get_property $inst is_macro] || [get_property $inst is_memory]} {
-      continue
-    }
-    if {[string match *lgcp* [get_property $inst ref_name]]} {
-      continue
-    }
-    lappend arrivals [get_property $pin arrival_max_rise]
-  }
-  expr {[tcl::mathop::+ {*}$arrivals] / [llength $arrivals]}
-}
-
-# Return the pin of an instance's terminal for the timer.
-proc timer_pin {iterm} {
-  get_pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName]
-}
-
-# Return the late arrival of a clock's rising edge at a pin in one scene.
-proc scene_arrival {pin clock scene} {
-  with_output_to_variable text {report_arrival -scene $scene -digits 4 $pin}
-  if {![regexp "\\($clock \\^\\) r \[-0-9.\]+:(\[-0-9.\]+)" $text -> late]} {
-    error "cts: no arrival of $clock at [get_full_name $pin] in scene $scene"
-  }
-  return $late
-}
 
 # Return the nets of the tree that a driver heads, through buffers and inverters, each as
 # {net driver_iterm}; a port heads the tree with an empty driver.
@@ -240,16 +248,24 @@ proc remove_chain {name} {
 # chain of buffers a step apart, from the candidate's nearest pin along y and then x to the
 # feed's place.
 proc hang_feed {feed aim} {
-  global block buffer_master chain_master cts dbu
+  global block buffer_master chain_master trim_master cts dbu
   set chosen ""
+  set earliest ""
   foreach candidate [feed_candidates $feed] {
     lassign $candidate net arrival point
-    if {$chosen eq "" || abs($arrival - $aim) < abs($chosen_arrival - $aim)} {
+    if {$arrival <= $aim && ($chosen eq "" || $arrival > $chosen_arrival)} {
       set chosen $net
       set chosen_arrival $arrival
       set chosen_point $point
     }
+    if {$earliest eq "" || $arrival < [lindex $earliest 1]} {
+      set earliest $candidate
+    }
   }
+  if {$chosen eq ""} {
+    lassign $earliest chosen chosen_arrival chosen_point
+  }
+  set trims [expr {max(0, round(($aim - $chosen_arrival) / $cts(trim_delay)))}]
   set name [dict get $feed name]
   set buffer [$block findInst clock_buffer_$name]
   if {$buffer eq "NULL"} {
@@ -293,28 +309,48 @@ proc hang_feed {feed aim} {
     [$link findITerm X] connect $link_net
     set net $link_net
   }
+
+  # trim the arrival with buffers beside the feed's own
+  for {set trim 0} {$trim < $trims} {incr trim} {
+    set link [odb::dbInst_create $block $trim_master clock_chain_${name}_trim_$trim]
+    $link setLocation $to_x $to_y
+    $link setPlacementStatus PLACED
+    set link_net [odb::dbNet_create $block clock_feed_${name}_trim_$trim]
+    $link_net setSigType CLOCK
+    [$link findITerm A] connect $net
+    [$link findITerm X] connect $link_net
+    set net $link_net
+  }
   [$buffer findITerm A] connect $net
-  puts [format "cts: %s on %s over %d chain buffers (arrival %.3f ns, aim %.3f ns)" $name [$chosen getName] \
-    $steps $chosen_arrival $aim]
+  puts [format "cts: %s on %s over %d chain and %d trim buffers (arrival %.3f ns, aim %.3f ns)" $name \
+    [$chosen getName] $steps $trims $chosen_arrival $aim]
 }
 
-# Hang each feed where the SRAM would lead by the lead asked for, then correct each aim once by
-# the lead that the first choice gave.
+# Hang each feed where the SRAM would lead by the lead asked for, then correct the aims by the
+# leads that the last choice gave, for a few rounds.
 set aims {}
 foreach feed $feeds {
   set aim [expr {[register_mean [dict get $feed clock]] - $cts(sram_lead) - [dict get $feed delay] - $cts(sram_buffer_delay)}]
   dict set aims [dict get $feed name] $aim
   hang_feed $feed $aim
 }
-global_connect
-detailed_placement
-estimate_parasitics -placement
-foreach feed $feeds {
-  set lead [feed_lead $feed]
-  if {abs($lead - $cts(sram_lead)) > $cts(sram_lead_tolerance)} {
-    set aim [expr {[dict get $aims [dict get $feed name]] + $lead - $cts(sram_lead)}]
-    puts [format "cts: %s leads by %.3f ns, aim moved to %.3f ns" [dict get $feed name] $lead $aim]
-    hang_feed $feed $aim
+for {set round 1} {$round <= $cts(feed_rounds)} {incr round} {
+  global_connect
+  detailed_placement
+  estimate_parasitics -placement
+  set moved 0
+  foreach feed $feeds {
+    set lead [feed_lead $feed]
+    if {abs($lead - $cts(sram_lead)) > $cts(sram_lead_tolerance)} {
+      set aim [expr {[dict get $aims [dict get $feed name]] + $lead - $cts(sram_lead)}]
+      dict set aims [dict get $feed name] $aim
+      puts [format "cts: round %d, %s leads by %.3f ns, aim moved to %.3f ns" $round [dict get $feed name] $lead $aim]
+      hang_feed $feed $aim
+      incr moved
+    }
+  }
+  if {!$moved} {
+    break
   }
 }
 
@@ -322,21 +358,6 @@ foreach feed $feeds {
 detailed_placement
 estimate_parasitics -placement
 
-# Report the lead of each SRAM port over the registers of the clock that drives its inputs:
-# link_clk at port A, and at port B emu_clk in func and link_clk in mbist.
-proc report_sram_leads {} {
-  global macros
-  set link_mean [register_mean link_clk]
-  set emu_mean [register_mean emu_clk]
-  foreach sram [instances_of $macros(sram)] {
-    set a_pin [timer_pin [$sram findITerm A_CLK]]
-    set b_pin [timer_pin [$sram findITerm B_CLK]]
-    puts [format "cts: %s leads by %.3f ns at port A, by %.3f ns at port B in func and %.3f ns in mbist" \
-      [$sram getName] [expr {$link_mean - [get_property $a_pin arrival_max_rise]}] \
-      [expr {$emu_mean - [scene_arrival $b_pin buffer_b_clk func_slow]}] \
-      [expr {$link_mean - [scene_arrival $b_pin buffer_b_clk mbist_slow]}]]
-  }
-}
 report_sram_leads
 
 # Return the late insertion delay of a clock pin in a partition's timing view, at a slew, from

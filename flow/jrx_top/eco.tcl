@@ -52,5 +52,6 @@ if {$setup_slack < $repair(eco_setup_margin) || $hold_slack < $repair(eco_hold_m
     $setup_slack $hold_slack]
 }
 report_tree_spread {link_clk emu_clk ring_clk}
+report_sram_leads
 
 save_stage

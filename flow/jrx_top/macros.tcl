@@ -62,6 +62,15 @@ for {set k 0} {$k < 3} {incr k} {
   blockage $partition_x $low [expr {$partition_x + $partition_width}] [lindex $partition_ys $k+1] 1
 }
 blockage $row_end $south_row_y $east_x $core_uy 0
+
+# Keep cells out of a strip of the west column beside each partition's pin edge. The wires to
+# the partition's pins turn there on Metal2, and the cells' own pins had left too few tracks for
+# them at the halo.
+set keepout_ux [expr {$partition_x - $macros(halo)}]
+set keepout_lx [expr {$keepout_ux - $macros(pin_keepout)}]
+foreach y $partition_ys {
+  blockage $keepout_lx $y $keepout_ux [expr {$y + $partition_height}] 0
+}
 puts [format "macros: channels blocked softly, gap %.2f to %.2f um blocked" $row_end $east_x]
 
 # Block Metal2 over each SRAM but along its pin edge, because the macro leaves Metal2 open.

@@ -31,7 +31,7 @@ add_pdn_stripe -grid core -layer TopMetal1 -width $grid(tm1_width) -spacing $tm1
   -pitch $grid(tm1_pitch) -offset 0
 add_pdn_stripe -grid core -layer TopMetal2 -width $grid(tm2_width) -spacing $tm2_spacing \
   -pitch $grid(tm2_pitch) -offset 0
-add_pdn_connect -grid core -layers {Metal1 Metal4}
+add_pdn_connect -grid core -layers {Metal1 Metal4} -max_columns $grid(rail_stack_columns)
 add_pdn_connect -grid core -layers {Metal4 TopMetal1}
 add_pdn_connect -grid core -layers {TopMetal1 TopMetal2}
 
@@ -52,6 +52,8 @@ pdngen
 # strap stands 4.5 um from the 20 um straps on both sides, which breaks the kit's rule TM2.bR
 # (5 um beside a wide line). The channel's rows run on into the west and east columns, whose
 # grid feeds their rails.
+set metal2 [[ord::get_db_tech] findLayer Metal2]
+set metal3 [[ord::get_db_tech] findLayer Metal3]
 set metal4 [[ord::get_db_tech] findLayer Metal4]
 set tm1 [[ord::get_db_tech] findLayer TopMetal1]
 set tm2 [[ord::get_db_tech] findLayer TopMetal2]
@@ -91,6 +93,23 @@ foreach net_name {VDD VSS} {
         }
       }
     }
+
+    # take the Metal2 and Metal3 pieces of the stacks under the Metal4 stubs too
+    set metal4_stubs [lmap box $patch { if {[$box getTechLayer] ne $metal4} continue; set box }]
+    foreach wire $wires {
+      foreach box [$wire getWires] {
+        if {![$box isVia] && [$box getTechLayer] in [list $metal2 $metal3]} {
+          foreach stub $metal4_stubs {
+            if {[overlaps $box $stub]} {
+              lappend patch $box
+              break
+            }
+          }
+        }
+      }
+    }
+    # Take every via inside a patch shape, and every via that touches a Metal4 stub, since the
+    # narrow stacks to the rails need not lie within the strap's width.
     set vias {}
     foreach wire $wires {
       foreach box [$wire getWires] {
@@ -98,8 +117,9 @@ foreach net_name {VDD VSS} {
           continue
         }
         foreach shape $patch {
-          if {[overlaps $box $shape] && [$box xMin] >= [$shape xMin] && [$box xMax] <= [$shape xMax] &&
-              [$box yMin] >= [$shape yMin] && [$box yMax] <= [$shape yMax]} {
+          if {[overlaps $box $shape] && ([$shape getTechLayer] eq $metal4 ||
+              ([$box xMin] >= [$shape xMin] && [$box xMax] <= [$shape xMax] &&
+               [$box yMin] >= [$shape yMin] && [$box yMax] <= [$shape yMax]))} {
             lappend vias $box
             break
           }

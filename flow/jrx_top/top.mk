@@ -79,7 +79,7 @@ early-top: $(TOP_PLACED).odb
 # routed top
 TOP_FINAL := $(TOP)/final
 
-.PHONY: route-top gds-top views-top handoff picture-route-top signoff-top-timing signoff-top
+.PHONY: route-top gds-top views-top handoff picture-route-top picture-congestion-top signoff-top-timing signoff-top
 
 route-top: $(TOP_FINAL).odb
 
@@ -138,6 +138,13 @@ picture-route-top: $(TOP_FINAL).odb
 	QT_QPA_PLATFORM=offscreen PICTURE=$(TOP)/route.png PICTURE_DEF=$(TOP_FINAL).def PICTURE_WIDTH=600 \
 	  CELL_LEFS="$(CELL_LEFS) $(PARTITION_LEF)" $(OPENROAD) -no_init -no_splash -exit flow/common/save_picture.tcl
 	convert $(TOP)/route.png -colors 64 PNG8:runs/jrx_top_route.png
+
+# estimated congestion of the west column after global route, with the router's overflowed gcells
+picture-congestion-top: $(TOP)/global_route.odb
+	QT_QPA_PLATFORM=offscreen PICTURE=$(TOP)/congestion.png PICTURE_DEF=$(TOP)/global_route.def \
+	  PICTURE_MARKERS=$(TOP)/global_route_congestion.rpt PICTURE_AREA="0 500 700 2500" PICTURE_WIDTH=350 \
+	  CELL_LEFS="$(CELL_LEFS) $(PARTITION_LEF)" $(OPENROAD) -gui -no_init -no_splash -exit scripts/congestion_picture.tcl
+	convert $(TOP)/congestion.png -colors 64 PNG8:runs/jrx_top_congestion.png
 
 # sign-off of the routed top: timing alone, and the whole run
 signoff-top-timing: $(TOP_FINAL).odb
