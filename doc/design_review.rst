@@ -8,7 +8,8 @@ the boundaries and corners, the clock and power plans, and the design's own
 hazards) and reported only faults they could show with a failing case. Each
 finding was checked against the plan and the kit's files, and the plan was
 changed as the table states. Findings R1 to R11 come from the first review
-and C1 to C6 from a second review of the fixed plan.
+and C1 to C6 from a second review of the fixed plan. Findings L1 to L5 come
+from reading the records of the first routed and signed-off layouts.
 
 The testbench runs are named by their plusargs, and sign-off checks as
 the sign-off command names them. Every named run passes on the RTL.
@@ -192,3 +193,51 @@ the sign-off command names them. Every named run passes on the RTL.
      - testbench run `+test=mbist`, which injects a fault of a different
        class into each of thirteen macros, coupling within a word among them;
        memory BIST on the final netlist
+   * - L1
+     - The top's global route of run 014 ended 35 tracks over the adjusted
+       capacity on 31 gcell edges (30 on Metal2), and detailed routing was
+       started on it. The overflow lay beside the halo at the partitions'
+       pin edges and over the Metal4 straps of the west column, whose via
+       stacks to the rails, as wide as the strap, took four Metal2 and Metal3
+       tracks at every rail.
+     - minor
+     - Fixed in the floorplan and grid. A 12 um placement keep-out beside
+       each partition's pin edge and rail stacks three cuts wide. The root
+       gates of L2 were fixed in the same runs.
+     - congestion picture and overflow figures of run 020; 1 track on 1
+       gcell edge is left (see the README)
+   * - L2
+     - Port A of `g_buffer[2]` led its registers by 0.29 ns and port B lagged
+       the emulator registers by 0.05 to 0.19 ns in `func`, against the
+       planned 0.5 ns. The tree builder had moved every root gate towards its
+       registers, the emulator gate 760 um into the SRAM band, and no net of
+       the trees arrived early enough.
+     - minor
+     - Fixed in the clock trees. Root gates fixed beside their pins, a chain
+       of buffers behind each root gate (0.4 ns at the link gates, 0.8 ns at
+       the emulator gate) with the SRAM feeds taken ahead of it, and feeds
+       trimmed by small buffers over three rounds of measured leads.
+     - lead report of the tree and routing stages and hold cells on the
+       SRAM inputs, run 020
+   * - L3
+     - The testbench left mutants alive: 1 of 30 and 1 of 20 at the
+       partition, 3 of 30 and 2 of 20 at the top.
+     - minor
+     - The held bit offset of LANE_ALIGN is now read across a link reset,
+       which catches the top's control survivor 105. Four survivors are
+       equivalent and two stay with their reasons. The probe for one of
+       these found that an error in an ILAS octet dropped at the octet
+       phase step is not recorded in CODE_ERROR (listed in the README).
+     - testbench run `+test=relink`; mutants in run 016
+   * - L4
+     - Neither level's GDS had been checked with the kit's extra DRC rules.
+     - minor
+     - The partition's whole runs include them (862 rules, no marker). The
+       top's ran in a configuration of its own (signoff/extra), with the
+       results of run 021.
+     - run 021
+   * - L5
+     - The table of runs had no rows for runs 009 and 010.
+     - minor
+     - Rows added, each naming its commit.
+     - runs/runs.csv
