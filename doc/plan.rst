@@ -459,7 +459,7 @@ edge   pins
 =====  =======================================================================
 west   `lane_data[159:0]`, `restart`, `lmfc_pulse`, `release_pulse`,
        `mf_cycles`, `decimation`, `sync_n`, `lanes_ready`, `fill_min`,
-       `fill_max`, ring, test and clock pins
+       `fill_max`, `link_rst_n`, ring, test and clock pins
 east   `smp_data[63:0]`, `smp_valid`, `smp_mark`
 =====  =======================================================================
 

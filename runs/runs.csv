@@ -17,3 +17,4 @@ run,date,level,stage reached,WNS ns,TNS ns,hold WNS ns,overflow,DRC count,area u
 019,2026-12-24,both,sign-off,0.328,0.000,0.119,35,0,494624,574e1a0,one make signoff from a clean checkout in 56 min 55 s at 4 threads: SIGNOFF PASS at jrx_link (30) and jrx_top (31) and every own script; layouts of runs 011 and 014 rebuilt exactly
 016,2026-12-24,both,function,not applicable,not applicable,not applicable,not applicable,not applicable,not applicable,0e99bc2,surviving mutants: top control 18/20 to 19/20 by a LANE_ALIGN read across a link reset; 4 equivalent and 2 kept with reasons; ILAS octets dropped at the phase step miss CODE_ERROR (weakness)
 020,2026-12-24,jrx_top,final layout and GDS,0.349,0.000,0.131,1,not run,not recorded,8639576,global route 35 to 1 track over; SRAM leads 0.44-0.62 ns; IR VDD 1.040 VSS 1.174; hold cells on SRAM inputs 249 to 264; sign-off timing and IR only
+022,2026-12-24,both,sign-off and release,0.349,0.000,0.119,1,0,488026,bc5518e,release make signoff from a clean checkout in 79 min 46 s: SIGNOFF PASS at jrx_link (30) and jrx_top (31) and every own script; signoff run --release passes at both levels; hand-off check 12 of 50 missed (SPEF slack and one plan pin side)

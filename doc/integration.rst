@@ -1,0 +1,533 @@
+SHADDOCK-JRX integration guide
+==============================
+
+SHADDOCK-JRX is the JESD204B subclass-1 receiver of the converter-to-emulator
+chip, built in IHP SG13G2. It takes sixteen 5.333 Gb/s lanes as 40-bit coded
+words on `link_clk`, recovers four links of four lanes, aligns them to SYSREF,
+keeps one sample in D and delivers 256-bit sample sets on `emu_clk` as 128-bit
+valid/ready beats. A byte-wide register ring on `ring_clk` configures it.
+
+You receive the block as one hard macro, `jrx_top`. It contains the lane
+crossbar, SYSREF capture, the LMFC counter, the release logic and four crossing
+SRAMs, and it places four copies of the hardened link partition `jrx_link`
+(`u_link0` in the south to `u_link3` in the north). Each partition holds four
+deskew SRAMs, so the block contains 20 SRAMs of the kit's type
+`RM_IHPSG13_2P_256x32_c2_bm_bist`. What you see at the ports and in the
+registers is defined in the SHADDOCK-JRX interface specification, and the
+structure behind it in the SHADDOCK-JRX plan.
+
+Hand-off views
+--------------
+
+`make handoff` builds every view of both levels. It depends on the targets
+`views-link`, `gds-link`, `views-top` and `gds-top`, so the partition is built
+to GDS and its views first and the top is then built on those views. The top's
+views are written to build/views and the partition's to build/abstract. Each
+GDS file stays in the build directory of its level.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 32 30 18
+
+   * - view
+     - `jrx_top`
+     - `jrx_link`
+     - target
+   * - layout (GDS)
+     - build/jrx_top/final.gds, which contains the layouts of the partitions,
+       the standard cells and the SRAMs
+     - build/jrx_link/final.gds
+     - `gds-top`, `gds-link`
+   * - abstract (LEF)
+     - jrx_top.lef
+     - jrx_link.lef
+     - `views-top`, `views-link`
+   * - timing model (Liberty), slow, typ and fast
+     - jrx_top_slow.lib, jrx_top_typ.lib, jrx_top_fast.lib
+     - jrx_link_slow.lib, jrx_link_typ.lib, jrx_link_fast.lib
+     - `views-top`, `views-link`
+   * - final netlist
+     - jrx_top.v
+     - jrx_link.v
+     - `views-top`, `views-link`
+   * - parasitics (SPEF), one file an extraction corner
+     - jrx_top_slow.spef, jrx_top_typ.spef, jrx_top_fast.spef
+     - jrx_link_slow.spef, jrx_link_typ.spef, jrx_link_fast.spef
+     - `views-top`, `views-link`
+   * - constraints (SDC), one file a mode
+     - jrx_top_func.sdc, jrx_top_mbist.sdc, jrx_top_shift.sdc
+     - jrx_link_func.sdc, jrx_link_mbist.sdc, jrx_link_shift.sdc
+     - `views-top`, `views-link`
+
+To place the block as a hard macro you need the top's GDS, LEF and timing
+models. The top's netlist instantiates `jrx_link` four times and the SRAMs by
+their kit name, so a flat simulation or a flat timing run needs both netlists,
+the SPEF files of both levels and the kit's cell and SRAM models. The scan
+chains exist only in the final netlists. They are stitched during layout, and
+the RTL ties the top's `scan_out[2:0]` low.
+
+Each LEF blocks every layer that its level uses over the whole outline. The
+top uses every layer up to TopMetal2, so you route nothing across the block.
+Each constraint view holds the block's constraints for one mode.
+
+==========  ==================  ==================
+corner      standard cells      SRAMs
+==========  ==================  ==================
+slow        1.08 V, 125 C       1.08 V, 125 C
+typ         1.20 V, 25 C        1.20 V, 25 C
+fast        1.32 V, -40 C       1.32 V, -55 C
+==========  ==================  ==================
+
+The fast SRAM view is the kit's, at -55 C. The slow extraction lies about 11%
+above the platform's nominal wire values and the fast extraction about 11%
+below. Setup is timed at the slow corner, and hold at the slow and fast
+corners.
+
+Outline and pins
+----------------
+
+The die is 2220.00 x 3776.22 um and the partition 1709.76 x 676.62 um. The
+partitions are placed unmirrored (R0) at x = 355.20 um, with their south edges
+at y = 83.78, 800.40, 1517.02 and 2233.64 um, and 40 um channels between them
+(run 006).
+
+=============  ==========================  ======================================
+region         size                        contents
+=============  ==========================  ======================================
+west column    350.40 um wide, full        lane input registers, crossbar,
+               height                      SYNC~ registers, `link_clk` root and
+                                           link gates, LMFC and release
+partitions     four, stacked               `u_link0` to `u_link3`
+east column    150 um wide                 sample buses north to the crossing
+                                           buffers
+north strip    862.18 um tall              crossing SRAMs in two facing rows,
+                                           writer, reader, sample port and the
+                                           top's BIST controller between them
+south strip    80 um tall                  SYSREF capture, ring input and the
+                                           top's ring node, BIST and test control
+=============  ==========================  ======================================
+
+The top's pins follow the order below, from south to north on the west and
+east edges and from west to east on the south edge. The LEF gives the exact
+place of each pin.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 10 10 80
+
+   * - edge
+     - layer
+     - pins in order
+   * - west
+     - Metal3
+     - Beside partition k, over its height, `lane_data[160k]` to
+       `lane_data[160k+159]` and then `sync_n[k]`. In the channel between
+       `u_link1` and `u_link2`, beside the clock root, `link_clk` and then
+       `link_rst_n`.
+   * - east
+     - Metal3
+     - From the south row of crossing SRAMs to the north end of the core,
+       `emu_clk`, `emu_rst_n`, `smp_ready`, `smp_valid`, `smp_last`, then
+       `smp_data[0]` to `smp_data[127]`.
+   * - south
+     - Metal2
+     - From the middle of the west column to the east end of the partitions,
+       `sysref`, `ring_clk`, `ring_rst_n`, `ring_din[0]` to `ring_din[7]`,
+       `ring_din_valid`, `ring_dout[0]` to `ring_dout[7]`, `ring_dout_valid`,
+       `test_mode`, `scan_en`, `mbist_mode`, `mbist_done`, `mbist_fail`,
+       `scan_in[0]` to `scan_in[10]`, then `scan_out[0]` to `scan_out[10]`.
+   * - north
+     -
+     - none
+
+The partition's pins are connected inside the top and are given here for flat
+work. They are on Metal3, on the west and east edges.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 10 90
+
+   * - edge
+     - pins in order, south to north
+   * - west
+     - `link_rst_n`, `ring_rst_n`, `ring_din[7:0]`, `ring_din_valid`,
+       `test_mode`, `scan_en`, `scan_in[1:0]`, `mbist_mode`,
+       `lane_data[0]` to `lane_data[79]`, `link_clk`, `ring_clk`,
+       `lane_data[80]` to `lane_data[159]`, `restart`, `lmfc_pulse`,
+       `release_pulse`, `mf_cycles[3:0]`, `decimation[11:0]`, `sync_n`,
+       `lanes_ready`, `fill_min[7:0]`, `fill_max[7:0]`, `ring_dout[7:0]`,
+       `ring_dout_valid`, `scan_out[1:0]`, `mbist_done`, `mbist_fail`, with
+       each bus from bit 0 upwards
+   * - east
+     - `smp_data[0]` to `smp_data[63]`, `smp_valid`, `smp_mark`, in the band
+       between the SRAM rows
+
+Ports and budgets
+-----------------
+
+Every port budget counts from the mean arrival of its clock at the block's
+registers, not from the clock pin. An input budget is the latest (max) and
+earliest (min) arrival at the pin after that edge. An output budget is the
+time that your logic needs after the pin (max) and the hold that it needs
+(min). The budgets in the table hold in `func`, `mbist` and `shift`.
+
+====================================  ===  ==========  ========  ========
+port                                  dir  clock       max (ns)  min (ns)
+====================================  ===  ==========  ========  ========
+`lane_data[639:0]`                    in   `link_clk`  3.0       0.0
+`sysref`                              in   `link_clk`  4.1       0.0
+`sync_n[3:0]`                         out  `link_clk`  3.0       0.0
+`mbist_done`, `mbist_fail`            out  `link_clk`  3.0       0.0
+`smp_ready`                           in   `emu_clk`   9.0       0.0
+`smp_data[127:0]`, `smp_valid`,       out  `emu_clk`   9.0       0.0
+`smp_last`
+`ring_din[7:0]`, `ring_din_valid`     in   `ring_clk`  20.0      0.0
+`ring_dout[7:0]`, `ring_dout_valid`   out  `ring_clk`  20.0      0.0
+====================================  ===  ==========  ========  ========
+
+The scan ports take 40% of their chain clock's period each way, with a minimum
+of 0.0 ns. That is 16 ns for every chain in `shift`. The chains and their
+clocks are listed in section Scan.
+
+The resets have no budget against a clock. The constraints bound the wire from
+each reset pin to 7.5 ns in `func` and `mbist` and to 40 ns in `shift`, and
+check neither recovery nor removal at the pin. `test_mode`, `scan_en` and
+`mbist_mode` are held constant in each mode and are not timed at the top. They
+must change only with the clocks stopped or under reset.
+
+Every input is driven by `sg13g2_buf_2` and every output is loaded with 20 fF,
+in the constraints and in the sign-off configuration alike. Every port meets a
+buffer of its own inside the block.
+
+Clocks
+------
+
+The three clocks are asynchronous to each other. None of them is divided or
+generated inside the block. The clock gates sit inside, fixed beside the clock
+pins, so that a closed gate stops its whole tree. A chain of buffers behind the
+emulator root gate delays the `emu_clk` registers by about 0.8 ns, and one
+behind each link root gate delays the `link_clk` registers by about 0.4 ns, so
+that each crossing SRAM port can be clocked about 0.5 ns ahead of its
+registers.
+
+==========  ======================  ==============  =================
+clock       period, `func` and      period,         setup uncertainty
+            `mbist`                 `shift`
+==========  ======================  ==============  =================
+`link_clk`  7.5 ns (133.3 MHz)      40 ns           0.25 ns
+`emu_clk`   20 ns (50 MHz)          40 ns           0.6 ns
+`ring_clk`  40 ns (25 MHz)          40 ns           1.0 ns
+==========  ======================  ==============  =================
+
+The hold uncertainty is 0.05 ns on every clock, and cell and net delays are
+derated by 5% early and late. Port B of the crossing SRAMs is clocked through a
+mux in the SRAM wrapper, which the constraints time as an internal clock that
+follows `emu_clk`, or `link_clk` in `mbist`. You supply nothing for it.
+
+At the slow corner the top's registers see `link_clk` 2.78 to 3.10 ns after
+its pin, `emu_clk` 2.22 to 2.40 ns and `ring_clk` 1.83 to 1.86 ns (run 022).
+The registers on the ports lie within 0.14 ns of their clock's mean arrival,
+and the largest clock slew at a register is 67 ps at the typical corner
+(run 022).
+
+`emu_clk` may stop at any time. The links keep running on `link_clk` and go on
+writing the crossing buffers, which hold 128 sets. Once the buffers are full,
+the writer drops whole sets and sets OVERFLOW (STATUS bit 0), so the links stay
+aligned. When `emu_clk` starts again, the sample port resumes where it stopped
+and delivers the sets that were written in order. The emulator side can be
+reset while `emu_clk` is stopped, since the clear needs no clock edge.
+
+Resets
+------
+
+Each reset is active low, asserted asynchronously and released through a
+two-stage synchronizer in each level that uses it.
+
+=============  ==============================  ======================================
+reset          minimum length                  clears
+=============  ==============================  ======================================
+`link_rst_n`   8 `link_clk` cycles             every `link_clk` register of both
+                                               levels and both halves of the
+                                               crossing-buffer pointers
+`emu_rst_n`    4 `emu_clk` cycles while it     every `emu_clk` register, the sample
+               runs, 80 ns while it is         port and both halves of the
+               stopped                         crossing-buffer pointers
+`ring_rst_n`   4 `ring_clk` cycles             the ring nodes and every
+                                               configuration register
+=============  ==============================  ======================================
+
+The interface specification gives no order for releasing the resets in
+functional use, and describes what each reset alone does in its section Clocks,
+resets and modes. The ring must be out of reset before you write LINK_ENABLE,
+since `ring_rst_n` clears it. `link_rst_n` keeps the configuration, so if it
+ends after that write, the enabled links start when it ends. Until each side of
+the crossing buffers has seen the other out of reset, the writer drops sets and
+`smp_valid` stays 0. The order around memory BIST is given in section Memory
+BIST. In `test_mode` each reset pin drives its registers directly.
+
+Start-up
+--------
+
+In functional use `test_mode`, `scan_en` and `mbist_mode` are 0.
+
+1. Run the three clocks and hold each reset for at least its minimum length.
+2. Write MF_FRAMES, DECIM_LOW, DECIM_HIGH, RELEASE_DELAY, SYSREF_MODE and the
+   LANE_SELECT registers over the ring as your converters need. They act only
+   from the copy that is taken when a bit of LINK_ENABLE is set.
+3. Set the LINK_ENABLE bits of the links you use. The block then drives
+   `sync_n`, runs code-group sync and ILAS, and issues the release on an LMFC
+   edge, as the interface specification, section Link start-up, gives.
+4. Read STATUS. Bit 3 shows the release, and bits 0, 1, 2 and 5 are the sticky
+   error flags.
+
+The lane skew, converters included, must stay below half a multiframe, or
+ALIGN_ERROR is set at the release. (RELEASE_DELAY + 1) x K/2 words plus the
+lane skew must stay below 255, the depth at which a deskew buffer stops and
+sets DESKEW_ERROR. At K = 32 this allows a RELEASE_DELAY of at most 14.
+
+Power grid
+----------
+
+The top routes signals on Metal1 to Metal5 and keeps TopMetal1 and TopMetal2
+for power. The partitions block Metal1 to Metal5 and carry their grid on Metal5
+and TopMetal1, with their supply pins on TopMetal1. Inside the block the SRAMs'
+`VDD!` and `VDDARRAY!` pins are joined to VDD and `VSS!` to VSS, so the block
+needs one supply pair.
+
+==========  ======================================  ===============================
+layer       shapes                                  joins
+==========  ======================================  ===============================
+Metal1      rails 0.44 um wide along the rows       Metal4 straps through via
+                                                    stacks
+Metal4      straps 1.6 um wide under every fourth   the rails, through via stacks
+            TopMetal1 strap of a net                three cuts wide, and TopMetal1
+Metal5      straps 2 um wide at 20 um pitch over    the SRAMs' Metal4 pins and
+            the top's four SRAMs                    TopMetal1
+TopMetal1   straps 20 um wide, a VDD and VSS pair   TopMetal2
+            every 44 um, north to south, in the
+            columns and strips only
+TopMetal2   straps 20 um wide, a pair every 62 um,  the TopMetal1 straps and the
+            east to west across the whole die       partitions' TopMetal1 pins
+==========  ======================================  ===============================
+
+Most TopMetal1 straps in the west column join only TopMetal2, which keeps the
+crossbar's Metal2 and Metal4 tracks free. Because TopMetal2 runs east to west,
+the current of the middle partitions reaches the north and south edges only
+through the TopMetal1 of the columns and strips.
+
+Your design must feed each rail at six taps on the block's outermost TopMetal2
+straps, three on the north edge and three on the south edge. Two taps of each
+edge stand above the west column and one above the east column. The sign-off
+run takes these twelve points as its supply sources, and the grid stage writes
+them to a file that a check holds against the sign-off configuration.
+
+====  =====  =========  ==========================  ==========
+net   edge   layer      x (um)                      y (um)
+====  =====  =========  ==========================  ==========
+VDD   north  TopMetal2  92.40, 267.60, 2140.08      3754.78
+VSS   north  TopMetal2  92.40, 267.60, 2140.08      3723.78
+VSS   south  TopMetal2  92.40, 267.60, 2140.08      65.78
+VDD   south  TopMetal2  92.40, 267.60, 2140.08      34.78
+====  =====  =========  ==========================  ==========
+
+IR drop
+-------
+
+The static drop must stay at most 2% at 1.25 times full-load power, which is
+1.6% at full load. The plan shares that whole 1.6% between the two levels of
+the block, 1.3% for the top and 0.3% for a partition, because their drops add.
+The block therefore takes the whole 2% budget, and the project sets no share
+for your supply network ahead of the taps.
+
+==========  ========  ============================  ======
+level       limit     measured at full load         run
+==========  ========  ============================  ======
+top         1.3%      VDD 1.040% (12.5 mV),         022
+                      VSS 1.174% (14.1 mV)
+partition   0.3%      VDD 0.078% (0.94 mV)          022
+==========  ========  ============================  ======
+
+Added up with the top's VSS figure, the block takes 1.252% at full load,
+which is 1.57% at 1.25 times full load. The top's figures are measured from
+ideal sources at the twelve taps.
+
+Power
+-----
+
+The figures below are estimates at the typical corner, from gate-level
+activity of the final netlists and the SRAM's Liberty power, with the
+parasitics of the sign-off runs of run 022. All but one come from runs
+without cell delays and count no glitch power. The full-load figure with
+delays comes from the same test with the typical cell and wire delays of the
+sign-off parasitics annotated, and counts the glitches that the cells pass.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 38 26 14
+
+   * - figure
+     - condition
+     - value, run 022
+     - limit
+   * - full-load power
+     - all 16 lanes on scrambled data at D = 16, with the emulator always
+       ready
+     - 298.79 mW, of which 160.61 mW in standard cells; 305.44 mW with
+       delays and glitches
+     -
+   * - idle standard-cell share
+     - every link disabled, with only the ring and the LMFC counter running
+     - 5.1% of the full-load standard-cell power (8.14 mW)
+     - at most 15%
+   * - one-link share
+     - link 0 at full load, the other links and their SRAMs disabled
+     - 27.9% of the full-load power (83.22 mW)
+     - at most 40%
+
+In the idle case the clock-tree cells ahead of the gates keep toggling and
+are counted: 196 buffers of `link_clk` in the top (2.94 mW), 19 of `emu_clk`
+ahead of its gate (0.08 mW) and 207 buffers and inverters of `ring_clk`, which
+has no gate (0.56 mW). Behind the closed gates no tree cell toggles.
+
+Memory BIST
+-----------
+
+Each level has one controller for its own four SRAMs, run at speed on
+`link_clk`. Each runs March SS on port A and then on port B with the
+backgrounds 00000000, 55555555, 33333333, 0F0F0F0F, 00FF00FF and 0000FFFF and
+their complements. In `mbist` port B of the crossing SRAMs runs on `link_clk`.
+
+1. Hold `link_rst_n` and `emu_rst_n` asserted and set `mbist_mode` to 1, with
+   `test_mode` and `scan_en` at 0.
+2. Release `link_rst_n` with `link_clk` at 7.5 ns. Each level synchronizes
+   `mbist_mode` to `link_clk` and starts its test.
+3. Wait for `mbist_done` and then read `mbist_fail`. To find the failing SRAM,
+   release `ring_rst_n` and read BIST_STATE of each node over the ring.
+4. Assert `link_rst_n` and `emu_rst_n` again, set `mbist_mode` to 0 and release
+   the resets before functional use.
+
+`mbist_mode` must never change outside both resets.
+
+=====================  =====================================================
+pin or register        content
+=====================  =====================================================
+`mbist_done`           1 once every controller of both levels has finished,
+                       until `link_rst_n` is asserted, and 0 in `func`
+`mbist_fail`           1 with `mbist_done` if any SRAM failed
+BIST_STATE, top        ring hop 0, address 0x23: [0] done, [1] fail, [7:4]
+                       fail of crossing buffer k
+BIST_STATE, partition  ring hop k + 1, address 0x07: [0] done, [1] fail,
+                       [7:4] fail of the deskew buffer of lane l
+=====================  =====================================================
+
+Six backgrounds on two ports at 22 operations an address over 256 addresses
+take 67,584 `link_clk` cycles, about 507 us. Run 022 counted 67,597 cycles from
+the end of `link_rst_n` to `mbist_done` on the final netlists, with every SRAM
+passing on both ports. The BIST check accepts 67,584 to 67,648 cycles.
+
+Scan
+----
+
+Scan has one chain family a clock domain, so no chain crosses clocks and no
+lockup latch is needed.
+
+1. Stop the clocks, or hold the block in reset, and set `test_mode` and
+   `scan_en` to 1 with `mbist_mode` at 0.
+2. Run every clock pin at 25 MHz (40 ns) to shift. Every clock gate is open in
+   `shift`.
+3. Keep the reset pins deasserted while you shift, because in `test_mode` they
+   reach every register directly. The constraints assume that the tester moves
+   them only between shift cycles.
+
+======  ======================================  ==========  ===========  =====
+chain   ports                                   clock       registers    flops
+======  ======================================  ==========  ===========  =====
+0       `scan_in[0]`, `scan_out[0]`             `link_clk`  top          2370
+1       `scan_in[1]`, `scan_out[1]`             `emu_clk`   top          906
+2       `scan_in[2]`, `scan_out[2]`             `ring_clk`  top          191
+3 + 2k  `scan_in[3+2k]`, `scan_out[3+2k]`       `link_clk`  partition k  2200
+4 + 2k  `scan_in[4+2k]`, `scan_out[4+2k]`       `ring_clk`  partition k  204
+======  ======================================  ==========  ===========  =====
+
+The lengths are those of run 022, whose scan check shifted a random stream
+through each of the 11 chains of the final netlists.
+
+Results
+-------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 36 44 20
+
+   * - check
+     - result
+     - run
+   * - sign-off command, one `make signoff` from a clean checkout
+     - partition SIGNOFF PASS with 30 checks, top SIGNOFF PASS with 31
+       checks, every project script passed
+     - 022
+   * - setup WNS, slow corner, `func` and `mbist`
+     - partition +1.689 ns in every mode, top +0.349 ns, flat across the
+       hierarchy +0.350 ns
+     - 022
+   * - setup WNS, slow corner, `shift`
+     - top +1.060 ns, flat +1.060 ns
+     - 022
+   * - hold WNS, slow and fast corners, every mode
+     - partition +0.119 ns, top +0.131 ns, flat +0.122 ns
+     - 022
+   * - lane pin to deskew write
+     - 8 `link_clk` cycles on all 16 lanes
+     - 022
+   * - release to crossing-buffer write
+     - 9 `link_clk` cycles on all 16 lanes
+     - 022
+   * - control outputs after each reset
+     - known
+     - 022
+   * - crossing SRAM clock lead over the registers of the port's clock
+     - 0.44 to 0.62 ns at every port, on the repair stage's extracted wires
+     - 020, 022
+
+The flat figures come from the project's own timing of both final netlists
+with the sign-off parasitics.
+
+Known limitations
+-----------------
+
+The list of open sign-off items is empty at run 022. The runs leave these
+points open or unchecked.
+
+- The top's global route exceeds the adjusted capacity by one track on one
+  gcell edge, against the target of no overflow. The edge has free tracks,
+  and detailed routing ends with no violation (runs 020 and 022).
+- The SPEF files and timing models come from the router's own extraction,
+  which reads about a quarter of the wire resistance that the sign-off
+  extraction reads. Against the blocks on the sign-off parasitics the models'
+  arcs lie up to 66 ps (partition) and 198 ps (top) off, and the hand-off
+  check's slack rows miss by up to 0.14 ns of setup (runs 017 and 022). Time
+  the block flat on the netlists if you need the sign-off figures.
+- The timing models of both levels are written from the `func` constraints
+  alone. Time `mbist` and `shift` on the netlists with the SPEF files and the
+  mode's constraints.
+- The kit's extra DRC rules are left out of the top's whole sign-off run and
+  ran in a configuration of their own (run 021). The stricter antenna deck for
+  a hardened block's pins was not run.
+- An error in an ILAS octet that the octet phase step drops is not recorded
+  in CODE_ERROR (run 016). No test checks it.
+- The constraints set no limit on clock-pin slew, so no project check judges
+  it. The sign-off command holds it to 150 ps.
+- The deskew read slack that the plan budgets has not been measured.
+- No capture mode is timed. The constraints time `shift`, with `scan_en` held
+  at 1, but not a capture cycle with `test_mode` at 1 and `scan_en` at 0.
+- The sign-off configuration gives the scan ports 3.0 ns each way in every
+  mode, while the constraints give them 40% of the chain clock's period.
+- March SS has no pause, so data retention faults are not covered, and
+  dynamic coupling and neighbourhood pattern-sensitive faults are not
+  targeted.
+- The gate-level runs behind the BIST, scan, latency and reset checks have no
+  cell delays, so they show function and cycle counts only. The idle and
+  one-link power figures also rest on runs without delays.
+- The reset check watches only the control outputs, and the latency check
+  measured one lane map of the testbench and counts the fewest register stages
+  of a lane (run 009).
