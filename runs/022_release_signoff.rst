@@ -71,7 +71,8 @@ Hand-off views
 Every file, LEF pin, supply pin, obstruction, constraint file and Liberty
 arc against its own SPEF passed. The pin-side miss was the plan's partition
 pin table, which did not name `link_rst_n`. It names it now, on the west edge
-where the LEF puts it, and the check was not run again. The eleven slack
+where the LEF puts it, and the check run again on the same build with that
+plan passed the row (50 checks, 11 failed, all slack rows). The eleven slack
 misses lie between 29 and 57 ps of setup, optimistic, in `shift` at the
 partition and in every mode but fast `shift` at the top, against a tolerance
 of 25 ps. Hold agrees within 8 ps. On the sign-off parasitics the same

@@ -58,9 +58,11 @@ run of the same test.
 - The router's own extraction reads about a quarter of the wire resistance
   that OpenROAD's extraction and the sign-off command read with the same
   rules (tools/README.rst). The Liberty and SPEF hand-off views rest on it,
-  so the views' arcs lie up to 66 ps (partition) and 198 ps (top) from the
-  blocks on the sign-off parasitics, and the hand-off check of run 022 fails
-  on those rows. Sign-off and the flat timing script extract for themselves.
+  so the views' arcs lay up to 66 ps (partition) and 198 ps (top) from the
+  blocks on the sign-off parasitics in run 017, and the views' SPEF files
+  time setup 29 to 57 ps better than sign-off. The hand-off check fails on
+  those 11 slack rows of its 50 (run 022). Sign-off and the flat timing
+  script extract for themselves.
 - The VSS drop of the top rose from 1.131% to 1.174% with the narrower rail
   stacks that cleared the global route (run 020).
 - An error in an ILAS octet that the octet phase step drops is not recorded in
