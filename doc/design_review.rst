@@ -233,8 +233,9 @@ the sign-off command names them. Every named run passes on the RTL.
      - Neither level's GDS had been checked with the kit's extra DRC rules.
      - minor
      - The partition's whole runs include them (862 rules, no marker). The
-       top's ran in a configuration of its own (signoff/extra), with the
-       results of run 021.
+       top's ran in a configuration of its own (signoff/extra). The release
+       GDS has no marker. Run 014's had one M2.d marker inside a
+       partition's outline, which the command does not count.
      - run 021
    * - L5
      - The table of runs had no rows for runs 009 and 010.

@@ -511,7 +511,8 @@ points open or unchecked.
   alone. Time `mbist` and `shift` on the netlists with the SPEF files and the
   mode's constraints.
 - The kit's extra DRC rules are left out of the top's whole sign-off run and
-  ran in a configuration of their own (run 021). The stricter antenna deck for
+  ran in a configuration of their own, with no marker on the release GDS
+  (run 021). Density was not checked, since no fill is drawn. The stricter antenna deck for
   a hardened block's pins was not run.
 - An error in an ILAS octet that the octet phase step drops is not recorded
   in CODE_ERROR (run 016). No test checks it.

@@ -68,10 +68,13 @@ run of the same test.
 - An error in an ILAS octet that the octet phase step drops is not recorded in
   CODE_ERROR (found by a probe in run 016). No test checks it, since the RTL
   is frozen.
-- Two mutants survive at each level, and four more at the top are equivalent
-  (run 016).
-- The kit's extra DRC rules run on the top in a configuration of their own
-  (run 021), since the whole run and a release of this size leave them out.
+- Two mutants survive at the partition, kept with their reasons, and four at
+  the top are argued equivalent by reasoning alone (run 016).
+- The hold cells ahead of the crossing SRAMs' inputs did not fall with the
+  0.5 ns lead: 264 cells (2417 um2) against 249 in run 014 (run 020).
+- The kit's extra DRC rules run on the top in a configuration of their own,
+  since the whole run and a release of this size leave them out. They found
+  no marker on the release GDS (run 021). Density was not checked.
 
 ## Release 1.0
 
