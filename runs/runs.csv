@@ -15,6 +15,8 @@ run,date,level,stage reached,WNS ns,TNS ns,hold WNS ns,overflow,DRC count,area u
 014,2026-12-24,jrx_top,sign-off,0.328,0.000,0.127,35,0,494624,94e23c3,whole sign-off: SIGNOFF PASS with 30 checks passed; taps above the columns take VSS drop to 1.131%; scan_en slews repaired; channel repair strap taken out of TopMetal2
 015,2026-12-24,both,final netlists,0.327,0.000,0.117,not applicable,not applicable,not applicable,609a2f8,own checks on the signed-off layouts: flat timing, latency, scan, reset, power 5.2% and 27.8%, BIST all pass
 016,2026-12-24,both,function,not applicable,not applicable,not applicable,not applicable,not applicable,not applicable,0e99bc2,surviving mutants: top control 18/20 to 19/20 by a LANE_ALIGN read across a link reset; 4 equivalent and 2 kept with reasons; ILAS octets dropped at the phase step miss CODE_ERROR (weakness)
+017,2026-12-24,both,hand-off views,not applicable,not applicable,not applicable,not applicable,not applicable,not applicable,ac43565,constraints of each mode in the views; top LEF supply pins on TopMetal2; hand-off check 8 of 50 missed on run 014 layout: SPEF slack rows from the router extraction and one plan pin side
+018,2026-12-24,both,final netlists,not applicable,not applicable,not applicable,not applicable,not applicable,not applicable,4b8d4db,power on run 014 netlists: 296.77 mW zero delay and 303.41 mW with typical delays and glitches; idle 5.2%; one link 27.8%; idle clock-tree cells listed (estimates)
 019,2026-12-24,both,sign-off,0.328,0.000,0.119,35,0,494624,574e1a0,one make signoff from a clean checkout in 56 min 55 s at 4 threads: SIGNOFF PASS at jrx_link (30) and jrx_top (31) and every own script; layouts of runs 011 and 014 rebuilt exactly
 020,2026-12-24,jrx_top,final layout and GDS,0.349,0.000,0.131,1,not run,not recorded,8639576,global route 35 to 1 track over; SRAM leads 0.44-0.62 ns; IR VDD 1.040 VSS 1.174; hold cells on SRAM inputs 249 to 264; sign-off timing and IR only
 021,2026-12-24,jrx_top,extra DRC rules,not applicable,not applicable,not applicable,not applicable,0,not applicable,bc5518e,kit's extra DRC rules on the top's GDS in their own configuration: 0 markers on the release GDS (48 min); run 014's GDS 0 counted and one M2.d marker inside a partition outline
