@@ -21,3 +21,6 @@ SIM ?= poppy
 # equivalence
 EQCHECK     ?= eqcheck
 EQUIV_RUN    = SYNTH=$(SYNTH) EQCHECK=$(EQCHECK) THREADS=$(THREADS) tools/equiv.sh
+
+# the router's commands for a functional ECO
+ECO_HOOK := tools/eco.tcl
