@@ -79,7 +79,7 @@ early-top: $(TOP_PLACED).odb
 # routed top
 TOP_FINAL := $(TOP)/final
 
-.PHONY: route-top gds-top views-top handoff picture-route-top picture-congestion-top signoff-top-timing signoff-top
+.PHONY: route-top gds-top picture-route-top picture-congestion-top signoff-top-timing signoff-top
 
 route-top: $(TOP_FINAL).odb
 
@@ -91,47 +91,6 @@ $(TOP_FINAL).gds: $(TOP_FINAL).odb $(LINK_FINAL).gds flow/common/stream_gds.py
 	  2>&1 | tee $(TOP)/logs/gds.log
 
 gds-top: $(TOP_FINAL).gds
-
-# Hand-off views of the routed top: a timing view with its SPEF file and constraints a corner, each
-# in a session of its own, the constraints of each mode, the LEF and the netlist.
-TOP_VIEWS_DIR := $(BUILD)/views
-TOP_CORNER_LIBS_slow := $(SLOW_LIBS) $(ABSTRACT)/jrx_link_slow.lib
-TOP_CORNER_LIBS_typ := $(PLATFORM_DIR)/lib/sg13g2_stdcell_typ_1p20V_25C.lib $(SRAM_DIR)/lib/$(SRAM)_typ_1p20V_25C.lib \
-  $(ABSTRACT)/jrx_link_typ.lib
-TOP_CORNER_LIBS_fast := $(FAST_LIBS) $(ABSTRACT)/jrx_link_fast.lib
-TOP_VIEWS := $(TOP_VIEWS_DIR)/jrx_top.lef $(TOP_VIEWS_DIR)/jrx_top.v \
-  $(foreach corner,slow typ fast,$(foreach view,lib spef sdc,$(TOP_VIEWS_DIR)/jrx_top_$(corner).$(view))) \
-  $(foreach mode,$(TOP_MODES),$(TOP_VIEWS_DIR)/jrx_top_$(mode).sdc)
-
-$(TOP_VIEWS_DIR)/jrx_top_%.lib $(TOP_VIEWS_DIR)/jrx_top_%.spef $(TOP_VIEWS_DIR)/jrx_top_%.sdc: $(TOP_FINAL).odb \
-    flow/jrx_top/views.tcl $(jrx_top_FLOW)
-	@mkdir -p $(@D)/logs
-	DESIGN_NAME=jrx_top SDC_FILE=$(jrx_top_SDC) FLOW_INPUT=$< VIEWS_DIR=$(@D) CORNER=$* \
-	  CORNER_LIBS="$(TOP_CORNER_LIBS_$*)" $(PNR_RUN) flow/jrx_top/views.tcl 2>&1 | tee $(@D)/logs/views_$*.log
-
-# constraints of each mode, written by the timer on the slow corner's wires
-$(foreach mode,$(TOP_MODES),$(TOP_VIEWS_DIR)/jrx_top_$(mode).sdc): $(TOP_VIEWS_DIR)/jrx_top_%.sdc: $(TOP_FINAL).odb \
-    $(TOP_VIEWS_DIR)/jrx_top_slow.spef flow/abstract/constraints.tcl $(jrx_top_FLOW)
-	@mkdir -p $(@D)/logs
-	DESIGN_NAME=jrx_top VIEW_DB=$< VIEW_LIBS="$(TOP_CORNER_LIBS_slow)" VIEW_SPEF=$(TOP_VIEWS_DIR)/jrx_top_slow.spef \
-	  SDC_FILE=$(jrx_top_SDC) VIEW_MODE=$* VIEW_SDC=$@ \
-	  $(PNR_RUN) flow/abstract/constraints.tcl 2>&1 | tee $(@D)/logs/constraints_$*.log
-
-# The top's grid has no supply pins of its own, so the LEF session gives it pins on TopMetal2.
-$(TOP_VIEWS_DIR)/jrx_top.lef: $(TOP_FINAL).odb flow/abstract/lef.tcl
-	@mkdir -p $(@D)/logs
-	LEF_DB=$< LEF_OUT=$@ SUPPLY_LAYER=TopMetal2 $(PNR_RUN) flow/abstract/lef.tcl 2>&1 | tee $(@D)/logs/lef.log
-
-$(TOP_VIEWS_DIR)/jrx_top.v: $(TOP_FINAL).odb
-	@mkdir -p $(@D)
-	cp $(TOP_FINAL).v $@
-
-views-top: $(TOP_VIEWS)
-	@echo "views: the LEF, netlist, timing views, SPEF files and constraints of jrx_top in $(TOP_VIEWS_DIR)"
-
-# both levels' GDS and views, once the partition's are built
-handoff: views-link gds-link views-top gds-top
-	@echo "handoff: jrx_link in $(ABSTRACT) and $(LINK_FINAL).gds, jrx_top in $(TOP_VIEWS_DIR) and $(TOP_FINAL).gds"
 
 # picture of the routed top, cut to 64 colours to stay under 300 kB
 picture-route-top: $(TOP_FINAL).odb
