@@ -9,7 +9,8 @@ hazards) and reported only faults they could show with a failing case. Each
 finding was checked against the plan and the kit's files, and the plan was
 changed as the table states. Findings R1 to R11 come from the first review
 and C1 to C6 from a second review of the fixed plan. Findings L1 to L5 come
-from reading the records of the first routed and signed-off layouts.
+from reading the records of the first routed and signed-off layouts, and L6
+and L7 from reading release 1.0 at the registers that software reads.
 
 The testbench runs are named by their plusargs, and sign-off checks as
 the sign-off command names them. Every named run passes on the RTL.
@@ -242,3 +243,27 @@ the sign-off command names them. Every named run passes on the RTL.
      - minor
      - Rows added, each naming its commit.
      - runs/runs.csv
+   * - L6
+     - With the K28.0 that opens ILAS at code group p = 1, 2 or 3, the octet
+       phase step drops ILAS octets 12 - p to 11 of the first multiframe.
+       A disparity or table error in one of them was not recorded in
+       CODE_ERROR and never counted toward the loss of code-group sync.
+     - major
+     - Fixed in the RTL after freeze, as a functional ECO of release 1.0:
+       the dropped code groups are checked against the code table from
+       either running disparity, and an error marks the last code group of
+       the word before them, which sets CODE_ERROR and counts that word as
+       bad (Partition registers, interface specification). No register
+       added; latency unchanged.
+     - testbench run `+test=phase_drop` (fails on the 1.0 RTL)
+   * - L7
+     - After a loss of code-group sync without a restart the lane's
+       ILAS-done flag falls two link cycles after its sync flag and crosses
+       on its own, so one LANE_ALIGN read could give the octet phase beside
+       a cleared bit offset.
+     - major
+     - Fixed in the RTL after freeze, as a functional ECO of release 1.0:
+       the octet phase, LID and FCHK held in the register block clear on
+       the synchronized sync flag as well, so LANE_ALIGN reads the held
+       pair or 0x00 in every ring cycle. No register added.
+     - testbench run `+test=sync_loss` (fails on the 1.0 RTL)

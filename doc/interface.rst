@@ -461,7 +461,31 @@ address        name             access  reset  bits
 =============  ===============  ======  =====  ==============================
 
 CODE_ERROR, ILAS_ERROR, CHAR_ERROR and DESKEW_ERROR are sticky and are
-cleared by a restart and by `link_rst_n`. The deskew fill is the number of
+cleared by a restart and by `link_rst_n`.
+
+Code groups dropped at the octet phase step. When the K28.0 that opens
+ILAS stands at code group p of a word (p = 1, 2 or 3), the lane takes octet
+phase p three words later, and the code groups that the step passes over,
+ILAS octets 12 - p to 11 of the first multiframe, are not delivered. Each
+of them is still checked: a disparity error (against the running disparity
+carried from the word before it) or a table error in any of them sets the
+lane's bit of CODE_ERROR, in the same link cycle as an error in the last
+code group of the word before them would, and that word then counts as a
+bad word toward the loss of code-group sync (four consecutive bad words).
+The running disparity after them is carried into the next word as before,
+so they never cause a disparity error of their own in that word.
+
+LANE_ALIGN after a loss of code-group sync. The bit offset half reads 0
+while the lane's synchronized code-group sync flag is 0; the octet phase
+half, LANE_LID and LANE_FCHK read 0 while either the synchronized
+code-group sync flag or the synchronized ILAS-done flag is 0. After a loss
+of code-group sync without a restart, a LANE_ALIGN read therefore returns
+in every ring cycle either the pair held before the loss (until the loss
+has crossed into `ring_clk`) or 0x00, never the octet phase beside a
+cleared bit offset. While the lane regains sync, it returns the new bit
+offset with octet phase 0 until ILAS is done again, and then the new pair.
+The ILAS-done bit of LANE_STATE crosses on its own and may read 1 for one
+ring cycle after the code-group sync bit has fallen. The deskew fill is the number of
 words written less the number read, and saturates at 255; a lane that
 reaches 255 before the release stops writing and sets its DESKEW_ERROR
 bit.
