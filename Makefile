@@ -190,8 +190,11 @@ include ci.mk
 # the project's own sign-off checks
 include signoff.mk
 
-# the check of the hand-off views
+# the hand-off views and their check
 include handoff.mk
+
+# the functional ECO of release 1.1
+include eco.mk
 
 clean:
 	rm -rf $(BUILD)/jrx_link

@@ -7,21 +7,25 @@ SIGNOFF_SIM := $(SIGNOFF_OUT)/sim
 SIGNOFF_PYTHON ?= python3
 SIGNOFF_MAKEFILE ?= Makefile
 
-# Targets that build each level to GDS and its views, and the name of the final stage. Each
-# level's netlist is its final stage's once that is written, else its placed one.
-SIGNOFF_BUILD_TARGETS ?= gds-link views-link gds-top views-top
+# Release 1.1 is the functional ECO of release 1.0's layouts: the targets build both levels of
+# release 1.0, the ECO of the partition, the top's GDS with it and the views. Each level's
+# netlist and database are the ECO's final ones.
+SIGNOFF_BUILD_TARGETS ?= eco-link eco-top handoff
 SIGNOFF_FINAL_STAGE ?= final
-SIGNOFF_PLACED_STAGE ?= detail_place
-SIGNOFF_LINK_STAGE ?= $(if $(wildcard $(BUILD)/jrx_link/$(SIGNOFF_FINAL_STAGE).v),$(SIGNOFF_FINAL_STAGE),$(SIGNOFF_PLACED_STAGE))
-SIGNOFF_TOP_STAGE ?= $(if $(wildcard $(BUILD)/jrx_top/$(SIGNOFF_FINAL_STAGE).v),$(SIGNOFF_FINAL_STAGE),$(SIGNOFF_PLACED_STAGE))
-SIGNOFF_LINK_NETLIST ?= $(BUILD)/jrx_link/$(SIGNOFF_LINK_STAGE).v
-SIGNOFF_TOP_NETLIST ?= $(BUILD)/jrx_top/$(SIGNOFF_TOP_STAGE).v
+SIGNOFF_LINK_STAGE ?= eco $(SIGNOFF_FINAL_STAGE)
+SIGNOFF_TOP_STAGE ?= eco $(SIGNOFF_FINAL_STAGE)
+SIGNOFF_LINK_NETLIST ?= $(BUILD)/eco/jrx_link/$(SIGNOFF_FINAL_STAGE).v
+SIGNOFF_TOP_NETLIST ?= $(BUILD)/eco/jrx_top/$(SIGNOFF_FINAL_STAGE).v
+SIGNOFF_LINK_DB ?= $(BUILD)/eco/jrx_link/$(SIGNOFF_FINAL_STAGE).odb
+SIGNOFF_TOP_DB ?= $(BUILD)/jrx_top/$(SIGNOFF_FINAL_STAGE).odb
+SIGNOFF_LINK_VIEWS ?= $(BUILD)/eco/views/jrx_link_%s.lib
 SIGNOFF_NETLISTS := $(SIGNOFF_LINK_NETLIST) $(SIGNOFF_TOP_NETLIST)
 SIGNOFF_STAGES := jrx_link $(SIGNOFF_LINK_STAGE), jrx_top $(SIGNOFF_TOP_STAGE)
 
-# Parasitics of each level by corner, from the sign-off runs below.
-SIGNOFF_LINK_SPEF_DIR ?= $(BUILD)/signoff/jrx_link/parasitics
-SIGNOFF_TOP_SPEF_DIR ?= $(BUILD)/signoff/jrx_top/parasitics
+# sign-off configurations, and the parasitics of each level by corner from their runs below
+SIGNOFF_CONFIGS ?= signoff/eco/jrx_link.toml:eco_jrx_link signoff/eco/jrx_top.toml:eco_jrx_top
+SIGNOFF_LINK_SPEF_DIR ?= $(BUILD)/signoff/eco_jrx_link/parasitics
+SIGNOFF_TOP_SPEF_DIR ?= $(BUILD)/signoff/eco_jrx_top/parasitics
 SIGNOFF_CORNERS := slow_1p08V_125C typ_1p20V_25C fast_1p32V_m40C
 
 # kit views
@@ -31,7 +35,7 @@ export SIGNOFF_SRAM_MODELS := $(SRAM_DIR)/verilog/RM_IHPSG13_2P_core_behavioral_
   $(SRAM_DIR)/verilog/$(SRAM).v
 export SIGNOFF_GATESIM
 SIGNOFF_TYP_LIBS := $(PLATFORM_DIR)/lib/sg13g2_stdcell_typ_1p20V_25C.lib $(SRAM_DIR)/lib/$(SRAM)_typ_1p20V_25C.lib
-SIGNOFF_BENCH := tb/jrx_tb_pkg.sv tb/jrx_tx_model.sv tb/jrx_tb.sv
+SIGNOFF_BENCH := $(addprefix $(BUILD)/eco/src/,tb/jrx_tb_pkg.sv tb/jrx_tx_model.sv tb/jrx_tb.sv)
 SIGNOFF_STA ?= sta -no_init -no_splash -threads $(THREADS) -exit
 SIGNOFF_RUN ?= signoff run -j $(THREADS)
 
@@ -123,9 +127,9 @@ signoff-mbist:
 signoff-physical:
 	@mkdir -p $(SIGNOFF_OUT)
 	$(SIGNOFF_PYTHON) scripts/signoff/physical.py --run "$(SIGNOFF_DB_RUN)" \
-	  --level jrx_link $(BUILD)/jrx_link/$(SIGNOFF_LINK_STAGE).odb $(jrx_link_SDC) $(SIGNOFF_LINK_SPEF_DIR) "" \
-	  --level jrx_top $(BUILD)/jrx_top/$(SIGNOFF_TOP_STAGE).odb $(jrx_top_SDC) $(SIGNOFF_TOP_SPEF_DIR) \
-	    "$(ABSTRACT)/jrx_link_%s.lib" \
+	  --level jrx_link $(SIGNOFF_LINK_DB) $(jrx_link_SDC) $(SIGNOFF_LINK_SPEF_DIR) "" \
+	  --level jrx_top $(SIGNOFF_TOP_DB) $(jrx_top_SDC) $(SIGNOFF_TOP_SPEF_DIR) \
+	    "$(SIGNOFF_LINK_VIEWS)" \
 	  --corner slow_1p08V_125C slow "$(SLOW_LIBS)" --corner typ_1p20V_25C typ "$(SIGNOFF_TYP_LIBS)" \
 	  --corner fast_1p32V_m40C fast "$(FAST_LIBS)" \
 	  --out $(SIGNOFF_OUT)/physical --stages "$(SIGNOFF_STAGES)" --report $(SIGNOFF_OUT)/physical.rpt
@@ -155,10 +159,12 @@ signoff:
 	mkdir -p $(SIGNOFF_OUT)
 	$(if $(strip $(SIGNOFF_BUILD_TARGETS)),$(MAKE) -f $(SIGNOFF_MAKEFILE) $(SIGNOFF_BUILD_TARGETS))
 	status=0; \
-	for level in jrx_link jrx_top; do \
-	  $(SIGNOFF_RUN) signoff/$$level.toml 2>&1 | tee $(SIGNOFF_OUT)/signoff_$$level.log || status=1; \
+	python3 flow/jrx_top/check_taps.py $(BUILD)/jrx_top/pdn.taps signoff/eco/jrx_top.toml || status=1; \
+	for entry in $(SIGNOFF_CONFIGS); do \
+	  config=$${entry%%:*}; out=$${entry##*:}; \
+	  $(SIGNOFF_RUN) $$config --out $(BUILD)/signoff/$$out 2>&1 | tee $(SIGNOFF_OUT)/signoff_$$out.log || status=1; \
 	done; \
 	$(MAKE) -f $(SIGNOFF_MAKEFILE) -k signoff-scripts || status=1; \
 	$(SIGNOFF_PYTHON) scripts/signoff/summary.py --out $(SIGNOFF_OUT) --checks $(SIGNOFF_CHECKS) \
-	  --levels jrx_link jrx_top || status=1; \
+	  --levels $(foreach entry,$(SIGNOFF_CONFIGS),$(lastword $(subst :, ,$(entry)))) || status=1; \
 	exit $$status

@@ -253,8 +253,11 @@ the sign-off command names them. Every named run passes on the RTL.
        the dropped code groups are checked against the code table from
        either running disparity, and an error marks the last code group of
        the word before them, which sets CODE_ERROR and counts that word as
-       bad (Partition registers, interface specification). No register
-       added; latency unchanged.
+       bad (Partition registers, interface specification). The check
+       reads the code groups a cycle ahead of the step and holds its result
+       in two registers a lane, because done in the decoder's cycle it
+       missed setup by 0.17 ns on the sign-off parasitics after four rounds
+       of repair. Latency unchanged.
      - testbench run `+test=phase_drop` (fails on the 1.0 RTL)
    * - L7
      - After a loss of code-group sync without a restart the lane's
