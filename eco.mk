@@ -91,3 +91,9 @@ $(ECO_TOP)/final.gds: $(ECO_TOP)/final.def $(ECO_LINK)/final.gds $(ECO_VIEWS)/jr
 
 .PHONY: eco-top
 eco-top: $(ECO_TOP)/final.gds $(ECO_TOP)/final.v
+
+# picture of the patch area, with the new cells highlighted
+picture-eco-link: $(ECO_LINK)/final.odb
+	QT_QPA_PLATFORM=offscreen PICTURE=$(ECO_LINK)/patch.png PICTURE_DEF=$(ECO_LINK)/final.def \
+	  $(OPENROAD) -gui -no_init -no_splash -exit eco/patch_picture.tcl
+	convert $(ECO_LINK)/patch.png -colors 64 PNG8:runs/jrx_link_eco_patch.png
