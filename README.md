@@ -76,6 +76,47 @@ run of the same test.
   since the whole run and a release of this size leave them out. They found
   no marker on the release GDS (run 021). Density was not checked.
 
+## Release 1.1, in progress
+
+Release 1.1 fixes two faults of release 1.0 at registers that software reads
+(review findings L6 and L7, interface specification section Partition
+registers) and moves the hand-off views onto the sign-off parasitics. It is
+built as a functional ECO of release 1.0's layouts, not as a new run of the
+flow, and it is not signed off yet.
+
+- The RTL and testbench changes are patches (eco/rtl.patch, eco/tb.patch)
+  that make applies to a copy in build/eco/src. The committed rtl/ and tb/
+  stay those of release 1.0, so that make rebuilds 1.0's layouts as the ECO's
+  start.
+- `make eco-link` synthesizes the patched RTL, copies the cones of the
+  changed registers into the routed 1.0 partition (eco/cone_patch.py), places
+  the new cells with every released cell locked, repairs on the sign-off
+  parasitics and fills. `make eco-top` writes the top's GDS with the new
+  partition. The top's own layout is 1.0's.
+- signoff/eco/jrx_link.toml and signoff/eco/jrx_top.toml sign off 1.1 under
+  the level names and the locked limits, the partition with a `[frozen]`
+  table whose start is the 1.0 layout.
+- `make handoff` builds the 1.1 views in build/eco/views, with SPEF files from
+  OpenROAD's extraction, which agrees with the sign-off command, and
+  `make check-handoff` checks them. The 1.0 views and check stay as
+  `make handoff-1.0` and `make check-handoff-1.0`.
+- `make signoff` now builds and signs off 1.1. To rebuild release 1.0, check
+  out commit bc5518e and run `make signoff` there.
+
+The ECO added 2541 cells (8 of them registers), removed 13, and resized and
+moved none (run 023). The partition's 1.1 configuration ends `SIGNOFF PASS`
+(30 checks, run 023): setup +0.543 ns (1.0: +1.689 ns, the new check's path
+starts in released cells that the ECO leaves as they are), hold +0.124 ns,
+cell area 312,760 um2, partition power 48.735 mW on the sign-off workload.
+
+What is open for 1.1: one `make signoff` from a clean checkout and
+`signoff run --release` were not run, the project scripts were not run on
+the ECO netlists, the two new testbench runs are not among the sign-off
+bench's runs (which allow twelve, all taken) and so not in CI, the mutants of
+the new RTL were not judged against mutant 96, and `make check-handoff` was
+run on 1.0 layouts with the new views only (all slack and arc rows pass
+there). See runs/023_eco_lane_errors.rst.
+
 ## Release 1.0
 
 The release is commit bc5518e. It contains the frozen RTL, the testbench,
