@@ -21,4 +21,4 @@ run,date,level,stage reached,WNS ns,TNS ns,hold WNS ns,overflow,DRC count,area u
 020,2026-12-24,jrx_top,final layout and GDS,0.349,0.000,0.131,1,not run,not recorded,8639576,global route 35 to 1 track over; SRAM leads 0.44-0.62 ns; IR VDD 1.040 VSS 1.174; hold cells on SRAM inputs 249 to 264; sign-off timing and IR only
 021,2026-12-24,jrx_top,extra DRC rules,not applicable,not applicable,not applicable,not applicable,0,not applicable,bc5518e,kit's extra DRC rules on the top's GDS in their own configuration: 0 markers on the release GDS (48 min); run 014's GDS 0 counted and one M2.d marker inside a partition outline
 022,2026-12-24,both,sign-off and release,0.349,0.000,0.119,1,0,488026,bc5518e,release make signoff from a clean checkout in 79 min 46 s: SIGNOFF PASS at jrx_link (30) and jrx_top (31) and every own script; signoff run --release passes at both levels; hand-off check 12 of 50 missed (SPEF slack and one plan pin side)
-023,2026-12-24,jrx_link,functional ECO and sign-off,0.543,0.000,0.124,0,0,312760,6893766,ECO of release 1.0 for L6 and L7: 2541 cells added (8 registers) 13 removed none moved; repair on sign-off parasitics; SIGNOFF PASS jrx_link 30 with frozen; new tests fail on 1.0 and pass patched; top 1.1 sign-off and clean make signoff not finished
+023,2026-12-24,jrx_link,functional ECO and sign-off,0.543,0.000,0.124,0,0,312760,6893766,ECO of release 1.0 for L6 and L7 (top 1.1: 30 passed and record failed on power +2.9%): 2541 cells added (8 registers) 13 removed none moved; repair on sign-off parasitics; SIGNOFF PASS jrx_link 30 with frozen; new tests fail on 1.0 and pass patched; top 1.1 sign-off and clean make signoff not finished

@@ -108,6 +108,8 @@ moved none (run 023). The partition's 1.1 configuration ends `SIGNOFF PASS`
 (30 checks, run 023): setup +0.543 ns (1.0: +1.689 ns, the new check's path
 starts in released cells that the ECO leaves as they are), hold +0.124 ns,
 cell area 312,760 um2, partition power 48.735 mW on the sign-off workload.
+The top's 1.1 run passes every check but record, whose power figure rose
+2.9% with the partitions' new logic (run 023).
 
 What is open for 1.1: one `make signoff` from a clean checkout and
 `signoff run --release` were not run, the project scripts were not run on
