@@ -1,36 +1,64 @@
 # Release 1.1: functional ECO of the routed partition
 
-ECO_SRC := $(ECO)/src
-ECO_PATCHES := eco/rtl.patch $(wildcard eco/tb.patch)
-ECO_RTL := $(patsubst rtl/%,$(ECO_SRC)/rtl/%,$(RTL))
 ECO_LINK := $(ECO)/jrx_link
 ECO_LINK_NETLIST := $(ECO_LINK)/synth/jrx_link.v
 
-.PHONY: eco-source eco-synth
+# Release 1.0, the ECO's start, is built from the release commit's own files by that commit's own
+# make, in a tree of its own under the build folder. Its flow repeats exactly only at the thread
+# count of the release run, and its DEF files must match that run's before the ECO reads them.
+# The record of the release run gives the first eight digits of each sum.
+RELEASE_1_0 := bc5518ea70046e7833824733ebdbede47bdce9d3
+RELEASE_1_0_THREADS := 4
+RELEASE_1_0_LINK_DEF_SHA1 := 4ccbfb983f73ffaa1c4b4872d9a18c3ff8c81436
+RELEASE_1_0_TOP_DEF_SHA1 := 1cfe7c6a7a40d24785bb0121d43fc6ae1d4bb743
+R10 := $(BUILD)/release-1.0
+R10_TREE := $(R10)/tree
+R10_BUILD := $(R10_TREE)/build
+R10_LINK_NETLIST := $(R10_BUILD)/jrx_link/synth/jrx_link.v
+R10_LINK_FINAL := $(R10_BUILD)/jrx_link/final
+R10_TOP_FINAL := $(R10_BUILD)/jrx_top/final
+R10_TOP_SYNTH := $(R10_BUILD)/jrx_top/synth/jrx_top.v
+R10_TOP_TAPS := $(R10_BUILD)/jrx_top/pdn.taps
 
-# Apply the patches to a copy of the RTL and the testbench, since release 1.0 keeps its own files.
-$(ECO_SRC)/patch.sha1: $(RTL) $(wildcard tb/*.sv) $(ECO_PATCHES) FORCE
-	$(hash_inputs)
+.PHONY: release-1.0 eco-synth
 
-$(ECO_SRC)/applied: $(ECO_SRC)/patch.sha1
-	rm -rf $(ECO_SRC)/rtl $(ECO_SRC)/tb
-	cp -r rtl tb $(ECO_SRC)/
-	for patch in $(ECO_PATCHES); do patch -p1 -s -d $(ECO_SRC) -i $(CURDIR)/$$patch; done
+# Take the release commit's files out of the history.
+$(R10)/extracted:
+	@git cat-file -e $(RELEASE_1_0)^{commit} 2>/dev/null || { \
+	  echo "make: release 1.0 (commit $(RELEASE_1_0)) is not in this repository's history, so the ECO's start cannot be built; clone the repository with its full history" >&2; exit 1; }
+	rm -rf $(R10_TREE)
+	mkdir -p $(R10_TREE)
+	git archive $(RELEASE_1_0) | tar -x -C $(R10_TREE)
 	touch $@
 
-$(ECO_RTL): $(ECO_SRC)/applied
+# Build both routed levels there, with none of the variables of this make's command line.
+$(R10)/built: $(R10)/extracted
+	$(MAKE) -C $(R10_TREE) MAKEOVERRIDES= route-top THREADS=$(RELEASE_1_0_THREADS) \
+	  2>&1 | tee $(R10)/build.log
+	touch $@
 
-eco-source: $(ECO_SRC)/applied
+# Stop unless the DEF files are those of the release run.
+$(R10)/checked: $(R10)/built
+	@for entry in $(RELEASE_1_0_LINK_DEF_SHA1):$(R10_LINK_FINAL).def $(RELEASE_1_0_TOP_DEF_SHA1):$(R10_TOP_FINAL).def; do \
+	  expected=$${entry%%:*}; file=$${entry#*:}; actual=$$(sha1sum $$file | cut -d" " -f1); \
+	  if [ "$$actual" != "$$expected" ]; then \
+	    echo "make: $$file has sha1 $$actual, not release 1.0's $$expected; the ECO's start differs from the release" >&2; exit 1; fi; \
+	  echo "release 1.0: $$file sha1 $$actual as released"; \
+	done
+	touch $@
 
-# synthesis of the patched RTL with the flow's own script and settings
-$(ECO_LINK)/synth.sha1: $(ECO_SRC)/applied $(jrx_link_SDC) $(SYNTH_SCRIPT) tools/tools.mk FORCE
-	@mkdir -p $(@D)
-	@sha1sum $(ECO_RTL) $(jrx_link_SDC) $(SYNTH_SCRIPT) tools/tools.mk > $@.new
-	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; echo "make: inputs of eco synthesis changed"; fi
+$(R10_LINK_NETLIST) $(R10_LINK_FINAL).odb $(R10_LINK_FINAL).def $(R10_LINK_FINAL).v $(R10_TOP_FINAL).odb \
+  $(R10_TOP_FINAL).def $(R10_TOP_FINAL).v $(R10_TOP_SYNTH) $(R10_TOP_TAPS): $(R10)/checked
+
+release-1.0: $(R10)/checked
+
+# synthesis of the release 1.1 RTL with the flow's own script and settings
+$(ECO_LINK)/synth.sha1: $(RTL) $(jrx_link_SDC) $(SYNTH_SCRIPT) tools/tools.mk FORCE
+	$(hash_inputs)
 
 $(ECO_LINK_NETLIST): $(ECO_LINK)/synth.sha1
 	@mkdir -p $(@D)
-	$(jrx_link_ENV) DESIGN_NAME=jrx_link SYNTH_OUT=$(@D) SDC_FILE=$(jrx_link_SDC) RTL_FILES="$(ECO_RTL)" \
+	$(jrx_link_ENV) DESIGN_NAME=jrx_link SYNTH_OUT=$(@D) SDC_FILE=$(jrx_link_SDC) RTL_FILES="$(RTL)" \
 	  $(SYNTH_RUN) 2>&1 | tee $(@D)/synth.log
 
 eco-synth: $(ECO_LINK_NETLIST)
@@ -38,9 +66,9 @@ eco-synth: $(ECO_LINK_NETLIST)
 # The cones of the registers whose function changed, copied into the released layout's netlist
 ECO_LIBERTY := $(PLATFORM_DIR)/lib/sg13g2_stdcell_slow_1p08V_125C.lib $(SRAM_DIR)/lib/$(SRAM)_slow_1p08V_125C.lib
 
-$(ECO_LINK)/patched.v: $(jrx_link_NETLIST) $(ECO_LINK_NETLIST) $(LINK_FINAL).odb eco/cone_patch.py
-	python3 eco/cone_patch.py --released $(jrx_link_NETLIST) --changed $(ECO_LINK_NETLIST) \
-	  --layout $(LINK_FINAL).v --liberty $(ECO_LIBERTY) --inserted "scan_out*" --out $@ --report $(ECO_LINK)/patched.rpt \
+$(ECO_LINK)/patched.v: $(R10_LINK_NETLIST) $(ECO_LINK_NETLIST) $(R10_LINK_FINAL).v eco/cone_patch.py
+	python3 eco/cone_patch.py --released $(R10_LINK_NETLIST) --changed $(ECO_LINK_NETLIST) \
+	  --layout $(R10_LINK_FINAL).v --liberty $(ECO_LIBERTY) --inserted "scan_out*" --out $@ --report $(ECO_LINK)/patched.rpt \
 	  2>&1 | tee $(ECO_LINK)/patched.log
 
 # ECO stages of the partition: the patch placed and routed, timing repaired on the sign-off
@@ -50,9 +78,9 @@ ECO_STAGE_ENV = $(jrx_link_ENV) DESIGN_NAME=jrx_link SDC_FILE=$(jrx_link_SDC) EX
   ECO_HOOK=$(ECO_HOOK)
 ECO_FLOW := $(jrx_link_FLOW) $(ECO_HOOK) eco/common.tcl flow/abstract/extract.tcl eco/jrx_link/config.tcl
 
-$(ECO_LINK)/patch.odb: $(LINK_FINAL).odb $(ECO_LINK)/patched.v eco/jrx_link/patch.tcl $(ECO_FLOW)
+$(ECO_LINK)/patch.odb: $(R10_LINK_FINAL).odb $(ECO_LINK)/patched.v eco/jrx_link/patch.tcl $(ECO_FLOW)
 	@mkdir -p $(ECO_LINK)/logs
-	$(ECO_STAGE_ENV) FLOW_INPUT=$(LINK_FINAL).odb FLOW_OUTPUT=$(ECO_LINK)/patch ECO_NETLIST=$(ECO_LINK)/patched.v \
+	$(ECO_STAGE_ENV) FLOW_INPUT=$(R10_LINK_FINAL).odb FLOW_OUTPUT=$(ECO_LINK)/patch ECO_NETLIST=$(ECO_LINK)/patched.v \
 	  $(PNR_RUN) eco/jrx_link/patch.tcl 2>&1 | tee $(ECO_LINK)/logs/patch.log
 
 $(ECO_LINK)/repair.odb: $(ECO_LINK)/patch.odb eco/jrx_link/repair.tcl $(ECO_FLOW)
@@ -75,13 +103,13 @@ eco-link: $(ECO_LINK)/final.gds
 # takes in the changed partition's layout.
 ECO_TOP := $(ECO)/jrx_top
 
-$(ECO_TOP)/final.def: $(TOP_FINAL).odb
+$(ECO_TOP)/final.def: $(R10_TOP_FINAL).def
 	@mkdir -p $(@D)/logs
-	cp $(TOP_FINAL).def $@
+	cp $< $@
 
-$(ECO_TOP)/final.v: $(TOP_FINAL).odb
+$(ECO_TOP)/final.v: $(R10_TOP_FINAL).v
 	@mkdir -p $(@D)
-	cp $(TOP_FINAL).v $@
+	cp $< $@
 
 $(ECO_TOP)/final.gds: $(ECO_TOP)/final.def $(ECO_LINK)/final.gds $(ECO_VIEWS)/jrx_link.lef flow/common/stream_gds.py
 	$(KLAYOUT) -zz -r flow/common/stream_gds.py -rd layout_def=$(ECO_TOP)/final.def -rd out=$@ -rd top=jrx_top \
@@ -97,3 +125,7 @@ picture-eco-link: $(ECO_LINK)/final.odb
 	QT_QPA_PLATFORM=offscreen PICTURE=$(ECO_LINK)/patch.png PICTURE_DEF=$(ECO_LINK)/final.def \
 	  $(OPENROAD) -gui -no_init -no_splash -exit eco/patch_picture.tcl
 	convert $(ECO_LINK)/patch.png -colors 64 PNG8:runs/jrx_link_eco_patch.png
+
+# Fallback: the whole flow on the release 1.1 RTL, which is not the released layout
+.PHONY: full-flow
+full-flow: gds-link gds-top

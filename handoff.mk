@@ -23,7 +23,7 @@ ECO_HANDOFF_OUT := $(ECO)/handoff
 ECO_LINK_REPORTS := $(BUILD)/signoff/eco_jrx_link/report.json
 ECO_TOP_REPORTS := $(BUILD)/signoff/eco_jrx_top/report.json
 
-.PHONY: handoff views-eco-link views-eco-top extract-eco check-handoff handoff-1.0 views-top check-handoff-1.0
+.PHONY: handoff views-eco-link views-eco-top extract-eco check-handoff handoff-full views-top check-handoff-full
 
 # Extraction
 
@@ -130,7 +130,7 @@ views-eco-top: $(ECO_TOP_VIEWS)
 handoff: $(ECO_LINK_VIEWS) $(ECO_TOP_VIEWS) $(ECO_LINK_FINAL).gds $(ECO_TOP_FINAL).gds
 	@echo "handoff: release 1.1 views of jrx_link and jrx_top in $(ECO_VIEWS), GDS $(ECO_LINK_FINAL).gds and $(ECO_TOP_FINAL).gds"
 
-# Views of release 1.0
+# Views of the full flow's layouts, the fallback on the release 1.1 RTL
 
 # Hand-off views of the routed top: a timing view with its SPEF file and constraints a corner, each
 # in a session of its own, the constraints of each mode, the LEF and the netlist.
@@ -170,12 +170,12 @@ views-top: $(TOP_VIEWS)
 	@echo "views: the LEF, netlist, timing views, SPEF files and constraints of jrx_top in $(TOP_VIEWS_DIR)"
 
 # both levels' GDS and views, once the partition's are built
-handoff-1.0: views-link gds-link views-top gds-top
+handoff-full: views-link gds-link views-top gds-top
 	@echo "handoff: jrx_link in $(ABSTRACT) and $(LINK_FINAL).gds, jrx_top in $(TOP_VIEWS_DIR) and $(TOP_FINAL).gds"
 
 # Checks
 
-# sign-off reports of each release 1.0 level, of which the first whose inputs are the current files counts
+# sign-off reports of each full-flow level, of which the first whose inputs are the current files counts
 HANDOFF_OUT := $(BUILD)/handoff
 HANDOFF_LINK_REPORTS := $(BUILD)/signoff_link/report.json $(BUILD)/signoff/jrx_link/report.json
 HANDOFF_TOP_REPORTS := $(BUILD)/signoff_top/report.json $(BUILD)/signoff/jrx_top/report.json
@@ -193,7 +193,7 @@ check-handoff:
 	  --level jrx_link Partition $(ECO_VIEWS) $(ECO_LINK_FINAL).gds "" "$(ECO_LINK_REPORTS)" \
 	  --level jrx_top Top $(ECO_VIEWS) $(ECO_TOP_FINAL).gds '$(ECO_VIEWS)/jrx_link_%s.lib' "$(ECO_TOP_REPORTS)"
 
-check-handoff-1.0:
+check-handoff-full:
 	@mkdir -p $(HANDOFF_OUT)
 	$(HANDOFF_CHECK) --out $(HANDOFF_OUT) --report $(HANDOFF_OUT)/check_handoff.rpt \
 	  --level jrx_link Partition $(ABSTRACT) $(LINK_FINAL).gds "" "$(HANDOFF_LINK_REPORTS)" \

@@ -17,7 +17,7 @@ SIGNOFF_TOP_STAGE ?= eco $(SIGNOFF_FINAL_STAGE)
 SIGNOFF_LINK_NETLIST ?= $(BUILD)/eco/jrx_link/$(SIGNOFF_FINAL_STAGE).v
 SIGNOFF_TOP_NETLIST ?= $(BUILD)/eco/jrx_top/$(SIGNOFF_FINAL_STAGE).v
 SIGNOFF_LINK_DB ?= $(BUILD)/eco/jrx_link/$(SIGNOFF_FINAL_STAGE).odb
-SIGNOFF_TOP_DB ?= $(BUILD)/jrx_top/$(SIGNOFF_FINAL_STAGE).odb
+SIGNOFF_TOP_DB ?= $(R10_TOP_FINAL).odb
 SIGNOFF_LINK_VIEWS ?= $(BUILD)/eco/views/jrx_link_%s.lib
 SIGNOFF_NETLISTS := $(SIGNOFF_LINK_NETLIST) $(SIGNOFF_TOP_NETLIST)
 SIGNOFF_STAGES := jrx_link $(SIGNOFF_LINK_STAGE), jrx_top $(SIGNOFF_TOP_STAGE)
@@ -35,7 +35,7 @@ export SIGNOFF_SRAM_MODELS := $(SRAM_DIR)/verilog/RM_IHPSG13_2P_core_behavioral_
   $(SRAM_DIR)/verilog/$(SRAM).v
 export SIGNOFF_GATESIM
 SIGNOFF_TYP_LIBS := $(PLATFORM_DIR)/lib/sg13g2_stdcell_typ_1p20V_25C.lib $(SRAM_DIR)/lib/$(SRAM)_typ_1p20V_25C.lib
-SIGNOFF_BENCH := $(addprefix $(BUILD)/eco/src/,tb/jrx_tb_pkg.sv tb/jrx_tx_model.sv tb/jrx_tb.sv)
+SIGNOFF_BENCH := tb/jrx_tb_pkg.sv tb/jrx_tx_model.sv tb/jrx_tb.sv
 SIGNOFF_STA ?= sta -no_init -no_splash -threads $(THREADS) -exit
 SIGNOFF_RUN ?= signoff run -j $(THREADS)
 
@@ -159,7 +159,7 @@ signoff:
 	mkdir -p $(SIGNOFF_OUT)
 	$(if $(strip $(SIGNOFF_BUILD_TARGETS)),$(MAKE) -f $(SIGNOFF_MAKEFILE) $(SIGNOFF_BUILD_TARGETS))
 	status=0; \
-	python3 flow/jrx_top/check_taps.py $(BUILD)/jrx_top/pdn.taps signoff/eco/jrx_top.toml || status=1; \
+	python3 flow/jrx_top/check_taps.py $(R10_TOP_TAPS) signoff/eco/jrx_top.toml || status=1; \
 	for entry in $(SIGNOFF_CONFIGS); do \
 	  config=$${entry%%:*}; out=$${entry##*:}; \
 	  $(SIGNOFF_RUN) $$config --out $(BUILD)/signoff/$$out 2>&1 | tee $(SIGNOFF_OUT)/signoff_$$out.log || status=1; \

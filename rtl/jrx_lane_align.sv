@@ -8,9 +8,13 @@ module jrx_lane_align (
   input  logic        hold,
   input  logic [1:0]  octet_phase,
   input  logic        phase_step,
+  input  logic [1:0]  phase_next,
+  input  logic        step_next,
   output logic [39:0] code_groups,
   output logic        skip_set,
   output logic        skip_value,
+  output logic        skip_bad_neg,
+  output logic        skip_bad_pos,
   output logic [3:0]  bit_offset
 );
 
@@ -29,6 +33,14 @@ module jrx_lane_align (
   logic [2:0]  skipped_value;
   logic        skip_set_next;
   logic        skip_value_next;
+  logic [2:0]  ahead_valid_neg;
+  logic [2:0]  ahead_valid_pos;
+  logic [2:0]  ahead_set;
+  logic [2:0]  ahead_value;
+  logic        walk_neg;
+  logic        walk_pos;
+  logic        bad_neg_next;
+  logic        bad_pos_next;
 
   // Keep the two previous words
   always_ff @(posedge clk) begin
@@ -138,6 +150,51 @@ module jrx_lane_align (
     end else begin
       skip_set   <= phase_step && skip_set_next;
       skip_value <= skip_value_next;
+    end
+  end
+
+  // Check the code groups that a phase step drops against the code table, so that a disparity
+  // or table error in one of them is not lost. They are the first code groups of the newer word
+  // a cycle ahead of the step, which splits the check from the decoder's path. Each is walked
+  // from either running disparity, since that is known only at the end of the word that the
+  // decoder handles in the cycle of the step.
+  for (genvar index = 0; index < 3; index++) begin : g_ahead
+    jrx_dec8b10b u_check (
+      .code      (group[index + 4]),
+      .octet     (),
+      .control   (),
+      .valid_neg (ahead_valid_neg[index]),
+      .valid_pos (ahead_valid_pos[index]),
+      .rd_set    (ahead_set[index]),
+      .rd_value  (ahead_value[index])
+    );
+  end
+
+  always_comb begin
+    walk_neg     = 1'b0;
+    walk_pos     = 1'b1;
+    bad_neg_next = 1'b0;
+    bad_pos_next = 1'b0;
+    for (int index = 0; index < 3; index++) begin
+      if (step_next && (index < int'(phase_next))) begin
+        bad_neg_next = bad_neg_next || (walk_neg ? !ahead_valid_pos[index] : !ahead_valid_neg[index]);
+        bad_pos_next = bad_pos_next || (walk_pos ? !ahead_valid_pos[index] : !ahead_valid_neg[index]);
+        walk_neg     = ahead_set[index] ? ahead_value[index] : walk_neg;
+        walk_pos     = ahead_set[index] ? ahead_value[index] : walk_pos;
+      end
+    end
+  end
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      skip_bad_neg <= 1'b0;
+      skip_bad_pos <= 1'b0;
+    end else if (restart) begin
+      skip_bad_neg <= 1'b0;
+      skip_bad_pos <= 1'b0;
+    end else begin
+      skip_bad_neg <= bad_neg_next;
+      skip_bad_pos <= bad_pos_next;
     end
   end
 

@@ -7,6 +7,8 @@ module jrx_lane_decode (
   input  logic [39:0] code_groups,
   input  logic        skip_set,
   input  logic        skip_value,
+  input  logic        skip_bad_neg,
+  input  logic        skip_bad_pos,
   output logic [31:0] octets,
   output logic [3:0]  control,
   output logic [3:0]  invalid,
@@ -20,6 +22,7 @@ module jrx_lane_decode (
   logic [3:0] rd_set;
   logic [3:0] rd_value;
   logic       rd_walk;
+  logic       skip_bad;
   logic [3:0] invalid_next;
   logic [3:0] comma_next;
   logic       running_disparity;
@@ -45,6 +48,9 @@ module jrx_lane_decode (
       rd_walk = rd_set[index] ? rd_value[index] : rd_walk;
       comma_next[index] = control_next[index] && (octet[index] == 8'hBC) && (valid_neg[index] || valid_pos[index]);
     end
+    // The code groups that an octet phase step drops follow this word: an error in one of them
+    // marks its last code group.
+    skip_bad = rd_walk ? skip_bad_pos : skip_bad_neg;
   end
 
   always_ff @(posedge clk) begin
@@ -65,7 +71,7 @@ module jrx_lane_decode (
     end else begin
       running_disparity <= rd_walk;
       control           <= control_next;
-      invalid           <= invalid_next;
+      invalid           <= invalid_next | {skip_bad, 3'b000};
       comma             <= comma_next;
     end
   end

@@ -11,6 +11,8 @@ module jrx_lane_ilas (
   input  logic [3:0]  invalid,
   output logic [1:0]  octet_phase,
   output logic        phase_step,
+  output logic [1:0]  phase_next,
+  output logic        step_next,
   output logic        user_data,
   output logic        ilas_error,
   output logic        char_error,
@@ -63,6 +65,10 @@ module jrx_lane_ilas (
       end
     end
   end
+
+  // Tell the aligner a cycle ahead which octet phase the step takes
+  assign step_next  = cgs && !restart && !started && start_found;
+  assign phase_next = start_position;
 
   // Track the multiframe position from the start of ILAS
   always_ff @(posedge clk or negedge rst_n) begin

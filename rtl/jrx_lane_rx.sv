@@ -23,6 +23,10 @@ module jrx_lane_rx (
   logic        skip_set;
   logic        skip_value;
   logic        phase_step;
+  logic        step_next;
+  logic [1:0]  phase_next;
+  logic        skip_bad_neg;
+  logic        skip_bad_pos;
   logic [31:0] octets;
   logic [3:0]  control;
   logic [3:0]  invalid;
@@ -38,9 +42,13 @@ module jrx_lane_rx (
     .hold        (cgs),
     .octet_phase (octet_phase),
     .phase_step  (phase_step),
+    .phase_next  (phase_next),
+    .step_next   (step_next),
     .code_groups (code_groups),
     .skip_set    (skip_set),
     .skip_value  (skip_value),
+    .skip_bad_neg(skip_bad_neg),
+    .skip_bad_pos(skip_bad_pos),
     .bit_offset  (bit_offset)
   );
 
@@ -52,6 +60,8 @@ module jrx_lane_rx (
     .code_groups   (code_groups),
     .skip_set      (skip_set),
     .skip_value    (skip_value),
+    .skip_bad_neg  (skip_bad_neg),
+    .skip_bad_pos  (skip_bad_pos),
     .octets        (octets),
     .control       (control),
     .invalid       (invalid),
@@ -81,6 +91,8 @@ module jrx_lane_rx (
     .invalid     (invalid),
     .octet_phase (octet_phase),
     .phase_step  (phase_step),
+    .phase_next  (phase_next),
+    .step_next   (step_next),
     .user_data   (user_data),
     .ilas_error  (ilas_error),
     .char_error  (char_error),

@@ -66,7 +66,11 @@ module jrx_link_regs (
   // synchronized flag is 1: bit offset with code-group sync, octet phase, LID
   // and FCHK with ILAS done, the fill with the release. Each is captured once
   // at the rising edge of its flag, which arrives two ring cycles after the
-  // value settled, and reads as 0 while the flag is 0.
+  // value settled, and reads as 0 while the flag is 0. The ILAS values also
+  // read as 0 while code-group sync is 0: after a loss of sync the ILAS-done
+  // flag falls two link cycles after the sync flag and crosses on its own, so
+  // clearing both halves of LANE_ALIGN on the sync flag keeps the octet phase
+  // from being read beside a cleared bit offset.
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       sync_seen     <= 4'h0;
@@ -93,7 +97,7 @@ module jrx_link_regs (
         end else if (!sync_seen[l]) begin
           offset_held[4*l +: 4] <= bit_offset[4*l +: 4];
         end
-        if (!ilas_done_sync[l]) begin
+        if (!ilas_done_sync[l] || !lane_sync_sync[l]) begin
           phase_held[2*l +: 2] <= 2'd0;
           lid_held[5*l +: 5]   <= 5'd0;
           fchk_held[8*l +: 8]  <= 8'h00;

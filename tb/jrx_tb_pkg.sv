@@ -78,6 +78,22 @@ package jrx_tb_pkg;
   logic [7:0] tx_ilas_octet [16];
   bit         tx_ilas_control [16];
 
+  // ILAS code-group faults, each sent once: the code group at ILAS octet
+  // position tx_ilas_code_position (counted from the /R/ that opens ILAS, -1
+  // for none) is replaced by tx_ilas_code (TX_FAULT_CODE) or by octet
+  // tx_ilas_code_octet coded at the other running disparity
+  // (TX_FAULT_DISPARITY). The model records whether the code group sent was
+  // valid at the running disparity it met and at the other one.
+  localparam int TX_ILAS_CODES = 4;
+  int             tx_ilas_code_position [16][TX_ILAS_CODES];
+  tx_fault_kind_t tx_ilas_code_kind [16][TX_ILAS_CODES];
+  logic [9:0]     tx_ilas_code [16][TX_ILAS_CODES];
+  logic [7:0]     tx_ilas_code_octet [16][TX_ILAS_CODES];
+  logic [9:0]     tx_ilas_code_sent [16][TX_ILAS_CODES];
+  bit             tx_ilas_code_fired [16][TX_ILAS_CODES];
+  bit             tx_ilas_code_valid_here [16][TX_ILAS_CODES];
+  bit             tx_ilas_code_valid_other [16][TX_ILAS_CODES];
+
   // transmitter state, written by the transmitter model
   int unsigned tx_epoch [4];
   bit          tx_in_data [4];
@@ -249,6 +265,22 @@ package jrx_tb_pkg;
   function automatic bit code_is_valid(logic [9:0] code, bit rd_positive);
     if (!code_table_built) build_code_table();
     return code_valid[rd_positive][code];
+  endfunction
+
+  // Tell whether a code group, given abcdei fghj, can form a comma (0011111
+  // or 1100000) with any neighbours: it can not when no run of equal bits
+  // inside it is longer than four and it starts and ends with a run of one,
+  // since a valid code group starts and ends with a run of three at most.
+  function automatic bit code_may_form_comma(logic [9:0] code);
+    int run;
+    int longest;
+    run = 1;
+    longest = 1;
+    for (int i = 8; i >= 0; i--) begin
+      run = (code[i] == code[i + 1]) ? run + 1 : 1;
+      if (run > longest) longest = run;
+    end
+    return longest > 4 || code[9] == code[8] || code[1] == code[0];
   endfunction
 
   // scramble with 1 + x^14 + x^15, bit 7 first

@@ -39,11 +39,19 @@ module jrx_tx_model (
     end
     for (int j = 0; j < 16; j++) begin
       fault_word[j] = -1;
+      for (int f = 0; f < TX_ILAS_CODES; f++) tx_ilas_code_position[j][f] = -1;
       rd_positive[j] = ($urandom_range(1, 0) == 1);
       scrambler[j] = '0;
       for (int i = 0; i < HISTORY; i++) history[j][i] = '0;
     end
   end
+
+  // find the armed ILAS code-group fault of a lane at an ILAS octet position
+  function automatic int ilas_code_slot(int lane, int position);
+    for (int f = 0; f < TX_ILAS_CODES; f++)
+      if (tx_ilas_code_position[lane][f] >= 0 && tx_ilas_code_position[lane][f] == position) return f;
+    return -1;
+  endfunction
 
   function automatic int slot(longint position);
     return int'(((position % HISTORY) + HISTORY) % HISTORY);
@@ -64,6 +72,7 @@ module jrx_tx_model (
     int           position;
     int           mf;
     int           j;
+    int           f;
     bit           mf_last;
 
     mf_cycles = tx_frames / 2;
@@ -205,6 +214,22 @@ module jrx_tx_model (
             follow_disparity(code, rd_positive[j]);
             word[10 * o +: 10] = wire_order(code);
             tx_fault_fired[j] = 1;
+          end else if (state[k] == TX_ILAS && ilas_code_slot(j, ilas_word[k] * 4 + o) >= 0) begin
+            // replace one ILAS code group once, and record how it stands in the table
+            f = ilas_code_slot(j, ilas_word[k] * 4 + o);
+            if (tx_ilas_code_kind[j][f] == TX_FAULT_CODE) begin
+              code = tx_ilas_code[j][f];
+            end else begin
+              rd_flipped = !rd_positive[j];
+              code = wire_order(encode_8b10b(tx_ilas_code_octet[j][f], 0, rd_flipped));
+            end
+            tx_ilas_code_sent[j][f] = code;
+            tx_ilas_code_valid_here[j][f] = code_is_valid(code, rd_positive[j]);
+            tx_ilas_code_valid_other[j][f] = code_is_valid(code, !rd_positive[j]);
+            follow_disparity(code, rd_positive[j]);
+            word[10 * o +: 10] = wire_order(code);
+            tx_ilas_code_fired[j][f] = 1;
+            tx_ilas_code_position[j][f] = -1;
           end else begin
             word[10 * o +: 10] = encode_8b10b(octet[o], control[o], rd_positive[j]);
           end

@@ -1,5 +1,5 @@
 include = "signoff/jrx_link.limits.toml"
-design = "designs/eco/jrx_link.json"
+design = "designs/jrx_link.json"
 
 [files]
 synth = "build/eco/jrx_link/synth/jrx_link.v"
@@ -9,7 +9,7 @@ gds = "build/eco/jrx_link/final.gds"
 # The release 1.0 layout is the start: the change adds logic cells in the free sites and routes
 # their nets, and leaves every released cell, pin and clock tree cell where it was.
 [frozen]
-start = "build/jrx_link/final.def"
+start = "build/release-1.0/tree/build/jrx_link/final.def"
 keep = ["pins", "pin_order", "outline", "placement", "clock_tree"]
 # The ECO adds two registers a lane, which hang on leaves of the link_clk tree, and sweeps the
 # gates that drove only the changed registers' old next-state logic.
@@ -18,7 +18,7 @@ reason = "functional ECO of release 1.0 for the dropped code groups and the LANE
 
 [[macro]]
 name = "RM_IHPSG13_2P_256x32_c2_bm_bist"
-model = ["build/eco/src/tb/jrx_sram_fault_model.sv"]
+model = ["tb/jrx_sram_fault_model.sv"]
 
 [[mode]]
 name = "func"

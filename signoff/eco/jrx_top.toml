@@ -1,21 +1,21 @@
 include = "signoff/jrx_top.limits.toml"
-design = "designs/eco/jrx_top.json"
+design = "designs/jrx_top.json"
 # The top reads four partitions and 2.2 x 3.8 mm of layout, so every tool gets three times its time.
 patience = 3
 
 [files]
-synth = "build/jrx_top/synth/jrx_top.v"
+synth = "build/release-1.0/tree/build/jrx_top/synth/jrx_top.v"
 def = "build/eco/jrx_top/final.def"
 gds = "build/eco/jrx_top/final.gds"
 
 # The top keeps its release 1.0 layout: its DEF and netlist are copies of release 1.0's, and its
-# GDS takes in the changed partition, whose pins and outline are those of release 1.0. The sign-off
-# command refuses a [frozen] table whose start is the final layout itself, so the table is left
-# out here.
+# GDS takes in the changed partition, whose pins and outline are those of release 1.0. Its RTL is
+# unchanged, so its synthesized netlist is release 1.0's too. The sign-off command refuses a
+# [frozen] table whose start is the final layout itself, so the table is left out.
 
 [[macro]]
 name = "RM_IHPSG13_2P_256x32_c2_bm_bist"
-model = ["build/eco/src/tb/jrx_sram_fault_model.sv"]
+model = ["tb/jrx_sram_fault_model.sv"]
 
 [[mode]]
 name = "func"
