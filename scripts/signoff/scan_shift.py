@@ -10,6 +10,10 @@ import gatesim
 import netlist
 
 CHAINS = 11
+
+# Flops that may stay off every chain, by path pattern, each with its reason. None may at present.
+OFF_CHAIN = {}
+
 HARNESS = os.path.join(os.path.dirname(os.path.abspath(__file__)), "scan_shift_tb.sv")
 MARGIN = 256
 
@@ -105,6 +109,17 @@ def main():
             progress(f"chain {chain} ({level}, {clock}): {len(flops)} flops in the netlist"
                      f"{', inverted' if parity else ''}")
 
+        # count every flop of both levels on no chain
+        on_chain = {flop for flops, parity in chains.values() for flop in flops}
+        flops_all = [path for path, cell, pins in flat.leaves if flat.cells[cell]["kind"] == "flop"]
+        off_chain = sorted(set(flops_all) - on_chain)
+        allowed = [flop for flop in off_chain if any(re.fullmatch(pattern, flop) for pattern in OFF_CHAIN)]
+        unlisted = [flop for flop in off_chain if flop not in allowed]
+        progress(f"{len(flops_all)} flops in the netlists, {len(on_chain)} on chains, {len(off_chain)} on none"
+                 f" ({len(allowed)} listed with a reason)")
+        for flop in unlisted:
+            misses.append(f"flop {flop} is on no chain")
+
         cycles = max(len(flops) for flops, parity in chains.values()) + MARGIN
         log = os.path.join(args.out, "scan_shift.log")
         progress(f"shifting {cycles} cycles in shift mode")
@@ -138,13 +153,19 @@ def main():
         "Shift mode (test_mode = 1, scan_en = 1) with every clock at 40 ns. Each chain is traced in the",
         "netlist from scan_in to scan_out through buffers and inverters, and a random stream of",
         f"{cycles} bits is shifted through it. The stream must come out after exactly as many cycles",
-        "as the chain has flops.",
+        "as the chain has flops. Every flop of both levels must be on a chain, or listed with a reason.",
         "",
         f"{'chain':>5}  {'level':<8}  {'clock':<8}  {'flops':>5}  {'shifted':>7}  result",
     ]
     for chain, level, clock, length, found, result in rows:
         shown = ",".join(str(lag) for lag in found) if found else "none"
         lines.append(f"{chain:>5}  {level:<8}  {clock:<8}  {length:>5}  {shown:>7}  {result}")
+    lines.append("")
+    lines.append(f"flops: {len(flops_all)} in the netlists, {len(on_chain)} on chains, {len(off_chain)} on no chain, "
+                 f"{len(allowed)} of them listed with a reason")
+    for flop in allowed:
+        reason = next(OFF_CHAIN[pattern] for pattern in OFF_CHAIN if re.fullmatch(pattern, flop))
+        lines.append(f"off chain, listed: {flop} ({reason})")
     lines.append("")
     lines.extend(f"miss: {miss}" for miss in misses)
     lines.append(f"scan: {'PASS' if not misses else 'FAIL'}")
