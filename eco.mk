@@ -76,7 +76,7 @@ $(ECO_LINK)/patched.v: $(R10_LINK_NETLIST) $(ECO_LINK_NETLIST) $(R10_LINK_FINAL)
 ECO_STAGE_ENV = $(jrx_link_ENV) DESIGN_NAME=jrx_link SDC_FILE=$(jrx_link_SDC) EXTRACT_OPENROAD=$(OPENROAD) \
   EXTRACT_LEFS="$(HANDOFF_LEFS)" EXTRACT_RULES=$(EXTRACT_RULES) ECO_RELEASED=$(ECO_LINK)/patch_released.dict \
   ECO_HOOK=$(ECO_HOOK)
-ECO_FLOW := $(jrx_link_FLOW) $(ECO_HOOK) eco/common.tcl flow/abstract/extract.tcl eco/jrx_link/config.tcl
+ECO_FLOW := $(jrx_link_FLOW) $(ECO_HOOK) eco/common.tcl eco/scan.tcl flow/abstract/extract.tcl eco/jrx_link/config.tcl
 
 $(ECO_LINK)/patch.odb: $(R10_LINK_FINAL).odb $(ECO_LINK)/patched.v eco/jrx_link/patch.tcl $(ECO_FLOW)
 	@mkdir -p $(ECO_LINK)/logs

@@ -5,6 +5,7 @@ set stage_modes {func mbist shift}
 set clock_tree_built 1
 source flow/jrx_link/setup.tcl
 source eco/common.tcl
+source eco/scan.tcl
 source $::env(ECO_HOOK)
 source eco/jrx_link/config.tcl
 
@@ -23,6 +24,10 @@ set pins_before [net_pins $block]
 global_route -start_incremental
 eco_take_netlist $::env(ECO_NETLIST)
 
+# make the new flops scan flops
+set scan_report [open $::env(FLOW_OUTPUT)_scan.rpt w]
+set new_flops [swap_new_flops $block $released $scan_report]
+
 # place only the new cells, with the released ones locked where they stand
 set statuses [lock_cells $block $released]
 global_placement -skip_initial_place -timing_driven -density $eco(place_density)
@@ -31,6 +36,10 @@ unlock_cells $block $statuses
 check_placement -verbose
 global_connect
 attach_new_registers $block $released $cts(cluster_size)
+
+# stitch them into the link_clk chain
+stitch_new_flops $block $new_flops link_clk $scan_report
+close $scan_report
 
 # route the touched nets
 destroy_changed_wires $block $released $pins_before
