@@ -117,8 +117,14 @@ $(ECO_TOP)/final.gds: $(ECO_TOP)/final.def $(ECO_LINK)/final.gds $(ECO_VIEWS)/jr
 	  -rd layouts="$(GDS_LAYOUTS)" -rd blocks=$(ECO_LINK)/final.gds -rd allow_empty='$(GDS_EMPTY_CELLS)' \
 	  2>&1 | tee $(ECO_TOP)/logs/gds.log
 
-.PHONY: eco-top
+.PHONY: eco-top check-top-unchanged
 eco-top: $(ECO_TOP)/final.gds $(ECO_TOP)/final.v
+
+# The sign-off command refuses a [frozen] table whose start is the final layout itself, so this
+# step stands in for it at the top: it stops unless the top's DEF and netlist are release 1.0's.
+check-top-unchanged: $(ECO_TOP)/final.def $(ECO_TOP)/final.v
+	scripts/eco/check_unchanged.sh $(R10_TOP_FINAL).def $(ECO_TOP)/final.def $(R10_TOP_FINAL).v $(ECO_TOP)/final.v \
+	  2>&1 | tee $(ECO_TOP)/unchanged.rpt
 
 # picture of the patch area, with the new cells highlighted
 picture-eco-link: $(ECO_LINK)/final.odb

@@ -10,7 +10,7 @@ SIGNOFF_MAKEFILE ?= Makefile
 # Release 1.1 is the functional ECO of release 1.0's layouts: the targets build both levels of
 # release 1.0, the ECO of the partition, the top's GDS with it and the views. Each level's
 # netlist and database are the ECO's final ones.
-SIGNOFF_BUILD_TARGETS ?= eco-link eco-top handoff
+SIGNOFF_BUILD_TARGETS ?= eco-link eco-top check-top-unchanged handoff
 SIGNOFF_FINAL_STAGE ?= final
 SIGNOFF_LINK_STAGE ?= eco $(SIGNOFF_FINAL_STAGE)
 SIGNOFF_TOP_STAGE ?= eco $(SIGNOFF_FINAL_STAGE)

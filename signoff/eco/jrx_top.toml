@@ -11,7 +11,9 @@ gds = "build/eco/jrx_top/final.gds"
 # The top keeps its release 1.0 layout: its DEF and netlist are copies of release 1.0's, and its
 # GDS takes in the changed partition, whose pins and outline are those of release 1.0. Its RTL is
 # unchanged, so its synthesized netlist is release 1.0's too. The sign-off command refuses a
-# [frozen] table whose start is the final layout itself, so the table is left out.
+# [frozen] table whose start is the final layout itself, so the table is left out, and the make
+# step check-top-unchanged, which runs ahead of this sign-off, stops unless the DEF and netlist
+# are release 1.0's by sha1.
 
 [[macro]]
 name = "RM_IHPSG13_2P_256x32_c2_bm_bist"
