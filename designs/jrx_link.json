@@ -74,12 +74,12 @@
       "+test=resets +seed=3 +verilator+rand+reset+2 +verilator+seed+3",
       "+test=flush",
       "+test=relink",
-      "+test=collide",
-      "+test=ring",
+      "+test=collide+ring",
       "+test=mbist",
       "+test=idle",
       "+test=one_link",
-      "+test=resets +seed=5 +verilator+rand+reset+2 +verilator+seed+5"
+      "+test=resets +seed=5 +verilator+rand+reset+2 +verilator+seed+5",
+      "+test=phase_drop+sync_loss"
     ],
     "timescale": "1ns/1ps",
     "instance": "dut.u_link0"

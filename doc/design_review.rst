@@ -9,8 +9,9 @@ hazards) and reported only faults they could show with a failing case. Each
 finding was checked against the plan and the kit's files, and the plan was
 changed as the table states. Findings R1 to R11 come from the first review
 and C1 to C6 from a second review of the fixed plan. Findings L1 to L5 come
-from reading the records of the first routed and signed-off layouts, and L6
-and L7 from reading release 1.0 at the registers that software reads.
+from reading the records of the first routed and signed-off layouts, L6
+and L7 from reading release 1.0 at the registers that software reads, and
+L8 to L13 from judging the mutants that survived the release 1.1 testbench.
 
 The testbench runs are named by their plusargs, and sign-off checks as
 the sign-off command names them. Every named run passes on the RTL.
@@ -258,7 +259,8 @@ the sign-off command names them. Every named run passes on the RTL.
        in two registers a lane, because done in the decoder's cycle it
        missed setup by 0.17 ns on the sign-off parasitics after four rounds
        of repair. Latency unchanged.
-     - testbench run `+test=phase_drop` (fails on the 1.0 RTL)
+     - testbench run `+test=phase_drop+sync_loss`, its phase_drop part
+       (fails on the 1.0 RTL)
    * - L7
      - After a loss of code-group sync without a restart the lane's
        ILAS-done flag falls two link cycles after its sync flag and crosses
@@ -269,4 +271,91 @@ the sign-off command names them. Every named run passes on the RTL.
        the octet phase, LID and FCHK held in the register block clear on
        the synchronized sync flag as well, so LANE_ALIGN reads the held
        pair or 0x00 in every ring cycle. No register added.
-     - testbench run `+test=sync_loss` (fails on the 1.0 RTL)
+     - testbench run `+test=phase_drop+sync_loss`, its sync_loss part
+       (fails on the 1.0 RTL)
+   * - L8
+     - The mutants drawn from the release 1.1 RTL left 3 of 30 and 1 of 20
+       alive at the partition. Mutants 20 and 26 change the code table of
+       the checkers of the dropped code groups, so that K27.7, K29.7 and
+       K30.7 in one checker and K23.7 at negative disparity in another count
+       as table errors. Mutant 96 drops the 1100 rule from the disparity
+       carried past the dropped code groups. No testbench run put a valid
+       control character, or a table error ending in 1100, where the octet
+       phase step drops it.
+     - minor
+     - Testbench only. `+test=phase_drop` fills the three code groups that
+       octet phase 3 drops with K23.7, K27.7, K29.7 and K30.7 from either
+       disparity and expects CODE_ERROR clear. It also drops a table error
+       whose 6b sub-block leaves positive disparity and whose 4b sub-block
+       is 1100, sends D0.0 first in the next word and table errors in the
+       three words after it, and expects code-group sync to hold. Each of
+       the three mutants fails the new steps.
+     - testbench run `+test=phase_drop+sync_loss` and the mutants of both
+       levels
+   * - L9
+     - Mutant 17 at the partition keeps the clock of the BIST capture
+       registers running in `func` (the test enable of their clock gate
+       stuck at 1). No testbench run tells it from the RTL.
+     - minor
+     - None, since no allowed input shows it. The capture registers are
+       compared only while the BIST pipeline carries a read, which needs
+       the controller out of IDLE with the synchronized `mbist_mode` at 1.
+       The mode can then fall only if `mbist_mode` changes outside both
+       resets, which the interface specification does not allow (Clocks,
+       resets and modes) and whose outcome it leaves undefined. The resets
+       clear the controller, the capture registers and the mode
+       synchronizer.
+     - kept as a survivor of the partition's mutants by reasoning, since the
+       check's proof leaves every input free and finds a difference in its
+       first frame
+   * - L10
+     - Mutant 23 at the top leaves the input register of physical lane 10
+       without reset, so a gated lane keeps its old word after `link_rst_n`.
+     - minor
+     - None, since no port shows it. An enabled link reads a lane whose gate
+       was closed only in the first three cycles after a configuration copy
+       or a link reset, and each of these is followed by the 8-cycle
+       restart of the partitions. That word leaves the aligner's two-word
+       history and every stage that the restart clears (code-group sync,
+       ILAS state, the decoder and the checkers of the dropped code groups)
+       before the restart ends.
+     - kept as a survivor of the top's mutants and argued equivalent, which
+       the check's proof did not decide
+   * - L11
+     - Mutant 28 at the top keeps the emulator root clock gate open.
+     - minor
+     - None, since no port shows it. The RTL closes the gate only with no
+       link enabled, the crossing buffers empty, no read in flight and
+       `smp_valid` at 0. Extra `emu_clk` edges then move no beat or read,
+       because the reader's issue pointer equals the write pointer it has
+       seen. The next set needs an enabled link, and enabling a link
+       flushes the pointers and clears the reader before any set is
+       written. Port B of the crossing SRAMs sees the extra edges with MEN
+       low.
+     - kept as a survivor of the top's mutants and argued equivalent, which
+       the check's proof did not decide
+   * - L12
+     - Mutant 30 at the top clocks every lane in the reach window of an
+       enabled link, not only the lanes it selects (the lane compare in
+       `lane_wanted` stuck at 1).
+     - minor
+     - None at the ports. A selected lane is clocked in the RTL too, so the
+       crossbar reads the same words, except in the first three cycles
+       after a configuration copy, which the restart clears as for mutant
+       23. The extra clocks only break the power rule that a lane is
+       clocked only while an enabled link selects it (interface
+       specification, Top registers), and the testbench does not reach
+       inside the design to see them.
+     - kept as a survivor of the top's mutants and argued equivalent, which
+       the check's proof did not decide
+   * - L13
+     - Mutant 98 at the top leaves the ILAS word count of lane 1 of
+       partition 2 without reset.
+     - minor
+     - None, since no port shows it. The count is cleared on every edge
+       without code-group sync, and the reset clears code-group sync, so
+       the count is 0 when sync first rises. It is read only once ILAS has
+       started, which needs sync, and the look-ahead of the octet phase
+       step in release 1.1 does not read it.
+     - kept as a survivor of the top's mutants and argued equivalent, which
+       the check's proof did not decide

@@ -176,9 +176,14 @@ module jrx_tb;
   longint sysref_edge;
   longint sysref_shift;
 
+  // SYSREF and the transmitter's multiframes count from the link cycle at
+  // which the running test's reset began, so that a test that follows
+  // another in one run sees them as it does alone.
+  longint origin_cycle;
+
   always @(negedge link_clk) begin
     longint phase;
-    phase = (link_cycle + sysref_shift) % sysref_period;
+    phase = (link_cycle - origin_cycle + sysref_shift) % sysref_period;
     if (sysref_on && phase < 2) begin
       if (!sysref) sysref_edge = link_cycle + 1;
       sysref <= 1'b1;
@@ -2340,22 +2345,53 @@ module jrx_tb;
     endcase
   endfunction
 
+  // Give table errors whose 6b sub-block leaves positive disparity and whose
+  // 4b sub-block 1100 then sets negative disparity, so that the disparity
+  // after them rests on the 4b rule.
+  function automatic logic [9:0] mixed_code(int index);
+    case (index % 3)
+      0: return 10'b011101_1100;
+      1: return 10'b101101_1100;
+      default: return 10'b011011_1100;
+    endcase
+  endfunction
+
+  // Give the control characters K23.7, K27.7, K29.7 and K30.7.
+  function automatic logic [7:0] control_octet(int index);
+    case (index % 4)
+      0: return 8'hf7;
+      1: return 8'hfb;
+      2: return 8'hfd;
+      default: return 8'hfe;
+    endcase
+  endfunction
+
   function automatic string kind_name(tx_fault_kind_t kind);
-    return (kind == TX_FAULT_DISPARITY) ? "disparity error" : "table error";
+    case (kind)
+      TX_FAULT_DISPARITY: return "disparity error";
+      TX_FAULT_CHAR: return "valid control character";
+      default: return "table error";
+    endcase
   endfunction
 
   // Arm one ILAS code-group fault of a lane.
   function automatic void arm_ilas_code(int lane, int f, int position, tx_fault_kind_t kind,
-                                        int index);
+                                        int index, int rd = -1);
     tx_ilas_code_position[lane][f] = position;
     tx_ilas_code_kind[lane][f] = kind;
     tx_ilas_code[lane][f] = table_code(index);
-    tx_ilas_code_octet[lane][f] = disparity_octet(index);
+    tx_ilas_code_octet[lane][f] = (kind == TX_FAULT_CHAR) ? control_octet(index) : disparity_octet(index);
+    tx_ilas_code_rd[lane][f] = rd;
     tx_ilas_code_fired[lane][f] = 0;
   endfunction
 
-  // Check that an ILAS code-group fault was sent as the error it stands for.
-  function automatic void check_ilas_code(int lane, int f, tx_fault_kind_t kind, string what);
+  // Check that an ILAS code-group fault was sent as the code group it stands
+  // for, at the running disparity asked. A valid control character other than
+  // K28.y forms no comma with valid neighbours, so only the errors are checked
+  // for one. Where the next code group is known, the end of an error is
+  // checked against it alone.
+  function automatic void check_ilas_code(int lane, int f, tx_fault_kind_t kind, string what,
+                                          bit next_known = 0, logic [9:0] next = 10'h000);
     logic [9:0] code;
     code = tx_ilas_code_sent[lane][f];
     if (!tx_ilas_code_fired[lane][f]) begin
@@ -2363,10 +2399,15 @@ module jrx_tb;
       tx_ilas_code_position[lane][f] = -1;
       return;
     end
-    if (tx_ilas_code_valid_here[lane][f] || (kind == TX_FAULT_CODE && tx_ilas_code_valid_other[lane][f]) ||
-        (kind == TX_FAULT_DISPARITY && !tx_ilas_code_valid_other[lane][f]))
+    if ((kind == TX_FAULT_CHAR) ? !tx_ilas_code_valid_here[lane][f] :
+        (tx_ilas_code_valid_here[lane][f] || (kind == TX_FAULT_CODE && tx_ilas_code_valid_other[lane][f]) ||
+         (kind == TX_FAULT_DISPARITY && !tx_ilas_code_valid_other[lane][f])))
       fail($sformatf("%s: lane %0d sent %b, which is no %s", what, lane, code, kind_name(kind)));
-    if (code_may_form_comma(code))
+    if (tx_ilas_code_rd[lane][f] >= 0 && int'(tx_ilas_code_rd_met[lane][f]) != tx_ilas_code_rd[lane][f])
+      fail($sformatf("%s: lane %0d sent %b at RD%s, expected RD%s", what, lane, code,
+                     tx_ilas_code_rd_met[lane][f] ? "+" : "-", tx_ilas_code_rd[lane][f] ? "+" : "-"));
+    if (kind != TX_FAULT_CHAR &&
+        (next_known ? (code[9] == code[8] || comma_at_join(code, next)) : code_may_form_comma(code)))
       fail($sformatf("%s: lane %0d sent %b, which may form a comma", what, lane, code));
   endfunction
 
@@ -2495,6 +2536,28 @@ module jrx_tb;
     note($sformatf("phase_drop: %0d lane cases with an error in a dropped code group, %0d without",
                    error_cases, clean_cases));
 
+    // Fill the three code groups that octet phase 3 drops with valid control
+    // characters, which are no errors. The characters rotate over the
+    // positions, and the first meets negative disparity in even rounds and
+    // positive in odd ones.
+    note("phase_drop: valid control characters in the dropped code groups leave CODE_ERROR clear");
+    for (int round = 0; round < 8; round++) begin
+      for (int j = 0; j < 16; j++) begin
+        phase[j] = 3;
+        with_error[j] = 0;
+        tx_bit_offset[j] = 30 + $urandom_range(9, 0);
+        for (int f = 0; f < 3; f++)
+          arm_ilas_code(j, f, 9 + f, TX_FAULT_CHAR, round / 2 + j + f, (f == 0) ? round % 2 : -1);
+        text[j] = $sformatf("control characters %h, %h and %h in ILAS octets 9 to 11 from RD%s",
+                            tx_ilas_code_octet[j][0], tx_ilas_code_octet[j][1],
+                            tx_ilas_code_octet[j][2], (round % 2) ? "+" : "-");
+      end
+      restart_at_offsets();
+      for (int j = 0; j < 16; j++)
+        for (int f = 0; f < 3; f++) check_ilas_code(j, f, TX_FAULT_CHAR, "phase_drop controls");
+      check_drop_round($sformatf("phase_drop controls round %0d", round), with_error, phase, text);
+    end
+
     // Show the count without a loss: the dropped group's error and bad code
     // groups in the two next words give three bad words, as do bad code
     // groups in the three next words alone. The dropped group's error, a good
@@ -2539,6 +2602,41 @@ module jrx_tb;
       fail($sformatf("phase_drop: three bad words in a row lost code-group sync (%0d sync_n falls)",
                      sync_drops - drops));
     check_drop_round("phase_drop count", with_error, phase, text);
+
+    // Drop a table error that ends in 1100 as the last dropped code group,
+    // then send D0.0 first in the good word and table errors in the three
+    // words after it. The transmitter leaves the error at negative disparity
+    // by the 4b rule, and the disparity carried past the step must follow
+    // it, or D0.0 meets the wrong one and the good word counts as bad.
+    note("phase_drop: a dropped table error ending in 1100, a good word and three bad words keep code-group sync");
+    for (int round = 0; round < 3; round++) begin
+      for (int j = 0; j < 16; j++) begin
+        phase[j] = 1 + (j + round) % 3;
+        tx_bit_offset[j] = 10 * phase[j] + $urandom_range(9, 0);
+        with_error[j] = 1;
+        arm_ilas_code(j, 0, 11, TX_FAULT_CODE, j);
+        tx_ilas_code[j][0] = mixed_code(j + round);
+        arm_ilas_code(j, 1, 16 + $urandom_range(3, 0), TX_FAULT_CODE, j + 1);
+        arm_ilas_code(j, 2, 20 + $urandom_range(3, 0), TX_FAULT_CODE, j + 2);
+        arm_ilas_code(j, 3, 24 + $urandom_range(3, 0), TX_FAULT_CODE, j);
+        tx_ilas_position[j] = 12;
+        tx_ilas_octet[j] = 8'h00;
+        tx_ilas_control[j] = 0;
+        text[j] = $sformatf("table error %b in ILAS octet 11 at octet phase %0d, D0.0 in octet 12 and table errors in the next three words",
+                            tx_ilas_code[j][0], phase[j]);
+      end
+      drops = sync_drops;
+      restart_at_offsets();
+      for (int j = 0; j < 16; j++) begin
+        check_ilas_code(j, 0, TX_FAULT_CODE, "phase_drop 1100", 1, 10'b100111_0100);
+        for (int f = 1; f < TX_ILAS_CODES; f++) check_ilas_code(j, f, TX_FAULT_CODE, "phase_drop 1100");
+      end
+      if (sync_drops != drops)
+        fail($sformatf("phase_drop: a dropped table error ending in 1100, a good word and three bad words lost code-group sync (%0d sync_n falls)",
+                       sync_drops - drops));
+      check_drop_round($sformatf("phase_drop 1100 round %0d", round), with_error, phase, text);
+    end
+    for (int j = 0; j < 16; j++) tx_ilas_position[j] = -1;
 
     // Lose sync with the dropped group's error and bad code groups in the
     // three next words, one lane a round since a loss restarts every link.
@@ -2869,118 +2967,141 @@ module jrx_tb;
   endtask
 
   // Each test runs in a process of its own, which keeps the compiled bench
-  // small enough to build in reasonable time.
-  bit test_started;
-  bit test_finished;
+  // small enough to build in reasonable time. A run may name several tests
+  // joined by "+", and each then starts from its own reset.
+  string test_part;
+  string test_list [$];
+  int    test_round;
+  bit    test_finished;
 
-  initial begin
-    wait (test_started);
-    if (test_name == "workload") begin
+  function automatic bit test_known(string name);
+    return name inside {"workload", "startup", "align", "resets", "flush", "relink", "collide",
+                        "ring", "mbist", "idle", "one_link", "phase_drop", "sync_loss"};
+  endfunction
+
+  function automatic realtime test_limit(string name);
+    if (name == "mbist") return 2_500_000.0;
+    if (name inside {"relink", "phase_drop"}) return 1_000_000.0;
+    if (name == "sync_loss") return 2_000_000.0;
+    return 500_000.0;
+  endfunction
+
+  function automatic bit named_before(int index);
+    for (int i = 0; i < index; i++) if (test_list[i] == test_list[index]) return 1;
+    return 0;
+  endfunction
+
+  function automatic void split_tests(string text);
+    int start;
+    start = 0;
+    test_list.delete();
+    for (int i = 0; i <= text.len(); i++)
+      if (i == text.len() || text[i] == "+") begin
+        test_list.push_back(text.substr(start, i - 1));
+        start = i + 1;
+      end
+  endfunction
+
+  initial forever begin
+    @(test_round);
+    if (test_part == "workload") begin
       test_workload();
       test_finished = 1;
     end
   end
 
-  initial begin
-    wait (test_started);
-    if (test_name == "startup") begin
+  initial forever begin
+    @(test_round);
+    if (test_part == "startup") begin
       test_startup();
       test_finished = 1;
     end
   end
 
-  initial begin
-    wait (test_started);
-    if (test_name == "align") begin
+  initial forever begin
+    @(test_round);
+    if (test_part == "align") begin
       test_align();
       test_finished = 1;
     end
   end
 
-  initial begin
-    wait (test_started);
-    if (test_name == "resets") begin
+  initial forever begin
+    @(test_round);
+    if (test_part == "resets") begin
       test_resets();
       test_finished = 1;
     end
   end
 
-  initial begin
-    wait (test_started);
-    if (test_name == "flush") begin
+  initial forever begin
+    @(test_round);
+    if (test_part == "flush") begin
       test_flush();
       test_finished = 1;
     end
   end
 
-  initial begin
-    wait (test_started);
-    if (test_name == "relink") begin
+  initial forever begin
+    @(test_round);
+    if (test_part == "relink") begin
       test_relink();
       test_finished = 1;
     end
   end
 
-  initial begin
-    wait (test_started);
-    if (test_name == "collide") begin
+  initial forever begin
+    @(test_round);
+    if (test_part == "collide") begin
       test_collide();
       test_finished = 1;
     end
   end
 
-  initial begin
-    wait (test_started);
-    if (test_name == "ring") begin
+  initial forever begin
+    @(test_round);
+    if (test_part == "ring") begin
       test_ring();
       test_finished = 1;
     end
   end
 
-  initial begin
-    wait (test_started);
-    if (test_name == "mbist") begin
+  initial forever begin
+    @(test_round);
+    if (test_part == "mbist") begin
       test_mbist();
       test_finished = 1;
     end
   end
 
-  initial begin
-    wait (test_started);
-    if (test_name == "idle") begin
+  initial forever begin
+    @(test_round);
+    if (test_part == "idle") begin
       test_idle();
       test_finished = 1;
     end
   end
 
-  initial begin
-    wait (test_started);
-    if (test_name == "one_link") begin
+  initial forever begin
+    @(test_round);
+    if (test_part == "one_link") begin
       test_one_link();
       test_finished = 1;
     end
   end
 
-  initial begin
-    wait (test_started);
-    if (test_name == "phase_drop") begin
+  initial forever begin
+    @(test_round);
+    if (test_part == "phase_drop") begin
       test_phase_drop();
       test_finished = 1;
     end
   end
 
-  initial begin
-    wait (test_started);
-    if (test_name == "sync_loss") begin
+  initial forever begin
+    @(test_round);
+    if (test_part == "sync_loss") begin
       test_sync_loss();
-      test_finished = 1;
-    end
-  end
-
-  initial begin
-    wait (test_started);
-    if (!(test_name inside {"workload", "startup", "align", "resets", "flush", "relink", "collide", "ring", "mbist", "idle", "one_link", "phase_drop", "sync_loss"})) begin
-      fail($sformatf("unknown test %s", test_name));
       test_finished = 1;
     end
   end
@@ -2989,23 +3110,17 @@ module jrx_tb;
   initial begin
     realtime limit;
     #1;
-    limit = (test_name == "mbist") ? 2_500_000.0 :
-            (test_name inside {"relink", "phase_drop"}) ? 1_000_000.0 :
-            (test_name == "sync_loss") ? 2_000_000.0 : 500_000.0;
+    limit = 0.0;
+    foreach (test_list[i]) limit += test_limit(test_list[i]);
     #(limit);
     fail($sformatf("watchdog: test %s still running after %0.0f ns", test_name, limit));
     $display("BENCH FAIL");
     $finish;
   end
 
-  // reset, run the test and report
-  initial begin
+  // Set the bench state that a test may change back to its start values.
+  task automatic clear_bench();
     model = new();
-    test_started = 0;
-    test_finished = 0;
-    link_cycle = 0;
-    ring_cycle = 0;
-    emu_cycle = 0;
     link_enable = 4'h0;
     reg_mf_frames = 8'h20;
     reg_decim_low = 8'h10;
@@ -3016,20 +3131,44 @@ module jrx_tb;
     decimation = 16;
     ready_mode = 0;
     ready_percent = 50;
-    checks_on = 0;
     check_lmfc_phase = 0;
     emu_run = 1;
-    sysref = 1'b0;
     sysref_on = 1;
     sysref_period = 160;
     sysref_edge = -1;
     copy_cycle = 0;
     lmfc_checks = 0;
     sysref_shift = 0;
+    sync_drop_until = 0;
+    have_first = 0;
+    hold_pending = 0;
+    beats = 0;
+    window_open = 0;
+    window_sets = 0;
+    last_set_time = 0;
+    test_mode = 1'b0;
+    scan_en = 1'b0;
+    scan_in = '0;
+    tx_frames = 32;
+    tx_lmfc_phase = 0;
+    lanes_plain();
+    board_map(0);
+  endtask
+
+  // reset, run the tests and report
+  initial begin
+    test_part = "";
+    test_round = 0;
+    test_finished = 0;
+    link_cycle = 0;
+    ring_cycle = 0;
+    emu_cycle = 0;
+    origin_cycle = 0;
+    checks_on = 0;
+    sysref = 1'b0;
     sync_seen = 4'h0;
     sync_pulses = 0;
     sync_rises = 0;
-    sync_drop_until = 0;
     sync_drops = 0;
     ring_edge = 0;
     ring_reset_edge = 0;
@@ -3043,47 +3182,63 @@ module jrx_tb;
       tx_epoch[k] = 0;
       tx_in_data[k] = 0;
     end
-    have_first = 0;
-    hold_pending = 0;
-    beats = 0;
-    window_open = 0;
-    window_sets = 0;
-    last_set_time = 0;
     smp_ready = 1'b0;
     ring_din = 8'h00;
     ring_din_valid = 1'b0;
-    test_mode = 1'b0;
-    scan_en = 1'b0;
-    scan_in = '0;
     mbist_mode = 1'b0;
     link_rst_n = 1'b1;
     emu_rst_n = 1'b1;
     ring_rst_n = 1'b1;
-    tx_frames = 32;
-    tx_lmfc_phase = 0;
-    lanes_plain();
-    board_map(0);
+    clear_bench();
+    split_tests(test_name);
 
     // Assert the resets on an edge, because registers behind a closed clock
     // gate see nothing else from a random start state.
     #1;
-    link_rst_n = 1'b0;
-    emu_rst_n = 1'b0;
-    ring_rst_n = 1'b0;
-    note($sformatf("test %s, seed %0d, link_clk %0.3f ns, emu_clk %0.3f ns, ring_clk %0.3f ns",
-                   test_name, run_seed, link_period, 2 * emu_half, 2 * ring_half));
-    if (test_name == "mbist") mbist_mode = 1'b1;
-    #(200.0);
-    link_rst_n = 1'b1;
-    emu_rst_n = 1'b1;
-    ring_rst_n = 1'b1;
-    repeat (4) @(posedge ring_clk);
-    checks_on = 1;
-    if ($isunknown({sync_n, smp_valid, ring_dout_valid, mbist_done, mbist_fail}))
-      fail("control outputs unknown after reset");
+    foreach (test_list[i]) begin
 
-    test_started = 1;
-    wait (test_finished);
+      // let the last test settle, then reset for the next
+      if (i > 0) begin
+        #(500.0);
+        note($sformatf("test %s done: sets seen %0d, checked %0d, errors so far %0d", test_list[i - 1],
+                       model.sets_seen, model.sets_checked, errors));
+        checks_on = 0;
+      end
+      link_rst_n = 1'b0;
+      emu_rst_n = 1'b0;
+      ring_rst_n = 1'b0;
+      if (i > 0) begin
+        clear_bench();
+        ring_queue.delete();
+        origin_cycle = link_cycle;
+        tx_lmfc_phase = -int'(origin_cycle);
+      end
+      note($sformatf("test %s, seed %0d, link_clk %0.3f ns, emu_clk %0.3f ns, ring_clk %0.3f ns",
+                     test_list[i], run_seed, link_period, 2 * emu_half, 2 * ring_half));
+      mbist_mode = (test_list[i] == "mbist");
+      #(200.0);
+      link_rst_n = 1'b1;
+      emu_rst_n = 1'b1;
+      ring_rst_n = 1'b1;
+      repeat (4) @(posedge ring_clk);
+      checks_on = 1;
+      if ($isunknown({sync_n, smp_valid, ring_dout_valid, mbist_done, mbist_fail}))
+        fail("control outputs unknown after reset");
+
+      // start the test
+      if (!test_known(test_list[i])) begin
+        fail($sformatf("unknown test %s", test_list[i]));
+        continue;
+      end
+      if (named_before(i)) begin
+        fail($sformatf("test %s named twice", test_list[i]));
+        continue;
+      end
+      test_finished = 0;
+      test_part = test_list[i];
+      test_round++;
+      wait (test_finished);
+    end
 
     #(500.0);
     note($sformatf("sets seen %0d, checked %0d, ignored %0d, segments %0d, gaps %0d, sync pulses %0d",

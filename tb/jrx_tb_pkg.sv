@@ -82,17 +82,24 @@ package jrx_tb_pkg;
   // position tx_ilas_code_position (counted from the /R/ that opens ILAS, -1
   // for none) is replaced by tx_ilas_code (TX_FAULT_CODE) or by octet
   // tx_ilas_code_octet coded at the other running disparity
-  // (TX_FAULT_DISPARITY). The model records whether the code group sent was
-  // valid at the running disparity it met and at the other one.
+  // (TX_FAULT_DISPARITY), or by the control character tx_ilas_code_octet
+  // coded at the running disparity it meets (TX_FAULT_CHAR, a valid code
+  // group). Where tx_ilas_code_rd is 0 or 1, the plain ILAS data octet ahead
+  // of the code group is replaced by D21.5 or D0.1, whichever leaves that
+  // running disparity (0 negative). The model records whether the code group
+  // sent was valid at the running disparity it met and at the other one, and
+  // which it met.
   localparam int TX_ILAS_CODES = 4;
   int             tx_ilas_code_position [16][TX_ILAS_CODES];
   tx_fault_kind_t tx_ilas_code_kind [16][TX_ILAS_CODES];
   logic [9:0]     tx_ilas_code [16][TX_ILAS_CODES];
   logic [7:0]     tx_ilas_code_octet [16][TX_ILAS_CODES];
+  int             tx_ilas_code_rd [16][TX_ILAS_CODES];
   logic [9:0]     tx_ilas_code_sent [16][TX_ILAS_CODES];
   bit             tx_ilas_code_fired [16][TX_ILAS_CODES];
   bit             tx_ilas_code_valid_here [16][TX_ILAS_CODES];
   bit             tx_ilas_code_valid_other [16][TX_ILAS_CODES];
+  bit             tx_ilas_code_rd_met [16][TX_ILAS_CODES];
 
   // transmitter state, written by the transmitter model
   int unsigned tx_epoch [4];
@@ -281,6 +288,16 @@ package jrx_tb_pkg;
       if (run > longest) longest = run;
     end
     return longest > 4 || code[9] == code[8] || code[1] == code[0];
+  endfunction
+
+  // Tell whether two code groups in a row, each given abcdei fghj, hold a
+  // comma anywhere in their 20 bits.
+  function automatic bit comma_at_join(logic [9:0] first, logic [9:0] second);
+    logic [19:0] bits;
+    bits = {first, second};
+    for (int i = 19; i >= 6; i--)
+      if (bits[i -: 7] == 7'b0011111 || bits[i -: 7] == 7'b1100000) return 1;
+    return 0;
   endfunction
 
   // scramble with 1 + x^14 + x^15, bit 7 first

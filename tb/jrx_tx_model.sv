@@ -39,7 +39,10 @@ module jrx_tx_model (
     end
     for (int j = 0; j < 16; j++) begin
       fault_word[j] = -1;
-      for (int f = 0; f < TX_ILAS_CODES; f++) tx_ilas_code_position[j][f] = -1;
+      for (int f = 0; f < TX_ILAS_CODES; f++) begin
+        tx_ilas_code_position[j][f] = -1;
+        tx_ilas_code_rd[j][f] = -1;
+      end
       rd_positive[j] = ($urandom_range(1, 0) == 1);
       scrambler[j] = '0;
       for (int i = 0; i < HISTORY; i++) history[j][i] = '0;
@@ -217,20 +220,30 @@ module jrx_tx_model (
           end else if (state[k] == TX_ILAS && ilas_code_slot(j, ilas_word[k] * 4 + o) >= 0) begin
             // replace one ILAS code group once, and record how it stands in the table
             f = ilas_code_slot(j, ilas_word[k] * 4 + o);
-            if (tx_ilas_code_kind[j][f] == TX_FAULT_CODE) begin
-              code = tx_ilas_code[j][f];
-            end else begin
-              rd_flipped = !rd_positive[j];
-              code = wire_order(encode_8b10b(tx_ilas_code_octet[j][f], 0, rd_flipped));
-            end
+            case (tx_ilas_code_kind[j][f])
+              TX_FAULT_CODE: code = tx_ilas_code[j][f];
+              TX_FAULT_CHAR: begin
+                rd_flipped = rd_positive[j];
+                code = wire_order(encode_8b10b(tx_ilas_code_octet[j][f], 1, rd_flipped));
+              end
+              default: begin
+                rd_flipped = !rd_positive[j];
+                code = wire_order(encode_8b10b(tx_ilas_code_octet[j][f], 0, rd_flipped));
+              end
+            endcase
             tx_ilas_code_sent[j][f] = code;
             tx_ilas_code_valid_here[j][f] = code_is_valid(code, rd_positive[j]);
             tx_ilas_code_valid_other[j][f] = code_is_valid(code, !rd_positive[j]);
+            tx_ilas_code_rd_met[j][f] = rd_positive[j];
             follow_disparity(code, rd_positive[j]);
             word[10 * o +: 10] = wire_order(code);
             tx_ilas_code_fired[j][f] = 1;
             tx_ilas_code_position[j][f] = -1;
           end else begin
+            // steer the running disparity ahead of an ILAS code group that asks for one
+            f = (state[k] == TX_ILAS && !control[o]) ? ilas_code_slot(j, ilas_word[k] * 4 + o + 1) : -1;
+            if (f >= 0 && tx_ilas_code_rd[j][f] >= 0)
+              octet[o] = (int'(rd_positive[j]) == tx_ilas_code_rd[j][f]) ? 8'hb5 : 8'h20;
             word[10 * o +: 10] = encode_8b10b(octet[o], control[o], rd_positive[j]);
           end
         end
