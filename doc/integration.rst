@@ -445,7 +445,7 @@ chain   ports                                   clock       registers    flops
 0       `scan_in[0]`, `scan_out[0]`             `link_clk`  top          2370
 1       `scan_in[1]`, `scan_out[1]`             `emu_clk`   top          906
 2       `scan_in[2]`, `scan_out[2]`             `ring_clk`  top          191
-3 + 2k  `scan_in[3+2k]`, `scan_out[3+2k]`       `link_clk`  partition k  2200
+3 + 2k  `scan_in[3+2k]`, `scan_out[3+2k]`       `link_clk`  partition k  2208
 4 + 2k  `scan_in[4+2k]`, `scan_out[4+2k]`       `ring_clk`  partition k  204
 ======  ======================================  ==========  ===========  =====
 
