@@ -16,14 +16,40 @@ deskew SRAMs, so the block contains 20 SRAMs of the kit's type
 registers is defined in the SHADDOCK-JRX interface specification, and the
 structure behind it in the SHADDOCK-JRX plan.
 
+This guide describes release 1.1, a functional ECO of release 1.0 that
+corrects two registers which software reads (findings L6 and L7 of the
+SHADDOCK-JRX design review). Nothing changes at the pins. The ports, their
+order and place, the outline, the budgets and the power grid are those of
+release 1.0. CODE_ERROR now records a disparity or table error in an ILAS code
+group that the octet phase step drops, and the word before that code group
+then counts as a bad word toward the loss of code-group sync. After a loss of
+code-group sync without a restart, LANE_ALIGN reads either the pair held
+before the loss or 0x00, never the octet phase beside a cleared bit offset.
+The SHADDOCK-JRX interface specification, section Partition registers, gives
+both outcomes. Latency is unchanged.
+
+For the new check each lane of a partition gains two scan registers, eight a
+partition. The ECO adds 2,548 cells to the released partition layout and
+removes 13, and it neither moves nor resizes a released cell (run 025). The
+top's layout is release 1.0's. Its DEF and netlist are identical to those of
+release 1.0, which the build checks by sha1, and only its GDS changes, because
+it takes in the new partition.
+
 Hand-off views
 --------------
 
-`make handoff` builds every view of both levels. It depends on the targets
-`views-link`, `gds-link`, `views-top` and `gds-top`, so the partition is built
-to GDS and its views first and the top is then built on those views. The top's
-views are written to build/views and the partition's to build/abstract. Each
-GDS file stays in the build directory of its level.
+`make handoff` builds every view of both levels into build/eco/views, and the
+GDS file of each level. It starts from release 1.0, which `make release-1.0`
+rebuilds from the release commit's own files in build/release-1.0/tree. The
+build stops unless the final DEF files of both levels match those of the
+release run by sha1, and it stops with a message if the repository's history
+lacks the release commit, so you must clone the repository with its full
+history. `make eco-link` then copies the changed logic into the routed release
+1.0 partition, places the new cells with the released ones locked, stitches
+the new flops into the scan chain, repairs timing on new cells only, fills the
+rows and writes the GDS. `make eco-top` copies the top's release 1.0
+DEF and netlist unchanged and writes the top's GDS with the new partition in
+it.
 
 .. list-table::
    :header-rows: 1
@@ -34,30 +60,50 @@ GDS file stays in the build directory of its level.
      - `jrx_link`
      - target
    * - layout (GDS)
-     - build/jrx_top/final.gds, which contains the layouts of the partitions,
-       the standard cells and the SRAMs
-     - build/jrx_link/final.gds
-     - `gds-top`, `gds-link`
+     - build/eco/jrx_top/final.gds, which contains the layouts of the
+       partitions, the standard cells and the SRAMs
+     - build/eco/jrx_link/final.gds
+     - `eco-top`, `eco-link`
    * - abstract (LEF)
      - jrx_top.lef
      - jrx_link.lef
-     - `views-top`, `views-link`
+     - `views-eco-top`, `views-eco-link`
    * - timing model (Liberty), slow, typ and fast
      - jrx_top_slow.lib, jrx_top_typ.lib, jrx_top_fast.lib
      - jrx_link_slow.lib, jrx_link_typ.lib, jrx_link_fast.lib
-     - `views-top`, `views-link`
+     - `views-eco-top`, `views-eco-link`
    * - final netlist
      - jrx_top.v
      - jrx_link.v
-     - `views-top`, `views-link`
+     - `views-eco-top`, `views-eco-link`
    * - parasitics (SPEF), one file an extraction corner
      - jrx_top_slow.spef, jrx_top_typ.spef, jrx_top_fast.spef
      - jrx_link_slow.spef, jrx_link_typ.spef, jrx_link_fast.spef
-     - `views-top`, `views-link`
+     - `views-eco-top`, `views-eco-link`
    * - constraints (SDC), one file a mode
      - jrx_top_func.sdc, jrx_top_mbist.sdc, jrx_top_shift.sdc
      - jrx_link_func.sdc, jrx_link_mbist.sdc, jrx_link_shift.sdc
-     - `views-top`, `views-link`
+     - `views-eco-top`, `views-eco-link`
+   * - constraints of each timing model, one file a corner
+     - jrx_top_slow.sdc, jrx_top_typ.sdc, jrx_top_fast.sdc
+     - jrx_link_slow.sdc, jrx_link_typ.sdc, jrx_link_fast.sdc
+     - `views-eco-top`, `views-eco-link`
+
+The SPEF files come from OpenROAD's extraction with the kit's rules, which
+gives the same parasitics as the sign-off command's extraction. The kit's
+rules are nominal, so the typical file is the nominal extraction, and the slow
+and fast files carry its capacitance scaled by 1.12 and 0.88 with the
+resistance unchanged. Each timing model is written in a session of its own for
+one corner, from that corner's SPEF file and the `func` constraints without
+their input driving cells, and the corner's SDC file holds the constraints as
+the timer held them for the model. The constraints of each mode are written on
+the slow corner's wires. The top's models are written with the partition's
+models of the same corner.
+
+`make check-handoff` reads the views as an integrator would and checks them
+against the interface specification, the plan and the sign-off reports of
+both levels. It builds nothing, so run it after `make signoff`. Its report is
+build/eco/handoff/check_handoff.rpt.
 
 To place the block as a hard macro you need the top's GDS, LEF and timing
 models. The top's netlist instantiates `jrx_link` four times and the SRAMs by
@@ -66,9 +112,12 @@ the SPEF files of both levels and the kit's cell and SRAM models. The scan
 chains exist only in the final netlists. They are stitched during layout, and
 the RTL ties the top's `scan_out[2:0]` low.
 
+`make handoff-full` builds views of the whole flow run afresh on the release
+1.1 RTL into build/views and build/abstract. That layout is not the released
+one, so do not integrate those views.
+
 Each LEF blocks every layer that its level uses over the whole outline. The
 top uses every layer up to TopMetal2, so you route nothing across the block.
-Each constraint view holds the block's constraints for one mode.
 
 ==========  ==================  ==================
 corner      standard cells      SRAMs
@@ -78,10 +127,8 @@ typ         1.20 V, 25 C        1.20 V, 25 C
 fast        1.32 V, -40 C       1.32 V, -55 C
 ==========  ==================  ==================
 
-The fast SRAM view is the kit's, at -55 C. The slow extraction lies about 11%
-above the platform's nominal wire values and the fast extraction about 11%
-below. Setup is timed at the slow corner, and hold at the slow and fast
-corners.
+The fast SRAM view is the kit's, at -55 C. Setup is timed at the slow corner,
+and hold at the slow and fast corners.
 
 Outline and pins
 ----------------
@@ -225,10 +272,11 @@ mux in the SRAM wrapper, which the constraints time as an internal clock that
 follows `emu_clk`, or `link_clk` in `mbist`. You supply nothing for it.
 
 At the slow corner the top's registers see `link_clk` 2.78 to 3.10 ns after
-its pin, `emu_clk` 2.22 to 2.40 ns and `ring_clk` 1.83 to 1.86 ns (run 022).
-The registers on the ports lie within 0.14 ns of their clock's mean arrival,
-and the largest clock slew at a register is 67 ps at the typical corner
-(run 022).
+its pin, `emu_clk` 2.22 to 2.40 ns and `ring_clk` 1.83 to 1.86 ns (run 025,
+the same as in release 1.0, since the top's clock trees are unchanged). The
+registers on the ports lie within 0.14 ns of their clock's mean arrival, and
+the largest clock slew at a register is 67 ps at the typical corner
+(run 025).
 
 `emu_clk` may stop at any time. The links keep running on `link_clk` and go on
 writing the crossing buffers, which hold 128 sets. Once the buffers are full,
@@ -342,21 +390,23 @@ for your supply network ahead of the taps.
 ==========  ========  ============================  ======
 level       limit     measured at full load         run
 ==========  ========  ============================  ======
-top         1.3%      VDD 1.040% (12.5 mV),         022
-                      VSS 1.174% (14.1 mV)
-partition   0.3%      VDD 0.078% (0.94 mV)          022
+top         1.3%      VDD 1.055% (12.7 mV),         025
+                      VSS 1.188% (14.3 mV)
+partition   0.3%      VDD 0.078% (0.94 mV)          025
 ==========  ========  ============================  ======
 
-Added up with the top's VSS figure, the block takes 1.252% at full load,
-which is 1.57% at 1.25 times full load. The top's figures are measured from
-ideal sources at the twelve taps.
+Added up with the top's VSS figure, the block takes 1.266% at full load,
+which is 1.58% at 1.25 times full load. The top's figures are measured from
+ideal sources at the twelve taps. The top's grid is that of release 1.0, and
+its drop rose from VDD 1.040% and VSS 1.174% (run 022) with the higher power
+of the partitions.
 
 Power
 -----
 
 The figures below are estimates at the typical corner, from gate-level
 activity of the final netlists and the SRAM's Liberty power, with the
-parasitics of the sign-off runs of run 022. All but one come from runs
+parasitics of the sign-off runs of run 025. All but one come from runs
 without cell delays and count no glitch power. The full-load figure with
 delays comes from the same test with the typical cell and wire delays of the
 sign-off parasitics annotated, and counts the glitches that the cells pass.
@@ -367,27 +417,31 @@ sign-off parasitics annotated, and counts the glitches that the cells pass.
 
    * - figure
      - condition
-     - value, run 022
+     - value, run 025
      - limit
    * - full-load power
      - all 16 lanes on scrambled data at D = 16, with the emulator always
        ready
-     - 298.79 mW, of which 160.61 mW in standard cells; 305.44 mW with
-       delays and glitches
+     - 305.09 mW, of which 166.92 mW in standard cells, and 314.10 mW
+       with delays and glitches
      -
    * - idle standard-cell share
      - every link disabled, with only the ring and the LMFC counter running
-     - 5.1% of the full-load standard-cell power (8.14 mW)
+     - 4.9% of the full-load standard-cell power (8.15 mW)
      - at most 15%
    * - one-link share
      - link 0 at full load, the other links and their SRAMs disabled
-     - 27.9% of the full-load power (83.22 mW)
+     - 27.8% of the full-load power (84.81 mW)
      - at most 40%
+
+Full-load power without delays rose from 298.79 mW in release 1.0 (run 022)
+with the new logic of the four partitions.
 
 In the idle case the clock-tree cells ahead of the gates keep toggling and
 are counted: 196 buffers of `link_clk` in the top (2.94 mW), 19 of `emu_clk`
 ahead of its gate (0.08 mW) and 207 buffers and inverters of `ring_clk`, which
-has no gate (0.56 mW). Behind the closed gates no tree cell toggles.
+has no gate (0.57 mW), all from run 025. Behind the closed gates no tree cell
+toggles.
 
 Memory BIST
 -----------
@@ -421,7 +475,7 @@ BIST_STATE, partition  ring hop k + 1, address 0x07: [0] done, [1] fail,
 =====================  =====================================================
 
 Six backgrounds on two ports at 22 operations an address over 256 addresses
-take 67,584 `link_clk` cycles, about 507 us. Run 022 counted 67,597 cycles from
+take 67,584 `link_clk` cycles, about 507 us. Run 025 counted 67,597 cycles from
 the end of `link_rst_n` to `mbist_done` on the final netlists, with every SRAM
 passing on both ports. The BIST check accepts 67,584 to 67,648 cycles.
 
@@ -429,7 +483,11 @@ Scan
 ----
 
 Scan has one chain family a clock domain, so no chain crosses clocks and no
-lockup latch is needed.
+lockup latch is needed. In release 1.1 the ECO places each partition's eight
+new scan flops on the partition's `link_clk` chain, each one ahead of the chain
+flop nearest to it, so that chain is eight flops longer than in release 1.0 and
+its order differs. Take the chain order for your patterns from the 1.1 final
+netlists.
 
 1. Stop the clocks, or hold the block in reset, and set `test_mode` and
    `scan_en` to 1 with `mbist_mode` at 0.
@@ -449,8 +507,9 @@ chain   ports                                   clock       registers    flops
 4 + 2k  `scan_in[4+2k]`, `scan_out[4+2k]`       `ring_clk`  partition k  204
 ======  ======================================  ==========  ===========  =====
 
-The lengths are those of run 022, whose scan check shifted a random stream
-through each of the 11 chains of the final netlists.
+The lengths are those of run 025, whose scan check shifted a random stream
+through each of the 11 chains of the final netlists and found every one of
+the 13,115 flops of both levels on a chain.
 
 Results
 -------
@@ -462,60 +521,86 @@ Results
    * - check
      - result
      - run
-   * - sign-off command, one `make signoff` from a clean checkout
-     - partition SIGNOFF PASS with 30 checks, top SIGNOFF PASS with 31
-       checks, every project script passed
-     - 022
+   * - sign-off command, one `make signoff` from a clean checkout of
+       commit c507eb1
+     - partition SIGNOFF PASS with 30 checks, top SIGNOFF PASS with 30
+       checks, every project script passed, in 62 min 32 s
+     - 025
+   * - top's DEF and netlist against release 1.0's, by sha1
+     - identical, and release 1.0's rebuilt DEF files identical to those of
+       the release run
+     - 025
+   * - testbench run `+test=phase_drop+sync_loss` (findings L6 and L7)
+     - passes at both levels on the RTL and on the synthesized and final
+       netlists
+     - 025
    * - setup WNS, slow corner, `func` and `mbist`
-     - partition +1.689 ns in every mode, top +0.349 ns, flat across the
-       hierarchy +0.350 ns
-     - 022
+     - partition +0.200 ns, top +0.349 ns, flat across the hierarchy
+       +0.199 ns
+     - 025
    * - setup WNS, slow corner, `shift`
-     - top +1.060 ns, flat +1.060 ns
-     - 022
+     - partition +2.647 ns, top +1.060 ns, flat +1.060 ns
+     - 025
    * - hold WNS, slow and fast corners, every mode
-     - partition +0.119 ns, top +0.131 ns, flat +0.122 ns
-     - 022
+     - partition +0.124 ns, top +0.131 ns, flat +0.124 ns
+     - 025
    * - lane pin to deskew write
      - 8 `link_clk` cycles on all 16 lanes
-     - 022
+     - 025
    * - release to crossing-buffer write
-     - 9 `link_clk` cycles on all 16 lanes
-     - 022
+     - 9 `link_clk` cycles on all 16 lanes (word 0 at 8)
+     - 025
    * - control outputs after each reset
-     - known
-     - 022
+     - known, on all 25 control outputs of both levels
+     - 025
+   * - hand-off views, `make check-handoff`
+     - 50 of 50 rows pass. The models' arcs lie within 8.5 ps (partition)
+       and 19.4 ps (top) of each level timed on its sign-off parasitics,
+       and the views' worst slack within 15.9 ps of sign-off.
+     - 025
    * - crossing SRAM clock lead over the registers of the port's clock
-     - 0.44 to 0.62 ns at every port, on the repair stage's extracted wires
+     - 0.44 to 0.62 ns at every port, on the repair stage's extracted wires,
+       measured on the top's layout of release 1.0, which 1.1 keeps
      - 020, 022
 
 The flat figures come from the project's own timing of both final netlists
-with the sign-off parasitics.
+with the sign-off parasitics. In `func` and `mbist` the partition's setup and
+the flat setup end on the path of the new registers, which section Known
+limitations describes. The sign-off command's lock check did not apply in the
+clean checkout, which had no lock file to compare, and the top's frozen check
+does not apply, because the top's configuration freezes nothing. The sha1
+comparison above takes its place.
 
 Known limitations
 -----------------
 
-The list of open sign-off items is empty at run 022. The runs leave these
-points open or unchecked.
+The list of open sign-off items is empty at run 025. Two limitations of
+release 1.0 are closed in 1.1. An error in an ILAS octet that the octet phase
+step drops is now recorded in CODE_ERROR (finding L6), and the SPEF files and
+timing models now come from OpenROAD's extraction instead of the router's
+own, so the hand-off check passes every row (runs 024 and 025). The runs
+leave these points open or unchecked.
 
 - The top's global route exceeds the adjusted capacity by one track on one
   gcell edge, against the target of no overflow. The edge has free tracks,
   and detailed routing ends with no violation (runs 020 and 022).
-- The SPEF files and timing models come from the router's own extraction,
-  which reads about a quarter of the wire resistance that the sign-off
-  extraction reads. Against the blocks on the sign-off parasitics the models'
-  arcs lie up to 66 ps (partition) and 198 ps (top) off, and the hand-off
-  check's slack rows miss by up to 0.14 ns of setup (runs 017 and 022). Time
-  the block flat on the netlists if you need the sign-off figures.
+- The partition's setup margin at the slow corner is +0.200 ns (run 025),
+  against +1.689 ns in release 1.0 (run 022), and the flat timing of the
+  block ends on the same path at +0.199 ns. The path of the new registers
+  starts at the released bit offset registers, runs through the released
+  fan-out and shifter, which the ECO may not resize, and ends in the data
+  multiplexer of a scan flop. Repair of the new cells stopped at this margin,
+  where a further step gained less than its area cost (run 024).
 - The timing models of both levels are written from the `func` constraints
   alone. Time `mbist` and `shift` on the netlists with the SPEF files and the
   mode's constraints.
-- The kit's extra DRC rules are left out of the top's whole sign-off run and
-  ran in a configuration of their own, with no marker on the release GDS
-  (run 021). Density was not checked, since no fill is drawn. The stricter antenna deck for
-  a hardened block's pins was not run.
-- An error in an ILAS octet that the octet phase step drops is not recorded
-  in CODE_ERROR (run 016). No test checks it.
+- The kit's extra DRC rules are left out of the top's whole sign-off run. They
+  ran on release 1.0's top GDS in a configuration of their own, with no marker
+  (run 021), and were not run on the 1.1 top GDS. The top's own shapes in 1.1
+  come from release 1.0's DEF unchanged, and the partition, which that check
+  treats as a black box, runs them in its own sign-off. Density was not
+  checked, since no metal fill is drawn. The stricter antenna deck for a
+  hardened block's pins was not run.
 - The constraints set no limit on clock-pin slew, so no project check judges
   it. The sign-off command holds it to 150 ps.
 - The deskew read slack that the plan budgets has not been measured.
@@ -532,3 +617,7 @@ points open or unchecked.
 - The reset check watches only the control outputs, and the latency check
   measured one lane map of the testbench and counts the fewest register stages
   of a lane (run 009).
+- One mutant of the partition's RTL and four of the top's survive the release
+  1.1 testbench (run 025). The SHADDOCK-JRX design review, findings L9 to L13,
+  argues each of them by reasoning alone, since the mutant check's proof does
+  not show them equivalent.

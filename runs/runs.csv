@@ -22,3 +22,5 @@ run,date,level,stage reached,WNS ns,TNS ns,hold WNS ns,overflow,DRC count,area u
 021,2026-12-24,jrx_top,extra DRC rules,not applicable,not applicable,not applicable,not applicable,0,not applicable,bc5518e,kit's extra DRC rules on the top's GDS in their own configuration: 0 markers on the release GDS (48 min); run 014's GDS 0 counted and one M2.d marker inside a partition outline
 022,2026-12-24,both,sign-off and release,0.349,0.000,0.119,1,0,488026,bc5518e,release make signoff from a clean checkout in 79 min 46 s: SIGNOFF PASS at jrx_link (30) and jrx_top (31) and every own script; signoff run --release passes at both levels; hand-off check 12 of 50 missed (SPEF slack and one plan pin side)
 023,2026-12-24,jrx_link,functional ECO and sign-off,0.543,0.000,0.124,0,0,312760,6893766,ECO of release 1.0 for L6 and L7 (top 1.1: 30 passed and record failed on power +2.9%): 2541 cells added (8 registers) 13 removed none moved; repair on sign-off parasitics; SIGNOFF PASS jrx_link 30 with frozen; new tests fail on 1.0 and pass patched; top 1.1 sign-off and clean make signoff not finished
+024,2026-12-24,both,ECO with scan step and sign-off,0.200,0.000,0.124,1,0,488026,c507eb1,release 1.1 sources committed and ECO start built from bc5518e by sha1; new flops swapped to scan and stitched (link_clk chains 2208); scan check fails on 32 off-chain flops before; bench merges; SIGNOFF PASS jrx_link and jrx_top with --record; hand-off check 50 of 50
+025,2026-12-24,both,sign-off and release,0.200,0.000,0.124,1,0,488026,c507eb1,release 1.1 make signoff from a clean checkout in 62 min 32 s: SIGNOFF PASS at jrx_link (30) and jrx_top (30) and every own script; record passes at both levels; check-handoff 50 of 50
