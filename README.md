@@ -17,17 +17,15 @@ hardened link partition `jrx_link` four times.
 Release 1.1 is commit c507eb1. It is built as a functional ECO of release
 1.0's layouts, and it fixes two faults at registers that software reads
 (review findings L6 and L7, interface specification section Partition
-registers). One `make signoff THREADS=4 SIGNOFF_RUN="signoff run -j 8"` from a clean
-checkout of that commit
-ended `SIGNOFF PASS` at `jrx_link` (30 checks) and at `jrx_top` (30 checks),
-and every project script passed (run 025, 62 min 32 s). `signoff run --release`
-passed at both levels on that build, and `make check-handoff` passed all 50
-rows. The clean checkout had no locked limits beside it to compare, so the
-runs there give the lock check as not applicable, and it passed at both
-levels in the project's own checkout of the same commit. signoff/pending is
-empty. Every 1.1 figure below comes from run 025,
-and every 1.0 figure from run 022 at commit bc5518e, unless the row says
-otherwise.
+registers). One `make signoff THREADS=4 SIGNOFF_RUN="signoff run -j 8"` from a
+clean checkout of that commit ended `SIGNOFF PASS` at `jrx_link` (30 checks)
+and at `jrx_top` (30 checks), and every project script passed (run 025, 62 min
+32 s). `signoff run --release` passed at both levels on that build, and `make
+check-handoff` passed all 50 rows. The clean checkout had no locked limits
+beside it to compare, so the runs there give the lock check as not applicable,
+and it passed at both levels in the project's own checkout of the same commit.
+signoff/pending is empty. Every 1.1 figure below comes from run 025, and every
+1.0 figure from run 022 at commit bc5518e, unless the row says otherwise.
 
 | target | limit | release 1.1 | release 1.0 |
 |---|---|---|---|
