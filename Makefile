@@ -47,7 +47,7 @@ endef
 define level_rules
 $(1)_DIR := $(BUILD)/$(1)
 $(1)_SDC ?= sdc/$(1).sdc
-$(1)_FLOW := $$(wildcard flow/common/*.tcl) flow/$(1)/config.tcl flow/$(1)/setup.tcl $$($(1)_SDC)
+$(1)_FLOW := $$(wildcard flow/common/*.tcl) flow/common/spare_group.txt flow/$(1)/config.tcl flow/$(1)/setup.tcl $$($(1)_SDC)
 $(1)_NETLIST := $(BUILD)/$(1)/synth/$(1).v
 $(1)_LAST := $(BUILD)/$(1)/$(lastword $(2))
 
@@ -79,7 +79,7 @@ stage_chain = $(if $(3),$(eval $(call stage_rules,$(1),$(firstword $(3)),$(2)))$
 # Its recipes name the kit views themselves, so that the top's own views, which make passes on
 # to prerequisites of the top's targets, never reach a partition stage.
 jrx_link_ENV := CELL_LEFS="$(CELL_LEFS)" SLOW_LIBS="$(SLOW_LIBS)" FAST_LIBS="$(FAST_LIBS)"
-LINK_STAGES := floorplan scan_swap pdn global_place scan_stitch detail_place cts global_route detail_route eco final
+LINK_STAGES := floorplan scan_swap pdn global_place scan_stitch spares detail_place cts global_route detail_route eco final
 $(eval $(call level_rules,jrx_link,$(LINK_STAGES)))
 LINK := $(jrx_link_DIR)
 LINK_PLACED := $(LINK)/detail_place

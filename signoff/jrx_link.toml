@@ -6,6 +6,13 @@ synth = "build/jrx_link/synth/jrx_link.v"
 def = "build/jrx_link/final.def"
 gds = "build/jrx_link/final.gds"
 
+# From release 1.2 on, the partition is built by the flow with its spare cells, and keeps release
+# 1.0's ports, pins and outline, which the top's layout holds.
+[frozen]
+start = "build/release-1.0/tree/build/jrx_link/final.def"
+keep = ["ports", "pins", "pin_order", "outline"]
+reason = "the top's released layout, routing and clock tree rest on the partition's pins and outline"
+
 [[macro]]
 name = "RM_IHPSG13_2P_256x32_c2_bm_bist"
 model = ["tb/jrx_sram_fault_model.sv"]

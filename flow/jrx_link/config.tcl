@@ -7,6 +7,9 @@
 set floorplan(site) CoreSite
 set floorplan(core_width) 1700.0
 set floorplan(utilization) 0.54
+# From release 1.2 on, the core keeps release 1.0's 177 rows, which the top's floorplan, its
+# routing and its clock tree hold, whatever the synthesized area.
+set floorplan(core_rows) 177
 set floorplan(margin_x) 4.80
 set floorplan(margin_y) 3.78
 
@@ -52,6 +55,20 @@ set grid(sram_width) 2.0
 set grid(sram_pitch) 20.0
 set grid(sram_offset) 4.0
 
+# spare cells
+# Groups of flow/common/spare_group.txt on regular grids over the logic: one column of four in the
+# lane logic west of the SRAMs, and nine by two in the band between the SRAM rows, where the lane
+# logic runs on into the demapping and decimation in the east. Regions are {name x0 y0 x1 y1
+# columns rows} in microns: the west one ends at the SRAMs' halo, the band at the halos of both
+# SRAM rows.
+set spares(regions) {
+  {lane_west 4.80 3.78 268.88 672.84 1 4}
+  {band 268.88 150.75 1704.96 525.87 9 2}
+}
+set spares(tie_cell) sg13g2_tielo
+# the library's fanout limit
+set spares(most_loads) 8
+
 # global placement
 set placement(density) 0.60
 
@@ -64,6 +81,9 @@ set placement(port_buffer) sg13g2_buf_2
 # the tree builder would otherwise spend skew on the data paths.
 set cts(cluster_size) 8
 set cts(max_skew) 0.1
+# Both roots are sg13g2_buf_8, as in release 1.0, so that the clock pins keep that release's input
+# capacitance and insertion, which the top's tree was balanced against.
+set cts(root_buffer) sg13g2_buf_8
 # The SRAMs are clocked about 0.5 ns ahead of the mean register arrival, each from a buffer
 # beside its clock pins, which stands just clear of the halo. The registers are delayed by
 # stages of buffers below the SRAMs' tap.
@@ -76,11 +96,13 @@ set cts(most_delay_stages) 4
 
 # timing repair
 # Hold into the SRAMs needs a margin, since their hold spans 1.0 to 1.4 ns with the input slew.
-set repair(setup_margin) 0.0
+# The setup repair aims at release 1.0's slack. The checkers of the dropped code groups, added in
+# release 1.1, hold the longest paths, and a repair to zero left them 0.5 ns short of it.
+set repair(setup_margin) 1.6
 set repair(hold_margin) 0.1
 # On extracted wires the repair keeps about 0.1 ns of hold in hand into the SRAMs, where the
 # extraction left 0.04 ns of the 0.1 ns that the repair on estimated wires had kept.
-set repair(eco_setup_margin) 0.0
+set repair(eco_setup_margin) 1.5
 set repair(eco_hold_margin) 0.08
 
 # fill

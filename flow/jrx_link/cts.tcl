@@ -26,7 +26,7 @@ puts "cts: [llength [concat {*}[dict values $sram_pins]]] SRAM clock pins taken 
 
 # build the register trees
 estimate_parasitics -placement
-clock_tree_synthesis -sink_clustering_size $cts(cluster_size) -max_skew $cts(max_skew)
+clock_tree_synthesis -sink_clustering_size $cts(cluster_size) -max_skew $cts(max_skew) -root_buf $cts(root_buffer)
 estimate_parasitics -placement
 
 # find the mean register arrival at the slow corner

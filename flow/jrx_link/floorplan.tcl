@@ -16,6 +16,10 @@ set row_height [expr {double([$site getHeight]) / $dbu}]
 set core_sites [expr {round($floorplan(core_width) / $site_width)}]
 set core_width [expr {$core_sites * $site_width}]
 set core_rows [expr {int(ceil(($cell_area + $macro_area) / $floorplan(utilization) / $core_width / $row_height))}]
+if {[info exists floorplan(core_rows)]} {
+  puts "floorplan: $core_rows rows at the starting utilization, $floorplan(core_rows) kept"
+  set core_rows $floorplan(core_rows)
+}
 set core_height [expr {$core_rows * $row_height}]
 puts [format "floorplan: cells %.0f um2, macros %.0f um2, core %.2f x %.2f um (%d rows), utilization %.4f" \
   $cell_area $macro_area $core_width $core_height $core_rows \
