@@ -193,8 +193,8 @@ include signoff.mk
 # the hand-off views and their check
 include handoff.mk
 
-# the functional ECO of release 1.1
-include eco.mk
+# earlier releases, and the top's spare cells
+include release.mk
 
 clean:
 	rm -rf $(BUILD)/jrx_link

@@ -12,18 +12,18 @@ HANDOFF_LIBS_slow := $(SLOW_LIBS)
 HANDOFF_LIBS_typ := $(HANDOFF_TYP_LIBS)
 HANDOFF_LIBS_fast := $(FAST_LIBS)
 
-# release 1.1 layouts and views
-ECO := $(BUILD)/eco
-ECO_LINK_FINAL := $(ECO)/jrx_link/final
-ECO_TOP_FINAL := $(ECO)/jrx_top/final
-ECO_LINK_EXTRACT := $(ECO)/jrx_link/extract
-ECO_TOP_EXTRACT := $(ECO)/jrx_top/extract
-ECO_VIEWS := $(ECO)/views
-ECO_HANDOFF_OUT := $(ECO)/handoff
-ECO_LINK_REPORTS := $(BUILD)/signoff/eco_jrx_link/report.json
-ECO_TOP_REPORTS := $(BUILD)/signoff/eco_jrx_top/report.json
+# release 1.2 layouts and views: the partition from the flow, the top with its spare cells
+REL := $(BUILD)/release
+REL_LINK_FINAL := $(LINK_FINAL)
+REL_TOP_FINAL := $(REL)/jrx_top/final
+REL_LINK_EXTRACT := $(REL)/jrx_link/extract
+REL_TOP_EXTRACT := $(REL)/jrx_top/extract
+REL_VIEWS := $(REL)/views
+REL_HANDOFF_OUT := $(REL)/handoff
+REL_LINK_REPORTS := $(BUILD)/signoff/jrx_link/report.json
+REL_TOP_REPORTS := $(BUILD)/signoff/jrx_top/report.json
 
-.PHONY: handoff views-eco-link views-eco-top extract-eco check-handoff handoff-full views-top check-handoff-full
+.PHONY: handoff views-release-link views-release-top extract-release check-handoff handoff-full views-top check-handoff-full
 
 # Extraction
 
@@ -38,99 +38,99 @@ $(1)/%.spef: $(2) $(3) flow/abstract/extract.tcl
 	  EXTRACT_SPEF=$$@ $$(OPENROAD_RUN) flow/abstract/extract.tcl 2>&1 | tee $$(@D)/logs/$$*.log
 endef
 
-$(eval $(call extraction_rules,$(ECO_LINK_EXTRACT),$(ECO_LINK_FINAL).def))
-$(eval $(call extraction_rules,$(ECO_TOP_EXTRACT),$(ECO_TOP_FINAL).def,$(ECO_VIEWS)/jrx_link.lef))
+$(eval $(call extraction_rules,$(REL_LINK_EXTRACT),$(REL_LINK_FINAL).def))
+$(eval $(call extraction_rules,$(REL_TOP_EXTRACT),$(REL_TOP_FINAL).def,$(REL_VIEWS)/jrx_link.lef))
 
-extract-eco: $(foreach corner,$(HANDOFF_CORNERS),$(ECO_LINK_EXTRACT)/$(corner).spef $(ECO_TOP_EXTRACT)/$(corner).spef)
+extract-release: $(foreach corner,$(HANDOFF_CORNERS),$(REL_LINK_EXTRACT)/$(corner).spef $(REL_TOP_EXTRACT)/$(corner).spef)
 
-# Views of release 1.1
+# Views of release 1.2
 
-ECO_LINK_VIEWS := $(ECO_VIEWS)/jrx_link.lef $(ECO_VIEWS)/jrx_link.v \
-  $(foreach corner,$(HANDOFF_CORNERS),$(foreach view,lib spef sdc,$(ECO_VIEWS)/jrx_link_$(corner).$(view))) \
-  $(foreach mode,$(LINK_MODES),$(ECO_VIEWS)/jrx_link_$(mode).sdc)
-ECO_TOP_VIEWS := $(ECO_VIEWS)/jrx_top.lef $(ECO_VIEWS)/jrx_top.v \
-  $(foreach corner,$(HANDOFF_CORNERS),$(foreach view,lib spef sdc,$(ECO_VIEWS)/jrx_top_$(corner).$(view))) \
-  $(foreach mode,$(TOP_MODES),$(ECO_VIEWS)/jrx_top_$(mode).sdc)
+REL_LINK_VIEWS := $(REL_VIEWS)/jrx_link.lef $(REL_VIEWS)/jrx_link.v \
+  $(foreach corner,$(HANDOFF_CORNERS),$(foreach view,lib spef sdc,$(REL_VIEWS)/jrx_link_$(corner).$(view))) \
+  $(foreach mode,$(LINK_MODES),$(REL_VIEWS)/jrx_link_$(mode).sdc)
+REL_TOP_VIEWS := $(REL_VIEWS)/jrx_top.lef $(REL_VIEWS)/jrx_top.v \
+  $(foreach corner,$(HANDOFF_CORNERS),$(foreach view,lib spef sdc,$(REL_VIEWS)/jrx_top_$(corner).$(view))) \
+  $(foreach mode,$(TOP_MODES),$(REL_VIEWS)/jrx_top_$(mode).sdc)
 
-# The top's release 1.1 layout has a DEF and no database, so the router's sessions read one made
-# from that DEF with the partition's new LEF.
-ECO_LINK_DB := $(ECO_LINK_FINAL).odb
-ECO_TOP_DB := $(ECO)/jrx_top/handoff.odb
+# The router's sessions read the top's release 1.2 layout from its DEF with the partition's new
+# LEF, since its own database holds release 1.0's.
+REL_LINK_DB := $(REL_LINK_FINAL).odb
+REL_TOP_DB := $(REL)/jrx_top/handoff.odb
 
-$(ECO_TOP_DB): $(ECO_TOP_FINAL).def $(ECO_VIEWS)/jrx_link.lef flow/abstract/def_db.tcl
-	@mkdir -p $(ECO_VIEWS)/logs
-	DB_DEF=$< DB_LEFS="$(HANDOFF_LEFS) $(ECO_VIEWS)/jrx_link.lef" DB_OUT=$@ \
-	  $(PNR_RUN) flow/abstract/def_db.tcl 2>&1 | tee $(ECO_VIEWS)/logs/jrx_top_db.log
+$(REL_TOP_DB): $(REL_TOP_FINAL).def $(REL_VIEWS)/jrx_link.lef flow/abstract/def_db.tcl
+	@mkdir -p $(REL_VIEWS)/logs
+	DB_DEF=$< DB_LEFS="$(HANDOFF_LEFS) $(REL_VIEWS)/jrx_link.lef" DB_OUT=$@ \
+	  $(PNR_RUN) flow/abstract/def_db.tcl 2>&1 | tee $(REL_VIEWS)/logs/jrx_top_db.log
 
 # netlists
-$(ECO_VIEWS)/jrx_link.v: $(ECO_LINK_FINAL).v
+$(REL_VIEWS)/jrx_link.v: $(REL_LINK_FINAL).v
 	@mkdir -p $(@D)
 	cp $< $@
 
-$(ECO_VIEWS)/jrx_top.v: $(ECO_TOP_FINAL).v
+$(REL_VIEWS)/jrx_top.v: $(REL_TOP_FINAL).v
 	@mkdir -p $(@D)
 	cp $< $@
 
 # The partition's grid writes its own pins on TopMetal1, and the top's grid none, so the LEF
 # session gives the top pins over its TopMetal2 straps.
-$(ECO_VIEWS)/jrx_link.lef: $(ECO_LINK_DB) flow/abstract/lef.tcl
+$(REL_VIEWS)/jrx_link.lef: $(REL_LINK_DB) flow/abstract/lef.tcl
 	@mkdir -p $(@D)/logs
 	LEF_DB=$< LEF_OUT=$@ SUPPLY_LAYER=TopMetal1 $(PNR_RUN) flow/abstract/lef.tcl 2>&1 | tee $(@D)/logs/jrx_link_lef.log
 
-$(ECO_VIEWS)/jrx_top.lef: $(ECO_TOP_DB) flow/abstract/lef.tcl
+$(REL_VIEWS)/jrx_top.lef: $(REL_TOP_DB) flow/abstract/lef.tcl
 	@mkdir -p $(@D)/logs
 	LEF_DB=$< LEF_OUT=$@ SUPPLY_LAYER=TopMetal2 $(PNR_RUN) flow/abstract/lef.tcl 2>&1 | tee $(@D)/logs/jrx_top_lef.log
 
 # SPEF files, as extracted
-$(ECO_VIEWS)/jrx_link_%.spef: $(ECO_LINK_EXTRACT)/%.spef
+$(REL_VIEWS)/jrx_link_%.spef: $(REL_LINK_EXTRACT)/%.spef
 	@mkdir -p $(@D)
 	cp $< $@
 
-$(ECO_VIEWS)/jrx_top_%.spef: $(ECO_TOP_EXTRACT)/%.spef
+$(REL_VIEWS)/jrx_top_%.spef: $(REL_TOP_EXTRACT)/%.spef
 	@mkdir -p $(@D)
 	cp $< $@
 
 # timing views and the constraints they are made with, a corner in each session
-$(ECO_VIEWS)/jrx_link_%.lib $(ECO_VIEWS)/jrx_link_%.sdc: $(ECO_LINK_DB) $(ECO_VIEWS)/jrx_link_%.spef \
+$(REL_VIEWS)/jrx_link_%.lib $(REL_VIEWS)/jrx_link_%.sdc: $(REL_LINK_DB) $(REL_VIEWS)/jrx_link_%.spef \
     flow/abstract/timing_view.tcl $(jrx_link_SDC)
 	@mkdir -p $(@D)/logs
-	DESIGN_NAME=jrx_link VIEW_DB=$< VIEW_LIBS="$(HANDOFF_LIBS_$*)" VIEW_SPEF=$(ECO_VIEWS)/jrx_link_$*.spef \
+	DESIGN_NAME=jrx_link VIEW_DB=$< VIEW_LIBS="$(HANDOFF_LIBS_$*)" VIEW_SPEF=$(REL_VIEWS)/jrx_link_$*.spef \
 	  SDC_FILE=$(jrx_link_SDC) VIEW_CORNER=$* VIEW_DIR=$(@D) \
 	  $(PNR_RUN) flow/abstract/timing_view.tcl 2>&1 | tee $(@D)/logs/jrx_link_timing_$*.log
 
-$(ECO_VIEWS)/jrx_top_%.lib $(ECO_VIEWS)/jrx_top_%.sdc: $(ECO_TOP_DB) $(ECO_VIEWS)/jrx_top_%.spef \
-    $(ECO_VIEWS)/jrx_link_%.lib flow/abstract/timing_view.tcl $(jrx_top_SDC)
+$(REL_VIEWS)/jrx_top_%.lib $(REL_VIEWS)/jrx_top_%.sdc: $(REL_TOP_DB) $(REL_VIEWS)/jrx_top_%.spef \
+    $(REL_VIEWS)/jrx_link_%.lib flow/abstract/timing_view.tcl $(jrx_top_SDC)
 	@mkdir -p $(@D)/logs
-	DESIGN_NAME=jrx_top VIEW_DB=$< VIEW_LIBS="$(HANDOFF_LIBS_$*) $(ECO_VIEWS)/jrx_link_$*.lib" \
-	  VIEW_SPEF=$(ECO_VIEWS)/jrx_top_$*.spef SDC_FILE=$(jrx_top_SDC) VIEW_CORNER=$* VIEW_DIR=$(@D) \
+	DESIGN_NAME=jrx_top VIEW_DB=$< VIEW_LIBS="$(HANDOFF_LIBS_$*) $(REL_VIEWS)/jrx_link_$*.lib" \
+	  VIEW_SPEF=$(REL_VIEWS)/jrx_top_$*.spef SDC_FILE=$(jrx_top_SDC) VIEW_CORNER=$* VIEW_DIR=$(@D) \
 	  $(PNR_RUN) flow/abstract/timing_view.tcl 2>&1 | tee $(@D)/logs/jrx_top_timing_$*.log
 
 # constraints of each mode, written by the timer on the slow corner's wires
-$(foreach mode,$(LINK_MODES),$(ECO_VIEWS)/jrx_link_$(mode).sdc): $(ECO_VIEWS)/jrx_link_%.sdc: $(ECO_LINK_DB) \
-    $(ECO_VIEWS)/jrx_link_slow.spef flow/abstract/constraints.tcl $(jrx_link_SDC)
+$(foreach mode,$(LINK_MODES),$(REL_VIEWS)/jrx_link_$(mode).sdc): $(REL_VIEWS)/jrx_link_%.sdc: $(REL_LINK_DB) \
+    $(REL_VIEWS)/jrx_link_slow.spef flow/abstract/constraints.tcl $(jrx_link_SDC)
 	@mkdir -p $(@D)/logs
-	DESIGN_NAME=jrx_link VIEW_DB=$< VIEW_LIBS="$(HANDOFF_LIBS_slow)" VIEW_SPEF=$(ECO_VIEWS)/jrx_link_slow.spef \
+	DESIGN_NAME=jrx_link VIEW_DB=$< VIEW_LIBS="$(HANDOFF_LIBS_slow)" VIEW_SPEF=$(REL_VIEWS)/jrx_link_slow.spef \
 	  SDC_FILE=$(jrx_link_SDC) VIEW_MODE=$* VIEW_SDC=$@ \
 	  $(PNR_RUN) flow/abstract/constraints.tcl 2>&1 | tee $(@D)/logs/jrx_link_constraints_$*.log
 
-$(foreach mode,$(TOP_MODES),$(ECO_VIEWS)/jrx_top_$(mode).sdc): $(ECO_VIEWS)/jrx_top_%.sdc: $(ECO_TOP_DB) \
-    $(ECO_VIEWS)/jrx_top_slow.spef $(ECO_VIEWS)/jrx_link_slow.lib flow/abstract/constraints.tcl $(jrx_top_SDC)
+$(foreach mode,$(TOP_MODES),$(REL_VIEWS)/jrx_top_$(mode).sdc): $(REL_VIEWS)/jrx_top_%.sdc: $(REL_TOP_DB) \
+    $(REL_VIEWS)/jrx_top_slow.spef $(REL_VIEWS)/jrx_link_slow.lib flow/abstract/constraints.tcl $(jrx_top_SDC)
 	@mkdir -p $(@D)/logs
-	DESIGN_NAME=jrx_top VIEW_DB=$< VIEW_LIBS="$(HANDOFF_LIBS_slow) $(ECO_VIEWS)/jrx_link_slow.lib" \
-	  VIEW_SPEF=$(ECO_VIEWS)/jrx_top_slow.spef SDC_FILE=$(jrx_top_SDC) VIEW_MODE=$* VIEW_SDC=$@ \
+	DESIGN_NAME=jrx_top VIEW_DB=$< VIEW_LIBS="$(HANDOFF_LIBS_slow) $(REL_VIEWS)/jrx_link_slow.lib" \
+	  VIEW_SPEF=$(REL_VIEWS)/jrx_top_slow.spef SDC_FILE=$(jrx_top_SDC) VIEW_MODE=$* VIEW_SDC=$@ \
 	  $(PNR_RUN) flow/abstract/constraints.tcl 2>&1 | tee $(@D)/logs/jrx_top_constraints_$*.log
 
-views-eco-link: $(ECO_LINK_VIEWS)
-	@echo "views: the release 1.1 views of jrx_link in $(ECO_VIEWS)"
+views-release-link: $(REL_LINK_VIEWS)
+	@echo "views: the release 1.2 views of jrx_link in $(REL_VIEWS)"
 
-views-eco-top: $(ECO_TOP_VIEWS)
-	@echo "views: the release 1.1 views of jrx_top in $(ECO_VIEWS)"
+views-release-top: $(REL_TOP_VIEWS)
+	@echo "views: the release 1.2 views of jrx_top in $(REL_VIEWS)"
 
-# both levels' views of release 1.1 and their GDS files
-handoff: $(ECO_LINK_VIEWS) $(ECO_TOP_VIEWS) $(ECO_LINK_FINAL).gds $(ECO_TOP_FINAL).gds
-	@echo "handoff: release 1.1 views of jrx_link and jrx_top in $(ECO_VIEWS), GDS $(ECO_LINK_FINAL).gds and $(ECO_TOP_FINAL).gds"
+# both levels' views of release 1.2 and their GDS files
+handoff: $(REL_LINK_VIEWS) $(REL_TOP_VIEWS) $(REL_LINK_FINAL).gds $(REL_TOP_FINAL).gds
+	@echo "handoff: release 1.2 views of jrx_link and jrx_top in $(REL_VIEWS), GDS $(REL_LINK_FINAL).gds and $(REL_TOP_FINAL).gds"
 
-# Views of the full flow's layouts, the fallback on the release 1.1 RTL
+# Views of the full flow's top, the fallback
 
 # Hand-off views of the routed top: a timing view with its SPEF file and constraints a corner, each
 # in a session of its own, the constraints of each mode, the LEF and the netlist.
@@ -188,10 +188,10 @@ HANDOFF_CHECK = $(HANDOFF_PYTHON) scripts/handoff/check_handoff.py --sta "$(HAND
 # The checks build nothing and read the views that are there, so that a view that was never
 # built is a miss and not a build.
 check-handoff:
-	@mkdir -p $(ECO_HANDOFF_OUT)
-	$(HANDOFF_CHECK) --out $(ECO_HANDOFF_OUT) --report $(ECO_HANDOFF_OUT)/check_handoff.rpt \
-	  --level jrx_link Partition $(ECO_VIEWS) $(ECO_LINK_FINAL).gds "" "$(ECO_LINK_REPORTS)" \
-	  --level jrx_top Top $(ECO_VIEWS) $(ECO_TOP_FINAL).gds '$(ECO_VIEWS)/jrx_link_%s.lib' "$(ECO_TOP_REPORTS)"
+	@mkdir -p $(REL_HANDOFF_OUT)
+	$(HANDOFF_CHECK) --out $(REL_HANDOFF_OUT) --report $(REL_HANDOFF_OUT)/check_handoff.rpt \
+	  --level jrx_link Partition $(REL_VIEWS) $(REL_LINK_FINAL).gds "" "$(REL_LINK_REPORTS)" \
+	  --level jrx_top Top $(REL_VIEWS) $(REL_TOP_FINAL).gds '$(REL_VIEWS)/jrx_link_%s.lib' "$(REL_TOP_REPORTS)"
 
 check-handoff-full:
 	@mkdir -p $(HANDOFF_OUT)

@@ -1,8 +1,6 @@
-# Link partition functional ECO: fill and checks
+# Top spare cells: fill and checks
 
-source flow/jrx_link/setup.tcl
-source eco/common.tcl
-source eco/jrx_link/config.tcl
+source flow/jrx_top/setup.tcl
 
 # fill the rows again
 filler_placement $fill(cells)

@@ -5,15 +5,18 @@ patience = 3
 
 [files]
 synth = "build/release-1.0/tree/build/jrx_top/synth/jrx_top.v"
-def = "build/eco/jrx_top/final.def"
-gds = "build/eco/jrx_top/final.gds"
+def = "build/release/jrx_top/final.def"
+gds = "build/release/jrx_top/final.gds"
 
-# The top keeps its release 1.0 layout: its DEF and netlist are copies of release 1.0's, and its
-# GDS takes in the changed partition, whose pins and outline are those of release 1.0. Its RTL is
-# unchanged, so its synthesized netlist is release 1.0's too. The sign-off command refuses a
-# [frozen] table whose start is the final layout itself, so the table is left out, and the make
-# step check-top-unchanged, which runs ahead of this sign-off, stops unless the DEF and netlist
-# are release 1.0's by sha1.
+# The top is release 1.0's layout with spare cell groups in its free sites. Its RTL is unchanged,
+# so its synthesized netlist is release 1.0's too.
+[frozen]
+start = "build/release-1.0/tree/build/jrx_top/final.def"
+keep = ["ports", "pins", "pin_order", "outline", "clock_tree", "placement"]
+# The spare cells and their tie cells are added in free sites, and their tie nets routed. The
+# fill cells are placed again around them.
+except = ["spare_*"]
+reason = "spare cell groups for later metal-only changes, placed with every released cell locked"
 
 [[macro]]
 name = "RM_IHPSG13_2P_256x32_c2_bm_bist"
@@ -37,10 +40,10 @@ vars = { SIGNOFF_MODE = "shift" }
 # the link partition, hardened and placed four times
 [[macro]]
 name = "jrx_link"
-lef = "build/eco/views/jrx_link.lef"
-gds = "build/eco/jrx_link/final.gds"
-lib = { slow = "build/eco/views/jrx_link_slow.lib", typical = "build/eco/views/jrx_link_typ.lib", fast = "build/eco/views/jrx_link_fast.lib" }
-report = "build/signoff/eco_jrx_link/report.json"
+lef = "build/release/views/jrx_link.lef"
+gds = "build/jrx_link/final.gds"
+lib = { slow = "build/release/views/jrx_link_slow.lib", typical = "build/release/views/jrx_link_typ.lib", fast = "build/release/views/jrx_link_fast.lib" }
+report = "build/signoff/jrx_link/report.json"
 
 # defaults for the pins the specification gives no budget
 [[timing.port]]
