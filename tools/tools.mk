@@ -22,5 +22,3 @@ SIM ?= poppy
 EQCHECK     ?= eqcheck
 EQUIV_RUN    = SYNTH=$(SYNTH) EQCHECK=$(EQCHECK) THREADS=$(THREADS) tools/equiv.sh
 
-# the router's commands for a functional ECO
-ECO_HOOK := tools/eco.tcl
