@@ -7,25 +7,24 @@ SIGNOFF_SIM := $(SIGNOFF_OUT)/sim
 SIGNOFF_PYTHON ?= python3
 SIGNOFF_MAKEFILE ?= Makefile
 
-# Release 1.1 is the functional ECO of release 1.0's layouts: the targets build both levels of
-# release 1.0, the ECO of the partition, the top's GDS with it and the views. Each level's
-# netlist and database are the ECO's final ones.
-SIGNOFF_BUILD_TARGETS ?= eco-link eco-top check-top-unchanged handoff
+# Release 1.2: the partition comes from the flow, and the top is release 1.0's layout with its
+# spare cells. The targets build both, the top's GDS with the new partition, and the views.
+SIGNOFF_BUILD_TARGETS ?= gds-link release-top handoff check-link-grid
 SIGNOFF_FINAL_STAGE ?= final
-SIGNOFF_LINK_STAGE ?= eco $(SIGNOFF_FINAL_STAGE)
-SIGNOFF_TOP_STAGE ?= eco $(SIGNOFF_FINAL_STAGE)
-SIGNOFF_LINK_NETLIST ?= $(BUILD)/eco/jrx_link/$(SIGNOFF_FINAL_STAGE).v
-SIGNOFF_TOP_NETLIST ?= $(BUILD)/eco/jrx_top/$(SIGNOFF_FINAL_STAGE).v
-SIGNOFF_LINK_DB ?= $(BUILD)/eco/jrx_link/$(SIGNOFF_FINAL_STAGE).odb
-SIGNOFF_TOP_DB ?= $(R10_TOP_FINAL).odb
-SIGNOFF_LINK_VIEWS ?= $(BUILD)/eco/views/jrx_link_%s.lib
+SIGNOFF_LINK_STAGE ?= flow $(SIGNOFF_FINAL_STAGE)
+SIGNOFF_TOP_STAGE ?= spares $(SIGNOFF_FINAL_STAGE)
+SIGNOFF_LINK_NETLIST ?= $(BUILD)/jrx_link/$(SIGNOFF_FINAL_STAGE).v
+SIGNOFF_TOP_NETLIST ?= $(BUILD)/release/jrx_top/$(SIGNOFF_FINAL_STAGE).v
+SIGNOFF_LINK_DB ?= $(BUILD)/jrx_link/$(SIGNOFF_FINAL_STAGE).odb
+SIGNOFF_TOP_DB ?= $(BUILD)/release/jrx_top/handoff.odb
+SIGNOFF_LINK_VIEWS ?= $(BUILD)/release/views/jrx_link_%s.lib
 SIGNOFF_NETLISTS := $(SIGNOFF_LINK_NETLIST) $(SIGNOFF_TOP_NETLIST)
 SIGNOFF_STAGES := jrx_link $(SIGNOFF_LINK_STAGE), jrx_top $(SIGNOFF_TOP_STAGE)
 
 # sign-off configurations, and the parasitics of each level by corner from their runs below
-SIGNOFF_CONFIGS ?= signoff/eco/jrx_link.toml:eco_jrx_link signoff/eco/jrx_top.toml:eco_jrx_top
-SIGNOFF_LINK_SPEF_DIR ?= $(BUILD)/signoff/eco_jrx_link/parasitics
-SIGNOFF_TOP_SPEF_DIR ?= $(BUILD)/signoff/eco_jrx_top/parasitics
+SIGNOFF_CONFIGS ?= signoff/jrx_link.toml:jrx_link signoff/release/jrx_top.toml:jrx_top
+SIGNOFF_LINK_SPEF_DIR ?= $(BUILD)/signoff/jrx_link/parasitics
+SIGNOFF_TOP_SPEF_DIR ?= $(BUILD)/signoff/jrx_top/parasitics
 SIGNOFF_CORNERS := slow_1p08V_125C typ_1p20V_25C fast_1p32V_m40C
 
 # kit views
@@ -39,7 +38,7 @@ SIGNOFF_BENCH := tb/jrx_tb_pkg.sv tb/jrx_tx_model.sv tb/jrx_tb.sv
 SIGNOFF_STA ?= sta -no_init -no_splash -threads $(THREADS) -exit
 SIGNOFF_RUN ?= signoff run -j $(THREADS)
 
-SIGNOFF_CHECKS := latency scan_shift reset_x power power_glitch mbist physical flat_timing clock_slew
+SIGNOFF_CHECKS := latency scan_shift reset_x power power_glitch mbist physical flat_timing clock_slew spares
 
 .PHONY: signoff signoff-scripts signoff-power_glitch $(foreach check,$(SIGNOFF_CHECKS),signoff-$(check))
 
@@ -149,6 +148,27 @@ signoff-clock_slew:
 	$(SIGNOFF_PYTHON) scripts/signoff/clock_slew.py --sdc $(jrx_link_SDC) $(jrx_top_SDC) \
 	  --report $(SIGNOFF_OUT)/clock_slew.rpt
 
+# spare cell groups, their ties and their reach on each level's final layout, with the bound of
+# the plan's section Spare cells, and the integration guide's table of their places
+SPARE_BOUND_LINK := 250
+SPARE_BOUND_TOP := 400
+SIGNOFF_LINK_DEF ?= $(BUILD)/jrx_link/$(SIGNOFF_FINAL_STAGE).def
+SIGNOFF_TOP_DEF ?= $(BUILD)/release/jrx_top/$(SIGNOFF_FINAL_STAGE).def
+SPARE_CHECK = $(SIGNOFF_PYTHON) scripts/signoff/spares.py --group flow/common/spare_group.txt \
+  --lef $(CELL_LEFS) $(REL_VIEWS)/jrx_link.lef --tie-cell sg13g2_tielo --most-loads 8 \
+  --level jrx_link $(SIGNOFF_LINK_DEF) $(SIGNOFF_LINK_NETLIST) 22 $(SPARE_BOUND_LINK) \
+  --level jrx_top $(SIGNOFF_TOP_DEF) $(SIGNOFF_TOP_NETLIST) 36 $(SPARE_BOUND_TOP)
+
+signoff-spares:
+	@mkdir -p $(SIGNOFF_OUT)
+	$(SPARE_CHECK) --report $(SIGNOFF_OUT)/spares.rpt
+
+# the integration guide's table, from the same layouts
+.PHONY: spare-table
+spare-table:
+	@mkdir -p $(SIGNOFF_OUT)
+	$(SPARE_CHECK) --report $(SIGNOFF_OUT)/spares_table.rpt --table doc/integration.rst
+
 signoff-scripts: $(foreach check,$(SIGNOFF_CHECKS),signoff-$(check))
 
 # Build every level, run the sign-off command on each, then every script, and fail at the end
@@ -159,7 +179,7 @@ signoff:
 	mkdir -p $(SIGNOFF_OUT)
 	$(if $(strip $(SIGNOFF_BUILD_TARGETS)),$(MAKE) -f $(SIGNOFF_MAKEFILE) $(SIGNOFF_BUILD_TARGETS))
 	status=0; \
-	python3 flow/jrx_top/check_taps.py $(R10_TOP_TAPS) signoff/eco/jrx_top.toml || status=1; \
+	python3 flow/jrx_top/check_taps.py $(R10_TOP_TAPS) signoff/release/jrx_top.toml || status=1; \
 	for entry in $(SIGNOFF_CONFIGS); do \
 	  config=$${entry%%:*}; out=$${entry##*:}; \
 	  $(SIGNOFF_RUN) $$config --out $(BUILD)/signoff/$$out 2>&1 | tee $(SIGNOFF_OUT)/signoff_$$out.log || status=1; \

@@ -11,8 +11,70 @@ import netlist
 
 CHAINS = 11
 
-# Flops that may stay off every chain, by path pattern, each with its reason. None may at present.
-OFF_CHAIN = {}
+# Flops that may stay off every chain, by path pattern, each with its reason: the two spare
+# flip-flops of each spare cell group, 22 groups in each partition and 36 in the top.
+SPARE = ("spare flip-flop, held in reset with every input tied low, kept for a later metal-only change, "
+         "which stitches it into a chain when it is used")
+OFF_CHAIN = {
+    r"u_link[0-3]/spare_00_flop_[01]": SPARE,
+    r"u_link[0-3]/spare_01_flop_[01]": SPARE,
+    r"u_link[0-3]/spare_02_flop_[01]": SPARE,
+    r"u_link[0-3]/spare_03_flop_[01]": SPARE,
+    r"u_link[0-3]/spare_04_flop_[01]": SPARE,
+    r"u_link[0-3]/spare_05_flop_[01]": SPARE,
+    r"u_link[0-3]/spare_06_flop_[01]": SPARE,
+    r"u_link[0-3]/spare_07_flop_[01]": SPARE,
+    r"u_link[0-3]/spare_08_flop_[01]": SPARE,
+    r"u_link[0-3]/spare_09_flop_[01]": SPARE,
+    r"u_link[0-3]/spare_10_flop_[01]": SPARE,
+    r"u_link[0-3]/spare_11_flop_[01]": SPARE,
+    r"u_link[0-3]/spare_12_flop_[01]": SPARE,
+    r"u_link[0-3]/spare_13_flop_[01]": SPARE,
+    r"u_link[0-3]/spare_14_flop_[01]": SPARE,
+    r"u_link[0-3]/spare_15_flop_[01]": SPARE,
+    r"u_link[0-3]/spare_16_flop_[01]": SPARE,
+    r"u_link[0-3]/spare_17_flop_[01]": SPARE,
+    r"u_link[0-3]/spare_18_flop_[01]": SPARE,
+    r"u_link[0-3]/spare_19_flop_[01]": SPARE,
+    r"u_link[0-3]/spare_20_flop_[01]": SPARE,
+    r"u_link[0-3]/spare_21_flop_[01]": SPARE,
+    r"spare_00_flop_[01]": SPARE,
+    r"spare_01_flop_[01]": SPARE,
+    r"spare_02_flop_[01]": SPARE,
+    r"spare_03_flop_[01]": SPARE,
+    r"spare_04_flop_[01]": SPARE,
+    r"spare_05_flop_[01]": SPARE,
+    r"spare_06_flop_[01]": SPARE,
+    r"spare_07_flop_[01]": SPARE,
+    r"spare_08_flop_[01]": SPARE,
+    r"spare_09_flop_[01]": SPARE,
+    r"spare_10_flop_[01]": SPARE,
+    r"spare_11_flop_[01]": SPARE,
+    r"spare_12_flop_[01]": SPARE,
+    r"spare_13_flop_[01]": SPARE,
+    r"spare_14_flop_[01]": SPARE,
+    r"spare_15_flop_[01]": SPARE,
+    r"spare_16_flop_[01]": SPARE,
+    r"spare_17_flop_[01]": SPARE,
+    r"spare_18_flop_[01]": SPARE,
+    r"spare_19_flop_[01]": SPARE,
+    r"spare_20_flop_[01]": SPARE,
+    r"spare_21_flop_[01]": SPARE,
+    r"spare_22_flop_[01]": SPARE,
+    r"spare_23_flop_[01]": SPARE,
+    r"spare_24_flop_[01]": SPARE,
+    r"spare_25_flop_[01]": SPARE,
+    r"spare_26_flop_[01]": SPARE,
+    r"spare_27_flop_[01]": SPARE,
+    r"spare_28_flop_[01]": SPARE,
+    r"spare_29_flop_[01]": SPARE,
+    r"spare_30_flop_[01]": SPARE,
+    r"spare_31_flop_[01]": SPARE,
+    r"spare_32_flop_[01]": SPARE,
+    r"spare_33_flop_[01]": SPARE,
+    r"spare_34_flop_[01]": SPARE,
+    r"spare_35_flop_[01]": SPARE,
+}
 
 HARNESS = os.path.join(os.path.dirname(os.path.abspath(__file__)), "scan_shift_tb.sv")
 MARGIN = 256
