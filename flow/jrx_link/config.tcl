@@ -90,6 +90,11 @@ set cts(root_buffer) sg13g2_buf_8
 set cts(sram_lead) 0.5
 set cts(sram_lead_tolerance) 0.05
 set cts(sram_buffer) sg13g2_buf_4
+# A feed runs 200 to 460 um to the far side of its SRAM's pins, so a weak buffer that the tree
+# builder put on a tap net is made strong. One left on sg13g2_buf_2 made an SRAM lead by 0.48 ns
+# instead of 0.7 and held the partition's setup slack at 1.33 ns.
+set cts(weak_tap_drivers) {sg13g2_buf_1 sg13g2_buf_2 sg13g2_buf_4}
+set cts(tap_driver) sg13g2_buf_16
 set cts(sram_buffer_offset) 12.0
 set cts(delay_buffer) sg13g2_buf_4
 set cts(most_delay_stages) 4

@@ -121,6 +121,15 @@ dict for {name clock_pins} $sram_pins {
   }
   lappend sram_buffers [$buffer getName]
   puts [format "cts: %s on %s, %.0f um away" $name [$nearest getName] [expr {double($nearest_distance) / $dbu}]]
+
+  # drive the feed's tap net from a strong buffer
+  foreach iterm [$nearest getITerms] {
+    set driver [$iterm getInst]
+    if {[$iterm isOutputSignal] && [[$driver getMaster] getName] in $cts(weak_tap_drivers)} {
+      puts "cts: [$driver getName] from [[$driver getMaster] getName] to $cts(tap_driver)"
+      $driver swapMaster [[ord::get_db] findMaster $cts(tap_driver)]
+    }
+  }
 }
 
 # Return the lead of the SRAMs over the registers' mean arrival, the least of the four.
