@@ -187,14 +187,14 @@ picture-route-link: $(LINK_FINAL).odb
 # continuous integration
 include ci.mk
 
-# the project's own sign-off checks
-include signoff.mk
-
 # the hand-off views and their check
 include handoff.mk
 
 # earlier releases, and the top's spare cells
 include release.mk
+
+# the project's own sign-off checks
+include signoff.mk
 
 clean:
 	rm -rf $(BUILD)/jrx_link

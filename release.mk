@@ -93,10 +93,12 @@ check-top-unchanged: $(R11)/checked
 	GIT_DIR=$(GIT_HISTORY) $(MAKE) -C $(R11_TREE) MAKEOVERRIDES= check-top-unchanged THREADS=$(RELEASE_1_1_THREADS)
 
 # The partition's grid on Metal5 and TopMetal1 must be release 1.0's, which the top's grid joins.
+GRID_CHECK = python3 scripts/eco/check_grid.py --start $(R10_LINK_FINAL).def --final $(LINK_FINAL).def \
+  --layers Metal5 TopMetal1
+
 .PHONY: check-link-grid
 check-link-grid: $(LINK_FINAL).odb $(R10)/checked scripts/eco/check_grid.py
-	python3 scripts/eco/check_grid.py --start $(R10_LINK_FINAL).def --final $(LINK_FINAL).def \
-	  --layers Metal5 TopMetal1 --report $(LINK)/grid.rpt
+	$(GRID_CHECK) --report $(LINK)/grid.rpt
 
 # The partition's clock insertion at its pins against release 1.0's, both from views made the
 # same way as the hand-off views. The tolerance is derived in the plan, section Spare cells.
@@ -115,12 +117,14 @@ $(R10_VIEWS)/jrx_link_%.lib: $(R10_LINK_FINAL).odb $(R10_VIEWS)/jrx_link_%.spef 
 	  SDC_FILE=$(jrx_link_SDC) VIEW_CORNER=$* VIEW_DIR=$(@D) \
 	  $(PNR_RUN) flow/abstract/timing_view.tcl 2>&1 | tee $(@D)/logs/jrx_link_timing_$*.log
 
+CLOCK_VIEWS = $(foreach corner,$(HANDOFF_CORNERS),$(R10_VIEWS)/jrx_link_$(corner).lib $(REL_VIEWS)/jrx_link_$(corner).lib)
+CLOCK_CHECK = python3 scripts/eco/check_clock_views.py --start '$(R10_VIEWS)/jrx_link_%s.lib' \
+  --final '$(REL_VIEWS)/jrx_link_%s.lib' --corners $(HANDOFF_CORNERS) --pins link_clk ring_clk \
+  --slews 0.1 0.05 0.2 0.4 --tolerance $(LINK_CLOCK_TOLERANCE)
+
 .PHONY: check-link-clock
-check-link-clock: $(foreach corner,$(HANDOFF_CORNERS),$(R10_VIEWS)/jrx_link_$(corner).lib $(REL_VIEWS)/jrx_link_$(corner).lib) \
-    scripts/eco/check_clock_views.py
-	python3 scripts/eco/check_clock_views.py --start '$(R10_VIEWS)/jrx_link_%s.lib' --final '$(REL_VIEWS)/jrx_link_%s.lib' \
-	  --corners $(HANDOFF_CORNERS) --pins link_clk ring_clk --slews 0.1 0.05 0.2 0.4 \
-	  --tolerance $(LINK_CLOCK_TOLERANCE) --report $(LINK)/clock_views.rpt
+check-link-clock: $(CLOCK_VIEWS) scripts/eco/check_clock_views.py
+	$(CLOCK_CHECK) --report $(LINK)/clock_views.rpt
 
 # The top's worst slack on its paths into and out of the partitions, with release 1.0's partition
 # views and with release 1.2's, from which the plan derives that tolerance

@@ -9,7 +9,7 @@ SIGNOFF_MAKEFILE ?= Makefile
 
 # Release 1.2: the partition comes from the flow, and the top is release 1.0's layout with its
 # spare cells. The targets build both, the top's GDS with the new partition, and the views.
-SIGNOFF_BUILD_TARGETS ?= gds-link release-top handoff check-link-grid
+SIGNOFF_BUILD_TARGETS ?= gds-link release-top handoff
 SIGNOFF_FINAL_STAGE ?= final
 SIGNOFF_LINK_STAGE ?= flow $(SIGNOFF_FINAL_STAGE)
 SIGNOFF_TOP_STAGE ?= spares $(SIGNOFF_FINAL_STAGE)
@@ -38,7 +38,8 @@ SIGNOFF_BENCH := tb/jrx_tb_pkg.sv tb/jrx_tx_model.sv tb/jrx_tb.sv
 SIGNOFF_STA ?= sta -no_init -no_splash -threads $(THREADS) -exit
 SIGNOFF_RUN ?= signoff run -j $(THREADS)
 
-SIGNOFF_CHECKS := latency scan_shift reset_x power power_glitch mbist physical flat_timing clock_slew spares
+SIGNOFF_CHECKS := latency scan_shift reset_x power power_glitch mbist physical flat_timing clock_slew spares grid \
+  clock_views
 
 .PHONY: signoff signoff-scripts signoff-power_glitch $(foreach check,$(SIGNOFF_CHECKS),signoff-$(check))
 
@@ -168,6 +169,15 @@ signoff-spares:
 spare-table:
 	@mkdir -p $(SIGNOFF_OUT)
 	$(SPARE_CHECK) --report $(SIGNOFF_OUT)/spares_table.rpt --table doc/integration.rst
+
+# the partition's grid and clock insertion against release 1.0's
+signoff-grid: $(R10)/checked
+	@mkdir -p $(SIGNOFF_OUT)
+	$(GRID_CHECK) --report $(SIGNOFF_OUT)/grid.rpt
+
+signoff-clock_views: $(CLOCK_VIEWS)
+	@mkdir -p $(SIGNOFF_OUT)
+	$(CLOCK_CHECK) --report $(SIGNOFF_OUT)/clock_views.rpt
 
 signoff-scripts: $(foreach check,$(SIGNOFF_CHECKS),signoff-$(check))
 
