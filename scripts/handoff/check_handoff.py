@@ -780,7 +780,8 @@ def check_slack(level, args, results, report, signoff_spef):
             slack = re.search(r"^slack setup_ns (\S+) hold_ns (\S+)$", body, re.M)
             unannotated = re.search(r"Found (\d+) unannotated drivers", body)
             partial = re.search(r"Found (\d+) partially unannotated drivers", body)
-            if not (slack and unannotated and partial):
+            split = re.search(r"^unannotated drivers_on_nets (\d+) unconnected_outputs (\d+)$", body, re.M)
+            if not (slack and unannotated and partial and split):
                 results.add(level.name, label, False, f"no slack or annotation line in {result_file}")
                 continue
             setup, hold = float(slack.group(1)), float(slack.group(2))
@@ -791,12 +792,18 @@ def check_slack(level, args, results, report, signoff_spef):
                 results.add(level.name, label, False, f"setup {setup:.4f}, hold {hold:.4f} ns; no sign-off figure")
                 continue
             gaps = (setup - signed[0], hold - signed[1])
-            bare = int(unannotated.group(1)) + int(partial.group(1))
+            # Outputs that drive no net, such as the spare cells', have no wire to annotate.
+            bare = int(split.group(1))
+            unconnected = int(split.group(2))
+            if bare + unconnected != int(unannotated.group(1)) + int(partial.group(1)):
+                results.add(level.name, label, False, f"the unannotated drivers in {result_file} do not add up")
+                continue
             passed = all(abs(gap) <= SLACK_TOLERANCE_NS for gap in gaps) and not bare and not messages
             rows.append((mode, corner, setup, signed[0], hold, signed[1]))
             results.add(level.name, label, passed,
                         f"setup {setup:.4f} against {signed[0]:.4f} ns ({1000 * gaps[0]:+.1f} ps), hold {hold:.4f} "
                         f"against {signed[1]:.4f} ns ({1000 * gaps[1]:+.1f} ps), {bare} drivers without parasitics, "
+                        f"{unconnected} unconnected outputs, "
                         f"{seconds:.0f} s" + (f"; {messages[0].strip()}" if messages else ""))
 
             # Time a miss again on the sign-off run's own parasitics, to tell the SPEF file from the rest.

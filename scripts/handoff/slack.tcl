@@ -17,6 +17,10 @@ set report [open $::env(SLACK_REPORT) w]
 puts $report [format "slack setup_ns %.6f hold_ns %.6f" [worst_slack -max] [worst_slack -min]]
 with_output_to_variable annotation {report_parasitic_annotation}
 puts $report $annotation
+
+source [file join [file dirname [info script]] .. signoff unannotated.tcl]
+lassign [unannotated_drivers] on_nets unconnected
+puts $report "unannotated drivers_on_nets $on_nets unconnected_outputs $unconnected"
 with_output_to_variable paths {report_checks -path_delay max -digits 4}
 puts $report $paths
 with_output_to_variable paths {report_checks -path_delay min -digits 4}

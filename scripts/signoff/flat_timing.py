@@ -60,10 +60,16 @@ def session(args, mode, corner, libs):
         raise TimingError(f"{name}: no annotation report in {report}")
     unannotated = re.search(r"Found (\d+) unannotated drivers", annotation.group(1))
     partial = re.search(r"Found (\d+) partially unannotated drivers", annotation.group(1))
+    split = re.search(r"^unannotated drivers_on_nets (\d+) unconnected_outputs (\d+)$", text, re.M)
+    if not (unannotated and partial and split):
+        raise TimingError(f"{name}: the annotation counts are missing from {report}")
+    on_nets, unconnected = int(split.group(1)), int(split.group(2))
+    if on_nets + unconnected != int(unannotated.group(1)) + int(partial.group(1)):
+        raise TimingError(f"{name}: the unannotated drivers in {report} do not add up")
     progress(f"{name} done in {time.time() - start:.0f} s")
+    # Outputs that drive no net, such as the spare cells', have no wire to annotate.
     return {"setup": values[0], "setup_tns": values[1], "hold": values[2], "hold_tns": values[3],
-            "mismatches": mismatches, "unannotated": int(unannotated.group(1)) if unannotated else 0,
-            "partial": int(partial.group(1)) if partial else 0}
+            "mismatches": mismatches, "unannotated": on_nets, "unconnected": unconnected}
 
 
 def main():
@@ -100,9 +106,10 @@ def main():
              f"netlists: {args.top_netlist}, {args.link_netlist} ({args.stages or 'stages not given'})",
              "The top and four partitions read as one design with each level's parasitics (the partition's",
              "under each instance), the top's constraints in each mode and propagated clocks. The partition's",
-             "link_clk to ring_clk bound is set on the ring_clk registers inside each partition.", "",
+             "link_clk to ring_clk bound is set on the ring_clk registers inside each partition. Unannotated",
+             "counts drivers on a net that lack parasitics, and unconnected the outputs that drive no net.", "",
              f"{'mode':<6}  {'corner':<16}  {'setup WNS':>9}  {'setup TNS':>10}  {'hold WNS':>9}  {'hold TNS':>9}  "
-             f"{'unannotated':>11}  {'partial':>7}  result"]
+             f"{'unannotated':>11}  {'unconnected':>11}  result"]
     for mode in MODES:
         for corner, libs in args.corner:
             entry = results.get((mode, corner))
@@ -117,12 +124,10 @@ def main():
             if entry["mismatches"]:
                 problems.append(f"{entry['mismatches']} parasitic nets do not match the netlists")
             if entry["unannotated"] and args.top_spef_dir:
-                problems.append(f"{entry['unannotated']} drivers carry no parasitics")
-            if entry["partial"] and args.top_spef_dir:
-                problems.append(f"{entry['partial']} drivers carry parasitics on only some of their loads")
+                problems.append(f"{entry['unannotated']} drivers on nets carry no parasitics or only some")
             misses.extend(f"{mode} {corner}: {problem}" for problem in problems)
             lines.append(f"{mode:<6}  {corner:<16}  {entry['setup']:>9.3f}  {entry['setup_tns']:>10.3f}  "
-                         f"{entry['hold']:>9.3f}  {entry['hold_tns']:>9.3f}  {entry['unannotated']:>11}  {entry['partial']:>7}  "
+                         f"{entry['hold']:>9.3f}  {entry['hold_tns']:>9.3f}  {entry['unannotated']:>11}  {entry['unconnected']:>11}  "
                          f"{'pass' if not problems else 'MISS'}")
     lines.append("")
     lines.extend(f"miss: {miss}" for miss in misses)

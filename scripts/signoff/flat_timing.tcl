@@ -48,6 +48,9 @@ with_output_to_variable annotation {report_parasitic_annotation}
 puts $report "annotation"
 puts $report $annotation
 puts $report "end_annotation"
+source [file join [file dirname [info script]] unannotated.tcl]
+lassign [unannotated_drivers] on_nets unconnected
+puts $report "unannotated drivers_on_nets $on_nets unconnected_outputs $unconnected"
 with_output_to_variable paths {report_checks -path_delay max -group_path_count 5 -format end}
 puts $report $paths
 with_output_to_variable paths {report_checks -path_delay min -group_path_count 5 -format end}

@@ -53,12 +53,15 @@ def write_timer_sdf(args, raw, report, log):
 
 def read_report(report):
     text = open(report).read()
-    for kind in ("unannotated", "partially unannotated"):
-        match = re.search(rf"^Found (\d+) {kind} drivers", text, re.M)
-        if not match:
-            raise DelayError(f"the parasitic annotation is not reported in {report}")
-        if int(match.group(1)):
-            raise DelayError(f"{match.group(1)} drivers have {kind} parasitics, see {report}")
+    counts = [re.search(rf"^Found (\d+) {kind} drivers", text, re.M) for kind in ("unannotated", "partially unannotated")]
+    split = re.search(r"^unannotated drivers_on_nets (\d+) unconnected_outputs (\d+)$", text, re.M)
+    if not all(counts) or not split:
+        raise DelayError(f"the parasitic annotation is not reported in {report}")
+    if int(split.group(1)) + int(split.group(2)) != sum(int(match.group(1)) for match in counts):
+        raise DelayError(f"the unannotated drivers in {report} do not add up")
+    # Outputs that drive no net, such as the spare cells', have no wire to annotate.
+    if int(split.group(1)):
+        raise DelayError(f"{split.group(1)} drivers on nets have no parasitics or only some, see {report}")
     means = {clock: float(value) for clock, value in re.findall(r"^mean_arrival (\S+) (\S+)$", text, re.M)}
     for clock, value in means.items():
         if value <= 0.0:

@@ -23,6 +23,9 @@ unset_timing_derate
 set report [open $::env(SDF_REPORT) w]
 with_output_to_variable annotation {report_parasitic_annotation}
 puts $report $annotation
+source [file join [file dirname [info script]] unannotated.tcl]
+lassign [unannotated_drivers] on_nets unconnected
+puts $report "unannotated drivers_on_nets $on_nets unconnected_outputs $unconnected"
 
 # Each port's input delay counts from its clock's arrival at a register near the tree's mean, so
 # record that arrival for every input port with a hold path.
