@@ -18,7 +18,7 @@ R10_TOP_FINAL := $(R10_BUILD)/jrx_top/final
 R10_TOP_SYNTH := $(R10_BUILD)/jrx_top/synth/jrx_top.v
 R10_TOP_TAPS := $(R10_BUILD)/jrx_top/pdn.taps
 
-.PHONY: release-1.0 release-1.1 check-top-unchanged release-top picture-release-top
+.PHONY: release-1.0 release-1.1 check-top-unchanged release-top picture-release-top picture-spares
 
 # Take the release commit's files out of the history.
 $(R10)/extracted:
@@ -176,6 +176,16 @@ picture-release-top: $(SPARE_TOP)/final.odb
 	QT_QPA_PLATFORM=offscreen PICTURE=$(SPARE_TOP)/route.png PICTURE_DEF=$(SPARE_TOP)/final.def PICTURE_WIDTH=600 \
 	  CELL_LEFS="$(CELL_LEFS) $(REL_VIEWS)/jrx_link.lef" $(OPENROAD) -no_init -no_splash -exit flow/common/save_picture.tcl
 	convert $(SPARE_TOP)/route.png -colors 64 PNG8:runs/jrx_top_route.png
+
+# pictures of both levels with their spare cells highlighted, cut to 64 colours
+.PHONY: picture-spares
+picture-spares: $(LINK_FINAL).odb $(SPARE_TOP)/final.odb flow/common/spare_picture.tcl
+	QT_QPA_PLATFORM=offscreen PICTURE=$(LINK)/spares.png PICTURE_DEF=$(LINK_FINAL).def PICTURE_WIDTH=700 \
+	  $(OPENROAD) -gui -no_init -no_splash -exit flow/common/spare_picture.tcl
+	QT_QPA_PLATFORM=offscreen PICTURE=$(SPARE_TOP)/spares.png PICTURE_DEF=$(SPARE_TOP)/final.def PICTURE_WIDTH=500 \
+	  CELL_LEFS="$(CELL_LEFS) $(REL_VIEWS)/jrx_link.lef" $(OPENROAD) -gui -no_init -no_splash -exit flow/common/spare_picture.tcl
+	convert $(LINK)/spares.png -colors 64 PNG8:runs/jrx_link_spares.png
+	convert $(SPARE_TOP)/spares.png -colors 64 PNG8:runs/jrx_top_spares.png
 
 # Fallback: the whole flow at the top too, which is not the released layout
 .PHONY: full-flow
