@@ -16,40 +16,34 @@ deskew SRAMs, so the block contains 20 SRAMs of the kit's type
 registers is defined in the SHADDOCK-JRX interface specification, and the
 structure behind it in the SHADDOCK-JRX plan.
 
-This guide describes release 1.1, a functional ECO of release 1.0 that
-corrects two registers which software reads (findings L6 and L7 of the
-SHADDOCK-JRX design review). Nothing changes at the pins. The ports, their
-order and place, the outline, the budgets and the power grid are those of
-release 1.0. CODE_ERROR now records a disparity or table error in an ILAS code
-group that the octet phase step drops, and the word before that code group
-then counts as a bad word toward the loss of code-group sync. After a loss of
-code-group sync without a restart, LANE_ALIGN reads either the pair held
-before the loss or 0x00, never the octet phase beside a cleared bit offset.
-The SHADDOCK-JRX interface specification, section Partition registers, gives
-both outcomes. Latency is unchanged.
+This guide describes release 1.2, which adds spare cells to both levels, so
+that a later fix can be made with metal and via masks alone. Nothing changes at
+the pins or in function. The ports, their order and place, the outline, the
+budgets and the power grid are those of release 1.0, and the function is that
+of release 1.1, which corrected two registers that software reads (findings
+L6 and L7 of the SHADDOCK-JRX design review). Latency is unchanged.
 
-For the new check each lane of a partition gains two scan registers, eight a
-partition. The ECO adds 2,548 cells to the released partition layout and
-removes 13, and it neither moves nor resizes a released cell (run 025). The
-top's layout is release 1.0's. Its DEF and netlist are identical to those of
-release 1.0, which the build checks by sha1, and only its GDS changes, because
-it takes in the new partition.
+The partition is built again by the flow from the release 1.1 RTL, with 22
+spare cell groups, and keeps release 1.0's ports, pins, pin order, outline and
+grid, which the sign-off command's frozen check and the project's grid check
+compare with the release 1.0 layout. Its clock insertion stays within 0.12 ns
+of release 1.0's, so the top's tree, which was balanced against it, still
+holds. The top keeps release 1.0's layout, with 36 spare cell groups placed in
+its free sites by a scripted change that locks every released cell, and its
+GDS takes in the new partition.
 
 Hand-off views
 --------------
 
-`make handoff` builds every view of both levels into build/eco/views, and the
-GDS file of each level. It starts from release 1.0, which `make release-1.0`
-rebuilds from the release commit's own files in build/release-1.0/tree. The
-build stops unless the final DEF files of both levels match those of the
-release run by sha1, and it stops with a message if the repository's history
-lacks the release commit, so you must clone the repository with its full
-history. `make eco-link` then copies the changed logic into the routed release
-1.0 partition, places the new cells with the released ones locked, stitches
-the new flops into the scan chain, repairs timing on new cells only, fills the
-rows and writes the GDS. `make eco-top` copies the top's release 1.0
-DEF and netlist unchanged and writes the top's GDS with the new partition in
-it.
+`make handoff` builds every view of both levels into build/release/views, and
+the GDS file of each level. `make gds-link` builds the partition by the flow
+from the RTL, and `make release-top` builds the top from release 1.0's layout,
+which `make release-1.0` rebuilds from the release commit's own files in
+build/release-1.0/tree. The build stops unless the final DEF files of release
+1.0 match those of its release run by sha1, and it stops with a message if the
+repository's history lacks the release commit, so you must clone the
+repository with its full history. `make release-1.1` rebuilds release 1.1 the
+same way in build/release-1.1/tree and checks its final DEF files by sha1.
 
 .. list-table::
    :header-rows: 1
@@ -60,34 +54,34 @@ it.
      - `jrx_link`
      - target
    * - layout (GDS)
-     - build/eco/jrx_top/final.gds, which contains the layouts of the
+     - build/release/jrx_top/final.gds, which contains the layouts of the
        partitions, the standard cells and the SRAMs
-     - build/eco/jrx_link/final.gds
-     - `eco-top`, `eco-link`
+     - build/jrx_link/final.gds
+     - `release-top`, `gds-link`
    * - abstract (LEF)
      - jrx_top.lef
      - jrx_link.lef
-     - `views-eco-top`, `views-eco-link`
+     - `views-release-top`, `views-release-link`
    * - timing model (Liberty), slow, typ and fast
      - jrx_top_slow.lib, jrx_top_typ.lib, jrx_top_fast.lib
      - jrx_link_slow.lib, jrx_link_typ.lib, jrx_link_fast.lib
-     - `views-eco-top`, `views-eco-link`
+     - `views-release-top`, `views-release-link`
    * - final netlist
      - jrx_top.v
      - jrx_link.v
-     - `views-eco-top`, `views-eco-link`
+     - `views-release-top`, `views-release-link`
    * - parasitics (SPEF), one file an extraction corner
      - jrx_top_slow.spef, jrx_top_typ.spef, jrx_top_fast.spef
      - jrx_link_slow.spef, jrx_link_typ.spef, jrx_link_fast.spef
-     - `views-eco-top`, `views-eco-link`
+     - `views-release-top`, `views-release-link`
    * - constraints (SDC), one file a mode
      - jrx_top_func.sdc, jrx_top_mbist.sdc, jrx_top_shift.sdc
      - jrx_link_func.sdc, jrx_link_mbist.sdc, jrx_link_shift.sdc
-     - `views-eco-top`, `views-eco-link`
+     - `views-release-top`, `views-release-link`
    * - constraints of each timing model, one file a corner
      - jrx_top_slow.sdc, jrx_top_typ.sdc, jrx_top_fast.sdc
      - jrx_link_slow.sdc, jrx_link_typ.sdc, jrx_link_fast.sdc
-     - `views-eco-top`, `views-eco-link`
+     - `views-release-top`, `views-release-link`
 
 The SPEF files come from OpenROAD's extraction with the kit's rules, which
 gives the same parasitics as the sign-off command's extraction. The kit's
@@ -103,7 +97,7 @@ models of the same corner.
 `make check-handoff` reads the views as an integrator would and checks them
 against the interface specification, the plan and the sign-off reports of
 both levels. It builds nothing, so run it after `make signoff`. Its report is
-build/eco/handoff/check_handoff.rpt.
+build/release/handoff/check_handoff.rpt.
 
 To place the block as a hard macro you need the top's GDS, LEF and timing
 models. The top's netlist instantiates `jrx_link` four times and the SRAMs by
@@ -112,9 +106,9 @@ the SPEF files of both levels and the kit's cell and SRAM models. The scan
 chains exist only in the final netlists. They are stitched during layout, and
 the RTL ties the top's `scan_out[2:0]` low.
 
-`make handoff-full` builds views of the whole flow run afresh on the release
-1.1 RTL into build/views and build/abstract. That layout is not the released
-one, so do not integrate those views.
+`make handoff-full` builds views of the whole flow run afresh at the top too
+into build/views and build/abstract. That top layout is not the released one,
+so do not integrate those views.
 
 Each LEF blocks every layer that its level uses over the whole outline. The
 top uses every layer up to TopMetal2, so you route nothing across the block.
@@ -483,11 +477,10 @@ Scan
 ----
 
 Scan has one chain family a clock domain, so no chain crosses clocks and no
-lockup latch is needed. In release 1.1 the ECO places each partition's eight
-new scan flops on the partition's `link_clk` chain, each one ahead of the chain
-flop nearest to it, so that chain is eight flops longer than in release 1.0 and
-its order differs. Take the chain order for your patterns from the 1.1 final
-netlists.
+lockup latch is needed. In release 1.2 the partition's chains are stitched
+afresh by the flow, so their order differs from releases 1.0 and 1.1. Take
+the chain order for your patterns from the 1.2 final netlists. The spare
+flip-flops are on no chain (section Spare cells).
 
 1. Stop the clocks, or hold the block in reset, and set `test_mode` and
    `scan_en` to 1 with `mbist_mode` at 0.
@@ -510,6 +503,124 @@ chain   ports                                   clock       registers    flops
 The lengths are those of run 025, whose scan check shifted a random stream
 through each of the 11 chains of the final netlists and found every one of
 the 13,115 flops of both levels on a chain.
+
+Spare cells
+-----------
+
+Each level carries groups of spare cells for a later metal-only change. A
+group holds two `sg13g2_sdfrbpq_1` flip-flops, two `sg13g2_nand2_1`, one each
+of `sg13g2_nor2_1`, `sg13g2_and2_1`, `sg13g2_or2_1`, `sg13g2_xor2_1`,
+`sg13g2_mux2_1` and `sg13g2_a21o_1`, two `sg13g2_inv_1`, one `sg13g2_buf_2` and
+one `sg13g2_tiehi`, and four `sg13g2_tielo` cells that tie the group's 31
+inputs low, eight at most to a tie cell. The SHADDOCK-JRX plan, section Spare
+cells, gives the reasons for the mix, the count and the places.
+
+===========  ======  ===========  ==========  ================================
+level        groups  spare cells  tie cells   bound to the nearest spare
+===========  ======  ===========  ==========  ================================
+`jrx_link`   22      308          88          250 um, Manhattan, of each kind
+`jrx_top`    36      504          144         400 um, Manhattan, of each kind
+===========  ======  ===========  ==========  ================================
+
+The cells are named `spare_GG_KIND_I` (for example `spare_07_mux2_0`), their
+tie cells `spare_GG_tielo_I` and the tie nets `spare_GG_lo_I`. In the flat
+netlist the partition's spares sit under `u_link0` to `u_link3`. Every input
+of a spare cell is on a tie net, and no output is connected. The flip-flops'
+CLK, RESET_B, D, SCD and SCE are tied low, so they stay cleared, take no clock
+power and are on no scan chain. The group's `sg13g2_tiehi` drives nothing and
+gives a change a constant one.
+
+To use a spare, cut its inputs from the tie net and join them to the new
+nets, and join its output to its loads, on Metal1 to Metal5 and the vias
+between them. Leave the grid (Metal5 straps over the SRAMs, TopMetal1 and
+TopMetal2) and the partition's pins as they are. A flip-flop in use takes its
+clock from the nearest leaf of its clock's tree, its reset from the functional
+reset or the group's `sg13g2_tiehi`, and joins a scan chain through SCD and
+SCE. After such a change, run the scan check again, which lists every spare
+flip-flop by name as off the chains.
+
+The spare cells are in the final netlists, the DEF files and the GDS files.
+The LEF and timing views show nothing of them, since they touch no pin and no
+timed path. They draw leakage only, about 3.1 nW a group at the typical
+corner.
+
+.. BEGIN spare cell table, generated by scripts/signoff/spares.py
+
+The spare cell check generates the tables below from build/jrx_link/final.def and build/release/jrx_top/final.def. Each group's place is the centre of its cells, and its count includes its tie cells.
+
+.. table:: Spare cell groups of jrx_link
+
+   ========  ========  ========  =====
+   Group       x (um)    y (um)  Cells
+   ========  ========  ========  =====
+   spare_00     138.2      87.8     18
+   spare_01     135.2     256.8     18
+   spare_02     139.0     423.1     18
+   spare_03     138.1     591.6     18
+   spare_04     349.9     246.1     18
+   spare_05     509.8     245.9     18
+   spare_06     670.5     245.7     18
+   spare_07     828.1     247.2     18
+   spare_08     989.0     247.8     18
+   spare_09    1147.3     247.6     18
+   spare_10    1308.3     248.0     18
+   spare_11    1466.9     246.8     18
+   spare_12    1626.6     246.7     18
+   spare_13     349.0     435.1     18
+   spare_14     508.7     436.8     18
+   spare_15     669.8     433.6     18
+   spare_16     829.9     433.2     18
+   spare_17     987.7     434.3     18
+   spare_18    1146.1     433.7     18
+   spare_19    1305.5     434.1     18
+   spare_20    1466.7     434.7     18
+   spare_21    1626.6     433.6     18
+   ========  ========  ========  =====
+
+.. table:: Spare cell groups of jrx_top
+
+   ========  ========  ========  =====
+   Group       x (um)    y (um)  Cells
+   ========  ========  ========  =====
+   spare_00     177.1     227.4     18
+   spare_01     175.4     510.5     18
+   spare_02     175.9     794.4     18
+   spare_03     177.8    1077.1     18
+   spare_04     175.1    1358.5     18
+   spare_05     175.4    1640.3     18
+   spare_06     174.2    1922.8     18
+   spare_07     174.9    2205.4     18
+   spare_08     175.3    2487.0     18
+   spare_09     175.4    2769.9     18
+   spare_10    2146.7     348.6     18
+   spare_11    2146.6     876.5     18
+   spare_12    2146.2    1402.6     18
+   spare_13    2146.5    1930.1     18
+   spare_14    2146.7    2456.6     18
+   spare_15    2146.7    2983.3     18
+   spare_16    2146.2    3511.4     18
+   spare_17     212.7    2933.9     18
+   spare_18     627.5    2932.9     18
+   spare_19    1040.0    2933.9     18
+   spare_20    1453.6    2933.9     18
+   spare_21    1867.3    2932.4     18
+   spare_22     213.3    3232.3     18
+   spare_23     627.0    3232.1     18
+   spare_24    1040.3    3234.4     18
+   spare_25    1454.7    3231.9     18
+   spare_26    1869.1    3233.8     18
+   spare_27     213.3    3496.1     18
+   spare_28     627.0    3496.3     18
+   spare_29    1039.3    3496.3     18
+   spare_30    1454.3    3496.1     18
+   spare_31    1867.6    3497.3     18
+   spare_32     283.0      40.3     18
+   spare_33     834.0      41.2     18
+   spare_34    1387.8      41.2     18
+   spare_35    1940.3      41.2     18
+   ========  ========  ========  =====
+
+.. END spare cell table
 
 Results
 -------

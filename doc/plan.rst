@@ -220,6 +220,33 @@ The top's registers that talk to a partition (crossbar output, release and
 LMFC registers, sample-bus registers) are clocked at the partition's own
 insertion delay, and no pipeline register is added to absorb the difference.
 
+From release 1.2 on, the partition is built again by the flow while the top
+keeps release 1.0's layout and tree. The rebuilt partition's insertion delay,
+as its timing views give it (`max_clock_tree_path` and `min_clock_tree_path`
+of each clock pin), must then stay within 0.12 ns of release 1.0's at every
+corner, both views made the same way from each release's layout. The
+tolerance comes from the top's paths across the partition pins, timed with
+release 1.0's views on the top's layout (`make boundary-slack`). A later
+partition clock costs hold on the paths into the partition and setup on the
+paths out of it, and an earlier one the reverse.
+
+==========  ======  ===============  ===============  ===============  ===============
+clock       corner  setup into       hold into        setup out of     hold out of
+==========  ======  ===============  ===============  ===============  ===============
+`link_clk`  slow    2.149 ns         0.702 ns         1.653 ns         1.960 ns
+`link_clk`  fast    3.628 ns         0.251 ns         3.257 ns         0.702 ns
+`ring_clk`  slow    5.977 ns         1.402 ns         11.518 ns        1.402 ns
+`ring_clk`  fast    6.843 ns         0.487 ns         16.465 ns        0.487 ns
+==========  ======  ===============  ===============  ===============  ===============
+
+The least of these is the hold into the partition at the fast corner,
+0.251 ns. Half of it, rounded down, is the tolerance for both clocks, which
+leaves the other half for the views' other changes, such as the pins'
+capacitance and the output arcs. The top's own worst paths (setup +0.349 ns
+and hold +0.131 ns at sign-off) lie inside the top and do not depend on the
+partition's clock. Both clock roots of the partition are `sg13g2_buf_8`, as
+in release 1.0, so that the clock pins keep their input capacitance.
+
 The three modes (`func`, `mbist`, `shift`) are set by the test pins as the
 interface specification states. Each mode is timed at the slow corner
 (1.08 V, 125 C) for setup and at the slow and fast corners for hold.
@@ -545,6 +572,98 @@ to keep the crossbar's Metal2 and Metal4 tracks free. TopMetal2 straps run
 east to west across the whole die and join the partitions' TopMetal1 pins.
 Metal5 straps are used only over the top's own SRAMs. Each rail is fed at six
 chip taps, three on the north edge and three on the south edge.
+
+Spare cells
+-----------
+
+Each level carries groups of spare cells from release 1.2 on, so that a fault
+found after the base layers are fixed can be mended with metal and via masks
+alone. A group is sized so that a small fix, such as a counter bit, a mux in a
+data path, an enable or a status bit, needs one or two groups.
+
+==========  ====================  =====  ===============================
+kind        cell                  count  use
+==========  ====================  =====  ===============================
+flop        `sg13g2_sdfrbpq_1`    2      register with reset and scan
+nand2       `sg13g2_nand2_1`      2      gating, decoding
+nor2        `sg13g2_nor2_1`       1      gating, decoding
+and2        `sg13g2_and2_1`       1      enable
+or2         `sg13g2_or2_1`        1      status merge
+xor2        `sg13g2_xor2_1`       1      counter bit, parity
+mux2        `sg13g2_mux2_1`       1      data path select
+ao21        `sg13g2_a21o_1`       1      and-or, counter carry
+inv         `sg13g2_inv_1`        2      polarity
+buf         `sg13g2_buf_2`        1      drive on a longer wire
+tiehi       `sg13g2_tiehi`        1      a constant one for a change
+tielo       `sg13g2_tielo`        4      ties the group's 31 inputs
+==========  ====================  =====  ===============================
+
+A group is 18 cells with its ties. flow/common/spare_group.txt holds this mix
+for the flow and the spare cell check alike. The partition has 22 groups (396
+cells, 1.8% of its 21,508 placed logic cells) and the top 36 (648 cells, 2.1%
+of 30,488), counted without fill, diodes and macros as the spare cell check
+counts them.
+
+The groups stand on regular grids over the logic, never over an SRAM, a halo
+or a channel. The partition builds them after the scan chains are stitched and
+legalizes them with the other cells at detailed placement. The top places
+them by a scripted change of release 1.0's routed layout, into the free sites
+left by the fill, with every released cell locked.
+
+=========  ==============  =======================  ==========  ========================
+level      region          x and y, um              grid        logic there
+=========  ==============  =======================  ==========  ========================
+partition  west column     4.8-268.9, 3.8-672.8     1 x 4       lane input, alignment,
+                                                                decoding
+partition  middle band     268.9-1705.0,            9 x 2       lane logic running on
+                           150.8-525.9                          into demapping and
+                                                                decimation in the east
+top        west column     4.8-345.2, 83.8-2910.3   1 x 10      lane registers, crossbar,
+                                                                release logic
+top        east column     2075.0-2215.2,           1 x 7       sample bus port logic
+                           83.8-3772.4
+top        north channel   4.8-2075.0,              5 x 1       sample bus registers
+                           2920.3-2942.2                        below the SRAM rows
+top        north band      4.8-2075.0,              5 x 2       crossing buffers' logic,
+                           3099.2-3625.5                        emulator side
+top        south strip     4.8-2215.2, 3.8-73.8     4 x 1       SYSREF capture, ring and
+                                                                test pins
+=========  ==============  =======================  ==========  ========================
+
+Every logic cell must lie within a Manhattan distance of 250 um in the
+partition, and 400 um in the top, of the nearest spare of each kind, centre to
+centre. The bounds keep a change's detour short against the wire that the
+budgets already carry, such as the crossbar's 3.5 mm in one `link_clk` cycle.
+The spare cell check measures them on the final layouts.
+
+Every spare input is tied low by the group's own `sg13g2_tielo` cells, eight
+inputs at most to a tie cell, which is the library's fanout limit. No input is
+tied straight to a rail, because a gate on a supply rail is exposed to supply
+transients, and a tie net gives the change a wire to cut. The flip-flops' CLK,
+RESET_B, D, SCD and SCE are all tied low. So they take no clock power, put no
+load on a tree, stay cleared from power-up (no unknown state in simulation and
+a known leakage state), and stay out of scan. No output is connected.
+
+A metal-only change cuts a spare input off its tie net and joins it to the new
+net, and joins the spare's output to its loads. A flip-flop in use takes its
+clock from the nearest leaf of its clock's tree and its reset from the
+functional reset net, or a constant one from the group's `sg13g2_tiehi`, and
+joins a scan chain through SCD and SCE. The change may use Metal1 to Metal5 and
+the vias between them, which are the signal layers of both levels. It must
+leave the grid (Metal5 straps over the SRAMs, TopMetal1 and TopMetal2) and the
+partition's pins as they are.
+
+The spare cells are treated as follows.
+
+- Scan. The spare flip-flops are on no chain. The scan check lists them by
+  name with that reason and fails on any other flop off a chain.
+- Equivalence. The spare cells drive no output and no register, so the proofs
+  of the final netlists against the RTL see nothing of them.
+- Power. With every input tied they draw leakage only, about 3.1 nW a group
+  at the typical corner from the library's figures.
+- Hand-off views. The spare cells are in the netlists, the DEF and the GDS.
+  The LEF and the timing views show nothing of them, since they touch no pin
+  and no timed path. The integration guide lists each group's place.
 
 Planned and measured figures
 ----------------------------

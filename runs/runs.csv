@@ -24,3 +24,4 @@ run,date,level,stage reached,WNS ns,TNS ns,hold WNS ns,overflow,DRC count,area u
 023,2026-12-24,jrx_link,functional ECO and sign-off,0.543,0.000,0.124,0,0,312760,6893766,ECO of release 1.0 for L6 and L7 (top 1.1: 30 passed and record failed on power +2.9%): 2541 cells added (8 registers) 13 removed none moved; repair on sign-off parasitics; SIGNOFF PASS jrx_link 30 with frozen; new tests fail on 1.0 and pass patched; top 1.1 sign-off and clean make signoff not finished
 024,2026-12-24,both,ECO with scan step and sign-off,0.200,0.000,0.124,1,0,488026,c507eb1,release 1.1 sources committed and ECO start built from bc5518e by sha1; new flops swapped to scan and stitched (link_clk chains 2208); scan check fails on 32 off-chain flops before; bench merges; SIGNOFF PASS jrx_link and jrx_top with --record; hand-off check 50 of 50
 025,2026-12-24,both,sign-off and release,0.200,0.000,0.124,1,0,488026,c507eb1,release 1.1 make signoff from a clean checkout in 62 min 32 s: SIGNOFF PASS at jrx_link (30) and jrx_top (30) and every own script; record passes at both levels; check-handoff 50 of 50
+026,2026-12-24,both,spares and sign-off,0.349,0.000,0.116,1,0,497694,e0b3811,release 1.2 working build: partition rebuilt by the flow with 22 spare groups at 1.0's outline (frozen pins/outline pass; setup 1.107 to 1.559 over four builds); top 36 spare groups by ECO (648 cells added; frozen pass); SIGNOFF PASS jrx_link 30 and jrx_top 31 with --record; flat timing and delayed power failed on unconnected spare outputs and passed after the count fix at 9543097; check-handoff 50 of 50; release-1.1 rebuilt by sha1
