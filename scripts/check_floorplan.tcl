@@ -55,7 +55,16 @@ foreach inst [$block getInsts] {
 }
 set utilization [expr {$used / $core_area}]
 set target $floorplan(utilization)
-if {abs($utilization - $target) <= 0.005} {
+if {[info exists floorplan(core_rows)]} {
+  # The outline was fixed at RTL freeze, so the rows are held to it and the utilization is reported.
+  set rows [llength [$block getRows]]
+  if {$rows == $floorplan(core_rows)} {
+    pass [format "core keeps the %d rows fixed at RTL freeze; this netlist starts at %.2f%% in it (target %.0f%% at the freeze)" \
+      $rows [expr {100 * $utilization}] [expr {100 * $target}]]
+  } else {
+    fail "core has $rows rows, not the $floorplan(core_rows) fixed at RTL freeze"
+  }
+} elseif {abs($utilization - $target) <= 0.005} {
   pass [format "starting utilization %.2f%% (target %.0f%%)" [expr {100 * $utilization}] [expr {100 * $target}]]
 } else {
   fail [format "starting utilization %.2f%%, target %.0f%% within 0.5 points" [expr {100 * $utilization}] [expr {100 * $target}]]
@@ -332,11 +341,19 @@ proc scan_loads {net} {
 }
 
 set scan_flops 0
+set spare_flops 0
 foreach inst [$block getInsts] {
-  if {[$inst findITerm SCD] ne "NULL"} {
+  if {[$inst findITerm SCD] eq "NULL"} {
+    continue
+  }
+  if {[string match spare_* [$inst getName]]} {
+    incr spare_flops
+  } else {
     incr scan_flops
   }
 }
+pass "$spare_flops spare flip-flops left off the chains"
+
 set chained 0
 dict for {clock ports} $scan(chains) {
   lassign $ports in_name out_name

@@ -8,4 +8,5 @@ source flow/common/spares.tcl
 
 set block [ord::get_db_block]
 create_spare_groups $block flow/common/spare_group.txt $spares(regions) $spares(tie_cell) $spares(most_loads)
+global_connect
 save_stage
