@@ -266,11 +266,11 @@ mux in the SRAM wrapper, which the constraints time as an internal clock that
 follows `emu_clk`, or `link_clk` in `mbist`. You supply nothing for it.
 
 At the slow corner the top's registers see `link_clk` 2.78 to 3.10 ns after
-its pin, `emu_clk` 2.22 to 2.40 ns and `ring_clk` 1.83 to 1.86 ns (run 025,
+its pin, `emu_clk` 2.22 to 2.40 ns and `ring_clk` 1.83 to 1.86 ns (run 027,
 the same as in release 1.0, since the top's clock trees are unchanged). The
 registers on the ports lie within 0.14 ns of their clock's mean arrival, and
 the largest clock slew at a register is 67 ps at the typical corner
-(run 025).
+(run 025, on the same top trees).
 
 `emu_clk` may stop at any time. The links keep running on `link_clk` and go on
 writing the crossing buffers, which hold 128 sets. Once the buffers are full,
@@ -384,23 +384,23 @@ for your supply network ahead of the taps.
 ==========  ========  ============================  ======
 level       limit     measured at full load         run
 ==========  ========  ============================  ======
-top         1.3%      VDD 1.055% (12.7 mV),         025
-                      VSS 1.188% (14.3 mV)
-partition   0.3%      VDD 0.078% (0.94 mV)          025
+top         1.3%      VDD 1.060% (12.7 mV),         027
+                      VSS 1.191% (14.3 mV)
+partition   0.3%      VDD 0.092% (1.10 mV)          027
 ==========  ========  ============================  ======
 
-Added up with the top's VSS figure, the block takes 1.266% at full load,
-which is 1.58% at 1.25 times full load. The top's figures are measured from
-ideal sources at the twelve taps. The top's grid is that of release 1.0, and
-its drop rose from VDD 1.040% and VSS 1.174% (run 022) with the higher power
-of the partitions.
+Added up with the top's VSS figure, the block takes 1.283% at full load,
+which is 1.60% at 1.25 times full load, within the 2% budget. The top's
+figures are measured from ideal sources at the twelve taps. The top's grid is
+that of release 1.0, and its drop rose from VDD 1.040% and VSS 1.174% (run
+022) with the higher power of the partitions.
 
 Power
 -----
 
 The figures below are estimates at the typical corner, from gate-level
 activity of the final netlists and the SRAM's Liberty power, with the
-parasitics of the sign-off runs of run 025. All but one come from runs
+parasitics of the sign-off runs of run 027. All but one come from runs
 without cell delays and count no glitch power. The full-load figure with
 delays comes from the same test with the typical cell and wire delays of the
 sign-off parasitics annotated, and counts the glitches that the cells pass.
@@ -411,30 +411,31 @@ sign-off parasitics annotated, and counts the glitches that the cells pass.
 
    * - figure
      - condition
-     - value, run 025
+     - value, run 027
      - limit
    * - full-load power
      - all 16 lanes on scrambled data at D = 16, with the emulator always
        ready
-     - 305.09 mW, of which 166.92 mW in standard cells, and 314.10 mW
+     - 306.39 mW, of which 168.22 mW in standard cells, and 315.13 mW
        with delays and glitches
      -
    * - idle standard-cell share
      - every link disabled, with only the ring and the LMFC counter running
-     - 4.9% of the full-load standard-cell power (8.15 mW)
+     - 4.8% of the full-load standard-cell power (8.12 mW)
      - at most 15%
    * - one-link share
      - link 0 at full load, the other links and their SRAMs disabled
-     - 27.8% of the full-load power (84.81 mW)
+     - 27.8% of the full-load power (85.12 mW)
      - at most 40%
 
 Full-load power without delays rose from 298.79 mW in release 1.0 (run 022)
-with the new logic of the four partitions.
+and 305.09 mW in release 1.1 (run 025) with the partitions' new logic and
+repair. The spare cells draw leakage only.
 
 In the idle case the clock-tree cells ahead of the gates keep toggling and
 are counted: 196 buffers of `link_clk` in the top (2.94 mW), 19 of `emu_clk`
-ahead of its gate (0.08 mW) and 207 buffers and inverters of `ring_clk`, which
-has no gate (0.57 mW), all from run 025. Behind the closed gates no tree cell
+ahead of its gate (0.08 mW) and 227 buffers and inverters of `ring_clk`, which
+has no gate (0.54 mW), all from run 027. Behind the closed gates no tree cell
 toggles.
 
 Memory BIST
@@ -500,9 +501,10 @@ chain   ports                                   clock       registers    flops
 4 + 2k  `scan_in[4+2k]`, `scan_out[4+2k]`       `ring_clk`  partition k  204
 ======  ======================================  ==========  ===========  =====
 
-The lengths are those of run 025, whose scan check shifted a random stream
-through each of the 11 chains of the final netlists and found every one of
-the 13,115 flops of both levels on a chain.
+The lengths are those of run 027, whose scan check shifted a random stream
+through each of the 11 chains of the final netlists and found 13,115 of the
+13,363 flops of both levels on a chain. The other 248 are the spare
+flip-flops, which the check lists by name.
 
 Spare cells
 -----------
@@ -633,85 +635,88 @@ Results
      - result
      - run
    * - sign-off command, one `make signoff` from a clean checkout of
-       commit c507eb1
-     - partition SIGNOFF PASS with 30 checks, top SIGNOFF PASS with 30
-       checks, every project script passed, in 62 min 32 s
-     - 025
-   * - top's DEF and netlist against release 1.0's, by sha1
-     - identical, and release 1.0's rebuilt DEF files identical to those of
-       the release run
-     - 025
-   * - testbench run `+test=phase_drop+sync_loss` (findings L6 and L7)
-     - passes at both levels on the RTL and on the synthesized and final
-       netlists
-     - 025
+       commit c9fc128
+     - partition SIGNOFF PASS with 30 checks, top SIGNOFF PASS with 31
+       checks, every project script passed
+     - 027
+   * - frozen checks against release 1.0's DEF files
+     - partition: ports, pins, pin order and outline kept; top: ports, pins,
+       pin order, outline, clock tree and placement kept, with the spare
+       cells excepted
+     - 027
+   * - partition grid on Metal5 and TopMetal1 against release 1.0's
+     - the same shapes on both supply nets
+     - 027
+   * - partition clock insertion against release 1.0's views
+     - within 0.106 ns, against a tolerance of 0.12 ns
+     - 027
+   * - spare cell check
+     - every group present and tied, no spare output loaded; farthest logic
+       cell from a spare of some kind 225.0 um (partition, bound 250 um) and
+       344.5 um (top, bound 400 um)
+     - 027
+   * - kit's extra DRC rules on the top's final GDS
+     - 862 rules, no marker, with the partitions and SRAMs as black boxes
+     - 027
    * - setup WNS, slow corner, `func` and `mbist`
-     - partition +0.200 ns, top +0.349 ns, flat across the hierarchy
-       +0.199 ns
-     - 025
+     - partition +1.559 ns, top +0.349 ns, flat across the hierarchy
+       +0.350 ns
+     - 027
    * - setup WNS, slow corner, `shift`
-     - partition +2.647 ns, top +1.060 ns, flat +1.060 ns
-     - 025
+     - partition +2.484 ns, top +1.060 ns, flat +1.060 ns
+     - 027
    * - hold WNS, slow and fast corners, every mode
-     - partition +0.124 ns, top +0.131 ns, flat +0.124 ns
-     - 025
+     - partition +0.116 ns, top +0.131 ns, flat +0.119 ns
+     - 027
    * - lane pin to deskew write
      - 8 `link_clk` cycles on all 16 lanes
-     - 025
+     - 027
    * - release to crossing-buffer write
      - 9 `link_clk` cycles on all 16 lanes (word 0 at 8)
-     - 025
+     - 027
    * - control outputs after each reset
      - known, on all 25 control outputs of both levels
-     - 025
+     - 027
    * - hand-off views, `make check-handoff`
-     - 50 of 50 rows pass. The models' arcs lie within 8.5 ps (partition)
+     - 50 of 50 rows pass. The models' arcs lie within 9.4 ps (partition)
        and 19.4 ps (top) of each level timed on its sign-off parasitics,
-       and the views' worst slack within 15.9 ps of sign-off.
-     - 025
+       and the views' worst slack within 15.8 ps of sign-off.
+     - 027
    * - crossing SRAM clock lead over the registers of the port's clock
      - 0.44 to 0.62 ns at every port, on the repair stage's extracted wires,
-       measured on the top's layout of release 1.0, which 1.1 keeps
+       measured on the top's layout of release 1.0, which 1.2 keeps
      - 020, 022
 
 The flat figures come from the project's own timing of both final netlists
-with the sign-off parasitics. In `func` and `mbist` the partition's setup and
-the flat setup end on the path of the new registers, which section Known
-limitations describes. The sign-off command's lock check did not apply in the
-clean checkout, which had no lock file to compare, and the top's frozen check
-does not apply, because the top's configuration freezes nothing. The sha1
-comparison above takes its place.
+with the sign-off parasitics. The partition's setup ends on lane 0's deskew
+SRAM read into the BIST capture registers. The sign-off command's lock check
+did not apply in the clean checkout, which had no lock file to compare, and
+passed at both levels in the project's own checkout (run 027).
 
 Known limitations
 -----------------
 
-The list of open sign-off items is empty at run 025. Two limitations of
-release 1.0 are closed in 1.1. An error in an ILAS octet that the octet phase
-step drops is now recorded in CODE_ERROR (finding L6), and the SPEF files and
-timing models now come from OpenROAD's extraction instead of the router's
-own, so the hand-off check passes every row (runs 024 and 025). The runs
-leave these points open or unchecked.
+The list of open sign-off items is empty at run 027. The partition's setup
+margin of release 1.1 (+0.200 ns) is closed in 1.2 at +1.559 ns, 0.13 ns
+below release 1.0's +1.689 ns (section Results). The runs leave these points
+open or unchecked.
 
 - The top's global route exceeds the adjusted capacity by one track on one
   gcell edge, against the target of no overflow. The edge has free tracks,
   and detailed routing ends with no violation (runs 020 and 022).
-- The partition's setup margin at the slow corner is +0.200 ns (run 025),
-  against +1.689 ns in release 1.0 (run 022), and the flat timing of the
-  block ends on the same path at +0.199 ns. The path of the new registers
-  starts at the released bit offset registers, runs through the released
-  fan-out and shifter, which the ECO may not resize, and ends in the data
-  multiplexer of a scan flop. Repair of the new cells stopped at this margin,
-  where a further step gained less than its area cost (run 024).
+- The partition keeps the outline fixed at RTL freeze for 54% starting
+  utilization of the release 1.0 netlist, and the release 1.1 netlist starts
+  at 55.46% in it (run 027).
 - The timing models of both levels are written from the `func` constraints
   alone. Time `mbist` and `shift` on the netlists with the SPEF files and the
   mode's constraints.
 - The kit's extra DRC rules are left out of the top's whole sign-off run. They
-  ran on release 1.0's top GDS in a configuration of their own, with no marker
-  (run 021), and were not run on the 1.1 top GDS. The top's own shapes in 1.1
-  come from release 1.0's DEF unchanged, and the partition, which that check
-  treats as a black box, runs them in its own sign-off. Density was not
-  checked, since no metal fill is drawn. The stricter antenna deck for a
-  hardened block's pins was not run.
+  ran on the 1.2 top GDS in a configuration of their own (run 027), and the
+  partition runs them in its own sign-off. Density was not checked, since no
+  metal fill is drawn. The stricter antenna deck for a hardened block's pins
+  was not run.
+- The spare cells have not been used in a trial change, so the routing room
+  beside each group for a real metal-only change is not measured.
 - The constraints set no limit on clock-pin slew, so no project check judges
   it. The sign-off command holds it to 150 ps.
 - The deskew read slack that the plan budgets has not been measured.
@@ -728,7 +733,7 @@ leave these points open or unchecked.
 - The reset check watches only the control outputs, and the latency check
   measured one lane map of the testbench and counts the fewest register stages
   of a lane (run 009).
-- One mutant of the partition's RTL and four of the top's survive the release
-  1.1 testbench (run 025). The SHADDOCK-JRX design review, findings L9 to L13,
+- One mutant of the partition's RTL and four of the top's survive the
+  testbench (runs 025 and 027). The SHADDOCK-JRX design review, findings L9 to L13,
   argues each of them by reasoning alone, since the mutant check's proof does
   not show them equivalent.

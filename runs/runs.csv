@@ -25,3 +25,4 @@ run,date,level,stage reached,WNS ns,TNS ns,hold WNS ns,overflow,DRC count,area u
 024,2026-12-24,both,ECO with scan step and sign-off,0.200,0.000,0.124,1,0,488026,c507eb1,release 1.1 sources committed and ECO start built from bc5518e by sha1; new flops swapped to scan and stitched (link_clk chains 2208); scan check fails on 32 off-chain flops before; bench merges; SIGNOFF PASS jrx_link and jrx_top with --record; hand-off check 50 of 50
 025,2026-12-24,both,sign-off and release,0.200,0.000,0.124,1,0,488026,c507eb1,release 1.1 make signoff from a clean checkout in 62 min 32 s: SIGNOFF PASS at jrx_link (30) and jrx_top (30) and every own script; record passes at both levels; check-handoff 50 of 50
 026,2026-12-24,both,spares and sign-off,0.349,0.000,0.116,1,0,497694,e0b3811,release 1.2 working build: partition rebuilt by the flow with 22 spare groups at 1.0's outline (frozen pins/outline pass; setup 1.107 to 1.559 over four builds); top 36 spare groups by ECO (648 cells added; frozen pass); SIGNOFF PASS jrx_link 30 and jrx_top 31 with --record; flat timing and delayed power failed on unconnected spare outputs and passed after the count fix at 9543097; check-handoff 50 of 50; release-1.1 rebuilt by sha1
+027,2026-12-25,both,sign-off and release,0.349,0.000,0.116,1,0,497694,c9fc128,release 1.2 make signoff from a clean checkout in 65 min 5 s: SIGNOFF PASS at jrx_link (30) and jrx_top (31) and every own script (13 passed); record passes at both levels; signoff run --release passes at both levels; check-handoff 50 of 50; final DEF files equal run 026's; CI 5 passed

@@ -14,147 +14,199 @@ hardened link partition `jrx_link` four times.
 
 ## Status
 
-Release 1.1 is commit c507eb1. It is built as a functional ECO of release
-1.0's layouts, and it fixes two faults at registers that software reads
-(review findings L6 and L7, interface specification section Partition
-registers). One `make signoff THREADS=4 SIGNOFF_RUN="signoff run -j 8"` from a
-clean checkout of that commit ended `SIGNOFF PASS` at `jrx_link` (30 checks)
-and at `jrx_top` (30 checks), and every project script passed (run 025, 62 min
-32 s). `signoff run --release` passed at both levels on that build, and `make
-check-handoff` passed all 50 rows. The clean checkout had no locked limits
-beside it to compare, so the runs there give the lock check as not applicable,
-and it passed at both levels in the project's own checkout of the same commit.
-signoff/pending is empty. Every 1.1 figure below comes from run 025, and every
-1.0 figure from run 022 at commit bc5518e, unless the row says otherwise.
+Release 1.2 is commit c9fc128. It adds spare cells to both levels for later
+metal-only changes, and it builds the partition again by the flow from the
+RTL under release 1.0's pins, outline and grid, while the top keeps release
+1.0's layout. Function and pins are those of release 1.1. One `make signoff
+THREADS=4 SIGNOFF_RUN="signoff run -j 8"` from a clean checkout of that commit
+ended `SIGNOFF PASS` at `jrx_link` and at `jrx_top`, and every project script
+passed (run 027). `signoff run --release` passed at both levels on that
+build, `make check-handoff` passed all 50 rows, and the kit's extra DRC rules
+passed on the top's final GDS (run 027). The clean checkout had no locked
+limits beside it to compare, so the lock check is not applicable there, and
+it passed at both levels in the project's own checkout (run 027).
+signoff/pending is empty. Every 1.2 figure below comes from run 027, every
+1.1 figure from run 025 at commit c507eb1, and every 1.0 figure from run 022
+at commit bc5518e, unless the row says otherwise.
 
-| target | limit | release 1.1 | release 1.0 |
-|---|---|---|---|
-| setup, slow corner, OCV 5% | 0 ns or more | partition +0.200 ns, top +0.349 ns; flat +0.199 ns (func, mbist), +1.060 ns (shift) | partition +1.689 ns, top +0.349 ns; flat +0.350 ns (func, mbist), +1.060 ns (shift) |
-| hold, slow and fast | 0 ns or more | partition +0.124 ns, top +0.131 ns; flat +0.124 ns | partition +0.119 ns, top +0.131 ns; flat +0.122 ns |
-| lane pin to deskew write | at most 8, equal | 8 on all 16 lanes | 8 on all 16 lanes |
-| release to crossing-buffer write | at most 9, equal | 9 on all 16 lanes (word 0 at 8) | 9 on all 16 lanes (word 0 at 8) |
-| sample sets at D = 16 | 16.6 a microsecond or more | 16.672 (testbench run `+test=workload`) | 16.672 |
-| idle standard-cell power | at most 15% of full load | 4.9% (8.15 of 166.92 mW), an estimate | 5.1% (8.14 of 160.61 mW), an estimate |
-| one-link total power | at most 40% of full load | 27.8% of 305.09 mW, an estimate | 27.9% of 298.79 mW, an estimate |
-| full-load power | none | 305.09 mW without cell delays, 314.10 mW with typical delays and glitches, estimates | 298.79 mW and 305.44 mW, estimates |
-| static IR drop, partition | at most 0.3% | 0.078% | 0.078% |
-| static IR drop, top | at most 1.3% | VDD 1.055%, VSS 1.188% | VDD 1.040%, VSS 1.174% |
-| memory BIST, 20 macros | pass | pass, 67,597 cycles | pass, 67,597 cycles |
-| scan shift, 11 chains | pass, every flop on a chain | pass, chains of 2370, 906, 191 and 4 x (2208, 204) flops, 0 of 13,115 flops off a chain | pass, chains of 2370, 906, 191 and 4 x (2200, 204) flops |
-| control outputs after reset | known | known after each reset | known after each reset |
-| outline | 1,157,000 and 8,384,000 um2 | as 1.0 | partition 1709.76 x 676.62 um (1,156,858 um2), die 2220.00 x 3776.22 um (8,383,208 um2) |
-| utilization | partition 54% at the start | partition 61.4% routed; top 66.0% | partition 53.9% at the floorplan (run 002), 59.4% routed; top 66.0% |
-| global route of the top | no overflow before detailed routing | as 1.0 (the top's layout is 1.0's) | 1 track over on 1 gcell edge (35 in run 014); detailed route clean (runs 020, 022) |
-| crossing SRAM clock lead | about 0.5 ns | as 1.0 (the top's layout is 1.0's) | 0.44 to 0.62 ns at every port (runs 020, 022) |
-| partition cells | 15,000 planned, 30,000 ceiling | 16,719 with buffers and ties | 13,799 (14,484 with buffers and ties), first synthesis at 186b411 |
-| top's own cells, LANE_REACH = 16 | 16,000 planned, 32,000 ceiling | as 1.0 (the top's RTL is 1.0's) | 15,950 (19,390 with buffers, ties and macros) |
-| mutants caught | 85% and 70% | partition 29/30 and 20/20, top 27/30 and 19/20 | partition 29/30 and 19/20, top 27/30 and 19/20 |
-| coverage, lines and branches | 90% | partition 100% and 100%, top 99.8% and 99.6% | partition 100% and 100%, top 99.8% and 99.6% |
-| hand-off check | every row | 50 of 50 rows pass | 11 slack rows of 50 missed |
+| target | limit | release 1.2 | release 1.1 | release 1.0 |
+|---|---|---|---|---|
+| setup, slow corner, OCV 5% | 0 ns or more | partition +1.559 ns, top +0.349 ns; flat +0.350 ns (func, mbist), +1.060 ns (shift) | partition +0.200 ns, top +0.349 ns; flat +0.199 ns, +1.060 ns | partition +1.689 ns, top +0.349 ns; flat +0.350 ns, +1.060 ns |
+| hold, slow and fast | 0 ns or more | partition +0.116 ns, top +0.131 ns; flat +0.119 ns | partition +0.124 ns, top +0.131 ns; flat +0.124 ns | partition +0.119 ns, top +0.131 ns; flat +0.122 ns |
+| lane pin to deskew write | at most 8, equal | 8 on all 16 lanes | 8 on all 16 lanes | 8 on all 16 lanes |
+| release to crossing-buffer write | at most 9, equal | 9 on all 16 lanes (word 0 at 8) | 9 on all 16 lanes | 9 on all 16 lanes |
+| sample sets at D = 16 | 16.6 a microsecond or more | 16.672 (testbench run `+test=workload`) | 16.672 | 16.672 |
+| idle standard-cell power | at most 15% of full load | 4.8% (8.12 of 168.22 mW), an estimate | 4.9%, an estimate | 5.1%, an estimate |
+| one-link total power | at most 40% of full load | 27.8% of 306.39 mW, an estimate | 27.8% of 305.09 mW | 27.9% of 298.79 mW |
+| full-load power | none | 306.39 mW without cell delays, 315.13 mW with typical delays and glitches, estimates | 305.09 and 314.10 mW | 298.79 and 305.44 mW |
+| static IR drop, partition | at most 0.3% | 0.092% | 0.078% | 0.078% |
+| static IR drop, top | at most 1.3% | VDD 1.060%, VSS 1.191% | VDD 1.055%, VSS 1.188% | VDD 1.040%, VSS 1.174% |
+| memory BIST, 20 macros | pass | pass, 67,597 cycles | pass, 67,597 cycles | pass, 67,597 cycles |
+| scan shift, 11 chains | pass, every flop on a chain or listed | pass, chains of 2370, 906, 191 and 4 x (2208, 204) flops; the 248 spare flip-flops, and only they, off the chains | pass, 0 of 13,115 flops off a chain | pass, chains of 2370, 906, 191 and 4 x (2200, 204) |
+| control outputs after reset | known | known after each reset | known | known |
+| outline | 1,157,000 and 8,384,000 um2 | as 1.0, frozen against its DEF | as 1.0 | partition 1709.76 x 676.62 um, die 2220.00 x 3776.22 um |
+| utilization | partition 54% at the start | partition 55.46% at the floorplan in 1.0's frozen outline, 63.0% routed; top 66.1% | partition 61.4%; top 66.0% | partition 53.9% at the floorplan, 59.4% routed; top 66.0% |
+| partition clock insertion | within 0.12 ns of 1.0's (plan) | largest difference 0.106 ns (`link_clk`, slow corner) | as 1.0 | the reference |
+| spare cells | about 2% of each level's cells | partition 22 groups, 396 cells (1.8%); top 36 groups, 648 cells (2.1%) | none | none |
+| global route of the top | no overflow before detailed routing | as 1.0 (the top's layout is 1.0's) | as 1.0 | 1 track over on 1 gcell edge; detailed route clean (runs 020, 022) |
+| crossing SRAM clock lead | about 0.5 ns | as 1.0 | as 1.0 | 0.44 to 0.62 ns at every port (runs 020, 022) |
+| partition SRAM clock lead | about 0.5 ns | 0.69 to 0.71 ns | as 1.0 | 0.76 to 0.77 ns |
+| partition cells | 15,000 planned, 30,000 ceiling | 16,719 with buffers and ties (synthesis) | 16,719 | 13,799 (14,484 with buffers and ties) |
+| top's own cells, LANE_REACH = 16 | 16,000 planned, 32,000 ceiling | as 1.0 (the top's RTL is 1.0's) | as 1.0 | 15,950 (19,390 with buffers, ties and macros) |
+| mutants caught | 85% and 70% | partition 29/30 and 20/20, top 27/30 and 19/20 | the same | partition 29/30 and 19/20, top 27/30 and 19/20 |
+| coverage, lines and branches | 90% | partition 100% and 100%, top 99.8% and 99.6% | the same | the same |
+| hand-off check | every row | 50 of 50 rows pass | 50 of 50 | 11 slack rows of 50 missed |
 
 The power figures are estimates: they use the typical corner and the SRAM's
 Liberty power, and all but one use activity from a gate-level run without
 cell delays. The full-load figure with delays comes from a delay-annotated
 run of the same test.
 
-### What changed in release 1.1
+### What changed in release 1.2, and why
 
-- An error in a code group that the octet phase step drops now sets the
-  lane's CODE_ERROR bit and counts toward the loss of code-group sync, and
-  LANE_ALIGN reads the held pair or 0x00 in every ring cycle after a loss of
-  sync (review findings L6 and L7). The partition checks the dropped code
-  groups a cycle ahead against the code table from either running disparity,
-  in three 8b/10b checkers and two scan registers a lane. Latency is
-  unchanged.
-- The ECO added 2548 cells to each partition, among them the 8 new scan
-  flops, removed 13 and resized or moved none. The new flops sit in the
-  link_clk scan chain, which grew from 2200 to 2208 flops a partition.
-- The top's DEF and netlist are release 1.0's, checked by sha1, and its GDS
-  takes in the new partition.
-- The hand-off views come from OpenROAD's extraction with the kit's rules,
-  the same parasitics that the sign-off command reads, so every slack and arc
-  row of the hand-off check now passes (11 of 50 missed in 1.0).
-- The sign-off bench runs the two new tests (`+test=phase_drop+sync_loss`),
-  with collide and ring merged into one run to stay within twelve. The new
-  run fails on the release 1.0 RTL with 209 errors (run 024).
+A fault found after the base layers are fixed can only be mended with new
+base layers unless spare cells stand ready, so both levels now carry groups
+of them from this base-layer release on. Release 1.1 had also left the
+partition's setup slack at +0.200 ns, and its partition came from a chain of
+builds (release 1.0 from the history, then the ECO) and not from rtl/ by the
+flow. Release 1.2 clears both.
+
+- Spare cells. A group holds two flip-flops with reset and scan, two NAND2,
+  a NOR2, AND2, OR2, XOR2, MUX2 and AND-OR, two inverters, a buffer and a
+  spare tie-high, with four tie-low cells for its 31 inputs (18 cells,
+  269 um2). The partition has 22 groups (5,908 um2 with ties) on grids over
+  the lane logic and the middle band, and the top 36 (9,667 um2) over the
+  west and east columns and the north and south strips. Every logic cell lies
+  within 250 um (partition) and 400 um (top), Manhattan, of a spare of every
+  kind; the farthest lie 225.0 um and 344.5 um away. The SHADDOCK-JRX plan,
+  section Spare cells, gives the ties, the layers a change may use and how
+  scan, equivalence, power and the views treat them, and the integration
+  guide lists every group's place.
+- Partition. The flow builds it from rtl/ with release 1.0's 177 rows, so
+  ports, pins, pin order and outline pass the sign-off command's `[frozen]`
+  check against the release 1.0 DEF, and the project's grid check finds the
+  Metal5 and TopMetal1 supply wiring shape for shape as in 1.0. Both clock
+  roots are `sg13g2_buf_8`, as in 1.0, the setup repair aims at 1.0's slack,
+  and a weak driver of an SRAM clock feed is made strong.
+- Top. A scripted change of release 1.0's routed database places the groups
+  in free sites with every released cell locked (648 cells added, none
+  removed, resized or moved), routes their 144 tie nets and fills the rows
+  again. Its `[frozen]` check against the release 1.0 DEF keeps ports, pins,
+  pin order, outline, clock tree and placement, with the spare cells as the
+  listed exception, and replaces `make check-top-unchanged`.
+- New project checks: the spare cell check, the partition's grid against
+  release 1.0's, and the partition's clock insertion against release 1.0's
+  within 0.12 ns, a tolerance that the plan derives from the top's paths
+  across the partition pins (`make boundary-slack`). The flat timing, delayed
+  power and hand-off checks now count only drivers on a net as missing
+  parasitics, since the spare cells' outputs drive none.
+
+Partition clock insertion from the timing views, release 1.0 against 1.2,
+both made from the routed layouts the same way (`max_clock_tree_path`, rise,
+at a 0.1 ns input slew; the check compares min and max, rise and fall, at
+four slews):
+
+| pin | slow | typ | fast |
+|---|---|---|---|
+| `link_clk` | 1.475 / 1.554 ns | 0.941 / 0.997 ns | 0.636 / 0.677 ns |
+| `ring_clk` | 0.606 / 0.589 ns | 0.419 / 0.395 ns | 0.310 / 0.287 ns |
 
 Figures that moved, with their reasons:
 
-- Partition setup slack fell from +1.689 to +0.200 ns. The new registers'
-  path starts in the released bit-offset fan-out and shifter (about 3.5 ns at
-  the slow corner), which the ECO may not resize, and ends in the scan
-  flop's multiplexer (+0.543 ns with plain flops in run 023).
-- Partition cell area, wire length and power rose with the checkers, and
-  the top's power rose by 5.3 mW, four times the partition's 1.33 mW. The
-  top's own logic and SRAMs draw 57.87 mW in both releases (run 024).
-- The top's static drop rose with the partitions' current: VDD 1.055%, VSS
-  1.188% (1.0: 1.040% and 1.174%).
-- The synthesized partition has 16,719 cells with buffers and ties, against
-  14,484 in 1.0.
+- Partition setup rose from +0.200 to +1.559 ns, 0.13 ns short of release
+  1.0's +1.689 ns. The flow now sizes the release 1.1 checkers' paths, which
+  the ECO could not, and with the repair aimed at 1.0's slack they left the
+  worst five. The worst path is now lane 0's deskew SRAM read into the BIST
+  capture registers, whose gated tree arrives ahead of the mean; the SRAMs
+  lead their registers by 0.69 to 0.71 ns against 0.76 ns in 1.0 (run 026
+  gives the four builds that were tried).
+- Partition hold fell from +0.124 to +0.116 ns, the sign-off command's
+  figure, with a new tree and repair.
+- Partition cell area rose from 312,926 to 331,035 um2 and its power from
+  48.72 to 49.12 mW, with the repair toward 1.0's slack and the spare cells.
+  Utilization is 63.0% routed, against 61.4%.
+- The partition's drop rose from 0.078% to 0.092% with its denser placement.
+  The top's rose to VDD 1.060% and VSS 1.191% with the partitions' current.
+- Full-load power rose by 1.30 mW (zero delay) and 1.03 mW (delays), the
+  four partitions' share. The top's own cells add only the spares' leakage.
+- The partition's scan chains are stitched afresh by the flow, so their order
+  differs from 1.1's, with the same lengths.
 
-The records of runs 024 and 025 (runs/) give the ECO, the scan step, the
-merged bench and the clean sign-off in detail.
+### How release 1.2 is built
 
-### How release 1.1 is built
+`make signoff` builds everything from rtl/ and runs both sign-off
+configurations and every project script.
 
-rtl/ and tb/ hold release 1.1. The ECO's start, release 1.0's routed
-database, is never committed: `make release-1.0` takes commit bc5518e out of
-the repository history with `git archive` into build/release-1.0/tree and
-runs that commit's own make there at 4 threads, the thread count of the
-release run. Make then compares both final DEF files with the release run's
-sums (partition 4ccbfb98, top 1cfe7c6a) and stops on a difference, or with a
-message when the history lacks the commit. A clone needs the full history.
+- `make gds-link` runs the flow on rtl/ to the partition's GDS, with the
+  spare groups created after scan stitching.
+- `make release-1.0` takes commit bc5518e out of the repository history with
+  `git archive` into build/release-1.0/tree and runs that commit's own make at
+  4 threads. Make compares both final DEF files with the release run's sums
+  (partition 4ccbfb98, top 1cfe7c6a) and stops on a difference, or with a
+  message when the history lacks the commit. A clone needs the full history.
+- `make release-top` places and routes the top's spare cells on release 1.0's
+  routed top (eco/jrx_top) and writes its GDS with the new partition.
+- `make handoff` builds the views of both levels and `make check-handoff`
+  checks them.
+- signoff/jrx_link.toml and signoff/release/jrx_top.toml sign off release
+  1.2, each with a `[frozen]` table whose start is the release 1.0 DEF.
+  signoff/extra/jrx_top.toml runs the kit's extra DRC rules on the top.
+- `make full-flow` runs the flow at the top too, a fallback that is not the
+  released top layout.
 
-- `make eco-link` synthesizes rtl/, copies the cones of the changed
-  registers into the routed 1.0 partition (eco/cone_patch.py), swaps the new
-  flops for scan flops, places them with every released cell locked, stitches
-  them into the link_clk chain, routes the changed nets, repairs on the
-  sign-off parasitics with the released cells untouched, and fills.
-- `make eco-top` writes the top's GDS with the new partition, and
-  `make check-top-unchanged` stops unless the top's DEF and netlist are
-  release 1.0's. It stands in for the `[frozen]` table, which the sign-off
-  command refuses when the start is the final layout itself.
-- signoff/eco/jrx_link.toml and signoff/eco/jrx_top.toml sign off 1.1 under
-  the level names and the locked limits, the partition with a `[frozen]`
-  table whose start is the 1.0 DEF.
-- `make handoff` builds the 1.1 views and `make check-handoff` checks them.
-- `make signoff` builds all of this, runs both sign-off configurations and
-  every project script.
-- `make full-flow` runs the whole flow on the 1.1 RTL as a fallback. It is
-  not the released layout.
+To rebuild the earlier releases:
 
-To rebuild release 1.0 with its views and sign-off, run
-`make handoff signoff THREADS=4` in build/release-1.0/tree after
-`make release-1.0`, or check out commit bc5518e.
+- `make release-1.1` takes commit c507eb1 out of the history into
+  build/release-1.1/tree and runs that commit's make, which builds release 1.0
+  from the same history in turn, and stops unless both final DEF files match
+  run 025's (partition 9dcfdfc3, top 1cfe7c6a). It took 8 min 26 s (run 026).
+  `make check-top-unchanged` runs release 1.1's own check in that tree.
+  Run `make handoff signoff THREADS=4` there for its views and sign-off.
+- `make release-1.0` rebuilds release 1.0 as above; run `make handoff signoff
+  THREADS=4` in build/release-1.0/tree for its views and sign-off.
 
 | view | `jrx_link` | `jrx_top` |
 |---|---|---|
-| GDS | build/eco/jrx_link/final.gds | build/eco/jrx_top/final.gds |
-| LEF | build/eco/views/jrx_link.lef | build/eco/views/jrx_top.lef |
-| Liberty, slow, typ and fast | build/eco/views/jrx_link_{slow,typ,fast}.lib | build/eco/views/jrx_top_{slow,typ,fast}.lib |
-| final netlist | build/eco/views/jrx_link.v | build/eco/views/jrx_top.v |
-| SPEF, one an extraction corner | build/eco/views/jrx_link_{slow,typ,fast}.spef | build/eco/views/jrx_top_{slow,typ,fast}.spef |
-| SDC, one a mode | build/eco/views/jrx_link_{func,mbist,shift}.sdc | build/eco/views/jrx_top_{func,mbist,shift}.sdc |
+| GDS | build/jrx_link/final.gds | build/release/jrx_top/final.gds |
+| LEF | build/release/views/jrx_link.lef | build/release/views/jrx_top.lef |
+| Liberty, slow, typ and fast | build/release/views/jrx_link_{slow,typ,fast}.lib | build/release/views/jrx_top_{slow,typ,fast}.lib |
+| final netlist | build/release/views/jrx_link.v | build/release/views/jrx_top.v |
+| SPEF, one an extraction corner | build/release/views/jrx_link_{slow,typ,fast}.spef | build/release/views/jrx_top_{slow,typ,fast}.spef |
+| SDC, one a mode | build/release/views/jrx_link_{func,mbist,shift}.sdc | build/release/views/jrx_top_{func,mbist,shift}.sdc |
 
 ### Open items
 
-These are release 1.0's and stand unchanged in 1.1.
+These are release 1.0's and stand unchanged in 1.2.
 
 - The top's global route ends one track over the adjusted capacity on one
   gcell edge, against the target of none (run 020). The edge has free tracks
   and detailed routing ends clean.
 - The VSS drop of the top rose from 1.131% to 1.174% with the narrower rail
-  stacks that cleared the global route (run 020), and to 1.188% in 1.1.
+  stacks that cleared the global route (run 020), and is 1.191% in 1.2.
 - The hold cells ahead of the crossing SRAMs' inputs did not fall with the
   0.5 ns lead: 264 cells (2417 um2) against 249 in run 014 (run 020).
-- The kit's extra DRC rules run on the top in a configuration of their own,
-  since the whole run and a release of this size leave them out. They found
-  no marker on the release 1.0 GDS (run 021) and were not run on 1.1's.
-  Density was not checked.
-- Four mutants at the top (23, 28, 30 and 98 in the 1.1 draw) are argued
-  equivalent by reasoning alone, since the check's proof did not decide them
-  (review rows L10 to L13), and mutant 17 at the partition survives with its
-  reason (row L9).
+- Density rules and the stricter antenna deck for a hardened block's pins
+  were not run.
+- Four mutants at the top (23, 28, 30 and 98) are argued equivalent by
+  reasoning alone, since the check's proof did not decide them (review rows
+  L10 to L13), and mutant 17 at the partition survives with its reason (row
+  L9).
+
+One item is new in 1.2. The partition keeps the outline fixed at RTL freeze,
+which was sized for 54% starting utilization of the release 1.0 netlist. The
+release 1.1 netlist, with its checkers, starts at 55.46% in that outline
+(run 027), against the 54% that the specification gives. Release 1.2 must
+keep the outline, which the top's layout holds, so the floorplan check holds
+the rows and reports the figure.
+
+The partition's setup item of release 1.1 is closed: +1.559 ns against
++0.200 ns, with the remaining 0.13 ns to release 1.0 explained above.
+
+## Release 1.1
+
+Release 1.1 is commit c507eb1, signed off by run 025: a functional ECO of
+release 1.0's layouts that fixed two faults at registers that software reads
+(review findings L6 and L7). `make release-1.1` rebuilds it.
 
 ## Release 1.0
 
@@ -184,7 +236,7 @@ out, so they ran on the top's GDS in a configuration of their own
 
 The project needs the tools named in tools/README.rst, the IHP SG13G2 kit in
 `$PDK_ROOT`, the flow scripts' platform files in `$FLOW_HOME`, Verilator,
-KLayout, OpenROAD, and the machine's sign-off command `signoff`, which judges
+KLayout, OpenROAD, Python 3 with NumPy, and the machine's sign-off command `signoff`, which judges
 both levels. Only `SIGNOFF PASS` from that command is signed off.
 
 The test command, which CI runs, is:
@@ -198,14 +250,16 @@ levels, and ends with a count of passed and failed checks.
 
 | target | builds |
 |---|---|
-| `make release-1.0` | release 1.0's routed layouts from the release commit, checked by sha1 |
-| `make eco-link`, `make eco-top` | the release 1.1 ECO of the partition, and the top's GDS with it |
-| `make check-top-unchanged` | compares the top's 1.1 DEF and netlist with release 1.0's |
-| `make full-flow` | the whole flow on the 1.1 RTL, a fallback that is not the released layout |
+| `make release-1.0`, `make release-1.1` | the earlier releases' routed layouts from their commits, checked by sha1 |
+| `make check-top-unchanged` | release 1.1's check that its top is release 1.0's, in the release 1.1 tree |
+| `make gds-link`, `make release-top` | release 1.2's partition by the flow and its top with the spare cells |
+| `make check-link-grid`, `make check-link-clock`, `make boundary-slack` | the partition's grid and clock insertion against release 1.0's, and the top's margins across the partition pins |
+| `make spare-table`, `make picture-spares` | the integration guide's spare cell table and the pictures of the spare groups |
+| `make full-flow` | the whole flow at the top too, a fallback that is not the released top layout |
 | `make place-link`, `make place-top` | each level to detailed placement |
 | `make route-link gds-link views-link` | the partition to GDS and its views |
 | `make gds-top views-top` | the top to GDS and its views |
-| `make handoff` | GDS, LEF, Liberty, netlist, SPEF and SDC of both levels of release 1.1 |
+| `make handoff` | GDS, LEF, Liberty, netlist, SPEF and SDC of both levels of release 1.2 |
 | `make signoff` | both levels, the sign-off command at each level, and the project's own checks |
 | `make check-handoff` | checks the hand-off views as an integrator reads them |
 | `make picture-congestion-top` | the congestion picture of the top's global route |
