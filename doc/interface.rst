@@ -342,6 +342,14 @@ cycles. Packets may follow each other with no gap. A cycle with
 writes nothing for it, and a read cut short after byte 2 still carries the
 read data in byte 2.
 
+After a ring reset the top's input register takes no byte until it has
+seen `ring_din_valid` at 0 at a `ring_clk` edge with the ring logic out
+of reset, which it is from the third edge after `ring_rst_n` rises. A
+burst of packets that is already running at that edge is dropped whole,
+up to its first gap: no node takes, writes or answers any of its packets,
+and `ring_dout_valid` stays 0 for it. Start the first packet after a ring
+reset at the fourth `ring_clk` edge after `ring_rst_n` rises or later.
+
 =====  ======================================================================
 byte   content
 =====  ======================================================================
@@ -387,7 +395,8 @@ address    name             access  reset  bits
 0x20       STATUS           RO      0x00   [0] OVERFLOW, [1] MARK_ERROR,
                                            [2] ALIGN_ERROR, [3] released,
                                            [4] SYSREF seen,
-                                           [5] SYSREF_PHASE_ERROR
+                                           [5] SYSREF_PHASE_ERROR,
+                                           [6] SYNC_LOST
 0x21       LINK_STATE       RO      0x00   [3:0] code-group sync of link k,
                                            [7:4] `lanes_ready` of link k
 0x22       SYNC_STATE       RO      0x00   [3:0] the `sync_n` pins
@@ -414,6 +423,19 @@ STATUS bits 0, 1, 2 and 5 are sticky. They are cleared by a restart and
 by `link_rst_n`, and read through synchronizers, so a bit set in the link
 domain shows within three `ring_clk` cycles. LINK_STATE, SYNC_STATE and
 the status registers of the partitions are read the same way.
+
+SYNC_LOST (STATUS bit 6) is set when an enabled link loses code-group
+sync after `sync_n` was released, which restarts every enabled link. That
+restart clears the other sticky bits, and the partitions' CODE_ERROR,
+within about nine `link_clk` cycles, before a ring read can see them, but
+it leaves SYNC_LOST set. Only `link_rst_n` and a restart that you start
+by setting a LINK_ENABLE bit clear it, and a ring reset does not. After a
+loss, the links come back up on their own. Read STATUS to see that a loss
+happened, then LINK_STATE and each partition's LANE_STATE to see which
+links and lanes are in sync now. To clear SYNC_LOST, clear a LINK_ENABLE
+bit and set it again, which restarts every enabled link. A loss in the same
+`link_clk` cycle as a LINK_ENABLE rise is not recorded, because the restart
+that the rise starts takes it in.
 
 Physical lane p is clocked only while some enabled link selects it.
 
@@ -517,4 +539,20 @@ link reset                           finished beat by beat as `smp_ready`
 `emu_clk` stopped                    sets are dropped once the buffers are
                                      full (OVERFLOW); the sample port resumes
                                      where it stopped
+ring packets from the first          a burst already running at the third
+`ring_clk` cycles after              `ring_clk` edge after `ring_rst_n` rises
+`ring_rst_n` rises                   is dropped whole, up to its first gap;
+                                     the first packet taken is one that
+                                     begins at the fourth edge or later
+ring write of a configuration        not allowed while a LINK_ENABLE bit is
+register in the two `ring_clk`       set: the copy at the end of the reset
+cycles after `link_rst_n` rises      comes 4 to 5 `link_clk` cycles after
+                                     the rise and may take some bits old and
+                                     some new; if such a write happened,
+                                     clear a LINK_ENABLE bit and set it
+                                     again, which copies again
+loss of code-group sync on a         every enabled link restarts and comes
+running link                         back up on its own; STATUS bit 6
+                                     (SYNC_LOST) stays set until
+                                     `link_rst_n` or a LINK_ENABLE rise
 ===================================  =========================================
