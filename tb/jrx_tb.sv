@@ -106,6 +106,7 @@ module jrx_tb;
   localparam bit [7:0] STATUS_RELEASED    = 8'h08;
   localparam bit [7:0] STATUS_SYSREF_SEEN = 8'h10;
   localparam bit [7:0] STATUS_PHASE_ERROR = 8'h20;
+  localparam bit [7:0] STATUS_SYNC_LOST   = 8'h40;
 
   // bench state
   jrx_model model;
@@ -169,6 +170,9 @@ module jrx_tb;
   always @(posedge link_clk) link_cycle++;
 
   always @(posedge link_rst_n) link_reset_end = link_cycle;
+
+  // clear the expected SYNC_LOST at once, as link_rst_n does
+  always @(negedge link_rst_n) if (model != null) model.link_reset();
 
   // drive SYSREF
   bit     sysref_on;
@@ -404,13 +408,21 @@ module jrx_tb;
   // Check every byte that leaves the ring, valid or not, against the byte
   // that entered six cycles earlier. Only the read data of a packet that a
   // node took is left to the register checks.
+  //
+  // The top's input register leaves the ring reset at the third edge after
+  // ring_rst_n rises (the first in test_mode) and takes no byte until it has
+  // seen ring_din_valid at 0, so a byte counts as entered only after such a
+  // gap. A byte that did not enter must leave unchanged with ring_dout_valid
+  // at 0.
   localparam int RING_HISTORY = 16;
 
   logic [7:0] ring_in_byte [RING_HISTORY];
   bit         ring_in_valid [RING_HISTORY];
+  bit         ring_in_live [RING_HISTORY];
   int         ring_in_position [RING_HISTORY];
   longint     ring_edge;
   longint     ring_reset_edge;
+  bit         ring_gap_seen;
   int         ring_bytes_checked;
 
   always @(posedge ring_clk) begin : ring_dout_check
@@ -427,20 +439,26 @@ module jrx_tb;
     bit any_header;
     bit dont_care;
 
-    // record the byte the top samples at this edge
+    // record the byte the top samples at this edge and whether it enters
     ring_edge++;
     slot = int'(ring_edge % RING_HISTORY);
     ring_in_byte[slot] = ring_din;
-    ring_in_valid[slot] = (ring_din_valid === 1'b1);
+    if (ring_rst_n !== 1'b1) begin
+      ring_reset_edge = ring_edge;
+      ring_gap_seen = 0;
+    end
+    ring_in_live[slot] = (ring_rst_n === 1'b1) &&
+                         (ring_edge - ring_reset_edge >= ((test_mode === 1'b1) ? 1 : 3));
+    ring_in_valid[slot] = ring_in_live[slot] && ring_gap_seen && (ring_din_valid === 1'b1);
+    if (ring_in_live[slot] && ring_din_valid !== 1'b1) ring_gap_seen = 1;
     if (!ring_in_valid[slot]) ring_in_position[slot] = -1;
     else if (ring_in_position[int'((ring_edge - 1) % RING_HISTORY)] < 0) ring_in_position[slot] = 0;
     else ring_in_position[slot] = (ring_in_position[int'((ring_edge - 1) % RING_HISTORY)] + 1) % 4;
-    if (ring_rst_n !== 1'b1) ring_reset_edge = ring_edge;
 
     // compare what leaves with the byte of six edges ago
     entry = int'((ring_edge - 6) % RING_HISTORY);
     position = ring_in_position[entry];
-    if (checks_on && ring_edge > 16 && ring_edge - 6 - (position < 0 ? 0 : position) - 4 > ring_reset_edge) begin
+    if (checks_on && ring_edge > 16 && ring_in_live[entry] && ring_edge - 6 > ring_reset_edge) begin
       want = ring_in_byte[entry];
       other = want;
       any_header = 0;
@@ -466,7 +484,7 @@ module jrx_tb;
         endcase
       end
       if (ring_dout_valid !== (position >= 0))
-        fail($sformatf("ring: ring_dout_valid %b, expected %0d from ring_din_valid six cycles earlier",
+        fail($sformatf("ring: ring_dout_valid %b, expected %0d from the byte that entered six cycles earlier",
                        ring_dout_valid, position >= 0));
       else if (!dont_care && ring_dout !== want && !(any_header && ring_dout === other))
         fail($sformatf("ring: ring_dout %h where %h entered six cycles earlier (byte %0d of a packet, expected %h)",
@@ -499,9 +517,14 @@ module jrx_tb;
   endfunction
 
   // Send packets back to back and return what came out. Headers are marked
-  // in the queue so that the latency of each packet can be checked.
+  // in the queue so that the latency of each packet can be checked. With
+  // release_edge above 0 the ring reset is held on entry, and the task
+  // releases it with the packets queued so that the first header enters at
+  // that ring_clk edge after the rise, and ring_din_valid is 0 at the edges
+  // before it. valid_cycles counts the edges with ring_dout_valid at 1.
   task automatic ring_serve(input ring_request_t requests [$], output logic [7:0] data [$],
-                            output logic [7:0] status [$], input bit allow_loss);
+                            output logic [7:0] status [$], input bit allow_loss,
+                            input int release_edge, output int valid_cycles);
     int waited;
     ring_packet_t packet;
     logic [7:0] want_header;
@@ -509,15 +532,28 @@ module jrx_tb;
     status.delete();
     ring_received.delete();
     ring_headers.delete();
+
+    // Queue on a falling edge and release on the next one, so that the
+    // rising edge between them drives the first queued byte.
+    if (release_edge > 0) begin
+      @(negedge ring_clk);
+      for (int i = 1; i < release_edge; i++) ring_queue.push_back({2'b00, 8'($urandom())});
+    end
     foreach (requests[i]) begin
       ring_queue.push_back({2'b11, header(requests[i].write, requests[i].hop)});
       ring_queue.push_back({2'b01, requests[i].address});
       ring_queue.push_back({2'b01, requests[i].data});
       ring_queue.push_back({2'b01, 8'h00});
     end
+    if (release_edge > 0) begin
+      @(negedge ring_clk);
+      ring_rst_n = 1'b1;
+    end
     waited = 0;
+    valid_cycles = 0;
     while (ring_received.size() < requests.size() && waited < 20 + 4 * requests.size()) begin
       @(posedge ring_clk);
+      if (ring_dout_valid === 1'b1) valid_cycles++;
       if (ring_queue.size() == 0) waited++;
     end
     if (ring_received.size() < requests.size() && !allow_loss) begin
@@ -558,6 +594,8 @@ module jrx_tb;
   // would otherwise take many minutes to compile.
   ring_request_t ring_job [$];
   bit            ring_job_loss;
+  int            ring_job_release_edge;
+  int            ring_job_valid_cycles;
   bit            ring_job_single;
   logic [7:0]    ring_job_want_status;
   bit            ring_job_compare;
@@ -572,9 +610,12 @@ module jrx_tb;
   initial begin
     ring_jobs_posted = 0;
     ring_jobs_done = 0;
+    ring_job_release_edge = 0;
     forever begin
       wait (ring_jobs_posted != ring_jobs_done);
-      ring_serve(ring_job, ring_job_data, ring_job_status, ring_job_loss);
+      ring_serve(ring_job, ring_job_data, ring_job_status, ring_job_loss, ring_job_release_edge,
+                 ring_job_valid_cycles);
+      ring_job_release_edge = 0;
       if (ring_job_single && ring_job_status[0] !== ring_job_want_status)
         fail($sformatf("ring: %s hop %0d address %h returned status %h, expected %h",
                        ring_job[0].write ? "write" : "read", ring_job[0].hop,
@@ -590,6 +631,23 @@ module jrx_tb;
   task automatic ring_post();
     ring_jobs_posted++;
     wait (ring_jobs_posted == ring_jobs_done);
+  endtask
+
+  // Release the held ring reset with a burst whose first header enters at
+  // edge release_edge after the rise.
+  task automatic ring_release_batch(input ring_request_t requests [$], input int release_edge,
+                                    input bit allow_loss, output logic [7:0] data [$],
+                                    output logic [7:0] status [$], output int valid_cycles);
+    wait (ring_jobs_posted == ring_jobs_done);
+    ring_job = requests;
+    ring_job_loss = allow_loss;
+    ring_job_release_edge = release_edge;
+    ring_job_single = 0;
+    ring_job_compare = 0;
+    ring_post();
+    data = ring_job_data;
+    status = ring_job_status;
+    valid_cycles = ring_job_valid_cycles;
   endtask
 
   task automatic ring_batch(input ring_request_t requests [$], output logic [7:0] data [$],
@@ -683,6 +741,7 @@ module jrx_tb;
     allow_sync_drop(20);
     if (rising != 0) begin
       model.restart(mask, frames, decimation, $realtime + 100.0);
+      model.link_enable_rise();
       copy_cycle = link_cycle;
     end
     note($sformatf("LINK_ENABLE = %b (K = %0d, D = %0d)", mask, frames, decimation));
@@ -701,6 +760,7 @@ module jrx_tb;
     repeat (8) @(posedge ring_clk);
     forever begin
       ring_read(TOP, REG_STATUS, value);
+      check_sync_lost(value, "STATUS while waiting for the release");
       if (value[3]) break;
       if ($realtime > limit) begin
         fail($sformatf("no release within %0d us, STATUS %h", timeout_us, value));
@@ -756,9 +816,20 @@ module jrx_tb;
     if (sets > 0) wait_segment(sets, timeout_us);
   endtask
 
+  // compare SYNC_LOST in a STATUS value with the model
+  function automatic bit [7:0] sync_lost_want();
+    return model.sync_lost ? STATUS_SYNC_LOST : 8'h00;
+  endfunction
+
+  function automatic void check_sync_lost(logic [7:0] value, string what);
+    if (value[6] !== model.sync_lost)
+      fail($sformatf("%s: STATUS %h, expected SYNC_LOST %0d", what, value, model.sync_lost));
+  endfunction
+
   // check the state after a release
   task automatic check_top_state(bit [3:0] mask, bit [7:0] status_want, bit [7:0] status_mask);
-    expect_register(TOP, REG_STATUS, status_want, status_mask, "STATUS");
+    expect_register(TOP, REG_STATUS, status_want | sync_lost_want(),
+                    status_mask | STATUS_SYNC_LOST, "STATUS");
     expect_register(TOP, REG_LINK_STATE, {mask, mask}, 8'hff, "LINK_STATE");
     expect_register(TOP, REG_SYNC_STATE, {4'h0, mask}, 8'hff, "SYNC_STATE");
   endtask
@@ -829,7 +900,8 @@ module jrx_tb;
     emu_rst_n = 1'b1;
   endtask
 
-  task automatic pulse_ring_reset();
+  // Assert ring_rst_n for its minimum length and leave it asserted.
+  task automatic hold_ring_reset();
     ring_rst_n = 1'b0;
     model.disable_links(link_enable);
     link_enable = 4'h0;
@@ -839,7 +911,14 @@ module jrx_tb;
     reg_release_delay = 0;
     reg_sysref_mode = 0;
     #(8 * ring_half);
+  endtask
+
+  // Pulse ring_rst_n and wait three edges, so that the next packet begins at
+  // the fourth edge after the rise or later.
+  task automatic pulse_ring_reset();
+    hold_ring_reset();
     ring_rst_n = 1'b1;
+    repeat (3) @(posedge ring_clk);
   endtask
 
   // Disable every link and let the port drain, so that transmitter settings
@@ -912,6 +991,7 @@ module jrx_tb;
     if (((value & bit_mask) != 0) != want)
       fail($sformatf("%s: STATUS %h, expected bit mask %h to be %0d", what, value, bit_mask,
                      want));
+    if (bit_mask != STATUS_SYNC_LOST) check_sync_lost(value, what);
   endtask
 
   // run full load on all lanes
@@ -963,6 +1043,7 @@ module jrx_tb;
                     STATUS_RELEASED | STATUS_MARK_ERROR | STATUS_OVERFLOW |
                     ((sysref_mode != 2) ? STATUS_SYSREF_SEEN : 8'h00));
     ring_read(TOP, REG_STATUS, value);
+    check_sync_lost(value, name);
     status_align = value[2];
     low = 255;
     high = 0;
@@ -1177,15 +1258,29 @@ module jrx_tb;
   endtask
 
   // apply each reset alone and all together
+  //
+  // Release the held ring reset with a read of address and a write of
+  // MF_FRAMES back to back from the first ring_clk edge after the rise. The
+  // burst still runs when the ring logic leaves its reset, so it must be
+  // dropped whole: nothing leaves with ring_dout_valid at 1 and nothing is
+  // written. A read after the gap must answer as usual.
   task automatic ring_read_first_cycle(logic [7:0] address, logic [7:0] want);
     ring_request_t requests [$];
     logic [7:0] data [$];
     logic [7:0] status [$];
+    int valid_cycles;
     requests.push_back('{0, TOP, address, 8'h00});
-    ring_batch(requests, data, status, 1);
-    if (status[0] !== 8'hff && (status[0] !== 8'h01 || data[0] !== want))
-      fail($sformatf("ring read in the first cycle after reset returned %h status %h, expected %h",
-                     data[0], status[0], want));
+    requests.push_back('{1, TOP, REG_MF_FRAMES, 8'h0a});
+    ring_release_batch(requests, 1, 1, data, status, valid_cycles);
+    if (valid_cycles != 0)
+      fail($sformatf("ring: a burst from the first edge after ring_rst_n rose left with ring_dout_valid at 1 for %0d cycles, expected 0",
+                     valid_cycles));
+    foreach (requests[i])
+      if (status[i] !== 8'hff)
+        fail($sformatf("ring: packet %0d of a burst from the first edge after ring_rst_n rose came back with data %h status %h, expected none",
+                       i, data[i], status[i]));
+    expect_register(TOP, address, want, 8'hff, "read after a dropped burst");
+    expect_register(TOP, REG_MF_FRAMES, 8'h20, 8'hff, "MF_FRAMES after a dropped write");
   endtask
 
   task automatic test_resets();
@@ -1237,7 +1332,7 @@ module jrx_tb;
         begin
           @(posedge ring_clk);
           #(offset / 4.0 + 20.0);
-          pulse_ring_reset();
+          hold_ring_reset();
         end
       join
       ring_queue.delete();
@@ -1272,7 +1367,6 @@ module jrx_tb;
         end
         begin
           #(8 * ring_half);
-          ring_rst_n = 1'b1;
         end
       join
       ring_read_first_cycle(REG_ID, 8'h4a);
@@ -1394,6 +1488,7 @@ module jrx_tb;
     allow_sync_drop(400);
     tx_code_errors[9] = 6;
     model.restart(link_enable, frames, decimation, $realtime + 400.0);
+    model.lose_sync();
     wait_segment(20);
     check_top_state(4'hf, STATUS_RELEASED, STATUS_RELEASED | STATUS_ALIGN_ERROR);
 
@@ -1433,6 +1528,91 @@ module jrx_tb;
     expect_register(2, PART_ILAS_ERROR, 8'h00, 8'hff, "ILAS_ERROR after a restart");
 
     test_lanes();
+  endtask
+
+  // Put four bad words on one lane of a running link. The loss of
+  // code-group sync restarts every link, which comes back up on its own.
+  task automatic lose_sync(int lane);
+    note($sformatf("sync_lost: four bad words on lane %0d", lane));
+    model.corrupt = 4'(1 << (lane / 4));
+    allow_sync_drop(400);
+    tx_fault_fired[lane] = 0;
+    tx_fault_invalid[lane] = 0;
+    tx_fault_octet[lane] = $urandom_range(3, 0);
+    tx_fault_code[lane] = 10'h000;
+    tx_fault_rd[lane] = -1;
+    tx_fault_frame_end[lane] = -1;
+    tx_fault_words[lane] = 32'b1111;
+    tx_fault_kind[lane] = TX_FAULT_CODE;
+    model.restart(link_enable, frames, decimation, $realtime + 400.0);
+    model.lose_sync();
+    wait_segment(10);
+    if (!tx_fault_fired[lane]) fail($sformatf("sync_lost: the bad words on lane %0d were never sent", lane));
+  endtask
+
+  // record a loss of code-group sync in STATUS
+  task automatic test_sync_lost();
+    board_map(1);
+    lanes_random(4);
+    ready_mode = 0;
+
+    note("sync_lost: bring-up with link 2 late to code-group sync");
+    tx_cgs_delay[2] = 90;
+    bring_up(4'hf, 32, 16, 0, 1, 10);
+    tx_cgs_delay[2] = 0;
+    expect_status_bit(STATUS_SYNC_LOST, 0, "SYNC_LOST after a bring-up");
+
+    lose_sync(6);
+    for (int k = 0; k < 4; k++)
+      expect_register(k + 1, PART_CODE_ERROR, 8'h00, 8'hff, "CODE_ERROR after the restart of a loss");
+    check_top_state(4'hf, STATUS_RELEASED, STATUS_RELEASED | STATUS_ALIGN_ERROR);
+    expect_status_bit(STATUS_SYNC_LOST, 1, "SYNC_LOST after a loss of code-group sync");
+
+    note("sync_lost: ring reset");
+    pulse_ring_reset();
+    expect_register(TOP, REG_LINK_ENABLE, 8'h00, 8'hff, "sync_lost: LINK_ENABLE after ring_rst_n");
+    expect_status_bit(STATUS_SYNC_LOST, 1, "SYNC_LOST after ring_rst_n");
+    wait_port_idle(500);
+    write_configuration(1);
+    set_link_enable(4'hf);
+    wait_segment(10);
+    expect_status_bit(STATUS_SYNC_LOST, 0, "SYNC_LOST after LINK_ENABLE was set again");
+
+    lose_sync(13);
+    expect_status_bit(STATUS_SYNC_LOST, 1, "SYNC_LOST after a second loss");
+    note("sync_lost: LINK_ENABLE bit 0 cleared and set again");
+    set_link_enable(4'he);
+    wait_sets(10);
+    expect_status_bit(STATUS_SYNC_LOST, 1, "SYNC_LOST after LINK_ENABLE bit 0 was cleared");
+    set_link_enable(4'hf);
+    wait_segment(10);
+    expect_status_bit(STATUS_SYNC_LOST, 0, "SYNC_LOST after LINK_ENABLE bit 0 was set again");
+
+    // Disable every link first, so that no LINK_ENABLE rise follows the reset.
+    lose_sync(3);
+    note("sync_lost: link_rst_n with every link disabled");
+    set_link_enable(4'h0);
+    wait_port_idle(500);
+    expect_status_bit(STATUS_SYNC_LOST, 1, "SYNC_LOST with every link disabled");
+    pulse_link_reset();
+    repeat (4) @(posedge ring_clk);
+    expect_status_bit(STATUS_SYNC_LOST, 0, "SYNC_LOST after link_rst_n");
+
+    note("sync_lost: bring-up, disable and restart");
+    set_link_enable(4'hf);
+    wait_segment(10);
+    expect_status_bit(STATUS_SYNC_LOST, 0, "SYNC_LOST after a bring-up from link_rst_n");
+    set_link_enable(4'hb);
+    wait_sets(20);
+    expect_status_bit(STATUS_SYNC_LOST, 0, "SYNC_LOST after link 2 was disabled");
+    set_link_enable(4'hf);
+    wait_segment(10);
+    expect_status_bit(STATUS_SYNC_LOST, 0, "SYNC_LOST after a restart");
+    lose_sync(9);
+    note("sync_lost: link_rst_n with every link enabled");
+    pulse_link_reset();
+    wait_segment(10);
+    check_top_state(4'hf, STATUS_RELEASED, STATUS_RELEASED | STATUS_ALIGN_ERROR);
   endtask
 
   // make requests meet
@@ -1496,6 +1676,60 @@ module jrx_tb;
     set_link_enable(4'hf);
     wait_segment(10);
     expect_status_bit(STATUS_OVERFLOW, 0, "OVERFLOW after a restart");
+
+    copy_after_link_reset(8'h30);
+  endtask
+
+  // Write DECIM_LOW at the second ring_clk edge after link_rst_n rises, with
+  // every link enabled. The copy at the end of the reset comes 4 to 5 link
+  // cycles after the rise, so the write lands just after it, inside the two
+  // ring cycles in which software may write no configuration register. The
+  // copy may then hold some bits old and some new, so the sets are not
+  // checked until the rule is followed: clear a LINK_ENABLE bit and set it
+  // again. The links must then run with the new value.
+  task automatic copy_after_link_reset(logic [7:0] value);
+    longint rise_cycle;
+    int want_decimation;
+    note($sformatf("collide: DECIM_LOW = %h written just after the copy at the end of link_rst_n",
+                   value));
+    model.ignore = 1;
+    wait (ring_jobs_posted == ring_jobs_done);
+
+    // Queue the write on a falling edge and let link_rst_n rise four falling
+    // edges later, so that the write takes effect at the second rising edge
+    // after the rise.
+    @(negedge ring_clk);
+    ring_received.delete();
+    ring_queue.push_back({2'b01, header(1, TOP)});
+    ring_queue.push_back({2'b01, REG_DECIM_LOW});
+    ring_queue.push_back({2'b01, value});
+    ring_queue.push_back({2'b01, 8'h00});
+    link_rst_n = 1'b0;
+    model.restart(link_enable, frames, decimation, $realtime);
+    repeat (4) @(negedge ring_clk);
+    link_rst_n = 1'b1;
+    rise_cycle = link_cycle;
+    repeat (2) @(posedge ring_clk);
+    reg_decim_low = value;
+    note($sformatf("collide: DECIM_LOW written at the second ring_clk edge after link_rst_n rose, %0d link_clk edges after the rise",
+                   link_cycle - rise_cycle));
+    repeat (8) @(posedge ring_clk);
+    if (ring_received.size() != 1 || ring_received[0].bytes.size() != 4 ||
+        ring_received[0].bytes[3] !== 8'h01)
+      fail("collide: the DECIM_LOW write at the end of link_rst_n did not come back with status 01");
+    expect_register(TOP, REG_DECIM_LOW, value, 8'hff, "DECIM_LOW after a write at the end of link_rst_n");
+
+    // follow the rule for software
+    model.ignore = 0;
+    model.skip_until_release = 1;
+    set_link_enable(4'he);
+    set_link_enable(4'hf);
+    wait_segment(10);
+    want_decimation = decimation_from_registers(value, reg_decim_high);
+    if (model.seg_decimation != want_decimation)
+      fail($sformatf("collide: the links run at D = %0d while DECIM_LOW reads %h (D = %0d)",
+                     model.seg_decimation, value, want_decimation));
+    expect_register(TOP, REG_DECIM_LOW, value, 8'hff, "DECIM_LOW after a LINK_ENABLE bit was set again");
   endtask
 
   // exercise the register ring
@@ -1679,6 +1913,83 @@ module jrx_tb;
     lanes_plain();
     bring_up(4'h1, 32, 16, 0, 0, 10);
     expect_status_bit(STATUS_PHASE_ERROR, 0, "SYSREF phase error after a restart");
+  endtask
+
+  // Send one burst at the end of a ring reset twice: from the first ring_clk
+  // edge after ring_rst_n rises, where it must be dropped whole, and from the
+  // fourth, after a gap, where every packet must be taken and answered.
+  task automatic test_ring_start();
+    ring_request_t requests [$];
+    logic [7:0] data [$];
+    logic [7:0] status [$];
+    logic [7:0] want_data;
+    logic [7:0] want_status;
+    int valid_cycles;
+    board_map(0);
+    lanes_plain();
+    ready_mode = 0;
+
+    // build the burst
+    requests.push_back('{0, TOP, REG_ID, 8'h00});
+    requests.push_back('{1, TOP, REG_LINK_ENABLE, 8'h05});
+    requests.push_back('{1, TOP, REG_DECIM_LOW, 8'h20});
+    for (int k = 1; k <= 4; k++) begin
+      requests.push_back('{0, k, PART_ID, 8'h00});
+      requests.push_back('{1, k, PART_ID, 8'(8'h50 + k)});
+    end
+
+    note("ring_start: burst from the first ring_clk edge after ring_rst_n rises");
+    hold_ring_reset();
+    ring_release_batch(requests, 1, 1, data, status, valid_cycles);
+    if (valid_cycles != 0)
+      fail($sformatf("ring_start: ring_dout_valid was 1 for %0d cycles after a burst from the first edge, expected 0",
+                     valid_cycles));
+    foreach (requests[i])
+      if (status[i] !== 8'hff)
+        fail($sformatf("ring_start: packet %0d (hop %0d %s %h) of the burst from the first edge came back with data %h status %h, expected none",
+                       i, requests[i].hop, requests[i].write ? "write" : "read",
+                       requests[i].address, data[i], status[i]));
+    expect_register(TOP, REG_LINK_ENABLE, 8'h00, 8'hff, "ring_start: LINK_ENABLE after the dropped burst");
+    expect_register(TOP, REG_DECIM_LOW, 8'h10, 8'hff, "ring_start: DECIM_LOW after the dropped burst");
+    expect_register(TOP, REG_SYNC_STATE, 8'h00, 8'hff, "ring_start: SYNC_STATE after the dropped burst");
+
+    note("ring_start: the same burst from the fourth ring_clk edge after ring_rst_n rises");
+    hold_ring_reset();
+
+    // The LINK_ENABLE write starts links 0 and 2 from the reset values, and
+    // the DECIM_LOW write four ring cycles later acts at the next copy.
+    frames = frames_from_register(reg_mf_frames);
+    decimation = decimation_from_registers(reg_decim_low, reg_decim_high);
+    tx_frames = frames;
+    tx_restarts++;
+    link_enable = 4'h5;
+    model.restart(link_enable, frames, decimation, $realtime);
+    model.link_enable_rise();
+    ring_release_batch(requests, 4, 0, data, status, valid_cycles);
+    reg_decim_low = 8'h20;
+    if (valid_cycles != 4 * requests.size())
+      fail($sformatf("ring_start: ring_dout_valid was 1 for %0d cycles after a burst of %0d packets from the fourth edge",
+                     valid_cycles, requests.size()));
+    foreach (requests[i]) begin
+      want_status = expected_status(requests[i]);
+      if (requests[i].write) want_data = requests[i].data;
+      else want_data = (requests[i].hop == TOP) ? 8'h4a : 8'h4c;
+      if (data[i] !== want_data || status[i] !== want_status)
+        fail($sformatf("ring_start: packet %0d (hop %0d %s %h) of the burst from the fourth edge returned data %h status %h, expected %h %h",
+                       i, requests[i].hop, requests[i].write ? "write" : "read",
+                       requests[i].address, data[i], status[i], want_data, want_status));
+    end
+    expect_register(TOP, REG_LINK_ENABLE, 8'h05, 8'hff, "ring_start: LINK_ENABLE after the burst");
+    expect_register(TOP, REG_DECIM_LOW, 8'h20, 8'hff, "ring_start: DECIM_LOW after the burst");
+    for (int k = 1; k <= 4; k++)
+      expect_register(k, PART_ID, 8'h4c, 8'hff, "ring_start: partition ID after a refused write");
+
+    note("ring_start: links 0 and 2 run from the LINK_ENABLE write");
+    wait_segment(10);
+    if (model.seg_enabled != 4'h5 || model.seg_decimation != 16)
+      fail($sformatf("ring_start: the segment after the burst has links %b and D = %0d, expected 0101 and 16",
+                     model.seg_enabled, model.seg_decimation));
+    check_top_state(4'h5, STATUS_RELEASED, STATUS_RELEASED | STATUS_ALIGN_ERROR);
   endtask
 
   // run the memory BIST
@@ -2221,6 +2532,7 @@ module jrx_tb;
       tx_fault_words[j] = 32'b1111;
       tx_fault_fired[j] = 0;
       tx_fault_kind[j] = TX_FAULT_CODE;
+      model.lose_sync();
       repeat (80) @(posedge link_clk);
       if (sync_drops == drops)
         fail($sformatf("lanes: four bad words on lane %0d did not restart the links", j));
@@ -2653,6 +2965,7 @@ module jrx_tb;
       drops = sync_drops;
       allow_sync_drop(2000);
       restart_at_offsets();
+      model.lose_sync();
       for (int f = 0; f < TX_ILAS_CODES; f++)
         check_ilas_code(lane, f, tx_ilas_code_kind[lane][f], "phase_drop loss");
       if (sync_drops == drops)
@@ -2749,6 +3062,7 @@ module jrx_tb;
       repeat (LOSS_LEAD + trial) @(negedge link_clk);
       allow_sync_drop(LOSS_ZEROS + 400);
       tx_code_errors[lane] = LOSS_ZEROS;
+      model.lose_sync();
       repeat (4) @(posedge link_clk);
       loss_edge = ring_cycle;
 
@@ -2889,6 +3203,7 @@ module jrx_tb;
       while (polling) begin
         logic [7:0] value;
         ring_read(TOP, REG_STATUS, value);
+        check_sync_lost(value, "idle");
         #(1000.0);
       end
       begin
@@ -2976,7 +3291,8 @@ module jrx_tb;
 
   function automatic bit test_known(string name);
     return name inside {"workload", "startup", "align", "resets", "flush", "relink", "collide",
-                        "ring", "mbist", "idle", "one_link", "phase_drop", "sync_loss"};
+                        "ring", "mbist", "idle", "one_link", "phase_drop", "sync_loss",
+                        "ring_start", "sync_lost"};
   endfunction
 
   function automatic realtime test_limit(string name);
@@ -3106,6 +3422,22 @@ module jrx_tb;
     end
   end
 
+  initial forever begin
+    @(test_round);
+    if (test_part == "ring_start") begin
+      test_ring_start();
+      test_finished = 1;
+    end
+  end
+
+  initial forever begin
+    @(test_round);
+    if (test_part == "sync_lost") begin
+      test_sync_lost();
+      test_finished = 1;
+    end
+  end
+
   // stop a run that hangs
   initial begin
     realtime limit;
@@ -3172,9 +3504,11 @@ module jrx_tb;
     sync_drops = 0;
     ring_edge = 0;
     ring_reset_edge = 0;
+    ring_gap_seen = 0;
     ring_bytes_checked = 0;
     for (int i = 0; i < RING_HISTORY; i++) begin
       ring_in_valid[i] = 0;
+      ring_in_live[i] = 0;
       ring_in_position[i] = -1;
     end
     for (int k = 0; k < 4; k++) begin

@@ -440,6 +440,9 @@ package jrx_tb_pkg;
     int       stale_budget = 0;
     int       search_limit = 4096;
 
+    // STATUS bit 6 (SYNC_LOST) as a ring read must find it
+    bit sync_lost = 0;
+
     // counts
     int sets_seen = 0;
     int sets_checked = 0;
@@ -612,6 +615,20 @@ package jrx_tb_pkg;
     function void emu_reset();
       resume_pending = 1;
       if (restart_pending) late_start = 1;
+    endfunction
+
+    // A loss of code-group sync after the release sets SYNC_LOST, and the restart it causes
+    // leaves it set. Only link_rst_n and a LINK_ENABLE rise clear it.
+    function void lose_sync();
+      sync_lost = 1;
+    endfunction
+
+    function void link_reset();
+      sync_lost = 0;
+    endfunction
+
+    function void link_enable_rise();
+      sync_lost = 0;
     endfunction
 
   endclass
