@@ -41,6 +41,7 @@ module jrx_link_control #(
   output logic [3:0]   lanes_ready,
   output logic         released,
   output logic         align_error,
+  output logic         sync_lost,
   output logic [7:0]   fill_span,
   output logic         fill_toggle
 );
@@ -134,6 +135,20 @@ module jrx_link_control #(
 
   assign all_in_sync = (|enabled) & ((link_sync | ~enabled) == 4'hf);
   assign cgs_lost    = sync_released & ((link_sync | ~enabled) != 4'hf);
+
+  // keep a record of a loss of code-group sync
+  // The restart that a loss starts clears the sticky error bits that explain it, so this bit is
+  // cleared only by the link reset and by the restart that software starts with a LINK_ENABLE
+  // rise, never by the restart that the loss itself causes.
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      sync_lost <= 1'b0;
+    end else if (config_load) begin
+      sync_lost <= 1'b0;
+    end else if (cgs_lost) begin
+      sync_lost <= 1'b1;
+    end
+  end
 
   // Hold SYNC~ until SYSREF has set the LMFC phase since the configuration copy,
   // because a later first edge would move the multiframes under running links.

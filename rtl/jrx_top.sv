@@ -73,13 +73,20 @@ module jrx_top #(
   logic [7:0]  link_ring_data [5];
   logic [4:0]  link_ring_valid;
 
+  // Take ring bytes only once a cycle without one has been seen out of the ring reset, so that a
+  // burst that began while the ring logic was still in reset is dropped whole, up to its first
+  // gap, and no node takes its later bytes as a header.
+  logic ring_gap_seen;
+
   always_ff @(posedge ring_clk or negedge ring_reset_n) begin
     if (!ring_reset_n) begin
       ring_in_data  <= 8'h00;
       ring_in_valid <= 1'b0;
+      ring_gap_seen <= 1'b0;
     end else begin
       ring_in_data  <= ring_din;
-      ring_in_valid <= ring_din_valid;
+      ring_in_valid <= ring_din_valid & ring_gap_seen;
+      ring_gap_seen <= ring_gap_seen | ~ring_din_valid;
     end
   end
 
@@ -121,6 +128,7 @@ module jrx_top #(
   logic [3:0]   lanes_ready;
   logic [7:0]   fill_span;
   logic         fill_toggle;
+  logic         sync_lost;
   logic         bist_done;
   logic         bist_fail;
   logic [3:0]   bist_macro_fail;
@@ -145,6 +153,7 @@ module jrx_top #(
     .status_released        (released),
     .status_sysref_seen     (sysref_seen),
     .status_phase_error     (phase_error),
+    .status_sync_lost       (sync_lost),
     .status_link_sync       (link_sync),
     .status_lanes_ready     (lanes_ready),
     .status_sync_pins       (sync_n),
@@ -220,6 +229,7 @@ module jrx_top #(
     .lanes_ready        (lanes_ready),
     .released           (released),
     .align_error        (align_error),
+    .sync_lost          (sync_lost),
     .fill_span          (fill_span),
     .fill_toggle        (fill_toggle)
   );

@@ -26,6 +26,7 @@ module jrx_top_regs #(
   input  logic        status_released,
   input  logic        status_sysref_seen,
   input  logic        status_phase_error,
+  input  logic        status_sync_lost,
   input  logic [3:0]  status_link_sync,
   input  logic [3:0]  status_lanes_ready,
   input  logic [3:0]  status_sync_pins,
@@ -57,6 +58,7 @@ module jrx_top_regs #(
   logic [7:0]  link_state_sync;
   logic [3:0]  sync_state_sync;
   logic [5:0]  bist_state_sync;
+  logic        sync_lost_sync;
   logic        fill_toggle_sync;
   logic        fill_toggle_seen;
   logic [7:0]  fill_span;
@@ -127,6 +129,13 @@ module jrx_top_regs #(
     .q     (bist_state_sync)
   );
 
+  jrx_sync u_sync_lost_sync (
+    .clk   (ring_clk),
+    .rst_n (ring_rst_n),
+    .d     (status_sync_lost),
+    .q     (sync_lost_sync)
+  );
+
   jrx_sync u_fill_toggle_sync (
     .clk   (ring_clk),
     .rst_n (ring_rst_n),
@@ -166,7 +175,7 @@ module jrx_top_regs #(
       8'h05: reg_rdata = {4'h0, delay_setting};
       8'h06: reg_rdata = {6'h00, mode_setting};
       8'h20: begin
-        reg_rdata    = {2'h0, status_sync};
+        reg_rdata    = {1'b0, sync_lost_sync, status_sync};
         reg_writable = 1'b0;
       end
       8'h21: begin
@@ -197,11 +206,12 @@ module jrx_top_regs #(
   end
 
   // copy the configuration into the link domain
-  // The ring registers are taken without synchronizers. config_load comes
-  // within three link cycles of the ring edge that sets a LINK_ENABLE bit,
-  // and ring writes are at least four ring cycles apart, so the sources are
-  // stable at the copy. The copy at the end of link_rst_n has no such
-  // spacing, so a ring write in that cycle can be taken half changed.
+  // The ring registers are taken without synchronizers, on config_load, the rise of a
+  // synchronized LINK_ENABLE bit. A rise after a ring write of LINK_ENABLE comes within three link
+  // cycles of that write, and ring writes are at least four ring cycles apart, so the sources are
+  // stable at the copy. A rise at the end of link_rst_n, from a LINK_ENABLE written before, has no
+  // such spacing: the interface specification, section Requests that meet, bars configuration
+  // writes in the ring cycles around it, and a LINK_ENABLE rise after them copies again.
   logic [4:0]  copy_half_frames;
   logic [11:0] copy_decimation;
   logic [3:0]  copy_delay;
