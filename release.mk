@@ -92,6 +92,54 @@ release-1.1: $(R11)/checked
 check-top-unchanged: $(R11)/checked
 	GIT_DIR=$(GIT_HISTORY) $(MAKE) -C $(R11_TREE) MAKEOVERRIDES= check-top-unchanged THREADS=$(RELEASE_1_1_THREADS)
 
+
+# Release 1.2 is built the same way from its commit, whose make takes release 1.0 from the history
+# and places the top's spare cells on it. Release 1.3 changes only the top's metal on this layout.
+RELEASE_1_2 := c9fc128c54ef8e1f108d34baf274066b554be146
+RELEASE_1_2_THREADS := 4
+RELEASE_1_2_LINK_DEF_SHA1 := f69d40adf7839a585fd6c7d6aada18705d3f6aa3
+RELEASE_1_2_TOP_DEF_SHA1 := 369c94804ff7530d0138434a0e145176d26a480b
+R12 := $(BUILD)/release-1.2
+R12_TREE := $(R12)/tree
+
+.PHONY: release-1.2 check-masks
+
+$(R12)/extracted:
+	@git cat-file -e $(RELEASE_1_2)^{commit} 2>/dev/null || { \
+	  echo "make: release 1.2 (commit $(RELEASE_1_2)) is not in this repository's history, so it cannot be built; clone the repository with its full history" >&2; exit 1; }
+	rm -rf $(R12_TREE)
+	mkdir -p $(R12_TREE)
+	git archive $(RELEASE_1_2) | tar -x -C $(R12_TREE)
+	touch $@
+
+$(R12)/built: $(R12)/extracted
+	GIT_DIR=$(GIT_HISTORY) $(MAKE) -C $(R12_TREE) MAKEOVERRIDES= gds-link release-top THREADS=$(RELEASE_1_2_THREADS) \
+	  2>&1 | tee $(R12)/build.log
+	touch $@
+
+$(R12)/checked: $(R12)/built
+	@for entry in $(RELEASE_1_2_LINK_DEF_SHA1):$(R12_TREE)/build/jrx_link/final.def \
+	    $(RELEASE_1_2_TOP_DEF_SHA1):$(R12_TREE)/build/release/jrx_top/final.def; do \
+	  expected=$${entry%%:*}; file=$${entry#*:}; actual=$$(sha1sum $$file | cut -d" " -f1); \
+	  if [ "$$actual" != "$$expected" ]; then \
+	    echo "make: $$file has sha1 $$actual, not release 1.2's $$expected; the build differs from the release" >&2; exit 1; fi; \
+	  echo "release 1.2: $$file sha1 $$actual as released"; \
+	done
+	touch $@
+
+release-1.2: $(R12)/checked
+
+# Mask layers of the top against release 1.2's. Only the drawing layers Metal1 to Metal5 and Via1
+# to Via4 may differ. The inputs are named here and built by their own rules.
+MASKS_START ?= $(REL)/jrx_top_1_2/final.gds
+MASKS_FINAL ?= $(REL)/jrx_top/final.gds
+MASKS_PYTHON ?= $(or $(PYTHON_EXE),python3)
+
+check-masks: $(MASKS_START) $(MASKS_FINAL) scripts/eco/compare_masks.py
+	@mkdir -p $(REL)/jrx_top
+	$(MASKS_PYTHON) scripts/eco/compare_masks.py --start $(MASKS_START) --final $(MASKS_FINAL) \
+	  --threads $(THREADS) --report $(REL)/jrx_top/masks.rpt
+
 # The partition's grid on Metal5 and TopMetal1 must be release 1.0's, which the top's grid joins.
 GRID_CHECK = python3 scripts/eco/check_grid.py --start $(R10_LINK_FINAL).def --final $(LINK_FINAL).def \
   --layers Metal5 TopMetal1
@@ -142,8 +190,9 @@ boundary-slack: $(REL_TOP_EXTRACT)/slow.spef $(REL_TOP_EXTRACT)/fast.spef $(REL_
 
 # Release 1.2: the top's spare cells, placed in the free sites of release 1.0's layout with every
 # released cell locked, their tie nets routed, and the rows filled again. The session reads the
-# partition's release 1.0 views, since nothing here is timed.
-SPARE_TOP := $(REL)/jrx_top
+# partition's release 1.0 views, since nothing here is timed. Release 1.3 starts from this layout,
+# so its DEF must be release 1.2's before anything reads it.
+SPARE_TOP := $(REL)/jrx_top_1_2
 SPARE_TOP_ENV = DESIGN_NAME=jrx_top SDC_FILE=$(jrx_top_SDC) \
   CELL_LEFS="$(CELL_LEFS) $(R10_BUILD)/abstract/jrx_link.lef" \
   SLOW_LIBS="$(SLOW_LIBS) $(R10_BUILD)/abstract/jrx_link_slow.lib" \
@@ -162,30 +211,90 @@ $(SPARE_TOP)/final.odb: $(SPARE_TOP)/spares.odb eco/jrx_top/final.tcl $(SPARE_TO
 
 $(SPARE_TOP)/final.def $(SPARE_TOP)/final.v: $(SPARE_TOP)/final.odb
 
-# GDS with the release 1.2 partition
-$(SPARE_TOP)/final.gds: $(SPARE_TOP)/final.odb $(LINK_FINAL).gds $(REL_VIEWS)/jrx_link.lef flow/common/stream_gds.py
+# Stop unless the top is release 1.2's, and the partition that the flow built from rtl/ too.
+$(SPARE_TOP)/checked: $(SPARE_TOP)/final.def $(LINK_FINAL).def
+	@for entry in $(RELEASE_1_2_LINK_DEF_SHA1):$(LINK_FINAL).def $(RELEASE_1_2_TOP_DEF_SHA1):$(SPARE_TOP)/final.def; do \
+	  expected=$${entry%%:*}; file=$${entry#*:}; actual=$$(sha1sum $$file | cut -d" " -f1); \
+	  if [ "$$actual" != "$$expected" ]; then \
+	    echo "make: $$file has sha1 $$actual, not release 1.2's $$expected" >&2; exit 1; fi; \
+	  echo "release 1.2: $$file sha1 $$actual as released"; \
+	done
+	touch $@
+
+.PHONY: check-release-1.2-layouts
+check-release-1.2-layouts: $(SPARE_TOP)/checked
+
+# release 1.2's top GDS, with the partition
+$(SPARE_TOP)/final.gds: $(SPARE_TOP)/checked $(LINK_FINAL).gds $(REL_VIEWS)/jrx_link.lef flow/common/stream_gds.py
 	$(KLAYOUT) -zz -r flow/common/stream_gds.py -rd layout_def=$(SPARE_TOP)/final.def -rd out=$@ -rd top=jrx_top \
 	  -rd tech=$(PLATFORM_DIR)/sg13g2.lyt -rd lefs="$(TECH_LEF) $(CELL_LEFS) $(REL_VIEWS)/jrx_link.lef" \
 	  -rd layouts="$(GDS_LAYOUTS)" -rd blocks=$(LINK_FINAL).gds -rd allow_empty='$(GDS_EMPTY_CELLS)' \
 	  2>&1 | tee $(SPARE_TOP)/logs/gds.log
 
-release-top: $(SPARE_TOP)/final.gds
+# Release 1.3: a metal-only change of release 1.2's top on its spare cells. The first stage makes
+# the connections, the second routes the changed nets in a scratch session with every other wire
+# held, and the third splices them into the layout and checks it.
+METAL_TOP := $(REL)/jrx_top
+METAL_TOP_FLOW := eco/common.tcl eco/jrx_top/metal_common.tcl eco/jrx_top/metal_patch.tcl flow/jrx_top/config.tcl
 
-# picture of the routed top with its spare cells
-picture-release-top: $(SPARE_TOP)/final.odb
-	QT_QPA_PLATFORM=offscreen PICTURE=$(SPARE_TOP)/route.png PICTURE_DEF=$(SPARE_TOP)/final.def PICTURE_WIDTH=600 \
+$(METAL_TOP)/metal.odb: $(SPARE_TOP)/checked eco/jrx_top/metal.tcl $(METAL_TOP_FLOW)
+	@mkdir -p $(METAL_TOP)/logs
+	FLOW_INPUT=$(SPARE_TOP)/final FLOW_OUTPUT=$(METAL_TOP)/metal \
+	  $(PNR_RUN) eco/jrx_top/metal.tcl 2>&1 | tee $(METAL_TOP)/logs/metal.log
+
+$(METAL_TOP)/metal.def $(METAL_TOP)/metal_nets.txt: $(METAL_TOP)/metal.odb
+
+$(METAL_TOP)/route.def: $(METAL_TOP)/metal.odb eco/jrx_top/metal_route.tcl $(METAL_TOP_FLOW)
+	FLOW_INPUT=$(METAL_TOP)/metal FLOW_OUTPUT=$(METAL_TOP)/route \
+	  $(PNR_RUN) eco/jrx_top/metal_route.tcl 2>&1 | tee $(METAL_TOP)/logs/route.log
+
+$(METAL_TOP)/spliced.def: $(METAL_TOP)/route.def $(METAL_TOP)/metal.def scripts/eco/splice_nets.py
+	python3 scripts/eco/splice_nets.py --connected $(METAL_TOP)/metal.def --routed $(METAL_TOP)/route.def \
+	  --nets $(METAL_TOP)/metal_nets.txt --released $(SPARE_TOP)/final.def --out $@ 2>&1 | tee $(METAL_TOP)/logs/splice.log
+
+$(METAL_TOP)/final.odb: $(METAL_TOP)/spliced.def eco/jrx_top/metal_final.tcl $(METAL_TOP_FLOW)
+	$(SPARE_TOP_ENV) FLOW_INPUT=$(METAL_TOP)/spliced FLOW_OUTPUT=$(METAL_TOP)/final \
+	  $(PNR_RUN) eco/jrx_top/metal_final.tcl 2>&1 | tee $(METAL_TOP)/logs/final.log
+
+$(METAL_TOP)/final.def $(METAL_TOP)/final.v: $(METAL_TOP)/final.odb
+
+# GDS with the release 1.2 partition
+$(METAL_TOP)/final.gds: $(METAL_TOP)/final.odb $(LINK_FINAL).gds $(REL_VIEWS)/jrx_link.lef flow/common/stream_gds.py
+	$(KLAYOUT) -zz -r flow/common/stream_gds.py -rd layout_def=$(METAL_TOP)/final.def -rd out=$@ -rd top=jrx_top \
+	  -rd tech=$(PLATFORM_DIR)/sg13g2.lyt -rd lefs="$(TECH_LEF) $(CELL_LEFS) $(REL_VIEWS)/jrx_link.lef" \
+	  -rd layouts="$(GDS_LAYOUTS)" -rd blocks=$(LINK_FINAL).gds -rd allow_empty='$(GDS_EMPTY_CELLS)' \
+	  2>&1 | tee $(METAL_TOP)/logs/gds.log
+
+release-top: $(METAL_TOP)/final.gds $(SPARE_TOP)/final.gds
+
+# slack of the paths through the spare cells in use, in func at the slow and fast corners, on the
+# sign-off command's parasitics of the top
+METAL_PATH_SPEF_slow := slow_1p08V_125C
+METAL_PATH_SPEF_fast := fast_1p32V_m40C
+.PHONY: metal-paths
+metal-paths: $(METAL_TOP)/final.v scripts/eco/new_paths.tcl eco/jrx_top/metal_used.txt
+	$(foreach corner,slow fast,\
+	  SLACK_LIBS="$(HANDOFF_LIBS_$(corner)) $(REL_VIEWS)/jrx_link_$(corner).lib" SLACK_NETLIST=$(METAL_TOP)/final.v \
+	  SLACK_SPEF=$(SIGNOFF_TOP_SPEF_DIR)/$(METAL_PATH_SPEF_$(corner)).spef SLACK_SDC=$(jrx_top_SDC) SLACK_MODE=func \
+	  SLACK_CELLS=eco/jrx_top/metal_used.txt SLACK_REPORT=$(METAL_TOP)/paths_$(corner).rpt \
+	  $(HANDOFF_STA) scripts/eco/new_paths.tcl > $(METAL_TOP)/logs/paths_$(corner).log 2>&1 && \
+	  sed 's/^/$(corner): /' $(METAL_TOP)/paths_$(corner).rpt;)
+
+# picture of the routed top
+picture-release-top: $(METAL_TOP)/final.odb
+	QT_QPA_PLATFORM=offscreen PICTURE=$(METAL_TOP)/route.png PICTURE_DEF=$(METAL_TOP)/final.def PICTURE_WIDTH=600 \
 	  CELL_LEFS="$(CELL_LEFS) $(REL_VIEWS)/jrx_link.lef" $(OPENROAD) -no_init -no_splash -exit flow/common/save_picture.tcl
-	convert $(SPARE_TOP)/route.png -colors 64 PNG8:runs/jrx_top_route.png
+	convert $(METAL_TOP)/route.png -colors 64 PNG8:runs/jrx_top_route.png
 
 # pictures of both levels with their spare cells highlighted, cut to 64 colours
 .PHONY: picture-spares
-picture-spares: $(LINK_FINAL).odb $(SPARE_TOP)/final.odb flow/common/spare_picture.tcl
+picture-spares: $(LINK_FINAL).odb $(METAL_TOP)/final.odb flow/common/spare_picture.tcl
 	QT_QPA_PLATFORM=offscreen PICTURE=$(LINK)/spares.png PICTURE_DEF=$(LINK_FINAL).def PICTURE_WIDTH=700 \
 	  $(OPENROAD) -gui -no_init -no_splash -exit flow/common/spare_picture.tcl
-	QT_QPA_PLATFORM=offscreen PICTURE=$(SPARE_TOP)/spares.png PICTURE_DEF=$(SPARE_TOP)/final.def PICTURE_WIDTH=500 \
+	QT_QPA_PLATFORM=offscreen PICTURE=$(METAL_TOP)/spares.png PICTURE_DEF=$(METAL_TOP)/final.def PICTURE_WIDTH=500 \
 	  CELL_LEFS="$(CELL_LEFS) $(REL_VIEWS)/jrx_link.lef" $(OPENROAD) -gui -no_init -no_splash -exit flow/common/spare_picture.tcl
 	convert $(LINK)/spares.png -colors 64 PNG8:runs/jrx_link_spares.png
-	convert $(SPARE_TOP)/spares.png -colors 64 PNG8:runs/jrx_top_spares.png
+	convert $(METAL_TOP)/spares.png -colors 64 PNG8:runs/jrx_top_spares.png
 
 # Fallback: the whole flow at the top too, which is not the released layout
 .PHONY: full-flow
