@@ -1,4 +1,4 @@
-# Earlier releases, and the top's spare cells of release 1.2
+# Earlier releases, the top's spare cells of release 1.2 and its metal-only change of release 1.3
 
 # Release 1.0 is built from the release commit's own files by that commit's own make, in a tree of
 # its own under the build folder. Its flow repeats exactly only at the thread count of the release

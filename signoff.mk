@@ -7,12 +7,13 @@ SIGNOFF_SIM := $(SIGNOFF_OUT)/sim
 SIGNOFF_PYTHON ?= python3
 SIGNOFF_MAKEFILE ?= Makefile
 
-# Release 1.2: the partition comes from the flow, and the top is release 1.0's layout with its
-# spare cells. The targets build both, the top's GDS with the new partition, and the views.
+# Release 1.3: the partition comes from the flow, and the top is release 1.2's layout, release
+# 1.0's with spare cells, changed in metal only. The targets build both, the top's GDS with the
+# partition, and the views.
 SIGNOFF_BUILD_TARGETS ?= gds-link release-top handoff
 SIGNOFF_FINAL_STAGE ?= final
 SIGNOFF_LINK_STAGE ?= flow $(SIGNOFF_FINAL_STAGE)
-SIGNOFF_TOP_STAGE ?= spares $(SIGNOFF_FINAL_STAGE)
+SIGNOFF_TOP_STAGE ?= metal $(SIGNOFF_FINAL_STAGE)
 SIGNOFF_LINK_NETLIST ?= $(BUILD)/jrx_link/$(SIGNOFF_FINAL_STAGE).v
 SIGNOFF_TOP_NETLIST ?= $(BUILD)/release/jrx_top/$(SIGNOFF_FINAL_STAGE).v
 SIGNOFF_LINK_DB ?= $(BUILD)/jrx_link/$(SIGNOFF_FINAL_STAGE).odb
@@ -39,7 +40,7 @@ SIGNOFF_STA ?= sta -no_init -no_splash -threads $(THREADS) -exit
 SIGNOFF_RUN ?= signoff run -j $(THREADS)
 
 SIGNOFF_CHECKS := latency scan_shift reset_x power power_glitch mbist physical flat_timing clock_slew spares grid \
-  clock_views
+  clock_views masks
 
 .PHONY: signoff signoff-scripts signoff-power_glitch $(foreach check,$(SIGNOFF_CHECKS),signoff-$(check))
 
@@ -158,7 +159,8 @@ SIGNOFF_TOP_DEF ?= $(BUILD)/release/jrx_top/$(SIGNOFF_FINAL_STAGE).def
 SPARE_CHECK = $(SIGNOFF_PYTHON) scripts/signoff/spares.py --group flow/common/spare_group.txt \
   --lef $(CELL_LEFS) $(REL_VIEWS)/jrx_link.lef --tie-cell sg13g2_tielo --most-loads 8 \
   --level jrx_link $(SIGNOFF_LINK_DEF) $(SIGNOFF_LINK_NETLIST) 22 $(SPARE_BOUND_LINK) \
-  --level jrx_top $(SIGNOFF_TOP_DEF) $(SIGNOFF_TOP_NETLIST) 36 $(SPARE_BOUND_TOP)
+  --level jrx_top $(SIGNOFF_TOP_DEF) $(SIGNOFF_TOP_NETLIST) 36 $(SPARE_BOUND_TOP) \
+  --used jrx_top eco/jrx_top/metal_used.txt
 
 signoff-spares:
 	@mkdir -p $(SIGNOFF_OUT)
@@ -178,6 +180,12 @@ signoff-grid: $(R10)/checked
 signoff-clock_views: $(CLOCK_VIEWS)
 	@mkdir -p $(SIGNOFF_OUT)
 	$(CLOCK_CHECK) --report $(SIGNOFF_OUT)/clock_views.rpt
+
+# the top's mask layers against release 1.2's
+signoff-masks: $(MASKS_START) $(MASKS_FINAL) scripts/eco/compare_masks.py
+	@mkdir -p $(SIGNOFF_OUT)
+	$(MASKS_PYTHON) scripts/eco/compare_masks.py --start $(MASKS_START) --final $(MASKS_FINAL) \
+	  --threads $(THREADS) --report $(SIGNOFF_OUT)/masks.rpt
 
 signoff-scripts: $(foreach check,$(SIGNOFF_CHECKS),signoff-$(check))
 

@@ -225,8 +225,23 @@ def outputs(macro):
     return [pin for pin, direction in macro["pins"].items() if direction in ("output", "inout")]
 
 
+# Read the spare cells that a metal-only change has put to use, one name a line.
+def read_used(path):
+    used = []
+    for line in read_text(path, "list of used spare cells").split("\n"):
+        line = line.split("#")[0].strip()
+        if not line:
+            continue
+        if not SPARE_NAME.fullmatch(line) or SPARE_NAME.fullmatch(line).group(2) == "tielo":
+            raise SpareError(f"{path}: '{line}' is no spare logic cell name")
+        used.append(line)
+    if len(set(used)) != len(used):
+        raise SpareError(f"{path} names a cell twice")
+    return set(used)
+
+
 # Check one level and return its report lines, misses and table rows.
-def check_level(args, mix, macros, tie_count, level):
+def check_level(args, mix, macros, tie_count, level, used):
     name, def_path, netlist_path, groups_text, bound_text = level
     lines = []
     misses = []
@@ -312,7 +327,11 @@ def check_level(args, mix, macros, tie_count, level):
                      and components[component][0] in macros
                      and flat.leaves[number_of[component]][1] == components[component][0])
     tie_spares = {component for component in checked if SPARE_NAME.fullmatch(component).group(2) == "tielo"}
-    mix_spares = [component for component in checked if component not in tie_spares]
+    all_spares = [component for component in checked if component not in tie_spares]
+    for component in sorted(used - spares):
+        misses.append(f"{name}: {component} is listed as used and is no spare cell of the layout")
+    used_spares = [component for component in all_spares if component in used]
+    mix_spares = [component for component in all_spares if component not in used]
 
     def pins_on(net):
         return flat.drivers.get(net, []) + flat.loads.get(net, [])
@@ -350,7 +369,7 @@ def check_level(args, mix, macros, tie_count, level):
                 tie_nets.setdefault(flat.find(nodes[0]), [])
 
     # check that each tie net drives a few spare inputs and nothing else
-    mix_set = set(mix_spares)
+    mix_set = set(all_spares)
     for net in sorted(tie_nets):
         drivers = flat.drivers.get(net, [])
         loads = flat.loads.get(net, [])
@@ -380,8 +399,26 @@ def check_level(args, mix, macros, tie_count, level):
                 driving += 1
                 reached = others + (["a port"] if net in port_nets else []) + ([net] if net.startswith("1'b") else [])
                 misses.append(f"{name}: output {component}/{pin} is on {net} with {', '.join(reached)}")
-    progress(f"{name}: {len(mix_spares)} spare cells and {len(tie_spares)} tie cells connected as checked, "
-             f"{len(tie_nets)} tie nets, {driving} spare outputs driving a load")
+    progress(f"{name}: {len(mix_spares)} free spare cells and {len(tie_spares)} tie cells connected as checked, "
+             f"{len(tie_nets)} tie nets, {driving} free spare outputs driving a load")
+
+    # list the cells in use with their nets, each with an output that drives a load
+    used_lines = []
+    for component in used_spares:
+        path, cell, pins = flat.leaves[number_of[component]]
+        connections = []
+        loaded = False
+        for pin in inputs(macros[cell]) + outputs(macros[cell]):
+            nodes = pins.get(pin, [])
+            net = flat.find(nodes[0]) if nodes else "-"
+            connections.append(f"{pin}={plain(net)}")
+            if pin in outputs(macros[cell]) and nodes:
+                others = [entry for entry in pins_on(net) if pin_name(entry) != f"{component}/{pin}"]
+                loaded = loaded or bool(others) or net in port_nets
+        if not loaded:
+            misses.append(f"{name}: {component} is listed as used and its output drives nothing")
+        used_lines.append(f"  {component:<18}  {cell:<18}  {' '.join(connections)}")
+    progress(f"{name}: {len(used_spares)} spare cells in use")
 
     # list the group places
     lines.append(f"{name}: {len(group_cells)} groups, {def_path}, {netlist_path}")
@@ -403,13 +440,18 @@ def check_level(args, mix, macros, tie_count, level):
                max(box[2] for box in boxes), max(box[3] for box in boxes))
         lines.append(f"spare_{group:<4}  {middle_x:>9.2f}  {middle_y:>9.2f}  {box[0]:>9.2f}  {box[1]:>9.2f}  "
                      f"{box[2]:>9.2f}  {box[3]:>9.2f}  {len(members)}")
-        rows.append((f"spare_{group}", middle_x, middle_y, len(members)))
+        rows.append((f"spare_{group}", middle_x, middle_y, len(members),
+                     [SPARE_NAME.fullmatch(component).group(2) + "_" + SPARE_NAME.fullmatch(component).group(3)
+                      for component in members if component in used]))
         for component, (x, y) in zip(members, centres):
             master, status, *rest, orient = components[component]
             cell_lines.append(f"  {component:<18}  {master:<18}  {x:>9.2f}  {y:>9.2f}  {orient:<2}  {status.lower()}")
     lines.append("")
     lines.append(f"{name} spare cells, centre x and y in um")
     lines.extend(cell_lines)
+    lines.append("")
+    lines.append(f"{name}: {len(used_spares)} spare cells in use, with their nets")
+    lines.extend(used_lines or ["  none"])
     lines.append("")
 
     # collect the logic cells
@@ -434,17 +476,17 @@ def check_level(args, mix, macros, tie_count, level):
         misses.append(f"{name}: {unplaced} logic cells are unplaced and not measured")
 
     # find the logic cell farthest from a spare of each kind
-    lines.append(f"{name}: Manhattan distance from each of {len(logic_names)} logic cells to the nearest spare "
+    lines.append(f"{name}: Manhattan distance from each of {len(logic_names)} logic cells to the nearest free spare "
                  f"of each kind, centre to centre, bound {bound:g} um")
     lines.append(f"{'kind':<6}  {'cell':<18}  {'spares':>6}  {'max um':>7}  {'logic cell setting it':<48}  "
                  f"{'x':>8}  {'y':>8}  {'nearest spare':<16}  result")
     distances = {}
     for kind, cell, count in mix:
         members = [component for group in group_cells.values() for component in group.get(kind, {}).values()
-                   if component in spares and components[component][1] in ("PLACED", "FIXED")
-                   and components[component][0] in macros]
+                   if component in spares and component not in used
+                   and components[component][1] in ("PLACED", "FIXED") and components[component][0] in macros]
         if not members:
-            misses.append(f"{name}: no placed spare {kind} to measure from")
+            misses.append(f"{name}: no placed free spare {kind} to measure from")
             lines.append(f"{kind:<6}  {cell:<18}  {0:>6}  {'-':>7}  no placed spare  MISS")
             continue
         points = numpy.array([centre(outline(components[component], macros[components[component][0]], units))
@@ -468,9 +510,10 @@ def check_level(args, mix, macros, tie_count, level):
              + ", ".join(f"{kind} {distance:.1f} um" for kind, distance in distances.items()))
     lines.append("")
 
-    spare_area = sum(area(macros[components[component][0]]) for component in mix_spares)
+    spare_area = sum(area(macros[components[component][0]]) for component in all_spares)
     tie_area = sum(area(macros[components[component][0]]) for component in tie_spares)
-    summary = (name, len(group_cells), len(mix_spares), spare_area, len(tie_spares), tie_area, len(logic_names))
+    summary = (name, len(group_cells), len(all_spares), len(used_spares), spare_area, len(tie_spares), tie_area,
+               len(logic_names))
     return lines, misses, rows, summary
 
 
@@ -486,12 +529,14 @@ def write_table(path, definitions, tables):
     several = len(tables) > 1
     generated = ["", f"The spare cell check generates the {'tables' if several else 'table'} below from "
                  f"{' and '.join(definitions)}. Each group's place is the centre of its cells, and its count "
-                 f"includes its tie cells.", ""]
+                 f"includes its tie cells. The last column names the cells that a metal-only change has put to "
+                 f"use, and the rest of each group is free.", ""]
     for name, rows in tables:
         generated.extend([f".. table:: Spare cell groups of {name}", ""])
-        rule = "   " + "  ".join("=" * width for width in (8, 8, 8, 5))
-        generated.extend([rule, f"   {'Group':<8}  {'x (um)':>8}  {'y (um)':>8}  {'Cells':>5}", rule])
-        generated.extend(f"   {group:<8}  {x:>8.1f}  {y:>8.1f}  {count:>5}" for group, x, y, count in rows)
+        rule = "   " + "  ".join("=" * width for width in (8, 8, 8, 5, 30))
+        generated.extend([rule, f"   {'Group':<8}  {'x (um)':>8}  {'y (um)':>8}  {'Cells':>5}  {'In use':<30}", rule])
+        generated.extend(f"   {group:<8}  {x:>8.1f}  {y:>8.1f}  {count:>5}  {(' '.join(in_use) or '-'):<30}".rstrip()
+                         for group, x, y, count, in_use in rows)
         generated.extend([rule, ""])
     open(path, "w").write("\n".join(lines[:begin + 1] + generated + lines[end:]))
 
@@ -516,26 +561,35 @@ def main(args, lines):
         f"mix: {args.group}, " + ", ".join(f"{kind} {cell} x{count}" for kind, cell, count in mix),
         f"Each group holds exactly the mix and {tie_count} {args.tie_cell} cells for its {tie_inputs} inputs, "
         f"placed, with the same cells in the netlist.",
-        f"Every spare input is on a net driven by exactly one tie cell ({', '.join(TIE_CELLS)}), which reaches",
-        f"at most {args.most_loads} pins, all of them spare inputs, and no port. No spare output (the tie-hi included)",
-        "shares its net with another pin or a port. Logic cells are the placed standard cells other than the",
-        "spares, fill, decaps, antenna diodes and blocks.",
+        f"Every input of a free spare is on a net driven by exactly one tie cell ({', '.join(TIE_CELLS)}), which",
+        f"reaches at most {args.most_loads} pins, all of them spare inputs, and no port. No output of a free spare (the",
+        "tie-hi included) shares its net with another pin or a port. A spare in use is listed with its nets and",
+        "must drive a load. Distances are measured to the free spares. Logic cells are the placed standard cells",
+        "other than the spares, fill, decaps, antenna diodes and blocks.",
         "",
     ])
     summaries = []
     tables = []
+    used_by_level = {}
+    for level_name, path in args.used or []:
+        used_by_level[level_name] = read_used(path)
+    for level_name in used_by_level:
+        if level_name not in [level[0] for level in args.level]:
+            raise SpareError(f"--used names the level {level_name}, which no --level gives")
     for level in args.level:
-        level_lines, level_misses, rows, summary = check_level(args, mix, macros, tie_count, level)
+        level_lines, level_misses, rows, summary = check_level(args, mix, macros, tie_count, level,
+                                                               used_by_level.get(level[0], set()))
         lines.extend(level_lines)
         misses.extend(level_misses)
         tables.append((level[0], rows))
         summaries.append(summary)
 
-    lines.append(f"{'level':<10}  {'groups':>6}  {'spare cells':>11}  {'spare um2':>9}  {'tie cells':>9}  "
-                 f"{'tie um2':>8}  {'logic cells':>11}  {'spares/logic':>12}")
-    for name, groups, spare_count, spare_area, tie_cells, tie_area, logic_count in summaries:
-        lines.append(f"{name:<10}  {groups:>6}  {spare_count:>11}  {spare_area:>9.1f}  {tie_cells:>9}  "
-                     f"{tie_area:>8.1f}  {logic_count:>11}  {100 * spare_count / logic_count:>11.2f}%")
+    lines.append(f"{'level':<10}  {'groups':>6}  {'spare cells':>11}  {'in use':>6}  {'free':>5}  {'spare um2':>9}  "
+                 f"{'tie cells':>9}  {'tie um2':>8}  {'logic cells':>11}  {'spares/logic':>12}")
+    for name, groups, spare_count, used_count, spare_area, tie_cells, tie_area, logic_count in summaries:
+        lines.append(f"{name:<10}  {groups:>6}  {spare_count:>11}  {used_count:>6}  {spare_count - used_count:>5}  "
+                     f"{spare_area:>9.1f}  {tie_cells:>9}  {tie_area:>8.1f}  {logic_count:>11}  "
+                     f"{100 * spare_count / logic_count:>11.2f}%")
     lines.append("")
 
     if args.table:
@@ -563,6 +617,8 @@ if __name__ == "__main__":
     parser.add_argument("--most-loads", type=int, default=8)
     parser.add_argument("--level", nargs=5, action="append", required=True,
                         metavar=("NAME", "DEF", "NETLIST", "GROUPS", "BOUND_UM"))
+    parser.add_argument("--used", nargs=2, action="append", metavar=("NAME", "FILE"),
+                        help="a level's spare cells in use, one name a line")
     parser.add_argument("--report", required=True)
     parser.add_argument("--table")
     arguments = parser.parse_args()

@@ -1,13 +1,13 @@
 # The kit's extra DRC rules on the top's final GDS, run with --only drc in a configuration of
 # its own: the top's whole sign-off leaves them out (signoff/release/jrx_top.toml gives the reason), and
-# stays as it is. The files and macros are those of the release 1.2 run.
+# stays as it is. The files and macros are those of the release 1.3 run.
 include = "signoff/jrx_top.limits.toml"
 name = "jrx_top"
 design = "designs/jrx_top.json"
 patience = 6
 
 [files]
-synth = "build/release-1.0/tree/build/jrx_top/synth/jrx_top.v"
+synth = "build/jrx_top/synth/jrx_top.v"
 def = "build/release/jrx_top/final.def"
 gds = "build/release/jrx_top/final.gds"
 

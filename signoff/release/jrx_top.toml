@@ -4,19 +4,18 @@ design = "designs/jrx_top.json"
 patience = 3
 
 [files]
-synth = "build/release-1.0/tree/build/jrx_top/synth/jrx_top.v"
+synth = "build/jrx_top/synth/jrx_top.v"
 def = "build/release/jrx_top/final.def"
 gds = "build/release/jrx_top/final.gds"
 
-# The top is release 1.0's layout with spare cell groups in its free sites. Its RTL is unchanged,
-# so its synthesized netlist is release 1.0's too.
+# The top is release 1.2's layout changed in metal only: spare cells of seven groups are joined to
+# the release 1.3 logic. The synthesized netlist is the 1.3 RTL's, which equiv proves the changed
+# layout against.
 [frozen]
-start = "build/release-1.0/tree/build/jrx_top/final.def"
-keep = ["ports", "pins", "pin_order", "outline", "clock_tree", "placement"]
-# The spare cells and their tie cells are added in free sites, and their tie nets routed. The
-# fill cells are placed again around them.
-except = ["spare_*"]
-reason = "spare cell groups for later metal-only changes, placed with every released cell locked"
+start = "build/release/jrx_top_1_2/final.def"
+keep = ["ports", "pins", "pin_order", "outline", "placement", "base_layers", "clock_tree"]
+except = ["spare_34_flop_0", "spare_32_flop_0", "spare_02_flop_1", "spare_01_flop_1"]
+reason = "the four flip-flops of the ring input's gap register and of SYNC_LOST's register and synchronizer are spare cells that release 1.2 left tied off; they now take clocks from the nearest leaves of their trees with room"
 
 [[macro]]
 name = "RM_IHPSG13_2P_256x32_c2_bm_bist"
@@ -160,12 +159,19 @@ scheme = "synchroniser"
 from = ["u_link_control.align_error", "u_link_control.fill_toggle", "u_link_control.lanes_ready", "u_link_control.link_sync", "u_link_control.released", "u_link_control.sync_n", "u_mbist.done", "u_mbist.fail", "u_mbist.macro_fail", "u_reader.read_pointer_gray", "u_reader.read_alive", "u_regs.link_enable", "u_sysref_lmfc.phase_error", "u_sysref_lmfc.sysref_seen", "u_writer.buffer_busy", "u_writer.link_off", "u_writer.mark_error", "u_writer.overflow", "u_writer.write_pointer_gray", "u_writer.write_alive"]
 reason = "each status, state or enable bit is a level register and passes its own two-stage jrx_sync; the crossing-buffer pointers cross in Gray code, one bit changing a step, with the bits' skew bounded to one link_clk period in the constraints"
 
+# SYNC_LOST into ring_clk, built from spare cells: spare_02_flop_1 is the link_clk register, and
+# spare_01_flop_1 and spare_32_flop_0 are its two synchronizer stages
+[[crossing]]
+scheme = "synchroniser"
+from = ["spare_02_flop_1"]
+reason = "SYNC_LOST is a level register that passes its own two-stage synchronizer into ring_clk, with one link_clk period bounding the wire to the first stage in the constraints"
+
 # values held while a synchronized flag qualifies them
 [[crossing]]
 scheme = "qualified"
 from = ["u_regs.lane_select", "u_regs.mode_setting", "u_regs.mf_frames", "u_regs.delay_setting", "u_regs.decim_high", "u_regs.decim_low"]
 to = ["u_regs.copy_select", "u_regs.copy_mode", "u_regs.copy_half_frames", "u_regs.copy_delay", "u_regs.copy_decimation"]
-reason = "the copies load only on config_load, the rise of a LINK_ENABLE bit after its jrx_sync into link_clk, which comes within three link cycles of the ring write while ring writes are at least four ring cycles apart, so the ring registers are stable at the copy"
+reason = "the copies load only on config_load, the rise of a LINK_ENABLE bit after its jrx_sync into link_clk. A rise that follows a ring write of LINK_ENABLE comes within three link cycles of that write, and ring writes are at least four ring cycles apart. A rise at the end of link_rst_n, from a LINK_ENABLE written before, comes 4 to 5 link cycles after link_rst_n rises, and the interface specification, section Requests that meet, bars configuration writes in the two ring cycles after that rise while a LINK_ENABLE bit is set. So the ring registers are stable at every copy"
 
 [[crossing]]
 scheme = "qualified"
