@@ -45,8 +45,10 @@ $(R10)/checked: $(R10)/built
 	done
 	touch $@
 
+# The release's files are older than the stamp that checks them, so they follow it in order only,
+# and a later make does not take them for changed.
 $(R10_LINK_NETLIST) $(R10_LINK_FINAL).odb $(R10_LINK_FINAL).def $(R10_LINK_FINAL).v $(R10_TOP_FINAL).odb \
-  $(R10_TOP_FINAL).def $(R10_TOP_FINAL).v $(R10_TOP_SYNTH) $(R10_TOP_TAPS): $(R10)/checked
+  $(R10_TOP_FINAL).def $(R10_TOP_FINAL).v $(R10_TOP_SYNTH) $(R10_TOP_TAPS): | $(R10)/checked
 
 release-1.0: $(R10)/checked
 
@@ -253,7 +255,7 @@ $(METAL_TOP)/spliced.def: $(METAL_TOP)/route.def $(METAL_TOP)/metal.def scripts/
 	  --nets $(METAL_TOP)/metal_nets.txt --released $(SPARE_TOP)/final.def --out $@ 2>&1 | tee $(METAL_TOP)/logs/splice.log
 
 $(METAL_TOP)/final.odb: $(METAL_TOP)/spliced.def eco/jrx_top/metal_final.tcl $(METAL_TOP_FLOW)
-	$(SPARE_TOP_ENV) FLOW_INPUT=$(METAL_TOP)/spliced FLOW_OUTPUT=$(METAL_TOP)/final \
+	$(SPARE_TOP_ENV) FLOW_INPUT=$(METAL_TOP)/spliced FLOW_OUTPUT=$(METAL_TOP)/final METAL_NETS=$(METAL_TOP)/metal_nets.txt \
 	  $(PNR_RUN) eco/jrx_top/metal_final.tcl 2>&1 | tee $(METAL_TOP)/logs/final.log
 
 $(METAL_TOP)/final.def $(METAL_TOP)/final.v: $(METAL_TOP)/final.odb
