@@ -31,13 +31,13 @@ jrx_top,bench_workload_start_ns,8549.2
 jrx_top,cell_area_um2,497694
 jrx_top,core_area_um2,8.33025e+06
 jrx_top,die_area_um2,8.38321e+06
-jrx_top,excepted_endpoints,10694
+jrx_top,excepted_endpoints,10708
 jrx_top,exceptions,39
-jrx_top,hold_slack_ns,0.130516
+jrx_top,hold_slack_ns,0.131172
 jrx_top,max_delays_ns,47.5
 jrx_top,period_ns,7.5
-jrx_top,power_mw,254.343
-jrx_top,setup_slack_ns,0.349378
-jrx_top,synth_cells,19390
-jrx_top,timed_endpoints,35515
-jrx_top,wire_length_um,5.01321e+06
+jrx_top,power_mw,254.361
+jrx_top,setup_slack_ns,0.34872
+jrx_top,synth_cells,19496
+jrx_top,timed_endpoints,35551
+jrx_top,wire_length_um,5.01922e+06

@@ -187,7 +187,7 @@ set_false_path -hold -from [get_clocks ring_clk] -to $config_copy
 set status_sync [get_pins {*u_regs.u_status_sync.stage1*/D *u_regs.u_link_state_sync.stage1*/D *u_regs.u_sync_state_sync.stage1*/D *u_regs.u_bist_state_sync.stage1*/D *u_regs.u_fill_toggle_sync.stage1*/D}]
 # SYNC_LOST's synchronizer is built from spare cells in the released layout, where its first stage
 # keeps the spare cell's name, and from the RTL's register elsewhere.
-lappend status_sync {*}[get_pins -quiet {*u_regs.u_sync_lost_sync.stage1*/D spare_01_flop_1/D}]
+lappend status_sync {*}[get_pins -quiet {*u_regs.u_sync_lost_sync.stage1*/D spare_00_flop_1/D}]
 set fill_span [get_pins *u_regs.fill_span*/D]
 # Status bits are read through two-stage synchronizers, each on its own.
 set_max_delay -ignore_clock_latency 7.5 -from [get_clocks link_clk] -to $status_sync

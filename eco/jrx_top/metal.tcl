@@ -45,7 +45,12 @@ foreach name $patch(parts) {
     set flop [patch_cell $block $groups $group $kind]
     attach_clock $block $flop [dict get $spec clock] $report
     attach_reset $block $flop [$block findInst [dict get $spec reset_cell]] $report
-    stitch_flop $block $flop [dict get $spec clock] [dict get $patch(chains) [dict get $spec clock]] "" $report
+    set ahead_of ""
+    if {[dict exists $spec scan_ahead_of]} {
+      set ahead_of [anchor_cell $chosen [dict get $spec scan_ahead_of]]
+    }
+    stitch_flop $block $flop [dict get $spec clock] [dict get $patch(chains) [dict get $spec clock]] $ahead_of \
+      $report
   }
 }
 

@@ -110,9 +110,13 @@ set patch(sync_lost_next) {
   }
 }
 
-# SYNC_LOST's first synchronizer stage, between the register and the second stage
+# SYNC_LOST's first synchronizer stage, near the second
+# It goes ahead of the second stage on the scan chain. Ahead of the nearest chain flop of the ring
+# logic, 455 um away, its scan path held only 0.066 ns at the fast corner, since its clock leaf lies
+# in the west column. The group's second flip-flop is used, as in group 02.
 set patch(sync_stage1) {
-  anchors {sync_lost/flop_1 status_sync/flop_0}
+  anchors {status_sync/flop_0}
+  scan_ahead_of status_sync/flop_0
   clock ring_clk
   reset_cell ring_in_valid$_DFF_PP0_
   connections {

@@ -16,4 +16,4 @@ spare_02_inv_0
 spare_02_nand2_0
 spare_03_nand2_0
 spare_03_inv_1
-spare_01_flop_1
+spare_00_flop_1

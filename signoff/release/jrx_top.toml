@@ -14,7 +14,7 @@ gds = "build/release/jrx_top/final.gds"
 [frozen]
 start = "build/release/jrx_top_1_2/final.def"
 keep = ["ports", "pins", "pin_order", "outline", "placement", "base_layers", "clock_tree"]
-except = ["spare_34_flop_0", "spare_32_flop_0", "spare_02_flop_1", "spare_01_flop_1"]
+except = ["spare_34_flop_0", "spare_32_flop_0", "spare_02_flop_1", "spare_00_flop_1"]
 reason = "the four flip-flops of the ring input's gap register and of SYNC_LOST's register and synchronizer are spare cells that release 1.2 left tied off; they now take clocks from the nearest leaves of their trees with room"
 
 [[macro]]
@@ -160,7 +160,7 @@ from = ["u_link_control.align_error", "u_link_control.fill_toggle", "u_link_cont
 reason = "each status, state or enable bit is a level register and passes its own two-stage jrx_sync; the crossing-buffer pointers cross in Gray code, one bit changing a step, with the bits' skew bounded to one link_clk period in the constraints"
 
 # SYNC_LOST into ring_clk, built from spare cells: spare_02_flop_1 is the link_clk register, and
-# spare_01_flop_1 and spare_32_flop_0 are its two synchronizer stages
+# spare_00_flop_1 and spare_32_flop_0 are its two synchronizer stages
 [[crossing]]
 scheme = "synchroniser"
 from = ["spare_02_flop_1"]
