@@ -9,8 +9,9 @@ SIGNOFF_MAKEFILE ?= Makefile
 
 # Release 1.3: the partition comes from the flow, and the top is release 1.2's layout, release
 # 1.0's with spare cells, changed in metal only. The targets build both, the top's GDS with the
-# partition, and the views.
-SIGNOFF_BUILD_TARGETS ?= gds-link release-top handoff
+# partition, the views, and the top synthesized from the 1.3 RTL, which the equivalence check
+# proves the changed layout against.
+SIGNOFF_BUILD_TARGETS ?= gds-link release-top handoff synth-top
 SIGNOFF_FINAL_STAGE ?= final
 SIGNOFF_LINK_STAGE ?= flow $(SIGNOFF_FINAL_STAGE)
 SIGNOFF_TOP_STAGE ?= metal $(SIGNOFF_FINAL_STAGE)
