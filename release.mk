@@ -288,6 +288,14 @@ picture-release-top: $(METAL_TOP)/final.odb
 	  CELL_LEFS="$(CELL_LEFS) $(REL_VIEWS)/jrx_link.lef" $(OPENROAD) -no_init -no_splash -exit flow/common/save_picture.tcl
 	convert $(METAL_TOP)/route.png -colors 64 PNG8:runs/jrx_top_route.png
 
+# picture of the metal-only change: the spare cells in use and the new nets, cut to 64 colours
+.PHONY: picture-metal
+picture-metal: $(METAL_TOP)/final.odb eco/jrx_top/metal_picture.tcl eco/jrx_top/metal_used.txt
+	QT_QPA_PLATFORM=offscreen PICTURE=$(METAL_TOP)/metal.png PICTURE_DEF=$(METAL_TOP)/final.def PICTURE_WIDTH=900 \
+	  PICTURE_CELLS=eco/jrx_top/metal_used.txt CELL_LEFS="$(CELL_LEFS) $(REL_VIEWS)/jrx_link.lef" \
+	  $(OPENROAD) -gui -no_init -no_splash -exit eco/jrx_top/metal_picture.tcl
+	convert $(METAL_TOP)/metal.png -colors 64 PNG8:runs/jrx_top_metal.png
+
 # pictures of both levels with their spare cells highlighted, cut to 64 colours
 .PHONY: picture-spares
 picture-spares: $(LINK_FINAL).odb $(METAL_TOP)/final.odb flow/common/spare_picture.tcl

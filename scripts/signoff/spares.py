@@ -534,7 +534,7 @@ def write_table(path, definitions, tables):
     for name, rows in tables:
         generated.extend([f".. table:: Spare cell groups of {name}", ""])
         rule = "   " + "  ".join("=" * width for width in (8, 8, 8, 5, 30))
-        generated.extend([rule, f"   {'Group':<8}  {'x (um)':>8}  {'y (um)':>8}  {'Cells':>5}  {'In use':<30}", rule])
+        generated.extend([rule, f"   {'Group':<8}  {'x (um)':>8}  {'y (um)':>8}  {'Cells':>5}  In use", rule])
         generated.extend(f"   {group:<8}  {x:>8.1f}  {y:>8.1f}  {count:>5}  {(' '.join(in_use) or '-'):<30}".rstrip()
                          for group, x, y, count, in_use in rows)
         generated.extend([rule, ""])
