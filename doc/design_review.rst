@@ -10,8 +10,10 @@ finding was checked against the plan and the kit's files, and the plan was
 changed as the table states. Findings R1 to R11 come from the first review
 and C1 to C6 from a second review of the fixed plan. Findings L1 to L5 come
 from reading the records of the first routed and signed-off layouts, L6
-and L7 from reading release 1.0 at the registers that software reads, and
-L8 to L13 from judging the mutants that survived the release 1.1 testbench.
+and L7 from reading release 1.0 at the registers that software reads, L8 to
+L13 from judging the mutants that survived the release 1.1 testbench, and
+L14 to L16 from reading the interface specification and the plan against
+the release 1.2 RTL.
 
 The testbench runs are named by their plusargs, and sign-off checks as
 the sign-off command names them. Every named run passes on the RTL.
@@ -359,3 +361,55 @@ the sign-off command names them. Every named run passes on the RTL.
        step in release 1.1 does not read it.
      - kept as a survivor of the top's mutants and argued equivalent, which
        the check's proof did not decide
+   * - L14
+     - Ring packets that start as `ring_rst_n` ends are misframed. The top's
+       ring input register and node leave reset two `ring_clk` edges after
+       the pin, so a packet that starts in the first cycle after the rise
+       loses its first two bytes, its data byte is taken as a header, and
+       the node's byte count stays out of step until the first gap. Three
+       packets sent back to back from that cycle (read ID, write
+       LINK_ENABLE = 0x05, write DECIM_LOW = 0x20) wrote nothing, and
+       `ring_dout` returned garbled bytes.
+     - moderate
+     - A gap register in the top's ring input, cleared by the ring reset and
+       set by the first cycle without `ring_din_valid`, gates the input's
+       valid bit, so a burst already running at the third edge after the
+       rise is dropped whole, up to its first gap (interface specification,
+       Register ring and Requests that meet). The partitions' nodes leave
+       reset with the top's and see no byte before the top's node sends
+       one. Release 1.3 builds it from spare cells by a metal-only change.
+     - testbench run `+test=collide+ring+ring_start` (a burst that reads and
+       writes at every hop from the first edge and from the fourth) and both
+       `+test=resets` runs; they fail on release 1.2 with 67, 88 and 88
+       errors
+   * - L15
+     - A loss of code-group sync leaves no record. The restart it starts
+       clears CODE_ERROR and the STATUS sticky bits within about nine link
+       cycles, before a ring read can see them, so after four bad words on
+       one lane and the links' return nothing shows that a link dropped.
+     - moderate
+     - STATUS bit 6 SYNC_LOST, a sticky register set by the loss, cleared
+       only by `link_rst_n` and by a LINK_ENABLE rise, and read through its
+       own two-stage synchronizer (interface specification, Top registers).
+       Release 1.3 builds it from spare cells by a metal-only change.
+     - testbench run `+test=relink+sync_lost`, which fails on release 1.2
+       with 7 errors
+   * - L16
+     - The crossing reason of the configuration copy was untrue for the copy
+       at the end of `link_rst_n`. A LINK_ENABLE written before the reset
+       rises on its own 4 to 5 link cycles after it, and the copy then reads
+       the ring registers with no spacing from a ring write, so a write to
+       DECIM_LOW, MF_FRAMES or LANE_SELECT at that edge could be taken half
+       changed while reading back whole.
+     - minor
+     - A rule for software: no configuration write in the two `ring_clk`
+       cycles after `link_rst_n` rises while a LINK_ENABLE bit is set, and
+       a LINK_ENABLE bit cleared and set again after such a write, which
+       copies again (interface specification, Requests that meet). The
+       crossing's reason in both sign-off configurations now names both
+       ways the copy loads. The RTL is unchanged.
+     - the configuration case of testbench run `+test=collide+ring+ring_start`,
+       which writes DECIM_LOW just after that copy and then follows the
+       rule; without the LINK_ENABLE toggle it fails with the links at
+       D = 32 while DECIM_LOW reads D = 48. It passes on release 1.2 too,
+       since the fix is the rule.

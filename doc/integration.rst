@@ -16,21 +16,32 @@ deskew SRAMs, so the block contains 20 SRAMs of the kit's type
 registers is defined in the SHADDOCK-JRX interface specification, and the
 structure behind it in the SHADDOCK-JRX plan.
 
-This guide describes release 1.2, which adds spare cells to both levels, so
-that a later fix can be made with metal and via masks alone. Nothing changes at
-the pins or in function. The ports, their order and place, the outline, the
-budgets and the power grid are those of release 1.0, and the function is that
-of release 1.1, which corrected two registers that software reads (findings
-L6 and L7 of the SHADDOCK-JRX design review). Latency is unchanged.
+This guide describes release 1.3, a metal-only change of release 1.2's top
+on its spare cells. It answers findings L14 to L16 of the SHADDOCK-JRX design
+review, and each change shows at the register ring:
 
-The partition is built again by the flow from the release 1.1 RTL, with 22
-spare cell groups, and keeps release 1.0's ports, pins, pin order, outline and
-grid, which the sign-off command's frozen check and the project's grid check
-compare with the release 1.0 layout. Its clock insertion stays within 0.12 ns
-of release 1.0's, so the top's tree, which was balanced against it, still
-holds. The top keeps release 1.0's layout, with 36 spare cell groups placed in
-its free sites by a scripted change that locks every released cell, and its
-GDS takes in the new partition.
+- A burst of ring packets that is already running when the ring logic
+  leaves reset is dropped whole, up to its first gap. Start the first packet
+  after a ring reset at the fourth `ring_clk` edge after `ring_rst_n` rises
+  or later.
+- STATUS bit 6, SYNC_LOST, records a loss of code-group sync, which the
+  restart it causes would otherwise erase. `link_rst_n` and a LINK_ENABLE
+  rise clear it.
+- Software must not write a configuration register in the two `ring_clk`
+  cycles after `link_rst_n` rises while a LINK_ENABLE bit is set, or must
+  clear a LINK_ENABLE bit and set it again after such a write.
+
+The SHADDOCK-JRX interface specification, sections Register ring, Top
+registers and Requests that meet, gives the rules. The ports, their order and
+place, the outline, the budgets, the power grid and the latency are those of
+release 1.0, and the partition is release 1.2's, which the flow builds again
+from the RTL to the same DEF.
+
+The top keeps release 1.2's cells and places, fill included, and changes
+only Metal1 to Metal5 and the vias between them. Release 1.2 had put 22 spare
+cell groups into the partition, built by the flow under release 1.0's pins,
+outline and grid, and 36 into the top, in the free sites of release 1.0's
+layout. Release 1.3 uses 15 cells of seven of the top's groups.
 
 Hand-off views
 --------------
@@ -384,9 +395,9 @@ for your supply network ahead of the taps.
 ==========  ========  ============================  ======
 level       limit     measured at full load         run
 ==========  ========  ============================  ======
-top         1.3%      VDD 1.060% (12.7 mV),         027
+top         1.3%      VDD 1.060% (12.7 mV),         030
                       VSS 1.191% (14.3 mV)
-partition   0.3%      VDD 0.092% (1.10 mV)          027
+partition   0.3%      VDD 0.092% (1.10 mV)          030
 ==========  ========  ============================  ======
 
 Added up with the top's VSS figure, the block takes 1.283% at full load,
@@ -400,7 +411,7 @@ Power
 
 The figures below are estimates at the typical corner, from gate-level
 activity of the final netlists and the SRAM's Liberty power, with the
-parasitics of the sign-off runs of run 027. All but one come from runs
+parasitics of the sign-off runs of run 030. All but one come from runs
 without cell delays and count no glitch power. The full-load figure with
 delays comes from the same test with the typical cell and wire delays of the
 sign-off parasitics annotated, and counts the glitches that the cells pass.
@@ -411,31 +422,32 @@ sign-off parasitics annotated, and counts the glitches that the cells pass.
 
    * - figure
      - condition
-     - value, run 027
+     - value, run 030
      - limit
    * - full-load power
      - all 16 lanes on scrambled data at D = 16, with the emulator always
        ready
-     - 306.39 mW, of which 168.22 mW in standard cells, and 315.13 mW
+     - 306.37 mW, of which 168.19 mW in standard cells, and 315.14 mW
        with delays and glitches
      -
    * - idle standard-cell share
      - every link disabled, with only the ring and the LMFC counter running
-     - 4.8% of the full-load standard-cell power (8.12 mW)
+     - 4.8% of the full-load standard-cell power (8.13 mW)
      - at most 15%
    * - one-link share
      - link 0 at full load, the other links and their SRAMs disabled
-     - 27.8% of the full-load power (85.12 mW)
+     - 27.8% of the full-load power (85.17 mW)
      - at most 40%
 
 Full-load power without delays rose from 298.79 mW in release 1.0 (run 022)
 and 305.09 mW in release 1.1 (run 025) with the partitions' new logic and
-repair. The spare cells draw leakage only.
+repair, and was 306.39 mW in release 1.2 (run 027). The free spare cells draw
+leakage only.
 
 In the idle case the clock-tree cells ahead of the gates keep toggling and
 are counted: 196 buffers of `link_clk` in the top (2.94 mW), 19 of `emu_clk`
 ahead of its gate (0.08 mW) and 227 buffers and inverters of `ring_clk`, which
-has no gate (0.54 mW), all from run 027. Behind the closed gates no tree cell
+has no gate (0.54 mW), all from run 030. Behind the closed gates no tree cell
 toggles.
 
 Memory BIST
@@ -478,10 +490,12 @@ Scan
 ----
 
 Scan has one chain family a clock domain, so no chain crosses clocks and no
-lockup latch is needed. In release 1.2 the partition's chains are stitched
-afresh by the flow, so their order differs from releases 1.0 and 1.1. Take
-the chain order for your patterns from the 1.2 final netlists. The spare
-flip-flops are on no chain (section Spare cells).
+lockup latch is needed. Since release 1.2 the partition's chains are stitched
+afresh by the flow, so their order differs from releases 1.0 and 1.1. Release
+1.3 adds its four flip-flops to the top's chains: the SYNC_LOST register to
+chain 0, and the ring input's gap register and SYNC_LOST's two synchronizer
+stages to chain 2. Take the chain order for your patterns from the 1.3 final
+netlists. The free spare flip-flops are on no chain (section Spare cells).
 
 1. Stop the clocks, or hold the block in reset, and set `test_mode` and
    `scan_en` to 1 with `mbist_mode` at 0.
@@ -494,16 +508,16 @@ flip-flops are on no chain (section Spare cells).
 ======  ======================================  ==========  ===========  =====
 chain   ports                                   clock       registers    flops
 ======  ======================================  ==========  ===========  =====
-0       `scan_in[0]`, `scan_out[0]`             `link_clk`  top          2370
+0       `scan_in[0]`, `scan_out[0]`             `link_clk`  top          2371
 1       `scan_in[1]`, `scan_out[1]`             `emu_clk`   top          906
-2       `scan_in[2]`, `scan_out[2]`             `ring_clk`  top          191
+2       `scan_in[2]`, `scan_out[2]`             `ring_clk`  top          194
 3 + 2k  `scan_in[3+2k]`, `scan_out[3+2k]`       `link_clk`  partition k  2208
 4 + 2k  `scan_in[4+2k]`, `scan_out[4+2k]`       `ring_clk`  partition k  204
 ======  ======================================  ==========  ===========  =====
 
-The lengths are those of run 027, whose scan check shifted a random stream
-through each of the 11 chains of the final netlists and found 13,115 of the
-13,363 flops of both levels on a chain. The other 248 are the spare
+The lengths are those of run 030, whose scan check shifted a random stream
+through each of the 11 chains of the final netlists and found 13,119 of the
+13,363 flops of both levels on a chain. The other 244 are the free spare
 flip-flops, which the check lists by name.
 
 Spare cells
@@ -517,12 +531,13 @@ one `sg13g2_tiehi`, and four `sg13g2_tielo` cells that tie the group's 31
 inputs low, eight at most to a tie cell. The SHADDOCK-JRX plan, section Spare
 cells, gives the reasons for the mix, the count and the places.
 
-===========  ======  ===========  ==========  ================================
-level        groups  spare cells  tie cells   bound to the nearest spare
-===========  ======  ===========  ==========  ================================
-`jrx_link`   22      308          88          250 um, Manhattan, of each kind
-`jrx_top`    36      504          144         400 um, Manhattan, of each kind
-===========  ======  ===========  ==========  ================================
+===========  ======  ===========  ======  ====  ==========  =======================
+level        groups  spare cells  in use  free  tie cells   bound to the nearest
+                                                            free spare of each kind
+===========  ======  ===========  ======  ====  ==========  =======================
+`jrx_link`   22      308          0       308   88          250 um, Manhattan
+`jrx_top`    36      504          15      489   144         400 um, Manhattan
+===========  ======  ===========  ======  ====  ==========  =======================
 
 The cells are named `spare_GG_KIND_I` (for example `spare_07_mux2_0`), their
 tie cells `spare_GG_tielo_I` and the tie nets `spare_GG_lo_I`. In the flat
@@ -538,8 +553,18 @@ between them. Leave the grid (Metal5 straps over the SRAMs, TopMetal1 and
 TopMetal2) and the partition's pins as they are. A flip-flop in use takes its
 clock from the nearest leaf of its clock's tree, its reset from the functional
 reset or the group's `sg13g2_tiehi`, and joins a scan chain through SCD and
-SCE. After such a change, run the scan check again, which lists every spare
-flip-flop by name as off the chains.
+SCE. After such a change, run the scan check again, which lists every free
+spare flip-flop by name as off the chains.
+
+Release 1.3 uses the top's spares listed in eco/jrx_top/metal_used.txt, and
+the table below names them in its last column. Every other spare is still
+tied off. The change took at most one flip-flop, one NAND2 and one inverter
+from a group, so every group keeps a free spare of each kind, and the free
+spares still reach every logic cell within the bounds above (344.5 um in the
+top, run 028). A later change keeps that reach if it does the same. A
+group's only cell of a kind, such as its AND2, leaves logic in the south
+strip or the west column more than 400 um from the next free one of that
+kind.
 
 The spare cells are in the final netlists, the DEF files and the GDS files.
 The LEF and timing views show nothing of them, since they touch no pin and no
@@ -548,79 +573,79 @@ corner.
 
 .. BEGIN spare cell table, generated by scripts/signoff/spares.py
 
-The spare cell check generates the tables below from build/jrx_link/final.def and build/release/jrx_top/final.def. Each group's place is the centre of its cells, and its count includes its tie cells.
+The spare cell check generates the tables below from build/jrx_link/final.def and build/release/jrx_top/final.def. Each group's place is the centre of its cells, and its count includes its tie cells. The last column names the cells that a metal-only change has put to use, and the rest of each group is free.
 
 .. table:: Spare cell groups of jrx_link
 
-   ========  ========  ========  =====
-   Group       x (um)    y (um)  Cells
-   ========  ========  ========  =====
-   spare_00     138.2      87.8     18
-   spare_01     135.2     256.8     18
-   spare_02     139.0     423.1     18
-   spare_03     138.1     591.6     18
-   spare_04     349.9     246.1     18
-   spare_05     509.8     245.9     18
-   spare_06     670.5     245.7     18
-   spare_07     828.1     247.2     18
-   spare_08     989.0     247.8     18
-   spare_09    1147.3     247.6     18
-   spare_10    1308.3     248.0     18
-   spare_11    1466.9     246.8     18
-   spare_12    1626.6     246.7     18
-   spare_13     349.0     435.1     18
-   spare_14     508.7     436.8     18
-   spare_15     669.8     433.6     18
-   spare_16     829.9     433.2     18
-   spare_17     987.7     434.3     18
-   spare_18    1146.1     433.7     18
-   spare_19    1305.5     434.1     18
-   spare_20    1466.7     434.7     18
-   spare_21    1626.6     433.6     18
-   ========  ========  ========  =====
+   ========  ========  ========  =====  ==============================
+   Group       x (um)    y (um)  Cells  In use
+   ========  ========  ========  =====  ==============================
+   spare_00     138.2      87.8     18  -
+   spare_01     135.2     256.8     18  -
+   spare_02     139.0     423.1     18  -
+   spare_03     138.1     591.6     18  -
+   spare_04     349.9     246.1     18  -
+   spare_05     509.8     245.9     18  -
+   spare_06     670.5     245.7     18  -
+   spare_07     828.1     247.2     18  -
+   spare_08     989.0     247.8     18  -
+   spare_09    1147.3     247.6     18  -
+   spare_10    1308.3     248.0     18  -
+   spare_11    1466.9     246.8     18  -
+   spare_12    1626.6     246.7     18  -
+   spare_13     349.0     435.1     18  -
+   spare_14     508.7     436.8     18  -
+   spare_15     669.8     433.6     18  -
+   spare_16     829.9     433.2     18  -
+   spare_17     987.7     434.3     18  -
+   spare_18    1146.1     433.7     18  -
+   spare_19    1305.5     434.1     18  -
+   spare_20    1466.7     434.7     18  -
+   spare_21    1626.6     433.6     18  -
+   ========  ========  ========  =====  ==============================
 
 .. table:: Spare cell groups of jrx_top
 
-   ========  ========  ========  =====
-   Group       x (um)    y (um)  Cells
-   ========  ========  ========  =====
-   spare_00     177.1     227.4     18
-   spare_01     175.4     510.5     18
-   spare_02     175.9     794.4     18
-   spare_03     177.8    1077.1     18
-   spare_04     175.1    1358.5     18
-   spare_05     175.4    1640.3     18
-   spare_06     174.2    1922.8     18
-   spare_07     174.9    2205.4     18
-   spare_08     175.3    2487.0     18
-   spare_09     175.4    2769.9     18
-   spare_10    2146.7     348.6     18
-   spare_11    2146.6     876.5     18
-   spare_12    2146.2    1402.6     18
-   spare_13    2146.5    1930.1     18
-   spare_14    2146.7    2456.6     18
-   spare_15    2146.7    2983.3     18
-   spare_16    2146.2    3511.4     18
-   spare_17     212.7    2933.9     18
-   spare_18     627.5    2932.9     18
-   spare_19    1040.0    2933.9     18
-   spare_20    1453.6    2933.9     18
-   spare_21    1867.3    2932.4     18
-   spare_22     213.3    3232.3     18
-   spare_23     627.0    3232.1     18
-   spare_24    1040.3    3234.4     18
-   spare_25    1454.7    3231.9     18
-   spare_26    1869.1    3233.8     18
-   spare_27     213.3    3496.1     18
-   spare_28     627.0    3496.3     18
-   spare_29    1039.3    3496.3     18
-   spare_30    1454.3    3496.1     18
-   spare_31    1867.6    3497.3     18
-   spare_32     283.0      40.3     18
-   spare_33     834.0      41.2     18
-   spare_34    1387.8      41.2     18
-   spare_35    1940.3      41.2     18
-   ========  ========  ========  =====
+   ========  ========  ========  =====  ==============================
+   Group       x (um)    y (um)  Cells  In use
+   ========  ========  ========  =====  ==============================
+   spare_00     177.1     227.4     18  flop_1
+   spare_01     175.4     510.5     18  -
+   spare_02     175.9     794.4     18  flop_1 inv_0 nand2_0
+   spare_03     177.8    1077.1     18  inv_1 nand2_0
+   spare_04     175.1    1358.5     18  -
+   spare_05     175.4    1640.3     18  -
+   spare_06     174.2    1922.8     18  -
+   spare_07     174.9    2205.4     18  -
+   spare_08     175.3    2487.0     18  -
+   spare_09     175.4    2769.9     18  -
+   spare_10    2146.7     348.6     18  -
+   spare_11    2146.6     876.5     18  -
+   spare_12    2146.2    1402.6     18  -
+   spare_13    2146.5    1930.1     18  -
+   spare_14    2146.7    2456.6     18  -
+   spare_15    2146.7    2983.3     18  -
+   spare_16    2146.2    3511.4     18  -
+   spare_17     212.7    2933.9     18  -
+   spare_18     627.5    2932.9     18  -
+   spare_19    1040.0    2933.9     18  -
+   spare_20    1453.6    2933.9     18  -
+   spare_21    1867.3    2932.4     18  -
+   spare_22     213.3    3232.3     18  -
+   spare_23     627.0    3232.1     18  -
+   spare_24    1040.3    3234.4     18  -
+   spare_25    1454.7    3231.9     18  -
+   spare_26    1869.1    3233.8     18  -
+   spare_27     213.3    3496.1     18  -
+   spare_28     627.0    3496.3     18  -
+   spare_29    1039.3    3496.3     18  -
+   spare_30    1454.3    3496.1     18  -
+   spare_31    1867.6    3497.3     18  -
+   spare_32     283.0      40.3     18  flop_0 nand2_0
+   spare_33     834.0      41.2     18  inv_0 nand2_0
+   spare_34    1387.8      41.2     18  flop_0 inv_0 nand2_0
+   spare_35    1940.3      41.2     18  inv_0 nand2_0
+   ========  ========  ========  =====  ==============================
 
 .. END spare cell table
 
@@ -635,53 +660,59 @@ Results
      - result
      - run
    * - sign-off command, one `make signoff` from a clean checkout of
-       commit c9fc128
-     - partition SIGNOFF PASS with 30 checks, top SIGNOFF PASS with 31
+       commit d03bfa2
+     - partition SIGNOFF PASS with 31 checks, top SIGNOFF PASS with 31
        checks, every project script passed
-     - 027
-   * - frozen checks against release 1.0's DEF files
-     - partition: ports, pins, pin order and outline kept; top: ports, pins,
-       pin order, outline, clock tree and placement kept, with the spare
-       cells excepted
-     - 027
+     - 030
+   * - frozen checks
+     - partition against release 1.0's DEF: ports, pins, pin order and
+       outline kept; top against release 1.2's DEF: ports, pins, pin order,
+       outline, placement, base layers and clock tree kept, with the four
+       spare flip-flops in use excepted; 0 cells added, removed, resized or
+       moved, 51 nets routed again
+     - 028, 030
+   * - top's GDS against release 1.2's, layer by layer
+     - only Metal1 to Metal5 and Via1 to Via4 differ
+     - 028, 030
    * - partition grid on Metal5 and TopMetal1 against release 1.0's
      - the same shapes on both supply nets
-     - 027
+     - 030
    * - partition clock insertion against release 1.0's views
      - within 0.106 ns, against a tolerance of 0.12 ns
-     - 027
+     - 030
    * - spare cell check
-     - every group present and tied, no spare output loaded; farthest logic
-       cell from a spare of some kind 225.0 um (partition, bound 250 um) and
-       344.5 um (top, bound 400 um)
-     - 027
+     - every free spare tied, no free spare output loaded, the 15 cells in
+       use each drive a load; farthest logic cell from a free spare of some
+       kind 225.0 um (partition, bound 250 um) and 344.5 um (top, bound
+       400 um)
+     - 028, 030
    * - kit's extra DRC rules on the top's final GDS
-     - 862 rules, no marker, with the partitions and SRAMs as black boxes
-     - 027
+     - 862 rules, no marker, with the partitions and SRAMs as black boxes,
+       on the GDS streamed from the final DEF that run 030 rebuilt byte for
+       byte
+     - 028
    * - setup WNS, slow corner, `func` and `mbist`
      - partition +1.559 ns, top +0.349 ns, flat across the hierarchy
-       +0.350 ns
-     - 027
+       +0.349 ns
+     - 030
    * - setup WNS, slow corner, `shift`
-     - partition +2.484 ns, top +1.060 ns, flat +1.060 ns
-     - 027
+     - partition +2.484 ns, top +0.983 ns, flat +0.983 ns
+     - 030
    * - hold WNS, slow and fast corners, every mode
      - partition +0.116 ns, top +0.131 ns, flat +0.119 ns
-     - 027
+     - 030
    * - lane pin to deskew write
      - 8 `link_clk` cycles on all 16 lanes
-     - 027
+     - 030
    * - release to crossing-buffer write
      - 9 `link_clk` cycles on all 16 lanes (word 0 at 8)
-     - 027
+     - 030
    * - control outputs after each reset
      - known, on all 25 control outputs of both levels
-     - 027
+     - 030
    * - hand-off views, `make check-handoff`
-     - 50 of 50 rows pass. The models' arcs lie within 9.4 ps (partition)
-       and 19.4 ps (top) of each level timed on its sign-off parasitics,
-       and the views' worst slack within 15.8 ps of sign-off.
-     - 027
+     - HANDOFF_RESULT
+     - 030
    * - crossing SRAM clock lead over the registers of the port's clock
      - 0.44 to 0.62 ns at every port, on the repair stage's extracted wires,
        measured on the top's layout of release 1.0, which 1.2 keeps
@@ -691,12 +722,12 @@ The flat figures come from the project's own timing of both final netlists
 with the sign-off parasitics. The partition's setup ends on lane 0's deskew
 SRAM read into the BIST capture registers. The sign-off command's lock check
 did not apply in the clean checkout, which had no lock file to compare, and
-passed at both levels in the project's own checkout (run 027).
+passed at both levels in the project's own checkout (run 028).
 
 Known limitations
 -----------------
 
-The list of open sign-off items is empty at run 027. The partition's setup
+The list of open sign-off items is empty at run 030. The partition's setup
 margin of release 1.1 (+0.200 ns) is closed in 1.2 at +1.559 ns, 0.13 ns
 below release 1.0's +1.689 ns (section Results). The runs leave these points
 open or unchecked.
@@ -715,8 +746,21 @@ open or unchecked.
   partition runs them in its own sign-off. Density was not checked, since no
   metal fill is drawn. The stricter antenna deck for a hardened block's pins
   was not run.
-- The spare cells have not been used in a trial change, so the routing room
-  beside each group for a real metal-only change is not measured.
+- Release 1.3's change found the first flip-flop's pins of two west column
+  groups, and an inverter's output in a third, hemmed in by the released
+  wires, and used the group's second cell. Other spares may be as hard to
+  reach. Only the 15 cells in use have been routed to.
+- The mask comparison works on merged shapes, so a change that lies wholly
+  under other shapes of the same layer does not show as a difference. The
+  sign-off command's frozen check and the splice's net-by-net comparison
+  cover the wiring instead.
+- Two faults of SYNC_LOST cannot be seen at the pins, and the testbench does
+  not find them: its synchronizer without reset, or with one stage, since a
+  ring read comes long after either has settled. Which wins when a loss and a
+  LINK_ENABLE rise fall in the same `link_clk` cycle is specified (the rise)
+  but not tested.
+- The configuration case of the testbench writes at one point of the window
+  after the end of `link_rst_n` and does not sweep across the copy edge.
 - The constraints set no limit on clock-pin slew, so no project check judges
   it. The sign-off command holds it to 150 ps.
 - The deskew read slack that the plan budgets has not been measured.

@@ -665,6 +665,53 @@ The spare cells are treated as follows.
   The LEF and the timing views show nothing of them, since they touch no pin
   and no timed path. The integration guide lists each group's place.
 
+Metal-only change of release 1.3
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Release 1.3 changes the top in metal and vias alone, on release 1.2's
+routed layout, for findings L14 to L16 of the SHADDOCK-JRX design review.
+The partition is unchanged, and the flow rebuilds it from rtl/ to the same
+DEF, which make checks by its sha1.
+
+- A gap register in front of the ring input register, cleared by the ring
+  reset and set by the first cycle without `ring_din_valid`, gates the
+  input's valid bit, so that a burst that began while the ring logic was
+  in reset is dropped whole (L14).
+- A sticky SYNC_LOST register in `link_clk`, set by a loss of code-group
+  sync and cleared only by the link reset and by a LINK_ENABLE rise, is read
+  through its own two-stage synchronizer as STATUS bit 6 (L15).
+- The configuration copy at the end of `link_rst_n` gets a rule for
+  software instead of logic (L16), as the interface specification, section
+  Requests that meet, states.
+
+The change takes 15 spare cells from seven groups: four flip-flops, six
+NAND2 and five inverters. It builds its logic from NAND2 and inverters alone
+and takes at most one flip-flop, one NAND2 and one inverter from a group,
+the kinds that a group holds two of. So every group keeps a free spare of
+every kind, and the reach of the free spares stays within the bounds above.
+A group's only AND2 or NOR2 would have left the south strip or the west
+column without one within 400 um. eco/jrx_top/metal_patch.tcl gives the
+logic in parts, and each part takes the free group nearest to the cells it
+joins.
+
+Each flip-flop in use takes its clock from the nearest leaf of its clock's
+tree that has room under the fanout limit of eight, its reset from the tree
+of its domain's synchronized reset, and joins its clock's chain ahead of the
+nearest chain flop. The changed nets are routed in a scratch copy of the
+layout in which every other net is held as fixed special wiring, since the
+router otherwise moves the wires next to the ones it routes. The clock
+tree's nets keep their non-default rule there, so the new wires keep its
+spacing from them. The routed nets are then spliced into the layout, and
+every other net is checked to be exactly as released.
+
+The sign-off command's frozen check holds the top to release 1.2's ports,
+pins, pin order, outline, placement, base layers and clock tree, with the
+four flip-flops in use excepted from the clock tree. A project script
+compares the top's GDS with release 1.2's layer by layer and fails on any
+layer other than Metal1 to Metal5 and Via1 to Via4. The synchronizer's first
+stage keeps its spare cell's name in the layout, so the constraints name
+that cell beside the RTL's register.
+
 Planned and measured figures
 ----------------------------
 
