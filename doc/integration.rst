@@ -277,11 +277,12 @@ mux in the SRAM wrapper, which the constraints time as an internal clock that
 follows `emu_clk`, or `link_clk` in `mbist`. You supply nothing for it.
 
 At the slow corner the top's registers see `link_clk` 2.78 to 3.10 ns after
-its pin, `emu_clk` 2.22 to 2.40 ns and `ring_clk` 1.83 to 1.86 ns (run 027,
-the same as in release 1.0, since the top's clock trees are unchanged). The
-registers on the ports lie within 0.14 ns of their clock's mean arrival, and
-the largest clock slew at a register is 67 ps at the typical corner
-(run 025, on the same top trees).
+its pin, `emu_clk` 2.22 to 2.40 ns and `ring_clk` 1.83 to 1.88 ns (run 030).
+The top's clock trees are release 1.0's; release 1.3 hangs its four new
+flip-flops on existing leaves, and the latest `ring_clk` arrival rose from
+1.86 ns with them. The registers on the ports lie within 0.14 ns of their
+clock's mean arrival, and the largest clock slew at a register is 67 ps at
+the typical corner (run 030).
 
 `emu_clk` may stop at any time. The links keep running on `link_clk` and go on
 writing the crossing buffers, which hold 128 sets. Once the buffers are full,
@@ -711,7 +712,9 @@ Results
      - known, on all 25 control outputs of both levels
      - 030
    * - hand-off views, `make check-handoff`
-     - HANDOFF_RESULT
+     - 50 of 50 rows pass. The models' arcs lie within 9.4 ps (partition)
+       and 19.4 ps (top) of each level timed on its sign-off parasitics,
+       and the views' worst slack within 15.8 ps of sign-off.
      - 030
    * - crossing SRAM clock lead over the registers of the port's clock
      - 0.44 to 0.62 ns at every port, on the repair stage's extracted wires,

@@ -24,8 +24,12 @@ same DEF. One `make signoff THREADS=4 SIGNOFF_RUN="signoff run -j 8"` from a
 clean checkout of that commit ended `SIGNOFF PASS` at `jrx_link` and at
 `jrx_top`, and every project script passed (run 030). `signoff run --release`
 passed at both levels on that build, `make check-handoff` passed all 50 rows,
-and the kit's extra DRC rules passed on the top's final GDS (run 028).
-signoff/pending is empty. Every 1.3 figure below comes from run 030, every
+and the kit's extra DRC rules passed on the top's final GDS (run 028). The
+clean checkout had no locked limits beside it to compare, so the lock check
+is not applicable there, and it passed at both levels in the project's own
+checkout (run 028). Later commits add the run records, the documents, the
+picture of the change and the spare table's header, and change no layout or
+check. signoff/pending is empty. Every 1.3 figure below comes from run 030, every
 1.2 figure from run 027 at commit c9fc128, every 1.1 figure from run 025 at
 commit c507eb1, and every 1.0 figure from run 022 at commit bc5518e, unless
 the row says otherwise.
@@ -56,7 +60,7 @@ the row says otherwise.
 | top's own cells, LANE_REACH = 16 | 16,000 planned, 32,000 ceiling | as 1.0 in the layout, with 15 spare cells in use; 19,496 in the 1.3 RTL's synthesis | as 1.0 (the top's RTL is 1.0's) | as 1.0 | 15,950 (19,390 with buffers, ties and macros) |
 | mutants caught | 85% and 70% | partition 29/30 and 20/20, top 27/30 and 19/20 | partition 29/30 and 20/20, top 27/30 and 19/20 | the same | partition 29/30 and 19/20, top 27/30 and 19/20 |
 | coverage, lines and branches | 90% | partition 100% and 100%, top 99.8% and 99.6% | partition 100% and 100%, top 99.8% and 99.6% | the same | the same |
-| hand-off check | every row | HANDOFF | 50 of 50 rows pass | 50 of 50 | 11 slack rows of 50 missed |
+| hand-off check | every row | 50 of 50 rows pass | 50 of 50 rows pass | 50 of 50 | 11 slack rows of 50 missed |
 
 The power figures are estimates: they use the typical corner and the SRAM's
 Liberty power, and all but one use activity from a gate-level run without
