@@ -688,10 +688,8 @@ Results
        400 um)
      - 028, 030
    * - kit's extra DRC rules on the top's final GDS
-     - 862 rules, no marker, with the partitions and SRAMs as black boxes,
-       on the GDS streamed from the final DEF that run 030 rebuilt byte for
-       byte
-     - 028
+     - 862 rules, no marker, with the partitions and SRAMs as black boxes
+     - 028, 030
    * - setup WNS, slow corner, `func` and `mbist`
      - partition +1.559 ns, top +0.349 ns, flat across the hierarchy
        +0.349 ns
@@ -745,8 +743,8 @@ open or unchecked.
   alone. Time `mbist` and `shift` on the netlists with the SPEF files and the
   mode's constraints.
 - The kit's extra DRC rules are left out of the top's whole sign-off run. They
-  ran on the 1.2 top GDS in a configuration of their own (run 027), and the
-  partition runs them in its own sign-off. Density was not checked, since no
+  ran on the 1.3 top GDS in a configuration of their own (runs 028 and 030),
+  and the partition runs them in its own sign-off. Density was not checked, since no
   metal fill is drawn. The stricter antenna deck for a hardened block's pins
   was not run.
 - Release 1.3's change found the first flip-flop's pins of two west column

@@ -70,6 +70,13 @@ sign-off parasitics, and the views' slack within 15.8 ps of sign-off. The
 spare cell table that scripts/signoff/spares.py writes from this build into
 the integration guide equals the committed one.
 
-The kit's extra DRC rules ran on the top's GDS of run 028, streamed from the
-same final DEF (run 028, 862 rules, no marker). They were not run again on
-this build's GDS.
+The kit's extra DRC rules (signoff/extra/jrx_top.toml, `--only drc`) on this
+build's final top GDS, after the sign-off, in 16 min 42 s::
+
+  PASS  drc          3 of 3 items passed, 1000 s
+          note: black boxes, not checked inside: jrx_link (passed in build/signoff/jrx_link/report.json)
+          note: black boxes, not checked inside: RM_IHPSG13_2P_256x32_c2_bm_bist (the kit's)
+          note: density was not checked
+
+They ran 862 rules with no marker, as on run 028's GDS of the same final DEF.
+Density rules and the stricter antenna deck were not run.

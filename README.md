@@ -24,7 +24,8 @@ same DEF. One `make signoff THREADS=4 SIGNOFF_RUN="signoff run -j 8"` from a
 clean checkout of that commit ended `SIGNOFF PASS` at `jrx_link` and at
 `jrx_top`, and every project script passed (run 030). `signoff run --release`
 passed at both levels on that build, `make check-handoff` passed all 50 rows,
-and the kit's extra DRC rules passed on the top's final GDS (run 028). The
+and the kit's extra DRC rules passed on the top's final GDS (runs 028 and
+030). The
 clean checkout had no locked limits beside it to compare, so the lock check
 is not applicable there, and it passed at both levels in the project's own
 checkout (run 028). Later commits add the run records, the documents, the
