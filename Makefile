@@ -196,6 +196,9 @@ include release.mk
 # the project's own sign-off checks
 include signoff.mk
 
+# power by unit, clock branch and register bank
+include power.mk
+
 clean:
 	rm -rf $(BUILD)/jrx_link
 

@@ -29,3 +29,4 @@ run,date,level,stage reached,WNS ns,TNS ns,hold WNS ns,overflow,DRC count,area u
 028,2026-12-25,jrx_top,metal-only change and sign-off,0.349,0.000,0.131,1,0,497694,dde144c,release 1.3 working build: 15 spare cells of 7 groups (NAND2 and inverters; one flop/NAND2/inverter a group keeps every kind free) joined on release 1.2's top; 51 nets routed with every other wire held; frozen base layers pass (0 cells added); masks only Metal1-5 and Via1-4; first patch failed spare reach (AND2 864 um) and first stage's scan hold 0.066; SIGNOFF PASS jrx_top 31 with --record; extra DRC 862 rules no marker; release-1.2 and release-1.1 rebuilt by sha1; CI 5 passed
 029,2026-12-25,both,sign-off from a clean checkout,0.349,0.000,0.131,1,0,497694,dde144c,stopped: SIGNOFF PASS jrx_link 30; jrx_top FAIL on equiv size gatesim record for want of the top's 1.3 synthesis in the clean build folder (make signoff did not build it); fixed in d03bfa2
 030,2026-12-25,both,sign-off and release,0.349,0.000,0.131,1,0,497694,d03bfa2,release 1.3 make signoff from a clean checkout in 56 min 49 s: SIGNOFF PASS at jrx_link (30) and jrx_top (31) and every own script (14 passed); record passes at both levels; final DEF files equal run 028's (partition f69d40ad as 1.2; top 14405c43); signoff run --release passes at both levels; check-handoff 50 of 50; extra DRC 862 rules no marker
+031,2026-12-25,both,power breakdown of release 1.3,0.349,0.000,0.131,1,0,497694,d03bfa2,full-load power of run 030 by level unit clock branch and register bank: cells 168.20 mW (Sequential 86.38 Combinational 53.61 Clock 28.20); banks changing on under 1% of cycles 15.60 mW and 1-20% 5.92 mW; every release 1.3 gate open at full load; crossbar logic 20.16 mW
