@@ -194,6 +194,8 @@ lane input gate, one a physical   some enabled link selects the lane
 lane
 emulator root gate                any link is enabled, the buffers hold a
                                   set, or the port holds a beat
+bank gates, from release 1.4      the bank loads, as section Power recovery of
+                                  release 1.4 lists
 ================================  ===========================================
 
 The emulator root gate never closes on a beat with `smp_valid` high, because
@@ -441,6 +443,119 @@ a rail. A partition is fed over its whole area by the TopMetal2 straps above
 it, so its own grid carries current only a short way and 0.3% is enough. These
 are estimates from the sheet model and will be replaced by the sign-off drop
 map.
+
+Power recovery of release 1.4
+-----------------------------
+
+Release 1.4 takes power out of the standard cells of both levels and keeps
+the function, the pins, the outline and the testbench of release 1.3, so that
+it replaces release 1.3 in the chip without other change. Its targets are the
+release's own and are not among the sign-off limits.
+
+==========================================  =================================
+figure                                      target of release 1.4
+==========================================  =================================
+standard-cell power at full load            at most 151.4 mW, 10% below
+                                            release 1.3's 168.19 mW (typical
+                                            corner, zero delay, same workload
+                                            run and power script)
+total power at full load                    at most release 1.3's 306.37 mW
+idle standard-cell share                    at most 15%
+one-link total share                        at most 40%
+worst setup slack, every mode and level     at least +0.15 ns
+worst hold slack, every mode and level      at least +0.10 ns
+==========================================  =================================
+
+Every other figure of the limits and of this plan stays as it is: the
+latencies, the set rate, BIST and full scan on the final netlists, known
+control outputs after reset, static IR drop, the crossings, the outline and
+the cell ceilings.
+
+Where the power goes
+~~~~~~~~~~~~~~~~~~~~
+
+Run 031 splits release 1.3's full-load power by level, unit, clock branch
+and register bank (`make power-breakdown`). The registers take 86.38 mW, the
+logic 53.61 mW and the clock tree 28.20 mW. Three causes stand out.
+
+- Registers that seldom change are clocked on every cycle. Banks whose value
+  changed on fewer than 1% of the cycles take 15.60 mW, and those between 1%
+  and 20% take 5.92 mW. An idle register of `link_clk` costs about 6 uW, its
+  clock pin most of it, and its share of a leaf buffer about 1.3 uW more.
+- Every gate of release 1.3 is open at full load. The link root gates, lane
+  input gates and the emulator root gate pulsed on every cycle of the run, so
+  they save nothing there. The whole of the partitions' tree (16.09 mW) lies
+  behind the link root gates.
+- Logic works on results that are not used. The aligner searches every bit
+  position of every word for a comma while the lane is in sync, and checks
+  the code groups ahead of an octet phase step after ILAS has started. The
+  aligner's logic takes 15.40 mW in the four partitions.
+
+The data registers of the lane path (history, code groups, decoded octets,
+descrambled data, deskew read data, demapped samples, crossbar and lane input
+words) change on every cycle and take 48.97 mW in the partitions and
+13.97 mW in the top. Their load is the function, and no stage is spare, so
+they stay as they are.
+
+Measures
+~~~~~~~~
+
+Each measure below either gates the clock of a bank with an enable that
+covers every cycle on which the bank loads, or holds the input of logic whose
+result is not used at zero. A gate whose enable covers the bank's own load
+condition leaves every register value as before, on every cycle. The saving
+is the bank's own power in run 031 where it changed on no cycle, and the
+power of its idle cycles otherwise, before the leaf buffers that the gate
+also stops.
+
+======================================  =====  ===================================  ========
+measure                                 bits   gate open while                      expected
+======================================  =====  ===================================  ========
+MBIST controller state and data (both   324    BIST mode, or reset                  1.86 mW
+levels; capture registers already
+gated)
+ILAS lane fields and checksum, and the  448    restart, configuration words, out    2.75 mW
+multiframe tracking                            of sync, before user data
+comma positions and bit offset          224    out of sync now or in the next       1.33 mW
+                                               cycle, restart
+decoded control, invalid and comma      192    a flag changes, restart              1.18 mW
+flags
+code-group sync counters                96     out of sync, a bad word, a count     0.58 mW
+                                               not zero, restart
+deskew fill and fill at release         256    a word written without one read or   1.50 mW
+                                               the reverse, release, clear
+partition fill span                     64     the span changes                     0.41 mW
+kept samples, D and its reloads         400    a sample is kept, D changes          2.03 mW
+partition sample output                 256    the cycle after a sample is kept     1.14 mW
+top sample-bus data                     256    the partition's `smp_valid`          1.14 mW
+top configuration copy and derived      152    `config_load` and the next cycle     0.92 mW
+values
+top fill copies and extremes            88     a copy or extreme changes            0.39 mW
+sample port staging, beat, skid and     640    each register's own load             1.03 mW
+reader high octets
+======================================  =====  ===================================  ========
+
+Together the banks' own power gives about 16.3 mW, and the leaf buffers that
+the gates stop add to it. The new gates and their enable logic cost back a
+part. Two more measures act on logic. The comma search input is held at zero
+while the lane is in sync now and in the next cycle, and the three
+look-ahead code-group checks per lane are held at zero once ILAS has started,
+since a step is taken only before it.
+
+Every new gate is `sg13g2_slgcp_1` behind `jrx_clock_gate`, with the test
+enable driven by `scan_en` or `mbist_mode` as for the earlier gates. Each is
+also open while its registers' reset is asserted, so that they see clock
+edges under reset as they did before the gate. A gate stands beside its bank,
+below the root gates, so no root gate's insertion delay changes and no
+pipeline stage is needed. The tree builder balances the gated branches
+against the free ones, and the top's tree is balanced against the new
+partition's insertion delay taken from its timing views.
+
+If these measures miss the target, the next candidates are the crossbar's
+select trees (20.16 mW of logic in the top, run 031), whose unselected
+inputs toggle every mux of a 16:1 tree, and the top's clock tree
+(11.77 mW), whose gated part (8.38 mW) holds the SRAM feed chains and the
+delay chains behind the root gates.
 
 Cell budgets
 ------------
