@@ -11,9 +11,11 @@ changed as the table states. Findings R1 to R11 come from the first review
 and C1 to C6 from a second review of the fixed plan. Findings L1 to L5 come
 from reading the records of the first routed and signed-off layouts, L6
 and L7 from reading release 1.0 at the registers that software reads, L8 to
-L13 from judging the mutants that survived the release 1.1 testbench, and
+L13 from judging the mutants that survived the release 1.1 testbench,
 L14 to L16 from reading the interface specification and the plan against
-the release 1.2 RTL.
+the release 1.2 RTL, and L17 to L20 from the clock gates of release 1.4:
+L17 from its first bench runs, and L18 to L20 from a fresh reading of the
+plan, the interface specification, the constraints and the changed RTL.
 
 The testbench runs are named by their plusargs, and sign-off checks as
 the sign-off command names them. Every named run passes on the RTL.
@@ -413,3 +415,94 @@ the sign-off command names them. Every named run passes on the RTL.
        rule; without the LINK_ENABLE toggle it fails with the links at
        D = 32 while DECIM_LOW reads D = 48. It passes on release 1.2 too,
        since the fix is the rule.
+   * - L17
+     - A bank gate closed under reset leaves its registers unreset in
+       simulation. The testbench's simulator applies an asynchronous reset
+       on the reset's falling edge or on a clock edge, and a reset that is
+       low from the start has no falling edge. With the BIST controller's
+       gate open only in BIST, its registers kept their random start values,
+       and `mbist_fail` read 1 in `func` from the first cycle.
+     - moderate
+     - Every bank gate is also open while the reset of its own registers is
+       asserted, so the registers see clock edges under reset as they did
+       before the gate. In silicon the reset needs no edge, and the gate
+       changes nothing there.
+     - testbench runs `+test=resets` with seeds 3 and 5 and random start
+       values; seed 5 failed with 9315 errors before the fix
+   * - L18
+     - The sign-off and hand-off still took release 1.3's top, release 1.0's
+       layout changed in metal, which has none of the top's new gates, and
+       held the partition's clock insertion within 0.12 ns of release 1.0's.
+       The partition's bank gates and its new tree move that insertion, and
+       the equivalence of the old top with the new RTL fails on the gated
+       registers.
+     - serious
+     - The top is laid out again by the flow from rtl/, balanced against the
+       new partition's insertion delay from its timing views, and signed off
+       with ports, pins, pin order and outline held to release 1.3's. The
+       0.12 ns rule and its check served a top that kept release 1.0's tree,
+       and are retired with it.
+     - sign-off checks frozen, equiv, slack and clocks at both levels, and
+       the flat timing script
+   * - L19
+     - The top's tree stage fixes every gate whose clock comes straight from
+       the `link_clk` pin beside that pin, so that the trees start behind
+       the root gates. Four bank gates are such gates (the configuration
+       copy, the fill copies and extremes, and the BIST controller), and
+       would be moved there, clocked about 2.3 ns before the registers that
+       launch their enables and up to 2.5 mm from their banks.
+     - moderate
+     - The tree stage fixes only the root gates, named in the flow's
+       settings, and the placer puts each bank gate beside its bank.
+     - sign-off check slack at the gates' enable pins in `func` and `mbist`,
+       and the placement picture
+   * - L20
+     - The BIST controller's gate took `scan_en` alone as its test enable, so
+       in `mbist` it stayed shut for the two cycles before the synchronized
+       mode rose, against the rule that every gate is open in `shift` and
+       `mbist` whatever the registers hold. The controller then sits in IDLE
+       under its reset values, so no cycle count changed.
+     - minor
+     - The gate takes `scan_en` or `mbist_mode`, as every other gate does.
+     - testbench run `+test=mbist` and the BIST script on the final netlists
+
+The same reading worked the following cases through and found no failing
+case.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 45 25
+
+   * - case
+     - outcome
+     - covered by
+   * - each gate's enable against the gate's earlier clock
+     - In the partition each gate stands beside its bank and loses only that
+       bank's leaf delay. The longest enables pass the decoders and the
+       disparity walk (the decoded flags), the sync state of the next cycle
+       (comma positions), the partition's `decimation` pins (D) and the
+       partition's `smp_valid` across the east column (top sample bus).
+     - sign-off check slack, which times the gates' enable pins
+   * - the gates in `shift` and `mbist`
+     - Every gate is open in both modes, so each bank loads as before. In
+       capture the reset terms follow the reset pins through the bypass.
+     - scan and BIST scripts on the final netlists, sign-off check structure
+   * - reset, link enable and disable, restart flush, `emu_clk` stopped
+     - Each gate's reset term is its own registers' reset, every clear and
+       restart is in its gate's enable, and the root gates stay open through
+       the restart and the disable clear. A stopped clock passes no edge
+       whatever the enable does.
+     - testbench runs `+test=resets`, `+test=flush`, `+test=relink+sync_lost`
+       and `+test=one_link`
+   * - the fixed latencies
+     - No lane or crossbar stage is gated. The gated stages lie under each
+       level's balanced tree, and in the top only the sample-bus data has a
+       gate of its own, on a path with a whole cycle.
+     - latency script on the final netlists
+   * - hold at gated registers
+     - Every gated bank lies under a balanced tree, and hold repair runs in
+       every mode at both corners.
+     - sign-off checks slack at both levels and the flat timing script
+   * - the top's tree against the new partition's insertion delay
+     - Covered by L18: the top's tree is built again against the new views.
+     - sign-off check clocks and the flat timing script
