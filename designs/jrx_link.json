@@ -73,8 +73,8 @@
       "+test=align",
       "+test=resets +seed=3 +verilator+rand+reset+2 +verilator+seed+3",
       "+test=flush",
-      "+test=relink",
-      "+test=collide+ring",
+      "+test=relink+sync_lost",
+      "+test=collide+ring+ring_start",
       "+test=mbist",
       "+test=idle",
       "+test=one_link",

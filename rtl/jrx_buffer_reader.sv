@@ -4,6 +4,7 @@ module jrx_buffer_reader (
   input  logic         clk,
   input  logic         rst_n,
   input  logic         mbist_mode,
+  input  logic         test_enable,
 
   // crossing from the writer
   input  logic [7:0]   write_pointer_gray,
@@ -180,16 +181,35 @@ module jrx_buffer_reader (
   // register the read data
   logic [127:0] read_data;
   logic [127:0] high_octets;
+  logic         high_taken;
+  logic         high_open;
+  logic         high_clk;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      read_data   <= 128'h0;
-      high_octets <= 128'h0;
+      read_data <= 128'h0;
     end else begin
       read_data <= buffer_dout;
-      if (data_valid && !data_word) begin
-        high_octets <= read_data;
-      end
+    end
+  end
+
+  // keep the high octets of each set
+  assign high_taken = data_valid && !data_word;
+
+  assign high_open  = !rst_n || high_taken;
+
+  jrx_clock_gate u_high_gate (
+    .clk         (clk),
+    .enable      (high_open),
+    .test_enable (test_enable),
+    .gated_clk   (high_clk)
+  );
+
+  always_ff @(posedge high_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      high_octets <= 128'h0;
+    end else if (high_taken) begin
+      high_octets <= read_data;
     end
   end
 

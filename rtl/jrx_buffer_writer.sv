@@ -6,6 +6,7 @@ module jrx_buffer_writer (
   input  logic         rst_n,
   input  logic         write_rst_n,
   input  logic         mbist_mode,
+  input  logic         test_enable,
 
   // link state
   input  logic [3:0]   enabled,
@@ -50,18 +51,34 @@ module jrx_buffer_writer (
     logic [63:0] data_q;
     logic        valid_q;
     logic        mark_q;
+    logic        data_open;
+    logic        data_clk;
 
     always_ff @(posedge link_clk_gated[k] or negedge rst_n) begin
       if (!rst_n) begin
         valid_q <= 1'b0;
         mark_q  <= 1'b0;
-        data_q  <= 64'h0;
       end else begin
         valid_q <= part_smp_valid[k];
         mark_q  <= part_smp_valid[k] & part_smp_mark[k];
-        if (part_smp_valid[k]) begin
-          data_q <= part_smp_data[64*k +: 64];
-        end
+      end
+    end
+
+    // clock the data only with a sample set on the bus
+    assign data_open = !rst_n || part_smp_valid[k];
+
+    jrx_clock_gate u_data_gate (
+      .clk         (link_clk_gated[k]),
+      .enable      (data_open),
+      .test_enable (test_enable),
+      .gated_clk   (data_clk)
+    );
+
+    always_ff @(posedge data_clk or negedge rst_n) begin
+      if (!rst_n) begin
+        data_q <= 64'h0;
+      end else if (part_smp_valid[k]) begin
+        data_q <= part_smp_data[64*k +: 64];
       end
     end
 

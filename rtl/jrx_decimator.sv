@@ -4,6 +4,7 @@ module jrx_decimator (
   input  logic        clk,
   input  logic        rst_n,
   input  logic        clear,
+  input  logic        test_enable,
   input  logic [11:0] decimation,
   input  logic [63:0] first_samples,
   input  logic [63:0] second_samples,
@@ -11,7 +12,8 @@ module jrx_decimator (
   input  logic        samples_boundary,
   output logic [63:0] kept_samples,
   output logic        kept_valid,
-  output logic        kept_mark
+  output logic        kept_mark,
+  output logic        kept_load
 );
 
   logic [11:0] decimation_q;
@@ -26,11 +28,37 @@ module jrx_decimator (
   logic        keep_second;
   logic        keep;
   logic        boundary_pending;
+  logic        decimation_change;
+  logic        reload_due;
+  logic        factor_open;
+  logic        factor_clk;
+  logic        kept_open;
+  logic        kept_clk;
 
   // clamp D at 16 and precompute the reloads
   assign factor = (decimation_q < 12'd16) ? 12'd16 : decimation_q;
 
+  // Take D only when it differs and the reloads in the cycle after, since
+  // loading the same value again changes nothing
+  assign decimation_change = (decimation != decimation_q);
+  assign factor_open       = !rst_n || decimation_change || reload_due;
+
   always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      reload_due <= 1'b0;
+    end else begin
+      reload_due <= decimation_change;
+    end
+  end
+
+  jrx_clock_gate u_factor_gate (
+    .clk         (clk),
+    .enable      (factor_open),
+    .test_enable (test_enable),
+    .gated_clk   (factor_clk)
+  );
+
+  always_ff @(posedge factor_clk or negedge rst_n) begin
     if (!rst_n) begin
       decimation_q  <= 12'd16;
       reload_first  <= 12'd14;
@@ -89,19 +117,35 @@ module jrx_decimator (
     end
   end
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  // Clock the kept samples only when one is taken
+  assign kept_open = !rst_n || keep;
+
+  jrx_clock_gate u_kept_gate (
+    .clk         (clk),
+    .enable      (kept_open),
+    .test_enable (test_enable),
+    .gated_clk   (kept_clk)
+  );
+
+  always_ff @(posedge kept_clk or negedge rst_n) begin
     if (!rst_n) begin
       kept_samples <= 64'h0;
-      kept_valid   <= 1'b0;
-      kept_mark    <= 1'b0;
+    end else if (keep_first) begin
+      kept_samples <= first_samples;
+    end else if (keep_second) begin
+      kept_samples <= second_samples;
+    end
+  end
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      kept_valid <= 1'b0;
+      kept_mark  <= 1'b0;
+      kept_load  <= 1'b0;
     end else begin
       kept_valid <= keep && !clear;
       kept_mark  <= keep && !clear && (boundary_pending || samples_boundary);
-      if (keep_first) begin
-        kept_samples <= first_samples;
-      end else if (keep_second) begin
-        kept_samples <= second_samples;
-      end
+      kept_load  <= keep;
     end
   end
 

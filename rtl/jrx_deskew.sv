@@ -5,6 +5,7 @@ module jrx_deskew (
   input  logic        rst_n,
   input  logic        clear,
   input  logic        restart,
+  input  logic        test_enable,
   input  logic [31:0] write_data,
   input  logic        write_valid,
   input  logic        release_strobe,
@@ -40,6 +41,11 @@ module jrx_deskew (
   logic [7:0] next_fill;
   logic       next_overflow;
   logic       read_latched;
+  logic       release_taken;
+  logic       release_open;
+  logic       release_clk;
+  logic       fill_open;
+  logic       fill_clk;
 
   // The restart pin gates both enables directly, so that MEN is low in the
   // first restart cycle too, before the registered clear has acted.
@@ -66,8 +72,6 @@ module jrx_deskew (
       read_address    <= 8'h00;
       reading         <= 1'b0;
       written         <= 1'b0;
-      fill            <= 8'h00;
-      fill_at_release <= 8'h00;
       overflow        <= 1'b0;
     end else if (clear) begin
       write_enable    <= 1'b0;
@@ -75,12 +79,9 @@ module jrx_deskew (
       read_address    <= 8'h00;
       reading         <= 1'b0;
       written         <= 1'b0;
-      fill            <= 8'h00;
-      fill_at_release <= 8'h00;
       overflow        <= 1'b0;
     end else begin
       write_enable <= !next_overflow;
-      fill         <= next_fill;
       overflow     <= next_overflow;
       if (write) begin
         write_address <= write_address + 8'd1;
@@ -89,10 +90,50 @@ module jrx_deskew (
       if (read) begin
         read_address <= read_address + 8'd1;
       end
-      if (release_strobe && !reading) begin
-        reading         <= 1'b1;
-        fill_at_release <= fill;
+      if (release_taken) begin
+        reading <= 1'b1;
       end
+    end
+  end
+
+  // Clock the fill only when a word is written or read without the other
+  assign fill_open = !rst_n || clear || (write != read);
+
+  jrx_clock_gate u_fill_gate (
+    .clk         (clk),
+    .enable      (fill_open),
+    .test_enable (test_enable),
+    .gated_clk   (fill_clk)
+  );
+
+  always_ff @(posedge fill_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      fill <= 8'h00;
+    end else if (clear) begin
+      fill <= 8'h00;
+    end else begin
+      fill <= next_fill;
+    end
+  end
+
+  // keep the fill of the release
+  assign release_taken = release_strobe && !reading;
+  assign release_open  = !rst_n || clear || release_taken;
+
+  jrx_clock_gate u_release_gate (
+    .clk         (clk),
+    .enable      (release_open),
+    .test_enable (test_enable),
+    .gated_clk   (release_clk)
+  );
+
+  always_ff @(posedge release_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      fill_at_release <= 8'h00;
+    end else if (clear) begin
+      fill_at_release <= 8'h00;
+    end else if (release_taken) begin
+      fill_at_release <= fill;
     end
   end
 

@@ -4,8 +4,11 @@ module jrx_lane_align (
   input  logic        clk,
   input  logic        rst_n,
   input  logic        restart,
+  input  logic        test_enable,
   input  logic [39:0] lane_word,
   input  logic        hold,
+  input  logic        hold_next,
+  input  logic        started,
   input  logic [1:0]  octet_phase,
   input  logic        phase_step,
   input  logic [1:0]  phase_next,
@@ -19,7 +22,10 @@ module jrx_lane_align (
 );
 
   logic [39:0] history [2];
+  logic        search_off;
   logic [79:0] search;
+  logic        offset_open;
+  logic        offset_clk;
   logic [9:0]  comma_next;
   logic [9:0]  comma_found;
   logic [15:0] comma_padded;
@@ -33,6 +39,7 @@ module jrx_lane_align (
   logic [2:0]  skipped_value;
   logic        skip_set_next;
   logic        skip_value_next;
+  logic [9:0]  ahead_code [3];
   logic [2:0]  ahead_valid_neg;
   logic [2:0]  ahead_valid_pos;
   logic [2:0]  ahead_set;
@@ -49,8 +56,11 @@ module jrx_lane_align (
   end
 
   // Search every bit position for the comma of K28.5. The slice reads the
-  // latest bit first, so 0011111 as sent appears as 1111100.
-  assign search = {lane_word, history[0]};
+  // latest bit first, so 0011111 as sent appears as 1111100. In sync, and
+  // still in sync in the next cycle, no comma found is ever used, so the
+  // search input is held at zero and the found commas keep their value.
+  assign search_off = hold && hold_next && !restart;
+  assign search     = search_off ? 80'h0 : {lane_word, history[0]};
 
   always_comb begin
     comma_next = '0;
@@ -61,7 +71,16 @@ module jrx_lane_align (
     end
   end
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  assign offset_open = !rst_n || !search_off;
+
+  jrx_clock_gate u_offset_gate (
+    .clk         (clk),
+    .enable      (offset_open),
+    .test_enable (test_enable),
+    .gated_clk   (offset_clk)
+  );
+
+  always_ff @(posedge offset_clk or negedge rst_n) begin
     if (!rst_n) begin
       comma_found <= '0;
     end else if (restart) begin
@@ -85,7 +104,7 @@ module jrx_lane_align (
   assign comma_padded = {6'd0, comma_found};
   assign move         = !hold && (comma_found != '0) && !comma_padded[bit_offset];
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  always_ff @(posedge offset_clk or negedge rst_n) begin
     if (!rst_n) begin
       bit_offset <= 4'd0;
     end else if (restart) begin
@@ -158,9 +177,13 @@ module jrx_lane_align (
   // a cycle ahead of the step, which splits the check from the decoder's path. Each is walked
   // from either running disparity, since that is known only at the end of the word that the
   // decoder handles in the cycle of the step.
+  // Their results count only before ILAS starts, so their inputs are held at
+  // zero after it.
   for (genvar index = 0; index < 3; index++) begin : g_ahead
+    assign ahead_code[index] = started ? 10'h000 : group[index + 4];
+
     jrx_dec8b10b u_check (
-      .code      (group[index + 4]),
+      .code      (ahead_code[index]),
       .octet     (),
       .control   (),
       .valid_neg (ahead_valid_neg[index]),

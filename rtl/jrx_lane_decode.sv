@@ -4,6 +4,7 @@ module jrx_lane_decode (
   input  logic        clk,
   input  logic        rst_n,
   input  logic        restart,
+  input  logic        test_enable,
   input  logic [39:0] code_groups,
   input  logic        skip_set,
   input  logic        skip_value,
@@ -26,6 +27,9 @@ module jrx_lane_decode (
   logic [3:0] invalid_next;
   logic [3:0] comma_next;
   logic       running_disparity;
+  logic [11:0] flags_next;
+  logic        flags_open;
+  logic        flags_clk;
 
   // Decode the four code groups
   for (genvar index = 0; index < 4; index++) begin : g_decoder
@@ -60,19 +64,38 @@ module jrx_lane_decode (
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       running_disparity <= 1'b0;
-      control           <= '0;
-      invalid           <= '0;
-      comma             <= '0;
     end else if (restart) begin
       running_disparity <= 1'b0;
-      control           <= '0;
-      invalid           <= '0;
-      comma             <= '0;
     end else begin
       running_disparity <= rd_walk;
-      control           <= control_next;
-      invalid           <= invalid_next | {skip_bad, 3'b000};
-      comma             <= comma_next;
+    end
+  end
+
+  // Clock the flags only when one of them changes. In user data they stay
+  // at zero for long stretches.
+  assign flags_next = {control_next, invalid_next | {skip_bad, 3'b000}, comma_next};
+  assign flags_open = !rst_n || restart || (flags_next != {control, invalid, comma});
+
+  jrx_clock_gate u_flags_gate (
+    .clk         (clk),
+    .enable      (flags_open),
+    .test_enable (test_enable),
+    .gated_clk   (flags_clk)
+  );
+
+  always_ff @(posedge flags_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      control <= '0;
+      invalid <= '0;
+      comma   <= '0;
+    end else if (restart) begin
+      control <= '0;
+      invalid <= '0;
+      comma   <= '0;
+    end else begin
+      control <= control_next;
+      invalid <= invalid_next | {skip_bad, 3'b000};
+      comma   <= comma_next;
     end
   end
 

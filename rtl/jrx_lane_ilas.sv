@@ -4,6 +4,7 @@ module jrx_lane_ilas (
   input  logic        clk,
   input  logic        rst_n,
   input  logic        restart,
+  input  logic        test_enable,
   input  logic [3:0]  mf_cycles,
   input  logic        cgs,
   input  logic [31:0] octets,
@@ -13,6 +14,7 @@ module jrx_lane_ilas (
   output logic        phase_step,
   output logic [1:0]  phase_next,
   output logic        step_next,
+  output logic        started,
   output logic        user_data,
   output logic        ilas_error,
   output logic        char_error,
@@ -27,7 +29,10 @@ module jrx_lane_ilas (
 
   logic [7:0] octet [4];
   logic [3:0] character;
-  logic       started;
+  logic       tracking;
+  logic       track_clk;
+  logic       fields_open;
+  logic       fields_clk;
   logic [1:0] multiframe;
   logic [3:0] word;
   logic       last_word;
@@ -70,19 +75,28 @@ module jrx_lane_ilas (
   assign step_next  = cgs && !restart && !started && start_found;
   assign phase_next = start_position;
 
+  // Stop the tracking registers' clock in user data, where only the word
+  // count moves
+  assign tracking = !rst_n || restart || !cgs || !started || !user_data || phase_step;
+
+  jrx_clock_gate u_track_gate (
+    .clk         (clk),
+    .enable      (tracking),
+    .test_enable (test_enable),
+    .gated_clk   (track_clk)
+  );
+
   // Track the multiframe position from the start of ILAS
-  always_ff @(posedge clk or negedge rst_n) begin
+  always_ff @(posedge track_clk or negedge rst_n) begin
     if (!rst_n) begin
       started     <= 1'b0;
       multiframe  <= 2'd0;
-      word        <= 4'd0;
       user_data   <= 1'b0;
       octet_phase <= 2'd0;
       phase_step  <= 1'b0;
     end else if (restart || !cgs) begin
       started     <= 1'b0;
       multiframe  <= 2'd0;
-      word        <= 4'd0;
       user_data   <= 1'b0;
       octet_phase <= 2'd0;
       phase_step  <= 1'b0;
@@ -90,22 +104,33 @@ module jrx_lane_ilas (
       phase_step <= start_found;
       if (start_found) begin
         started     <= 1'b1;
-        word        <= 4'd1;
         octet_phase <= start_position;
       end
     end else begin
       phase_step <= 1'b0;
-      if (last_word) begin
-        word <= 4'd0;
-        if (!user_data) begin
-          multiframe <= multiframe + 2'd1;
-          if (multiframe == 2'd3) begin
-            user_data <= 1'b1;
-          end
+      if (last_word && !user_data) begin
+        multiframe <= multiframe + 2'd1;
+        if (multiframe == 2'd3) begin
+          user_data <= 1'b1;
         end
-      end else begin
-        word <= word + 4'd1;
       end
+    end
+  end
+
+  // count the words of each multiframe
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      word <= 4'd0;
+    end else if (restart || !cgs) begin
+      word <= 4'd0;
+    end else if (!started) begin
+      if (start_found) begin
+        word <= 4'd1;
+      end
+    end else if (last_word) begin
+      word <= 4'd0;
+    end else begin
+      word <= word + 4'd1;
     end
   end
 
@@ -154,10 +179,20 @@ module jrx_lane_ilas (
     end
   end
 
+  // Open the field registers' clock only in the configuration words
+  assign fields_open = !rst_n || restart || config_word;
+
+  jrx_clock_gate u_fields_gate (
+    .clk         (clk),
+    .enable      (fields_open),
+    .test_enable (test_enable),
+    .gated_clk   (fields_clk)
+  );
+
   // Add up the fields for FCHK. The checked fields enter with their expected
   // values, 41 + 2 * mf_cycles in all: a field that differs sets ilas_error
   // by its own check, so the outcome equals that of the received sum.
-  always_ff @(posedge clk) begin
+  always_ff @(posedge fields_clk) begin
     if (config_word) begin
       case (word)
         4'd0: checksum <= octet[2] + 8'(octet[3][7:4]) + 8'(octet[3][3:0]);
@@ -173,18 +208,14 @@ module jrx_lane_ilas (
                   || (character[1] && (octet[1] != CHAR_F))
                   || (character[3] && (octet[3] != CHAR_F) && !(last_word && (octet[3] == CHAR_A)));
 
-  // Record errors and the lane fields
+  // record errors
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       ilas_error <= 1'b0;
       char_error <= 1'b0;
-      lid        <= 5'd0;
-      fchk       <= 8'd0;
     end else if (restart) begin
       ilas_error <= 1'b0;
       char_error <= 1'b0;
-      lid        <= 5'd0;
-      fchk       <= 8'd0;
     end else begin
       if (check_fail) begin
         ilas_error <= 1'b1;
@@ -192,6 +223,18 @@ module jrx_lane_ilas (
       if (user_data && char_fail) begin
         char_error <= 1'b1;
       end
+    end
+  end
+
+  // record the lane fields
+  always_ff @(posedge fields_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      lid  <= 5'd0;
+      fchk <= 8'd0;
+    end else if (restart) begin
+      lid  <= 5'd0;
+      fchk <= 8'd0;
+    end else begin
       if (config_word && (word == 4'd1)) begin
         lid <= octet[0][4:0];
       end

@@ -4,6 +4,7 @@ module jrx_lane_rx (
   input  logic        clk,
   input  logic        rst_n,
   input  logic        restart,
+  input  logic        test_enable,
   input  logic [39:0] lane_word,
   input  logic [3:0]  mf_cycles,
   output logic [31:0] data,
@@ -32,14 +33,19 @@ module jrx_lane_rx (
   logic [3:0]  invalid;
   logic [3:0]  comma;
   logic        user_data;
+  logic        cgs_next;
+  logic        ilas_started;
 
   // History, comma search and alignment
   jrx_lane_align u_align (
     .clk         (clk),
     .rst_n       (rst_n),
     .restart     (restart),
+    .test_enable (test_enable),
     .lane_word   (lane_word),
     .hold        (cgs),
+    .hold_next   (cgs_next),
+    .started     (ilas_started),
     .octet_phase (octet_phase),
     .phase_step  (phase_step),
     .phase_next  (phase_next),
@@ -57,6 +63,7 @@ module jrx_lane_rx (
     .clk           (clk),
     .rst_n         (rst_n),
     .restart       (restart),
+    .test_enable   (test_enable),
     .code_groups   (code_groups),
     .skip_set      (skip_set),
     .skip_value    (skip_value),
@@ -70,12 +77,14 @@ module jrx_lane_rx (
 
   // Code-group sync
   jrx_lane_cgs u_cgs (
-    .clk        (clk),
-    .rst_n      (rst_n),
-    .restart    (restart),
+    .clk         (clk),
+    .rst_n       (rst_n),
+    .restart     (restart),
+    .test_enable (test_enable),
     .comma      (comma),
     .invalid    (invalid),
     .cgs        (cgs),
+    .cgs_next   (cgs_next),
     .code_error (code_error)
   );
 
@@ -84,6 +93,7 @@ module jrx_lane_rx (
     .clk         (clk),
     .rst_n       (rst_n),
     .restart     (restart),
+    .test_enable (test_enable),
     .mf_cycles   (mf_cycles),
     .cgs         (cgs),
     .octets      (octets),
@@ -93,6 +103,7 @@ module jrx_lane_rx (
     .phase_step  (phase_step),
     .phase_next  (phase_next),
     .step_next   (step_next),
+    .started     (ilas_started),
     .user_data   (user_data),
     .ilas_error  (ilas_error),
     .char_error  (char_error),

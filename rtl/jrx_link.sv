@@ -32,6 +32,7 @@ module jrx_link (
 );
 
   logic         link_reset_n;
+  logic         test_enable;
   logic         ring_reset_n;
   logic         bist_mode;
   logic         clear;
@@ -71,6 +72,11 @@ module jrx_link (
   logic [63:0]  kept_samples;
   logic         kept_valid;
   logic         kept_mark;
+  logic         kept_load;
+  logic         output_open;
+  logic         output_clk;
+  logic         span_open;
+  logic         span_clk;
   logic [3:0]   below [4];
   logic [3:0]   lowest;
   logic [3:0]   highest;
@@ -98,6 +104,9 @@ module jrx_link (
   logic         reg_writable;
 
   assign scan_out = 2'b00;
+
+  // Every clock gate is open in shift and in BIST.
+  assign test_enable = scan_en | mbist_mode;
 
   // synchronize the resets and the BIST mode
   jrx_reset_sync u_link_reset (
@@ -172,6 +181,7 @@ module jrx_link (
       .clk         (link_clk),
       .rst_n       (link_reset_n),
       .restart     (clear),
+      .test_enable (test_enable),
       .lane_word   (lane_words[40*l +: 40]),
       .mf_cycles   (mf_cycles_q),
       .data        (rx_data[l]),
@@ -192,6 +202,7 @@ module jrx_link (
       .rst_n           (link_reset_n),
       .clear           (clear),
       .restart         (restart),
+      .test_enable     (test_enable),
       .write_data      (rx_data[l]),
       .write_valid     (rx_valid[l]),
       .release_strobe  (release_strobe),
@@ -253,13 +264,29 @@ module jrx_link (
     if (!link_reset_n) begin
       sync_n      <= 1'b0;
       lanes_ready <= 1'b0;
-      fill_min    <= 8'h00;
-      fill_max    <= 8'h00;
     end else begin
       sync_n      <= !clear && (&rx_sync);
       lanes_ready <= !clear && (&written);
-      fill_min    <= next_fill_min;
-      fill_max    <= next_fill_max;
+    end
+  end
+
+  // clock the fill span only when it changes
+  assign span_open = !link_reset_n || ({next_fill_min, next_fill_max} != {fill_min, fill_max});
+
+  jrx_clock_gate u_span_gate (
+    .clk         (link_clk),
+    .enable      (span_open),
+    .test_enable (test_enable),
+    .gated_clk   (span_clk)
+  );
+
+  always_ff @(posedge span_clk or negedge link_reset_n) begin
+    if (!link_reset_n) begin
+      fill_min <= 8'h00;
+      fill_max <= 8'h00;
+    end else begin
+      fill_min <= next_fill_min;
+      fill_max <= next_fill_max;
     end
   end
 
@@ -281,6 +308,7 @@ module jrx_link (
     .clk              (link_clk),
     .rst_n            (link_reset_n),
     .clear            (clear),
+    .test_enable      (test_enable),
     .decimation       (decimation),
     .first_samples    (first_samples),
     .second_samples   (second_samples),
@@ -288,17 +316,34 @@ module jrx_link (
     .samples_boundary (samples_boundary),
     .kept_samples     (kept_samples),
     .kept_valid       (kept_valid),
-    .kept_mark        (kept_mark)
+    .kept_mark        (kept_mark),
+    .kept_load        (kept_load)
   );
 
-  // register the sample outputs
+  // Register the sample outputs. The kept samples change only in the cycle
+  // after one is taken, so the data register's clock runs only then.
+  assign output_open = !link_reset_n || kept_load;
+
+  jrx_clock_gate u_output_gate (
+    .clk         (link_clk),
+    .enable      (output_open),
+    .test_enable (test_enable),
+    .gated_clk   (output_clk)
+  );
+
+  always_ff @(posedge output_clk or negedge link_reset_n) begin
+    if (!link_reset_n) begin
+      smp_data <= 64'h0;
+    end else begin
+      smp_data <= kept_samples;
+    end
+  end
+
   always_ff @(posedge link_clk or negedge link_reset_n) begin
     if (!link_reset_n) begin
-      smp_data  <= 64'h0;
       smp_valid <= 1'b0;
       smp_mark  <= 1'b0;
     end else begin
-      smp_data  <= kept_samples;
       smp_valid <= kept_valid;
       smp_mark  <= kept_mark;
     end
@@ -312,6 +357,7 @@ module jrx_link (
     .rst_n       (link_reset_n),
     .mode        (bist_mode),
     .scan_en     (scan_en),
+    .test_enable (test_enable),
     .bist_en     (bist_en),
     .bist_a_men  (bist_a_men),
     .bist_a_wen  (bist_a_wen),

@@ -5,6 +5,7 @@ module jrx_link_control #(
 ) (
   input  logic         clk,
   input  logic         rst_n,
+  input  logic         test_enable,
   input  logic [3:0]   link_clk_gated,
 
   // configuration
@@ -231,6 +232,11 @@ module jrx_link_control #(
   logic [7:0] span_q;
   logic [5:0] release_trail;
   logic       span_due;
+  logic [7:0] span_next;
+  logic       copies_open;
+  logic       copies_clk;
+  logic       extremes_open;
+  logic       extremes_clk;
 
   // mask the disabled links and take the extremes as a tree
   logic [7:0] low_masked [4];
@@ -256,27 +262,61 @@ module jrx_link_control #(
   // that FILL_SPAN and ALIGN_ERROR use the fills the lanes report.
   assign span_due = release_trail[5];
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  // Clock the fill copies and the extremes only when their next value
+  // differs, since the fills stay still between restarts.
+  assign span_next     = (highest_fill_q > lowest_fill_q) ? highest_fill_q - lowest_fill_q : 8'h00;
+  assign copies_open   = !rst_n || (part_fill_min != {fill_min_q[3], fill_min_q[2], fill_min_q[1], fill_min_q[0]})
+                                || (part_fill_max != {fill_max_q[3], fill_max_q[2], fill_max_q[1], fill_max_q[0]});
+  assign extremes_open = !rst_n || (lowest_fill != lowest_fill_q) || (highest_fill != highest_fill_q)
+                                || (span_next != span_q);
+
+  jrx_clock_gate u_copies_gate (
+    .clk         (clk),
+    .enable      (copies_open),
+    .test_enable (test_enable),
+    .gated_clk   (copies_clk)
+  );
+
+  jrx_clock_gate u_extremes_gate (
+    .clk         (clk),
+    .enable      (extremes_open),
+    .test_enable (test_enable),
+    .gated_clk   (extremes_clk)
+  );
+
+  always_ff @(posedge copies_clk or negedge rst_n) begin
     if (!rst_n) begin
       for (int k = 0; k < 4; k++) begin
         fill_min_q[k] <= 8'h00;
         fill_max_q[k] <= 8'h00;
       end
-      lowest_fill_q  <= 8'h00;
-      highest_fill_q <= 8'h00;
-      span_q         <= 8'h00;
-      release_trail  <= 6'h00;
-      fill_span      <= 8'h00;
-      fill_toggle    <= 1'b0;
-      align_error    <= 1'b0;
     end else begin
       for (int k = 0; k < 4; k++) begin
         fill_min_q[k] <= part_fill_min[8*k +: 8];
         fill_max_q[k] <= part_fill_max[8*k +: 8];
       end
+    end
+  end
+
+  always_ff @(posedge extremes_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      lowest_fill_q  <= 8'h00;
+      highest_fill_q <= 8'h00;
+      span_q         <= 8'h00;
+    end else begin
       lowest_fill_q  <= lowest_fill;
       highest_fill_q <= highest_fill;
-      span_q         <= (highest_fill_q > lowest_fill_q) ? highest_fill_q - lowest_fill_q : 8'h00;
+      span_q         <= span_next;
+    end
+  end
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      release_trail  <= 6'h00;
+      fill_span      <= 8'h00;
+      fill_toggle    <= 1'b0;
+      align_error    <= 1'b0;
+    end else begin
       if (restart_start | restart_active) begin
         release_trail <= 6'h00;
       end else begin

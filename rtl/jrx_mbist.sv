@@ -7,6 +7,7 @@ module jrx_mbist #(
   input  logic                   rst_n,
   input  logic                   mode,
   input  logic                   scan_en,
+  input  logic                   test_enable,
   output logic                   bist_en,
   output logic                   bist_a_men,
   output logic                   bist_a_wen,
@@ -72,6 +73,8 @@ module jrx_mbist #(
   logic        flip_2;
   logic [31:0] expected;
 
+  logic                 control_open;
+  logic                 control_clk;
   logic                 capture_clk;
   logic [MACROS*32-1:0] a_capture;
   logic [MACROS*32-1:0] b_capture;
@@ -103,10 +106,23 @@ module jrx_mbist #(
   assign checkerboard = (background == 3'd1) && address[0];
   assign data         = pattern(background) ^ {32{invert ^ checkerboard}};
 
+  // Gate the controller's clock with the mode. Out of BIST every register
+  // here holds its value, since the mode changes only under reset. Like every
+  // bank gate, it is also open while its registers' reset is asserted, so
+  // that they take the reset on a clock edge in simulation too.
+  assign control_open = mode || !rst_n;
+
+  jrx_clock_gate u_control_gate (
+    .clk         (clk),
+    .enable      (control_open),
+    .test_enable (test_enable),
+    .gated_clk   (control_clk)
+  );
+
   // The macro allows no access in the cycle before or after a BIST_EN change.
   // Every MEN stays low for two cycles on each side, so that the rule holds
   // whichever edge the macro takes as the change.
-  always_ff @(posedge clk or negedge rst_n) begin
+  always_ff @(posedge control_clk or negedge rst_n) begin
     if (!rst_n) begin
       state         <= IDLE;
       wait_count    <= 1'b0;
@@ -168,7 +184,7 @@ module jrx_mbist #(
   end
 
   // register the macro controls
-  always_ff @(posedge clk or negedge rst_n) begin
+  always_ff @(posedge control_clk or negedge rst_n) begin
     if (!rst_n) begin
       bist_en      <= 1'b0;
       bist_a_men   <= 1'b0;
@@ -207,7 +223,7 @@ module jrx_mbist #(
   assign bist_b_din  = data_q;
 
   // carry the read descriptor to the captured data
-  always_ff @(posedge clk or negedge rst_n) begin
+  always_ff @(posedge control_clk or negedge rst_n) begin
     if (!rst_n) begin
       check_1      <= 1'b0;
       check_2      <= 1'b0;
@@ -257,7 +273,7 @@ module jrx_mbist #(
   end
 
   // compare and keep the failing macros
-  always_ff @(posedge clk or negedge rst_n) begin
+  always_ff @(posedge control_clk or negedge rst_n) begin
     if (!rst_n) begin
       macro_fail <= '0;
     end else if (check_2) begin
@@ -269,7 +285,7 @@ module jrx_mbist #(
     end
   end
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  always_ff @(posedge control_clk or negedge rst_n) begin
     if (!rst_n) begin
       done <= 1'b0;
       fail <= 1'b0;

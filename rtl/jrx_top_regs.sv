@@ -7,6 +7,7 @@ module jrx_top_regs #(
   input  logic        ring_rst_n,
   input  logic        link_clk,
   input  logic        link_rst_n,
+  input  logic        test_enable,
 
   // ring node
   input  logic        reg_write,
@@ -217,8 +218,30 @@ module jrx_top_regs #(
   logic [3:0]  copy_delay;
   logic [1:0]  copy_mode;
   logic [63:0] copy_select;
+  logic        config_loaded;
+  logic        copy_open;
+  logic        copy_clk;
 
+  // Clock the copy at a load, and the values derived from it in the next
+  // cycle, since neither changes otherwise.
   always_ff @(posedge link_clk or negedge link_rst_n) begin
+    if (!link_rst_n) begin
+      config_loaded <= 1'b0;
+    end else begin
+      config_loaded <= config_load;
+    end
+  end
+
+  assign copy_open = !link_rst_n || config_load || config_loaded;
+
+  jrx_clock_gate u_copy_gate (
+    .clk         (link_clk),
+    .enable      (copy_open),
+    .test_enable (test_enable),
+    .gated_clk   (copy_clk)
+  );
+
+  always_ff @(posedge copy_clk or negedge link_rst_n) begin
     if (!link_rst_n) begin
       copy_half_frames <= 5'd16;
       copy_decimation  <= 12'h010;
@@ -259,7 +282,7 @@ module jrx_top_regs #(
     end
   end
 
-  always_ff @(posedge link_clk or negedge link_rst_n) begin
+  always_ff @(posedge copy_clk or negedge link_rst_n) begin
     if (!link_rst_n) begin
       mf_cycles     <= 4'd15;
       decimation    <= 12'd16;
