@@ -12,6 +12,20 @@ if {$SIGNOFF_MODE ni {func mbist shift}} {
   error "jrx_top.sdc: unknown mode $SIGNOFF_MODE"
 }
 
+# Return the pins that each pattern names, and stop when a pattern names none,
+# so that an exception never lands on an empty list.
+proc required_pins {patterns} {
+  set pins {}
+  foreach pattern $patterns {
+    set found [get_pins $pattern]
+    if {![llength $found]} {
+      error "jrx_top.sdc: no pin matches $pattern"
+    }
+    lappend pins {*}$found
+  }
+  return $pins
+}
+
 # clocks
 if {$SIGNOFF_MODE eq "shift"} {
   set link_period 40.0
@@ -137,8 +151,8 @@ foreach {reset clock} {link_rst_n link_clk emu_rst_n emu_clk ring_rst_n ring_clk
 }
 
 # crossing-buffer pointers
-set write_pointer_sync [get_pins *u_reader.u_write_pointer_sync.stage1*/D]
-set read_pointer_sync [get_pins *u_writer.u_read_pointer_sync.stage1*/D]
+set write_pointer_sync [required_pins *u_reader.u_write_pointer_sync.stage1*/D]
+set read_pointer_sync [required_pins *u_writer.u_read_pointer_sync.stage1*/D]
 # The write pointer reaches emu_clk in Gray code, so a bound of one link_clk
 # period keeps its bits within one code step of each other.
 set_max_delay -ignore_clock_latency 7.5 -from [get_clocks link_clk] -to $write_pointer_sync
@@ -149,15 +163,15 @@ set_max_delay -ignore_clock_latency 7.5 -from [get_clocks emu_clk] -to $read_poi
 set_false_path -hold -from [get_clocks emu_clk] -to $read_pointer_sync
 
 # crossing-buffer pointer reset
-set read_reset [get_pins *u_pointer_reset.u_read_reset.stage*/RESET_B]
+set read_reset [required_pins *u_pointer_reset.u_read_reset.stage*/RESET_B]
 # The flush clears the read half at once through the joined reset, and the
 # read half leaves reset through its own synchronizer.
 set_max_delay -ignore_clock_latency 7.5 -from [get_clocks link_clk] -to $read_reset
 set_false_path -hold -from [get_clocks link_clk] -to $read_reset
 
 # writer flags into emu_clk
-set writer_flags [get_pins {*u_reader.u_write_alive_sync.stage1*/D *u_reader.u_link_off_sync.stage1*/D *u_emu_clock.u_buffer_busy_sync.stage1*/D}]
-set drain_pointer [get_pins *u_reader.drain_q*/D]
+set writer_flags [required_pins {*u_reader.u_write_alive_sync.stage1*/D *u_reader.u_link_off_sync.stage1*/D *u_emu_clock.u_buffer_busy_sync.stage1*/D}]
+set drain_pointer [required_pins *u_reader.drain_q*/D]
 # Each flag passes a two-stage synchronizer on its own.
 set_max_delay -ignore_clock_latency 7.5 -from [get_clocks link_clk] -to $writer_flags
 set_false_path -hold -from [get_clocks link_clk] -to $writer_flags
@@ -167,14 +181,14 @@ set_max_delay -ignore_clock_latency 7.5 -from [get_clocks link_clk] -to $drain_p
 set_false_path -hold -from [get_clocks link_clk] -to $drain_pointer
 
 # reader flag into link_clk
-set reader_flag [get_pins *u_writer.u_read_alive_sync.stage1*/D]
+set reader_flag [required_pins *u_writer.u_read_alive_sync.stage1*/D]
 # The flag passes a two-stage synchronizer.
 set_max_delay -ignore_clock_latency 7.5 -from [get_clocks emu_clk] -to $reader_flag
 set_false_path -hold -from [get_clocks emu_clk] -to $reader_flag
 
 # link enables and configuration into link_clk
-set enable_sync [get_pins *u_link_control.g_enable_sync*.u_enable_sync.stage1*/D]
-set config_copy [get_pins *u_regs.copy_*/D]
+set enable_sync [required_pins *u_link_control.g_enable_sync*.u_enable_sync.stage1*/D]
+set config_copy [required_pins *u_regs.copy_*/D]
 # Each LINK_ENABLE bit passes a two-stage synchronizer on its own.
 set_max_delay -ignore_clock_latency 7.5 -from [get_clocks ring_clk] -to $enable_sync
 set_false_path -hold -from [get_clocks ring_clk] -to $enable_sync
@@ -184,11 +198,8 @@ set_max_delay -ignore_clock_latency 7.5 -from [get_clocks ring_clk] -to $config_
 set_false_path -hold -from [get_clocks ring_clk] -to $config_copy
 
 # status into ring_clk
-set status_sync [get_pins {*u_regs.u_status_sync.stage1*/D *u_regs.u_link_state_sync.stage1*/D *u_regs.u_sync_state_sync.stage1*/D *u_regs.u_bist_state_sync.stage1*/D *u_regs.u_fill_toggle_sync.stage1*/D}]
-# SYNC_LOST's synchronizer is built from spare cells in the released layout, where its first stage
-# keeps the spare cell's name, and from the RTL's register elsewhere.
-lappend status_sync {*}[get_pins -quiet {*u_regs.u_sync_lost_sync.stage1*/D spare_00_flop_1/D}]
-set fill_span [get_pins *u_regs.fill_span*/D]
+set status_sync [required_pins {*u_regs.u_status_sync.stage1*/D *u_regs.u_link_state_sync.stage1*/D *u_regs.u_sync_state_sync.stage1*/D *u_regs.u_bist_state_sync.stage1*/D *u_regs.u_fill_toggle_sync.stage1*/D *u_regs.u_sync_lost_sync.stage1*/D}]
+set fill_span [required_pins *u_regs.fill_span*/D]
 # Status bits are read through two-stage synchronizers, each on its own.
 set_max_delay -ignore_clock_latency 7.5 -from [get_clocks link_clk] -to $status_sync
 set_false_path -hold -from [get_clocks link_clk] -to $status_sync
@@ -199,8 +210,8 @@ set_false_path -hold -from [get_clocks link_clk] -to $fill_span
 
 # BIST access to port B
 if {$SIGNOFF_MODE ne "mbist"} {
-  set bist_b_inputs [get_pins [lmap pin {B_BIST_MEN B_BIST_WEN B_BIST_REN B_BIST_ADDR* B_BIST_DIN*} { string cat *u_buffer.u_macro/ $pin }]]
-  set bist_capture [get_pins *u_mbist.b_capture*/D]
+  set bist_b_inputs [required_pins [lmap pin {B_BIST_MEN B_BIST_WEN B_BIST_REN B_BIST_ADDR* B_BIST_DIN*} { string cat *u_buffer.u_macro/ $pin }]]
+  set bist_capture [required_pins *u_mbist.b_capture*/D]
   # Outside mbist port B runs on emu_clk while the BIST controller, on
   # link_clk, holds BIST_EN low and never compares what it captures, so a
   # wire bound replaces the check both ways.
@@ -212,8 +223,8 @@ if {$SIGNOFF_MODE ne "mbist"} {
 
 # reader access to port B in mbist
 if {$SIGNOFF_MODE eq "mbist"} {
-  set reader_b_inputs [get_pins [lmap pin {B_ADDR* B_MEN} { string cat *u_buffer.u_macro/ $pin }]]
-  set reader_capture [get_pins *u_reader.read_data*/D]
+  set reader_b_inputs [required_pins [lmap pin {B_ADDR* B_MEN} { string cat *u_buffer.u_macro/ $pin }]]
+  set reader_capture [required_pins *u_reader.read_data*/D]
   # In mbist port B runs on link_clk and takes its inputs from the BIST pins,
   # so the reader's address and enable on emu_clk and its capture of the read
   # data are not used, and a wire bound replaces the check both ways.
