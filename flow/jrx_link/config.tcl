@@ -84,6 +84,10 @@ set cts(max_skew) 0.1
 # Both roots are sg13g2_buf_8, as in release 1.0, so that the clock pins keep that release's input
 # capacitance and insertion, which the top's tree was balanced against.
 set cts(root_buffer) sg13g2_buf_8
+# With the clock gates of release 1.4 the tree builder chose sg13g2_buf_2 leaves of three or four
+# registers, which took 546 leaf buffers where 288 had served and raised the tree's power by a
+# quarter. Without the two smallest buffers the leaves fill to the fanout limit again.
+set cts(buffers) {sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16}
 # The SRAMs are clocked about 0.5 ns ahead of the mean register arrival, each from a buffer
 # beside its clock pins, which stands just clear of the halo. The registers are delayed by
 # stages of buffers below the SRAMs' tap.

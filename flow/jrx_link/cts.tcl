@@ -26,7 +26,8 @@ puts "cts: [llength [concat {*}[dict values $sram_pins]]] SRAM clock pins taken 
 
 # build the register trees
 estimate_parasitics -placement
-clock_tree_synthesis -sink_clustering_size $cts(cluster_size) -max_skew $cts(max_skew) -root_buf $cts(root_buffer)
+clock_tree_synthesis -sink_clustering_size $cts(cluster_size) -max_skew $cts(max_skew) -root_buf $cts(root_buffer) \
+  -buf_list $cts(buffers)
 estimate_parasitics -placement
 
 # find the mean register arrival at the slow corner
@@ -182,6 +183,7 @@ report_stage_timing
 
 # repair setup and hold at both corners
 repair_timing -setup_margin $repair(setup_margin) -hold_margin $repair(hold_margin)
+source flow/common/buffer_bare_ports.tcl
 
 # legalize
 detailed_placement
