@@ -551,6 +551,11 @@ pipeline stage is needed. The tree builder balances the gated branches
 against the free ones, and the top's tree is balanced against the new
 partition's insertion delay taken from its timing views.
 
+The tree builder chose `sg13g2_buf_2` leaves of three or four registers once
+the partition had its gates, which raised the partition's tree power by about
+a quarter. The partition's tree is built from `sg13g2_buf_4` and larger, so
+that the leaves fill to the fanout limit of eight.
+
 If these measures miss the target, the next candidates are the crossbar's
 select trees (20.16 mW of logic in the top, run 031), whose unselected
 inputs toggle every mux of a 16:1 tree, and the top's clock tree
