@@ -190,8 +190,9 @@ include ci.mk
 # the hand-off views and their check
 include handoff.mk
 
-# earlier releases, and the top's spare cells
+# earlier releases, and the equivalence of release 1.4's RTL with release 1.3's
 include release.mk
+include equiv_release.mk
 
 # the project's own sign-off checks
 include signoff.mk
