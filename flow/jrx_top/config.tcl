@@ -32,6 +32,9 @@ set macros(sram_gap) 20.0
 set macros(east_gap) 20.0
 set macros(halo) 10.0
 set macros(pin_keepout) 12.0
+# Repeaters may stand only this far into a channel from either column, within the reach of the
+# columns' spare cells.
+set macros(channel_ends) 60.0
 set macros(north_orientation) R0
 set macros(south_orientation) MX
 
@@ -55,14 +58,17 @@ set routing(bottom_layer) Metal1
 set routing(top_layer) Metal5
 set routing(track_pitch_x) 0.48
 set routing(track_pitch_y) 0.42
-# Global routing keeps room free on Metal1 for the cells' pins, but less on Metal2 and Metal3 than
-# in the partition, because the crossbar's vertical bus needs most of the west column's Metal2
-# and Metal4 tracks.
-set routing(adjustments) {Metal1 0.25 Metal2 0.1 Metal3 0.1 Metal4-Metal5 0.05}
+# Global routing keeps room free on Metal1 for the cells' pins and a little on Metal3 to Metal5,
+# but none on Metal2, because the crossbar's vertical bus needs most of the west column's Metal2
+# and Metal4 tracks. With 0.05 or 0.1 on Metal2, the route ended a track over on single gcell
+# edges of the west column, most beside the via stacks at x 58 and 80 um that cut Metal2 there.
+set routing(adjustments) {Metal1 0.25 Metal2 0.0 Metal3 0.1 Metal4-Metal5 0.05}
 set routing(antenna_diode) sg13g2_antennanp
 set routing(antenna_margin) 30
-# Diodes at the partitions' inputs stand just outside the halo and the pin keep-out.
-set routing(diode_offset) 24.0
+# Diodes at the partitions' inputs stand outside the halo and the pin keep-out, at these
+# distances from the edge in turn along it, one gcell apart. All at 24 um, three to a gcell, they
+# had left the gcell edges at x 324 to 331 um a track over.
+set routing(diode_offsets) {24.0 31.2 38.4}
 
 # power grid
 set grid(rail_width) 0.44
@@ -74,8 +80,19 @@ set grid(tm1_pitch) 44.0
 # wider stacks had taken the Metal2 and Metal3 tracks that the crossbar's wires needed in the
 # west column. Two cuts freed more tracks but raised the VSS drop by 0.16 points.
 set grid(stack_every) 4
+# The west column has two pairs of its own, one and six TopMetal1 pitches from the core's west
+# edge (VSS at 58 and 278 um, VDD at 80 and 300 um), not at 14 and 36 um and 190 and 212 um.
+# The middle pair's stacks had taken Metal2 and Metal4 tracks where the crossbar's bus runs
+# densest, and the global route overflowed beside them. The VSS strap at 14 um had no TopMetal1
+# VSS strap above it, so the column's VSS rails were fed at 190 um alone.
+set grid(west_stacks) {1 6}
 set grid(metal4_width) 1.6
 set grid(rail_stack_columns) 3
+# A Metal4 strap joins its TopMetal1 strap through short via arrays, 10 um long every 50 um at
+# most and none within 40 um of either end, so that Metal5 crosses the strap between them.
+set grid(strap_via_length) 10.0
+set grid(strap_via_pitch) 50.0
+set grid(strap_via_margin) 40.0
 # TopMetal2 straps across the whole die, each rail near a third of the area
 set grid(tm2_width) 20.0
 set grid(tm2_pitch) 62.0
@@ -106,7 +123,7 @@ set regions(north) {u_writer.* u_reader.* u_sample_port.* u_emu_clock.* u_emu_re
 # that they drive, so only the ring registers of u_regs are named.
 set regions(south) {u_ring_node.* u_ring_reset.* ring_in_* mbist_done* mbist_fail* u_sysref_lmfc.sysref_capture*
   u_regs.link_enable* u_regs.mf_frames* u_regs.decim_* u_regs.delay_setting* u_regs.mode_setting*
-  u_regs.lane_select* u_regs.u_* u_regs.fill_span* u_regs.fill_toggle_seen*}
+  u_regs.lane_select* u_regs.u_*_sync* u_regs.fill_span* u_regs.fill_toggle_seen*}
 set regions(ports) {
   west1 {link_clk link_rst_n}
   north {smp_* emu_clk emu_rst_n}
@@ -131,11 +148,14 @@ set placement(slew_margin) 20
 set placement(cap_margin) 20
 
 # clock tree
-# Every clock gate stands beside its clock's pin, ahead of any tree buffer, so that a closed gate
-# stops its whole tree. Leaves drive at most 8 pins, the library's fanout limit, and the skew is
-# bounded, because the tree builder would otherwise spend skew on the data paths. The tree
-# builder balances each partition's clock pin by the insertion delay of its timing view.
+# Every root gate stands beside its clock's pin, ahead of any tree buffer, so that a closed gate
+# stops its whole tree. The bank gates of release 1.4 stay beside their banks, where the placer
+# put them, since their enables start in those banks' registers. Leaves drive at most 8 pins, the
+# library's fanout limit, and the skew is bounded, because the tree builder would otherwise spend
+# skew on the data paths. The tree builder balances each partition's clock pin by the insertion
+# delay of its timing view.
 set cts(gate_patterns) {g_link_gate* u_lane_input.g_lane*}
+set cts(root_gates) {g_link_gate* u_lane_input.g_lane* u_mbist.u_capture_gate* u_emu_clock.u_emu_gate*}
 set cts(emu_gate_pattern) u_emu_clock.u_emu_gate*
 set cts(gate_columns) 2
 set cts(gate_pitch_x) 9.6
@@ -175,9 +195,11 @@ set cts(feed_rounds) 3
 set repair(setup_margin) 0.0
 set repair(hold_margin) 0.1
 # On extracted wires setup and hold are kept in hand for the sign-off extraction, which read the
-# top's setup 0.14 ns worse than the flow's own. Hold is kept to 0.1 ns, because the registers
-# on the lane and ring inputs came out at 0.11 ns in sign-off with 0.08.
-set repair(eco_setup_margin) 0.2
+# top's setup 0.14 ns worse than the flow's own in release 1.0 and 0.164 ns worse in the first
+# layout of release 1.4 (+0.088 against +0.252 ns). Release 1.4 asks for +0.15 ns at sign-off, so
+# setup is repaired to 0.35 ns. Hold is kept to 0.1 ns, because the registers on the lane and ring
+# inputs came out at 0.11 ns in sign-off with 0.08.
+set repair(eco_setup_margin) 0.35
 set repair(eco_hold_margin) 0.1
 
 # fill
@@ -200,3 +222,22 @@ set scan(chains) {
 # The synchronizer wrappers name their first register stage1.
 set scan(sync_first_stage) {*stage1*}
 set scan(column_width) 40.0
+
+# spare cells
+# Groups of flow/common/spare_group.txt on regular grids over the top's logic, as regions
+# {name x0 y0 x1 y1 columns rows} in microns, those of release 1.2's change. The west column
+# (lane registers, crossbar, release logic) runs beside the partitions up to their halo. The east
+# column beside them runs on to the north edge and holds the sample bus's port logic. In the
+# north strip the sample bus registers sit in the channel below the SRAM rows, and the crossing
+# buffers' logic and the emulator side in the band between the rows. The south strip holds SYSREF
+# capture and the ring's pins.
+set spares(regions) {
+  {west_column 4.80 83.78 345.20 2910.26 1 10}
+  {east_column 2074.96 83.78 2215.20 3772.44 1 7}
+  {north_channel 4.80 2920.26 2074.96 2942.18 5 1}
+  {north_band 4.80 3099.15 2074.96 3625.47 5 2}
+  {south_strip 4.80 3.78 2215.20 73.78 4 1}
+}
+set spares(tie_cell) sg13g2_tielo
+# the library's fanout limit
+set spares(most_loads) 8

@@ -23,7 +23,7 @@ foreach region [$block getRegions] {
   odb::dbRegion_destroy $region
 }
 
-# Move the clock gates that a port drives into a block beside the port's pin, in rows of a few
+# Move the root gates that a port drives into a block beside the port's pin, in rows of a few
 # gates from the core's edge inwards. The gates are fixed there, because the tree builder would
 # otherwise move each gate towards its registers and leave a buffered trunk ahead of it, which
 # keeps toggling while the gate is closed.
@@ -32,8 +32,15 @@ proc gather_gates {port} {
   set bterm [$block findBTerm $port]
   set gates {}
   foreach iterm [[$bterm getNet] getITerms] {
-    if {[[[$iterm getInst] getMaster] findMTerm GCLK] ne "NULL"} {
-      dict set gates [$iterm getInst] [[$iterm getInst] getName]
+    set name [[$iterm getInst] getName]
+    if {[[[$iterm getInst] getMaster] findMTerm GCLK] eq "NULL"} {
+      continue
+    }
+    foreach pattern $cts(root_gates) {
+      if {[string match $pattern $name]} {
+        dict set gates [$iterm getInst] $name
+        break
+      }
     }
   }
   set pin [[lindex [$bterm getBPins] 0] getBBox]

@@ -48,8 +48,10 @@ foreach inst $buffers slot $slots {
 # keep rows out of the halos
 cut_rows -halo_width_x $macros(halo) -halo_width_y $macros(halo)
 
-# Add keep-outs: a soft blockage over each channel between partitions, which leaves room for
-# repeaters only, and a hard one over the gap between the SRAM rows and the east column.
+# Add keep-outs: a soft blockage over each end of each channel between partitions, which leaves
+# room for repeaters only, a hard one over the rest of the channel, and a hard one over the gap
+# between the SRAM rows and the east column. Repeaters in the middle of a channel had stood over
+# 800 um from the nearest spare cells, which stand in the columns.
 proc blockage {lx ly ux uy soft} {
   set box [odb::dbBlockage_create $::block [expr {round($lx * $::dbu)}] [expr {round($ly * $::dbu)}] \
     [expr {round($ux * $::dbu)}] [expr {round($uy * $::dbu)}]]
@@ -59,7 +61,12 @@ proc blockage {lx ly ux uy soft} {
 }
 for {set k 0} {$k < 3} {incr k} {
   set low [expr {[lindex $partition_ys $k] + $partition_height}]
-  blockage $partition_x $low [expr {$partition_x + $partition_width}] [lindex $partition_ys $k+1] 1
+  set high [lindex $partition_ys $k+1]
+  set west_end [expr {$partition_x + $macros(channel_ends)}]
+  set east_end [expr {$partition_x + $partition_width - $macros(channel_ends)}]
+  blockage $partition_x $low $west_end $high 1
+  blockage $west_end $low $east_end $high 0
+  blockage $east_end $low [expr {$partition_x + $partition_width}] $high 1
 }
 blockage $row_end $south_row_y $east_x $core_uy 0
 

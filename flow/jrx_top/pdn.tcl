@@ -25,8 +25,15 @@ set metal4_offset [expr {($grid(tm1_width) - $grid(metal4_width)) / 2}]
 set metal4_spacing [expr {$grid(tm1_pitch) / 2 - $grid(metal4_width)}]
 define_pdn_grid -name core -voltage_domains CORE
 add_pdn_stripe -grid core -layer Metal1 -width $grid(rail_width) -followpins
+# Metal4 straps: the west column's pairs, then one every stack pitch from the partitions eastwards
+foreach index $grid(west_stacks) {
+  add_pdn_stripe -grid core -layer Metal4 -width $grid(metal4_width) -spacing $metal4_spacing \
+    -pitch $stack_pitch -offset [expr {$metal4_offset + $index * $grid(tm1_pitch)}] -number_of_straps 1
+}
+set stack_lx [tcl::mathfunc::min {*}[lmap name $macros(partitions) { [[$block findInst $name] getBBox] xMin }]]
+set first_stack [expr {int(ceil(($stack_lx - [$core xMin]) / double($dbu) / $stack_pitch)) * $grid(stack_every)}]
 add_pdn_stripe -grid core -layer Metal4 -width $grid(metal4_width) -spacing $metal4_spacing \
-  -pitch $stack_pitch -offset $metal4_offset
+  -pitch $stack_pitch -offset [expr {$metal4_offset + $first_stack * $grid(tm1_pitch)}]
 add_pdn_stripe -grid core -layer TopMetal1 -width $grid(tm1_width) -spacing $tm1_spacing \
   -pitch $grid(tm1_pitch) -offset 0
 add_pdn_stripe -grid core -layer TopMetal2 -width $grid(tm2_width) -spacing $tm2_spacing \
@@ -134,6 +141,71 @@ foreach net_name {VDD VSS} {
     }
   }
 }
+
+# Cut the via arrays between each Metal4 strap and its TopMetal1 strap into short pieces. The grid
+# generator lays one array the strap's whole length, whose Metal5 walls the strap off: across the
+# band between the SRAM rows it left only Metal1 and Metal3 for the sample buses that turn west
+# there, and the global route overflowed beside the straps. The ends of an array are kept free,
+# since there the wires along the SRAMs' pin edges cross the straps. An array too short for that,
+# in a channel or the south strip, keeps one piece at its north end, in the halo of the partition
+# above, clear of the wires along the channel or strip.
+set piece_length [expr {round($grid(strap_via_length) * $dbu)}]
+set piece_pitch [expr {round($grid(strap_via_pitch) * $dbu)}]
+set piece_margin [expr {round($grid(strap_via_margin) * $dbu)}]
+# Each piece stands on twice the manufacturing grid, so that its cuts' edges stay on it.
+set grid_step [expr {2 * round([[ord::get_db_tech] getManufacturingGrid])}]
+set piece_vias {}
+set cut 0
+set pieces 0
+foreach net_name {VDD VSS} {
+  foreach wire [[$block findNet $net_name] getSWires] {
+    set long {}
+    foreach box [$wire getWires] {
+      if {![$box isVia] || [$box getDY] <= $piece_pitch || [$box getDX] != round($grid(metal4_width) * $dbu)} {
+        continue
+      }
+      set via [$box getBlockVia]
+      if {$via ne "NULL" && [[[$via getViaParams] getBottomLayer] getName] in {Metal4 Metal5}} {
+        lappend long $box
+      }
+    }
+    foreach box $long {
+      set via [$box getBlockVia]
+      set params [$via getViaParams]
+      set cut_pitch [expr {[$params getYCutSize] + [$params getYCutSpacing]}]
+      set margin [expr {max([$params getYTopEnclosure], [$params getYBottomEnclosure])}]
+      set rows [expr {max(1, ($piece_length - [$params getYCutSize] - 2 * $margin) / $cut_pitch + 1)}]
+      set name [$via getName]_$rows
+      if {![dict exists $piece_vias $name]} {
+        $params setNumCutRows $rows
+        set piece [odb::dbVia_create $block $name]
+        $piece setViaParams $params
+        dict set piece_vias $name $piece
+      }
+      lassign [$box getViaXY] x
+      set low [expr {[$box yMin] + $piece_margin + $piece_length / 2}]
+      set high [expr {[$box yMax] - $piece_margin - $piece_length / 2}]
+      if {$high < $low} {
+        set centres [list [expr {[$box yMax] - $piece_length / 2}]]
+      } else {
+        set count [expr {int(ceil(double($high - $low) / $piece_pitch))}]
+        set centres [list $low]
+        for {set i 1} {$i <= $count} {incr i} {
+          lappend centres [expr {$low + ($high - $low) * $i / $count}]
+        }
+      }
+      set shape [$box getWireShapeType]
+      odb::dbSBox_destroy $box
+      foreach centre $centres {
+        set centre [expr {round($centre / double($grid_step)) * $grid_step}]
+        odb::dbSBox_create $wire [dict get $piece_vias $name] $x $centre $shape
+        incr pieces
+      }
+      incr cut
+    }
+  }
+}
+puts "grid: $cut via arrays between Metal4 and TopMetal1 cut into $pieces pieces"
 
 # check every supply
 foreach net_name {VDD VSS} {

@@ -4,7 +4,7 @@ TOP := $(BUILD)/jrx_top
 ABSTRACT ?= $(BUILD)/abstract
 jrx_top_SDC := sdc/jrx_top.sdc
 jrx_top_NETLIST := $(TOP)/synth/jrx_top.v
-TOP_STAGES := floorplan pdn scan_swap global_place scan_stitch detail_place cts global_route detail_route eco final
+TOP_STAGES := floorplan pdn scan_swap global_place scan_stitch spares detail_place cts global_route detail_route eco final
 TOP_PLACED := $(TOP)/detail_place
 TOP_MODES := func mbist shift
 
@@ -12,7 +12,7 @@ TOP_MODES := func mbist shift
 TOP_RTL := $(filter-out rtl/jrx_link.sv,$(RTL))
 PARTITION_LEF := $(ABSTRACT)/jrx_link.lef
 PARTITION_LIBS := $(foreach corner,slow typ fast,$(ABSTRACT)/jrx_link_$(corner).lib)
-jrx_top_FLOW := $(wildcard flow/common/*.tcl) flow/jrx_top/config.tcl flow/jrx_top/setup.tcl \
+jrx_top_FLOW := $(wildcard flow/common/*.tcl) flow/common/spare_group.txt flow/jrx_top/config.tcl flow/jrx_top/setup.tcl \
   flow/jrx_top/macros.tcl flow/jrx_top/pins.tcl flow/jrx_top/regions.tcl $(jrx_top_SDC) $(PARTITION_LEF) \
   $(PARTITION_LIBS)
 
