@@ -12,12 +12,16 @@ HANDOFF_LIBS_slow := $(SLOW_LIBS)
 HANDOFF_LIBS_typ := $(HANDOFF_TYP_LIBS)
 HANDOFF_LIBS_fast := $(FAST_LIBS)
 
-# release 1.3 layouts and views: the partition from the flow, the top changed in metal on its spare cells
+# the release's layouts and views, both levels from the flow
 REL := $(BUILD)/release
 REL_LINK_FINAL := $(LINK_FINAL)
-REL_TOP_FINAL := $(REL)/jrx_top/final
+REL_TOP_FINAL := $(TOP_FINAL)
 REL_LINK_EXTRACT := $(REL)/jrx_link/extract
 REL_TOP_EXTRACT := $(REL)/jrx_top/extract
+
+# the final stage of each level writes its DEF and netlist beside its database
+$(REL_LINK_FINAL).def $(REL_LINK_FINAL).v: $(REL_LINK_FINAL).odb ;
+$(REL_TOP_FINAL).def $(REL_TOP_FINAL).v: $(REL_TOP_FINAL).odb ;
 REL_VIEWS := $(REL)/views
 REL_HANDOFF_OUT := $(REL)/handoff
 REL_LINK_REPORTS := $(BUILD)/signoff/jrx_link/report.json
@@ -43,7 +47,7 @@ $(eval $(call extraction_rules,$(REL_TOP_EXTRACT),$(REL_TOP_FINAL).def,$(REL_VIE
 
 extract-release: $(foreach corner,$(HANDOFF_CORNERS),$(REL_LINK_EXTRACT)/$(corner).spef $(REL_TOP_EXTRACT)/$(corner).spef)
 
-# Views of release 1.3
+# Views of the release
 
 REL_LINK_VIEWS := $(REL_VIEWS)/jrx_link.lef $(REL_VIEWS)/jrx_link.v \
   $(foreach corner,$(HANDOFF_CORNERS),$(foreach view,lib spef sdc,$(REL_VIEWS)/jrx_link_$(corner).$(view))) \
@@ -52,8 +56,7 @@ REL_TOP_VIEWS := $(REL_VIEWS)/jrx_top.lef $(REL_VIEWS)/jrx_top.v \
   $(foreach corner,$(HANDOFF_CORNERS),$(foreach view,lib spef sdc,$(REL_VIEWS)/jrx_top_$(corner).$(view))) \
   $(foreach mode,$(TOP_MODES),$(REL_VIEWS)/jrx_top_$(mode).sdc)
 
-# The router's sessions read the top's release 1.3 layout from its DEF with the partition's new
-# LEF, since its own database holds release 1.0's.
+# The router's sessions read the top's layout from its DEF with the hand-off LEF of the partition.
 REL_LINK_DB := $(REL_LINK_FINAL).odb
 REL_TOP_DB := $(REL)/jrx_top/handoff.odb
 
@@ -121,14 +124,14 @@ $(foreach mode,$(TOP_MODES),$(REL_VIEWS)/jrx_top_$(mode).sdc): $(REL_VIEWS)/jrx_
 	  $(PNR_RUN) flow/abstract/constraints.tcl 2>&1 | tee $(@D)/logs/jrx_top_constraints_$*.log
 
 views-release-link: $(REL_LINK_VIEWS)
-	@echo "views: the release 1.3 views of jrx_link in $(REL_VIEWS)"
+	@echo "views: the release views of jrx_link in $(REL_VIEWS)"
 
 views-release-top: $(REL_TOP_VIEWS)
-	@echo "views: the release 1.3 views of jrx_top in $(REL_VIEWS)"
+	@echo "views: the release views of jrx_top in $(REL_VIEWS)"
 
-# both levels' views of release 1.3 and their GDS files
+# both levels' views of the release and their GDS files
 handoff: $(REL_LINK_VIEWS) $(REL_TOP_VIEWS) $(REL_LINK_FINAL).gds $(REL_TOP_FINAL).gds
-	@echo "handoff: release 1.3 views of jrx_link and jrx_top in $(REL_VIEWS), GDS $(REL_LINK_FINAL).gds and $(REL_TOP_FINAL).gds"
+	@echo "handoff: release views of jrx_link and jrx_top in $(REL_VIEWS), GDS $(REL_LINK_FINAL).gds and $(REL_TOP_FINAL).gds"
 
 # Views of the full flow's top, the fallback
 

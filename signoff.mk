@@ -7,24 +7,22 @@ SIGNOFF_SIM := $(SIGNOFF_OUT)/sim
 SIGNOFF_PYTHON ?= python3
 SIGNOFF_MAKEFILE ?= Makefile
 
-# Release 1.3: the partition comes from the flow, and the top is release 1.2's layout, release
-# 1.0's with spare cells, changed in metal only. The targets build both, the top's GDS with the
-# partition, the views, and the top synthesized from the 1.3 RTL, which the equivalence check
-# proves the changed layout against.
-SIGNOFF_BUILD_TARGETS ?= gds-link release-top handoff synth-top
+# Both levels come from the flow. The targets build both GDS files, the hand-off views, and
+# release 1.3's layouts, whose ports, pins, pin order and outline the frozen check compares.
+SIGNOFF_BUILD_TARGETS ?= gds-link gds-top handoff release-1.3
 SIGNOFF_FINAL_STAGE ?= final
 SIGNOFF_LINK_STAGE ?= flow $(SIGNOFF_FINAL_STAGE)
-SIGNOFF_TOP_STAGE ?= metal $(SIGNOFF_FINAL_STAGE)
+SIGNOFF_TOP_STAGE ?= flow $(SIGNOFF_FINAL_STAGE)
 SIGNOFF_LINK_NETLIST ?= $(BUILD)/jrx_link/$(SIGNOFF_FINAL_STAGE).v
-SIGNOFF_TOP_NETLIST ?= $(BUILD)/release/jrx_top/$(SIGNOFF_FINAL_STAGE).v
+SIGNOFF_TOP_NETLIST ?= $(BUILD)/jrx_top/$(SIGNOFF_FINAL_STAGE).v
 SIGNOFF_LINK_DB ?= $(BUILD)/jrx_link/$(SIGNOFF_FINAL_STAGE).odb
-SIGNOFF_TOP_DB ?= $(BUILD)/release/jrx_top/handoff.odb
-SIGNOFF_LINK_VIEWS ?= $(BUILD)/release/views/jrx_link_%s.lib
+SIGNOFF_TOP_DB ?= $(BUILD)/jrx_top/$(SIGNOFF_FINAL_STAGE).odb
+SIGNOFF_LINK_VIEWS ?= $(ABSTRACT)/jrx_link_%s.lib
 SIGNOFF_NETLISTS := $(SIGNOFF_LINK_NETLIST) $(SIGNOFF_TOP_NETLIST)
 SIGNOFF_STAGES := jrx_link $(SIGNOFF_LINK_STAGE), jrx_top $(SIGNOFF_TOP_STAGE)
 
 # sign-off configurations, and the parasitics of each level by corner from their runs below
-SIGNOFF_CONFIGS ?= signoff/jrx_link.toml:jrx_link signoff/release/jrx_top.toml:jrx_top
+SIGNOFF_CONFIGS ?= signoff/jrx_link.toml:jrx_link signoff/jrx_top.toml:jrx_top
 SIGNOFF_LINK_SPEF_DIR ?= $(BUILD)/signoff/jrx_link/parasitics
 SIGNOFF_TOP_SPEF_DIR ?= $(BUILD)/signoff/jrx_top/parasitics
 SIGNOFF_CORNERS := slow_1p08V_125C typ_1p20V_25C fast_1p32V_m40C
@@ -40,8 +38,7 @@ SIGNOFF_BENCH := tb/jrx_tb_pkg.sv tb/jrx_tx_model.sv tb/jrx_tb.sv
 SIGNOFF_STA ?= sta -no_init -no_splash -threads $(THREADS) -exit
 SIGNOFF_RUN ?= signoff run -j $(THREADS)
 
-SIGNOFF_CHECKS := latency scan_shift reset_x power power_glitch mbist physical flat_timing clock_slew spares grid \
-  clock_views masks
+SIGNOFF_CHECKS := latency scan_shift reset_x power power_glitch mbist physical flat_timing clock_slew spares
 
 .PHONY: signoff signoff-scripts signoff-power_glitch $(foreach check,$(SIGNOFF_CHECKS),signoff-$(check))
 
@@ -155,13 +152,14 @@ signoff-clock_slew:
 # the plan's section Spare cells, and the integration guide's table of their places
 SPARE_BOUND_LINK := 250
 SPARE_BOUND_TOP := 400
+SPARE_GROUPS_LINK := 22
+SPARE_GROUPS_TOP := 36
 SIGNOFF_LINK_DEF ?= $(BUILD)/jrx_link/$(SIGNOFF_FINAL_STAGE).def
-SIGNOFF_TOP_DEF ?= $(BUILD)/release/jrx_top/$(SIGNOFF_FINAL_STAGE).def
+SIGNOFF_TOP_DEF ?= $(BUILD)/jrx_top/$(SIGNOFF_FINAL_STAGE).def
 SPARE_CHECK = $(SIGNOFF_PYTHON) scripts/signoff/spares.py --group flow/common/spare_group.txt \
-  --lef $(CELL_LEFS) $(REL_VIEWS)/jrx_link.lef --tie-cell sg13g2_tielo --most-loads 8 \
-  --level jrx_link $(SIGNOFF_LINK_DEF) $(SIGNOFF_LINK_NETLIST) 22 $(SPARE_BOUND_LINK) \
-  --level jrx_top $(SIGNOFF_TOP_DEF) $(SIGNOFF_TOP_NETLIST) 36 $(SPARE_BOUND_TOP) \
-  --used jrx_top eco/jrx_top/metal_used.txt
+  --lef $(CELL_LEFS) $(PARTITION_LEF) --tie-cell sg13g2_tielo --most-loads 8 \
+  --level jrx_link $(SIGNOFF_LINK_DEF) $(SIGNOFF_LINK_NETLIST) $(SPARE_GROUPS_LINK) $(SPARE_BOUND_LINK) \
+  --level jrx_top $(SIGNOFF_TOP_DEF) $(SIGNOFF_TOP_NETLIST) $(SPARE_GROUPS_TOP) $(SPARE_BOUND_TOP)
 
 signoff-spares:
 	@mkdir -p $(SIGNOFF_OUT)
@@ -173,21 +171,6 @@ spare-table:
 	@mkdir -p $(SIGNOFF_OUT)
 	$(SPARE_CHECK) --report $(SIGNOFF_OUT)/spares_table.rpt --table doc/integration.rst
 
-# the partition's grid and clock insertion against release 1.0's
-signoff-grid: $(R10)/checked
-	@mkdir -p $(SIGNOFF_OUT)
-	$(GRID_CHECK) --report $(SIGNOFF_OUT)/grid.rpt
-
-signoff-clock_views: $(CLOCK_VIEWS)
-	@mkdir -p $(SIGNOFF_OUT)
-	$(CLOCK_CHECK) --report $(SIGNOFF_OUT)/clock_views.rpt
-
-# the top's mask layers against release 1.2's
-signoff-masks: $(MASKS_START) $(MASKS_FINAL) scripts/eco/compare_masks.py
-	@mkdir -p $(SIGNOFF_OUT)
-	$(MASKS_PYTHON) scripts/eco/compare_masks.py --start $(MASKS_START) --final $(MASKS_FINAL) \
-	  --threads $(THREADS) --report $(SIGNOFF_OUT)/masks.rpt
-
 signoff-scripts: $(foreach check,$(SIGNOFF_CHECKS),signoff-$(check))
 
 # Build every level, run the sign-off command on each, then every script, and fail at the end
@@ -198,7 +181,7 @@ signoff:
 	mkdir -p $(SIGNOFF_OUT)
 	$(if $(strip $(SIGNOFF_BUILD_TARGETS)),$(MAKE) -f $(SIGNOFF_MAKEFILE) $(SIGNOFF_BUILD_TARGETS))
 	status=0; \
-	python3 flow/jrx_top/check_taps.py $(R10_TOP_TAPS) signoff/release/jrx_top.toml || status=1; \
+	python3 flow/jrx_top/check_taps.py $(TOP)/pdn.taps signoff/jrx_top.toml || status=1; \
 	for entry in $(SIGNOFF_CONFIGS); do \
 	  config=$${entry%%:*}; out=$${entry##*:}; \
 	  $(SIGNOFF_RUN) $$config --out $(BUILD)/signoff/$$out 2>&1 | tee $(SIGNOFF_OUT)/signoff_$$out.log || status=1; \

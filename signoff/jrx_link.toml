@@ -6,12 +6,12 @@ synth = "build/jrx_link/synth/jrx_link.v"
 def = "build/jrx_link/final.def"
 gds = "build/jrx_link/final.gds"
 
-# From release 1.2 on, the partition is built by the flow with its spare cells, and keeps release
-# 1.0's ports, pins and outline, which the top's layout holds.
+# The partition is built by the flow with its spare cells, and keeps release 1.3's ports, pins,
+# pin order and outline.
 [frozen]
-start = "build/release-1.0/tree/build/jrx_link/final.def"
+start = "build/release-1.3/tree/build/jrx_link/final.def"
 keep = ["ports", "pins", "pin_order", "outline"]
-reason = "the top's released layout, routing and clock tree rest on the partition's pins and outline"
+reason = "release 1.4 replaces release 1.3 in the chip, and the top is placed and routed against the partition's pins and outline"
 
 [[macro]]
 name = "RM_IHPSG13_2P_256x32_c2_bm_bist"

@@ -8,6 +8,12 @@ synth = "build/jrx_top/synth/jrx_top.v"
 def = "build/jrx_top/final.def"
 gds = "build/jrx_top/final.gds"
 
+# Release 1.4 lays the top out again from the RTL and replaces release 1.3 in the chip.
+[frozen]
+start = "build/release-1.3/tree/build/release/jrx_top/final.def"
+keep = ["ports", "pins", "pin_order", "outline"]
+reason = "release 1.4 drops into the chip in place of release 1.3, whose pins, pin order and outline the chip's floorplan and routing rest on"
+
 [[macro]]
 name = "RM_IHPSG13_2P_256x32_c2_bm_bist"
 model = ["tb/jrx_sram_fault_model.sv"]
@@ -33,6 +39,7 @@ name = "jrx_link"
 lef = "build/abstract/jrx_link.lef"
 gds = "build/jrx_link/final.gds"
 lib = { slow = "build/abstract/jrx_link_slow.lib", typical = "build/abstract/jrx_link_typ.lib", fast = "build/abstract/jrx_link_fast.lib" }
+report = "build/signoff/jrx_link/report.json"
 
 # defaults for the pins the specification gives no budget
 [[timing.port]]
@@ -220,3 +227,4 @@ from = ["g_buffer[*].u_buffer.u_macro.B_DOUT", "u_reader.buffer_addr", "u_reader
 to = ["u_reader.read_data", "g_buffer[*].u_buffer.u_macro.B_ADDR", "g_buffer[*].u_buffer.u_macro.B_MEN"]
 modes = ["mbist"]
 reason = "in mbist port B runs on link_clk and BIST_EN selects its BIST pins, so the reader's address and enable are not used; the reader holds its functional enable low in mbist and issues no read, so the data that read_data takes are never sent"
+

@@ -12,9 +12,7 @@ import netlist
 CHAINS = 11
 
 # Flops that may stay off every chain, by path pattern, each with its reason: the free spare
-# flip-flops, two in each of the 22 groups of each partition and in the 36 groups of the top, less
-# the four that release 1.3 uses (spare_00_flop_1, spare_02_flop_1, spare_32_flop_0 and
-# spare_34_flop_0), which are on chains.
+# flip-flops, two in each of the 22 groups of each partition and of the 36 groups of the top.
 SPARE = ("spare flip-flop, held in reset with every input tied low, kept for a later metal-only change, "
          "which stitches it into a chain when it is used")
 OFF_CHAIN = {
@@ -40,9 +38,9 @@ OFF_CHAIN = {
     r"u_link[0-3]/spare_19_flop_[01]": SPARE,
     r"u_link[0-3]/spare_20_flop_[01]": SPARE,
     r"u_link[0-3]/spare_21_flop_[01]": SPARE,
-    r"spare_00_flop_0": SPARE,
+    r"spare_00_flop_[01]": SPARE,
     r"spare_01_flop_[01]": SPARE,
-    r"spare_02_flop_0": SPARE,
+    r"spare_02_flop_[01]": SPARE,
     r"spare_03_flop_[01]": SPARE,
     r"spare_04_flop_[01]": SPARE,
     r"spare_05_flop_[01]": SPARE,
@@ -72,9 +70,9 @@ OFF_CHAIN = {
     r"spare_29_flop_[01]": SPARE,
     r"spare_30_flop_[01]": SPARE,
     r"spare_31_flop_[01]": SPARE,
-    r"spare_32_flop_1": SPARE,
+    r"spare_32_flop_[01]": SPARE,
     r"spare_33_flop_[01]": SPARE,
-    r"spare_34_flop_1": SPARE,
+    r"spare_34_flop_[01]": SPARE,
     r"spare_35_flop_[01]": SPARE,
 }
 
