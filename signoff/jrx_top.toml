@@ -228,3 +228,8 @@ to = ["u_reader.read_data", "g_buffer[*].u_buffer.u_macro.B_ADDR", "g_buffer[*].
 modes = ["mbist"]
 reason = "in mbist port B runs on link_clk and BIST_EN selects its BIST pins, so the reader's address and enable are not used; the reader holds its functional enable low in mbist and issues no read, so the data that read_data takes are never sent"
 
+# SYSREF modes at the top's pins, with the lanes idle
+[[extra_bench]]
+top = "jrx_sysref_tb"
+files = ["tb/jrx_tb_pkg.sv", "tests/jrx_sysref_tb.sv"]
+plusargs = ["+mode=1", "+mode=0", "+mode=2"]
