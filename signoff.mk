@@ -190,3 +190,13 @@ signoff:
 	$(SIGNOFF_PYTHON) scripts/signoff/summary.py --out $(SIGNOFF_OUT) --checks $(SIGNOFF_CHECKS) \
 	  --levels $(foreach entry,$(SIGNOFF_CONFIGS),$(lastword $(subst :, ,$(entry)))) || status=1; \
 	exit $$status
+
+# the hold cells ahead of the SRAM inputs and the distance between the two stages of each
+# synchronizer, on both final layouts
+.PHONY: report-layout
+report-layout: $(LINK_FINAL).def $(TOP_FINAL).def scripts/sram_hold_cells.py scripts/sync_distance.py
+	@mkdir -p $(SIGNOFF_OUT)
+	for level in $(LINK_FINAL) $(TOP_FINAL); do \
+	  python3 scripts/sram_hold_cells.py --def $$level.def --lef $(TECH_LEF) $(CELL_LEFS) $(PARTITION_LEF); \
+	  python3 scripts/sync_distance.py --def $$level.def --lef $(TECH_LEF) $(CELL_LEFS) $(PARTITION_LEF); \
+	done 2>&1 | tee $(SIGNOFF_OUT)/layout.rpt
