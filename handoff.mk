@@ -61,7 +61,7 @@ REL_LINK_DB := $(REL_LINK_FINAL).odb
 REL_TOP_DB := $(REL)/jrx_top/handoff.odb
 
 $(REL_TOP_DB): $(REL_TOP_FINAL).def $(REL_VIEWS)/jrx_link.lef flow/abstract/def_db.tcl
-	@mkdir -p $(REL_VIEWS)/logs
+	@mkdir -p $(@D) $(REL_VIEWS)/logs
 	DB_DEF=$< DB_LEFS="$(HANDOFF_LEFS) $(REL_VIEWS)/jrx_link.lef" DB_OUT=$@ \
 	  $(PNR_RUN) flow/abstract/def_db.tcl 2>&1 | tee $(REL_VIEWS)/logs/jrx_top_db.log
 

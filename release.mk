@@ -18,7 +18,7 @@ R10_TOP_FINAL := $(R10_BUILD)/jrx_top/final
 R10_TOP_SYNTH := $(R10_BUILD)/jrx_top/synth/jrx_top.v
 R10_TOP_TAPS := $(R10_BUILD)/jrx_top/pdn.taps
 
-.PHONY: release-1.0 release-1.1 check-top-unchanged release-top picture-release-top picture-spares
+.PHONY: release-1.0 release-1.1 check-top-unchanged
 
 # Take the release commit's files out of the history.
 $(R10)/extracted:
@@ -104,7 +104,7 @@ RELEASE_1_2_TOP_DEF_SHA1 := 369c94804ff7530d0138434a0e145176d26a480b
 R12 := $(BUILD)/release-1.2
 R12_TREE := $(R12)/tree
 
-.PHONY: release-1.2 check-masks
+.PHONY: release-1.2
 
 $(R12)/extracted:
 	@git cat-file -e $(RELEASE_1_2)^{commit} 2>/dev/null || { \
