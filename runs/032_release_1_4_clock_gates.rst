@@ -1,5 +1,5 @@
 032 Release 1.4: clock gates on seldom-loaded banks, and both levels laid out again
-==================================================================================
+===================================================================================
 
 This run is the first attempt at release 1.4's power target, and it meets
 it. The RTL gates the clocks of the register banks that run 031 found
