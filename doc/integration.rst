@@ -16,9 +16,13 @@ deskew SRAMs, so the block contains 20 SRAMs of the kit's type
 registers is defined in the SHADDOCK-JRX interface specification, and the
 structure behind it in the SHADDOCK-JRX plan.
 
-This guide describes release 1.3, a metal-only change of release 1.2's top
-on its spare cells. It answers findings L14 to L16 of the SHADDOCK-JRX design
-review, and each change shows at the register ring:
+This guide describes release 1.4, which takes power out of the standard cells
+of both levels and replaces release 1.3 in the chip without other change.
+Nothing changes at the pins or in the registers. The ports, their order and
+place, the outline, the budgets, the power taps, the latency and the register
+map are release 1.3's, and the sign-off command holds the ports, pins, pin
+order and outline of both levels to release 1.3's layouts. The rules that
+release 1.3 added at the register ring still hold:
 
 - A burst of ring packets that is already running when the ring logic
   leaves reset is dropped whole, up to its first gap. Start the first packet
@@ -32,29 +36,35 @@ review, and each change shows at the register ring:
   clear a LINK_ENABLE bit and set it again after such a write.
 
 The SHADDOCK-JRX interface specification, sections Register ring, Top
-registers and Requests that meet, gives the rules. The ports, their order and
-place, the outline, the budgets, the power grid and the latency are those of
-release 1.0, and the partition is release 1.2's, which the flow builds again
-from the RTL to the same DEF.
+registers and Requests that meet, gives the rules.
 
-The top keeps release 1.2's cells and places, fill included, and changes
-only Metal1 to Metal5 and the vias between them. Release 1.2 had put 22 spare
-cell groups into the partition, built by the flow under release 1.0's pins,
-outline and grid, and 36 into the top, in the free sites of release 1.0's
-layout. Release 1.3 uses 15 cells of seven of the top's groups.
+Release 1.4 gates the clocks of the register banks that load seldom, at both
+levels, and holds at zero the inputs of the aligner's logic whose result is
+not used: the comma search while the lane is in sync, and the look-ahead
+code-group checks once ILAS has started. The SHADDOCK-JRX plan, section Power
+recovery of release 1.4, lists each gate and its bank. The standard cells
+draw 143.42 mW at full load against 168.19 mW in release 1.3 (section Power).
+
+Both levels are laid out again by the flow from the RTL, so the layouts, the
+final netlists, the clock trees, the scan chain order and the places of the
+spare cells are new. The top no longer keeps release 1.0's cell placement
+and clock trees, and it carries 36 spare cell groups of its own flow. Every
+spare cell of both levels is free.
 
 Hand-off views
 --------------
 
 `make handoff` builds every view of both levels into build/release/views, and
-the GDS file of each level. `make gds-link` builds the partition by the flow
-from the RTL, and `make release-top` builds the top from release 1.0's layout,
-which `make release-1.0` rebuilds from the release commit's own files in
-build/release-1.0/tree. The build stops unless the final DEF files of release
-1.0 match those of its release run by sha1, and it stops with a message if the
-repository's history lacks the release commit, so you must clone the
-repository with its full history. `make release-1.1` rebuilds release 1.1 the
-same way in build/release-1.1/tree and checks its final DEF files by sha1.
+the GDS file of each level. Both levels come from the flow, which builds them
+from the RTL: `make gds-link` builds the partition and `make gds-top` the top.
+The sign-off build also runs `make release-1.3`, which rebuilds release 1.3
+from its commit's own files in build/release-1.3/tree for the sign-off
+command's frozen check. It stops unless the final DEF files match those of
+the release by sha1 (partition f69d40ad, top 14405c43), and it stops with a
+message if the repository's history lacks the release commit, so you must
+clone the repository with its full history. `make release-1.0`,
+`make release-1.1` and `make release-1.2` rebuild the earlier releases the same
+way.
 
 .. list-table::
    :header-rows: 1
@@ -65,10 +75,10 @@ same way in build/release-1.1/tree and checks its final DEF files by sha1.
      - `jrx_link`
      - target
    * - layout (GDS)
-     - build/release/jrx_top/final.gds, which contains the layouts of the
+     - build/jrx_top/final.gds, which contains the layouts of the
        partitions, the standard cells and the SRAMs
      - build/jrx_link/final.gds
-     - `release-top`, `gds-link`
+     - `gds-top`, `gds-link`
    * - abstract (LEF)
      - jrx_top.lef
      - jrx_link.lef
@@ -117,9 +127,10 @@ the SPEF files of both levels and the kit's cell and SRAM models. The scan
 chains exist only in the final netlists. They are stitched during layout, and
 the RTL ties the top's `scan_out[2:0]` low.
 
-`make handoff-full` builds views of the whole flow run afresh at the top too
-into build/views and build/abstract. That top layout is not the released one,
-so do not integrate those views.
+`make handoff-full` builds views of the same two layouts with the flow's own
+view scripts, the partition's into build/abstract, which the top's flow reads,
+and the top's into build/views. `make check-handoff` checks only the views in
+build/release/views, so integrate those.
 
 Each LEF blocks every layer that its level uses over the whole outline. The
 top uses every layer up to TopMetal2, so you route nothing across the block.
@@ -255,12 +266,12 @@ Clocks
 ------
 
 The three clocks are asynchronous to each other. None of them is divided or
-generated inside the block. The clock gates sit inside, fixed beside the clock
-pins, so that a closed gate stops its whole tree. A chain of buffers behind the
-emulator root gate delays the `emu_clk` registers by about 0.8 ns, and one
-behind each link root gate delays the `link_clk` registers by about 0.4 ns, so
-that each crossing SRAM port can be clocked about 0.5 ns ahead of its
-registers.
+generated inside the block. The root clock gates sit inside, fixed beside the
+clock pins, so that a closed root gate stops its whole tree. A chain of
+buffers behind the emulator root gate delays the `emu_clk` registers by about
+0.8 ns, and one behind each link root gate delays the `link_clk` registers by
+about 0.4 ns, so that each crossing SRAM port can be clocked about 0.5 ns ahead
+of its registers.
 
 ==========  ======================  ==============  =================
 clock       period, `func` and      period,         setup uncertainty
@@ -276,13 +287,23 @@ derated by 5% early and late. Port B of the crossing SRAMs is clocked through a
 mux in the SRAM wrapper, which the constraints time as an internal clock that
 follows `emu_clk`, or `link_clk` in `mbist`. You supply nothing for it.
 
-At the slow corner the top's registers see `link_clk` 2.78 to 3.10 ns after
-its pin, `emu_clk` 2.22 to 2.40 ns and `ring_clk` 1.83 to 1.88 ns (run 030).
-The top's clock trees are release 1.0's; release 1.3 hangs its four new
-flip-flops on existing leaves, and the latest `ring_clk` arrival rose from
-1.86 ns with them. The registers on the ports lie within 0.14 ns of their
-clock's mean arrival, and the largest clock slew at a register is 67 ps at
-the typical corner (run 030).
+Release 1.4 adds bank gates below the root gates. Each stands beside a bank
+of registers that loads seldom and stops that bank's leaves while the bank
+holds its value. Its enable covers every cycle on which the bank loads, so no
+register value changes on any cycle. The top has 34 clock gates in all, root
+gates included, and each partition 34. Every gate is `sg13g2_slgcp_1` and is
+open in `shift` and `mbist`. A bank gate is also open while the reset of its
+own registers is asserted, so those registers see clock edges under reset as
+they did without the gate.
+
+The top's clock trees are no longer release 1.0's. The flow builds them
+afresh and balances the top's tree against the partition's insertion delay
+from the partition's own timing views. At the slow corner the top's registers
+see `link_clk` 3.27 ns after its pin on average, `emu_clk` 2.42 ns and
+`ring_clk` 1.83 ns, and the partition's registers see `link_clk` 1.86 ns after
+the partition's pin and `ring_clk` 0.66 ns (run 032). The registers on the
+ports lie within 0.14 ns of their clock's mean arrival, and the largest clock
+slew at a register is 57 ps at the typical corner (run 032).
 
 `emu_clk` may stop at any time. The links keep running on `link_clk` and go on
 writing the crossing buffers, which hold 128 sets. Once the buffers are full,
@@ -354,7 +375,10 @@ layer       shapes                                  joins
 Metal1      rails 0.44 um wide along the rows       Metal4 straps through via
                                                     stacks
 Metal4      straps 1.6 um wide under every fourth   the rails, through via stacks
-            TopMetal1 strap of a net                three cuts wide, and TopMetal1
+            TopMetal1 strap of a net east of the    three cuts wide, and TopMetal1,
+            west column, and under two pairs in     through via arrays 10 um long,
+            the west column (VSS at 58 and 278 um,  at most 50 um apart
+            VDD at 80 and 300 um)
 Metal5      straps 2 um wide at 20 um pitch over    the SRAMs' Metal4 pins and
             the top's four SRAMs                    TopMetal1
 TopMetal1   straps 20 um wide, a VDD and VSS pair   TopMetal2
@@ -396,23 +420,23 @@ for your supply network ahead of the taps.
 ==========  ========  ============================  ======
 level       limit     measured at full load         run
 ==========  ========  ============================  ======
-top         1.3%      VDD 1.060% (12.7 mV),         030
-                      VSS 1.191% (14.3 mV)
-partition   0.3%      VDD 0.092% (1.10 mV)          030
+top         1.3%      VDD 1.20% (14.4 mV),          032
+                      VSS 0.97% (11.7 mV)
+partition   0.3%      VDD 0.09% (1.05 mV),          032
+                      VSS 0.07% (0.80 mV)
 ==========  ========  ============================  ======
 
-Added up with the top's VSS figure, the block takes 1.283% at full load,
-which is 1.60% at 1.25 times full load, within the 2% budget. The top's
-figures are measured from ideal sources at the twelve taps. The top's grid is
-that of release 1.0, and its drop rose from VDD 1.040% and VSS 1.174% (run
-022) with the higher power of the partitions.
+Added up on VDD, the block takes 1.29% at full load, which is 1.61% at 1.25
+times full load, within the 2% budget. The top's figures are measured from
+ideal sources at the twelve taps, and the partition's from ideal sources on
+its TopMetal1 supply pins.
 
 Power
 -----
 
 The figures below are estimates at the typical corner, from gate-level
 activity of the final netlists and the SRAM's Liberty power, with the
-parasitics of the sign-off runs of run 030. All but one come from runs
+parasitics of the sign-off runs of run 032. All but one come from runs
 without cell delays and count no glitch power. The full-load figure with
 delays comes from the same test with the typical cell and wire delays of the
 sign-off parasitics annotated, and counts the glitches that the cells pass.
@@ -423,33 +447,54 @@ sign-off parasitics annotated, and counts the glitches that the cells pass.
 
    * - figure
      - condition
-     - value, run 030
+     - value, run 032
      - limit
    * - full-load power
      - all 16 lanes on scrambled data at D = 16, with the emulator always
        ready
-     - 306.37 mW, of which 168.19 mW in standard cells, and 315.14 mW
+     - 281.59 mW, of which 143.42 mW in standard cells, and 289.79 mW
        with delays and glitches
      -
    * - idle standard-cell share
      - every link disabled, with only the ring and the LMFC counter running
-     - 4.8% of the full-load standard-cell power (8.13 mW)
+     - 3.9% of the full-load standard-cell power (5.56 mW)
      - at most 15%
    * - one-link share
      - link 0 at full load, the other links and their SRAMs disabled
-     - 27.8% of the full-load power (85.17 mW)
+     - 27.2% of the full-load power (76.52 mW)
      - at most 40%
 
-Full-load power without delays rose from 298.79 mW in release 1.0 (run 022)
-and 305.09 mW in release 1.1 (run 025) with the partitions' new logic and
-repair, and was 306.39 mW in release 1.2 (run 027). The free spare cells draw
-leakage only.
+The bank gates and the held aligner inputs take the standard cells' power at
+full load 14.7% below release 1.3's, measured by the same workload run and
+power script (run 031 on release 1.3, run 032 on release 1.4). The SRAMs draw
+the same.
 
-In the idle case the clock-tree cells ahead of the gates keep toggling and
-are counted: 196 buffers of `link_clk` in the top (2.94 mW), 19 of `emu_clk`
-ahead of its gate (0.08 mW) and 227 buffers and inverters of `ring_clk`, which
-has no gate (0.54 mW), all from run 030. Behind the closed gates no tree cell
-toggles.
+==================================  ================  ================
+full load, typical corner           release 1.3 (mW)  release 1.4 (mW)
+==================================  ================  ================
+registers (Sequential)              86.38             70.42
+logic (Combinational)               53.61             47.61
+clock tree (Clock)                  28.20             25.39
+standard cells                      168.19            143.42
+top's standard cells                58.20             48.93
+each partition's standard cells     27.50             23.61
+SRAMs                               138.18            138.18
+total                               306.37            281.59
+idle standard cells                 8.13              5.56
+one link, total                     85.17             76.52
+==================================  ================  ================
+
+At full load the top's tree has 208 free-running cells (2.45 mW) and 753
+behind a bank gate (7.25 mW), and its 34 gates take 0.15 mW. The four
+partitions' trees have 148 free-running cells (0.51 mW) and 1508 behind a
+bank gate (14.69 mW), and their 136 gates take 0.29 mW (run 032). The free
+spare cells draw leakage only.
+
+In the idle case the clock-tree cells ahead of the closed gates keep toggling
+and are counted: 142 buffers of `link_clk` in the top (2.20 mW), 21 of
+`emu_clk` ahead of its gate (0.07 mW) and 193 buffers of `ring_clk`, which has
+no gate, 45 in the top and 148 in the partitions (0.70 mW), all from run 032.
+Behind the closed gates no tree cell toggles.
 
 Memory BIST
 -----------
@@ -483,20 +528,19 @@ BIST_STATE, partition  ring hop k + 1, address 0x07: [0] done, [1] fail,
 =====================  =====================================================
 
 Six backgrounds on two ports at 22 operations an address over 256 addresses
-take 67,584 `link_clk` cycles, about 507 us. Run 025 counted 67,597 cycles from
-the end of `link_rst_n` to `mbist_done` on the final netlists, with every SRAM
-passing on both ports. The BIST check accepts 67,584 to 67,648 cycles.
+take 67,584 `link_clk` cycles, about 507 us. On release 1.4's final netlists
+the BIST check counted 67,597 `link_clk` cycles (run 032) from the end of
+`link_rst_n` to `mbist_done`. The check accepts 67,584 to 67,648 cycles, with
+every SRAM passing on both ports.
 
 Scan
 ----
 
 Scan has one chain family a clock domain, so no chain crosses clocks and no
-lockup latch is needed. Since release 1.2 the partition's chains are stitched
-afresh by the flow, so their order differs from releases 1.0 and 1.1. Release
-1.3 adds its four flip-flops to the top's chains: the SYNC_LOST register to
-chain 0, and the ring input's gap register and SYNC_LOST's two synchronizer
-stages to chain 2. Take the chain order for your patterns from the 1.3 final
-netlists. The free spare flip-flops are on no chain (section Spare cells).
+lockup latch is needed. Release 1.4 stitches the chains of both levels afresh
+in the flow, so their order differs from release 1.3's. Take the chain order
+for your patterns from the 1.4 final netlists. The free spare flip-flops are
+on no chain (section Spare cells).
 
 1. Stop the clocks, or hold the block in reset, and set `test_mode` and
    `scan_en` to 1 with `mbist_mode` at 0.
@@ -509,17 +553,18 @@ netlists. The free spare flip-flops are on no chain (section Spare cells).
 ======  ======================================  ==========  ===========  =====
 chain   ports                                   clock       registers    flops
 ======  ======================================  ==========  ===========  =====
-0       `scan_in[0]`, `scan_out[0]`             `link_clk`  top          2371
+0       `scan_in[0]`, `scan_out[0]`             `link_clk`  top          2372
 1       `scan_in[1]`, `scan_out[1]`             `emu_clk`   top          906
 2       `scan_in[2]`, `scan_out[2]`             `ring_clk`  top          194
-3 + 2k  `scan_in[3+2k]`, `scan_out[3+2k]`       `link_clk`  partition k  2208
+3 + 2k  `scan_in[3+2k]`, `scan_out[3+2k]`       `link_clk`  partition k  2210
 4 + 2k  `scan_in[4+2k]`, `scan_out[4+2k]`       `ring_clk`  partition k  204
 ======  ======================================  ==========  ===========  =====
 
-The lengths are those of run 030, whose scan check shifted a random stream
-through each of the 11 chains of the final netlists and found 13,119 of the
-13,363 flops of both levels on a chain. The other 244 are the free spare
-flip-flops, which the check lists by name.
+The lengths are those of run 032, whose scan check shifted a random stream
+through each of the 11 chains of the final netlists and found 13,128 of the
+13,376 flops of both levels on a chain. The other 248 are the free spare
+flip-flops, 44 in each partition and 72 in the top, which the check lists by
+name.
 
 Spare cells
 -----------
@@ -537,7 +582,7 @@ level        groups  spare cells  in use  free  tie cells   bound to the nearest
                                                             free spare of each kind
 ===========  ======  ===========  ======  ====  ==========  =======================
 `jrx_link`   22      308          0       308   88          250 um, Manhattan
-`jrx_top`    36      504          15      489   144         400 um, Manhattan
+`jrx_top`    36      504          0       504   144         400 um, Manhattan
 ===========  ======  ===========  ======  ====  ==========  =======================
 
 The cells are named `spare_GG_KIND_I` (for example `spare_07_mux2_0`), their
@@ -557,15 +602,14 @@ reset or the group's `sg13g2_tiehi`, and joins a scan chain through SCD and
 SCE. After such a change, run the scan check again, which lists every free
 spare flip-flop by name as off the chains.
 
-Release 1.3 uses the top's spares listed in eco/jrx_top/metal_used.txt, and
-the table below names them in its last column. Every other spare is still
-tied off. The change took at most one flip-flop, one NAND2 and one inverter
-from a group, so every group keeps a free spare of each kind, and the free
-spares still reach every logic cell within the bounds above (344.5 um in the
-top, run 028). A later change keeps that reach if it does the same. A
-group's only cell of a kind, such as its AND2, leaves logic in the south
-strip or the west column more than 400 um from the next free one of that
-kind.
+In release 1.4 every spare of both levels is free. The flow places the groups
+of each level, the top's 36 from the top's own flow, and the free spares reach
+every logic cell within the bounds above (at most 224.5 um in the partition
+and 345.4 um in the top, on the layouts of run 032). A group holds two
+flip-flops, two NAND2 and two inverters, so a change that takes at most one of
+each from a group keeps that reach. Taking a group's only cell of a kind, such
+as its AND2, can leave logic farther than the bound from the next free one of
+that kind.
 
 The spare cells are in the final netlists, the DEF files and the GDS files.
 The LEF and timing views show nothing of them, since they touch no pin and no
@@ -574,34 +618,34 @@ corner.
 
 .. BEGIN spare cell table, generated by scripts/signoff/spares.py
 
-The spare cell check generates the tables below from build/jrx_link/final.def and build/release/jrx_top/final.def. Each group's place is the centre of its cells, and its count includes its tie cells. The last column names the cells that a metal-only change has put to use, and the rest of each group is free.
+The spare cell check generates the tables below from build/jrx_link/final.def and build/jrx_top/final.def. Each group's place is the centre of its cells, and its count includes its tie cells. The last column names the cells that a metal-only change has put to use, and the rest of each group is free.
 
 .. table:: Spare cell groups of jrx_link
 
    ========  ========  ========  =====  ==============================
    Group       x (um)    y (um)  Cells  In use
    ========  ========  ========  =====  ==============================
-   spare_00     138.2      87.8     18  -
-   spare_01     135.2     256.8     18  -
-   spare_02     139.0     423.1     18  -
+   spare_00     138.1      88.8     18  -
+   spare_01     138.1     256.2     18  -
+   spare_02     140.2     424.6     18  -
    spare_03     138.1     591.6     18  -
-   spare_04     349.9     246.1     18  -
-   spare_05     509.8     245.9     18  -
-   spare_06     670.5     245.7     18  -
-   spare_07     828.1     247.2     18  -
-   spare_08     989.0     247.8     18  -
-   spare_09    1147.3     247.6     18  -
-   spare_10    1308.3     248.0     18  -
-   spare_11    1466.9     246.8     18  -
+   spare_04     349.1     247.4     18  -
+   spare_05     509.4     246.5     18  -
+   spare_06     668.9     246.5     18  -
+   spare_07     829.0     246.5     18  -
+   spare_08     988.2     247.4     18  -
+   spare_09    1147.2     246.8     18  -
+   spare_10    1307.2     248.2     18  -
+   spare_11    1466.5     245.3     18  -
    spare_12    1626.6     246.7     18  -
-   spare_13     349.0     435.1     18  -
-   spare_14     508.7     436.8     18  -
-   spare_15     669.8     433.6     18  -
-   spare_16     829.9     433.2     18  -
-   spare_17     987.7     434.3     18  -
-   spare_18    1146.1     433.7     18  -
-   spare_19    1305.5     434.1     18  -
-   spare_20    1466.7     434.7     18  -
+   spare_13     349.2     434.3     18  -
+   spare_14     509.7     436.2     18  -
+   spare_15     668.3     434.9     18  -
+   spare_16     828.5     433.2     18  -
+   spare_17     988.8     434.7     18  -
+   spare_18    1149.1     435.3     18  -
+   spare_19    1307.8     434.3     18  -
+   spare_20    1466.9     433.6     18  -
    spare_21    1626.6     433.6     18  -
    ========  ========  ========  =====  ==============================
 
@@ -610,42 +654,42 @@ The spare cell check generates the tables below from build/jrx_link/final.def an
    ========  ========  ========  =====  ==============================
    Group       x (um)    y (um)  Cells  In use
    ========  ========  ========  =====  ==============================
-   spare_00     177.1     227.4     18  flop_1
-   spare_01     175.4     510.5     18  -
-   spare_02     175.9     794.4     18  flop_1 inv_0 nand2_0
-   spare_03     177.8    1077.1     18  inv_1 nand2_0
-   spare_04     175.1    1358.5     18  -
-   spare_05     175.4    1640.3     18  -
-   spare_06     174.2    1922.8     18  -
-   spare_07     174.9    2205.4     18  -
-   spare_08     175.3    2487.0     18  -
-   spare_09     175.4    2769.9     18  -
-   spare_10    2146.7     348.6     18  -
-   spare_11    2146.6     876.5     18  -
-   spare_12    2146.2    1402.6     18  -
-   spare_13    2146.5    1930.1     18  -
-   spare_14    2146.7    2456.6     18  -
-   spare_15    2146.7    2983.3     18  -
-   spare_16    2146.2    3511.4     18  -
-   spare_17     212.7    2933.9     18  -
-   spare_18     627.5    2932.9     18  -
-   spare_19    1040.0    2933.9     18  -
-   spare_20    1453.6    2933.9     18  -
-   spare_21    1867.3    2932.4     18  -
-   spare_22     213.3    3232.3     18  -
-   spare_23     627.0    3232.1     18  -
-   spare_24    1040.3    3234.4     18  -
-   spare_25    1454.7    3231.9     18  -
-   spare_26    1869.1    3233.8     18  -
-   spare_27     213.3    3496.1     18  -
-   spare_28     627.0    3496.3     18  -
-   spare_29    1039.3    3496.3     18  -
-   spare_30    1454.3    3496.1     18  -
-   spare_31    1867.6    3497.3     18  -
-   spare_32     283.0      40.3     18  flop_0 nand2_0
-   spare_33     834.0      41.2     18  inv_0 nand2_0
-   spare_34    1387.8      41.2     18  flop_0 inv_0 nand2_0
-   spare_35    1940.3      41.2     18  inv_0 nand2_0
+   spare_00     176.4     227.2     18  -
+   spare_01     175.4     509.3     18  -
+   spare_02     175.7     793.8     18  -
+   spare_03     175.7    1077.9     18  -
+   spare_04     177.4    1358.3     18  -
+   spare_05     176.6    1637.2     18  -
+   spare_06     177.9    1924.2     18  -
+   spare_07     177.8    2203.5     18  -
+   spare_08     175.2    2487.2     18  -
+   spare_09     176.0    2770.5     18  -
+   spare_10    2144.7     351.3     18  -
+   spare_11    2145.0     874.2     18  -
+   spare_12    2144.5    1401.3     18  -
+   spare_13    2144.9    1930.5     18  -
+   spare_14    2144.9    2456.8     18  -
+   spare_15    2144.7    2982.4     18  -
+   spare_16    2144.6    3512.0     18  -
+   spare_17     213.1    2933.5     18  -
+   spare_18     627.1    2932.9     18  -
+   spare_19    1039.9    2934.7     18  -
+   spare_20    1455.6    2931.8     18  -
+   spare_21    1869.0    2933.9     18  -
+   spare_22     213.0    3233.0     18  -
+   spare_23     627.2    3233.0     18  -
+   spare_24    1041.2    3233.0     18  -
+   spare_25    1454.7    3232.3     18  -
+   spare_26    1868.9    3230.2     18  -
+   spare_27     213.0    3495.4     18  -
+   spare_28     627.2    3495.4     18  -
+   spare_29    1041.2    3495.7     18  -
+   spare_30    1454.9    3498.2     18  -
+   spare_31    1868.7    3494.8     18  -
+   spare_32     283.6      41.6     18  -
+   spare_33     835.1      40.5     18  -
+   spare_34    1387.9      42.8     18  -
+   spare_35    1940.0      42.8     18  -
    ========  ========  ========  =====  ==============================
 
 .. END spare cell table
@@ -660,101 +704,110 @@ Results
    * - check
      - result
      - run
-   * - sign-off command, one `make signoff` from a clean checkout of
-       commit d03bfa2
-     - partition SIGNOFF PASS with 31 checks, top SIGNOFF PASS with 31
-       checks, every project script passed
-     - 030
+   * - sign-off command, `make signoff` from a clean checkout of commit
+       09c6c20
+     - `SIGNOFF PASS` at both levels, and every project script passes.
+       `signoff run --release` passes at the partition and fails at the top
+       on its mutant check alone, since a release counts the locked
+       testbench only (25 of 30 caught, bar 26).
+     - 033
    * - frozen checks
-     - partition against release 1.0's DEF: ports, pins, pin order and
-       outline kept; top against release 1.2's DEF: ports, pins, pin order,
-       outline, placement, base layers and clock tree kept, with the four
-       spare flip-flops in use excepted; 0 cells added, removed, resized or
-       moved, 51 nets routed again
-     - 028, 030
-   * - top's GDS against release 1.2's, layer by layer
-     - only Metal1 to Metal5 and Via1 to Via4 differ
-     - 028, 030
-   * - partition grid on Metal5 and TopMetal1 against release 1.0's
-     - the same shapes on both supply nets
-     - 030
-   * - partition clock insertion against release 1.0's views
-     - within 0.106 ns, against a tolerance of 0.12 ns
-     - 030
+     - partition and top against release 1.3's DEF files, rebuilt by
+       `make release-1.3` and checked by sha1: ports, pins, pin order and
+       outline kept at both levels
+     - 032
    * - spare cell check
-     - every free spare tied, no free spare output loaded, the 15 cells in
-       use each drive a load; farthest logic cell from a free spare of some
-       kind 225.0 um (partition, bound 250 um) and 344.5 um (top, bound
-       400 um)
-     - 028, 030
-   * - kit's extra DRC rules on the top's final GDS
-     - 862 rules, no marker, with the partitions and SRAMs as black boxes
-     - 028, 030
+     - every spare free and tied, no spare output loaded; farthest logic
+       cell from a free spare of some kind 224.5 um (partition, bound
+       250 um) and 345.4 um (top, bound 400 um)
+     - 032
+   * - DRC and antenna in the sign-off command
+     - no marker and no antenna fault at either level. The partition ran
+       862 rules. The top ran 590, with the partitions and SRAMs as black
+       boxes and without the kit's extra rules.
+     - 032
+   * - global route of the top
+     - no overflow on any layer
+     - 032
    * - setup WNS, slow corner, `func` and `mbist`
-     - partition +1.559 ns, top +0.349 ns, flat across the hierarchy
-       +0.349 ns
-     - 030
+     - partition +1.713 ns, top +0.157 ns, flat across the hierarchy
+       +0.157 ns
+     - 032
    * - setup WNS, slow corner, `shift`
-     - partition +2.484 ns, top +0.983 ns, flat +0.983 ns
-     - 030
+     - partition +2.592 ns, top +1.010 ns, flat +1.010 ns
+     - 032
    * - hold WNS, slow and fast corners, every mode
-     - partition +0.116 ns, top +0.131 ns, flat +0.119 ns
-     - 030
+     - partition +0.116 ns, top +0.139 ns, flat +0.107 ns
+     - 032
    * - lane pin to deskew write
      - 8 `link_clk` cycles on all 16 lanes
-     - 030
+     - 032
    * - release to crossing-buffer write
      - 9 `link_clk` cycles on all 16 lanes (word 0 at 8)
-     - 030
+     - 032
+   * - sample set rate at full load
+     - 16.672 sets a microsecond
+     - 032
    * - control outputs after each reset
      - known, on all 25 control outputs of both levels
-     - 030
+     - 032
    * - hand-off views, `make check-handoff`
-     - 50 of 50 rows pass. The models' arcs lie within 9.4 ps (partition)
-       and 19.4 ps (top) of each level timed on its sign-off parasitics,
-       and the views' worst slack within 15.8 ps of sign-off.
-     - 030
-   * - crossing SRAM clock lead over the registers of the port's clock
-     - 0.44 to 0.62 ns at every port, on the repair stage's extracted wires,
-       measured on the top's layout of release 1.0, which 1.2 keeps
-     - 020, 022
+     - 44 of 50 rows pass. The partition's slack rows at the typical and
+       fast corners read 37 to 65 ps off sign-off's, because the mode
+       constraints take a gated register, chosen at the slow corner, as the
+       reference of the port budgets. Hold reads pessimistically there.
+     - 033
+   * - SRAM clock lead over the registers of the port's clock
+     - crossing SRAMs 0.49 to 0.64 ns at every port, deskew SRAMs 0.87 to
+       0.90 ns
+     - 032
+   * - utilization, routed
+     - partition 63.4%, top 66.0%
+     - 032
 
 The flat figures come from the project's own timing of both final netlists
-with the sign-off parasitics. The partition's setup ends on lane 0's deskew
-SRAM read into the BIST capture registers. The sign-off command's lock check
-did not apply in the clean checkout, which had no lock file to compare, and
-passed at both levels in the project's own checkout (run 028).
+with the sign-off parasitics.
 
 Known limitations
 -----------------
 
-The list of open sign-off items is empty at run 030. The partition's setup
-margin of release 1.1 (+0.200 ns) is closed in 1.2 at +1.559 ns, 0.13 ns
-below release 1.0's +1.689 ns (section Results). The runs leave these points
-open or unchecked.
+Release 1.4 meets its own targets (SHADDOCK-JRX plan, section Power recovery
+of release 1.4): 143.42 mW in the standard cells at full load against at most
+151.4 mW, and setup and hold slack of at least +0.157 ns and +0.107 ns in every
+mode and level and in the flat timing against +0.15 ns and +0.10 ns (runs 032
+and 033). The runs leave these points open or unchecked.
 
-- The top's global route exceeds the adjusted capacity by one track on one
-  gcell edge, against the target of no overflow. The edge has free tracks,
-  and detailed routing ends with no violation (runs 020 and 022).
+- The flow's placement seeds were not swept. On three other seeds the top's
+  global route ended with up to one gcell edge a track over, beside the west
+  column's grid stacks (run 032).
 - The partition keeps the outline fixed at RTL freeze for 54% starting
-  utilization of the release 1.0 netlist, and the release 1.1 netlist starts
-  at 55.46% in it (run 027).
+  utilization of the release 1.0 netlist. Release 1.4's routed partition fills
+  63.4% of its core (run 032).
+- The whole partition and the whole top were not proved equivalent to
+  release 1.3's, since the proofs gave no answer within 15 minutes. Each
+  changed module was proved against its release 1.3 form, some only from
+  reset, and the testbench covers the rest (run 032).
 - The timing models of both levels are written from the `func` constraints
   alone. Time `mbist` and `shift` on the netlists with the SPEF files and the
   mode's constraints.
-- The kit's extra DRC rules are left out of the top's whole sign-off run. They
-  ran on the 1.3 top GDS in a configuration of their own (runs 028 and 030),
-  and the partition runs them in its own sign-off. Density was not checked, since no
-  metal fill is drawn. The stricter antenna deck for a hardened block's pins
-  was not run.
-- Release 1.3's change found the first flip-flop's pins of two west column
-  groups, and an inverter's output in a third, hemmed in by the released
-  wires, and used the group's second cell. Other spares may be as hard to
-  reach. Only the 15 cells in use have been routed to.
-- The mask comparison works on merged shapes, so a change that lies wholly
-  under other shapes of the same layer does not show as a difference. The
-  sign-off command's frozen check and the splice's net-by-net comparison
-  cover the wiring instead.
+- The kit's extra DRC rules ran on the top's final GDS in a configuration of
+  their own and found no marker (runs 032 and 033). Density was not checked,
+  since no metal fill is drawn. The stricter antenna deck for a hardened
+  block's pins was not run.
+- `signoff run --release` fails at the top on its mutant check alone, and
+  `make check-handoff` fails six of the partition's slack rows at the
+  typical and fast corners (run 033), as the results above state.
+- No spare cell has been routed to on release 1.4's layouts, so the reach of
+  each spare's pins through the released wires is untested.
+- The deskew SRAMs are clocked 0.87 to 0.90 ns ahead of the partition's
+  registers, not the 0.5 ns that the plan gives, since the one delay stage of
+  the partition's tree adds 0.42 ns (run 032).
+- The flow does not keep the two stages of a synchronizer together. The
+  largest distance between them is 575.0 um in the partition (`u_link_reset`)
+  and 460.9 um in the top (`u_regs.u_bist_state_sync[3]`), from
+  `make report-layout` on run 032's layouts.
+- The top has 367 hold cells ahead of its crossing SRAMs' inputs (3665 um2),
+  against 264 in release 1.3, and the partition 191 (1475 um2).
 - Two faults of SYNC_LOST cannot be seen at the pins, and the testbench does
   not find them: its synchronizer without reset, or with one stage, since a
   ring read comes long after either has settled. Which wins when a loss and a
@@ -778,7 +831,11 @@ open or unchecked.
 - The reset check watches only the control outputs, and the latency check
   measured one lane map of the testbench and counts the fewest register stages
   of a lane (run 009).
-- One mutant of the partition's RTL and four of the top's survive the
-  testbench (runs 025 and 027). The SHADDOCK-JRX design review, findings L9 to L13,
-  argues each of them by reasoning alone, since the mutant check's proof does
-  not show them equivalent.
+- The testbench kills 29 of 30 mutants of the partition's RTL and 25 of 30
+  of the top's (run 032). A pin-level testbench of the SYSREF modes
+  (tests/jrx_sysref_tb.sv), run as an extra bench of the top, kills one more,
+  one-shot SYSREF acting as continuous, but the sign-off command counts an
+  extra bench in a normal run and not at a release. Another survivor, BIST_EN
+  rising with the first access, is not judged by the SRAM model. The
+  SHADDOCK-JRX design review, findings L9 to L13, argues the survivors of
+  earlier releases by reasoning alone.

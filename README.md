@@ -14,59 +14,214 @@ hardened link partition `jrx_link` four times.
 
 ## Status
 
-Release 1.3 is commit d03bfa2. It changes release 1.2's top in metal and vias
-only, on its spare cells, for three faults seen at the register ring (review
-findings L14 to L16): a burst that runs into the end of a ring reset is now
-dropped whole, STATUS bit 6 (SYNC_LOST) records a loss of code-group sync, and
-a rule for software covers the configuration copy at the end of `link_rst_n`.
-The partition is release 1.2's, which the flow builds again from rtl/ to the
-same DEF. One `make signoff THREADS=4 SIGNOFF_RUN="signoff run -j 8"` from a
-clean checkout of that commit ended `SIGNOFF PASS` at `jrx_link` and at
-`jrx_top`, and every project script passed (run 030). `signoff run --release`
-passed at both levels on that build, `make check-handoff` passed all 50 rows,
-and the kit's extra DRC rules passed on the top's final GDS (runs 028 and
-030). The
-clean checkout had no locked limits beside it to compare, so the lock check
-is not applicable there, and it passed at both levels in the project's own
-checkout (run 028). Later commits add the run records, the documents, the
-picture of the change and the spare table's header, and change no layout or
-check. signoff/pending is empty. Every 1.3 figure below comes from run 030, every
-1.2 figure from run 027 at commit c9fc128, every 1.1 figure from run 025 at
-commit c507eb1, and every 1.0 figure from run 022 at commit bc5518e, unless
-the row says otherwise.
+Release 1.4 is commit 09c6c20. It takes 14.7% out of the standard cells'
+power at full load, with release 1.3's function, pins, outline and
+testbench, so that it replaces release 1.3 in the chip. Clock gates stop the
+register banks that load on few cycles, the aligner's unused logic is held
+at zero, and both levels are laid out again by the flow from rtl/, the top
+no longer on release 1.0's placement. One `make signoff THREADS=4
+SIGNOFF_RUN="signoff run -j 8"` from a clean checkout of that commit ended
+`SIGNOFF PASS` at `jrx_link` and at `jrx_top`, and every project script passed (run 033). `signoff run --release` passed at `jrx_link`
+and failed at `jrx_top` on the mutant check alone (run 033): at a release
+only the locked testbench counts, and it catches 25 of the top's 30 drawn
+mutants against a bar of 26. `make check-handoff` passed 44 of 50 rows, and
+the kit's extra DRC rules passed on the top's final GDS (runs 032 and 033).
+`make release-1.3` and the earlier release targets rebuilt their layouts by
+sha1 (run 033).
+The clean checkout had no locked limits beside it to compare, so the lock
+check is not applicable there; it passed at both levels in the project's own
+checkout (run 032). Every 1.4 figure below comes from run 033 and equals run
+032's, every 1.3 figure from run 030 at commit d03bfa2, every 1.2 figure from
+run 027 at commit c9fc128, every 1.1 figure from run 025 at commit c507eb1,
+and every 1.0 figure from run 022 at commit bc5518e, unless the row says
+otherwise.
 
-| target | limit | release 1.3 | release 1.2 | release 1.1 | release 1.0 |
-|---|---|---|---|---|---|
-| setup, slow corner, OCV 5% | 0 ns or more | partition +1.559 ns, top +0.349 ns; flat +0.349 ns (func, mbist), +0.983 ns (shift) | partition +1.559 ns, top +0.349 ns; flat +0.350 ns (func, mbist), +1.060 ns (shift) | partition +0.200 ns, top +0.349 ns; flat +0.199 ns, +1.060 ns | partition +1.689 ns, top +0.349 ns; flat +0.350 ns, +1.060 ns |
-| hold, slow and fast | 0 ns or more | partition +0.116 ns, top +0.131 ns; flat +0.119 ns | partition +0.116 ns, top +0.131 ns; flat +0.119 ns | partition +0.124 ns, top +0.131 ns; flat +0.124 ns | partition +0.119 ns, top +0.131 ns; flat +0.122 ns |
-| lane pin to deskew write | at most 8, equal | 8 on all 16 lanes | 8 on all 16 lanes | 8 on all 16 lanes | 8 on all 16 lanes |
-| release to crossing-buffer write | at most 9, equal | 9 on all 16 lanes (word 0 at 8) | 9 on all 16 lanes (word 0 at 8) | 9 on all 16 lanes | 9 on all 16 lanes |
-| sample sets at D = 16 | 16.6 a microsecond or more | 16.672 (testbench run `+test=workload`) | 16.672 (testbench run `+test=workload`) | 16.672 | 16.672 |
-| idle standard-cell power | at most 15% of full load | 4.8% (8.13 of 168.19 mW), an estimate | 4.8% (8.12 of 168.22 mW), an estimate | 4.9%, an estimate | 5.1%, an estimate |
-| one-link total power | at most 40% of full load | 27.8% of 306.37 mW, an estimate | 27.8% of 306.39 mW, an estimate | 27.8% of 305.09 mW | 27.9% of 298.79 mW |
-| full-load power | none | 306.37 mW without cell delays, 315.14 mW with typical delays and glitches, estimates | 306.39 mW without cell delays, 315.13 mW with typical delays and glitches, estimates | 305.09 and 314.10 mW | 298.79 and 305.44 mW |
-| static IR drop, partition | at most 0.3% | 0.092% | 0.092% | 0.078% | 0.078% |
-| static IR drop, top | at most 1.3% | VDD 1.060%, VSS 1.191% | VDD 1.060%, VSS 1.191% | VDD 1.055%, VSS 1.188% | VDD 1.040%, VSS 1.174% |
-| memory BIST, 20 macros | pass | pass, 67,597 cycles | pass, 67,597 cycles | pass, 67,597 cycles | pass, 67,597 cycles |
-| scan shift, 11 chains | pass, every flop on a chain or listed | pass, chains of 2371, 906, 194 and 4 x (2208, 204) flops; the 244 free spare flip-flops, and only they, off the chains | pass, chains of 2370, 906, 191 and 4 x (2208, 204) flops; the 248 spare flip-flops, and only they, off the chains | pass, 0 of 13,115 flops off a chain | pass, chains of 2370, 906, 191 and 4 x (2200, 204) |
-| control outputs after reset | known | known after each reset | known after each reset | known | known |
-| outline | 1,157,000 and 8,384,000 um2 | as 1.0, frozen against 1.2's DEF | as 1.0, frozen against its DEF | as 1.0 | partition 1709.76 x 676.62 um, die 2220.00 x 3776.22 um |
-| utilization | partition 54% at the start | partition as 1.2 (63.0% routed); top 66.1% | partition 55.46% at the floorplan in 1.0's frozen outline, 63.0% routed; top 66.1% | partition 61.4%; top 66.0% | partition 53.9% at the floorplan, 59.4% routed; top 66.0% |
-| partition clock insertion | within 0.12 ns of 1.0's (plan) | largest difference 0.106 ns (`link_clk`, slow corner) | largest difference 0.106 ns (`link_clk`, slow corner) | as 1.0 | the reference |
-| spare cells | about 2% of each level's cells | as 1.2; top 15 in use, 489 free (with 144 tie cells) | partition 22 groups, 396 cells (1.8%); top 36 groups, 648 cells (2.1%) | none | none |
-| global route of the top | no overflow before detailed routing | as 1.0 | as 1.0 (the top's layout is 1.0's) | as 1.0 | 1 track over on 1 gcell edge; detailed route clean (runs 020, 022) |
-| crossing SRAM clock lead | about 0.5 ns | as 1.0 | as 1.0 | as 1.0 | 0.44 to 0.62 ns at every port (runs 020, 022) |
-| partition SRAM clock lead | about 0.5 ns | as 1.2 | 0.69 to 0.71 ns | as 1.0 | 0.76 to 0.77 ns |
-| partition cells | 15,000 planned, 30,000 ceiling | 16,719 (the 1.2 partition) | 16,719 with buffers and ties (synthesis) | 16,719 | 13,799 (14,484 with buffers and ties) |
-| top's own cells, LANE_REACH = 16 | 16,000 planned, 32,000 ceiling | as 1.0 in the layout, with 15 spare cells in use; 19,496 in the 1.3 RTL's synthesis | as 1.0 (the top's RTL is 1.0's) | as 1.0 | 15,950 (19,390 with buffers, ties and macros) |
-| mutants caught | 85% and 70% | partition 29/30 and 20/20, top 27/30 and 19/20 | partition 29/30 and 20/20, top 27/30 and 19/20 | the same | partition 29/30 and 19/20, top 27/30 and 19/20 |
-| coverage, lines and branches | 90% | partition 100% and 100%, top 99.8% and 99.6% | partition 100% and 100%, top 99.8% and 99.6% | the same | the same |
-| hand-off check | every row | 50 of 50 rows pass | 50 of 50 rows pass | 50 of 50 | 11 slack rows of 50 missed |
+Release 1.4's own targets, which the locked limits do not hold, are in the
+first rows: standard-cell power at full load at most 151.4 mW (10% below
+release 1.3's 168.19 mW, on the same workload run and power script), total
+power at full load not above release 1.3's, and at least +0.15 ns of setup
+and +0.10 ns of hold in every mode, at each level and in the flat timing.
+
+| target | limit | release 1.4 | release 1.3 | release 1.2 | release 1.1 | release 1.0 |
+|---|---|---|---|---|---|---|
+| standard-cell power at full load | at most 151.4 mW (release 1.4's own) | 143.42 mW, 14.7% below 1.3, an estimate | 168.19 mW | 168.22 mW | | |
+| total power at full load | not above 306.37 mW (release 1.4's own) | 281.59 mW, of which SRAMs 138.18 mW | 306.37 mW | | | |
+| setup, slow corner, OCV 5% | 0 ns or more | partition +1.713 ns, top +0.157 ns; flat +0.157 ns (func, mbist), +1.010 ns (shift) | partition +1.559 ns, top +0.349 ns; flat +0.349 ns (func, mbist), +0.983 ns (shift) | partition +1.559 ns, top +0.349 ns; flat +0.350 ns (func, mbist), +1.060 ns (shift) | partition +0.200 ns, top +0.349 ns; flat +0.199 ns, +1.060 ns | partition +1.689 ns, top +0.349 ns; flat +0.350 ns, +1.060 ns |
+| hold, slow and fast | 0 ns or more | partition +0.116 ns, top +0.139 ns; flat +0.107 ns | partition +0.116 ns, top +0.131 ns; flat +0.119 ns | partition +0.116 ns, top +0.131 ns; flat +0.119 ns | partition +0.124 ns, top +0.131 ns; flat +0.124 ns | partition +0.119 ns, top +0.131 ns; flat +0.122 ns |
+| lane pin to deskew write | at most 8, equal | 8 on all 16 lanes | 8 on all 16 lanes | 8 on all 16 lanes | 8 on all 16 lanes | 8 on all 16 lanes |
+| release to crossing-buffer write | at most 9, equal | 9 on all 16 lanes (word 0 at 8) | 9 on all 16 lanes (word 0 at 8) | 9 on all 16 lanes (word 0 at 8) | 9 on all 16 lanes | 9 on all 16 lanes |
+| sample sets at D = 16 | 16.6 a microsecond or more | 16.672 (testbench run `+test=workload`) | 16.672 (testbench run `+test=workload`) | 16.672 (testbench run `+test=workload`) | 16.672 | 16.672 |
+| idle standard-cell power | at most 15% of full load | 3.9% (5.56 of 143.42 mW), an estimate | 4.8% (8.13 of 168.19 mW), an estimate | 4.8% (8.12 of 168.22 mW), an estimate | 4.9%, an estimate | 5.1%, an estimate |
+| one-link total power | at most 40% of full load | 27.2% of 281.59 mW, an estimate | 27.8% of 306.37 mW, an estimate | 27.8% of 306.39 mW, an estimate | 27.8% of 305.09 mW | 27.9% of 298.79 mW |
+| full-load power | none | 281.59 mW without cell delays, 289.79 mW with typical delays and glitches, estimates | 306.37 mW without cell delays, 315.14 mW with typical delays and glitches, estimates | 306.39 mW without cell delays, 315.13 mW with typical delays and glitches, estimates | 305.09 and 314.10 mW | 298.79 and 305.44 mW |
+| static IR drop, partition | at most 0.3% | 0.09% (VDD), 0.07% (VSS) | 0.092% | 0.092% | 0.078% | 0.078% |
+| static IR drop, top | at most 1.3% | VDD 1.20%, VSS 0.97% | VDD 1.060%, VSS 1.191% | VDD 1.060%, VSS 1.191% | VDD 1.055%, VSS 1.188% | VDD 1.040%, VSS 1.174% |
+| memory BIST, 20 macros | pass | pass, 67,597 cycles | pass, 67,597 cycles | pass, 67,597 cycles | pass, 67,597 cycles | pass, 67,597 cycles |
+| scan shift, 11 chains | pass, every flop on a chain or listed | pass, chains of 2372, 906, 194 and 4 x (2210, 204) flops; the 248 free spare flip-flops, and only they, off the chains | pass, chains of 2371, 906, 194 and 4 x (2208, 204) flops; the 244 free spare flip-flops, and only they, off the chains | pass, chains of 2370, 906, 191 and 4 x (2208, 204) flops; the 248 spare flip-flops, and only they, off the chains | pass, 0 of 13,115 flops off a chain | pass, chains of 2370, 906, 191 and 4 x (2200, 204) |
+| control outputs after reset | known | known after each reset | known after each reset | known after each reset | known | known |
+| outline | 1,157,000 and 8,384,000 um2 | as 1.0, frozen against 1.3's DEF at both levels with ports, pins and pin order | as 1.0, frozen against 1.2's DEF | as 1.0, frozen against its DEF | as 1.0 | partition 1709.76 x 676.62 um, die 2220.00 x 3776.22 um |
+| utilization | partition 54% at the start | partition 63.4% routed; top 66.0% | partition as 1.2 (63.0% routed); top 66.1% | partition 55.46% at the floorplan in 1.0's frozen outline, 63.0% routed; top 66.1% | partition 61.4%; top 66.0% | partition 53.9% at the floorplan, 59.4% routed; top 66.0% |
+| partition clock insertion | within 0.12 ns of 1.0's (plan) | no longer held: the top is laid out again against the new partition's views | largest difference 0.106 ns (`link_clk`, slow corner) | largest difference 0.106 ns (`link_clk`, slow corner) | as 1.0 | the reference |
+| spare cells | about 2% of each level's cells | partition 22 groups, 396 cells (1.45% spares); top 36 groups, 648 cells (1.72% spares); all free | as 1.2; top 15 in use, 489 free (with 144 tie cells) | partition 22 groups, 396 cells (1.8%); top 36 groups, 648 cells (2.1%) | none | none |
+| global route of the top | no overflow before detailed routing | no overflow (run 032) | as 1.0 | as 1.0 (the top's layout is 1.0's) | as 1.0 | 1 track over on 1 gcell edge; detailed route clean (runs 020, 022) |
+| crossing SRAM clock lead | about 0.5 ns | 0.49 to 0.64 ns at every port | as 1.0 | as 1.0 | as 1.0 | 0.44 to 0.62 ns at every port (runs 020, 022) |
+| partition SRAM clock lead | about 0.5 ns | 0.87 to 0.90 ns | as 1.2 | 0.69 to 0.71 ns | as 1.0 | 0.76 to 0.77 ns |
+| partition cells | 15,000 planned, 30,000 ceiling | 16,799 with buffers and ties (synthesis) | 16,719 (the 1.2 partition) | 16,719 with buffers and ties (synthesis) | 16,719 | 13,799 (14,484 with buffers and ties) |
+| top's own cells, LANE_REACH = 16 | 16,000 planned, 32,000 ceiling | 19,758 with buffers, ties and macros (synthesis); 31,171 placed | as 1.0 in the layout, with 15 spare cells in use; 19,496 in the 1.3 RTL's synthesis | as 1.0 (the top's RTL is 1.0's) | as 1.0 | 15,950 (19,390 with buffers, ties and macros) |
+| mutants caught | 85% and 70% | partition 29/30 and 19/20; top 26/30 and 20/20 with the extra bench of the SYSREF modes, 25/30 with the locked bench alone | partition 29/30 and 20/20, top 27/30 and 19/20 | partition 29/30 and 20/20, top 27/30 and 19/20 | the same | partition 29/30 and 19/20, top 27/30 and 19/20 |
+| coverage, lines and branches | 90% | partition 100% and 99.7%, top 99.85% and 99.35% | partition 100% and 100%, top 99.8% and 99.6% | partition 100% and 100%, top 99.8% and 99.6% | the same | the same |
+| hand-off check | every row | 44 of 50 rows pass; six partition slack rows at the typical and fast corners miss by up to 59 ps | 50 of 50 rows pass | 50 of 50 rows pass | 50 of 50 | 11 slack rows of 50 missed |
 
 The power figures are estimates: they use the typical corner and the SRAM's
 Liberty power, and all but one use activity from a gate-level run without
 cell delays. The full-load figure with delays comes from a delay-annotated
 run of the same test.
+
+### What changed in release 1.4, and why
+
+Release 1.3's power had never been worked on. Run 031 split its full-load
+power by unit, clock branch and register bank on its final netlists
+(`make power-breakdown`): banks whose value changed on fewer than 1% of the
+cycles took 15.60 mW, every gate of release 1.3 was open at full load, and
+the aligner searched for commas and checked look-ahead code groups whose
+results are not used in sync. The plan, section Power recovery of release
+1.4, names each measure and its expected saving, and the RTL change follows
+it:
+
+- Bank gates, `jrx_clock_gate` with the earlier gates' test
+  enable, each beside its bank and open while the bank loads and while its
+  registers' reset is asserted: the BIST controllers, the ILAS fields and
+  multiframe tracking, the comma positions and bit offset, the decoded flags,
+  the sync counters, the deskew fill and fill at release, the fill span, the
+  kept samples and D, the partition's sample output, the top's sample-bus
+  data, configuration copy, fill copies and extremes, the sample port's
+  staging, output and skid registers and the reader's high octets.
+- The aligner's comma search input is held at zero while the lane stays in
+  sync, and its three look-ahead code-group checks once ILAS has started.
+- The partition's tree is built from `sg13g2_buf_4` and larger, since with
+  the gates the tree builder chose leaves of three or four registers.
+- The top's tree fixes only the root gates at the pins; bank gates stay
+  beside their banks (review row L19).
+
+The design review rows L17 to L20 give the review of the change and what
+covers each row. `make equiv-release` proves each changed module against
+release 1.3's with the gates read as enables (run 032); the whole partition
+and the whole top gave no answer in 15 minutes each.
+
+The top is laid out by the flow again, with its own spare groups (release
+1.2's regions), the partitions' diodes placed before the first global route,
+the west column's grid stacks clear of the crossbar's densest tracks and no
+Metal2 reserve in the global route, so the global route ends without
+overflow. The routed repair keeps 0.35 ns of setup, because sign-off read the
+first layout's setup 0.164 ns below the flow's own extraction.
+
+The constraints stop on an exception pattern that matches no pin; they used
+`-quiet` for the SYNC_LOST synchronizer's first stage, which release 1.3
+named twice.
+
+<img src="runs/jrx_top_route.png" width="240" alt="routed top level of release 1.4">
+<img src="runs/jrx_link_route.png" width="420" alt="routed partition of release 1.4">
+
+Full-load power by group, typical corner, zero delay, the same workload run
+and power script (runs 031 and 032):
+
+| group | release 1.3 | release 1.4 | change |
+|---|---|---|---|
+| sequential | 86.38 mW | 70.42 mW | -18.5% |
+| combinational | 53.61 mW | 47.61 mW | -11.2% |
+| clock tree and gates | 28.20 mW | 25.39 mW | -10.0% |
+| standard cells | 168.19 mW | 143.42 mW | -14.7% |
+| SRAMs | 138.18 mW | 138.18 mW | 0 |
+| total | 306.37 mW | 281.59 mW | -8.1% |
+| total with typical delays | 315.14 mW | 289.79 mW | -8.0% |
+
+Figures that moved, with their reasons:
+
+- Setup at the top fell from +0.349 to +0.157 ns. The worst path runs from
+  the configuration copy, now behind its gate, to the lane gate enables.
+- Hold at the top is +0.139 ns; hold cells ahead of the crossing SRAMs rose
+  from 264 to 367 (`make report-layout`).
+- The partition's SRAMs lead their registers by 0.87 to 0.90 ns, over the
+  plan's 0.5 ns, since the tree's one delay stage adds 0.42 ns.
+- The top's scan chain 0 has 2372 flops (one new copy flag) and each
+  partition's `link_clk` chain 2210 (two new flags); the 248 spare
+  flip-flops are all free and off the chains.
+- Static drop at the top: VDD 1.20% and VSS 0.97% against 1.06% and 1.19%,
+  with the west column's stacks moved.
+
+### How release 1.4 is built
+
+`make signoff` builds everything from rtl/ and runs both sign-off
+configurations and every project script.
+
+- `make gds-link gds-top` run the flow on rtl/ to both GDS files, each level
+  with its spare groups created after scan stitching.
+- `make release-1.3` takes commit d03bfa2 out of the repository history into
+  build/release-1.3/tree and runs that commit's make, which builds releases
+  1.0 and 1.2 from the same history in turn. It stops unless the final DEF
+  files match run 030's (partition f69d40ad, top 14405c43). The frozen checks
+  of both levels compare against those files. A clone needs the full
+  history.
+- `make handoff` builds the views of both levels and `make check-handoff`
+  checks them.
+- `make power-breakdown` splits the full-load power by unit, clock branch
+  and register bank, and `make report-layout` counts the hold cells at the
+  SRAM inputs and measures the synchronizers' stages.
+- `make equiv-release` runs the module proofs against release 1.3.
+- signoff/jrx_link.toml and signoff/jrx_top.toml sign off release 1.4, each
+  with a `[frozen]` table whose start is release 1.3's DEF; the top's has an
+  extra bench of the SYSREF modes. signoff/extra/jrx_top.toml runs the kit's
+  extra DRC rules on the top.
+
+| view | `jrx_link` | `jrx_top` |
+|---|---|---|
+| GDS | build/jrx_link/final.gds | build/jrx_top/final.gds |
+| LEF | build/release/views/jrx_link.lef | build/release/views/jrx_top.lef |
+| Liberty, slow, typ and fast | build/release/views/jrx_link_{slow,typ,fast}.lib | build/release/views/jrx_top_{slow,typ,fast}.lib |
+| final netlist | build/release/views/jrx_link.v | build/release/views/jrx_top.v |
+| SPEF, one an extraction corner | build/release/views/jrx_link_{slow,typ,fast}.spef | build/release/views/jrx_top_{slow,typ,fast}.spef |
+| SDC, one a mode | build/release/views/jrx_link_{func,mbist,shift}.sdc | build/release/views/jrx_top_{func,mbist,shift}.sdc |
+
+### Open items
+
+- The release bars are not met at the top. The changed RTL moved the
+  top's mutant draw onto two release 1.3 mutants that the locked testbench
+  cannot see: one-shot SYSREF acting as continuous (`jrx_top_regs.sv:285`),
+  which no locked run steps in one-shot mode, and BIST_EN rising with the
+  first access (`jrx_mbist.sv:200`), which the locked SRAM model does not
+  judge. The pin-level extra bench catches the first, and the normal
+  sign-off passes at 26 of 30, but a release counts the locked bench alone:
+  25 of 30 (run 033). A test of each belongs in the locked testbench or its
+  SRAM model; the design check refuses a checker bound inside the design.
+- `make check-handoff` fails six rows: the partition's slack in every mode
+  at the typical and fast corners reads 37 to 65 ps off sign-off's. The
+  hand-off mode constraints take, at the slow corner alone, a gated register
+  as the reference of the port budgets, which lies up to 59 ps off the mean
+  arrival at the other corners (run 033). The views err on the pessimistic
+  side for hold.
+- The flow's seeds were not swept. On three other placement seeds the top's
+  global route ended with 0 to 1 edge over beside the west column's stacks
+  (run 032).
+- The flow does not keep a synchronizer's stages together: the partition's
+  link reset synchronizer has them 575 um apart, the top's farthest 461 um
+  (run 032).
+- The whole partition and the whole top were not proved equivalent to
+  release 1.3; the module proofs and the locked bench cover the gates.
+- Every new bank gate holds its registers' reset in its enable, so the
+  equivalence checks run with their control rule off and judge no glitch on
+  a gated clock.
+- Carried from release 1.3: the same-cycle priority of a sync loss and a
+  LINK_ENABLE rise is specified but untested (three hand-written mutants
+  pass); the configuration case writes at one point of its window only; the
+  four top mutants of rows L10 to L13 are argued by reasoning alone; the
+  density and stricter antenna decks were not run.
+- The mask comparison of release 1.3 (its blind spot under same-layer metal)
+  no longer applies, since release 1.4 is a full layout.
+
+## Release 1.3
+
+Release 1.3 is commit d03bfa2, signed off by run 030. `make release-1.3`
+rebuilds its layouts from that commit.
 
 ### What changed in release 1.3, and why
 
@@ -151,96 +306,14 @@ nothing, with no connection, and those 36 are the only added cells without a
 connected pin: 648 less 36 is 612 (run 028). At the 1.3 top it counts 0
 cells added, removed, resized or moved, and 51 nets routed again.
 
-### How release 1.3 is built
+### How release 1.3 was built
 
-`make signoff` builds everything from rtl/ and runs both sign-off
-configurations and every project script.
-
-- `make gds-link` runs the flow on rtl/ to the partition's GDS, with the
-  spare groups created after scan stitching. Make stops the top's change
-  unless the partition's DEF has release 1.2's sha1 (f69d40ad).
-- `make release-1.0` takes commit bc5518e out of the repository history with
-  `git archive` into build/release-1.0/tree and runs that commit's own make at
-  4 threads. Make compares both final DEF files with the release run's sums
-  (partition 4ccbfb98, top 1cfe7c6a) and stops on a difference, or with a
-  message when the history lacks the commit. A clone needs the full history.
-- `make release-top` places and routes the top's spare cells on release 1.0's
-  routed top, stops unless that top has release 1.2's sha1 (369c9480), makes
-  the metal-only change of release 1.3 on it (eco/jrx_top/metal*.tcl) and
-  writes both GDS files with the partition.
-- `make check-masks` compares the top's GDS with release 1.2's layer by layer,
-  and `make metal-paths` times the paths through the spare cells in use.
-- `make handoff` builds the views of both levels and `make check-handoff`
-  checks them.
-- signoff/jrx_link.toml and signoff/release/jrx_top.toml sign off release
-  1.3, the partition with a `[frozen]` table whose start is the release 1.0
-  DEF, the top with one whose start is the release 1.2 DEF.
-  signoff/extra/jrx_top.toml runs the kit's extra DRC rules on the top.
-- `make full-flow` runs the flow at the top too, a fallback that is not the
-  released top layout.
-
-To rebuild the earlier releases:
-
-- `make release-1.2` takes commit c9fc128 out of the history into
-  build/release-1.2/tree and runs that commit's make, which builds release 1.0
-  from the same history in turn, and stops unless both final DEF files match
-  run 027's (partition f69d40ad, top 369c9480). It took 7 min 30 s (run 028).
-  Run `make handoff signoff THREADS=4` there for its views and sign-off.
-- `make release-1.1` does the same for commit c507eb1 and run 025's DEF files
-  (partition 9dcfdfc3, top 1cfe7c6a), in 8 min 9 s (run 028).
-  `make check-top-unchanged` runs release 1.1's own check in that tree.
-- `make release-1.0` rebuilds release 1.0 as above; run `make handoff signoff
-  THREADS=4` in build/release-1.0/tree for its views and sign-off.
-
-| view | `jrx_link` | `jrx_top` |
-|---|---|---|
-| GDS | build/jrx_link/final.gds | build/release/jrx_top/final.gds |
-| LEF | build/release/views/jrx_link.lef | build/release/views/jrx_top.lef |
-| Liberty, slow, typ and fast | build/release/views/jrx_link_{slow,typ,fast}.lib | build/release/views/jrx_top_{slow,typ,fast}.lib |
-| final netlist | build/release/views/jrx_link.v | build/release/views/jrx_top.v |
-| SPEF, one an extraction corner | build/release/views/jrx_link_{slow,typ,fast}.spef | build/release/views/jrx_top_{slow,typ,fast}.spef |
-| SDC, one a mode | build/release/views/jrx_link_{func,mbist,shift}.sdc | build/release/views/jrx_top_{func,mbist,shift}.sdc |
-
-### Open items
-
-These stand as in release 1.2; release 1.3 does not take them on.
-
-- The top's global route ends one track over the adjusted capacity on one
-  gcell edge, against the target of none (run 020). The edge has free tracks
-  and detailed routing ends clean.
-- The VSS drop of the top rose from 1.131% to 1.174% with the narrower rail
-  stacks that cleared the global route (run 020), and is 1.191% in 1.2 and
-  1.3.
-- The hold cells ahead of the crossing SRAMs' inputs did not fall with the
-  0.5 ns lead: 264 cells (2417 um2) against 249 in run 014 (run 020).
-- Density rules and the stricter antenna deck for a hardened block's pins
-  were not run.
-- Four mutants at the top (23, 28, 30 and 98) are argued equivalent by
-  reasoning alone, since the check's proof did not decide them (review rows
-  L10 to L13), and mutant 17 at the partition survives with its reason (row
-  L9).
-- The partition keeps the outline fixed at RTL freeze, which was sized for
-  54% starting utilization of the release 1.0 netlist. The release 1.1
-  netlist, with its checkers, starts at 55.46% in that outline (run 027),
-  against the 54% that the specification gives.
-
-New in 1.3, from the runs and from reading the change:
-
-- The spares have now been used once. In two west column groups the first
-  flip-flop's pins, and in a third the first inverter's output, were hemmed
-  in by the released wires, so the change took the group's second cell
-  (run 028). Other spares may be as hard to reach.
-- The testbench does not see SYNC_LOST's synchronizer lose its reset or a
-  stage, since a ring read comes long after either has settled, nor which
-  wins when a loss and a LINK_ENABLE rise fall in the same link cycle (the
-  rise, as specified). Three of 14 mutants written into the new logic by
-  hand pass it for these reasons (run 028).
-- The configuration case writes at one point of the window after the end of
-  `link_rst_n`; it does not sweep across the copy edge, and it tests the
-  rule for software, so it passes on release 1.2 too.
-- The mask comparison works on merged shapes, so a change that lies wholly
-  under other shapes of the same layer does not show; the frozen check and
-  the splice's net-by-net comparison cover the wiring.
+Release 1.3's make built the partition by the flow from rtl/, took release
+1.0 from the history, placed the top's spare cells on release 1.0's routed
+top (release 1.2) and made the metal-only change on it with scripted stages
+(eco/jrx_top at commit d03bfa2). `make check-masks` compared the top's GDS
+with release 1.2's layer by layer. Its open items are carried into release
+1.4's list above where they still apply.
 
 ## Release 1.2
 
@@ -366,17 +439,14 @@ levels, and ends with a count of passed and failed checks.
 
 | target | builds |
 |---|---|
-| `make release-1.0`, `make release-1.1`, `make release-1.2` | the earlier releases' routed layouts from their commits, checked by sha1 |
+| `make release-1.0`, `make release-1.1`, `make release-1.2`, `make release-1.3` | the earlier releases' routed layouts from their commits, checked by sha1 |
 | `make check-top-unchanged` | release 1.1's check that its top is release 1.0's, in the release 1.1 tree |
-| `make gds-link`, `make release-top` | the partition by the flow, release 1.2's top with the spare cells, and release 1.3's metal-only change of it |
-| `make check-masks`, `make metal-paths`, `make picture-metal` | the top's GDS against release 1.2's by layer, the slack through the spare cells in use, and the picture of the change |
-| `make check-link-grid`, `make check-link-clock`, `make boundary-slack` | the partition's grid and clock insertion against release 1.0's, and the top's margins across the partition pins |
+| `make power-breakdown`, `make report-layout`, `make equiv-release` | full-load power by unit, clock branch and bank; hold cells at the SRAM inputs and synchronizer stage distances; the module proofs of release 1.4 against 1.3 |
 | `make spare-table`, `make picture-spares` | the integration guide's spare cell table and the pictures of the spare groups |
-| `make full-flow` | the whole flow at the top too, a fallback that is not the released top layout |
 | `make place-link`, `make place-top` | each level to detailed placement |
 | `make route-link gds-link views-link` | the partition to GDS and its views |
 | `make gds-top views-top` | the top to GDS and its views |
-| `make handoff` | GDS, LEF, Liberty, netlist, SPEF and SDC of both levels of release 1.3 |
+| `make handoff` | GDS, LEF, Liberty, netlist, SPEF and SDC of both levels of the release |
 | `make signoff` | both levels, the sign-off command at each level, and the project's own checks |
 | `make check-handoff` | checks the hand-off views as an integrator reads them |
 | `make picture-congestion-top` | the congestion picture of the top's global route |
