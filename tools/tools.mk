@@ -21,4 +21,5 @@ SIM ?= poppy
 # equivalence
 EQCHECK     ?= eqcheck
 EQUIV_RUN    = SYNTH=$(SYNTH) EQCHECK=$(EQCHECK) THREADS=$(THREADS) tools/equiv.sh
+EQUIV_RELEASE_RUN = SYNTH=$(SYNTH) EQCHECK=$(EQCHECK) THREADS=$(THREADS)
 
