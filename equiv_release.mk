@@ -3,7 +3,6 @@
 # Release 1.3's RTL is taken from its commit (release.mk). Each changed module of release 1.4 is
 # synthesized, and that netlist is compared with both releases' RTL.
 EQUIV_RELEASE := $(BUILD)/equiv_release
-EQUIV_RELEASE_RUN = SYNTH=$(SYNTH) EQCHECK=$(EQCHECK) THREADS=$(THREADS)
 
 .PHONY: equiv-release equiv-release-bad
 
