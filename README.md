@@ -21,14 +21,14 @@ register banks that load on few cycles, the aligner's unused logic is held
 at zero, and both levels are laid out again by the flow from rtl/, the top
 no longer on release 1.0's placement. One `make signoff THREADS=4
 SIGNOFF_RUN="signoff run -j 8"` from a clean checkout of that commit ended
-`SIGNOFF PASS` at `jrx_link` and at `jrx_top`, and every project script passed (run 033). `signoff run --release` passed at `jrx_link`
-and failed at `jrx_top` on the mutant check alone (run 033): at a release
-only the locked testbench counts, and it catches 25 of the top's 30 drawn
-mutants against a bar of 26. `make check-handoff` passed 44 of 50 rows, and
-the kit's extra DRC rules passed on the top's final GDS (runs 032 and 033).
-`make release-1.3` and the earlier release targets rebuilt their layouts by
-sha1 (run 033).
-The clean checkout had no locked limits beside it to compare, so the lock
+`SIGNOFF PASS` at `jrx_link` and at `jrx_top`, and every project script
+passed (run 033). `signoff run --release` passed at `jrx_link` and failed at
+`jrx_top` on the mutant check alone (run 033): at a release only the locked
+testbench counts, and it catches 25 of the top's 30 drawn mutants against a
+bar of 26. `make check-handoff` passed 44 of 50 rows, and the kit's extra DRC
+rules passed on the top's final GDS (runs 032 and 033). `make release-1.3`
+and the earlier release targets rebuilt their layouts by sha1 (run 033). The
+clean checkout had no locked limits beside it to compare, so the lock
 check is not applicable there; it passed at both levels in the project's own
 checkout (run 032). Every 1.4 figure below comes from run 033 and equals run
 032's, every 1.3 figure from run 030 at commit d03bfa2, every 1.2 figure from
