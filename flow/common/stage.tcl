@@ -1,8 +1,37 @@
 # Stage sessions
 
+# Return the kit's resistance of each cut layer in ohms, as its technology LEF gives it.
+proc kit_cut_resistance {} {
+  set handle [open $::env(TECH_LEF)]
+  set text [read $handle]
+  close $handle
+  set resistance {}
+  set layer ""
+  foreach line [split $text "\n"] {
+    set line [regsub {#.*} $line ""]
+    if {[regexp {^\s*LAYER\s+(\S+)\s*$} $line -> name]} {
+      set layer $name
+    } elseif {[regexp {^\s*END\s+(\S+)\s*$} $line -> name] && $name eq $layer} {
+      set layer ""
+    } elseif {[regexp {^\s*TYPE\s+CUT\s*;} $line]} {
+      dict set resistance $layer ""
+    } elseif {[regexp {^\s*RESISTANCE\s+([0-9.eE+-]+)\s*;} $line -> ohms] && [dict exists $resistance $layer]} {
+      dict set resistance $layer $ohms
+    }
+  }
+  dict for {layer ohms} $resistance {
+    if {$ohms eq ""} {
+      error "stage: cut layer $layer has no resistance in $::env(TECH_LEF)"
+    }
+  }
+  return $resistance
+}
+
 # Set the wires of a corner: the platform's values scaled to that corner's extraction, for the
-# only corner of the session unless one is named.
+# only corner of the session unless one is named. The platform gives its vias a tenth of the kit's
+# resistance, so every via takes the kit's value, unscaled, as the sign-off extraction does.
 proc set_corner_rc {rc_file factor {corner ""}} {
+  set cuts [kit_cut_resistance]
   set handle [open $rc_file]
   set lines [split [read $handle] "\n"]
   close $handle
@@ -11,10 +40,16 @@ proc set_corner_rc {rc_file factor {corner ""}} {
     if {[lindex $words 0] ni {set_layer_rc set_wire_rc}} {
       continue
     }
+    set via [expr {[lindex $words 1] eq "-via" ? [lindex $words 2] : ""}]
+    if {$via ne "" && ![dict exists $cuts $via]} {
+      error "stage: via layer $via of $rc_file is no cut layer of the kit"
+    }
     set scaled {}
     set scale_next 0
     foreach word $words {
-      if {$scale_next} {
+      if {$scale_next && $via ne ""} {
+        set word [expr {[dict get $cuts $via] / 1000.0}]
+      } elseif {$scale_next} {
         set word [expr {$word * $factor}]
       }
       set scale_next [expr {$word in {-resistance -capacitance}}]
@@ -205,6 +240,9 @@ proc report_tree_spread {clocks} {
 proc read_extraction {corners {base ""}} {
   if {$base eq ""} {
     set base $::env(FLOW_OUTPUT)
+  }
+  dict for {layer ohms} [kit_cut_resistance] {
+    [[ord::get_db_tech] findLayer $layer] setResistance $ohms
   }
   extract_parasitics -ext_model_file $::env(PLATFORM_DIR)/rcx_patterns.rules
   write_spef $base.spef

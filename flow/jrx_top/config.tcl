@@ -194,12 +194,11 @@ set cts(feed_rounds) 3
 # Hold into the SRAMs needs a margin, since their hold spans 1.0 to 1.4 ns with the input slew.
 set repair(setup_margin) 0.0
 set repair(hold_margin) 0.1
-# On extracted wires setup and hold are kept in hand for the sign-off extraction, which read the
-# top's setup 0.14 ns worse than the flow's own in release 1.0 and 0.164 ns worse in the first
-# layout of release 1.4 (+0.088 against +0.252 ns). Release 1.4 asks for +0.15 ns at sign-off, so
-# setup is repaired to 0.35 ns. Hold is kept to 0.1 ns, because the registers on the lane and ring
-# inputs came out at 0.11 ns in sign-off with 0.08.
-set repair(eco_setup_margin) 0.35
+# On extracted wires the flow reads the 20 worst setup endpoints within 17 ps of sign-off, once
+# its vias take the kit's resistance. Release 1.4 asks for +0.15 ns at sign-off, so setup is
+# repaired to 0.2 ns. Hold is kept to 0.1 ns, because the registers on the lane and ring inputs
+# came out at 0.11 ns in sign-off with 0.08.
+set repair(eco_setup_margin) 0.2
 set repair(eco_hold_margin) 0.1
 
 # fill
