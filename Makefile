@@ -200,6 +200,9 @@ include signoff.mk
 # power by unit, clock branch and register bank
 include power.mk
 
+# setup slack of the flow against sign-off
+include correlation.mk
+
 clean:
 	rm -rf $(BUILD)/jrx_link
 
