@@ -172,6 +172,37 @@ module RM_IHPSG13_2P_256x32_c2_bm_bist (
     return -1;
   endfunction
 
+  // Hold the BIST_EN rule of the macro's datasheet, section Operation
+  // Tables: no read or write in the cycle before or after a BIST_EN change,
+  // with MEN and BIST_MEN both at 0. The edges on either side of a change are
+  // the last one that takes the old BIST_EN and the first that takes the new.
+  // A port is judged only once an edge has found BIST_EN and both enables at
+  // 0, because its pins hold random values until the design's reset acts.
+  logic a_bist_en_q;
+  logic b_bist_en_q;
+  logic [1:0] a_enables_q;
+  logic [1:0] b_enables_q;
+  bit a_clocked = 0;
+  bit b_clocked = 0;
+
+  always @(posedge a_clock) begin
+    if (a_clocked && A_BIST_EN !== a_bist_en_q && ({A_MEN, A_BIST_MEN} !== 2'b00 || a_enables_q !== 2'b00))
+      fail($sformatf("%s: port A BIST_EN changed from %b to %b with MEN and BIST_MEN %b at the edge before and %b at the edge after",
+                     macro_path, a_bist_en_q, A_BIST_EN, a_enables_q, {A_MEN, A_BIST_MEN}));
+    a_bist_en_q = A_BIST_EN;
+    a_enables_q = {A_MEN, A_BIST_MEN};
+    if (A_BIST_EN === 1'b0 && a_enables_q === 2'b00) a_clocked = 1;
+  end
+
+  always @(posedge b_clock) begin
+    if (b_clocked && B_BIST_EN !== b_bist_en_q && ({B_MEN, B_BIST_MEN} !== 2'b00 || b_enables_q !== 2'b00))
+      fail($sformatf("%s: port B BIST_EN changed from %b to %b with MEN and BIST_MEN %b at the edge before and %b at the edge after",
+                     macro_path, b_bist_en_q, B_BIST_EN, b_enables_q, {B_MEN, B_BIST_MEN}));
+    b_bist_en_q = B_BIST_EN;
+    b_enables_q = {B_MEN, B_BIST_MEN};
+    if (B_BIST_EN === 1'b0 && b_enables_q === 2'b00) b_clocked = 1;
+  end
+
   // port A
   always @(posedge a_clock) begin
     int address;

@@ -1613,6 +1613,114 @@ module jrx_tb;
     pulse_link_reset();
     wait_segment(10);
     check_top_state(4'hf, STATUS_RELEASED, STATUS_RELEASED | STATUS_ALIGN_ERROR);
+
+    loss_at_enable_rise();
+  endtask
+
+  // Sweep a loss of code-group sync on link 0 across the LINK_ENABLE rise of
+  // link 3, one link cycle a trial. A loss before the rise is cleared by it,
+  // one in the same cycle is not recorded, and one after it finds sync_n
+  // asserted, so SYNC_LOST must read 0 after every trial.
+  //
+  // The loss is timed by its own sync_n fall, measured once. The rise takes
+  // effect at the sixth ring_clk edge after the write is queued and, through
+  // the two-stage synchronizer, moves sync_n at the third link_clk edge after
+  // that. Each trial places the loss against that edge and checks that sync_n
+  // falls at the earlier of the two, so the timing is confirmed at the pins.
+  localparam int RISE_SWEEP = 8;
+  localparam int RISE_LANE = 2;
+
+  task automatic loss_at_enable_rise();
+    realtime queued;
+    realtime link_edge;
+    realtime write_at;
+    realtime rise_at;
+    realtime loss_at;
+    realtime fall_at;
+    int latency;
+    int confirmed;
+    logic [7:0] value;
+    note($sformatf("sync_lost: loss of code-group sync from %0d link cycles before to %0d after a LINK_ENABLE rise",
+                   RISE_SWEEP, RISE_SWEEP));
+    quiesce();
+    lanes_plain();
+    sysref_period = 20;
+    bring_up(4'h7, 10, 16, 0, 1, 10);
+    model.ignore = 1;
+
+    // time the loss alone
+    @(negedge link_clk);
+    allow_sync_drop(600);
+    tx_code_errors[RISE_LANE] = 4;
+    loss_at = $realtime;
+    model.lose_sync();
+    do @(negedge link_clk); while (sync_n[0] !== 1'b0 && $realtime < loss_at + 2000.0);
+    latency = int'(($realtime - loss_at) / link_period);
+    note($sformatf("sync_lost: four bad words move sync_n %0d link cycles after they start", latency));
+    wait_release();
+    expect_status_bit(STATUS_SYNC_LOST, 1, "SYNC_LOST after a loss with link 3 disabled");
+
+    confirmed = 0;
+    for (int offset = -RISE_SWEEP; offset <= RISE_SWEEP; offset++) begin
+      wait (ring_jobs_posted == ring_jobs_done);
+      @(negedge ring_clk);
+      queued = $realtime;
+      ring_received.delete();
+      ring_queue.push_back({2'b01, header(1, TOP)});
+      ring_queue.push_back({2'b01, REG_LINK_ENABLE});
+      ring_queue.push_back({2'b01, 8'h0f});
+      ring_queue.push_back({2'b01, 8'h00});
+      link_enable = 4'hf;
+      tx_restarts++;
+      model.link_enable_rise();
+      allow_sync_drop(2000);
+
+      // find the link_clk falling edge after the rise acts
+      @(posedge link_clk);
+      link_edge = $realtime;
+      write_at = queued + 11.0 * ring_half;
+      rise_at = link_edge + link_period * ($floor((write_at - link_edge) / link_period) + 3.5);
+      loss_at = rise_at + offset * link_period;
+      fork
+        begin
+          #(loss_at - latency * link_period - $realtime);
+          tx_code_errors[RISE_LANE] = 4;
+        end
+        begin
+          do @(negedge link_clk); while (sync_n[0] !== 1'b0 && $realtime < queued + 2000.0);
+          fall_at = $realtime;
+        end
+      join
+      if (int'((fall_at - ((offset < 0) ? loss_at : rise_at)) / link_period) == 0)
+        confirmed++;
+      else
+        note($sformatf("sync_lost: sync_n fell %0.1f ns after the LINK_ENABLE write was queued, the loss was due at %0.1f ns and the rise at %0.1f ns",
+                       fall_at - queued, loss_at - queued, rise_at - queued));
+      while (ring_received.size() == 0 && $realtime < queued + 48.0 * ring_half) @(posedge ring_clk);
+      if (ring_received.size() != 1 || ring_received[0].bytes.size() != 4 ||
+          ring_received[0].bytes[3] !== 8'h01)
+        fail($sformatf("sync_lost: the LINK_ENABLE write against a loss %0d link cycles away did not come back with status 01",
+                       offset));
+      wait_release();
+      ring_read(TOP, REG_STATUS, value);
+      if (value[6] !== 1'b0)
+        fail($sformatf("sync_lost: STATUS %h after a loss %0d link cycles %s a LINK_ENABLE rise, expected SYNC_LOST 0",
+                       value, (offset < 0) ? -offset : offset,
+                       (offset < 0) ? "before" : (offset == 0) ? "in the cycle of" : "after"));
+      set_link_enable(4'h7);
+      repeat (4) @(posedge ring_clk);
+    end
+    note($sformatf("sync_lost: %0d of %0d trials timed at the pins", confirmed, 2 * RISE_SWEEP + 1));
+    if (confirmed != 2 * RISE_SWEEP + 1)
+      fail($sformatf("sync_lost: only %0d of %0d trials put the loss where it was aimed", confirmed,
+                     2 * RISE_SWEEP + 1));
+
+    note("sync_lost: user data again");
+    model.ignore = 0;
+    model.skip_until_release = 1;
+    restart_links(4'hf);
+    wait_segment(10);
+    check_top_state(4'hf, STATUS_RELEASED, STATUS_RELEASED | STATUS_ALIGN_ERROR);
   endtask
 
   // make requests meet
@@ -1678,6 +1786,98 @@ module jrx_tb;
     expect_status_bit(STATUS_OVERFLOW, 0, "OVERFLOW after a restart");
 
     copy_after_link_reset(8'h30);
+    copy_write_sweep();
+  endtask
+
+  // Sweep a DECIM_LOW write across the copy at the end of link_rst_n, one
+  // link cycle a trial, from just before the rise to the fourth ring_clk edge
+  // after it, with every link enabled. The write takes effect at the sixth
+  // ring_clk edge after it is queued. One that lands before the rise must act
+  // at that copy, and one at the third edge after the rise or later must wait
+  // for the next. One at the first or second edge falls in the window in
+  // which software may write no configuration register, so its sets are not
+  // checked until a LINK_ENABLE bit is cleared and set again.
+  localparam int COPY_SWEEP_FIRST = -2;
+  localparam int COPY_SWEEP_LAST = 20;
+
+  task automatic copy_write_sweep();
+    realtime queued;
+    realtime write_at;
+    realtime rise_delay;
+    logic [7:0] value;
+    int edges_after;
+    int old_decimation;
+    int new_decimation;
+    int want_decimation;
+    int counts [3];
+    note($sformatf("collide: DECIM_LOW written at %0d points across the copy at the end of link_rst_n",
+                   COPY_SWEEP_LAST - COPY_SWEEP_FIRST + 1));
+    for (int c = 0; c < 3; c++) counts[c] = 0;
+    for (int m = COPY_SWEEP_FIRST; m <= COPY_SWEEP_LAST; m++) begin
+      value = (reg_decim_low == 8'h30) ? 8'h20 : 8'h30;
+      old_decimation = decimation;
+      new_decimation = decimation_from_registers(value, reg_decim_high);
+      wait (ring_jobs_posted == ring_jobs_done);
+
+      // Let link_rst_n rise m link cycles and a fraction before the write.
+      @(negedge ring_clk);
+      queued = $realtime;
+      write_at = queued + 11.0 * ring_half;
+      rise_delay = 11.0 * ring_half - m * link_period + 1.3;
+      edges_after = 0;
+      for (int i = 1; i <= 6; i++)
+        if ((2 * i - 1) * ring_half > rise_delay) edges_after++;
+      ring_received.delete();
+      ring_queue.push_back({2'b01, header(1, TOP)});
+      ring_queue.push_back({2'b01, REG_DECIM_LOW});
+      ring_queue.push_back({2'b01, value});
+      ring_queue.push_back({2'b01, 8'h00});
+      link_rst_n = 1'b0;
+      if (edges_after == 0) begin
+        reg_decim_low = value;
+        decimation = new_decimation;
+      end
+      model.ignore = (edges_after == 1 || edges_after == 2);
+      model.restart(link_enable, frames, decimation, $realtime);
+      #(rise_delay);
+      link_rst_n = 1'b1;
+      reg_decim_low = value;
+      while ($realtime < write_at + 8 * 2.0 * ring_half) @(posedge ring_clk);
+      if (ring_received.size() != 1 || ring_received[0].bytes.size() != 4 ||
+          ring_received[0].bytes[3] !== 8'h01)
+        fail($sformatf("collide: the DECIM_LOW write %0.1f ns %s the rise of link_rst_n did not come back with status 01",
+                       (write_at > queued + rise_delay) ? write_at - queued - rise_delay : queued + rise_delay - write_at,
+                       (write_at > queued + rise_delay) ? "after" : "before"));
+      expect_register(TOP, REG_DECIM_LOW, value, 8'hff, "DECIM_LOW after a write near the end of link_rst_n");
+
+      // judge the copy at the end of the reset outside the barred window
+      if (edges_after == 0 || edges_after >= 3) begin
+        want_decimation = (edges_after == 0) ? new_decimation : old_decimation;
+        wait_segment(10);
+        if (model.seg_decimation != want_decimation)
+          fail($sformatf("collide: DECIM_LOW written %s link_rst_n rose: the links run at D = %0d, expected D = %0d from the copy at the end of the reset",
+                         (edges_after == 0) ? "before" : $sformatf("at ring_clk edge %0d after", edges_after),
+                         model.seg_decimation, want_decimation));
+      end
+      counts[(edges_after == 0) ? 0 : (edges_after <= 2) ? 1 : 2]++;
+
+      // follow the rule for software where the copy did not take the write
+      if (edges_after != 0) begin
+        if (model.ignore) wait_release();
+        model.ignore = 0;
+        model.skip_until_release = 1;
+        set_link_enable(4'he);
+        set_link_enable(4'hf);
+        wait_segment(10);
+        if (model.seg_decimation != new_decimation)
+          fail($sformatf("collide: DECIM_LOW written at ring_clk edge %0d after link_rst_n rose: the links run at D = %0d after a LINK_ENABLE bit was set again, expected D = %0d",
+                         edges_after, model.seg_decimation, new_decimation));
+      end
+    end
+    note($sformatf("collide: DECIM_LOW writes before the rise of link_rst_n %0d, at its first two ring_clk edges %0d, later %0d",
+                   counts[0], counts[1], counts[2]));
+    if (counts[0] == 0 || counts[1] == 0 || counts[2] == 0)
+      fail("collide: the sweep of DECIM_LOW writes missed a side of the copy at the end of link_rst_n");
   endtask
 
   // Write DECIM_LOW at the second ring_clk edge after link_rst_n rises, with
@@ -1913,6 +2113,20 @@ module jrx_tb;
     lanes_plain();
     bring_up(4'h1, 32, 16, 0, 0, 10);
     expect_status_bit(STATUS_PHASE_ERROR, 0, "SYSREF phase error after a restart");
+
+    // In one-shot mode only the first SYSREF edge after a copy acts, so a
+    // later phase step sets no phase error and the link runs on.
+    note("ring: one-shot SYSREF ignores a later phase step");
+    reg_sysref_mode = 1;
+    bring_up(4'h1, 32, 16, 0, 0, 10);
+    expect_register(TOP, REG_SYSREF_MODE, 8'h01, 8'hff, "SYSREF_MODE read back");
+    expect_status_bit(STATUS_SYSREF_SEEN, 1, "one-shot SYSREF seen");
+    expect_status_bit(STATUS_PHASE_ERROR, 0, "one-shot SYSREF phase error before a phase step");
+    sysref_shift = sysref_shift + 5;
+    #(4 * sysref_period * link_period);
+    expect_status_bit(STATUS_PHASE_ERROR, 0, "one-shot SYSREF phase error after a phase step");
+    expect_status_bit(STATUS_SYSREF_SEEN, 1, "one-shot SYSREF seen after a phase step");
+    wait_sets(10);
   endtask
 
   // Send one burst at the end of a ring reset twice: from the first ring_clk
