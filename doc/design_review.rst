@@ -13,9 +13,11 @@ from reading the records of the first routed and signed-off layouts, L6
 and L7 from reading release 1.0 at the registers that software reads, L8 to
 L13 from judging the mutants that survived the release 1.1 testbench,
 L14 to L16 from reading the interface specification and the plan against
-the release 1.2 RTL, and L17 to L20 from the clock gates of release 1.4:
+the release 1.2 RTL, L17 to L20 from the clock gates of release 1.4:
 L17 from its first bench runs, and L18 to L20 from a fresh reading of the
-plan, the interface specification, the constraints and the changed RTL.
+plan, the interface specification, the constraints and the changed RTL,
+and L21 from judging the mutants of release 1.4 that survive the testbench
+at a release.
 
 The testbench runs are named by their plusargs, and sign-off checks as
 the sign-off command names them. Every named run passes on the RTL.
@@ -395,7 +397,12 @@ the sign-off command names them. Every named run passes on the RTL.
        own two-stage synchronizer (interface specification, Top registers).
        Release 1.3 builds it from spare cells by a metal-only change.
      - testbench run `+test=relink+sync_lost`, which fails on release 1.2
-       with 7 errors
+       with 7 errors. Its sweep of a loss from 8 link cycles before to 8
+       after a LINK_ENABLE rise fails when the loss wins the same cycle; a
+       SYNC_LOST synchronizer without reset or with one stage still passes.
+       The first read after a ring reset is taken late enough for the reset
+       synchronizer to show SYNC_LOST again, and the specification bounds
+       only how late a status bit shows, not how early
    * - L16
      - The crossing reason of the configuration copy was untrue for the copy
        at the end of `link_rst_n`. A LINK_ENABLE written before the reset
@@ -414,7 +421,9 @@ the sign-off command names them. Every named run passes on the RTL.
        which writes DECIM_LOW just after that copy and then follows the
        rule; without the LINK_ENABLE toggle it fails with the links at
        D = 32 while DECIM_LOW reads D = 48. It passes on release 1.2 too,
-       since the fix is the rule.
+       since the fix is the rule. The same run sweeps the write one link
+       cycle at a time from before the rise to the fourth ring edge after it
+       and checks the D of the copy on both sides of the window
    * - L17
      - A bank gate closed under reset leaves its registers unreset in
        simulation. The testbench's simulator applies an asynchronous reset
@@ -465,6 +474,28 @@ the sign-off command names them. Every named run passes on the RTL.
      - minor
      - The gate takes `scan_en` or `mbist_mode`, as every other gate does.
      - testbench run `+test=mbist` and the BIST script on the final netlists
+   * - L21
+     - The release draw of release 1.4 leaves six mutants alive with the
+       testbench alone. At the top, 22, 28 and 29 and control mutant 107 are
+       the faults of L10, L11, L12 and L13 under new numbers. At the
+       partition, mutant 22 leaves D (`decimation_q` in the decimator)
+       without reset, and control mutant 92 holds `decimation_change` at 1,
+       which keeps the gate of D and its reload values open.
+     - minor
+     - None, since no port of the top shows them, by reasoning. The reasons
+       of L10 to L13 hold for the release 1.4 RTL. Mutant 22: the gate of D
+       is open while the partition's reset is asserted, every partition
+       clock runs through `link_rst_n`, and the top's copy of D, which drives
+       the `decimation` pin, is cleared to 16 by the same reset, so D takes
+       16 at the first edge of the reset, its reset value. It would show only
+       at a partition whose `decimation` pin held another value through the
+       reset, which the top never drives. Mutant 92: the stuck bit feeds only
+       the gate's enable and the register that opens it for the reload. With
+       the gate shut, D already equals the pin and the reload values were
+       taken from that D, so an extra load writes the values they hold.
+     - kept as survivors; the mutant runs of the release draw with the
+       testbench alone (`build/so_top_mut`, `build/so_link_mut`) pass all
+       twelve runs on each
 
 The same reading worked the following cases through and found no failing
 case.

@@ -810,11 +810,9 @@ and 033). The runs leave these points open or unchecked.
   against 264 in release 1.3, and the partition 191 (1475 um2).
 - Two faults of SYNC_LOST cannot be seen at the pins, and the testbench does
   not find them: its synchronizer without reset, or with one stage, since a
-  ring read comes long after either has settled. Which wins when a loss and a
-  LINK_ENABLE rise fall in the same `link_clk` cycle is specified (the rise)
-  but not tested.
-- The configuration case of the testbench writes at one point of the window
-  after the end of `link_rst_n` and does not sweep across the copy edge.
+  ring read comes long after either has settled. The testbench sweeps a loss
+  across a LINK_ENABLE rise and finds a loss that wins the same `link_clk`
+  cycle.
 - The constraints set no limit on clock-pin slew, so no project check judges
   it. The sign-off command holds it to 150 ps.
 - The deskew read slack that the plan budgets has not been measured.
@@ -831,11 +829,10 @@ and 033). The runs leave these points open or unchecked.
 - The reset check watches only the control outputs, and the latency check
   measured one lane map of the testbench and counts the fewest register stages
   of a lane (run 009).
-- The testbench kills 29 of 30 mutants of the partition's RTL and 25 of 30
-  of the top's (run 032). A pin-level testbench of the SYSREF modes
-  (tests/jrx_sysref_tb.sv), run as an extra bench of the top, kills one more,
-  one-shot SYSREF acting as continuous, but the sign-off command counts an
-  extra bench in a normal run and not at a release. Another survivor, BIST_EN
-  rising with the first access, is not judged by the SRAM model. The
-  SHADDOCK-JRX design review, findings L9 to L13, argues the survivors of
-  earlier releases by reasoning alone.
+- The testbench alone kills 29 of 30 mutants of the partition's RTL and 27
+  of 30 of the top's in the release draw, with 19 of 20 control mutants at
+  each level, since it gained a one-shot SYSREF case and the SRAM model's
+  check of the BIST_EN rule (mutant runs in build/so_top_mut and
+  build/so_link_mut; run 032 gave 25 of 30 at the top). The SHADDOCK-JRX
+  design review, findings L9 to L13 and L21, argues the survivors by
+  reasoning alone.

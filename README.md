@@ -184,15 +184,12 @@ configurations and every project script.
 
 ### Open items
 
-- The release bars are not met at the top. The changed RTL moved the
-  top's mutant draw onto two release 1.3 mutants that the locked testbench
-  cannot see: one-shot SYSREF acting as continuous (`jrx_top_regs.sv:285`),
-  which no locked run steps in one-shot mode, and BIST_EN rising with the
-  first access (`jrx_mbist.sv:200`), which the locked SRAM model does not
-  judge. The pin-level extra bench catches the first, and the normal
-  sign-off passes at 26 of 30, but a release counts the locked bench alone:
-  25 of 30 (run 033). A test of each belongs in the locked testbench or its
-  SRAM model; the design check refuses a checker bound inside the design.
+- The release bars were not met at the top in run 033: the changed RTL
+  moved the top's mutant draw onto one-shot SYSREF acting as continuous
+  (`jrx_top_regs.sv:285`) and BIST_EN rising with the first access
+  (`jrx_mbist.sv:200`), which the testbench of run 033 did not see, so it
+  caught 25 of 30. The testbench now catches both (see Testbench additions
+  below), but `signoff run --release` has not been run again.
 - `make check-handoff` fails six rows: the partition's slack in every mode
   at the typical and fast corners reads 37 to 65 ps off sign-off's. The
   hand-off mode constraints take, at the slow corner alone, a gated register
@@ -210,11 +207,34 @@ configurations and every project script.
 - Every new bank gate holds its registers' reset in its enable, so the
   equivalence checks run with their control rule off and judge no glitch on
   a gated clock.
-- Carried from release 1.3: the same-cycle priority of a sync loss and a
-  LINK_ENABLE rise is specified but untested (three hand-written mutants
-  pass); the configuration case writes at one point of its window only; the
-  four top mutants of rows L10 to L13 are argued by reasoning alone; the
-  density and stricter antenna decks were not run.
+- Carried from release 1.3: the four top mutants of rows L10 to L13 are
+  argued by reasoning alone, and so are the partition's two survivors of
+  row L21; the density and stricter antenna decks were not run.
+- A SYNC_LOST synchronizer without reset or with one stage passes the
+  testbench, since no allowed ring read tells either from the design.
+
+### Testbench additions
+
+The testbench gained the checks below after run 033, folded into its
+existing runs, so each level still runs the same twelve runs and the
+`+test=workload` stimulus is unchanged. Each check was seen to fail on the
+fault in the last column, applied by hand to a copy of the RTL. The bench
+passes on release 1.4's RTL and on release 1.3's (commit d03bfa2). The
+twelve runs take 24.7 s of the bench's 40 s, and the testbench reaches
+99.85% of the top's lines and 99.35% of its branches, 100% and 99.74% of
+the partition's (`signoff run ... --only design,bench,coverage`, in
+build/so_top_bench and build/so_link_bench). With the testbench alone, the
+release draw's mutants are caught 27 of 30 and 19 of 20 at the top, and 29
+of 30 and 19 of 20 at the partition (`--only mutants` without the extra
+bench, in build/so_top_mut and build/so_link_mut). The design review, row
+L21, gives the survivors.
+
+| run | what it checks | fault it failed on, and the message |
+|---|---|---|
+| `+test=collide+ring+ring_start` | one-shot SYSREF: a SYSREF phase step after the first edge leaves SYSREF_PHASE_ERROR clear and the link running | `sysref_mode[0]` stuck at 0 (mutant 24): `one-shot SYSREF phase error after a phase step: STATUS 38, expected bit mask 20 to be 0` |
+| every run, in the SRAM model | the rule of the datasheet of RM_IHPSG13_2P_256x32_c2_bm_bist, section Operation Tables: no read or write, with MEN and BIST_MEN at 0, in the cycle before and after a BIST_EN change | `state == ENTER` stuck at 0 in BIST_EN (mutant 31): `port A BIST_EN changed from 0 to 1 with MEN and BIST_MEN 00 at the edge before and 01 at the edge after` |
+| `+test=relink+sync_lost` | a loss of code-group sync on link 0 from 8 link cycles before to 8 after the LINK_ENABLE rise of link 3, each trial placed by its sync_n fall; SYNC_LOST reads 0 after every trial | the loss given priority over the rise: `STATUS 58 after a loss 0 link cycles in the cycle of a LINK_ENABLE rise, expected SYNC_LOST 0`. The SYNC_LOST synchronizer without reset and with one stage pass |
+| `+test=collide+ring+ring_start` | DECIM_LOW written at 23 points, one link cycle apart, from after the rise of `link_rst_n` to 20 link cycles before it: taken by the copy at the end of the reset when written before the rise, left for the next copy from the third ring edge after it, and, when written in the two barred ring cycles, taken once a LINK_ENABLE bit is cleared and set again | the copy at the end of `link_rst_n` 24 link cycles late: the first write at the third ring edge fails with `model: unexpected set 1 of segment 21 (D = 32, ...)`, while the one-point case passes |
 - The mask comparison of release 1.3 (its blind spot under same-layer metal)
   no longer applies, since release 1.4 is a full layout.
 
