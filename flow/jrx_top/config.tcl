@@ -161,6 +161,15 @@ set cts(gate_columns) 2
 set cts(gate_pitch_x) 9.6
 set cts(cluster_size) 8
 set cts(max_skew) 0.15
+# Each early leaf gets a buffer of about 0.08 ns at the slow corner a round ahead of its register
+# clock pins or partition pin, until its mean lies within 0.05 ns of the latest leaf's.
+set cts(balance_buffer) sg13g2_buf_4
+set cts(balance_tolerance) 0.05
+set cts(balance_rounds) 12
+# On the global route's wires the leaves more than 0.05 ns below the 90th percentile of the
+# leaves' means get one chain of buffers each, at 0.12 ns a buffer.
+set cts(balance_step) 0.12
+set cts(balance_quantile) 0.9
 # The crossing SRAMs are clocked about 0.5 ns ahead of the mean register arrival of the clock
 # that drives their inputs, each port from a buffer beside its clock pins, hung on the net of
 # the tree whose arrival gives that lead. Port B reaches its SRAM through the wrapper's clock

@@ -365,29 +365,16 @@ for {set round 1} {$round <= $cts(feed_rounds)} {incr round} {
 detailed_placement
 estimate_parasitics -placement
 
-report_sram_leads
-
-# Return the late insertion delay of a clock pin in a partition's timing view, at a slew, from
-# the view's max_clock_tree_path rise table.
-proc view_latency {file pin slew} {
-  set handle [open $file]
-  set text [read $handle]
-  close $handle
-  set start [string first "pin(\"$pin\")" $text]
-  set arc [string first "max_clock_tree_path" $text $start]
-  if {$start < 0 || $arc < 0} {
-    error "cts: no max_clock_tree_path of $pin in $file"
-  }
-  regexp -start $arc {cell_rise\((\w+)\)\s*\{\s*values\("([^"]+)"\)} $text -> template values
-  regexp "lu_table_template\\($template\\)\[^\}\]*index_1\\(\"(\[^\"\]+)\"\\)" $text -> slews
-  set slews [split $slews ,]
-  set values [split $values ,]
-  for {set i 1} {$i < [llength $slews] - 1 && $slew > [lindex $slews $i]} {incr i} {}
-  set low [lindex $slews $i-1]
-  set high [lindex $slews $i]
-  set share [expr {($slew - $low) / ($high - $low)}]
-  expr {[lindex $values $i-1] + $share * ([lindex $values $i] - [lindex $values $i-1])}
+# Balance the leaves and the partitions' clock pins, each partition by the insertion delay of its
+# timing view, once the feeds hang on the trees.
+foreach clock {link_clk emu_clk ring_clk} {
+  balance_clock_leaves $clock $cts(balance_buffer) $cts(balance_tolerance) $cts(balance_rounds) \
+    [partition_latencies $clock]
 }
+detailed_placement
+estimate_parasitics -placement
+
+report_sram_leads
 
 # Report each partition's clock pins against the top's registers at the slow corner: the pin's
 # arrival, the view's insertion delay and the sum, which the tree balances against the mean.

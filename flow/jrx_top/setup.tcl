@@ -2,6 +2,7 @@
 
 source flow/jrx_top/config.tcl
 source flow/common/stage.tcl
+source flow/common/balance_tree.tcl
 
 # load at the slow corner unless the stage names its corners and modes
 if {![info exists stage_corners]} {
@@ -56,4 +57,41 @@ proc report_sram_leads {} {
       [expr {$emu_mean - [scene_arrival $b_pin buffer_b_clk func_slow]}] \
       [expr {$link_mean - [scene_arrival $b_pin buffer_b_clk mbist_slow]}]]
   }
+}
+
+# Return the late insertion delay of a clock pin in a partition's timing view, at a slew, from
+# the view's max_clock_tree_path rise table.
+proc view_latency {file pin slew} {
+  set handle [open $file]
+  set text [read $handle]
+  close $handle
+  set start [string first "pin(\"$pin\")" $text]
+  set arc [string first "max_clock_tree_path" $text $start]
+  if {$start < 0 || $arc < 0} {
+    error "cts: no max_clock_tree_path of $pin in $file"
+  }
+  regexp -start $arc {cell_rise\((\w+)\)\s*\{\s*values\("([^"]+)"\)} $text -> template values
+  regexp "lu_table_template\\($template\\)\[^\}\]*index_1\\(\"(\[^\"\]+)\"\\)" $text -> slews
+  set slews [split $slews ,]
+  set values [split $values ,]
+  for {set i 1} {$i < [llength $slews] - 1 && $slew > [lindex $slews $i]} {incr i} {}
+  set low [lindex $slews $i-1]
+  set high [lindex $slews $i]
+  set share [expr {($slew - $low) / ($high - $low)}]
+  expr {[lindex $values $i-1] + $share * ([lindex $values $i] - [lindex $values $i-1])}
+}
+
+# Return the partitions' pins of a clock with the insertion delay of the partition's slow view at
+# each pin's slew, none for the emulator clock.
+proc partition_latencies {clock} {
+  global macros
+  set view [lsearch -inline -glob $::env(SLOW_LIBS) *[lindex $::floorplan(partition)]_slow.lib]
+  set latencies {}
+  if {$clock ne "emu_clk"} {
+    foreach name $macros(partitions) {
+      set pin [get_pins $name/$clock]
+      dict set latencies $name/$clock [view_latency $view $clock [get_property $pin slew_max_rise]]
+    }
+  }
+  return $latencies
 }
