@@ -122,3 +122,12 @@ proc balance_routed_leaves {clock buffer tolerance step quantile {blocks {}}} {
     $clock [dict size $means] [lindex $sorted 0] [lindex $sorted end] $early [expr {$target - $tolerance}] $added $buffer]
   return $added
 }
+
+# Return the spread of the late arrivals of a clock at its register clock pins.
+proc routed_spread {clock} {
+  set arrivals {}
+  dict for {name pins} [clock_leaves $clock {}] {
+    lappend arrivals {*}[dict values $pins]
+  }
+  expr {[tcl::mathfunc::max {*}$arrivals] - [tcl::mathfunc::min {*}$arrivals]}
+}

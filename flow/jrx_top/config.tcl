@@ -166,8 +166,10 @@ set cts(max_skew) 0.15
 set cts(balance_buffer) sg13g2_buf_4
 set cts(balance_tolerance) 0.05
 set cts(balance_rounds) 12
-# On the global route's wires the leaves more than 0.05 ns below the 90th percentile of the
-# leaves' means get one chain of buffers each, at 0.12 ns a buffer.
+# On the extracted wires, where link_clk spreads over more than 0.2 ns, the leaves more than
+# 0.05 ns below the 90th percentile of the leaves' means get one chain of buffers each, at
+# 0.12 ns a buffer.
+set cts(balance_spread) 0.2
 set cts(balance_step) 0.12
 set cts(balance_quantile) 0.9
 # The crossing SRAMs are clocked about 0.5 ns ahead of the mean register arrival of the clock

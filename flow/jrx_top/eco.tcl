@@ -12,30 +12,23 @@ lassign [worst_slacks] setup_slack hold_slack
 with_output_to_variable slews {report_check_types -max_slew -max_capacitance -violators}
 set electrical [regexp -all -line {\(VIOLATED\)} $slews]
 
-# Repair what the extracted wires leave, slews and loads first, with the cells that stay locked
-# in place, then route the changed nets again. The setup repair's new buffers can drive long
+# Balance the clock leaves on the extracted wires, which put them up to 0.25 ns from where the
+# estimates of the tree stage had them, and repair what those wires leave, slews and loads first,
+# then legalize and route the changed nets again. The setup repair's new buffers can drive long
 # wires, so the slews and loads are repaired again after it.
-if {$setup_slack < $repair(eco_setup_margin) || $hold_slack < $repair(eco_hold_margin) || $electrical} {
+if {$setup_slack < $repair(eco_setup_margin) || $hold_slack < $repair(eco_hold_margin) || $electrical
+    || [routed_spread link_clk] > $cts(balance_spread)} {
   puts [format "eco: setup %.3f ns, hold %.3f ns and %d slew or load violations, repairing" \
     $setup_slack $hold_slack $electrical]
-  set block [ord::get_db_block]
-  set placed {}
-  foreach inst [$block getInsts] {
-    if {[$inst getPlacementStatus] eq "PLACED"} {
-      lappend placed $inst
-    }
-  }
   global_route -start_incremental
+  foreach clock {link_clk emu_clk} {
+    balance_routed_leaves $clock $cts(balance_buffer) $cts(balance_tolerance) $cts(balance_step) \
+      $cts(balance_quantile) [partition_latencies $clock]
+  }
   repair_design -slew_margin $placement(slew_margin) -cap_margin $placement(cap_margin) -case_ports
   repair_timing -setup_margin $repair(eco_setup_margin) -hold_margin $repair(eco_hold_margin) -skip_pin_swap
   repair_design -slew_margin $placement(slew_margin) -cap_margin $placement(cap_margin) -case_ports
-  foreach inst $placed {
-    $inst setPlacementStatus LOCKED
-  }
   detailed_placement
-  foreach inst $placed {
-    $inst setPlacementStatus PLACED
-  }
   check_placement -verbose
   global_connect
   global_route -end_incremental

@@ -122,15 +122,6 @@ global_route -verbose -congestion_report_file $congestion_report
 # repair on the global routes
 estimate_parasitics -global_routing
 report_stage_timing
-
-# Balance the clock leaves again on the routed estimates, which spread the leaves about twice as
-# far as the placement's estimates that the tree stage balanced them on.
-foreach clock {link_clk emu_clk} {
-  balance_routed_leaves $clock $cts(balance_buffer) $cts(balance_tolerance) $cts(balance_step) \
-    $cts(balance_quantile) [partition_latencies $clock]
-}
-estimate_parasitics -global_routing
-report_tree_spread {link_clk emu_clk}
 repair_design -slew_margin $placement(slew_margin) -cap_margin $placement(cap_margin) -case_ports
 repair_timing -setup_margin $repair(setup_margin) -hold_margin $repair(hold_margin) -skip_pin_swap
 
