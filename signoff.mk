@@ -192,11 +192,17 @@ signoff:
 	exit $$status
 
 # the hold cells ahead of the SRAM inputs and the distance between the two stages of each
-# synchronizer, on both final layouts
+# synchronizer, on both final layouts, which fails above the plan's limit (section Resets)
+SYNC_DISTANCE_LIMIT := 20.0
+
 .PHONY: report-layout
 report-layout: $(LINK_FINAL).def $(TOP_FINAL).def scripts/sram_hold_cells.py scripts/sync_distance.py
 	@mkdir -p $(SIGNOFF_OUT)
+	status=0; \
 	for level in $(LINK_FINAL) $(TOP_FINAL); do \
-	  python3 scripts/sram_hold_cells.py --def $$level.def --lef $(TECH_LEF) $(CELL_LEFS) $(PARTITION_LEF); \
-	  python3 scripts/sync_distance.py --def $$level.def --lef $(TECH_LEF) $(CELL_LEFS) $(PARTITION_LEF); \
-	done 2>&1 | tee $(SIGNOFF_OUT)/layout.rpt
+	  python3 scripts/sram_hold_cells.py --def $$level.def --lef $(TECH_LEF) $(CELL_LEFS) $(PARTITION_LEF) || status=1; \
+	  python3 scripts/sync_distance.py --def $$level.def --lef $(TECH_LEF) $(CELL_LEFS) $(PARTITION_LEF) \
+	    --limit $(SYNC_DISTANCE_LIMIT) || status=1; \
+	done > $(SIGNOFF_OUT)/layout.rpt 2>&1; \
+	cat $(SIGNOFF_OUT)/layout.rpt; \
+	exit $$status

@@ -69,7 +69,7 @@ def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("--def", dest="layout", required=True)
     parser.add_argument("--lef", nargs="+", required=True)
-    parser.add_argument("--limit", type=float, help="largest distance allowed, in microns")
+    parser.add_argument("--limit", type=float, required=True, help="largest distance allowed, in microns")
     parser.add_argument("--show", type=int, default=10, help="synchronizer bits listed, farthest first")
     arguments = parser.parse_args()
 
@@ -103,11 +103,12 @@ def main():
     print(f"sync_distance: {len(distances)} synchronizer bits in {len({key[0] for key in stages})} "
           f"synchronizers, largest stage1 to stage2 distance {largest:.2f} um ({name}), centre to centre, "
           f"Manhattan")
-    if arguments.limit is not None:
-        if largest > arguments.limit:
-            print(f"sync_distance: FAIL, {name} is {largest:.2f} um apart, over the limit of {arguments.limit:.2f} um")
-            return 1
-        print(f"sync_distance: PASS, every synchronizer within {arguments.limit:.2f} um")
+    if largest > arguments.limit:
+        over = sum(1 for entry in distances if entry[0] > arguments.limit)
+        print(f"sync_distance: FAIL, {over} synchronizer bits over the limit of {arguments.limit:.2f} um, "
+              f"the farthest {name} at {largest:.2f} um")
+        return 1
+    print(f"sync_distance: PASS, every synchronizer bit within {arguments.limit:.2f} um")
     return 0
 
 
