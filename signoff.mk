@@ -122,7 +122,12 @@ signoff-mbist:
 	  --link-netlist $(SIGNOFF_LINK_NETLIST) --out $(SIGNOFF_SIM) \
 	  --stages "$(SIGNOFF_STAGES)" --report $(SIGNOFF_OUT)/mbist.rpt
 
-# utilization, clock skew and insertion delay of each level from its database
+# utilization, clock skew and insertion delay of each level from its database, with the budget
+# of each clock's register arrival spread at the slow corner from the plan's section Clocks and
+# modes
+CLOCK_SPREAD_BUDGETS := jrx_link:link_clk:0.25 jrx_link:ring_clk:0.25 \
+  jrx_top:link_clk:0.25 jrx_top:emu_clk:0.25 jrx_top:ring_clk:0.25
+
 signoff-physical:
 	@mkdir -p $(SIGNOFF_OUT)
 	$(SIGNOFF_PYTHON) scripts/signoff/physical.py --run "$(SIGNOFF_DB_RUN)" \
@@ -131,6 +136,7 @@ signoff-physical:
 	    "$(SIGNOFF_LINK_VIEWS)" \
 	  --corner slow_1p08V_125C slow "$(SLOW_LIBS)" --corner typ_1p20V_25C typ "$(SIGNOFF_TYP_LIBS)" \
 	  --corner fast_1p32V_m40C fast "$(FAST_LIBS)" \
+	  $(foreach budget,$(CLOCK_SPREAD_BUDGETS),--spread $(subst :, ,$(budget))) \
 	  --out $(SIGNOFF_OUT)/physical --stages "$(SIGNOFF_STAGES)" --report $(SIGNOFF_OUT)/physical.rpt
 
 # flat timing of the top and its partitions in every mode at the slow and fast corners

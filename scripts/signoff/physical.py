@@ -76,6 +76,8 @@ def main():
     parser.add_argument("--level", nargs=5, action="append", required=True,
                         metavar=("NAME", "DATABASE", "SDC", "SPEF_DIR", "MORE_LIBS"))
     parser.add_argument("--corner", nargs=3, action="append", required=True, metavar=("NAME", "SHORT", "LIBS"))
+    parser.add_argument("--spread", nargs=3, action="append", default=[], metavar=("LEVEL", "CLOCK", "NS"),
+                        help="largest register arrival spread of a clock at the slow corner")
     parser.add_argument("--run", required=True)
     parser.add_argument("--out", required=True)
     parser.add_argument("--report", required=True)
@@ -85,12 +87,19 @@ def main():
 
     os.makedirs(args.out, exist_ok=True)
     misses = []
+    budgets = {}
+    for level, clock, value in args.spread:
+        budgets.setdefault(level, {})[clock] = float(value)
+    slow = [corner for corner, short, libs in args.corner if short == "slow"]
+    if not slow:
+        raise PhysicalError("no slow corner given, so no spread can be judged")
     lines = ["Utilization, clock skew and insertion delay", "",
              f"databases: {', '.join(level[1] for level in args.level)} ({args.stages or 'stages not given'})",
              "Each level alone in func mode, with its parasitics at each corner and propagated clocks.",
              "Insertion is the late clock arrival at the register clock pins, macro clock pins (SRAMs and",
              "partitions) apart. Spread is the latest less the earliest of those arrivals, and skew is the",
-             "setup skew that the timer reports, macros included, less the clock uncertainty.", ""]
+             "setup skew that the timer reports, macros included, less the clock uncertainty. Each clock's",
+             "spread at the slow corner must stay within its budget.", ""]
     for name, database, sdc, spef_dir, more_libs in args.level:
         if not os.path.isfile(database):
             misses.append(f"{name}: database {database} is missing")
@@ -112,7 +121,7 @@ def main():
                 lines.append(f"{name}: core {float(core):.0f} um2, {cells} cells of {float(cell_area):.0f} um2, "
                              f"macros {float(macro_area):.0f} um2, utilization {float(utilization):.1f}%")
                 lines.append(f"{'clock':<14}  {'corner':<16}  {'registers':>9}  {'insertion ns':>20}  "
-                             f"{'spread ns':>9}  {'skew ns':>7}  {'macro clock pins ns':>20}")
+                             f"{'spread ns':>9}  {'budget ns':>9}  {'skew ns':>7}  {'macro clock pins ns':>20}")
             for clock, entry in sorted(result["clocks"].items()):
                 registers = entry.get("registers")
                 macros = entry.get("macros")
@@ -121,9 +130,24 @@ def main():
                 sram = f"{macros['min']:.3f} to {macros['max']:.3f}" if macros else "none"
                 count = registers["count"] if registers else 0
                 spread = f"{registers['max'] - registers['min']:.3f}" if registers else "none"
-                lines.append(f"{clock:<14}  {corner:<16}  {count:>9}  {insertion:>20}  {spread:>9}  "
+                budget = "-"
+                if corner == slow[0] and registers:
+                    if clock not in budgets.get(name, {}):
+                        budget = "none"
+                        misses.append(f"{name}: {clock} has no spread budget")
+                    else:
+                        limit = budgets[name][clock]
+                        budget = f"{limit:.3f}"
+                        if registers["max"] - registers["min"] > limit:
+                            misses.append(f"{name}: {clock} registers spread over {spread} ns at {corner}, "
+                                          f"over the budget of {limit:.3f} ns")
+                lines.append(f"{clock:<14}  {corner:<16}  {count:>9}  {insertion:>20}  {spread:>9}  {budget:>9}  "
                              f"{'none' if skew is None else f'{skew:.3f}':>7}  {sram:>20}"
                              f"{'  (wires estimated)' if not spef else ''}")
+            if corner == slow[0]:
+                judged = {clock for clock, entry in result["clocks"].items() if entry.get("registers")}
+                for clock in sorted(set(budgets.get(name, {})) - judged):
+                    misses.append(f"{name}: the budget names {clock}, which has no registers at {corner}")
         lines.append("")
     lines.extend(f"miss: {miss}" for miss in misses)
     lines.append(f"physical: {'PASS' if not misses else 'FAIL'}")
