@@ -103,6 +103,13 @@ set cts(sram_buffer_offset) 12.0
 set cts(delay_buffer) sg13g2_buf_4
 set cts(most_delay_stages) 4
 
+# synchronizers
+# The stages of every synchronizer are placed together, at most 20 um apart centre to centre, so
+# that the wire between them is no longer than a cell row or two.
+set sync(rtl) [lsort [glob rtl/*.sv]]
+set sync(modules) {jrx_sync jrx_reset_sync}
+set sync(limit) 20.0
+
 # timing repair
 # Hold into the SRAMs needs a margin, since their hold spans 1.0 to 1.4 ns with the input slew.
 # The setup repair aims at release 1.0's slack. The checkers of the dropped code groups, added in

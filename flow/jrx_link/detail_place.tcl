@@ -1,6 +1,7 @@
 # Link partition detailed placement
 
 source flow/jrx_link/setup.tcl
+source flow/common/sync_cluster.tcl
 
 # buffer every port
 estimate_parasitics -placement
@@ -10,7 +11,10 @@ source flow/common/buffer_static_ports.tcl
 # repair slew, load and fan-out, also the scan enable tree
 repair_design
 
-# legalize
+# Legalize with the synchronizer stages together, twice, since legalization can part them again.
+cluster_synchronizers $sync(rtl) $sync(modules) $sync(limit)
+detailed_placement
+cluster_synchronizers $sync(rtl) $sync(modules) $sync(limit)
 detailed_placement
 check_placement -verbose
 
