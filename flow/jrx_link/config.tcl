@@ -89,15 +89,17 @@ set cts(root_buffer) sg13g2_buf_8
 # quarter. Without the two smallest buffers the leaves fill to the fanout limit again.
 set cts(buffers) {sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16}
 # The SRAMs are clocked about 0.5 ns ahead of the mean register arrival, each from a buffer
-# beside its clock pins, which stands just clear of the halo. The registers are delayed by
-# stages of buffers below the SRAMs' tap.
+# beside its clock pins, which stands just clear of the halo, behind a trim cell on the tree's
+# trunk. The registers are delayed by whole stages below the trunk when the feeds are too slow,
+# and each feed is then trimmed by the masters of its two cells.
 set cts(sram_lead) 0.5
 set cts(sram_lead_tolerance) 0.05
 set cts(sram_buffer) sg13g2_buf_4
-# A feed runs 200 to 460 um to the far side of its SRAM's pins, so a weak buffer that the tree
-# builder put on a tap net is made strong. One left on sg13g2_buf_2 made an SRAM lead by 0.48 ns
-# instead of 0.7 and held the partition's setup slack at 1.33 ns.
-set cts(weak_tap_drivers) {sg13g2_buf_1 sg13g2_buf_2 sg13g2_buf_4}
+set cts(trim_cells) {sg13g2_buf_2 sg13g2_buf_1 sg13g2_dlygate4sd1_1 sg13g2_dlygate4sd2_1 sg13g2_dlygate4sd3_1}
+set cts(feed_cells) {sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8}
+# The feeds run 200 to 460 um from the trunk to their SRAMs, so a weak buffer on the trunk is
+# made strong.
+set cts(weak_tap_drivers) {sg13g2_buf_1 sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8}
 set cts(tap_driver) sg13g2_buf_16
 set cts(sram_buffer_offset) 12.0
 set cts(delay_buffer) sg13g2_buf_4
@@ -118,8 +120,11 @@ set repair(setup_margin) 1.6
 set repair(hold_margin) 0.1
 # On extracted wires the repair keeps about 0.1 ns of hold in hand into the SRAMs, where the
 # extraction left 0.04 ns of the 0.1 ns that the repair on estimated wires had kept.
+# Sign-off's extraction puts the tree's branches 0.03 to 0.07 ns later than the flow's at the fast
+# corner, and not all alike, so the routed repair keeps 0.12 ns of hold. At 0.08 a scan path that
+# the flow read at 0.128 ns came to 0.086 ns at sign-off.
 set repair(eco_setup_margin) 1.5
-set repair(eco_hold_margin) 0.08
+set repair(eco_hold_margin) 0.12
 
 # fill
 # Decap cells are left out, since they break the kit's rule M1.b.
