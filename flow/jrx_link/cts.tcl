@@ -58,7 +58,7 @@ dict for {name clock_pins} $sram_pins {
   set trim [odb::dbInst_create $block $trim_master clock_trim_$name]
   $trim setLocation $x $trim_y
   $trim setPlacementStatus PLACED
-  set trim_net [odb::dbNet_create $block clock_trim_$name]
+  set trim_net [odb::dbNet_create $block clock_feed_$name]
   $trim_net setSigType CLOCK
   set clock_net [odb::dbNet_create $block clock_$name]
   $clock_net setSigType CLOCK
