@@ -198,7 +198,7 @@ signoff:
 	exit $$status
 
 # the hold cells ahead of the SRAM inputs and the distance between the two stages of each
-# synchronizer, on both final layouts, which fails above the plan's limit (section Resets)
+# synchronizer, on both final layouts, which fails above the plan's limit (section Synchronizers)
 SYNC_DISTANCE_LIMIT := 20.0
 
 .PHONY: report-layout

@@ -253,6 +253,82 @@ The three modes (`func`, `mbist`, `shift`) are set by the test pins as the
 interface specification states. Each mode is timed at the slow corner
 (1.08 V, 125 C) for setup and at the slow and fast corners for hold.
 
+Clock tree spread
+~~~~~~~~~~~~~~~~~
+
+The spread of a clock is its latest less its earliest late arrival at the
+clock pins of its registers, SRAMs and partitions left out, at the slow corner
+on the sign-off parasitics. Every clock of both levels must keep its spread
+within 0.25 ns. The physical check of the sign-off scripts fails a clock above
+it, and a clock with registers that has no budget.
+
+The figure comes from the port budgets of the partition. The lane, strobe and
+sample-bus budgets count from the mean register arrival and hold 0.5 ns of
+skew between the two levels. The top's registers on those paths are balanced
+against the partition's mean, so a register of either level can lie up to its
+own level's spread away from it. The two levels share the 0.5 ns equally. The
+hold budget agrees. At the fast corner the spread is about 0.4 of the slow
+corner's (run 034: 0.061 against 0.116 ns; run 033: 0.191 against 0.470 ns),
+so a spread of 0.25 ns costs about 0.10 ns at the fast corner. That fits the
+half of the 0.251 ns of hold into the partition that the insertion tolerance
+leaves. `ring_clk` and `emu_clk` are held to the same 0.25 ns. Their own
+budgets allow more, but their trees of about 200 and 900 registers need no
+more.
+
+The tree builder balances the gated branches against the free ones. Whatever
+the flow adds to a tree afterwards must therefore move every register alike.
+In the partition the SRAM feeds and any delay stage for the SRAM lead hang on
+the trunk, the net where the tree first branches, above every clock gate. A
+delay stage on the nets below the trunk leaves out a gate that hangs on the
+trunk itself (the BIST capture gate, 256 registers) and delays each net by its
+own load, which spread the partition's `link_clk` registers over 0.47 ns in
+run 033.
+
+Deskew SRAM clock
+~~~~~~~~~~~~~~~~~
+
+Each deskew SRAM is clocked 0.5 ns ahead of the mean register arrival of
+`link_clk` at the slow corner, within 0.05 ns, from a trim cell on the trunk
+and a buffer beside its clock pins. The flow picks the masters of both cells
+for the lead at the clock tree, again after each repair and on the extracted
+wires of the routed repair. The lead L follows from the slow-corner Liberty of
+`RM_IHPSG13_2P_256x32_c2_bm_bist`.
+
+- Read. B_DOUT follows B_CLK by 5.25 to 5.43 ns over the layout's clock slews
+  and loads, 5.59 ns with the 5% derate. With the read data register's setup
+  of 0.32 ns and 0.25 ns of uncertainty, 1.34 + L ns of slack remain, less the
+  register's own offset from the mean. A lead of 0.5 ns leaves 1.84 ns, above
+  the 1.6 ns that the flow's repair aims at.
+- Write. A_DIN, A_BM and both ADDR buses have negative setup, and the enables
+  need 0.31 to 0.97 ns. The enables' paths, the longest, kept 3.1 to 3.4 ns
+  at leads of 0.5 and 0.87 ns, so the write side sets no bound below 2 ns.
+- Hold. A_DIN and A_ADDR need 0.85 to 1.07 ns of hold at clock slews up to
+  0.11 ns, the enables about 0.4 ns, and at the fast corner about 0.4 and
+  0.2 ns. Each nanosecond of lead takes as much of it, and delay cells pad the
+  rest.
+- Reach. The trunk gives the SRAMs a lead of 0.53 to 0.62 ns with the fastest
+  feed and no delay on the registers. More lead needs a delay stage of about
+  0.42 ns for all 2,210 registers, which raises the partition's insertion
+  delay and makes the top's tree add the same delay on its side.
+
+So 0.5 ns stands. It is the largest round lead within the trunk's reach,
+which keeps the partition's insertion delay down, and it leaves the read path
+1.8 ns. The price is hold padding: 351 cells (4077 um2) ahead of the four
+SRAMs' inputs in run 034, against 191 at run 033's lead of 0.87 ns.
+
+Synchronizers
+~~~~~~~~~~~~~
+
+The stages of every synchronizer (`jrx_sync`, `jrx_reset_sync`) are placed
+together at both levels, each later stage at most 20 um from the one before
+it, centre to centre and Manhattan. A flip-flop is 16.8 um wide and a row is
+3.78 um high, so 20 um holds a stage beside its partner in the same row or a
+row or two above or below it. The wire between the stages then takes nothing
+worth counting from the first stage's settling time and runs beside no other
+net for long. The flow moves each later stage into the row next to its
+earlier one after global placement and before each legalization, and the
+synchronizer distance report fails above the limit.
+
 Resets
 ------
 
@@ -548,8 +624,9 @@ also open while its registers' reset is asserted, so that they see clock
 edges under reset as they did before the gate. A gate stands beside its bank,
 below the root gates, so no root gate's insertion delay changes and no
 pipeline stage is needed. The tree builder balances the gated branches
-against the free ones, and the top's tree is balanced against the new
-partition's insertion delay taken from its timing views.
+against the free ones, and the flow keeps that balance (section Clock tree
+spread). The top's tree is balanced against the new partition's insertion
+delay taken from its timing views.
 
 The tree builder chose `sg13g2_buf_2` leaves of three or four registers once
 the partition had its gates, which raised the partition's tree power by about
@@ -885,8 +962,28 @@ an abstract or typical-only SRAM model are marked as estimates.
      - runs 011, 014 and 015
    * - deskew read slack
      - 2.18 ns less setup, wire and skew
-     - not yet run
-     -
+     - 1.68 ns at the read data registers, sign-off parasitics
+     - run 034
+   * - `link_clk` spread, slow corner
+     - at most 0.25 ns
+     - partition 0.116 ns (fast 0.061 ns), top 0.299 ns
+     - runs 034 and 033
+   * - `ring_clk` spread, slow corner
+     - at most 0.25 ns
+     - partition 0.042 ns, top 0.009 ns
+     - runs 034 and 033
+   * - `emu_clk` spread, slow corner
+     - at most 0.25 ns
+     - 0.077 ns
+     - run 033
+   * - deskew SRAM lead, slow corner
+     - 0.5 ns within 0.05 ns
+     - 0.508 to 0.525 ns, sign-off parasitics
+     - run 034
+   * - synchronizer stage distance
+     - at most 20 um
+     - partition 9.96 um, top 460.86 um
+     - runs 034 and 033
    * - lane pin to deskew write
      - 8 cycles on every lane
      - 8 on all 16 lanes
