@@ -112,14 +112,14 @@ proc sync_stages {files modules} {
 # Move each later stage of every synchronizer bit into the row next to its earlier stage, at the
 # same x, where it lies farther than half the limit in microns, centre to centre, which leaves the
 # other half for legalization. The row below is taken in the core's upper half and the row above
-# in its lower half. The moved cells are left for the next legalization.
+# in its lower half. The moved cells are left for the next legalization, and returned.
 proc cluster_synchronizers {files modules limit} {
   set block [ord::get_db_block]
   set dbu [$block getDbUnitsPerMicron]
   set core [$block getCoreArea]
   set middle [expr {([$core yMin] + [$core yMax]) / 2}]
   set groups [sync_stages $files $modules]
-  set moved 0
+  set moved {}
   set largest 0.0
   foreach group $groups {
     for {set stage 1} {$stage < [llength $group]} {incr stage} {
@@ -142,9 +142,10 @@ proc cluster_synchronizers {files modules limit} {
       }
       $later setLocation $x $y
       $later setOrient [expr {[$earlier getOrient] eq "R0" ? "MX" : "R0"}]
-      incr moved
+      lappend moved $later
     }
   }
   puts [format "sync_cluster: %d synchronizer bits, %d later stages moved, farthest %.1f um before" \
-    [llength $groups] $moved $largest]
+    [llength $groups] [llength $moved] $largest]
+  return $moved
 }
