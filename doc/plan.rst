@@ -284,6 +284,33 @@ trunk itself (the BIST capture gate, 256 registers) and delays each net by its
 own load, which spread the partition's `link_clk` registers over 0.47 ns in
 run 033.
 
+At the top the tree builder does not balance the gated branches, the trunk
+and the partitions' clock pins against each other: with the root gates' delay
+chains and the bank gates of release 1.4 they lay up to 0.4 ns apart, and the
+extracted wires spread `link_clk` over 0.57 ns. So the top's flow balances
+the leaves itself, a leaf being a net that drives register clock pins. An
+early leaf gets buffers between its net and its pins, and a partition's clock
+pin, counted at its arrival plus the insertion delay of the partition's slow
+view, gets them ahead of the pin. This is done on the placement's estimates
+once the SRAM feeds hang on the trees, and again at the routed repair on the
+extracted wires, against the 90th percentile of the leaves' means, since the
+extracted wires put leaves up to 0.25 ns from where the estimates had them.
+
+Hold cells at the crossing SRAMs
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Port A of each crossing SRAM takes its data from the writer's sample
+registers, which release 1.4 put behind a bank gate. On the unbalanced tree of
+run 033 those registers were the earliest of `link_clk` (3.13 to 3.37 ns at
+the slow corner, against a mean of 3.25 ns), while each feed aims its SRAM
+0.5 ns ahead of the mean. The lead over the earliest sample register fell
+from 0.15 to 0.19 ns in release 1.3 to 0.10 to 0.15 ns at the fast corner,
+where the SRAM's hold of about 0.37 ns binds, and hold repair put 367 cells
+ahead of the SRAM inputs against release 1.3's 264, most at port A of
+buffers 0 and 1. The cause is the clock, so the balanced tree removes it:
+the sample registers now lie with the rest of `link_clk`, and the flow trial
+of the balanced top left 141 hold cells there.
+
 Deskew SRAM clock
 ~~~~~~~~~~~~~~~~~
 
@@ -492,6 +519,18 @@ ring                       20 ns each way on 40 ns, so 19 ns. `ring_dout`
                            leaves from partition 3's node in the north and
                            crosses the die to its south pin within it.
 =========================  ==================================================
+
+The flow repairs on its own extraction of the routed wires, with the kit's
+rules and each corner's capacitance scaled as sign-off scales it. The
+platform's wire settings give every via a tenth of the kit's resistance
+(2 ohms against 20 on Via1 to Via4), so the flow takes every cut layer's
+resistance from the kit's technology LEF, as sign-off does. `make
+correlation` times each routed level on both extractions and tables the 20
+worst setup endpoints. With the platform's vias the flow read the top's
+worst endpoints 13 to 260 ps kinder than sign-off, and with the kit's within
+-17 to +15 ps (release 1.4's routed top, run 035). The routed repair at the
+top therefore aims at 0.2 ns of setup, the release's 0.15 ns and the 15 ps
+gap rounded up, and the partition at 1.5 ns as before.
 
 Power and IR drop
 -----------------

@@ -251,3 +251,8 @@ set spares(regions) {
 set spares(tie_cell) sg13g2_tielo
 # the library's fanout limit
 set spares(most_loads) 8
+
+# synchronizers
+set sync(rtl) [lsort [glob rtl/*.sv]]
+set sync(modules) {jrx_sync jrx_reset_sync}
+set sync(limit) 20.0

@@ -404,7 +404,8 @@ report_stage_timing
 # repair setup and hold at both corners
 repair_timing -setup_margin $repair(setup_margin) -hold_margin $repair(hold_margin) -skip_pin_swap
 
-# legalize
+# legalize with the synchronizer stages together
+cluster_synchronizers $sync(rtl) $sync(modules) $sync(limit)
 detailed_placement
 check_placement -verbose
 estimate_parasitics -placement

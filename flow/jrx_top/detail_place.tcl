@@ -28,27 +28,36 @@ proc fence_at {x y} {
   }
   return NULL
 }
-set regrouped 0
-foreach inst [$block getInsts] {
-  if {[[$inst getMaster] isBlock]} {
-    continue
+proc regroup_fences {} {
+  global block
+  set regrouped 0
+  foreach inst [$block getInsts] {
+    if {[[$inst getMaster] isBlock]} {
+      continue
+    }
+    set group [fence_at {*}[$inst getLocation]]
+    set old [$inst getGroup]
+    if {$old eq $group} {
+      continue
+    }
+    if {$old ne "NULL"} {
+      $old removeInst $inst
+    }
+    if {$group ne "NULL"} {
+      $group addInst $inst
+    }
+    incr regrouped
   }
-  set group [fence_at {*}[$inst getLocation]]
-  set old [$inst getGroup]
-  if {$old eq $group} {
-    continue
-  }
-  if {$old ne "NULL"} {
-    $old removeInst $inst
-  }
-  if {$group ne "NULL"} {
-    $group addInst $inst
-  }
-  incr regrouped
+  puts "place: $regrouped cells took the fence that they stand in"
 }
-puts "place: $regrouped cells took the fence that they stand in"
 
-# legalize
+# Legalize with the synchronizer stages together, twice, since legalization can part them again.
+# A stage moved across a fence's edge takes the fence it then stands in.
+cluster_synchronizers $sync(rtl) $sync(modules) $sync(limit)
+regroup_fences
+detailed_placement
+cluster_synchronizers $sync(rtl) $sync(modules) $sync(limit)
+regroup_fences
 detailed_placement
 check_placement -verbose
 

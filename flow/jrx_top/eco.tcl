@@ -28,6 +28,7 @@ if {$setup_slack < $repair(eco_setup_margin) || $hold_slack < $repair(eco_hold_m
   repair_design -slew_margin $placement(slew_margin) -cap_margin $placement(cap_margin) -case_ports
   repair_timing -setup_margin $repair(eco_setup_margin) -hold_margin $repair(eco_hold_margin) -skip_pin_swap
   repair_design -slew_margin $placement(slew_margin) -cap_margin $placement(cap_margin) -case_ports
+  cluster_synchronizers $sync(rtl) $sync(modules) $sync(limit)
   detailed_placement
   check_placement -verbose
   global_connect

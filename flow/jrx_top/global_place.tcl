@@ -9,4 +9,7 @@ source flow/jrx_top/regions.tcl
 # the clock root, where the global route overflowed.
 global_placement -density $placement(density) -routability_driven
 
+# Bring the stages of each synchronizer together, ahead of the stitching by location.
+cluster_synchronizers $sync(rtl) $sync(modules) $sync(limit)
+
 save_stage

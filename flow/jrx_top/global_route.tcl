@@ -104,6 +104,7 @@ proc add_partition_diodes {} {
 # place the partitions' diodes
 puts "route: [add_partition_diodes] diodes at the partitions' pins and loads"
 global_connect
+cluster_synchronizers $sync(rtl) $sync(modules) $sync(limit)
 detailed_placement
 check_placement -verbose
 

@@ -3,6 +3,7 @@
 source flow/jrx_top/config.tcl
 source flow/common/stage.tcl
 source flow/common/balance_tree.tcl
+source flow/common/sync_cluster.tcl
 
 # load at the slow corner unless the stage names its corners and modes
 if {![info exists stage_corners]} {
