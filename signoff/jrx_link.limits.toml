@@ -26,16 +26,16 @@ modes = ["func", "mbist"]
 period_ns = 40.0
 uncertainty_ns = [0.05, 1.0]
 
-# scan shift at 25 MHz on every clock pin
+# scan shift and capture at 25 MHz on every clock pin
 [[timing.clock]]
 name = "link_clk"
-modes = ["shift"]
+modes = ["shift", "capture"]
 period_ns = 40.0
 uncertainty_ns = [0.05, 0.25]
 
 [[timing.clock]]
 name = "ring_clk"
-modes = ["shift"]
+modes = ["shift", "capture"]
 period_ns = 40.0
 uncertainty_ns = [0.05, 1.0]
 
