@@ -1,6 +1,6 @@
 # Link partition constraints
 
-# The mode comes from SIGNOFF_MODE (a Tcl or an environment variable): func, mbist or shift.
+# The mode comes from SIGNOFF_MODE (a Tcl or an environment variable): func, mbist, shift or capture.
 if {[info exists ::SIGNOFF_MODE]} {
   set mode $::SIGNOFF_MODE
 } elseif {[info exists ::env(SIGNOFF_MODE)]} {
@@ -8,12 +8,12 @@ if {[info exists ::SIGNOFF_MODE]} {
 } else {
   set mode func
 }
-if {$mode ni {func mbist shift}} {
+if {$mode ni {func mbist shift capture}} {
   error "jrx_link.sdc: unknown mode $mode"
 }
 
 # clocks
-if {$mode eq "shift"} {
+if {$mode in {shift capture}} {
   set link_period 40.0
 } else {
   set link_period 7.5
@@ -51,6 +51,14 @@ switch $mode {
     # free, so that its bound below is timed in this mode.
     set_case_analysis 1 [get_ports test_mode]
     set_case_analysis 1 [get_ports scan_en]
+  }
+  capture {
+    # A capture cycle holds test_mode at 1 and scan_en and mbist_mode at 0, with every clock at
+    # 25 MHz, so the clock gates follow their enables and each reset pin reaches its registers
+    # through the synchronizer's bypass.
+    set_case_analysis 1 [get_ports test_mode]
+    set_case_analysis 0 [get_ports scan_en]
+    set_case_analysis 0 [get_ports mbist_mode]
   }
 }
 
@@ -103,28 +111,41 @@ set_output_delay {*}$ring_outside -max 10.0 [get_ports {ring_dout[*] ring_dout_v
 set_output_delay {*}$ring_outside -min 0.0 [get_ports {ring_dout[*] ring_dout_valid}]
 
 # scan chains
-# Chain 0 shifts on link_clk and chain 1 on ring_clk. Each side gets a quarter of the period,
-# since the chains of the top reach the partition from the south strip.
-set_input_delay {*}$link_outside -max [expr {0.25 * $link_period}] [get_ports {scan_in[0]}]
+# Chain 0 shifts on link_clk and chain 1 on ring_clk. Each port gets 40% of its chain clock's
+# period, the scan budget that the top's pins have, since the partition's scan pins are wired
+# straight to the top's.
+set link_scan_budget [expr {0.4 * $link_period}]
+set ring_scan_budget [expr {0.4 * $ring_period}]
+set_input_delay {*}$link_outside -max $link_scan_budget [get_ports {scan_in[0]}]
 set_input_delay {*}$link_outside -min 0.1 [get_ports {scan_in[0]}]
-set_output_delay {*}$link_outside -max [expr {0.25 * $link_period}] [get_ports {scan_out[0]}]
+set_output_delay {*}$link_outside -max $link_scan_budget [get_ports {scan_out[0]}]
 set_output_delay {*}$link_outside -min 0.0 [get_ports {scan_out[0]}]
-set_input_delay {*}$ring_outside -max [expr {0.25 * $ring_period}] [get_ports {scan_in[1]}]
+set_input_delay {*}$ring_outside -max $ring_scan_budget [get_ports {scan_in[1]}]
 set_input_delay {*}$ring_outside -min 0.1 [get_ports {scan_in[1]}]
-set_output_delay {*}$ring_outside -max [expr {0.25 * $ring_period}] [get_ports {scan_out[1]}]
+set_output_delay {*}$ring_outside -max $ring_scan_budget [get_ports {scan_out[1]}]
 set_output_delay {*}$ring_outside -min 0.0 [get_ports {scan_out[1]}]
 
 # resets
-# The resets are asserted asynchronously and released through a synchronizer in the partition, so
-# they have no clock at the pin. The input delay only starts their paths. The bound keeps the
-# synchronizers' clear and, in test_mode, the bypass to every register within one link_clk cycle
-# less uncertainty.
 set reset_ports [get_ports {link_rst_n ring_rst_n}]
-set_input_delay {*}$link_outside 0.0 [get_ports link_rst_n]
-set_input_delay {*}$ring_outside 0.0 [get_ports ring_rst_n]
-set_max_delay 7.0 -ignore_clock_latency -from $reset_ports
-# Hold does not apply to an asynchronous input.
-set_false_path -hold -from $reset_ports
+if {$mode eq "capture"} {
+  # The tester moves a reset pin with its other inputs, 16 ns after a clock edge, and pulses one
+  # clock in a cycle. 4 ns is the earliest change that it can make after an edge. The bypass takes
+  # the pin to every register, so recovery and removal are timed from it.
+  set_input_delay {*}$link_outside -max 16.0 [get_ports link_rst_n]
+  set_input_delay {*}$link_outside -min 4.0 [get_ports link_rst_n]
+  set_input_delay {*}$ring_outside -max 16.0 [get_ports ring_rst_n]
+  set_input_delay {*}$ring_outside -min 4.0 [get_ports ring_rst_n]
+} else {
+  # The resets are asserted asynchronously and released through a synchronizer in the
+  # partition, so they have no clock at the pin. The input delay only starts their paths. The
+  # bound keeps the synchronizers' clear and, in test_mode, the bypass to every register within one
+  # link_clk cycle less uncertainty.
+  set_input_delay {*}$link_outside 0.0 [get_ports link_rst_n]
+  set_input_delay {*}$ring_outside 0.0 [get_ports ring_rst_n]
+  set_max_delay 7.0 -ignore_clock_latency -from $reset_ports
+  # Hold does not apply to an asynchronous input.
+  set_false_path -hold -from $reset_ports
+}
 
 # static test pins
 # test_mode, scan_en and mbist_mode change only with the clocks stopped or under reset. The input

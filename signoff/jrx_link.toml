@@ -32,6 +32,11 @@ name = "shift"
 sdc = ["sdc/jrx_link.sdc"]
 vars = { SIGNOFF_MODE = "shift" }
 
+[[mode]]
+name = "capture"
+sdc = ["sdc/jrx_link.sdc"]
+vars = { SIGNOFF_MODE = "capture" }
+
 # port budgets of the partition, from the top's floorplan
 [[timing.port]]
 name = "*"
@@ -40,7 +45,7 @@ load_ff = 20
 
 [[timing.port]]
 name = "lane_data*"
-modes = ["func", "mbist", "shift"]
+modes = ["func", "mbist", "shift", "capture"]
 input_ns = [0.1, 1.5]
 driver = "sg13g2_buf_2"
 load_ff = 20
@@ -112,16 +117,31 @@ output_ns = [0.0, 10.0]
 driver = "sg13g2_buf_2"
 load_ff = 20
 
-# scan chain 0 runs at link_clk in capture, chain 1 on ring_clk
+# scan ports: 40% of the chain clock's period each way, chain 0 on link_clk and chain 1 on ring_clk
+[[timing.port]]
+name = "scan_in[0]"
+modes = ["func", "mbist"]
+input_ns = [0.1, 3.0]
+driver = "sg13g2_buf_2"
+load_ff = 20
+
 [[timing.port]]
 name = "scan_in*"
-input_ns = [0.1, 1.875]
+input_ns = [0.1, 16.0]
 driver = "sg13g2_buf_2"
 load_ff = 20
 
 [[timing.port]]
 name = "scan_out*"
-output_ns = [0.0, 1.875]
+output_pct = [0, 40]
+driver = "sg13g2_buf_2"
+load_ff = 20
+
+# In capture the tester moves the resets 4 to 16 ns after a clock edge.
+[[timing.port]]
+name = ["link_rst_n", "ring_rst_n"]
+modes = ["capture"]
+input_ns = [4.0, 16.0]
 driver = "sg13g2_buf_2"
 load_ff = 20
 
