@@ -124,26 +124,21 @@ $(LINK_FINAL).gds: $(LINK_FINAL).odb flow/common/stream_gds.py
 gds-link: $(LINK_FINAL).gds
 
 # Hand-off views of the routed partition, for the top and for integration: the LEF, the netlist,
-# a timing view with its SPEF file and constraints a corner, and the constraints of each mode. The
-# top's flow holds the rules of the LEF and the timing views.
-LINK_MODES := func mbist shift
+# a timing view with its SPEF file and constraints a corner, the other modes' timing views and the
+# constraints of each mode at each corner. The top's flow holds the rules of the LEF and the main
+# mode's timing views, and the hand-off rules the rest.
+LINK_MODES := func mbist shift capture
+# The main mode's view of a level at a corner keeps the corner alone in its name, the others add the
+# mode: $(1) is the mode, $(2) the corner.
+view_stem = $(if $(filter func,$(1)),$(2),$(1)_$(2))
 LINK_VIEWS := $(ABSTRACT)/jrx_link.lef $(ABSTRACT)/jrx_link.v \
   $(foreach corner,slow typ fast,$(foreach view,lib spef sdc,$(ABSTRACT)/jrx_link_$(corner).$(view))) \
-  $(foreach mode,$(LINK_MODES),$(ABSTRACT)/jrx_link_$(mode).sdc)
-# The kit's slow views are taken here, so that no view of the top's ever reaches these recipes.
-LINK_VIEW_LIBS := $(SLOW_LIBS)
+  $(foreach mode,$(LINK_MODES),$(foreach corner,slow typ fast,$(ABSTRACT)/jrx_link_$(mode)_$(corner).sdc)) \
+  $(foreach mode,$(filter-out func,$(LINK_MODES)),$(foreach corner,slow typ fast,$(ABSTRACT)/jrx_link_$(mode)_$(corner).lib))
 
 $(ABSTRACT)/jrx_link.v: $(LINK_FINAL).odb
 	@mkdir -p $(@D)
 	cp $(LINK_FINAL).v $@
-
-# constraints of each mode, written by the timer on the slow corner's wires
-$(foreach mode,$(LINK_MODES),$(ABSTRACT)/jrx_link_$(mode).sdc): $(ABSTRACT)/jrx_link_%.sdc: $(LINK_FINAL).odb \
-    $(ABSTRACT)/jrx_link_slow.spef flow/abstract/constraints.tcl $(jrx_link_SDC)
-	@mkdir -p $(@D)/logs
-	DESIGN_NAME=jrx_link VIEW_DB=$< VIEW_LIBS="$(LINK_VIEW_LIBS)" VIEW_SPEF=$(ABSTRACT)/jrx_link_slow.spef \
-	  SDC_FILE=$(jrx_link_SDC) VIEW_MODE=$* VIEW_SDC=$@ \
-	  $(PNR_RUN) flow/abstract/constraints.tcl 2>&1 | tee $(@D)/logs/constraints_$*.log
 
 views-link: $(LINK_VIEWS)
 	@echo "views: the LEF, netlist, timing views, SPEF files and constraints of jrx_link in $(ABSTRACT)"

@@ -49,12 +49,16 @@ extract-release: $(foreach corner,$(HANDOFF_CORNERS),$(REL_LINK_EXTRACT)/$(corne
 
 # Views of the release
 
+# Each timing view and each mode's constraints are written in a session with one corner loaded, so
+# that the port budgets' reference register is the one nearest the mean clock arrival at that corner.
 REL_LINK_VIEWS := $(REL_VIEWS)/jrx_link.lef $(REL_VIEWS)/jrx_link.v \
-  $(foreach corner,$(HANDOFF_CORNERS),$(foreach view,lib spef sdc,$(REL_VIEWS)/jrx_link_$(corner).$(view))) \
-  $(foreach mode,$(LINK_MODES),$(REL_VIEWS)/jrx_link_$(mode).sdc)
+  $(foreach corner,$(HANDOFF_CORNERS),$(foreach view,spef sdc,$(REL_VIEWS)/jrx_link_$(corner).$(view))) \
+  $(foreach mode,$(LINK_MODES),$(foreach corner,$(HANDOFF_CORNERS),\
+    $(REL_VIEWS)/jrx_link_$(call view_stem,$(mode),$(corner)).lib $(REL_VIEWS)/jrx_link_$(mode)_$(corner).sdc))
 REL_TOP_VIEWS := $(REL_VIEWS)/jrx_top.lef $(REL_VIEWS)/jrx_top.v \
-  $(foreach corner,$(HANDOFF_CORNERS),$(foreach view,lib spef sdc,$(REL_VIEWS)/jrx_top_$(corner).$(view))) \
-  $(foreach mode,$(TOP_MODES),$(REL_VIEWS)/jrx_top_$(mode).sdc)
+  $(foreach corner,$(HANDOFF_CORNERS),$(foreach view,spef sdc,$(REL_VIEWS)/jrx_top_$(corner).$(view))) \
+  $(foreach mode,$(TOP_MODES),$(foreach corner,$(HANDOFF_CORNERS),\
+    $(REL_VIEWS)/jrx_top_$(call view_stem,$(mode),$(corner)).lib $(REL_VIEWS)/jrx_top_$(mode)_$(corner).sdc))
 
 # The router's sessions read the top's layout from its DEF with the hand-off LEF of the partition.
 REL_LINK_DB := $(REL_LINK_FINAL).odb
@@ -93,35 +97,46 @@ $(REL_VIEWS)/jrx_top_%.spef: $(REL_TOP_EXTRACT)/%.spef
 	@mkdir -p $(@D)
 	cp $< $@
 
-# timing views and the constraints they are made with, a corner in each session
-$(REL_VIEWS)/jrx_link_%.lib $(REL_VIEWS)/jrx_link_%.sdc: $(REL_LINK_DB) $(REL_VIEWS)/jrx_link_%.spef \
-    flow/abstract/timing_view.tcl $(jrx_link_SDC)
-	@mkdir -p $(@D)/logs
-	DESIGN_NAME=jrx_link VIEW_DB=$< VIEW_LIBS="$(HANDOFF_LIBS_$*)" VIEW_SPEF=$(REL_VIEWS)/jrx_link_$*.spef \
-	  SDC_FILE=$(jrx_link_SDC) VIEW_CORNER=$* VIEW_DIR=$(@D) \
-	  $(PNR_RUN) flow/abstract/timing_view.tcl 2>&1 | tee $(@D)/logs/jrx_link_timing_$*.log
+# Rules for the timing view of a level in one mode at one corner: $(1) is the level, $(2) the mode,
+# $(3) the corner, $(4) the views' folder, $(5) the level's database and $(6) the libraries of the
+# corner, the partition's view of the mode among them at the top. The main mode's view also writes
+# the constraints that it is made with.
+define timing_view_rules
+$(4)/$(1)_$(call view_stem,$(2),$(3)).lib $(if $(filter func,$(2)),$(4)/$(1)_$(3).sdc) &: $(5) $(4)/$(1)_$(3).spef \
+    $(filter-out $(HANDOFF_LIBS_$(3)),$(6)) flow/abstract/timing_view.tcl $$($(1)_SDC)
+	@mkdir -p $$(@D)/logs
+	DESIGN_NAME=$(1) VIEW_DB=$(5) VIEW_LIBS="$(6)" VIEW_SPEF=$(4)/$(1)_$(3).spef SDC_FILE=$$($(1)_SDC) \
+	  VIEW_MODE=$(2) VIEW_CORNER=$(3) VIEW_DIR=$(4) \
+	  $$(PNR_RUN) flow/abstract/timing_view.tcl 2>&1 | tee $(4)/logs/$(1)_timing_$(2)_$(3).log
+endef
 
-$(REL_VIEWS)/jrx_top_%.lib $(REL_VIEWS)/jrx_top_%.sdc: $(REL_TOP_DB) $(REL_VIEWS)/jrx_top_%.spef \
-    $(REL_VIEWS)/jrx_link_%.lib flow/abstract/timing_view.tcl $(jrx_top_SDC)
-	@mkdir -p $(@D)/logs
-	DESIGN_NAME=jrx_top VIEW_DB=$< VIEW_LIBS="$(HANDOFF_LIBS_$*) $(REL_VIEWS)/jrx_link_$*.lib" \
-	  VIEW_SPEF=$(REL_VIEWS)/jrx_top_$*.spef SDC_FILE=$(jrx_top_SDC) VIEW_CORNER=$* VIEW_DIR=$(@D) \
-	  $(PNR_RUN) flow/abstract/timing_view.tcl 2>&1 | tee $(@D)/logs/jrx_top_timing_$*.log
+# Rules for the constraints of a level in one mode at one corner: $(1) to $(4) as above, $(5) the
+# level's DEF, $(6) the libraries of the corner and $(7) the LEFs of its blocks beyond the kit's. The
+# top reads the partition's main view, as its sign-off does in every mode.
+define mode_constraints_rules
+$(4)/$(1)_$(2)_$(3).sdc: $(5) $(7) $(4)/$(1)_$(3).spef $(filter-out $(HANDOFF_LIBS_$(3)),$(6)) \
+    flow/abstract/constraints.tcl $$($(1)_SDC)
+	@mkdir -p $$(@D)/logs
+	DESIGN_NAME=$(1) VIEW_DEF=$(5) VIEW_LEFS="$(HANDOFF_LEFS) $(7)" VIEW_LIBS="$(6)" VIEW_SPEF=$(4)/$(1)_$(3).spef \
+	  SDC_FILE=$$($(1)_SDC) VIEW_MODE=$(2) VIEW_CORNER=$(3) VIEW_SDC=$$@ \
+	  $$(OPENROAD_RUN) flow/abstract/constraints.tcl 2>&1 | tee $(4)/logs/$(1)_constraints_$(2)_$(3).log
+endef
 
-# constraints of each mode, written by the timer on the slow corner's wires
-$(foreach mode,$(LINK_MODES),$(REL_VIEWS)/jrx_link_$(mode).sdc): $(REL_VIEWS)/jrx_link_%.sdc: $(REL_LINK_DB) \
-    $(REL_VIEWS)/jrx_link_slow.spef flow/abstract/constraints.tcl $(jrx_link_SDC)
-	@mkdir -p $(@D)/logs
-	DESIGN_NAME=jrx_link VIEW_DB=$< VIEW_LIBS="$(HANDOFF_LIBS_slow)" VIEW_SPEF=$(REL_VIEWS)/jrx_link_slow.spef \
-	  SDC_FILE=$(jrx_link_SDC) VIEW_MODE=$* VIEW_SDC=$@ \
-	  $(PNR_RUN) flow/abstract/constraints.tcl 2>&1 | tee $(@D)/logs/jrx_link_constraints_$*.log
+$(foreach mode,$(LINK_MODES),$(foreach corner,$(HANDOFF_CORNERS),\
+  $(eval $(call timing_view_rules,jrx_link,$(mode),$(corner),$(REL_VIEWS),$(REL_LINK_DB),$(HANDOFF_LIBS_$(corner))))\
+  $(eval $(call mode_constraints_rules,jrx_link,$(mode),$(corner),$(REL_VIEWS),$(REL_LINK_FINAL).def,$(HANDOFF_LIBS_$(corner))))))
+$(foreach mode,$(TOP_MODES),$(foreach corner,$(HANDOFF_CORNERS),\
+  $(eval $(call timing_view_rules,jrx_top,$(mode),$(corner),$(REL_VIEWS),$(REL_TOP_DB),\
+    $(HANDOFF_LIBS_$(corner)) $(REL_VIEWS)/jrx_link_$(call view_stem,$(mode),$(corner)).lib))\
+  $(eval $(call mode_constraints_rules,jrx_top,$(mode),$(corner),$(REL_VIEWS),$(REL_TOP_FINAL).def,\
+    $(HANDOFF_LIBS_$(corner)) $(REL_VIEWS)/jrx_link_$(corner).lib,$(REL_VIEWS)/jrx_link.lef))))
 
-$(foreach mode,$(TOP_MODES),$(REL_VIEWS)/jrx_top_$(mode).sdc): $(REL_VIEWS)/jrx_top_%.sdc: $(REL_TOP_DB) \
-    $(REL_VIEWS)/jrx_top_slow.spef $(REL_VIEWS)/jrx_link_slow.lib flow/abstract/constraints.tcl $(jrx_top_SDC)
-	@mkdir -p $(@D)/logs
-	DESIGN_NAME=jrx_top VIEW_DB=$< VIEW_LIBS="$(HANDOFF_LIBS_slow) $(REL_VIEWS)/jrx_link_slow.lib" \
-	  VIEW_SPEF=$(REL_VIEWS)/jrx_top_slow.spef SDC_FILE=$(jrx_top_SDC) VIEW_MODE=$* VIEW_SDC=$@ \
-	  $(PNR_RUN) flow/abstract/constraints.tcl 2>&1 | tee $(@D)/logs/jrx_top_constraints_$*.log
+# the partition's other modes' views and every mode's constraints for the top's flow, a corner in
+# each session
+$(foreach mode,$(filter-out func,$(LINK_MODES)),$(foreach corner,$(HANDOFF_CORNERS),\
+  $(eval $(call timing_view_rules,jrx_link,$(mode),$(corner),$(ABSTRACT),$(LINK_FINAL).odb,$(HANDOFF_LIBS_$(corner))))))
+$(foreach mode,$(LINK_MODES),$(foreach corner,$(HANDOFF_CORNERS),\
+  $(eval $(call mode_constraints_rules,jrx_link,$(mode),$(corner),$(ABSTRACT),$(LINK_FINAL).def,$(HANDOFF_LIBS_$(corner))))))
 
 views-release-link: $(REL_LINK_VIEWS)
 	@echo "views: the release views of jrx_link in $(REL_VIEWS)"
@@ -144,7 +159,8 @@ TOP_CORNER_LIBS_typ := $(PLATFORM_DIR)/lib/sg13g2_stdcell_typ_1p20V_25C.lib $(SR
 TOP_CORNER_LIBS_fast := $(FAST_LIBS) $(ABSTRACT)/jrx_link_fast.lib
 TOP_VIEWS := $(TOP_VIEWS_DIR)/jrx_top.lef $(TOP_VIEWS_DIR)/jrx_top.v \
   $(foreach corner,slow typ fast,$(foreach view,lib spef sdc,$(TOP_VIEWS_DIR)/jrx_top_$(corner).$(view))) \
-  $(foreach mode,$(TOP_MODES),$(TOP_VIEWS_DIR)/jrx_top_$(mode).sdc)
+  $(foreach mode,$(TOP_MODES),$(foreach corner,slow typ fast,$(TOP_VIEWS_DIR)/jrx_top_$(mode)_$(corner).sdc)) \
+  $(foreach mode,$(filter-out func,$(TOP_MODES)),$(foreach corner,slow typ fast,$(TOP_VIEWS_DIR)/jrx_top_$(mode)_$(corner).lib))
 
 $(TOP_VIEWS_DIR)/jrx_top_%.lib $(TOP_VIEWS_DIR)/jrx_top_%.spef $(TOP_VIEWS_DIR)/jrx_top_%.sdc: $(TOP_FINAL).odb \
     flow/jrx_top/views.tcl $(jrx_top_FLOW)
@@ -152,13 +168,13 @@ $(TOP_VIEWS_DIR)/jrx_top_%.lib $(TOP_VIEWS_DIR)/jrx_top_%.spef $(TOP_VIEWS_DIR)/
 	DESIGN_NAME=jrx_top SDC_FILE=$(jrx_top_SDC) FLOW_INPUT=$< VIEWS_DIR=$(@D) CORNER=$* \
 	  CORNER_LIBS="$(TOP_CORNER_LIBS_$*)" $(PNR_RUN) flow/jrx_top/views.tcl 2>&1 | tee $(@D)/logs/views_$*.log
 
-# constraints of each mode, written by the timer on the slow corner's wires
-$(foreach mode,$(TOP_MODES),$(TOP_VIEWS_DIR)/jrx_top_$(mode).sdc): $(TOP_VIEWS_DIR)/jrx_top_%.sdc: $(TOP_FINAL).odb \
-    $(TOP_VIEWS_DIR)/jrx_top_slow.spef flow/abstract/constraints.tcl $(jrx_top_FLOW)
-	@mkdir -p $(@D)/logs
-	DESIGN_NAME=jrx_top VIEW_DB=$< VIEW_LIBS="$(TOP_CORNER_LIBS_slow)" VIEW_SPEF=$(TOP_VIEWS_DIR)/jrx_top_slow.spef \
-	  SDC_FILE=$(jrx_top_SDC) VIEW_MODE=$* VIEW_SDC=$@ \
-	  $(PNR_RUN) flow/abstract/constraints.tcl 2>&1 | tee $(@D)/logs/constraints_$*.log
+# the other modes' views and every mode's constraints, a corner in each session
+$(foreach mode,$(filter-out func,$(TOP_MODES)),$(foreach corner,slow typ fast,\
+  $(eval $(call timing_view_rules,jrx_top,$(mode),$(corner),$(TOP_VIEWS_DIR),$(TOP_FINAL).odb,\
+    $(filter-out $(ABSTRACT)/%,$(TOP_CORNER_LIBS_$(corner))) $(ABSTRACT)/jrx_link_$(mode)_$(corner).lib))))
+$(foreach mode,$(TOP_MODES),$(foreach corner,slow typ fast,\
+  $(eval $(call mode_constraints_rules,jrx_top,$(mode),$(corner),$(TOP_VIEWS_DIR),$(TOP_FINAL).def,\
+    $(TOP_CORNER_LIBS_$(corner)),$(PARTITION_LEF)))))
 
 # The top's grid has no supply pins of its own, so the LEF session gives it pins on TopMetal2.
 $(TOP_VIEWS_DIR)/jrx_top.lef: $(TOP_FINAL).odb flow/abstract/lef.tcl

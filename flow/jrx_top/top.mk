@@ -6,7 +6,7 @@ jrx_top_SDC := sdc/jrx_top.sdc
 jrx_top_NETLIST := $(TOP)/synth/jrx_top.v
 TOP_STAGES := floorplan pdn scan_swap global_place scan_stitch spares detail_place cts global_route detail_route eco final
 TOP_PLACED := $(TOP)/detail_place
-TOP_MODES := func mbist shift
+TOP_MODES := func mbist shift capture
 
 # The partitions are hardened blocks, so the top reads their views and none of their RTL.
 TOP_RTL := $(filter-out rtl/jrx_link.sv,$(RTL))

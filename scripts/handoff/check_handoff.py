@@ -450,18 +450,36 @@ class Level:
         self.corners = [corner for corner, _, _ in args.corner]
         self.modes = args.modes
 
-    def libs(self, args, corner):
+    def libs(self, args, corner, mode="func"):
+        """The kit's libraries of the corner, and at the top the partition's view of the mode there."""
         kit = next(libs for name, _, libs in args.corner if name == corner).split()
-        return kit + ([self.extra_lib % corner] if self.extra_lib else [])
+        return kit + ([self.extra_lib % view_stem(mode, corner)] if self.extra_lib else [])
 
     def view(self, corner, kind):
         return os.path.join(self.views, f"{self.name}_{corner}.{kind}")
 
+    def timing_view(self, mode, corner):
+        return os.path.join(self.views, f"{self.name}_{view_stem(mode, corner)}.lib")
+
+    def mode_sdc(self, mode, corner):
+        return os.path.join(self.views, f"{self.name}_{mode}_{corner}.sdc")
+
+    def model_sdc(self, mode, corner):
+        """The constraints that a timing view is made with: the main mode's own file, the other
+        modes' constraints of the corner, whose driving cells the view leaves out."""
+        return self.view(corner, "sdc") if mode == "func" else self.mode_sdc(mode, corner)
+
+
+def view_stem(mode, corner):
+    """The main mode's views keep the corner alone in their names, the other modes' add the mode."""
+    return corner if mode == "func" else f"{mode}_{corner}"
+
 
 def check_files(level, results):
     files = [level.lef, level.netlist, level.gds]
-    files += [level.view(corner, kind) for corner in level.corners for kind in ("lib", "spef", "sdc")]
-    files += [level.view(mode, "sdc") for mode in level.modes]
+    files += [level.view(corner, kind) for corner in level.corners for kind in ("spef", "sdc")]
+    files += [path for mode in level.modes for corner in level.corners
+              for path in (level.timing_view(mode, corner), level.mode_sdc(mode, corner))]
     missing = [path for path in files if not os.path.isfile(path) or os.path.getsize(path) == 0]
     gds_ok = os.path.isfile(level.gds) and open(level.gds, "rb").read(4) == b"\x00\x06\x00\x02"
     results.add(level.name, "files", not missing and gds_ok,
@@ -612,19 +630,20 @@ def check_lef(level, args, results, netlist_bits):
 
 def check_sdc(level, args, results):
     limits = tomllib.load(open(args.limits % level.name, "rb"))
-    files = [(corner, level.view(corner, "sdc"), "func") for corner in level.corners]
-    files += [(mode, level.view(mode, "sdc"), mode) for mode in level.modes]
-    for label, path, mode in files:
+    files = [(corner, level.view(corner, "sdc"), "func", corner) for corner in level.corners]
+    files += [(f"{mode}/{corner}", level.mode_sdc(mode, corner), mode, corner)
+              for mode in level.modes for corner in level.corners]
+    for label, path, mode, corner in files:
         if not os.path.isfile(path):
             results.add(level.name, f"sdc/{label}", False, f"{path} is missing")
             continue
         tcl_lines = [line.strip() for line in open(path)
                      if re.match(r"\s*(source|set|if|foreach|switch|proc|namespace|lassign)\b", line)]
-        clocks = os.path.join(level.out, f"sdc_{label}.clocks")
-        log = os.path.join(level.out, f"sdc_{label}.log")
+        clocks = os.path.join(level.out, f"sdc_{label.replace('/', '_')}.clocks")
+        log = os.path.join(level.out, f"sdc_{label.replace('/', '_')}.log")
         try:
             text, seconds = run_session(args, os.path.join(HERE, "sdc.tcl"),
-                                        {"SDC_LIBS": " ".join(level.libs(args, "slow")), "SDC_NETLIST": level.netlist,
+                                        {"SDC_LIBS": " ".join(level.libs(args, corner)), "SDC_NETLIST": level.netlist,
                                          "SDC_TOP": level.name, "SDC_CHECKED": path, "SDC_CLOCKS": clocks}, log)
         except CheckError as error:
             results.add(level.name, f"sdc/{label}", False, str(error))
@@ -645,7 +664,7 @@ def check_sdc(level, args, results):
         wrong += [f"no clock {name}" for name in sorted(bound - set(periods))]
         passed = not messages and not tcl_lines and not wrong
         results.add(level.name, f"sdc/{label}", passed,
-                    f"{os.path.basename(path)} ({mode}) read on the netlist in {seconds:.0f} s, clocks "
+                    f"{os.path.basename(path)} ({mode}) read on the netlist at {corner} in {seconds:.0f} s, clocks "
                     + ", ".join(f"{name} {period:g} ns" for name, period in sorted(periods.items()))
                     + (f"; {len(messages)} timer messages, first: {messages[0].strip()}" if messages else "")
                     + (f"; {len(tcl_lines)} Tcl lines, first: {tcl_lines[0]}" if tcl_lines else "")
@@ -683,70 +702,77 @@ def compare_arcs(block_arcs, view_arcs):
 
 
 def check_liberty(level, args, results, names, declared, netlist_bits, doc_ports, signoff_spef):
-    for corner in level.corners:
-        lib = level.view(corner, "lib")
-        sdc = level.view(corner, "sdc")
-        missing = [path for path in (lib, sdc) if not os.path.isfile(path)]
-        if missing:
-            results.add(level.name, f"liberty/{corner}", False, f"{' and '.join(missing)} missing")
-            continue
-        cell, pins = read_liberty(lib)
-        pin_bits = set(pins)
-        differ = sorted(pin_bits ^ set(netlist_bits))
-        if cell != level.name or differ:
-            results.add(level.name, f"liberty/{corner}", False,
-                        f"cell {cell}, {len(differ)} pins differ from the netlist's ports: {', '.join(differ[:5])}")
-            continue
-        samples = arc_samples(pins, doc_ports)
-        sample_file = os.path.join(level.out, f"arcs_{corner}.samples")
-        with open(sample_file, "w") as handle:
-            for kind, name, clock in samples:
-                handle.write(f"{kind} {name} {clock}\n")
+    for mode, corner in [(mode, corner) for mode in level.modes for corner in level.corners]:
+        check_view(level, args, results, names, declared, netlist_bits, doc_ports, signoff_spef, mode, corner)
 
-        # the routed block's constraints at this corner, driven by slews alone as the view's axes are
-        lines = open(sdc).read().split("\n")
-        netlist_sdc = os.path.join(level.out, f"arcs_{corner}_netlist.sdc")
-        with open(netlist_sdc, "w") as handle:
-            handle.write("\n".join(line for line in lines if not line.startswith("set_driving_cell")) + "\n")
-        view_sdc = os.path.join(level.out, f"arcs_{corner}_view.sdc")
-        with open(view_sdc, "w") as handle:
-            kept = [line for line in lines if re.match(r"create_clock .*\[get_ports", line)
-                    or line.startswith("set_timing_derate")]
-            handle.write("\n".join(kept) + "\n")
-        wrapper = os.path.join(level.out, f"{level.name}_view.v")
-        view_wrapper(names, declared, level.name, wrapper)
 
-        block_settings = {"ARC_LIBS": " ".join(level.libs(args, corner)), "ARC_NETLIST": level.netlist,
-                          "ARC_TOP": level.name, "ARC_SPEF": level.view(corner, "spef"), "ARC_SDC": netlist_sdc}
+def check_view(level, args, results, names, declared, netlist_bits, doc_ports, signoff_spef, mode, corner):
+    """Compare the timing view of one mode and corner with the routed block in that mode and corner."""
+    label = f"liberty/{mode}/{corner}"
+    stem = view_stem(mode, corner)
+    lib = level.timing_view(mode, corner)
+    sdc = level.model_sdc(mode, corner)
+    missing = [path for path in (lib, sdc) if not os.path.isfile(path)]
+    if missing:
+        results.add(level.name, label, False, f"{' and '.join(missing)} missing")
+        return
+    cell, pins = read_liberty(lib)
+    pin_bits = set(pins)
+    differ = sorted(pin_bits ^ set(netlist_bits))
+    if cell != level.name or differ:
+        results.add(level.name, label, False,
+                    f"cell {cell}, {len(differ)} pins differ from the netlist's ports: {', '.join(differ[:5])}")
+        return
+    samples = arc_samples(pins, doc_ports)
+    sample_file = os.path.join(level.out, f"arcs_{stem}.samples")
+    with open(sample_file, "w") as handle:
+        for kind, name, clock in samples:
+            handle.write(f"{kind} {name} {clock}\n")
+
+    # the routed block's constraints at this corner, driven by slews alone as the view's axes are
+    lines = open(sdc).read().split("\n")
+    netlist_sdc = os.path.join(level.out, f"arcs_{stem}_netlist.sdc")
+    with open(netlist_sdc, "w") as handle:
+        handle.write("\n".join(line for line in lines if not line.startswith("set_driving_cell")) + "\n")
+    view_sdc = os.path.join(level.out, f"arcs_{stem}_view.sdc")
+    with open(view_sdc, "w") as handle:
+        kept = [line for line in lines if re.match(r"create_clock .*\[get_ports", line)
+                or line.startswith("set_timing_derate")]
+        handle.write("\n".join(kept) + "\n")
+    wrapper = os.path.join(level.out, f"{level.name}_view.v")
+    view_wrapper(names, declared, level.name, wrapper)
+
+    block_settings = {"ARC_LIBS": " ".join(level.libs(args, corner, mode)), "ARC_NETLIST": level.netlist,
+                      "ARC_TOP": level.name, "ARC_SPEF": level.view(corner, "spef"), "ARC_SDC": netlist_sdc}
+    try:
+        block_arcs = arc_session(level, args, f"arcs_{stem}_netlist", block_settings, sample_file)
+        view_arcs = arc_session(level, args, f"arcs_{stem}_view",
+                                {"ARC_LIBS": lib, "ARC_NETLIST": wrapper, "ARC_TOP": f"{level.name}_view",
+                                 "ARC_SPEF": "", "ARC_SDC": view_sdc}, sample_file)
+    except CheckError as error:
+        results.add(level.name, label, False, str(error))
+        return
+
+    compared, worst, misses = compare_arcs(block_arcs, view_arcs)
+    results.add(level.name, label, not misses and compared > 0,
+                f"read and linked; {compared} arcs of {len(samples)} ports, worst gap "
+                f"{1000 * worst[0]:+.1f} ps ({' '.join(worst[1]) if worst[1] else 'none'})"
+                + (f"; {len(misses)} outside the tolerance, first {misses[0]}" if misses else ""))
+    results.detail(f"  {level.name} {mode} {corner}: arcs outside the tolerance: {len(misses)}")
+    for miss in misses[:10]:
+        results.detail(f"    {miss}")
+
+    # Compare the view also with the block on the sign-off run's own parasitics, for information.
+    if signoff_spef and os.path.isfile(signoff_spef(corner)):
         try:
-            block_arcs = arc_session(level, args, f"arcs_{corner}_netlist", block_settings, sample_file)
-            view_arcs = arc_session(level, args, f"arcs_{corner}_view",
-                                    {"ARC_LIBS": lib, "ARC_NETLIST": wrapper, "ARC_TOP": f"{level.name}_view",
-                                     "ARC_SPEF": "", "ARC_SDC": view_sdc}, sample_file)
+            signed_arcs = arc_session(level, args, f"arcs_{stem}_netlist_signoff_spef",
+                                      dict(block_settings, ARC_SPEF=signoff_spef(corner)), sample_file)
+            compared, worst, misses = compare_arcs(signed_arcs, view_arcs)
+            results.detail(f"  {level.name} {mode} {corner}: against the block on {signoff_spef(corner)}, "
+                           f"worst gap {1000 * worst[0]:+.1f} ps ({' '.join(worst[1]) if worst[1] else 'none'}), "
+                           f"{len(misses)} of {compared} arcs outside the tolerance")
         except CheckError as error:
-            results.add(level.name, f"liberty/{corner}", False, str(error))
-            continue
-
-        compared, worst, misses = compare_arcs(block_arcs, view_arcs)
-        results.add(level.name, f"liberty/{corner}", not misses and compared > 0,
-                    f"read and linked; {compared} arcs of {len(samples)} ports, worst gap "
-                    f"{1000 * worst[0]:+.1f} ps ({' '.join(worst[1]) if worst[1] else 'none'})"
-                    + (f"; {len(misses)} outside the tolerance, first {misses[0]}" if misses else ""))
-        results.detail(f"  {level.name} {corner}: arcs outside the tolerance: {len(misses)}")
-        for miss in misses[:10]:
-            results.detail(f"    {miss}")
-
-        # Compare the view also with the block on the sign-off run's own parasitics, for information.
-        if signoff_spef and os.path.isfile(signoff_spef(corner)):
-            try:
-                signed_arcs = arc_session(level, args, f"arcs_{corner}_netlist_signoff_spef",
-                                          dict(block_settings, ARC_SPEF=signoff_spef(corner)), sample_file)
-                compared, worst, misses = compare_arcs(signed_arcs, view_arcs)
-                results.detail(f"  {level.name} {corner}: against the block on {signoff_spef(corner)}, "
-                               f"worst gap {1000 * worst[0]:+.1f} ps ({' '.join(worst[1]) if worst[1] else 'none'}), "
-                               f"{len(misses)} of {compared} arcs outside the tolerance")
-            except CheckError as error:
-                results.detail(f"  {level.name} {corner}: the run on the sign-off parasitics failed: {error}")
+            results.detail(f"  {level.name} {mode} {corner}: the run on the sign-off parasitics failed: {error}")
 
 
 def slack_session(level, args, corner, spef, sdc, name):
@@ -765,7 +791,7 @@ def check_slack(level, args, results, report, signoff_spef):
     for mode in level.modes:
         for corner, full_name, _ in args.corner:
             label = f"slack/{mode}/{corner}"
-            sdc = level.view(mode, "sdc")
+            sdc = level.mode_sdc(mode, corner)
             spef = level.view(corner, "spef")
             missing = [path for path in (sdc, spef) if not os.path.isfile(path)]
             if missing:
