@@ -8,7 +8,7 @@ if {![info exists SIGNOFF_MODE]} {
     set SIGNOFF_MODE func
   }
 }
-if {$SIGNOFF_MODE ni {func mbist shift}} {
+if {$SIGNOFF_MODE ni {func mbist shift capture}} {
   error "jrx_top.sdc: unknown mode $SIGNOFF_MODE"
 }
 
@@ -27,7 +27,7 @@ proc required_pins {patterns} {
 }
 
 # clocks
-if {$SIGNOFF_MODE eq "shift"} {
+if {$SIGNOFF_MODE in {shift capture}} {
   set link_period 40.0
   set emu_period 40.0
   set ring_period 40.0
@@ -70,6 +70,14 @@ switch $SIGNOFF_MODE {
     # gate and hands every reset pin to the tester.
     set_case_analysis 1 [get_ports test_mode]
     set_case_analysis 1 [get_ports scan_en]
+    set_case_analysis 0 [get_ports mbist_mode]
+  }
+  capture {
+    # A capture cycle holds test_mode high and scan_en and mbist_mode low,
+    # so the clock gates follow their enables and every reset pin reaches its
+    # registers through the synchronizers' bypass.
+    set_case_analysis 1 [get_ports test_mode]
+    set_case_analysis 0 [get_ports scan_en]
     set_case_analysis 0 [get_ports mbist_mode]
   }
 }
@@ -118,6 +126,7 @@ set_output_delay {*}$outside -max 20.0 [get_ports {ring_dout* ring_dout_valid}]
 set_output_delay {*}$outside -min 0.0 [get_ports {ring_dout* ring_dout_valid}]
 
 # scan ports, by chain clock
+# Each scan port takes 40% of its chain clock's period each way.
 set link_chains {0 3 5 7 9}
 set emu_chains {1}
 set ring_chains {2 4 6 8 10}
@@ -133,21 +142,37 @@ foreach {clock chains} [list link_clk $link_chains emu_clk $emu_chains ring_clk 
 }
 
 # reset inputs
-# In shift the reset pins drive every register through the test_mode bypass,
-# down into the partitions, and the tester moves them only between shift
-# cycles, so their bound there is the 40 ns shift period.
-if {$SIGNOFF_MODE eq "shift"} {
-  set reset_bound 40.0
+if {$SIGNOFF_MODE eq "capture"} {
+  # The tester moves a reset pin with its other inputs, 4 to 16 ns after a
+  # clock edge, and pulses one clock in a cycle. The bypass takes each pin to
+  # every register of both levels, and the joined pointer reset takes
+  # link_rst_n and emu_rst_n to both halves of the crossing buffers, so each
+  # pin is timed against every clock that it reaches, for recovery and
+  # removal.
+  foreach {reset clocks} {link_rst_n {link_clk emu_clk} emu_rst_n {emu_clk link_clk} ring_rst_n {ring_clk}} {
+    foreach clock $clocks {
+      set outside [at_mean_arrival $clock]
+      set_input_delay {*}$outside -max 16.0 -add_delay [get_ports $reset]
+      set_input_delay {*}$outside -min 4.0 -add_delay [get_ports $reset]
+    }
+  }
 } else {
-  set reset_bound 7.5
-}
-foreach {reset clock} {link_rst_n link_clk emu_rst_n emu_clk ring_rst_n ring_clk} {
-  set_input_delay {*}[at_mean_arrival $clock] 0.0 [get_ports $reset]
-  # The reset is asserted asynchronously and released through a
-  # synchronizer in each domain that uses it, so the pin gets a wire bound
-  # in place of its recovery check and no removal check.
-  set_max_delay -ignore_clock_latency $reset_bound -from [get_ports $reset]
-  set_false_path -hold -from [get_ports $reset]
+  # In shift the reset pins drive every register through the test_mode
+  # bypass, down into the partitions, and the tester moves them only between
+  # shift cycles, so their bound there is the 40 ns shift period.
+  if {$SIGNOFF_MODE eq "shift"} {
+    set reset_bound 40.0
+  } else {
+    set reset_bound 7.5
+  }
+  foreach {reset clock} {link_rst_n link_clk emu_rst_n emu_clk ring_rst_n ring_clk} {
+    set_input_delay {*}[at_mean_arrival $clock] 0.0 [get_ports $reset]
+    # The reset is asserted asynchronously and released through a
+    # synchronizer in each domain that uses it, so the pin gets a wire bound
+    # in place of its recovery check and no removal check.
+    set_max_delay -ignore_clock_latency $reset_bound -from [get_ports $reset]
+    set_false_path -hold -from [get_ports $reset]
+  }
 }
 
 # crossing-buffer pointers
@@ -163,11 +188,14 @@ set_max_delay -ignore_clock_latency 7.5 -from [get_clocks emu_clk] -to $read_poi
 set_false_path -hold -from [get_clocks emu_clk] -to $read_pointer_sync
 
 # crossing-buffer pointer reset
-set read_reset [required_pins *u_pointer_reset.u_read_reset.stage*/RESET_B]
-# The flush clears the read half at once through the joined reset, and the
-# read half leaves reset through its own synchronizer.
-set_max_delay -ignore_clock_latency 7.5 -from [get_clocks link_clk] -to $read_reset
-set_false_path -hold -from [get_clocks link_clk] -to $read_reset
+if {$SIGNOFF_MODE ne "capture"} {
+  set read_reset [required_pins *u_pointer_reset.u_read_reset.stage*/RESET_B]
+  # The flush clears the read half at once through the joined reset, and the
+  # read half leaves reset through its own synchronizer. In capture test_mode
+  # blocks the flush, and link_rst_n reaches the read half as a timed input.
+  set_max_delay -ignore_clock_latency 7.5 -from [get_clocks link_clk] -to $read_reset
+  set_false_path -hold -from [get_clocks link_clk] -to $read_reset
+}
 
 # writer flags into emu_clk
 set writer_flags [required_pins {*u_reader.u_write_alive_sync.stage1*/D *u_reader.u_link_off_sync.stage1*/D *u_emu_clock.u_buffer_busy_sync.stage1*/D}]
@@ -214,7 +242,8 @@ if {$SIGNOFF_MODE ne "mbist"} {
   set bist_capture [required_pins *u_mbist.b_capture*/D]
   # Outside mbist port B runs on emu_clk while the BIST controller, on
   # link_clk, holds BIST_EN low and never compares what it captures, so a
-  # wire bound replaces the check both ways.
+  # wire bound replaces the check both ways. In capture the tester never
+  # pulses link_clk and emu_clk in the same cycle.
   set_max_delay -ignore_clock_latency 7.5 -from [get_clocks link_clk] -to $bist_b_inputs
   set_false_path -hold -from [get_clocks link_clk] -to $bist_b_inputs
   set_max_delay -ignore_clock_latency 7.5 -from [get_clocks buffer_b_clk] -to $bist_capture

@@ -33,6 +33,11 @@ name = "shift"
 sdc = ["sdc/jrx_top.sdc"]
 vars = { SIGNOFF_MODE = "shift" }
 
+[[mode]]
+name = "capture"
+sdc = ["sdc/jrx_top.sdc"]
+vars = { SIGNOFF_MODE = "capture" }
+
 # the link partition, hardened and placed four times
 [[macro]]
 name = "jrx_link"
@@ -47,24 +52,24 @@ name = "*"
 driver = "sg13g2_buf_2"
 load_ff = 20
 
-# the functional budgets hold in shift too, where every clock runs at 40 ns
+# the functional budgets hold in shift and capture too, where every clock runs at 40 ns
 [[timing.port]]
 name = "lane_data*"
-modes = ["shift"]
+modes = ["shift", "capture"]
 input_ns = [0.0, 3.0]
 driver = "sg13g2_buf_2"
 load_ff = 20
 
 [[timing.port]]
 name = "sysref"
-modes = ["shift"]
+modes = ["shift", "capture"]
 input_ns = [0.0, 4.1]
 driver = "sg13g2_buf_2"
 load_ff = 20
 
 [[timing.port]]
 name = "smp_*"
-modes = ["shift"]
+modes = ["shift", "capture"]
 input_ns = [0.0, 9.0]
 output_ns = [0.0, 9.0]
 driver = "sg13g2_buf_2"
@@ -72,22 +77,30 @@ load_ff = 20
 
 [[timing.port]]
 name = "ring_d*"
-modes = ["shift"]
+modes = ["shift", "capture"]
 input_ns = [0.0, 20.0]
 output_ns = [0.0, 20.0]
 driver = "sg13g2_buf_2"
 load_ff = 20
 
-# scan and BIST pins on the south edge
+# scan and BIST pins on the south edge, the scan ports at 40% of the chain clock's period each way
 [[timing.port]]
 name = "scan_in*"
-input_ns = [0.0, 3.0]
+input_pct = [0, 40]
 driver = "sg13g2_buf_2"
 load_ff = 20
 
 [[timing.port]]
 name = "scan_out*"
-output_ns = [0.0, 3.0]
+output_pct = [0, 40]
+driver = "sg13g2_buf_2"
+load_ff = 20
+
+# In capture the tester moves the resets 4 to 16 ns after a clock edge.
+[[timing.port]]
+name = ["link_rst_n", "emu_rst_n", "ring_rst_n"]
+modes = ["capture"]
+input_ns = [4.0, 16.0]
 driver = "sg13g2_buf_2"
 load_ff = 20
 
@@ -118,7 +131,7 @@ uncertainty_ns = [0.05, 0.25]
 
 [[timing.clock]]
 name = "buffer_b_clk"
-modes = ["shift"]
+modes = ["shift", "capture"]
 period_ns = 40.0
 uncertainty_ns = [0.05, 0.6]
 
@@ -180,18 +193,21 @@ reason = "the writer holds a disabled link's drain pointer from before its link_
 scheme = "reset"
 from = ["link_rst_n"]
 to = ["u_link_reset.stage1", "u_link_reset.stage2", "u_pointer_reset.u_read_reset.stage1", "u_pointer_reset.u_read_reset.stage2", "u_pointer_reset.u_write_reset.stage1", "u_pointer_reset.u_write_reset.stage2"]
+modes = ["func", "mbist"]
 reason = "link_rst_n is asserted asynchronously and released through the two-stage jrx_reset_sync of each domain that uses it, the pointer reset unit's halves included"
 
 [[crossing]]
 scheme = "reset"
 from = ["emu_rst_n"]
 to = ["u_emu_reset.stage1", "u_emu_reset.stage2", "u_pointer_reset.u_read_reset.stage1", "u_pointer_reset.u_read_reset.stage2", "u_pointer_reset.u_write_reset.stage1", "u_pointer_reset.u_write_reset.stage2"]
+modes = ["func", "mbist"]
 reason = "emu_rst_n is asserted asynchronously and released through the two-stage jrx_reset_sync of each domain that uses it, the pointer reset unit's halves included"
 
 [[crossing]]
 scheme = "reset"
 from = ["ring_rst_n"]
 to = ["u_ring_reset.stage1", "u_ring_reset.stage2"]
+modes = ["func", "mbist"]
 reason = "ring_rst_n is asserted asynchronously and released through the two-stage jrx_reset_sync on ring_clk"
 
 [[crossing]]
@@ -204,6 +220,7 @@ reason = "the flush is a link_clk register joined into the pointer reset, which 
 scheme = "other"
 from = ["link_rst_n", "ring_rst_n"]
 to = ["u_link*.link_rst_n", "u_link*.ring_rst_n"]
+modes = ["func", "mbist"]
 reason = "each partition releases both resets through its own two-stage synchronizers, which the partition's own sign-off lists and checks"
 
 # port B of the crossing buffers outside its own mode
@@ -227,6 +244,14 @@ from = ["g_buffer[*].u_buffer.u_macro.B_DOUT", "u_reader.buffer_addr", "u_reader
 to = ["u_reader.read_data", "g_buffer[*].u_buffer.u_macro.B_ADDR", "g_buffer[*].u_buffer.u_macro.B_MEN"]
 modes = ["mbist"]
 reason = "in mbist port B runs on link_clk and BIST_EN selects its BIST pins, so the reader's address and enable are not used; the reader holds its functional enable low in mbist and issues no read, so the data that read_data takes are never sent"
+
+# capture, which pulses one clock a cycle
+[[crossing]]
+scheme = "other"
+from = ["u_mbist.address_q", "u_mbist.data_q", "u_mbist.bist_b_men", "u_mbist.wen_q", "u_mbist.ren_q", "g_buffer[*].u_buffer.u_macro.B_DOUT"]
+to = ["g_buffer[*].u_buffer.u_macro.B_BIST_ADDR", "g_buffer[*].u_buffer.u_macro.B_BIST_DIN", "g_buffer[*].u_buffer.u_macro.B_BIST_MEN", "g_buffer[*].u_buffer.u_macro.B_BIST_WEN", "g_buffer[*].u_buffer.u_macro.B_BIST_REN", "u_mbist.b_capture"]
+modes = ["capture"]
+reason = "in capture port B runs on emu_clk and the tester pulses one clock a cycle, so a value that link_clk launches reaches port B at least one 40 ns cycle before emu_clk takes it, and the same holds for port B's data into b_capture; the constraints bound these paths to one link_clk period"
 
 # SYSREF modes at the top's pins, with the lanes idle
 [[extra_bench]]
