@@ -221,6 +221,8 @@ mode       pins
 `func`     `test_mode`, `scan_en` and `mbist_mode` are 0
 `mbist`    `mbist_mode` is 1, memory BIST runs at speed on `link_clk`
 `shift`    `test_mode` and `scan_en` are 1, every clock pin at 25 MHz
+`capture`  `test_mode` is 1, `scan_en` and `mbist_mode` are 0, every
+           clock pin at 25 MHz
 =========  ==========================================================
 
 `mbist_mode` may change only while `link_rst_n` and `emu_rst_n` are
@@ -233,8 +235,9 @@ March SS on each port in turn, with the data backgrounds 00000000,
 55555555, 33333333, 0F0F0F0F, 00FF00FF and 0000FFFF and their complements,
 and takes 67,584 `link_clk` cycles (about 507 us).
 
-In `shift` mode the scan chains shift on every clock pin. Every clock gate
-is open in `shift` and `mbist` whatever the registers hold, and in
+In `shift` mode the scan chains shift on every clock pin. In `capture` mode
+the registers take their functional inputs on one clock pin's pulse. Every
+clock gate is open in `shift` and `mbist` whatever the registers hold, and in
 `test_mode` each reset pin drives its registers directly.
 
 Ports of jrx_top

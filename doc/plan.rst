@@ -249,8 +249,8 @@ and hold +0.131 ns at sign-off) lie inside the top and do not depend on the
 partition's clock. Both clock roots of the partition are `sg13g2_buf_8`, as
 in release 1.0, so that the clock pins keep their input capacitance.
 
-The three modes (`func`, `mbist`, `shift`) are set by the test pins as the
-interface specification states. Each mode is timed at the slow corner
+The four modes (`func`, `mbist`, `shift`, `capture`) are set by the test pins
+as the interface specification states. Each mode is timed at the slow corner
 (1.08 V, 125 C) for setup and at the slow and fast corners for hold.
 
 Resets
@@ -301,6 +301,62 @@ for the crossing check to accept the synchronizer. `scan_en` is buffered as a
 tree from its south pin and is timed at the 25 MHz shift clock. The
 partitions' chains run through their west pins, and the top's chains stay in
 the columns and strips.
+
+Every scan port has a budget of 40% of its chain clock's period each way,
+with a minimum of 0 ns at the top and 0.1 ns at the partition. The
+constraints and the sign-off configuration state the same budget. The ports
+are timed in every mode at the period that the chain clock has there, so the
+share is that of the lane pins, 3.0 ns of 7.5 ns. A `link_clk` chain then
+keeps 7.5 - 3.0 - 0.25 = 4.25 ns inside the block in `func`. In `shift` and
+`capture` the budget is 16 ns of the 40 ns cycle, which covers the tester's
+input change at most 16 ns after a clock edge (section Scan capture). The
+partition's scan pins are wired straight to the top's, so the partition takes
+the same share, and the top times the wire between them with the partition's
+timing view. The 0.1 ns minimum at the partition is the shortest delay of that
+wire, as for the partition's other inputs.
+
+Scan capture
+------------
+
+A capture cycle holds `test_mode` at 1 and `scan_en` and `mbist_mode` at 0,
+with every clock pin at 25 MHz (40 ns) as in shift. The clock gates follow
+their own enables, and each reset synchronizer passes its reset pin straight
+to its registers, so the tester controls every asynchronous reset. The
+tester drives a capture cycle as follows.
+
+- It pulses one clock in a capture cycle, `link_clk`, `emu_clk` or
+  `ring_clk`, and never two. All clocks pulse together only in shift.
+- It changes its inputs, the reset pins included, 4 ns at the earliest and
+  16 ns at the latest after a clock's rising edge, and never closer to the
+  next edge.
+- It holds the reset pins deasserted in most patterns. A pattern that tests a
+  reset pulses that pin as a test reset. It asserts the pin in one capture
+  cycle and deasserts it in a later one.
+
+The constraints of `capture` time exactly this. Paths inside a clock domain
+are timed at 40 ns for setup and hold, and the clock gates' enables for
+gating. A path between two clocks is never launched and captured in one
+cycle, so the crossings keep the bounds that they have in `func`, with no
+hold check. Each reset pin is timed against every clock whose registers it
+reaches, with an input delay of 4 to 16 ns, and the timer checks recovery
+and removal at every register that the bypass reaches, the synchronizers' own
+stages included.
+
+=============  ===========  ==============================================
+reset          clocks       registers reached in `capture`
+=============  ===========  ==============================================
+`link_rst_n`   `link_clk`,  every `link_clk` register of both levels, and
+               `emu_clk`    the `emu_clk` half of the crossing-buffer
+                            pointers through the joined pointer reset
+`emu_rst_n`    `emu_clk`,   every `emu_clk` register, and the `link_clk`
+               `link_clk`   half of the crossing-buffer pointers
+`ring_rst_n`   `ring_clk`   every `ring_clk` register of both levels
+=============  ===========  ==============================================
+
+The timer also pairs a reset pin's delay against one clock with the registers
+of the other. Those pairs are checked as if both clocks pulsed in one cycle,
+which the tester never does, so they are pessimistic. In `capture` the flush
+is blocked by `test_mode`.
 
 Memory BIST
 -----------
