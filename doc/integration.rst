@@ -83,9 +83,14 @@ way.
      - jrx_top.lef
      - jrx_link.lef
      - `views-release-top`, `views-release-link`
-   * - timing model (Liberty), slow, typ and fast
+   * - timing model (Liberty) of `func`, slow, typ and fast
      - jrx_top_slow.lib, jrx_top_typ.lib, jrx_top_fast.lib
      - jrx_link_slow.lib, jrx_link_typ.lib, jrx_link_fast.lib
+     - `views-release-top`, `views-release-link`
+   * - timing models of `mbist`, `shift` and `capture`, one file a mode
+       and corner
+     - jrx_top_MODE_CORNER.lib, such as jrx_top_capture_fast.lib
+     - jrx_link_MODE_CORNER.lib, such as jrx_link_shift_typ.lib
      - `views-release-top`, `views-release-link`
    * - final netlist
      - jrx_top.v
@@ -95,11 +100,11 @@ way.
      - jrx_top_slow.spef, jrx_top_typ.spef, jrx_top_fast.spef
      - jrx_link_slow.spef, jrx_link_typ.spef, jrx_link_fast.spef
      - `views-release-top`, `views-release-link`
-   * - constraints (SDC), one file a mode
-     - jrx_top_func.sdc, jrx_top_mbist.sdc, jrx_top_shift.sdc
-     - jrx_link_func.sdc, jrx_link_mbist.sdc, jrx_link_shift.sdc
+   * - constraints (SDC), one file a mode and corner
+     - jrx_top_MODE_CORNER.sdc, such as jrx_top_func_slow.sdc
+     - jrx_link_MODE_CORNER.sdc, such as jrx_link_capture_fast.sdc
      - `views-release-top`, `views-release-link`
-   * - constraints of each timing model, one file a corner
+   * - constraints of each `func` timing model, one file a corner
      - jrx_top_slow.sdc, jrx_top_typ.sdc, jrx_top_fast.sdc
      - jrx_link_slow.sdc, jrx_link_typ.sdc, jrx_link_fast.sdc
      - `views-release-top`, `views-release-link`
@@ -108,12 +113,17 @@ The SPEF files come from OpenROAD's extraction with the kit's rules, which
 gives the same parasitics as the sign-off command's extraction. The kit's
 rules are nominal, so the typical file is the nominal extraction, and the slow
 and fast files carry its capacitance scaled by 1.12 and 0.88 with the
-resistance unchanged. Each timing model is written in a session of its own for
-one corner, from that corner's SPEF file and the `func` constraints without
-their input driving cells, and the corner's SDC file holds the constraints as
-the timer held them for the model. The constraints of each mode are written on
-the slow corner's wires. The top's models are written with the partition's
-models of the same corner.
+resistance unchanged. Each timing model and each mode's constraints are
+written in a session of their own with one corner loaded, from that corner's
+SPEF file, because the port budgets count from the register nearest the mean
+clock arrival, and that register differs from corner to corner. A model is
+made from its mode's constraints without their input driving cells. The
+`func` model's SDC file holds the constraints as the timer held them for the
+model. Each other mode's model is made from that mode's SDC file of the same
+corner, less its `set_driving_cell` lines. The top's models are written with
+the partition's models of the same mode and corner. The top's constraints are
+written with the partition's `func` models, which the top's sign-off reads in
+every mode.
 
 `make check-handoff` reads the views as an integrator would and checks them
 against the interface specification, the plan and the sign-off reports of
@@ -232,7 +242,8 @@ Every port budget counts from the mean arrival of its clock at the block's
 registers, not from the clock pin. An input budget is the latest (max) and
 earliest (min) arrival at the pin after that edge. An output budget is the
 time that your logic needs after the pin (max) and the hold that it needs
-(min). The budgets in the table hold in `func`, `mbist` and `shift`.
+(min). The budgets in the table hold in `func`, `mbist`, `shift` and
+`capture`.
 
 ====================================  ===  ==========  ========  ========
 port                                  dir  clock       max (ns)  min (ns)
@@ -249,14 +260,18 @@ port                                  dir  clock       max (ns)  min (ns)
 ====================================  ===  ==========  ========  ========
 
 The scan ports take 40% of their chain clock's period each way, with a minimum
-of 0.0 ns. That is 16 ns for every chain in `shift`. The chains and their
-clocks are listed in section Scan.
+of 0.0 ns, in the constraints and in the sign-off configuration alike. That is
+16 ns for every chain in `shift` and `capture`. The chains and their clocks are
+listed in section Scan.
 
-The resets have no budget against a clock. The constraints bound the wire from
-each reset pin to 7.5 ns in `func` and `mbist` and to 40 ns in `shift`, and
-check neither recovery nor removal at the pin. `test_mode`, `scan_en` and
-`mbist_mode` are held constant in each mode and are not timed at the top. They
-must change only with the clocks stopped or under reset.
+Outside `capture` the resets have no budget against a clock. The constraints
+bound the wire from each reset pin to 7.5 ns in `func` and `mbist` and to
+40 ns in `shift`, and check neither recovery nor removal at the pin. In
+`capture` the tester moves a reset pin 4 to 16 ns after a rising clock edge,
+and the constraints check recovery and removal from the pin at every
+register. `test_mode`, `scan_en` and `mbist_mode` are held constant
+in each mode and are not timed at the top. They must change only with the
+clocks stopped or under reset.
 
 Every input is driven by `sg13g2_buf_2` and every output is loaded with 20 fF,
 in the constraints and in the sign-off configuration alike. Every port meets a
@@ -275,7 +290,8 @@ of its registers.
 
 ==========  ======================  ==============  =================
 clock       period, `func` and      period,         setup uncertainty
-            `mbist`                 `shift`
+            `mbist`                 `shift` and
+                                    `capture`
 ==========  ======================  ==============  =================
 `link_clk`  7.5 ns (133.3 MHz)      40 ns           0.25 ns
 `emu_clk`   20 ns (50 MHz)          40 ns           0.6 ns
@@ -549,6 +565,12 @@ on no chain (section Spare cells).
 3. Keep the reset pins deasserted while you shift, because in `test_mode` they
    reach every register directly. The constraints assume that the tester moves
    them only between shift cycles.
+4. To capture, set `scan_en` to 0 with `test_mode` still 1 and `mbist_mode`
+   0, and pulse one clock pin at 25 MHz. Never pulse two clocks in one capture
+   cycle, since the paths between clocks are not timed for it. Change the
+   inputs, the reset pins included, 4 to 16 ns after a rising clock edge. A
+   reset pin may be pulsed as a test reset across capture cycles.
+   The SHADDOCK-JRX plan, section Scan capture, gives what is timed.
 
 ======  ======================================  ==========  ===========  =====
 chain   ports                                   clock       registers    flops
@@ -736,6 +758,11 @@ Results
    * - setup WNS, slow corner, `shift`
      - partition +2.592 ns, top +1.010 ns, flat +1.010 ns
      - 032
+   * - `capture`, slow corner
+     - setup partition +20.747 ns, top +1.010 ns; hold partition +0.117 ns,
+       top +0.396 ns (+0.139 ns at the fast corner); recovery +20.748 ns and
+       +16.747 ns; removal +3.924 ns and +3.218 ns. Not timed flat.
+     - 034
    * - hold WNS, slow and fast corners, every mode
      - partition +0.116 ns, top +0.139 ns, flat +0.107 ns
      - 032
@@ -752,11 +779,9 @@ Results
      - known, on all 25 control outputs of both levels
      - 032
    * - hand-off views, `make check-handoff`
-     - 44 of 50 rows pass. The partition's slack rows at the typical and
-       fast corners read 37 to 65 ps off sign-off's, because the mode
-       constraints take a gated register, chosen at the slow corner, as the
-       reference of the port budgets. Hold reads pessimistically there.
-     - 033
+     - 92 of 92 rows pass, with four modes at three corners at each level.
+       Every slack row equals sign-off's to 0.1 ps.
+     - 034
    * - SRAM clock lead over the registers of the port's clock
      - crossing SRAMs 0.49 to 0.64 ns at every port, deskew SRAMs 0.87 to
        0.90 ns
@@ -787,16 +812,23 @@ and 033). The runs leave these points open or unchecked.
   release 1.3's, since the proofs gave no answer within 15 minutes. Each
   changed module was proved against its release 1.3 form, some only from
   reset, and the testbench covers the rest (run 032).
-- The timing models of both levels are written from the `func` constraints
-  alone. Time `mbist` and `shift` on the netlists with the SPEF files and the
-  mode's constraints.
+- The top's sign-off times every mode with the partition's `func` timing
+  views, since its configuration takes one view a corner. The partition's
+  `capture` views, with the reset pins' recovery and removal arcs, are read
+  only by the hand-off views of the top, not by its sign-off (run 034).
+- The flow's stages repair `func`, `mbist` and `shift` and not `capture`.
+  Capture's removal margins, 3.2 ns and more, rest on the tester moving no
+  input earlier than 4 ns after a clock edge. With the 0.1 ns floor of the
+  partition's other inputs the partition's `u_link_reset` stage 1 would keep
+  only +0.024 ns at the slow corner, and with 0 ns the top's `u_link_reset`
+  and `u_ring_reset` stages would miss removal by about 10 ps at the fast
+  corner (run 034).
 - The kit's extra DRC rules ran on the top's final GDS in a configuration of
   their own and found no marker (runs 032 and 033). Density was not checked,
   since no metal fill is drawn. The stricter antenna deck for a hardened
   block's pins was not run.
-- `signoff run --release` fails at the top on its mutant check alone, and
-  `make check-handoff` fails six of the partition's slack rows at the
-  typical and fast corners (run 033), as the results above state.
+- `signoff run --release` fails at the top on its mutant check alone
+  (run 033), as the results above state.
 - No spare cell has been routed to on release 1.4's layouts, so the reach of
   each spare's pins through the released wires is untested.
 - The deskew SRAMs are clocked 0.87 to 0.90 ns ahead of the partition's
@@ -818,10 +850,14 @@ and 033). The runs leave these points open or unchecked.
 - The constraints set no limit on clock-pin slew, so no project check judges
   it. The sign-off command holds it to 150 ps.
 - The deskew read slack that the plan budgets has not been measured.
-- No capture mode is timed. The constraints time `shift`, with `scan_en` held
-  at 1, but not a capture cycle with `test_mode` at 1 and `scan_en` at 0.
-- The sign-off configuration gives the scan ports 3.0 ns each way in every
-  mode, while the constraints give them 40% of the chain clock's period.
+- The hand-off views of `mbist`, `shift` and `capture` are made by the
+  router from each mode's constraints less their driving cells, while the
+  mode constraints are written by OpenROAD. The `func` models' own SDC files
+  are written by the router, whose copy of the port budgets' helper takes
+  other reference registers than sign-off's at some corners, so the
+  reference pins in a model's SDC file (jrx_link_typ.sdc, for one) can
+  differ from those in the mode's file (jrx_link_func_typ.sdc). The models'
+  arcs do not depend on them.
 - March SS has no pause, so data retention faults are not covered, and
   dynamic coupling and neighbourhood pattern-sensitive faults are not
   targeted.

@@ -32,3 +32,4 @@ run,date,level,stage reached,WNS ns,TNS ns,hold WNS ns,overflow,DRC count,area u
 031,2026-12-25,both,power breakdown of release 1.3,0.349,0.000,0.131,1,0,497694,d03bfa2,full-load power of run 030 by level unit clock branch and register bank: cells 168.20 mW (Sequential 86.38 Combinational 53.61 Clock 28.20); banks changing on under 1% of cycles 15.60 mW and 1-20% 5.92 mW; every release 1.3 gate open at full load; crossbar logic 20.16 mW
 032,2026-12-25,both,clock gates and both levels laid out again (working build),0.157,0.000,0.116,0,0,489523,4c1ae3b,release 1.4 attempt 1: bank clock gates and aligner data held at zero; standard cells at full load 143.42 mW against 168.19 (-14.7%; target 151.4); total 281.59 mW; top setup +0.157 hold +0.139; partition +1.713/+0.116; flat +0.157/+0.107; top global route without overflow; frozen ports pins pin order outline against 1.3 at both levels; mutants top 26/30 with the SYSREF extra bench (25/30 locked bench alone)
 033,2026-12-25,both,sign-off and release checks from a clean checkout,0.157,0.000,0.107,0,0,489523,09c6c20,release 1.4 make signoff from a clean checkout in 66 min 17 s: SIGNOFF PASS at jrx_link (30) and jrx_top (31) and every own script (11 passed); final DEF files equal run 032s; record passes at both levels; --release passes at jrx_link and fails at jrx_top on mutants alone (25/30 with the locked bench); check-handoff 44 of 50 (six partition slack rows at typ and fast); extra DRC no marker; release-1.3 release-1.2 release-1.1 release-1.0 rebuilt by sha1
+034,2026-12-25,both,capture mode and hand-off constraints at every corner (run 033 layouts),0.157,0.000,0.116,0,0,489523,5055135,capture timed at both levels (partition +20.747/+0.117 top +1.010/+0.139 worst corner; removal +3.218 ns at the top); scan ports 40% of the chain clock period in SDC and configuration; mode constraints written a corner a session in OpenROAD; SIGNOFF PASS at jrx_link (30) and jrx_top (31) with --record; check-handoff 92 of 92

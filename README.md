@@ -70,7 +70,7 @@ and +0.10 ns of hold in every mode, at each level and in the flat timing.
 | top's own cells, LANE_REACH = 16 | 16,000 planned, 32,000 ceiling | 19,758 with buffers, ties and macros (synthesis); 31,171 placed | as 1.0 in the layout, with 15 spare cells in use; 19,496 in the 1.3 RTL's synthesis | as 1.0 (the top's RTL is 1.0's) | as 1.0 | 15,950 (19,390 with buffers, ties and macros) |
 | mutants caught | 85% and 70% | partition 29/30 and 19/20; top 26/30 and 20/20 with the extra bench of the SYSREF modes, 25/30 with the locked bench alone | partition 29/30 and 20/20, top 27/30 and 19/20 | partition 29/30 and 20/20, top 27/30 and 19/20 | the same | partition 29/30 and 19/20, top 27/30 and 19/20 |
 | coverage, lines and branches | 90% | partition 100% and 99.7%, top 99.85% and 99.35% | partition 100% and 100%, top 99.8% and 99.6% | partition 100% and 100%, top 99.8% and 99.6% | the same | the same |
-| hand-off check | every row | 44 of 50 rows pass; six partition slack rows at the typical and fast corners miss by up to 59 ps | 50 of 50 rows pass | 50 of 50 rows pass | 50 of 50 | 11 slack rows of 50 missed |
+| hand-off check | every row | 92 of 92 rows pass, four modes at three corners, every slack row equal to sign-off's (run 034); 44 of 50 in run 033 | 50 of 50 rows pass | 50 of 50 rows pass | 50 of 50 | 11 slack rows of 50 missed |
 
 The power figures are estimates: they use the typical corner and the SRAM's
 Liberty power, and all but one use activity from a gate-level run without
@@ -177,10 +177,11 @@ configurations and every project script.
 |---|---|---|
 | GDS | build/jrx_link/final.gds | build/jrx_top/final.gds |
 | LEF | build/release/views/jrx_link.lef | build/release/views/jrx_top.lef |
-| Liberty, slow, typ and fast | build/release/views/jrx_link_{slow,typ,fast}.lib | build/release/views/jrx_top_{slow,typ,fast}.lib |
+| Liberty of `func`, slow, typ and fast | build/release/views/jrx_link_{slow,typ,fast}.lib | build/release/views/jrx_top_{slow,typ,fast}.lib |
+| Liberty of `mbist`, `shift` and `capture`, a file a mode and corner | build/release/views/jrx_link_{mbist,shift,capture}_{slow,typ,fast}.lib | build/release/views/jrx_top_{mbist,shift,capture}_{slow,typ,fast}.lib |
 | final netlist | build/release/views/jrx_link.v | build/release/views/jrx_top.v |
 | SPEF, one an extraction corner | build/release/views/jrx_link_{slow,typ,fast}.spef | build/release/views/jrx_top_{slow,typ,fast}.spef |
-| SDC, one a mode | build/release/views/jrx_link_{func,mbist,shift}.sdc | build/release/views/jrx_top_{func,mbist,shift}.sdc |
+| SDC, one a mode and corner | build/release/views/jrx_link_{func,mbist,shift,capture}_{slow,typ,fast}.sdc | build/release/views/jrx_top_{func,mbist,shift,capture}_{slow,typ,fast}.sdc |
 
 ### Open items
 
@@ -193,12 +194,11 @@ configurations and every project script.
   sign-off passes at 26 of 30, but a release counts the locked bench alone:
   25 of 30 (run 033). A test of each belongs in the locked testbench or its
   SRAM model; the design check refuses a checker bound inside the design.
-- `make check-handoff` fails six rows: the partition's slack in every mode
-  at the typical and fast corners reads 37 to 65 ps off sign-off's. The
-  hand-off mode constraints take, at the slow corner alone, a gated register
-  as the reference of the port budgets, which lies up to 59 ps off the mean
-  arrival at the other corners (run 033). The views err on the pessimistic
-  side for hold.
+- The `capture` mode (run 034) is timed by sign-off but not repaired by the
+  flow, whose stages time `func`, `mbist` and `shift`. Its removal margins
+  rest on the tester moving no input earlier than 4 ns after a clock edge
+  (the plan, section Scan capture). The top's sign-off times it with the
+  partition's `func` views.
 - The flow's seeds were not swept. On three other placement seeds the top's
   global route ended with 0 to 1 edge over beside the west column's stacks
   (run 032).
