@@ -147,4 +147,4 @@ set scan(sync_first_stage) {*stage1*}
 set scan(column_width) 40.0
 
 # reports
-set reports(modes) {func mbist shift}
+set reports(modes) {func mbist shift capture}

@@ -1,7 +1,7 @@
 # Link partition clock tree
 
 set stage_corners {slow fast}
-set stage_modes {func mbist shift}
+set stage_modes {func mbist shift capture}
 source flow/jrx_link/setup.tcl
 source flow/common/sram_clock.tcl
 source flow/common/sync_cluster.tcl

@@ -1,7 +1,7 @@
 # Top level clock tree
 
 set stage_corners {slow fast}
-set stage_modes {func mbist shift}
+set stage_modes {func mbist shift capture}
 source flow/jrx_top/setup.tcl
 
 set block [ord::get_db_block]

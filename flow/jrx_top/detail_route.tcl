@@ -1,7 +1,7 @@
 # Top level detailed route
 
 set stage_corners {slow fast}
-set stage_modes {func mbist shift}
+set stage_modes {func mbist shift capture}
 set clock_tree_built 1
 source flow/jrx_top/setup.tcl
 
