@@ -30,6 +30,12 @@ if {$setup_slack < $repair(eco_setup_margin) || $hold_slack < $repair(eco_hold_m
   repair_design -slew_margin $placement(slew_margin) -cap_margin $placement(cap_margin) -case_ports
   cluster_synchronizers $sync(rtl) $sync(modules) $sync(limit)
   detailed_placement
+
+  # Repair the slews and loads again, since legalizing the new buffers moves their neighbours
+  # and can stretch the static test pins' nets.
+  repair_design -slew_margin $placement(slew_margin) -cap_margin $placement(cap_margin) -case_ports
+  cluster_synchronizers $sync(rtl) $sync(modules) $sync(limit)
+  detailed_placement
   check_placement -verbose
   global_connect
   global_route -end_incremental
