@@ -423,9 +423,14 @@ reset copy holds the reset values, so the LMFC counter runs at K = 32 with
 continuous SYSREF from reset.
 
 STATUS bits 0, 1, 2 and 5 are sticky. They are cleared by a restart and
-by `link_rst_n`, and read through synchronizers, so a bit set in the link
-domain shows within three `ring_clk` cycles. LINK_STATE, SYNC_STATE and
-the status registers of the partitions are read the same way.
+by `link_rst_n`. Every STATUS bit is read through a two-stage synchronizer.
+Count the `ring_clk` rising edges after the `link_clk` edge at which a bit
+changes in the link domain: a read whose byte 2 enters the top's node at
+the first or second of them returns the old value, one at the third may
+return either, and one at the fourth or later returns the new value. A
+change therefore shows within three `ring_clk` cycles, and never within
+two. LINK_STATE, SYNC_STATE and the status registers of the partitions
+also show a change within three `ring_clk` cycles.
 
 SYNC_LOST (STATUS bit 6) is set when an enabled link loses code-group
 sync after `sync_n` was released, which restarts every enabled link. That
