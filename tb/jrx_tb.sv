@@ -1552,6 +1552,7 @@ module jrx_tb;
 
   // record a loss of code-group sync in STATUS
   task automatic test_sync_lost();
+    int latency;
     board_map(1);
     lanes_random(4);
     ready_mode = 0;
@@ -1614,7 +1615,15 @@ module jrx_tb;
     wait_segment(10);
     check_top_state(4'hf, STATUS_RELEASED, STATUS_RELEASED | STATUS_ALIGN_ERROR);
 
-    loss_at_enable_rise();
+    loss_at_enable_rise(latency);
+    loss_at_status_read(latency);
+
+    note("sync_lost: user data again");
+    model.ignore = 0;
+    model.skip_until_release = 1;
+    restart_links(4'hf);
+    wait_segment(10);
+    check_top_state(4'hf, STATUS_RELEASED, STATUS_RELEASED | STATUS_ALIGN_ERROR);
   endtask
 
   // Sweep a loss of code-group sync on link 0 across the LINK_ENABLE rise of
@@ -1630,14 +1639,13 @@ module jrx_tb;
   localparam int RISE_SWEEP = 8;
   localparam int RISE_LANE = 2;
 
-  task automatic loss_at_enable_rise();
+  task automatic loss_at_enable_rise(output int latency);
     realtime queued;
     realtime link_edge;
     realtime write_at;
     realtime rise_at;
     realtime loss_at;
     realtime fall_at;
-    int latency;
     int confirmed;
     logic [7:0] value;
     note($sformatf("sync_lost: loss of code-group sync from %0d link cycles before to %0d after a LINK_ENABLE rise",
@@ -1714,13 +1722,116 @@ module jrx_tb;
     if (confirmed != 2 * RISE_SWEEP + 1)
       fail($sformatf("sync_lost: only %0d of %0d trials put the loss where it was aimed", confirmed,
                      2 * RISE_SWEEP + 1));
+  endtask
 
-    note("sync_lost: user data again");
-    model.ignore = 0;
-    model.skip_until_release = 1;
-    restart_links(4'hf);
-    wait_segment(10);
-    check_top_state(4'hf, STATUS_RELEASED, STATUS_RELEASED | STATUS_ALIGN_ERROR);
+  // Sweep a loss of code-group sync on link 0 across the edge at which a
+  // STATUS read takes its data (byte 2 entering the top's node), one link
+  // cycle a trial, from one link cycle after that edge to READ_SWEEP cycles
+  // before it. SYNC_LOST sets at the link_clk edge at which sync_n falls, so
+  // each trial counts the ring_clk rising edges from that fall to the
+  // sampling edge at the pins. The read must return SYNC_LOST 0 at the first
+  // and second edge and 1 from the fourth. Either value passes at the third,
+  // where in silicon the first synchronizer stage may miss its first edge.
+  //
+  // The read is queued behind READ_IDLE idle ring cycles, because the bad
+  // words must start about 15 link cycles before the fall they cause.
+  localparam int READ_SWEEP = 20;
+  localparam int READ_IDLE = 6;
+
+  task automatic loss_at_status_read(int latency);
+    realtime queued;
+    realtime sample_at;
+    realtime link_edge;
+    realtime loss_at;
+    realtime fall_at;
+    realtime set_at;
+    realtime ring_gap;
+    longint  header_cycle;
+    int      edges;
+    int      confirmed;
+    int      seen [5];
+    logic [7:0] value;
+    note($sformatf("sync_lost: loss of code-group sync from 1 link cycle after to %0d before the sampling edge of a STATUS read",
+                   READ_SWEEP));
+    foreach (seen[i]) seen[i] = 0;
+    confirmed = 0;
+    for (int offset = -1; offset <= READ_SWEEP; offset++) begin
+
+      // queue the read behind idle cycles
+      wait (ring_jobs_posted == ring_jobs_done);
+      @(negedge ring_clk);
+      queued = $realtime;
+      header_cycle = ring_cycle + READ_IDLE + 1;
+      ring_received.delete();
+      repeat (READ_IDLE) ring_queue.push_back({2'b00, 8'($urandom())});
+      ring_queue.push_back({2'b01, header(0, TOP)});
+      ring_queue.push_back({2'b01, REG_STATUS});
+      ring_queue.push_back({2'b01, 8'h00});
+      ring_queue.push_back({2'b01, 8'h00});
+      sample_at = queued + (2 * READ_IDLE + 9) * ring_half;
+
+      // aim the sync_n fall offset link cycles before the sampling edge
+      @(posedge link_clk);
+      link_edge = $realtime;
+      loss_at = link_edge + link_period * ($floor((sample_at - link_edge) / link_period) - offset + 0.5);
+      allow_sync_drop(2000);
+      model.lose_sync();
+      if (loss_at - latency * link_period < $realtime)
+        fail($sformatf("sync_lost: the bad words for a loss %0d link cycles before the read's sampling edge were due before the read was queued",
+                       offset));
+      fork
+        begin
+          #(loss_at - latency * link_period - $realtime);
+          tx_code_errors[RISE_LANE] = 4;
+        end
+        begin
+          do @(negedge link_clk); while (sync_n[0] !== 1'b0 && $realtime < queued + 2000.0);
+          fall_at = $realtime;
+        end
+      join
+      while (ring_received.size() == 0 && $realtime < queued + 60.0 * ring_half) @(posedge ring_clk);
+      if (ring_received.size() != 1 || ring_received[0].bytes.size() != 4 ||
+          ring_received[0].bytes[3] !== 8'h01 || ring_received[0].cycle != header_cycle + 6) begin
+        fail($sformatf("sync_lost: the STATUS read against a loss %0d link cycles away did not come back at ring cycle %0d with status 01",
+                       offset, header_cycle + 6));
+        value = 8'hxx;
+      end else begin
+        value = ring_received[0].bytes[2];
+      end
+
+      // count the ring edges from the set to the sampling edge
+      set_at = fall_at - link_period / 2.0;
+      if (sample_at < set_at) edges = 0;
+      else edges = int'($floor((sample_at - set_at) / (2.0 * ring_half))) + 1;
+      if (int'((fall_at - loss_at) / link_period) == 0) confirmed++;
+      else note($sformatf("sync_lost: sync_n fell %0.1f ns after the read was queued, aimed at %0.1f ns",
+                          fall_at - queued, loss_at - queued));
+
+      // Judge no trial whose set lands within 50 ps of a ring_clk edge, since
+      // the simulator orders such edges by chance.
+      ring_gap = (sample_at - set_at) - 2.0 * ring_half * $floor((sample_at - set_at) / (2.0 * ring_half));
+      if (ring_gap < 0.05 || ring_gap > 2.0 * ring_half - 0.05) begin
+        note($sformatf("sync_lost: SYNC_LOST set %0.3f ns from a ring_clk edge, trial not judged", ring_gap));
+      end else begin
+        if (edges < 5) seen[edges]++;
+        if ((edges <= 2 && value[6] !== 1'b0) || (edges >= 4 && value[6] !== 1'b1))
+          fail($sformatf("sync_lost: STATUS %h read at the ring_clk edge %0.1f ns after SYNC_LOST set (edge %0d after it), expected SYNC_LOST %0d",
+                         value, sample_at - set_at, edges, edges >= 4));
+      end
+
+      // clear SYNC_LOST with the rise of link 3
+      set_link_enable(4'hf);
+      wait_release();
+      set_link_enable(4'h7);
+      repeat (4) @(posedge ring_clk);
+    end
+    note($sformatf("sync_lost: %0d of %0d trials timed at the pins, reads at ring edges 0 to 4 after the set: %0d %0d %0d %0d %0d",
+                   confirmed, READ_SWEEP + 2, seen[0], seen[1], seen[2], seen[3], seen[4]));
+    if (confirmed != READ_SWEEP + 2)
+      fail($sformatf("sync_lost: only %0d of %0d reads met a loss where it was aimed", confirmed,
+                     READ_SWEEP + 2));
+    if (seen[1] == 0 || seen[2] == 0 || seen[3] == 0 || seen[4] == 0)
+      fail("sync_lost: the sweep missed a read at the first to fourth ring_clk edge after SYNC_LOST set");
   endtask
 
   // make requests meet
