@@ -398,11 +398,20 @@ the sign-off command names them. Every named run passes on the RTL.
        Release 1.3 builds it from spare cells by a metal-only change.
      - testbench run `+test=relink+sync_lost`, which fails on release 1.2
        with 7 errors. Its sweep of a loss from 8 link cycles before to 8
-       after a LINK_ENABLE rise fails when the loss wins the same cycle; a
-       SYNC_LOST synchronizer without reset or with one stage still passes.
-       The first read after a ring reset is taken late enough for the reset
-       synchronizer to show SYNC_LOST again, and the specification bounds
-       only how late a status bit shows, not how early
+       after a LINK_ENABLE rise fails when the loss wins the same cycle.
+       Its sweep of a loss from 1 link cycle after to 20 before the edge at
+       which a STATUS read takes its data fails on a SYNC_LOST synchronizer
+       with one stage, which shows the bit one `ring_clk` edge earlier than
+       the interface specification allows (Top registers). A SYNC_LOST
+       synchronizer without reset passes and is kept as a survivor, by
+       reasoning, because no sequence shows it at a pin. It differs from
+       the design only while the ring reset holds the design's stages at 0
+       and for one edge after, so both hold the same value from the fourth
+       `ring_clk` edge after `ring_rst_n` rises (the second in `test_mode`,
+       where the pin resets them directly). The top's ring node sends
+       nothing during the reset and leaves it at the third edge (the first
+       in `test_mode`), so the earliest read it can answer takes its data at
+       the seventh edge (the fifth), whatever packets are sent
    * - L16
      - The crossing reason of the configuration copy was untrue for the copy
        at the end of `link_rst_n`. A LINK_ENABLE written before the reset
