@@ -243,7 +243,7 @@ again with the sweep. The design review, row L21, gives the survivors.
 | `+test=collide+ring+ring_start` | one-shot SYSREF: a SYSREF phase step after the first edge leaves SYSREF_PHASE_ERROR clear and the link running | `sysref_mode[0]` stuck at 0 (mutant 24): `one-shot SYSREF phase error after a phase step: STATUS 38, expected bit mask 20 to be 0` |
 | every run, in the SRAM model | the rule of the datasheet of RM_IHPSG13_2P_256x32_c2_bm_bist, section Operation Tables: no read or write, with MEN and BIST_MEN at 0, in the cycle before and after a BIST_EN change | `state == ENTER` stuck at 0 in BIST_EN (mutant 31): `port A BIST_EN changed from 0 to 1 with MEN and BIST_MEN 00 at the edge before and 01 at the edge after` |
 | `+test=relink+sync_lost` | a loss of code-group sync on link 0 from 8 link cycles before to 8 after the LINK_ENABLE rise of link 3, each trial placed by its sync_n fall; SYNC_LOST reads 0 after every trial | the loss given priority over the rise: `STATUS 58 after a loss 0 link cycles in the cycle of a LINK_ENABLE rise, expected SYNC_LOST 0` |
-| `+test=relink+sync_lost` | a loss of code-group sync on link 0 from 1 link cycle after to 20 before the `ring_clk` edge at which a STATUS read takes its data, each trial placed by its `sync_n` fall and its read by the packet's return cycle; SYNC_LOST reads 0 at the first and second ring edge after it sets and 1 from the fourth (interface specification, Top registers) | the SYNC_LOST synchronizer with one stage: `sync_lost: STATUS 58 read at the ring_clk edge 41.9 ns after SYNC_LOST set (edge 2 after it), expected SYNC_LOST 0`, 6 errors. The synchronizer without reset passes |
+| `+test=relink+sync_lost` | a loss of code-group sync on link 0 from 1 link cycle after to 20 before the `ring_clk` edge at which a STATUS read takes its data, each trial placed by its `sync_n` fall and its read by the packet's return cycle; SYNC_LOST reads 0 at the first and second ring edge after it sets and 1 from the fourth (interface specification, Top registers) | the SYNC_LOST synchronizer with one stage: `sync_lost: STATUS 58 read at the ring_clk edge 41.9 ns after SYNC_LOST set (edge 2 after it), expected SYNC_LOST 0`, 6 errors. With four stages: `STATUS 10 read at the ring_clk edge 120.8 ns after SYNC_LOST set (edge 4 after it), expected SYNC_LOST 1`, 5 errors. The synchronizer without reset passes, and so does one with three stages, which the specification allows |
 | `+test=collide+ring+ring_start` | DECIM_LOW written at 23 points, one link cycle apart, from after the rise of `link_rst_n` to 20 link cycles before it: taken by the copy at the end of the reset when written before the rise, left for the next copy from the third ring edge after it, and, when written in the two barred ring cycles, taken once a LINK_ENABLE bit is cleared and set again | the copy at the end of `link_rst_n` 24 link cycles late: the first write at the third ring edge fails with `model: unexpected set 1 of segment 21 (D = 32, ...)`, while the one-point case passes |
 - The mask comparison of release 1.3 (its blind spot under same-layer metal)
   no longer applies, since release 1.4 is a full layout.
