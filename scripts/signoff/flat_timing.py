@@ -11,7 +11,7 @@ import sys
 import time
 
 TCL = os.path.join(os.path.dirname(os.path.abspath(__file__)), "flat_timing.tcl")
-MODES = ("func", "mbist", "shift")
+MODES = ("func", "mbist", "shift", "capture")
 
 
 class TimingError(Exception):
@@ -52,6 +52,9 @@ def session(args, mode, corner, libs):
     if not slack:
         raise TimingError(f"{name}: no slack line in {report}")
     values = [float(value) for value in slack.groups()]
+    gates = re.search(r"^open_gates (\d+)$", text, re.M)
+    if not gates:
+        raise TimingError(f"{name}: no count of gates held open in {report}")
 
     # every net of the partitions, and of the top once its file is read, must carry parasitics
     mismatches = len(re.findall(r"STA-1647|STA-1651|Warning 1647|Warning 1651", log_text))
@@ -69,7 +72,8 @@ def session(args, mode, corner, libs):
     progress(f"{name} done in {time.time() - start:.0f} s")
     # Outputs that drive no net, such as the spare cells', have no wire to annotate.
     return {"setup": values[0], "setup_tns": values[1], "hold": values[2], "hold_tns": values[3],
-            "mismatches": mismatches, "unannotated": on_nets, "unconnected": unconnected}
+            "mismatches": mismatches, "unannotated": on_nets, "unconnected": unconnected,
+            "open_gates": int(gates.group(1))}
 
 
 def main():
@@ -107,14 +111,16 @@ def main():
              "The top and four partitions read as one design with each level's parasitics (the partition's",
              "under each instance), the top's constraints in each mode and propagated clocks. The partition's",
              "link_clk to ring_clk bound is set on the ring_clk registers inside each partition. Unannotated",
-             "counts drivers on a net that lack parasitics, and unconnected the outputs that drive no net.", "",
-             f"{'mode':<6}  {'corner':<16}  {'setup WNS':>9}  {'setup TNS':>10}  {'hold WNS':>9}  {'hold TNS':>9}  "
-             f"{'unannotated':>11}  {'unconnected':>11}  result"]
+             "counts drivers on a net that lack parasitics, and unconnected the outputs that drive no net.",
+             "Open gates counts the clock gates whose test enable the mode holds at 1, whose enable is not",
+             "timed.", "",
+             f"{'mode':<7}  {'corner':<16}  {'setup WNS':>9}  {'setup TNS':>10}  {'hold WNS':>9}  {'hold TNS':>9}  "
+             f"{'unannotated':>11}  {'unconnected':>11}  {'open gates':>10}  result"]
     for mode in MODES:
         for corner, libs in args.corner:
             entry = results.get((mode, corner))
             if entry is None:
-                lines.append(f"{mode:<6}  {corner:<16}  {'not run':>9}")
+                lines.append(f"{mode:<7}  {corner:<16}  {'not run':>9}")
                 continue
             problems = []
             if entry["setup"] < 0:
@@ -126,9 +132,9 @@ def main():
             if entry["unannotated"] and args.top_spef_dir:
                 problems.append(f"{entry['unannotated']} drivers on nets carry no parasitics or only some")
             misses.extend(f"{mode} {corner}: {problem}" for problem in problems)
-            lines.append(f"{mode:<6}  {corner:<16}  {entry['setup']:>9.3f}  {entry['setup_tns']:>10.3f}  "
+            lines.append(f"{mode:<7}  {corner:<16}  {entry['setup']:>9.3f}  {entry['setup_tns']:>10.3f}  "
                          f"{entry['hold']:>9.3f}  {entry['hold_tns']:>9.3f}  {entry['unannotated']:>11}  {entry['unconnected']:>11}  "
-                         f"{'pass' if not problems else 'MISS'}")
+                         f"{entry['open_gates']:>10}  {'pass' if not problems else 'MISS'}")
     lines.append("")
     lines.extend(f"miss: {miss}" for miss in misses)
     lines.append(f"flat: {'PASS' if not misses else 'FAIL'}")

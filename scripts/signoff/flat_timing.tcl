@@ -41,7 +41,27 @@ foreach partition $partitions {
   set_false_path -hold -from [get_clocks link_clk] -to $ring_registers
 }
 
+# A clock gate whose test enable the mode holds at 1 passes every clock edge, so its functional
+# enable is not used in that mode, and its gating check is dropped. Flat timing sees the mode's
+# constants through the partitions and times such an enable on state-dependent arcs that the
+# top's own timing, with the partitions' views, never picks.
+set open_gates 0
+foreach gate [get_cells -hierarchical *] {
+  if {![string match *lgcp* [get_property $gate ref_name]]} {
+    continue
+  }
+  set test_enable [get_pins -of_objects $gate -filter "lib_pin_name==SCE"]
+  if {[llength $test_enable] != 1} {
+    error "flat: clock gate [get_full_name $gate] has no single test enable pin"
+  }
+  if {[sta::pin_sim_logic_value $test_enable] eq "1"} {
+    set_false_path -to [get_pins -of_objects $gate -filter "lib_pin_name==GATE"]
+    incr open_gates
+  }
+}
+
 set report [open $::env(FLAT_REPORT) w]
+puts $report "open_gates $open_gates"
 puts $report [format "slack setup_wns_ns %.4f setup_tns_ns %.4f hold_wns_ns %.4f hold_tns_ns %.4f" \
   [worst_slack -max] [total_negative_slack -max] [worst_slack -min] [total_negative_slack -min]]
 with_output_to_variable annotation {report_parasitic_annotation}
