@@ -7,19 +7,19 @@ jrx_link,bench_one_link_start_ns,7002.2
 jrx_link,bench_set_rate_mhz,16.672
 jrx_link,bench_workload_end_ns,33549.2
 jrx_link,bench_workload_start_ns,8549.2
-jrx_link,cell_area_um2,336408
+jrx_link,cell_area_um2,346975
 jrx_link,core_area_um2,1.13751e+06
 jrx_link,die_area_um2,1.15686e+06
 jrx_link,excepted_endpoints,16846
 jrx_link,exceptions,15
-jrx_link,hold_slack_ns,0.115622
+jrx_link,hold_slack_ns,0.150338
 jrx_link,max_delays_ns,54.5
 jrx_link,period_ns,7.5
-jrx_link,power_mw,45.7301
-jrx_link,setup_slack_ns,1.71272
+jrx_link,power_mw,46.4096
+jrx_link,setup_slack_ns,1.60458
 jrx_link,synth_cells,16799
 jrx_link,timed_endpoints,31004
-jrx_link,wire_length_um,1.09861e+06
+jrx_link,wire_length_um,1.11129e+06
 jrx_top,bench_cycles,4744
 jrx_top,bench_idle_end_ns,11710.2
 jrx_top,bench_idle_start_ns,1345.5
@@ -28,16 +28,16 @@ jrx_top,bench_one_link_start_ns,7002.2
 jrx_top,bench_set_rate_mhz,16.672
 jrx_top,bench_workload_end_ns,33549.2
 jrx_top,bench_workload_start_ns,8549.2
-jrx_top,cell_area_um2,489523
+jrx_top,cell_area_um2,503481
 jrx_top,core_area_um2,8.33025e+06
 jrx_top,die_area_um2,8.38321e+06
 jrx_top,excepted_endpoints,11704
 jrx_top,exceptions,42
-jrx_top,hold_slack_ns,0.138762
+jrx_top,hold_slack_ns,0.121043
 jrx_top,max_delays_ns,47.5
 jrx_top,period_ns,7.5
-jrx_top,power_mw,232.396
-jrx_top,setup_slack_ns,0.157358
-jrx_top,synth_cells,19758
+jrx_top,power_mw,237.532
+jrx_top,setup_slack_ns,0.194921
+jrx_top,synth_cells,19753
 jrx_top,timed_endpoints,47510
-jrx_top,wire_length_um,4.48698e+06
+jrx_top,wire_length_um,4.49242e+06
