@@ -308,8 +308,11 @@ from 0.15 to 0.19 ns in release 1.3 to 0.10 to 0.15 ns at the fast corner,
 where the SRAM's hold of about 0.37 ns binds, and hold repair put 367 cells
 ahead of the SRAM inputs against release 1.3's 264, most at port A of
 buffers 0 and 1. The cause is the clock, so the balanced tree removes it:
-the sample registers now lie with the rest of `link_clk`, and the flow trial
-of the balanced top left 141 hold cells there.
+the sample registers now lie with the rest of `link_clk`, and run 036 left
+199 hold cells there. Because the leaves are balanced after the feeds hang,
+the mean that the feeds aimed at moves later, and port A now leads by 0.76
+to 0.89 ns (run 036). The write side has over 5 ns of setup to spare, so
+the larger lead costs nothing that binds.
 
 Deskew SRAM clock
 ~~~~~~~~~~~~~~~~~
@@ -582,11 +585,13 @@ platform's wire settings give every via a tenth of the kit's resistance
 (2 ohms against 20 on Via1 to Via4), so the flow takes every cut layer's
 resistance from the kit's technology LEF, as sign-off does. `make
 correlation` times each routed level on both extractions and tables the 20
-worst setup endpoints. With the platform's vias the flow read the top's
-worst endpoints 13 to 260 ps kinder than sign-off, and with the kit's within
--17 to +15 ps (release 1.4's routed top, run 035). The routed repair at the
-top therefore aims at 0.2 ns of setup, the release's 0.15 ns and the 15 ps
-gap rounded up, and the partition at 1.5 ns as before.
+worst setup endpoints. On run 033's top the flow read them 13 to 260 ps
+kinder than sign-off with the platform's vias, and within -17 to +15 ps with
+the kit's. On run 036's top the gap is -63 to +53 ps, the two routers'
+extractions of the same wires, and the partition's a few picoseconds. The
+routed repair at the top therefore aims at 0.2 ns of setup, the release's
+0.15 ns and the flow's largest kindness of 53 ps, rounded, and the partition
+at 1.5 ns as before.
 
 Power and IR drop
 -----------------
@@ -1061,24 +1066,24 @@ an abstract or typical-only SRAM model are marked as estimates.
      - run 034
    * - `link_clk` spread, slow corner
      - at most 0.25 ns
-     - partition 0.116 ns (fast 0.061 ns), top 0.299 ns
-     - runs 034 and 033
+     - partition 0.164 ns (fast 0.063 ns), top 0.159 ns (fast 0.130 ns)
+     - run 036
    * - `ring_clk` spread, slow corner
      - at most 0.25 ns
-     - partition 0.042 ns, top 0.009 ns
-     - runs 034 and 033
+     - partition 0.030 ns, top 0.018 ns
+     - run 036
    * - `emu_clk` spread, slow corner
      - at most 0.25 ns
-     - 0.077 ns
-     - run 033
+     - 0.075 ns
+     - run 036
    * - deskew SRAM lead, slow corner
      - 0.5 ns within 0.05 ns
-     - 0.508 to 0.525 ns, sign-off parasitics
-     - run 034
+     - 0.486 to 0.498 ns on the routed repair's extraction
+     - run 036
    * - synchronizer stage distance
      - at most 20 um
-     - partition 9.96 um, top 460.86 um
-     - runs 034 and 033
+     - partition 18.96 um, top 9.54 um
+     - run 036
    * - lane pin to deskew write
      - 8 cycles on every lane
      - 8 on all 16 lanes
