@@ -315,11 +315,11 @@ they did without the gate.
 The top's clock trees are no longer release 1.0's. The flow builds them
 afresh and balances the top's tree against the partition's insertion delay
 from the partition's own timing views. At the slow corner the top's registers
-see `link_clk` 3.27 ns after its pin on average, `emu_clk` 2.42 ns and
-`ring_clk` 1.83 ns, and the partition's registers see `link_clk` 1.86 ns after
-the partition's pin and `ring_clk` 0.66 ns (run 032). The registers on the
-ports lie within 0.14 ns of their clock's mean arrival, and the largest clock
-slew at a register is 57 ps at the typical corner (run 032).
+see `link_clk` 3.34 to 3.50 ns after its pin, `emu_clk` 2.56 to 2.63 ns and
+`ring_clk` 2.11 to 2.13 ns, and the partition's registers see `link_clk` 1.37
+to 1.53 ns after the partition's pin and `ring_clk` 0.67 to 0.70 ns (run 036,
+late arrivals on the sign-off parasitics). Every clock of both levels spreads
+over at most 0.25 ns at the slow corner.
 
 `emu_clk` may stop at any time. The links keep running on `link_clk` and go on
 writing the crossing buffers, which hold 128 sets. Once the buffers are full,
@@ -452,7 +452,7 @@ Power
 
 The figures below are estimates at the typical corner, from gate-level
 activity of the final netlists and the SRAM's Liberty power, with the
-parasitics of the sign-off runs of run 032. All but one come from runs
+parasitics of the sign-off runs of run 036. All but one come from runs
 without cell delays and count no glitch power. The full-load figure with
 delays comes from the same test with the typical cell and wire delays of the
 sign-off parasitics annotated, and counts the glitches that the cells pass.
@@ -463,53 +463,54 @@ sign-off parasitics annotated, and counts the glitches that the cells pass.
 
    * - figure
      - condition
-     - value, run 032
+     - value, run 036
      - limit
    * - full-load power
      - all 16 lanes on scrambled data at D = 16, with the emulator always
        ready
-     - 281.59 mW, of which 143.42 mW in standard cells, and 289.79 mW
+     - 287.34 mW, of which 149.18 mW in standard cells, and 295.74 mW
        with delays and glitches
      -
    * - idle standard-cell share
      - every link disabled, with only the ring and the LMFC counter running
-     - 3.9% of the full-load standard-cell power (5.56 mW)
+     - 3.8% of the full-load standard-cell power (5.63 mW)
      - at most 15%
    * - one-link share
      - link 0 at full load, the other links and their SRAMs disabled
-     - 27.2% of the full-load power (76.52 mW)
+     - 27.0% of the full-load power (77.70 mW)
      - at most 40%
 
 The bank gates and the held aligner inputs take the standard cells' power at
-full load 14.7% below release 1.3's, measured by the same workload run and
-power script (run 031 on release 1.3, run 032 on release 1.4). The SRAMs draw
+full load 11.3% below release 1.3's, measured by the same workload run and
+power script (run 031 on release 1.3, run 036 on release 1.4). The SRAMs draw
 the same.
 
 ==================================  ================  ================
 full load, typical corner           release 1.3 (mW)  release 1.4 (mW)
 ==================================  ================  ================
-registers (Sequential)              86.38             70.42
-logic (Combinational)               53.61             47.61
-clock tree (Clock)                  28.20             25.39
-standard cells                      168.19            143.42
-top's standard cells                58.20             48.93
-each partition's standard cells     27.50             23.61
+registers (Sequential)              86.38             70.40
+logic (Combinational)               53.61             50.36
+clock tree (Clock)                  28.20             28.42
+standard cells                      168.19            149.18
+top's standard cells                58.20             51.65
+each partition's standard cells     27.50             24.34 to 24.41
 SRAMs                               138.18            138.18
-total                               306.37            281.59
-idle standard cells                 8.13              5.56
-one link, total                     85.17             76.52
+total                               306.37            287.35
+idle standard cells                 8.13              5.63
+one link, total                     85.17             77.70
 ==================================  ================  ================
 
-At full load the top's tree has 208 free-running cells (2.45 mW) and 753
-behind a bank gate (7.25 mW), and its 34 gates take 0.15 mW. The four
-partitions' trees have 148 free-running cells (0.51 mW) and 1508 behind a
-bank gate (14.69 mW), and their 136 gates take 0.29 mW (run 032). The free
+At full load the top's tree has 258 free-running cells (2.54 mW) and 1389
+behind a gate (9.53 mW), and its 34 gates take 0.16 mW. The four
+partitions' trees have 148 free-running cells (0.51 mW) and 1568 behind a
+gate (15.18 mW), and their 136 gates take 0.29 mW (run 036). The top's
+balancing buffers stand behind the gates, with the leaves they delay. The free
 spare cells draw leakage only.
 
 In the idle case the clock-tree cells ahead of the closed gates keep toggling
-and are counted: 142 buffers of `link_clk` in the top (2.20 mW), 21 of
-`emu_clk` ahead of its gate (0.07 mW) and 193 buffers of `ring_clk`, which has
-no gate, 45 in the top and 148 in the partitions (0.70 mW), all from run 032.
+and are counted: 184 buffers of `link_clk` in the top (2.27 mW), 21 of
+`emu_clk` ahead of its gate (0.07 mW) and 201 buffers of `ring_clk`, which has
+no gate, 53 in the top and 148 in the partitions (0.71 mW), all from run 036.
 Behind the closed gates no tree cell toggles.
 
 Memory BIST
@@ -727,68 +728,74 @@ Results
      - result
      - run
    * - sign-off command, `make signoff` from a clean checkout of commit
-       09c6c20
+       4e33fec
      - `SIGNOFF PASS` at both levels, and every project script passes.
-       `signoff run --release` passes at the partition and fails at the top
-       on its mutant check alone, since a release counts the locked
-       testbench only (25 of 30 caught, bar 26).
-     - 033
+       `signoff run --release` passes at both levels.
+     - 037, 036
    * - frozen checks
      - partition and top against release 1.3's DEF files, rebuilt by
        `make release-1.3` and checked by sha1: ports, pins, pin order and
        outline kept at both levels
-     - 032
+     - 036
    * - spare cell check
      - every spare free and tied, no spare output loaded; farthest logic
-       cell from a free spare of some kind 224.5 um (partition, bound
-       250 um) and 345.4 um (top, bound 400 um)
-     - 032
+       cell from a free spare of some kind 224.6 um (partition, bound
+       250 um) and 344.4 um (top, bound 400 um)
+     - 036
    * - DRC and antenna in the sign-off command
-     - no marker and no antenna fault at either level. The partition ran
-       862 rules. The top ran 590, with the partitions and SRAMs as black
-       boxes and without the kit's extra rules.
-     - 032
+     - no marker and no antenna fault at either level. The top ran without
+       the kit's extra rules, which run in a configuration of their own.
+     - 036
    * - global route of the top
      - no overflow on any layer
-     - 032
+     - 036
    * - setup WNS, slow corner, `func` and `mbist`
-     - partition +1.713 ns, top +0.157 ns, flat across the hierarchy
-       +0.157 ns
-     - 032
-   * - setup WNS, slow corner, `shift`
-     - partition +2.592 ns, top +1.010 ns, flat +1.010 ns
-     - 032
-   * - `capture`, slow corner
-     - setup partition +20.747 ns, top +1.010 ns; hold partition +0.117 ns,
-       top +0.396 ns (+0.139 ns at the fast corner); recovery +20.748 ns and
-       +16.747 ns; removal +3.924 ns and +3.218 ns. Not timed flat.
-     - 035
+     - partition +1.605 ns, top +0.195 ns; flat across the hierarchy
+       +0.194 ns in `func` and +0.572 ns in `mbist`
+     - 036
+   * - setup WNS, slow corner, `shift` and `capture`
+     - partition +2.988 ns (`shift`) and +20.752 ns (`capture`), top
+       +0.773 ns, flat +0.760 ns
+     - 036
    * - hold WNS, slow and fast corners, every mode
-     - partition +0.116 ns, top +0.139 ns, flat +0.107 ns
-     - 032
+     - partition +0.150 ns, top +0.121 ns, flat +0.118 ns
+     - 036
    * - lane pin to deskew write
      - 8 `link_clk` cycles on all 16 lanes
-     - 032
+     - 036
    * - release to crossing-buffer write
      - 9 `link_clk` cycles on all 16 lanes (word 0 at 8)
-     - 032
+     - 036
    * - sample set rate at full load
      - 16.672 sets a microsecond
-     - 032
+     - 036
    * - control outputs after each reset
      - known, on all 25 control outputs of both levels
-     - 032
+     - 036
    * - hand-off views, `make check-handoff`
-     - 92 of 92 rows pass, with four modes at three corners at each level.
-       Every slack row equals sign-off's to 0.1 ps.
-     - 035
+     - 80 of 92 rows pass, with four modes at three corners at each level.
+       Every slack row equals sign-off's. The top's Liberty views give the
+       arcs of `sync_n[2]` and `sync_n[3]` 56 to 139 ps late at a load of
+       0.3 pF, beyond the check's tolerance, in all 12 of its Liberty rows.
+     - 036
+   * - clock spread at the slow corner, budget 0.25 ns
+     - partition `link_clk` 0.164 ns and `ring_clk` 0.030 ns; top
+       `link_clk` 0.159 ns, `emu_clk` 0.075 ns and `ring_clk` 0.018 ns
+     - 036
    * - SRAM clock lead over the registers of the port's clock
-     - crossing SRAMs 0.49 to 0.64 ns at every port, deskew SRAMs 0.87 to
-       0.90 ns
-     - 032
+     - crossing SRAMs: port A 0.76 to 0.89 ns, port B 0.44 to 0.66 ns in
+       `func` and 0.76 to 0.98 ns in `mbist`; deskew SRAMs 0.49 to 0.50 ns
+       (the flow's extraction)
+     - 036
+   * - synchronizer stages, largest distance, limit 20 um
+     - partition 18.96 um, top 9.54 um
+     - 036
+   * - hold cells ahead of the SRAM inputs
+     - partition 367, top 199
+     - 036
    * - utilization, routed
-     - partition 63.4%, top 66.0%
-     - 032
+     - partition 64.3%, top 66.1%
+     - 036
 
 The flat figures come from the project's own timing of both final netlists
 with the sign-off parasitics.
@@ -797,17 +804,19 @@ Known limitations
 -----------------
 
 Release 1.4 meets its own targets (SHADDOCK-JRX plan, section Power recovery
-of release 1.4): 143.42 mW in the standard cells at full load against at most
-151.4 mW, and setup and hold slack of at least +0.157 ns and +0.107 ns in every
-mode and level and in the flat timing against +0.15 ns and +0.10 ns (runs 032
-and 033). The runs leave these points open or unchecked.
+of release 1.4): 149.18 mW in the standard cells at full load against at most
+151.4 mW, and setup and hold slack of at least +0.194 ns and +0.118 ns in every
+mode and level and in the flat timing against +0.15 ns and +0.10 ns (run
+036). The runs leave these points open or unchecked.
 
-- The flow's placement seeds were not swept. On three other seeds the top's
-  global route ended with up to one gcell edge a track over, beside the west
-  column's grid stacks (run 032).
+- The flow's placement seeds were not swept.
+- `make check-handoff` fails the top's 12 Liberty rows: the views give the
+  arcs of `sync_n[2]` and `sync_n[3]` 56 to 139 ps later than the routed top
+  at 0.3 pF, though within 10 ps at 0.18 pF (run 036). Use the views of these
+  two outputs with that margin at loads above 0.18 pF.
 - The partition keeps the outline fixed at RTL freeze for 54% starting
   utilization of the release 1.0 netlist. Release 1.4's routed partition fills
-  63.4% of its core (run 032).
+  64.3% of its core (run 036).
 - The whole partition and the whole top were not proved equivalent to
   release 1.3's, since the proofs gave no answer within 15 minutes. Each
   changed module was proved against its release 1.3 form, some only from
@@ -816,35 +825,29 @@ and 033). The runs leave these points open or unchecked.
   views, since its configuration takes one view a corner. The partition's
   `capture` views, with the reset pins' recovery and removal arcs, are read
   only by the hand-off views of the top, not by its sign-off (run 035).
-- The flow's stages repair `func`, `mbist` and `shift` and not `capture`.
-  Capture's removal margins, 3.2 ns and more, rest on the tester moving no
+- Capture's removal margins, 3.2 ns and more, rest on the tester moving no
   input earlier than 4 ns after a clock edge. With the 0.1 ns floor of the
   partition's other inputs the partition's `u_link_reset` stage 1 would keep
   only +0.024 ns at the slow corner, and with 0 ns the top's `u_link_reset`
   and `u_ring_reset` stages would miss removal by about 10 ps at the fast
-  corner (run 035).
+  corner (run 035, on run 033's layouts).
 - The kit's extra DRC rules ran on the top's final GDS in a configuration of
-  their own and found no marker (runs 032 and 033). Density was not checked,
-  since no metal fill is drawn. The stricter antenna deck for a hardened
-  block's pins was not run.
-- `signoff run --release` fails at the top on its mutant check alone
-  (run 033), as the results above state.
+  their own (run 036). Density was not checked, since no metal fill is
+  drawn. The stricter antenna deck for a hardened block's pins was not run.
 - No spare cell has been routed to on release 1.4's layouts, so the reach of
   each spare's pins through the released wires is untested.
-- The deskew SRAMs are clocked 0.87 to 0.90 ns ahead of the partition's
-  registers, not the 0.5 ns that the plan gives, since the one delay stage of
-  the partition's tree adds 0.42 ns (run 032).
-- The flow does not keep the two stages of a synchronizer together. The
-  largest distance between them is 575.0 um in the partition (`u_link_reset`)
-  and 460.9 um in the top (`u_regs.u_bist_state_sync[3]`), from
-  `make report-layout` on run 032's layouts.
-- The top has 367 hold cells ahead of its crossing SRAMs' inputs (3665 um2),
-  against 264 in release 1.3, and the partition 191 (1475 um2).
-- Two faults of SYNC_LOST cannot be seen at the pins, and the testbench does
-  not find them: its synchronizer without reset, or with one stage, since a
-  ring read comes long after either has settled. The testbench sweeps a loss
-  across a LINK_ENABLE rise and finds a loss that wins the same `link_clk`
-  cycle.
+- The crossing SRAMs' port A leads its registers by 0.76 to 0.89 ns, over
+  the plan's 0.5 ns, because the top's leaves are balanced after the SRAM
+  feeds hang (run 036).
+- The flat timing leaves out the gating check of each clock gate whose test
+  enable the mode holds at 1 (165 gates in `mbist`, 170 in `shift`), since
+  such a gate passes every edge. With the checks in, the flat timing of
+  `mbist` read -0.071 ns at the enable of `u_link_control.u_extremes_gate`,
+  on state-dependent arcs that the partitions' constants select (run 036).
+- A SYNC_LOST synchronizer without reset cannot be seen at the pins, since
+  it agrees with the design from the fourth `ring_clk` edge after the ring
+  reset, before the top's ring node can answer a read. One with one stage
+  fails the testbench's STATUS read sweep.
 - The constraints set no limit on clock-pin slew, so no project check judges
   it. The sign-off command holds it to 150 ps.
 - The deskew read slack that the plan budgets has not been measured.

@@ -34,3 +34,5 @@ run,date,level,stage reached,WNS ns,TNS ns,hold WNS ns,overflow,DRC count,area u
 033,2026-12-25,both,sign-off and release checks from a clean checkout,0.157,0.000,0.107,0,0,489523,09c6c20,release 1.4 make signoff from a clean checkout in 66 min 17 s: SIGNOFF PASS at jrx_link (30) and jrx_top (31) and every own script (11 passed); final DEF files equal run 032s; record passes at both levels; --release passes at jrx_link and fails at jrx_top on mutants alone (25/30 with the locked bench); check-handoff 44 of 50 (six partition slack rows at typ and fast); extra DRC no marker; release-1.3 release-1.2 release-1.1 release-1.0 rebuilt by sha1
 034,2026-12-25,jrx_link,final layout and sign-off timing,1.661,0.000,0.119,0,0,341178,ef01b29,partition tree balanced: SRAM feeds and any register delay stage on the trunk above every clock gate; link_clk spread at slow 0.470 to 0.116 ns; SRAM leads trimmed to 0.508-0.525 ns; synchronizer stages at most 9.96 um apart (575.04); hold cells at SRAM inputs 191 to 351; eco hold margin 0.12; top not laid out again
 035,2026-12-25,both,capture mode and hand-off constraints at every corner (run 033 layouts),0.157,0.000,0.116,0,0,489523,5055135,capture timed at both levels (partition +20.747/+0.117 top +1.010/+0.139 worst corner; removal +3.218 ns at the top); scan ports 40% of the chain clock period in SDC and configuration; mode constraints written a corner a session in OpenROAD; SIGNOFF PASS at jrx_link (30) and jrx_top (31) with --record; check-handoff 92 of 92
+036,2026-12-25,both,leaves balanced synchronizers gathered flow vias and sign-off (working build),0.195,0.000,0.121,0,0,503481,4e33fec,top clock leaves and partition pins balanced after the tree and on the extracted wires (712 buffers); link_clk spread slow partition 0.164 top 0.159 ns; synchronizer stages 18.96 and 9.54 um; hold cells at SRAM inputs top 367 to 199 and partition 367; flow vias at the kit resistance (correlation -17 to +15 ps on run 033 layout and -63 to +53 ps on this one; repair guard 0.2 ns); capture repaired by the flow; make signoff with --record at e9aaec6 SIGNOFF PASS both levels; flat timing passes at 73cf126 (func +0.194/+0.118; gating checks of gates held open left out); standard cells 149.18 mW; total 287.34 mW
+037,2026-12-25,both,sign-off from a clean checkout,0.195,0.000,0.118,0,0,503481,4e33fec,release 1.4 make signoff from a clean checkout in 77 min 32 s: SIGNOFF PASS at jrx_link (30) and jrx_top (31) and every own script (11 passed; flat timing passes); final DEF files equal run 036s; record passes at both levels; release-1.3 release-1.2 and release-1.0 rebuilt by sha1

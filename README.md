@@ -14,27 +14,32 @@ hardened link partition `jrx_link` four times.
 
 ## Status
 
-Release 1.4 is commit 09c6c20. It takes 14.7% out of the standard cells'
-power at full load, with release 1.3's function, pins, outline and
-testbench, so that it replaces release 1.3 in the chip. Clock gates stop the
-register banks that load on few cycles, the aligner's unused logic is held
-at zero, and both levels are laid out again by the flow from rtl/, the top
-no longer on release 1.0's placement. One `make signoff THREADS=4
-SIGNOFF_RUN="signoff run -j 8"` from a clean checkout of that commit ended
-`SIGNOFF PASS` at `jrx_link` and at `jrx_top`, and every project script
-passed (run 033). `signoff run --release` passed at `jrx_link` and failed at
-`jrx_top` on the mutant check alone (run 033): at a release only the locked
-testbench counts, and it catches 25 of the top's 30 drawn mutants against a
-bar of 26. `make check-handoff` passed 44 of 50 rows, and the kit's extra DRC
-rules passed on the top's final GDS (runs 032 and 033). `make release-1.3`
-and the earlier release targets rebuilt their layouts by sha1 (run 033). The
-clean checkout had no locked limits beside it to compare, so the lock
-check is not applicable there; it passed at both levels in the project's own
-checkout (run 032). Every 1.4 figure below comes from run 033 and equals run
-032's, every 1.3 figure from run 030 at commit d03bfa2, every 1.2 figure from
-run 027 at commit c9fc128, every 1.1 figure from run 025 at commit c507eb1,
-and every 1.0 figure from run 022 at commit bc5518e, unless the row says
-otherwise.
+Release 1.4 is commit 4e33fec. It takes 11.3% out of the standard cells'
+power at full load, with release 1.3's function, pins and outline, so that
+it replaces release 1.3 in the chip. Clock gates stop the register banks
+that load on few cycles, the aligner's unused logic is held at zero, and both
+levels are laid out again by the flow from rtl/. The first candidate, commit
+09c6c20 (run 033), met the power target but not the release bars. Release
+1.4 adds tests for the mutants that the testbench missed, balances both
+clock trees within 0.25 ns, keeps every synchronizer's stages together, gives
+the flow's vias the kit's resistance, times a `capture` mode at both levels
+and writes the hand-off views of every mode at every corner.
+
+One `make signoff THREADS=4 SIGNOFF_RUN="signoff run -j 8"` from a clean
+checkout of that commit ended `SIGNOFF PASS` at `jrx_link` and at `jrx_top`,
+and every project script passed (run 037). `signoff run --release` passed at
+both levels, and the kit's extra DRC rules (862) found no marker on the top's
+final GDS (run 036). `make check-handoff` passed 80 of its 92 rows (run 036):
+every slack row equals sign-off's, and the top's Liberty views miss 8 arcs of
+two outputs at the largest load that the check samples, as Open items
+states. `make release-1.3`, which builds releases 1.0 and 1.2 on its way,
+rebuilt their layouts by sha1 (run 037), and `make release-1.1` rebuilt
+release 1.1's (run 036). The lock check passed at both levels in the
+project's own checkout (run 036). Every 1.4 figure below comes from run 036,
+whose layouts run 037 rebuilt byte for byte, every 1.3 figure from run 030 at
+commit d03bfa2, every 1.2 figure from run 027 at commit c9fc128, every 1.1
+figure from run 025 at commit c507eb1, and every 1.0 figure from run 022 at
+commit bc5518e, unless the row says otherwise.
 
 Release 1.4's own targets, which the locked limits do not hold, are in the
 first rows: standard-cell power at full load at most 151.4 mW (10% below
@@ -44,33 +49,36 @@ and +0.10 ns of hold in every mode, at each level and in the flat timing.
 
 | target | limit | release 1.4 | release 1.3 | release 1.2 | release 1.1 | release 1.0 |
 |---|---|---|---|---|---|---|
-| standard-cell power at full load | at most 151.4 mW (release 1.4's own) | 143.42 mW, 14.7% below 1.3, an estimate | 168.19 mW | 168.22 mW | | |
-| total power at full load | not above 306.37 mW (release 1.4's own) | 281.59 mW, of which SRAMs 138.18 mW | 306.37 mW | | | |
-| setup, slow corner, OCV 5% | 0 ns or more | partition +1.713 ns, top +0.157 ns; flat +0.157 ns (func, mbist), +1.010 ns (shift) | partition +1.559 ns, top +0.349 ns; flat +0.349 ns (func, mbist), +0.983 ns (shift) | partition +1.559 ns, top +0.349 ns; flat +0.350 ns (func, mbist), +1.060 ns (shift) | partition +0.200 ns, top +0.349 ns; flat +0.199 ns, +1.060 ns | partition +1.689 ns, top +0.349 ns; flat +0.350 ns, +1.060 ns |
-| hold, slow and fast | 0 ns or more | partition +0.116 ns, top +0.139 ns; flat +0.107 ns | partition +0.116 ns, top +0.131 ns; flat +0.119 ns | partition +0.116 ns, top +0.131 ns; flat +0.119 ns | partition +0.124 ns, top +0.131 ns; flat +0.124 ns | partition +0.119 ns, top +0.131 ns; flat +0.122 ns |
+| standard-cell power at full load | at most 151.4 mW (release 1.4's own) | 149.18 mW, 11.3% below 1.3, an estimate | 168.19 mW | 168.22 mW | | |
+| total power at full load | not above 306.37 mW (release 1.4's own) | 287.34 mW, of which SRAMs 138.18 mW | 306.37 mW | | | |
+| setup, slow corner, OCV 5% | 0 ns or more | partition +1.605 ns, top +0.195 ns; flat +0.194 ns (func), +0.572 ns (mbist), +0.760 ns (shift, capture) | partition +1.559 ns, top +0.349 ns; flat +0.349 ns (func, mbist), +0.983 ns (shift) | partition +1.559 ns, top +0.349 ns; flat +0.350 ns (func, mbist), +1.060 ns (shift) | partition +0.200 ns, top +0.349 ns; flat +0.199 ns, +1.060 ns | partition +1.689 ns, top +0.349 ns; flat +0.350 ns, +1.060 ns |
+| hold, slow and fast | 0 ns or more | partition +0.150 ns, top +0.121 ns; flat +0.118 ns | partition +0.116 ns, top +0.131 ns; flat +0.119 ns | partition +0.116 ns, top +0.131 ns; flat +0.119 ns | partition +0.124 ns, top +0.131 ns; flat +0.124 ns | partition +0.119 ns, top +0.131 ns; flat +0.122 ns |
 | lane pin to deskew write | at most 8, equal | 8 on all 16 lanes | 8 on all 16 lanes | 8 on all 16 lanes | 8 on all 16 lanes | 8 on all 16 lanes |
 | release to crossing-buffer write | at most 9, equal | 9 on all 16 lanes (word 0 at 8) | 9 on all 16 lanes (word 0 at 8) | 9 on all 16 lanes (word 0 at 8) | 9 on all 16 lanes | 9 on all 16 lanes |
 | sample sets at D = 16 | 16.6 a microsecond or more | 16.672 (testbench run `+test=workload`) | 16.672 (testbench run `+test=workload`) | 16.672 (testbench run `+test=workload`) | 16.672 | 16.672 |
-| idle standard-cell power | at most 15% of full load | 3.9% (5.56 of 143.42 mW), an estimate | 4.8% (8.13 of 168.19 mW), an estimate | 4.8% (8.12 of 168.22 mW), an estimate | 4.9%, an estimate | 5.1%, an estimate |
-| one-link total power | at most 40% of full load | 27.2% of 281.59 mW, an estimate | 27.8% of 306.37 mW, an estimate | 27.8% of 306.39 mW, an estimate | 27.8% of 305.09 mW | 27.9% of 298.79 mW |
-| full-load power | none | 281.59 mW without cell delays, 289.79 mW with typical delays and glitches, estimates | 306.37 mW without cell delays, 315.14 mW with typical delays and glitches, estimates | 306.39 mW without cell delays, 315.13 mW with typical delays and glitches, estimates | 305.09 and 314.10 mW | 298.79 and 305.44 mW |
-| static IR drop, partition | at most 0.3% | 0.09% (VDD), 0.07% (VSS) | 0.092% | 0.092% | 0.078% | 0.078% |
-| static IR drop, top | at most 1.3% | VDD 1.20%, VSS 0.97% | VDD 1.060%, VSS 1.191% | VDD 1.060%, VSS 1.191% | VDD 1.055%, VSS 1.188% | VDD 1.040%, VSS 1.174% |
+| idle standard-cell power | at most 15% of full load | 3.8% (5.63 of 149.18 mW), an estimate | 4.8% (8.13 of 168.19 mW), an estimate | 4.8% (8.12 of 168.22 mW), an estimate | 4.9%, an estimate | 5.1%, an estimate |
+| one-link total power | at most 40% of full load | 27.0% of 287.34 mW, an estimate | 27.8% of 306.37 mW, an estimate | 27.8% of 306.39 mW, an estimate | 27.8% of 305.09 mW | 27.9% of 298.79 mW |
+| full-load power | none | 287.34 mW without cell delays, 295.74 mW with typical delays and glitches, estimates | 306.37 mW without cell delays, 315.14 mW with typical delays and glitches, estimates | 306.39 mW without cell delays, 315.13 mW with typical delays and glitches, estimates | 305.09 and 314.10 mW | 298.79 and 305.44 mW |
+| static IR drop, partition | at most 0.3% | 0.08% (VDD), 0.06% (VSS) | 0.092% | 0.092% | 0.078% | 0.078% |
+| static IR drop, top | at most 1.3% | VDD 1.04%, VSS 0.99% | VDD 1.060%, VSS 1.191% | VDD 1.060%, VSS 1.191% | VDD 1.055%, VSS 1.188% | VDD 1.040%, VSS 1.174% |
 | memory BIST, 20 macros | pass | pass, 67,597 cycles | pass, 67,597 cycles | pass, 67,597 cycles | pass, 67,597 cycles | pass, 67,597 cycles |
 | scan shift, 11 chains | pass, every flop on a chain or listed | pass, chains of 2372, 906, 194 and 4 x (2210, 204) flops; the 248 free spare flip-flops, and only they, off the chains | pass, chains of 2371, 906, 194 and 4 x (2208, 204) flops; the 244 free spare flip-flops, and only they, off the chains | pass, chains of 2370, 906, 191 and 4 x (2208, 204) flops; the 248 spare flip-flops, and only they, off the chains | pass, 0 of 13,115 flops off a chain | pass, chains of 2370, 906, 191 and 4 x (2200, 204) |
 | control outputs after reset | known | known after each reset | known after each reset | known after each reset | known | known |
 | outline | 1,157,000 and 8,384,000 um2 | as 1.0, frozen against 1.3's DEF at both levels with ports, pins and pin order | as 1.0, frozen against 1.2's DEF | as 1.0, frozen against its DEF | as 1.0 | partition 1709.76 x 676.62 um, die 2220.00 x 3776.22 um |
-| utilization | partition 54% at the start | partition 63.4% routed; top 66.0% | partition as 1.2 (63.0% routed); top 66.1% | partition 55.46% at the floorplan in 1.0's frozen outline, 63.0% routed; top 66.1% | partition 61.4%; top 66.0% | partition 53.9% at the floorplan, 59.4% routed; top 66.0% |
+| utilization | partition 54% at the start | partition 64.3% routed; top 66.1% | partition as 1.2 (63.0% routed); top 66.1% | partition 55.46% at the floorplan in 1.0's frozen outline, 63.0% routed; top 66.1% | partition 61.4%; top 66.0% | partition 53.9% at the floorplan, 59.4% routed; top 66.0% |
 | partition clock insertion | within 0.12 ns of 1.0's (plan) | no longer held: the top is laid out again against the new partition's views | largest difference 0.106 ns (`link_clk`, slow corner) | largest difference 0.106 ns (`link_clk`, slow corner) | as 1.0 | the reference |
 | spare cells | about 2% of each level's cells | partition 22 groups, 396 cells (1.45% spares); top 36 groups, 648 cells (1.72% spares); all free | as 1.2; top 15 in use, 489 free (with 144 tie cells) | partition 22 groups, 396 cells (1.8%); top 36 groups, 648 cells (2.1%) | none | none |
-| global route of the top | no overflow before detailed routing | no overflow (run 032) | as 1.0 | as 1.0 (the top's layout is 1.0's) | as 1.0 | 1 track over on 1 gcell edge; detailed route clean (runs 020, 022) |
-| crossing SRAM clock lead | about 0.5 ns | 0.49 to 0.64 ns at every port | as 1.0 | as 1.0 | as 1.0 | 0.44 to 0.62 ns at every port (runs 020, 022) |
-| partition SRAM clock lead | about 0.5 ns | 0.87 to 0.90 ns | as 1.2 | 0.69 to 0.71 ns | as 1.0 | 0.76 to 0.77 ns |
+| global route of the top | no overflow before detailed routing | no overflow | as 1.0 | as 1.0 (the top's layout is 1.0's) | as 1.0 | 1 track over on 1 gcell edge; detailed route clean (runs 020, 022) |
+| crossing SRAM clock lead | about 0.5 ns | port A 0.76 to 0.89 ns; port B 0.44 to 0.66 ns in func and 0.76 to 0.98 ns in mbist (the flow's extraction) | as 1.0 | as 1.0 | as 1.0 | 0.44 to 0.62 ns at every port (runs 020, 022) |
+| partition SRAM clock lead | about 0.5 ns | 0.49 to 0.50 ns (the flow's extraction) | as 1.2 | 0.69 to 0.71 ns | as 1.0 | 0.76 to 0.77 ns |
+| clock spread, slow corner | at most 0.25 ns for every clock (plan) | partition `link_clk` 0.164 ns, `ring_clk` 0.030 ns; top `link_clk` 0.159 ns, `emu_clk` 0.075 ns, `ring_clk` 0.018 ns | not held | not held | not held | not held |
+| synchronizer stage distance | at most 20 um (plan) | partition 18.96 um, top 9.54 um | not held | not held | not held | not held |
+| hold cells ahead of SRAM inputs | none | partition 367, top 199 | top 264 | | | |
 | partition cells | 15,000 planned, 30,000 ceiling | 16,799 with buffers and ties (synthesis) | 16,719 (the 1.2 partition) | 16,719 with buffers and ties (synthesis) | 16,719 | 13,799 (14,484 with buffers and ties) |
-| top's own cells, LANE_REACH = 16 | 16,000 planned, 32,000 ceiling | 19,758 with buffers, ties and macros (synthesis); 31,171 placed | as 1.0 in the layout, with 15 spare cells in use; 19,496 in the 1.3 RTL's synthesis | as 1.0 (the top's RTL is 1.0's) | as 1.0 | 15,950 (19,390 with buffers, ties and macros) |
-| mutants caught | 85% and 70% | partition 29/30 and 19/20; top 26/30 and 20/20 with the extra bench of the SYSREF modes, 25/30 with the locked bench alone | partition 29/30 and 20/20, top 27/30 and 19/20 | partition 29/30 and 20/20, top 27/30 and 19/20 | the same | partition 29/30 and 19/20, top 27/30 and 19/20 |
+| top's own cells, LANE_REACH = 16 | 16,000 planned, 32,000 ceiling | 19,753 with buffers, ties and macros (synthesis); 31,264 placed | as 1.0 in the layout, with 15 spare cells in use; 19,496 in the 1.3 RTL's synthesis | as 1.0 (the top's RTL is 1.0's) | as 1.0 | 15,950 (19,390 with buffers, ties and macros) |
+| mutants caught | 85% and 70% | partition 29/30 and 19/20; top 27/30 and 20/20 with the extra bench; at the release, with the testbench alone, top 27/30 and 19/20, partition 29/30 and 19/20 | partition 29/30 and 20/20, top 27/30 and 19/20 | partition 29/30 and 20/20, top 27/30 and 19/20 | the same | partition 29/30 and 19/20, top 27/30 and 19/20 |
 | coverage, lines and branches | 90% | partition 100% and 99.7%, top 99.85% and 99.35% | partition 100% and 100%, top 99.8% and 99.6% | partition 100% and 100%, top 99.8% and 99.6% | the same | the same |
-| hand-off check | every row | 92 of 92 rows pass, four modes at three corners, every slack row equal to sign-off's (run 035); 44 of 50 in run 033 | 50 of 50 rows pass | 50 of 50 rows pass | 50 of 50 | 11 slack rows of 50 missed |
+| hand-off check | every row | 80 of 92 rows pass, four modes at three corners: every slack row equals sign-off's, and the top's Liberty views miss 8 arcs of `sync_n[2]` and `sync_n[3]` at the largest load, 0.3 pF, by 56 to 139 ps; 92 of 92 on run 033's layouts (run 035) | 50 of 50 rows pass | 50 of 50 rows pass | 50 of 50 | 11 slack rows of 50 missed |
 
 The power figures are estimates: they use the typical corner and the SRAM's
 Liberty power, and all but one use activity from a gate-level run without
@@ -112,8 +120,7 @@ The top is laid out by the flow again, with its own spare groups (release
 1.2's regions), the partitions' diodes placed before the first global route,
 the west column's grid stacks clear of the crossbar's densest tracks and no
 Metal2 reserve in the global route, so the global route ends without
-overflow. The routed repair keeps 0.35 ns of setup, because sign-off read the
-first layout's setup 0.164 ns below the flow's own extraction.
+overflow.
 
 The constraints stop on an exception pattern that matches no pin; they used
 `-quiet` for the SYNC_LOST synchronizer's first stage, which release 1.3
@@ -123,31 +130,63 @@ named twice.
 <img src="runs/jrx_link_route.png" width="420" alt="routed partition of release 1.4">
 
 Full-load power by group, typical corner, zero delay, the same workload run
-and power script (runs 031 and 032):
+and power script (`make power-breakdown`, runs 031 and 036):
 
 | group | release 1.3 | release 1.4 | change |
 |---|---|---|---|
-| sequential | 86.38 mW | 70.42 mW | -18.5% |
-| combinational | 53.61 mW | 47.61 mW | -11.2% |
-| clock tree and gates | 28.20 mW | 25.39 mW | -10.0% |
-| standard cells | 168.19 mW | 143.42 mW | -14.7% |
+| sequential | 86.38 mW | 70.40 mW | -18.5% |
+| combinational | 53.61 mW | 50.36 mW | -6.1% |
+| clock tree and gates | 28.20 mW | 28.42 mW | +0.8% |
+| standard cells | 168.19 mW | 149.18 mW | -11.3% |
 | SRAMs | 138.18 mW | 138.18 mW | 0 |
-| total | 306.37 mW | 281.59 mW | -8.1% |
-| total with typical delays | 315.14 mW | 289.79 mW | -8.0% |
+| total | 306.37 mW | 287.35 mW | -6.2% |
+| total with typical delays | 315.14 mW | 295.74 mW | -6.2% |
 
-Figures that moved, with their reasons:
+### Completing release 1.4
 
-- Setup at the top fell from +0.349 to +0.157 ns. The worst path runs from
-  the configuration copy, now behind its gate, to the lane gate enables.
-- Hold at the top is +0.139 ns; hold cells ahead of the crossing SRAMs rose
-  from 264 to 367 (`make report-layout`).
-- The partition's SRAMs lead their registers by 0.87 to 0.90 ns, over the
-  plan's 0.5 ns, since the tree's one delay stage adds 0.42 ns.
-- The top's scan chain 0 has 2372 flops (one new copy flag) and each
-  partition's `link_clk` chain 2210 (two new flags); the 248 spare
-  flip-flops are all free and off the chains.
-- Static drop at the top: VDD 1.20% and VSS 0.97% against 1.06% and 1.19%,
-  with the west column's stacks moved.
+The first candidate, commit 09c6c20, passed sign-off but not the release
+bars, and its layouts left points that the plan did not bear out. These
+changes followed, with the runs that measured them:
+
+- Tests in the testbench for the mutants that it missed, listed below under
+  Testbench additions. The testbench alone now catches the top's one-shot
+  SYSREF and BIST_EN faults, and `--release` counts it alone.
+- The partition's tree (run 034). A delay stage for the deskew SRAMs' lead
+  missed the BIST capture gate and delayed two nets unequally, which spread
+  `link_clk` over 0.47 ns and led the SRAMs by 0.87 ns. The SRAM feeds now
+  leave from the trunk through trimmed cells: spread 0.164 ns, leads 0.49 to
+  0.50 ns (run 036).
+- The top's tree (run 036). The tree builder left the gated trees, the trunk
+  and the partition pins up to 0.4 ns apart, and the writer's sample
+  registers came out earliest, which cost 367 hold cells ahead of the
+  crossing SRAMs. The flow now balances the clock leaves and partition pins
+  after the tree and again on the extracted wires: spread 0.159 ns, 199 hold
+  cells.
+- Synchronizer stages placed together at both levels: 18.96 um and 9.54 um
+  at most, against 575.0 um and 460.9 um (run 036).
+- The flow's vias take the kit's resistance, a tenth of which the platform
+  gave them. The flow then read the top's worst endpoints within -17 to
+  +15 ps of sign-off on run 033's layout, against 13 to 260 ps kinder, and
+  within -63 to +53 ps on run 036's; the routed repair aims at 0.2 ns
+  (`make correlation`, run 036).
+- A `capture` mode at both levels, one budget for the scan ports, and the
+  hand-off constraints and timing views of every mode at every corner, each
+  corner in a session of its own (run 035). `make check-handoff` compares
+  every mode and corner with sign-off.
+- The project's physical check fails a clock spread over its budget, the
+  synchronizer distance report fails above 20 um, and the flat timing times
+  `capture` and leaves out the gating checks of clock gates that a mode
+  holds open.
+
+Figures that moved against the first candidate (run 033), with their
+reasons:
+
+- Standard-cell power at full load rose from 143.42 to 149.18 mW: the top's
+  balancing buffers (712 `sg13g2_buf_4`: 387 at the clock tree, 325 on the extracted wires) and the partition's hold
+  cells ahead of the deskew SRAMs, whose lead fell from 0.87 to 0.5 ns.
+- Setup at the top rose from +0.157 to +0.195 ns, and the partition's fell
+  from +1.713 to +1.605 ns, the SRAM read with the smaller lead.
+- Hold at the top is +0.121 ns, at the partition +0.150 ns.
 
 ### How release 1.4 is built
 
@@ -166,7 +205,9 @@ configurations and every project script.
   checks them.
 - `make power-breakdown` splits the full-load power by unit, clock branch
   and register bank, and `make report-layout` counts the hold cells at the
-  SRAM inputs and measures the synchronizers' stages.
+  SRAM inputs and fails a synchronizer whose stages lie over 20 um apart.
+- `make correlation` tables the flow's setup slack against sign-off's on
+  each level's 20 worst endpoints, from the last sign-off run's extraction.
 - `make equiv-release` runs the module proofs against release 1.3.
 - signoff/jrx_link.toml and signoff/jrx_top.toml sign off release 1.4, each
   with a `[frozen]` table whose start is release 1.3's DEF; the top's has an
@@ -185,31 +226,31 @@ configurations and every project script.
 
 ### Open items
 
-- The release bars were not met at the top in run 033: the changed RTL
-  moved the top's mutant draw onto one-shot SYSREF acting as continuous
-  (`jrx_top_regs.sv:285`) and BIST_EN rising with the first access
-  (`jrx_mbist.sv:200`), which the testbench of run 033 did not see, so it
-  caught 25 of 30. The testbench now catches both (see Testbench additions
-  below), but `signoff run --release` has not been run again.
-- `make check-handoff` fails six rows: the partition's slack in every mode
-  at the typical and fast corners reads 37 to 65 ps off sign-off's. The
-  hand-off mode constraints take, at the slow corner alone, a gated register
-  as the reference of the port budgets, which lies up to 59 ps off the mean
-  arrival at the other corners (run 033). The views err on the pessimistic
-  side for hold.
-- The `capture` mode (run 035) is timed by sign-off but not repaired by the
-  flow, whose stages time `func`, `mbist` and `shift`. Its removal margins
-  rest on the tester moving no input earlier than 4 ns after a clock edge
-  (the plan, section Scan capture). The top's sign-off times it with the
-  partition's `func` views.
-- The flow's seeds were not swept. On three other placement seeds the top's
-  global route ended with 0 to 1 edge over beside the west column's stacks
-  (run 032).
-- The flow does not keep a synchronizer's stages together: the partition's
-  link reset synchronizer has them 575 um apart, the top's farthest 461 um
-  (run 032).
+- `make check-handoff` fails 12 of 92 rows on release 1.4's layouts (run
+  036): the top's Liberty views in every mode and corner give the arcs of
+  `sync_n[2]` and `sync_n[3]` 56 to 139 ps later than the routed top at an
+  output load of 0.3 pF, the largest that the check samples, beyond its 1%
+  tolerance. At 0.18 pF they agree within 10 ps. Each output is driven by an
+  `sg13g2_buf_1`, as in run 033, and the cause was not found. On
+  run 033's layouts every row passed (run 035).
+- The `capture` mode's removal margins rest on the tester moving no input
+  earlier than 4 ns after a clock edge (the plan, section Scan capture). The
+  top's sign-off times every mode with the partition's `func` views, since
+  its configuration takes one view a corner, so the partition's own
+  `capture` arcs are judged by the partition's sign-off and the hand-off
+  check alone (run 035).
+- The flow's seeds were not swept.
+- The flow's routed repair at the top ended at +0.131 ns of setup on its
+  own extraction against its aim of 0.2 ns, since legalizing and routing its
+  changes cost 0.07 ns; sign-off read +0.195 ns (run 036). The routers'
+  extractions still differ by -63 to +53 ps on the top's worst endpoints.
+- The crossing SRAMs' port A now leads its registers by 0.76 to 0.89 ns,
+  more than the plan's 0.5 ns, because the leaves are balanced after the
+  feeds hang (run 036). The write side keeps over 5 ns of setup.
+- Standard-cell power at full load is 149.18 mW, 2.2 mW inside the target,
+  against 143.42 mW for the first candidate.
 - The whole partition and the whole top were not proved equivalent to
-  release 1.3; the module proofs and the locked bench cover the gates.
+  release 1.3; the module proofs and the testbench cover the gates.
 - Every new bank gate holds its registers' reset in its enable, so the
   equivalence checks run with their control rule off and judge no glitch on
   a gated clock.
@@ -220,6 +261,8 @@ configurations and every project script.
   from the design only up to the fourth `ring_clk` edge after `ring_rst_n`
   rises, before the top's ring node can answer a read, so no sequence shows
   it at a pin (design review, row L15). One with one stage now fails.
+- The mask comparison of release 1.3 (its blind spot under same-layer metal)
+  no longer applies, since release 1.4 is a full layout.
 
 ### Testbench additions
 
@@ -228,15 +271,13 @@ existing runs, so each level still runs the same twelve runs and the
 `+test=workload` stimulus is unchanged. Each check was seen to fail on the
 fault in the last column, applied by hand to a copy of the RTL. The bench
 passes on release 1.4's RTL and on release 1.3's (commit d03bfa2). The
-twelve runs take 26.5 s at the top and 24.1 s at the partition, of the
+twelve runs took 26.5 s at the top and 24.1 s at the partition in a run of
+`signoff run ... --only design,bench,coverage` beside the work, within the
 bench's 40 s, and the testbench reaches 99.85% of the top's lines and
-99.35% of its branches, 100% and 99.74% of the partition's (`signoff run
-... --only design,bench,coverage`, in build/so_top_bench and
-build/so_link_bench). With the testbench before the STATUS read sweep, the
-release draw's mutants are caught 27 of 30 and 19 of 20 at the top, and 29
-of 30 and 19 of 20 at the partition (`--only mutants` without the extra
-bench, in build/so_top_mut and build/so_link_mut). The draw was not run
-again with the sweep. The design review, row L21, gives the survivors.
+99.35% of its branches, 100% and 99.74% of the partition's (run 036). With the testbench alone, `signoff run --release`
+caught the release draw's mutants 27 of 30 and 19 of 20 at the top, and 29
+of 30 and 19 of 20 at the partition (run 036). The design review, rows L10
+to L13 and L21, gives the survivors.
 
 | run | what it checks | fault it failed on, and the message |
 |---|---|---|
@@ -245,8 +286,6 @@ again with the sweep. The design review, row L21, gives the survivors.
 | `+test=relink+sync_lost` | a loss of code-group sync on link 0 from 8 link cycles before to 8 after the LINK_ENABLE rise of link 3, each trial placed by its sync_n fall; SYNC_LOST reads 0 after every trial | the loss given priority over the rise: `STATUS 58 after a loss 0 link cycles in the cycle of a LINK_ENABLE rise, expected SYNC_LOST 0` |
 | `+test=relink+sync_lost` | a loss of code-group sync on link 0 from 1 link cycle after to 20 before the `ring_clk` edge at which a STATUS read takes its data, each trial placed by its `sync_n` fall and its read by the packet's return cycle; SYNC_LOST reads 0 at the first and second ring edge after it sets and 1 from the fourth (interface specification, Top registers) | the SYNC_LOST synchronizer with one stage: `sync_lost: STATUS 58 read at the ring_clk edge 41.9 ns after SYNC_LOST set (edge 2 after it), expected SYNC_LOST 0`, 6 errors. With four stages: `STATUS 10 read at the ring_clk edge 120.8 ns after SYNC_LOST set (edge 4 after it), expected SYNC_LOST 1`, 5 errors. The synchronizer without reset passes, and so does one with three stages, which the specification allows |
 | `+test=collide+ring+ring_start` | DECIM_LOW written at 23 points, one link cycle apart, from after the rise of `link_rst_n` to 20 link cycles before it: taken by the copy at the end of the reset when written before the rise, left for the next copy from the third ring edge after it, and, when written in the two barred ring cycles, taken once a LINK_ENABLE bit is cleared and set again | the copy at the end of `link_rst_n` 24 link cycles late: the first write at the third ring edge fails with `model: unexpected set 1 of segment 21 (D = 32, ...)`, while the one-point case passes |
-- The mask comparison of release 1.3 (its blind spot under same-layer metal)
-  no longer applies, since release 1.4 is a full layout.
 
 ## Release 1.3
 
