@@ -3,9 +3,9 @@
 
 This run adds a `capture` mode at both levels, gives the scan ports one
 budget, and writes the hand-off views' mode constraints at each corner. It
-used run 033's layouts unchanged, copied into a working build
-(/var/cache/jrx/wt_sdc), and the locked limits that add `capture` to the
-25 MHz clock budgets of `shift`. No layout was made again.
+used run 033's layouts unchanged, copied into a working build of its own,
+and the locked limits that add `capture` to the 25 MHz clock budgets of
+`shift`. No layout was made again.
 
 Hand-off slack rows
 -------------------
