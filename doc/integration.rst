@@ -812,8 +812,10 @@ mode and level and in the flat timing against +0.15 ns and +0.10 ns (run
 - The flow's placement seeds were not swept.
 - `make check-handoff` fails the top's 12 Liberty rows: the views give the
   arcs of `sync_n[2]` and `sync_n[3]` 56 to 139 ps later than the routed top
-  at 0.3 pF, though within 10 ps at 0.18 pF (run 036). Use the views of these
-  two outputs with that margin at loads above 0.18 pF.
+  at 0.3 pF, though within 10 ps at 0.18 pF (run 036). The clock tree stage's
+  legalizations moved their `sg13g2_buf_1` port buffers 255 um and 274 um
+  from the pins. Use the views of these two outputs with that margin at loads
+  above 0.18 pF.
 - The partition keeps the outline fixed at RTL freeze for 54% starting
   utilization of the release 1.0 netlist. Release 1.4's routed partition fills
   64.3% of its core (run 036).

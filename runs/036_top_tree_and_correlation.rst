@@ -271,9 +271,18 @@ pass. The top's 12 Liberty rows fail on the same 8 arcs:
     worst gap +139.3 ps (output sync_n[3] link_clk 0.3294:0.3 rise max); 8 outside the tolerance,
     first output sync_n[2] link_clk 0.3294:0.3 fall max: view 7.2169, block 7.1101 ns
 
-At the 0.18 pF point the same arcs agree within 7.4 ps. Both outputs leave
-through an `sg13g2_buf_1`, as in run 033, whose views passed every row. The cause was not found in this
-run.
+At the 0.18 pF point the same arcs agree within 7.4 ps. The two outputs'
+port buffers, `sg13g2_buf_1` cells that the flow puts beside their pins,
+stand 255 um (`output820`, `sync_n[2]`) and 274 um (`output821`,
+`sync_n[3]`) from them in this run's DEF. They stood at their pins after
+detailed placement and were moved within the clock tree stage, whose
+legalizations now also place its 387 balancing buffers and gather the
+synchronizer stages. Ten port
+buffers lie more than 20 um from where run 033's flow left them, the
+farthest 378 um (`input663`). A weak buffer at the end of a long wire to a
+0.3 pF load is where the view and the routed block part. Fixing the port
+buffers in place before the tree stage legalizes would keep them at their
+pins; it was not done, since it needs the layouts and their sign-off again.
 
 Not done in this run: placement seeds were not swept, and the flow's
 routed repair ended at +0.131 ns against its 0.2 ns aim, since legalizing and

@@ -230,9 +230,15 @@ configurations and every project script.
   036): the top's Liberty views in every mode and corner give the arcs of
   `sync_n[2]` and `sync_n[3]` 56 to 139 ps later than the routed top at an
   output load of 0.3 pF, the largest that the check samples, beyond its 1%
-  tolerance. At 0.18 pF they agree within 10 ps. Each output is driven by an
-  `sg13g2_buf_1`, as in run 033, and the cause was not found. On
-  run 033's layouts every row passed (run 035).
+  tolerance. At 0.18 pF they agree within 10 ps. The cause is in the
+  layout: the clock tree stage, whose legalizations now also place its
+  balancing buffers and gather the synchronizer stages, moved the
+  `sg13g2_buf_1` port buffers of these two outputs 255 um and 274 um from
+  their pins, so each drives a long wire to its pin.
+  Ten port buffers in all lie more than 20 um from where run 033's flow left
+  them, the farthest 378 um. The fix, to fix the port buffers in place before
+  the tree stage legalizes, needs the layouts and their sign-off again and
+  was not made in release 1.4.
 - The `capture` mode's removal margins rest on the tester moving no input
   earlier than 4 ns after a clock edge (the plan, section Scan capture). The
   top's sign-off times every mode with the partition's `func` views, since
