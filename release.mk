@@ -172,6 +172,50 @@ $(R13_LINK_DEF) $(R13_TOP_DEF): | $(R13)/checked
 
 release-1.3: $(R13)/checked
 
+# Release 1.4 is built the same way from its commit. Both final DEF files come from the two route
+# targets of its make, which need none of the GDS files, hand-off views, sign-off or release 1.3
+# build that its sign-off target adds.
+RELEASE_1_4 := 4e33fec1d7a6b9e4b8fefb91eb9c19c48b275d9a
+RELEASE_1_4_THREADS := 4
+RELEASE_1_4_LINK_DEF_SHA1 := 31857779003451bf79ee0e24ede21aca50338654
+RELEASE_1_4_TOP_DEF_SHA1 := 3addd7d43d8fac9fe99b3a384e059bb2621273cf
+R14 := $(BUILD)/release-1.4
+R14_TREE := $(R14)/tree
+R14_LINK_DEF := $(R14_TREE)/build/jrx_link/final.def
+R14_TOP_DEF := $(R14_TREE)/build/jrx_top/final.def
+
+.PHONY: release-1.4
+
+# extract the release commit
+$(R14)/extracted:
+	@git cat-file -e $(RELEASE_1_4)^{commit} 2>/dev/null || { \
+	  echo "make: release 1.4 (commit $(RELEASE_1_4)) is not in this repository's history, so it cannot be built; clone the repository with its full history" >&2; exit 1; }
+	rm -rf $(R14_TREE)
+	mkdir -p $(R14_TREE)
+	git archive $(RELEASE_1_4) | tar -x -C $(R14_TREE)
+	touch $@
+
+# route both levels
+$(R14)/built: $(R14)/extracted
+	GIT_DIR=$(GIT_HISTORY) $(MAKE) -C $(R14_TREE) MAKEOVERRIDES= route-link route-top THREADS=$(RELEASE_1_4_THREADS) \
+	  2>&1 | tee $(R14)/build.log
+	touch $@
+
+# compare both DEF files with the release run
+$(R14)/checked: $(R14)/built
+	@for entry in $(RELEASE_1_4_LINK_DEF_SHA1):$(R14_LINK_DEF) $(RELEASE_1_4_TOP_DEF_SHA1):$(R14_TOP_DEF); do \
+	  expected=$${entry%%:*}; file=$${entry#*:}; actual=$$(sha1sum $$file | cut -d" " -f1); \
+	  if [ "$$actual" != "$$expected" ]; then \
+	    echo "make: $$file has sha1 $$actual, not release 1.4's $$expected; the build differs from the release" >&2; exit 1; fi; \
+	  echo "release 1.4: $$file sha1 $$actual as released"; \
+	done
+	touch $@
+
+# keep the release's DEF files behind their check
+$(R14_LINK_DEF) $(R14_TOP_DEF): | $(R14)/checked
+
+release-1.4: $(R14)/checked
+
 # pictures of both levels with their spare cells highlighted, cut to 64 colours
 .PHONY: picture-spares
 picture-spares: $(LINK_FINAL).odb $(TOP_FINAL).odb flow/common/spare_picture.tcl
