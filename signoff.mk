@@ -38,7 +38,8 @@ SIGNOFF_BENCH := tb/jrx_tb_pkg.sv tb/jrx_tx_model.sv tb/jrx_tb.sv
 SIGNOFF_STA ?= sta -no_init -no_splash -threads $(THREADS) -exit
 SIGNOFF_RUN ?= signoff run -j $(THREADS)
 
-SIGNOFF_CHECKS := latency scan_shift reset_x power power_glitch mbist physical flat_timing clock_slew spares
+SIGNOFF_CHECKS := latency scan_shift reset_x power power_glitch mbist physical flat_timing clock_slew spares \
+  port_buffers
 
 .PHONY: signoff signoff-scripts signoff-power_glitch $(foreach check,$(SIGNOFF_CHECKS),signoff-$(check))
 
@@ -170,6 +171,20 @@ SPARE_CHECK = $(SIGNOFF_PYTHON) scripts/signoff/spares.py --group flow/common/sp
 signoff-spares:
 	@mkdir -p $(SIGNOFF_OUT)
 	$(SPARE_CHECK) --report $(SIGNOFF_OUT)/spares.rpt
+
+# the distance from each port's pin to its buffer on both final layouts, with the limit of the
+# plan's section Port buffers
+PORT_BUFFER_DISTANCE := 16.0
+PORT_BUFFER_CLOCKS := link_clk emu_clk ring_clk
+
+signoff-port_buffers:
+	@mkdir -p $(SIGNOFF_OUT)
+	status=0; \
+	$(SIGNOFF_PYTHON) scripts/port_buffers.py --level jrx_link $(SIGNOFF_LINK_DEF) --level jrx_top $(SIGNOFF_TOP_DEF) \
+	  --lef $(CELL_LEFS) $(PARTITION_LEF) --limit $(PORT_BUFFER_DISTANCE) --clock-ports $(PORT_BUFFER_CLOCKS) \
+	  > $(SIGNOFF_OUT)/port_buffers.rpt || status=1; \
+	cat $(SIGNOFF_OUT)/port_buffers.rpt; \
+	exit $$status
 
 # the integration guide's table, from the same layouts
 .PHONY: spare-table
