@@ -125,6 +125,17 @@ the partition's models of the same mode and corner. The top's constraints are
 written with the partition's `func` models, which the top's sign-off reads in
 every mode.
 
+Because the top's sign-off takes one partition model a corner, the `func`
+one, it does not time the partition's own `mbist`, `shift` and `capture`
+arcs. Two checks cover them. The partition's sign-off times its whole netlist
+in every mode. The flat timing of the sign-off scripts reads both final
+netlists as one design, with each level's sign-off parasitics (the
+partition's under each of its four instances) and the top's constraints of
+each mode, and times every mode at the slow and fast corners, so the paths
+across the partition's pins are timed there in each mode on the netlists
+themselves. Its report is build/signoff_scripts/flat_timing.rpt, with one log
+a mode and corner beside it.
+
 `make check-handoff` reads the views as an integrator would and checks them
 against the interface specification, the plan and the sign-off reports of
 both levels. It builds nothing, so run it after `make signoff`. Its report is

@@ -288,13 +288,25 @@ At the top the tree builder does not balance the gated branches, the trunk
 and the partitions' clock pins against each other: with the root gates' delay
 chains and the bank gates of release 1.4 they lay up to 0.4 ns apart, and the
 extracted wires spread `link_clk` over 0.57 ns. So the top's flow balances
-the leaves itself, a leaf being a net that drives register clock pins. An
-early leaf gets buffers between its net and its pins, and a partition's clock
-pin, counted at its arrival plus the insertion delay of the partition's slow
-view, gets them ahead of the pin. This is done on the placement's estimates
-once the SRAM feeds hang on the trees, and again at the routed repair on the
-extracted wires, against the 90th percentile of the leaves' means, since the
-extracted wires put leaves up to 0.25 ns from where the estimates had them.
+the leaves itself, a leaf being a net that drives register clock pins. This
+is done on the placement's estimates once the SRAM feeds hang on the trees,
+against the latest leaf's mean, and again at the routed repair on the
+extracted wires, against the 90th percentile of the leaves' means. A
+partition's clock pin counts as a leaf at its arrival plus the insertion
+delay of the partition's slow view.
+
+An early leaf's own buffer is first given a smaller master, which slows the
+leaf with no new cell. A leaf that stays early then gets buffers. At the tree
+stage they stand between its net and its pins, one a round, each with the
+master from `sg13g2_buf_2` to `sg13g2_buf_16` that brings the leaf nearest
+the target. At the routed repair they stand ahead of the leaf's own buffer,
+beside it, so that the leaf's wire keeps its extracted load and driver and the
+timer reads each new buffer's delay as it will be. No master may leave more
+than 0.15 ns of slew at the registers, about half again the tree builder's
+own. Release 1.4 used `sg13g2_buf_4` alone, 712 of them, and put the routed
+repair's chains at the pins. A lone `sg13g2_buf_4` on a long leaf that an
+`sg13g2_buf_16` had driven added up to 0.26 ns, and the chains at the pins,
+whose new wires the timer could not see, overshot by up to 0.19 ns (run 038).
 
 Hold cells at the crossing SRAMs
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -309,10 +321,23 @@ where the SRAM's hold of about 0.37 ns binds, and hold repair put 367 cells
 ahead of the SRAM inputs against release 1.3's 264, most at port A of
 buffers 0 and 1. The cause is the clock, so the balanced tree removes it:
 the sample registers now lie with the rest of `link_clk`, and run 036 left
-199 hold cells there. Because the leaves are balanced after the feeds hang,
-the mean that the feeds aimed at moves later, and port A now leads by 0.76
-to 0.89 ns (run 036). The write side has over 5 ns of setup to spare, so
-the larger lead costs nothing that binds.
+199 hold cells there. Because the leaves were balanced after the feeds hung,
+the mean that the feeds aimed at moved later, and port A led by 0.76 to
+0.89 ns in release 1.4 (run 036).
+
+From release 1.4.1 each feed ends in two trim buffers and its own buffer.
+Once the leaves are balanced, the tree stage on the placement's estimates,
+and the routed repair again on the extracted wires, give these three cells
+the combination of masters that brings the port's lead nearest its aim:
+`sg13g2_buf_1` to `sg13g2_buf_4` or `sg13g2_dlygate4sd1_1` to
+`sg13g2_dlygate4sd3_1` for a trim buffer, and `sg13g2_buf_2` to
+`sg13g2_buf_8` for the feed's buffer. This changes no net of the trees, so
+the balance stays. The tree stage aims at 0.55 ns, since the routed wires
+took 0.05 to 0.1 ns of the lead, and the routed repair at 0.5 ns. Moving the
+feed itself to another net of the tree, as the tree stage does before the
+balancing, had moved the loads of balanced leaves and spread `link_clk` over
+0.45 ns (run 038, trial a). A single trim buffer left steps of up to 0.2 ns
+between its masters and a lead 0.13 ns short (trial c).
 
 Deskew SRAM clock
 ~~~~~~~~~~~~~~~~~
@@ -853,6 +878,37 @@ south  `sysref`, `ring_clk`, `ring_rst_n`, `ring_din[7:0]`,
        `scan_en`, `scan_in[10:0]`, `scan_out[10:0]`, `mbist_mode`,
        `mbist_done`, `mbist_fail`
 =====  =======================================================================
+
+Port buffers
+~~~~~~~~~~~~
+
+Every signal port of both levels has a buffer of its own, the only cell on
+the port's net: a buffer or delay cell (`sg13g2_buf_*` or `sg13g2_dlygate*`)
+beside the pin. The clock ports (`link_clk`, `emu_clk` and `ring_clk`) have
+none, since their first cells are the root gates and the trees' root buffers.
+Each port buffer must stand within 16 um of its pin, measured Manhattan from
+the centre of the pin's shape to the nearest point of the buffer's outline.
+
+The Liberty views and the hand-off constraints describe each port by its
+buffer. At 16 um the wire between pin and buffer adds at most 2.7 fF on
+Metal2 (0.169 fF/um) and a few ohms, against the 2.1 fF input and the
+kilo-ohms of drive of an `sg13g2_buf_1`, so an input's capacitance and an
+output's drive stay as the views give them at any load. The figure itself
+comes from the densest edge. The core's edge stands 4.8 um inside the die's,
+and the partition's west edge has a pin every 2.52 um, 1.5 pins to a row of
+3.78 um, whose buffers share the rows with the first cells of the lanes.
+Detailed placement put those buffers up to 13.1 um from their pins in
+release 1.4's partition, before any later stage could move them. One more
+buffer's width (1.92 um) and rounding give 16 um, about four rows.
+
+At the top, the flow fixes every port buffer where detailed placement put it,
+so that no later legalization moves it: neither the clock tree stage with its
+balancing buffers and synchronizer gathering, nor any repair, nor the routed
+repair. A repair can still size a fixed buffer, which keeps its place. The
+partition's flow fixes none, so that its layout stays release 1.4's. Its
+later stages moved no port buffer beyond the figure (largest 15.24 um, the
+buffer of `ring_rst_n`). The port buffer report of the sign-off scripts fails
+a port buffer beyond 16 um and a signal port without one.
 
 Power grid
 ~~~~~~~~~~

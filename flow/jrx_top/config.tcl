@@ -142,6 +142,8 @@ set regions(macros) {
 set placement(density) 0.45
 set placement(static_inputs) {test_mode scan_en mbist_mode}
 set placement(port_buffer) sg13g2_buf_2
+set placement(port_buffer_distance) 16.0
+set placement(clock_ports) {link_clk emu_clk ring_clk}
 # Repair to 80% of the slew and load limits, because legalization lengthens the long nets of
 # the columns after the repair has sized them.
 set placement(slew_margin) 20
@@ -161,14 +163,18 @@ set cts(gate_columns) 2
 set cts(gate_pitch_x) 9.6
 set cts(cluster_size) 8
 set cts(max_skew) 0.15
-# Each early leaf gets a buffer of about 0.08 ns at the slow corner a round ahead of its register
-# clock pins or partition pin, until its mean lies within 0.05 ns of the latest leaf's.
+# An early leaf's own buffer is first given the master that brings the leaf nearest the latest
+# leaf's mean. A leaf still early by more than 0.05 ns then gets a buffer a round ahead of its
+# register clock pins or partition pin, sized the same way. No master may leave more than 0.15 ns
+# of slew at the registers, about half again the tree builder's own.
+set cts(balance_buffers) {sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16}
+set cts(balance_slew) 0.15
 set cts(balance_buffer) sg13g2_buf_4
 set cts(balance_tolerance) 0.05
 set cts(balance_rounds) 12
 # On the extracted wires, where link_clk spreads over more than 0.2 ns, the leaves more than
-# 0.05 ns below the 90th percentile of the leaves' means get one chain of buffers each, at
-# 0.12 ns a buffer.
+# 0.05 ns below the 90th percentile of the leaves' means have their own buffers sized first, and
+# those still early get one chain of sg13g2_buf_4 each, at 0.12 ns a buffer.
 set cts(balance_spread) 0.2
 set cts(balance_step) 0.12
 set cts(balance_quantile) 0.9
@@ -200,6 +206,13 @@ set cts(root_delay_step) 0.1
 set cts(root_delay_buffer) sg13g2_buf_4
 set cts(trim_delay) 0.1
 set cts(feed_rounds) 3
+# Once the leaves are balanced, the tree stage and then the routed repair on the extracted wires
+# pick the masters of each feed's trim buffers and its buffer for the lead, the routed repair for
+# 0.5 ns within 0.05 ns where the cells allow it.
+set cts(routed_sram_lead) 0.5
+set cts(routed_sram_lead_tolerance) 0.05
+set cts(trim_cells) {sg13g2_buf_4 sg13g2_buf_2 sg13g2_buf_1 sg13g2_dlygate4sd1_1 sg13g2_dlygate4sd2_1 sg13g2_dlygate4sd3_1}
+set cts(feed_cells) {sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8}
 
 # timing repair
 # Hold into the SRAMs needs a margin, since their hold spans 1.0 to 1.4 ns with the input slew.
@@ -210,6 +223,9 @@ set repair(hold_margin) 0.1
 # repaired to 0.2 ns. Hold is kept to 0.1 ns, because the registers on the lane and ring inputs
 # came out at 0.11 ns in sign-off with 0.08.
 set repair(eco_setup_margin) 0.2
+# Legalizing and routing the routed repair's changes took 0.05 to 0.07 ns of what it had reached
+# on its own estimates, so it repairs 0.05 ns beyond the aim.
+set repair(eco_setup_guard) 0.05
 set repair(eco_hold_margin) 0.1
 
 # fill

@@ -272,7 +272,9 @@ proc hang_feed {feed aim} {
   if {$chosen eq ""} {
     lassign $earliest chosen chosen_arrival chosen_point
   }
-  set trims [expr {max(0, round(($aim - $chosen_arrival) / $cts(trim_delay)))}]
+  # Keep two trim buffers at least, whose masters are picked for the lead once the leaves are
+  # balanced. A single one had steps of up to 0.2 ns between its masters.
+  set trims [expr {max(2, round(($aim - $chosen_arrival) / $cts(trim_delay)))}]
   set name [dict get $feed name]
   set buffer [$block findInst clock_buffer_$name]
   if {$buffer eq "NULL"} {
@@ -368,9 +370,13 @@ estimate_parasitics -placement
 # Balance the leaves and the partitions' clock pins, each partition by the insertion delay of its
 # timing view, once the feeds hang on the trees.
 foreach clock {link_clk emu_clk ring_clk} {
-  balance_clock_leaves $clock $cts(balance_buffer) $cts(balance_tolerance) $cts(balance_rounds) \
+  balance_clock_leaves $clock $cts(balance_buffers) $cts(balance_slew) $cts(balance_tolerance) $cts(balance_rounds) \
     [partition_latencies $clock]
 }
+
+# The balancing moved the means later. Trim the feeds to the lead again by their cells' masters,
+# which leaves the trees' nets and so the balance as they are.
+trim_crossing_feeds $cts(sram_lead) $cts(trim_cells) $cts(feed_cells)
 detailed_placement
 estimate_parasitics -placement
 
@@ -413,5 +419,6 @@ report_stage_timing
 report_tree_spread {link_clk emu_clk ring_clk}
 report_sram_leads
 report_partition_balance
+fix_port_buffers
 
 save_stage

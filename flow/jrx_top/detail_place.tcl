@@ -61,4 +61,7 @@ regroup_fences
 detailed_placement
 check_placement -verbose
 
+# fix the port buffers beside their pins
+fix_port_buffers
+
 save_stage 1

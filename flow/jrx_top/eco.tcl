@@ -16,17 +16,24 @@ set electrical [regexp -all -line {\(VIOLATED\)} $slews]
 # estimates of the tree stage had them, and repair what those wires leave, slews and loads first,
 # then legalize and route the changed nets again. The setup repair's new buffers can drive long
 # wires, so the slews and loads are repaired again after it.
+set lead_error [crossing_lead_error $cts(routed_sram_lead)]
 if {$setup_slack < $repair(eco_setup_margin) || $hold_slack < $repair(eco_hold_margin) || $electrical
-    || [routed_spread link_clk] > $cts(balance_spread)} {
+    || [routed_spread link_clk] > $cts(balance_spread) || $lead_error > $cts(routed_sram_lead_tolerance)} {
   puts [format "eco: setup %.3f ns, hold %.3f ns and %d slew or load violations, repairing" \
     $setup_slack $hold_slack $electrical]
   global_route -start_incremental
   foreach clock {link_clk emu_clk} {
-    balance_routed_leaves $clock $cts(balance_buffer) $cts(balance_tolerance) $cts(balance_step) \
+    balance_routed_leaves $clock $cts(balance_buffer) $cts(balance_buffers) $cts(balance_slew) \
+      $cts(balance_tolerance) $cts(balance_step) \
       $cts(balance_quantile) [partition_latencies $clock]
   }
+
+  # Trim the crossing SRAMs' feeds to their lead on the balanced tree, ahead of the hold repair.
+  set lead_error [trim_crossing_feeds $cts(routed_sram_lead) $cts(trim_cells) $cts(feed_cells)]
+  puts [format "clocks: crossing SRAM leads within %.3f ns of %.2f ns" $lead_error $cts(routed_sram_lead)]
   repair_design -slew_margin $placement(slew_margin) -cap_margin $placement(cap_margin) -case_ports
-  repair_timing -setup_margin $repair(eco_setup_margin) -hold_margin $repair(eco_hold_margin) -skip_pin_swap
+  repair_timing -setup_margin [expr {$repair(eco_setup_margin) + $repair(eco_setup_guard)}] \
+    -hold_margin $repair(eco_hold_margin) -skip_pin_swap
   repair_design -slew_margin $placement(slew_margin) -cap_margin $placement(cap_margin) -case_ports
   cluster_synchronizers $sync(rtl) $sync(modules) $sync(limit)
   detailed_placement
@@ -53,5 +60,6 @@ if {$setup_slack < $repair(eco_setup_margin) || $hold_slack < $repair(eco_hold_m
 }
 report_tree_spread {link_clk emu_clk ring_clk}
 report_sram_leads
+fix_port_buffers
 
 save_stage

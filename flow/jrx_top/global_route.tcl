@@ -150,5 +150,6 @@ check_antennas
 estimate_parasitics -global_routing
 report_stage_timing
 report_tree_spread {link_clk emu_clk ring_clk}
+fix_port_buffers
 
 save_stage

@@ -4,6 +4,7 @@ source flow/jrx_top/config.tcl
 source flow/common/stage.tcl
 source flow/common/balance_tree.tcl
 source flow/common/sync_cluster.tcl
+source flow/jrx_top/port_buffers.tcl
 
 # load at the slow corner unless the stage names its corners and modes
 if {![info exists stage_corners]} {
@@ -58,6 +59,84 @@ proc report_sram_leads {} {
       [expr {$emu_mean - [scene_arrival $b_pin buffer_b_clk func_slow]}] \
       [expr {$link_mean - [scene_arrival $b_pin buffer_b_clk mbist_slow]}]]
   }
+}
+
+# Return the feeds of the crossing SRAMs as a list of {name SRAM pin clock scene}, the scene
+# empty where the pin's clock is the same in every mode: port A, and port B's two mux inputs.
+proc crossing_feeds {} {
+  global macros
+  set feeds {}
+  foreach sram [instances_of $macros(sram)] {
+    set label [string map {\\ "" \[ "" \] "" . _} [$sram getName]]
+    lappend feeds [list ${label}_A $sram A_CLK link_clk ""] \
+      [list ${label}_B_A0 $sram B_CLK emu_clk func_slow] [list ${label}_B_A1 $sram B_CLK link_clk mbist_slow]
+  }
+  return $feeds
+}
+
+# Return the lead of a feed's SRAM port over a registers' mean.
+proc feed_port_lead {sram pin_name scene mean} {
+  set pin [timer_pin [$sram findITerm $pin_name]]
+  if {$scene eq ""} {
+    return [expr {$mean - [get_property $pin arrival_max_rise]}]
+  }
+  expr {$mean - [scene_arrival $pin buffer_b_clk $scene]}
+}
+
+# Give each crossing SRAM feed's first two trim buffers and its buffer the masters that bring its
+# lead nearest the target, trying every combination, and return the largest error left.
+proc trim_crossing_feeds {target trim_cells feed_cells} {
+  set block [ord::get_db_block]
+  set db [ord::get_db]
+  set means [dict create link_clk [register_mean link_clk] emu_clk [register_mean emu_clk]]
+  set worst 0.0
+  foreach feed [crossing_feeds] {
+    lassign $feed name sram pin_name clock scene
+    set mean [dict get $means $clock]
+    set buffer [$block findInst clock_buffer_$name]
+    set first [$block findInst clock_chain_${name}_trim_0]
+    set second [$block findInst clock_chain_${name}_trim_1]
+    if {$buffer eq "NULL" || $first eq "NULL" || $second eq "NULL"} {
+      error "clocks: feed $name has no buffer or fewer than two trim buffers"
+    }
+    set cells [list $first $second $buffer]
+    set before [feed_port_lead $sram $pin_name $scene $mean]
+    set best_error [expr {abs($before - $target)}]
+    set best [lmap cell $cells { [$cell getMaster] getName }]
+    foreach first_cell $trim_cells {
+      $first swapMaster [$db findMaster $first_cell]
+      foreach second_cell $trim_cells {
+        $second swapMaster [$db findMaster $second_cell]
+        foreach feed_cell $feed_cells {
+          $buffer swapMaster [$db findMaster $feed_cell]
+          set error [expr {abs([feed_port_lead $sram $pin_name $scene $mean] - $target)}]
+          if {$error < $best_error - 1e-4} {
+            set best_error $error
+            set best [list $first_cell $second_cell $feed_cell]
+          }
+        }
+      }
+    }
+    foreach cell $cells cell_name $best {
+      $cell swapMaster [$db findMaster $cell_name]
+    }
+    set after [feed_port_lead $sram $pin_name $scene $mean]
+    puts [format "clocks: feed %s led by %.3f ns, now %.3f ns, over %s" $name $before $after [join $best " "]]
+    set worst [expr {max($worst, $best_error)}]
+  }
+  return $worst
+}
+
+# Return the largest error of the crossing SRAM feeds' leads against a target.
+proc crossing_lead_error {target} {
+  set means [dict create link_clk [register_mean link_clk] emu_clk [register_mean emu_clk]]
+  set worst 0.0
+  foreach feed [crossing_feeds] {
+    lassign $feed name sram pin_name clock scene
+    set lead [feed_port_lead $sram $pin_name $scene [dict get $means $clock]]
+    set worst [expr {max($worst, abs($lead - $target))}]
+  }
+  return $worst
 }
 
 # Return the late insertion delay of a clock pin in a partition's timing view, at a slew, from

@@ -13,7 +13,7 @@ TOP_RTL := $(filter-out rtl/jrx_link.sv,$(RTL))
 PARTITION_LEF := $(ABSTRACT)/jrx_link.lef
 PARTITION_LIBS := $(foreach corner,slow typ fast,$(ABSTRACT)/jrx_link_$(corner).lib)
 jrx_top_FLOW := $(wildcard flow/common/*.tcl) flow/common/spare_group.txt flow/jrx_top/config.tcl flow/jrx_top/setup.tcl \
-  flow/jrx_top/macros.tcl flow/jrx_top/pins.tcl flow/jrx_top/regions.tcl $(jrx_top_SDC) $(PARTITION_LEF) \
+  flow/jrx_top/macros.tcl flow/jrx_top/pins.tcl flow/jrx_top/regions.tcl flow/jrx_top/port_buffers.tcl $(jrx_top_SDC) $(PARTITION_LEF) \
   $(PARTITION_LIBS)
 
 $(TOP)/%: export CELL_LEFS := $(CELL_LEFS) $(PARTITION_LEF)
