@@ -9,8 +9,21 @@ source flow/jrx_top/setup.tcl
 read_extraction $stage_corners
 report_stage_timing
 lassign [worst_slacks] setup_slack hold_slack
+
+# The test inputs are constant in every mode, so the timer gives the nets behind their gates no
+# slew, while sign-off judges those slews all the same. Their slews and loads are counted and
+# repaired with the constants lifted, which are then read again.
+proc lift_test_constants {} {
+  global stage_modes placement
+  foreach mode $stage_modes {
+    set_mode $mode
+    unset_case_analysis [get_ports $placement(static_inputs)]
+  }
+}
+lift_test_constants
 with_output_to_variable slews {report_check_types -max_slew -max_capacitance -violators}
 set electrical [regexp -all -line {\(VIOLATED\)} $slews]
+read_constraints $stage_modes
 
 # Balance the clock leaves on the extracted wires, which put them up to 0.25 ns from where the
 # estimates of the tree stage had them, and repair what those wires leave, slews and loads first,
@@ -39,8 +52,12 @@ if {$setup_slack < $repair(eco_setup_margin) || $hold_slack < $repair(eco_hold_m
   detailed_placement
 
   # Repair the slews and loads again, since legalizing the new buffers moves their neighbours
-  # and can stretch the static test pins' nets.
+  # and can stretch the static test pins' nets, and once more with the test constants lifted: an
+  # inverter of the setup repair had driven 0.41 pF of clock gate test enables at 2.64 ns.
   repair_design -slew_margin $placement(slew_margin) -cap_margin $placement(cap_margin) -case_ports
+  lift_test_constants
+  repair_design -slew_margin $placement(slew_margin) -cap_margin $placement(cap_margin) -case_ports
+  read_constraints $stage_modes
   cluster_synchronizers $sync(rtl) $sync(modules) $sync(limit)
   detailed_placement
   check_placement -verbose
@@ -52,8 +69,10 @@ if {$setup_slack < $repair(eco_setup_margin) || $hold_slack < $repair(eco_hold_m
   check_antennas
   read_extraction $stage_corners
   report_stage_timing
+  lift_test_constants
   with_output_to_variable slews {report_check_types -max_slew -max_capacitance -violators}
-  puts "eco: [regexp -all -line {\(VIOLATED\)} $slews] slew or load violations left"
+  puts "eco: [regexp -all -line {\(VIOLATED\)} $slews] slew or load violations left, test constants lifted"
+  read_constraints $stage_modes
 } else {
   puts [format "eco: setup %.3f ns and hold %.3f ns with no slew or load violation, nothing to repair" \
     $setup_slack $hold_slack]
