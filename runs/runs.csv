@@ -36,3 +36,4 @@ run,date,level,stage reached,WNS ns,TNS ns,hold WNS ns,overflow,DRC count,area u
 035,2026-12-25,both,capture mode and hand-off constraints at every corner (run 033 layouts),0.157,0.000,0.116,0,0,489523,5055135,capture timed at both levels (partition +20.747/+0.117 top +1.010/+0.139 worst corner; removal +3.218 ns at the top); scan ports 40% of the chain clock period in SDC and configuration; mode constraints written a corner a session in OpenROAD; SIGNOFF PASS at jrx_link (30) and jrx_top (31) with --record; check-handoff 92 of 92
 036,2026-12-25,both,leaves balanced synchronizers gathered flow vias and sign-off (working build),0.195,0.000,0.121,0,0,503481,4e33fec,top clock leaves and partition pins balanced after the tree and on the extracted wires (712 buffers); link_clk spread slow partition 0.164 top 0.159 ns; synchronizer stages 18.96 and 9.54 um; hold cells at SRAM inputs top 367 to 199 and partition 367; flow vias at the kit resistance (correlation -17 to +15 ps on run 033 layout and -63 to +53 ps on this one; repair guard 0.2 ns); capture repaired by the flow; make signoff with --record at e9aaec6 SIGNOFF PASS both levels; flat timing passes at 73cf126 (func +0.194/+0.118; gating checks of gates held open left out); standard cells 149.18 mW; total 287.34 mW
 037,2026-12-25,both,sign-off from a clean checkout,0.195,0.000,0.118,0,0,503481,4e33fec,release 1.4 make signoff from a clean checkout in 77 min 32 s: SIGNOFF PASS at jrx_link (30) and jrx_top (31) and every own script (11 passed; flat timing passes); final DEF files equal run 036s; record passes at both levels; release-1.3 release-1.2 and release-1.0 rebuilt by sha1
+038,2026-12-26,jrx_top,final layout (working build; trials a to g),0.209,0.000,0.135,0,0,503654,99ffd0e,"top laid out again: port buffers fixed after detailed placement (farthest 380.16 to 12.90 um; partition 15.24 um with its layout unchanged); crossing SRAM feeds trimmed by the masters of two trim cells and the feed buffer (leads 0.483 to 0.520 ns on the flow extraction; hold cells at the SRAM inputs 199 to 365); leaf buffers resized and new ones sized per leaf with routed chains ahead of the leaf buffer (522 balancing cells against 712; relative clock power 12.68 against 14.10 mW; link_clk spread 0.138 ns flow); routed repair 0.05 ns beyond its aim ended at +0.209 ns; setup and hold are the flow figures"

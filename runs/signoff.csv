@@ -28,16 +28,16 @@ jrx_top,bench_one_link_start_ns,7002.2
 jrx_top,bench_set_rate_mhz,16.672
 jrx_top,bench_workload_end_ns,33549.2
 jrx_top,bench_workload_start_ns,8549.2
-jrx_top,cell_area_um2,503481
+jrx_top,cell_area_um2,503654
 jrx_top,core_area_um2,8.33025e+06
 jrx_top,die_area_um2,8.38321e+06
 jrx_top,excepted_endpoints,11704
 jrx_top,exceptions,42
-jrx_top,hold_slack_ns,0.121043
+jrx_top,hold_slack_ns,0.134349
 jrx_top,max_delays_ns,47.5
 jrx_top,period_ns,7.5
-jrx_top,power_mw,237.532
-jrx_top,setup_slack_ns,0.194921
+jrx_top,power_mw,237.204
+jrx_top,setup_slack_ns,0.249513
 jrx_top,synth_cells,19753
 jrx_top,timed_endpoints,47510
-jrx_top,wire_length_um,4.49242e+06
+jrx_top,wire_length_um,4.51173e+06
