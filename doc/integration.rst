@@ -326,9 +326,9 @@ they did without the gate.
 The top's clock trees are no longer release 1.0's. The flow builds them
 afresh and balances the top's tree against the partition's insertion delay
 from the partition's own timing views. At the slow corner the top's registers
-see `link_clk` 3.34 to 3.50 ns after its pin, `emu_clk` 2.56 to 2.63 ns and
-`ring_clk` 2.11 to 2.13 ns, and the partition's registers see `link_clk` 1.37
-to 1.53 ns after the partition's pin and `ring_clk` 0.67 to 0.70 ns (run 036,
+see `link_clk` 3.21 to 3.36 ns after its pin, `emu_clk` 2.53 to 2.59 ns and
+`ring_clk` 2.08 to 2.09 ns, and the partition's registers see `link_clk` 1.37
+to 1.53 ns after the partition's pin and `ring_clk` 0.67 to 0.70 ns (run 040,
 late arrivals on the sign-off parasitics). Every clock of both levels spreads
 over at most 0.25 ns at the slow corner.
 
@@ -463,7 +463,7 @@ Power
 
 The figures below are estimates at the typical corner, from gate-level
 activity of the final netlists and the SRAM's Liberty power, with the
-parasitics of the sign-off runs of run 036. All but one come from runs
+parasitics of the sign-off runs of run 040. All but one come from runs
 without cell delays and count no glitch power. The full-load figure with
 delays comes from the same test with the typical cell and wire delays of the
 sign-off parasitics annotated, and counts the glitches that the cells pass.
@@ -474,27 +474,30 @@ sign-off parasitics annotated, and counts the glitches that the cells pass.
 
    * - figure
      - condition
-     - value, run 036
+     - value, run 040
      - limit
    * - full-load power
      - all 16 lanes on scrambled data at D = 16, with the emulator always
        ready
-     - 287.34 mW, of which 149.18 mW in standard cells, and 295.74 mW
+     - 286.83 mW, of which 148.66 mW in standard cells, and 295.12 mW
        with delays and glitches
      -
    * - idle standard-cell share
      - every link disabled, with only the ring and the LMFC counter running
-     - 3.8% of the full-load standard-cell power (5.63 mW)
+     - 4.4% of the full-load standard-cell power (6.48 mW)
      - at most 15%
    * - one-link share
      - link 0 at full load, the other links and their SRAMs disabled
-     - 27.0% of the full-load power (77.70 mW)
+     - 27.3% of the full-load power (78.27 mW)
      - at most 40%
 
 The bank gates and the held aligner inputs take the standard cells' power at
-full load 11.3% below release 1.3's, measured by the same workload run and
-power script (run 031 on release 1.3, run 036 on release 1.4). The SRAMs draw
-the same.
+full load 11.6% below release 1.3's, measured by the same workload run and
+power script (run 031 on release 1.3, run 036 on release 1.4, run 040 on
+release 1.4.1). The SRAMs draw the same. The split below by level and clock
+branch was not made again for release 1.4.1, whose partition is release
+1.4's: its clock group takes 27.65 mW at full load, and its standard cells
+148.66 mW in all.
 
 ==================================  ================  ================
 full load, typical corner           release 1.3 (mW)  release 1.4 (mW)
@@ -739,74 +742,78 @@ Results
      - result
      - run
    * - sign-off command, `make signoff` from a clean checkout of commit
-       4e33fec
+       43c1f25 (release 1.4.1)
      - `SIGNOFF PASS` at both levels, and every project script passes.
        `signoff run --release` passes at both levels.
-     - 037, 036
+     - 040
    * - frozen checks
      - partition and top against release 1.3's DEF files, rebuilt by
        `make release-1.3` and checked by sha1: ports, pins, pin order and
        outline kept at both levels
-     - 036
+     - 040
    * - spare cell check
      - every spare free and tied, no spare output loaded; farthest logic
        cell from a free spare of some kind 224.6 um (partition, bound
-       250 um) and 344.4 um (top, bound 400 um)
-     - 036
+       250 um) and 343.1 um (top, bound 400 um)
+     - 040
    * - DRC and antenna in the sign-off command
      - no marker and no antenna fault at either level. The top ran without
-       the kit's extra rules, which run in a configuration of their own.
-     - 036
+       the kit's extra rules, which ran in a configuration of their own and
+       found no marker (862 rules).
+     - 040
    * - global route of the top
-     - no overflow on any layer
-     - 036
+     - no overflow; one gcell edge of Metal5 one track over its adjusted
+       capacity, with free tracks
+     - 040
    * - setup WNS, slow corner, `func` and `mbist`
-     - partition +1.605 ns, top +0.195 ns; flat across the hierarchy
-       +0.194 ns in `func` and +0.572 ns in `mbist`
-     - 036
+     - partition +1.605 ns, top +0.259 ns; flat across the hierarchy
+       +0.259 ns in `func` and +0.402 ns in `mbist`
+     - 040
    * - setup WNS, slow corner, `shift` and `capture`
      - partition +2.988 ns (`shift`) and +20.752 ns (`capture`), top
-       +0.773 ns, flat +0.760 ns
-     - 036
+       +0.630 ns, flat +0.630 ns
+     - 040
    * - hold WNS, slow and fast corners, every mode
-     - partition +0.150 ns, top +0.121 ns, flat +0.118 ns
-     - 036
+     - partition +0.150 ns, top +0.134 ns, flat +0.136 ns
+     - 040
    * - lane pin to deskew write
      - 8 `link_clk` cycles on all 16 lanes
-     - 036
+     - 040
    * - release to crossing-buffer write
      - 9 `link_clk` cycles on all 16 lanes (word 0 at 8)
-     - 036
+     - 040
    * - sample set rate at full load
      - 16.672 sets a microsecond
-     - 036
+     - 040
    * - control outputs after each reset
      - known, on all 25 control outputs of both levels
-     - 036
+     - 040
    * - hand-off views, `make check-handoff`
-     - 80 of 92 rows pass, with four modes at three corners at each level.
-       Every slack row equals sign-off's. The top's Liberty views give the
-       arcs of `sync_n[2]` and `sync_n[3]` 56 to 139 ps late at a load of
-       0.3 pF, beyond the check's tolerance, in all 12 of its Liberty rows.
-     - 036
+     - 92 of 92 rows pass, with four modes at three corners at each level.
+       Every slack row equals sign-off's, and the top's Liberty arcs lie
+       within 16.4 ps of the routed top at 0.3 pF.
+     - 040
    * - clock spread at the slow corner, budget 0.25 ns
      - partition `link_clk` 0.164 ns and `ring_clk` 0.030 ns; top
-       `link_clk` 0.159 ns, `emu_clk` 0.075 ns and `ring_clk` 0.018 ns
-     - 036
+       `link_clk` 0.149 ns, `emu_clk` 0.057 ns and `ring_clk` 0.016 ns
+     - 040
    * - SRAM clock lead over the registers of the port's clock
-     - crossing SRAMs: port A 0.76 to 0.89 ns, port B 0.44 to 0.66 ns in
-       `func` and 0.76 to 0.98 ns in `mbist`; deskew SRAMs 0.49 to 0.50 ns
-       (the flow's extraction)
-     - 036
+     - crossing SRAMs: 0.483 to 0.519 ns at every port and mode; deskew
+       SRAMs 0.49 to 0.50 ns (the flow's extraction)
+     - 040
    * - synchronizer stages, largest distance, limit 20 um
-     - partition 18.96 um, top 9.54 um
-     - 036
+     - partition 18.96 um, top 9.48 um
+     - 040
    * - hold cells ahead of the SRAM inputs
-     - partition 367, top 199
-     - 036
+     - partition 367, top 363
+     - 040
    * - utilization, routed
      - partition 64.3%, top 66.1%
-     - 036
+     - 040
+   * - port buffers, largest distance from the pin, limit 16 um
+     - partition 15.24 um, top 12.90 um; every signal port has its own
+       buffer
+     - 040
 
 The flat figures come from the project's own timing of both final netlists
 with the sign-off parasitics.
@@ -814,19 +821,13 @@ with the sign-off parasitics.
 Known limitations
 -----------------
 
-Release 1.4 meets its own targets (SHADDOCK-JRX plan, section Power recovery
-of release 1.4): 149.18 mW in the standard cells at full load against at most
-151.4 mW, and setup and hold slack of at least +0.194 ns and +0.118 ns in every
-mode and level and in the flat timing against +0.15 ns and +0.10 ns (run
-036). The runs leave these points open or unchecked.
+Release 1.4.1 meets release 1.4's targets (SHADDOCK-JRX plan, section Power
+recovery of release 1.4): 148.66 mW in the standard cells at full load against
+at most 151.4 mW, and setup and hold slack of at least +0.259 ns and
++0.134 ns in every mode and level and in the flat timing against +0.15 ns and
++0.10 ns (run 040). The runs leave these points open or unchecked.
 
 - The flow's placement seeds were not swept.
-- `make check-handoff` fails the top's 12 Liberty rows: the views give the
-  arcs of `sync_n[2]` and `sync_n[3]` 56 to 139 ps later than the routed top
-  at 0.3 pF, though within 10 ps at 0.18 pF (run 036). The clock tree stage's
-  legalizations moved their `sg13g2_buf_1` port buffers 255 um and 274 um
-  from the pins. Use the views of these two outputs with that margin at loads
-  above 0.18 pF.
 - The partition keeps the outline fixed at RTL freeze for 54% starting
   utilization of the release 1.0 netlist. Release 1.4's routed partition fills
   64.3% of its core (run 036).
@@ -836,8 +837,10 @@ mode and level and in the flat timing against +0.15 ns and +0.10 ns (run
   reset, and the testbench covers the rest (run 032).
 - The top's sign-off times every mode with the partition's `func` timing
   views, since its configuration takes one view a corner. The partition's
+  other modes are timed at the top by the flat timing of the sign-off
+  scripts, as section Hand-off views describes, and the partition's
   `capture` views, with the reset pins' recovery and removal arcs, are read
-  only by the hand-off views of the top, not by its sign-off (run 035).
+  by the hand-off views of the top (run 035).
 - Capture's removal margins, 3.2 ns and more, rest on the tester moving no
   input earlier than 4 ns after a clock edge. With the 0.1 ns floor of the
   partition's other inputs the partition's `u_link_reset` stage 1 would keep
@@ -845,13 +848,13 @@ mode and level and in the flat timing against +0.15 ns and +0.10 ns (run
   and `u_ring_reset` stages would miss removal by about 10 ps at the fast
   corner (run 035, on run 033's layouts).
 - The kit's extra DRC rules ran on the top's final GDS in a configuration of
-  their own (run 036). Density was not checked, since no metal fill is
+  their own (run 040). Density was not checked, since no metal fill is
   drawn. The stricter antenna deck for a hardened block's pins was not run.
-- No spare cell has been routed to on release 1.4's layouts, so the reach of
+- No spare cell has been routed to on release 1.4.1's layouts, so the reach of
   each spare's pins through the released wires is untested.
-- The crossing SRAMs' port A leads its registers by 0.76 to 0.89 ns, over
-  the plan's 0.5 ns, because the top's leaves are balanced after the SRAM
-  feeds hang (run 036).
+- A repair may put a cell between a port and its buffer. The flow fixes it
+  where the repair put it (`lane_data[245]`, 12.90 um from its pin), and only
+  the port buffer report bounds that distance.
 - The flat timing leaves out the gating check of each clock gate whose test
   enable the mode holds at 1 (165 gates in `mbist`, 170 in `shift`), since
   such a gate passes every edge. With the checks in, the flat timing of

@@ -307,6 +307,10 @@ own. Release 1.4 used `sg13g2_buf_4` alone, 712 of them, and put the routed
 repair's chains at the pins. A lone `sg13g2_buf_4` on a long leaf that an
 `sg13g2_buf_16` had driven added up to 0.26 ns, and the chains at the pins,
 whose new wires the timer could not see, overshot by up to 0.19 ns (run 038).
+Release 1.4.1 resized 408 leaf buffers and added 522 buffers, 212 of them
+`sg13g2_buf_2`. The clock group takes 27.65 mW at full load against release
+1.4's 28.42 mW, and `link_clk` spreads over 0.149 ns against 0.159 ns
+(run 040).
 
 Hold cells at the crossing SRAMs
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -337,7 +341,11 @@ took 0.05 to 0.1 ns of the lead, and the routed repair at 0.5 ns. Moving the
 feed itself to another net of the tree, as the tree stage does before the
 balancing, had moved the loads of balanced leaves and spread `link_clk` over
 0.45 ns (run 038, trial a). A single trim buffer left steps of up to 0.2 ns
-between its masters and a lead 0.13 ns short (trial c).
+between its masters and a lead 0.13 ns short (trial c). Release 1.4.1's
+leads are 0.483 to 0.519 ns at every port and mode. The smaller lead at
+port A, where the SRAM's hold binds at the fast corner, put 363 hold cells
+(3469 um2) ahead of the SRAM inputs, against 199 in release 1.4, and the
+worst SRAM read in `mbist` keeps +0.603 ns of setup (run 040).
 
 Deskew SRAM clock
 ~~~~~~~~~~~~~~~~~
@@ -1122,24 +1130,33 @@ an abstract or typical-only SRAM model are marked as estimates.
      - run 034
    * - `link_clk` spread, slow corner
      - at most 0.25 ns
-     - partition 0.164 ns (fast 0.063 ns), top 0.159 ns (fast 0.130 ns)
-     - run 036
+     - partition 0.164 ns (fast 0.063 ns), top 0.149 ns (fast 0.119 ns)
+     - partition run 036, top run 040
    * - `ring_clk` spread, slow corner
      - at most 0.25 ns
-     - partition 0.030 ns, top 0.018 ns
-     - run 036
+     - partition 0.030 ns, top 0.016 ns
+     - partition run 036, top run 040
    * - `emu_clk` spread, slow corner
      - at most 0.25 ns
-     - 0.075 ns
-     - run 036
+     - 0.057 ns
+     - run 040
+   * - crossing SRAM lead, slow corner
+     - 0.5 ns
+     - 0.483 to 0.519 ns at every port and mode on the routed repair's
+       extraction, with 363 hold cells ahead of the SRAM inputs
+     - run 040
+   * - port buffer distance
+     - at most 16 um
+     - partition 15.24 um, top 12.90 um
+     - run 040
    * - deskew SRAM lead, slow corner
      - 0.5 ns within 0.05 ns
      - 0.486 to 0.498 ns on the routed repair's extraction
      - run 036
    * - synchronizer stage distance
      - at most 20 um
-     - partition 18.96 um, top 9.54 um
-     - run 036
+     - partition 18.96 um, top 9.48 um
+     - partition run 036, top run 040
    * - lane pin to deskew write
      - 8 cycles on every lane
      - 8 on all 16 lanes

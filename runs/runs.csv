@@ -37,3 +37,5 @@ run,date,level,stage reached,WNS ns,TNS ns,hold WNS ns,overflow,DRC count,area u
 036,2026-12-25,both,leaves balanced synchronizers gathered flow vias and sign-off (working build),0.195,0.000,0.121,0,0,503481,4e33fec,top clock leaves and partition pins balanced after the tree and on the extracted wires (712 buffers); link_clk spread slow partition 0.164 top 0.159 ns; synchronizer stages 18.96 and 9.54 um; hold cells at SRAM inputs top 367 to 199 and partition 367; flow vias at the kit resistance (correlation -17 to +15 ps on run 033 layout and -63 to +53 ps on this one; repair guard 0.2 ns); capture repaired by the flow; make signoff with --record at e9aaec6 SIGNOFF PASS both levels; flat timing passes at 73cf126 (func +0.194/+0.118; gating checks of gates held open left out); standard cells 149.18 mW; total 287.34 mW
 037,2026-12-25,both,sign-off from a clean checkout,0.195,0.000,0.118,0,0,503481,4e33fec,release 1.4 make signoff from a clean checkout in 77 min 32 s: SIGNOFF PASS at jrx_link (30) and jrx_top (31) and every own script (11 passed; flat timing passes); final DEF files equal run 036s; record passes at both levels; release-1.3 release-1.2 and release-1.0 rebuilt by sha1
 038,2026-12-26,jrx_top,final layout (working build; trials a to g),0.209,0.000,0.135,0,0,503654,99ffd0e,"top laid out again: port buffers fixed after detailed placement (farthest 380.16 to 12.90 um; partition 15.24 um with its layout unchanged); crossing SRAM feeds trimmed by the masters of two trim cells and the feed buffer (leads 0.483 to 0.520 ns on the flow extraction; hold cells at the SRAM inputs 199 to 365); leaf buffers resized and new ones sized per leaf with routed chains ahead of the leaf buffer (522 balancing cells against 712; relative clock power 12.68 against 14.10 mW; link_clk spread 0.138 ns flow); routed repair 0.05 ns beyond its aim ended at +0.209 ns; setup and hold are the flow figures"
+039,2026-12-26,both,sign-off of run 038 (working build) and routed repair of static test nets,0.259,0.000,0.134,0,0,503135,b221ece,"make signoff with --record at 99ffd0e: SIGNOFF PASS jrx_link; jrx_top failed electrical (slew 2.637 ns against 2.507 on an inverter driving 0.41 pF of clock gate test enables behind scan_en; the flow timer gave the constant net no slew); every project script passed (power 148.70 mW; flat +0.249/+0.136 ns); routed repair now repairs slews with the test constants lifted (5 violations to 0); slack electrical and clocks then pass (setup +0.259 hold +0.134 ns)"
+040,2026-12-26,both,sign-off from a clean checkout and release checks,0.259,0.000,0.134,0,0,503135,43c1f25,"release 1.4.1 make signoff from a clean checkout in 81 min 41 s: SIGNOFF PASS at jrx_link (30) and jrx_top (31) and all 12 project scripts including port buffers; final DEF files equal the working build (31857779 and 69869eb9); --release PASS at both levels; extra DRC 862 rules no marker; check-handoff 92 of 92; release-1.4 release-1.3 and release-1.1 rebuilt by sha1; standard cells 148.66 mW; clock group 27.65 mW"

@@ -14,76 +14,182 @@ hardened link partition `jrx_link` four times.
 
 ## Status
 
-Release 1.4 is commit 4e33fec. It takes 11.3% out of the standard cells'
-power at full load, with release 1.3's function, pins and outline, so that
-it replaces release 1.3 in the chip. Clock gates stop the register banks
-that load on few cycles, the aligner's unused logic is held at zero, and both
-levels are laid out again by the flow from rtl/. The first candidate, commit
-09c6c20 (run 033), met the power target but not the release bars. Release
-1.4 adds tests for the mutants that the testbench missed, balances both
-clock trees within 0.25 ns, keeps every synchronizer's stages together, gives
-the flow's vias the kit's resistance, times a `capture` mode at both levels
-and writes the hand-off views of every mode at every corner.
+Release 1.4.1 is commit 43c1f25. It keeps release 1.4's RTL, testbench,
+function, pins and outline, and lays out the top again so that its hand-off
+views hold: every port buffer stands beside its pin, the crossing SRAMs'
+clocks lead their registers by the plan's 0.5 ns, and the clock leaves are
+balanced with fewer and smaller cells. The partition's layout is release
+1.4's, byte for byte (final DEF sha1 31857779). It replaces release 1.4 in
+the chip.
 
 One `make signoff THREADS=4 SIGNOFF_RUN="signoff run -j 8"` from a clean
 checkout of that commit ended `SIGNOFF PASS` at `jrx_link` and at `jrx_top`,
-and every project script passed (run 037). `signoff run --release` passed at
-both levels, and the kit's extra DRC rules (862) found no marker on the top's
-final GDS (run 036). `make check-handoff` passed 80 of its 92 rows (run 036):
-every slack row equals sign-off's, and the top's Liberty views miss 8 arcs of
-two outputs at the largest load that the check samples, as Open items
-states. `make release-1.3`, which builds releases 1.0 and 1.2 on its way,
-rebuilt their layouts by sha1 (run 037), and `make release-1.1` rebuilt
-release 1.1's (run 036). The lock check passed at both levels in the
-project's own checkout (run 036). Every 1.4 figure below comes from run 036,
-whose layouts run 037 rebuilt byte for byte, every 1.3 figure from run 030 at
-commit d03bfa2, every 1.2 figure from run 027 at commit c9fc128, every 1.1
-figure from run 025 at commit c507eb1, and every 1.0 figure from run 022 at
-commit bc5518e, unless the row says otherwise.
+and every project script passed, the port buffer report included, in 81 min
+41 s (run 040). Its final DEF files equal the working build's (top 69869eb9).
+`signoff run --release` passed at both levels, the kit's extra DRC rules (862)
+found no marker on the top's final GDS, and the lock check passed at both
+levels in the project's own checkout (run 040). `make check-handoff` passed
+92 of its 92 rows, every mode at every corner (run 040). `make release-1.4` rebuilt release 1.4 by sha1
+(31857779, 3addd7d4), `make release-1.3` and `make release-1.1` passed in the
+same build (run 040), and `make release-1.3` passed again inside the clean
+sign-off. Every 1.4.1 figure below comes from run 040, every 1.4 figure from
+run 036, whose layouts run 037 rebuilt byte for byte, every 1.3 figure from
+run 030 at commit d03bfa2, every 1.2 figure from run 027 at commit c9fc128,
+every 1.1 figure from run 025 at commit c507eb1, and every 1.0 figure from
+run 022 at commit bc5518e, unless the row says otherwise.
 
 Release 1.4's own targets, which the locked limits do not hold, are in the
 first rows: standard-cell power at full load at most 151.4 mW (10% below
 release 1.3's 168.19 mW, on the same workload run and power script), total
 power at full load not above release 1.3's, and at least +0.15 ns of setup
 and +0.10 ns of hold in every mode, at each level and in the flat timing.
+Release 1.4.1 keeps them.
 
-| target | limit | release 1.4 | release 1.3 | release 1.2 | release 1.1 | release 1.0 |
-|---|---|---|---|---|---|---|
-| standard-cell power at full load | at most 151.4 mW (release 1.4's own) | 149.18 mW, 11.3% below 1.3, an estimate | 168.19 mW | 168.22 mW | | |
-| total power at full load | not above 306.37 mW (release 1.4's own) | 287.34 mW, of which SRAMs 138.18 mW | 306.37 mW | | | |
-| setup, slow corner, OCV 5% | 0 ns or more | partition +1.605 ns, top +0.195 ns; flat +0.194 ns (func), +0.572 ns (mbist), +0.760 ns (shift, capture) | partition +1.559 ns, top +0.349 ns; flat +0.349 ns (func, mbist), +0.983 ns (shift) | partition +1.559 ns, top +0.349 ns; flat +0.350 ns (func, mbist), +1.060 ns (shift) | partition +0.200 ns, top +0.349 ns; flat +0.199 ns, +1.060 ns | partition +1.689 ns, top +0.349 ns; flat +0.350 ns, +1.060 ns |
-| hold, slow and fast | 0 ns or more | partition +0.150 ns, top +0.121 ns; flat +0.118 ns | partition +0.116 ns, top +0.131 ns; flat +0.119 ns | partition +0.116 ns, top +0.131 ns; flat +0.119 ns | partition +0.124 ns, top +0.131 ns; flat +0.124 ns | partition +0.119 ns, top +0.131 ns; flat +0.122 ns |
-| lane pin to deskew write | at most 8, equal | 8 on all 16 lanes | 8 on all 16 lanes | 8 on all 16 lanes | 8 on all 16 lanes | 8 on all 16 lanes |
-| release to crossing-buffer write | at most 9, equal | 9 on all 16 lanes (word 0 at 8) | 9 on all 16 lanes (word 0 at 8) | 9 on all 16 lanes (word 0 at 8) | 9 on all 16 lanes | 9 on all 16 lanes |
-| sample sets at D = 16 | 16.6 a microsecond or more | 16.672 (testbench run `+test=workload`) | 16.672 (testbench run `+test=workload`) | 16.672 (testbench run `+test=workload`) | 16.672 | 16.672 |
-| idle standard-cell power | at most 15% of full load | 3.8% (5.63 of 149.18 mW), an estimate | 4.8% (8.13 of 168.19 mW), an estimate | 4.8% (8.12 of 168.22 mW), an estimate | 4.9%, an estimate | 5.1%, an estimate |
-| one-link total power | at most 40% of full load | 27.0% of 287.34 mW, an estimate | 27.8% of 306.37 mW, an estimate | 27.8% of 306.39 mW, an estimate | 27.8% of 305.09 mW | 27.9% of 298.79 mW |
-| full-load power | none | 287.34 mW without cell delays, 295.74 mW with typical delays and glitches, estimates | 306.37 mW without cell delays, 315.14 mW with typical delays and glitches, estimates | 306.39 mW without cell delays, 315.13 mW with typical delays and glitches, estimates | 305.09 and 314.10 mW | 298.79 and 305.44 mW |
-| static IR drop, partition | at most 0.3% | 0.08% (VDD), 0.06% (VSS) | 0.092% | 0.092% | 0.078% | 0.078% |
-| static IR drop, top | at most 1.3% | VDD 1.04%, VSS 0.99% | VDD 1.060%, VSS 1.191% | VDD 1.060%, VSS 1.191% | VDD 1.055%, VSS 1.188% | VDD 1.040%, VSS 1.174% |
-| memory BIST, 20 macros | pass | pass, 67,597 cycles | pass, 67,597 cycles | pass, 67,597 cycles | pass, 67,597 cycles | pass, 67,597 cycles |
-| scan shift, 11 chains | pass, every flop on a chain or listed | pass, chains of 2372, 906, 194 and 4 x (2210, 204) flops; the 248 free spare flip-flops, and only they, off the chains | pass, chains of 2371, 906, 194 and 4 x (2208, 204) flops; the 244 free spare flip-flops, and only they, off the chains | pass, chains of 2370, 906, 191 and 4 x (2208, 204) flops; the 248 spare flip-flops, and only they, off the chains | pass, 0 of 13,115 flops off a chain | pass, chains of 2370, 906, 191 and 4 x (2200, 204) |
-| control outputs after reset | known | known after each reset | known after each reset | known after each reset | known | known |
-| outline | 1,157,000 and 8,384,000 um2 | as 1.0, frozen against 1.3's DEF at both levels with ports, pins and pin order | as 1.0, frozen against 1.2's DEF | as 1.0, frozen against its DEF | as 1.0 | partition 1709.76 x 676.62 um, die 2220.00 x 3776.22 um |
-| utilization | partition 54% at the start | partition 64.3% routed; top 66.1% | partition as 1.2 (63.0% routed); top 66.1% | partition 55.46% at the floorplan in 1.0's frozen outline, 63.0% routed; top 66.1% | partition 61.4%; top 66.0% | partition 53.9% at the floorplan, 59.4% routed; top 66.0% |
-| partition clock insertion | within 0.12 ns of 1.0's (plan) | no longer held: the top is laid out again against the new partition's views | largest difference 0.106 ns (`link_clk`, slow corner) | largest difference 0.106 ns (`link_clk`, slow corner) | as 1.0 | the reference |
-| spare cells | about 2% of each level's cells | partition 22 groups, 396 cells (1.45% spares); top 36 groups, 648 cells (1.72% spares); all free | as 1.2; top 15 in use, 489 free (with 144 tie cells) | partition 22 groups, 396 cells (1.8%); top 36 groups, 648 cells (2.1%) | none | none |
-| global route of the top | no overflow before detailed routing | no overflow | as 1.0 | as 1.0 (the top's layout is 1.0's) | as 1.0 | 1 track over on 1 gcell edge; detailed route clean (runs 020, 022) |
-| crossing SRAM clock lead | about 0.5 ns | port A 0.76 to 0.89 ns; port B 0.44 to 0.66 ns in func and 0.76 to 0.98 ns in mbist (the flow's extraction) | as 1.0 | as 1.0 | as 1.0 | 0.44 to 0.62 ns at every port (runs 020, 022) |
-| partition SRAM clock lead | about 0.5 ns | 0.49 to 0.50 ns (the flow's extraction) | as 1.2 | 0.69 to 0.71 ns | as 1.0 | 0.76 to 0.77 ns |
-| clock spread, slow corner | at most 0.25 ns for every clock (plan) | partition `link_clk` 0.164 ns, `ring_clk` 0.030 ns; top `link_clk` 0.159 ns, `emu_clk` 0.075 ns, `ring_clk` 0.018 ns | not held | not held | not held | not held |
-| synchronizer stage distance | at most 20 um (plan) | partition 18.96 um, top 9.54 um | not held | not held | not held | not held |
-| hold cells ahead of SRAM inputs | none | partition 367, top 199 | top 264 | | | |
-| partition cells | 15,000 planned, 30,000 ceiling | 16,799 with buffers and ties (synthesis) | 16,719 (the 1.2 partition) | 16,719 with buffers and ties (synthesis) | 16,719 | 13,799 (14,484 with buffers and ties) |
-| top's own cells, LANE_REACH = 16 | 16,000 planned, 32,000 ceiling | 19,753 with buffers, ties and macros (synthesis); 31,264 placed | as 1.0 in the layout, with 15 spare cells in use; 19,496 in the 1.3 RTL's synthesis | as 1.0 (the top's RTL is 1.0's) | as 1.0 | 15,950 (19,390 with buffers, ties and macros) |
-| mutants caught | 85% and 70% | partition 29/30 and 19/20; top 27/30 and 20/20 with the extra bench; at the release, with the testbench alone, top 27/30 and 19/20, partition 29/30 and 19/20 | partition 29/30 and 20/20, top 27/30 and 19/20 | partition 29/30 and 20/20, top 27/30 and 19/20 | the same | partition 29/30 and 19/20, top 27/30 and 19/20 |
-| coverage, lines and branches | 90% | partition 100% and 99.7%, top 99.85% and 99.35% | partition 100% and 100%, top 99.8% and 99.6% | partition 100% and 100%, top 99.8% and 99.6% | the same | the same |
-| hand-off check | every row | 80 of 92 rows pass, four modes at three corners: every slack row equals sign-off's, and the top's Liberty views miss 8 arcs of `sync_n[2]` and `sync_n[3]` at the largest load, 0.3 pF, by 56 to 139 ps; 92 of 92 on run 033's layouts (run 035) | 50 of 50 rows pass | 50 of 50 rows pass | 50 of 50 | 11 slack rows of 50 missed |
+| target | limit | release 1.4.1 | release 1.4 | release 1.3 | release 1.2 | release 1.1 | release 1.0 |
+|---|---|---|---|---|---|---|---|
+| standard-cell power at full load | at most 151.4 mW (release 1.4's own) | 148.66 mW, 11.6% below 1.3, an estimate | 149.18 mW, 11.3% below 1.3, an estimate | 168.19 mW | 168.22 mW | | |
+| total power at full load | not above 306.37 mW (release 1.4's own) | 286.83 mW, of which SRAMs 138.18 mW | 287.34 mW, of which SRAMs 138.18 mW | 306.37 mW | | | |
+| setup, slow corner, OCV 5% | 0 ns or more | partition +1.605 ns, top +0.259 ns; flat +0.259 ns (func), +0.402 ns (mbist), +0.630 ns (shift, capture) | partition +1.605 ns, top +0.195 ns; flat +0.194 ns (func), +0.572 ns (mbist), +0.760 ns (shift, capture) | partition +1.559 ns, top +0.349 ns; flat +0.349 ns (func, mbist), +0.983 ns (shift) | partition +1.559 ns, top +0.349 ns; flat +0.350 ns (func, mbist), +1.060 ns (shift) | partition +0.200 ns, top +0.349 ns; flat +0.199 ns, +1.060 ns | partition +1.689 ns, top +0.349 ns; flat +0.350 ns, +1.060 ns |
+| hold, slow and fast | 0 ns or more | partition +0.150 ns, top +0.134 ns; flat +0.136 ns | partition +0.150 ns, top +0.121 ns; flat +0.118 ns | partition +0.116 ns, top +0.131 ns; flat +0.119 ns | partition +0.116 ns, top +0.131 ns; flat +0.119 ns | partition +0.124 ns, top +0.131 ns; flat +0.124 ns | partition +0.119 ns, top +0.131 ns; flat +0.122 ns |
+| lane pin to deskew write | at most 8, equal | 8 on all 16 lanes | 8 on all 16 lanes | 8 on all 16 lanes | 8 on all 16 lanes | 8 on all 16 lanes | 8 on all 16 lanes |
+| release to crossing-buffer write | at most 9, equal | 9 on all 16 lanes (word 0 at 8) | 9 on all 16 lanes (word 0 at 8) | 9 on all 16 lanes (word 0 at 8) | 9 on all 16 lanes (word 0 at 8) | 9 on all 16 lanes | 9 on all 16 lanes |
+| sample sets at D = 16 | 16.6 a microsecond or more | 16.672 (testbench run `+test=workload`) | 16.672 (testbench run `+test=workload`) | 16.672 (testbench run `+test=workload`) | 16.672 (testbench run `+test=workload`) | 16.672 | 16.672 |
+| idle standard-cell power | at most 15% of full load | 4.4% (6.48 of 148.66 mW), an estimate | 3.8% (5.63 of 149.18 mW), an estimate | 4.8% (8.13 of 168.19 mW), an estimate | 4.8% (8.12 of 168.22 mW), an estimate | 4.9%, an estimate | 5.1%, an estimate |
+| one-link total power | at most 40% of full load | 27.3% of 286.83 mW, an estimate | 27.0% of 287.34 mW, an estimate | 27.8% of 306.37 mW, an estimate | 27.8% of 306.39 mW, an estimate | 27.8% of 305.09 mW | 27.9% of 298.79 mW |
+| full-load power | none | 286.83 mW without cell delays, 295.12 mW with typical delays and glitches, estimates | 287.34 mW without cell delays, 295.74 mW with typical delays and glitches, estimates | 306.37 mW without cell delays, 315.14 mW with typical delays and glitches, estimates | 306.39 mW without cell delays, 315.13 mW with typical delays and glitches, estimates | 305.09 and 314.10 mW | 298.79 and 305.44 mW |
+| static IR drop, partition | at most 0.3% | 0.08% (VDD), 0.06% (VSS) | 0.08% (VDD), 0.06% (VSS) | 0.092% | 0.092% | 0.078% | 0.078% |
+| static IR drop, top | at most 1.3% | VDD 1.01%, VSS 1.00% | VDD 1.04%, VSS 0.99% | VDD 1.060%, VSS 1.191% | VDD 1.060%, VSS 1.191% | VDD 1.055%, VSS 1.188% | VDD 1.040%, VSS 1.174% |
+| memory BIST, 20 macros | pass | pass, 67,597 cycles | pass, 67,597 cycles | pass, 67,597 cycles | pass, 67,597 cycles | pass, 67,597 cycles | pass, 67,597 cycles |
+| scan shift, 11 chains | pass, every flop on a chain or listed | pass, chains as 1.4; the 248 free spare flip-flops, and only they, off the chains | pass, chains of 2372, 906, 194 and 4 x (2210, 204) flops; the 248 free spare flip-flops, and only they, off the chains | pass, chains of 2371, 906, 194 and 4 x (2208, 204) flops; the 244 free spare flip-flops, and only they, off the chains | pass, chains of 2370, 906, 191 and 4 x (2208, 204) flops; the 248 spare flip-flops, and only they, off the chains | pass, 0 of 13,115 flops off a chain | pass, chains of 2370, 906, 191 and 4 x (2200, 204) |
+| control outputs after reset | known | known after each reset | known after each reset | known after each reset | known after each reset | known | known |
+| outline | 1,157,000 and 8,384,000 um2 | as 1.0, frozen against 1.3's DEF at both levels with ports, pins and pin order | as 1.0, frozen against 1.3's DEF at both levels with ports, pins and pin order | as 1.0, frozen against 1.2's DEF | as 1.0, frozen against its DEF | as 1.0 | partition 1709.76 x 676.62 um, die 2220.00 x 3776.22 um |
+| utilization | partition 54% at the start | partition as 1.4 (64.3% routed); top 66.1% | partition 64.3% routed; top 66.1% | partition as 1.2 (63.0% routed); top 66.1% | partition 55.46% at the floorplan in 1.0's frozen outline, 63.0% routed; top 66.1% | partition 61.4%; top 66.0% | partition 53.9% at the floorplan, 59.4% routed; top 66.0% |
+| partition clock insertion | within 0.12 ns of 1.0's (plan) | as 1.4 | no longer held: the top is laid out again against the new partition's views | largest difference 0.106 ns (`link_clk`, slow corner) | largest difference 0.106 ns (`link_clk`, slow corner) | as 1.0 | the reference |
+| spare cells | about 2% of each level's cells | as 1.4, all free; reach 224.6 um (partition) and 343.1 um (top) | partition 22 groups, 396 cells (1.45% spares); top 36 groups, 648 cells (1.72% spares); all free | as 1.2; top 15 in use, 489 free (with 144 tie cells) | partition 22 groups, 396 cells (1.8%); top 36 groups, 648 cells (2.1%) | none | none |
+| global route of the top | no overflow before detailed routing | no overflow; one gcell edge 1 track over its adjusted capacity with free tracks, as in 1.4 | no overflow | as 1.0 | as 1.0 (the top's layout is 1.0's) | as 1.0 | 1 track over on 1 gcell edge; detailed route clean (runs 020, 022) |
+| crossing SRAM clock lead | about 0.5 ns | port A 0.493 to 0.519 ns; port B 0.484 to 0.510 ns in func and 0.483 to 0.511 ns in mbist (the flow's extraction) | port A 0.76 to 0.89 ns; port B 0.44 to 0.66 ns in func and 0.76 to 0.98 ns in mbist (the flow's extraction) | as 1.0 | as 1.0 | as 1.0 | 0.44 to 0.62 ns at every port (runs 020, 022) |
+| partition SRAM clock lead | about 0.5 ns | as 1.4 | 0.49 to 0.50 ns (the flow's extraction) | as 1.2 | 0.69 to 0.71 ns | as 1.0 | 0.76 to 0.77 ns |
+| clock spread, slow corner | at most 0.25 ns for every clock (plan) | partition as 1.4; top `link_clk` 0.149 ns, `emu_clk` 0.057 ns, `ring_clk` 0.016 ns | partition `link_clk` 0.164 ns, `ring_clk` 0.030 ns; top `link_clk` 0.159 ns, `emu_clk` 0.075 ns, `ring_clk` 0.018 ns | not held | not held | not held | not held |
+| synchronizer stage distance | at most 20 um (plan) | partition 18.96 um, top 9.48 um | partition 18.96 um, top 9.54 um | not held | not held | not held | not held |
+| hold cells ahead of SRAM inputs | none | partition 367, top 363 | partition 367, top 199 | top 264 | | | |
+| partition cells | 15,000 planned, 30,000 ceiling | as 1.4 | 16,799 with buffers and ties (synthesis) | 16,719 (the 1.2 partition) | 16,719 with buffers and ties (synthesis) | 16,719 | 13,799 (14,484 with buffers and ties) |
+| top's own cells, LANE_REACH = 16 | 16,000 planned, 32,000 ceiling | 19,753 with buffers, ties and macros (synthesis, as 1.4); 31,642 placed | 19,753 with buffers, ties and macros (synthesis); 31,264 placed | as 1.0 in the layout, with 15 spare cells in use; 19,496 in the 1.3 RTL's synthesis | as 1.0 (the top's RTL is 1.0's) | as 1.0 | 15,950 (19,390 with buffers, ties and macros) |
+| mutants caught | 85% and 70% | partition 29/30 and 19/20, top 27/30 and 20/20, and the same at the release with the testbench alone | partition 29/30 and 19/20; top 27/30 and 20/20 with the extra bench; at the release, with the testbench alone, top 27/30 and 19/20, partition 29/30 and 19/20 | partition 29/30 and 20/20, top 27/30 and 19/20 | partition 29/30 and 20/20, top 27/30 and 19/20 | the same | partition 29/30 and 19/20, top 27/30 and 19/20 |
+| coverage, lines and branches | 90% | as 1.4 | partition 100% and 99.7%, top 99.85% and 99.35% | partition 100% and 100%, top 99.8% and 99.6% | partition 100% and 100%, top 99.8% and 99.6% | the same | the same |
+| hand-off check | every row | 92 of 92 rows pass, four modes at three corners: every slack row equals sign-off's; the top's Liberty arcs lie within 16.4 ps of the routed top at 0.3 pF | 80 of 92 rows pass, four modes at three corners: every slack row equals sign-off's, and the top's Liberty views miss 8 arcs of `sync_n[2]` and `sync_n[3]` at the largest load, 0.3 pF, by 56 to 139 ps; 92 of 92 on run 033's layouts (run 035) | 50 of 50 rows pass | 50 of 50 rows pass | 50 of 50 | 11 slack rows of 50 missed |
+| port buffer distance | at most 16 um (plan) | partition 15.24 um, top 12.90 um, every signal port buffered | top 380.16 um, 13 ports over 16 um | | | | |
 
 The power figures are estimates: they use the typical corner and the SRAM's
 Liberty power, and all but one use activity from a gate-level run without
 cell delays. The full-load figure with delays comes from a delay-annotated
 run of the same test.
+
+<img src="runs/jrx_top_route.png" width="240" alt="routed top level of release 1.4.1">
+
+Full-load power by group, typical corner, zero delay, the same workload run
+and power script (runs 036 and 040):
+
+| group | release 1.4 | release 1.4.1 | change |
+|---|---|---|---|
+| sequential | 70.40 mW | 70.33 mW | -0.1% |
+| combinational | 50.36 mW | 50.69 mW | +0.7% |
+| clock tree and gates | 28.42 mW | 27.65 mW | -2.7% |
+| standard cells | 149.18 mW | 148.66 mW | -0.3% |
+| total | 287.35 mW | 286.83 mW | -0.2% |
+
+### What changed in release 1.4.1, and why
+
+`make check-handoff` failed 12 of 92 rows on release 1.4: the top's clock
+tree stage had legalized its balancing buffers and gathered synchronizer
+stages around the port buffers and carried them away, the `sg13g2_buf_1`
+of `sync_n[3]` 270 um from its pin, so its Liberty arcs at 0.3 pF missed the
+routed top by up to 139 ps. These changes followed (runs 038 to 040):
+
+- Port buffers. The plan, section Port buffers, gives every signal port its
+  own buffer within 16 um of its pin. The top's flow fixes each port buffer
+  once detailed placement has put it there, and every later stage leaves it
+  in place. The sign-off scripts' port buffer report fails a buffer beyond
+  16 um and a port without one, and failed on release 1.4's top (13 ports,
+  the farthest 380.16 um). Release 1.4.1: top 12.90 um, partition 15.24 um.
+- Crossing SRAM clock lead. Each feed ends in two trim buffers. Once the
+  leaves are balanced, the tree stage and the routed repair pick the masters
+  of the trim buffers and the feed's buffer for the lead, which moves no net
+  of the trees: 0.483 to 0.519 ns at every port and mode, against 0.44 to
+  0.98 ns. The price is 363 hold cells ahead of the SRAM inputs, against 199
+  (plan, section Hold cells at the crossing SRAMs).
+- Clock leaves. An early leaf's own buffer is slowed first, each new buffer
+  is sized for its leaf, and the routed repair chains its buffers ahead of
+  the leaf's own buffer, where the timer reads their delay: 522 balancing
+  cells (212 of them `sg13g2_buf_2`), against 712 `sg13g2_buf_4`, and 408
+  leaf buffers resized. The clock group's power fell from 28.42 to
+  27.65 mW, and `link_clk` spreads over 0.149 ns, against 0.159 ns.
+- Routed repair. It works 0.05 ns beyond its 0.2 ns aim, which legalizing
+  and routing its changes had taken: it ended at +0.219 ns on its own
+  extraction, against +0.131 ns, and sign-off reads +0.259 ns.
+- Static test nets. Sign-off judged an inverter of the setup repair on the
+  clock gates' test enables at 2.64 ns of slew against 2.51 ns, on a net
+  that the flow's timer, which holds the test inputs constant in every
+  mode, gave no slew. The routed repair now repairs slews and loads once
+  more with those constants lifted (run 039).
+- The integration guide states what times the partition's `mbist`, `shift`
+  and `capture` arcs at the top: the partition's own sign-off in every mode,
+  and the flat timing of both final netlists with each level's sign-off
+  parasitics in every mode at the slow and fast corners. The top's sign-off
+  takes the partition's `func` views alone.
+
+Figures that moved against release 1.4, with their reasons:
+
+- Setup at the top rose from +0.195 to +0.259 ns. Flat `mbist` fell from
+  +0.572 to +0.402 ns on a lane crossbar path, not an SRAM path; its cause
+  was not traced. The worst SRAM read in `mbist` is +0.603 ns, with port B's
+  lead down from up to 0.98 ns to 0.5 ns.
+- Idle standard-cell power rose from 5.63 to 6.48 mW (3.8% to 4.4% of full
+  load). The `link_clk` tree cells that run while every link is off take
+  3.12 mW of it; release 1.4's split was not kept, so the cause was not
+  traced.
+- Hold cells ahead of the crossing SRAMs rose from 199 to 363, the price of
+  the smaller lead.
+
+### How release 1.4.1 is built
+
+As release 1.4, below, with `make release-1.4`, which takes commit 4e33fec
+out of the history into build/release-1.4/tree, runs that commit's
+`route-link route-top` and stops unless both final DEF files match release
+1.4's by sha1 (partition 31857779, top 3addd7d4). `make signoff` now also
+runs the port buffer report (build/signoff_scripts/port_buffers.rpt).
+
+### Open items
+
+- A SYNC_LOST synchronizer without reset passes the testbench. It differs
+  from the design only up to the fourth `ring_clk` edge after `ring_rst_n`
+  rises, before the top's ring node can answer a read, so no sequence shows
+  it at a pin (design review, row L15).
+- The flow's seeds were not swept.
+- The `capture` mode's removal margins rest on the tester moving no input
+  earlier than 4 ns after a clock edge (the plan, section Scan capture).
+- The top's sign-off times every mode with the partition's `func` views,
+  since its configuration takes one view a corner. The partition's other
+  modes are timed at the top only by the flat timing script, which is the
+  project's own check and not the sign-off command's.
+- The whole partition and the whole top were not proved equivalent to
+  release 1.3; the module proofs and the testbench cover the gates.
+- Every bank gate holds its registers' reset in its enable, so the
+  equivalence checks run with their control rule off and judge no glitch on
+  a gated clock.
+- The four top mutants of review rows L10 to L13 and the partition's two of
+  row L21 are argued by reasoning alone.
+- The density and stricter antenna decks were not run.
+- The flow fixes a cell that a repair puts between a port and its buffer
+  where the repair put it (`lane_data[245]`, 12.90 um); only the port buffer
+  report bounds it.
+- The flow and sign-off extractions still differ on the top's worst
+  endpoints; `make correlation` was not run on release 1.4.1's layouts.
+
+## Release 1.4
+
+Release 1.4 is commit 4e33fec, signed off by run 037 and released by run
+036. `make release-1.4` rebuilds its layouts from that commit. Its open items
+that still apply are in release 1.4.1's list above.
 
 ### What changed in release 1.4, and why
 
@@ -126,8 +232,7 @@ The constraints stop on an exception pattern that matches no pin; they used
 `-quiet` for the SYNC_LOST synchronizer's first stage, which release 1.3
 named twice.
 
-<img src="runs/jrx_top_route.png" width="240" alt="routed top level of release 1.4">
-<img src="runs/jrx_link_route.png" width="420" alt="routed partition of release 1.4">
+<img src="runs/jrx_link_route.png" width="420" alt="routed partition of releases 1.4 and 1.4.1">
 
 Full-load power by group, typical corner, zero delay, the same workload run
 and power script (`make power-breakdown`, runs 031 and 036):
@@ -188,7 +293,7 @@ reasons:
   from +1.713 to +1.605 ns, the SRAM read with the smaller lead.
 - Hold at the top is +0.121 ns, at the partition +0.150 ns.
 
-### How release 1.4 is built
+### How release 1.4 was built
 
 `make signoff` builds everything from rtl/ and runs both sign-off
 configurations and every project script.
@@ -223,52 +328,6 @@ configurations and every project script.
 | final netlist | build/release/views/jrx_link.v | build/release/views/jrx_top.v |
 | SPEF, one an extraction corner | build/release/views/jrx_link_{slow,typ,fast}.spef | build/release/views/jrx_top_{slow,typ,fast}.spef |
 | SDC, one a mode and corner | build/release/views/jrx_link_{func,mbist,shift,capture}_{slow,typ,fast}.sdc | build/release/views/jrx_top_{func,mbist,shift,capture}_{slow,typ,fast}.sdc |
-
-### Open items
-
-- `make check-handoff` fails 12 of 92 rows on release 1.4's layouts (run
-  036): the top's Liberty views in every mode and corner give the arcs of
-  `sync_n[2]` and `sync_n[3]` 56 to 139 ps later than the routed top at an
-  output load of 0.3 pF, the largest that the check samples, beyond its 1%
-  tolerance. At 0.18 pF they agree within 10 ps. The cause is in the
-  layout: the clock tree stage, whose legalizations now also place its
-  balancing buffers and gather the synchronizer stages, moved the
-  `sg13g2_buf_1` port buffers of these two outputs 255 um and 274 um from
-  their pins, so each drives a long wire to its pin.
-  Ten port buffers in all lie more than 20 um from where run 033's flow left
-  them, the farthest 378 um. The fix, to fix the port buffers in place before
-  the tree stage legalizes, needs the layouts and their sign-off again and
-  was not made in release 1.4.
-- The `capture` mode's removal margins rest on the tester moving no input
-  earlier than 4 ns after a clock edge (the plan, section Scan capture). The
-  top's sign-off times every mode with the partition's `func` views, since
-  its configuration takes one view a corner, so the partition's own
-  `capture` arcs are judged by the partition's sign-off and the hand-off
-  check alone (run 035).
-- The flow's seeds were not swept.
-- The flow's routed repair at the top ended at +0.131 ns of setup on its
-  own extraction against its aim of 0.2 ns, since legalizing and routing its
-  changes cost 0.07 ns; sign-off read +0.195 ns (run 036). The routers'
-  extractions still differ by -63 to +53 ps on the top's worst endpoints.
-- The crossing SRAMs' port A now leads its registers by 0.76 to 0.89 ns,
-  more than the plan's 0.5 ns, because the leaves are balanced after the
-  feeds hang (run 036). The write side keeps over 5 ns of setup.
-- Standard-cell power at full load is 149.18 mW, 2.2 mW inside the target,
-  against 143.42 mW for the first candidate.
-- The whole partition and the whole top were not proved equivalent to
-  release 1.3; the module proofs and the testbench cover the gates.
-- Every new bank gate holds its registers' reset in its enable, so the
-  equivalence checks run with their control rule off and judge no glitch on
-  a gated clock.
-- Carried from release 1.3: the four top mutants of rows L10 to L13 are
-  argued by reasoning alone, and so are the partition's two survivors of
-  row L21; the density and stricter antenna decks were not run.
-- A SYNC_LOST synchronizer without reset passes the testbench. It differs
-  from the design only up to the fourth `ring_clk` edge after `ring_rst_n`
-  rises, before the top's ring node can answer a read, so no sequence shows
-  it at a pin (design review, row L15). One with one stage now fails.
-- The mask comparison of release 1.3 (its blind spot under same-layer metal)
-  no longer applies, since release 1.4 is a full layout.
 
 ### Testbench additions
 
@@ -514,7 +573,7 @@ levels, and ends with a count of passed and failed checks.
 
 | target | builds |
 |---|---|
-| `make release-1.0`, `make release-1.1`, `make release-1.2`, `make release-1.3` | the earlier releases' routed layouts from their commits, checked by sha1 |
+| `make release-1.0`, `make release-1.1`, `make release-1.2`, `make release-1.3`, `make release-1.4` | the earlier releases' routed layouts from their commits, checked by sha1 |
 | `make check-top-unchanged` | release 1.1's check that its top is release 1.0's, in the release 1.1 tree |
 | `make power-breakdown`, `make report-layout`, `make equiv-release` | full-load power by unit, clock branch and bank; hold cells at the SRAM inputs and synchronizer stage distances; the module proofs of release 1.4 against 1.3 |
 | `make spare-table`, `make picture-spares` | the integration guide's spare cell table and the pictures of the spare groups |
