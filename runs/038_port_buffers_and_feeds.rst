@@ -96,7 +96,7 @@ net to another and took its load with it, so balanced leaves moved again.
 Trial b trimmed the feeds by master instead, which moves no net.
 
 Trial b's spread came from the balancing itself. One `sg13g2_buf_4` on a
-leaf that an `sg13g2_buf_16` had driven took 0.26 ns (laypnr on the tree
+leaf that an `sg13g2_buf_16` had driven took 0.26 ns (the router's timer on the tree
 stage's database, slow corner, placement estimates):
 
 ::
@@ -120,7 +120,7 @@ Balancing cells and clock power
 
 Before trial b, four other ways to balance the top's leaves with fewer or
 smaller cells were tried on release 1.4's flow, each from the tree stage to
-the routed repair in a build of its own. The clock power below is laypnr's
+the routed repair in a build of its own. The clock power below is the router's
 `report_power` on each routed repair's database at the slow corner with the
 flow's extraction and a uniform activity of 0.1, the same script for all. It
 only compares the layouts. It is not the sign-off power (run 039).

@@ -24,7 +24,7 @@ had put in, drove two inverters 890 um and 1300 um away, 0.41 pF in all. The
 net lies behind the OR of `scan_en` and `mbist_mode` that feeds the clock
 gates' test enables, so it is constant in every mode. The flow's timer
 propagates no slew through a constant net, and its repair never saw the net,
-while sign-off judges every net's slew whatever the mode holds. In laypnr on
+while sign-off judges every net's slew whatever the mode holds. In the router's timer on
 the routed repair's database:
 
 ::
