@@ -3,6 +3,8 @@
 module jrx_buffer_reader (
   input  logic         clk,
   input  logic         rst_n,
+  input  logic         pointer_rst_n,
+  input  logic         clear,
   input  logic         mbist_mode,
   input  logic         test_enable,
 
@@ -57,12 +59,10 @@ module jrx_buffer_reader (
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       write_pointer <= 8'h00;
-      read_alive    <= 1'b0;
     end else begin
       for (int b = 0; b < 8; b++) begin
         write_pointer[b] <= ^(write_pointer_sync >> b);
       end
-      read_alive <= 1'b1;
     end
   end
 
@@ -77,6 +77,10 @@ module jrx_buffer_reader (
   for (genvar k = 0; k < 4; k++) begin : g_drain
     always_ff @(posedge clk or negedge rst_n) begin
       if (!rst_n) begin
+        link_off_q[k] <= 1'b0;
+        drain_q[k]    <= 8'h00;
+        drained[k]    <= 1'b0;
+      end else if (clear) begin
         link_off_q[k] <= 1'b0;
         drain_q[k]    <= 8'h00;
         drained[k]    <= 1'b0;
@@ -137,6 +141,16 @@ module jrx_buffer_reader (
       access_word    <= 1'b0;
       data_valid     <= 1'b0;
       data_word      <= 1'b0;
+    end else if (clear) begin
+      issue_pointer  <= 8'h00;
+      commit_pointer <= 8'h00;
+      address_valid  <= 1'b0;
+      address_word   <= 1'b0;
+      address_set    <= 8'h00;
+      access_valid   <= 1'b0;
+      access_word    <= 1'b0;
+      data_valid     <= 1'b0;
+      data_word      <= 1'b0;
     end else begin
       address_valid <= next_valid;
       address_word  <= next_word;
@@ -170,6 +184,9 @@ module jrx_buffer_reader (
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
+      buffer_men  <= 4'h0;
+      buffer_addr <= 8'h00;
+    end else if (clear) begin
       buffer_men  <= 4'h0;
       buffer_addr <= 8'h00;
     end else begin
@@ -228,11 +245,18 @@ module jrx_buffer_reader (
   end
 
   // publish the read pointer
-  always_ff @(posedge clk or negedge rst_n) begin
-    if (!rst_n) begin
+  // These two only leave the reader, so they take the pointer reset at once,
+  // and the writer sees it even with emu_clk stopped.
+  always_ff @(posedge clk or negedge pointer_rst_n) begin
+    if (!pointer_rst_n) begin
       read_pointer_gray <= 8'h00;
+      read_alive        <= 1'b0;
+    end else if (clear) begin
+      read_pointer_gray <= 8'h00;
+      read_alive        <= 1'b0;
     end else begin
       read_pointer_gray <= commit_pointer ^ (commit_pointer >> 1);
+      read_alive        <= 1'b1;
     end
   end
 

@@ -4,7 +4,7 @@ module jrx_buffer_writer (
   input  logic         clk,
   input  logic [3:0]   link_clk_gated,
   input  logic         rst_n,
-  input  logic         write_rst_n,
+  input  logic         clear,
   input  logic         mbist_mode,
   input  logic         test_enable,
 
@@ -94,27 +94,27 @@ module jrx_buffer_writer (
 
   jrx_sync #(.WIDTH(8)) u_read_pointer_sync (
     .clk   (clk),
-    .rst_n (write_rst_n),
+    .rst_n (rst_n),
     .d     (read_pointer_gray),
     .q     (read_pointer_sync)
   );
 
   jrx_sync u_read_alive_sync (
     .clk   (clk),
-    .rst_n (write_rst_n),
+    .rst_n (rst_n),
     .d     (read_alive),
     .q     (read_alive_sync)
   );
 
-  always_ff @(posedge clk or negedge write_rst_n) begin
-    if (!write_rst_n) begin
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
       read_pointer <= 8'h00;
       write_alive  <= 1'b0;
     end else begin
       for (int b = 0; b < 8; b++) begin
         read_pointer[b] <= ^(read_pointer_sync >> b);
       end
-      write_alive <= 1'b1;
+      write_alive <= ~clear;
     end
   end
 
@@ -145,8 +145,13 @@ module jrx_buffer_writer (
   assign first_word  = set_taken & ~buffer_full;
   assign set_dropped = set_taken & buffer_full;
 
-  always_ff @(posedge clk or negedge write_rst_n) begin
-    if (!write_rst_n) begin
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      write_pointer <= 8'h00;
+      started       <= 1'b0;
+      second_word   <= 1'b0;
+      member        <= 4'h0;
+    end else if (clear) begin
       write_pointer <= 8'h00;
       started       <= 1'b0;
       second_word   <= 1'b0;
@@ -178,8 +183,11 @@ module jrx_buffer_writer (
   logic [3:0] holdoff;
 
   for (genvar k = 0; k < 4; k++) begin : g_drain
-    always_ff @(posedge clk or negedge write_rst_n) begin
-      if (!write_rst_n) begin
+    always_ff @(posedge clk or negedge rst_n) begin
+      if (!rst_n) begin
+        drain_pointer[8*k +: 8] <= 8'h00;
+        link_off[k]             <= 1'b1;
+      end else if (clear) begin
         drain_pointer[8*k +: 8] <= 8'h00;
         link_off[k]             <= 1'b1;
       end else begin
@@ -194,8 +202,13 @@ module jrx_buffer_writer (
   // publish the write pointer
   logic [7:0] published_pointer;
 
-  always_ff @(posedge clk or negedge write_rst_n) begin
-    if (!write_rst_n) begin
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      holdoff            <= 4'(HOLDOFF_CYCLES);
+      published_pointer  <= 8'h00;
+      write_pointer_gray <= 8'h00;
+      buffer_busy        <= 1'b0;
+    end else if (clear) begin
       holdoff            <= 4'(HOLDOFF_CYCLES);
       published_pointer  <= 8'h00;
       write_pointer_gray <= 8'h00;

@@ -7,6 +7,7 @@ module jrx_emu_clock (
   input  logic buffer_busy,
   input  logic reader_busy,
   input  logic port_busy,
+  input  logic reader_clear,
   output logic gated_clk
 );
 
@@ -20,14 +21,15 @@ module jrx_emu_clock (
     .q     (buffer_busy_sync)
   );
 
-  // Keep the clock while a beat or a read is pending, and through the reset.
-  // The reader and the port are then cleared at a clock edge even where
-  // their reset never falls, as from a synchronizer that starts low.
+  // Keep the clock while a beat or a read is pending, and through the reset
+  // and the reader's clear, so that the reader and the port are cleared at a
+  // clock edge even where their reset never falls, as from a synchronizer
+  // that starts low.
   always_ff @(posedge emu_clk or negedge rst_n) begin
     if (!rst_n) begin
       gate_enable <= 1'b1;
     end else begin
-      gate_enable <= buffer_busy_sync | reader_busy | port_busy;
+      gate_enable <= buffer_busy_sync | reader_busy | port_busy | reader_clear;
     end
   end
 

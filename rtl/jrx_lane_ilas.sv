@@ -7,6 +7,7 @@ module jrx_lane_ilas (
   input  logic        test_enable,
   input  logic [3:0]  mf_cycles,
   input  logic        cgs,
+  input  logic        sync_released,
   input  logic [31:0] octets,
   input  logic [3:0]  control,
   input  logic [3:0]  invalid,
@@ -37,6 +38,7 @@ module jrx_lane_ilas (
   logic [3:0] word;
   logic       last_word;
   logic       start_found;
+  logic       ilas_start;
   logic [1:0] start_position;
   logic       config_word;
   logic       check_fail;
@@ -71,8 +73,12 @@ module jrx_lane_ilas (
     end
   end
 
+  // Take the K28.0 that opens ILAS only once the link's SYNC~ is released,
+  // because a converter still sends an ILAS that it began before a restart
+  assign ilas_start = start_found && sync_released;
+
   // Tell the aligner a cycle ahead which octet phase the step takes
-  assign step_next  = cgs && !restart && !started && start_found;
+  assign step_next  = cgs && !restart && !started && ilas_start;
   assign phase_next = start_position;
 
   // Stop the tracking registers' clock in user data, where only the word
@@ -101,8 +107,8 @@ module jrx_lane_ilas (
       octet_phase <= 2'd0;
       phase_step  <= 1'b0;
     end else if (!started) begin
-      phase_step <= start_found;
-      if (start_found) begin
+      phase_step <= ilas_start;
+      if (ilas_start) begin
         started     <= 1'b1;
         octet_phase <= start_position;
       end
@@ -124,7 +130,7 @@ module jrx_lane_ilas (
     end else if (restart || !cgs) begin
       word <= 4'd0;
     end else if (!started) begin
-      if (start_found) begin
+      if (ilas_start) begin
         word <= 4'd1;
       end
     end else if (last_word) begin

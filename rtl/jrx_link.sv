@@ -9,6 +9,7 @@ module jrx_link (
   input  logic         restart,
   input  logic         lmfc_pulse,
   input  logic         release_pulse,
+  input  logic         link_sync_n,
   input  logic [3:0]   mf_cycles,
   input  logic [11:0]  decimation,
   output logic         sync_n,
@@ -41,6 +42,7 @@ module jrx_link (
   logic         lmfc_2;
   logic         lmfc_3;
   logic [3:0]   mf_cycles_q;
+  logic         sync_released;
   logic [159:0] lane_words;
 
   logic [31:0]  rx_data [4];
@@ -136,10 +138,12 @@ module jrx_link (
       clear          <= 1'b1;
       release_strobe <= 1'b0;
       lmfc_1         <= 1'b0;
+      sync_released  <= 1'b0;
     end else begin
       clear          <= restart || bist_mode;
       release_strobe <= release_pulse && !restart && !bist_mode;
       lmfc_1         <= lmfc_pulse;
+      sync_released  <= link_sync_n;
     end
   end
 
@@ -156,8 +160,8 @@ module jrx_link (
     end
   end
 
-  // Register the multiframe length at the input. It changes only while
-  // restart is 1, and arrives a cycle later, still inside the restart.
+  // Register the multiframe length at the input. It changes only at a
+  // configuration copy, which restarts the link, and arrives with the restart.
   always_ff @(posedge link_clk or negedge link_reset_n) begin
     if (!link_reset_n) begin
       mf_cycles_q <= 4'd15;
@@ -184,6 +188,7 @@ module jrx_link (
       .test_enable (test_enable),
       .lane_word   (lane_words[40*l +: 40]),
       .mf_cycles   (mf_cycles_q),
+      .sync_released (sync_released),
       .data        (rx_data[l]),
       .data_valid  (rx_valid[l]),
       .cgs         (rx_sync[l]),

@@ -27,6 +27,7 @@ module jrx_link_control #(
   output logic [3:0]   part_restart,
   output logic [3:0]   part_lmfc_pulse,
   output logic [3:0]   part_release_pulse,
+  output logic [3:0]   part_link_sync_n,
 
   // clock gate enables
   output logic [3:0]   link_gate_enable,
@@ -44,7 +45,7 @@ module jrx_link_control #(
   output logic         align_error,
   output logic         sync_lost,
   output logic [7:0]   fill_span,
-  output logic         fill_toggle
+  output logic [1:0]   fill_state
 );
 
   localparam int RESTART_CYCLES = 8;
@@ -199,27 +200,33 @@ module jrx_link_control #(
     end
   end
 
-  // distribute restart, LMFC and release on the gated clocks
+  // distribute restart, LMFC, release and SYNC~ on the gated clocks
+  // The restart reaches the partitions at the copy's own edge, together with
+  // the copied multiframe length and decimation.
   for (genvar k = 0; k < 4; k++) begin : g_distribution
     logic restart_q;
     logic lmfc_q;
     logic release_q;
+    logic sync_q;
 
     always_ff @(posedge link_clk_gated[k] or negedge rst_n) begin
       if (!rst_n) begin
         restart_q <= 1'b1;
         lmfc_q    <= 1'b0;
         release_q <= 1'b0;
+        sync_q    <= 1'b0;
       end else begin
-        restart_q <= ~enabled[k] | restart_active;
+        restart_q <= ~enabled[k] | restart_start | restart_active;
         lmfc_q    <= lmfc_edge;
         release_q <= release_now & enabled[k];
+        sync_q    <= sync_released_next & enable_sync[k];
       end
     end
 
     assign part_restart[k]       = restart_q;
     assign part_lmfc_pulse[k]    = lmfc_q;
     assign part_release_pulse[k] = release_q;
+    assign part_link_sync_n[k]   = sync_q;
   end
 
   // compare the deskew fills
@@ -261,6 +268,9 @@ module jrx_link_control #(
   // those fills reach span_q four cycles later. The span is taken then, so
   // that FILL_SPAN and ALIGN_ERROR use the fills the lanes report.
   assign span_due = release_trail[5];
+
+  // Step fill_state in Gray code at each span, 01 and 11 in turn. It is 00 only from link_rst_n
+  // to the first span, so the ring side sees every new span and every link reset.
 
   // Clock the fill copies and the extremes only when their next value
   // differs, since the fills stay still between restarts.
@@ -314,7 +324,7 @@ module jrx_link_control #(
     if (!rst_n) begin
       release_trail  <= 6'h00;
       fill_span      <= 8'h00;
-      fill_toggle    <= 1'b0;
+      fill_state     <= 2'b00;
       align_error    <= 1'b0;
     end else begin
       if (restart_start | restart_active) begin
@@ -323,8 +333,8 @@ module jrx_link_control #(
         release_trail <= {release_trail[4:0], release_now};
       end
       if (span_due) begin
-        fill_span   <= span_q;
-        fill_toggle <= ~fill_toggle;
+        fill_span  <= span_q;
+        fill_state <= (fill_state == 2'b01) ? 2'b11 : 2'b01;
       end
       if (restart_start | restart_active) begin
         align_error <= 1'b0;

@@ -22,10 +22,12 @@ module jrx_sysref_lmfc (
   logic [3:0] lmfc_count;
 
   // capture and detect the rising edge
+  // Both samples start high, so an edge needs a low sample after the reset and a SYSREF held
+  // high through the reset is no edge.
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      sysref_capture  <= 1'b0;
-      sysref_previous <= 1'b0;
+      sysref_capture  <= 1'b1;
+      sysref_previous <= 1'b1;
       sysref_event    <= 1'b0;
     end else begin
       sysref_capture  <= sysref;

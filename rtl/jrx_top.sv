@@ -127,7 +127,7 @@ module jrx_top #(
   logic [3:0]   link_sync;
   logic [3:0]   lanes_ready;
   logic [7:0]   fill_span;
-  logic         fill_toggle;
+  logic [1:0]   fill_state;
   logic         sync_lost;
   logic         bist_done;
   logic         bist_fail;
@@ -162,7 +162,7 @@ module jrx_top #(
     .status_bist_fail       (bist_fail),
     .status_bist_macro_fail (bist_macro_fail),
     .status_fill_span       (fill_span),
-    .status_fill_toggle     (fill_toggle),
+    .status_fill_state      (fill_state),
     .config_load            (config_load),
     .mf_cycles              (mf_cycles),
     .decimation             (decimation),
@@ -200,6 +200,7 @@ module jrx_top #(
   logic [3:0]   part_restart;
   logic [3:0]   part_lmfc_pulse;
   logic [3:0]   part_release_pulse;
+  logic [3:0]   part_link_sync_n;
 
   jrx_link_control #(
     .LANE_REACH (LANE_REACH)
@@ -222,6 +223,7 @@ module jrx_top #(
     .part_restart       (part_restart),
     .part_lmfc_pulse    (part_lmfc_pulse),
     .part_release_pulse (part_release_pulse),
+    .part_link_sync_n   (part_link_sync_n),
     .link_gate_enable   (link_gate_enable),
     .lane_gate_enable   (lane_gate_enable),
     .enabled            (enabled),
@@ -233,7 +235,7 @@ module jrx_top #(
     .align_error        (align_error),
     .sync_lost          (sync_lost),
     .fill_span          (fill_span),
-    .fill_toggle        (fill_toggle)
+    .fill_state         (fill_state)
   );
 
   // gate the link clocks
@@ -285,6 +287,7 @@ module jrx_top #(
     .restart         (part_restart[0]),
     .lmfc_pulse      (part_lmfc_pulse[0]),
     .release_pulse   (part_release_pulse[0]),
+    .link_sync_n     (part_link_sync_n[0]),
     .mf_cycles       (mf_cycles),
     .decimation      (decimation),
     .sync_n          (part_sync_n[0]),
@@ -316,6 +319,7 @@ module jrx_top #(
     .restart         (part_restart[1]),
     .lmfc_pulse      (part_lmfc_pulse[1]),
     .release_pulse   (part_release_pulse[1]),
+    .link_sync_n     (part_link_sync_n[1]),
     .mf_cycles       (mf_cycles),
     .decimation      (decimation),
     .sync_n          (part_sync_n[1]),
@@ -347,6 +351,7 @@ module jrx_top #(
     .restart         (part_restart[2]),
     .lmfc_pulse      (part_lmfc_pulse[2]),
     .release_pulse   (part_release_pulse[2]),
+    .link_sync_n     (part_link_sync_n[2]),
     .mf_cycles       (mf_cycles),
     .decimation      (decimation),
     .sync_n          (part_sync_n[2]),
@@ -378,6 +383,7 @@ module jrx_top #(
     .restart         (part_restart[3]),
     .lmfc_pulse      (part_lmfc_pulse[3]),
     .release_pulse   (part_release_pulse[3]),
+    .link_sync_n     (part_link_sync_n[3]),
     .mf_cycles       (mf_cycles),
     .decimation      (decimation),
     .sync_n          (part_sync_n[3]),
@@ -406,6 +412,8 @@ module jrx_top #(
   // crossing-buffer pointer reset
   logic write_reset_n;
   logic read_reset_n;
+  logic write_clear;
+  logic read_clear;
 
   jrx_pointer_reset u_pointer_reset (
     .link_clk    (link_clk),
@@ -414,8 +422,12 @@ module jrx_top #(
     .emu_rst_n   (emu_rst_n),
     .flush       (flush),
     .test_mode   (test_mode),
+    .link_reset_n (link_reset_n),
+    .emu_reset_n  (emu_reset_n),
     .write_rst_n (write_reset_n),
-    .read_rst_n  (read_reset_n)
+    .read_rst_n  (read_reset_n),
+    .write_clear (write_clear),
+    .read_clear  (read_clear)
   );
 
   // crossing-buffer writer
@@ -434,7 +446,7 @@ module jrx_top #(
     .clk                (link_clk),
     .link_clk_gated     (link_clk_gated),
     .rst_n              (link_reset_n),
-    .write_rst_n        (write_reset_n),
+    .clear              (write_clear),
     .mbist_mode         (mbist_mode),
     .test_enable        (test_enable),
     .enabled            (enabled),
@@ -468,6 +480,7 @@ module jrx_top #(
     .buffer_busy (buffer_busy),
     .reader_busy (reader_busy),
     .port_busy   (port_busy),
+    .reader_clear (read_clear),
     .gated_clk   (emu_clk_gated)
   );
 
@@ -482,7 +495,9 @@ module jrx_top #(
 
   jrx_buffer_reader u_reader (
     .clk                (emu_clk_gated),
-    .rst_n              (read_reset_n),
+    .rst_n              (emu_reset_n),
+    .pointer_rst_n      (read_reset_n),
+    .clear              (read_clear),
     .mbist_mode         (mbist_mode),
     .test_enable        (test_enable),
     .write_pointer_gray (write_pointer_gray),

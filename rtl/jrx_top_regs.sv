@@ -35,7 +35,7 @@ module jrx_top_regs #(
   input  logic        status_bist_fail,
   input  logic [3:0]  status_bist_macro_fail,
   input  logic [7:0]  status_fill_span,
-  input  logic        status_fill_toggle,
+  input  logic [1:0]  status_fill_state,
 
   // link-domain configuration copy
   input  logic        config_load,
@@ -60,8 +60,8 @@ module jrx_top_regs #(
   logic [3:0]  sync_state_sync;
   logic [5:0]  bist_state_sync;
   logic        sync_lost_sync;
-  logic        fill_toggle_sync;
-  logic        fill_toggle_seen;
+  logic [1:0]  fill_state_sync;
+  logic [1:0]  fill_state_seen;
   logic [7:0]  fill_span;
 
   // ring-domain registers
@@ -137,23 +137,24 @@ module jrx_top_regs #(
     .q     (sync_lost_sync)
   );
 
-  jrx_sync u_fill_toggle_sync (
+  jrx_sync #(.WIDTH(2)) u_fill_state_sync (
     .clk   (ring_clk),
     .rst_n (ring_rst_n),
-    .d     (status_fill_toggle),
-    .q     (fill_toggle_sync)
+    .d     (status_fill_state),
+    .q     (fill_state_sync)
   );
 
-  // take FILL_SPAN when its toggle arrives
-  // The link domain holds the value stable from the toggle change on, and
-  // the next change comes only after another release, many cycles later.
+  // take FILL_SPAN when its state changes
+  // The link domain holds the value stable from the state change on, and the next change comes
+  // only after another release or a link reset. After a ring reset the state reads 00 until the
+  // synchronizer fills, so a span that the link domain holds is taken again.
   always_ff @(posedge ring_clk or negedge ring_rst_n) begin
     if (!ring_rst_n) begin
-      fill_toggle_seen <= 1'b0;
-      fill_span        <= 8'h00;
+      fill_state_seen <= 2'b00;
+      fill_span       <= 8'h00;
     end else begin
-      fill_toggle_seen <= fill_toggle_sync;
-      if (fill_toggle_sync != fill_toggle_seen) begin
+      fill_state_seen <= fill_state_sync;
+      if (fill_state_sync != fill_state_seen) begin
         fill_span <= status_fill_span;
       end
     end
@@ -213,53 +214,8 @@ module jrx_top_regs #(
   // stable at the copy. A rise at the end of link_rst_n, from a LINK_ENABLE written before, has no
   // such spacing: the interface specification, section Requests that meet, bars configuration
   // writes in the ring cycles around it, and a LINK_ENABLE rise after them copies again.
-  logic [4:0]  copy_half_frames;
-  logic [11:0] copy_decimation;
-  logic [3:0]  copy_delay;
-  logic [1:0]  copy_mode;
-  logic [63:0] copy_select;
-  logic        config_loaded;
-  logic        copy_open;
-  logic        copy_clk;
-
-  // Clock the copy at a load, and the values derived from it in the next
-  // cycle, since neither changes otherwise.
-  always_ff @(posedge link_clk or negedge link_rst_n) begin
-    if (!link_rst_n) begin
-      config_loaded <= 1'b0;
-    end else begin
-      config_loaded <= config_load;
-    end
-  end
-
-  assign copy_open = !link_rst_n || config_load || config_loaded;
-
-  jrx_clock_gate u_copy_gate (
-    .clk         (link_clk),
-    .enable      (copy_open),
-    .test_enable (test_enable),
-    .gated_clk   (copy_clk)
-  );
-
-  always_ff @(posedge copy_clk or negedge link_rst_n) begin
-    if (!link_rst_n) begin
-      copy_half_frames <= 5'd16;
-      copy_decimation  <= 12'h010;
-      copy_delay       <= 4'h0;
-      copy_mode        <= 2'h0;
-      for (int j = 0; j < 16; j++) begin
-        copy_select[4*j +: 4] <= 4'(j);
-      end
-    end else if (config_load) begin
-      copy_half_frames <= mf_frames[5:1];
-      copy_decimation  <= {decim_high, decim_low};
-      copy_delay       <= delay_setting;
-      copy_mode        <= mode_setting;
-      copy_select      <= lane_select;
-    end
-  end
-
-  // derive the limited values
+  // The limits are applied on the way in, so every copied value takes effect at the copy's own
+  // edge, where the LMFC counter starts to count a copy's SYSREF edges.
   function automatic logic [3:0] window_index(input logic [3:0] value);
     if (LANE_REACH < 16 && int'(value) >= LANE_REACH) begin
       return 4'(int'(value) - LANE_REACH);
@@ -267,10 +223,14 @@ module jrx_top_regs #(
     return value;
   endfunction
 
-  logic [4:0] half_frames;
-  logic [4:0] half_limited;
+  logic [4:0]  half_frames;
+  logic [4:0]  half_limited;
+  logic [11:0] decim_setting;
+  logic        copy_open;
+  logic        copy_clk;
 
-  assign half_frames = copy_half_frames;
+  assign half_frames   = mf_frames[5:1];
+  assign decim_setting = {decim_high, decim_low};
 
   always_comb begin
     if (half_frames < 5'd5) begin
@@ -282,6 +242,16 @@ module jrx_top_regs #(
     end
   end
 
+  // clock the copy only at a load
+  assign copy_open = !link_rst_n || config_load;
+
+  jrx_clock_gate u_copy_gate (
+    .clk         (link_clk),
+    .enable      (copy_open),
+    .test_enable (test_enable),
+    .gated_clk   (copy_clk)
+  );
+
   always_ff @(posedge copy_clk or negedge link_rst_n) begin
     if (!link_rst_n) begin
       mf_cycles     <= 4'd15;
@@ -291,13 +261,13 @@ module jrx_top_regs #(
       for (int j = 0; j < 16; j++) begin
         lane_index[4*j +: 4] <= 4'(j % LANE_REACH);
       end
-    end else begin
+    end else if (config_load) begin
       mf_cycles     <= 4'(half_limited - 5'd1);
-      decimation    <= (copy_decimation < 12'd16) ? 12'd16 : copy_decimation;
-      release_delay <= copy_delay;
-      sysref_mode   <= copy_mode;
+      decimation    <= (decim_setting < 12'd16) ? 12'd16 : decim_setting;
+      release_delay <= delay_setting;
+      sysref_mode   <= mode_setting;
       for (int j = 0; j < 16; j++) begin
-        lane_index[4*j +: 4] <= window_index(copy_select[4*j +: 4]);
+        lane_index[4*j +: 4] <= window_index(lane_select[4*j +: 4]);
       end
     end
   end

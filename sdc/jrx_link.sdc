@@ -74,7 +74,7 @@ set ring_outside [at_mean_arrival ring_clk]
 # lanes and alignment strobes
 # The crossbar register and the strobe registers of the top stand beside the west edge: 1.5 ns
 # covers their clock-to-output at the slow corner, a buffer and 0.5 ns of skew between the levels.
-set west_inputs [get_ports {lane_data[*] lmfc_pulse release_pulse restart}]
+set west_inputs [get_ports {lane_data[*] lmfc_pulse release_pulse restart link_sync_n}]
 set_input_delay {*}$link_outside -max 1.5 $west_inputs
 set_input_delay {*}$link_outside -min 0.1 $west_inputs
 

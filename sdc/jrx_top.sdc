@@ -216,7 +216,7 @@ set_false_path -hold -from [get_clocks emu_clk] -to $reader_flag
 
 # link enables and configuration into link_clk
 set enable_sync [required_pins *u_link_control.g_enable_sync*.u_enable_sync.stage1*/D]
-set config_copy [required_pins *u_regs.copy_*/D]
+set config_copy [required_pins {*u_regs.mf_cycles*/D *u_regs.decimation*/D *u_regs.release_delay*/D *u_regs.sysref_mode*/D *u_regs.lane_index*/D}]
 # Each LINK_ENABLE bit passes a two-stage synchronizer on its own.
 set_max_delay -ignore_clock_latency 7.5 -from [get_clocks ring_clk] -to $enable_sync
 set_false_path -hold -from [get_clocks ring_clk] -to $enable_sync
@@ -226,13 +226,13 @@ set_max_delay -ignore_clock_latency 7.5 -from [get_clocks ring_clk] -to $config_
 set_false_path -hold -from [get_clocks ring_clk] -to $config_copy
 
 # status into ring_clk
-set status_sync [required_pins {*u_regs.u_status_sync.stage1*/D *u_regs.u_link_state_sync.stage1*/D *u_regs.u_sync_state_sync.stage1*/D *u_regs.u_bist_state_sync.stage1*/D *u_regs.u_fill_toggle_sync.stage1*/D *u_regs.u_sync_lost_sync.stage1*/D}]
+set status_sync [required_pins {*u_regs.u_status_sync.stage1*/D *u_regs.u_link_state_sync.stage1*/D *u_regs.u_sync_state_sync.stage1*/D *u_regs.u_bist_state_sync.stage1*/D *u_regs.u_fill_state_sync.stage1*/D *u_regs.u_sync_lost_sync.stage1*/D}]
 set fill_span [required_pins *u_regs.fill_span*/D]
 # Status bits are read through two-stage synchronizers, each on its own.
 set_max_delay -ignore_clock_latency 7.5 -from [get_clocks link_clk] -to $status_sync
 set_false_path -hold -from [get_clocks link_clk] -to $status_sync
-# The fill span is held from its toggle on until the next release and is
-# taken two ring_clk cycles after the toggle, so one link_clk period bounds it.
+# The fill span is held from its state change on until the next release and
+# is taken two ring_clk cycles after the change, so one link_clk period bounds it.
 set_max_delay -ignore_clock_latency 7.5 -from [get_clocks link_clk] -to $fill_span
 set_false_path -hold -from [get_clocks link_clk] -to $fill_span
 

@@ -11,7 +11,8 @@ gds = "build/jrx_link/final.gds"
 [frozen]
 start = "build/release-1.3/tree/build/jrx_link/final.def"
 keep = ["ports", "pins", "pin_order", "outline"]
-reason = "release 1.4 replaces release 1.3 in the chip, and the top is placed and routed against the partition's pins and outline"
+except = ["link_sync_n"]
+reason = "the release replaces release 1.3 in the chip, and the top is placed and routed against the partition's pins and outline. link_sync_n is the one pin added since, after the last west pin at the same pitch, so that a lane starts ILAS only once its link's SYNC~ is released again"
 
 [[macro]]
 name = "RM_IHPSG13_2P_256x32_c2_bm_bist"

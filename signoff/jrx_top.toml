@@ -166,21 +166,21 @@ extra_rules = false
 # flags, states and Gray-coded pointers between the three clocks
 [[crossing]]
 scheme = "synchroniser"
-from = ["u_link_control.align_error", "u_link_control.fill_toggle", "u_link_control.lanes_ready", "u_link_control.link_sync", "u_link_control.released", "u_link_control.sync_n", "u_link_control.sync_lost", "u_mbist.done", "u_mbist.fail", "u_mbist.macro_fail", "u_reader.read_pointer_gray", "u_reader.read_alive", "u_regs.link_enable", "u_sysref_lmfc.phase_error", "u_sysref_lmfc.sysref_seen", "u_writer.buffer_busy", "u_writer.link_off", "u_writer.mark_error", "u_writer.overflow", "u_writer.write_pointer_gray", "u_writer.write_alive"]
+from = ["u_link_control.align_error", "u_link_control.fill_state", "u_link_control.lanes_ready", "u_link_control.link_sync", "u_link_control.released", "u_link_control.sync_n", "u_link_control.sync_lost", "u_mbist.done", "u_mbist.fail", "u_mbist.macro_fail", "u_reader.read_pointer_gray", "u_reader.read_alive", "u_regs.link_enable", "u_sysref_lmfc.phase_error", "u_sysref_lmfc.sysref_seen", "u_writer.buffer_busy", "u_writer.link_off", "u_writer.mark_error", "u_writer.overflow", "u_writer.write_pointer_gray", "u_writer.write_alive"]
 reason = "each status, state or enable bit is a level register and passes its own two-stage jrx_sync; the crossing-buffer pointers cross in Gray code, one bit changing a step, with the bits' skew bounded to one link_clk period in the constraints"
 
 # values held while a synchronized flag qualifies them
 [[crossing]]
 scheme = "qualified"
 from = ["u_regs.lane_select", "u_regs.mode_setting", "u_regs.mf_frames", "u_regs.delay_setting", "u_regs.decim_high", "u_regs.decim_low"]
-to = ["u_regs.copy_select", "u_regs.copy_mode", "u_regs.copy_half_frames", "u_regs.copy_delay", "u_regs.copy_decimation"]
-reason = "the copies load only on config_load, the rise of a LINK_ENABLE bit after its jrx_sync into link_clk. A rise that follows a ring write of LINK_ENABLE comes within three link cycles of that write, and ring writes are at least four ring cycles apart. A rise at the end of link_rst_n, from a LINK_ENABLE written before, comes 4 to 5 link cycles after link_rst_n rises, and the interface specification, section Requests that meet, bars configuration writes in the two ring cycles after that rise while a LINK_ENABLE bit is set. So the ring registers are stable at every copy"
+to = ["u_regs.lane_index", "u_regs.sysref_mode", "u_regs.mf_cycles", "u_regs.release_delay", "u_regs.decimation"]
+reason = "the copies, limited on the way in, load only on config_load, the rise of a LINK_ENABLE bit after its jrx_sync into link_clk. A rise that follows a ring write of LINK_ENABLE comes within three link cycles of that write, and ring writes are at least four ring cycles apart. A rise at the end of link_rst_n, from a LINK_ENABLE written before, comes 4 to 5 link cycles after link_rst_n rises, and the interface specification, section Requests that meet, bars configuration writes in the two ring cycles after that rise while a LINK_ENABLE bit is set. So the ring registers are stable at every copy"
 
 [[crossing]]
 scheme = "qualified"
 from = ["u_link_control.fill_span"]
 to = ["u_regs.fill_span"]
-reason = "the link side holds the fill span from its toggle on until the next release, and the ring side loads it only when the synchronized toggle changes"
+reason = "the link side holds the fill span from its state change on until the next release or link reset, and the ring side loads it only when the synchronized Gray-coded state changes"
 
 [[crossing]]
 scheme = "qualified"

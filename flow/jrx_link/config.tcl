@@ -30,6 +30,8 @@ set pins(west_middle) {link_clk ring_clk}
 set pins(west_north) {restart lmfc_pulse release_pulse mf_cycles* decimation* sync_n lanes_ready fill_min* fill_max* ring_dout* ring_dout_valid scan_out* mbist_done mbist_fail}
 set pins(lanes) lane_data*
 set pins(east) {smp_data* smp_valid smp_mark}
+# link_sync_n came after the pins were frozen, and continues the west edge to the north.
+set pins(west_added) {link_sync_n}
 
 # routing
 set routing(bottom_layer) Metal1

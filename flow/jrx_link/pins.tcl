@@ -30,6 +30,7 @@ proc place_edge {names x low high} {
     set start [expr {$start + $pitch}]
   }
   puts [format "pins: %d pins at %.2f um pitch on x = %.2f" $count $pitch $x]
+  return [list $start $pitch]
 }
 
 set die [$block getDieArea]
@@ -45,7 +46,18 @@ set west [concat \
   [ports_matching $pins(west_middle)] \
   [lrange $lanes $half end] \
   [ports_matching $pins(west_north)]]
-place_edge $west 0.0 $core_ly $core_uy
+lassign [place_edge $west 0.0 $core_ly $core_uy] next pitch
+
+# Pins added after the pins were frozen follow the west edge's last pin at its pitch, so that
+# every other pin keeps its place.
+foreach name [ports_matching $pins(west_added)] {
+  if {$next > $core_uy} {
+    error "pins: no room for $name on the west edge"
+  }
+  place_pin -pin_name $name -layer $pins(layer) -location [list 0.0 $next] -force_to_die_boundary
+  puts [format "pins: %s at y = %.2f" $name $next]
+  set next [expr {$next + $pitch}]
+}
 
 # East edge: the sample bus, within the middle band between the SRAM rows.
 set band_low [expr {$core_ly + $sram_height + $macros(halo)}]

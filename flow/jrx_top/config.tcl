@@ -123,7 +123,7 @@ set regions(north) {u_writer.* u_reader.* u_sample_port.* u_emu_clock.* u_emu_re
 # that they drive, so only the ring registers of u_regs are named.
 set regions(south) {u_ring_node.* u_ring_reset.* ring_in_* mbist_done* mbist_fail* u_sysref_lmfc.sysref_capture*
   u_regs.link_enable* u_regs.mf_frames* u_regs.decim_* u_regs.delay_setting* u_regs.mode_setting*
-  u_regs.lane_select* u_regs.u_*_sync* u_regs.fill_span* u_regs.fill_toggle_seen*}
+  u_regs.lane_select* u_regs.u_*_sync* u_regs.fill_span* u_regs.fill_state_seen*}
 set regions(ports) {
   west1 {link_clk link_rst_n}
   north {smp_* emu_clk emu_rst_n}
