@@ -604,7 +604,10 @@ package jrx_tb_pkg;
       restart_pending = 1;
       disabled_since_restart = 4'h0;
       stale_deadline = deadline;
-      stale_budget = 2;
+      // Up to two sets may stand at the port, and the reader takes the flush
+      // or link reset through a synchronizer, so one set that it read before
+      // the second emu_clk edge after the reset may still follow, whole.
+      stale_budget = 3;
     endfunction
 
     function void disable_links(bit [3:0] links);
