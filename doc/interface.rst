@@ -51,7 +51,9 @@ the scrambled octet is 0xFC, and K28.3 (/A/) in place of the last octet
 of a multiframe when the scrambled octet is 0x7C; /A/ wins at the end of a
 multiframe. The receiver puts back 0xFC and 0x7C before descrambling. Any
 other control character in user data is passed on as its octet value and
-sets the lane's bit in CHAR_ERROR.
+sets the lane's bit in CHAR_ERROR. /F/ anywhere but the last octet of a
+frame, and /A/ anywhere but the last octet of a multiframe, count as other
+control characters, so they pass on as 0xFC and 0x7C and set CHAR_ERROR.
 
 Link start-up
 -------------
@@ -60,33 +62,38 @@ A link runs through code-group sync, the initial lane alignment sequence
 (ILAS) and the release, as below. All enabled links run this sequence
 together.
 
-1. Setting a bit of LINK_ENABLE restarts every enabled link. A restart
-   clears code-group sync, octet phase, ILAS state, `lanes_ready`, the
-   deskew pointers, the decimator and the sticky status bits of every
-   enabled partition, with its clock running, and flushes the crossing
-   buffers. `sync_n` of every enabled link is asserted (0) from the
-   restart.
+1. A LINK_ENABLE bit that changes from 0 to 1 restarts every enabled link
+   and copies the configuration (section Top registers). A write of the
+   value already held does neither. A restart clears code-group sync,
+   octet phase, ILAS state, `lanes_ready`, the deskew pointers, the
+   decimator and the sticky status bits of every enabled partition, with
+   its clock running, and flushes the crossing buffers. `sync_n` of every
+   enabled link is asserted (0) from the restart.
 2. A lane reaches code-group sync after four consecutive K28.5 code groups
    at one alignment. It loses it on four consecutive words that each hold
    a code group with a disparity or table error. A partition reports
    code-group sync when all four of its lanes have it.
 3. `sync_n` stays asserted until every enabled link reports code-group
-   sync, at least two LMFC edges have passed since the restart, and, unless
-   SYSREF_MODE ignores SYSREF, a SYSREF edge has set the LMFC phase since
-   the last copy of the configuration. All
-   enabled `sync_n` outputs are then deasserted together on one LMFC edge,
-   from one register, so every converter starts ILAS on the same
-   multiframe. SYNC~ is therefore asserted for at least one multiframe
-   (K/2 link cycles, at least 20 octets), which covers the five frames and
-   nine octets that JESD204B requires for a resync request.
-4. Each lane checks ILAS: four multiframes, each opened by K28.0 (/R/) and
-   closed by K28.3 (/A/), with K28.4 (/Q/) as octet 1 of the second
-   multiframe, followed by the 14 configuration octets. The configuration
-   must give DID and BID (not checked), LID (stored in LANE_LID),
-   SCR = 1, L-1 = 3, F-1 = 1, K-1 as configured, M-1 = 3, CS = 0,
+   sync, at least two LMFC edges have passed since the restart, and,
+   unless SYSREF_MODE ignores SYSREF, a SYSREF edge has set the LMFC phase
+   since the last copy of the configuration. All enabled `sync_n` outputs
+   are then deasserted together on one LMFC edge, from one register, so
+   every converter starts ILAS on the same multiframe. SYNC~ is therefore
+   asserted for at least one multiframe (K/2 link cycles, at least 20
+   octets), which covers the five frames and nine octets that JESD204B
+   requires for a resync request.
+4. After a restart a lane takes the K28.0 that opens ILAS only once its
+   link's `sync_n` has risen again. Each lane checks ILAS: four
+   multiframes, each opened by K28.0 (/R/) and closed by K28.3 (/A/), with
+   K28.4 (/Q/) as octet 1 of the second multiframe, followed by the 14
+   configuration octets. The configuration must give DID and BID (not
+   checked), LID (stored in LANE_LID), SCR = 1, L-1 = 3, F-1 = 1, K-1 of
+   the K in use after the limits under Top registers, M-1 = 3, CS = 0,
    N-1 = 15, SUBCLASSV = 1, N'-1 = 15, JESDV = 1, S-1 = 0, HD = 0, CF = 0
    and a checksum FCHK equal to the sum modulo 256 of the fields, as
-   JESD204B defines it. A mismatch sets the lane's bit in ILAS_ERROR.
+   JESD204B defines it. A mismatch sets the lane's bit in ILAS_ERROR. The ILAS-done
+   bit is set at the end of the fourth multiframe whatever the checks
+   found.
 5. The first word after ILAS is the first word of user data, which opens a
    multiframe. Each lane writes its deskew buffer from that word on, at
    address 0 upwards. `lanes_ready` of a partition rises once all four of
@@ -94,19 +101,26 @@ together.
    they never reach the emulator.
 6. When every enabled partition reports `lanes_ready`, the top waits for
    RELEASE_DELAY further LMFC edges and issues the release on the next
-   one. Every enabled partition starts reading all four deskew buffers at
-   address 0 in the same cycle. At the release the top compares the deskew
-   fills of all enabled lanes and sets ALIGN_ERROR when the largest and
-   smallest fill differ by half a multiframe or more (4 x difference >= K).
-   Lane skew, converters included, must therefore stay below half a
-   multiframe.
-7. Loss of code-group sync on any enabled link after step 3 restarts every
-   enabled link from step 1.
+   one. `lanes_ready` reaches the release logic two edges after the last
+   lane's first deskew write (lane edge 8, as in Latency), so the first
+   LMFC cycle that counts toward RELEASE_DELAY begins at lane edge 10 or
+   later. With no link enabled, no release is issued. Every enabled
+   partition starts reading all four deskew buffers at address 0 in the
+   same cycle. At the release the top compares the deskew fills of all
+   enabled lanes and sets ALIGN_ERROR when the largest and smallest fill
+   differ by half a multiframe or more (4 x difference >= K). Lane skew,
+   converters included, must therefore stay below half a multiframe.
+7. A loss of code-group sync on an enabled link acts at the release logic
+   at lane edge 9, counted as in Latency from the word that completes it.
+   If the `sync_n` registers rise at that edge or earlier, every enabled
+   link restarts from step 1 with SYNC_LOST set. Otherwise the deassertion
+   of `sync_n` waits, as in step 3.
 
-Disabling a link asserts its `sync_n`, clears its partition with the
-clock running, then stops its clock and holds its SRAMs with MEN low.
-Disabling does not restart the other links. Setting the bit again restarts
-every enabled link.
+Disabling a link asserts its `sync_n` and clears its partition with the
+clock running as a restart does, status registers included. It then stops
+the partition's clock and holds its SRAMs with MEN low. Disabling does not
+restart the other links. Setting the bit again restarts every enabled
+link.
 
 Sample path
 -----------
@@ -115,11 +129,14 @@ Each partition demaps its four lanes into four converter streams and
 keeps one sample in D (integer decimation by dropping, no filter). The
 decimator restarts at the release, so the first kept sample of every
 converter is sample 0 of its user data, and then samples D, 2D and so on.
-A kept sample that follows a multiframe boundary carries the LMFC mark:
-kept sample i is marked when some multiple of K lies in (i - D, i], so
-sample 0 is always marked. The top checks that the marks of the enabled
-links coincide and starts writing the crossing buffers at the first marked
-set after the release. A set whose marks differ sets MARK_ERROR.
+The LMFC mark goes on the first kept sample at or after each LMFC edge,
+taken in step with the words read from the deskew buffers. While SYSREF
+keeps the LMFC phase, kept sample i is therefore marked when some multiple
+of K lies in (i - D, i], so sample 0 is always marked. After an
+out-of-phase SYSREF edge the marks follow the moved LMFC. The top checks
+that the marks of the enabled links coincide and starts writing the
+crossing buffers at the first marked set after the release. A set whose
+marks differ sets MARK_ERROR.
 
 One sample set holds the kept sample of every converter, 16 x 16 bits.
 It leaves as two beats:
@@ -144,7 +161,10 @@ a set always follows beat 0 of the same set. At D = 16 the block delivers
 
 Each crossing buffer holds 128 sets. When they are full, the writer drops
 whole sets and sets OVERFLOW, so the links stay aligned through an
-emulator stop. Sets that were written are delivered in order.
+emulator stop. Sets dropped while the emulator side is in reset, or not
+yet seen out of it, do not set OVERFLOW. After an overflow, writing
+resumes with the next set once there is room. Sets that were written are
+delivered in order.
 
 Latency
 ~~~~~~~
@@ -207,13 +227,16 @@ What each reset alone does:
   pointers. The links keep running and their sets are dropped until the
   emulator side is out of reset and has been seen by the link side.
   Writing then restarts at address 0 on the next marked set.
-- `ring_rst_n` returns every register to its reset value, which disables
-  every link, and drops a packet in flight.
+- `ring_rst_n` returns every configuration register to its reset value,
+  which disables every link, and drops a packet in flight. The status
+  registers go on showing the link domain.
 
 Until each side of the crossing buffers has seen the other out of reset
 through a synchronizer, the writer drops sets and `smp_valid` stays 0.
-This holds with `emu_clk` stopped. A restart flushes the crossing buffers
-through the same path, with the same outcome at the sample port.
+A restart flushes the crossing buffers through the same path, with the
+same outcome at the sample port. A flush or `link_rst_n` reaches the
+crossing-buffer reader through a two-stage synchronizer on `emu_clk`, so
+the reader is cleared at an `emu_clk` edge.
 
 =========  ==========================================================
 mode       pins
@@ -292,6 +315,9 @@ port                     dir  clock   function
                                       state while 1
 `lmfc_pulse`             in   link    LMFC edge, one cycle
 `release_pulse`          in   link    release, one cycle
+`link_sync_n`            in   link    the link's `sync_n` as the top
+                                      drives it; a lane starts ILAS only
+                                      while it is 1
 `mf_cycles[3:0]`         in   link    K/2 - 1, link cycles per multiframe
                                       less one
 `decimation[11:0]`       in   link    decimation factor D
@@ -360,8 +386,9 @@ byte   content
        to 0 are 0
 1      register address
 2      write data; replaced by the read data in a read
-3      status: bit 0 is set by the node that took the packet, bit 1 is set
-       when that node has no such register or it is read-only for a write
+3      status, sent as 0: bit 0 is set by the node that took the packet, bit
+       1 is set when that node has no such register or it is read-only for a
+       write, and a node passes every other bit unchanged
 =====  ======================================================================
 
 Each node takes the packet whose hop count is 0 when the header enters
@@ -406,44 +433,59 @@ address    name             access  reset  bits
 0x23       BIST_STATE       RO      0x00   [0] done, [1] fail, [7:4] fail
                                            of crossing buffer k
 0x24       FILL_SPAN        RO      0x00   largest less smallest deskew
-                                           fill at the last release
+                                           fill at the last release, kept
+                                           until the next release through
+                                           a restart, a disable and
+                                           `ring_rst_n` (read again a few
+                                           `ring_clk` cycles after
+                                           `ring_rst_n` rises); 0 from
+                                           `link_rst_n` until the next
+                                           release
 =========  ===============  ======  =====  ==================================
 
-MF_FRAMES bit 0 is stored but ignored, and K/2 is taken as 5 below 10 and
-16 above 32. D below 16 is taken as 16. A LANE_SELECT_j value outside the
-link's reach window selects window lane (value mod R) with the window
-start below, where R is the parameter LANE_REACH:
+Bits not listed in a RW register read 0 and ignore writes. MF_FRAMES bit
+0 is stored but ignored, and K/2 is taken as 5 below 10 and 16 above 32. D
+below 16 is taken as 16. A LANE_SELECT_j value outside the link's reach
+window selects the window lane whose number equals the value modulo R,
+where R is the parameter LANE_REACH and the window is the R lanes from
 start = min(max(4k + 2 - R/2, 0), 16 - R).
 
 MF_FRAMES, DECIM_LOW, DECIM_HIGH, RELEASE_DELAY, SYSREF_MODE and the
-LANE_SELECT registers are copied into the link domain whenever a bit of
-LINK_ENABLE is set, and act only from that copy. A write at another time
-is stored and read back at once, and acts at the next such copy. The
-reset copy holds the reset values, so the LMFC counter runs at K = 32 with
-continuous SYSREF from reset.
+LANE_SELECT registers are copied into the link domain whenever a
+LINK_ENABLE bit changes from 0 to 1, and act only from that copy, from the
+`link_clk` edge of the copy itself, so a SYSREF edge that acts after the
+copy uses the new K. A write at another time is stored and read back at
+once, and acts at the next such copy. The reset copy holds the reset
+values, so the LMFC counter runs at K = 32 with continuous SYSREF from
+reset.
 
-STATUS bits 0, 1, 2 and 5 are sticky. They are cleared by a restart and
-by `link_rst_n`. Every STATUS bit is read through a two-stage synchronizer.
-Count the `ring_clk` rising edges after the `link_clk` edge at which a bit
-changes in the link domain: a read whose byte 2 enters the top's node at
-the first or second of them returns the old value, one at the third may
-return either, and one at the fourth or later returns the new value. A
-change therefore shows within three `ring_clk` cycles, and never within
-two. LINK_STATE, SYNC_STATE and the status registers of the partitions
-also show a change within three `ring_clk` cycles.
+STATUS bits 0, 1, 2 and 5 are sticky. They are cleared by a restart and by
+`link_rst_n`. Bit 3 (released) is set by the release and cleared by a
+restart and by `link_rst_n`, and disabling links leaves it set. Bit 4
+(SYSREF seen) means that a SYSREF edge has set the LMFC phase since the
+last copy. It is cleared by each copy and by `link_rst_n`, and it is never
+set in SYSREF_MODE 2 and 3. Every STATUS bit is read through a two-stage
+synchronizer. Count the `ring_clk` rising edges after the `link_clk` edge
+at which a bit changes in the link domain: a read whose byte 2 enters the
+top's node at the first or second of them returns the old value, one at
+the third may return either, and one at the fourth or later returns the
+new value. A change therefore shows within three `ring_clk` cycles, and
+never within two. LINK_STATE, SYNC_STATE and the status registers of the
+partitions also show a change within three `ring_clk` cycles.
 
-SYNC_LOST (STATUS bit 6) is set when an enabled link loses code-group
-sync after `sync_n` was released, which restarts every enabled link. That
-restart clears the other sticky bits, and the partitions' CODE_ERROR,
-within about nine `link_clk` cycles, before a ring read can see them, but
-it leaves SYNC_LOST set. Only `link_rst_n` and a restart that you start
-by setting a LINK_ENABLE bit clear it, and a ring reset does not. After a
-loss, the links come back up on their own. Read STATUS to see that a loss
-happened, then LINK_STATE and each partition's LANE_STATE to see which
-links and lanes are in sync now. To clear SYNC_LOST, clear a LINK_ENABLE
-bit and set it again, which restarts every enabled link. A loss in the same
-`link_clk` cycle as a LINK_ENABLE rise is not recorded, because the restart
-that the rise starts takes it in.
+SYNC_LOST (STATUS bit 6) is set by a loss of code-group sync that restarts
+the links, as step 7 of Link start-up gives. That restart clears the other
+sticky bits, and the partitions' CODE_ERROR, within about nine `link_clk`
+cycles, before a ring read can see them, but it leaves SYNC_LOST set. Only
+`link_rst_n` and a restart that you start by setting a LINK_ENABLE bit
+clear it, and a ring reset does not. After a loss, the links come back up
+on their own. Read STATUS to see that a loss happened, then LINK_STATE and
+each partition's LANE_STATE to see which links and lanes are in sync now.
+To clear SYNC_LOST, clear a LINK_ENABLE bit and set it again, which
+restarts every enabled link. A loss in the same `link_clk` cycle as a
+LINK_ENABLE rise is not recorded, because the restart that the rise starts
+takes it in. A disable of the lost link that meets the loss may act before
+it or after it.
 
 Physical lane p is clocked only while some enabled link selects it.
 
@@ -452,15 +494,18 @@ SYSREF and LMFC
 
 `sysref` is sampled by one register beside its pin and edge-detected. Let
 edge t be the first `link_clk` edge that samples `sysref` high after it
-was low. In continuous mode every such edge sets the LMFC counter so that
-it is 0 after edge t + 3 and counts 0 to K/2 - 1 from there. An edge that
-finds the counter out of that phase sets SYSREF_PHASE_ERROR, except the
-first edge after each copy of the configuration, which sets the phase. In one-shot
-mode only the first edge after each copy of the configuration acts. The
-LMFC edge is the cycle in which the counter is 0. The top's `sync_n`
-registers rise, and its release registers pulse, only at the end of a
-cycle in which the counter is 0. A restart or a disable asserts `sync_n`
-at once, whatever the LMFC phase.
+was low. An edge needs a low sample after `link_rst_n`, so the first
+sample after the reset is never an edge. In continuous mode every such
+edge acts. An acting edge t loads K/2 - 1 into the LMFC counter at edge
+t + 2, so the counter is 0 after edge t + 3 and counts 0 to K/2 - 1 from
+there, and the LMFC edges of the old phase count up to edge t + 2. An edge
+that finds the counter out of that phase sets SYSREF_PHASE_ERROR, except
+the first edge after each copy of the configuration, which sets the phase.
+In one-shot mode only the first edge after each copy of the configuration
+acts. The LMFC edge is the cycle in which the counter is 0. The top's
+`sync_n` registers rise, and its release registers pulse, only at the end
+of a cycle in which the counter is 0. A restart or a disable asserts
+`sync_n` at once, whatever the LMFC phase.
 
 Partition registers (hop 1 to 4)
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -474,7 +519,8 @@ address        name             access  reset  bits
 0x02           LINK_STATE       RO      0x00   [0] `lanes_ready`,
                                                [1] released
 0x03           CODE_ERROR       RO      0x00   [3:0] disparity or table
-                                               error seen on lane l
+                                               error seen on lane l while
+                                               it had code-group sync
 0x04           ILAS_ERROR       RO      0x00   [3:0] ILAS check failed on
                                                lane l
 0x05           CHAR_ERROR       RO      0x00   [3:0] unexpected control
@@ -491,7 +537,7 @@ address        name             access  reset  bits
 =============  ===============  ======  =====  ==============================
 
 CODE_ERROR, ILAS_ERROR, CHAR_ERROR and DESKEW_ERROR are sticky and are
-cleared by a restart and by `link_rst_n`.
+cleared by a restart, by a disable of the link and by `link_rst_n`.
 
 Code groups dropped at the octet phase step. When the K28.0 that opens
 ILAS stands at code group p of a word (p = 1, 2 or 3), the lane takes octet
@@ -515,10 +561,15 @@ has crossed into `ring_clk`) or 0x00, never the octet phase beside a
 cleared bit offset. While the lane regains sync, it returns the new bit
 offset with octet phase 0 until ILAS is done again, and then the new pair.
 The ILAS-done bit of LANE_STATE crosses on its own and may read 1 for one
-ring cycle after the code-group sync bit has fallen. The deskew fill is the number of
-words written less the number read, and saturates at 255; a lane that
-reaches 255 before the release stops writing and sets its DESKEW_ERROR
-bit.
+ring cycle after the code-group sync bit has fallen.
+
+LANE_FILL. The deskew fill is the number of words written less the number
+read, and saturates at 255; a lane that reaches 255 before the release
+stops writing and sets its DESKEW_ERROR bit. LANE_FILL holds the fill as
+it stands at edge 1 of the release path (Latency), at which the
+partition's release register loads. It counts the words that the deskew
+SRAM latched up to and including that edge. It reads 0 from a restart or
+a disable of the link until the next release.
 
 Requests that meet
 ------------------
@@ -540,8 +591,9 @@ LINK_ENABLE bit cleared while sets   sets written before the disable are
 wait in the crossing buffers         delivered with that link's samples
 `mbist_mode` changed outside both    not allowed; the outcome is undefined
 resets
-`smp_ready` against a flush or a     a set already loaded at the port is
-link reset                           finished beat by beat as `smp_ready`
+`smp_ready` against a flush or a     a set is loaded at the port whole or
+link reset                           not at all; a set already loaded is
+                                     finished beat by beat as `smp_ready`
                                      allows; no new set follows until the
                                      writer has restarted
 `emu_clk` stopped                    sets are dropped once the buffers are

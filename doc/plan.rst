@@ -121,9 +121,10 @@ behind it are these.
   partition. Fills that differ by half a multiframe or more set ALIGN_ERROR. A
   link one multiframe late differs by exactly one multiframe and is caught.
   You must keep the lane skew, converters included, below half a multiframe.
-- Loss of code-group sync on an enabled link, or the enabling of any link,
-  restarts every enabled link and flushes the crossing buffers, so no link can
-  run with a decimation phase or a buffer position of its own.
+- Loss of code-group sync on an enabled link once SYNC~ is deasserted, or the
+  enabling of any link, restarts every enabled link and flushes the crossing
+  buffers, so no link can run with a decimation phase or a buffer position of
+  its own.
 
 The deskew SRAM holds 256 words, and the fill of the earliest lane at the
 release grows with RELEASE_DELAY. The release comes at most
@@ -160,13 +161,16 @@ the port. A set takes two `emu_clk` cycles, so the reader can deliver
 margin of 1.5.
 
 The pointers form one reset unit. Either `link_rst_n` or `emu_rst_n`, or the
-flush of a restart, clears both halves asynchronously, and each half is
-released by a synchronizer of its own domain. Until each side has seen the
-other out of reset, the writer drops sets and `smp_valid` stays 0, and this
-holds with `emu_clk` stopped because the clear needs no `emu_clk` edge. The
-staging and port registers are reset only by `emu_rst_n`. A set that is
-already loaded there is finished beat by beat as `smp_ready` allows, so a link
-reset or a flush never cuts a set in half at the port.
+flush of a restart, clears the writer's half asynchronously. `emu_rst_n`
+clears the reader's half in the same way, while `link_rst_n` and the flush
+reach the reader through a two-stage synchronizer on `emu_clk`. The reader is
+then cleared at an `emu_clk` edge, so a set is loaded into the staging
+register whole or not at all. Each half is released by a synchronizer of its
+own domain. Until each side has seen the other out of reset, the writer drops
+sets and `smp_valid` stays 0. The staging and port registers are reset only by
+`emu_rst_n`. A set that is already loaded there is finished beat by beat as
+`smp_ready` allows, so a link reset or a flush never cuts a set in half at the
+port.
 
 When you disable a link, port A of its crossing SRAM is disabled with the
 link, but port B keeps reading until every set written before the disable has
@@ -421,9 +425,9 @@ reset          reason for its minimum length
 `ring_rst_n`   4 `ring_clk` cycles cover the two-stage synchronizers of both
                levels and the three `ring_clk` cycles in which link-domain
                status reaches the registers, so the first read after the
-               reset returns the cleared state. The copy of LINK_ENABLE into
-               the link domain takes about three `link_clk` cycles, less than one
-               `ring_clk` cycle.
+               reset already shows the links disabled. The copy of
+               LINK_ENABLE into the link domain takes about three `link_clk`
+               cycles, less than one `ring_clk` cycle.
 =============  ===============================================================
 
 In `test_mode` each reset pin drives its registers directly, so the scan
