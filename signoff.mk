@@ -39,7 +39,7 @@ SIGNOFF_STA ?= sta -no_init -no_splash -threads $(THREADS) -exit
 SIGNOFF_RUN ?= signoff run -j $(THREADS)
 
 SIGNOFF_CHECKS := latency scan_shift reset_x power power_glitch mbist physical flat_timing clock_slew spares \
-  port_buffers
+  port_buffers reset_domains
 
 .PHONY: signoff signoff-scripts signoff-power_glitch $(foreach check,$(SIGNOFF_CHECKS),signoff-$(check))
 
@@ -184,6 +184,25 @@ signoff-port_buffers:
 	  --lef $(CELL_LEFS) $(PARTITION_LEF) --limit $(PORT_BUFFER_DISTANCE) --clock-ports $(PORT_BUFFER_CLOCKS) \
 	  > $(SIGNOFF_OUT)/port_buffers.rpt || status=1; \
 	cat $(SIGNOFF_OUT)/port_buffers.rpt; \
+	exit $$status
+
+# reset domain crossings of the synthesized top in the functional mode
+RESET_DOMAIN_NETLIST ?= $(jrx_top_NETLIST)
+RESET_DOMAIN_LIBS := $(SLOW_LIBS) $(ABSTRACT)/jrx_link_slow.lib
+RESET_DOMAIN_PORTS := link_rst_n emu_rst_n ring_rst_n
+RESET_DOMAIN_CONSTANTS := test_mode=0 scan_en=0 mbist_mode=0
+
+.PHONY: check-reset-domains
+check-reset-domains: $(RESET_DOMAIN_NETLIST)
+	$(MAKE) -f $(SIGNOFF_MAKEFILE) signoff-reset_domains
+
+signoff-reset_domains:
+	@mkdir -p $(SIGNOFF_OUT)
+	status=0; \
+	$(SIGNOFF_PYTHON) scripts/reset_domains.py --netlist $(RESET_DOMAIN_NETLIST) --liberty $(RESET_DOMAIN_LIBS) \
+	  --reset-ports $(RESET_DOMAIN_PORTS) --constant $(RESET_DOMAIN_CONSTANTS) \
+	  --list $(SIGNOFF_OUT)/reset_domains_paths.rpt > $(SIGNOFF_OUT)/reset_domains.rpt || status=1; \
+	cat $(SIGNOFF_OUT)/reset_domains.rpt; \
 	exit $$status
 
 # the integration guide's table, from the same layouts
