@@ -69,9 +69,9 @@
     "seconds": 40,
     "plusargs": [
       "+test=workload",
-      "+test=startup",
-      "+test=align",
-      "+test=resets +seed=3 +verilator+rand+reset+2 +verilator+seed+3",
+      "+test=startup+sysref_copy",
+      "+test=align+fill_span",
+      "+test=resets+sysref_reset +seed=3 +verilator+rand+reset+2 +verilator+seed+3",
       "+test=flush",
       "+test=relink+sync_lost",
       "+test=collide+ring+ring_start",

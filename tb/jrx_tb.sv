@@ -167,7 +167,12 @@ module jrx_tb;
   // count link cycles
   longint link_reset_end;
 
-  always @(posedge link_clk) link_cycle++;
+  realtime link_edge_time;
+
+  always @(posedge link_clk) begin
+    link_cycle++;
+    link_edge_time = $realtime;
+  end
 
   always @(posedge link_rst_n) link_reset_end = link_cycle;
 
@@ -185,10 +190,20 @@ module jrx_tb;
   // another in one run sees them as it does alone.
   longint origin_cycle;
 
+  // A test may also hold sysref high, or place pulses of its own. The first
+  // placed pulse is sampled high at edge sysref_pulse_edge, and another
+  // follows every sysref_pulse_period edges (0 for a single pulse).
+  bit     sysref_hold;
+  longint sysref_pulse_edge;
+  int     sysref_pulse_period;
+
   always @(negedge link_clk) begin
     longint phase;
+    longint placed;
     phase = (link_cycle - origin_cycle + sysref_shift) % sysref_period;
-    if (sysref_on && phase < 2) begin
+    placed = link_cycle + 1 - sysref_pulse_edge;
+    if (placed == 1 && sysref_pulse_period > 0) sysref_pulse_edge += sysref_pulse_period;
+    if ((sysref_on && phase < 2) || placed == 0 || placed == 1 || sysref_hold) begin
       if (!sysref) sysref_edge = link_cycle + 1;
       sysref <= 1'b1;
     end else begin
@@ -204,6 +219,7 @@ module jrx_tb;
   longint sync_low_from [4];
   int     sync_pulses;
   int     sync_rises;
+  longint sync_rise_cycle;
   longint sync_drop_until;
   int     sync_drops;
 
@@ -244,6 +260,7 @@ module jrx_tb;
       end
       if (rose) begin
         sync_rises++;
+        sync_rise_cycle = link_cycle;
         for (int k = 0; k < 4; k++)
           if (link_enable[k] && !now[k])
             fail($sformatf("sync_n %b: enabled links %b not deasserted together", now,
@@ -3606,6 +3623,267 @@ module jrx_tb;
                     STATUS_MARK_ERROR | STATUS_OVERFLOW);
   endtask
 
+  // Sweep one SYSREF edge across the configuration copy that takes K from 24
+  // to 30, in one-shot and in continuous mode. The LINK_ENABLE write takes
+  // effect at ring_clk edge r, and the edge is sampled from two link edges
+  // before r to eight after it. An edge may act before the copy, and then
+  // SYNC~ waits for the next edge, or after it with the new K. Either way
+  // sync_n must rise on the LMFC phase of the edge that acted, and STATUS
+  // must show SYSREF seen with no phase error. An edge four or more link
+  // cycles after r comes after the copy and must act.
+  localparam int COPY_RACE_FIRST = -2;
+  localparam int COPY_RACE_LAST = 8;
+  localparam int COPY_RACE_LATE = 5;
+  localparam int COPY_RACE_PERIOD = 60;
+
+  task automatic wait_sync_rise(longint after, longint limit, output longint found);
+    while (link_cycle < limit && sync_rise_cycle <= after) @(negedge link_clk);
+    found = (sync_rise_cycle > after) ? sync_rise_cycle : -1;
+  endtask
+
+  // Place the SYSREF pulse k link edges after the last link edge at or before
+  // edge r of the LINK_ENABLE write that is being sent. The header leaves the
+  // bench at ring edge h and byte 3 enters the top's node at edge h + 5.
+  task automatic place_copy_pulse(int k, int period, output longint pulse, output longint r_edge);
+    longint header_cycle;
+    realtime r_time;
+    @(negedge ring_clk);
+    while (ring_headers.size() == 0) @(negedge ring_clk);
+    header_cycle = ring_headers[0];
+    r_time = $realtime - ring_half + (header_cycle + 5 - ring_cycle) * 2.0 * ring_half;
+    r_edge = link_cycle + longint'($floor((r_time - link_edge_time) / link_period));
+    pulse = r_edge + k;
+    if (pulse <= link_cycle + 1)
+      fail($sformatf("sysref_copy: edge r + %0d has passed before the pulse could be placed", k));
+    sysref_pulse_period = period;
+    sysref_pulse_edge = pulse;
+  endtask
+
+  task automatic copy_race_trial(bit one_shot, int k, output bit acted_before);
+    longint start;
+    longint pulse;
+    longint r_edge;
+    longint rise;
+    longint second;
+    logic [7:0] value;
+    string what;
+    string mode_name;
+    string sign;
+    mode_name = "continuous";
+    if (one_shot) mode_name = "one-shot";
+    sign = "+";
+    if (k < 0) sign = "-";
+    what = $sformatf("sysref_copy: %s, SYSREF edge at r %s %0d", mode_name, sign, (k < 0) ? -k : k);
+    acted_before = 0;
+
+    // run the links at K = 24 from one SYSREF pulse
+    set_link_enable(4'h0);
+    reg_mf_frames = 24;
+    ring_write(TOP, REG_MF_FRAMES, 8'd24);
+    start = link_cycle;
+    set_link_enable(4'hf);
+    pulse = link_cycle + 6;
+    sysref_pulse_period = 0;
+    sysref_pulse_edge = pulse;
+    wait_sync_rise(start, pulse + 150, rise);
+    if (rise < 0)
+      fail($sformatf("%s: sync_n did not rise at K = 24 after the SYSREF edge at %0d", what, pulse));
+    else if ((rise - pulse - 4) % 12 != 0)
+      fail($sformatf("%s: sync_n rose at %0d, %0d cycles after the SYSREF edge at K = 24", what, rise,
+                     rise - pulse));
+
+    // take K to 30 with the edge near the copy
+    set_link_enable(4'h0);
+    reg_mf_frames = 30;
+    ring_write(TOP, REG_MF_FRAMES, 8'd30);
+    start = link_cycle;
+    fork
+      set_link_enable(4'hf);
+      place_copy_pulse(k, one_shot ? 0 : COPY_RACE_PERIOD, pulse, r_edge);
+    join
+    wait_sync_rise(start, pulse + 200, rise);
+
+    // judge the phase of the edge that acted
+    if (rise >= 0) begin
+      note($sformatf("%s (edge %0d, r at %0d): sync_n rose at %0d, t + %0d", what, pulse, r_edge,
+                     rise, rise - pulse));
+      if ((rise - pulse - 4) % 15 != 0)
+        fail($sformatf("%s: sync_n rose at %0d, %0d cycles after the SYSREF edge at %0d, off the LMFC phase it sets at K = 30 (t + 4 + 15n)",
+                       what, rise, rise - pulse, pulse));
+    end else if (!one_shot || k >= COPY_RACE_LATE) begin
+      fail($sformatf("%s: sync_n did not rise within 200 cycles of the SYSREF edge at %0d", what, pulse));
+    end else begin
+      acted_before = 1;
+      second = link_cycle + 4;
+      sysref_pulse_edge = second;
+      wait_sync_rise(start, second + 150, rise);
+      note($sformatf("%s (edge %0d, r at %0d): acted before the copy, sync_n rose at %0d after the next edge at %0d",
+                     what, pulse, r_edge, rise, second));
+      if (rise < 0)
+        fail($sformatf("%s: sync_n did not rise after the next SYSREF edge at %0d", what, second));
+      else if ((rise - second - 4) % 15 != 0)
+        fail($sformatf("%s: sync_n rose at %0d, %0d cycles after the next SYSREF edge at %0d, off the LMFC phase at K = 30",
+                       what, rise, rise - second, second));
+    end
+
+    // let a continuous edge check the phase, then read STATUS
+    if (!one_shot) while (link_cycle < rise + COPY_RACE_PERIOD + 8) @(negedge link_clk);
+    sysref_pulse_edge = -100;
+    sysref_pulse_period = 0;
+    repeat (4) @(posedge ring_clk);
+    ring_read(TOP, REG_STATUS, value);
+    if ((value & (STATUS_SYSREF_SEEN | STATUS_PHASE_ERROR)) !== STATUS_SYSREF_SEEN)
+      fail($sformatf("%s: STATUS %h, expected SYSREF seen and no SYSREF_PHASE_ERROR", what, value));
+  endtask
+
+  task automatic test_sysref_copy();
+    int early;
+    int late;
+    bit acted_before;
+    board_map(0);
+    lanes_plain();
+    ready_mode = 0;
+    sysref_on = 0;
+    for (int mode = 1; mode >= 0; mode--) begin
+      if (mode == 1) note("sysref_copy: one-shot SYSREF across the copy that takes K from 24 to 30");
+      else note("sysref_copy: continuous SYSREF across the copy that takes K from 24 to 30");
+      set_link_enable(4'h0);
+      reg_sysref_mode = mode;
+      ring_write(TOP, REG_SYSREF_MODE, 8'(mode));
+      early = 0;
+      late = 0;
+      for (int k = COPY_RACE_FIRST; k <= COPY_RACE_LAST; k++) begin
+        copy_race_trial(mode == 1, k, acted_before);
+        if (acted_before) early++;
+        else late++;
+      end
+      note($sformatf("sysref_copy: %0d edges acted before the copy, %0d after it", early, late));
+    end
+    set_link_enable(4'h0);
+  endtask
+
+  // Check FILL_SPAN against the resets after 1 to 4 releases since the last
+  // link reset. One lane of link 1 is a word late, so a release leaves a span
+  // of 1. A link reset with every link disabled, or with the links enabled but
+  // no SYSREF to release them, must clear it, and a ring reset must keep it.
+  task automatic span_releases(int count, string what);
+    logic [7:0] span;
+    for (int i = 0; i < count; i++) begin
+      restart_links(4'hf);
+      wait_release();
+      repeat (4) @(posedge ring_clk);
+      ring_read(TOP, REG_FILL_SPAN, span);
+      if (span !== 8'h01)
+        fail($sformatf("fill_span: %s: FILL_SPAN %h after release %0d, expected 01", what, span, i + 1));
+    end
+  endtask
+
+  task automatic expect_fill_span(logic [7:0] want, string what);
+    logic [7:0] span;
+    ring_read(TOP, REG_FILL_SPAN, span);
+    note($sformatf("fill_span: %s: FILL_SPAN %h", what, span));
+    if (span !== want) fail($sformatf("fill_span: %s: FILL_SPAN %h, expected %h", what, span, want));
+  endtask
+
+  task automatic test_fill_span();
+    string what;
+    logic [7:0] value;
+    board_map(0);
+    lanes_plain();
+    tx_word_skew[5] = 1;
+    ready_mode = 0;
+    sysref_period = 32;
+
+    // (b) ring reset, counting releases on from one link reset
+    pulse_link_reset();
+    for (int count = 1; count <= 4; count++) begin
+      what = $sformatf("ring_rst_n at release count %0d", count);
+      span_releases(1, what);
+      pulse_ring_reset();
+      expect_fill_span(8'h01, what);
+    end
+
+    // (a) link reset with every link disabled
+    for (int count = 1; count <= 4; count++) begin
+      what = $sformatf("link_rst_n with the links disabled at release count %0d", count);
+      span_releases(count, what);
+      set_link_enable(4'h0);
+      pulse_link_reset();
+      repeat (4) @(posedge ring_clk);
+      expect_fill_span(8'h00, what);
+    end
+
+    // (c) link reset with the links enabled, read before they release again
+    for (int count = 1; count <= 4; count++) begin
+      what = $sformatf("link_rst_n with the links enabled at release count %0d", count);
+      span_releases(count, what);
+      sysref_on = 0;
+      pulse_link_reset();
+      repeat (4) @(posedge ring_clk);
+      expect_fill_span(8'h00, what);
+      ring_read(TOP, REG_STATUS, value);
+      if (value[3] !== 1'b0) fail($sformatf("fill_span: %s: STATUS %h, the links released again", what, value));
+      set_link_enable(4'h0);
+      sysref_on = 1;
+    end
+  endtask
+
+  // Hold sysref high across link_rst_n, then run SYSREF every 32 cycles at
+  // several phases to the reset, with the reset copy in force (K = 32,
+  // continuous). The level at the end of the reset is no edge, so the first
+  // pulse sets the phase and STATUS must read 0x10. The last trial ends the
+  // pulse inside the reset.
+  localparam int RESET_SYSREF_TRIALS = 9;
+
+  task automatic test_sysref_reset();
+    longint rise;
+    longint first;
+    logic [7:0] value;
+    bit short_pulse;
+    string what;
+    int failed;
+    board_map(0);
+    lanes_plain();
+    sysref_on = 0;
+    failed = 0;
+    for (int trial = 0; trial < RESET_SYSREF_TRIALS; trial++) begin
+      short_pulse = (trial == RESET_SYSREF_TRIALS - 1);
+      repeat (20) @(negedge link_clk);
+
+      // raise sysref, then reset the link domain under it
+      sysref_hold = 1;
+      repeat (8) @(negedge link_clk);
+      link_rst_n = 1'b0;
+      model.restart(link_enable, frames, decimation, $realtime);
+      repeat (6) @(negedge link_clk);
+      if (short_pulse) sysref_hold = 0;
+      repeat (6) @(negedge link_clk);
+      link_rst_n = 1'b1;
+      rise = link_cycle;
+      repeat (40) @(negedge link_clk);
+      sysref_hold = 0;
+
+      // run SYSREF at a phase of its own and read STATUS after six periods
+      first = rise + 48 + 5 * trial;
+      sysref_pulse_period = 32;
+      sysref_pulse_edge = first;
+      while (link_cycle < first + 6 * 32 + 8) @(negedge link_clk);
+      sysref_pulse_edge = -100;
+      sysref_pulse_period = 0;
+      ring_read(TOP, REG_STATUS, value);
+      what = "high at the end of link_rst_n";
+      if (short_pulse) what = "low again inside link_rst_n";
+      note($sformatf("sysref_reset: SYSREF %s, first pulse %0d cycles after link_rst_n rose: STATUS %h",
+                     what, first - rise, value));
+      if (value !== STATUS_SYSREF_SEEN) begin
+        failed++;
+        fail($sformatf("sysref_reset: SYSREF %s, pulses every 32 cycles from %0d cycles after link_rst_n rose: STATUS %h, expected %h",
+                       what, first - rise, value, STATUS_SYSREF_SEEN));
+      end
+    end
+    note($sformatf("sysref_reset: %0d of %0d trials read a wrong STATUS", failed, RESET_SYSREF_TRIALS));
+  endtask
+
   // Each test runs in a process of its own, which keeps the compiled bench
   // small enough to build in reasonable time. A run may name several tests
   // joined by "+", and each then starts from its own reset.
@@ -3617,7 +3895,7 @@ module jrx_tb;
   function automatic bit test_known(string name);
     return name inside {"workload", "startup", "align", "resets", "flush", "relink", "collide",
                         "ring", "mbist", "idle", "one_link", "phase_drop", "sync_loss",
-                        "ring_start", "sync_lost"};
+                        "ring_start", "sync_lost", "sysref_copy", "fill_span", "sysref_reset"};
   endfunction
 
   function automatic realtime test_limit(string name);
@@ -3763,6 +4041,30 @@ module jrx_tb;
     end
   end
 
+  initial forever begin
+    @(test_round);
+    if (test_part == "sysref_copy") begin
+      test_sysref_copy();
+      test_finished = 1;
+    end
+  end
+
+  initial forever begin
+    @(test_round);
+    if (test_part == "fill_span") begin
+      test_fill_span();
+      test_finished = 1;
+    end
+  end
+
+  initial forever begin
+    @(test_round);
+    if (test_part == "sysref_reset") begin
+      test_sysref_reset();
+      test_finished = 1;
+    end
+  end
+
   // stop a run that hangs
   initial begin
     realtime limit;
@@ -3793,6 +4095,10 @@ module jrx_tb;
     sysref_on = 1;
     sysref_period = 160;
     sysref_edge = -1;
+    sysref_hold = 0;
+    sysref_pulse_edge = -100;
+    sysref_pulse_period = 0;
+    sync_rise_cycle = -1;
     copy_cycle = 0;
     lmfc_checks = 0;
     sysref_shift = 0;
