@@ -83,7 +83,7 @@
       "+test=align",
       "+test=resets +seed=3 +verilator+rand+reset+2 +verilator+seed+3",
       "+test=flush",
-      "+test=relink+sync_lost",
+      "+test=relink+sync_lost+stale_ilas",
       "+test=collide+ring+ring_start",
       "+test=mbist",
       "+test=idle",

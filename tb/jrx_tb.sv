@@ -943,10 +943,12 @@ module jrx_tb;
       tx_ilas_position[j] = -1;
       for (int f = 0; f < TX_ILAS_CODES; f++) tx_ilas_code_position[j][f] = -1;
       tx_cgs_mask[j] = 8'h00;
+      tx_cgs_disparity_errors[j] = 0;
     end
     for (int k = 0; k < 4; k++) begin
       tx_cgs_delay[k] = 0;
       tx_ilas_late[k] = 0;
+      tx_resync_delay[k] = 0;
     end
   endtask
 
@@ -3516,6 +3518,302 @@ module jrx_tb;
     for (int k = 0; k < 4; k++) check_partition(k, 1);
   endtask
 
+  // Restart the links while the converters open an ILAS that the restart
+  // has made stale. The converters start ILAS four multiframes after the
+  // SYNC~ rise and go on for 5 to 8 link cycles after SYNC~ falls, so the
+  // /R/ that opens it can reach the pins after the restart, once the lanes
+  // have regained code-group sync. No lane may take that /R/ before its
+  // link's sync_n has risen again. Each trial starts from links 1 to 3
+  // waiting for ILAS. A ring write can land only every 5.33 link cycles, so
+  // SYSREF and the converters' multiframes are moved together to bring the
+  // /R/ where the write meets the offset wanted.
+  localparam int STALE_ILAS_LATE = 4;
+  localparam int STALE_WRITES = 18;
+  localparam int STALE_LOSSES = 20;
+  localparam int STALE_SETS = 8;
+
+  int stale_phase;
+  int stale_failed;
+
+  // Return how many cycles before link cycle ilas_at sync_n falls for the
+  // latest LINK_ENABLE write that makes it fall a cycle or more before. The
+  // write's byte 3 enters the top at the sixth ring_clk rising edge after it
+  // is queued on a falling edge, and sync_n falls at the third link_clk edge
+  // after that. The ring_clk falling edges are counted from ring_edge, and
+  // the link cycles from link_cycle_at at link_edge.
+  function automatic int stale_write_offset(longint ilas_at, realtime ring_edge,
+                                            realtime link_edge, longint link_cycle_at);
+    longint fall;
+    longint latest;
+    realtime queued;
+    latest = ilas_at;
+    queued = ring_edge;
+    forever begin
+      fall = link_cycle_at + 3 + longint'($floor((queued + 11.0 * ring_half - link_edge) / link_period));
+      if (fall >= ilas_at) break;
+      latest = fall;
+      queued += 2.0 * ring_half;
+    end
+    return int'(ilas_at - latest);
+  endfunction
+
+  // Choose the shift of SYSREF and the converters' multiframes that brings
+  // the offset wanted, the first such after the last shift. The ring and
+  // link clocks drift by far less than a link cycle in the few microseconds
+  // to the /R/.
+  task automatic stale_pick_shift(int wanted, int last, output int shift);
+    realtime ring_edge;
+    realtime link_edge;
+    longint ilas_at;
+    int offset;
+    int best;
+    @(negedge ring_clk);
+    ring_edge = $realtime;
+    @(negedge link_clk);
+    link_edge = $realtime - link_period / 2.0;
+    shift = -1;
+    best = 99;
+    for (int step = 1; step <= frames / 2; step++) begin
+      int candidate;
+      candidate = (last + step) % (frames / 2);
+      ilas_at = link_cycle + 200;
+      while ((ilas_at + stale_phase + candidate) % (frames / 2) != 0) ilas_at++;
+      offset = stale_write_offset(ilas_at, ring_edge, link_edge, link_cycle);
+      if ((offset > wanted ? offset - wanted : wanted - offset) < best) begin
+        best = (offset > wanted ? offset - wanted : wanted - offset);
+        shift = candidate;
+      end
+    end
+  endtask
+
+  // Take links 1 to 3 to the wait for ILAS and return the link cycle of the
+  // first /R/ due at the pins.
+  task automatic stale_wait_ilas(int shift, int delay, output longint ilas_at);
+    longint rise;
+    longint boundary;
+    sysref_shift = shift;
+    tx_lmfc_phase = stale_phase + shift;
+    for (int k = 0; k < 4; k++) tx_resync_delay[k] = delay;
+
+    rise = -1;
+    fork
+      set_link_enable(4'he);
+      begin
+        realtime limit;
+        limit = $realtime + 5000.0;
+        do @(negedge link_clk); while (sync_n[1] !== 1'b1 && $realtime < limit);
+        if (sync_n[1] === 1'b1) rise = link_cycle;
+      end
+    join
+    if (rise < 0) fail("stale_ilas: sync_n[3:1] did not rise within 5 us of LINK_ENABLE = 1110");
+    if (sync_n !== 4'he) fail($sformatf("stale_ilas: sync_n %b after LINK_ENABLE = 1110", sync_n));
+
+    // The converters see the rise one cycle later and count multiframes
+    // from the next boundary of their own.
+    boundary = rise + 1;
+    while ((boundary + tx_lmfc_phase) % (frames / 2) != 0) boundary++;
+    ilas_at = boundary + STALE_ILAS_LATE * (frames / 2);
+  endtask
+
+  task automatic stale_quiesce();
+    set_link_enable(4'h0);
+    wait_port_idle(500);
+    model.ignore = 0;
+  endtask
+
+  // Follow the restart to the next release and check the first sets and
+  // STATUS. Return whether the converters opened the stale ILAS.
+  task automatic stale_finish(string what, bit [3:0] mask, longint ilas_at, longint fall,
+                              int delay, output bit stale_sent);
+    int errors_before;
+    int target;
+    realtime limit;
+    errors_before = errors;
+
+    // see whether the converters opened the stale ILAS
+    while (link_cycle < ilas_at + 2) @(negedge link_clk);
+    stale_sent = 1;
+    for (int k = 1; k < 4; k++) if (tx_ilas_cycle[k] != ilas_at) stale_sent = 0;
+    if (stale_sent != (ilas_at - fall <= delay))
+      fail($sformatf("stale_ilas: %s: the converters %s the ILAS due at link cycle %0d", what,
+                     stale_sent ? "opened" : "did not open", ilas_at));
+
+    // Wait for the sets of the next release. Stop the model after its first
+    // complaint, since every later set of the trial would repeat it.
+    target = model.restart_segments + 1;
+    limit = $realtime + 20_000.0;
+    while ((model.segments < target || model.seg_sets < STALE_SETS) && errors == errors_before &&
+           $realtime < limit)
+      @(posedge emu_clk);
+    if (errors != errors_before) model.ignore = 1;
+    else if (model.segments < target || model.seg_sets < STALE_SETS)
+      fail($sformatf("stale_ilas: %s: %0d sets of a new segment within 20 us", what,
+                     (model.segments < target) ? 0 : model.seg_sets));
+    check_top_state(mask, STATUS_RELEASED,
+                    STATUS_RELEASED | STATUS_ALIGN_ERROR | STATUS_MARK_ERROR | STATUS_OVERFLOW |
+                    STATUS_PHASE_ERROR);
+    note($sformatf("stale_ilas: %s, %0d ILAS words sent: %s", what,
+                   stale_sent ? fall + delay + 1 - ilas_at : 0,
+                   (errors != errors_before) ? "FAILED" : "passed"));
+    if (errors != errors_before) stale_failed++;
+  endtask
+
+  // Write LINK_ENABLE = 1111 so that sync_n falls 1 to 6 cycles before the
+  // first /R/, from the latest ring_clk falling edge that lets it fall a
+  // cycle or more before.
+  task automatic stale_write_trial(int wanted, int delay, inout int shift, output int offset);
+    longint ilas_at;
+    longint fall;
+    longint predicted;
+    longint reference_cycle;
+    realtime reference_edge;
+    realtime queued;
+    bit stale_sent;
+    string what;
+    stale_quiesce();
+    stale_pick_shift(wanted, shift, shift);
+    stale_wait_ilas(shift, delay, ilas_at);
+
+    @(negedge link_clk);
+    reference_edge = $realtime - link_period / 2.0;
+    reference_cycle = link_cycle;
+    wait (ring_jobs_posted == ring_jobs_done);
+    do begin
+      @(negedge ring_clk);
+      predicted = reference_cycle + 3 +
+                  longint'($floor(($realtime + 13.0 * ring_half - reference_edge) / link_period));
+    end while (predicted < ilas_at);
+    queued = $realtime;
+    predicted = reference_cycle + 3 +
+                longint'($floor((queued + 11.0 * ring_half - reference_edge) / link_period));
+    if (predicted >= ilas_at)
+      fail($sformatf("stale_ilas: shift %0d: no ring_clk edge left to write LINK_ENABLE before the /R/",
+                     shift));
+    ring_received.delete();
+    ring_queue.push_back({2'b01, header(1, TOP)});
+    ring_queue.push_back({2'b01, REG_LINK_ENABLE});
+    ring_queue.push_back({2'b01, 8'h0f});
+    ring_queue.push_back({2'b01, 8'h00});
+    link_enable = 4'hf;
+    tx_restarts++;
+    copy_cycle = 64'h7fff_ffff_ffff_ffff;
+    allow_sync_drop(200);
+    model.restart(4'hf, frames, decimation, $realtime);
+    model.link_enable_rise();
+
+    // measure the fall at the pins
+    do @(negedge link_clk); while (sync_n[1] !== 1'b0 && link_cycle < ilas_at + 40);
+    if (sync_n[1] !== 1'b0) fail("stale_ilas: sync_n[1] did not fall after the timed LINK_ENABLE write");
+    fall = link_cycle;
+    copy_cycle = link_cycle;
+    offset = int'(ilas_at - fall);
+    if (fall != predicted)
+      note($sformatf("stale_ilas: sync_n fell at link cycle %0d, aimed at %0d", fall, predicted));
+    while (ring_received.size() == 0 && $realtime < queued + 48.0 * ring_half) @(posedge ring_clk);
+    if (ring_received.size() != 1 || ring_received[0].bytes.size() != 4 ||
+        ring_received[0].bytes[3] !== 8'h01)
+      fail("stale_ilas: the timed LINK_ENABLE write did not come back with status 01");
+
+    what = $sformatf("LINK_ENABLE write, sync_n falls %0d cycles before the /R/, converters back to K28.5 %0d cycles after",
+                     offset, delay);
+    stale_finish(what, 4'hf, ilas_at, fall, delay, stale_sent);
+  endtask
+
+  // Send four words with a disparity error on one lane, the last at the
+  // pins offset cycles before the first /R/. The loss of code-group sync
+  // restarts every enabled link.
+  task automatic stale_loss_trial(int shift, int delay, int lane, int offset);
+    longint ilas_at;
+    longint first_word;
+    longint fall;
+    bit stale_sent;
+    string what;
+    string relation;
+    stale_quiesce();
+    stale_wait_ilas(shift, delay, ilas_at);
+    first_word = ilas_at - offset - tx_word_skew[lane] - 3;
+    if (link_cycle >= first_word - 1)
+      fail($sformatf("stale_ilas: the bad words %0d cycles before the /R/ were due before the wait ended",
+                     offset));
+    while (link_cycle < first_word - 1) @(negedge link_clk);
+    allow_sync_drop(200);
+    model.restart(link_enable, frames, decimation, $realtime);
+    model.lose_sync();
+    tx_cgs_disparity_errors[lane] = 4;
+    do @(negedge link_clk); while (sync_n[1] !== 1'b0 && link_cycle < ilas_at + 60);
+    if (sync_n[1] !== 1'b0) fail($sformatf("stale_ilas: sync_n[1] did not fall after the bad words on lane %0d", lane));
+    fall = link_cycle;
+    if (fall > ilas_at) relation = $sformatf("%0d cycles after", fall - ilas_at);
+    else relation = $sformatf("%0d cycles before", ilas_at - fall);
+    what = $sformatf("loss of sync, lane %0d's last bad word %0d cycles before the /R/, sync_n falls %s it, converters back to K28.5 %0d cycles after",
+                     lane, offset, relation, delay);
+    stale_finish(what, 4'he, ilas_at, fall, delay, stale_sent);
+  endtask
+
+  task automatic test_stale_ilas();
+    int offset;
+    int lane;
+    int write_hits [7];
+    int write_failures [7];
+    int failed_before;
+    int write_failed;
+    int shift;
+    string list;
+    note("stale_ilas: K = 32, D = 16, SYSREF every 32 cycles, converters start ILAS four multiframes late");
+    lanes_plain();
+    for (int j = 0; j < 16; j++) begin
+      tx_word_skew[j] = (j + j / 4) % 4;
+      tx_bit_offset[j] = (j * 13 + 5) % 40;
+    end
+    for (int k = 0; k < 4; k++) tx_ilas_late[k] = STALE_ILAS_LATE;
+    sysref_period = 32;
+    check_lmfc_phase = 1;
+    stale_phase = tx_lmfc_phase;
+    stale_failed = 0;
+    foreach (write_hits[i]) begin
+      write_hits[i] = 0;
+      write_failures[i] = 0;
+    end
+    bring_up(4'hf, 32, 16, 0, 0, 10);
+    check_top_state(4'hf, STATUS_RELEASED, STATUS_RELEASED | STATUS_ALIGN_ERROR);
+
+    note($sformatf("stale_ilas: %0d restarts by a LINK_ENABLE write", STALE_WRITES));
+    shift = 0;
+    for (int trial = 0; trial < STALE_WRITES; trial++) begin
+      failed_before = stale_failed;
+      stale_write_trial(1 + trial % 6, 5 + trial % 4, shift, offset);
+      if (offset != 1 + trial % 6)
+        note($sformatf("stale_ilas: sync_n fell %0d cycles before the /R/, aimed at %0d", offset,
+                       1 + trial % 6));
+      if (offset >= 1 && offset <= 6) begin
+        write_hits[offset]++;
+        if (stale_failed != failed_before) write_failures[offset]++;
+      end else begin
+        fail($sformatf("stale_ilas: sync_n fell %0d cycles before the /R/, outside 1 to 6", offset));
+      end
+    end
+    list = "";
+    for (int o = 1; o <= 6; o++) begin
+      list = {list, $sformatf(" %0d:%0d/%0d", o, write_failures[o], write_hits[o])};
+      if (write_hits[o] == 0)
+        fail($sformatf("stale_ilas: no LINK_ENABLE write made sync_n fall %0d cycles before the /R/", o));
+    end
+    note($sformatf("stale_ilas: LINK_ENABLE writes, failed/run by offset:%s", list));
+
+    write_failed = stale_failed;
+    note($sformatf("stale_ilas: %0d restarts by a loss of code-group sync", STALE_LOSSES));
+    for (int trial = 0; trial < STALE_LOSSES; trial++) begin
+      lane = 4 + (trial * 5) % 12;
+      stale_loss_trial((3 * trial) % 16, 8 - trial % 4, lane, trial + 1);
+    end
+    note($sformatf("stale_ilas: %0d of %0d LINK_ENABLE writes and %0d of %0d losses failed",
+                   write_failed, STALE_WRITES, stale_failed - write_failed, STALE_LOSSES));
+    set_link_enable(4'h0);
+    wait_port_idle(500);
+    model.ignore = 0;
+    check_lmfc_phase = 0;
+  endtask
+
   // hold the power windows
   task automatic test_idle();
     realtime start;
@@ -3617,7 +3915,7 @@ module jrx_tb;
   function automatic bit test_known(string name);
     return name inside {"workload", "startup", "align", "resets", "flush", "relink", "collide",
                         "ring", "mbist", "idle", "one_link", "phase_drop", "sync_loss",
-                        "ring_start", "sync_lost"};
+                        "ring_start", "sync_lost", "stale_ilas"};
   endfunction
 
   function automatic realtime test_limit(string name);
@@ -3759,6 +4057,14 @@ module jrx_tb;
     @(test_round);
     if (test_part == "sync_lost") begin
       test_sync_lost();
+      test_finished = 1;
+    end
+  end
+
+  initial forever begin
+    @(test_round);
+    if (test_part == "stale_ilas") begin
+      test_stale_ilas();
       test_finished = 1;
     end
   end

@@ -42,7 +42,22 @@ package jrx_tb_pkg;
   // mask is set and D21.5 elsewhere, bit g for code group g modulo 8 (0: all
   // K28.5).
   logic [7:0] tx_cgs_mask [16];
+
+  // Start ILAS this many multiframes after the first one that follows the
+  // SYNC~ rise.
   int tx_ilas_late [4];
+
+  // Go on for this many link cycles after SYNC~ is first seen asserted before
+  // sending K28.5 again (0: at once). ILAS and user data words keep coming
+  // meanwhile, and an ILAS whose multiframe begins then still starts.
+  int tx_resync_delay [4];
+
+  // Send this many words of code-group sync or of the wait for ILAS with
+  // octet 0 coded at the other running disparity, from the next word on.
+  int tx_cgs_disparity_errors [16];
+
+  // link cycle of the /R/ that opened the last ILAS of each link
+  longint tx_ilas_cycle [4];
   int tx_word_skew [16];
   int tx_bit_offset [16];
   int lane_map [16];

@@ -17,6 +17,7 @@ module jrx_tx_model (
   int          state_cycles [4];
   int          fault_word [16];
   int          late_left [4];
+  int          sync_low_cycles [4];
   int          ilas_word [4];
   int unsigned ilas_count [4];
   longint      data_word [4];
@@ -34,6 +35,8 @@ module jrx_tx_model (
       state[k] = TX_ALIGN;
       state_cycles[k] = 0;
       late_left[k] = 0;
+      sync_low_cycles[k] = 0;
+      tx_ilas_cycle[k] = -1;
       ilas_word[k] = 0;
       data_word[k] = 0;
     end
@@ -91,20 +94,25 @@ module jrx_tx_model (
 
       // follow SYNC~ and the multiframe clock
       if (!sync_n[k]) begin
-        if (state[k] != TX_ALIGN) begin
+        sync_low_cycles[k]++;
+        if (state[k] != TX_ALIGN && sync_low_cycles[k] > tx_resync_delay[k]) begin
           state[k] = TX_ALIGN;
           state_cycles[k] = 0;
           tx_in_data[k] = 0;
         end
-      end else if (state[k] == TX_ALIGN) begin
-        state[k] = TX_WAIT;
-        late_left[k] = tx_ilas_late[k];
+      end else begin
+        sync_low_cycles[k] = 0;
+        if (state[k] == TX_ALIGN) begin
+          state[k] = TX_WAIT;
+          late_left[k] = tx_ilas_late[k];
+        end
       end
       if (state[k] == TX_WAIT && ((cycle + tx_lmfc_phase) % mf_cycles) == 0) begin
         if (late_left[k] == 0) begin
           state[k] = TX_ILAS;
           ilas_word[k] = 0;
           ilas_count[k]++;
+          tx_ilas_cycle[k] = cycle;
         end else begin
           late_left[k]--;
         end
@@ -239,6 +247,12 @@ module jrx_tx_model (
             word[10 * o +: 10] = wire_order(code);
             tx_ilas_code_fired[j][f] = 1;
             tx_ilas_code_position[j][f] = -1;
+          end else if ((state[k] == TX_ALIGN || state[k] == TX_WAIT) && o == 0 &&
+                       tx_cgs_disparity_errors[j] > 0) begin
+            rd_flipped = !rd_positive[j];
+            code = wire_order(encode_8b10b(octet[o], control[o], rd_flipped));
+            follow_disparity(code, rd_positive[j]);
+            word[10 * o +: 10] = wire_order(code);
           end else begin
             // steer the running disparity ahead of an ILAS code group that asks for one
             f = (state[k] == TX_ILAS && !control[o]) ? ilas_code_slot(j, ilas_word[k] * 4 + o + 1) : -1;
@@ -250,6 +264,8 @@ module jrx_tx_model (
         if (fault_word[j] >= 0 &&
             (fault_word[j] >= 31 || (tx_fault_words[j] >> (fault_word[j] + 1)) == 0))
           tx_fault_kind[j] = TX_FAULT_NONE;
+        if ((state[k] == TX_ALIGN || state[k] == TX_WAIT) && tx_cgs_disparity_errors[j] > 0)
+          tx_cgs_disparity_errors[j]--;
 
         // Send whole words of zeros on request. The receiver leaves them with
         // negative running disparity, and so does the transmitter.
