@@ -16,8 +16,8 @@ L14 to L16 from reading the interface specification and the plan against
 the release 1.2 RTL, L17 to L20 from the clock gates of release 1.4:
 L17 from its first bench runs, and L18 to L20 from a fresh reading of the
 plan, the interface specification, the constraints and the changed RTL,
-and L21 from judging the mutants of release 1.4 that survive the testbench
-at a release.
+L21 from judging the mutants of release 1.4 that survive the testbench
+at a release, and L22 to L26 from reading release 1.4.1 at its ports.
 
 The testbench runs are named by their plusargs, and sign-off checks as
 the sign-off command names them. Every named run passes on the RTL.
@@ -505,6 +505,71 @@ the sign-off command names them. Every named run passes on the RTL.
      - kept as survivors; the mutant runs of the release draw with the
        testbench alone (`build/so_top_mut`, `build/so_link_mut`) pass all
        twelve runs on each
+   * - L22
+     - A restart in the last cycles before the converters' first /R/ of an
+       ILAS that they began before it. A lane leaves the restart's clear
+       before the last K28.5 word, regains code-group sync on it, and takes
+       the /R/ as the start of ILAS while its link's `sync_n` is still 0.
+       Four multiframes later it writes K28.5 and the real ILAS as user
+       data, so after the next release its converters deliver 0xBCBF and
+       ILAS octets, then their samples four multiframes late. With every
+       lane affected no status bit shows it. A loss of code-group sync just
+       before the /R/ does the same.
+     - serious
+     - A lane takes the K28.0 that opens ILAS only while its link's
+       `sync_n` is 1. The top drives each partition's new input
+       `link_sync_n` from a register beside the partition's other strobes;
+       the pin follows the last west pin at the same pitch, so no frozen
+       pin moves.
+     - testbench run `+test=relink+sync_lost+stale_ilas` (its part `stale_ilas`); sign-off fault `stale_ilas`
+   * - L23
+     - A SYSREF edge sampled two `link_clk` edges after the ring write of
+       LINK_ENABLE enters the top's node, one cycle after a copy that grows
+       K, counts as the first edge after the copy but loads the old
+       K/2 - 1, because the limited values took the copy one cycle after it.
+       `sync_n` and every sample's latency to SYSREF then lie 3 cycles off
+       the phase, with no error in one-shot mode and SYSREF_PHASE_ERROR
+       after the release in continuous mode.
+     - serious
+     - The copy applies the limits on the way in, so every copied value
+       changes at the copy's own edge. The partitions' `restart` pin now
+       rises at that edge too, so `mf_cycles` and `decimation` still change
+       only while it is 1.
+     - testbench run `+test=startup+sysref_copy` (its part `sysref_copy`); sign-off fault `late_copy`
+   * - L24
+     - FILL_SPAN after `link_rst_n` or `ring_rst_n` depends on how many
+       releases came before: the ring side took the span only on a change
+       of a toggle, and each reset cleared one side of the handshake.
+     - minor
+     - The span crosses with a two-bit Gray-coded state, 00 from
+       `link_rst_n` to the first span, then 01 and 11 in turn. The ring side
+       takes the span at every change, and after its own reset.
+     - testbench run `+test=align+fill_span` (its part `fill_span`); sign-off fault `fill_toggle`
+   * - L25
+     - SYSREF high at the end of `link_rst_n` counts as an edge, since both
+       samples reset to 0, and sets the LMFC phase from the end of the
+       reset. The next periodic edge sets SYSREF_PHASE_ERROR.
+     - minor
+     - Both samples reset to 1, so an edge needs a low sample after the
+       reset.
+     - testbench run `+test=resets+sysref_reset +seed=3` (its part `sysref_reset`); sign-off fault `sysref_reset`
+   * - L26
+     - The crossing-buffer reader was cleared by the pointer reset, whose
+       assertion has no relation to `emu_clk`, while its registers feed the
+       staging register and the emulator clock gate, which only
+       `emu_rst_n` clears. A clear in the setup window of an edge at which a
+       set loads gives a partly cleared set, a repeated set or a metastable
+       `staging_valid`. The writer fed OVERFLOW and MARK_ERROR in the same
+       way when `emu_rst_n` fell.
+     - serious
+     - The writer and the reader are cleared in step with their own clocks
+       through a second synchronizer of the pointer reset, and reset
+       asynchronously only by their own side's reset. The reader's read
+       pointer and alive flag still take the pointer reset at once. A set
+       that the reader has read before its clear may still follow, whole.
+     - project script `reset_domains` on the synthesized top (10797
+       violations on release 1.4.1, none now); testbench runs
+       `+test=flush` and `+test=resets`
 
 The same reading worked the following cases through and found no failing
 case.

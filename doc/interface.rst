@@ -220,7 +220,8 @@ What each reset alone does:
 
 - `link_rst_n` stops the links, asserts every `sync_n`, and flushes the
   crossing buffers. The sample port is not reset: a set whose beat 0 has
-  been sent, or that is already loaded at the port, is finished, and
+  been sent, or that is already loaded at the port, is finished, and so is
+  at most one set that the reader had read before the reset reached it.
   `smp_valid` then stays 0. Configuration registers keep their values, and
   the links that LINK_ENABLE names start up again once the reset ends.
 - `emu_rst_n` drops `smp_valid` at once and clears the crossing-buffer
@@ -233,10 +234,12 @@ What each reset alone does:
 
 Until each side of the crossing buffers has seen the other out of reset
 through a synchronizer, the writer drops sets and `smp_valid` stays 0.
-A restart flushes the crossing buffers through the same path, with the
-same outcome at the sample port. A flush or `link_rst_n` reaches the
-crossing-buffer reader through a two-stage synchronizer on `emu_clk`, so
-the reader is cleared at an `emu_clk` edge.
+This holds with `emu_clk` stopped. A restart flushes the crossing buffers
+through the same path, with the same outcome at the sample port. A flush
+or `link_rst_n` reaches the crossing-buffer reader through a two-stage
+synchronizer on `emu_clk`, so the reader is cleared at the second
+`emu_clk` edge after it starts, and a set is loaded at the port whole or
+not at all.
 
 =========  ==========================================================
 mode       pins
@@ -592,10 +595,12 @@ wait in the crossing buffers         delivered with that link's samples
 `mbist_mode` changed outside both    not allowed; the outcome is undefined
 resets
 `smp_ready` against a flush or a     a set is loaded at the port whole or
-link reset                           not at all; a set already loaded is
-                                     finished beat by beat as `smp_ready`
-                                     allows; no new set follows until the
-                                     writer has restarted
+link reset                           not at all; a set already loaded, and
+                                     one that the reader had read before
+                                     the flush reached it, is finished beat
+                                     by beat as `smp_ready` allows; no
+                                     other set follows until the writer
+                                     has restarted
 `emu_clk` stopped                    sets are dropped once the buffers are
                                      full (OVERFLOW); the sample port resumes
                                      where it stopped

@@ -160,14 +160,22 @@ the port. A set takes two `emu_clk` cycles, so the reader can deliver
 25 million sets a second against the 16.67 million that D = 16 produces, a
 margin of 1.5.
 
-The pointers form one reset unit. Either `link_rst_n` or `emu_rst_n`, or the
-flush of a restart, clears the writer's half asynchronously. `emu_rst_n`
-clears the reader's half in the same way, while `link_rst_n` and the flush
-reach the reader through a two-stage synchronizer on `emu_clk`. The reader is
-then cleared at an `emu_clk` edge, so a set is loaded into the staging
-register whole or not at all. Each half is released by a synchronizer of its
-own domain. Until each side has seen the other out of reset, the writer drops
-sets and `smp_valid` stays 0. The staging and port registers are reset only by
+The pointers form one reset unit, which joins `link_rst_n`, `emu_rst_n` and
+the flush of a restart, and releases each half through a synchronizer of its
+own domain. The writer and the reader are cleared by that reset only in step
+with their own clocks, through a second two-stage synchronizer, because they
+feed registers that only their own side's reset clears: the writer feeds
+OVERFLOW and MARK_ERROR, the reader the staging register and the emulator
+clock gate. The writer's half is then cleared at the second `link_clk` edge
+after the joined reset falls, and the reader's at the second `emu_clk` edge,
+so a set is loaded into the staging register whole or not at all, and a set
+that the reader has read by then may still follow. The emulator clock gate
+stays open while the reader is cleared. Only the reader's read pointer and
+alive flag, which leave the reader, are cleared at once, so that the writer
+sees the reset with `emu_clk` stopped. `emu_rst_n` also clears the reader and
+the port asynchronously with the rest of the emulator side. Until each side
+has seen the other out of reset, the writer drops sets and `smp_valid` stays
+0. The staging and port registers are reset only by
 `emu_rst_n`. A set that is already loaded there is finished beat by beat as
 `smp_ready` allows, so a link reset or a flush never cuts a set in half at the
 port.

@@ -258,3 +258,24 @@ reason = "in capture port B runs on emu_clk and the tester pulses one clock a cy
 top = "jrx_sysref_tb"
 files = ["tb/jrx_tb_pkg.sv", "tests/jrx_sysref_tb.sv"]
 plusargs = ["+mode=1", "+mode=0", "+mode=2"]
+
+# release 1.4.1's faults at the ports, planted again one at a time
+[[fault]]
+name = "stale_ilas"
+patch = "tests/faults/stale_ilas.patch"
+fails = "bench"
+
+[[fault]]
+name = "late_copy"
+patch = "tests/faults/late_copy.patch"
+fails = "bench"
+
+[[fault]]
+name = "fill_toggle"
+patch = "tests/faults/fill_toggle.patch"
+fails = "bench"
+
+[[fault]]
+name = "sysref_reset"
+patch = "tests/faults/sysref_reset.patch"
+fails = "bench"
