@@ -240,8 +240,8 @@ work. They are on Metal3, on the west and east edges.
        `lane_data[80]` to `lane_data[159]`, `restart`, `lmfc_pulse`,
        `release_pulse`, `mf_cycles[3:0]`, `decimation[11:0]`, `sync_n`,
        `lanes_ready`, `fill_min[7:0]`, `fill_max[7:0]`, `ring_dout[7:0]`,
-       `ring_dout_valid`, `scan_out[1:0]`, `mbist_done`, `mbist_fail`, with
-       each bus from bit 0 upwards
+       `ring_dout_valid`, `scan_out[1:0]`, `mbist_done`, `mbist_fail`,
+       `link_sync_n`, with each bus from bit 0 upwards
    * - east
      - `smp_data[0]` to `smp_data[63]`, `smp_valid`, `smp_mark`, in the band
        between the SRAM rows

@@ -352,11 +352,13 @@ The plan names the release pin `release`, which is a reserved word of
 SystemVerilog, so the pin is `release_pulse`. `restart`, `mf_cycles`,
 `decimation`, `fill_min` and `fill_max` are added to the plan's pin list
 so that a partition is cleared with its clock running and the top can
-compare the fills at the release.
+compare the fills at the release, and `link_sync_n` so that a lane starts
+ILAS only once its link's SYNC~ is released.
 
-Partition pin timing: `lmfc_pulse` and `release_pulse` come from one
-register a partition in the top and are taken into one register in the
-partition. `mf_cycles` and `decimation` change only while `restart` is 1.
+Partition pin timing: `lmfc_pulse`, `release_pulse` and `link_sync_n` come
+from one register a partition in the top and are taken into one register
+in the partition. `mf_cycles` and `decimation` change only at the edge at
+which `restart` rises or while it is 1.
 The fill outputs are registered and lag the buffers by one cycle, equally
 on every partition.
 

@@ -412,6 +412,9 @@ synchronizer in each level that uses it. What each reset alone does and its
 minimum length are given in the SHADDOCK-JRX interface specification, section
 Clocks, resets and modes. The clear itself needs no clock edge, so it reaches
 registers behind closed gates and the emulator side with `emu_clk` stopped.
+The crossing-buffer writer and reader are the exception: they are cleared
+in step with their own clocks, as the crossing buffers' paragraph on the
+pointer reset gives.
 The lengths are set by what must settle before the reset ends.
 
 =============  ===============================================================
@@ -422,7 +425,8 @@ reset          reason for its minimum length
                synchronizers of both levels and the 8-stage lane pipeline.
                Configuration registers are not cleared, and the links that
                LINK_ENABLE names restart with the 8-cycle restart after the
-               reset ends.
+               reset ends. A partition's `restart` pin stays high 9 cycles,
+               from the restart's first edge.
 `emu_rst_n`    4 `emu_clk` cycles cover the two-stage synchronizers of the
                emulator side, the staging register and the skid register.
                With `emu_clk` stopped nothing can be counted, so the length is
@@ -828,7 +832,8 @@ edge   pins
 =====  =======================================================================
 west   `lane_data[159:0]`, `restart`, `lmfc_pulse`, `release_pulse`,
        `mf_cycles`, `decimation`, `sync_n`, `lanes_ready`, `fill_min`,
-       `fill_max`, `link_rst_n`, ring, test and clock pins
+       `fill_max`, `link_rst_n`, ring, test and clock pins, and
+       `link_sync_n` north of them all
 east   `smp_data[63:0]`, `smp_valid`, `smp_mark`
 =====  =======================================================================
 
