@@ -17,7 +17,8 @@ the release 1.2 RTL, L17 to L20 from the clock gates of release 1.4:
 L17 from its first bench runs, and L18 to L20 from a fresh reading of the
 plan, the interface specification, the constraints and the changed RTL,
 L21 from judging the mutants of release 1.4 that survive the testbench
-at a release, and L22 to L26 from reading release 1.4.1 at its ports.
+at a release, L22 to L26 from reading release 1.4.1 at its ports, and L27
+from judging the mutants of release 1.5.
 
 The testbench runs are named by their plusargs, and sign-off checks as
 the sign-off command names them. Every named run passes on the RTL.
@@ -570,6 +571,23 @@ the sign-off command names them. Every named run passes on the RTL.
      - project script `reset_domains` on the synthesized top (10797
        violations on release 1.4.1, none now); testbench runs
        `+test=flush` and `+test=resets`
+   * - L27
+     - Mutant 16 at the top holds `u_pointer_reset.write_clear` at 0 where
+       it reaches the writer's `link_off` flags alone, since synthesis of
+       the mutant netlist feeds the writer's other clears from the
+       uninverted net. `link_off` then rises one `link_clk` cycle later at
+       the start of a writer's clear, when `member` is cleared.
+     - minor
+     - None, since no port shows it. The reader takes `link_off` through a
+       synchronizer, and it is itself in its clear, which starts two
+       `emu_clk` edges after the writer's and ends only after the pointer
+       reset has been released, by which time `link_off` has stood at 1 for
+       the whole flush. `emu_rst_n` clears the reader at once. The writer's
+       hold-off, the one other reader of `link_off`, is held by the clear.
+       Holding the whole of `write_clear` at 0 in the RTL fails six of the
+       twelve testbench runs.
+     - kept as a survivor of the top's mutants and argued equivalent, which
+       the check's proof did not decide
 
 The same reading worked the following cases through and found no failing
 case.
