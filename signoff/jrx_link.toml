@@ -70,6 +70,12 @@ driver = "sg13g2_buf_2"
 load_ff = 20
 
 [[timing.port]]
+name = "link_sync_n"
+input_ns = [0.1, 1.5]
+driver = "sg13g2_buf_2"
+load_ff = 20
+
+[[timing.port]]
 name = "mf_cycles*"
 input_ns = [0.1, 3.0]
 driver = "sg13g2_buf_2"
