@@ -190,7 +190,8 @@ proc pin_box {bterm} {
   return ""
 }
 
-set sides [dict create west [ports_matching $block [concat $pins(west_south) $pins(west_middle) $pins(lanes) $pins(west_north)]] \
+set sides [dict create west [ports_matching $block [concat $pins(west_south) $pins(west_middle) $pins(lanes) $pins(west_north) \
+  $pins(west_added)]] \
   east [ports_matching $block $pins(east)]]
 set sided [concat {*}[dict values $sides]]
 foreach bterm [$block getBTerms] {
