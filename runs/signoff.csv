@@ -7,19 +7,19 @@ jrx_link,bench_one_link_start_ns,7002.2
 jrx_link,bench_set_rate_mhz,16.672
 jrx_link,bench_workload_end_ns,33549.2
 jrx_link,bench_workload_start_ns,8549.2
-jrx_link,cell_area_um2,346975
+jrx_link,cell_area_um2,346824
 jrx_link,core_area_um2,1.13751e+06
 jrx_link,die_area_um2,1.15686e+06
-jrx_link,excepted_endpoints,16846
+jrx_link,excepted_endpoints,16854
 jrx_link,exceptions,15
-jrx_link,hold_slack_ns,0.150338
+jrx_link,hold_slack_ns,0.147774
 jrx_link,max_delays_ns,54.5
 jrx_link,period_ns,7.5
-jrx_link,power_mw,46.4096
-jrx_link,setup_slack_ns,1.60458
-jrx_link,synth_cells,16799
-jrx_link,timed_endpoints,31004
-jrx_link,wire_length_um,1.11129e+06
+jrx_link,power_mw,46.4432
+jrx_link,setup_slack_ns,1.58566
+jrx_link,synth_cells,16918
+jrx_link,timed_endpoints,31017
+jrx_link,wire_length_um,1.11455e+06
 jrx_top,bench_cycles,4744
 jrx_top,bench_idle_end_ns,11710.2
 jrx_top,bench_idle_start_ns,1345.5
@@ -28,16 +28,16 @@ jrx_top,bench_one_link_start_ns,7002.2
 jrx_top,bench_set_rate_mhz,16.672
 jrx_top,bench_workload_end_ns,33549.2
 jrx_top,bench_workload_start_ns,8549.2
-jrx_top,cell_area_um2,503654
+jrx_top,cell_area_um2,495422
 jrx_top,core_area_um2,8.33025e+06
 jrx_top,die_area_um2,8.38321e+06
-jrx_top,excepted_endpoints,11704
+jrx_top,excepted_endpoints,10614
 jrx_top,exceptions,42
-jrx_top,hold_slack_ns,0.134349
+jrx_top,hold_slack_ns,0.136708
 jrx_top,max_delays_ns,47.5
 jrx_top,period_ns,7.5
-jrx_top,power_mw,237.204
-jrx_top,setup_slack_ns,0.249513
-jrx_top,synth_cells,19753
-jrx_top,timed_endpoints,47510
-jrx_top,wire_length_um,4.51173e+06
+jrx_top,power_mw,237.125
+jrx_top,setup_slack_ns,0.228176
+jrx_top,synth_cells,19683
+jrx_top,timed_endpoints,46642
+jrx_top,wire_length_um,4.54182e+06
