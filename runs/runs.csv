@@ -39,3 +39,4 @@ run,date,level,stage reached,WNS ns,TNS ns,hold WNS ns,overflow,DRC count,area u
 038,2026-12-26,jrx_top,final layout (working build; trials a to g),0.209,0.000,0.135,0,0,503654,99ffd0e,"top laid out again: port buffers fixed after detailed placement (farthest 380.16 to 12.90 um; partition 15.24 um with its layout unchanged); crossing SRAM feeds trimmed by the masters of two trim cells and the feed buffer (leads 0.483 to 0.520 ns on the flow extraction; hold cells at the SRAM inputs 199 to 365); leaf buffers resized and new ones sized per leaf with routed chains ahead of the leaf buffer (522 balancing cells against 712; relative clock power 12.68 against 14.10 mW; link_clk spread 0.138 ns flow); routed repair 0.05 ns beyond its aim ended at +0.209 ns; setup and hold are the flow figures"
 039,2026-12-26,both,sign-off of run 038 (working build) and routed repair of static test nets,0.259,0.000,0.134,0,0,503135,b221ece,"make signoff with --record at 99ffd0e: SIGNOFF PASS jrx_link; jrx_top failed electrical (slew 2.637 ns against 2.507 on an inverter driving 0.41 pF of clock gate test enables behind scan_en; the flow timer gave the constant net no slew); every project script passed (power 148.70 mW; flat +0.249/+0.136 ns); routed repair now repairs slews with the test constants lifted (5 violations to 0); slack electrical and clocks then pass (setup +0.259 hold +0.134 ns)"
 040,2026-12-26,both,sign-off from a clean checkout and release checks,0.259,0.000,0.134,0,0,503135,43c1f25,"release 1.4.1 make signoff from a clean checkout in 81 min 41 s: SIGNOFF PASS at jrx_link (30) and jrx_top (31) and all 12 project scripts including port buffers; final DEF files equal the working build (31857779 and 69869eb9); --release PASS at both levels; extra DRC 862 rules no marker; check-handoff 92 of 92; release-1.4 release-1.3 and release-1.1 rebuilt by sha1; standard cells 148.66 mW; clock group 27.65 mW"
+041,2026-12-26,both,sign-off of the working build,0.228,0.000,0.137,0,0,495422,b4493cb,"release 1.5 RTL (five port faults mended) laid out again at both levels; make signoff with --record: every check passed but the partition sdc (no input budget for link_sync_n; fixed in 38deb1d) and the top levels (the partition verdict); every project script passed including reset_domains (10797 violations on 1.4.1) and faults 4 of 4; partition setup +1.586 hold +0.148 ns; standard cells 148.11 mW; 7 gcell edges 1 track over adjusted capacity with free tracks"
