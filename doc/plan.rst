@@ -840,6 +840,14 @@ east   `smp_data[63:0]`, `smp_valid`, `smp_mark`
 The pin named `release` in earlier drafts is `release_pulse`, because
 `release` is a reserved word of SystemVerilog.
 
+`link_sync_n` carries the link's `sync_n` from a register beside the other
+strobes, so that a lane takes the K28.0 that opens ILAS only once SYNC~ is
+released after a restart. A converter still sends an ILAS that it began
+before the restart, and without the pin a lane that regained code-group sync
+in time took it as its own. The pin came after the partition's pins were
+frozen, so it follows the last west pin at the same pitch and no other pin
+moves.
+
 Top
 ~~~
 
