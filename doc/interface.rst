@@ -176,7 +176,10 @@ crossbar selects:
 path                                   cycles    from, to
 =====================================  ========  ==========================
 lane pin to deskew write               8         lane input register loads
-                                                 the pin at edge 1, the
+                                                 the pin word that holds
+                                                 the word's first bit at
+                                                 edge 0 and the next pin
+                                                 word at edge 1, the
                                                  deskew SRAM latches the
                                                  word at edge 8
 release to crossing-buffer write       9         release register loads at

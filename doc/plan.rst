@@ -47,7 +47,8 @@ Lane pin to deskew write:
 edge   level  register that loads at this edge
 =====  =====  ================================================================
 1      top    lane input register beside the west pins, gated per physical
-              lane
+              lane; it loads the pin word after the one that holds the
+              word's first bit, which the history keeps one edge longer
 2      top    crossbar output register beside the partition's west edge,
               after the R:1 mux
 3      link   partition input register
