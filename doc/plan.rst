@@ -833,8 +833,7 @@ edge   pins
 =====  =======================================================================
 west   `lane_data[159:0]`, `restart`, `lmfc_pulse`, `release_pulse`,
        `mf_cycles`, `decimation`, `sync_n`, `lanes_ready`, `fill_min`,
-       `fill_max`, `link_rst_n`, ring, test and clock pins, and
-       `link_sync_n` north of them all
+       `fill_max`, `link_rst_n`, `link_sync_n`, ring, test and clock pins
 east   `smp_data[63:0]`, `smp_valid`, `smp_mark`
 =====  =======================================================================
 
@@ -846,8 +845,8 @@ strobes, so that a lane takes the K28.0 that opens ILAS only once SYNC~ is
 released after a restart. A converter still sends an ILAS that it began
 before the restart, and without the pin a lane that regained code-group sync
 in time took it as its own. The pin came after the partition's pins were
-frozen, so it follows the last west pin at the same pitch and no other pin
-moves.
+frozen, so it follows the last west pin, north of it, at the same pitch and
+no other pin moves.
 
 Top
 ~~~
