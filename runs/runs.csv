@@ -40,3 +40,4 @@ run,date,level,stage reached,WNS ns,TNS ns,hold WNS ns,overflow,DRC count,area u
 039,2026-12-26,both,sign-off of run 038 (working build) and routed repair of static test nets,0.259,0.000,0.134,0,0,503135,b221ece,"make signoff with --record at 99ffd0e: SIGNOFF PASS jrx_link; jrx_top failed electrical (slew 2.637 ns against 2.507 on an inverter driving 0.41 pF of clock gate test enables behind scan_en; the flow timer gave the constant net no slew); every project script passed (power 148.70 mW; flat +0.249/+0.136 ns); routed repair now repairs slews with the test constants lifted (5 violations to 0); slack electrical and clocks then pass (setup +0.259 hold +0.134 ns)"
 040,2026-12-26,both,sign-off from a clean checkout and release checks,0.259,0.000,0.134,0,0,503135,43c1f25,"release 1.4.1 make signoff from a clean checkout in 81 min 41 s: SIGNOFF PASS at jrx_link (30) and jrx_top (31) and all 12 project scripts including port buffers; final DEF files equal the working build (31857779 and 69869eb9); --release PASS at both levels; extra DRC 862 rules no marker; check-handoff 92 of 92; release-1.4 release-1.3 and release-1.1 rebuilt by sha1; standard cells 148.66 mW; clock group 27.65 mW"
 041,2026-12-26,both,sign-off of the working build,0.228,0.000,0.137,0,0,495422,b4493cb,"release 1.5 RTL (five port faults mended) laid out again at both levels; make signoff with --record: every check passed but the partition sdc (no input budget for link_sync_n; fixed in 38deb1d) and the top levels (the partition verdict); every project script passed including reset_domains (10797 violations on 1.4.1) and faults 4 of 4; partition setup +1.586 hold +0.148 ns; standard cells 148.11 mW; 7 gcell edges 1 track over adjusted capacity with free tracks"
+042,2026-12-26,both,sign-off from a clean checkout and release checks,0.228,0.000,0.137,0,0,495422,f56b070,"release 1.5 (build inputs of b4493cb) make signoff from a clean checkout in 128 min 41 s: SIGNOFF PASS at jrx_link (30) and jrx_top (32, faults 4 of 4) and 13 project scripts including reset_domains (0 of 30792 paths); final DEF files equal run 041 (fe850187 and 6d57ca6d); --release PASS at both levels (31 and 33); check-handoff 92 of 92 after the plan's pin table was reworded (0e036df); extra DRC stopped after 3 h 56 min without a verdict; top IR VDD 1.13% VSS 1.09%"

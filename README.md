@@ -14,88 +14,238 @@ hardened link partition `jrx_link` four times.
 
 ## Status
 
-Release 1.4.1 is commit 43c1f25. It keeps release 1.4's RTL, testbench,
-function, pins and outline, and lays out the top again so that its hand-off
-views hold: every port buffer stands beside its pin, the crossing SRAMs'
-clocks lead their registers by the plan's 0.5 ns, and the clock leaves are
-balanced with fewer and smaller cells. The partition's layout is release
-1.4's, byte for byte (final DEF sha1 31857779). It replaces release 1.4 in
-the chip.
+Release 1.5 is commit b4493cb. It mends five faults that release 1.4.1
+showed at its ports, each at its cause, with a test that fails on release
+1.4.1's RTL (design review, rows L22 to L26), and lays out both levels again
+from rtl/ by the flow. It keeps the top's ports, pins, outline and budgets.
+The partition gains one input, `link_sync_n`, which follows the last west
+pin at the same pitch, so that every other pin keeps its place. It replaces
+release 1.4.1 in the chip.
 
-One `make signoff THREADS=4 SIGNOFF_RUN="signoff run -j 8"` from a clean
-checkout of that commit ended `SIGNOFF PASS` at `jrx_link` and at `jrx_top`,
-and every project script passed, the port buffer report included, in 81 min
-41 s (run 040). Its final DEF files equal the working build's (top 69869eb9).
-`signoff run --release` passed at both levels, the kit's extra DRC rules (862)
-found no marker on the top's final GDS, and the lock check passed at both
-levels in the project's own checkout (run 040). `make check-handoff` passed
-92 of its 92 rows, every mode at every corner (run 040). `make release-1.4` rebuilt release 1.4 by sha1
-(31857779, 3addd7d4), `make release-1.3` and `make release-1.1` passed in the
-same build (run 040), and `make release-1.3` passed again inside the clean
-sign-off. Every 1.4.1 figure below comes from run 040, every 1.4 figure from
-run 036, whose layouts run 037 rebuilt byte for byte, every 1.3 figure from
-run 030 at commit d03bfa2, every 1.2 figure from run 027 at commit c9fc128,
-every 1.1 figure from run 025 at commit c507eb1, and every 1.0 figure from
-run 022 at commit bc5518e, unless the row says otherwise.
+Run 042 signs it off: one `make signoff` on a fresh clone, with an empty
+build folder and home, ends `SIGNOFF PASS` at jrx_link (30 checks) and
+jrx_top (32, with the faults check planting all four testbench faults), and
+every project script passes (13 passed, 1 with no limit). `signoff run
+--release` passes at both levels (31 and 33 checks), and `make
+check-handoff` passes 92 of 92 rows. The final DEF files are equal to run
+041's (partition fe850187, top 6d57ca6d). The run records 041 and 042 in
+runs/ give the commands, times and report excerpts.
 
 Release 1.4's own targets, which the locked limits do not hold, are in the
 first rows: standard-cell power at full load at most 151.4 mW (10% below
 release 1.3's 168.19 mW, on the same workload run and power script), total
 power at full load not above release 1.3's, and at least +0.15 ns of setup
 and +0.10 ns of hold in every mode, at each level and in the flat timing.
-Release 1.4.1 keeps them.
+Release 1.5 keeps them.
 
-| target | limit | release 1.4.1 | release 1.4 | release 1.3 | release 1.2 | release 1.1 | release 1.0 |
-|---|---|---|---|---|---|---|---|
-| standard-cell power at full load | at most 151.4 mW (release 1.4's own) | 148.66 mW, 11.6% below 1.3, an estimate | 149.18 mW, 11.3% below 1.3, an estimate | 168.19 mW | 168.22 mW | | |
-| total power at full load | not above 306.37 mW (release 1.4's own) | 286.83 mW, of which SRAMs 138.18 mW | 287.34 mW, of which SRAMs 138.18 mW | 306.37 mW | | | |
-| setup, slow corner, OCV 5% | 0 ns or more | partition +1.605 ns, top +0.259 ns; flat +0.259 ns (func), +0.402 ns (mbist), +0.630 ns (shift, capture) | partition +1.605 ns, top +0.195 ns; flat +0.194 ns (func), +0.572 ns (mbist), +0.760 ns (shift, capture) | partition +1.559 ns, top +0.349 ns; flat +0.349 ns (func, mbist), +0.983 ns (shift) | partition +1.559 ns, top +0.349 ns; flat +0.350 ns (func, mbist), +1.060 ns (shift) | partition +0.200 ns, top +0.349 ns; flat +0.199 ns, +1.060 ns | partition +1.689 ns, top +0.349 ns; flat +0.350 ns, +1.060 ns |
-| hold, slow and fast | 0 ns or more | partition +0.150 ns, top +0.134 ns; flat +0.136 ns | partition +0.150 ns, top +0.121 ns; flat +0.118 ns | partition +0.116 ns, top +0.131 ns; flat +0.119 ns | partition +0.116 ns, top +0.131 ns; flat +0.119 ns | partition +0.124 ns, top +0.131 ns; flat +0.124 ns | partition +0.119 ns, top +0.131 ns; flat +0.122 ns |
-| lane pin to deskew write | at most 8, equal | 8 on all 16 lanes | 8 on all 16 lanes | 8 on all 16 lanes | 8 on all 16 lanes | 8 on all 16 lanes | 8 on all 16 lanes |
-| release to crossing-buffer write | at most 9, equal | 9 on all 16 lanes (word 0 at 8) | 9 on all 16 lanes (word 0 at 8) | 9 on all 16 lanes (word 0 at 8) | 9 on all 16 lanes (word 0 at 8) | 9 on all 16 lanes | 9 on all 16 lanes |
-| sample sets at D = 16 | 16.6 a microsecond or more | 16.672 (testbench run `+test=workload`) | 16.672 (testbench run `+test=workload`) | 16.672 (testbench run `+test=workload`) | 16.672 (testbench run `+test=workload`) | 16.672 | 16.672 |
-| idle standard-cell power | at most 15% of full load | 4.4% (6.48 of 148.66 mW), an estimate | 3.8% (5.63 of 149.18 mW), an estimate | 4.8% (8.13 of 168.19 mW), an estimate | 4.8% (8.12 of 168.22 mW), an estimate | 4.9%, an estimate | 5.1%, an estimate |
-| one-link total power | at most 40% of full load | 27.3% of 286.83 mW, an estimate | 27.0% of 287.34 mW, an estimate | 27.8% of 306.37 mW, an estimate | 27.8% of 306.39 mW, an estimate | 27.8% of 305.09 mW | 27.9% of 298.79 mW |
-| full-load power | none | 286.83 mW without cell delays, 295.12 mW with typical delays and glitches, estimates | 287.34 mW without cell delays, 295.74 mW with typical delays and glitches, estimates | 306.37 mW without cell delays, 315.14 mW with typical delays and glitches, estimates | 306.39 mW without cell delays, 315.13 mW with typical delays and glitches, estimates | 305.09 and 314.10 mW | 298.79 and 305.44 mW |
-| static IR drop, partition | at most 0.3% | 0.08% (VDD), 0.06% (VSS) | 0.08% (VDD), 0.06% (VSS) | 0.092% | 0.092% | 0.078% | 0.078% |
-| static IR drop, top | at most 1.3% | VDD 1.01%, VSS 1.00% | VDD 1.04%, VSS 0.99% | VDD 1.060%, VSS 1.191% | VDD 1.060%, VSS 1.191% | VDD 1.055%, VSS 1.188% | VDD 1.040%, VSS 1.174% |
-| memory BIST, 20 macros | pass | pass, 67,597 cycles | pass, 67,597 cycles | pass, 67,597 cycles | pass, 67,597 cycles | pass, 67,597 cycles | pass, 67,597 cycles |
-| scan shift, 11 chains | pass, every flop on a chain or listed | pass, chains as 1.4; the 248 free spare flip-flops, and only they, off the chains | pass, chains of 2372, 906, 194 and 4 x (2210, 204) flops; the 248 free spare flip-flops, and only they, off the chains | pass, chains of 2371, 906, 194 and 4 x (2208, 204) flops; the 244 free spare flip-flops, and only they, off the chains | pass, chains of 2370, 906, 191 and 4 x (2208, 204) flops; the 248 spare flip-flops, and only they, off the chains | pass, 0 of 13,115 flops off a chain | pass, chains of 2370, 906, 191 and 4 x (2200, 204) |
-| control outputs after reset | known | known after each reset | known after each reset | known after each reset | known after each reset | known | known |
-| outline | 1,157,000 and 8,384,000 um2 | as 1.0, frozen against 1.3's DEF at both levels with ports, pins and pin order | as 1.0, frozen against 1.3's DEF at both levels with ports, pins and pin order | as 1.0, frozen against 1.2's DEF | as 1.0, frozen against its DEF | as 1.0 | partition 1709.76 x 676.62 um, die 2220.00 x 3776.22 um |
-| utilization | partition 54% at the start | partition as 1.4 (64.3% routed); top 66.1% | partition 64.3% routed; top 66.1% | partition as 1.2 (63.0% routed); top 66.1% | partition 55.46% at the floorplan in 1.0's frozen outline, 63.0% routed; top 66.1% | partition 61.4%; top 66.0% | partition 53.9% at the floorplan, 59.4% routed; top 66.0% |
-| partition clock insertion | within 0.12 ns of 1.0's (plan) | as 1.4 | no longer held: the top is laid out again against the new partition's views | largest difference 0.106 ns (`link_clk`, slow corner) | largest difference 0.106 ns (`link_clk`, slow corner) | as 1.0 | the reference |
-| spare cells | about 2% of each level's cells | as 1.4, all free; reach 224.6 um (partition) and 343.1 um (top) | partition 22 groups, 396 cells (1.45% spares); top 36 groups, 648 cells (1.72% spares); all free | as 1.2; top 15 in use, 489 free (with 144 tie cells) | partition 22 groups, 396 cells (1.8%); top 36 groups, 648 cells (2.1%) | none | none |
-| global route of the top | no overflow before detailed routing | no overflow; one gcell edge 1 track over its adjusted capacity with free tracks, as in 1.4 | no overflow | as 1.0 | as 1.0 (the top's layout is 1.0's) | as 1.0 | 1 track over on 1 gcell edge; detailed route clean (runs 020, 022) |
-| crossing SRAM clock lead | about 0.5 ns | port A 0.493 to 0.519 ns; port B 0.484 to 0.510 ns in func and 0.483 to 0.511 ns in mbist (the flow's extraction) | port A 0.76 to 0.89 ns; port B 0.44 to 0.66 ns in func and 0.76 to 0.98 ns in mbist (the flow's extraction) | as 1.0 | as 1.0 | as 1.0 | 0.44 to 0.62 ns at every port (runs 020, 022) |
-| partition SRAM clock lead | about 0.5 ns | as 1.4 | 0.49 to 0.50 ns (the flow's extraction) | as 1.2 | 0.69 to 0.71 ns | as 1.0 | 0.76 to 0.77 ns |
-| clock spread, slow corner | at most 0.25 ns for every clock (plan) | partition as 1.4; top `link_clk` 0.149 ns, `emu_clk` 0.057 ns, `ring_clk` 0.016 ns | partition `link_clk` 0.164 ns, `ring_clk` 0.030 ns; top `link_clk` 0.159 ns, `emu_clk` 0.075 ns, `ring_clk` 0.018 ns | not held | not held | not held | not held |
-| synchronizer stage distance | at most 20 um (plan) | partition 18.96 um, top 9.48 um | partition 18.96 um, top 9.54 um | not held | not held | not held | not held |
-| hold cells ahead of SRAM inputs | none | partition 367, top 363 | partition 367, top 199 | top 264 | | | |
-| partition cells | 15,000 planned, 30,000 ceiling | as 1.4 | 16,799 with buffers and ties (synthesis) | 16,719 (the 1.2 partition) | 16,719 with buffers and ties (synthesis) | 16,719 | 13,799 (14,484 with buffers and ties) |
-| top's own cells, LANE_REACH = 16 | 16,000 planned, 32,000 ceiling | 19,753 with buffers, ties and macros (synthesis, as 1.4); 31,642 placed | 19,753 with buffers, ties and macros (synthesis); 31,264 placed | as 1.0 in the layout, with 15 spare cells in use; 19,496 in the 1.3 RTL's synthesis | as 1.0 (the top's RTL is 1.0's) | as 1.0 | 15,950 (19,390 with buffers, ties and macros) |
-| mutants caught | 85% and 70% | partition 29/30 and 19/20, top 27/30 and 20/20, and the same at the release with the testbench alone | partition 29/30 and 19/20; top 27/30 and 20/20 with the extra bench; at the release, with the testbench alone, top 27/30 and 19/20, partition 29/30 and 19/20 | partition 29/30 and 20/20, top 27/30 and 19/20 | partition 29/30 and 20/20, top 27/30 and 19/20 | the same | partition 29/30 and 19/20, top 27/30 and 19/20 |
-| coverage, lines and branches | 90% | as 1.4 | partition 100% and 99.7%, top 99.85% and 99.35% | partition 100% and 100%, top 99.8% and 99.6% | partition 100% and 100%, top 99.8% and 99.6% | the same | the same |
-| hand-off check | every row | 92 of 92 rows pass, four modes at three corners: every slack row equals sign-off's; the top's Liberty arcs lie within 16.4 ps of the routed top at 0.3 pF | 80 of 92 rows pass, four modes at three corners: every slack row equals sign-off's, and the top's Liberty views miss 8 arcs of `sync_n[2]` and `sync_n[3]` at the largest load, 0.3 pF, by 56 to 139 ps; 92 of 92 on run 033's layouts (run 035) | 50 of 50 rows pass | 50 of 50 rows pass | 50 of 50 | 11 slack rows of 50 missed |
-| port buffer distance | at most 16 um (plan) | partition 15.24 um, top 12.90 um, every signal port buffered | top 380.16 um, 13 ports over 16 um | | | | |
+| target | limit | release 1.5 | release 1.4.1 | release 1.4 | release 1.3 | release 1.2 | release 1.1 | release 1.0 |
+|---|---|---|---|---|---|---|---|---|
+| standard-cell power at full load | at most 151.4 mW (release 1.4's own) | 148.11 mW, 11.9% below 1.3, an estimate | 148.66 mW, 11.6% below 1.3, an estimate | 149.18 mW, 11.3% below 1.3, an estimate | 168.19 mW | 168.22 mW | | |
+| total power at full load | not above 306.37 mW (release 1.4's own) | 286.28 mW, of which SRAMs 138.18 mW | 286.83 mW, of which SRAMs 138.18 mW | 287.34 mW, of which SRAMs 138.18 mW | 306.37 mW | | | |
+| setup, slow corner, OCV 5% | 0 ns or more | partition +1.586 ns, top +0.228 ns; flat +0.227 ns (func, mbist), +0.776 ns (shift, capture) | partition +1.605 ns, top +0.259 ns; flat +0.259 ns (func), +0.402 ns (mbist), +0.630 ns (shift, capture) | partition +1.605 ns, top +0.195 ns; flat +0.194 ns (func), +0.572 ns (mbist), +0.760 ns (shift, capture) | partition +1.559 ns, top +0.349 ns; flat +0.349 ns (func, mbist), +0.983 ns (shift) | partition +1.559 ns, top +0.349 ns; flat +0.350 ns (func, mbist), +1.060 ns (shift) | partition +0.200 ns, top +0.349 ns; flat +0.199 ns, +1.060 ns | partition +1.689 ns, top +0.349 ns; flat +0.350 ns, +1.060 ns |
+| hold, slow and fast | 0 ns or more | partition +0.148 ns, top +0.137 ns; flat +0.138 ns | partition +0.150 ns, top +0.134 ns; flat +0.136 ns | partition +0.150 ns, top +0.121 ns; flat +0.118 ns | partition +0.116 ns, top +0.131 ns; flat +0.119 ns | partition +0.116 ns, top +0.131 ns; flat +0.119 ns | partition +0.124 ns, top +0.131 ns; flat +0.124 ns | partition +0.119 ns, top +0.131 ns; flat +0.122 ns |
+| lane pin to deskew write | at most 8, equal | 8 on all 16 lanes, counted from the pin word after the one that holds a word's first bit (9 from that one; see Open items) | 8 on all 16 lanes | 8 on all 16 lanes | 8 on all 16 lanes | 8 on all 16 lanes | 8 on all 16 lanes | 8 on all 16 lanes |
+| release to crossing-buffer write | at most 9, equal | 9 on all 16 lanes (word 0 at 8) | 9 on all 16 lanes (word 0 at 8) | 9 on all 16 lanes (word 0 at 8) | 9 on all 16 lanes (word 0 at 8) | 9 on all 16 lanes (word 0 at 8) | 9 on all 16 lanes | 9 on all 16 lanes |
+| sample sets at D = 16 | 16.6 a microsecond or more | 16.672 (testbench run `+test=workload`) | 16.672 (testbench run `+test=workload`) | 16.672 (testbench run `+test=workload`) | 16.672 (testbench run `+test=workload`) | 16.672 (testbench run `+test=workload`) | 16.672 | 16.672 |
+| idle standard-cell power | at most 15% of full load | 3.9% (5.83 of 148.11 mW), an estimate | 4.4% (6.48 of 148.66 mW), an estimate | 3.8% (5.63 of 149.18 mW), an estimate | 4.8% (8.13 of 168.19 mW), an estimate | 4.8% (8.12 of 168.22 mW), an estimate | 4.9%, an estimate | 5.1%, an estimate |
+| one-link total power | at most 40% of full load | 27.1% of 286.28 mW, an estimate | 27.3% of 286.83 mW, an estimate | 27.0% of 287.34 mW, an estimate | 27.8% of 306.37 mW, an estimate | 27.8% of 306.39 mW, an estimate | 27.8% of 305.09 mW | 27.9% of 298.79 mW |
+| full-load power | none | 286.28 mW without cell delays, 295.00 mW with typical delays and glitches, estimates | 286.83 mW without cell delays, 295.12 mW with typical delays and glitches, estimates | 287.34 mW without cell delays, 295.74 mW with typical delays and glitches, estimates | 306.37 mW without cell delays, 315.14 mW with typical delays and glitches, estimates | 306.39 mW without cell delays, 315.13 mW with typical delays and glitches, estimates | 305.09 and 314.10 mW | 298.79 and 305.44 mW |
+| static IR drop, partition | at most 0.3% | 0.08% (VDD), 0.06% (VSS) | 0.08% (VDD), 0.06% (VSS) | 0.08% (VDD), 0.06% (VSS) | 0.092% | 0.092% | 0.078% | 0.078% |
+| static IR drop, top | at most 1.3% | VDD 1.13%, VSS 1.09% | VDD 1.01%, VSS 1.00% | VDD 1.04%, VSS 0.99% | VDD 1.060%, VSS 1.191% | VDD 1.060%, VSS 1.191% | VDD 1.055%, VSS 1.188% | VDD 1.040%, VSS 1.174% |
+| memory BIST, 20 macros | pass | pass, 67,597 cycles | pass, 67,597 cycles | pass, 67,597 cycles | pass, 67,597 cycles | pass, 67,597 cycles | pass, 67,597 cycles | pass, 67,597 cycles |
+| scan shift, 11 chains | pass, every flop on a chain or listed | pass, chains of 2292, 909, 197 and 4 x (2211, 204) flops; the 248 free spare flip-flops, and only they, off the chains | pass, chains as 1.4; the 248 free spare flip-flops, and only they, off the chains | pass, chains of 2372, 906, 194 and 4 x (2210, 204) flops; the 248 free spare flip-flops, and only they, off the chains | pass, chains of 2371, 906, 194 and 4 x (2208, 204) flops; the 244 free spare flip-flops, and only they, off the chains | pass, chains of 2370, 906, 191 and 4 x (2208, 204) flops; the 248 spare flip-flops, and only they, off the chains | pass, 0 of 13,115 flops off a chain | pass, chains of 2370, 906, 191 and 4 x (2200, 204) |
+| control outputs after reset | known | known after each reset | known after each reset | known after each reset | known after each reset | known after each reset | known | known |
+| outline | 1,157,000 and 8,384,000 um2 | as 1.0, frozen against 1.3's DEF at both levels with ports, pins and pin order, the partition's new `link_sync_n` excepted | as 1.0, frozen against 1.3's DEF at both levels with ports, pins and pin order | as 1.0, frozen against 1.3's DEF at both levels with ports, pins and pin order | as 1.0, frozen against 1.2's DEF | as 1.0, frozen against its DEF | as 1.0 | partition 1709.76 x 676.62 um, die 2220.00 x 3776.22 um |
+| utilization | partition 54% at the start | partition 64.3% routed; top 66.1% | partition as 1.4 (64.3% routed); top 66.1% | partition 64.3% routed; top 66.1% | partition as 1.2 (63.0% routed); top 66.1% | partition 55.46% at the floorplan in 1.0's frozen outline, 63.0% routed; top 66.1% | partition 61.4%; top 66.0% | partition 53.9% at the floorplan, 59.4% routed; top 66.0% |
+| partition clock insertion | within 0.12 ns of 1.0's (plan) | no longer held, as 1.4 | as 1.4 | no longer held: the top is laid out again against the new partition's views | largest difference 0.106 ns (`link_clk`, slow corner) | largest difference 0.106 ns (`link_clk`, slow corner) | as 1.0 | the reference |
+| spare cells | about 2% of each level's cells | partition 22 groups, top 36 groups, all free; reach 230.5 um (partition) and 343.4 um (top) | as 1.4, all free; reach 224.6 um (partition) and 343.1 um (top) | partition 22 groups, 396 cells (1.45% spares); top 36 groups, 648 cells (1.72% spares); all free | as 1.2; top 15 in use, 489 free (with 144 tie cells) | partition 22 groups, 396 cells (1.8%); top 36 groups, 648 cells (2.1%) | none | none |
+| global route of the top | no overflow before detailed routing | no overflow; 7 gcell edges 1 track over their adjusted capacity, all with free tracks | no overflow; one gcell edge 1 track over its adjusted capacity with free tracks, as in 1.4 | no overflow | as 1.0 | as 1.0 (the top's layout is 1.0's) | as 1.0 | 1 track over on 1 gcell edge; detailed route clean (runs 020, 022) |
+| crossing SRAM clock lead | about 0.5 ns | port A 0.465 to 0.508 ns; port B 0.476 to 0.497 ns in func and 0.476 to 0.495 ns in mbist (the flow's extraction) | port A 0.493 to 0.519 ns; port B 0.484 to 0.510 ns in func and 0.483 to 0.511 ns in mbist (the flow's extraction) | port A 0.76 to 0.89 ns; port B 0.44 to 0.66 ns in func and 0.76 to 0.98 ns in mbist (the flow's extraction) | as 1.0 | as 1.0 | as 1.0 | 0.44 to 0.62 ns at every port (runs 020, 022) |
+| partition SRAM clock lead | about 0.5 ns | 0.495 to 0.522 ns (the flow's extraction) | as 1.4 | 0.49 to 0.50 ns (the flow's extraction) | as 1.2 | 0.69 to 0.71 ns | as 1.0 | 0.76 to 0.77 ns |
+| clock spread, slow corner | at most 0.25 ns for every clock (plan) | partition `link_clk` 0.138 ns, `ring_clk` 0.016 ns; top `link_clk` 0.158 ns, `emu_clk` 0.058 ns, `ring_clk` 0.040 ns | partition as 1.4; top `link_clk` 0.149 ns, `emu_clk` 0.057 ns, `ring_clk` 0.016 ns | partition `link_clk` 0.164 ns, `ring_clk` 0.030 ns; top `link_clk` 0.159 ns, `emu_clk` 0.075 ns, `ring_clk` 0.018 ns | not held | not held | not held | not held |
+| synchronizer stage distance | at most 20 um (plan) | partition 12.30 um, top 9.96 um | partition 18.96 um, top 9.48 um | partition 18.96 um, top 9.54 um | not held | not held | not held | not held |
+| hold cells ahead of SRAM inputs | none | partition 363, top 393 | partition 367, top 363 | partition 367, top 199 | top 264 | | | |
+| partition cells | 15,000 planned, 30,000 ceiling | 16,918 with buffers and ties (synthesis) | as 1.4 | 16,799 with buffers and ties (synthesis) | 16,719 (the 1.2 partition) | 16,719 with buffers and ties (synthesis) | 16,719 | 13,799 (14,484 with buffers and ties) |
+| top's own cells, LANE_REACH = 16 | 16,000 planned, 32,000 ceiling | 19,683 with buffers, ties and macros (synthesis); 32,332 placed | 19,753 with buffers, ties and macros (synthesis, as 1.4); 31,642 placed | 19,753 with buffers, ties and macros (synthesis); 31,264 placed | as 1.0 in the layout, with 15 spare cells in use; 19,496 in the 1.3 RTL's synthesis | as 1.0 (the top's RTL is 1.0's) | as 1.0 | 15,950 (19,390 with buffers, ties and macros) |
+| mutants caught | 85% and 70% | partition 29/30 and 19/20, top 27/30 and 19/20, with the testbench alone | partition 29/30 and 19/20, top 27/30 and 20/20, and the same at the release with the testbench alone | partition 29/30 and 19/20; top 27/30 and 20/20 with the extra bench; at the release, with the testbench alone, top 27/30 and 19/20, partition 29/30 and 19/20 | partition 29/30 and 20/20, top 27/30 and 19/20 | partition 29/30 and 20/20, top 27/30 and 19/20 | the same | partition 29/30 and 19/20, top 27/30 and 19/20 |
+| coverage, lines and branches | 90% | partition 100% and 99.74%, top 99.85% and 99.36% | as 1.4 | partition 100% and 99.7%, top 99.85% and 99.35% | partition 100% and 100%, top 99.8% and 99.6% | partition 100% and 100%, top 99.8% and 99.6% | the same | the same |
+| hand-off check | every row | 92 of 92 rows pass, four modes at three corners: every slack row equals sign-off's; the top's Liberty arcs lie within 18.7 ps of the routed top at 0.3 pF | 92 of 92 rows pass, four modes at three corners: every slack row equals sign-off's; the top's Liberty arcs lie within 16.4 ps of the routed top at 0.3 pF | 80 of 92 rows pass, four modes at three corners: every slack row equals sign-off's, and the top's Liberty views miss 8 arcs of `sync_n[2]` and `sync_n[3]` at the largest load, 0.3 pF, by 56 to 139 ps; 92 of 92 on run 033's layouts (run 035) | 50 of 50 rows pass | 50 of 50 rows pass | 50 of 50 | 11 slack rows of 50 missed |
+| port buffer distance | at most 16 um (plan) | partition 11.88 um, top 9.96 um, every signal port buffered | partition 15.24 um, top 12.90 um, every signal port buffered | top 380.16 um, 13 ports over 16 um | | | | |
+| reset domains (project check) | no register cleared at a moment of its clock while one that it feeds stays uncleared | 0 of 30,792 paths | 10,797 paths (release 1.4.1's RTL) | | | | | |
 
 The power figures are estimates: they use the typical corner and the SRAM's
 Liberty power, and all but one use activity from a gate-level run without
 cell delays. The full-load figure with delays comes from a delay-annotated
 run of the same test.
 
-<img src="runs/jrx_top_route.png" width="240" alt="routed top level of release 1.4.1">
+<img src="runs/jrx_top_route.png" width="240" alt="routed top level of release 1.5">
 
 Full-load power by group, typical corner, zero delay, the same workload run
-and power script (runs 036 and 040):
+and power script (runs 040 and 042):
 
-| group | release 1.4 | release 1.4.1 | change |
+| group | release 1.4.1 | release 1.5 | change |
 |---|---|---|---|
-| sequential | 70.40 mW | 70.33 mW | -0.1% |
-| combinational | 50.36 mW | 50.69 mW | +0.7% |
-| clock tree and gates | 28.42 mW | 27.65 mW | -2.7% |
-| standard cells | 149.18 mW | 148.66 mW | -0.3% |
-| total | 287.35 mW | 286.83 mW | -0.2% |
+| sequential | 70.33 mW | 70.51 mW | +0.3% |
+| combinational | 50.69 mW | 50.13 mW | -1.1% |
+| clock tree and gates | 27.65 mW | 27.47 mW | -0.7% |
+| standard cells | 148.66 mW | 148.11 mW | -0.4% |
+| total | 286.83 mW | 286.28 mW | -0.2% |
+
+### What changed in release 1.5, and why
+
+Reading release 1.4.1 at its ports found five faults against the interface
+specification (design review, rows L22 to L26). Each is mended at its cause,
+and a test fails on the 1.4.1 RTL and passes on 1.5's:
+
+- Stale ILAS after a restart (L22). A converter that had begun an ILAS
+  before a restart still sends it, and a lane that regained code-group sync
+  just before its /R/ took it as the start of ILAS while `sync_n` was low.
+  Four multiframes later it wrote K28.5 and the real ILAS as user data, so
+  the emulator received 0xBCBF and ILAS octets as samples. A lane now takes
+  the K28.0 that opens ILAS only while its link's `sync_n` is 1, which the
+  top passes to each partition on a new input, `link_sync_n`. The pin
+  follows the last west pin at the same pitch, so every frozen pin keeps
+  its place, and the partition's frozen check excepts it alone. Test:
+  `stale_ilas`, 38 restarts that meet a converter's ILAS (12 of 18 register
+  writes and 5 of 20 losses failed on 1.4.1).
+- A SYSREF edge one cycle after a copy that changes K (L23). The limited
+  values took the copy one cycle after it, so an edge acting in that cycle
+  loaded the old K/2 - 1 and put `sync_n` and every sample 3 cycles off the
+  phase. The copy now applies the limits on the way in, so every copied
+  value changes at the copy's own edge, and the partitions' `restart` pin
+  rises at that edge too. Test: `sysref_copy`, 22 trials from r - 2 to
+  r + 8.
+- FILL_SPAN over the resets (L24). Each reset cleared one side of a toggle
+  handshake, so the value after a reset depended on the number of releases.
+  A two-bit Gray-coded state now crosses with the span. Test: `fill_span`,
+  both resets after 1 to 4 releases.
+- SYSREF high at the end of `link_rst_n` (L25) counted as an edge. Both
+  samples now reset high. Test: `sysref_reset`, eight phases.
+- The crossing-buffer reader's reset (L26). The pointer reset cleared the
+  reader at any moment of `emu_clk` while it fed the staging register and
+  the emulator clock gate, which only `emu_rst_n` clears, so a clear in the
+  setup window of a loading edge could give a partly cleared or repeated
+  set. The writer fed OVERFLOW and MARK_ERROR in the same way when
+  `emu_rst_n` fell. Both are now cleared in step with their own clocks
+  through a second synchronizer, and only the reader's read pointer and
+  alive flag, which leave the reader, take the pointer reset at once. A set
+  that the reader has read before its clear may still follow, whole, so the
+  testbench's model allows one more set after a flush or link reset. The new
+  project check `reset_domains` fails any register that a reset can clear
+  at a moment of its clock while a register it feeds on that clock stays
+  uncleared: 10,797 paths on release 1.4.1's synthesized top, none on
+  1.5's.
+
+The four faults that the testbench sees are also planted again by
+sign-off's `faults` check, each from a patch in tests/faults, and each
+fails its own bench run.
+
+Figures that moved against release 1.4.1, with their reasons:
+
+- Setup at the top fell from +0.259 to +0.228 ns, and flat `mbist` rose
+  from +0.402 to +0.227 ns, the same endpoint as `func` now. Both levels
+  were laid out again from the changed RTL; the worst paths were not traced
+  against 1.4.1's.
+- Hold cells ahead of the crossing SRAMs rose from 363 to 393, and
+  `ring_clk` at the top spreads over 0.040 ns against 0.016 ns, within the
+  plan's 0.25 ns.
+- The top's global route leaves 7 gcell edges one track over their adjusted
+  capacity, all with free tracks, against 1 in release 1.4.1. Detailed
+  routing and sign-off's routing check are clean.
+- The partition's `restart` pin is high for 9 cycles, from the copy's own
+  edge, against 8.
+- The top's static IR drop rose from 1.01% (VDD) and 1.00% (VSS) to 1.13%
+  and 1.09%, within the 1.3% limit. Its cause was not traced.
+
+### Testbench additions of release 1.5
+
+Each test below joins an existing run, since sign-off takes at most twelve
+runs, so each level still runs the same twelve runs and the
+`+test=workload` stimulus is unchanged. Each failed on release 1.4.1's RTL,
+and sign-off's `faults` check plants each fault again from tests/faults and
+needs its run to fail (4 of 4, run 042).
+
+| run | what it checks | message on release 1.4.1 |
+|---|---|---|
+| `+test=relink+sync_lost+stale_ilas` | 18 LINK_ENABLE writes that drop `sync_n` 1 to 6 cycles before the converters' first /R/ of an ILAS begun before the restart, and 20 losses of code-group sync 1 to 20 cycles before it; the first sets after the next release and STATUS | `model: unexpected set 42 of segment 3 ... c5 bcbf/b680`, and STATUS with ALIGN_ERROR; 12 of 18 writes and 5 of 20 losses failed |
+| `+test=startup+sysref_copy` | one SYSREF pulse from edge r - 2 to r + 8 of a copy that grows K from 24 to 30, one-shot and continuous; the phase of `sync_n`'s rise and STATUS | `one-shot, SYSREF edge at r + 2: sync_n rose at 36756, 52 cycles after the SYSREF edge at 36704, off the LMFC phase it sets`, and STATUS 38 in continuous mode |
+| `+test=align+fill_span` | FILL_SPAN after `link_rst_n` with the links disabled and enabled, and after `ring_rst_n`, each after 1 to 4 releases | `ring_rst_n at release count 2: FILL_SPAN 00, expected 01`, 6 failures, every one at an even count |
+| `+test=resets+sysref_reset +seed=3` | SYSREF high through the end of `link_rst_n` at eight phases of the periodic SYSREF, then STATUS | `STATUS 30, expected 10`, 7 of 8 phases |
+
+The flush and reset runs now let one more set follow a flush or link reset,
+whole, the set that the reader had read before its clear (interface
+specification, Clocks, resets and modes). The stale ILAS test predicts the
+cycle of each ring write; its window is checked at the pins.
+
+### How release 1.5 is built
+
+As release 1.4, below: `make signoff` builds both levels from rtl/ and runs
+both sign-off configurations and every project script, now with the reset
+domain check (build/signoff_scripts/reset_domains.rpt), and
+`make check-handoff` checks the views. Release 1.4.1 is commit 43c1f25,
+built by that commit's own `make`.
+
+The scripted layout changes of earlier releases stand in eco/ and
+scripts/eco/: the spare cells and the metal-only change of the top, with
+the mask comparison and their checks. Release 1.5's layouts do not use
+them, and neither the build nor CI runs them. They run at commit d03bfa2
+(release 1.3), where they stand as here but for
+eco/jrx_top/metal_picture.tcl, which commit b7ba002 added to draw the
+change; `make release-1.3` builds that release from its own commit.
+
+### Open items
+
+- The requirements' lane pin to deskew write of at most 8 cycles holds as
+  the interface specification (section Latency) and the project's latency
+  script count it: from the load of the pin word after the one that holds a
+  word's first bit, which is the load of a straddling word's last bit. The
+  aligner takes every word's first bit from the older of its two history
+  words, so counted from the load of the pin word that holds the first bit
+  the deskew write comes at edge 9 on every lane, and a word that fills one
+  pin word exactly is written 9 edges after its own pin word. The latency
+  script counts the fewest register stages from a pin to the SRAM (8). A
+  window one word earlier would give 8 under either count. It was not
+  built: it is an RTL change beyond this release's mends, and it moves the
+  aligner's look-ahead and every lane edge of the start-up.
+- A set that the reader read before a flush or link reset reached it may
+  follow at the port, whole, up to two `emu_clk` edges after the flush or
+  reset starts. The interface specification states it.
+- The stale ILAS test catches the fault only at the write offsets 3 to 6
+  and the loss offsets 14 to 18 on release 1.4.1; the other offsets meet no
+  stale /R/. The SYSREF copy test runs in continuous mode with a period
+  that is a multiple of both K/2, where an edge before and after the copy
+  look alike, and checks `sync_n`'s phase, not the marks of the delivered
+  sets. Each new test runs at one seed.
+- The reset domain check reads the synthesized top in `func` only, and
+  not the partitions' insides; it recognizes a synchronizer's first stage
+  by its `stage1` name.
+- The top's mutants of review rows L10, L12, L13 and L27 and the
+  partition's two of row L21 are argued by reasoning alone.
+- A SYNC_LOST synchronizer without reset passes the testbench (review row
+  L15).
+- The flow's seeds were not swept.
+- The `capture` mode's removal margins rest on the tester moving no input
+  earlier than 4 ns after a clock edge (the plan, section Scan capture).
+- The top's sign-off times every mode with the partition's `func` views.
+  The partition's other modes are timed at the top only by the flat timing
+  script.
+- The whole partition and the whole top were not proved equivalent to
+  release 1.4.1 or 1.3; the module proofs of release 1.4 were not run again.
+- Every bank gate holds its registers' reset in its enable, so the
+  equivalence checks run with their control rule off and judge no glitch on
+  a gated clock.
+- The kit's extra DRC rules gave no result on release 1.5's top: the
+  extra deck had not ended after 3 h 51 min (release 1.4.1's whole extra
+  DRC took 17 min 35 s) and was stopped (run 042). The cause was not found.
+- The density and stricter antenna decks were not run, and `make
+  correlation` was not run on release 1.5's layouts.
+- The flow fixes a cell that a repair puts between a port and its buffer
+  where the repair put it; only the port buffer report bounds it.
+
+## Release 1.4.1
+
+Release 1.4.1 is commit 43c1f25, signed off by run 040. It kept release
+1.4's RTL and laid out the top again so that its hand-off views hold.
 
 ### What changed in release 1.4.1, and why
 
@@ -157,33 +307,6 @@ out of the history into build/release-1.4/tree, runs that commit's
 `route-link route-top` and stops unless both final DEF files match release
 1.4's by sha1 (partition 31857779, top 3addd7d4). `make signoff` now also
 runs the port buffer report (build/signoff_scripts/port_buffers.rpt).
-
-### Open items
-
-- A SYNC_LOST synchronizer without reset passes the testbench. It differs
-  from the design only up to the fourth `ring_clk` edge after `ring_rst_n`
-  rises, before the top's ring node can answer a read, so no sequence shows
-  it at a pin (design review, row L15).
-- The flow's seeds were not swept.
-- The `capture` mode's removal margins rest on the tester moving no input
-  earlier than 4 ns after a clock edge (the plan, section Scan capture).
-- The top's sign-off times every mode with the partition's `func` views,
-  since its configuration takes one view a corner. The partition's other
-  modes are timed at the top only by the flat timing script, which is the
-  project's own check and not the sign-off command's.
-- The whole partition and the whole top were not proved equivalent to
-  release 1.3; the module proofs and the testbench cover the gates.
-- Every bank gate holds its registers' reset in its enable, so the
-  equivalence checks run with their control rule off and judge no glitch on
-  a gated clock.
-- The four top mutants of review rows L10 to L13 and the partition's two of
-  row L21 are argued by reasoning alone.
-- The density and stricter antenna decks were not run.
-- The flow fixes a cell that a repair puts between a port and its buffer
-  where the repair put it (`lane_data[245]`, 12.90 um); only the port buffer
-  report bounds it.
-- The flow and sign-off extractions still differ on the top's worst
-  endpoints; `make correlation` was not run on release 1.4.1's layouts.
 
 ## Release 1.4
 
@@ -582,6 +705,7 @@ levels, and ends with a count of passed and failed checks.
 | `make gds-top views-top` | the top to GDS and its views |
 | `make handoff` | GDS, LEF, Liberty, netlist, SPEF and SDC of both levels of the release |
 | `make signoff` | both levels, the sign-off command at each level, and the project's own checks |
+| `make check-reset-domains` | the reset domain check on the synthesized top |
 | `make check-handoff` | checks the hand-off views as an integrator reads them |
 | `make picture-congestion-top` | the congestion picture of the top's global route |
 
