@@ -49,6 +49,7 @@
   "bench": {
     "top": "jrx_tb",
     "files": [
+      "rtl/jrx_sync_clear.sv",
       "rtl/jrx_lane_input.sv",
       "rtl/jrx_crossbar.sv",
       "rtl/jrx_sysref_lmfc.sv",
@@ -72,7 +73,7 @@
       "+test=startup+sysref_copy",
       "+test=align+fill_span",
       "+test=resets+sysref_reset +seed=3 +verilator+rand+reset+2 +verilator+seed+3",
-      "+test=flush",
+      "+test=flush+stopped_flush",
       "+test=relink+sync_lost+stale_ilas",
       "+test=collide+ring+ring_start",
       "+test=mbist",

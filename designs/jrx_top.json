@@ -2,6 +2,7 @@
   "top": "jrx_top",
   "files": [
     "rtl/jrx_sync.sv",
+    "rtl/jrx_sync_clear.sv",
     "rtl/jrx_reset_sync.sv",
     "rtl/jrx_clock_gate.sv",
     "rtl/jrx_sram_2p.sv",
@@ -82,7 +83,7 @@
       "+test=startup+sysref_copy",
       "+test=align+fill_span",
       "+test=resets+sysref_reset +seed=3 +verilator+rand+reset+2 +verilator+seed+3",
-      "+test=flush",
+      "+test=flush+stopped_flush",
       "+test=relink+sync_lost+stale_ilas",
       "+test=collide+ring+ring_start",
       "+test=mbist",

@@ -17,8 +17,9 @@ the release 1.2 RTL, L17 to L20 from the clock gates of release 1.4:
 L17 from its first bench runs, and L18 to L20 from a fresh reading of the
 plan, the interface specification, the constraints and the changed RTL,
 L21 from judging the mutants of release 1.4 that survive the testbench
-at a release, L22 to L26 from reading release 1.4.1 at its ports, and L27
-from judging the mutants of release 1.5.
+at a release, L22 to L26 from reading release 1.4.1 at its ports, L27
+from judging the mutants of release 1.5, and L28 and L29 from reading
+release 1.5 at its ports and against the requirements.
 
 The testbench runs are named by their plusargs, and sign-off checks as
 the sign-off command names them. Every named run passes on the RTL.
@@ -71,7 +72,7 @@ the sign-off command names them. Every named run passes on the RTL.
      - Pointer reset unit. Either reset clears both halves asynchronously,
        each half is released by its own synchronizer, and sets are dropped
        with `smp_valid` at 0 until each side has seen the other out of reset.
-     - testbench runs `+test=resets` (seeds 3 and 5) and `+test=flush` of each reset alone in mid-traffic, with
+     - testbench runs `+test=resets` (seeds 3 and 5) and `+test=flush+stopped_flush` of each reset alone in mid-traffic, with
        `emu_clk` running and stopped, at the minimum length, with a transfer
        in the first cycle after the reset ends; sign-off `crossings`
    * - R5
@@ -81,7 +82,7 @@ the sign-off command names them. Every named run passes on the RTL.
      - serious
      - Gate open while any link is enabled, the buffers hold a set or the
        port holds a beat.
-     - testbench run `+test=flush` disabling every link in mid-stream with
+     - testbench run `+test=flush+stopped_flush` disabling every link in mid-stream with
        `smp_ready` held high and toggling
    * - R6
      - A link that loses sync, or is disabled and enabled again, while the
@@ -172,7 +173,7 @@ the sign-off command names them. Every named run passes on the RTL.
      - Fixed in the plan. Staging and port registers are reset only by
        `emu_rst_n` and finish a loaded set. The restart flush clears both
        pointer halves through the pointer reset unit.
-     - testbench run `+test=flush`: `link_rst_n` with beat 1 waiting at the
+     - testbench run `+test=flush+stopped_flush`: `link_rst_n` with beat 1 waiting at the
        port, and a restart and a link reset with `emu_clk` stopped after
        beat 0
    * - C4
@@ -182,7 +183,7 @@ the sign-off command names them. Every named run passes on the RTL.
      - serious
      - Fixed in the plan. Port A is disabled with the link, and port B keeps
        reading until every set written before the disable has been read.
-     - testbench run `+test=flush`: fifty sets buffered for link 0, then link
+     - testbench run `+test=flush+stopped_flush`: fifty sets buffered for link 0, then link
        0 disabled, and every set checked
    * - C5
      - The alignment check flags only fills that differ by more than one
@@ -570,7 +571,7 @@ the sign-off command names them. Every named run passes on the RTL.
        that the reader has read before its clear may still follow, whole.
      - project script `reset_domains` on the synthesized top (10797
        violations on release 1.4.1, none now); testbench runs
-       `+test=flush` and `+test=resets`
+       `+test=flush+stopped_flush` and `+test=resets`
    * - L27
      - Mutant 16 at the top holds `u_pointer_reset.write_clear` at 0 where
        it reaches the writer's `link_off` flags alone, since synthesis of
@@ -588,6 +589,24 @@ the sign-off command names them. Every named run passes on the RTL.
        twelve testbench runs.
      - kept as a survivor of the top's mutants and argued equivalent, which
        the check's proof did not decide
+   * - L28
+     - With the reader idle and `emu_clk` stopped from before a restart's
+       flush until after it, the reader kept its synchronized copies of the
+       writer's pointer, alive flag and link-off flags, which only
+       `emu_rst_n` cleared. The closed emulator clock gate passes only the
+       last two edges of the reader's clear, so the copy of the write
+       pointer still held its old value when the clear ended. The reader
+       read address 0 before the writer had written it, delivered sets of
+       the earlier stream again and ran ahead of the writer from then on.
+       `link_rst_n` reaches the reader by the same path.
+     - serious
+     - Each side's synchronized copies of the other side's pointer and
+       flags are cleared with its own clear, in the reader and in the
+       writer (`jrx_sync_clear`).
+     - testbench run `+test=flush+stopped_flush` (its part `stopped_flush`,
+       eight restarts at D = 16 and 31 with the port idle and the clock
+       running again 200 ns and 1 us after the restart, at the release and
+       3 us after it); sign-off fault `stale_reader_copy`
 
 The same reading worked the following cases through and found no failing
 case.
@@ -615,7 +634,7 @@ case.
        restart is in its gate's enable, and the root gates stay open through
        the restart and the disable clear. A stopped clock passes no edge
        whatever the enable does.
-     - testbench runs `+test=resets`, `+test=flush`, `+test=relink+sync_lost`
+     - testbench runs `+test=resets`, `+test=flush+stopped_flush`, `+test=relink+sync_lost`
        and `+test=one_link`
    * - the fixed latencies
      - No lane or crossbar stage is gated. The gated stages lie under each

@@ -223,8 +223,8 @@ What each reset alone does:
 
 - `link_rst_n` stops the links, asserts every `sync_n`, and flushes the
   crossing buffers. The sample port is not reset: a set whose beat 0 has
-  been sent, or that is already loaded at the port, is finished, and so is
-  at most one set that the reader had read before the reset reached it.
+  been sent, or that is already loaded at the port, is finished, and so are
+  up to two sets that the reader had read before it was cleared.
   `smp_valid` then stays 0. Configuration registers keep their values, and
   the links that LINK_ENABLE names start up again once the reset ends.
 - `emu_rst_n` drops `smp_valid` at once and clears the crossing-buffer
@@ -237,12 +237,20 @@ What each reset alone does:
 
 Until each side of the crossing buffers has seen the other out of reset
 through a synchronizer, the writer drops sets and `smp_valid` stays 0.
-This holds with `emu_clk` stopped. A restart flushes the crossing buffers
-through the same path, with the same outcome at the sample port. A flush
-or `link_rst_n` reaches the crossing-buffer reader through a two-stage
-synchronizer on `emu_clk`, so the reader is cleared at the second
-`emu_clk` edge after it starts, and a set is loaded at the port whole or
-not at all.
+After `emu_rst_n`, `link_rst_n` or a restart's flush alike, the reader is
+out of reset at the sixth `emu_clk` edge after the reset or flush ends,
+and the writer takes sets again once it has seen that through its
+synchronizer, within three `link_clk` cycles. This holds with `emu_clk`
+stopped. Sets that arrive before then are dropped, so a stream whose
+`emu_clk` stops within those six edges starts at a later marked set once
+the clock runs again. A restart flushes the crossing buffers through the
+same path, with the same outcome at the sample port. A flush or
+`link_rst_n` reaches the crossing-buffer reader through a two-stage
+synchronizer on `emu_clk`, so the reader is cleared at the third
+`emu_clk` edge after it starts, and up to two sets that it had read by
+then, the last loaded at that edge, follow whole. Each side's copies of
+the other side's pointer and flags are cleared with it, so the reader
+then delivers only sets that the writer wrote after the flush.
 
 =========  ==========================================================
 mode       pins
@@ -601,11 +609,12 @@ wait in the crossing buffers         delivered with that link's samples
 resets
 `smp_ready` against a flush or a     a set is loaded at the port whole or
 link reset                           not at all; a set already loaded, and
-                                     one that the reader had read before
-                                     the flush reached it, is finished beat
-                                     by beat as `smp_ready` allows; no
-                                     other set follows until the writer
-                                     has restarted
+                                     up to two that the reader had read
+                                     before it was cleared at the third
+                                     `emu_clk` edge, are finished beat by
+                                     beat as `smp_ready` allows; no other
+                                     set follows until the writer has
+                                     restarted
 `emu_clk` stopped                    sets are dropped once the buffers are
                                      full (OVERFLOW); the sample port resumes
                                      where it stopped

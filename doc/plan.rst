@@ -167,16 +167,23 @@ own domain. The writer and the reader are cleared by that reset only in step
 with their own clocks, through a second two-stage synchronizer, because they
 feed registers that only their own side's reset clears: the writer feeds
 OVERFLOW and MARK_ERROR, the reader the staging register and the emulator
-clock gate. The writer's half is then cleared at the second `link_clk` edge
-after the joined reset falls, and the reader's at the second `emu_clk` edge,
-so a set is loaded into the staging register whole or not at all, and a set
-that the reader has read by then may still follow. The emulator clock gate
+clock gate. The writer's half is then cleared at the third `link_clk` edge
+after the joined reset falls, and the reader's at the third `emu_clk` edge,
+so a set is loaded into the staging register whole or not at all, and up to
+two sets that the reader has read by then, the last loaded at that edge, may
+still follow. Each half's synchronized copies of the other half's pointer and
+flags (`jrx_sync_clear`) are cleared with it. With `emu_clk` gated or stopped
+the reader sees only the last two edges of its clear, and a copy kept from
+before the reset would let it read addresses that the writer has not written
+since. The emulator clock gate opens one edge after the clear starts and
 stays open while the reader is cleared. Only the reader's read pointer and
 alive flag, which leave the reader, are cleared at once, so that the writer
 sees the reset with `emu_clk` stopped. `emu_rst_n` also clears the reader and
 the port asynchronously with the rest of the emulator side. Until each side
 has seen the other out of reset, the writer drops sets and `smp_valid` stays
-0. The staging and port registers are reset only by
+0. The reader's alive flag rises at the sixth `emu_clk` edge after the reset
+ends, and the writer takes sets again within three `link_clk` cycles of it.
+The staging and port registers are reset only by
 `emu_rst_n`. A set that is already loaded there is finished beat by beat as
 `smp_ready` allows, so a link reset or a flush never cuts a set in half at the
 port.

@@ -30,34 +30,43 @@ module jrx_buffer_reader (
 );
 
   // synchronize the writer side
+  // The copies are cleared with the reader, because with emu_clk gated or
+  // stopped across the pointer reset the reader sees only the last edges of
+  // its clear, and a copy kept from before would let it read ahead of the
+  // writer.
   logic [7:0] write_pointer_sync;
   logic       write_alive_sync;
   logic [3:0] link_off_sync;
   logic [7:0] write_pointer;
 
-  jrx_sync #(.WIDTH(8)) u_write_pointer_sync (
+  jrx_sync_clear #(.WIDTH(8)) u_write_pointer_sync (
     .clk   (clk),
     .rst_n (rst_n),
+    .clear (clear),
     .d     (write_pointer_gray),
     .q     (write_pointer_sync)
   );
 
-  jrx_sync u_write_alive_sync (
+  jrx_sync_clear u_write_alive_sync (
     .clk   (clk),
     .rst_n (rst_n),
+    .clear (clear),
     .d     (write_alive),
     .q     (write_alive_sync)
   );
 
-  jrx_sync #(.WIDTH(4)) u_link_off_sync (
+  jrx_sync_clear #(.WIDTH(4)) u_link_off_sync (
     .clk   (clk),
     .rst_n (rst_n),
+    .clear (clear),
     .d     (link_off),
     .q     (link_off_sync)
   );
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
+      write_pointer <= 8'h00;
+    end else if (clear) begin
       write_pointer <= 8'h00;
     end else begin
       for (int b = 0; b < 8; b++) begin

@@ -88,20 +88,24 @@ module jrx_buffer_writer (
   end
 
   // synchronize the reader side
+  // The copies are cleared with the writer, so that no view of the reader
+  // from before the pointer reset outlives it.
   logic [7:0] read_pointer_sync;
   logic       read_alive_sync;
   logic [7:0] read_pointer;
 
-  jrx_sync #(.WIDTH(8)) u_read_pointer_sync (
+  jrx_sync_clear #(.WIDTH(8)) u_read_pointer_sync (
     .clk   (clk),
     .rst_n (rst_n),
+    .clear (clear),
     .d     (read_pointer_gray),
     .q     (read_pointer_sync)
   );
 
-  jrx_sync u_read_alive_sync (
+  jrx_sync_clear u_read_alive_sync (
     .clk   (clk),
     .rst_n (rst_n),
+    .clear (clear),
     .d     (read_alive),
     .q     (read_alive_sync)
   );
@@ -109,11 +113,19 @@ module jrx_buffer_writer (
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       read_pointer <= 8'h00;
-      write_alive  <= 1'b0;
+    end else if (clear) begin
+      read_pointer <= 8'h00;
     end else begin
       for (int b = 0; b < 8; b++) begin
         read_pointer[b] <= ^(read_pointer_sync >> b);
       end
+    end
+  end
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      write_alive <= 1'b0;
+    end else begin
       write_alive <= ~clear;
     end
   end

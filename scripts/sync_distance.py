@@ -5,7 +5,7 @@ import argparse
 import re
 import sys
 
-# the registers of jrx_sync and jrx_reset_sync, one a bit
+# the registers of jrx_sync, jrx_sync_clear and jrx_reset_sync, one a bit
 STAGE = re.compile(r"^(?P<prefix>.+)\.stage(?P<stage>[12])(?P<bit>\[\d+\])?\$")
 FLOP = re.compile(r"sg13g2_s?df\w+")
 

@@ -167,7 +167,8 @@ extra_rules = false
 [[crossing]]
 scheme = "synchroniser"
 from = ["u_link_control.align_error", "u_link_control.fill_state", "u_link_control.lanes_ready", "u_link_control.link_sync", "u_link_control.released", "u_link_control.sync_n", "u_link_control.sync_lost", "u_mbist.done", "u_mbist.fail", "u_mbist.macro_fail", "u_reader.read_pointer_gray", "u_reader.read_alive", "u_regs.link_enable", "u_sysref_lmfc.phase_error", "u_sysref_lmfc.sysref_seen", "u_writer.buffer_busy", "u_writer.link_off", "u_writer.mark_error", "u_writer.overflow", "u_writer.write_pointer_gray", "u_writer.write_alive"]
-reason = "each status, state or enable bit is a level register and passes its own two-stage jrx_sync; the crossing-buffer pointers cross in Gray code, one bit changing a step, with the bits' skew bounded to one link_clk period in the constraints"
+gated_by = ["u_pointer_reset.read_seen_q", "u_pointer_reset.u_read_clear_sync.stage2", "u_pointer_reset.write_seen_q", "u_pointer_reset.u_write_clear_sync.stage2"]
+reason = "each status, state or enable bit is a level register and passes its own two-stage jrx_sync; the crossing-buffer pointers cross in Gray code, one bit changing a step, with the bits' skew bounded to one link_clk period in the constraints. The crossing-buffer pointers and flags pass jrx_sync_clear, which the clear of its own side of the pointer reset empties, a level on the receiving clock from the pointer reset unit's second synchronizer"
 
 # values held while a synchronized flag qualifies them
 [[crossing]]
@@ -259,7 +260,7 @@ top = "jrx_sysref_tb"
 files = ["tb/jrx_tb_pkg.sv", "tests/jrx_sysref_tb.sv"]
 plusargs = ["+mode=1", "+mode=0", "+mode=2"]
 
-# release 1.4.1's faults at the ports, planted again one at a time
+# faults of earlier releases at the ports, planted again one at a time
 [[fault]]
 name = "stale_ilas"
 patch = "tests/faults/stale_ilas.patch"
@@ -278,4 +279,9 @@ fails = "bench"
 [[fault]]
 name = "sysref_reset"
 patch = "tests/faults/sysref_reset.patch"
+fails = "bench"
+
+[[fault]]
+name = "stale_reader_copy"
+patch = "tests/faults/stale_reader_copy.patch"
 fails = "bench"

@@ -1494,6 +1494,60 @@ module jrx_tb;
     end
   endtask
 
+  // restart with the reader idle and emu_clk stopped across the flush
+  // The port delivers every set, the emulator clock gate closes and the
+  // clock stops before LINK_ENABLE is set again. The clock runs again at
+  // points before and after the release, and no set of the earlier stream
+  // may follow.
+  localparam int STOPPED_TRIALS = 8;
+
+  task automatic test_stopped_flush();
+    int decimations [2] = '{16, 31};
+    int checked_before;
+    board_map(1);
+    lanes_random(5);
+    ready_mode = 0;
+    for (int trial = 0; trial < STOPPED_TRIALS; trial++) begin
+      realtime stopped_at;
+      bit [3:0] mask;
+      mask = (trial % 4 == 3) ? 4'h5 : 4'hf;
+      note($sformatf("stopped_flush: trial %0d, D = %0d, links %b, clock runs again %s", trial,
+                     decimations[trial % 2], mask,
+                     (trial / 2) % 4 == 0 ? "200 ns after the restart" :
+                     (trial / 2) % 4 == 1 ? "1 us after the restart" :
+                     (trial / 2) % 4 == 2 ? "at the release" : "3 us after the release"));
+      bring_up(mask, 32, decimations[trial % 2], 0, 1, 40 + 13 * trial);
+
+      // drain the buffers and let the gate close
+      set_link_enable(4'h0);
+      wait_port_idle();
+      #(400.0 + 7.0 * trial);
+      emu_run = 0;
+      stopped_at = $realtime;
+      #(300.0);
+
+      // restart with emu_clk stopped
+      checked_before = model.sets_checked;
+      set_link_enable(mask);
+      model.late_start = 1;
+      case ((trial / 2) % 4)
+        0: #(200.0);
+        1: #(1000.0);
+        2: wait_release();
+        default: begin
+          wait_release();
+          #(3000.0);
+        end
+      endcase
+      if (model.sets_checked != checked_before)
+        fail($sformatf("stopped_flush: %0d sets delivered with emu_clk stopped",
+                       model.sets_checked - checked_before));
+      note($sformatf("stopped_flush: emu_clk ran again after %0.1f ns", $realtime - stopped_at));
+      emu_run = 1;
+      wait_segment(20);
+    end
+  endtask
+
   // lose sync, disable and enable links, clear sticky status
   task automatic test_relink();
     logic [7:0] value;
@@ -4194,7 +4248,7 @@ module jrx_tb;
     return name inside {"workload", "startup", "align", "resets", "flush", "relink", "collide",
                         "ring", "mbist", "idle", "one_link", "phase_drop", "sync_loss",
                         "ring_start", "sync_lost", "sysref_copy", "fill_span", "sysref_reset",
-                        "stale_ilas"};
+                        "stale_ilas", "stopped_flush"};
   endfunction
 
   function automatic realtime test_limit(string name);
@@ -4256,6 +4310,14 @@ module jrx_tb;
     @(test_round);
     if (test_part == "flush") begin
       test_flush();
+      test_finished = 1;
+    end
+  end
+
+  initial forever begin
+    @(test_round);
+    if (test_part == "stopped_flush") begin
+      test_stopped_flush();
       test_finished = 1;
     end
   end

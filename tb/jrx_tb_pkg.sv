@@ -619,10 +619,10 @@ package jrx_tb_pkg;
       restart_pending = 1;
       disabled_since_restart = 4'h0;
       stale_deadline = deadline;
-      // Up to two sets may stand at the port, and the reader takes the flush
-      // or link reset through a synchronizer, so one set that it read before
-      // the second emu_clk edge after the reset may still follow, whole.
-      stale_budget = 3;
+      // Up to two sets may stand at the port, and the reader is cleared at
+      // the third emu_clk edge after the flush or link reset, so up to two
+      // sets that it read by then may still follow, whole.
+      stale_budget = 4;
     endfunction
 
     function void disable_links(bit [3:0] links);

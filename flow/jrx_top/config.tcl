@@ -270,5 +270,5 @@ set spares(most_loads) 8
 
 # synchronizers
 set sync(rtl) [lsort [glob rtl/*.sv]]
-set sync(modules) {jrx_sync jrx_reset_sync}
+set sync(modules) {jrx_sync jrx_sync_clear jrx_reset_sync}
 set sync(limit) 20.0

@@ -207,9 +207,9 @@ change; `make release-1.3` builds that release from its own commit.
   window one word earlier would give 8 under either count. It was not
   built: it is an RTL change beyond this release's mends, and it moves the
   aligner's look-ahead and every lane edge of the start-up.
-- A set that the reader read before a flush or link reset reached it may
-  follow at the port, whole, up to two `emu_clk` edges after the flush or
-  reset starts. The interface specification states it.
+- Up to two sets that the reader read before a flush or link reset cleared
+  it, at the third `emu_clk` edge after the flush or reset starts, may
+  follow at the port, whole. The interface specification states it.
 - The stale ILAS test catches the fault only at the write offsets 3 to 6
   and the loss offsets 14 to 18 on release 1.4.1; the other offsets meet no
   stale /R/. The SYSREF copy test runs in continuous mode with a period
