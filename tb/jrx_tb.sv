@@ -1209,24 +1209,34 @@ module jrx_tb;
 
   // Hold the release back by fifteen multiframes, then make one link a
   // multiframe late, so that the other lanes fill their deskew buffers.
+  // Both rounds delay every lane by the words that bring the fullest lane
+  // of the first round to 254, the highest fill that does not overflow.
+  // Fifteen multiframes would otherwise overflow every lane or none,
+  // depending on where the lane latency puts the first write before the
+  // LMFC edge.
   task automatic overflow_cases();
     int base [16];
     int fill [4];
     int extra;
     int want;
     int late;
+    int shift;
     logic [7:0] span;
     logic [7:0] value;
     int low;
     int high;
+    shift = 0;
     for (int round = 0; round < 3; round++) begin
       late = (round == 2) ? 1 : -1;
       extra = (round == 0) ? 0 : 240;
-      note($sformatf("align: K = 32, RELEASE_DELAY = %0d%s", extra / 16,
-                     late >= 0 ? ", link 1 one multiframe late" : ""));
+      if (round == 1) begin
+        for (int j = 0; j < 16; j++) if (base[j] + extra - 254 > shift) shift = base[j] + extra - 254;
+      end
+      note($sformatf("align: K = 32, RELEASE_DELAY = %0d%s, every lane %0d words late", extra / 16,
+                     late >= 0 ? ", link 1 one multiframe late" : "", shift));
       quiesce();
       for (int j = 0; j < 16; j++) begin
-        tx_word_skew[j] = 0;
+        tx_word_skew[j] = shift;
         tx_bit_offset[j] = 13;
       end
       for (int k = 0; k < 4; k++) tx_ilas_late[k] = (k == late);
@@ -1243,7 +1253,7 @@ module jrx_tb;
         lane_fills(k, fill);
         for (int l = 0; l < 4; l++) begin
           if (round == 0) base[4 * k + l] = fill[l];
-          want = base[4 * k + l] + extra + ((k == late || late < 0) ? 0 : 16);
+          want = base[4 * k + l] - shift + extra + ((k == late || late < 0) ? 0 : 16);
           if (want > 255) want = 255;
           if (fill[l] != want)
             fail($sformatf("overflow: lane %0d of partition %0d holds a fill of %0d, expected %0d",
@@ -1253,7 +1263,7 @@ module jrx_tb;
         end
         want = 0;
         for (int l = 0; l < 4; l++)
-          if (base[4 * k + l] + extra + ((k == late || late < 0) ? 0 : 16) >= 255) want |= 1 << l;
+          if (base[4 * k + l] - shift + extra + ((k == late || late < 0) ? 0 : 16) >= 255) want |= 1 << l;
         expect_register(k + 1, PART_DESKEW_ERROR, 8'(want), 8'hff, "DESKEW_ERROR");
       end
       note($sformatf("overflow: lane fills from %0d to %0d", low, high));
@@ -1265,6 +1275,7 @@ module jrx_tb;
     end
 
     note("align: back to RELEASE_DELAY = 0");
+    for (int j = 0; j < 16; j++) tx_word_skew[j] = 0;
     tx_ilas_late[1] = 0;
     model.ignore = 0;
     model.skip_until_release = 1;
