@@ -21,7 +21,7 @@ module jrx_lane_align (
   output logic [3:0]  bit_offset
 );
 
-  logic [39:0] history [2];
+  logic [39:0] history;
   logic        search_off;
   logic [79:0] search;
   logic        offset_open;
@@ -31,6 +31,7 @@ module jrx_lane_align (
   logic [15:0] comma_padded;
   logic [3:0]  comma_first;
   logic        move;
+  logic [3:0]  cut_offset;
   logic [79:0] window;
   logic [79:0] shifted;
   logic [9:0]  group [7];
@@ -49,10 +50,9 @@ module jrx_lane_align (
   logic        bad_neg_next;
   logic        bad_pos_next;
 
-  // Keep the two previous words
+  // Keep the previous word
   always_ff @(posedge clk) begin
-    history[0] <= lane_word;
-    history[1] <= history[0];
+    history <= lane_word;
   end
 
   // Search every bit position for the comma of K28.5. The slice reads the
@@ -60,7 +60,7 @@ module jrx_lane_align (
   // still in sync in the next cycle, no comma found is ever used, so the
   // search input is held at zero and the found commas keep their value.
   assign search_off = hold && hold_next && !restart;
-  assign search     = search_off ? 80'h0 : {lane_word, history[0]};
+  assign search     = search_off ? 80'h0 : window;
 
   always_comb begin
     comma_next = '0;
@@ -114,9 +114,14 @@ module jrx_lane_align (
     end
   end
 
-  // Cut seven code groups at the bit offset
-  assign window  = {history[0], history[1]};
-  assign shifted = window >> bit_offset;
+  // Cut seven code groups at the bit offset. The commas found describe the
+  // window of the cycle before, so a move also cuts the current window at the
+  // new offset. The word that is cut at the old offset is then always one
+  // that the move found without a comma there, so a K28.5 run never spans a
+  // move.
+  assign window     = {lane_word, history};
+  assign cut_offset = move ? comma_first : bit_offset;
+  assign shifted    = window >> cut_offset;
 
   always_comb begin
     for (int index = 0; index < 7; index++) begin
