@@ -2,7 +2,7 @@
 # Lane and release latencies
 
 import argparse
-import collections
+import heapq
 import re
 import sys
 
@@ -18,27 +18,21 @@ def progress(message):
     print(f"latency: {message}", flush=True)
 
 
-# Count, for every net, the fewest register stages to any A_DIN pin of one SRAM. A register
-# counts when the path enters it at D; clock, reset and scan pins end a path, because the
-# scan path is off in func and the others carry no data.
-def stages_to(flat, macro, pin="A_DIN"):
-    number = next((index for index, leaf in enumerate(flat.leaves) if leaf[0] == macro), None)
-    if number is None:
-        netlist.fail(f"no instance {macro}")
-    path, cell, pins = flat.leaves[number]
-    if pin not in pins or len(pins[pin]) != 32:
-        netlist.fail(f"{macro} has no 32-bit {pin} connection")
-    distance = {}
-    queue = collections.deque()
-    for node in pins[pin]:
-        net = flat.find(node)
-        if not net.startswith("1'b"):
-            distance[net] = 0
-            queue.append(net)
+# Count, for every net, the fewest register stages to the nets given, each of which starts at its
+# own count. A register counts when the path enters it at D; clock, reset and scan pins end a path,
+# because the scan path is off in func and the others carry no data. Paths never pass an SRAM, a
+# clock gate or a leaf in the blocked set.
+def stages_to(flat, start, blocked=frozenset()):
+    distance = dict(start)
+    queue = [(cost, net) for net, cost in start.items()]
+    heapq.heapify(queue)
     while queue:
-        net = queue.popleft()
-        cost = distance[net]
+        cost, net = heapq.heappop(queue)
+        if cost > distance[net]:
+            continue
         for number, output_pin, bit in flat.drivers.get(net, []):
+            if number in blocked:
+                continue
             path, cell, pins = flat.leaves[number]
             kind = flat.cells[cell]["kind"]
             if kind == "clock_gate" or "A_DIN" in flat.cells[cell]["pins"]:
@@ -55,11 +49,67 @@ def stages_to(flat, macro, pin="A_DIN"):
                         continue
                     if source not in distance or distance[source] > cost + step:
                         distance[source] = cost + step
-                        if step:
-                            queue.append(source)
-                        else:
-                            queue.appendleft(source)
+                        heapq.heappush(queue, (cost + step, source))
     return distance
+
+
+def sram_inputs(flat, macro, pin="A_DIN"):
+    number = next((index for index, leaf in enumerate(flat.leaves) if leaf[0] == macro), None)
+    if number is None:
+        netlist.fail(f"no instance {macro}")
+    path, cell, pins = flat.leaves[number]
+    if pin not in pins or len(pins[pin]) != 32:
+        netlist.fail(f"{macro} has no 32-bit {pin} connection")
+    return {flat.find(node): 0 for node in pins[pin] if not flat.find(node).startswith("1'b")}
+
+
+# The aligner's history register of one lane: the flops of u_align.history whose output reaches
+# the D pin of no other of them, which hold the word that forms the older half of the window.
+def history_register(flat, link, lane):
+    pattern = re.compile(rf"u_link{link}/g_lane\[{lane}\]\.u_lane_rx\.u_align\.history\[")
+    flops = {number for number, (path, cell, pins) in enumerate(flat.leaves)
+             if pattern.match(path) and flat.cells[cell]["kind"] == "flop"}
+    if not flops:
+        netlist.fail(f"no history register in the aligner of link {link} lane {lane}")
+    inputs = {}
+    for number in flops:
+        path, cell, pins = flat.leaves[number]
+        if len(pins.get("D", [])) != 1:
+            netlist.fail(f"history flop {path} has no D connection")
+        inputs.setdefault(flat.find(pins["D"][0]), set()).add(number)
+    earlier = set()
+    for number in flops:
+        path, cell, pins = flat.leaves[number]
+        seen = set()
+        stack = [flat.find(node) for name, nodes in pins.items()
+                 if flat.cells[cell]["pins"][name] == "output" for node in nodes]
+        while stack:
+            net = stack.pop()
+            if net in seen:
+                continue
+            seen.add(net)
+            if inputs.get(net, set()) - {number}:
+                earlier.add(number)
+                break
+            for load, load_pin, bit in flat.loads.get(net, []):
+                load_path, load_cell, load_pins = flat.leaves[load]
+                if flat.cells[load_cell]["kind"] != "gate":
+                    continue
+                for name, nodes in load_pins.items():
+                    if flat.cells[load_cell]["pins"][name] == "output":
+                        stack.extend(flat.find(node) for node in nodes)
+    last = flops - earlier
+    if len(last) != 40:
+        netlist.fail(f"the history register of link {link} lane {lane} has {len(last)} flops"
+                     f" at the older half, expected 40")
+    return last
+
+
+# Output nets of a leaf
+def outputs(flat, number):
+    path, cell, pins = flat.leaves[number]
+    return [flat.find(node) for name, nodes in pins.items()
+            if flat.cells[cell]["pins"][name] == "output" for node in nodes]
 
 
 def lane_path(flat):
@@ -71,19 +121,36 @@ def lane_path(flat):
     if len(macros) != LANES:
         netlist.fail(f"{len(macros)} deskew SRAMs found, expected {LANES}")
 
-    # stages from every lane pin bit to every deskew SRAM it reaches
+    # For every pin bit and every deskew SRAM it reaches, the edge of the SRAM write along the
+    # older window half (through the history register) and along the newer half (around it).
     reach = {lane: {} for lane in range(LANES)}
     for macro in macros:
-        distance = stages_to(flat, macro)
+        link, lane_of_link = (int(digit) for digit in re.findall(r"\d", macro)[:2])
+        history = history_register(flat, link, lane_of_link)
+        inputs = sram_inputs(flat, macro)
+        after = stages_to(flat, inputs)
+        start = {}
+        for number in history:
+            path, cell, pins = flat.leaves[number]
+            counts = [after[net] for net in outputs(flat, number) if net in after]
+            if not counts:
+                netlist.fail(f"history flop {path} does not reach {macro}")
+            net = flat.find(pins["D"][0])
+            start[net] = min(start.get(net, STAGE_LIMIT), 1 + min(counts))
+        older = stages_to(flat, start)
+        newer = stages_to(flat, inputs, blocked=history)
         for lane in range(LANES):
-            counts = [distance.get(bit) for bit in lane_bits[40 * lane:40 * lane + 40]]
-            if all(count is None for count in counts):
+            bits = lane_bits[40 * lane:40 * lane + 40]
+            through = [older.get(bit) for bit in bits]
+            around = [newer.get(bit) for bit in bits]
+            if all(count is None for count in through + around):
                 continue
-            if any(count is None for count in counts):
-                missing = sum(count is None for count in counts)
-                netlist.fail(f"{missing} bits of lane {lane} do not reach {macro}")
-            reach[lane][macro] = (min(counts), max(counts))
-        progress(f"{macro}: reached from lanes {sorted(lane for lane in reach if macro in reach[lane])}")
+            if any(count is None for count in through + around):
+                missing = sum(count is None for count in through) + sum(count is None for count in around)
+                netlist.fail(f"{missing} paths from lane {lane}'s bits do not reach {macro}")
+            reach[lane][macro] = [(first + 1, second + 1) for first, second in zip(through, around)]
+        progress(f"{macro}: history register {link}.{lane_of_link} of {len(history)} flops,"
+                 f" reached from lanes {sorted(lane for lane in reach if macro in reach[lane])}")
     return reach
 
 
@@ -140,6 +207,12 @@ def release_path(log_path):
     return result
 
 
+def span(counts):
+    if not counts:
+        return "none"
+    return f"{counts[0]}" if counts[0] == counts[-1] else f"{counts[0]} to {counts[-1]}"
+
+
 def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("--top-netlist", required=True)
@@ -168,17 +241,23 @@ def main():
     release_cycles = set()
     for lane in range(LANES):
         targets = reach[lane]
-        low = min(first for first, last in targets.values()) + 1 if targets else None
-        high = max(last for first, last in targets.values()) + 1 if targets else None
+        pairs = [pair for counts in targets.values() for pair in counts]
+        older = sorted({through for through, around in pairs})
+        newer = sorted({around for through, around in pairs})
         own = f"u_link{lane // 4}/g_lane[{lane % 4}].u_deskew.u_sram.u_macro"
         problems = []
         if not targets:
             problems.append("reaches no deskew SRAM")
         elif own not in targets:
             problems.append("does not reach its own deskew SRAM")
-        elif low != high or low != PIN_TO_DESKEW:
-            problems.append(f"pin to deskew write {low if low == high else f'{low} to {high}'} cycles")
-        pin_cycles.update({low, high})
+        else:
+            if older != [PIN_TO_DESKEW]:
+                problems.append(f"pin to deskew write through the history register {span(older)} cycles")
+            split = sum(1 for through, around in pairs if around + 1 != through)
+            if split:
+                problems.append(f"{split} bit paths whose newer half plus one is not the older half"
+                                f" (newer {span(newer)}), so a word's bits land at different writes")
+        pin_cycles.update(older)
         entry = release[lane]
         if (entry["word0"], entry["word1"]) != RELEASE_TO_BUFFER:
             problems.append(f"release to buffer write {entry['word0']} and {entry['word1']} cycles")
@@ -187,10 +266,10 @@ def main():
         if not entry["matches"]:
             problems.append("the octets written are not the first sample delivered")
         release_cycles.add((entry["word0"], entry["word1"]))
-        rows.append((lane, len(targets), low, high, entry, problems))
+        rows.append((lane, len(targets), older, newer, entry, problems))
         misses.extend(f"lane {lane}: {problem}" for problem in problems)
     if len(pin_cycles) > 1:
-        misses.append(f"pin to deskew write differs between lanes: {sorted(c for c in pin_cycles if c)}")
+        misses.append(f"pin to deskew write differs between lanes: {sorted(pin_cycles)}")
     if len(release_cycles) > 1:
         misses.append(f"release to buffer write differs between lanes: {sorted(release_cycles)}")
 
@@ -198,22 +277,27 @@ def main():
         "Lane and release latencies",
         "",
         f"netlists: {args.top_netlist}, {args.link_netlist} ({args.stages or 'stages not given'})",
-        "Pin to deskew write, counted on the netlist for physical lane n: the fewest register stages",
-        "from each pin bit of the lane to the A_DIN pins of every deskew SRAM that the crossbar lets it",
-        "reach, plus the SRAM's own edge.",
+        "Pin to deskew write, counted on the netlist for physical lane n and for every pin bit of it,",
+        "to the A_DIN pins of every deskew SRAM that the crossbar lets it reach, plus the SRAM's own",
+        "edge. Older half: the fewest register stages from the pin bit to the aligner's history",
+        "register of the SRAM's lane and from that register to A_DIN, the path of a word's first bit.",
+        "Newer half: the fewest register stages from the pin bit to A_DIN around that register. The",
+        "older half must be the limit on every bit, and the newer half one less, so that every bit of",
+        "a word lands at the same write.",
         "Release to buffer write, measured in the gate-level workload run for logical lane n: link_clk",
         "edges from the release register of the lane's link to the crossing SRAM's writes of word 0 and",
         "word 1, with the octets written compared to the first sample delivered at the port.",
         "",
-        f"{'lane':>4}  {'SRAMs':>5}  {'pin to deskew':>13}  {'fed by':>6}  {'word 0':>6}  {'word 1':>6}  {'octets':>6}  result",
+        f"{'lane':>4}  {'SRAMs':>5}  {'older half':>10}  {'newer half':>10}  {'fed by':>6}  {'word 0':>6}  "
+        f"{'word 1':>6}  {'octets':>6}  result",
     ]
-    for lane, count, low, high, entry, problems in rows:
-        span = f"{low}" if low == high else f"{low} to {high}"
-        lines.append(f"{lane:>4}  {count:>5}  {span:>13}  {entry['physical']:>6}  {entry['word0']:>6}  "
+    for lane, count, older, newer, entry, problems in rows:
+        lines.append(f"{lane:>4}  {count:>5}  {span(older):>10}  {span(newer):>10}  {entry['physical']:>6}  "
+                     f"{entry['word0']:>6}  "
                      f"{entry['word1']:>6}  {'same' if entry['matches'] else 'differ':>6}  "
                      f"{'pass' if not problems else 'MISS'}")
     lines.append("")
-    lines.append(f"limits: pin to deskew write {PIN_TO_DESKEW} cycles and release to buffer write "
+    lines.append(f"limits: pin to deskew write {PIN_TO_DESKEW} cycles on every bit's path and release to buffer write "
                  f"{RELEASE_TO_BUFFER[1]} cycles (word 0 at {RELEASE_TO_BUFFER[0]}), equal on all lanes")
     lines.extend(f"miss: {miss}" for miss in misses)
     lines.append(f"latency: {'PASS' if not misses else 'FAIL'}")
