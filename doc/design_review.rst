@@ -50,7 +50,7 @@ the sign-off command names them. Every named run passes on the RTL.
        octets of two samples.
      - serious
      - Octet phase taken from the first K28.0 and applied in the aligner over
-       a 120-bit window, inside the 8-cycle lane pipeline.
+       an 80-bit window, inside the 8-cycle lane pipeline.
      - testbench run `+test=startup` with a different bit offset on each lane and
        every octet phase 0 to 3; latency script on the final netlist
    * - R3

@@ -882,8 +882,7 @@ at most 151.4 mW, and setup and hold slack of at least +0.259 ns and
   cell delays, so they show function and cycle counts only. The idle and
   one-link power figures also rest on runs without delays.
 - The reset check watches only the control outputs, and the latency check
-  measured one lane map of the testbench and counts the fewest register stages
-  of a lane (run 009).
+  measures the release path on one lane map of the testbench (run 009).
 - The testbench alone kills 29 of 30 mutants of the partition's RTL and 27
   of 30 of the top's in the release draw, with 19 of 20 control mutants at
   each level, since it gained a one-shot SYSREF case and the SRAM model's

@@ -102,16 +102,18 @@ together.
 6. When every enabled partition reports `lanes_ready`, the top waits for
    RELEASE_DELAY further LMFC edges and issues the release on the next
    one. `lanes_ready` reaches the release logic two edges after the last
-   lane's first deskew write (lane edge 8, as in Latency), so the first
-   LMFC cycle that counts toward RELEASE_DELAY begins at lane edge 10 or
-   later. With no link enabled, no release is issued. Every enabled
-   partition starts reading all four deskew buffers at address 0 in the
-   same cycle. At the release the top compares the deskew fills of all
+   lane's first deskew write. Counted as in Latency from the pin word that
+   holds the first bit of that lane's first word of user data, the write
+   is at lane edge 8, so the first LMFC cycle that counts toward
+   RELEASE_DELAY begins at lane edge 10 or later. With no link enabled, no
+   release is issued. Every enabled partition starts reading all four
+   deskew buffers at address 0 in the same cycle. At the release the top compares the deskew fills of all
    enabled lanes and sets ALIGN_ERROR when the largest and smallest fill
    differ by half a multiframe or more (4 x difference >= K). Lane skew,
    converters included, must therefore stay below half a multiframe.
 7. A loss of code-group sync on an enabled link acts at the release logic
-   at lane edge 9, counted as in Latency from the word that completes it.
+   at lane edge 9, counted as in Latency from the pin word that holds the
+   first bit of the word that completes it.
    If the `sync_n` registers rise at that edge or earlier, every enabled
    link restarts from step 1 with SYNC_LOST set. Otherwise the deassertion
    of `sync_n` waits, as in step 3.
@@ -178,10 +180,9 @@ path                                   cycles    from, to
 lane pin to deskew write               8         lane input register loads
                                                  the pin word that holds
                                                  the word's first bit at
-                                                 edge 0 and the next pin
-                                                 word at edge 1, the
-                                                 deskew SRAM latches the
-                                                 word at edge 8
+                                                 edge 1, the deskew SRAM
+                                                 latches the word at
+                                                 edge 8
 release to crossing-buffer write       9         release register loads at
                                                  edge 0, word 0 is latched
                                                  at edge 8 and word 1 at
@@ -576,8 +577,9 @@ read, and saturates at 255; a lane that reaches 255 before the release
 stops writing and sets its DESKEW_ERROR bit. LANE_FILL holds the fill as
 it stands at edge 1 of the release path (Latency), at which the
 partition's release register loads. It counts the words that the deskew
-SRAM latched up to and including that edge. It reads 0 from a restart or
-a disable of the link until the next release.
+SRAM latched up to and including that edge, which are the words whose
+first bit the lane input register loaded 7 or more edges before it. It
+reads 0 from a restart or a disable of the link until the next release.
 
 Requests that meet
 ------------------

@@ -47,12 +47,13 @@ Lane pin to deskew write:
 edge   level  register that loads at this edge
 =====  =====  ================================================================
 1      top    lane input register beside the west pins, gated per physical
-              lane; it loads the pin word after the one that holds the
-              word's first bit, which the history keeps one edge longer
+              lane; it loads the pin word that holds the word's first bit
 2      top    crossbar output register beside the partition's west edge,
               after the R:1 mux
 3      link   partition input register
-4      link   history register, the last three words (120 bits)
+4      link   history register, the previous word (40 bits), which forms the
+              older half of the aligner's 80-bit window beside the partition
+              input register
 5      link   aligner output, 40 bits taken from the window at the lane's bit
               offset and octet phase
 6      link   8b/10b decoder output, with disparity and table errors
@@ -112,7 +113,7 @@ behind it are these.
   always lasts longer than the five frames and nine octets that JESD204B
   requires.
 - The octet phase is taken from the K28.0 that opens ILAS and applied in the
-  aligner over the 120-bit window. Without it a sample's two octets could fall
+  aligner over the 80-bit window. Without it a sample's two octets could fall
   into different words.
 - Deskew storage starts at the first word of user data after ILAS, at address
   0, and `lanes_ready` of a partition means that all four of its lanes have

@@ -44,7 +44,7 @@ Release 1.5 keeps them.
 | total power at full load | not above 306.37 mW (release 1.4's own) | 286.28 mW, of which SRAMs 138.18 mW | 286.83 mW, of which SRAMs 138.18 mW | 287.34 mW, of which SRAMs 138.18 mW | 306.37 mW | | | |
 | setup, slow corner, OCV 5% | 0 ns or more | partition +1.586 ns, top +0.228 ns; flat +0.227 ns (func, mbist), +0.776 ns (shift, capture) | partition +1.605 ns, top +0.259 ns; flat +0.259 ns (func), +0.402 ns (mbist), +0.630 ns (shift, capture) | partition +1.605 ns, top +0.195 ns; flat +0.194 ns (func), +0.572 ns (mbist), +0.760 ns (shift, capture) | partition +1.559 ns, top +0.349 ns; flat +0.349 ns (func, mbist), +0.983 ns (shift) | partition +1.559 ns, top +0.349 ns; flat +0.350 ns (func, mbist), +1.060 ns (shift) | partition +0.200 ns, top +0.349 ns; flat +0.199 ns, +1.060 ns | partition +1.689 ns, top +0.349 ns; flat +0.350 ns, +1.060 ns |
 | hold, slow and fast | 0 ns or more | partition +0.148 ns, top +0.137 ns; flat +0.138 ns | partition +0.150 ns, top +0.134 ns; flat +0.136 ns | partition +0.150 ns, top +0.121 ns; flat +0.118 ns | partition +0.116 ns, top +0.131 ns; flat +0.119 ns | partition +0.116 ns, top +0.131 ns; flat +0.119 ns | partition +0.124 ns, top +0.131 ns; flat +0.124 ns | partition +0.119 ns, top +0.131 ns; flat +0.122 ns |
-| lane pin to deskew write | at most 8, equal | 8 on all 16 lanes, counted from the pin word after the one that holds a word's first bit (9 from that one; see Open items) | 8 on all 16 lanes | 8 on all 16 lanes | 8 on all 16 lanes | 8 on all 16 lanes | 8 on all 16 lanes | 8 on all 16 lanes |
+| lane pin to deskew write | at most 8 on every bit's path, equal | 9 on all 16 lanes on the path of a word's first bit, 8 on its other bits; the current RTL gives 8 on every bit's path of all 16 lanes (latency script on synthesized netlists, see Open items) | 8 on all 16 lanes | 8 on all 16 lanes | 8 on all 16 lanes | 8 on all 16 lanes | 8 on all 16 lanes | 8 on all 16 lanes |
 | release to crossing-buffer write | at most 9, equal | 9 on all 16 lanes (word 0 at 8) | 9 on all 16 lanes (word 0 at 8) | 9 on all 16 lanes (word 0 at 8) | 9 on all 16 lanes (word 0 at 8) | 9 on all 16 lanes (word 0 at 8) | 9 on all 16 lanes | 9 on all 16 lanes |
 | sample sets at D = 16 | 16.6 a microsecond or more | 16.672 (testbench run `+test=workload`) | 16.672 (testbench run `+test=workload`) | 16.672 (testbench run `+test=workload`) | 16.672 (testbench run `+test=workload`) | 16.672 (testbench run `+test=workload`) | 16.672 | 16.672 |
 | idle standard-cell power | at most 15% of full load | 3.9% (5.83 of 148.11 mW), an estimate | 4.4% (6.48 of 148.66 mW), an estimate | 3.8% (5.63 of 149.18 mW), an estimate | 4.8% (8.13 of 168.19 mW), an estimate | 4.8% (8.12 of 168.22 mW), an estimate | 4.9%, an estimate | 5.1%, an estimate |
@@ -195,24 +195,21 @@ change; `make release-1.3` builds that release from its own commit.
 
 ### Open items
 
-- The requirements' lane pin to deskew write of at most 8 cycles holds as
-  the interface specification (section Latency) and the project's latency
-  script count it: from the load of the pin word after the one that holds a
-  word's first bit, which is the load of a straddling word's last bit. The
-  aligner takes every word's first bit from the older of its two history
-  words, so counted from the load of the pin word that holds the first bit
-  the deskew write comes at edge 9 on every lane, and a word that fills one
-  pin word exactly is written 9 edges after its own pin word. The latency
-  script counts the fewest register stages from a pin to the SRAM (8). A
-  window one word earlier would give 8 under either count. It was not
-  built: it is an RTL change beyond this release's mends, and it moves the
-  aligner's look-ahead and every lane edge of the start-up.
+- The current RTL's lane pin to deskew write of 8 on every bit's path was
+  counted by the latency script on synthesized netlists of both levels,
+  with a gate-level workload run for the release path. No layout of it has
+  been made, so its timing after routing and the rest of the sign-off are
+  unchecked. Its synthesis estimate meets `link_clk` with 0.08 ns to spare
+  (release 1.5's RTL: 0.004 ns).
 - A set that the reader read before a flush or link reset reached it may
   follow at the port, whole, up to two `emu_clk` edges after the flush or
   reset starts. The interface specification states it.
 - The stale ILAS test catches the fault only at the write offsets 3 to 6
   and the loss offsets 14 to 18 on release 1.4.1; the other offsets meet no
-  stale /R/. The SYSREF copy test runs in continuous mode with a period
+  stale /R/. Planted in the current RTL, whose lane path is one stage
+  shorter, it fails the write offsets 4 to 6 and the loss offsets 14, 15
+  and 17 (bench run `+test=relink+sync_lost+stale_ilas`). The write sweep,
+  1 to 6, does not reach offset 7. The SYSREF copy test runs in continuous mode with a period
   that is a multiple of both K/2, where an edge before and after the copy
   look alike, and checks `sync_n`'s phase, not the marks of the delivered
   sets. Each new test runs at one seed.
