@@ -323,8 +323,8 @@ the sign-off command names them. Every named run passes on the RTL.
      - None, since no port shows it. An enabled link reads a lane whose gate
        was closed only in the first three cycles after a configuration copy
        or a link reset, and each of these is followed by the 8-cycle
-       restart of the partitions. That word leaves the aligner's two-word
-       history and every stage that the restart clears (code-group sync,
+       restart of the partitions. That word leaves the aligner's history
+       and every stage that the restart clears (code-group sync,
        ILAS state, the decoder and the checkers of the dropped code groups)
        before the restart ends.
      - kept as a survivor of the top's mutants and argued equivalent, which
@@ -607,6 +607,22 @@ the sign-off command names them. Every named run passes on the RTL.
        eight restarts at D = 16 and 31 with the port idle and the clock
        running again 200 ns and 1 us after the restart, at the release and
        3 us after it); sign-off fault `stale_reader_copy`
+   * - L29
+     - The aligner cut every word from its two history words, so a word's
+       first bit passed one register more than its other bits. Counted from
+       the pin word that holds a word's first bit, every lane wrote its
+       deskew buffer at edge 9, against the requirements' 8. The latency
+       script counted the fewest register stages from a pin (8), and the
+       interface specification counted from the next pin word.
+     - serious
+     - The aligner cuts each word from the partition input register and one
+       history word, so the lane input register loads the pin word that
+       holds a word's first bit at edge 1 and the deskew SRAM latches the
+       word at edge 8. The latency script counts every pin bit's path
+       through the history register and around it.
+     - project script `latency` on the final netlists of both levels (every
+       pin bit of all 16 lanes 8 through the history register and 7 around
+       it; release 1.5's netlists give 9 and 8)
 
 The same reading worked the following cases through and found no failing
 case.

@@ -107,10 +107,11 @@ together.
    is at lane edge 8, so the first LMFC cycle that counts toward
    RELEASE_DELAY begins at lane edge 10 or later. With no link enabled, no
    release is issued. Every enabled partition starts reading all four
-   deskew buffers at address 0 in the same cycle. At the release the top compares the deskew fills of all
-   enabled lanes and sets ALIGN_ERROR when the largest and smallest fill
-   differ by half a multiframe or more (4 x difference >= K). Lane skew,
-   converters included, must therefore stay below half a multiframe.
+   deskew buffers at address 0 in the same cycle. At the release the top
+   compares the deskew fills of all enabled lanes and sets ALIGN_ERROR
+   when the largest and smallest fill differ by half a multiframe or more
+   (4 x difference >= K). Lane skew, converters included, must therefore
+   stay below half a multiframe.
 7. A loss of code-group sync on an enabled link acts at the release logic
    at lane edge 9, counted as in Latency from the pin word that holds the
    first bit of the word that completes it.
