@@ -7,19 +7,19 @@ jrx_link,bench_one_link_start_ns,7002.2
 jrx_link,bench_set_rate_mhz,16.672
 jrx_link,bench_workload_end_ns,33549.2
 jrx_link,bench_workload_start_ns,8549.2
-jrx_link,cell_area_um2,346824
+jrx_link,cell_area_um2,351569
 jrx_link,core_area_um2,1.13751e+06
 jrx_link,die_area_um2,1.15686e+06
-jrx_link,excepted_endpoints,16854
+jrx_link,excepted_endpoints,16534
 jrx_link,exceptions,15
-jrx_link,hold_slack_ns,0.147774
+jrx_link,hold_slack_ns,0.149887
 jrx_link,max_delays_ns,54.5
 jrx_link,period_ns,7.5
-jrx_link,power_mw,46.4432
-jrx_link,setup_slack_ns,1.58566
-jrx_link,synth_cells,16918
-jrx_link,timed_endpoints,31017
-jrx_link,wire_length_um,1.11455e+06
+jrx_link,power_mw,45.3131
+jrx_link,setup_slack_ns,1.52656
+jrx_link,synth_cells,16777
+jrx_link,timed_endpoints,29577
+jrx_link,wire_length_um,1.15701e+06
 jrx_top,bench_cycles,4744
 jrx_top,bench_idle_end_ns,11710.2
 jrx_top,bench_idle_start_ns,1345.5
