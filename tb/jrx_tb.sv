@@ -1085,6 +1085,14 @@ module jrx_tb;
     end
     ring_read(TOP, REG_FILL_SPAN, span);
     note($sformatf("startup: lane fills from %0d to %0d, FILL_SPAN %0d", low, high, span));
+
+    // The latest lane writes its first word a few edges before the LMFC cycle that starts
+    // RELEASE_DELAY, and at most one multiframe before it, so its fill lies within one
+    // multiframe above RELEASE_DELAY multiframes of K/2 words.
+    if (low < release_delay * frames / 2 + 1 || low > (release_delay + 1) * frames / 2 + 8)
+      fail($sformatf("%s: latest lane fill %0d at RELEASE_DELAY = %0d and K = %0d, expected %0d to %0d",
+                     name, low, release_delay, frames, release_delay * frames / 2 + 1,
+                     (release_delay + 1) * frames / 2 + 8));
     if (span != high - low)
       fail($sformatf("%s: FILL_SPAN %0d, lane fills span %0d", name, span, high - low));
     if ((4 * (high - low) >= frames) != status_align)
