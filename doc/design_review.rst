@@ -18,8 +18,9 @@ L17 from its first bench runs, and L18 to L20 from a fresh reading of the
 plan, the interface specification, the constraints and the changed RTL,
 L21 from judging the mutants of release 1.4 that survive the testbench
 at a release, L22 to L26 from reading release 1.4.1 at its ports, L27
-from judging the mutants of release 1.5, and L28 and L29 from reading
-release 1.5 at its ports and against the requirements.
+from judging the mutants of release 1.5, L28 and L29 from reading
+release 1.5 at its ports and against the requirements, and L30 and L31
+from judging the mutants of release 1.6.
 
 The testbench runs are named by their plusargs, and sign-off checks as
 the sign-off command names them. Every named run passes on the RTL.
@@ -623,6 +624,31 @@ the sign-off command names them. Every named run passes on the RTL.
      - project script `latency` on the final netlists of both levels (every
        pin bit of all 16 lanes 8 through the history register and 7 around
        it; release 1.5's netlists give 9 and 8)
+   * - L30
+     - Mutant 1 at the top resets the release wait counter to 8 on a
+       restart, so every release comes eight multiframes late and every
+       lane's deskew fill is eight multiframes higher. The testbench read
+       the fills only against each other and one RELEASE_DELAY against
+       another, so the mutant survived.
+     - minor
+     - None needed in the design. The startup test bounds the latest lane's
+       fill at the release to one multiframe above RELEASE_DELAY
+       multiframes of K/2 words, which Link start-up step 6 of the
+       interface specification implies.
+     - testbench run `+test=startup+sysref_copy` (its part `startup`, six
+       cases); the mutant planted by hand fails all six
+   * - L31
+     - Mutant 30 at the top holds the lane select compare of the lane gate
+       enables at 1, so the input register of every physical lane in an
+       enabled link's crossbar window is clocked whether or not a lane of
+       the link selects it.
+     - minor
+     - None, since no port shows it. The gate enables only clock the lane
+       input registers, and the crossbar takes each logical lane by
+       LANE_SELECT alone, so a lane that no link selects is loaded but
+       never read. Only power changes, and the testbench judges no power.
+     - kept as a survivor of the top's mutants and argued equivalent at
+       the ports
 
 The same reading worked the following cases through and found no failing
 case.
