@@ -16,12 +16,14 @@ deskew SRAMs, so the block contains 20 SRAMs of the kit's type
 registers is defined in the SHADDOCK-JRX interface specification, and the
 structure behind it in the SHADDOCK-JRX plan.
 
-This guide describes release 1.4, which takes power out of the standard cells
-of both levels and replaces release 1.3 in the chip without other change.
-Nothing changes at the pins or in the registers. The ports, their order and
-place, the outline, the budgets, the power taps, the latency and the register
-map are release 1.3's, and the sign-off command holds the ports, pins, pin
-order and outline of both levels to release 1.3's layouts. The rules that
+This guide describes release 1.6, which replaces release 1.5 in the chip.
+At the top's pins and in the registers you see release 1.3's block. The
+ports, their order and place, the outline, the budgets, the power taps and
+the register map are unchanged, and the sign-off command holds the ports,
+pins, pin order and outline of both levels to release 1.3's layouts. The
+partition has one pin more than in release 1.3, `link_sync_n`, which follows
+its last west pin at the same pitch and which the top drives inside the
+block. The partition's frozen check excepts that pin alone. The rules that
 release 1.3 added at the register ring still hold:
 
 - A burst of ring packets that is already running when the ring logic
@@ -38,18 +40,35 @@ release 1.3 added at the register ring still hold:
 The SHADDOCK-JRX interface specification, sections Register ring, Top
 registers and Requests that meet, gives the rules.
 
-Release 1.4 gates the clocks of the register banks that load seldom, at both
-levels, and holds at zero the inputs of the aligner's logic whose result is
-not used: the comma search while the lane is in sync, and the look-ahead
-code-group checks once ILAS has started. The SHADDOCK-JRX plan, section Power
-recovery of release 1.4, lists each gate and its bank. The standard cells
-draw 143.42 mW at full load against 168.19 mW in release 1.3 (section Power).
+The block's behaviour at the pins differs from release 1.4's in these points,
+which the interface specification gives in sections Link start-up, Latency
+and Clocks, resets and modes:
 
-Both levels are laid out again by the flow from the RTL, so the layouts, the
-final netlists, the clock trees, the scan chain order and the places of the
-spare cells are new. The top no longer keeps release 1.0's cell placement
-and clock trees, and it carries 36 spare cell groups of its own flow. Every
-spare cell of both levels is free.
+- A lane takes the K28.0 that opens ILAS only while its link's `sync_n` is
+  1, so an ILAS that a converter began before a restart is not taken as the
+  new one.
+- A flush or `link_rst_n` clears the crossing-buffer reader at the third
+  `emu_clk` edge after it starts, and up to two sets that the reader had
+  read by then follow whole at the sample port. After that the port
+  delivers only sets written after the flush. The reader's alive flag rises
+  at the sixth `emu_clk` edge after the reset or flush ends, and the writer
+  takes sets again within three `link_clk` cycles of it.
+- Every bit of a lane word takes the lane latency of 8 `link_clk` cycles.
+  The lane input register loads the pin word that holds the word's first
+  bit at edge 1, and the deskew SRAM latches the word at edge 8. Every lane
+  edge of the start-up is counted from that pin word.
+
+Since release 1.4 the clocks of the register banks that load seldom are
+gated at both levels, and the aligner holds at zero the inputs of its comma
+search while the lane is in sync and of its look-ahead code-group checks
+once ILAS has started. The gates change no register value. The SHADDOCK-JRX
+plan, section Power recovery of release 1.4, lists each gate and its bank,
+and section Power gives the power.
+
+Both levels are laid out by the flow from release 1.6's RTL, so the
+layouts, the final netlists, the clock trees, the scan chain order and the
+places of the spare cells are new. The top carries 36 spare cell groups of
+its own flow, and every spare cell of both levels is free.
 
 Hand-off views
 --------------
@@ -741,79 +760,81 @@ Results
    * - check
      - result
      - run
-   * - sign-off command, `make signoff` from a clean checkout of commit
-       43c1f25 (release 1.4.1)
+   * - sign-off command, `make signoff` from a clean checkout of release
+       1.6's commit
      - `SIGNOFF PASS` at both levels, and every project script passes.
        `signoff run --release` passes at both levels.
-     - 040
+     - 044
    * - frozen checks
      - partition and top against release 1.3's DEF files, rebuilt by
        `make release-1.3` and checked by sha1: ports, pins, pin order and
        outline kept at both levels
-     - 040
+     - 044
    * - spare cell check
      - every spare free and tied, no spare output loaded; farthest logic
        cell from a free spare of some kind 224.6 um (partition, bound
        250 um) and 343.1 um (top, bound 400 um)
-     - 040
+     - 044
    * - DRC and antenna in the sign-off command
-     - no marker and no antenna fault at either level. The top ran without
-       the kit's extra rules, which ran in a configuration of their own and
-       found no marker (862 rules).
-     - 040
+     - no marker and no antenna fault at either level, the top without the
+       kit's extra rules. The kit's extra rules run in a configuration of
+       their own (see Known limitations).
+     - 044
    * - global route of the top
-     - no overflow; one gcell edge of Metal5 one track over its adjusted
+     - no overflow, and one gcell edge one track over its adjusted
        capacity, with free tracks
-     - 040
+     - 044
    * - setup WNS, slow corner, `func` and `mbist`
-     - partition +1.605 ns, top +0.259 ns; flat across the hierarchy
+     - partition +1.527 ns, top +0.199 ns, and flat across the hierarchy
        +0.259 ns in `func` and +0.402 ns in `mbist`
-     - 040
+     - 044
    * - setup WNS, slow corner, `shift` and `capture`
      - partition +2.988 ns (`shift`) and +20.752 ns (`capture`), top
        +0.630 ns, flat +0.630 ns
-     - 040
+     - 044
    * - hold WNS, slow and fast corners, every mode
-     - partition +0.150 ns, top +0.134 ns, flat +0.136 ns
-     - 040
+     - partition +0.150 ns, top +0.141 ns, flat +0.136 ns
+     - 044
    * - lane pin to deskew write
-     - 8 `link_clk` cycles on all 16 lanes
-     - 040
+     - 8 `link_clk` cycles on every pin bit's path of all 16 lanes,
+       counted from the load of the pin word that holds a word's first bit
+     - 044
    * - release to crossing-buffer write
      - 9 `link_clk` cycles on all 16 lanes (word 0 at 8)
-     - 040
+     - 044
    * - sample set rate at full load
      - 16.672 sets a microsecond
-     - 040
+     - 044
    * - control outputs after each reset
      - known, on all 25 control outputs of both levels
-     - 040
+     - 044
    * - hand-off views, `make check-handoff`
      - 92 of 92 rows pass, with four modes at three corners at each level.
        Every slack row equals sign-off's, and the top's Liberty arcs lie
        within 16.4 ps of the routed top at 0.3 pF.
-     - 040
+     - 044
    * - clock spread at the slow corner, budget 0.25 ns
      - partition `link_clk` 0.164 ns and `ring_clk` 0.030 ns; top
        `link_clk` 0.149 ns, `emu_clk` 0.057 ns and `ring_clk` 0.016 ns
-     - 040
+     - 044
    * - SRAM clock lead over the registers of the port's clock
-     - crossing SRAMs: 0.483 to 0.519 ns at every port and mode; deskew
-       SRAMs 0.49 to 0.50 ns (the flow's extraction)
-     - 040
+     - crossing SRAMs 0.464 to 0.510 ns at port A, and at port B 0.441 to
+       0.505 ns in `func` and 0.498 to 0.517 ns in `mbist`; deskew SRAMs
+       0.463 to 0.515 ns (the flow's extraction)
+     - 044
    * - synchronizer stages, largest distance, limit 20 um
-     - partition 18.96 um, top 9.48 um
-     - 040
+     - partition 9.54 um, top 16.80 um
+     - 044
    * - hold cells ahead of the SRAM inputs
-     - partition 367, top 363
-     - 040
+     - partition 371, top 377
+     - 044
    * - utilization, routed
      - partition 64.3%, top 66.1%
-     - 040
+     - 044
    * - port buffers, largest distance from the pin, limit 16 um
      - partition 15.24 um, top 12.90 um; every signal port has its own
        buffer
-     - 040
+     - 044
 
 The flat figures come from the project's own timing of both final netlists
 with the sign-off parasitics.
@@ -821,20 +842,21 @@ with the sign-off parasitics.
 Known limitations
 -----------------
 
-Release 1.4.1 meets release 1.4's targets (SHADDOCK-JRX plan, section Power
-recovery of release 1.4): 148.66 mW in the standard cells at full load against
-at most 151.4 mW, and setup and hold slack of at least +0.259 ns and
-+0.134 ns in every mode and level and in the flat timing against +0.15 ns and
-+0.10 ns (run 040). The runs leave these points open or unchecked.
+Release 1.6 meets release 1.4's targets, which the SHADDOCK-JRX plan gives
+in section Power recovery of release 1.4. They are at most 151.4 mW in the
+standard cells at full load, and at least +0.15 ns of setup slack and
++0.10 ns of hold slack in every mode, at each level and in the flat timing
+(run 044). The runs leave these points open or unchecked.
 
 - The flow's placement seeds were not swept.
 - The partition keeps the outline fixed at RTL freeze for 54% starting
   utilization of the release 1.0 netlist. Release 1.4's routed partition fills
   64.3% of its core (run 036).
 - The whole partition and the whole top were not proved equivalent to
-  release 1.3's, since the proofs gave no answer within 15 minutes. Each
-  changed module was proved against its release 1.3 form, some only from
-  reset, and the testbench covers the rest (run 032).
+  release 1.5 or an earlier release. Release 1.4's proofs of each changed
+  module against its release 1.3 form, some only from reset (run 032), were
+  not run again, so the changes of releases 1.5 and 1.6 have no
+  equivalence proof.
 - The top's sign-off times every mode with the partition's `func` timing
   views, since its configuration takes one view a corner. The partition's
   other modes are timed at the top by the flat timing of the sign-off
@@ -847,10 +869,11 @@ at most 151.4 mW, and setup and hold slack of at least +0.259 ns and
   only +0.024 ns at the slow corner, and with 0 ns the top's `u_link_reset`
   and `u_ring_reset` stages would miss removal by about 10 ps at the fast
   corner (run 035, on run 033's layouts).
-- The kit's extra DRC rules ran on the top's final GDS in a configuration of
-  their own (run 040). Density was not checked, since no metal fill is
-  drawn. The stricter antenna deck for a hardened block's pins was not run.
-- No spare cell has been routed to on release 1.4.1's layouts, so the reach of
+- The kit's extra DRC rules run on the top's final GDS in a configuration
+  of their own, and this guide gives no result of theirs for release 1.6.
+  Density was not checked, since no metal fill is drawn. The stricter
+  antenna deck for a hardened block's pins was not run.
+- No spare cell has been routed to on release 1.6's layouts, so the reach of
   each spare's pins through the released wires is untested.
 - A repair may put a cell between a port and its buffer. The flow fixes it
   where the repair put it (`lane_data[245]`, 12.90 um from its pin), and only
@@ -881,6 +904,9 @@ at most 151.4 mW, and setup and hold slack of at least +0.259 ns and
 - The gate-level runs behind the BIST, scan, latency and reset checks have no
   cell delays, so they show function and cycle counts only. The idle and
   one-link power figures also rest on runs without delays.
+- The stale ILAS fault of release 1.4.1, planted in release 1.6's RTL,
+  fails only the write offsets 4 to 6 and the loss offsets 14, 15 and 17 of
+  its test (testbench run `+test=relink+sync_lost+stale_ilas`).
 - The reset check watches only the control outputs, and the latency check
   measures the release path on one lane map of the testbench (run 009).
 - The testbench alone kills 29 of 30 mutants of the partition's RTL and 27
