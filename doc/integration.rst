@@ -682,26 +682,26 @@ The spare cell check generates the tables below from build/jrx_link/final.def an
    Group       x (um)    y (um)  Cells  In use
    ========  ========  ========  =====  ==============================
    spare_00     138.1      88.8     18  -
-   spare_01     138.1     256.2     18  -
-   spare_02     140.2     424.6     18  -
+   spare_01     129.3     258.1     18  -
+   spare_02     139.1     426.3     18  -
    spare_03     138.1     591.6     18  -
-   spare_04     349.1     247.4     18  -
-   spare_05     509.4     246.5     18  -
-   spare_06     668.9     246.5     18  -
-   spare_07     829.0     246.5     18  -
-   spare_08     988.2     247.4     18  -
-   spare_09    1147.2     246.8     18  -
-   spare_10    1307.2     248.2     18  -
-   spare_11    1466.5     245.3     18  -
+   spare_04     351.0     248.0     18  -
+   spare_05     510.1     245.3     18  -
+   spare_06     668.5     246.1     18  -
+   spare_07     834.3     245.1     18  -
+   spare_08     988.6     248.6     18  -
+   spare_09    1145.9     247.2     18  -
+   spare_10    1307.3     247.2     18  -
+   spare_11    1466.0     246.8     18  -
    spare_12    1626.6     246.7     18  -
-   spare_13     349.2     434.3     18  -
-   spare_14     509.7     436.2     18  -
-   spare_15     668.3     434.9     18  -
-   spare_16     828.5     433.2     18  -
-   spare_17     988.8     434.7     18  -
-   spare_18    1149.1     435.3     18  -
-   spare_19    1307.8     434.3     18  -
-   spare_20    1466.9     433.6     18  -
+   spare_13     351.6     433.9     18  -
+   spare_14     508.5     434.5     18  -
+   spare_15     667.9     432.6     18  -
+   spare_16     831.2     433.9     18  -
+   spare_17     985.8     434.9     18  -
+   spare_18    1147.4     435.5     18  -
+   spare_19    1306.7     433.9     18  -
+   spare_20    1466.3     434.3     18  -
    spare_21    1626.6     433.6     18  -
    ========  ========  ========  =====  ==============================
 
@@ -710,42 +710,42 @@ The spare cell check generates the tables below from build/jrx_link/final.def an
    ========  ========  ========  =====  ==============================
    Group       x (um)    y (um)  Cells  In use
    ========  ========  ========  =====  ==============================
-   spare_00     176.4     227.2     18  -
-   spare_01     175.4     509.3     18  -
-   spare_02     175.7     793.8     18  -
-   spare_03     175.7    1077.9     18  -
-   spare_04     177.4    1358.3     18  -
-   spare_05     176.6    1637.2     18  -
-   spare_06     177.9    1924.2     18  -
-   spare_07     177.8    2203.5     18  -
-   spare_08     175.2    2487.2     18  -
+   spare_00     176.0     226.6     18  -
+   spare_01     176.3     510.5     18  -
+   spare_02     176.7     793.2     18  -
+   spare_03     177.3    1074.8     18  -
+   spare_04     175.2    1359.1     18  -
+   spare_05     175.2    1638.6     18  -
+   spare_06     178.1    1925.5     18  -
+   spare_07     177.7    2203.5     18  -
+   spare_08     175.8    2487.2     18  -
    spare_09     176.0    2770.5     18  -
-   spare_10    2144.7     351.3     18  -
-   spare_11    2145.0     874.2     18  -
-   spare_12    2144.5    1401.3     18  -
-   spare_13    2144.9    1930.5     18  -
-   spare_14    2144.9    2456.8     18  -
-   spare_15    2144.7    2982.4     18  -
-   spare_16    2144.6    3512.0     18  -
+   spare_10    2146.2     349.7     18  -
+   spare_11    2146.5     876.1     18  -
+   spare_12    2146.5    1403.6     18  -
+   spare_13    2146.1    1928.6     18  -
+   spare_14    2146.6    2456.4     18  -
+   spare_15    2146.4    2983.5     18  -
+   spare_16    2146.6    3511.0     18  -
    spare_17     213.1    2933.5     18  -
-   spare_18     627.1    2932.9     18  -
-   spare_19    1039.9    2934.7     18  -
-   spare_20    1455.6    2931.8     18  -
-   spare_21    1869.0    2933.9     18  -
-   spare_22     213.0    3233.0     18  -
-   spare_23     627.2    3233.0     18  -
+   spare_18     627.3    2933.1     18  -
+   spare_19    1041.1    2933.5     18  -
+   spare_20    1453.7    2932.4     18  -
+   spare_21    1868.6    2934.1     18  -
+   spare_22     212.9    3232.7     18  -
+   spare_23     627.3    3231.7     18  -
    spare_24    1041.2    3233.0     18  -
-   spare_25    1454.7    3232.3     18  -
-   spare_26    1868.9    3230.2     18  -
+   spare_25    1455.5    3233.0     18  -
+   spare_26    1869.1    3230.2     18  -
    spare_27     213.0    3495.4     18  -
    spare_28     627.2    3495.4     18  -
-   spare_29    1041.2    3495.7     18  -
-   spare_30    1454.9    3498.2     18  -
-   spare_31    1868.7    3494.8     18  -
-   spare_32     283.6      41.6     18  -
-   spare_33     835.1      40.5     18  -
-   spare_34    1387.9      42.8     18  -
-   spare_35    1940.0      42.8     18  -
+   spare_29    1041.2    3495.4     18  -
+   spare_30    1455.9    3495.0     18  -
+   spare_31    1869.2    3496.1     18  -
+   spare_32     282.2      40.5     18  -
+   spare_33     834.6      42.8     18  -
+   spare_34    1387.5      40.5     18  -
+   spare_35    1940.1      40.5     18  -
    ========  ========  ========  =====  ==============================
 
 .. END spare cell table
