@@ -768,17 +768,17 @@ Results
    * - frozen checks
      - partition and top against release 1.3's DEF files, rebuilt by
        `make release-1.3` and checked by sha1: ports, pins, pin order and
-       outline kept at both levels
+       outline kept at both levels, the partition's `link_sync_n` excepted
      - 044
    * - spare cell check
      - every spare free and tied, no spare output loaded; farthest logic
-       cell from a free spare of some kind 224.6 um (partition, bound
-       250 um) and 343.1 um (top, bound 400 um)
+       cell from a free spare of some kind 226.3 um (partition, bound
+       250 um) and 342.5 um (top, bound 400 um)
      - 044
    * - DRC and antenna in the sign-off command
      - no marker and no antenna fault at either level, the top without the
-       kit's extra rules. The kit's extra rules run in a configuration of
-       their own (see Known limitations).
+       kit's extra rules, which ran in a configuration of their own and
+       found no marker (862 rules).
      - 044
    * - global route of the top
      - no overflow, and one gcell edge one track over its adjusted
@@ -786,14 +786,14 @@ Results
      - 044
    * - setup WNS, slow corner, `func` and `mbist`
      - partition +1.527 ns, top +0.199 ns, and flat across the hierarchy
-       +0.259 ns in `func` and +0.402 ns in `mbist`
+       +0.197 ns in `func` and `mbist`
      - 044
    * - setup WNS, slow corner, `shift` and `capture`
-     - partition +2.988 ns (`shift`) and +20.752 ns (`capture`), top
-       +0.630 ns, flat +0.630 ns
+     - partition +2.418 ns (`shift`) and +20.045 ns (`capture`), top
+       +1.046 ns, flat +1.042 ns
      - 044
    * - hold WNS, slow and fast corners, every mode
-     - partition +0.150 ns, top +0.141 ns, flat +0.136 ns
+     - partition +0.150 ns, top +0.141 ns, flat +0.133 ns
      - 044
    * - lane pin to deskew write
      - 8 `link_clk` cycles on every pin bit's path of all 16 lanes,
@@ -811,11 +811,11 @@ Results
    * - hand-off views, `make check-handoff`
      - 92 of 92 rows pass, with four modes at three corners at each level.
        Every slack row equals sign-off's, and the top's Liberty arcs lie
-       within 16.4 ps of the routed top at 0.3 pF.
+       within 19.2 ps of the routed top at 0.3 pF.
      - 044
    * - clock spread at the slow corner, budget 0.25 ns
-     - partition `link_clk` 0.164 ns and `ring_clk` 0.030 ns; top
-       `link_clk` 0.149 ns, `emu_clk` 0.057 ns and `ring_clk` 0.016 ns
+     - partition `link_clk` 0.116 ns and `ring_clk` 0.019 ns; top
+       `link_clk` 0.158 ns, `emu_clk` 0.090 ns and `ring_clk` 0.034 ns
      - 044
    * - SRAM clock lead over the registers of the port's clock
      - crossing SRAMs 0.464 to 0.510 ns at port A, and at port B 0.441 to
@@ -829,10 +829,10 @@ Results
      - partition 371, top 377
      - 044
    * - utilization, routed
-     - partition 64.3%, top 66.1%
+     - partition 64.8%, top 66.1%
      - 044
    * - port buffers, largest distance from the pin, limit 16 um
-     - partition 15.24 um, top 12.90 um; every signal port has its own
+     - partition 12.30 um, top 13.92 um; every signal port has its own
        buffer
      - 044
 
@@ -843,15 +843,16 @@ Known limitations
 -----------------
 
 Release 1.6 meets release 1.4's targets, which the SHADDOCK-JRX plan gives
-in section Power recovery of release 1.4. They are at most 151.4 mW in the
-standard cells at full load, and at least +0.15 ns of setup slack and
-+0.10 ns of hold slack in every mode, at each level and in the flat timing
-(run 044). The runs leave these points open or unchecked.
+in section Power recovery of release 1.4: 143.73 mW in the standard cells at
+full load against at most 151.4 mW, and setup and hold slack of at least
++0.197 ns and +0.133 ns in every mode, at each level and in the flat timing,
+against +0.15 ns and +0.10 ns (run 044). The runs leave these points open
+or unchecked.
 
 - The flow's placement seeds were not swept.
 - The partition keeps the outline fixed at RTL freeze for 54% starting
-  utilization of the release 1.0 netlist. Release 1.4's routed partition fills
-  64.3% of its core (run 036).
+  utilization of the release 1.0 netlist. Release 1.6's routed partition fills
+  64.8% of its core (run 044).
 - The whole partition and the whole top were not proved equivalent to
   release 1.5 or an earlier release. Release 1.4's proofs of each changed
   module against its release 1.3 form, some only from reset (run 032), were
@@ -869,15 +870,14 @@ standard cells at full load, and at least +0.15 ns of setup slack and
   only +0.024 ns at the slow corner, and with 0 ns the top's `u_link_reset`
   and `u_ring_reset` stages would miss removal by about 10 ps at the fast
   corner (run 035, on run 033's layouts).
-- The kit's extra DRC rules run on the top's final GDS in a configuration
-  of their own, and this guide gives no result of theirs for release 1.6.
-  Density was not checked, since no metal fill is drawn. The stricter
+- The kit's extra DRC rules ran on the top's final GDS in a configuration
+  of their own and found no marker (run 044). Density was not checked, since no metal fill is drawn. The stricter
   antenna deck for a hardened block's pins was not run.
 - No spare cell has been routed to on release 1.6's layouts, so the reach of
   each spare's pins through the released wires is untested.
 - A repair may put a cell between a port and its buffer. The flow fixes it
-  where the repair put it (`lane_data[245]`, 12.90 um from its pin), and only
-  the port buffer report bounds that distance.
+  where the repair put it, and only the port buffer report bounds that
+  distance.
 - The flat timing leaves out the gating check of each clock gate whose test
   enable the mode holds at 1 (165 gates in `mbist`, 170 in `shift`), since
   such a gate passes every edge. With the checks in, the flat timing of

@@ -41,3 +41,5 @@ run,date,level,stage reached,WNS ns,TNS ns,hold WNS ns,overflow,DRC count,area u
 040,2026-12-26,both,sign-off from a clean checkout and release checks,0.259,0.000,0.134,0,0,503135,43c1f25,"release 1.4.1 make signoff from a clean checkout in 81 min 41 s: SIGNOFF PASS at jrx_link (30) and jrx_top (31) and all 12 project scripts including port buffers; final DEF files equal the working build (31857779 and 69869eb9); --release PASS at both levels; extra DRC 862 rules no marker; check-handoff 92 of 92; release-1.4 release-1.3 and release-1.1 rebuilt by sha1; standard cells 148.66 mW; clock group 27.65 mW"
 041,2026-12-26,both,sign-off of the working build,0.228,0.000,0.137,0,0,495422,b4493cb,"release 1.5 RTL (five port faults mended) laid out again at both levels; make signoff with --record: every check passed but the partition sdc (no input budget for link_sync_n; fixed in 38deb1d) and the top levels (the partition verdict); every project script passed including reset_domains (10797 violations on 1.4.1) and faults 4 of 4; partition setup +1.586 hold +0.148 ns; standard cells 148.11 mW; 7 gcell edges 1 track over adjusted capacity with free tracks"
 042,2026-12-26,both,sign-off from a clean checkout and release checks,0.228,0.000,0.137,0,0,495422,f56b070,"release 1.5 (build inputs of b4493cb) make signoff from a clean checkout in 128 min 41 s: SIGNOFF PASS at jrx_link (30) and jrx_top (32, faults 4 of 4) and 13 project scripts including reset_domains (0 of 30792 paths); final DEF files equal run 041 (fe850187 and 6d57ca6d); --release PASS at both levels (31 and 33); check-handoff 92 of 92 after the plan's pin table was reworded (0e036df); extra DRC stopped after 3 h 56 min without a verdict; top IR VDD 1.13% VSS 1.09%"
+043,2026-12-27,both,layout of both levels,0.295,0.000,0.140,0,0,498173,73520cb,"release 1.6 RTL (crossing-buffer copies cleared with each side's clear; aligner window one word earlier) laid out again by the flow at both levels in 31 min with views; flow figures at the routed repair: partition setup +1.525 hold +0.153 ns, top setup +0.295 hold +0.140 ns; top global route 1 gcell edge 1 track over its adjusted capacity with free tracks; final DEF files f839fb01 and e61518ec"
+044,2026-12-27,both,sign-off from a clean checkout and release checks,0.199,0.000,0.141,0,0,498173,155b458,"release 1.6 make signoff from a clean checkout in 148 min 53 s: SIGNOFF PASS at jrx_link (30) and jrx_top (32, faults 5 of 5, record 23 of 23) and 13 project scripts (latency 8 on every bit's path); final DEF files equal run 043; record runs first (partition figures moved past 2%); --release PASS at both levels (31 and 33); extra DRC 862 rules no marker; check-handoff 92 of 92; standard cells 143.73 mW; top IR VDD 1.18% VSS 1.04%"

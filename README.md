@@ -14,82 +14,235 @@ hardened link partition `jrx_link` four times.
 
 ## Status
 
-Release 1.5 is commit b4493cb. It mends five faults that release 1.4.1
-showed at its ports, each at its cause, with a test that fails on release
-1.4.1's RTL (design review, rows L22 to L26), and lays out both levels again
-from rtl/ by the flow. It keeps the top's ports, pins, outline and budgets.
-The partition gains one input, `link_sync_n`, which follows the last west
-pin at the same pitch, so that every other pin keeps its place. It replaces
-release 1.4.1 in the chip.
+Release 1.6 is commit 155b458. It mends a fault of release 1.5 that
+delivered sample sets of an earlier stream again after a restart with
+`emu_clk` stopped (design review, row L28), and it meets the requirements'
+lane pin to deskew write of 8 cycles on every bit's path, which release 1.5
+missed by one cycle for a word's first bit (row L29). Both levels are laid
+out again from rtl/ by the flow. The top's ports, pins, outline and budgets
+and the partition's pins are kept. It replaces release 1.5 in the chip.
 
-Run 042 signs it off: one `make signoff` on a fresh clone, with an empty
+Run 044 signs it off: one `make signoff` on a fresh clone, with an empty
 build folder and home, ends `SIGNOFF PASS` at jrx_link (30 checks) and
-jrx_top (32, with the faults check planting all four testbench faults), and
+jrx_top (32, with the faults check planting all five testbench faults), and
 every project script passes (13 passed, 1 with no limit). `signoff run
---release` passes at both levels (31 and 33 checks), and `make
-check-handoff` passes 92 of 92 rows. The final DEF files are equal to run
-041's (partition fe850187, top 6d57ca6d). The run records 041 and 042 in
-runs/ give the commands, times and report excerpts.
+--release` passes at both levels (31 and 33 checks), the kit's extra DRC
+rules (862) find no marker on the top's GDS, and `make check-handoff`
+passes 92 of 92 rows. The final DEF files are run 043's (partition f839fb01, top
+e61518ec). The run records 043 and 044 in runs/ give the commands, times and
+report excerpts.
 
 Release 1.4's own targets, which the locked limits do not hold, are in the
 first rows: standard-cell power at full load at most 151.4 mW (10% below
 release 1.3's 168.19 mW, on the same workload run and power script), total
 power at full load not above release 1.3's, and at least +0.15 ns of setup
 and +0.10 ns of hold in every mode, at each level and in the flat timing.
-Release 1.5 keeps them.
+Release 1.6 keeps them. Releases up to 1.4.1 counted the lane latency as the
+fewest register stages from a pin, which gave 8 where a word's first bit
+takes 9 with their aligner.
 
-| target | limit | release 1.5 | release 1.4.1 | release 1.4 | release 1.3 | release 1.2 | release 1.1 | release 1.0 |
-|---|---|---|---|---|---|---|---|---|
-| standard-cell power at full load | at most 151.4 mW (release 1.4's own) | 148.11 mW, 11.9% below 1.3, an estimate | 148.66 mW, 11.6% below 1.3, an estimate | 149.18 mW, 11.3% below 1.3, an estimate | 168.19 mW | 168.22 mW | | |
-| total power at full load | not above 306.37 mW (release 1.4's own) | 286.28 mW, of which SRAMs 138.18 mW | 286.83 mW, of which SRAMs 138.18 mW | 287.34 mW, of which SRAMs 138.18 mW | 306.37 mW | | | |
-| setup, slow corner, OCV 5% | 0 ns or more | partition +1.586 ns, top +0.228 ns; flat +0.227 ns (func, mbist), +0.776 ns (shift, capture) | partition +1.605 ns, top +0.259 ns; flat +0.259 ns (func), +0.402 ns (mbist), +0.630 ns (shift, capture) | partition +1.605 ns, top +0.195 ns; flat +0.194 ns (func), +0.572 ns (mbist), +0.760 ns (shift, capture) | partition +1.559 ns, top +0.349 ns; flat +0.349 ns (func, mbist), +0.983 ns (shift) | partition +1.559 ns, top +0.349 ns; flat +0.350 ns (func, mbist), +1.060 ns (shift) | partition +0.200 ns, top +0.349 ns; flat +0.199 ns, +1.060 ns | partition +1.689 ns, top +0.349 ns; flat +0.350 ns, +1.060 ns |
-| hold, slow and fast | 0 ns or more | partition +0.148 ns, top +0.137 ns; flat +0.138 ns | partition +0.150 ns, top +0.134 ns; flat +0.136 ns | partition +0.150 ns, top +0.121 ns; flat +0.118 ns | partition +0.116 ns, top +0.131 ns; flat +0.119 ns | partition +0.116 ns, top +0.131 ns; flat +0.119 ns | partition +0.124 ns, top +0.131 ns; flat +0.124 ns | partition +0.119 ns, top +0.131 ns; flat +0.122 ns |
-| lane pin to deskew write | at most 8 on every bit's path, equal | 9 on all 16 lanes on the path of a word's first bit, 8 on its other bits; the current RTL gives 8 on every bit's path of all 16 lanes (latency script on synthesized netlists, see Open items) | 8 on all 16 lanes | 8 on all 16 lanes | 8 on all 16 lanes | 8 on all 16 lanes | 8 on all 16 lanes | 8 on all 16 lanes |
-| release to crossing-buffer write | at most 9, equal | 9 on all 16 lanes (word 0 at 8) | 9 on all 16 lanes (word 0 at 8) | 9 on all 16 lanes (word 0 at 8) | 9 on all 16 lanes (word 0 at 8) | 9 on all 16 lanes (word 0 at 8) | 9 on all 16 lanes | 9 on all 16 lanes |
-| sample sets at D = 16 | 16.6 a microsecond or more | 16.672 (testbench run `+test=workload`) | 16.672 (testbench run `+test=workload`) | 16.672 (testbench run `+test=workload`) | 16.672 (testbench run `+test=workload`) | 16.672 (testbench run `+test=workload`) | 16.672 | 16.672 |
-| idle standard-cell power | at most 15% of full load | 3.9% (5.83 of 148.11 mW), an estimate | 4.4% (6.48 of 148.66 mW), an estimate | 3.8% (5.63 of 149.18 mW), an estimate | 4.8% (8.13 of 168.19 mW), an estimate | 4.8% (8.12 of 168.22 mW), an estimate | 4.9%, an estimate | 5.1%, an estimate |
-| one-link total power | at most 40% of full load | 27.1% of 286.28 mW, an estimate | 27.3% of 286.83 mW, an estimate | 27.0% of 287.34 mW, an estimate | 27.8% of 306.37 mW, an estimate | 27.8% of 306.39 mW, an estimate | 27.8% of 305.09 mW | 27.9% of 298.79 mW |
-| full-load power | none | 286.28 mW without cell delays, 295.00 mW with typical delays and glitches, estimates | 286.83 mW without cell delays, 295.12 mW with typical delays and glitches, estimates | 287.34 mW without cell delays, 295.74 mW with typical delays and glitches, estimates | 306.37 mW without cell delays, 315.14 mW with typical delays and glitches, estimates | 306.39 mW without cell delays, 315.13 mW with typical delays and glitches, estimates | 305.09 and 314.10 mW | 298.79 and 305.44 mW |
-| static IR drop, partition | at most 0.3% | 0.08% (VDD), 0.06% (VSS) | 0.08% (VDD), 0.06% (VSS) | 0.08% (VDD), 0.06% (VSS) | 0.092% | 0.092% | 0.078% | 0.078% |
-| static IR drop, top | at most 1.3% | VDD 1.13%, VSS 1.09% | VDD 1.01%, VSS 1.00% | VDD 1.04%, VSS 0.99% | VDD 1.060%, VSS 1.191% | VDD 1.060%, VSS 1.191% | VDD 1.055%, VSS 1.188% | VDD 1.040%, VSS 1.174% |
-| memory BIST, 20 macros | pass | pass, 67,597 cycles | pass, 67,597 cycles | pass, 67,597 cycles | pass, 67,597 cycles | pass, 67,597 cycles | pass, 67,597 cycles | pass, 67,597 cycles |
-| scan shift, 11 chains | pass, every flop on a chain or listed | pass, chains of 2292, 909, 197 and 4 x (2211, 204) flops; the 248 free spare flip-flops, and only they, off the chains | pass, chains as 1.4; the 248 free spare flip-flops, and only they, off the chains | pass, chains of 2372, 906, 194 and 4 x (2210, 204) flops; the 248 free spare flip-flops, and only they, off the chains | pass, chains of 2371, 906, 194 and 4 x (2208, 204) flops; the 244 free spare flip-flops, and only they, off the chains | pass, chains of 2370, 906, 191 and 4 x (2208, 204) flops; the 248 spare flip-flops, and only they, off the chains | pass, 0 of 13,115 flops off a chain | pass, chains of 2370, 906, 191 and 4 x (2200, 204) |
-| control outputs after reset | known | known after each reset | known after each reset | known after each reset | known after each reset | known after each reset | known | known |
-| outline | 1,157,000 and 8,384,000 um2 | as 1.0, frozen against 1.3's DEF at both levels with ports, pins and pin order, the partition's new `link_sync_n` excepted | as 1.0, frozen against 1.3's DEF at both levels with ports, pins and pin order | as 1.0, frozen against 1.3's DEF at both levels with ports, pins and pin order | as 1.0, frozen against 1.2's DEF | as 1.0, frozen against its DEF | as 1.0 | partition 1709.76 x 676.62 um, die 2220.00 x 3776.22 um |
-| utilization | partition 54% at the start | partition 64.3% routed; top 66.1% | partition as 1.4 (64.3% routed); top 66.1% | partition 64.3% routed; top 66.1% | partition as 1.2 (63.0% routed); top 66.1% | partition 55.46% at the floorplan in 1.0's frozen outline, 63.0% routed; top 66.1% | partition 61.4%; top 66.0% | partition 53.9% at the floorplan, 59.4% routed; top 66.0% |
-| partition clock insertion | within 0.12 ns of 1.0's (plan) | no longer held, as 1.4 | as 1.4 | no longer held: the top is laid out again against the new partition's views | largest difference 0.106 ns (`link_clk`, slow corner) | largest difference 0.106 ns (`link_clk`, slow corner) | as 1.0 | the reference |
-| spare cells | about 2% of each level's cells | partition 22 groups, top 36 groups, all free; reach 230.5 um (partition) and 343.4 um (top) | as 1.4, all free; reach 224.6 um (partition) and 343.1 um (top) | partition 22 groups, 396 cells (1.45% spares); top 36 groups, 648 cells (1.72% spares); all free | as 1.2; top 15 in use, 489 free (with 144 tie cells) | partition 22 groups, 396 cells (1.8%); top 36 groups, 648 cells (2.1%) | none | none |
-| global route of the top | no overflow before detailed routing | no overflow; 7 gcell edges 1 track over their adjusted capacity, all with free tracks | no overflow; one gcell edge 1 track over its adjusted capacity with free tracks, as in 1.4 | no overflow | as 1.0 | as 1.0 (the top's layout is 1.0's) | as 1.0 | 1 track over on 1 gcell edge; detailed route clean (runs 020, 022) |
-| crossing SRAM clock lead | about 0.5 ns | port A 0.465 to 0.508 ns; port B 0.476 to 0.497 ns in func and 0.476 to 0.495 ns in mbist (the flow's extraction) | port A 0.493 to 0.519 ns; port B 0.484 to 0.510 ns in func and 0.483 to 0.511 ns in mbist (the flow's extraction) | port A 0.76 to 0.89 ns; port B 0.44 to 0.66 ns in func and 0.76 to 0.98 ns in mbist (the flow's extraction) | as 1.0 | as 1.0 | as 1.0 | 0.44 to 0.62 ns at every port (runs 020, 022) |
-| partition SRAM clock lead | about 0.5 ns | 0.495 to 0.522 ns (the flow's extraction) | as 1.4 | 0.49 to 0.50 ns (the flow's extraction) | as 1.2 | 0.69 to 0.71 ns | as 1.0 | 0.76 to 0.77 ns |
-| clock spread, slow corner | at most 0.25 ns for every clock (plan) | partition `link_clk` 0.138 ns, `ring_clk` 0.016 ns; top `link_clk` 0.158 ns, `emu_clk` 0.058 ns, `ring_clk` 0.040 ns | partition as 1.4; top `link_clk` 0.149 ns, `emu_clk` 0.057 ns, `ring_clk` 0.016 ns | partition `link_clk` 0.164 ns, `ring_clk` 0.030 ns; top `link_clk` 0.159 ns, `emu_clk` 0.075 ns, `ring_clk` 0.018 ns | not held | not held | not held | not held |
-| synchronizer stage distance | at most 20 um (plan) | partition 12.30 um, top 9.96 um | partition 18.96 um, top 9.48 um | partition 18.96 um, top 9.54 um | not held | not held | not held | not held |
-| hold cells ahead of SRAM inputs | none | partition 363, top 393 | partition 367, top 363 | partition 367, top 199 | top 264 | | | |
-| partition cells | 15,000 planned, 30,000 ceiling | 16,918 with buffers and ties (synthesis) | as 1.4 | 16,799 with buffers and ties (synthesis) | 16,719 (the 1.2 partition) | 16,719 with buffers and ties (synthesis) | 16,719 | 13,799 (14,484 with buffers and ties) |
-| top's own cells, LANE_REACH = 16 | 16,000 planned, 32,000 ceiling | 19,683 with buffers, ties and macros (synthesis); 32,332 placed | 19,753 with buffers, ties and macros (synthesis, as 1.4); 31,642 placed | 19,753 with buffers, ties and macros (synthesis); 31,264 placed | as 1.0 in the layout, with 15 spare cells in use; 19,496 in the 1.3 RTL's synthesis | as 1.0 (the top's RTL is 1.0's) | as 1.0 | 15,950 (19,390 with buffers, ties and macros) |
-| mutants caught | 85% and 70% | partition 29/30 and 19/20, top 27/30 and 19/20, with the testbench alone | partition 29/30 and 19/20, top 27/30 and 20/20, and the same at the release with the testbench alone | partition 29/30 and 19/20; top 27/30 and 20/20 with the extra bench; at the release, with the testbench alone, top 27/30 and 19/20, partition 29/30 and 19/20 | partition 29/30 and 20/20, top 27/30 and 19/20 | partition 29/30 and 20/20, top 27/30 and 19/20 | the same | partition 29/30 and 19/20, top 27/30 and 19/20 |
-| coverage, lines and branches | 90% | partition 100% and 99.74%, top 99.85% and 99.36% | as 1.4 | partition 100% and 99.7%, top 99.85% and 99.35% | partition 100% and 100%, top 99.8% and 99.6% | partition 100% and 100%, top 99.8% and 99.6% | the same | the same |
-| hand-off check | every row | 92 of 92 rows pass, four modes at three corners: every slack row equals sign-off's; the top's Liberty arcs lie within 18.7 ps of the routed top at 0.3 pF | 92 of 92 rows pass, four modes at three corners: every slack row equals sign-off's; the top's Liberty arcs lie within 16.4 ps of the routed top at 0.3 pF | 80 of 92 rows pass, four modes at three corners: every slack row equals sign-off's, and the top's Liberty views miss 8 arcs of `sync_n[2]` and `sync_n[3]` at the largest load, 0.3 pF, by 56 to 139 ps; 92 of 92 on run 033's layouts (run 035) | 50 of 50 rows pass | 50 of 50 rows pass | 50 of 50 | 11 slack rows of 50 missed |
-| port buffer distance | at most 16 um (plan) | partition 11.88 um, top 9.96 um, every signal port buffered | partition 15.24 um, top 12.90 um, every signal port buffered | top 380.16 um, 13 ports over 16 um | | | | |
-| reset domains (project check) | no register cleared at a moment of its clock while one that it feeds stays uncleared | 0 of 30,792 paths | 10,797 paths (release 1.4.1's RTL) | | | | | |
+| target | limit | release 1.6 | release 1.5 | release 1.4.1 | release 1.4 | release 1.3 | release 1.2 | release 1.1 | release 1.0 |
+|---|---|---|---|---|---|---|---|---|---|
+| standard-cell power at full load | at most 151.4 mW (release 1.4's own) | 143.73 mW, 14.5% below 1.3, an estimate | 148.11 mW, 11.9% below 1.3, an estimate | 148.66 mW, 11.6% below 1.3, an estimate | 149.18 mW, 11.3% below 1.3, an estimate | 168.19 mW | 168.22 mW | | |
+| total power at full load | not above 306.37 mW (release 1.4's own) | 281.90 mW, of which SRAMs 138.18 mW | 286.28 mW, of which SRAMs 138.18 mW | 286.83 mW, of which SRAMs 138.18 mW | 287.34 mW, of which SRAMs 138.18 mW | 306.37 mW | | | |
+| setup, slow corner, OCV 5% | 0 ns or more | partition +1.527 ns, top +0.199 ns; flat +0.197 ns (func, mbist), +1.042 ns (shift, capture) | partition +1.586 ns, top +0.228 ns; flat +0.227 ns (func, mbist), +0.776 ns (shift, capture) | partition +1.605 ns, top +0.259 ns; flat +0.259 ns (func), +0.402 ns (mbist), +0.630 ns (shift, capture) | partition +1.605 ns, top +0.195 ns; flat +0.194 ns (func), +0.572 ns (mbist), +0.760 ns (shift, capture) | partition +1.559 ns, top +0.349 ns; flat +0.349 ns (func, mbist), +0.983 ns (shift) | partition +1.559 ns, top +0.349 ns; flat +0.350 ns (func, mbist), +1.060 ns (shift) | partition +0.200 ns, top +0.349 ns; flat +0.199 ns, +1.060 ns | partition +1.689 ns, top +0.349 ns; flat +0.350 ns, +1.060 ns |
+| hold, slow and fast | 0 ns or more | partition +0.150 ns, top +0.141 ns; flat +0.133 ns | partition +0.148 ns, top +0.137 ns; flat +0.138 ns | partition +0.150 ns, top +0.134 ns; flat +0.136 ns | partition +0.150 ns, top +0.121 ns; flat +0.118 ns | partition +0.116 ns, top +0.131 ns; flat +0.119 ns | partition +0.116 ns, top +0.131 ns; flat +0.119 ns | partition +0.124 ns, top +0.131 ns; flat +0.124 ns | partition +0.119 ns, top +0.131 ns; flat +0.122 ns |
+| lane pin to deskew write | at most 8 on every bit's path, equal | 8 on every pin bit's path of all 16 lanes, from the load of the pin word that holds a word's first bit | 9 on the path of a word's first bit and 8 on its other bits, all 16 lanes (run 043) | 8 on all 16 lanes | 8 on all 16 lanes | 8 on all 16 lanes | 8 on all 16 lanes | 8 on all 16 lanes | 8 on all 16 lanes |
+| release to crossing-buffer write | at most 9, equal | 9 on all 16 lanes (word 0 at 8) | 9 on all 16 lanes (word 0 at 8) | 9 on all 16 lanes (word 0 at 8) | 9 on all 16 lanes (word 0 at 8) | 9 on all 16 lanes (word 0 at 8) | 9 on all 16 lanes (word 0 at 8) | 9 on all 16 lanes | 9 on all 16 lanes |
+| sample sets at D = 16 | 16.6 a microsecond or more | 16.672 (testbench run `+test=workload`) | 16.672 (testbench run `+test=workload`) | 16.672 (testbench run `+test=workload`) | 16.672 (testbench run `+test=workload`) | 16.672 (testbench run `+test=workload`) | 16.672 (testbench run `+test=workload`) | 16.672 | 16.672 |
+| idle standard-cell power | at most 15% of full load | 4.2% (6.02 of 143.73 mW), an estimate | 3.9% (5.83 of 148.11 mW), an estimate | 4.4% (6.48 of 148.66 mW), an estimate | 3.8% (5.63 of 149.18 mW), an estimate | 4.8% (8.13 of 168.19 mW), an estimate | 4.8% (8.12 of 168.22 mW), an estimate | 4.9%, an estimate | 5.1%, an estimate |
+| one-link total power | at most 40% of full load | 27.4% of 281.90 mW, an estimate | 27.1% of 286.28 mW, an estimate | 27.3% of 286.83 mW, an estimate | 27.0% of 287.34 mW, an estimate | 27.8% of 306.37 mW, an estimate | 27.8% of 306.39 mW, an estimate | 27.8% of 305.09 mW | 27.9% of 298.79 mW |
+| full-load power | none | 281.90 mW without cell delays, 290.62 mW with typical delays and glitches, estimates | 286.28 mW without cell delays, 295.00 mW with typical delays and glitches, estimates | 286.83 mW without cell delays, 295.12 mW with typical delays and glitches, estimates | 287.34 mW without cell delays, 295.74 mW with typical delays and glitches, estimates | 306.37 mW without cell delays, 315.14 mW with typical delays and glitches, estimates | 306.39 mW without cell delays, 315.13 mW with typical delays and glitches, estimates | 305.09 and 314.10 mW | 298.79 and 305.44 mW |
+| static IR drop, partition | at most 0.3% | 0.09% (VDD), 0.06% (VSS) | 0.08% (VDD), 0.06% (VSS) | 0.08% (VDD), 0.06% (VSS) | 0.08% (VDD), 0.06% (VSS) | 0.092% | 0.092% | 0.078% | 0.078% |
+| static IR drop, top | at most 1.3% | VDD 1.18%, VSS 1.04% | VDD 1.13%, VSS 1.09% | VDD 1.01%, VSS 1.00% | VDD 1.04%, VSS 0.99% | VDD 1.060%, VSS 1.191% | VDD 1.060%, VSS 1.191% | VDD 1.055%, VSS 1.188% | VDD 1.040%, VSS 1.174% |
+| memory BIST, 20 macros | pass | pass, 67,597 cycles | pass, 67,597 cycles | pass, 67,597 cycles | pass, 67,597 cycles | pass, 67,597 cycles | pass, 67,597 cycles | pass, 67,597 cycles | pass, 67,597 cycles |
+| scan shift, 11 chains | pass, every flop on a chain or listed | pass, chains of 2292, 909, 197 and 4 x (2051, 204) flops; the 248 free spare flip-flops, and only they, off the chains | pass, chains of 2292, 909, 197 and 4 x (2211, 204) flops; the 248 free spare flip-flops, and only they, off the chains | pass, chains as 1.4; the 248 free spare flip-flops, and only they, off the chains | pass, chains of 2372, 906, 194 and 4 x (2210, 204) flops; the 248 free spare flip-flops, and only they, off the chains | pass, chains of 2371, 906, 194 and 4 x (2208, 204) flops; the 244 free spare flip-flops, and only they, off the chains | pass, chains of 2370, 906, 191 and 4 x (2208, 204) flops; the 248 spare flip-flops, and only they, off the chains | pass, 0 of 13,115 flops off a chain | pass, chains of 2370, 906, 191 and 4 x (2200, 204) |
+| control outputs after reset | known | known after each reset | known after each reset | known after each reset | known after each reset | known after each reset | known after each reset | known | known |
+| outline | 1,157,000 and 8,384,000 um2 | as 1.0, frozen against 1.3's DEF at both levels with ports, pins and pin order, the partition's `link_sync_n` excepted | as 1.0, frozen against 1.3's DEF at both levels with ports, pins and pin order, the partition's new `link_sync_n` excepted | as 1.0, frozen against 1.3's DEF at both levels with ports, pins and pin order | as 1.0, frozen against 1.3's DEF at both levels with ports, pins and pin order | as 1.0, frozen against 1.2's DEF | as 1.0, frozen against its DEF | as 1.0 | partition 1709.76 x 676.62 um, die 2220.00 x 3776.22 um |
+| utilization | partition 54% at the start | partition 64.8% routed; top 66.1% | partition 64.3% routed; top 66.1% | partition as 1.4 (64.3% routed); top 66.1% | partition 64.3% routed; top 66.1% | partition as 1.2 (63.0% routed); top 66.1% | partition 55.46% at the floorplan in 1.0's frozen outline, 63.0% routed; top 66.1% | partition 61.4%; top 66.0% | partition 53.9% at the floorplan, 59.4% routed; top 66.0% |
+| partition clock insertion | within 0.12 ns of 1.0's (plan) | no longer held, as 1.4 | no longer held, as 1.4 | as 1.4 | no longer held: the top is laid out again against the new partition's views | largest difference 0.106 ns (`link_clk`, slow corner) | largest difference 0.106 ns (`link_clk`, slow corner) | as 1.0 | the reference |
+| spare cells | about 2% of each level's cells | partition 22 groups, top 36 groups, all free; reach 226.3 um (partition) and 342.5 um (top) | partition 22 groups, top 36 groups, all free; reach 230.5 um (partition) and 343.4 um (top) | as 1.4, all free; reach 224.6 um (partition) and 343.1 um (top) | partition 22 groups, 396 cells (1.45% spares); top 36 groups, 648 cells (1.72% spares); all free | as 1.2; top 15 in use, 489 free (with 144 tie cells) | partition 22 groups, 396 cells (1.8%); top 36 groups, 648 cells (2.1%) | none | none |
+| global route of the top | no overflow before detailed routing | no overflow; 1 gcell edge 1 track over its adjusted capacity, with free tracks | no overflow; 7 gcell edges 1 track over their adjusted capacity, all with free tracks | no overflow; one gcell edge 1 track over its adjusted capacity with free tracks, as in 1.4 | no overflow | as 1.0 | as 1.0 (the top's layout is 1.0's) | as 1.0 | 1 track over on 1 gcell edge; detailed route clean (runs 020, 022) |
+| crossing SRAM clock lead | about 0.5 ns | port A 0.464 to 0.510 ns; port B 0.441 to 0.505 ns in func and 0.498 to 0.517 ns in mbist (the flow's extraction) | port A 0.465 to 0.508 ns; port B 0.476 to 0.497 ns in func and 0.476 to 0.495 ns in mbist (the flow's extraction) | port A 0.493 to 0.519 ns; port B 0.484 to 0.510 ns in func and 0.483 to 0.511 ns in mbist (the flow's extraction) | port A 0.76 to 0.89 ns; port B 0.44 to 0.66 ns in func and 0.76 to 0.98 ns in mbist (the flow's extraction) | as 1.0 | as 1.0 | as 1.0 | 0.44 to 0.62 ns at every port (runs 020, 022) |
+| partition SRAM clock lead | about 0.5 ns | 0.463 to 0.515 ns (the flow's extraction) | 0.495 to 0.522 ns (the flow's extraction) | as 1.4 | 0.49 to 0.50 ns (the flow's extraction) | as 1.2 | 0.69 to 0.71 ns | as 1.0 | 0.76 to 0.77 ns |
+| clock spread, slow corner | at most 0.25 ns for every clock (plan) | partition `link_clk` 0.116 ns, `ring_clk` 0.019 ns; top `link_clk` 0.158 ns, `emu_clk` 0.090 ns, `ring_clk` 0.034 ns | partition `link_clk` 0.138 ns, `ring_clk` 0.016 ns; top `link_clk` 0.158 ns, `emu_clk` 0.058 ns, `ring_clk` 0.040 ns | partition as 1.4; top `link_clk` 0.149 ns, `emu_clk` 0.057 ns, `ring_clk` 0.016 ns | partition `link_clk` 0.164 ns, `ring_clk` 0.030 ns; top `link_clk` 0.159 ns, `emu_clk` 0.075 ns, `ring_clk` 0.018 ns | not held | not held | not held | not held |
+| synchronizer stage distance | at most 20 um (plan) | partition 9.54 um, top 16.80 um | partition 12.30 um, top 9.96 um | partition 18.96 um, top 9.48 um | partition 18.96 um, top 9.54 um | not held | not held | not held | not held |
+| hold cells ahead of SRAM inputs | none | partition 371, top 377 | partition 363, top 393 | partition 367, top 363 | partition 367, top 199 | top 264 | | | |
+| partition cells | 15,000 planned, 30,000 ceiling | 16,777 with buffers and ties (synthesis) | 16,918 with buffers and ties (synthesis) | as 1.4 | 16,799 with buffers and ties (synthesis) | 16,719 (the 1.2 partition) | 16,719 with buffers and ties (synthesis) | 16,719 | 13,799 (14,484 with buffers and ties) |
+| top's own cells, LANE_REACH = 16 | 16,000 planned, 32,000 ceiling | 19,766 with buffers, ties and macros (synthesis); 31,264 placed | 19,683 with buffers, ties and macros (synthesis); 32,332 placed | 19,753 with buffers, ties and macros (synthesis, as 1.4); 31,642 placed | 19,753 with buffers, ties and macros (synthesis); 31,264 placed | as 1.0 in the layout, with 15 spare cells in use; 19,496 in the 1.3 RTL's synthesis | as 1.0 (the top's RTL is 1.0's) | as 1.0 | 15,950 (19,390 with buffers, ties and macros) |
+| mutants caught | 85% and 70% | partition 29/30 and 19/20, top 27/30 and 19/20, with the testbench alone | partition 29/30 and 19/20, top 27/30 and 19/20, with the testbench alone | partition 29/30 and 19/20, top 27/30 and 20/20, and the same at the release with the testbench alone | partition 29/30 and 19/20; top 27/30 and 20/20 with the extra bench; at the release, with the testbench alone, top 27/30 and 19/20, partition 29/30 and 19/20 | partition 29/30 and 20/20, top 27/30 and 19/20 | partition 29/30 and 20/20, top 27/30 and 19/20 | the same | partition 29/30 and 19/20, top 27/30 and 19/20 |
+| coverage, lines and branches | 90% | partition 100% and 99.74%, top 99.85% and 99.37% | partition 100% and 99.74%, top 99.85% and 99.36% | as 1.4 | partition 100% and 99.7%, top 99.85% and 99.35% | partition 100% and 100%, top 99.8% and 99.6% | partition 100% and 100%, top 99.8% and 99.6% | the same | the same |
+| hand-off check | every row | 92 of 92 rows pass, four modes at three corners: every slack row equals sign-off's; the top's Liberty arcs lie within 19.2 ps of the routed top at 0.3 pF | 92 of 92 rows pass, four modes at three corners: every slack row equals sign-off's; the top's Liberty arcs lie within 18.7 ps of the routed top at 0.3 pF | 92 of 92 rows pass, four modes at three corners: every slack row equals sign-off's; the top's Liberty arcs lie within 16.4 ps of the routed top at 0.3 pF | 80 of 92 rows pass, four modes at three corners: every slack row equals sign-off's, and the top's Liberty views miss 8 arcs of `sync_n[2]` and `sync_n[3]` at the largest load, 0.3 pF, by 56 to 139 ps; 92 of 92 on run 033's layouts (run 035) | 50 of 50 rows pass | 50 of 50 rows pass | 50 of 50 | 11 slack rows of 50 missed |
+| port buffer distance | at most 16 um (plan) | partition 12.30 um, top 13.92 um, every signal port buffered | partition 11.88 um, top 9.96 um, every signal port buffered | partition 15.24 um, top 12.90 um, every signal port buffered | top 380.16 um, 13 ports over 16 um | | | | |
+| reset domains (project check) | no register cleared at a moment of its clock while one that it feeds stays uncleared | 0 of 30,940 paths | 0 of 30,792 paths | 10,797 paths (release 1.4.1's RTL) | | | | | |
 
 The power figures are estimates: they use the typical corner and the SRAM's
 Liberty power, and all but one use activity from a gate-level run without
 cell delays. The full-load figure with delays comes from a delay-annotated
 run of the same test.
 
-<img src="runs/jrx_top_route.png" width="240" alt="routed top level of release 1.5">
+<img src="runs/jrx_top_route.png" width="240" alt="routed top level of release 1.6">
 
 Full-load power by group, typical corner, zero delay, the same workload run
-and power script (runs 040 and 042):
+and power script (runs 042 and 044):
 
-| group | release 1.4.1 | release 1.5 | change |
+| group | release 1.5 | release 1.6 | change |
 |---|---|---|---|
-| sequential | 70.33 mW | 70.51 mW | +0.3% |
-| combinational | 50.69 mW | 50.13 mW | -1.1% |
-| clock tree and gates | 27.65 mW | 27.47 mW | -0.7% |
-| standard cells | 148.66 mW | 148.11 mW | -0.4% |
-| total | 286.83 mW | 286.28 mW | -0.2% |
+| sequential | 70.51 mW | 64.80 mW | -8.1% |
+| combinational | 50.13 mW | 52.37 mW | +4.5% |
+| clock tree and gates | 27.47 mW | 26.56 mW | -3.3% |
+| standard cells | 148.11 mW | 143.73 mW | -3.0% |
+| total | 286.28 mW | 281.90 mW | -1.5% |
+
+### What changed in release 1.6, and why
+
+Reading release 1.5 at its ports and against the requirements found two
+faults (design review, rows L28 and L29). Each is mended at its cause:
+
+- The crossing-buffer reader's view of the writer over a flush (L28). With
+  the reader idle and `emu_clk` stopped from before a restart until after
+  it, the reader kept its synchronized copies of the writer's pointer,
+  alive flag and link-off flags, which only `emu_rst_n` cleared. The
+  closed emulator clock gate passes only the last two edges of the
+  reader's clear, so the copy of the write pointer still held its old
+  value when the clear ended, and the reader read address 0 before the
+  writer had written it. The port then delivered sets of the earlier
+  stream again, and the reader ran ahead of the writer. `link_rst_n`
+  reaches the reader by the same path. Each side's synchronized copies of
+  the other side's pointer and flags now pass `jrx_sync_clear`, which its
+  own clear empties, in the reader and in the writer, and the decoded
+  pointers take the clear too. Test: `stopped_flush`, eight restarts with
+  the port idle and the clock stopped across the flush (trials 2 to 7
+  failed on 1.5).
+- The lane latency (L29). The aligner cut every word from its two history
+  words, so a word's first bit passed one register more than its other
+  bits and reached the deskew SRAM at edge 9, counted from the load of the
+  pin word that holds it. The latency script counted the fewest register
+  stages (8). The aligner now cuts each word from the partition input
+  register and one history word, and on a boundary move it cuts the
+  current window at the new offset, so the offsets that the words are cut
+  at follow each other as before. Every bit of every word is written at
+  edge 8. The latency script counts every pin bit's path through the
+  history register (8) and around it (7), and fails any other pair: 9 and 8
+  on release 1.5's netlists.
+
+The interface specification now gives the flush's figures of this design:
+the reader is cleared at the third `emu_clk` edge after a flush or link
+reset starts and up to two sets that it had read by then follow whole, and
+the writer takes sets again within three `link_clk` cycles of the reader's
+alive flag, which rises at the sixth `emu_clk` edge after the reset or
+flush ends. Every lane edge of the start-up counts from the pin word that
+holds a word's first bit.
+
+The fault that the testbench sees is planted again by sign-off's `faults`
+check from tests/faults/stale_reader_copy.patch and fails its run. The
+clearing of the writer's copies has no test that fails without it: `link_clk`
+never stops, and the writer's clear lasts longer than its synchronizers take
+to follow the reader's pointer, which the pointer reset clears at once.
+
+Figures that moved against release 1.5, with their reasons:
+
+- The standard cells draw 143.73 mW at full load against 148.11 mW: the
+  registers 64.80 mW against 70.51 mW, since each lane keeps one history
+  word and not two (640 registers fewer), and the logic 52.37 mW against
+  50.13 mW, since the aligner's window and its move now read the partition
+  input register (run 044).
+- Setup at the partition fell from +1.586 to +1.527 ns and at the top from
+  +0.228 to +0.199 ns, both above release 1.4's own +0.15 ns. The top's
+  worst path runs from a LANE_SELECT register to a crossbar register (run
+  044). Both levels were laid out again, and the paths were not traced
+  against 1.5's.
+- The top's static IR drop reads 1.18% (VDD) and 1.04% (VSS) against 1.13%
+  and 1.09%, within the 1.3% limit. Its cause was not traced.
+- The largest synchronizer stage distance at the top rose from 9.96 to
+  16.80 um (`u_link_reset`), within the plan's 20 um.
+
+### Testbench additions of release 1.6
+
+Each addition joins an existing run, since sign-off takes at most twelve
+runs, so each level still runs the same twelve runs and the
+`+test=workload` stimulus is unchanged.
+
+| run | what it checks | message on release 1.5, or on the mutant |
+|---|---|---|
+| `+test=flush+stopped_flush` | eight restarts at D = 16 and 31 with the port idle, the emulator clock gate closed and `emu_clk` stopped from before the restart, the clock running again 200 ns and 1 us after the restart, at the release and 3 us after it; every set after the restart must be of the new stream, in order | `model: unexpected set 57 of segment 4 (D = 31, links 1111, zeroed 0000): c0 5e28/eaa2 ...`, trials 2 to 7 |
+| `+test=startup+sysref_copy` | in each of the six startup cases, the latest lane's deskew fill at the release lies within one multiframe above RELEASE_DELAY multiframes of K/2 words (design review, row L30) | release 1.5 passes; mutant 1 of the top's release draw, planted by hand: `latest lane fill 48 at RELEASE_DELAY = 0 and K = 10, expected 1 to 13`, all six cases |
+
+The model lets up to four sets of the earlier stream follow a flush or
+link reset in order, two at the port and two that the reader read before
+its clear, as the interface specification states. The align test's
+overflow rounds run at RELEASE_DELAY = 15 and K = 32, outside the
+specification's limits, and relied on the old lane depth to fill the
+fullest lane to 254. They now delay every lane so that it stands at 254
+whatever the depth.
+
+### How release 1.6 is built
+
+As release 1.5: `make signoff` builds both levels from rtl/ and runs both
+sign-off configurations and every project script, and `make
+check-handoff` checks the views. Release 1.5 is commit b4493cb, built by
+that commit's own `make`.
+
+The scripted layout changes of earlier releases stand in eco/ and
+scripts/eco/: the spare cells and the metal-only change of the top, with
+the mask comparison and their checks. Release 1.6's layouts do not use
+them, and neither the build nor CI runs them. They run at commit d03bfa2
+(release 1.3), where they stand as here but for
+eco/jrx_top/metal_picture.tcl, which commit b7ba002 added to draw the
+change; `make release-1.3` builds that release from its own commit.
+
+### Open items
+
+- Up to two sets that the reader read before a flush or link reset cleared
+  it, at the third `emu_clk` edge after the flush or reset starts, may
+  follow at the port, whole. The interface specification states it.
+- The stale ILAS test catches the fault only at the write offsets 3 to 6
+  and the loss offsets 14 to 18 on release 1.4.1; the other offsets meet no
+  stale /R/. Planted in release 1.6's RTL, whose lane path is one stage
+  shorter, it fails the write offsets 4 to 6 and the loss offsets 14, 15
+  and 17 (bench run `+test=relink+sync_lost+stale_ilas`). The write sweep,
+  1 to 6, does not reach offset 7. The SYSREF copy test runs in continuous
+  mode with a period that is a multiple of both K/2, where an edge before
+  and after the copy look alike, and checks `sync_n`'s phase, not the
+  marks of the delivered sets. Each new test runs at one seed.
+- The stopped-flush test runs the clock again at four points, two of them
+  within the flush, where release 1.5 also passes. The clearing of the
+  writer's copies of the reader's pointer and alive flag is argued by
+  reasoning alone, since no test fails without it while `link_clk` runs.
+- The reset domain check reads the synthesized top in `func` only, and
+  not the partitions' insides; it recognizes a synchronizer's first stage
+  by its `stage1` name.
+- The top's mutants of review rows L10, L12, L13, L27 and L31 and the
+  partition's two of row L21 are argued by reasoning alone.
+- The top's IR rise to 1.18% (VDD) was not traced.
+- A SYNC_LOST synchronizer without reset passes the testbench (review row
+  L15).
+- The flow's seeds were not swept.
+- The `capture` mode's removal margins rest on the tester moving no input
+  earlier than 4 ns after a clock edge (the plan, section Scan capture).
+- The top's sign-off times every mode with the partition's `func` views.
+  The partition's other modes are timed at the top only by the flat timing
+  script.
+- The whole partition and the whole top were not proved equivalent to
+  release 1.5 or an earlier release; the module proofs of release 1.4 were
+  not run again.
+- Every bank gate holds its registers' reset in its enable, so the
+  equivalence checks run with their control rule off and judge no glitch on
+  a gated clock.
+- The kit's extra DRC rules ran on release 1.6's top only on four cores
+  with enough memory free (28 min, run 044). A run beside the clean
+  sign-off lost its largest piece to the memory limit, and on two cores the
+  deck runs as one piece, which on release 1.5's top had not ended after
+  3 h 51 min (run 042).
+- The density and stricter antenna decks were not run, and `make
+  correlation` was not run on release 1.6's layouts.
+- The flow fixes a cell that a repair puts between a port and its buffer
+  where the repair put it; only the port buffer report bounds it.
+
+## Release 1.5
+
+Release 1.5 is commit b4493cb, signed off by run 042. It mended five faults
+that release 1.4.1 showed at its ports and laid out both levels again.
 
 ### What changed in release 1.5, and why
 
@@ -177,61 +330,13 @@ whole, the set that the reader had read before its clear (interface
 specification, Clocks, resets and modes). The stale ILAS test predicts the
 cycle of each ring write; its window is checked at the pins.
 
-### How release 1.5 is built
+### How release 1.5 was built
 
 As release 1.4, below: `make signoff` builds both levels from rtl/ and runs
 both sign-off configurations and every project script, now with the reset
 domain check (build/signoff_scripts/reset_domains.rpt), and
 `make check-handoff` checks the views. Release 1.4.1 is commit 43c1f25,
 built by that commit's own `make`.
-
-The scripted layout changes of earlier releases stand in eco/ and
-scripts/eco/: the spare cells and the metal-only change of the top, with
-the mask comparison and their checks. Release 1.5's layouts do not use
-them, and neither the build nor CI runs them. They run at commit d03bfa2
-(release 1.3), where they stand as here but for
-eco/jrx_top/metal_picture.tcl, which commit b7ba002 added to draw the
-change; `make release-1.3` builds that release from its own commit.
-
-### Open items
-
-- Up to two sets that the reader read before a flush or link reset cleared
-  it, at the third `emu_clk` edge after the flush or reset starts, may
-  follow at the port, whole. The interface specification states it.
-- The stale ILAS test catches the fault only at the write offsets 3 to 6
-  and the loss offsets 14 to 18 on release 1.4.1; the other offsets meet no
-  stale /R/. Planted in the current RTL, whose lane path is one stage
-  shorter, it fails the write offsets 4 to 6 and the loss offsets 14, 15
-  and 17 (bench run `+test=relink+sync_lost+stale_ilas`). The write sweep,
-  1 to 6, does not reach offset 7. The SYSREF copy test runs in continuous mode with a period
-  that is a multiple of both K/2, where an edge before and after the copy
-  look alike, and checks `sync_n`'s phase, not the marks of the delivered
-  sets. Each new test runs at one seed.
-- The reset domain check reads the synthesized top in `func` only, and
-  not the partitions' insides; it recognizes a synchronizer's first stage
-  by its `stage1` name.
-- The top's mutants of review rows L10, L12, L13 and L27 and the
-  partition's two of row L21 are argued by reasoning alone.
-- A SYNC_LOST synchronizer without reset passes the testbench (review row
-  L15).
-- The flow's seeds were not swept.
-- The `capture` mode's removal margins rest on the tester moving no input
-  earlier than 4 ns after a clock edge (the plan, section Scan capture).
-- The top's sign-off times every mode with the partition's `func` views.
-  The partition's other modes are timed at the top only by the flat timing
-  script.
-- The whole partition and the whole top were not proved equivalent to
-  release 1.4.1 or 1.3; the module proofs of release 1.4 were not run again.
-- Every bank gate holds its registers' reset in its enable, so the
-  equivalence checks run with their control rule off and judge no glitch on
-  a gated clock.
-- The kit's extra DRC rules gave no result on release 1.5's top: the
-  extra deck had not ended after 3 h 51 min (release 1.4.1's whole extra
-  DRC took 17 min 35 s) and was stopped (run 042). The cause was not found.
-- The density and stricter antenna decks were not run, and `make
-  correlation` was not run on release 1.5's layouts.
-- The flow fixes a cell that a repair puts between a port and its buffer
-  where the repair put it; only the port buffer report bounds it.
 
 ## Release 1.4.1
 
