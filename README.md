@@ -142,11 +142,11 @@ to follow the reader's pointer, which the pointer reset clears at once.
 
 Figures that moved against release 1.5, with their reasons:
 
-- The standard cells draw 143.73 mW at full load against 148.11 mW: the
-  registers 64.80 mW against 70.51 mW, since each lane keeps one history
-  word and not two (640 registers fewer), and the logic 52.37 mW against
-  50.13 mW, since the aligner's window and its move now read the partition
-  input register (run 044).
+- The standard cells draw 143.73 mW at full load against 148.11 mW (run
+  044). The registers draw 64.80 mW against 70.51 mW, since each lane keeps
+  one history word and not two (640 registers fewer in all). The logic
+  draws 52.37 mW against 50.13 mW. The aligner's window and its move now
+  read the partition input register, and the rise was not traced further.
 - Setup at the partition fell from +1.586 to +1.527 ns and at the top from
   +0.228 to +0.199 ns, both above release 1.4's own +0.15 ns. The top's
   worst path runs from a LANE_SELECT register to a crossbar register (run
