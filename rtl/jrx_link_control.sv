@@ -245,15 +245,29 @@ module jrx_link_control #(
   logic       extremes_open;
   logic       extremes_clk;
 
-  // mask the disabled links and take the extremes as a tree
+  // Keep the links that the release takes, so that a disable in the cycles
+  // that gather the fills leaves the comparison as it was at the release. The
+  // copies of a disabled link's fills fall to 0 five edges after its enable
+  // falls, and the span has taken them by then.
+  logic [3:0] released_links;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      released_links <= 4'h0;
+    end else if (release_now) begin
+      released_links <= enabled;
+    end
+  end
+
+  // mask the links outside the release and take the extremes as a tree
   logic [7:0] low_masked [4];
   logic [7:0] high_masked [4];
   logic [7:0] low_pair [2];
   logic [7:0] high_pair [2];
 
   for (genvar k = 0; k < 4; k++) begin : g_fill_mask
-    assign low_masked[k]  = enabled[k] ? fill_min_q[k] : 8'hff;
-    assign high_masked[k] = enabled[k] ? fill_max_q[k] : 8'h00;
+    assign low_masked[k]  = released_links[k] ? fill_min_q[k] : 8'hff;
+    assign high_masked[k] = released_links[k] ? fill_max_q[k] : 8'h00;
   end
 
   for (genvar pair = 0; pair < 2; pair++) begin : g_fill_pair
