@@ -71,7 +71,7 @@
     "plusargs": [
       "+test=workload",
       "+test=startup+sysref_copy",
-      "+test=align+fill_span",
+      "+test=align+fill_span+span_disable",
       "+test=resets+sysref_reset +seed=3 +verilator+rand+reset+2 +verilator+seed+3",
       "+test=flush+stopped_flush",
       "+test=relink+sync_lost+stale_ilas",

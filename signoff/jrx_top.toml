@@ -285,3 +285,8 @@ fails = "bench"
 name = "stale_reader_copy"
 patch = "tests/faults/stale_reader_copy.patch"
 fails = "bench"
+
+[[fault]]
+name = "span_release_links"
+patch = "tests/faults/span_release_links.patch"
+fails = "bench"

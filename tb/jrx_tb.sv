@@ -4255,6 +4255,137 @@ module jrx_tb;
     note($sformatf("sysref_reset: %0d of %0d trials read a wrong STATUS", failed, RESET_SYSREF_TRIALS));
   endtask
 
+  // Disable links across the release and read STATUS and FILL_SPAN as a pair.
+  // At K = 16 links 0 and 3 release first, with one lane of link 3 two words
+  // late, for a span of 2. Links 0, 1 and 3 then restart with one lane of link
+  // 1 five words late, for a span of 5, which is half a multiframe or more and
+  // sets ALIGN_ERROR. A LINK_ENABLE write then disables every link, or link 1
+  // alone, at a sweep of link edges around that release. A link's enable falls
+  // at the edge at which its sync_n falls. The release is at an LMFC edge, a
+  // multiple of K/2 edges after sync_n rose, and the trials that disable every
+  // link fix it: they release if and only if the enables fall at the release
+  // edge or later. A trial whose links release must read the span of 5 with
+  // ALIGN_ERROR, whatever the disable; one that does not must keep the span of
+  // 2 without ALIGN_ERROR and without the released bit. Each of ten start
+  // offsets of the write is tried three times, at the ring clock phases that
+  // the trials meet.
+  localparam int SPAN_DISABLE_FIRST = 81;
+  localparam int SPAN_DISABLE_OFFSETS = 10;
+  localparam int SPAN_DISABLE_TRIALS = 30;
+  localparam int SPAN_DISABLE_K = 16;
+
+  int span_fall [2][SPAN_DISABLE_TRIALS];
+  logic [7:0] span_status [2][SPAN_DISABLE_TRIALS];
+  logic [7:0] span_value [2][SPAN_DISABLE_TRIALS];
+
+  task automatic span_disable_trial(int kind, int trial);
+    bit [3:0] off;
+    longint start;
+    longint rise;
+    logic [7:0] value;
+    string what;
+    off = (kind == 0) ? 4'b1011 : 4'b0010;
+    what = $sformatf("span_disable: %s, trial %0d", (kind == 0) ? "every link" : "link 1", trial);
+
+    // the release of links 0 and 3, span 2
+    restart_links(4'b1001);
+    wait_release();
+    repeat (4) @(posedge ring_clk);
+    ring_read(TOP, REG_FILL_SPAN, value);
+    if (value !== 8'h02) fail($sformatf("%s: FILL_SPAN %h after links 0 and 3 released, expected 02", what, value));
+
+    // restart links 0, 1 and 3 and disable at the trial's edge
+    start = link_cycle;
+    set_link_enable(4'b1011);
+    wait_sync_rise(start, start + 4000, rise);
+    if (rise < 0) begin
+      fail($sformatf("%s: sync_n did not rise after the restart", what));
+      return;
+    end
+    while (link_cycle < rise + SPAN_DISABLE_FIRST + trial % SPAN_DISABLE_OFFSETS) @(negedge link_clk);
+    set_link_enable(4'b1011 & ~off);
+    repeat (40) @(posedge ring_clk);
+    span_fall[kind][trial] = int'(sync_low_from[1] - rise);
+    ring_read(TOP, REG_STATUS, span_status[kind][trial]);
+    ring_read(TOP, REG_FILL_SPAN, span_value[kind][trial]);
+    note($sformatf("%s: enables fell %0d edges after sync_n rose: STATUS %h, FILL_SPAN %h", what,
+                   span_fall[kind][trial], span_status[kind][trial], span_value[kind][trial]));
+  endtask
+
+  task automatic test_span_disable();
+    int no_release;
+    int release_from;
+    int release_edge;
+    int in_window [2];
+    int at_offset [2][4];
+    bit want_release;
+    logic [7:0] want_span;
+    string what;
+    board_map(0);
+    lanes_plain();
+    tx_word_skew[5] = 5;
+    tx_word_skew[13] = 2;
+    ready_mode = 0;
+    sysref_period = 32;
+    reg_mf_frames = SPAN_DISABLE_K;
+    reg_release_delay = 8;
+    write_configuration(0);
+    for (int kind = 0; kind < 2; kind++)
+      for (int trial = 0; trial < SPAN_DISABLE_TRIALS; trial++) span_disable_trial(kind, trial);
+    set_link_enable(4'h0);
+
+    // the release edge from the trials that disable every link
+    no_release = -1;
+    release_from = 1 << 30;
+    for (int trial = 0; trial < SPAN_DISABLE_TRIALS; trial++) begin
+      if (span_status[0][trial][3] === 1'b1) begin
+        if (span_fall[0][trial] < release_from) release_from = span_fall[0][trial];
+      end else if (span_fall[0][trial] > no_release) begin
+        no_release = span_fall[0][trial];
+      end
+    end
+    release_edge = -1;
+    for (int e = no_release + 1; e <= release_from; e++)
+      if (e % (SPAN_DISABLE_K / 2) == 0) begin
+        if (release_edge >= 0) fail($sformatf("span_disable: the sweep leaves the release edge open between %0d and %0d",
+                                      no_release + 1, release_from));
+        release_edge = e;
+      end
+    if (release_edge < 0) begin
+      fail($sformatf("span_disable: no LMFC edge fits the release: last without release %0d, first with %0d",
+                     no_release, release_from));
+      return;
+    end
+    note($sformatf("span_disable: the release is %0d edges after sync_n rose", release_edge));
+
+    // each trial against the release edge
+    for (int kind = 0; kind < 2; kind++) begin
+      in_window[kind] = 0;
+      for (int d = 0; d < 4; d++) at_offset[kind][d] = 0;
+      for (int trial = 0; trial < SPAN_DISABLE_TRIALS; trial++) begin
+        what = $sformatf("span_disable: %s, enables fell %0d edges after sync_n rose (release at %0d)",
+                         (kind == 0) ? "every link" : "link 1", span_fall[kind][trial], release_edge);
+        if (span_fall[kind][trial] >= release_edge && span_fall[kind][trial] <= release_edge + 3) begin
+          in_window[kind]++;
+          at_offset[kind][span_fall[kind][trial] - release_edge]++;
+        end
+        want_release = (kind == 1) || (span_fall[kind][trial] >= release_edge);
+        want_span = (span_fall[kind][trial] >= release_edge) ? 8'h05 : 8'h02;
+        if (span_status[kind][trial][3] !== want_release || span_status[kind][trial][2] !== (want_span == 8'h05)
+            || span_value[kind][trial] !== want_span)
+          fail($sformatf("%s: STATUS %h, FILL_SPAN %h, expected released %0d, ALIGN_ERROR %0d, FILL_SPAN %h",
+                         what, span_status[kind][trial], span_value[kind][trial], want_release,
+                         want_span == 8'h05, want_span));
+      end
+      note($sformatf("span_disable: %s: %0d of %0d trials disabled at the release edge or up to three edges after it (%0d, %0d, %0d and %0d at r to r + 3)",
+                     (kind == 0) ? "every link" : "link 1", in_window[kind], SPAN_DISABLE_TRIALS,
+                     at_offset[kind][0], at_offset[kind][1], at_offset[kind][2], at_offset[kind][3]));
+      if (in_window[kind] == 0)
+        fail($sformatf("span_disable: %s: no trial disabled at the release edge or up to three edges after it",
+                       (kind == 0) ? "every link" : "link 1"));
+    end
+  endtask
+
   // Each test runs in a process of its own, which keeps the compiled bench
   // small enough to build in reasonable time. A run may name several tests
   // joined by "+", and each then starts from its own reset.
@@ -4267,13 +4398,13 @@ module jrx_tb;
     return name inside {"workload", "startup", "align", "resets", "flush", "relink", "collide",
                         "ring", "mbist", "idle", "one_link", "phase_drop", "sync_loss",
                         "ring_start", "sync_lost", "sysref_copy", "fill_span", "sysref_reset",
-                        "stale_ilas", "stopped_flush"};
+                        "stale_ilas", "stopped_flush", "span_disable"};
   endfunction
 
   function automatic realtime test_limit(string name);
     if (name == "mbist") return 2_500_000.0;
     if (name inside {"relink", "phase_drop"}) return 1_000_000.0;
-    if (name == "sync_loss") return 2_000_000.0;
+    if (name inside {"sync_loss", "span_disable"}) return 2_000_000.0;
     return 500_000.0;
   endfunction
 
@@ -4441,6 +4572,14 @@ module jrx_tb;
     @(test_round);
     if (test_part == "sysref_reset") begin
       test_sysref_reset();
+      test_finished = 1;
+    end
+  end
+
+  initial forever begin
+    @(test_round);
+    if (test_part == "span_disable") begin
+      test_span_disable();
       test_finished = 1;
     end
   end
