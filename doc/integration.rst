@@ -402,9 +402,10 @@ In functional use `test_mode`, `scan_en` and `mbist_mode` are 0.
    error flags.
 
 The lane skew, converters included, must stay below half a multiframe, or
-ALIGN_ERROR is set at the release. (RELEASE_DELAY + 1) x K/2 words plus the
-lane skew must stay below 255, the depth at which a deskew buffer stops and
-sets DESKEW_ERROR. At K = 32 this allows a RELEASE_DELAY of at most 14.
+ALIGN_ERROR is set at the release. (RELEASE_DELAY + 1) x K/2 + 4 words plus
+the lane skew must stay below 255, the depth at which a deskew buffer stops and
+sets DESKEW_ERROR. At K = 32 this allows a RELEASE_DELAY of at most 13, or 14
+with a lane skew of at most 10 words; at K = 10 any value.
 
 Power grid
 ----------

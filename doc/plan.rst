@@ -129,10 +129,13 @@ behind it are these.
   its own.
 
 The deskew SRAM holds 256 words, and the fill of the earliest lane at the
-release grows with RELEASE_DELAY. The release comes at most
-(RELEASE_DELAY + 1) multiframes after `lanes_ready`, so you must keep
-(RELEASE_DELAY + 1) x K/2 plus the lane skew in words below 255. At K = 32
-this allows a RELEASE_DELAY of at most 14, and at K = 10 any value.
+release grows with RELEASE_DELAY. `lanes_ready` reaches the release logic two
+edges after the last lane's first write, the release comes at most
+(RELEASE_DELAY + 1) x K/2 edges after that, and the fill at the release counts
+that first write and every write up to edge 1 of the release path. So you must
+keep (RELEASE_DELAY + 1) x K/2 + 4 words plus the lane skew below 255. At
+K = 32 this allows a RELEASE_DELAY of at most 13, or 14 with a lane skew of at
+most 10 words; at K = 10 any value.
 
 Decimator and marks
 ~~~~~~~~~~~~~~~~~~~
