@@ -4260,34 +4260,52 @@ module jrx_tb;
   // late, for a span of 2. Links 0, 1 and 3 then restart with one lane of link
   // 1 five words late, for a span of 5, which is half a multiframe or more and
   // sets ALIGN_ERROR. A LINK_ENABLE write then disables every link, or link 1
-  // alone, at a sweep of link edges around that release. A link's enable falls
-  // at the edge at which its sync_n falls. The release is at an LMFC edge, a
-  // multiple of K/2 edges after sync_n rose, and the trials that disable every
-  // link fix it: they release if and only if the enables fall at the release
-  // edge or later. A trial whose links release must read the span of 5 with
-  // ALIGN_ERROR, whatever the disable; one that does not must keep the span of
-  // 2 without ALIGN_ERROR and without the released bit. Each of ten start
-  // offsets of the write is tried three times, at the ring clock phases that
-  // the trials meet.
+  // alone, at a sweep of link edges around that release, and so does
+  // ring_rst_n, which disables every link. A link's enable falls at the edge
+  // at which its sync_n falls. The release is at an LMFC edge, a multiple of
+  // K/2 edges after sync_n rose, and the trials of LINK_ENABLE writes that
+  // disable every link fix it: they release if and only if the enables fall
+  // at the release edge or later. A trial whose links release must read the
+  // span of 5 with ALIGN_ERROR, whatever the disable; one that does not must
+  // keep the span of 2 without ALIGN_ERROR and without the released bit. Each
+  // of ten start offsets of a write is tried three times, at the ring clock
+  // phases that the trials meet, and ring_rst_n once at each of ten edges.
   localparam int SPAN_DISABLE_FIRST = 81;
+  localparam int SPAN_RESET_FIRST = 115;
   localparam int SPAN_DISABLE_OFFSETS = 10;
   localparam int SPAN_DISABLE_TRIALS = 30;
   localparam int SPAN_DISABLE_K = 16;
+  localparam int SPAN_KINDS = 3;
 
-  int span_fall [2][SPAN_DISABLE_TRIALS];
-  logic [7:0] span_status [2][SPAN_DISABLE_TRIALS];
-  logic [7:0] span_value [2][SPAN_DISABLE_TRIALS];
+  int span_fall [SPAN_KINDS][SPAN_DISABLE_TRIALS];
+  logic [7:0] span_status [SPAN_KINDS][SPAN_DISABLE_TRIALS];
+  logic [7:0] span_value [SPAN_KINDS][SPAN_DISABLE_TRIALS];
+
+  function automatic string span_kind_name(int kind);
+    case (kind)
+      0: return "LINK_ENABLE write, every link";
+      1: return "LINK_ENABLE write, link 1";
+      default: return "ring_rst_n";
+    endcase
+  endfunction
+
+  function automatic int span_kind_trials(int kind);
+    return (kind == 2) ? SPAN_DISABLE_OFFSETS : SPAN_DISABLE_TRIALS;
+  endfunction
 
   task automatic span_disable_trial(int kind, int trial);
-    bit [3:0] off;
     longint start;
     longint rise;
     logic [7:0] value;
     string what;
-    off = (kind == 0) ? 4'b1011 : 4'b0010;
-    what = $sformatf("span_disable: %s, trial %0d", (kind == 0) ? "every link" : "link 1", trial);
+    what = $sformatf("span_disable: %s, trial %0d", span_kind_name(kind), trial);
 
     // the release of links 0 and 3, span 2
+    if (reg_mf_frames != SPAN_DISABLE_K) begin
+      reg_mf_frames = SPAN_DISABLE_K;
+      reg_release_delay = 8;
+      write_configuration(0);
+    end
     restart_links(4'b1001);
     wait_release();
     repeat (4) @(posedge ring_clk);
@@ -4302,8 +4320,13 @@ module jrx_tb;
       fail($sformatf("%s: sync_n did not rise after the restart", what));
       return;
     end
-    while (link_cycle < rise + SPAN_DISABLE_FIRST + trial % SPAN_DISABLE_OFFSETS) @(negedge link_clk);
-    set_link_enable(4'b1011 & ~off);
+    if (kind == 2) begin
+      while (link_cycle < rise + SPAN_RESET_FIRST + trial) @(negedge link_clk);
+      pulse_ring_reset();
+    end else begin
+      while (link_cycle < rise + SPAN_DISABLE_FIRST + trial % SPAN_DISABLE_OFFSETS) @(negedge link_clk);
+      set_link_enable((kind == 0) ? 4'b0000 : 4'b1001);
+    end
     repeat (40) @(posedge ring_clk);
     span_fall[kind][trial] = int'(sync_low_from[1] - rise);
     ring_read(TOP, REG_STATUS, span_status[kind][trial]);
@@ -4316,8 +4339,8 @@ module jrx_tb;
     int no_release;
     int release_from;
     int release_edge;
-    int in_window [2];
-    int at_offset [2][4];
+    int in_window;
+    int at_offset [4];
     bit want_release;
     logic [7:0] want_span;
     string what;
@@ -4327,14 +4350,11 @@ module jrx_tb;
     tx_word_skew[13] = 2;
     ready_mode = 0;
     sysref_period = 32;
-    reg_mf_frames = SPAN_DISABLE_K;
-    reg_release_delay = 8;
-    write_configuration(0);
-    for (int kind = 0; kind < 2; kind++)
-      for (int trial = 0; trial < SPAN_DISABLE_TRIALS; trial++) span_disable_trial(kind, trial);
+    for (int kind = 0; kind < SPAN_KINDS; kind++)
+      for (int trial = 0; trial < span_kind_trials(kind); trial++) span_disable_trial(kind, trial);
     set_link_enable(4'h0);
 
-    // the release edge from the trials that disable every link
+    // the release edge from the writes that disable every link
     no_release = -1;
     release_from = 1 << 30;
     for (int trial = 0; trial < SPAN_DISABLE_TRIALS; trial++) begin
@@ -4348,7 +4368,7 @@ module jrx_tb;
     for (int e = no_release + 1; e <= release_from; e++)
       if (e % (SPAN_DISABLE_K / 2) == 0) begin
         if (release_edge >= 0) fail($sformatf("span_disable: the sweep leaves the release edge open between %0d and %0d",
-                                      no_release + 1, release_from));
+                                              no_release + 1, release_from));
         release_edge = e;
       end
     if (release_edge < 0) begin
@@ -4359,15 +4379,15 @@ module jrx_tb;
     note($sformatf("span_disable: the release is %0d edges after sync_n rose", release_edge));
 
     // each trial against the release edge
-    for (int kind = 0; kind < 2; kind++) begin
-      in_window[kind] = 0;
-      for (int d = 0; d < 4; d++) at_offset[kind][d] = 0;
-      for (int trial = 0; trial < SPAN_DISABLE_TRIALS; trial++) begin
+    for (int kind = 0; kind < SPAN_KINDS; kind++) begin
+      in_window = 0;
+      for (int d = 0; d < 4; d++) at_offset[d] = 0;
+      for (int trial = 0; trial < span_kind_trials(kind); trial++) begin
         what = $sformatf("span_disable: %s, enables fell %0d edges after sync_n rose (release at %0d)",
-                         (kind == 0) ? "every link" : "link 1", span_fall[kind][trial], release_edge);
+                         span_kind_name(kind), span_fall[kind][trial], release_edge);
         if (span_fall[kind][trial] >= release_edge && span_fall[kind][trial] <= release_edge + 3) begin
-          in_window[kind]++;
-          at_offset[kind][span_fall[kind][trial] - release_edge]++;
+          in_window++;
+          at_offset[span_fall[kind][trial] - release_edge]++;
         end
         want_release = (kind == 1) || (span_fall[kind][trial] >= release_edge);
         want_span = (span_fall[kind][trial] >= release_edge) ? 8'h05 : 8'h02;
@@ -4378,11 +4398,11 @@ module jrx_tb;
                          want_span == 8'h05, want_span));
       end
       note($sformatf("span_disable: %s: %0d of %0d trials disabled at the release edge or up to three edges after it (%0d, %0d, %0d and %0d at r to r + 3)",
-                     (kind == 0) ? "every link" : "link 1", in_window[kind], SPAN_DISABLE_TRIALS,
-                     at_offset[kind][0], at_offset[kind][1], at_offset[kind][2], at_offset[kind][3]));
-      if (in_window[kind] == 0)
+                     span_kind_name(kind), in_window, span_kind_trials(kind),
+                     at_offset[0], at_offset[1], at_offset[2], at_offset[3]));
+      if (in_window == 0)
         fail($sformatf("span_disable: %s: no trial disabled at the release edge or up to three edges after it",
-                       (kind == 0) ? "every link" : "link 1"));
+                       span_kind_name(kind)));
     end
   endtask
 
