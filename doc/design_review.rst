@@ -19,8 +19,9 @@ plan, the interface specification, the constraints and the changed RTL,
 L21 from judging the mutants of release 1.4 that survive the testbench
 at a release, L22 to L26 from reading release 1.4.1 at its ports, L27
 from judging the mutants of release 1.5, L28 and L29 from reading
-release 1.5 at its ports and against the requirements, and L30 and L31
-from judging the mutants of release 1.6.
+release 1.5 at its ports and against the requirements, L30 and L31
+from judging the mutants of release 1.6, and L32 from reading release 1.6
+at its ports.
 
 The testbench runs are named by their plusargs, and sign-off checks as
 the sign-off command names them. Every named run passes on the RTL.
@@ -649,6 +650,23 @@ the sign-off command names them. Every named run passes on the RTL.
        never read. Only power changes, and the testbench judges no power.
      - kept as a survivor of the top's mutants and argued equivalent at
        the ports
+   * - L32
+     - The top took FILL_SPAN and ALIGN_ERROR six link cycles after the
+       release from the fill copies masked by the link enables as they
+       stood then. A LINK_ENABLE write or `ring_rst_n` whose disable reached
+       the link domain at the release edge or up to three edges after it
+       took its links out of the comparison: with every link disabled
+       STATUS read released without ALIGN_ERROR and FILL_SPAN read 0, the
+       span of neither release.
+     - minor
+     - The top keeps the enables that the release takes and masks the fills
+       with them. A disabled link's fill copies fall to 0 five edges after
+       its enable, after the span has taken them.
+     - testbench run `+test=align+fill_span+span_disable` (its part
+       `span_disable`: 30 LINK_ENABLE writes that disable every link, 30
+       that disable link 1 alone and 10 `ring_rst_n` pulses, around a
+       release with a span of 5 after one with a span of 2); sign-off fault
+       `span_release_links`
 
 The same reading worked the following cases through and found no failing
 case.
