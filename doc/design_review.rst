@@ -548,7 +548,7 @@ the sign-off command names them. Every named run passes on the RTL.
      - The span crosses with a two-bit Gray-coded state, 00 from
        `link_rst_n` to the first span, then 01 and 11 in turn. The ring side
        takes the span at every change, and after its own reset.
-     - testbench run `+test=align+fill_span` (its part `fill_span`); sign-off fault `fill_toggle`
+     - testbench run `+test=align+fill_span+span_disable` (its part `fill_span`); sign-off fault `fill_toggle`
    * - L25
      - SYSREF high at the end of `link_rst_n` counts as an edge, since both
        samples reset to 0, and sets the LMFC phase from the end of the
