@@ -43,3 +43,4 @@ run,date,level,stage reached,WNS ns,TNS ns,hold WNS ns,overflow,DRC count,area u
 042,2026-12-26,both,sign-off from a clean checkout and release checks,0.228,0.000,0.137,0,0,495422,f56b070,"release 1.5 (build inputs of b4493cb) make signoff from a clean checkout in 128 min 41 s: SIGNOFF PASS at jrx_link (30) and jrx_top (32, faults 4 of 4) and 13 project scripts including reset_domains (0 of 30792 paths); final DEF files equal run 041 (fe850187 and 6d57ca6d); --release PASS at both levels (31 and 33); check-handoff 92 of 92 after the plan's pin table was reworded (0e036df); extra DRC stopped after 3 h 56 min without a verdict; top IR VDD 1.13% VSS 1.09%"
 043,2026-12-27,both,layout of both levels,0.295,0.000,0.140,0,0,498173,73520cb,"release 1.6 RTL (crossing-buffer copies cleared with each side's clear; aligner window one word earlier) laid out again by the flow at both levels in 31 min with views; flow figures at the routed repair: partition setup +1.525 hold +0.153 ns, top setup +0.295 hold +0.140 ns; top global route 1 gcell edge 1 track over its adjusted capacity with free tracks; final DEF files f839fb01 and e61518ec"
 044,2026-12-27,both,sign-off from a clean checkout and release checks,0.199,0.000,0.141,0,0,498173,155b458,"release 1.6 make signoff from a clean checkout in 148 min 53 s: SIGNOFF PASS at jrx_link (30) and jrx_top (32, faults 5 of 5, record 23 of 23) and 13 project scripts (latency 8 on every bit's path); final DEF files equal run 043; record runs first (partition figures moved past 2%); --release PASS at both levels (31 and 33); extra DRC 862 rules no marker; check-handoff 92 of 92; standard cells 143.73 mW; top IR VDD 1.18% VSS 1.04%"
+045,2026-12-27,jrx_top,layout of the top,0.657,0.000,0.132,0,0,496240,8995325,"release 1.7 RTL (fill span masked by the links of the release) laid out again by the flow at the top in 17 min; partition synthesis unchanged so its layout is release 1.6's (f839fb01); flow figures at the routed repair: top setup +0.657 hold +0.132 ns; 1 gcell edge 1 track over its adjusted capacity with free tracks; final DEF de3ef65b; top record: setup +0.655 hold +0.130 ns power 233.20 mW"

@@ -28,16 +28,16 @@ jrx_top,bench_one_link_start_ns,7002.2
 jrx_top,bench_set_rate_mhz,16.672
 jrx_top,bench_workload_end_ns,33549.2
 jrx_top,bench_workload_start_ns,8549.2
-jrx_top,cell_area_um2,498173
+jrx_top,cell_area_um2,496240
 jrx_top,core_area_um2,8.33025e+06
 jrx_top,die_area_um2,8.38321e+06
-jrx_top,excepted_endpoints,10614
+jrx_top,excepted_endpoints,10622
 jrx_top,exceptions,42
-jrx_top,hold_slack_ns,0.140602
+jrx_top,hold_slack_ns,0.129812
 jrx_top,max_delays_ns,47.5
 jrx_top,period_ns,7.5
-jrx_top,power_mw,232.998
-jrx_top,setup_slack_ns,0.19879
-jrx_top,synth_cells,19766
-jrx_top,timed_endpoints,46642
-jrx_top,wire_length_um,4.51451e+06
+jrx_top,power_mw,233.202
+jrx_top,setup_slack_ns,0.654864
+jrx_top,synth_cells,19775
+jrx_top,timed_endpoints,46690
+jrx_top,wire_length_um,4.49162e+06
