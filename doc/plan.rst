@@ -120,7 +120,10 @@ behind it are these.
   stored that word. ILAS octets are never written into the deskew SRAMs, so
   they never reach the emulator.
 - At the release the top compares `fill_min` and `fill_max` of every enabled
-  partition. Fills that differ by half a multiframe or more set ALIGN_ERROR. A
+  partition. It keeps the enables that the release takes and masks the fills
+  with them, so a disable in the six cycles that gather the fills leaves the
+  comparison as it was at the release. Fills that differ by half a multiframe
+  or more set ALIGN_ERROR. A
   link one multiframe late differs by exactly one multiframe and is caught.
   You must keep the lane skew, converters included, below half a multiframe.
 - Loss of code-group sync on an enabled link once SYNC~ is deasserted, or the
