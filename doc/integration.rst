@@ -16,7 +16,7 @@ deskew SRAMs, so the block contains 20 SRAMs of the kit's type
 registers is defined in the SHADDOCK-JRX interface specification, and the
 structure behind it in the SHADDOCK-JRX plan.
 
-This guide describes release 1.6, which replaces release 1.5 in the chip.
+This guide describes release 1.7, which replaces release 1.6 in the chip.
 At the top's pins and in the registers you see release 1.3's block. The
 ports, their order and place, the outline, the budgets, the power taps and
 the register map are unchanged, and the sign-off command holds the ports,
@@ -65,10 +65,10 @@ once ILAS has started. The gates change no register value. The SHADDOCK-JRX
 plan, section Power recovery of release 1.4, lists each gate and its bank,
 and section Power gives the power.
 
-Both levels are laid out by the flow from release 1.6's RTL, so the
-layouts, the final netlists, the clock trees, the scan chain order and the
-places of the spare cells are new. The top carries 36 spare cell groups of
-its own flow, and every spare cell of both levels is free.
+The top is laid out by the flow from release 1.7's RTL, so its layout,
+final netlist, clock trees, scan chain order and spare cell places are new;
+the partition's layout is release 1.6's. The top carries 36 spare cell
+groups of its own flow, and every spare cell of both levels is free.
 
 Hand-off views
 --------------
@@ -483,7 +483,7 @@ Power
 
 The figures below are estimates at the typical corner, from gate-level
 activity of the final netlists and the SRAM's Liberty power, with the
-parasitics of the sign-off runs of run 040. All but one come from runs
+parasitics of the sign-off runs of run 046. All but one come from runs
 without cell delays and count no glitch power. The full-load figure with
 delays comes from the same test with the typical cell and wire delays of the
 sign-off parasitics annotated, and counts the glitches that the cells pass.
@@ -494,27 +494,27 @@ sign-off parasitics annotated, and counts the glitches that the cells pass.
 
    * - figure
      - condition
-     - value, run 040
+     - value, run 046
      - limit
    * - full-load power
      - all 16 lanes on scrambled data at D = 16, with the emulator always
        ready
-     - 286.83 mW, of which 148.66 mW in standard cells, and 295.12 mW
+     - 282.14 mW, of which 143.97 mW in standard cells, and 290.62 mW
        with delays and glitches
      -
    * - idle standard-cell share
      - every link disabled, with only the ring and the LMFC counter running
-     - 4.4% of the full-load standard-cell power (6.48 mW)
+     - 4.2% of the full-load standard-cell power (6.11 mW)
      - at most 15%
    * - one-link share
      - link 0 at full load, the other links and their SRAMs disabled
-     - 27.3% of the full-load power (78.27 mW)
+     - 27.3% of the full-load power (76.98 mW)
      - at most 40%
 
 The bank gates and the held aligner inputs take the standard cells' power at
-full load 11.6% below release 1.3's, measured by the same workload run and
-power script (run 031 on release 1.3, run 036 on release 1.4, run 040 on
-release 1.4.1). The SRAMs draw the same. The split below by level and clock
+full load 14.4% below release 1.3's, measured by the same workload run and
+power script (run 031 on release 1.3, run 046 on release 1.7). The SRAMs
+draw the same. The split below by level and clock
 branch was not made again for release 1.4.1, whose partition is release
 1.4's: its clock group takes 27.65 mW at full load, and its standard cells
 148.66 mW in all.
@@ -711,42 +711,42 @@ The spare cell check generates the tables below from build/jrx_link/final.def an
    ========  ========  ========  =====  ==============================
    Group       x (um)    y (um)  Cells  In use
    ========  ========  ========  =====  ==============================
-   spare_00     176.0     226.6     18  -
-   spare_01     176.3     510.5     18  -
-   spare_02     176.7     793.2     18  -
-   spare_03     177.3    1074.8     18  -
-   spare_04     175.2    1359.1     18  -
-   spare_05     175.2    1638.6     18  -
-   spare_06     178.1    1925.5     18  -
-   spare_07     177.7    2203.5     18  -
-   spare_08     175.8    2487.2     18  -
+   spare_00     176.7     227.6     18  -
+   spare_01     177.8     510.7     18  -
+   spare_02     176.3     791.9     18  -
+   spare_03     176.1    1074.6     18  -
+   spare_04     175.5    1357.6     18  -
+   spare_05     176.8    1638.4     18  -
+   spare_06     177.9    1924.2     18  -
+   spare_07     177.8    2203.5     18  -
+   spare_08     174.4    2490.6     18  -
    spare_09     176.0    2770.5     18  -
-   spare_10    2146.2     349.7     18  -
-   spare_11    2146.5     876.1     18  -
-   spare_12    2146.5    1403.6     18  -
-   spare_13    2146.1    1928.6     18  -
-   spare_14    2146.6    2456.4     18  -
-   spare_15    2146.4    2983.5     18  -
-   spare_16    2146.6    3511.0     18  -
+   spare_10    2144.9     350.9     18  -
+   spare_11    2145.0     874.2     18  -
+   spare_12    2144.5    1401.3     18  -
+   spare_13    2145.0    1931.8     18  -
+   spare_14    2144.9    2455.7     18  -
+   spare_15    2144.7    2982.4     18  -
+   spare_16    2144.7    3512.5     18  -
    spare_17     213.1    2933.5     18  -
-   spare_18     627.3    2933.1     18  -
-   spare_19    1041.1    2933.5     18  -
-   spare_20    1453.7    2932.4     18  -
-   spare_21    1868.6    2934.1     18  -
-   spare_22     212.9    3232.7     18  -
-   spare_23     627.3    3231.7     18  -
+   spare_18     627.2    2933.1     18  -
+   spare_19    1041.5    2932.4     18  -
+   spare_20    1453.5    2933.1     18  -
+   spare_21    1868.0    2933.7     18  -
+   spare_22     213.0    3233.0     18  -
+   spare_23     627.2    3233.0     18  -
    spare_24    1041.2    3233.0     18  -
-   spare_25    1455.5    3233.0     18  -
-   spare_26    1869.1    3230.2     18  -
+   spare_25    1455.8    3233.6     18  -
+   spare_26    1869.5    3231.7     18  -
    spare_27     213.0    3495.4     18  -
    spare_28     627.2    3495.4     18  -
-   spare_29    1041.2    3495.4     18  -
-   spare_30    1455.9    3495.0     18  -
-   spare_31    1869.2    3496.1     18  -
-   spare_32     282.2      40.5     18  -
-   spare_33     834.6      42.8     18  -
-   spare_34    1387.5      40.5     18  -
-   spare_35    1940.1      40.5     18  -
+   spare_29    1040.8    3495.4     18  -
+   spare_30    1454.8    3493.1     18  -
+   spare_31    1868.3    3495.5     18  -
+   spare_32     282.9      40.3     18  -
+   spare_33     836.1      39.9     18  -
+   spare_34    1387.9      42.8     18  -
+   spare_35    1940.0      42.8     18  -
    ========  ========  ========  =====  ==============================
 
 .. END spare cell table
@@ -762,80 +762,81 @@ Results
      - result
      - run
    * - sign-off command, `make signoff` from a clean checkout of release
-       1.6's commit
+       1.7's commit
      - `SIGNOFF PASS` at both levels, and every project script passes.
        `signoff run --release` passes at both levels.
-     - 044
+     - 046
    * - frozen checks
      - partition and top against release 1.3's DEF files, rebuilt by
        `make release-1.3` and checked by sha1: ports, pins, pin order and
        outline kept at both levels, the partition's `link_sync_n` excepted
-     - 044
+     - 046
    * - spare cell check
      - every spare free and tied, no spare output loaded; farthest logic
        cell from a free spare of some kind 226.3 um (partition, bound
-       250 um) and 342.5 um (top, bound 400 um)
-     - 044
+       250 um) and 360.7 um (top, bound 400 um)
+     - 046
    * - DRC and antenna in the sign-off command
      - no marker and no antenna fault at either level, the top without the
        kit's extra rules, which ran in a configuration of their own and
        found no marker (862 rules).
-     - 044
+     - 046
    * - global route of the top
      - no overflow, and one gcell edge one track over its adjusted
        capacity, with free tracks
-     - 044
+     - 045
    * - setup WNS, slow corner, `func` and `mbist`
-     - partition +1.527 ns, top +0.199 ns, and flat across the hierarchy
-       +0.197 ns in `func` and `mbist`
-     - 044
+     - partition +1.527 ns, top +0.655 ns, and flat across the hierarchy
+       +0.653 ns in `func` and `mbist`
+     - 046
    * - setup WNS, slow corner, `shift` and `capture`
      - partition +2.418 ns (`shift`) and +20.045 ns (`capture`), top
-       +1.046 ns, flat +1.042 ns
-     - 044
+       +1.089 ns, flat +1.089 ns
+     - 046
    * - hold WNS, slow and fast corners, every mode
-     - partition +0.150 ns, top +0.141 ns, flat +0.133 ns
-     - 044
+     - partition +0.150 ns, top +0.130 ns, flat +0.109 ns
+     - 046
    * - lane pin to deskew write
      - 8 `link_clk` cycles on every pin bit's path of all 16 lanes,
        counted from the load of the pin word that holds a word's first bit
-     - 044
+     - 046
    * - release to crossing-buffer write
      - 9 `link_clk` cycles on all 16 lanes (word 0 at 8)
-     - 044
+     - 046
    * - sample set rate at full load
      - 16.672 sets a microsecond
-     - 044
+     - 046
    * - control outputs after each reset
      - known, on all 25 control outputs of both levels
-     - 044
+     - 046
    * - hand-off views, `make check-handoff`
      - 92 of 92 rows pass, with four modes at three corners at each level.
        Every slack row equals sign-off's, and the top's Liberty arcs lie
-       within 19.2 ps of the routed top at 0.3 pF.
-     - 044
+       within 18.7 ps of the routed top at 0.3 pF.
+     - 046
    * - clock spread at the slow corner, budget 0.25 ns
      - partition `link_clk` 0.116 ns and `ring_clk` 0.019 ns; top
-       `link_clk` 0.158 ns, `emu_clk` 0.090 ns and `ring_clk` 0.034 ns
-     - 044
+       `link_clk` 0.171 ns, `emu_clk` 0.064 ns and `ring_clk` 0.035 ns
+     - 046
    * - SRAM clock lead over the registers of the port's clock
-     - crossing SRAMs 0.464 to 0.510 ns at port A, and at port B 0.441 to
-       0.505 ns in `func` and 0.498 to 0.517 ns in `mbist`; deskew SRAMs
-       0.463 to 0.515 ns (the flow's extraction)
-     - 044
+     - crossing SRAMs 0.486 to 0.500 ns at port A, and at port B 0.484 to
+       0.499 ns in `func` and 0.482 to 0.501 ns in `mbist` (run 045); deskew
+       SRAMs 0.463 to 0.515 ns (run 043, the partition's layout); the flow's
+       extraction
+     - 045, 043
    * - synchronizer stages, largest distance, limit 20 um
-     - partition 9.54 um, top 16.80 um
-     - 044
+     - partition 9.54 um, top 9.78 um
+     - 046
    * - hold cells ahead of the SRAM inputs
-     - partition 371, top 377
-     - 044
+     - partition 371, top 418
+     - 046
    * - utilization, routed
      - partition 64.8%, top 66.1%
-     - 044
+     - 046
    * - port buffers, largest distance from the pin, limit 16 um
-     - partition 12.30 um, top 13.92 um; every signal port has its own
+     - partition 12.30 um, top 13.44 um; every signal port has its own
        buffer
-     - 044
+     - 046
 
 The flat figures come from the project's own timing of both final netlists
 with the sign-off parasitics.
@@ -843,21 +844,21 @@ with the sign-off parasitics.
 Known limitations
 -----------------
 
-Release 1.6 meets release 1.4's targets, which the SHADDOCK-JRX plan gives
-in section Power recovery of release 1.4: 143.73 mW in the standard cells at
+Release 1.7 meets release 1.4's targets, which the SHADDOCK-JRX plan gives
+in section Power recovery of release 1.4: 143.97 mW in the standard cells at
 full load against at most 151.4 mW, and setup and hold slack of at least
-+0.197 ns and +0.133 ns in every mode, at each level and in the flat timing,
-against +0.15 ns and +0.10 ns (run 044). The runs leave these points open
++0.653 ns and +0.109 ns in every mode, at each level and in the flat timing,
+against +0.15 ns and +0.10 ns (run 046). The runs leave these points open
 or unchecked.
 
 - The flow's placement seeds were not swept.
 - The partition keeps the outline fixed at RTL freeze for 54% starting
-  utilization of the release 1.0 netlist. Release 1.6's routed partition fills
-  64.8% of its core (run 044).
+  utilization of the release 1.0 netlist. Release 1.7's routed partition fills
+  64.8% of its core (run 046).
 - The whole partition and the whole top were not proved equivalent to
-  release 1.5 or an earlier release. Release 1.4's proofs of each changed
+  release 1.6 or an earlier release. Release 1.4's proofs of each changed
   module against its release 1.3 form, some only from reset (run 032), were
-  not run again, so the changes of releases 1.5 and 1.6 have no
+  not run again, so the changes of releases 1.5, 1.6 and 1.7 have no
   equivalence proof.
 - The top's sign-off times every mode with the partition's `func` timing
   views, since its configuration takes one view a corner. The partition's
@@ -872,9 +873,9 @@ or unchecked.
   and `u_ring_reset` stages would miss removal by about 10 ps at the fast
   corner (run 035, on run 033's layouts).
 - The kit's extra DRC rules ran on the top's final GDS in a configuration
-  of their own and found no marker (run 044). Density was not checked, since no metal fill is drawn. The stricter
+  of their own and found no marker (run 046). Density was not checked, since no metal fill is drawn. The stricter
   antenna deck for a hardened block's pins was not run.
-- No spare cell has been routed to on release 1.6's layouts, so the reach of
+- No spare cell has been routed to on release 1.7's layouts, so the reach of
   each spare's pins through the released wires is untested.
 - A repair may put a cell between a port and its buffer. The flow fixes it
   where the repair put it, and only the port buffer report bounds that
@@ -905,7 +906,7 @@ or unchecked.
 - The gate-level runs behind the BIST, scan, latency and reset checks have no
   cell delays, so they show function and cycle counts only. The idle and
   one-link power figures also rest on runs without delays.
-- The stale ILAS fault of release 1.4.1, planted in release 1.6's RTL,
+- The stale ILAS fault of release 1.4.1, planted in release 1.7's RTL,
   fails only the write offsets 4 to 6 and the loss offsets 14, 15 and 17 of
   its test (testbench run `+test=relink+sync_lost+stale_ilas`).
 - The reset check watches only the control outputs, and the latency check

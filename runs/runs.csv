@@ -44,3 +44,4 @@ run,date,level,stage reached,WNS ns,TNS ns,hold WNS ns,overflow,DRC count,area u
 043,2026-12-27,both,layout of both levels,0.295,0.000,0.140,0,0,498173,73520cb,"release 1.6 RTL (crossing-buffer copies cleared with each side's clear; aligner window one word earlier) laid out again by the flow at both levels in 31 min with views; flow figures at the routed repair: partition setup +1.525 hold +0.153 ns, top setup +0.295 hold +0.140 ns; top global route 1 gcell edge 1 track over its adjusted capacity with free tracks; final DEF files f839fb01 and e61518ec"
 044,2026-12-27,both,sign-off from a clean checkout and release checks,0.199,0.000,0.141,0,0,498173,155b458,"release 1.6 make signoff from a clean checkout in 148 min 53 s: SIGNOFF PASS at jrx_link (30) and jrx_top (32, faults 5 of 5, record 23 of 23) and 13 project scripts (latency 8 on every bit's path); final DEF files equal run 043; record runs first (partition figures moved past 2%); --release PASS at both levels (31 and 33); extra DRC 862 rules no marker; check-handoff 92 of 92; standard cells 143.73 mW; top IR VDD 1.18% VSS 1.04%"
 045,2026-12-27,jrx_top,layout of the top,0.657,0.000,0.132,0,0,496240,8995325,"release 1.7 RTL (fill span masked by the links of the release) laid out again by the flow at the top in 17 min; partition synthesis unchanged so its layout is release 1.6's (f839fb01); flow figures at the routed repair: top setup +0.657 hold +0.132 ns; 1 gcell edge 1 track over its adjusted capacity with free tracks; final DEF de3ef65b; top record: setup +0.655 hold +0.130 ns power 233.20 mW"
+046,2026-12-27,both,sign-off from a clean checkout and release checks,0.655,0.000,0.130,0,0,496240,ba04398,"release 1.7 make signoff from a clean checkout in 133 min 51 s: SIGNOFF PASS at jrx_link (30) and jrx_top (32, faults 6 of 6, record 23 of 23) and 13 project scripts; final DEF files f839fb01 and de3ef65b (run 045); --release PASS at both levels (31 and 33); extra DRC 862 rules no marker; check-handoff 92 of 92; standard cells 143.97 mW; flat hold +0.109 ns; top IR VDD 1.18% VSS 1.03%; CI 5 passed"
