@@ -107,8 +107,9 @@ CI
 --
 
 `.ci/run` on a fresh clone of ba04398 with an empty home: "5 passed, 0
-failed" (23 min 17 s, beside the top's release run and the clean run).
-The later commits change documents and run records only.
+failed" (23 min 17 s, beside the top's release run and the clean run). On a
+fresh clone of 8c0a243, whose later commits change documents and run
+records only: "5 passed, 0 failed" (21 min 51 s).
 
 Not run
 -------
